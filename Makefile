@@ -10,6 +10,10 @@ THREADS ?= 4
 FLOW_THREADS_quad ?= 8
 FLOW_THREADS_engine ?= 8
 FLOW_THREADS_cluster ?= 8
+# Passes of the detailed router at every level. The first full pass to GDS
+# takes the routes as they stand after three passes, violations and all, so
+# that every level reaches sign-off; convergence is a later pass's work.
+ROUTE_ITERATIONS ?= 3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -88,7 +92,8 @@ build/vrd_$(1)/5_grt.odb: build/vrd_$(1)/4_cts.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_route.tcl flow/procs.tcl,flow/global_route.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/5_route.odb: build/vrd_$(1)/5_grt.odb FORCE
-	$$(call stage,$(1),$$< flow/libraries.tcl flow/detail_route.tcl,flow/detail_route.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
+	$$(call stage,$(1),$$< flow/libraries.tcl flow/detail_route.tcl,flow/detail_route.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
+	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 build/vrd_$(1)/6_final.odb: build/vrd_$(1)/5_route.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/final.tcl flow/procs.tcl flow/hierarchy.tcl flow/check_supply.tcl,flow/final.tcl) $(if $(filter cluster,$(1)),$(top_orfs))

@@ -5,9 +5,10 @@ set reports $::env(WORK_HOME)/reports
 file mkdir $reports
 
 # The router takes its layers from the global route's guides in the database.
-# Its violation map is written after every pass, so that a route that is
-# stopped still shows where its violations are.
-detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+# ROUTE_ITERATIONS bounds its passes (the Makefile's ROUTE_ITERATIONS), and
+# the database is written with whatever violations are left; its violation
+# map is written at the end.
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 check_antennas -report_file $reports/5_route_antennas.rpt
 if {![design_is_routed]} {

@@ -16,32 +16,21 @@ file mkdir $reports
 # left the detailed router too little room under M4 (36,752 violations after
 # its first pass). At commit 02ff377 20% overflowed by one track in each of
 # ten g-cells, all in the first g-cell column of that edge (x under 1.2 um).
-# So 20% is taken off, and if that overflows, nothing in a band of 3 um
-# along the die's edges, where the pins enter; 10% everywhere is the last
-# resort.
+# So 20% is taken off, and 10% if that overflows.
+#
+# A band along the die's edges with nothing taken off, as tried at commit
+# 4a82b6c, does not work: with a region adjustment of 0 in a 3 um band
+# under layer adjustments of 0.6 (M2), 0.4 (M3) and 0.1 (M4 to M6), the
+# engine's route warned GRT-0114 ("Underflow in reduce: cap, reducedCap:
+# 0, 65517") 883 times and counted 64 times M2's real capacity, so a route
+# through that branch can pass on capacity that isn't there. No database
+# was made through it.
 source $::env(FASTROUTE_TCL)
 pin_access
 set adjustment 0.20
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $adjustment
-set routed [expr {![catch {global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose} message]}]
-if {!$routed} {
-  utl::warn FLW 430 "global route at $adjustment overflowed ($message); again with the edges free"
-  set die [[ord::get_db_block] getDieArea]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set x1 [expr {[$die xMax] / double($units)}]
-  set y1 [expr {[$die yMax] / double($units)}]
-  set band 3.0
-  foreach box [list [list 0 0 $band $y1] [list [expr {$x1 - $band}] 0 $x1 $y1] \
-      [list 0 0 $x1 $band] [list 0 [expr {$y1 - $band}] $x1 $y1]] {
-    foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment $box -layer $layer -adjustment 0.0
-    }
-  }
-  set adjustment "0.20 (0 at the edges)"
-  set routed [expr {![catch {global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose} message]}]
-}
-if {!$routed} {
-  utl::warn FLW 432 "global route with the edges free overflowed ($message); again at 0.10"
+if {[catch {global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose} message]} {
+  utl::warn FLW 432 "global route at $adjustment overflowed ($message); again at 0.10"
   set adjustment 0.10
   set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $adjustment
   global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose
