@@ -727,7 +727,7 @@ reset alone in mid-traffic and an access in the first cycle after it ends.
 Floorplan
 ---------
 
-The die is 589.92 x 281.472 um, an aspect ratio of 2.10. Each partition's
+The die is 595.104 x 281.472 um, an aspect ratio of 2.11. Each partition's
 outline comes from its placed area (cells, taps and SRAMs) at its
 utilization target (quad 50%, engine 52%), and the top places them with
 12 um channels. The derivation is in the run records "Quad outline" and
@@ -736,15 +736,21 @@ utilization target (quad 50%, engine 52%), and the top places them with
 ===================================  =======  ===========================  =======
 West to east                         um       South to north               um
 ===================================  =======  ===========================  =======
-west port-buffer strip               5.184    south strip                  5.208
+west port-buffer strip (AXI)         10.368   south strip                  5.208
 engine and top-logic column          114.912  Q2 and Q3                    129.6
 channel                              12.0     central channel              11.88
 Q0 and Q2                            220.32   Q0 and Q1                    129.6
 channel                              12.0     north strip                  5.184
 Q1 and Q3                            220.32
 east strip (doorbell, ring out)      5.184
-width                                589.92   height                       281.472
+width                                595.104  height                       281.472
 ===================================  =======  ===========================  =======
+
+The west strip is twice the others, because the 698 AXI signals cross it
+from their pins to the engine's west edge with a port buffer each: at 5.184
+um the top's global route overflowed there in 6,590 g-cell edges, on every
+layer, although each AXI pin stands within about 1 um of its engine pin
+(run record "Top on the globally routed partitions' views").
 
 The strips and channels are rounded to the M5 track pitch (0.048 um) in x and
 the common M4 and M6 pitch (0.192 um) in y, so that every partition, mirrored

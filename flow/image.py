@@ -1,11 +1,16 @@
-"""Draws the boxes that picture.tcl lists (die, macro, cell, pin) as a PNG."""
+"""Draws the boxes that picture.tcl lists (die, macro, cell, pin) as a PNG,
+with the detailed router's violations as black marks when a violation
+report is given: image.py BOXES PICTURE [REPORT]."""
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+import re
+
 boxes, picture = sys.argv[1:3]
-colours = {"die": 0x000000, "cell": 0x7090c0, "macro": 0xc05050, "pin": 0x20a020}
+report = sys.argv[3] if len(sys.argv) > 3 else ""
+colours = {"die": 0x000000, "cell": 0x7090c0, "macro": 0xc05050, "pin": 0x20a020, "violation": 0x000000}
 
 view = lay.LayoutView()
 index = view.create_layout(True)
@@ -32,6 +37,20 @@ with open(boxes) as listing:
             # Pins are under 0.1 um long; drawn as 1 um marks
             x0, y0, x1, y1 = x0 - 500, y0 - 500, x1 + 500, y1 + 500
         top.shapes(layers[kind]).insert(db.Box(x0, y0, x1, y1))
+
+# Violations, in um in the report, drawn as 0.6 um marks
+units = 1000
+if report:
+    marks = 0
+    pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
+    with open(report) as violations:
+        for line in violations:
+            match = pattern.search(line)
+            if match:
+                x0, y0, x1, y1 = (round(float(value) * units) for value in match.groups())
+                top.shapes(layers["violation"]).insert(db.Box(x0 - 300, y0 - 300, x1 + 300, y1 + 300))
+                marks += 1
+    print(f"{marks} violations drawn from {report}")
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

@@ -1,6 +1,7 @@
 # Placed or routed level as a small picture in runs/: outline, macros, cells
 # and pins. PICTURE_STAGE names the database (3_dpl by default) and PICTURE
-# the file.
+# the file; PICTURE_DRC, a detailed router's violation report, adds its
+# violations as black marks.
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_dpl"}]
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : $::env(DESIGN_NAME)}]
 read_db $::env(WORK_HOME)/$stage.odb
@@ -27,5 +28,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $out
+set report [expr {[info exists ::env(PICTURE_DRC)] ? $::env(PICTURE_DRC) : ""}]
 exec $::env(PYTHON_EXE) $::env(PROJECT_DIR)/flow/image.py $boxes \
-  $::env(PROJECT_DIR)/runs/$picture.png
+  $::env(PROJECT_DIR)/runs/$picture.png {*}$report

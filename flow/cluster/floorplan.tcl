@@ -30,6 +30,12 @@ set x_pitch [expr {round(0.048 * $microns)}]
 set y_pitch [expr {round(0.192 * $microns)}]
 set mirror_offset [expr {round(0.024 * $microns)}]
 set strip [expr {round(5.184 * $microns)}]
+# The west strip is twice as wide: the 698 AXI signals cross it from their
+# pins to the engine's west edge with a port buffer each, and at 5.184 um its
+# global route overflowed in 6,590 g-cell edges on every layer (M6 2,402,
+# M3 2,027, M2 1,128), although each top pin stands within about 1 um of its
+# engine pin (mean offset 1.08 um).
+set west_strip [expr {2 * $strip}]
 set channel [expr {round(12.0 * $microns)}]
 foreach size [list $quad_width $engine_width] {
   if {$size % $x_pitch} {
@@ -37,7 +43,7 @@ foreach size [list $quad_width $engine_width] {
   }
 }
 
-set engine_x $strip
+set engine_x $west_strip
 set engine_y [expr {(($strip + $y_pitch - 1) / $y_pitch) * $y_pitch}]
 set south_y [expr {$engine_y + $mirror_offset - $quad_height % $y_pitch}]
 while {$south_y < $strip} {
@@ -159,10 +165,10 @@ set buffer_width [[$db findMaster $port_buffer] getWidth]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set die [$block getDieArea]
 set strips [dict create \
-  LEFT [list [$die xMin] [$die yMin] $strip [$die yMax]] \
+  LEFT [list [$die xMin] [$die yMin] $west_strip [$die yMax]] \
   RIGHT [list [expr {$width - $strip}] [$die yMin] $width [$die yMax]] \
-  BOTTOM [list $strip [$die yMin] [expr {$width - $strip}] $strip] \
-  TOP [list $strip [expr {$height - $strip}] [expr {$width - $strip}] $height]]
+  BOTTOM [list $west_strip [$die yMin] [expr {$width - $strip}] $strip] \
+  TOP [list $west_strip [expr {$height - $strip}] [expr {$width - $strip}] $height]]
 
 # Port buffers by edge, with their pins' positions
 set along [dict create LEFT {} RIGHT {} BOTTOM {} TOP {}]
@@ -202,7 +208,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x <= $strip} {
+  if {$x <= $west_strip} {
     set edge LEFT
   } elseif {$x >= $width - $strip} {
     set edge RIGHT
