@@ -10,8 +10,9 @@ THREADS ?= 4
 FLOW_THREADS_quad ?= 8
 FLOW_THREADS_engine ?= 8
 FLOW_THREADS_cluster ?= 8
-# Passes of the detailed router at every level. The first full pass to GDS
-# takes the routes as they stand after three passes, violations and all, so
+# Last pass of the detailed router at every level (-droute_end_iter), its
+# passes numbered from 0: at 3 the router makes four passes. The first full
+# pass to GDS takes the routes as they stand then, violations and all, so
 # that every level reaches sign-off; convergence is a later pass's work.
 ROUTE_ITERATIONS ?= 3
 FLOW_HOME ?= /opt/orfs/flow

@@ -13,6 +13,17 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
+# Scan enable tree
+# The functional SDC holds scan_en at 0, so repair_design takes its net as a
+# constant and leaves it as it is: in the engine routed at b12b08f one net
+# from the port reached all 6,034 SE pins, and sign-off read 61.7 ns of slew
+# on them. With the case analysis lifted, repair_design buffers it (on the
+# engine's stitched database: 280 buffers in 6 nets, after which five
+# output pins stood up to 13 ps over the 320 ps slew limit).
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Setup repair
 # Sizing, buffering and gate cloning, on the slow corner
 repair_timing -setup -repair_tns 100
