@@ -494,6 +494,50 @@ count.
      - 39,872 cells
      - c47aab0 (flow 02ff377)
 
+   * - `route-first-pass <route-first-pass.rst>`_
+     - ``vrd_engine``
+     - global route trials, per-layer adjustments (M2 0.6, M3 0.4, 0.1 above)
+     -
+     -
+     -
+     - 6 (AXI edge)
+     -
+     - M2 demand 88,060 against 166,041 at 0.2
+     - c47aab0 (flow b12b08f)
+
+   * - `route-first-pass <route-first-pass.rst>`_
+     - ``vrd_cluster``
+     - clock tree and global route on globally routed views, west strip 10.368 um
+     - -33.8
+     - -0.07
+     - -115.9
+     - 0 at 20%
+     -
+     - 15,311 cells after the tree; hold repair stopped after global route
+     - c47aab0 (flow 3fc92ff)
+
+   * - `route-first-pass <route-first-pass.rst>`_
+     - ``vrd_engine``
+     - detailed route, four passes, eight threads
+     -
+     -
+     -
+     -
+     - 21,965, 4,735, 4,253, 689
+     - 40,059 cells
+     - c47aab0 (flow 7f1aa1b)
+
+   * - `route-first-pass <route-first-pass.rst>`_
+     - ``vrd_engine``
+     - final, extracted
+     - -13.9
+     - -0.16
+     - -19.0
+     -
+     - 689 (router's count)
+     - 57% (route stage's design area)
+     - c47aab0 (flow 7f1aa1b)
+
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
 first engine row is from its first placement, before the core was pulled

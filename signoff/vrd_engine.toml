@@ -20,6 +20,24 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# Constant outputs and an unread input, which the AXI use and the vPE area's
+# layout at LINES = 32 fix (interface, Memory)
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast", "axi_arsize", "axi_arburst",
+  "axi_arlen[7]", "axi_arlen[6]", "axi_arlen[5]", "axi_arlen[4]", "axi_arlen[3]",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+  "axi_araddr[7]", "axi_araddr[10]",
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+  "axi_awaddr[7]", "axi_awaddr[8]", "axi_awaddr[9]", "axi_awaddr[10]", "axi_awaddr[11]",
+  "line_index[5]", "line_index[6]"]
+reason = "every transfer is one INCR burst of 32-byte beats (size 5, address bits 4:0 zero), writes are single beats (awlen 0, wlast 1) and reads at most eight (arlen bits 7:3 zero); writes go only to the pending beats at 0x800 to 0x87F of a vPE's area and reads only to beats whose address bits 7 and 10 are zero at LINES = 32; line_index counts 32 lines in a 7-bit field"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "the engine counts the beats of each read burst itself from the arlen it issued, so the last flag is not needed"
+
 # Modes
 [[mode]]
 name = "func"

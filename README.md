@@ -17,35 +17,38 @@ and `vrd_engine` (placed once, two SRAMs), 22 SRAMs in all. The specification
 is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 `doc/interface.rst`.
 
-![The quad after global route at 02ff377, 220.32 x 129.6 um: line SRAMs in the corners and the tag SRAM on the south edge in red, cells in blue, pins in green](runs/grt-02ff377-quad.png)
+![The engine after four routing passes (placement of b12b08f, routed with the scripts of 7f1aa1b), 114.912 x 123.12 um: SRAMs in red, cells in blue, pins in green, the router's 689 remaining violations as black marks, most at the west edge where the 698 AXI pins are packed into about 30 um](runs/route-engine.png)
 
 ## Status
 
 This is the base revision after its second review, on its first pass from
 placement to GDS. The RTL, testbench, models and constraints are complete
-and the bench passes. The partitions now sit in outlines sized for their
-placed netlists and have been through clock tree and global route; the
-engine's detailed route has been started twice and has not converged, and
-the top has a clock tree on early partition views. Nothing is signed off:
-no level has a GDS or has been through a full `signoff run`, and the RTL is
-not frozen.
+and the bench passes. The engine has been routed (four bounded passes),
+finished, streamed to GDS with its views, and taken through its first full
+`signoff run`: SIGNOFF FAIL, with 20 checks passed and structure, routing,
+drc, lvs, slack, clocks and electrical failed (structure now passes with
+the engine's constant AXI outputs listed; the others are rows in
+`signoff/pending`). The quad's detailed route was still running when these
+figures were taken; the top has no routed database. Nothing is signed off,
+and the RTL is not frozen.
 
 | Item | State |
 |---|---|
 | Specification, interfaces, review table, model notes | written (`doc/`), with the six second-review cases settled |
 | RTL of all three levels, `LINES` = 32 | complete; no change since c47aab0 |
 | Testbench and reference model | 12 runs, about 20 s in all, every run passes under signoff's seed |
-| Mutants (signoff) | pass: 93.3% of the drawn mutants caught (bar 85%), 75% in control logic (bar 70%); in CI |
+| Mutants (signoff) | pass at the top: 93.3% of the drawn mutants caught (bar 85%), 75% in control logic (bar 70%), in CI; pass at the engine's full run, with ten survivors listed there |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
-| Netlist simulation (signoff gatesim) | every run passes on the synthesised quad and engine from three random starts and from all ones |
+| Netlist simulation (signoff gatesim) | every run passes on the synthesised quad and engine, and on the engine's routed netlist (24 of 24 items) |
 | Murphi models (`make model`) | both pass (switch 215 s, pipeline 100 s); 19 of 21 rule variants give a counterexample, two no longer do |
-| Outlines | quad 220.32 x 129.6 um and engine 114.912 x 123.12 um, sized for the placed netlists; die 589.92 x 281.472 um (2.10:1) |
+| Outlines | quad 220.32 x 129.6 um and engine 114.912 x 123.12 um, sized for the placed netlists; die 595.104 x 281.472 um (2.11:1) with the west strip doubled for the AXI bus (3fc92ff) |
 | Placement | both partitions at 02ff377 within their utilization targets (49.5% and 51.6%); the engine again at b12b08f, spread over its core |
 | Clock trees and global route | both partitions, no overflow; after global route the engine at -15.4 ps and the quad at -50.9 ps, port paths at the worst (see below) |
-| Detailed route, GDS, views | not reached: the engine's detailed route stopped converging (27,318, 7,756 and 7,139 violations after its first three passes, about an hour each on eight threads); placed at its free-core density its first pass left 21,965; the quad's was not started; no level has a GDS |
-| Top level | clock tree on the globally routed partitions' views (`VIEWS=grt`): its flops land with the partitions' at about 920 ps; its global route overflows in the west port-buffer strip, where the 698 AXI signals enter (run record `cluster-grt-views`) |
-| Sign-off | no full `signoff run` (no GDS); CI runs `lock`, `design` and `bench` at every level, `mutants` at the top, and `--early` at every level |
-| Open | detailed route and GDS of every level, full sign-off at every level, flat timing, RTL freeze, final revision |
+| Detailed route | engine: 21,965, 4,735, 4,253 and 689 violations after its four bounded passes (3 h 37 min on eight threads); quad: 25,007 and 4,969 after its first two, still running at these figures |
+| Engine final, GDS and views | extracted -13.9 ps setup and -19.0 ps hold; tree 451 to 590 ps at the slow corner; GDS and views built by `make` |
+| Sign-off, engine | first full run (`signoff run signoff/vrd_engine.toml --record`, 25 min): FAIL; see the table below and `signoff/pending` |
+| Top level | clock tree and global route on the globally routed partitions' views with the wider west strip: no overflow at 20% (was 6,590 edges); setup read -2,853 ps after global route before repair and hold repair stalled, so the top was stopped there (run record `route-first-pass`) |
+| Open | the engine's pin edges and last violations, quad and top through GDS and sign-off, scan enable tree and port buffers in the partitions, flat timing, RTL freeze, final revision |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench's
 one open goal is the switch time with a merge write of the incoming vPE's
@@ -70,24 +73,30 @@ Weak points found and not yet closed:
   to reach the partitions' clock pins, so the top's flops, balanced to the
   partitions' flops, sit at about 920 ps: the flat insertion is about 1 ns
   against the 600 ps target.
-- The top's west port-buffer strip (5.184 um) cannot carry the AXI bus:
-  its global route overflowed in 6,590 g-cell edges, nearly all within
-  20 um of the west edge beside the engine.
+- The top's tree on globally routed views: after global route its setup
+  read -2,853 ps before repair (cause not looked into) and hold repair stood
+  at -408.9 ps on `south_line_data[106]` for over 25 minutes, so that run
+  was stopped. The top is to be built on the routed partitions' views.
 - Clock-gate enables that come from input ports with little logic between
   (the quad's link spare gates, `cpu_req_valid` to `u_spare_gate`) miss the
   gating check, since the gate is clocked ahead of the flops behind it.
-- Detailed routing does not converge: the engine's first pass took 52
-  minutes on eight threads and left 27,318 violations, two thirds on M2 and
-  most of them end-of-line keep-out, and the next two left 7,756 and 7,139
-  after about an hour each. The global placer packs the logic at the
-  platform's density of 0.60 into part of each core (the cells fill 36% and
-  43% of the free core), so the logic stands near 70% where it is once the
-  tree and hold cells are in. Partitions are now placed at a density near
-  the free-core figure (b12b08f); the engine so placed spreads over its
-  whole core at +20.4 ps, passes global route at 20% (-15.4 ps), and its
-  router's first pass left 21,965 violations against 27,318, still mostly
-  end-of-line keep-out on M2 (8,493), so density is not the whole cause
-  (run record `partitions-02ff377`).
+- Detailed routing converges slowly and is bounded: the engine's four
+  passes took 3 h 37 min on eight threads and left 689 violations, 458 of
+  them in the first 10 um of its west edge, where the pin placer packed all
+  698 AXI pins into about 30 um of the edge at one track's spacing (the
+  east and north pin edges show the same, smaller). The pins need spreading
+  over their regions in the partitions' floorplans. The global route puts
+  M2 and M3 to heavy use (54% and 51% at a flat 20%) and M6 to almost none
+  (4.5%); per-layer adjustments (0.6 on M2, 0.4 on M3, 0.1 above) halve M2's
+  demand but leave six g-cell edges a track over at the AXI edge, so they
+  wait for the pins (run record `route-first-pass`).
+- The partitions' `scan_en` was left unbuffered (one net to 6,034 SE pins
+  in the engine, 61.7 ns of slew at sign-off), because the functional SDC
+  held it at 0 through repair; the flow buffers it since b14dc78, which no
+  routed database has yet. Ten engine ports meet logic with no buffer, as
+  the partitions' floorplans insert no port buffers.
+- The engine's full sign-off run lists ten surviving mutants among its
+  notes (the bar is passed); each needs a better test.
 - Repair is slow on the quad: its setup repair after the tree gave 3 ps in
   27 minutes before it was bounded, and its hold repair took about an hour.
 - An acknowledge that follows an acknowledge of an older offer (one that
@@ -111,23 +120,23 @@ Weak points found and not yet closed:
   clock at the gated flops in that mode. The flow repairs hold only in the
   functional mode.
 - Stage stamps follow the content of every script a stage reads, comments
-  included, so the comment changes of 5aa10c2 and 4a82b6c make `make`
-  rebuild both partitions from the tree on. The engine's tree and global
-  route were built with the scripts of 02ff377, the quad's tree with those
-  of 5aa10c2 and its global route with those of 4a82b6c; later stages were
-  run by `flow/stage.sh` directly on those databases.
-- CI: a clean clone of afd7dc0 with an empty HOME ran `.ci/run` in 34
-  minutes and failed only at the quad's floorplan check, which still
-  measured the synthesised area (46.6% against 50% +/- 3); the check now
-  measures the placed figure, as the outlines are sized, and passes on the
-  same placed database (50.7%). The whole `.ci/run` was not run again after
-  that change. That placement, at the new free-core density, reads 50.7%,
-  over the quad's 50% (`signoff/pending`), and -18.7 ps.
+  included. The engine's route and final stages were run by `make` on its
+  global route of b12b08f; the quad's route by `flow/stage.sh` directly on
+  its global route of 4a82b6c (placed at density 0.60), since its placement
+  stamp no longer matches. Later script changes (the global route's retry
+  in 7f1aa1b, the scan enable tree in b14dc78) make `make` rebuild both
+  partitions from those stages.
+- CI: `.ci/run` on a clean checkout of 30e82a6 with an empty HOME passed
+  in 2,398 s (40 minutes) against an aim of 20, dominated by the quad's
+  synthesis and global placement. The quad placed there at the free-core
+  density reads 50.7% earlier (afd7dc0), over its 50% (`signoff/pending`).
 
 The bench, mutant, coverage and netlist-simulation figures are from the RTL
 and bench of 2e97e28 (run record `verification-second-review`); the
 physical figures are from 02ff377 and the commits named above (run records
-`outline-placed` and `partitions-02ff377`). No RTL has changed since
+`outline-placed` and `partitions-02ff377`), and the routed engine's and its
+sign-off run's from the commits named in run record `route-first-pass`
+(flow scripts of 7f1aa1b on the placement of b12b08f). No RTL has changed since
 c47aab0.
 
 ## Targets and measured results
@@ -151,7 +160,9 @@ ideal clocks, the tree and global route with propagated clocks.
 | Top cells of its own | about 11,000 | 12,391 placed (c47aab0) | partitions-c47aab0 |
 | Quad utilization | 50% | 49.5% as placed in 220.32 x 129.6 um (`make check-utilization`, 02ff377); 50.7% placed at the free-core density of b12b08f (CI's floorplan check at afd7dc0) | outline-placed |
 | Engine utilization | 52% | 51.6% as placed in 114.912 x 123.12 um | outline-placed |
-| Top outline | about 2:1 | 589.92 x 281.472 um, 2.10:1 (floorplan on placed views) | outline-placed |
+| Top outline | about 2:1 | 595.104 x 281.472 um, 2.11:1 (floorplan on globally routed views, 3fc92ff) | route-first-pass |
+| Setup and hold after extraction, engine | met | -14.8 ps setup, -19.4 ps hold (signoff, all corners and modes; 7f1aa1b) | route-first-pass |
+| Engine power | no limit | 7.25 mW on the workload run (signoff power, typical corner) | route-first-pass |
 | Channels | at most 12 um | 12.0 and 11.88 um | outline-placed |
 | SLVT share | at most 25% of cells | 17.5% (quad 18.2%, engine 17.4%, top 4.0%) at c47aab0; after the tree quad 16.8%, engine 14.8% | verification-second-review, partitions-02ff377 |
 | Flops behind clock gates | at least 90% | 99.3% | verification-second-review |
@@ -161,7 +172,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | Acknowledge to next offer | at most 9 cycles | 9 at most over the runs | verification-second-review |
 | Switch time less read latency | at most 150 cycles | 151 with a merge write in flight, 103 otherwise | verification-second-review |
 | Insertion delay and skew | 600 ps and 100 ps, flat | not measured flat on final netlists; each partition alone 460 to 620 ps at the slow corner, and the top's flops balanced to them at 355 to 1,000 ps (mean 919 ps) on globally routed views | partitions-02ff377, cluster-grt-views |
-| IR drop, DRC, LVS | 3%, clean | not measured: no routed level | |
+| IR drop, DRC, LVS | 3%, clean | engine: IR passes (static, ideal supplies at its M6 pins); DRC 51 markers in 7 rules in 36 of 156 windows; LVS 69 shorts (7f1aa1b) | route-first-pass |
 
 ## Using the repository
 
