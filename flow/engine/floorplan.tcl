@@ -70,7 +70,12 @@ set_io_pin_constraint -pin_names [get_ports axi_*] \
 set_io_pin_constraint -pin_names [get_ports {line_* rsp_*}] \
   -region "right:[expr {$staging_height + 2.0}]-[expr {$height - 1.0}]"
 set_io_pin_constraint -pin_names [get_ports {ctl_* mesh_clk mesh_rst_n scan_*}] -region "top:*"
-place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# Pins stand at least 0.192 um apart on a layer (four M4, three M6 or four
+# M5 tracks). At one track's spacing the placer packed the 698 AXI pins into
+# about 30 um of the west edge, and the router's last 689 violations lay
+# mostly there (458 in the first 10 um of that edge). At 0.192 um the AXI
+# region (about 75 um on M4 and M6) has 780 places.
+place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers M5 -min_distance 0.192
 
 source $::env(PROJECT_DIR)/flow/check_macros.tcl
 
