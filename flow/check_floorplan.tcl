@@ -268,13 +268,27 @@ foreach inst [$block getInsts] {
     miss "[$inst getName] ($master) is not a scan flop"
   }
 }
-set scan_enable [[$block findBTerm scan_en] getNet]
+# SE pins hang on scan_en or on the buffer tree that repair builds below it
+proc buffer_tree {net} {
+  set nets [list [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend nets {*}[buffer_tree $next]
+      }
+    }
+  }
+  return $nets
+}
+set scan_enable_nets [buffer_tree [[$block findBTerm scan_en] getNet]]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] || [string match ICG* $master]} {
     set net [[$inst findITerm SE] getNet]
-    if {$net eq "NULL" || [$net getName] ne [$scan_enable getName]} {
-      miss "[$inst getName] SE is not on scan_en"
+    if {$net eq "NULL" || [lsearch -exact $scan_enable_nets [$net getName]] < 0} {
+      miss "[$inst getName] SE is not on scan_en or its buffer tree"
     }
   }
 }

@@ -20,6 +20,24 @@ model = ["tb/models/fakeram7_64x28.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Constant outputs, fixed by the offer word (interface, CPU links): in each
+# core's 34 bits, 9:0 are zero, kind (33:32) is 0 or 1, and the INTIDs of
+# the vLPIs that LINES = 32 holds leave INTID bits 11, 12, 14 and 15 at zero
+[[allow]]
+what = "constant_output"
+names = [
+  "cpu_off_data[0]", "cpu_off_data[1]", "cpu_off_data[2]", "cpu_off_data[3]", "cpu_off_data[4]", "cpu_off_data[5]",
+  "cpu_off_data[6]", "cpu_off_data[7]", "cpu_off_data[8]", "cpu_off_data[9]", "cpu_off_data[27]", "cpu_off_data[28]",
+  "cpu_off_data[30]", "cpu_off_data[31]", "cpu_off_data[33]", "cpu_off_data[34]", "cpu_off_data[35]", "cpu_off_data[36]",
+  "cpu_off_data[37]", "cpu_off_data[38]", "cpu_off_data[39]", "cpu_off_data[40]", "cpu_off_data[41]", "cpu_off_data[42]",
+  "cpu_off_data[43]", "cpu_off_data[61]", "cpu_off_data[62]", "cpu_off_data[64]", "cpu_off_data[65]", "cpu_off_data[67]",
+  "cpu_off_data[68]", "cpu_off_data[69]", "cpu_off_data[70]", "cpu_off_data[71]", "cpu_off_data[72]", "cpu_off_data[73]",
+  "cpu_off_data[74]", "cpu_off_data[75]", "cpu_off_data[76]", "cpu_off_data[77]", "cpu_off_data[95]", "cpu_off_data[96]",
+  "cpu_off_data[98]", "cpu_off_data[99]", "cpu_off_data[101]", "cpu_off_data[102]", "cpu_off_data[103]", "cpu_off_data[104]",
+  "cpu_off_data[105]", "cpu_off_data[106]", "cpu_off_data[107]", "cpu_off_data[108]", "cpu_off_data[109]", "cpu_off_data[110]",
+  "cpu_off_data[111]", "cpu_off_data[129]", "cpu_off_data[130]", "cpu_off_data[132]", "cpu_off_data[133]", "cpu_off_data[135]"]
+reason = "offer word bits 9:0 are zero and kind is 0 or 1 (interface, CPU links); the vLPI INTIDs that LINES = 32 holds have INTID bits 11, 12, 14 and 15 at zero"
+
 # Modes
 [[mode]]
 name = "func"
