@@ -538,6 +538,28 @@ count.
      - 57% (route stage's design area)
      - c47aab0 (flow 7f1aa1b)
 
+   * - `route-first-pass <route-first-pass.rst>`_
+     - ``vrd_engine``
+     - placement, pins spread, ``scan_en`` buffered
+     - +25.6
+     - 0.0
+     - -10.4
+     -
+     -
+     - 34,552 cells, 52.4%
+     - c47aab0 (flow ee90855)
+
+   * - `route-first-pass <route-first-pass.rst>`_
+     - ``vrd_engine``
+     - global route, 20%
+     - -21.5
+     - -0.07
+     - +8.9
+     - 0
+     -
+     - 40,193 cells
+     - c47aab0 (flow ee90855)
+
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
 first engine row is from its first placement, before the core was pulled

@@ -205,3 +205,34 @@ lifts the case analysis for one ``repair_design`` (b14dc78); on the engine's
 stitched database that put 280 buffers in 6 nets. The routed databases of
 this pass predate it. Every miss stands in ``signoff/pending`` with its
 figure and cause.
+
+Engine again: spread pins and a buffered scan enable
+----------------------------------------------------
+
+``make build/vrd_engine/5_grt.odb`` with the scripts of ee90855 (pins at
+least 0.192 um apart, ``scan_en`` buffered at detailed placement), eight
+threads beside the quad's route, from the unchanged netlist:
+
+==============  =====================================================
+Stage (time)    Result
+==============  =====================================================
+floorplan       80% of the AXI pins over 58.2 um of the west edge
+(32 s)          (50.7 to 108.9 um), against 15.4 um before
+placement       +25.6 ps setup (ideal clocks), 34,552 cells, 17.0% SLVT;
+(10 min)        ``scan_en``: 280 buffers in one net; floorplan check
+                passes at 52.4%
+clock tree      tree 460 to 556 ps (slow), skew 95 ps; -26.3 ps setup,
+(7.7 min)       -4.0 ps hold
+global route    no overflow at 20%; -21.5 ps setup (TNS -0.07 ns),
+(10.3 min)      +8.9 ps hold, 40,193 cells, 4,000 of them HB delay
+                cells (4,195 at b12b08f)
+==============  =====================================================
+
+The engine reached global route in 30 minutes on this machine. This
+database was not taken through detailed routing in this pass (about three
+and a half hours at the last count).
+
+.. image:: grt-engine-pins.png
+
+The engine after global route at ee90855: pins (green) along the whole of
+their regions on the west, east and north edges.

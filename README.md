@@ -46,9 +46,10 @@ and the RTL is not frozen.
 | Clock trees and global route | both partitions, no overflow; after global route the engine at -15.4 ps and the quad at -50.9 ps, port paths at the worst (see below) |
 | Detailed route | engine: 21,965, 4,735, 4,253 and 689 violations after its four bounded passes (3 h 37 min on eight threads); quad: 25,007 and 4,969 after its first two, still running at these figures |
 | Engine final, GDS and views | extracted -13.9 ps setup and -19.0 ps hold; tree 451 to 590 ps at the slow corner; GDS and views built by `make` |
+| Engine again (ee90855) | pins spread over their regions and `scan_en` buffered: placed +25.6 ps at 52.4%, global route with no overflow at 20%, -21.5 ps setup and +8.9 ps hold; not yet routed in detail |
 | Sign-off, engine | first full run (`signoff run signoff/vrd_engine.toml --record`, 25 min): FAIL; see the table below and `signoff/pending` |
 | Top level | clock tree and global route on the globally routed partitions' views with the wider west strip: no overflow at 20% (was 6,590 edges); setup read -2,853 ps after global route before repair and hold repair stalled, so the top was stopped there (run record `route-first-pass`) |
-| Open | the engine's pin edges and last violations, quad and top through GDS and sign-off, scan enable tree and port buffers in the partitions, flat timing, RTL freeze, final revision |
+| Open | the engine's detailed route on spread pins, quad and top through GDS and sign-off, port buffers in the partitions, flat timing, RTL freeze, final revision |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench's
 one open goal is the switch time with a merge write of the incoming vPE's
