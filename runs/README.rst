@@ -539,6 +539,17 @@ count.
      - c47aab0 (flow 7f1aa1b)
 
    * - `route-first-pass <route-first-pass.rst>`_
+     - ``vrd_quad``
+     - detailed route, four passes, seven threads
+     -
+     -
+     -
+     -
+     - 25,007, 4,969, 3,977, 274
+     - 64,033 cells
+     - c47aab0 (flow 7f1aa1b, global route 4a82b6c)
+
+   * - `route-first-pass <route-first-pass.rst>`_
      - ``vrd_engine``
      - placement, pins spread, ``scan_en`` buffered
      - +25.6

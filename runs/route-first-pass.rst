@@ -87,8 +87,14 @@ in 6,590 g-cell edges::
 Its tree stage read -33.8 ps setup and -115.9 ps hold (TNS -16.4 ns) after
 1,782 hold buffers, the worst hold paths from the link inputs into Q2
 (``cpu_req_data[349]`` to ``u_quad2``, -115.9 ps). After global route, setup
-read -2,853.0 ps and hold -382.8 ps before repair; the cause of the setup
-figure was not looked into. Hold repair then stood at -408.9 ps on
+read -2,853.0 ps and hold -382.8 ps before repair. A global route of the
+same tree database alone (two threads, no repair) showed the cause: hold
+cells that the tree stage put on the engine's line outputs drive 88 to 98
+fF of global-route wire (``u_engine/line_data[105]`` through two HB4xp67 to
+``south_line_data[105]``, 2.2 to 2.4 ns of slew, -2,874.3 ps), and the
+top's ``scan_en`` reached its SE pins unbuffered (2.08 us of slew at
+``dbl_data[17]``), as in the partitions; the stage's repair_design comes
+after the figure. Hold repair then stood at -408.9 ps on
 ``south_line_data[106]`` for over 25 minutes of one thread without a new
 line and was stopped, so this top has no global-route database. The top
 is to be built again on the routed partitions' views.
@@ -236,3 +242,36 @@ and a half hours at the last count).
 
 The engine after global route at ee90855: pins (green) along the whole of
 their regions on the west, east and north edges.
+
+Quad: detailed route
+--------------------
+
+The quad's route (``flow/stage.sh`` on its global route of 4a82b6c, seven
+threads, ROUTE_ITERATIONS = 3), beside the engine's route for its first
+four hours:
+
+=====  ==========  =========  ======================================
+Pass   Violations  Time       Largest groups
+=====  ==========  =========  ======================================
+0      25,007      81.6 min   M2 eolKeepOut 8,454, M2 Recheck 3,859
+1      4,969       114.8 min
+2      3,977       94.7 min
+3      274         48.2 min   M2 eolKeepOut 84, M4 eolKeepOut 41
+=====  ==========  =========  ======================================
+
+The last 274 are spread thinner than the engine's: 92 lie within 20 um of
+the west and east edges at y = 60 to 70 um, the middle of the 32 um band
+between the line SRAMs where the 345 west and 345 east chain pins enter,
+and the rest are scattered (no other 10 um square holds more than 11)::
+
+    total 274
+         84 Lef58EolKeepOut M2
+         41 Lef58EolKeepOut M4
+         15 Lef58SpacingEndOfLine M2
+         14 Short M4
+         14 Short M2
+    densest 10 um cells:
+        41 at x 0-10 y 60-70
+        35 at x 220-230 y 60-70
+        16 at x 210-220 y 60-70
+        11 at x 40-50 y 90-100
