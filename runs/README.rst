@@ -550,6 +550,17 @@ count.
      - c47aab0 (flow 7f1aa1b, global route 4a82b6c)
 
    * - `route-first-pass <route-first-pass.rst>`_
+     - ``vrd_quad``
+     - final, extracted
+     - -113.7
+     - -60.8
+     - -0.2
+     -
+     - 274 (router's count)
+     -
+     - c47aab0 (flow 7f1aa1b, global route 4a82b6c)
+
+   * - `route-first-pass <route-first-pass.rst>`_
      - ``vrd_engine``
      - placement, pins spread, ``scan_en`` buffered
      - +25.6

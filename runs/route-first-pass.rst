@@ -275,3 +275,20 @@ and the rest are scattered (no other 10 um square holds more than 11)::
         35 at x 220-230 y 60-70
         16 at x 210-220 y 60-70
         11 at x 40-50 y 90-100
+
+The router's post-processing then took about an hour (the stage wrote its
+database after 25,275 s in all). The final stage (584 s) read::
+
+    worst slack max -113.7
+    tns max -60753.3
+    worst slack min -0.2
+    tns min -0.4
+    [INFO FLW-0505] 6_final hold at the slow corner: 10.8 ps
+    [INFO FLW-0505] 6_final hold at the fast corner: -0.2 ps
+    [INFO FLW-0502] clock mesh_clk slow min 425.2 max 607.0 mean 556.2 skew 181.7 registers 6919
+    [INFO FLW-0502] clock mesh_clk fast min 214.1 max 365.7
+
+against -50.9 ps (TNS -11.5 ns) after global route; the paths were not
+read in this pass. The GDS took 23 s. The quad's full sign-off run was
+started at the end of the session and had not ended when this record was
+written.

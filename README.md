@@ -29,8 +29,9 @@ finished, streamed to GDS with its views, and taken through its first full
 drc, lvs, slack, clocks and electrical failed (structure now passes with
 the engine's constant AXI outputs listed; the others are rows in
 `signoff/pending`). The quad's detailed route ended its four passes with 274
-violations; its final stage and sign-off run had not ended when these
-figures were taken. The top has no routed database. Nothing is signed off,
+violations, and its final stage read -113.7 ps setup (TNS -60.8 ns) and
+-0.2 ps hold after extraction; its full sign-off run had not ended when
+these figures were taken. The top has no routed database. Nothing is signed off,
 and the RTL is not frozen.
 
 | Item | State |
@@ -45,7 +46,8 @@ and the RTL is not frozen.
 | Outlines | quad 220.32 x 129.6 um and engine 114.912 x 123.12 um, sized for the placed netlists; die 595.104 x 281.472 um (2.11:1) with the west strip doubled for the AXI bus (3fc92ff) |
 | Placement | both partitions at 02ff377 within their utilization targets (49.5% and 51.6%); the engine again at b12b08f, spread over its core |
 | Clock trees and global route | both partitions, no overflow; after global route the engine at -15.4 ps and the quad at -50.9 ps, port paths at the worst (see below) |
-| Detailed route | engine: 21,965, 4,735, 4,253 and 689 violations after its four bounded passes (3 h 37 min on eight threads, then 25 min of the router's post-processing); quad (global route of 4a82b6c): 25,007, 4,969, 3,977 and 274 after its four (5 h 39 min on seven threads), its post-processing still running at these figures |
+| Detailed route | engine: 21,965, 4,735, 4,253 and 689 violations after its four bounded passes (3 h 37 min on eight threads, then 25 min of the router's post-processing); quad (global route of 4a82b6c): 25,007, 4,969, 3,977 and 274 after its four (5 h 39 min on seven threads), then about an hour of the router's post-processing |
+| Quad final and GDS | extracted -113.7 ps setup (TNS -60.8 ns) and -0.2 ps hold; tree 425 to 607 ps at the slow corner, skew 182 ps; GDS built; paths not yet read |
 | Engine final, GDS and views | extracted -13.9 ps setup and -19.0 ps hold; tree 451 to 590 ps at the slow corner; GDS and views built by `make` |
 | Engine again (ee90855) | pins spread over their regions and `scan_en` buffered: placed +25.6 ps at 52.4%, global route with no overflow at 20%, -21.5 ps setup and +8.9 ps hold; not yet routed in detail |
 | Sign-off, engine | first full run (`signoff run signoff/vrd_engine.toml --record`, 25 min): FAIL; see the table below and `signoff/pending` |
