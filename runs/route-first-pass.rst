@@ -291,4 +291,13 @@ database after 25,275 s in all). The final stage (584 s) read::
 against -50.9 ps (TNS -11.5 ns) after global route; the paths were not
 read in this pass. The GDS took 23 s. The quad's full sign-off run was
 started at the end of the session and had not ended when this record was
-written.
+written; of its first lines, structure failed on 32 unread inputs
+(``cpu_req_data[126]`` to ``[130]`` and 27 more, not yet listed), while the
+60 constant offer bits listed under ``[[allow]]`` were accepted.
+
+.. image:: route-quad.png
+
+The quad after four routing passes (placement at density 0.60, global route
+of 4a82b6c): the logic packed in the middle of the core, the chain pins on
+the west and east edges in a few um of their band, and the router's 274
+remaining violations as black marks.
