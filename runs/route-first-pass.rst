@@ -293,7 +293,8 @@ read in this pass. The GDS took 23 s. The quad's full sign-off run was
 started at the end of the session and had not ended when this record was
 written; of its first lines, structure failed on 32 unread inputs
 (``cpu_req_data[126]`` to ``[130]`` and 27 more, not yet listed), while the
-60 constant offer bits listed under ``[[allow]]`` were accepted.
+60 constant offer bits listed under ``[[allow]]`` were accepted. In its first nine minutes lock, size, placement, bench,
+crossings, design, coverage, equiv and grid passed.
 
 .. image:: route-quad.png
 
