@@ -679,10 +679,10 @@ Engine (``vrd_engine``)
      - 
      - north
      - vPE table access for the ring window and the doorbell path; a response follows every request. ``ctl_tbl_req_ready`` is low from reset until the table clear has ended (257 cycles after the engine's reset is released), and the top holds the quads and its own logic in reset until it rises
-   * - ``ctl_axi_error``
+   * - ``ctl_axi_error[1:0]``
      - out
      - north
-     - pulse for each response other than OKAY
+     - number of responses other than OKAY (0 to 2, one R and one B) taken in the cycle
    * - ``ctl_drop``
      - out
      - north

@@ -158,7 +158,7 @@ module vrd_cluster
   logic [63:0] ctl_tbl_req_data;
   logic ctl_tbl_rsp_valid;
   logic [63:0] ctl_tbl_rsp_data;
-  logic ctl_axi_error;
+  logic [1:0] ctl_axi_error;
   logic ctl_drop;
 
   logic engine_line_valid;
@@ -226,7 +226,7 @@ module vrd_cluster
   // The region opens for reset as well, so the reset reaches every flop in
   // it, and for any pulse from the engine
   assign engine_pulse = ctl_evt_credit || ctl_sw_loaded || ctl_sw_done || ctl_dbl_valid
-    || ctl_tbl_rsp_valid || ctl_axi_error || ctl_drop;
+    || ctl_tbl_rsp_valid || ctl_axi_error != '0 || ctl_drop;
   assign region_enable = !rst_n || router_busy || switch_busy || response_busy || line_busy
     || doorbell_busy || table_busy || registers_busy || ring_wake || engine_pulse;
 

@@ -20,7 +20,7 @@ module vrd_cluster_registers
   input  logic range_drop,
   input  logic engine_drop,
   input  logic [8:0] tag_errors,
-  input  logic axi_error,
+  input  logic [1:0] axi_error,
 
   // Status
   input  logic [CORES-1:0] resident,

@@ -83,7 +83,7 @@ module vrd_engine
   input  logic [63:0] ctl_tbl_req_data,
   output logic ctl_tbl_rsp_valid,
   output logic [63:0] ctl_tbl_rsp_data,
-  output logic ctl_axi_error,
+  output logic [1:0] ctl_axi_error,
   output logic ctl_drop
 );
 

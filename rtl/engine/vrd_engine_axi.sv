@@ -1,7 +1,7 @@
 // AXI4 master port: output registers for the address and write data
 // channels, input registers for read data and write responses. The switch
 // comes first on both request sides, and every response that is not OKAY
-// gives one error pulse.
+// is counted.
 module vrd_engine_axi
   import vrd_pkg::*;
 (
@@ -40,7 +40,7 @@ module vrd_engine_axi
   output logic b_valid,
   output logic [3:0] b_id,
 
-  output logic ctl_axi_error,
+  output logic [1:0] ctl_axi_error,
 
   output logic axi_awvalid,
   input  logic axi_awready,
@@ -244,28 +244,17 @@ module vrd_engine_axi
     b_resp <= axi_bresp;
   end
 
-  // Error pulses: an R and a B error in one cycle give two pulses in a row,
-  // and a backlog of errors saturates at seven
-  logic [2:0] errors_waiting;
-  logic [1:0] errors_new;
-  logic error_pulse;
-  logic [3:0] errors_next;
-
-  assign errors_new = 2'(r_valid && r_resp != 2'b00) + 2'(b_valid && b_resp != 2'b00);
-  assign error_pulse = (errors_waiting != '0) || (errors_new != '0);
-  assign errors_next = 4'(errors_waiting) + 4'(errors_new) - 4'(error_pulse);
-
+  // Error count
+  // An R and a B error can arrive in one cycle, so the top takes a count of
+  // up to two each cycle and no error waits.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      errors_waiting <= '0;
-      ctl_axi_error <= 1'b0;
-    end else begin
-      ctl_axi_error <= error_pulse;
-      errors_waiting <= (errors_next > 4'd7) ? 3'd7 : errors_next[2:0];
-    end
+    if (!rst_n)
+      ctl_axi_error <= '0;
+    else
+      ctl_axi_error <= 2'(r_valid && r_resp != 2'b00) + 2'(b_valid && b_resp != 2'b00);
   end
 
   assign wake = r_valid | b_valid;
-  assign busy = axi_arvalid | axi_awvalid | axi_wvalid | ctl_axi_error | (errors_waiting != '0);
+  assign busy = axi_arvalid | axi_awvalid | axi_wvalid | (ctl_axi_error != '0);
 
 endmodule
