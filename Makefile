@@ -81,7 +81,7 @@ build/vrd_$(1)/2_scan.odb: build/vrd_$(1)/2_pdn.odb FORCE
 	$$(call stage,$(1),$$< flow/scan_swap.tcl flow/libraries.tcl,flow/scan_swap.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/3_gpl.odb: build/vrd_$(1)/2_scan.odb FORCE
-	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_place.tcl,flow/global_place.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
+	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_place.tcl flow/port_buffers.tcl,flow/global_place.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/3_stitch.odb: build/vrd_$(1)/3_gpl.odb FORCE
 	$$(call stage,$(1),$$< flow/scan_stitch.tcl flow/libraries.tcl,flow/scan_stitch.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
@@ -100,7 +100,7 @@ build/vrd_$(1)/5_route.odb: build/vrd_$(1)/5_grt.odb FORCE
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 build/vrd_$(1)/5_eco.odb: build/vrd_$(1)/5_route.odb FORCE
-	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
+	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/procs.tcl flow/port_buffers.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 
 build/vrd_$(1)/6_final.odb: build/vrd_$(1)/5_route.odb FORCE

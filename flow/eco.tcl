@@ -49,71 +49,8 @@ proc snapshot {} {
 }
 lassign [snapshot] nets_before insts_before
 
-# Port buffers
-# Each input port that meets anything but buffers and inverters gets one
-# buffer in front of all its loads, and each output port that another cell
-# drives gets one behind that cell, placed at the port and legalized with
-# the rest. Clock ports are left alone: their loads are the tree's.
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set core [$block getCoreArea]
-set added 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    set needed 0
-    foreach iterm $iterms {
-      if {![is_buffer [$iterm getInst]]} {
-        set needed 1
-      }
-    }
-  } else {
-    set needed 0
-    foreach iterm $iterms {
-      if {[$iterm isOutputSignal] && ![is_buffer [$iterm getInst]]} {
-        set needed 1
-      }
-    }
-  }
-  if {!$needed} {
-    continue
-  }
-  set base [regsub -all {[^A-Za-z0-9_]} $name _]
-  set buffer [odb::dbInst_create $block $port_cell port_buffer_$base]
-  set port_net [odb::dbNet_create $block port_net_$base]
-  $bterm disconnect
-  $bterm connect $port_net
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_cell getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_cell getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr added
-}
-utl::info FLW 441 "$added port buffers"
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+insert_port_buffers
 legalize_changed $insts_before
 
 # The scan enable's buffer tree (as at detailed placement), then design and

@@ -57,22 +57,13 @@ if {$partition} {
 utl::info FLW 201 [format "cells take %.1f%% of the free core; target density %s" \
   [expr {100.0 * $cells / $free}] $density]
 
-# A partition's pins follow the logic that a first placement puts next to
-# them, within the edges that the floorplan gave them. The top's pins stay
-# fixed beside their port buffers.
-set fixed_pins 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    if {[$bpin getPlacementStatus] eq "FIRM"} {
-      incr fixed_pins
-    }
-  }
-}
-if {!$fixed_pins} {
-  global_placement -skip_io -density $density
-  place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# Port buffers of a partition (the top's stand in its floorplan)
+if {$partition} {
+  source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+  insert_port_buffers
 }
 
+# Pins stay where the floorplan put them
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design

@@ -77,6 +77,39 @@ set_io_pin_constraint -pin_names [get_ports {ctl_* mesh_clk mesh_rst_n scan_*}] 
 # region (about 75 um on M4 and M6) has 780 places.
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers M5 -min_distance 0.192
 
+# East pins spread
+# The line bus and response pins are spread evenly over the east edge above
+# the staging SRAM, in name order and on M4 and M6 by turns. The pin placer
+# packed them at its least spacing into y 48.8 to 87.1 um, opposite the
+# south quads' west pins, and all 322 congested g-cells of the top's global
+# route lay in the 12 um channel there, where each line bit turns north or
+# south.
+set sizes [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set sizes [[$box getTechLayer] getName] [list [expr {[$box getDX] / 1000.0}] [expr {[$box getDY] / 1000.0}]]
+    }
+  }
+}
+set east_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match line_* [$bterm getName]] || [string match rsp_* [$bterm getName]]} {
+    lappend east_pins [$bterm getName]
+  }
+}
+set east_pins [lsort -dictionary $east_pins]
+set east_low [expr {$staging_height + 2.0}]
+set east_pitch [expr {($height - 1.0 - $east_low) / [llength $east_pins]}]
+set index 0
+foreach pin $east_pins {
+  set layer [lindex {M4 M6} [expr {$index % 2}]]
+  place_pin -pin_name $pin -layer $layer -pin_size [dict get $sizes $layer] \
+    -location [list $width [expr {$east_low + ($index + 0.5) * $east_pitch}]] -force_to_die_boundary
+  incr index
+}
+utl::info FLW 112 [format "%d east pins at a pitch of %.3f um from y %.2f um" [llength $east_pins] $east_pitch $east_low]
+
 source $::env(PROJECT_DIR)/flow/check_macros.tcl
 
 # Taps

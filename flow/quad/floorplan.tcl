@@ -118,7 +118,11 @@ set centre [expr {$width / 2}]
 set_io_pin_constraint -pin_names [get_ports {mesh_clk mesh_rst_n quad_id* scan_*}] \
   -region "bottom:[expr {$centre - 4}]-[expr {$centre + 4}]"
 
-place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# Pins stand at least 0.144 um apart on a layer (three M4 tracks). At one
+# track the 345 chain pins of each side took 12.4 um of the 32 um band, and
+# 92 of the router's last 274 violations lay there (M2 end-of-line, M4 and
+# cut spacing on V3 to V5); at 0.144 um they take about 25 um.
+place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers M5 -min_distance 0.144
 
 source $::env(PROJECT_DIR)/flow/check_macros.tcl
 
