@@ -4,7 +4,9 @@
 # drives gets one behind that cell, placed at the port. Clock ports are left
 # alone, since their loads are the tree's, and so are the chain ports, which
 # scan stitching buffers. The buffers are kept from removal by repair, which
-# took the synthesised buffers off six engine inputs.
+# took the synthesised buffers off six engine inputs. Their port nets are
+# kept too: hold repair otherwise tries to buffer an input port whose only
+# load is untouchable, and stops with RSZ-3009.
 proc is_port_buffer_load {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -61,6 +63,7 @@ proc insert_port_buffers {} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells port_buffer_$base]
+    set_dont_touch [get_nets port_net_$base]
     incr added
   }
   utl::info FLW 441 "$added port buffers"
