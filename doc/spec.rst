@@ -407,6 +407,16 @@ read-modify-write. In practice many events fall under the last two rules and
 leave free cycles for crossed acknowledges. During a switch the clean
 and load own the port, and the core takes no events.
 
+An event is taken two cycles after its write, and an earlier take can move
+the row buffer to another line in between. The take therefore compares the
+line of the event's best vLPI with the row buffer's line in its own cycle.
+When they match, the best replaces the held candidate unless it is worse
+(by priority, then slot), and a worse one starts a rescan. Otherwise it must
+beat the held candidate by priority, then line. A decision left pending by a
+busy offer register waits while a crossed acknowledge is on its way to the
+lines, because the held candidate may be the vLPI being acknowledged. The
+rescan that follows the acknowledge then decides the offer.
+
 Event routing and credits
 -------------------------
 
@@ -760,21 +770,20 @@ Outlines for the RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Most misses of the first full pass to GDS and sign-off are in placement,
-clock trees, routing and port budgets, and the equivalence checks pass,
-but two RTL changes are still due before the freeze. In the quad core an event take reads
-``staged_on_row_q``, which was registered before an earlier take moved the
-row buffer to another line, and the decision left pending by a busy offer
-register has no crossed-acknowledge guard, so a vLPI can replace a better
-held candidate and be offered again before its crossed acknowledge is
-applied (found by the bench's ``switch_context`` run under another traffic
-seed, which the netlist simulation's second random start gives). The
-engine holds AXI error responses that wait to be counted in a
-3-bit backlog that saturates at 7, and with error responses on R and B in
-the same cycle for more than seven cycles some would go uncounted, while
-``AXI_ERRORS`` must count every one (found by reading the RTL, not yet by
-a test). After these changes the RTL is frozen, and a later
-change needs a reason from a sign-off report, a review finding or a failing
-test.
+clock trees, routing and port budgets, and the equivalence checks pass.
+Two RTL changes were made before the freeze. In the quad core an event take
+read a flag registered when the event was staged, which an earlier take
+could leave stale by moving the row buffer, and the decision left pending by
+a busy offer register had no crossed-acknowledge guard. A vLPI could then
+replace a better held candidate and be offered again before its crossed
+acknowledge was applied (found by the bench's ``switch_context`` run under
+another traffic seed, which the netlist simulation's second random start
+gives). Both now follow the rules under "SRAM port of a core". The engine
+held AXI error responses that waited to be counted in a 3-bit backlog that
+saturated at 7, so some could go uncounted in ``AXI_ERRORS``, and it now
+passes the count of 0 to 2 error responses of each cycle to the top's
+counter. After these changes the RTL is frozen, and a later change needs a
+reason from a sign-off report, a review finding or a failing test.
 
 The outlines follow from the placed area (cells, taps and
 SRAMs) at each utilization target. The quad keeps the height that its

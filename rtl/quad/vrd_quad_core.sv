@@ -132,7 +132,6 @@ module vrd_quad_core
   logic staged_valid_q;
   logic staged_event_q;
   logic staged_ack_q;
-  logic staged_on_row_q;
   logic [5:0] staged_line_q;
   logic [255:0] staged_row_q;
 
@@ -358,7 +357,6 @@ module vrd_quad_core
 
   always_ff @(posedge staged_clk) begin
     staged_row_q <= modified_row;
-    staged_on_row_q <= modify_on_row;
     if (load_now)
       staged_line_q <= line_index;
     else if (modify_now)
@@ -517,7 +515,10 @@ module vrd_quad_core
 
   // Take of a read-modify-write's best against the held candidate, one
   // cycle after the summary stage. A take that meets an acknowledge or a
-  // mirror change leaves the choice to a rescan.
+  // mirror change leaves the choice to a rescan. Whether the best's line is
+  // in the row buffer is compared in the take cycle, because an earlier
+  // take can move the buffer after the event was staged.
+  logic best_on_row;
   logic row_not_worse;
   logic beats_held;
   logic event_check;
@@ -527,14 +528,15 @@ module vrd_quad_core
   logic event_take;
   logic event_rescan;
 
+  assign best_on_row = row_valid_q & (row_line_q == best_line_q);
   assign row_not_worse = best_found_q & (~held_valid_q | (best_prio_q < held_prio_q) | ((best_prio_q == held_prio_q) & (best_slot_q <= held_slot_q)));
   assign beats_held = best_found_q & (~held_valid_q | (best_prio_q < held_prio_q) | ((best_prio_q == held_prio_q) & (best_line_q < held_line_q)));
   assign event_check = event_ready_q & held_known;
-  assign event_better = staged_on_row_q ? row_not_worse : beats_held;
+  assign event_better = best_on_row ? row_not_worse : beats_held;
   assign event_hazard = (cross_valid_q & (cross_line_q == best_line_q)) | (modify_valid_q & modify_ack_q & (modify_line_q == best_line_q)) | (ack_waiting & (ack_line == best_line_q));
   assign event_blocked = ack_fast | write_back_q | event_hazard | group_change | ack_applied_q | residency_do | switching_q;
   assign event_take = event_check & ~event_blocked & event_better;
-  assign event_rescan = event_check & ((event_blocked & event_better) | (staged_on_row_q & held_valid_q & ~row_not_worse));
+  assign event_rescan = event_check & ((event_blocked & event_better) | (best_on_row & held_valid_q & ~row_not_worse));
 
   // Race of a summary write with the core's own scan. The tree masks the
   // line whose summary is written in its cycle and the line that an event
@@ -808,7 +810,9 @@ module vrd_quad_core
   assign pick_empty = pick_ok & ~race_wins_q & ~pick_found;
   assign pick_rescan = pick_now & ~pick_take & ~pick_empty;
   assign request_decide = ((eoi_do | (mask_do & ~group_change)) & held_known) | residency_do;
-  assign pending_decide = decide_q & held_known & ~req_pop & ~ack_waiting & ~apr_from_ack & ~ack_applied_q;
+  // A pending decision also waits for a crossed acknowledge to be applied,
+  // since the held candidate can be the vLPI that it clears
+  assign pending_decide = decide_q & held_known & ~req_pop & ~ack_waiting & ~cross_pending & ~apr_from_ack & ~ack_applied_q;
   assign decide_now = pick_take | pick_empty | event_take | request_decide | pending_decide;
   assign none_left = rescan_q & (group_enable_q == 2'b00) & ~scan_busy & ~switching_q;
 
@@ -860,8 +864,8 @@ module vrd_quad_core
   logic row_from_staged;
   logic row_clk;
 
-  assign row_load = (select_now & (race_wins ? ~first_better : select_found)) | ack_fast | (modify_on_row & modify_now) | (event_take & ~staged_on_row_q);
-  assign row_from_staged = (select_now & race_wins) | (event_take & ~staged_on_row_q & ~(modify_now & (modify_line_q == best_line_q)));
+  assign row_load = (select_now & (race_wins ? ~first_better : select_found)) | ack_fast | (modify_on_row & modify_now) | (event_take & ~best_on_row);
+  assign row_from_staged = (select_now & race_wins) | (event_take & ~best_on_row & ~(modify_now & (modify_line_q == best_line_q)));
 
   vrd_clock_gate u_row_gate (
     .clk(clk),
@@ -892,7 +896,7 @@ module vrd_quad_core
       end else if (select_now & select_found) begin
         row_valid_q <= 1'b1;
         row_line_q <= select_line;
-      end else if (event_take & ~staged_on_row_q) begin
+      end else if (event_take & ~best_on_row) begin
         row_valid_q <= 1'b1;
         row_line_q <= best_line_q;
       end
