@@ -25,7 +25,7 @@ export FLOW_HOME
 # DFFHQx4 has no scan twin; without it flops map to DFFHQN, whose twin is SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all quad engine cluster synth check images placed-views grt-views power-sources model bench clean ci FORCE
+.PHONY: all quad engine cluster synth check images placed-views grt-views power-sources model bench bench-seeds clean ci FORCE
 all: quad engine cluster
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -225,22 +225,42 @@ ci-early-%: FORCE
 	signoff run signoff/vrd_$*.toml --early $(call early_database,$*) $(call early_views,$*) \
 	  --out $(CI)/vrd_$*.early
 
-# Top-level testbench, every run, with the seed that signoff's bench check uses
-BENCH_FILES := rtl/vrd_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/quad/*.sv rtl/engine/*.sv rtl/cluster/*.sv)) \
+# Top-level testbench, every run, with the seed that signoff's bench check uses.
+# BENCH_RTL and BENCH_DIR let an older RTL tree be built beside the current one.
+BENCH_RTL ?= rtl
+BENCH_DIR ?= build/bench
+BENCH_FILES := $(BENCH_RTL)/vrd_pkg.sv $(sort $(wildcard $(BENCH_RTL)/lib/*.sv $(BENCH_RTL)/quad/*.sv \
+  $(BENCH_RTL)/engine/*.sv $(BENCH_RTL)/cluster/*.sv)) \
   $(sort $(wildcard tb/models/*.sv)) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := workload idle reset_mesh reset_ring redecide switch_context switch_race \
   "switch_latency +latency=0" "switch_latency +latency=100" backpressure core_rate range
+bench_build = TMPDIR=/tmp verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_cluster_tb \
+  --Mdir $(BENCH_DIR) -o vrd_cluster_tb $(BENCH_FILES)
 
 bench:
-	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_cluster_tb \
-	  --Mdir build/bench -o vrd_cluster_tb $(BENCH_FILES)
+	$(bench_build)
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  build/bench/vrd_cluster_tb +verilator+seed+1 +test=$$run +period_ns=1.111 > build/bench/$$(echo $$run | tr ' +=' '___').log 2>&1; \
-	  result=$$(grep '^BENCH' build/bench/$$(echo $$run | tr ' +=' '___').log | tail -n 1); \
+	  $(BENCH_DIR)/vrd_cluster_tb +verilator+seed+1 +test=$$run +period_ns=1.111 > $(BENCH_DIR)/$$(echo $$run | tr ' +=' '___').log 2>&1; \
+	  result=$$(grep '^BENCH' $(BENCH_DIR)/$$(echo $$run | tr ' +=' '___').log | tail -n 1); \
 	  echo "$$run: $$result"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "bench: $$failed of 12 runs failed"; test $$failed -eq 0
+
+# Chosen runs over a range of seeds, SEED_JOBS at a time. SEED_KIND=traffic
+# sets the bench's traffic seed (+seed=N) under random start 1, and
+# SEED_KIND=start sets the simulator's random start (+verilator+seed+N),
+# which fills the SRAM models, under the default traffic.
+SEED_FIRST ?= 1
+SEED_LAST ?= 20
+SEED_RUNS ?= workload switch_context switch_race redecide
+SEED_KIND ?= traffic
+SEED_JOBS ?= 3
+
+bench-seeds:
+	$(bench_build)
+	scripts/bench_seeds.sh $(BENCH_DIR)/vrd_cluster_tb $(BENCH_DIR)/seeds $(SEED_KIND) \
+	  $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) $(SEED_RUNS)
 
 clean:
 	rm -rf build/vrd_quad build/vrd_engine build/vrd_cluster

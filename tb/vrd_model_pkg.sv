@@ -16,10 +16,11 @@ package vrd_model_pkg;
   // the start fence, so the outgoing vPE is then non-resident for it
   localparam int FENCE_WINDOW = 16;
 
-  // A set pending accepted this close before an acknowledge of the same vLPI
-  // is still on its way to the line when the acknowledge acts, so it lands
-  // after it and the vLPI stays pending
-  localparam int ACK_RACE_WINDOW = 2;
+  // An event is written to its line in the cycle after it leaves the core's
+  // queue, and its credit shows at the quad's port no earlier than that
+  // write. An acknowledge transferred this long after the credit finds the
+  // event on the line, with a cycle to spare.
+  localparam int LINE_WINDOW = 2;
 
   // Run state
   int now = 0;
@@ -44,6 +45,21 @@ package vrd_model_pkg;
   typedef enum int {AWAY, ARRIVING, RESIDENT, LEAVING} place_e;
   typedef enum int {SENT_CLEAR, SENT_SET, SENT_UNKNOWN} sent_e;
   typedef enum int {EVENT_DROPPED, EVENT_CORE, EVENT_MEMORY, EVENT_IGNORED} event_result_e;
+  typedef enum int {ACK_AFTER_SET, ACK_BEFORE_SET, ACK_ORDER_OPEN} ack_order_e;
+
+  // An event for a core's queue from the pin through the quad's event port
+  // to its credit. One accepted during a switch may go to the engine instead.
+  class routed_event;
+    int vpe;
+    int kind;
+    int index;
+    int accepted;
+    int arrived = NEVER;
+    int taken = NEVER;
+    bit may_bypass;
+    bit bypassed;
+    int open_ack = NEVER;
+  endclass
 
   class vrd_model;
 
@@ -67,7 +83,17 @@ package vrd_model_pkg;
     int pending_rose [VPES][VLPIS];
     int pending_fell [VPES][VLPIS];
     int acked [VPES][VLPIS];
-    int set_accepted [VPES][VLPIS];
+
+    // Events between the pin and the line. A set pending that may have
+    // reached its line after an acknowledge leaves the vLPI unsure until the
+    // pins show which order the cluster took.
+    routed_event latest_set [int];
+    routed_event to_port [CORES][$];
+    routed_event in_queue [CORES][$];
+    int port_vpe [CORES];
+    int engine_owed [int];
+    bit unsure [VPES][VLPIS];
+    int ack_orders [3] = '{0, 0, 0};
     int offered [VPES][VLPIS];
     int last_event [VPES];
 
@@ -162,7 +188,7 @@ package vrd_model_pkg;
           pending_rose[v][x] = NEVER;
           pending_fell[v][x] = NEVER;
           acked[v][x] = NEVER;
-          set_accepted[v][x] = NEVER;
+          unsure[v][x] = 0;
           offered[v][x] = NEVER;
         end
       end
@@ -184,6 +210,7 @@ package vrd_model_pkg;
       range_drops = 0;
       axi_errors = 0;
       tag_errors_known = 1;
+      drop_routes();
     endfunction
 
     // ---------------------------------------------------------------- mirror
@@ -227,7 +254,7 @@ package vrd_model_pkg;
     // ---------------------------------------------------------------- best candidate
 
     function bit best_of(int vpe, logic [4:0] mask, logic [1:0] groups, logic [15:0] apr,
-                                   output int intid, output logic [7:0] config_byte);
+                                   output int intid, output logic [7:0] config_byte, input bit sure_only = 0);
       bit found;
       int best_prio;
       found = 0;
@@ -237,7 +264,7 @@ package vrd_model_pkg;
       for (int l = 0; l < LINES; l++) begin
         if (pending[vpe][l] != 0) begin
           for (int s = 0; s < 32; s++) begin
-            if (pending[vpe][l][s]) begin
+            if (pending[vpe][l][s] && !(sure_only && unsure[vpe][l * 32 + s])) begin
               logic [7:0] cfg;
               cfg = config_cached[vpe][l * 32 + s];
               if (passes(mask, groups, apr, cfg) && cfg[7:3] < best_prio) begin
@@ -253,21 +280,30 @@ package vrd_model_pkg;
       return found;
     endfunction
 
-    function bit core_best(int c, output int intid, output logic [7:0] config_byte);
+    function bit core_best(int c, output int intid, output logic [7:0] config_byte, input bit sure_only = 0);
       intid = 0;
       config_byte = '0;
       if (!core_has_vpe[c])
         return 0;
-      return best_of(core_vpe[c], core_mask[c], core_groups[c], core_apr[c], intid, config_byte);
+      return best_of(core_vpe[c], core_mask[c], core_groups[c], core_apr[c], intid, config_byte, sure_only);
     endfunction
 
-    function bit any_enabled_pending(int vpe);
+    function bit any_enabled_pending(int vpe, bit sure_only = 0);
       for (int l = 0; l < LINES; l++)
         if (pending[vpe][l] != 0)
           for (int s = 0; s < 32; s++)
-            if (pending[vpe][l][s] && config_cached[vpe][l * 32 + s][0])
+            if (pending[vpe][l][s] && config_cached[vpe][l * 32 + s][0] && !(sure_only && unsure[vpe][l * 32 + s]))
               return 1;
       return 0;
+    endfunction
+
+    // The pins have shown whether an unsure vLPI stayed pending
+    function void settle(int vpe, int index, bit still_pending);
+      if (!unsure[vpe][index])
+        return;
+      unsure[vpe][index] = 0;
+      if (!still_pending)
+        clear_pending(vpe, index);
     endfunction
 
     // ---------------------------------------------------------------- pending bits
@@ -358,11 +394,16 @@ package vrd_model_pkg;
       index = intid - INTID_BASE;
       last_event[vpe] = now;
 
+      if (kind == EVT_SET || kind == EVT_CLEAR)
+        unsure[vpe][index] = 0;
       if (place[vpe] == AWAY) begin
+        owe_engine(vpe, kind, index);
         if (!table_entry[vpe].valid) begin
           range_drops++;
           return EVENT_DROPPED;
         end
+        if (kind == EVT_SET)
+          latest_set.delete(vpe * VLPIS + index);
         case (kind)
           EVT_SET: begin
             set_pending(vpe, index);
@@ -375,10 +416,27 @@ package vrd_model_pkg;
         return EVENT_MEMORY;
       end
 
+      begin
+        routed_event item;
+        item = new;
+        item.vpe = vpe;
+        item.kind = kind;
+        item.index = index;
+        item.accepted = now;
+        item.may_bypass = place[vpe] != RESIDENT;
+        // Before the start fence reaches the port, events of the incoming
+        // vPE go to the engine, and so do those of the outgoing one after it
+        if (item.may_bypass && port_vpe[place_core[vpe]] != vpe)
+          went_to_engine(item);
+        else
+          to_port[place_core[vpe]].push_back(item);
+        if (kind == EVT_SET)
+          latest_set[vpe * VLPIS + index] = item;
+      end
+
       case (kind)
         EVT_SET: begin
           set_pending(vpe, index);
-          set_accepted[vpe][index] = now;
           if (place[vpe] == LEAVING && now > switch_request_time[place_core[vpe]] + FENCE_WINDOW) begin
             doorbell_trigger(vpe, 1);
             doorbell_set_away[vpe] = 1;
@@ -410,17 +468,163 @@ package vrd_model_pkg;
       return EVENT_CORE;
     endfunction
 
+    // ---------------------------------------------------------------- event order
+
+    // The port has shown which way an acknowledge went that met this set
+    // before it reached the quad
+    function void set_decided(routed_event item, bit after_ack);
+      if (item.open_ack == NEVER || !latest_set.exists(item.vpe * VLPIS + item.index))
+        return;
+      if (latest_set[item.vpe * VLPIS + item.index] == item)
+        settle(item.vpe, item.index, after_ack);
+    endfunction
+
+    function void owe_engine(int vpe, int kind, int index);
+      int key;
+      key = (vpe * VLPIS + index) * 4 + kind;
+      if (engine_owed.exists(key))
+        engine_owed[key]++;
+      else
+        engine_owed[key] = 1;
+    endfunction
+
+    // Known to have gone to the engine before the engine's port showed it
+    function void went_to_engine(routed_event item);
+      item.bypassed = 1;
+      set_decided(item, 0);
+      owe_engine(item.vpe, item.kind, item.index);
+    endfunction
+
+    // Events at a quad's port come in the order the pin took them, less those
+    // that a switch sent to the engine. Every event of the switch still to
+    // come when the start fence arrives went to the engine, because the
+    // incoming vPE only takes the core's chain once it is loaded.
+    function string port_arrival(int c, int kind, int index, int stamp);
+      routed_event item;
+      if (kind == CHAIN_FENCE) begin
+        port_vpe[c] = core_vpe[c];
+        while (to_port[c].size() > 0) begin
+          item = to_port[c].pop_front();
+          if (!item.may_bypass)
+            return $sformatf("start fence arrived ahead of kind %0d INTID %0d of vPE %0d, accepted at cycle %0d",
+                             item.kind, INTID_BASE + item.index, item.vpe, item.accepted);
+          went_to_engine(item);
+        end
+        item = new;
+        item.vpe = -1;
+        item.kind = kind;
+        item.index = -1;
+        item.arrived = stamp;
+        in_queue[c].push_back(item);
+        return "";
+      end
+
+      while (to_port[c].size() > 0) begin
+        item = to_port[c].pop_front();
+        if (item.kind == kind && item.index == index) begin
+          item.arrived = stamp;
+          in_queue[c].push_back(item);
+          set_decided(item, 1);
+          return "";
+        end
+        if (!item.may_bypass)
+          return $sformatf("kind %0d INTID %0d arrived, the next event accepted for the core was kind %0d INTID %0d of vPE %0d at cycle %0d",
+                           kind, INTID_BASE + index, item.kind, INTID_BASE + item.index, item.vpe, item.accepted);
+        went_to_engine(item);
+      end
+      return $sformatf("kind %0d INTID %0d arrived with no event accepted for the core", kind, INTID_BASE + index);
+    endfunction
+
+    // The engine's port takes the events of vPEs away in the order they were
+    // accepted, and those of a switch that did not go to the core. An event
+    // of a vPE away that is still owed comes first.
+    function void engine_arrival(int vpe, int kind, int index);
+      int key;
+      key = (vpe * VLPIS + index) * 4 + kind;
+      if (engine_owed.exists(key) && engine_owed[key] > 0) begin
+        engine_owed[key]--;
+        return;
+      end
+      for (int c = 0; c < CORES; c++)
+        foreach (to_port[c][i])
+          if (to_port[c][i].may_bypass && to_port[c][i].vpe == vpe && to_port[c][i].kind == kind && to_port[c][i].index == index) begin
+            to_port[c][i].bypassed = 1;
+            set_decided(to_port[c][i], 0);
+            to_port[c].delete(i);
+            return;
+          end
+    endfunction
+
+    function string port_credit(int c, int stamp);
+      routed_event item;
+      if (in_queue[c].size() == 0)
+        return "credit with no event in the queue";
+      item = in_queue[c].pop_front();
+      item.taken = stamp;
+      return "";
+    endfunction
+
+    // Order of an acknowledge against the last set pending of its vLPI. One
+    // that reached the quad in the cycle of the acknowledge or later lands
+    // after it, and one credited long enough before is on the line. A set of
+    // a switch that has not reached the port yet may have gone to the engine,
+    // so the port decides it later.
+    function ack_order_e ack_order(int vpe, int index);
+      routed_event item;
+      if (!latest_set.exists(vpe * VLPIS + index))
+        return ACK_AFTER_SET;
+      item = latest_set[vpe * VLPIS + index];
+      if (item.bypassed)
+        return ACK_AFTER_SET;
+      if (item.taken != NEVER && item.taken <= now - LINE_WINDOW)
+        return ACK_AFTER_SET;
+      if (item.arrived != NEVER)
+        return item.arrived >= now ? ACK_BEFORE_SET : ACK_ORDER_OPEN;
+      if (!item.may_bypass)
+        return ACK_BEFORE_SET;
+      item.open_ack = now;
+      return ACK_ORDER_OPEN;
+    endfunction
+
+    // An unsure vLPI is offered again only after its set reached the quad
+    function string early_offer(int vpe, int index, int shown);
+      routed_event item;
+      if (!unsure[vpe][index] || !latest_set.exists(vpe * VLPIS + index))
+        return "";
+      item = latest_set[vpe * VLPIS + index];
+      if (item.arrived == NEVER || item.arrived >= shown)
+        return $sformatf("offered again after its acknowledge at cycle %0d, before the set pending accepted at cycle %0d reached the quad",
+                         acked[vpe][index], item.accepted);
+      return "";
+    endfunction
+
+    function void drop_routes();
+      latest_set.delete();
+      engine_owed.delete();
+      for (int c = 0; c < CORES; c++) begin
+        to_port[c].delete();
+        in_queue[c].delete();
+        port_vpe[c] = -1;
+      end
+    endfunction
+
     // ---------------------------------------------------------------- requests
 
     function void apply_ack(int c, int intid);
       int vpe;
       int index;
+      ack_order_e order;
       if (!core_has_vpe[c] || intid < INTID_BASE || intid >= INTID_BASE + VLPIS)
         return;
       vpe = core_vpe[c];
       index = intid - INTID_BASE;
-      if (now - set_accepted[vpe][index] > ACK_RACE_WINDOW)
-        clear_pending(vpe, index);
+      order = ack_order(vpe, index);
+      ack_orders[order]++;
+      case (order)
+        ACK_AFTER_SET: clear_pending(vpe, index);
+        ACK_ORDER_OPEN: if (is_pending(vpe, index)) unsure[vpe][index] = 1;
+        default: ;
+      endcase
       core_apr[c][config_cached[vpe][index][7:4]] = 1'b1;
       acked[vpe][index] = now;
       history_push(c);
@@ -454,7 +658,7 @@ package vrd_model_pkg;
         old = core_vpe[c];
         place[old] = LEAVING;
         // The clean reports any pending, enabled vLPI, whatever the mirror
-        if (table_entry[old].doorbell_enable && doorbell_sent[old] == SENT_CLEAR && any_enabled_pending(old)) begin
+        if (table_entry[old].doorbell_enable && doorbell_sent[old] == SENT_CLEAR && any_enabled_pending(old, 1)) begin
           if (!doorbell_must[old]) begin
             doorbell_must[old] = 1;
             doorbell_must_time[old] = now;
@@ -556,6 +760,8 @@ package vrd_model_pkg;
         return (acked[vpe][index] + 3 > shown - EVENT_WINDOW) ?
                $sformatf("not pending again since its acknowledge at cycle %0d", acked[vpe][index]) :
                "not pending";
+      if (early_offer(vpe, index, shown) != "")
+        return early_offer(vpe, index, shown);
       if (!mirror_allowed_since(c, shown - MIRROR_WINDOW, cfg))
         return $sformatf("not eligible: enable %0d group %0d priority %0d against mask %0d groups %02b APR %04h",
                          cfg[0], cfg[1], cfg[7:3], core_mask[c], core_groups[c], core_apr[c]);
@@ -637,6 +843,11 @@ package vrd_model_pkg;
         logic [255:0] expected;
         seen = memory_read(area_address(vpe) + longint'(AREA_PENDING) + b * 32);
         expected = pending_beat(vpe, b);
+        for (int i = 0; i < 256; i++)
+          if (unsure[vpe][b * 256 + i]) begin
+            settle(vpe, b * 256 + i, seen[i]);
+            expected[i] = seen[i];
+          end
         if (seen != expected) begin
           for (int i = 0; i < 256; i++)
             if (seen[i] != expected[i])
@@ -662,6 +873,8 @@ package vrd_model_pkg;
               for (int s = 0; s < 32; s++)
                 if (previous[s] && !word[l * 32 + s])
                   pending_fell[v][(b * 8 + l) * 32 + s] = now;
+              for (int s = 0; s < 32; s++)
+                unsure[v][(b * 8 + l) * 32 + s] = 0;
             end
           end
         end
@@ -670,6 +883,7 @@ package vrd_model_pkg;
       end
       for (int v = 0; v < VPES; v++)
         write_entry(v, '0);
+      drop_routes();
       for (int c = 0; c < CORES; c++) begin
         core_has_vpe[c] = 0;
         core_vpe[c] = -1;

@@ -45,6 +45,7 @@ module vrd_tb_memory
     int beats;
     int ready;
     bit error;
+    bit every_beat;
     logic [255:0] data [$];
   endclass
 
@@ -83,6 +84,8 @@ module vrd_tb_memory
   outstanding_t outstanding [$];
   bit response_driven;
   response_t response_now;
+  logic [1:0] seen_rresp = '0;
+  logic [1:0] seen_bresp = '0;
 
   // Pins as the last rising edge took them
   logic seen_arvalid = 0;
@@ -282,6 +285,25 @@ module vrd_tb_memory
     return choices[random_range(0, choices.size() - 1)];
   endfunction
 
+  // Beats and responses that are due, for a test that holds them back
+  function automatic int beats_due();
+    int count;
+    count = 0;
+    foreach (reads[i])
+      if (reads[i].ready <= now + 1)
+        count += reads[i].beats;
+    return count;
+  endfunction
+
+  function automatic int responses_due();
+    int count;
+    count = 0;
+    foreach (responses[i])
+      if (responses[i].ready <= now + 1)
+        count++;
+    return count;
+  endfunction
+
   function automatic void forget_everything();
     foreach (pending_writes_open[v])
       pending_writes_open[v] = 0;
@@ -317,13 +339,15 @@ module vrd_tb_memory
       if (seen_wvalid && seen_wready)
         write_beats.push_back('{seen_wdata, seen_wstrb, seen_wlast});
       if (seen_rvalid && seen_rready) begin
-        if (current.error && current_beat == current.beats - 1)
+        if (seen_rresp != 2'd0)
           model.axi_errors++;
         current_beat++;
         if (current_beat == current.beats)
           current = null;
       end
       if (seen_bvalid && seen_bready) begin
+        if (seen_bresp != 2'd0)
+          model.axi_errors++;
         foreach (outstanding[i])
           if (outstanding[i].id == response_now.id) begin
             if (outstanding[i].pending_vpe >= 0)
@@ -334,6 +358,18 @@ module vrd_tb_memory
         response_driven = 0;
       end
       apply_writes();
+
+      // Error responses on R and B in the same cycle
+      if (seen_rvalid && seen_rready && seen_rresp != 2'd0 && seen_bvalid && seen_bready && seen_bresp != 2'd0) begin
+        error_pair_run++;
+        if (error_pair_run > error_pair_longest)
+          error_pair_longest = error_pair_run;
+      end
+      else
+        error_pair_run = 0;
+      memory_reads_waiting = beats_due();
+      memory_responses_waiting = responses_due();
+
       if (axi_arvalid || axi_awvalid || axi_wvalid || current != null || response_driven ||
           reads.size() > 0 || writes.size() > 0 || write_beats.size() > 0 || responses.size() > 0)
         memory_last_active = now;
@@ -344,6 +380,7 @@ module vrd_tb_memory
         pick = pick_read();
         if (pick >= 0) begin
           current = reads[pick];
+          current.every_beat = memory_errors;
           reads.delete(pick);
           current_beat = 0;
         end
@@ -354,23 +391,25 @@ module vrd_tb_memory
         axi_rid <= current.id[3:0];
         axi_rdata <= current.data[current_beat];
         axi_rlast <= current_beat == current.beats - 1;
-        axi_rresp <= (current.error && current_beat == current.beats - 1) ? 2'd2 : 2'd0;
+        seen_rresp = (current.every_beat || current.error && current_beat == current.beats - 1) ? 2'd2 : 2'd0;
+        axi_rresp <= seen_rresp;
       end
 
       // Write responses
-      if (!response_driven) begin
+      if (!response_driven && !responses_held) begin
         int pick;
         pick = pick_response();
         if (pick >= 0) begin
           response_now = responses[pick];
           responses.delete(pick);
           response_driven = 1;
+          seen_bresp = memory_errors ? 2'd3 : 2'd0;
         end
       end
       next_bvalid = response_driven;
       axi_bvalid <= next_bvalid;
       axi_bid <= response_now.id[3:0];
-      axi_bresp <= 2'd0;
+      axi_bresp <= seen_bresp;
 
       // AXI lets a slave wait for valid before it raises ready, and a master
       // that waits for ready first deadlocks against such a slave

@@ -24,6 +24,12 @@ package vrd_tb_pkg;
   int pending_writes_open [VPES] = '{default: 0};
   int mesh_ready_time = NEVER;
   bit poisoned [VPES] = '{default: 0};
+  bit memory_errors = 0;
+  bit responses_held = 0;
+  int memory_reads_waiting = 0;
+  int memory_responses_waiting = 0;
+  int error_pair_run = 0;
+  int error_pair_longest = 0;
   int doorbell_ready_mode = 1;
 
   // Random numbers: xorshift, so a run does not depend on the simulator's seed

@@ -948,14 +948,25 @@ package vrd_tb_test_pkg;
       for (int c = 12; c < CORES; c++)
         core_ready_mode[c] = 0;
 
-      // One core at one event per four cycles
+      // One core at one event per four cycles. A background switch can
+      // leave core 6 without a vPE, and then no event would be sent to it.
       traffic_switches = 0;
       wait_cores_settled(6000);
+      if (!model.core_has_vpe[6])
+        foreach (switch_pool[i])
+          if (model.place[switch_pool[i]] == AWAY) begin
+            make_resident(6, switch_pool[i]);
+            break;
+          end
       traffic_rate_core = 6;
       traffic_slot = 0;
       tag_times[TAG_RATE].delete();
-      while (tag_times[TAG_RATE].size() < 160)
+      start = now;
+      while (tag_times[TAG_RATE].size() < 160) begin
         step();
+        if (now - start > 4000)
+          fail($sformatf("%0d events for core 6 at the rate limit in %0d cycles, expected 160", tag_times[TAG_RATE].size(), now - start));
+      end
       traffic_rate_core = -1;
 
       // Sustained events for vPEs that are not resident
@@ -1590,8 +1601,66 @@ package vrd_tb_test_pkg;
       for (int c = 0; c < 8; c++)
         command(c, COMMAND_MASK, 31, 3);
       step(100);
+      acknowledge_races();
       finish_checks(1);
       pass();
+    endtask
+
+    // A set pending of the standing offer taken at the pin a few cycles
+    // before its acknowledge may reach the line before or after it. The
+    // scoreboard takes the order from the quad's port where it can, and the
+    // pins show the rest. A set taken with the acknowledge lands after it, so
+    // the vLPI is offered again after the end of interrupt, and one taken 40
+    // cycles earlier is on the line and is cleared.
+    task acknowledge_race(int c, int lead);
+      int index;
+      int intid;
+      do
+        index = random_range(0, VLPIS - 2);
+      while (!quiet_vlpi(c, index));
+      intid = INTID_BASE + index;
+      event_now(EVT_CONFIGURE, c, intid, config_of(0, 0, 1));
+      event_now(EVT_SET, c, intid, 0);
+      expect_standing(c, intid, 60, $sformatf("INTID %0d before the race", intid));
+
+      send_event(EVT_SET, c, intid, 0);
+      step(lead);
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_events_sent();
+      wait_core_idle(c, 60);
+      if (lead == 0)
+        expect_standing(c, intid, 60, $sformatf("INTID %0d set pending with its acknowledge", intid));
+      step(60);
+      if (lead >= 40 && standing[c] && standing_intid[c] == intid)
+        fail($sformatf("core %0d: INTID %0d offered again after its acknowledge, its last set pending was taken %0d cycles before it",
+                       c, intid, lead));
+
+      if (standing[c] && standing_intid[c] == intid) begin
+        command(c, COMMAND_ACK, -1);
+        command(c, COMMAND_END);
+        wait_core_idle(c, 60);
+        step(20);
+      end
+    endtask
+
+    task acknowledge_races();
+      int race_cores [4] = '{0, 1, 4, 5};
+      foreach (race_cores[k]) begin
+        int c;
+        c = race_cores[k];
+        for (int index = 0; index < VLPIS; index++)
+          if (model.is_pending(c, index))
+            send_event(EVT_CLEAR, c, INTID_BASE + index, 0);
+        wait_events_sent();
+        expect_nothing_standing(c, 60, "vLPIs cleared before the races");
+        step(20);
+        for (int lead = 0; lead <= 5; lead++)
+          acknowledge_race(c, lead);
+        acknowledge_race(c, 40);
+      end
+      $display("FIGURE acknowledge_orders after %0d before %0d open %0d", model.ack_orders[ACK_AFTER_SET],
+               model.ack_orders[ACK_BEFORE_SET], model.ack_orders[ACK_ORDER_OPEN]);
     endtask
 
     task test_switch_context();
@@ -2127,10 +2196,58 @@ package vrd_tb_test_pkg;
       traffic_away_percent = 10;
       step(800);
       doorbell_ready_mode = 1;
-      finish_checks(0);
+      stop_traffic();
       memory_ready_after_valid = 0;
+      error_responses();
+      finish_checks(0);
       $display("FIGURE nonresident_rate_pct %0d", 100 * away_accepted / 1000);
       pass();
+    endtask
+
+    // Read beats come back SLVERR and write responses DECERR. The memory
+    // holds the write responses of eight merges and of the clean of vPE 0,
+    // and the read data of the switch of core 0 to vPE 19, then lets both go
+    // at once, so that R and B errors meet in the same cycles. The old
+    // engine counted one error a cycle from a backlog that saturated at 7,
+    // and lost some after eight such cycles.
+    task error_responses();
+      int start;
+      wait_memory_quiet();
+      check_registers();
+      memory_errors = 1;
+      responses_held = 1;
+      for (int v = 4; v < 12; v++)
+        send_event(EVT_SET, v, INTID_BASE + 256 * (v % 4) + v, 0);
+      wait_events_sent();
+      start = now;
+      while (memory_responses_waiting < 8) begin
+        step();
+        if (now - start > 2000)
+          fail($sformatf("error phase: %0d write responses waiting after %0d cycles, expected 8", memory_responses_waiting, now - start));
+      end
+
+      reads_held_since = now;
+      switch_core(0, 19, 1);
+      start = now;
+      while (memory_responses_waiting < 12 || memory_reads_waiting < 12) begin
+        step();
+        if (now - start > 2000)
+          fail($sformatf("error phase: %0d write responses and %0d read beats waiting after %0d cycles, expected 12 of each",
+                         memory_responses_waiting, memory_reads_waiting, now - start));
+      end
+      $display("error phase: %0d write responses and %0d read beats released together", memory_responses_waiting, memory_reads_waiting);
+      error_pair_longest = 0;
+      responses_held = 0;
+      reads_held_since = NEVER;
+      wait_switch(0);
+      wait_memory_quiet();
+      memory_errors = 0;
+
+      $display("FIGURE axi_error_pair_cycles %0d", error_pair_longest);
+      if (error_pair_longest < 10)
+        fail($sformatf("error phase: R and B errors met in %0d cycles in a row, expected at least 10", error_pair_longest));
+      $display("FIGURE axi_errors %0d", model.axi_errors);
+      ring_expect(REG_AXI_ERRORS, model.axi_errors, '1, "AXI_ERRORS after R and B errors together");
     endtask
 
     task test_core_rate();

@@ -109,25 +109,21 @@ Weak points found and not yet closed:
   The ECO stage (`flow/eco.tcl`) mends both on a routed block, but the
   router after it runs at the pace of a full route, so it is not in the
   chain to GDS; port buffers belong in the partitions' floorplans.
-- The engine's AXI error backlog is 3 bits and saturates at 7, so error
-  responses on R and B in the same cycle for more than seven cycles would
-  go uncounted in `AXI_ERRORS`, which must count every one. Found by
-  reading the RTL; no test shows it yet (the bench's memory never returns
-  a B error). Its RTL change is due before the freeze.
-- A design fault in the quad core, found by `switch_context` under
-  `+verilator+seed+2` (gatesim's second random start reorders the bench
-  traffic; the RTL fails the same way). An event take reads
-  `staged_on_row_q`, which was registered before an earlier take moved the
-  row buffer to another line, so it compares slots of two lines and 8563
-  replaced the better 8217 as held candidate; and `pending_decide` has no
-  crossed-acknowledge guard, so it offered 8563 again before its crossed
-  acknowledge was applied. Both break the interface's Priority context and
-  Offer rules. The RTL fix is due before the freeze. Traffic seeds 6 to 15
-  pass; a sweep of seeds 16 to 120 found five more runs with an offer 10 to
-  12 cycles after an acknowledge (against 9; one traced, the acknowledge
-  behind a crossed acknowledge below) and one bench limit (the model's
-  acknowledge race window of 2 cycles is narrower than the event path the
-  interface allows).
+- The quad core's event take and pending decision were fixed before the
+  freeze. A take compared the best vLPI with the held candidate by a flag
+  registered when the event was staged, which an earlier take could leave
+  stale by moving the row buffer, and a pending decision had no
+  crossed-acknowledge guard, so at random start 2 of `switch_context`
+  INTID 8563 replaced the better 8217 and was offered again 3 cycles after
+  its acknowledge. The take now compares the row buffer's line in its own
+  cycle, and the pending decision waits for a crossed acknowledge. Random
+  starts 1 to 20 of `workload`, `switch_context`, `switch_race` and
+  `redecide` pass (80 runs, `make bench-seeds SEED_KIND=start`).
+- The engine's AXI error count is no longer held in a 3-bit backlog that
+  saturated at 7 (35e4bdc): it passes 0 to 2 error responses a cycle to the
+  top's counter. The `backpressure` run ends with 12 cycles of SLVERR on R
+  and DECERR on B together and reads `AXI_ERRORS` over the ring: 56 of 56
+  counted, where the RTL of 35e4bdc~1 counts 51 and fails.
 - The quad's mutant draw stays under its bar (25 of 30): the five
   survivors left change nothing at the pins as far as probes showed (run
   record `mutants-survivors`), and the engine keeps three such survivors.
@@ -139,9 +135,23 @@ Weak points found and not yet closed:
   seed 6 (`reset_ring`), and the pipeline allows about 12 for a core alone by
   reasoning. A fix needs a second APR set port and a way for an acknowledge
   to void a scan in flight.
-- The bench's traffic runs under one seed in CI. A sweep of traffic seeds 2
-  to 8 over `backpressure`, `workload` and `core_rate` passes; the other runs
-  were last swept before the second review's bench changes.
+- The bench's traffic runs under one seed in CI. `make bench-seeds` runs
+  chosen runs over a range of traffic seeds or random starts. At 52344c8,
+  traffic seeds 1 to 60 of `workload`, `switch_context`, `switch_race` and
+  `redecide` fail 2 of 240 runs, both `switch_context` (seeds 19 and 43)
+  with an offer 10 cycles after an acknowledge that came one cycle behind
+  an acknowledge of a crossed offer (the case above); random starts 1 to
+  20 pass all 80.
+- The bench model takes the order of a set pending and an acknowledge of
+  the same vLPI from the quad's event port and credits: a set that reached
+  the quad no earlier than the acknowledge lands after it, one credited at
+  least 2 cycles before it is on the line, and any other is left unsure
+  until an offer, a quiet core or the memory image settles it. The 2-cycle
+  margin is read from the core's read-modify-write (read in one cycle,
+  write in the next) behind a registered credit; the interface does not
+  state it. `redecide` races sets 0 to 5 and 40 cycles ahead of an
+  acknowledge on four cores (at seed 1: 307 after, 10 before, 10 unsure,
+  all settled by the pins).
 - The Murphi pipeline model no longer finds a counterexample for two of its
   rule variants (`SELECT_CHECKS_SUMMARY`, `NO_OFFER_IN_SWITCH`), because the
   per-group keys and the low `cpu_req_ready` make those rules redundant in
