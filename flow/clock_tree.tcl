@@ -152,6 +152,35 @@ foreach {iterm net} $sram_clocks {
   utl::info FLW 415 "[[$iterm getInst] getName] clock on [$tap getName]"
 }
 
+# A buffer beside each SRAM clock pin that lies far from its tap's driver.
+# The pin takes 25 fF at the end of the wire, and at commit 5d98c26 the
+# engine's table SRAM, 150 um from the root of its register tree, was
+# clocked 174 ps behind that root after global route, so hold repair at
+# its inputs gave up at -24 ps. Beyond 40 um the wire costs more than a
+# BUFx12.
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set near_pin 0
+foreach {iterm net} $sram_clocks {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set driver_box [[$driver getInst] getBBox]
+  set distance [expr {(abs([$pin_box xMin] - [$driver_box xMin]) + abs([$pin_box yMin] - [$driver_box yMin])) / double($microns)}]
+  if {$distance <= 40} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/clk] \
+    -location [list [expr {[$pin_box xMin] / double($microns)}] [expr {[$pin_box yMin] / double($microns)}]] \
+    -buffer_name sram_clock_$near_pin -net_name sram_clock_net_$near_pin
+  [$iterm getNet] setSigType CLOCK
+  utl::info FLW 421 [format "%s: a %s beside its clock pin, %.1f um from %s" \
+    $name $buffer $distance [[$driver getInst] getName]]
+  incr near_pin
+}
+
 # Timing with the tree
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/constraints.tcl
@@ -315,7 +344,6 @@ proc sram_sides {name} {
 }
 
 set block [ord::get_db_block]
-set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 set skewed 0
 foreach inst [$block getInsts] {
