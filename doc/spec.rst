@@ -315,6 +315,21 @@ tree, and its offer is at the pin in cycle 6 + 3 = 9, which meets the 9-cycle
 bound with no cycle to spare. The tree takes one core a cycle, so at one
 acknowledge per four cycles per core it is fully used in that worst case.
 
+An acknowledge of the standing offer can follow an acknowledge of an older
+offer (one that crossed a newer offer) by a few cycles. The crossed
+acknowledge reaches the lines through a read-modify-write, and the standing
+one waits only for that write. It is applied in the write's summary stage,
+and the one scan it asks for covers both acknowledges. When the crossed
+acknowledge's rescan, or any other scan of the core, is already in its tree
+or read cycle, the acknowledge is applied in that scan's select cycle
+instead. The row buffer then takes the acknowledged row rather than the
+selected one, and the pick behind it is dropped with no rescan of its own.
+With the port otherwise free the acknowledge is applied at most two cycles
+after it reaches the link register, so a core alone has its offer at the pin
+in cycle 8. Each other core that takes the grant ahead of it adds a cycle, so
+the 9-cycle bound is derived for this case only with one such core. The bench
+found no later offer over traffic seeds 1 to 60 and random starts 1 to 20.
+
 An event whose write lands during a scan's tree or read cycle leaves its new
 summary in a register, and the select compares it with the tree's choice (by
 priority, then line). When it is as good or better, it is taken without a

@@ -200,12 +200,16 @@ module vrd_quad_core
   assign read_stage = read_now | none_now;
   assign scan_busy = tree_now | read_stage | select_now | pick_now;
   assign held_known = ~rescan_q & ~scan_busy & ~staged_ack_q;
-  assign ack_busy = modify_valid_q | tree_now | read_stage | select_now | staged_event_q;
+  assign ack_busy = modify_valid_q | tree_now | read_stage | (staged_event_q & ~staged_ack_q);
   assign cross_pending = cross_valid_q | (modify_valid_q & modify_ack_q);
 
-  // Request processing. An acknowledge waits while the stage or the scan's
-  // tree, read or select owns the row. The tree may already have chosen the
-  // acknowledged line, whose SRAM copy is only written back later. Every
+  // Request processing. An acknowledge waits while the stage, the scan's
+  // tree or read, or an event's summary stage owns the row. The tree may
+  // already have chosen the acknowledged line, whose SRAM copy is only
+  // written back later. The summary stage of a crossed acknowledge does not
+  // hold it, so one scan covers both acknowledges. An acknowledge in the
+  // select cycle takes the row buffer from the select, and the pick behind
+  // it is dropped, since the acknowledge asks for a scan of its own. Every
   // request waits behind a crossed acknowledge until its read-modify-write
   // has set the APR bit, which keeps the mirror in request order.
   logic ack_drop;
@@ -784,6 +788,7 @@ module vrd_quad_core
   logic pick_take;
   logic pick_empty;
   logic pick_rescan;
+  logic ack_select_q;
   logic [5:0] pick_candidate_line;
   logic request_decide;
   logic pending_decide;
@@ -801,6 +806,16 @@ module vrd_quad_core
   logic decision_done;
   logic none_left;
 
+  // A pick behind an acknowledge applied in its select cycle is dropped by
+  // ack_applied_q. It needs no rescan, because the acknowledge has asked for
+  // a scan of its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ack_select_q <= 1'b0;
+    else
+      ack_select_q <= ack_fast & select_now;
+  end
+
   // A pick that meets an acknowledge not yet written to the lines may still
   // see its vLPI pending, so it is dropped and the core scans again
   assign pick_candidate_line = race_wins_q ? (race_first_q ? first_line_q : best_line_q) : pick_line;
@@ -808,7 +823,7 @@ module vrd_quad_core
   assign pick_ok = pick_now & ~void_q & ~group_change & ~pick_hazard & ~ack_applied_q;
   assign pick_take = pick_ok & (race_wins_q | pick_match);
   assign pick_empty = pick_ok & ~race_wins_q & ~pick_found;
-  assign pick_rescan = pick_now & ~pick_take & ~pick_empty;
+  assign pick_rescan = pick_now & ~pick_take & ~pick_empty & ~ack_select_q;
   assign request_decide = ((eoi_do | (mask_do & ~group_change)) & held_known) | residency_do;
   // A pending decision also waits for a crossed acknowledge to be applied,
   // since the held candidate can be the vLPI that it clears
@@ -860,12 +875,14 @@ module vrd_quad_core
   // takes the offer from another line moves the row buffer to its line from
   // the summary stage, or from the modify unit when an event on that line
   // is written in the same cycle.
+  logic select_load;
   logic row_load;
   logic row_from_staged;
   logic row_clk;
 
-  assign row_load = (select_now & (race_wins ? ~first_better : select_found)) | ack_fast | (modify_on_row & modify_now) | (event_take & ~best_on_row);
-  assign row_from_staged = (select_now & race_wins) | (event_take & ~best_on_row & ~(modify_now & (modify_line_q == best_line_q)));
+  assign select_load = select_now & ~ack_fast;
+  assign row_load = (select_load & (race_wins ? ~first_better : select_found)) | ack_fast | (modify_on_row & modify_now) | (event_take & ~best_on_row);
+  assign row_from_staged = (select_load & race_wins) | (event_take & ~best_on_row & ~(modify_now & (modify_line_q == best_line_q)));
 
   vrd_clock_gate u_row_gate (
     .clk(clk),
@@ -888,12 +905,12 @@ module vrd_quad_core
     end else begin
       if (fence_pop) begin
         row_valid_q <= 1'b0;
-      end else if (select_now & race_wins) begin
+      end else if (select_load & race_wins) begin
         if (~first_better) begin
           row_valid_q <= 1'b1;
           row_line_q <= best_line_q;
         end
-      end else if (select_now & select_found) begin
+      end else if (select_load & select_found) begin
         row_valid_q <= 1'b1;
         row_line_q <= select_line;
       end else if (event_take & ~best_on_row) begin

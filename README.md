@@ -130,18 +130,32 @@ Weak points found and not yet closed:
 - Repair is slow on the quad: its setup repair after the tree gave 3 ps in
   27 minutes before it was bounded, and its hold repair took about an hour.
 - An acknowledge that follows an acknowledge of an older offer (one that
-  crossed a newer offer) by a few cycles can wait behind that one's write and
-  rescan. The bench measured 10 cycles from acknowledge to offer at traffic
-  seed 6 (`reset_ring`), and the pipeline allows about 12 for a core alone by
-  reasoning. A fix needs a second APR set port and a way for an acknowledge
-  to void a scan in flight.
+  crossed a newer offer) by a few cycles waited behind that one's write and
+  rescan, and its offer came 10 cycles after it (`switch_context` at traffic
+  seeds 19 and 43). It is now applied in the crossed write's summary stage,
+  or in the select cycle of a scan in flight, whose pick is then dropped, so
+  one scan covers both. `make bench` and the sweeps of traffic seeds 1 to 60
+  and random starts 1 to 20 pass. By reasoning a core alone has its offer 8
+  cycles after such an acknowledge, but with three other cores taking the
+  grant first it can take 11, which no run has shown. An acknowledge still
+  waits through the summary stage of an ordinary event: without that wait
+  `workload` at traffic seed 40 lost a pending bit, for a reason not yet
+  traced.
 - The bench's traffic runs under one seed in CI. `make bench-seeds` runs
   chosen runs over a range of traffic seeds or random starts. At 52344c8,
   traffic seeds 1 to 60 of `workload`, `switch_context`, `switch_race` and
   `redecide` fail 2 of 240 runs, both `switch_context` (seeds 19 and 43)
   with an offer 10 cycles after an acknowledge that came one cycle behind
   an acknowledge of a crossed offer (the case above); random starts 1 to
-  20 pass all 80.
+  20 pass all 80. With the fix above all 240 and all 80 pass. Traffic
+  seeds 61 to 180 fail 6 of 480 runs on 52344c8 (five offers 10 or 11
+  cycles after an acknowledge, and `workload` at seed 135 with an AXI
+  write issued while a write to the same address under another ID was
+  outstanding) and 2 of 480 with the fix (`workload` 162 and
+  `switch_context` 105, offers 10 cycles after an acknowledge with other
+  cores of the quad acknowledging within 3 cycles); random starts 21 to 50
+  pass all 120 with the fix. The bench's traffic follows the offers, so a
+  seed's run differs between the two RTLs.
 - The bench model takes the order of a set pending and an acknowledge of
   the same vLPI from the quad's event port and credits: a set that reached
   the quad no earlier than the acknowledge lands after it, one credited at
