@@ -79,6 +79,12 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
 set removed 0
 foreach inst [$block getInsts] {
   if {![dict exists $keep [$inst getName]]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
     incr removed
   }
