@@ -36,18 +36,24 @@ the router's timing-driven mode off, at -767.7 ps setup through detours
 beside the engine's line pins, and its detailed route had not ended at
 this commit, so it has no GDS or sign-off yet (run record
 `route-engine-spread`). Nothing is signed
-off. Two RTL changes are due before the RTL freeze, whose outlines are derived
-in `doc/spec.rst`: a fault in the quad core's event take and decision
-found by a failing bench run, and the engine's AXI error backlog.
+off. The RTL changes that the first pass called for have been made: the
+engine's AXI error count (35e4bdc), the quad core's event take and pending
+decision (52344c8) and an acknowledge behind a crossed acknowledge
+(19531db). A wider bench sweep then found an AXI write issued while a
+write of the same beat under another ID was outstanding (one run of 480,
+on 52344c8), which is being traced, so the RTL freeze, whose outlines are
+derived in `doc/spec.rst`, is not yet declared. The partitions are being
+rebuilt from these sources, and the figures below name the commits of the
+runs that made them.
 
 | Item | State |
 |---|---|
 | Specification, interfaces, review table, model notes | written (`doc/`), with the six second-review cases settled |
-| RTL of all three levels, `LINES` = 32 | complete; no change since c47aab0 |
-| Testbench and reference model | 12 runs, about 31 s in all, every run passes under signoff's seed; directed checks for the partitions' surviving mutants (run record `mutants-survivors`) |
+| RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the three fixes above (35e4bdc, 52344c8, 19531db) |
+| Testbench and reference model | 12 runs, every run passes under signoff's seed (19531db); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races, `make bench-seeds` for sweeps (see below) |
 | Mutants (signoff) | pass at the top: 93.3% of the drawn mutants caught (bar 85%), 75% in control logic (bar 70%), in CI; engine 30 of 30 and 17 of 20 with the new bench; quad 25 of 30 (83.3%, under its 85% bar, five survivors that the pins don't show) and 16 of 20 |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
-| Netlist simulation (signoff gatesim) | quad: 24 of 24 on its synthesised and routed netlists (bench of 00566b6); engine: 22 of 24, `switch_context` fails from random start 2 on both netlists, as the RTL does under that seed, from a fault in the quad core (see below) |
+| Netlist simulation (signoff gatesim) | quad: 24 of 24 on its synthesised and routed netlists (bench of 00566b6); engine: 22 of 24, `switch_context` failed from random start 2 on both netlists, as the RTL did under that seed, from the quad core fault fixed at 52344c8; not run again since |
 | Murphi models (`make model`) | both pass (switch 215 s, pipeline 100 s); 19 of 21 rule variants give a counterexample, two no longer do |
 | Outlines | quad 220.32 x 129.6 um and engine 114.912 x 123.12 um, sized for the placed netlists; die 595.104 x 281.472 um (2.11:1) with the west strip doubled for the AXI bus (3fc92ff) |
 | Placement | both partitions at 02ff377 within their utilization targets (49.5% and 51.6%); the engine again at ee90855 with its pins spread and its scan enable buffered, 52.4% against 52% |
@@ -58,7 +64,7 @@ found by a failing bench run, and the engine's AXI error backlog.
 | ECO stage | `flow/eco.tcl`: port buffers, scan enable tree and repair on a routed block work, but the router after it goes at the pace of a full route (about six hours on the quad), so it is outside the chain to GDS |
 | Sign-off | engine (routed at ee90855, 25 min): FAIL, 20 passed, gatesim failed, six checks open; quad (first routed database, 92 min): FAIL, 17 passed (run record `quad-signoff-first`); see `signoff/pending` |
 | Top level | on the globally routed views: placed +1.3 ps (ideal); tree -219 ps setup, -67.5 ps hold, 2,647 hold buffers; global route with no overflow at 20% only with the timing-driven mode off (the incremental route stalled twice), -767.7 ps setup and -104.4 ps hold, 17,489 cells: 322 g-cells were over at x = 120 to 140 um, y = 60 to 80 um, where the engine's 256 line pins leave 38 um of its east edge; detailed route running at this commit (run record `route-engine-spread`) |
-| Open | the quad core's event-take fault and the AXI error backlog (RTL); top route, GDS and sign-off; engine line pins spread over its east edge; port buffers in the partitions' floorplans; the quad placed again; flat timing; RTL freeze; final revision |
+| Open | the AXI write order fault of one sweep run (RTL); the partitions rebuilt on the fixed RTL with port buffers and spread pins (running); top route, GDS and sign-off; flat timing; RTL freeze; final revision |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench's
 one open goal is the switch time with a merge write of the incoming vPE's
@@ -195,8 +201,8 @@ b71b6f2 (run record `mutants-survivors`); the physical figures are from
 02ff377 and the commits named above (run records `outline-placed` and
 `partitions-02ff377`), the routed engine's and both partitions' sign-off
 runs from run records `route-engine-spread` and `quad-signoff-first`, and
-the project's own checks from `make -k checks` at c782a0d. No RTL has
-changed since c47aab0.
+the project's own checks from `make -k checks` at c782a0d. The RTL has
+changed since c47aab0 only as listed above.
 
 ## Targets and measured results
 
