@@ -16,7 +16,21 @@ foreach cell $::env(FILL_CELLS) {
 }
 filler_placement $fillers
 check_placement
+
+# Supply pins
+# global_connect skips cells marked do not touch (ODB-0383), such as the
+# port buffers, so their marks are lifted around it.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 source $::env(PROJECT_DIR)/flow/check_supply.tcl
 
 # The database and DEF are written before extraction, which drops the

@@ -22,6 +22,7 @@ proc insert_port_buffers {} {
   set port_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set core [$block getCoreArea]
   set added 0
+  set kept {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set name [$bterm getName]
@@ -62,9 +63,15 @@ proc insert_port_buffers {} {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_cell getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend kept $base
+    incr added
+  }
+
+  # Supplies first, since global_connect skips cells marked do not touch
+  global_connect
+  foreach base $kept {
     set_dont_touch [get_cells port_buffer_$base]
     set_dont_touch [get_nets port_net_$base]
-    incr added
   }
   utl::info FLW 441 "$added port buffers"
 }
