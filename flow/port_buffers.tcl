@@ -4,9 +4,9 @@
 # drives gets one behind that cell, placed at the port. Clock ports are left
 # alone, since their loads are the tree's, and so are the chain ports, which
 # scan stitching buffers. The buffers are kept from removal by repair, which
-# took the synthesised buffers off six engine inputs. Their port nets are
-# kept too: hold repair otherwise tries to buffer an input port whose only
-# load is untouchable, and stops with RSZ-3009.
+# took the synthesised buffers off six engine inputs. The nets between
+# buffer and port are kept too: hold repair otherwise tries to buffer an
+# input port whose only load is untouchable, and stops with RSZ-3009.
 proc is_port_buffer_load {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -46,32 +46,35 @@ proc insert_port_buffers {} {
       continue
     }
 
+    # The port keeps its net, which carries its name into the netlist, and
+    # the cells move to a new one behind the buffer
     set base [regsub -all {[^A-Za-z0-9_]} $name _]
+    set inner [odb::dbNet_create $block port_net_$base]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     set buffer [odb::dbInst_create $block $port_cell port_buffer_$base]
-    set port_net [odb::dbNet_create $block port_net_$base]
-    $bterm disconnect
-    $bterm connect $port_net
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     lassign [$bterm getFirstPinLocation] found x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_cell getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_cell getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend kept $base
+    lappend kept $buffer $net
     incr added
   }
 
   # Supplies first, since global_connect skips cells marked do not touch
   global_connect
-  foreach base $kept {
-    set_dont_touch [get_cells port_buffer_$base]
-    set_dont_touch [get_nets port_net_$base]
+  foreach object $kept {
+    $object setDoNotTouch 1
   }
   utl::info FLW 441 "$added port buffers"
 }
