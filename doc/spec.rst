@@ -658,8 +658,10 @@ of its beat is outstanding is ruled out by the load. When the load of a vPE
 ends, the merger frees every entry of that vPE that has not read its beat,
 because the load has already applied the entry's operations, and the load does
 not end while an entry of the vPE is reading or writing or a write of the vPE
-is unanswered. A resident vPE thus has no merger entry and no merger write in
-flight when its clean starts. The cost is that a merger write issued after the
+is unanswered. A switch that leaves its core idle loads no vPE and frees no
+entry, because the entries of the vPE it removes may already be reading their
+beats. A resident vPE thus has no merger entry and no merger write in flight
+when its clean starts. The cost is that a merger write issued after the
 load's read of its beat holds the end of the load until its response, about
 ``Lw`` cycles after the write.
 

@@ -502,7 +502,11 @@ module vrd_engine_switch
   assign loaded_now = active && !loaded && clean_end && holds_done && !hold_valid && outstanding == '0
                       && (!new_valid || all_sent) && !merger_new_busy
                       && !need_new && !need_old && !need_doorbell && !table_wait;
-  assign release_new = loaded_now;
+  // A switch that loads no vPE frees no merger entry. Its new_vpe field
+  // names no load and the merger does not hold that vPE's reads, so a
+  // release could free an entry in the cycle its read goes out, and a later
+  // event for the beat would then write it twice under two IDs.
+  assign release_new = loaded_now && new_valid;
   assign forwarding = loaded && !fifo_empty;
   assign fifo_pop = forwarding && (fifo_head_applied || event_taken);
   assign event_valid = forwarding && !fifo_head_applied;
