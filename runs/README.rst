@@ -631,6 +631,46 @@ count.
      -
      - 17,489 cells
      - c47aab0 (flow 4554749)
+   * - `engine-port-buffers <engine-port-buffers.rst>`_
+     - ``vrd_engine``
+     - tree
+     - -15.4
+     -
+     - +9.1
+     - 
+     - 
+     - 40,325 cells
+     - 35e4bdc (flow d9be8ba)
+   * - `engine-port-buffers <engine-port-buffers.rst>`_
+     - ``vrd_engine``
+     - global route, 20%
+     - +0.5
+     - 0.0
+     - +8.0
+     - 0
+     - 
+     - 40,447 cells
+     - 35e4bdc (flow d9be8ba)
+   * - `engine-port-buffers <engine-port-buffers.rst>`_
+     - ``vrd_engine``
+     - detailed route, four passes
+     - 
+     - 
+     - 
+     - 
+     - 195
+     - 
+     - 35e4bdc (flow d9be8ba)
+   * - `engine-port-buffers <engine-port-buffers.rst>`_
+     - ``vrd_engine``
+     - final, extracted
+     - -4.1
+     - -0.016
+     - +5.2
+     - 
+     - 195
+     - 40,447 cells
+     - 35e4bdc (flow d9be8ba)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
