@@ -22,34 +22,35 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 ## Status
 
 This is the base revision after its second review, on its first pass from
-placement to GDS. The RTL, testbench, models and constraints are complete
-and the bench passes. Both partitions have a routed database, a GDS and
-views built by `make`, and a full `signoff run`. The engine, placed again
-with its pins spread and routed in four bounded passes (144 violations
-left), is at SIGNOFF FAIL with 20 checks passed: routing, drc, lvs, slack
-(-7.4 ps on 3 endpoints), clocks and electrical are open rows in
-`signoff/pending`, and gatesim fails one run from one random start, which
-traces to a fault in the quad core's RTL. The quad, on its first routed database (274 violations,
-`scan_en` unbuffered), is at SIGNOFF FAIL with 17 checks passed. The top,
-on the partitions' globally routed views, passed global route only with
-the router's timing-driven mode off, at -767.7 ps setup through detours
-beside the engine's line pins, and its detailed route had not ended at
-this commit, so it has no GDS or sign-off yet (run record
-`route-engine-spread`). Nothing is signed
-off. The RTL changes that the first pass called for have been made: the
-engine's AXI error count (35e4bdc), the quad core's event take and pending
-decision (52344c8) and an acknowledge behind a crossed acknowledge
-(19531db). A wider bench sweep then found an AXI write issued while a
-write of the same beat under another ID was outstanding (one run of 480,
-on 52344c8), which is being traced, so the RTL freeze, whose outlines are
-derived in `doc/spec.rst`, is not yet declared. The partitions are being
-rebuilt from these sources, and the figures below name the commits of the
-runs that made them.
+placement to GDS. The RTL, testbench, models and constraints are complete.
+Both partitions have been routed, streamed to GDS and signed off in full
+once (engine routed at ee90855 and again at d9be8ba, quad at its first
+routed database), and every miss is a row in `signoff/pending`. Nothing is
+signed off. The engine's last run (run record `engine-port-buffers`, engine
+RTL of 35e4bdc) routed to 195 violations in 1 h 31 min and ended at SIGNOFF
+FAIL with 17 checks passed: its port buffers' nets broke `structure` in the
+written netlist (fixed in the flow at 8e19ac6), the bench's new
+acknowledge-order model reached inside the design and printed a malformed
+figure (`design` and `bench`, so CI's bench check fails at this commit
+until the bench is mended), and routing, drc, lvs, slack (-4.2 ps), clocks
+and electrical stay open. The top had reached global route on the
+partitions' globally routed views (-767.7 ps through detours beside the
+engine's line pins, run record `route-engine-spread`) and has no detailed
+route, GDS or sign-off yet.
+
+The RTL changes that the first pass and the bench sweeps called for have
+been made: the engine's AXI error count (35e4bdc), the quad core's event
+take and pending decision (52344c8), an acknowledge behind a crossed
+acknowledge (19531db), and a switch-out that freed a merger entry in the
+cycle of its read (c4016db). The partitions are being built again from
+these sources, so the RTL freeze, whose outlines are derived in
+`doc/spec.rst`, is not yet declared at this commit. The figures below name
+the commits of the runs that made them.
 
 | Item | State |
 |---|---|
 | Specification, interfaces, review table, model notes | written (`doc/`), with the six second-review cases settled |
-| RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the three fixes above (35e4bdc, 52344c8, 19531db) |
+| RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the four fixes above (35e4bdc, 52344c8, 19531db, c4016db) |
 | Testbench and reference model | 12 runs, every run passes under signoff's seed (19531db); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races, `make bench-seeds` for sweeps (see below) |
 | Mutants (signoff) | pass at the top: 93.3% of the drawn mutants caught (bar 85%), 75% in control logic (bar 70%), in CI; engine 30 of 30 and 17 of 20 with the new bench; quad 25 of 30 (83.3%, under its 85% bar, five survivors that the pins don't show) and 16 of 20 |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
@@ -60,11 +61,11 @@ runs that made them.
 | Clock trees and global route | both partitions, no overflow; after global route the engine at -15.4 ps and the quad at -50.9 ps, port paths at the worst (see below) |
 | Detailed route | engine on spread pins (ee90855): 19,758, 4,061, 3,164 and 144 violations after its four bounded passes (3 h 24 min on eight threads); quad (global route of 4a82b6c): 25,007, 4,969, 3,977 and 274 after its four (5 h 39 min on seven threads) |
 | Quad final, GDS and views | extracted -113.7 ps setup (TNS -60.8 ns) and -0.2 ps hold; tree 425 to 607 ps at the slow corner, skew 182 ps; built by `make` |
-| Engine final, GDS and views | extracted -7.4 ps setup (TNS -12.7 ps) and +6.8 ps hold; tree 438 to 541 ps at the slow corner; built by `make` (run record `route-engine-spread`) |
+| Engine final, GDS and views | with port buffers (flow of d9be8ba): extracted -4.1 ps setup (TNS -16.1 ps) and +5.2 ps hold; tree 421.5 to 504.5 ps at the slow corner; built by `make` (run record `engine-port-buffers`); at ee90855 -7.4 ps and +6.8 ps |
 | ECO stage | `flow/eco.tcl`: port buffers, scan enable tree and repair on a routed block work, but the router after it goes at the pace of a full route (about six hours on the quad), so it is outside the chain to GDS |
-| Sign-off | engine (routed at ee90855, 25 min): FAIL, 20 passed, gatesim failed, six checks open; quad (first routed database, 92 min): FAIL, 17 passed (run record `quad-signoff-first`); see `signoff/pending` |
+| Sign-off | engine (routed with the flow of d9be8ba, 18 min): FAIL, 17 passed, structure, design, bench and gatesim failed, six checks open (run record `engine-port-buffers`); before that at ee90855: FAIL, 20 passed; quad (first routed database, 92 min): FAIL, 17 passed (run record `quad-signoff-first`); see `signoff/pending` |
 | Top level | on the globally routed views: placed +1.3 ps (ideal); tree -219 ps setup, -67.5 ps hold, 2,647 hold buffers; global route with no overflow at 20% only with the timing-driven mode off (the incremental route stalled twice), -767.7 ps setup and -104.4 ps hold, 17,489 cells: 322 g-cells were over at x = 120 to 140 um, y = 60 to 80 um, where the engine's 256 line pins leave 38 um of its east edge; detailed route running at this commit (run record `route-engine-spread`) |
-| Open | the AXI write order fault of one sweep run (RTL); the partitions rebuilt on the fixed RTL with port buffers and spread pins (running); top route, GDS and sign-off; flat timing; RTL freeze; final revision |
+| Open | the bench's reach into the design and its malformed figure (CI); the partitions rebuilt on the fixed RTL with port buffers and spread pins (running); top route, GDS and sign-off; flat timing; RTL freeze; final revision |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench's
 one open goal is the switch time with a merge write of the incoming vPE's
