@@ -754,11 +754,12 @@ reset alone in mid-traffic and an access in the first cycle after it ends.
 Floorplan
 ---------
 
-The die is 595.104 x 281.472 um, an aspect ratio of 2.11. Each partition's
+The die is 606.336 x 281.472 um, an aspect ratio of 2.15. Each partition's
 outline comes from its placed area (cells, taps and SRAMs) at its
 utilization target (quad 50%, engine 52%), and the top places them with
-12 um channels. The derivation is in the run records "Quad outline" and
-"Outlines for the placed netlists".
+12 um channels. The derivation is under "Outlines for the RTL freeze", and
+the earlier ones in the run records "Quad outline" and "Outlines for the
+placed netlists".
 
 ===================================  =======  ===========================  =======
 West to east                         um       South to north               um
@@ -766,11 +767,11 @@ West to east                         um       South to north               um
 west port-buffer strip (AXI)         10.368   south strip                  5.208
 engine and top-logic column          114.912  Q2 and Q3                    129.6
 channel                              12.0     central channel              11.88
-Q0 and Q2                            220.32   Q0 and Q1                    129.6
+Q0 and Q2                            225.936  Q0 and Q1                    129.6
 channel                              12.0     north strip                  5.184
-Q1 and Q3                            220.32
+Q1 and Q3                            225.936
 east strip (doorbell, ring out)      5.184
-width                                595.104  height                       281.472
+width                                606.336  height                       281.472
 ===================================  =======  ===========================  =======
 
 The west strip is twice the others, because the 698 AXI signals cross it
@@ -788,37 +789,63 @@ Outlines for the RTL freeze
 
 Most misses of the first full pass to GDS and sign-off are in placement,
 clock trees, routing and port budgets, and the equivalence checks pass.
-Two RTL changes were made before the freeze. In the quad core an event take
-read a flag registered when the event was staged, which an earlier take
-could leave stale by moving the row buffer, and the decision left pending by
-a busy offer register had no crossed-acknowledge guard. A vLPI could then
-replace a better held candidate and be offered again before its crossed
-acknowledge was applied (found by the bench's ``switch_context`` run under
-another traffic seed, which the netlist simulation's second random start
-gives). Both now follow the rules under "SRAM port of a core". The engine
-held AXI error responses that waited to be counted in a 3-bit backlog that
-saturated at 7, so some could go uncounted in ``AXI_ERRORS``, and it now
-passes the count of 0 to 2 error responses of each cycle to the top's
-counter. After these changes the RTL is frozen, and a later change needs a
-reason from a sign-off report, a review finding or a failing test.
+Four RTL changes were made before the freeze:
 
-The outlines follow from the placed area (cells, taps and
-SRAMs) at each utilization target. The quad keeps the height that its
-SRAMs set and takes its width from the placed area, and the engine keeps
-its width and takes its height::
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fault
+     - Found by
+   * - quad core
+     - an event take read a flag registered when the event was staged,
+       which an earlier take could leave stale by moving the row buffer, so
+       a worse vLPI could replace the held candidate; and a pending decision
+       had no crossed-acknowledge guard, so the acknowledged vLPI could be
+       offered again (now the rules under "SRAM port of a core")
+     - ``switch_context`` from the netlist simulation's second random start
+   * - quad core
+     - an acknowledge one cycle behind an acknowledge of a crossed offer
+       waited for that one's write and rescan, and its offer came 10
+       cycles after it (now the rule under "Scan pipeline and the 9-cycle
+       bound")
+     - ``switch_context`` at traffic seeds 19 and 43
+   * - engine
+     - AXI error responses waited in a 3-bit backlog that saturated at 7,
+       so some could go uncounted in ``AXI_ERRORS``; the count of 0 to 2
+       error responses of each cycle now goes to the top's counter
+     - reading the RTL, then the ``backpressure`` run's error phase
+   * - engine
+     - a switch that loaded no vPE freed the merger entries of vPE 0 (its
+       command's vPE field), one of them in the cycle its read went out, so
+       a later event wrote the beat again under a second ID
+     - ``workload`` at traffic seed 135
+
+The RTL is frozen at commit c4016db. A later change needs a reason from a
+sign-off report, a review finding or a failing test.
+
+The outlines follow from the placed area (cells, taps and SRAMs) at each
+utilization target, read by ``make check-utilization`` on the frozen RTL
+with the port buffers in place (quad 50.7% in 220.32 x 129.6 um, engine
+52.9% in 114.912 x 123.12 um). The quad keeps the height that its SRAMs
+set and takes its width from the placed area, and the engine keeps its
+width and takes its height. Each is sized for about half a percent under
+its target, since the cell area moves by that much between placements::
 
    quad height   = 2 x 46.8 (SRAMs) + 2 x 2 (halos) + 32.0 (rows) = 129.6 um
-   quad width    = 203.04 um core x 53.6% placed / 50% = 217.66 um core,
-                   + 0.864 um = 218.52 um, 220.32 um on the 0.432 um grid
-                   with four steps of margin
-   engine height = 116.1 um core x 54.4% placed / 52% = 121.46 um core,
-                   + 0.54 um = 122.0 um, 123.12 um on the 2.16 um grid
-   die width     = 10.368 + 114.912 + 12.0 + 2 x 220.32 + 12.0 + 5.184 = 595.104 um
-   die height    = 5.208 + 2 x 129.6 + 11.88 + 5.184 = 281.472 um, 2.11:1
+   quad width    = 219.456 um core x 50.7% placed / 49.5% = 224.78 um core,
+                   + 0.864 um = 225.64 um, 225.936 um on the 0.432 um grid
+   engine height = 122.58 um core x 52.9% placed / 51.5% = 125.91 um core,
+                   + 0.54 um = 126.45 um, 127.44 um on the 2.16 um grid
+   die width     = 10.368 + 114.912 + 12.0 + 2 x 225.936 + 12.0 + 5.184 = 606.336 um
+   die height    = 5.208 + 2 x 129.6 + 11.88 + 5.184 = 281.472 um, 2.15:1
 
-Placed in these outlines, the quad reads 49.5% and the engine 51.6%
-(``make check-utilization``, commit 02ff377). The top's outline of 595.104 x
-281.472 um is the figure for the limits.
+These give 49.4% for the quad and 51.1% for the engine on the same
+placements, and the top's outline of 606.336 x 281.472 um is the figure for
+the limits. The engine's taller outline stays within the west column
+beside the two quad rows. Before the freeze the outlines were 220.32 x
+129.6 um (quad) and 114.912 x 123.12 um (engine), at 49.5% and 51.6% on the
+netlists of 02ff377.
 
 ::
 
@@ -835,7 +862,7 @@ Placed in these outlines, the quad reads 49.5% and the engine 51.6%
 Quad
 ~~~~
 
-The quad is 220.32 x 129.6 um, 49.5% utilized as placed on the base RTL. Its four
+The quad is 225.936 x 129.6 um, sized for 49.5% utilization as placed on the frozen base RTL. Its four
 line SRAMs (33.25 x 46.8 um) sit in the corners, flush with the north and south
 edges, with their pin edges toward the center, and the west pair is mirrored
 (MY). The scan and the row buffers sit between them, so the four 256-bit rows
@@ -864,11 +891,11 @@ Q3 across the 12 um channel, so no wide bus runs along a channel.
 Engine and top logic
 ~~~~~~~~~~~~~~~~~~~~
 
-The engine is 114.912 x 123.12 um, 51.6% utilized as placed, behind the west port-buffer strip in
+The engine is 114.912 x 127.44 um, sized for 51.5% utilization as placed, behind the west port-buffer strip in
 the south half of the west column, with its AXI ports on its west edge, its
 line and response ports on its east edge toward Q2, and its control ports on
 its north edge toward the top logic. The top logic fills the rest of the west
-column (about 115 x 148 um inside the strips), with the event, ring-in, clock,
+column (about 115 x 144 um inside the strips), with the event, ring-in, clock,
 reset and test pins on its west edge.
 
 Top routing

@@ -19,7 +19,7 @@ source $::env(PROJECT_DIR)/flow/constraints.tcl
 # and one grid step short of the west and east edges, so that the supply
 # straps end clear of the edge pins.
 set width 114.912
-set height 123.12
+set height 127.44
 set row 0.27
 set step 0.432
 initialize_floorplan -die_area "0 0 $width $height" \

@@ -21,7 +21,7 @@ source $::env(PROJECT_DIR)/flow/constraints.tcl
 # south edges, because pdngen drops the vias of a rail that lies on the die
 # edge, and one grid step short of the west and east edges, so that the
 # supply straps end clear of the edge pins.
-set width 220.32
+set width 225.936
 set height 129.6
 set row 0.27
 set step 0.432

@@ -42,10 +42,13 @@ The RTL changes that the first pass and the bench sweeps called for have
 been made: the engine's AXI error count (35e4bdc), the quad core's event
 take and pending decision (52344c8), an acknowledge behind a crossed
 acknowledge (19531db), and a switch-out that freed a merger entry in the
-cycle of its read (c4016db). The partitions are being built again from
-these sources, so the RTL freeze, whose outlines are derived in
-`doc/spec.rst`, is not yet declared at this commit. The figures below name
-the commits of the runs that made them.
+cycle of its read (c4016db). The RTL is frozen at c4016db: a later change
+needs a reason from a sign-off report, a review finding or a failing test.
+The outlines that the utilization targets give for the frozen RTL, derived
+in `doc/spec.rst` (Outlines for the RTL freeze), are 225.936 x 129.6 um for
+the quad, 114.912 x 127.44 um for the engine and 606.336 x 281.472 um
+(2.15:1) for the die, and both partitions are being built again in them.
+The figures below name the commits of the runs that made them.
 
 | Item | State |
 |---|---|
@@ -56,7 +59,7 @@ the commits of the runs that made them.
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
 | Netlist simulation (signoff gatesim) | quad: 24 of 24 on its synthesised and routed netlists (bench of 00566b6); engine: 22 of 24, `switch_context` failed from random start 2 on both netlists, as the RTL did under that seed, from the quad core fault fixed at 52344c8; not run again since |
 | Murphi models (`make model`) | both pass (switch 215 s, pipeline 100 s); 19 of 21 rule variants give a counterexample, two no longer do |
-| Outlines | quad 220.32 x 129.6 um and engine 114.912 x 123.12 um, sized for the placed netlists; die 595.104 x 281.472 um (2.11:1) with the west strip doubled for the AXI bus (3fc92ff) |
+| Outlines | for the frozen RTL: quad 225.936 x 129.6 um, engine 114.912 x 127.44 um, die 606.336 x 281.472 um (2.15:1), from the placements with port buffers (quad 50.7%, engine 52.9% in the old outlines); before: quad 220.32 x 129.6 um, engine 114.912 x 123.12 um, die 595.104 x 281.472 um with the west strip doubled for the AXI bus (3fc92ff). The top's bump list in `signoff/vrd_cluster.toml` is for the old die and is written again by `make power-sources` once the top has its grid |
 | Placement | both partitions at 02ff377 within their utilization targets (49.5% and 51.6%); the engine again at ee90855 with its pins spread and its scan enable buffered, 52.4% against 52% |
 | Clock trees and global route | both partitions, no overflow; after global route the engine at -15.4 ps and the quad at -50.9 ps, port paths at the worst (see below) |
 | Detailed route | engine on spread pins (ee90855): 19,758, 4,061, 3,164 and 144 violations after its four bounded passes (3 h 24 min on eight threads); quad (global route of 4a82b6c): 25,007, 4,969, 3,977 and 274 after its four (5 h 39 min on seven threads) |
@@ -65,7 +68,7 @@ the commits of the runs that made them.
 | ECO stage | `flow/eco.tcl`: port buffers, scan enable tree and repair on a routed block work, but the router after it goes at the pace of a full route (about six hours on the quad), so it is outside the chain to GDS |
 | Sign-off | engine (routed with the flow of d9be8ba, 18 min): FAIL, 17 passed, structure, design, bench and gatesim failed, six checks open (run record `engine-port-buffers`); before that at ee90855: FAIL, 20 passed; quad (first routed database, 92 min): FAIL, 17 passed (run record `quad-signoff-first`); see `signoff/pending` |
 | Top level | on the globally routed views: placed +1.3 ps (ideal); tree -219 ps setup, -67.5 ps hold, 2,647 hold buffers; global route with no overflow at 20% only with the timing-driven mode off (the incremental route stalled twice), -767.7 ps setup and -104.4 ps hold, 17,489 cells: 322 g-cells were over at x = 120 to 140 um, y = 60 to 80 um, where the engine's 256 line pins leave 38 um of its east edge; detailed route running at this commit (run record `route-engine-spread`) |
-| Open | the bench's reach into the design and its malformed figure (CI); the partitions rebuilt on the fixed RTL with port buffers and spread pins (running); top route, GDS and sign-off; flat timing; RTL freeze; final revision |
+| Open | the bench's reach into the design and its malformed figure (CI); the partitions rebuilt on the frozen RTL in the new outlines (running); top route, GDS and sign-off; flat timing; final revision |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench's
 one open goal is the switch time with a merge write of the incoming vPE's
