@@ -825,9 +825,10 @@ The RTL is frozen at commit c4016db. A later change needs a reason from a
 sign-off report, a review finding or a failing test.
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
-utilization target, read by ``make check-utilization`` on the frozen RTL
-with the port buffers in place (quad 50.7% in 220.32 x 129.6 um, engine
-52.9% in 114.912 x 123.12 um). The quad keeps the height that its SRAMs
+utilization target, read by ``make check-utilization`` with the port
+buffers in place (quad 50.7% in 220.32 x 129.6 um on the frozen RTL, engine
+52.9% in 114.912 x 123.12 um on the RTL of 35e4bdc, one gate input short of
+the frozen engine). The quad keeps the height that its SRAMs
 set and takes its width from the placed area, and the engine keeps its
 width and takes its height. Each is sized for about half a percent under
 its target, since the cell area moves by that much between placements::
