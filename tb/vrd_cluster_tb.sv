@@ -204,40 +204,6 @@ module vrd_cluster_tb;
     .ring_out_data(ring_out_data)
   );
 
-  // Event ports and credits of the quads, from the partition ports
-  logic [3:0] quad_evt_valid;
-  logic [15:0] quad_evt_core;
-  logic [7:0] quad_evt_kind;
-  logic [27:0] quad_evt_index;
-  logic [19:0] quad_evt_slot;
-  logic [31:0] quad_credits;
-
-  assign quad_evt_valid = {dut.u_quad3.west_evt_valid, dut.u_quad2.west_evt_valid,
-                           dut.u_quad1.west_evt_valid, dut.u_quad0.west_evt_valid};
-  assign quad_evt_core = {dut.u_quad3.west_evt_core, dut.u_quad2.west_evt_core,
-                          dut.u_quad1.west_evt_core, dut.u_quad0.west_evt_core};
-  assign quad_evt_kind = {dut.u_quad3.west_evt_kind, dut.u_quad2.west_evt_kind,
-                          dut.u_quad1.west_evt_kind, dut.u_quad0.west_evt_kind};
-  assign quad_evt_index = {dut.u_quad3.west_evt_index, dut.u_quad2.west_evt_index,
-                           dut.u_quad1.west_evt_index, dut.u_quad0.west_evt_index};
-  assign quad_evt_slot = {dut.u_quad3.west_evt_slot, dut.u_quad2.west_evt_slot,
-                          dut.u_quad1.west_evt_slot, dut.u_quad0.west_evt_slot};
-  assign quad_credits = {dut.u_quad3.west_rsp_credits, dut.u_quad2.west_rsp_credits,
-                         dut.u_quad1.west_rsp_credits, dut.u_quad0.west_rsp_credits};
-
-  // Engine's event stream
-  logic engine_evt_valid;
-  logic [7:0] engine_evt_vpe;
-  logic [1:0] engine_evt_kind;
-  logic [6:0] engine_evt_index;
-  logic [4:0] engine_evt_slot;
-
-  assign engine_evt_valid = dut.u_engine.ctl_evt_valid;
-  assign engine_evt_vpe = dut.u_engine.ctl_evt_vpe;
-  assign engine_evt_kind = dut.u_engine.ctl_evt_kind;
-  assign engine_evt_index = dut.u_engine.ctl_evt_index;
-  assign engine_evt_slot = dut.u_engine.ctl_evt_slot;
-
   vrd_tb_scoreboard u_scoreboard (
     .mesh_clk(mesh_clk),
     .cpu_off_valid(cpu_off_valid),
@@ -248,18 +214,7 @@ module vrd_cluster_tb;
     .axi_wvalid(axi_wvalid),
     .axi_arvalid(axi_arvalid),
     .axi_bready(axi_bready),
-    .axi_rready(axi_rready),
-    .quad_evt_valid(quad_evt_valid),
-    .quad_evt_core(quad_evt_core),
-    .quad_evt_kind(quad_evt_kind),
-    .quad_evt_index(quad_evt_index),
-    .quad_evt_slot(quad_evt_slot),
-    .quad_credits(quad_credits),
-    .engine_evt_valid(engine_evt_valid),
-    .engine_evt_vpe(engine_evt_vpe),
-    .engine_evt_kind(engine_evt_kind),
-    .engine_evt_index(engine_evt_index),
-    .engine_evt_slot(engine_evt_slot)
+    .axi_rready(axi_rready)
   );
 
   vrd_tb_tests u_tests (

@@ -16,10 +16,16 @@ package vrd_model_pkg;
   // the start fence, so the outgoing vPE is then non-resident for it
   localparam int FENCE_WINDOW = 16;
 
-  // An event is written to its line in the cycle after it leaves the core's
-  // queue, and its credit shows at the quad's port no earlier than that
-  // write. An acknowledge transferred this long after the credit finds the
-  // event on the line, with a cycle to spare.
+  // Path of an event from the pin to its core. It reaches a west quad's port
+  // two cycles after its transfer (the router's input and output registers)
+  // and an east quad's port one cycle later. With its queue empty it is taken
+  // within TAKE_LIMIT cycles of the pin, and a backed-up queue gives up one
+  // event per TAKE_GAP cycles. An acknowledge transferred LINE_WINDOW cycles
+  // after the take finds the event on the line, since the write comes in the
+  // cycle after the take.
+  localparam int PORT_HOPS = 2;
+  localparam int TAKE_LIMIT = 16;
+  localparam int TAKE_GAP = 4;
   localparam int LINE_WINDOW = 2;
 
   // Run state
@@ -47,18 +53,20 @@ package vrd_model_pkg;
   typedef enum int {EVENT_DROPPED, EVENT_CORE, EVENT_MEMORY, EVENT_IGNORED} event_result_e;
   typedef enum int {ACK_AFTER_SET, ACK_BEFORE_SET, ACK_ORDER_OPEN} ack_order_e;
 
-  // An event for a core's queue from the pin through the quad's event port
-  // to its credit. One accepted during a switch may go to the engine instead.
+  // An event for a resident or switching vPE, with the first cycle it can
+  // reach its quad and the last cycle its core can take it. One that meets a
+  // switch of its core waits for the switch, so it gets its last cycle only
+  // once the pins show the end.
   class routed_event;
     int vpe;
     int kind;
     int index;
     int accepted;
-    int arrived = NEVER;
-    int taken = NEVER;
-    bit may_bypass;
-    bit bypassed;
-    int open_ack = NEVER;
+    int earliest;
+    int latest = NEVER;
+    bit held;
+    bit raised;
+    bit on_line;
   endclass
 
   class vrd_model;
@@ -88,10 +96,9 @@ package vrd_model_pkg;
     // reached its line after an acknowledge leaves the vLPI unsure until the
     // pins show which order the cluster took.
     routed_event latest_set [int];
-    routed_event to_port [CORES][$];
-    routed_event in_queue [CORES][$];
-    int port_vpe [CORES];
-    int engine_owed [int];
+    int line_clear_by [int];
+    routed_event held [CORES][$];
+    int queue_latest [CORES];
     bit unsure [VPES][VLPIS];
     int ack_orders [3] = '{0, 0, 0};
     int offered [VPES][VLPIS];
@@ -315,11 +322,12 @@ package vrd_model_pkg;
       end
     endfunction
 
-    function void clear_pending(int vpe, int index);
+    function void clear_pending(int vpe, int index, int line_cleared = now + LINE_WINDOW + 1);
       if (is_pending(vpe, index)) begin
         pending[vpe][index / 32][index % 32] = 1'b0;
         pending_fell[vpe][index] = now;
       end
+      line_clear_by[vpe * VLPIS + index] = line_cleared;
     endfunction
 
     // Pending at some cycle from start until now
@@ -381,6 +389,7 @@ package vrd_model_pkg;
       int vpe;
       int index;
       logic [7:0] config_byte;
+      routed_event item;
       kind = data[EVT_KIND_LSB +: 2];
       intid = data[EVT_INTID_LSB +: 16];
       vpe = data[EVT_VPE_LSB +: 8];
@@ -397,7 +406,6 @@ package vrd_model_pkg;
       if (kind == EVT_SET || kind == EVT_CLEAR)
         unsure[vpe][index] = 0;
       if (place[vpe] == AWAY) begin
-        owe_engine(vpe, kind, index);
         if (!table_entry[vpe].valid) begin
           range_drops++;
           return EVENT_DROPPED;
@@ -416,22 +424,10 @@ package vrd_model_pkg;
         return EVENT_MEMORY;
       end
 
-      begin
-        routed_event item;
-        item = new;
-        item.vpe = vpe;
-        item.kind = kind;
-        item.index = index;
-        item.accepted = now;
-        item.may_bypass = place[vpe] != RESIDENT;
-        // Before the start fence reaches the port, events of the incoming
-        // vPE go to the engine, and so do those of the outgoing one after it
-        if (item.may_bypass && port_vpe[place_core[vpe]] != vpe)
-          went_to_engine(item);
-        else
-          to_port[place_core[vpe]].push_back(item);
-        if (kind == EVT_SET)
-          latest_set[vpe * VLPIS + index] = item;
+      item = route(vpe, kind, index);
+      if (kind == EVT_SET) begin
+        latest_set[vpe * VLPIS + index] = item;
+        item.raised = !is_pending(vpe, index) && (!line_clear_by.exists(vpe * VLPIS + index) || line_clear_by[vpe * VLPIS + index] <= now);
       end
 
       case (kind)
@@ -445,7 +441,9 @@ package vrd_model_pkg;
             doorbell_trigger(vpe, 0);
         end
         EVT_CLEAR: begin
-          clear_pending(vpe, index);
+          // A clear that waits on a switch has no bound until the switch
+          // ends, so the line is not taken as clear for a later set
+          clear_pending(vpe, index, item.held ? -NEVER : item.latest + LINE_WINDOW + 1);
           if (place[vpe] == LEAVING && doorbell_from_clean[vpe] && doorbell_must[vpe]) begin
             doorbell_must[vpe] = 0;
             doorbell_from_clean[vpe] = 0;
@@ -470,141 +468,97 @@ package vrd_model_pkg;
 
     // ---------------------------------------------------------------- event order
 
-    // The port has shown which way an acknowledge went that met this set
-    // before it reached the quad
-    function void set_decided(routed_event item, bit after_ack);
-      if (item.open_ack == NEVER || !latest_set.exists(item.vpe * VLPIS + item.index))
-        return;
-      if (latest_set[item.vpe * VLPIS + item.index] == item)
-        settle(item.vpe, item.index, after_ack);
+    function int port_hops(int c);
+      return PORT_HOPS + (c / 4) % 2;
     endfunction
 
-    function void owe_engine(int vpe, int kind, int index);
-      int key;
-      key = (vpe * VLPIS + index) * 4 + kind;
-      if (engine_owed.exists(key))
-        engine_owed[key]++;
-      else
-        engine_owed[key] = 1;
-    endfunction
-
-    // Known to have gone to the engine before the engine's port showed it
-    function void went_to_engine(routed_event item);
-      item.bypassed = 1;
-      set_decided(item, 0);
-      owe_engine(item.vpe, item.kind, item.index);
-    endfunction
-
-    // Events at a quad's port come in the order the pin took them, less those
-    // that a switch sent to the engine. Every event of the switch still to
-    // come when the start fence arrives went to the engine, because the
-    // incoming vPE only takes the core's chain once it is loaded.
-    function string port_arrival(int c, int kind, int index, int stamp);
+    // The core's queue gives up its events in the order the pin took them, so
+    // each is taken no later than TAKE_GAP cycles after the one before
+    function routed_event route(int vpe, int kind, int index);
       routed_event item;
-      if (kind == CHAIN_FENCE) begin
-        port_vpe[c] = core_vpe[c];
-        while (to_port[c].size() > 0) begin
-          item = to_port[c].pop_front();
-          if (!item.may_bypass)
-            return $sformatf("start fence arrived ahead of kind %0d INTID %0d of vPE %0d, accepted at cycle %0d",
-                             item.kind, INTID_BASE + item.index, item.vpe, item.accepted);
-          went_to_engine(item);
+      int c;
+      c = place_core[vpe];
+      item = new;
+      item.vpe = vpe;
+      item.kind = kind;
+      item.index = index;
+      item.accepted = now;
+      item.earliest = now + port_hops(c);
+      if (core_switching[c]) begin
+        item.held = 1;
+        held[c].push_back(item);
+      end
+      else begin
+        item.latest = max2(now + TAKE_LIMIT, queue_latest[c] + TAKE_GAP);
+        queue_latest[c] = item.latest;
+      end
+      return item;
+    endfunction
+
+    // Events that met the switch are taken after it. The outgoing vPE's went
+    // ahead of the start fence or to the engine, so only the incoming vPE's
+    // stay in the core's queue.
+    function void release_held(int c);
+      while (held[c].size() > 0) begin
+        routed_event item;
+        item = held[c].pop_front();
+        item.held = 0;
+        item.latest = now + TAKE_LIMIT;
+        if (core_has_vpe[c] && item.vpe == core_vpe[c]) begin
+          item.latest = max2(item.latest, queue_latest[c] + TAKE_GAP);
+          queue_latest[c] = item.latest;
         end
-        item = new;
-        item.vpe = -1;
-        item.kind = kind;
-        item.index = -1;
-        item.arrived = stamp;
-        in_queue[c].push_back(item);
-        return "";
       end
-
-      while (to_port[c].size() > 0) begin
-        item = to_port[c].pop_front();
-        if (item.kind == kind && item.index == index) begin
-          item.arrived = stamp;
-          in_queue[c].push_back(item);
-          set_decided(item, 1);
-          return "";
-        end
-        if (!item.may_bypass)
-          return $sformatf("kind %0d INTID %0d arrived, the next event accepted for the core was kind %0d INTID %0d of vPE %0d at cycle %0d",
-                           kind, INTID_BASE + index, item.kind, INTID_BASE + item.index, item.vpe, item.accepted);
-        went_to_engine(item);
-      end
-      return $sformatf("kind %0d INTID %0d arrived with no event accepted for the core", kind, INTID_BASE + index);
     endfunction
 
-    // The engine's port takes the events of vPEs away in the order they were
-    // accepted, and those of a switch that did not go to the core. An event
-    // of a vPE away that is still owed comes first.
-    function void engine_arrival(int vpe, int kind, int index);
-      int key;
-      key = (vpe * VLPIS + index) * 4 + kind;
-      if (engine_owed.exists(key) && engine_owed[key] > 0) begin
-        engine_owed[key]--;
-        return;
-      end
-      for (int c = 0; c < CORES; c++)
-        foreach (to_port[c][i])
-          if (to_port[c][i].may_bypass && to_port[c][i].vpe == vpe && to_port[c][i].kind == kind && to_port[c][i].index == index) begin
-            to_port[c][i].bypassed = 1;
-            set_decided(to_port[c][i], 0);
-            to_port[c].delete(i);
-            return;
-          end
-    endfunction
-
-    function string port_credit(int c, int stamp);
-      routed_event item;
-      if (in_queue[c].size() == 0)
-        return "credit with no event in the queue";
-      item = in_queue[c].pop_front();
-      item.taken = stamp;
-      return "";
-    endfunction
-
-    // Order of an acknowledge against the last set pending of its vLPI. One
-    // that reached the quad in the cycle of the acknowledge or later lands
-    // after it, and one credited long enough before is on the line. A set of
-    // a switch that has not reached the port yet may have gone to the engine,
-    // so the port decides it later.
+    // Order of an acknowledge against the last set pending of its vLPI. A set
+    // that cannot have reached its quad before the acknowledge lands after
+    // it, and one that its core must have taken a little earlier is on the
+    // line. Anything between is left open for the pins to settle.
     function ack_order_e ack_order(int vpe, int index);
       routed_event item;
       if (!latest_set.exists(vpe * VLPIS + index))
         return ACK_AFTER_SET;
       item = latest_set[vpe * VLPIS + index];
-      if (item.bypassed)
+      if (item.on_line)
         return ACK_AFTER_SET;
-      if (item.taken != NEVER && item.taken <= now - LINE_WINDOW)
-        return ACK_AFTER_SET;
-      if (item.arrived != NEVER)
-        return item.arrived >= now ? ACK_BEFORE_SET : ACK_ORDER_OPEN;
-      if (!item.may_bypass)
+      if (item.earliest >= now)
         return ACK_BEFORE_SET;
-      item.open_ack = now;
+      if (!item.held && item.latest <= now - LINE_WINDOW)
+        return ACK_AFTER_SET;
       return ACK_ORDER_OPEN;
     endfunction
 
-    // An unsure vLPI is offered again only after its set reached the quad
+    // An unsure vLPI is offered again only after its set can have reached
+    // the quad
     function string early_offer(int vpe, int index, int shown);
       routed_event item;
       if (!unsure[vpe][index] || !latest_set.exists(vpe * VLPIS + index))
         return "";
       item = latest_set[vpe * VLPIS + index];
-      if (item.arrived == NEVER || item.arrived >= shown)
-        return $sformatf("offered again after its acknowledge at cycle %0d, before the set pending accepted at cycle %0d reached the quad",
+      if (item.earliest >= shown)
+        return $sformatf("offered again after its acknowledge at cycle %0d, before the set pending accepted at cycle %0d can have reached the quad",
                          acked[vpe][index], item.accepted);
       return "";
     endfunction
 
+    // A set that raised pending has reached the line once its vLPI is
+    // offered, provided the line had been clear since before the set
+    function void offer_seen(int vpe, int index, int shown);
+      routed_event item;
+      if (!latest_set.exists(vpe * VLPIS + index))
+        return;
+      item = latest_set[vpe * VLPIS + index];
+      if (item.raised && shown > item.earliest)
+        item.on_line = 1;
+    endfunction
+
     function void drop_routes();
       latest_set.delete();
-      engine_owed.delete();
+      line_clear_by.delete();
       for (int c = 0; c < CORES; c++) begin
-        to_port[c].delete();
-        in_queue[c].delete();
-        port_vpe[c] = -1;
+        held[c].delete();
+        queue_latest[c] = NEVER;
       end
     endfunction
 
@@ -703,6 +657,7 @@ package vrd_model_pkg;
         $display("%0d switch of core %0d ends", now, c);
       core_switching[c] = 0;
       switch_end_time[c] = now;
+      release_held(c);
       if (switch_has_old[c] && place[switch_old_vpe[c]] == LEAVING && place_core[switch_old_vpe[c]] == c) begin
         place[switch_old_vpe[c]] = AWAY;
         place_core[switch_old_vpe[c]] = -1;

@@ -13,20 +13,7 @@ module vrd_tb_scoreboard
   input  logic axi_wvalid,
   input  logic axi_arvalid,
   input  logic axi_bready,
-  input  logic axi_rready,
-
-  // Event ports and credits of the four quads
-  input  logic [3:0] quad_evt_valid,
-  input  logic [15:0] quad_evt_core,
-  input  logic [7:0] quad_evt_kind,
-  input  logic [27:0] quad_evt_index,
-  input  logic [19:0] quad_evt_slot,
-  input  logic [31:0] quad_credits,
-  input  logic engine_evt_valid,
-  input  logic [7:0] engine_evt_vpe,
-  input  logic [1:0] engine_evt_kind,
-  input  logic [6:0] engine_evt_index,
-  input  logic [4:0] engine_evt_slot
+  input  logic axi_rready
 );
 
   timeunit 1ns;
@@ -321,6 +308,7 @@ module vrd_tb_scoreboard
       fail($sformatf("core %0d vPE %0d: offer of INTID %0d: %s%s", c, model.core_vpe[c], intid, problem,
                      model.core_switching[c] ? $sformatf(" (the core's switch, requested at cycle %0d, has not been seen to end)", model.switch_request_time[c]) : ""));
     model.offered[model.core_vpe[c]][intid - INTID_BASE] = now;
+    model.offer_seen(model.core_vpe[c], intid - INTID_BASE, now);
     model.settle(model.core_vpe[c], intid - INTID_BASE, 1);
 
     if (ack_open[c]) begin
@@ -433,30 +421,6 @@ module vrd_tb_scoreboard
                      c, quiet_from, standing_intid[c], model.core_mask[c], model.core_groups[c], model.core_apr[c]));
   endfunction
 
-  // An event for a resident vPE reaches its core's queue at the quad's
-  // port and leaves it when the quad returns its credit. Any other event goes
-  // to the engine's port. Values are stamped with the cycle number that a
-  // transfer at the same edge gets.
-  function automatic void partition_ports();
-    string problem;
-    if (engine_evt_valid && engine_evt_kind != CHAIN_FENCE)
-      model.engine_arrival(engine_evt_vpe, engine_evt_kind, 32 * engine_evt_index + engine_evt_slot);
-    for (int q = 0; q < 4; q++) begin
-      if (quad_evt_valid[q] && quad_evt_core[4 * q +: 4] / 4 == q) begin
-        problem = model.port_arrival(quad_evt_core[4 * q +: 4], quad_evt_kind[2 * q +: 2],
-                                     32 * quad_evt_index[7 * q +: 7] + quad_evt_slot[5 * q +: 5], now + 1);
-        if (problem != "")
-          fail($sformatf("event port of quad %0d, core %0d: %s", q, quad_evt_core[4 * q +: 4], problem));
-      end
-      for (int j = 0; j < 4; j++)
-        if (quad_credits[8 * q + 4 * (q % 2) + j]) begin
-          problem = model.port_credit(4 * q + j, now + 1);
-          if (problem != "")
-            fail($sformatf("credits of quad %0d, core %0d: %s", q, 4 * q + j, problem));
-        end
-    end
-  endfunction
-
   function automatic void doorbell_check(logic [31:0] data);
     int vpe;
     vpe = data[23:16];
@@ -500,8 +464,6 @@ module vrd_tb_scoreboard
             void'(event_times[vpe].pop_front());
         end
       end
-      if (!mesh_reset_pin)
-        partition_ports();
       while (offer_shown.size() > 0) begin
         link_item_t item;
         item = offer_shown.pop_front();

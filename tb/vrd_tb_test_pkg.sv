@@ -1607,11 +1607,12 @@ package vrd_tb_test_pkg;
     endtask
 
     // A set pending of the standing offer taken at the pin a few cycles
-    // before its acknowledge may reach the line before or after it. The
-    // scoreboard takes the order from the quad's port where it can, and the
-    // pins show the rest. A set taken with the acknowledge lands after it, so
-    // the vLPI is offered again after the end of interrupt, and one taken 40
-    // cycles earlier is on the line and is cleared.
+    // before its acknowledge may reach the line before or after it. The model
+    // decides the order from the set's path to the line where the timing
+    // allows only one, and the pins show the rest. A set taken with the
+    // acknowledge lands after it, so the vLPI is offered again after the end
+    // of interrupt, and one taken 40 cycles earlier is on the line and is
+    // cleared.
     task acknowledge_race(int c, int lead);
       int index;
       int intid;
@@ -1659,8 +1660,9 @@ package vrd_tb_test_pkg;
           acknowledge_race(c, lead);
         acknowledge_race(c, 40);
       end
-      $display("FIGURE acknowledge_orders after %0d before %0d open %0d", model.ack_orders[ACK_AFTER_SET],
-               model.ack_orders[ACK_BEFORE_SET], model.ack_orders[ACK_ORDER_OPEN]);
+      $display("FIGURE ack_after_set %0d", model.ack_orders[ACK_AFTER_SET]);
+      $display("FIGURE ack_before_set %0d", model.ack_orders[ACK_BEFORE_SET]);
+      $display("FIGURE ack_order_open %0d", model.ack_orders[ACK_ORDER_OPEN]);
     endtask
 
     task test_switch_context();

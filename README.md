@@ -31,8 +31,9 @@ RTL of 35e4bdc) routed to 195 violations in 1 h 31 min and ended at SIGNOFF
 FAIL with 17 checks passed: its port buffers' nets broke `structure` in the
 written netlist (fixed in the flow at 8e19ac6), the bench's new
 acknowledge-order model reached inside the design and printed a malformed
-figure (`design` and `bench`, so CI's bench check fails at this commit
-until the bench is mended), and routing, drc, lvs, slack (-4.2 ps), clocks
+figure (`design` and `bench`, mended since: the model now orders a set and
+an acknowledge from the pins alone, and `signoff run --only
+lock,design,bench` passes on the top's configuration), and routing, drc, lvs, slack (-4.2 ps), clocks
 and electrical stay open. The top had reached global route on the
 partitions' globally routed views (-767.7 ps through detours beside the
 engine's line pins, run record `route-engine-spread`) and has no detailed
@@ -68,7 +69,7 @@ The figures below name the commits of the runs that made them.
 | ECO stage | `flow/eco.tcl`: port buffers, scan enable tree and repair on a routed block work, but the router after it goes at the pace of a full route (about six hours on the quad), so it is outside the chain to GDS |
 | Sign-off | engine (routed with the flow of d9be8ba, 18 min): FAIL, 17 passed, structure, design, bench and gatesim failed, six checks open (run record `engine-port-buffers`); before that at ee90855: FAIL, 20 passed; quad (first routed database, 92 min): FAIL, 17 passed (run record `quad-signoff-first`); see `signoff/pending` |
 | Top level | on the globally routed views: placed +1.3 ps (ideal); tree -219 ps setup, -67.5 ps hold, 2,647 hold buffers; global route with no overflow at 20% only with the timing-driven mode off (the incremental route stalled twice), -767.7 ps setup and -104.4 ps hold, 17,489 cells: 322 g-cells were over at x = 120 to 140 um, y = 60 to 80 um, where the engine's 256 line pins leave 38 um of its east edge; detailed route running at this commit (run record `route-engine-spread`) |
-| Open | the bench's reach into the design and its malformed figure (CI); the partitions rebuilt on the frozen RTL in the new outlines (running); top route, GDS and sign-off; flat timing; final revision |
+| Open | the partitions rebuilt on the frozen RTL in the new outlines (running); top route, GDS and sign-off; flat timing; final revision |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench's
 one open goal is the switch time with a merge write of the incoming vPE's
@@ -166,16 +167,25 @@ Weak points found and not yet closed:
   cores of the quad acknowledging within 3 cycles); random starts 21 to 50
   pass all 120 with the fix. The bench's traffic follows the offers, so a
   seed's run differs between the two RTLs.
-- The bench model takes the order of a set pending and an acknowledge of
-  the same vLPI from the quad's event port and credits: a set that reached
-  the quad no earlier than the acknowledge lands after it, one credited at
-  least 2 cycles before it is on the line, and any other is left unsure
-  until an offer, a quiet core or the memory image settles it. The 2-cycle
-  margin is read from the core's read-modify-write (read in one cycle,
-  write in the next) behind a registered credit; the interface does not
-  state it. `redecide` races sets 0 to 5 and 40 cycles ahead of an
-  acknowledge on four cores (at seed 1: 307 after, 10 before, 10 unsure,
-  all settled by the pins).
+- The bench model orders a set pending and an acknowledge of the same vLPI
+  from the pins alone. A set reaches a west quad's port 2 cycles after its
+  transfer and an east quad's port 3 cycles after it, so an acknowledge
+  transferred no later than that lands ahead of the set. The model also
+  keeps a bound on when each core takes its events: 16 cycles after the pin
+  with an empty queue, at least 4 cycles after the event ahead of it, and
+  for an event that met a switch of its core, 16 cycles after the pins show
+  the switch's end. An acknowledge at least 2 cycles after that bound finds
+  the set on the line, and so does one that follows an offer of a vLPI the
+  set raised from a clear line. Any other order is left unsure until an
+  offer, a quiet core or the memory image settles it. The 16 and 4 have
+  margin over the specification's path and rate, and a scratch bench that still
+  tapped the quads' event ports and credits found no take past the bound
+  and no order that contradicted the ports, over the 12 runs and traffic
+  seeds 2 to 15 of `workload`, `switch_context`, `switch_race` and
+  `redecide`. At seed 1 `redecide` gives 307 after, 10 before and 10
+  unsure, the same as with the ports. Two checks that needed the ports
+  were dropped: events arriving at each quad's port in pin order, and a
+  credit only for an event in the queue.
 - The Murphi pipeline model no longer finds a counterexample for two of its
   rule variants (`SELECT_CHECKS_SUMMARY`, `NO_OFFER_IN_SWITCH`), because the
   per-group keys and the low `cpu_req_ready` make those rules redundant in
