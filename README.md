@@ -237,8 +237,8 @@ ideal clocks, the tree and global route with propagated clocks.
 | Quad cells | about 22,000 | 57,562 placed, 63,667 with the tree and hold cells | outline-placed, partitions-02ff377 |
 | Engine cells | about 20,000 | 34,067 placed, 39,872 after global route | outline-placed, partitions-02ff377 |
 | Top cells of its own | about 11,000 | 12,391 placed (c47aab0) | partitions-c47aab0 |
-| Quad utilization | 50% | 49.5% as placed in 220.32 x 129.6 um (`make check-utilization`, 02ff377); 50.7% placed at the free-core density of b12b08f (CI's floorplan check at afd7dc0) | outline-placed |
-| Engine utilization | 52% | 51.6% as placed in 114.912 x 123.12 um (02ff377); 52.4% as placed at ee90855 with spread pins and the scan enable's buffers (`make check-utilization`, miss) | outline-placed, route-engine-spread |
+| Quad utilization | 50% | 49.6% as placed in 225.936 x 129.6 um on the frozen RTL (`make check-utilization`, 1aeacbd); 50.7% in the old 220.32 um outline with port buffers | engine-port-buffers |
+| Engine utilization | 52% | 51.1% as placed in 114.912 x 127.44 um on the frozen RTL (`make check-utilization`, 1aeacbd); 52.9% in the old 123.12 um outline with port buffers | engine-port-buffers |
 | Top outline | about 2:1 | 595.104 x 281.472 um, 2.11:1 (floorplan on globally routed views, 3fc92ff) | route-first-pass |
 | Setup and hold after extraction, engine | met | -7.4 ps setup on 3 endpoints, hold met (signoff, all corners and modes; placement of ee90855) | route-engine-spread |
 | Setup and hold after extraction, quad | met | -110.8 ps setup (1,979 endpoints), -89.7 ps output setup, -0.35 ps hold (signoff, first routed database) | quad-signoff-first |
