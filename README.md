@@ -203,11 +203,11 @@ Weak points found and not yet closed:
   build/vrd_engine/5_route.odb`; the quad's route ran by `flow/stage.sh`
   on its global route of 4a82b6c (placed at density 0.60). Later script
   changes make `make` rebuild both partitions from placement.
-- CI: `.ci/run` on a clean clone of 0323ba4 with an empty HOME passed in
-  2,451 s (41 minutes) against an aim of 20, beside the top's detailed
-  route on eight threads; the quad's synthesis and global placement take
-  most of it. The quad placed there reads 51.1% in its floorplan check
-  (50% +/- 3) and 50.7% at CI's placement of afd7dc0 (`signoff/pending`).
+- CI: `.ci/run` on a clean clone of 884df46 with an empty HOME passed in
+  2,334 s (39 minutes) against an aim of 20, run at low priority beside the
+  engine's detailed route on eight threads and the quad's tree; the quad's
+  synthesis (208 s) and global placement (1,054 s) take most of it. CI's
+  quad, placed in the freeze outline, meets its floorplan and scan targets.
 
 The bench and coverage figures are from the RTL and bench of 2e97e28 (run
 record `verification-second-review`), the mutant figures from the bench of
