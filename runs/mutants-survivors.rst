@@ -118,3 +118,72 @@ table lookup, the fold check covers one read port of the switch FIFO,
 engine mutant 8 is caught only by the 60,000-cycle watchdog, the memory
 never returns a B error, and the next-best check looks only at timed
 windows.
+
+Draw on the frozen RTL
+----------------------
+
+The quad's "all" draw on the frozen RTL caught 24 of 30. Five survivors were
+those above, and mutant 18 was new. It holds the pending bit at 0 in the
+second event of a shared read-modify-write when that event falls on slot 11
+of core 0 in a quad, whatever the event's kind, so a set that goes second in
+a pair is lost. No run of the bench sent a set close enough behind another
+event for its line to be paired with it on that slot.
+
+The redecide run now sends, to the first core of each quad, bursts of one to
+three clears of idle vLPIs followed by a set on the same line, with the set
+on every slot across the four cores. The set must be offered within 40
+cycles. Under mutant 18 the run fails at slot 11 after two clears:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 15226: set at slot 11 after 2 events for its line: core 12 has no offer of INTID 9003 after 40 cycles (standing 0 INTID 8971)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Frozen RTL
+     - With the paired sets
+     - Bar
+   * - quad
+     - all
+     - 24 of 30 (80%), FAIL
+     - 25 of 30 (83.3%), FAIL
+     - 85%
+
+Two more phases went into the same run while we probed survivors 15 and 23.
+Neither catches its mutant, and both pass on the unmutated RTL:
+
+- Sets on the offer's line and on the next line reach the core 0 to 8
+  cycles ahead of the acknowledge of the offer, on cores 0, 1, 4 and 5.
+  After the end of interrupt the set on the offer's line must be offered.
+- A stream of sets for the incoming vPE, one every other cycle, runs from
+  the residency request until 40 cycles after the switch ends, on cores 0
+  and 4. The pending image checked at the end of the run must hold every
+  set.
+
+Probes in a scratch copy of the RTL gave these counts for the redecide run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Condition probed
+     - Count
+   * - quad 15
+     - an event's take that only the hazard term blocks, with the acknowledge waiting on the best's own line
+     - 4 (one per line-race core, best on the row buffer) and 1 in workload, all taken by the mutant with the runs still passing
+   * - quad 15
+     - the same with the acknowledge on another line, where the mutant blocks
+     - 0
+   * - quad 23
+     - a line-bus event waiting while the unblocked queue holds an event
+     - 0, because ``LINE_DONE`` came 4 and 5 cycles after the last ``LINE_EVENT`` of the streamed switches, and each bus event started its read-modify-write within 2 cycles of arriving
+
+In the first case the take is followed by the acknowledge's own rescan, which
+decides the offer, so the pins showed nothing. The engine spaces line-bus
+events at the core's rate, so a waiting bus event needs the modify unit held
+for several cycles by a crossed acknowledge or a scan just before
+``LINE_DONE``, which no run produced. Mutants 15 and 23 therefore stay
+survivors, and the draw stays under its bar with 6, 15, 23, 26 and 28 left.

@@ -1574,6 +1574,7 @@ package vrd_tb_test_pkg;
       foreach (tie_cores[k])
         command(tie_cores[k], COMMAND_MASK, 31, 2'b11);
       step(60);
+      paired_events(tie_cores);
 
       // Random candidates in both groups and random mask and group changes
       for (int c = 0; c < 8; c++) begin
@@ -1602,8 +1603,70 @@ package vrd_tb_test_pkg;
         command(c, COMMAND_MASK, 31, 3);
       step(100);
       acknowledge_races();
+      events_across_switch_end(0, 10);
+      events_across_switch_end(4, 11);
       finish_checks(1);
       pass();
+    endtask
+
+    // Queued events for one line share a read-modify-write, the second
+    // applied on top of the first. Each burst ends with a set that must be
+    // offered. One to three clears of idle vLPIs on its line go ahead of it,
+    // so that the set falls at different places in the pairs. Each core of
+    // the list takes every fourth slot as the set's.
+    task paired_events(int cores [4]);
+      for (int round = 0; round < 8; round++) begin
+        for (int fillers = 1; fillers <= 3; fillers++) begin
+          foreach (cores[k]) begin
+            int slot;
+            int line;
+            slot = 4 * round + k;
+            line = (5 * slot + fillers) % LINES;
+            for (int f = 1; f <= fillers; f++)
+              send_event(EVT_CLEAR, model.core_vpe[cores[k]], INTID_BASE + 32 * line + (slot + f) % 32, 0);
+            send_event(EVT_SET, model.core_vpe[cores[k]], INTID_BASE + 32 * line + slot, 0);
+          end
+          wait_events_sent();
+
+          foreach (cores[k]) begin
+            int slot;
+            int line;
+            slot = 4 * round + k;
+            line = (5 * slot + fillers) % LINES;
+            expect_standing(cores[k], INTID_BASE + 32 * line + slot, 40,
+                            $sformatf("set at slot %0d after %0d events for its line", slot, fillers));
+            send_event(EVT_CLEAR, model.core_vpe[cores[k]], INTID_BASE + 32 * line + slot, 0);
+          end
+          wait_events_sent();
+          foreach (cores[k])
+            expect_nothing_standing(cores[k], 30, "paired set cleared");
+          step(10);
+        end
+      end
+    endtask
+
+    // Sets for the incoming vPE, one every other cycle, from the residency
+    // request until well after the switch ends. The last ones before the
+    // core is marked resident reach it over the line bus just ahead of
+    // LINE_DONE, and the next ones wait in its queue until LINE_DONE. The
+    // pending image checked at the end shows a lost set.
+    task events_across_switch_end(int c, int vpe);
+      int index;
+      int tail;
+      program_vpe(vpe, standard_entry(vpe, 0));
+      fill_quiet_vpe(vpe);
+      switch_core(c, vpe, 1);
+      index = 0;
+      tail = 0;
+      while (tail < 40) begin
+        send_event(EVT_SET, vpe, INTID_BASE + index, 0);
+        index = (index + 1) % (VLPIS - 1);
+        step(2);
+        if (!model.core_switching[c])
+          tail++;
+      end
+      wait_events_sent();
+      wait_cores_settled(4000);
     endtask
 
     // A set pending of the standing offer taken at the pin a few cycles
@@ -1645,6 +1708,46 @@ package vrd_tb_test_pkg;
       end
     endtask
 
+    // Sets of two other vLPIs, one on the offer's line and one on the next,
+    // reach the core around the acknowledge of the offer. Neither beats the
+    // acknowledged vLPI, whose clear the events' rows may not yet hold, so
+    // after the end of interrupt the one on the offer's line must be next.
+    task line_race(int c, int lead);
+      int line;
+      int offered;
+      int same_line;
+      int next_line;
+      do begin
+        line = random_range(0, LINES - 3);
+        offered = INTID_BASE + 32 * line + random_range(0, 15);
+        same_line = offered + random_range(1, 16);
+        next_line = offered + 32;
+      end while (!quiet_vlpi(c, offered - INTID_BASE) || !quiet_vlpi(c, same_line - INTID_BASE) ||
+                 !quiet_vlpi(c, next_line - INTID_BASE));
+      event_now(EVT_CONFIGURE, c, offered, config_of(2, 0, 1));
+      event_now(EVT_CONFIGURE, c, same_line, config_of(12, 0, 1));
+      event_now(EVT_CONFIGURE, c, next_line, config_of(14, 0, 1));
+      event_now(EVT_SET, c, offered, 0);
+      expect_standing(c, offered, 60, $sformatf("INTID %0d before the line race", offered));
+
+      send_event(EVT_SET, c, same_line, 0);
+      send_event(EVT_SET, c, next_line, 0);
+      step(lead);
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_events_sent();
+      wait_core_idle(c, 60);
+      expect_standing(c, same_line, 60, $sformatf("INTID %0d after the acknowledge of INTID %0d, %0d cycles behind its set",
+                                                   same_line, offered, lead));
+
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      event_now(EVT_CLEAR, c, next_line, 0);
+      expect_nothing_standing(c, 60, "line race cleared");
+      step(20);
+    endtask
+
     task acknowledge_races();
       int race_cores [4] = '{0, 1, 4, 5};
       foreach (race_cores[k]) begin
@@ -1659,6 +1762,8 @@ package vrd_tb_test_pkg;
         for (int lead = 0; lead <= 5; lead++)
           acknowledge_race(c, lead);
         acknowledge_race(c, 40);
+        for (int lead = 0; lead <= 8; lead++)
+          line_race(c, lead);
       end
       $display("FIGURE ack_after_set %0d", model.ack_orders[ACK_AFTER_SET]);
       $display("FIGURE ack_before_set %0d", model.ack_orders[ACK_BEFORE_SET]);
