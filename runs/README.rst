@@ -671,6 +671,46 @@ count.
      - 195
      - 40,447 cells
      - 35e4bdc (flow d9be8ba)
+   * - `engine-frozen <engine-frozen.rst>`_
+     - ``vrd_engine``
+     - detailed placement
+     - +30.7
+     - 
+     - -9.8
+     - 
+     - 
+     - 51.1% utilization
+     - c4016db (flow 1aeacbd)
+   * - `engine-frozen <engine-frozen.rst>`_
+     - ``vrd_engine``
+     - tree
+     - -16.3
+     - 
+     - +9.6
+     - 
+     - 
+     - 40,349 cells
+     - c4016db (flow 1aeacbd)
+   * - `engine-frozen <engine-frozen.rst>`_
+     - ``vrd_engine``
+     - global route, 20%
+     - -8.3
+     - -0.010
+     - +6.9
+     - 0
+     - 
+     - 40,519 cells
+     - c4016db (flow 1aeacbd)
+   * - `engine-frozen <engine-frozen.rst>`_
+     - ``vrd_engine``
+     - final, extracted
+     - -7.9
+     - -0.010
+     - +0.4
+     - 
+     - 131
+     - 40,519 cells
+     - c4016db (flow 1aeacbd)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -24,20 +24,17 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 This is the base revision after its second review, on its first pass from
 placement to GDS. The RTL, testbench, models and constraints are complete.
 Both partitions have been routed, streamed to GDS and signed off in full
-once (engine routed at ee90855 and again at d9be8ba, quad at its first
-routed database), and every miss is a row in `signoff/pending`. Nothing is
-signed off. The engine's last run (run record `engine-port-buffers`, engine
-RTL of 35e4bdc) routed to 195 violations in 1 h 31 min and ended at SIGNOFF
-FAIL with 17 checks passed: its port buffers' nets broke `structure` in the
-written netlist (fixed in the flow at 8e19ac6), the bench's new
-acknowledge-order model reached inside the design and printed a malformed
-figure (`design` and `bench`, mended since: the model now orders a set and
-an acknowledge from the pins alone, and `signoff run --only
-lock,design,bench` passes on the top's configuration), and routing, drc, lvs, slack (-4.2 ps), clocks
-and electrical stay open. The top had reached global route on the
-partitions' globally routed views (-767.7 ps through detours beside the
-engine's line pins, run record `route-engine-spread`) and has no detailed
-route, GDS or sign-off yet.
+at least once, and every miss is a row in `signoff/pending`. Nothing is
+signed off. The engine, built again on the frozen RTL in its freeze outline
+(run record `engine-frozen`), routed to 131 violations in 1 h 35 min and
+ends at SIGNOFF FAIL with 21 checks passed: routing, drc and lvs (the
+router's last violations), slack (-8.1 ps on 4 endpoints) and clocks
+(clock-pin slew) are open rows. The quad is being built again on the
+frozen RTL in its freeze outline and was in its tree stage at this commit;
+its last routed database and sign-off (17 passed) are from 4a82b6c. The top
+had reached global route on the partitions' globally routed views (-767.7
+ps through detours beside the engine's line pins, run record
+`route-engine-spread`) and has no detailed route, GDS or sign-off yet.
 
 The RTL changes that the first pass and the bench sweeps called for have
 been made: the engine's AXI error count (35e4bdc), the quad core's event
@@ -61,13 +58,13 @@ The figures below name the commits of the runs that made them.
 | Netlist simulation (signoff gatesim) | quad: 24 of 24 on its synthesised and routed netlists (bench of 00566b6); engine: 22 of 24, `switch_context` failed from random start 2 on both netlists, as the RTL did under that seed, from the quad core fault fixed at 52344c8; not run again since |
 | Murphi models (`make model`) | both pass (switch 215 s, pipeline 100 s); 19 of 21 rule variants give a counterexample, two no longer do |
 | Outlines | for the frozen RTL: quad 225.936 x 129.6 um, engine 114.912 x 127.44 um, die 606.336 x 281.472 um (2.15:1), from the placements with port buffers (quad 50.7%, engine 52.9% in the old outlines); before: quad 220.32 x 129.6 um, engine 114.912 x 123.12 um, die 595.104 x 281.472 um with the west strip doubled for the AXI bus (3fc92ff). The top's bump list in `signoff/vrd_cluster.toml` is for the old die and is written again by `make power-sources` once the top has its grid |
-| Placement | both partitions at 02ff377 within their utilization targets (49.5% and 51.6%); the engine again at ee90855 with its pins spread and its scan enable buffered, 52.4% against 52% |
-| Clock trees and global route | both partitions, no overflow; after global route the engine at -15.4 ps and the quad at -50.9 ps, port paths at the worst (see below) |
-| Detailed route | engine on spread pins (ee90855): 19,758, 4,061, 3,164 and 144 violations after its four bounded passes (3 h 24 min on eight threads); quad (global route of 4a82b6c): 25,007, 4,969, 3,977 and 274 after its four (5 h 39 min on seven threads) |
-| Quad final, GDS and views | extracted -113.7 ps setup (TNS -60.8 ns) and -0.2 ps hold; tree 425 to 607 ps at the slow corner, skew 182 ps; built by `make` |
-| Engine final, GDS and views | with port buffers (flow of d9be8ba): extracted -4.1 ps setup (TNS -16.1 ps) and +5.2 ps hold; tree 421.5 to 504.5 ps at the slow corner; built by `make` (run record `engine-port-buffers`); at ee90855 -7.4 ps and +6.8 ps |
+| Placement | in the freeze outlines on the frozen RTL (1aeacbd): quad 49.6% and engine 51.1% utilized, engine +30.7 ps with ideal clocks (run record `engine-frozen`); earlier both at 02ff377 (49.5% and 51.6%) |
+| Clock trees and global route | engine on the frozen RTL: tree -16.3 ps and +9.6 ps, global route -8.3 ps and +6.9 ps with no overflow (`engine-frozen`); quad on the frozen RTL in its tree stage at this commit; earlier the quad at -50.9 ps after global route (4a82b6c) |
+| Detailed route | engine on the frozen RTL in its freeze outline: 20,726, 4,486, 3,746 and 131 violations after its four bounded passes (1 h 35 min on eight threads, `engine-frozen`); quad (global route of 4a82b6c): 25,007, 4,969, 3,977 and 274 after its four (5 h 39 min on seven threads) |
+| Quad final, GDS and views | first routed database (4a82b6c): extracted -113.7 ps setup (TNS -60.8 ns) and -0.2 ps hold; tree 425 to 607 ps at the slow corner, skew 182 ps; not yet rebuilt on the frozen RTL |
+| Engine final, GDS and views | frozen RTL, freeze outline (1aeacbd): extracted -7.9 ps setup (TNS -10.2 ps) and +0.4 ps hold; tree 433.7 to 534.4 ps at the slow corner, skew 100.7 ps; built by `make engine` (run record `engine-frozen`) |
 | ECO stage | `flow/eco.tcl`: port buffers, scan enable tree and repair on a routed block work, but the router after it goes at the pace of a full route (about six hours on the quad), so it is outside the chain to GDS |
-| Sign-off | engine (routed with the flow of d9be8ba, 18 min): FAIL, 17 passed, structure, design, bench and gatesim failed, six checks open (run record `engine-port-buffers`); before that at ee90855: FAIL, 20 passed; quad (first routed database, 92 min): FAIL, 17 passed (run record `quad-signoff-first`); see `signoff/pending` |
+| Sign-off | engine on the frozen RTL (16 min): FAIL, 21 passed; routing (131 violations), drc (2 markers), lvs (14 shorts), slack (-8.1 ps on 4 endpoints) and clocks (clock-pin slew 85 ps) open; electrical met and its row removed (run record `engine-frozen`); quad (first routed database, 92 min): FAIL, 17 passed (run record `quad-signoff-first`); see `signoff/pending` |
 | Top level | on the globally routed views: placed +1.3 ps (ideal); tree -219 ps setup, -67.5 ps hold, 2,647 hold buffers; global route with no overflow at 20% only with the timing-driven mode off (the incremental route stalled twice), -767.7 ps setup and -104.4 ps hold, 17,489 cells: 322 g-cells were over at x = 120 to 140 um, y = 60 to 80 um, where the engine's 256 line pins leave 38 um of its east edge; detailed route running at this commit (run record `route-engine-spread`) |
 | Open | the partitions rebuilt on the frozen RTL in the new outlines (running); top route, GDS and sign-off; flat timing; final revision |
 
@@ -232,13 +229,13 @@ ideal clocks, the tree and global route with propagated clocks.
 | Placed setup slack, engine | -55 ps or better | +26.2 ps (02ff377) | outline-placed |
 | Placed setup slack, top | -55 ps or better | +8.9 ps on placed partition views, old outlines (c47aab0) | partitions-c47aab0 |
 | Setup and hold after the tree, quad | met | -27.9 ps and -6.5 ps (5aa10c2) | partitions-02ff377 |
-| Setup and hold after global route, engine | met | -15.3 ps and +2.6 ps, no overflow at 10% (02ff377) | partitions-02ff377 |
+| Setup and hold after global route, engine | met | -8.3 ps and +6.9 ps, no overflow at 20% (frozen RTL, 1aeacbd) | engine-frozen |
 | Setup and hold after global route, quad | met | -50.9 ps and -18.2 ps, no overflow at 20% (4a82b6c) | partitions-02ff377 |
 | Quad cells | about 22,000 | 57,562 placed, 63,667 with the tree and hold cells | outline-placed, partitions-02ff377 |
 | Engine cells | about 20,000 | 34,067 placed, 39,872 after global route | outline-placed, partitions-02ff377 |
 | Top cells of its own | about 11,000 | 12,391 placed (c47aab0) | partitions-c47aab0 |
-| Quad utilization | 50% | 49.6% as placed in 225.936 x 129.6 um on the frozen RTL (`make check-utilization`, 1aeacbd); 50.7% in the old 220.32 um outline with port buffers | engine-port-buffers |
-| Engine utilization | 52% | 51.1% as placed in 114.912 x 127.44 um on the frozen RTL (`make check-utilization`, 1aeacbd); 52.9% in the old 123.12 um outline with port buffers | engine-port-buffers |
+| Quad utilization | 50% | 49.6% as placed in 225.936 x 129.6 um on the frozen RTL (`make check-utilization`, 1aeacbd); 50.7% in the old 220.32 um outline with port buffers | engine-frozen |
+| Engine utilization | 52% | 51.1% as placed in 114.912 x 127.44 um on the frozen RTL (`make check-utilization`, 1aeacbd); 52.9% in the old 123.12 um outline with port buffers | engine-frozen |
 | Top outline | about 2:1 | 595.104 x 281.472 um, 2.11:1 (floorplan on globally routed views, 3fc92ff) | route-first-pass |
 | Setup and hold after extraction, engine | met | -7.4 ps setup on 3 endpoints, hold met (signoff, all corners and modes; placement of ee90855) | route-engine-spread |
 | Setup and hold after extraction, quad | met | -110.8 ps setup (1,979 endpoints), -89.7 ps output setup, -0.35 ps hold (signoff, first routed database) | quad-signoff-first |
