@@ -52,11 +52,11 @@ The figures below name the commits of the runs that made them.
 |---|---|
 | Specification, interfaces, review table, model notes | written (`doc/`), with the six second-review cases settled |
 | RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the four fixes above (35e4bdc, 52344c8, 19531db, c4016db) |
-| Testbench and reference model | 12 runs, every run passes under signoff's seed (19531db); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races, `make bench-seeds` for sweeps (see below) |
-| Mutants (signoff) | pass at the top: 93.3% of the drawn mutants caught (bar 85%), 75% in control logic (bar 70%), in CI; engine 30 of 30 and 17 of 20 with the new bench; quad 25 of 30 (83.3%, under its 85% bar, five survivors that the pins don't show) and 16 of 20 |
+| Testbench and reference model | 12 runs in about 29 s, every run passes under signoff's seed (7700eb3); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races ordered from the pins, paired events, `make bench-seeds` for sweeps (see below) |
+| Mutants (signoff) | pass at the top in CI (93.3% and 75% at the last recorded draw); engine on the frozen RTL: pass, five survivors noted (`engine-frozen`); quad on the frozen RTL: 25 of 30 (83.3%, under its 85% bar, five survivors that the pins don't show) with the paired-event checks of 7700eb3, control draw passes |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
-| Netlist simulation (signoff gatesim) | quad: 24 of 24 on its synthesised and routed netlists (bench of 00566b6); engine: 22 of 24, `switch_context` failed from random start 2 on both netlists, as the RTL did under that seed, from the quad core fault fixed at 52344c8; not run again since |
-| Murphi models (`make model`) | both pass (switch 215 s, pipeline 100 s); 19 of 21 rule variants give a counterexample, two no longer do |
+| Netlist simulation (signoff gatesim) | engine on the frozen RTL: 24 of 24 on its synthesised and routed netlists (`engine-frozen`); quad: 24 of 24 on its first routed database (bench of 00566b6), not run on the frozen RTL yet |
+| Murphi models (`make model`) | both pass on this machine at 884df46 (4 min 45 s in all, pipeline 78 s; `rumur` from Debian); 19 of 21 rule variants give a counterexample, two no longer do |
 | Outlines | for the frozen RTL: quad 225.936 x 129.6 um, engine 114.912 x 127.44 um, die 606.336 x 281.472 um (2.15:1), from the placements with port buffers (quad 50.7%, engine 52.9% in the old outlines); before: quad 220.32 x 129.6 um, engine 114.912 x 123.12 um, die 595.104 x 281.472 um with the west strip doubled for the AXI bus (3fc92ff). The top's bump list in `signoff/vrd_cluster.toml` is for the old die and is written again by `make power-sources` once the top has its grid |
 | Placement | in the freeze outlines on the frozen RTL (1aeacbd): quad 49.6% and engine 51.1% utilized, engine +30.7 ps with ideal clocks (run record `engine-frozen`); earlier both at 02ff377 (49.5% and 51.6%) |
 | Clock trees and global route | engine on the frozen RTL: tree -16.3 ps and +9.6 ps, global route -8.3 ps and +6.9 ps with no overflow (`engine-frozen`); quad on the frozen RTL in its tree stage at this commit; earlier the quad at -50.9 ps after global route (4a82b6c) |
