@@ -711,6 +711,36 @@ count.
      - 131
      - 40,519 cells
      - c4016db (flow 1aeacbd)
+   * - `quad-frozen-grt <quad-frozen-grt.rst>`_
+     - ``vrd_quad``
+     - detailed placement
+     - -49.9
+     - 
+     - -8.8
+     - 
+     - 
+     - 49.6% utilization
+     - c4016db (flow 1aeacbd)
+   * - `quad-frozen-grt <quad-frozen-grt.rst>`_
+     - ``vrd_quad``
+     - tree
+     - -85.7
+     - -7.01
+     - +2.0
+     - 
+     - 
+     - 67,172 cells
+     - c4016db (flow 1aeacbd)
+   * - `quad-frozen-grt <quad-frozen-grt.rst>`_
+     - ``vrd_quad``
+     - global route, 20%
+     - -85.1
+     - -16.48
+     - -8.0
+     - 0
+     - 
+     - 67,523 cells
+     - c4016db (flow 1aeacbd)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -29,9 +29,12 @@ signed off. The engine, built again on the frozen RTL in its freeze outline
 (run record `engine-frozen`), routed to 131 violations in 1 h 35 min and
 ends at SIGNOFF FAIL with 21 checks passed: routing, drc and lvs (the
 router's last violations), slack (-8.1 ps on 4 endpoints) and clocks
-(clock-pin slew) are open rows. The quad is being built again on the
-frozen RTL in its freeze outline and was in its tree stage at this commit;
-its last routed database and sign-off (17 passed) are from 4a82b6c. The top
+(clock-pin slew) are open rows. The quad, built again on the frozen RTL
+in its freeze outline, reached global route with no overflow at -85.1 ps
+setup and -8.0 ps hold (run record `quad-frozen-grt`), its port paths
+behind a twelve-buffer delay chain in its tree; it was not routed in detail
+this session, and its last routed database and sign-off (17 passed) are
+from 4a82b6c. The top
 had reached global route on the partitions' globally routed views (-767.7
 ps through detours beside the engine's line pins, run record
 `route-engine-spread`) and has no detailed route, GDS or sign-off yet.
@@ -59,7 +62,7 @@ The figures below name the commits of the runs that made them.
 | Murphi models (`make model`) | both pass on this machine at 884df46 (4 min 45 s in all, pipeline 78 s; `rumur` from Debian); 19 of 21 rule variants give a counterexample, two no longer do |
 | Outlines | for the frozen RTL: quad 225.936 x 129.6 um, engine 114.912 x 127.44 um, die 606.336 x 281.472 um (2.15:1), from the placements with port buffers (quad 50.7%, engine 52.9% in the old outlines); before: quad 220.32 x 129.6 um, engine 114.912 x 123.12 um, die 595.104 x 281.472 um with the west strip doubled for the AXI bus (3fc92ff). The top's bump list in `signoff/vrd_cluster.toml` is for the old die and is written again by `make power-sources` once the top has its grid |
 | Placement | in the freeze outlines on the frozen RTL (1aeacbd): quad 49.6% and engine 51.1% utilized, engine +30.7 ps with ideal clocks (run record `engine-frozen`); earlier both at 02ff377 (49.5% and 51.6%) |
-| Clock trees and global route | engine on the frozen RTL: tree -16.3 ps and +9.6 ps, global route -8.3 ps and +6.9 ps with no overflow (`engine-frozen`); quad on the frozen RTL in its tree stage at this commit; earlier the quad at -50.9 ps after global route (4a82b6c) |
+| Clock trees and global route | on the frozen RTL, no overflow: engine -16.3 ps and +9.6 ps after the tree, -8.3 ps and +6.9 ps after global route (`engine-frozen`); quad -85.7 ps and +2.0 ps after the tree, -85.1 ps and -8.0 ps after global route, port paths at the worst (`quad-frozen-grt`) |
 | Detailed route | engine on the frozen RTL in its freeze outline: 20,726, 4,486, 3,746 and 131 violations after its four bounded passes (1 h 35 min on eight threads, `engine-frozen`); quad (global route of 4a82b6c): 25,007, 4,969, 3,977 and 274 after its four (5 h 39 min on seven threads) |
 | Quad final, GDS and views | first routed database (4a82b6c): extracted -113.7 ps setup (TNS -60.8 ns) and -0.2 ps hold; tree 425 to 607 ps at the slow corner, skew 182 ps; not yet rebuilt on the frozen RTL |
 | Engine final, GDS and views | frozen RTL, freeze outline (1aeacbd): extracted -7.9 ps setup (TNS -10.2 ps) and +0.4 ps hold; tree 433.7 to 534.4 ps at the slow corner, skew 100.7 ps; built by `make engine` (run record `engine-frozen`) |
@@ -230,7 +233,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | Placed setup slack, top | -55 ps or better | +8.9 ps on placed partition views, old outlines (c47aab0) | partitions-c47aab0 |
 | Setup and hold after the tree, quad | met | -27.9 ps and -6.5 ps (5aa10c2) | partitions-02ff377 |
 | Setup and hold after global route, engine | met | -8.3 ps and +6.9 ps, no overflow at 20% (frozen RTL, 1aeacbd) | engine-frozen |
-| Setup and hold after global route, quad | met | -50.9 ps and -18.2 ps, no overflow at 20% (4a82b6c) | partitions-02ff377 |
+| Setup and hold after global route, quad | met | -85.1 ps and -8.0 ps, no overflow at 20% (frozen RTL, 1aeacbd); -50.9 ps and -18.2 ps at 4a82b6c | quad-frozen-grt |
 | Quad cells | about 22,000 | 57,562 placed, 63,667 with the tree and hold cells | outline-placed, partitions-02ff377 |
 | Engine cells | about 20,000 | 34,067 placed, 39,872 after global route | outline-placed, partitions-02ff377 |
 | Top cells of its own | about 11,000 | 12,391 placed (c47aab0) | partitions-c47aab0 |
