@@ -103,23 +103,24 @@ Weak points found and not yet closed:
   them with detours of hundreds of microns (-3,718 ps before repair,
   -767.7 ps after), and its incremental route after hold repair ran for
   over an hour in maze routing twice (the timing-driven mode, now off,
-  re-estimated parasitics in every iteration). The engine's line pins must
-  spread over its free east edge.
+  re-estimated parasitics in every iteration). The engine's line and
+  response pins now spread over its east edge from y = 48.8 um up (cf79843),
+  and the top has not been routed on them yet.
 - Clock-gate enables that come from input ports with little logic between
   (the quad's link spare gates, `cpu_req_valid` to `u_spare_gate`) miss the
   gating check, since the gate is clocked ahead of the flops behind it.
 - Detailed routing is bounded at four passes and leaves violations: the
-  engine on spread pins 144 (3 h 24 min on eight threads), the quad 274 at
-  its chain pin bands, whose 345 pins a side stand in 32 um and could not
-  take the engine's 0.192 um spacing. The global route puts M2 and M3 to
-  heavy use and M6 to almost none; per-layer adjustments were tried on the
-  engine and are not in the flow (run record `route-first-pass`).
-- The quad's routed database predates the scan enable fix (b14dc78), so
-  its `scan_en` reaches 7,291 SE pins unbuffered (130 ns at sign-off), and
-  38 of its inputs and 6 of the engine's meet logic with no port buffer.
-  The ECO stage (`flow/eco.tcl`) mends both on a routed block, but the
-  router after it runs at the pace of a full route, so it is not in the
-  chain to GDS; port buffers belong in the partitions' floorplans.
+  engine on the frozen RTL 131 (1 h 35 min on eight threads), the quad 274
+  at its chain pin bands on its first routed database, before its chain
+  pins stood 0.144 um apart. The global route puts M2 and M3 to heavy use
+  and M6 to almost none; per-layer adjustments were tried on the engine and
+  are not in the flow (run record `route-first-pass`).
+- Port buffers are now inserted at global placement in both partitions,
+  kept from repair, and the scan enable is buffered at detailed placement;
+  the quad's last routed database (4a82b6c) predates both, so its sign-off
+  figures for `scan_en` and port buffers are stale. The ECO stage
+  (`flow/eco.tcl`) is outside the chain to GDS, since the router after it
+  runs at the pace of a full route.
 - The quad core's event take and pending decision were fixed before the
   freeze. A take compared the best vLPI with the held candidate by a flag
   registered when the event was staged, which an earlier take could leave
