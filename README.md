@@ -35,9 +35,12 @@ setup and -8.0 ps hold (run record `quad-frozen-grt`), its port paths
 behind a twelve-buffer delay chain in its tree; it was not routed in detail
 this session, and its last routed database and sign-off (17 passed) are
 from 4a82b6c. The top
-had reached global route on the partitions' globally routed views (-767.7
-ps through detours beside the engine's line pins, run record
-`route-engine-spread`) and has no detailed route, GDS or sign-off yet.
+was taken on the frozen partitions' globally routed views through its
+tree and first global route, which passed with no overflow and no detours
+(-261.5 ps before repair, against -3,718 ps on the old views with the
+engine's line pins packed); its repair then stopped in legalization on an
+input buffer placed over a strip port buffer (run record
+`top-frozen-views`), so the top has no detailed route, GDS or sign-off yet.
 
 The RTL changes that the first pass and the bench sweeps called for have
 been made: the engine's AXI error count (35e4bdc), the quad core's event
