@@ -741,6 +741,36 @@ count.
      - 
      - 67,523 cells
      - c4016db (flow 1aeacbd)
+   * - `top-frozen-views <top-frozen-views.rst>`_
+     - ``vrd_cluster``
+     - detailed placement
+     - +2.4
+     - 
+     - -172.3
+     - 
+     - 
+     - 12,628 cells
+     - c4016db (flow 87fe4c8)
+   * - `top-frozen-views <top-frozen-views.rst>`_
+     - ``vrd_cluster``
+     - tree
+     - -158.5
+     - 
+     - -90.5
+     - 
+     - 
+     - 
+     - c4016db (flow 87fe4c8)
+   * - `top-frozen-views <top-frozen-views.rst>`_
+     - ``vrd_cluster``
+     - global route, 20%, before repair (stopped in legalization)
+     - -261.5
+     - 
+     - -74.7
+     - 0
+     - 
+     - 
+     - c4016db (flow 87fe4c8)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -71,7 +71,7 @@ The figures below name the commits of the runs that made them.
 | Engine final, GDS and views | frozen RTL, freeze outline (1aeacbd): extracted -7.9 ps setup (TNS -10.2 ps) and +0.4 ps hold; tree 433.7 to 534.4 ps at the slow corner, skew 100.7 ps; built by `make engine` (run record `engine-frozen`) |
 | ECO stage | `flow/eco.tcl`: port buffers, scan enable tree and repair on a routed block work, but the router after it goes at the pace of a full route (about six hours on the quad), so it is outside the chain to GDS |
 | Sign-off | engine on the frozen RTL (16 min): FAIL, 21 passed; routing (131 violations), drc (2 markers), lvs (14 shorts), slack (-8.1 ps on 4 endpoints) and clocks (clock-pin slew 85 ps) open; electrical met and its row removed (run record `engine-frozen`); quad (first routed database, 92 min): FAIL, 17 passed (run record `quad-signoff-first`); see `signoff/pending` |
-| Top level | on the globally routed views: placed +1.3 ps (ideal); tree -219 ps setup, -67.5 ps hold, 2,647 hold buffers; global route with no overflow at 20% only with the timing-driven mode off (the incremental route stalled twice), -767.7 ps setup and -104.4 ps hold, 17,489 cells: 322 g-cells were over at x = 120 to 140 um, y = 60 to 80 um, where the engine's 256 line pins leave 38 um of its east edge; detailed route running at this commit (run record `route-engine-spread`) |
+| Top level | on the frozen partitions' globally routed views, die 606.336 x 281.472 um: placed +2.4 ps (ideal); tree -158.5 ps setup and -90.5 ps hold, its flops at about 1 ns; first global route with no overflow at -261.5 ps before repair, then repair stopped in legalization (DPL-0033, run record `top-frozen-views`); earlier, on the old views, -767.7 ps after global route through detours (`route-engine-spread`) |
 | Open | the partitions rebuilt on the frozen RTL in the new outlines (running); top route, GDS and sign-off; flat timing; final revision |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench's
