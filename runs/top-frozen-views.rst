@@ -40,8 +40,13 @@ read -3,718 ps before repair. Its repair then stopped in legalization::
    [ERROR DPL-0033] detailed placement checks failed.
    Error: global_route.tcl, 62 DPL-0033
 
-Repair put an input buffer on a port buffer of the floorplan's strips,
-where ``legalize_changed`` holds every untouched cell in place, so the new
-buffer had nowhere to go. Not fixed; no database of this stage was written.
+``input1`` is one of the floorplan's strip port buffers (BUFx4, FIRM),
+which repair resized to a BUFx6f in place. ``legalize_changed`` locks the
+untouched cells and leaves FIRM ones where they are, so the wider buffer
+stayed over its neighbour; ``legalize``, used before global route, releases
+FIRM cells for the placer and fixes them again after. The fix belongs in
+``legalize_changed`` (release changed FIRM cells the same way), which every
+level's later stages read, so it was left for the next build of all
+levels. No database of this stage was written.
 The top's flops sit about 1 ns down its tree, balanced to the partitions'
 flops, which is the flat insertion miss in the README.
