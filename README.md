@@ -38,9 +38,9 @@ from 4a82b6c. The top
 was taken on the frozen partitions' globally routed views through its
 tree and first global route, which passed with no overflow and no detours
 (-261.5 ps before repair, against -3,718 ps on the old views with the
-engine's line pins packed); its repair then stopped in legalization on an
-input buffer placed over a strip port buffer (run record
-`top-frozen-views`), so the top has no detailed route, GDS or sign-off yet.
+engine's line pins packed); its repair then stopped in legalization on a
+strip port buffer that repair had widened in place, which
+`legalize_changed` leaves fixed (run record `top-frozen-views`), so the top has no detailed route, GDS or sign-off yet.
 
 The RTL changes that the first pass and the bench sweeps called for have
 been made: the engine's AXI error count (35e4bdc), the quad core's event
