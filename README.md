@@ -34,13 +34,13 @@ in its freeze outline, reached global route with no overflow at -85.1 ps
 setup and -8.0 ps hold (run record `quad-frozen-grt`), its port paths
 behind a twelve-buffer delay chain in its tree; it was not routed in detail
 this session, and its last routed database and sign-off (17 passed) are
-from 4a82b6c. The top
-was taken on the frozen partitions' globally routed views through its
-tree and first global route, which passed with no overflow and no detours
-(-261.5 ps before repair, against -3,718 ps on the old views with the
-engine's line pins packed); its repair then stopped in legalization on a
-strip port buffer that repair had widened in place, which
-`legalize_changed` leaves fixed (run record `top-frozen-views`), so the top has no detailed route, GDS or sign-off yet.
+from 4a82b6c. The top was taken on the frozen partitions' globally routed
+views through its tree and first global route, which passed with no
+overflow and no detours (-261.5 ps before repair, against -3,718 ps on the
+old views with the engine's line pins packed). Its repair then stopped in
+legalization on a strip port buffer that repair had widened in place,
+which `legalize_changed` leaves fixed (run record `top-frozen-views`), so
+the top has no detailed route, GDS or sign-off yet.
 
 The RTL changes that the first pass and the bench sweeps called for have
 been made: the engine's AXI error count (35e4bdc), the quad core's event
@@ -51,7 +51,7 @@ needs a reason from a sign-off report, a review finding or a failing test.
 The outlines that the utilization targets give for the frozen RTL, derived
 in `doc/spec.rst` (Outlines for the RTL freeze), are 225.936 x 129.6 um for
 the quad, 114.912 x 127.44 um for the engine and 606.336 x 281.472 um
-(2.15:1) for the die, and both partitions are being built again in them.
+(2.15:1) for the die, and both partitions and the top were built in them.
 The figures below name the commits of the runs that made them.
 
 | Item | State |
