@@ -207,11 +207,11 @@ Weak points found and not yet closed:
   build/vrd_engine/5_route.odb`; the quad's route ran by `flow/stage.sh`
   on its global route of 4a82b6c (placed at density 0.60). Later script
   changes make `make` rebuild both partitions from placement.
-- CI: `.ci/run` on a clean clone of 884df46 with an empty HOME passed in
-  2,334 s (39 minutes) against an aim of 20, run at low priority beside the
-  engine's detailed route on eight threads and the quad's tree; the quad's
-  synthesis (208 s) and global placement (1,054 s) take most of it. CI's
-  quad, placed in the freeze outline, meets its floorplan and scan targets.
+- CI: `.ci/run` on a clean clone of d3ced2c with an empty HOME passed in
+  2,001 s (33 minutes) on an otherwise idle machine, against an aim of 20
+  (2,334 s at 884df46 at low priority beside the engine's route); the
+  quad's synthesis and global placement take most of it. CI's quad, placed
+  in the freeze outline, meets its floorplan and scan targets.
 
 The bench and coverage figures are from the RTL and bench of 2e97e28 (run
 record `verification-second-review`), the mutant figures from the bench of
