@@ -76,3 +76,8 @@ max = 9
 [[goal]]
 figure = "bench_max_switch_cycles"
 max = 150
+
+# Outline at RTL freeze (606.336 x 281.472 um, about 2:1, channels at most 12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 170667

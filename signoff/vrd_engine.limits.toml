@@ -25,3 +25,8 @@ name = "mesh_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze (114.912 x 127.44 um, engine utilization 52%)
+[[goal]]
+figure = "die_area_um2"
+max = 14645

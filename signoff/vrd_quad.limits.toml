@@ -25,3 +25,8 @@ name = "mesh_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze (225.936 x 129.6 um, quad utilization 50%)
+[[goal]]
+figure = "die_area_um2"
+max = 29282
