@@ -911,51 +911,121 @@ and M8 and M9 carry power.
 Clocking
 --------
 
-``mesh_clk`` enters on the west edge. The top tree is a balanced trunk,
-running mostly in the central channel, to the five partition clock pins (each
-at the center of its channel edge) and to the top flops. Each partition has a
-root clock gate followed by its own tree, and the SRAM clock pins are on the
-register tree.
+``mesh_clk`` enters on the west edge and is distributed in three parts: the
+top's trunk, each partition's root gate with its distribution tree, and one
+level of leaf gates beside the registers they clock. Every register of a
+partition sits behind exactly two gates, its partition's root gate and one
+leaf gate, so the tree builder has nothing to balance by delay chains. The
+last full pass showed why this matters. The tree builder balanced the quad's
+ungated line branch against core branches that passed up to three gates, with
+a chain of twelve delay buffers (270 ps), and the top then balanced its own
+registers to the partitions' flops at about 1 ns. Flat insertion was
+1,115.9 ps and skew 314.2 ps.
 
-The top flops are balanced to the partitions' flops, not to their clock pins.
-The top's clock tree synthesis takes each partition's measured insertion delay
-as the latency of its clock pin, so paths between the top and a partition
-launch and capture at about the same arrival, and the flat skew stays within
-budget without hold repair on every boundary path.
+Budget
+~~~~~~
 
-========================================  ===========
-Clock budget                              ps
-========================================  ===========
-top tree, entry to partition clock pin    250
-partition tree, root gate included        250
-insertion delay (limit 600)               500
-flat skew (limit 100)                     under 100
-========================================  ===========
+The budget is for the slow corner, flat through the hierarchy, from the
+cluster's ``mesh_clk`` pin to the clock pin of a register.
 
-The partition budget includes its root gate, which the requirements name as a
-risk to the insertion-delay cap, and 100 ps is left as margin. Clock wires use
-M5 and M6 with a non-default rule. ``ring_clk`` has its own small tree to the
-ring-side flops of the ring node. These figures are estimates until the clock
-trees are built, and the flat insertion-delay and skew script checks them
-across the hierarchy.
+================================================================  ===
+Segment                                                           ps
+================================================================  ===
+entry buffer and trunk to the split point in the central channel  100
+trunk branches to the five partition clock pins and top groups    100
+partition clock pin to root gate output (gate beside the pin)     50
+root gate to leaf gates (distribution tree, at most four stages)  130
+leaf gate and its net (no buffer below a leaf gate)               50
+sum of the segments                                               430
+routing and extraction margin                                     70
+insertion delay, target (limit 600)                               500
+================================================================  ===
+
+A BUFx12 stage on M5 with about 80 um of wire costs about 30 ps at the slow
+corner, and an ICG about 45 ps with a local load. The quad's farthest leaf lies
+about 240 um (Manhattan) from its clock pin at the center of its channel edge,
+which four stages cover.
+
+=========================================================  ==
+Skew contribution                                          ps
+=========================================================  ==
+within a partition (same depth, leaf gates sized to load)  40
+between trunk branches                                     25
+variation on the paths that two registers do not share     30
+flat skew (limit 100)                                      95
+=========================================================  ==
+
+The top's trunk takes each partition's measured insertion delay as the
+latency of its clock pin, and the top's own registers are balanced to the
+partitions' registers, so a path across a partition boundary launches and
+captures within the skew budget. At the fast corner every delay scales by
+about one half, and hold across the boundary then needs only the skew and the
+register's own hold time, not a delay chain at the port.
+
+Gating levels
+~~~~~~~~~~~~~
+
+========================================  ======================================
+Registers                                 Clock path
+========================================  ======================================
+partition registers with an enable        root gate, one leaf gate
+partition registers without an enable     root gate, one balancing buffer pair
+pass-through and link input registers     own valid gate on the ungated net
+reset synchronisers, wake, ring crossing  ungated net, one balancing buffer pair
+SRAM clock pins                           root gate, the SRAM's own gate
+top registers                             trunk branch, one leaf gate
+========================================  ======================================
+
+A gate never sits behind another leaf gate. Where an RTL wrapper gate covers
+registers that also have enables of their own, those enables become part of
+one leaf gate's enable instead of a second gate. The pass-through and link
+input registers cannot sit behind the root gate, because their valid inputs
+would then have to open it in the cycle they arrive, and the root gate beside
+the clock pin is clocked about 200 ps ahead of the registers. Their branch is
+one gate shallower, and a buffer pair at the ungated net matches the root
+gate's delay. That pair and the one at the root's own registers are the only
+balancing delays.
+
+Placement of the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's clock pin is at the center of its channel edge, where the
+trunk branch arrives, and the root gate is placed beside it. A leaf gate that
+clocks more than 24 registers, or registers spread over more than 20 um, is
+split into copies with the same enable, each placed at the center of its group
+of registers. A leaf gate then drives its registers directly, and the
+distribution tree above the leaf gates is built by the tree builder from the
+root gate's output.
+
+The distribution tree's nets are estimated on M5 and routed on M5 and M6 with a
+non-default rule of double width and spacing. The leaf nets are short and route
+as signals on M2 and M3, so their estimate uses the signal layers' resistance.
+The top's trunk is placed by script along the central channel, with its buffers
+on the channel's rows and its nets on M6 and M7. ``ring_clk`` has its own small
+tree to the ring-side flops of the ring node.
+
+The figures are judged at the tree stage of each partition, and then on the
+top over the partitions' tree views, before any routing: flat insertion and
+skew, port skew, hold at the quads' inputs and idle power.
 
 Clock gating
 ------------
 
-Every register group with an enable is behind an RTL clock-gate wrapper: the
-summaries per group of lines, the row buffers, the FIFOs, the pipelines and the
-SRAM clock pins. Yosys ``clockgate`` gates the remaining enabled flops, so that
-at least 90% of flops are gated. Yosys is given the synchronous reset as part
-of each enable, so the gate opens for a reset as well.
+Every register group with an enable is behind a clock gate: an RTL wrapper for
+the summaries per group of lines, the row buffers, the FIFOs, the pipelines and
+the SRAM clock pins, and Yosys ``clockgate`` for the remaining enabled flops,
+so that at least 90% of flops are gated. Yosys is given the synchronous reset
+as part of each enable, so the gate opens for a reset as well.
 
 The partition root gate closes when nothing is queued or switching. A few
-hundred flops stay on the ungated trunk: the link and event input registers,
-the reset synchronisers and pipeline, the wake logic and the mesh half of the
-ring crossing. Every gate enable includes the synchronised reset, so a reset
-reaches every flop. In the idle run (``+test=idle``, residency steady, no
-events) only the trunk and leakage remain, and standard-cell idle power must
-be at most 15% of the workload's. The idle ratio and the gated-flop share are
-measured from bench activity for both revisions.
+hundred flops stay on the ungated net: the link, event, line and response
+input registers behind their own valid gates, the reset synchronisers and
+pipeline, the wake logic and the mesh half of the ring crossing. Every gate
+enable includes the synchronised reset, so a reset reaches every flop. In the
+idle run (``+test=idle``, residency steady, no events) only the trunk, the
+ungated nets and leakage remain, and standard-cell idle power must be at most
+15% of the workload's. The idle ratio and the gated-flop share are measured
+from bench activity for both revisions.
 
 Power
 -----
