@@ -41,7 +41,7 @@ check_netlists = $(foreach level,quad engine cluster,$(call check_netlist,$(leve
 # Settings of the kit as the flow sees them
 orfs_value = $(shell $(call orfs,cluster) print-$(1) | sed -n 's/^$(1): //p')
 
-CHECKS := utilization slvt clock-gating power xprop scan flat-timing
+CHECKS := utilization slvt clock-gating clock-depth power xprop scan flat-timing
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 # A check that stops before its result leaves a result that says so
@@ -58,6 +58,11 @@ check-slvt:
 
 check-clock-gating:
 	@$(call run_check,clock_gating,openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_gating.tcl)
+
+# Gate depth reads the synthesised netlists, like the four-state run
+check-clock-depth:
+	@$(call run_check,clock_depth,CLOCK_DEPTH_LIBS="$(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
+	  scripts/clock_depth.sh)
 
 # Power and flat timing read the netlists of every level. The flow's own
 # targets are never prerequisites here, so no check starts a flow run.
