@@ -136,52 +136,51 @@ module vrd_quad_clean
   assign push_core = core_q;
 
   // Sequencer
-  logic clean_clk;
+  // Its enable goes into the registers' own enables, not a wrapper gate,
+  // because Yosys would put a second gate behind the wrapper.
+  logic clean_enable;
 
-  vrd_clock_gate u_clean_gate (
-    .clk(clk),
-    .enable(~rst_n | start | active_q),
-    .test_enable(scan_en),
-    .gated_clk(clean_clk)
-  );
+  assign clean_enable = ~rst_n | start | active_q;
 
-  always_ff @(posedge clean_clk) begin
-    if (!rst_n) begin
-      active_q <= 1'b0;
-      core_q <= 2'd0;
-      next_line_q <= 7'd0;
-      issue_done_q <= 1'b0;
-      inflight_q <= 1'b0;
-      inflight_lane_q <= 2'd0;
-      inflight_first_q <= 1'b0;
-      tag_word_q <= 28'd0;
-      mismatch_q <= 8'd0;
-      candidate_q <= 1'b0;
-      outgoing_q <= 7'd0;
-    end else if (start & ~active_q) begin
-      active_q <= 1'b1;
-      core_q <= start_core;
-      next_line_q <= 7'd0;
-      issue_done_q <= 1'b0;
-      inflight_q <= 1'b0;
-      mismatch_q <= 8'd0;
-      candidate_q <= fence_candidate[start_core];
-      outgoing_q <= outgoing_tags[start_core*7 +: 7];
-    end else begin
-      inflight_q <= issue;
-      if (issue) begin
-        inflight_lane_q <= next_line_q[1:0];
-        inflight_first_q <= needs_tag;
-        next_line_q <= next_line_q + 7'd1;
-        if (next_line_q == 7'(LINES - 1))
-          issue_done_q <= 1'b1;
-      end
-      if (inflight_q & inflight_first_q)
-        tag_word_q <= tag_rdata;
-      if (inflight_q & mismatch & (mismatch_q != 8'hff))
-        mismatch_q <= mismatch_q + 8'd1;
-      if (finish)
+  always_ff @(posedge clk) begin
+    if (clean_enable) begin
+      if (!rst_n) begin
         active_q <= 1'b0;
+        core_q <= 2'd0;
+        next_line_q <= 7'd0;
+        issue_done_q <= 1'b0;
+        inflight_q <= 1'b0;
+        inflight_lane_q <= 2'd0;
+        inflight_first_q <= 1'b0;
+        tag_word_q <= 28'd0;
+        mismatch_q <= 8'd0;
+        candidate_q <= 1'b0;
+        outgoing_q <= 7'd0;
+      end else if (start & ~active_q) begin
+        active_q <= 1'b1;
+        core_q <= start_core;
+        next_line_q <= 7'd0;
+        issue_done_q <= 1'b0;
+        inflight_q <= 1'b0;
+        mismatch_q <= 8'd0;
+        candidate_q <= fence_candidate[start_core];
+        outgoing_q <= outgoing_tags[start_core*7 +: 7];
+      end else begin
+        inflight_q <= issue;
+        if (issue) begin
+          inflight_lane_q <= next_line_q[1:0];
+          inflight_first_q <= needs_tag;
+          next_line_q <= next_line_q + 7'd1;
+          if (next_line_q == 7'(LINES - 1))
+            issue_done_q <= 1'b1;
+        end
+        if (inflight_q & inflight_first_q)
+          tag_word_q <= tag_rdata;
+        if (inflight_q & mismatch & (mismatch_q != 8'hff))
+          mismatch_q <= mismatch_q + 8'd1;
+        if (finish)
+          active_q <= 1'b0;
+      end
     end
   end
 
