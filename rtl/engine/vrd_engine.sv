@@ -454,7 +454,6 @@ module vrd_engine
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .push(fifo_push),
     .push_event(head),
     .full(fifo_full),

@@ -328,7 +328,7 @@ module vrd_engine_merger
   for (genvar i = 0; i < 2; i++) begin : g_buffer
     logic fill;
     logic merge;
-    logic buffer_clk;
+    logic buffer_enable;
     logic [255:0] stored_data;
     logic [255:0] merged;
     logic [ENTRY_W-1:0] stored_entry;
@@ -350,22 +350,19 @@ module vrd_engine_merger
       .beat_out(merged)
     );
 
-    vrd_clock_gate u_gate (
-      .clk(clk),
-      .enable(fill || merge || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(buffer_clk)
-    );
+    assign buffer_enable = fill || merge || !rst_n;
 
-    always_ff @(posedge buffer_clk) begin
-      if (fill) begin
-        stored_data <= r_data;
-        stored_entry <= r_entry;
-        stored_op_valid <= op_valid[r_entry];
-        stored_op_set <= op_set[r_entry];
-        stored_op_position <= op_position[r_entry];
-      end else begin
-        stored_data <= merged;
+    always_ff @(posedge clk) begin
+      if (buffer_enable) begin
+        if (fill) begin
+          stored_data <= r_data;
+          stored_entry <= r_entry;
+          stored_op_valid <= op_valid[r_entry];
+          stored_op_set <= op_set[r_entry];
+          stored_op_position <= op_position[r_entry];
+        end else begin
+          stored_data <= merged;
+        end
       end
     end
 
@@ -483,7 +480,7 @@ module vrd_engine_merger
     logic add;
     logic absorb_here;
     logic key_clk;
-    logic op_clk;
+    logic op_enable;
     logic [OPS-1:0] absorbed_left;
     logic [7:0] stored_vpe;
     logic [BEAT_W-1:0] stored_beat;
@@ -521,30 +518,27 @@ module vrd_engine_merger
     assign op_position[e] = stored_position;
     assign state[e] = stored_state;
 
-    vrd_clock_gate u_op_gate (
-      .clk(clk),
-      .enable(allocate || add || absorb_here || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(op_clk)
-    );
+    assign op_enable = allocate || add || absorb_here || !rst_n;
 
-    always_ff @(posedge op_clk) begin
-      if (!rst_n) begin
-        stored_valid <= '0;
-      end else if (allocate) begin
-        stored_valid <= OPS'(1);
-        stored_set <= OPS'(insert_set);
-        stored_position <= {OPS{insert_position}};
-      end else if (add) begin
-        for (int k = 0; k < OPS; k++) begin
-          if (insert_op_select[k]) begin
-            stored_valid[k] <= 1'b1;
-            stored_set[k] <= insert_set;
-            stored_position[k] <= insert_position;
+    always_ff @(posedge clk) begin
+      if (op_enable) begin
+        if (!rst_n) begin
+          stored_valid <= '0;
+        end else if (allocate) begin
+          stored_valid <= OPS'(1);
+          stored_set <= OPS'(insert_set);
+          stored_position <= {OPS{insert_position}};
+        end else if (add) begin
+          for (int k = 0; k < OPS; k++) begin
+            if (insert_op_select[k]) begin
+              stored_valid[k] <= 1'b1;
+              stored_set[k] <= insert_set;
+              stored_position[k] <= insert_position;
+            end
           end
+        end else begin
+          stored_valid <= absorbed_left;
         end
-      end else begin
-        stored_valid <= absorbed_left;
       end
     end
 

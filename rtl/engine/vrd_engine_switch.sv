@@ -409,7 +409,7 @@ module vrd_engine_switch
   logic forward_take;
   logic forward_chain;
   logic [BEAT_W-1:0] forward_group;
-  logic pending_clk;
+  logic pending_enable;
   logic [31:0] line_pending;
   logic [255:0] assembled;
 
@@ -426,24 +426,21 @@ module vrd_engine_switch
 
   // The pending beat shifts down by a line for every configuration beat, so
   // the current line's bits are always at the bottom
-  vrd_clock_gate u_pending_gate (
-    .clk(clk),
-    .enable(pending_take || line_take || forward_take || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(pending_clk)
-  );
+  assign pending_enable = pending_take || line_take || forward_take || !rst_n;
 
-  always_ff @(posedge pending_clk) begin
-    if (pending_take) begin
-      pending_beat <= load_word;
-      group_op_valid <= capture_op_valid;
-      group_op_set <= capture_op_set;
-      group_op_position <= capture_op_position;
-    end else if (forward_take || forward_chain) begin
-      pending_beat <= store[forward_group];
-      group_op_valid <= '0;
-    end else begin
-      pending_beat <= {32'd0, pending_beat[255:32]};
+  always_ff @(posedge clk) begin
+    if (pending_enable) begin
+      if (pending_take) begin
+        pending_beat <= load_word;
+        group_op_valid <= capture_op_valid;
+        group_op_set <= capture_op_set;
+        group_op_position <= capture_op_position;
+      end else if (forward_take || forward_chain) begin
+        pending_beat <= store[forward_group];
+        group_op_valid <= '0;
+      end else begin
+        pending_beat <= {32'd0, pending_beat[255:32]};
+      end
     end
   end
 

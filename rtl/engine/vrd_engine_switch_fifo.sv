@@ -9,7 +9,6 @@ module vrd_engine_switch_fifo
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
 
   input  logic push,
   input  engine_event_t push_event,
@@ -81,22 +80,15 @@ module vrd_engine_switch_fifo
   end
 
   // Shift register storage
-  logic shift_clk;
-
-  vrd_clock_gate u_gate (
-    .clk(clk),
-    .enable(push || pop || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(shift_clk)
-  );
-
   logic [COUNT_W-1:0] tail;
   logic [DEPTH:0] applied_now;
 
   assign tail = count - COUNT_W'(pop);
   assign applied_now = {1'b0, applied | match};
 
-  always_ff @(posedge shift_clk) begin
+  // No wrapper gate here. Yosys gives each entry's enable its own gate on the
+  // root clock, and a wrapper would put those gates behind it.
+  always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH - 1; e++) begin
       if (pop)
         entries[e] <= entries[e + 1];
