@@ -154,9 +154,9 @@ module vrd_cluster_switch
   assign start_vpe = head.vpe;
   assign end_fence = loaded;
 
-  // Residency map, one gate per core
+  // Residency map
   for (genvar c = 0; c < CORES; c++) begin : g_map
-    logic entry_clk;
+    logic entry_enable;
     logic starts_here;
     logic loads_here;
     logic entry_valid;
@@ -166,24 +166,21 @@ module vrd_cluster_switch
     assign starts_here = start && head.core == 4'(c);
     assign loads_here = loaded && switch_core == 4'(c);
 
-    vrd_clock_gate u_gate (
-      .clk(mesh_clk),
-      .enable(starts_here || loads_here || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
+    assign entry_enable = starts_here || loads_here || !rst_n;
 
-    always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        entry_valid <= 1'b0;
-        entry_switching <= 1'b0;
-        entry_vpe <= '0;
-      end else if (loads_here) begin
-        entry_valid <= switch_new_valid;
-        entry_switching <= 1'b0;
-        entry_vpe <= switch_new_vpe;
-      end else begin
-        entry_switching <= 1'b1;
+    always_ff @(posedge mesh_clk) begin
+      if (entry_enable) begin
+        if (!rst_n) begin
+          entry_valid <= 1'b0;
+          entry_switching <= 1'b0;
+          entry_vpe <= '0;
+        end else if (loads_here) begin
+          entry_valid <= switch_new_valid;
+          entry_switching <= 1'b0;
+          entry_vpe <= switch_new_vpe;
+        end else begin
+          entry_switching <= 1'b1;
+        end
       end
     end
 
