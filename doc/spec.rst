@@ -789,7 +789,8 @@ Outlines for the RTL freeze
 
 Most misses of the first full pass to GDS and sign-off are in placement,
 clock trees, routing and port budgets, and the equivalence checks pass.
-Four RTL changes were made before the freeze:
+Four RTL changes were made before the freeze and one after it (the last
+row):
 
 .. list-table::
    :header-rows: 1
@@ -820,6 +821,17 @@ Four RTL changes were made before the freeze:
        command's vPE field), one of them in the cycle its read went out, so
        a later event wrote the beat again under a second ID
      - ``workload`` at traffic seed 135
+   * - quad clean, engine switch, merger and switch FIFO, top residency map
+     - wrapper gates covered registers with enables of their own, so Yosys
+       put a second gate behind them (58 quad flops, 662 engine flops and
+       144 top flops behind two leaf gates), and the tree builder balanced
+       every branch to that depth. The registers now run on the parent
+       clock with the wrapper's enable folded into their own, which changes
+       the clock structure and no cycle
+     - the quad's tree (a delay chain of twelve buffers on its ungated
+       line branch, run record ``quad-frozen-grt``) and flat timing on the
+       final netlists (1,115.9 ps of insertion against 600 ps, run record
+       ``top-frozen-route``)
 
 The RTL is frozen at commit c4016db. A later change needs a reason from a
 sign-off report, a review finding or a failing test.
@@ -1016,6 +1028,15 @@ the summaries per group of lines, the row buffers, the FIFOs, the pipelines and
 the SRAM clock pins, and Yosys ``clockgate`` for the remaining enabled flops,
 so that at least 90% of flops are gated. Yosys is given the synchronous reset
 as part of each enable, so the gate opens for a reset as well.
+
+A wrapper covers only registers that have no enable of their own. Where a
+group's registers do have one, as in the quad's clean sequencer or the
+engine's merge buffers, the group's enable is ANDed into each register's
+enable and the registers are written on the parent clock. Yosys then makes
+one gate per distinct enable on that clock, instead of a second gate
+behind the wrapper. ``make check-clock-depth`` traces every register's
+clock through the synthesised netlists of all three levels and fails when a
+register sits behind two gates other than its root or region gate.
 
 The partition root gate closes when nothing is queued or switching. A few
 hundred flops stay on the ungated net: the link, event, line and response

@@ -871,6 +871,36 @@ count.
      - 4,424, 1,536, then stopped
      - 4 port buffers, 42 clock buffers, 135 hold buffers
      - c4016db (flow cfff3e0)
+   * - `clock-depth <clock-depth.rst>`_
+     - ``vrd_quad``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 55,715 cells, 12,994 um2
+     - f957907
+   * - `clock-depth <clock-depth.rst>`_
+     - ``vrd_engine``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 35,879 cells, 6,824 um2
+     - f957907
+   * - `clock-depth <clock-depth.rst>`_
+     - ``vrd_cluster``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,921 cells, 1,361 um2
+     - f957907
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -52,6 +52,10 @@ take and pending decision (52344c8), an acknowledge behind a crossed
 acknowledge (19531db), and a switch-out that freed a merger entry in the
 cycle of its read (c4016db). The RTL is frozen at c4016db: a later change
 needs a reason from a sign-off report, a review finding or a failing test.
+One such change since the freeze moves every register that sat behind two
+leaf clock gates to one, for the clock plan's gating levels, because the
+trees balanced every branch to that depth (run record `clock-depth`). It
+changes no cycle, and its effect on the trees is not measured yet.
 The outlines that the utilization targets give for the frozen RTL, derived
 in `doc/spec.rst` (Outlines for the RTL freeze), are 225.936 x 129.6 um for
 the quad, 114.912 x 127.44 um for the engine and 606.336 x 281.472 um
@@ -61,7 +65,7 @@ The figures below name the commits of the runs that made them.
 | Item | State |
 |---|---|
 | Specification, interfaces, review table, model notes | written (`doc/`), with the six second-review cases settled |
-| RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the four fixes above (35e4bdc, 52344c8, 19531db, c4016db) |
+| RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the four fixes above (35e4bdc, 52344c8, 19531db, c4016db) and, after the freeze, by the clock gates taken out of series (`clock-depth`) |
 | Testbench and reference model | 12 runs in about 29 s, every run passes under signoff's seed (7700eb3); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races ordered from the pins, paired events, `make bench-seeds` for sweeps (see below) |
 | Mutants (signoff) | pass at the top in CI (93.3% and 75% at the last recorded draw); engine on the frozen RTL: pass, five survivors noted (`engine-frozen`); quad on the frozen RTL: 25 of 30 (83.3%, under its 85% bar, five survivors that the pins don't show) with the paired-event checks of 7700eb3, the same in its full run (`quad-frozen-route`), control draw passes; the top's full run passes (`top-frozen-route`) |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
@@ -279,6 +283,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | Channels | at most 12 um | 12.0 and 11.88 um | outline-placed |
 | SLVT share | at most 25% of cells | 16.9% on the final databases (quad 17.7%, engine 16.8%, top 4.1%; `make check-slvt`) | quad-frozen-route, top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the final databases (quad 99.3%, engine 99.8%, top 98.0%; `make check-clock-gating`) | quad-frozen-route, top-frozen-route |
+| Clock gates in series | at most one leaf gate below the root or region gate | met on the synthesised netlists of every level (`make check-clock-depth`); on the frozen RTL 58 quad, 662 engine and 144 top flops sat behind two | clock-depth |
 | Idle over full-load power | at most 15% | 15.3%, missed, at the typical corner (5.36 over 35.1 mW of standard cells, of the idle 3.98 mW in the clock; sign-off's final netlists and parasitics of all three levels; `make check-power NETLIST_SOURCE=signoff`); 12.5% before on placement parasitics | top-frozen-route |
 | Events accepted per cycle | 100% | 100% | verification-second-review |
 | Events to one core | one per 4 cycles | 4 cycles | verification-second-review |
@@ -294,7 +299,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants at the top, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
 | `make` | every level from RTL to GDS and hand-off views (`make quad`, `make engine`, `make cluster`); `make placed-views` gives the placed partitions' views for an early top (`VIEWS=placed`) |
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. Its router has not yet finished on the engine (run record `engine-eco`) |
-| `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, power, four-state simulation, scan shift, flat timing |
+| `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
 | `make bench` | the top-level testbench under Verilator, all twelve runs |
 | `make model` | the two Murphi models (Debian's `rumur`) |
 | `make check` | the floorplan and scan check on both placed partitions |

@@ -11,6 +11,7 @@ leaves `NAME: could not run` as its result. `make -k checks` runs them all.
 | `check-utilization` | quad at most 50%, engine at most 52% | each partition's placed database (3_dpl); the routed one for information |
 | `check-slvt` | SLVT at most 25% of cells, per level and in all | every level's database |
 | `check-clock-gating` | at least 90% of flops behind a clock gate, per level and in all | every level's database |
+| `check-clock-depth` | every register behind at most one leaf gate below its root or region gate | the synthesised netlists (`1_synth.v`) of the three levels |
 | `check-power` | standard-cell idle power at most 15% of the workload's | bench activity (Verilator SAIF) on the netlists |
 | `check-xprop` | no control output unknown after reset | the synthesised netlists in Icarus |
 | `check-scan` | all 12 chains shift intact, lengths as stitched | the stitched databases in Icarus |
@@ -42,6 +43,20 @@ times.
 A flop counts as gated when its clock pin traces back, through buffers and
 inverters, to the `GCLK` of an ICG. A partition whose clock pin the top gates
 has all its flops gated.
+
+Gate depth reads the synthesised netlists with the kit's slow Liberty files
+(for pin directions) through Yosys and traces each flop's, gate's and SRAM's
+clock pin through buffers, inverters and gates to a port. The root gate is
+`u_root_gate` in the partitions and `u_region_gate` at the top, and any
+other gate counts as a leaf gate. The result lists the flops of each level
+by the number of gates in front of them, the gated share, and every leaf
+gate with gates behind it, and it fails on such a gate, on a clock pin that
+reaches no port, and on a gate in front of a partition's clock pin.
+`CLOCK_DEPTH_NETLISTS` names other netlists (quad, engine, cluster). On a
+synthesis of the frozen RTL (c4016db) the check fails with 58 quad flops
+behind `u_clean.u_clean_gate`, 662 engine flops behind the merger's,
+switch's and switch FIFO's wrappers and 144 top flops behind the residency
+map's (run record `clock-depth`).
 
 Power runs the testbench's `idle` and `workload` tests (seed 1) with the
 wrapper `vrd_power_tb.sv`, which writes SAIF. Each test prints its window
