@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 # by synthesis, stays under the specification's 25%.
 set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 
+source $::env(PROJECT_DIR)/flow/clock_gates.tcl
+legalize
+
 # SRAM clock pins off the tree
 # The tree builder gives macro clock pins a tree of their own and clocks
 # them well ahead of the registers, so the SRAMs are taken off before the
@@ -73,10 +76,16 @@ foreach lib [[ord::get_db] getLibs] {
 
 # Tree
 # The platform estimates clock wires at 51 ohm/um, while M5 has 19. The
-# tree is built of BUFx12 on that estimate.
+# trees are built on that estimate, one for each group of
+# flow/clock_gates.tcl, of SLVT BUFx16f. On the engine's placement of
+# 5921fad the gated registers' mean arrival at the slow corner was 359 ps
+# with BUFx12 and RVT gates, 298 ps with LVT BUFx16f and gates (310 ps with
+# BUFx24), and 258 ps with SLVT BUFx16f and gates. The clock cells are
+# about 2% of the cells, inside the SLVT share.
 set_wire_rc -clock -layer M5
-set buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable -repair_clock_nets
+set buffer BUFx16f_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable -repair_clock_nets \
+  {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : ""}]
 
 # SRAM clock pins back on the register tree
 # Each pin goes to the tree that grew from its own net, two buffers above
@@ -189,127 +198,12 @@ legalize
 estimate_parasitics -placement
 write_clock_report $::env(WORK_HOME)/reports/4_cts_tree.rpt
 
-# Delay chains trimmed to the mean arrival
-# The tree builder balances the flops of the ungated trunk, and of the
-# gates on it, by chains of delay buffers, and its estimate clocks them up
-# to 70 ps after the mean arrival of the rest. The port budgets count from
-# that mean, so the input flops there miss hold. Each chain of adjacent
-# single-fanout buffers loses buffers from its head until the flops behind
-# it are within one buffer's delay of the mean. The last buffer of a chain
-# stays, since it drives the subtree.
-proc flop_arrivals {net} {
-  set arrivals {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set output [expr {[string match BUF* $master] ? "Y" : ([string match ICG* $master] ? "GCLK" : "")}]
-    if {$output ne ""} {
-      set next [[$inst findITerm $output] getNet]
-      if {$next ne "NULL"} {
-        lappend arrivals {*}[flop_arrivals $next]
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      set pin [get_pins -quiet [$inst getName]/CLK]
-      if {[llength $pin]} {
-        lappend arrivals [get_property $pin arrival_max_rise]
-      }
-    }
-  }
-  return $arrivals
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# The one buffer that a net drives, if it drives nothing else
-proc single_buffer {net} {
-  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-  }
-  return ""
-}
-
-proc adjacent {first second} {
-  set a [$first getBBox]
-  set b [$second getBBox]
-  return [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin]) <= 10000}]
-}
-
-set next [dict create]
-set followers [dict create]
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm A] getNet] eq "NULL"
-      || [[[$inst findITerm A] getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
-  set follower [single_buffer [[$inst findITerm Y] getNet]]
-  if {$follower ne "" && [adjacent $inst $follower]} {
-    dict set next $inst $follower
-    dict set followers $follower 1
-  }
-}
-set chains {}
-dict for {head follower} $next {
-  if {[dict exists $followers $head]} {
-    continue
-  }
-  set chain [list $head]
-  while {[dict exists $next [lindex $chain end]]} {
-    lappend chain [dict get $next [lindex $chain end]]
-  }
-  lappend chains [list [get_property [get_pins [$head getName]/A] arrival_max_rise] $chain]
-}
-
-set removed 0
-foreach item [lsort -real -index 0 $chains] {
-  set chain [lindex $item 1]
-  set flops {}
-  foreach pin [all_registers -clock_pins] {
-    if {[string match */CLK [get_full_name $pin]]} {
-      lappend flops [get_property $pin arrival_max_rise]
-    }
-  }
-  set head [lindex $chain 0]
-  set tail [lindex $chain end]
-  set behind [flop_arrivals [[$tail findITerm Y] getNet]]
-  if {![llength $behind]} {
-    continue
-  }
-  set step [expr {([get_property [get_pins [$tail getName]/Y] arrival_max_rise]
-    - [get_property [get_pins [$head getName]/A] arrival_max_rise]) / [llength $chain]}]
-  if {$step <= 0} {
-    continue
-  }
-  set count [expr {min([llength $chain] - 1, int(([mean $behind] - [mean $flops]) / $step))}]
-  if {$count <= 0} {
-    continue
-  }
-  set source [[$head findITerm A] getNet]
-  set keep [lindex $chain $count]
-  [$keep findITerm A] disconnect
-  [$keep findITerm A] connect $source
-  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL" && ![llength [$net getITerms]]} {
-      odb::dbNet_destroy $net
-    }
-  }
-  incr removed $count
-  estimate_parasitics -placement
-}
-utl::info FLW 416 "[llength $chains] delay chains, $removed buffers taken out"
-write_clock_report $::env(WORK_HOME)/reports/4_cts_trimmed.rpt
+# Groups matched to the gated registers
+set added [match_groups]
+utl::info FLW 416 "$added buffers ahead of the groups' roots"
+legalize
+estimate_parasitics -placement
+write_clock_report $::env(WORK_HOME)/reports/4_cts_matched.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
