@@ -30,7 +30,7 @@ export FLOW_HOME
 # DFFHQx4 has no scan twin; without it flops map to DFFHQN, whose twin is SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all quad engine cluster synth check images placed-views grt-views power-sources model bench bench-seeds clean ci FORCE
+.PHONY: all quad engine cluster synth check images placed-views grt-views cts-views power-sources model bench bench-seeds clean ci FORCE
 all: quad engine cluster
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -52,8 +52,10 @@ settings = $(synth_settings) flow/constraints.tcl
 # with VIEWS=placed from the placed ones (build/placed), for an early top.
 VIEWS ?= routed
 # VIEWS=grt takes them from the globally routed partitions (build/grt), for
-# a top that starts while the partitions are in detailed routing.
-views_home := $(if $(filter placed grt,$(VIEWS)),build/$(VIEWS),build)
+# a top that starts while the partitions are in detailed routing, and
+# VIEWS=cts from their clock tree stage (build/cts), to judge the clock
+# distribution across the hierarchy before routing.
+views_home := $(if $(filter placed grt cts,$(VIEWS)),build/$(VIEWS),build)
 views = $(views_home)/vrd_$(1)/vrd_$(1).lef $(views_home)/vrd_$(1)/vrd_$(1)_slow.lib $(views_home)/vrd_$(1)/vrd_$(1)_fast.lib
 top_views := $(call views,quad) $(call views,engine)
 typical_views := $(views_home)/vrd_quad/vrd_quad_typical.lib $(views_home)/vrd_engine/vrd_engine_typical.lib
@@ -62,9 +64,9 @@ hand_off = build/vrd_$(1)/vrd_$(1).v build/vrd_$(1)/vrd_$(1).sdc \
 partition_gds := build/vrd_quad/6_final.gds build/vrd_engine/6_final.gds
 
 # The top's tree takes each partition's measured insertion delay
-partition_clocks := $(if $(filter placed grt,$(VIEWS)),,build/vrd_quad/reports/6_final_clock.rpt \
+partition_clocks := $(if $(filter placed grt cts,$(VIEWS)),,build/vrd_quad/reports/6_final_clock.rpt \
   build/vrd_engine/reports/6_final_clock.rpt)
-top_orfs := $(if $(filter placed grt,$(VIEWS)),VIEWS_HOME=$(CURDIR)/build/$(VIEWS))
+top_orfs := $(if $(filter placed grt cts,$(VIEWS)),VIEWS_HOME=$(CURDIR)/build/$(VIEWS))
 
 define level
 $(1): build/vrd_$(1)/6_final.gds $(if $(filter cluster,$(1)),$(typical_views),$(call views,$(1)) \
@@ -161,6 +163,13 @@ build/grt/vrd_$(1)/vrd_$(1).lef: build/vrd_$(1)/5_grt.odb FORCE
 build/grt/vrd_$(1)/vrd_$(1)_%.lib: build/vrd_$(1)/5_grt.odb FORCE
 	$$(call stage,$(1),$$< build/vrd_$(1)/reports/5_grt_clock.rpt flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=$$* VIEW_STAGE=5_grt \
 	  VIEW_DIR=$(CURDIR)/build/grt/vrd_$(1)
+
+build/cts/vrd_$(1)/vrd_$(1).lef: build/vrd_$(1)/4_cts.odb FORCE
+	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=lef VIEW_STAGE=4_cts VIEW_DIR=$(CURDIR)/build/cts/vrd_$(1)
+
+build/cts/vrd_$(1)/vrd_$(1)_%.lib: build/vrd_$(1)/4_cts.odb FORCE
+	$$(call stage,$(1),$$< flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=$$* VIEW_STAGE=4_cts \
+	  VIEW_DIR=$(CURDIR)/build/cts/vrd_$(1)
 endef
 
 $(eval $(call views_rules,quad))
@@ -168,6 +177,7 @@ $(eval $(call views_rules,engine))
 
 placed-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/placed/vrd_$(level)/vrd_$(level)$(view)))
 grt-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/grt/vrd_$(level)/vrd_$(level)$(view)))
+cts-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/cts/vrd_$(level)/vrd_$(level)$(view)))
 
 # Floorplan and scan targets of the placed partitions
 check: build/vrd_quad/3_dpl.odb build/vrd_engine/3_dpl.odb
