@@ -30,7 +30,7 @@ export FLOW_HOME
 # DFFHQx4 has no scan twin; without it flops map to DFFHQN, whose twin is SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all quad engine cluster synth check images placed-views grt-views power-sources model bench bench-seeds clean ci FORCE
+.PHONY: all quad engine cluster synth check images placed-views grt-views power-sources model bench bench-cases bench-seeds clean ci FORCE
 all: quad engine cluster
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -263,10 +263,21 @@ SEED_RUNS ?= workload switch_context switch_race redecide
 SEED_KIND ?= traffic
 SEED_JOBS ?= 3
 
+# Runs and seeds that once failed, a file each in tests/cases (run, seed
+# kind and seed). bench-seeds runs them ahead of its sweep.
+BENCH_CASES := $(sort $(wildcard tests/cases/*))
+
+bench-cases:
+	$(bench_build)
+	scripts/bench_cases.sh $(BENCH_DIR)/vrd_cluster_tb $(BENCH_DIR)/cases $(SEED_JOBS) $(BENCH_CASES)
+
 bench-seeds:
 	$(bench_build)
+	@failed=0; \
+	scripts/bench_cases.sh $(BENCH_DIR)/vrd_cluster_tb $(BENCH_DIR)/cases $(SEED_JOBS) $(BENCH_CASES) || failed=1; \
 	scripts/bench_seeds.sh $(BENCH_DIR)/vrd_cluster_tb $(BENCH_DIR)/seeds $(SEED_KIND) \
-	  $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) $(SEED_RUNS)
+	  $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) $(SEED_RUNS) || failed=1; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/vrd_quad build/vrd_engine build/vrd_cluster

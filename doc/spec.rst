@@ -324,11 +324,106 @@ acknowledge's rescan, or any other scan of the core, is already in its tree
 or read cycle, the acknowledge is applied in that scan's select cycle
 instead. The row buffer then takes the acknowledged row rather than the
 selected one, and the pick behind it is dropped with no rescan of its own.
-With the port otherwise free the acknowledge is applied at most two cycles
-after it reaches the link register, so a core alone has its offer at the pin
-in cycle 8. Each other core that takes the grant ahead of it adds a cycle, so
-the 9-cycle bound is derived for this case only with one such core. The bench
-found no later offer over traffic seeds 1 to 60 and random starts 1 to 20.
+An acknowledge that reaches the link register during an event's
+read-modify-write waits the same way, for the write and for the event's
+summary stage.
+
+Such an acknowledge is applied two cycles after it reaches the link register,
+in cycle 3, so its tree must come in cycle 4 or 5. An acknowledge applied in
+cycle 1 has four cycles for its tree. The scan therefore grants the core
+whose request is oldest, counted from the cycle its request reached the link
+register, and takes turns only between requests of the same age. The worst
+case we know of has all four cores asking in one cycle, two of them behind a
+wait. Core 0's acknowledge follows a crossed acknowledge by one cycle, core 1's
+meets an event's read-modify-write, and cores 2 and 3 acknowledge two cycles
+later. Cycles are counted from core 0's acknowledge at the pin.
+
+.. list-table:: Four acknowledges, a crossed acknowledge and an event's summary stage
+   :header-rows: 1
+   :widths: 8 26 26 24 16
+
+   * - Cycle
+     - Core 0
+     - Core 1
+     - Cores 2 and 3
+     - Tree
+   * - -1
+     - crossed acknowledge at the pin
+     -
+     -
+     -
+   * - 0
+     - crossed acknowledge in the link register, starts its read-modify-write;
+       acknowledge at the pin
+     - acknowledge at the pin; an event's row is read
+     -
+     -
+   * - 1
+     - crossed row read; acknowledge waits
+     - acknowledge waits for the event's write
+     -
+     -
+   * - 2
+     - crossed row written
+     - event's summary stage
+     - acknowledges at the pin
+     -
+   * - 3
+     - crossed summary stage; acknowledge applied, scan asked at age 2
+     - acknowledge applied, scan asked at age 2
+     - acknowledges applied, scans asked at age 0
+     -
+   * - 4
+     - read
+     -
+     -
+     - core 0
+   * - 5
+     - select
+     - read
+     -
+     - core 1
+   * - 6
+     - pick, offer register loaded
+     - select
+     -
+     - core 2
+   * - 7
+     -
+     - pick
+     - core 2 read
+     - core 3
+   * - 8
+     - offer at the pin (8 cycles)
+     -
+     - core 2 select, core 3 read
+     -
+   * - 9
+     -
+     - offer at the pin (9 cycles)
+     - core 2 pick, core 3 select
+     -
+   * - 10
+     -
+     -
+     - core 2 offer at the pin (8 cycles after its acknowledge), core 3 pick
+     -
+   * - 11
+     -
+     -
+     - core 3 offer at the pin (9 cycles after its acknowledge)
+     -
+
+Core 0 and core 1 have the same age, and either may go first. With the turn
+alone the four requests of cycle 3 could be granted in the order 2, 3, 1, 0,
+and core 0's offer came in cycle 11. ``switch_context`` at traffic seed 105
+met a milder form, one core behind an event's write with two others granted
+first, and its offer came 10 cycles after the acknowledge. The bound holds as long as no more than
+two cores of a quad ask for the tree at age 2 or more in one cycle. Three
+such requests would need three tree cycles in two, and the third offer would
+be one cycle late. A crossed acknowledge that also waits for a tree and read
+cycle of its own core's scan leaves the acknowledge behind it at age 3, with
+no cycle to spare. Neither case has been seen in a run.
 
 An event whose write lands during a scan's tree or read cycle leaves its new
 summary in a register, and the select compares it with the tree's choice (by
@@ -822,7 +917,21 @@ Four RTL changes were made before the freeze:
      - ``workload`` at traffic seed 135
 
 The RTL is frozen at commit c4016db. A later change needs a reason from a
-sign-off report, a review finding or a failing test.
+sign-off report, a review finding or a failing test, and is listed here.
+
+.. list-table:: Changes since the freeze
+   :header-rows: 1
+
+   * - Unit
+     - Fault
+     - Found by
+   * - quad scan and links
+     - the tree was granted in turn among acknowledging cores, so an
+       acknowledge that had waited two cycles for an event's write could
+       lose the grant to two later ones, and its offer came 10 cycles after
+       it; the oldest request now goes first (the cycle table under "Scan
+       pipeline and the 9-cycle bound")
+     - ``switch_context`` at traffic seed 105
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port

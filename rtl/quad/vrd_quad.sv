@@ -195,6 +195,7 @@ module vrd_quad
   logic [3:0] head_valid;
   logic [4*26-1:0] head_data;
   logic [4*6-1:0] head_running;
+  logic [4*2-1:0] head_age;
   logic [3:0] req_pop;
   logic [3:0] block_next;
   logic [3:0] residency_held;
@@ -212,6 +213,7 @@ module vrd_quad
       .head_valid(head_valid[core]),
       .head_data(head_data[core*26 +: 26]),
       .head_running(head_running[core*6 +: 6]),
+      .head_age(head_age[core*2 +: 2]),
       .residency_held(residency_held[core])
     );
   end
@@ -250,6 +252,7 @@ module vrd_quad
 
   logic [3:0] scan_request;
   logic [3:0] scan_first;
+  logic [4*2-1:0] scan_ages;
   logic [4*LINES*6-1:0] summaries;
   logic [7:0] group_enables;
   logic [4*256-1:0] sram_rdata;
@@ -290,6 +293,7 @@ module vrd_quad
       .req_valid(head_valid[core]),
       .req_data(head_data[core*26 +: 26]),
       .req_running(head_running[core*6 +: 6]),
+      .req_age(head_age[core*2 +: 2]),
       .residency_held(residency_held[core]),
       .req_pop(req_pop[core]),
       .block_next(block_next[core]),
@@ -316,6 +320,7 @@ module vrd_quad
       .res_taken(res_taken[core]),
       .scan_request(scan_request[core]),
       .scan_first(scan_first[core]),
+      .scan_age(scan_ages[core*2 +: 2]),
       .summary_flat(summaries[core*LINES*6 +: LINES*6]),
       .group_enable(group_enables[core*2 +: 2]),
       .sram_rdata(sram_rdata[core*256 +: 256]),
@@ -347,6 +352,7 @@ module vrd_quad
     .scan_en(scan_en),
     .request(scan_request),
     .first(scan_first),
+    .ages(scan_ages),
     .summaries(summaries),
     .group_enables(group_enables),
     .sram_rdata(sram_rdata),

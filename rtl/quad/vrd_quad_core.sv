@@ -16,6 +16,7 @@ module vrd_quad_core
   input  logic req_valid,
   input  logic [25:0] req_data,
   input  logic [5:0] req_running,
+  input  logic [1:0] req_age,
   input  logic residency_held,
   output logic req_pop,
   output logic block_next,
@@ -54,6 +55,7 @@ module vrd_quad_core
   // Shared scan
   output logic scan_request,
   output logic scan_first,
+  output logic [1:0] scan_age,
   output logic [LINES*6-1:0] summary_flat,
   output logic [1:0] group_enable,
   output logic [255:0] sram_rdata,
@@ -1189,12 +1191,24 @@ module vrd_quad_core
   assign scan_request = (rescan_q | staged_ack_q | ack_fast | group_change) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~(ack_waiting & ~ack_fast) & ~cross_pending;
   assign scan_first = ack_fast | staged_ack_q | group_change | ack_scan_q;
 
-  // A first request that loses the grant to another core stays first
+  // A first request that loses the grant to another core stays first, and
+  // its age goes up each cycle until the grant
+  logic first_held;
+  logic [1:0] request_age;
+  logic [1:0] scan_age_q;
+
+  assign first_held = (ack_scan_q | ack_fast | staged_ack_q | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do;
+  assign request_age = (ack_fast | group_change) ? req_age : 2'd0;
+  assign scan_age = (request_age > scan_age_q) ? request_age : scan_age_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ack_scan_q <= 1'b0;
-    else
-      ack_scan_q <= (ack_scan_q | ack_fast | staged_ack_q | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do;
+      scan_age_q <= 2'd0;
+    end else begin
+      ack_scan_q <= first_held;
+      scan_age_q <= first_held ? scan_age + 2'(scan_age != 2'd3) : 2'd0;
+    end
   end
 
   // Outputs

@@ -18,6 +18,7 @@ module vrd_quad_link
   output logic head_valid,
   output logic [25:0] head_data,
   output logic [5:0] head_running,
+  output logic [1:0] head_age,
   output logic residency_held
 );
 
@@ -99,9 +100,32 @@ module vrd_quad_link
     end
   end
 
+  // Cycles since the head request was captured, up to 3. A request that
+  // waited in the spare keeps counting, so the scan can grant the core whose
+  // request is oldest.
+  logic [1:0] head_age_q;
+  logic [1:0] spare_age_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_age_q <= 2'd0;
+      spare_age_q <= 2'd0;
+    end else begin
+      if (head_load)
+        head_age_q <= spare_valid_q ? spare_age_q + 2'(spare_age_q != 2'd3) : 2'd0;
+      else if (head_valid_q)
+        head_age_q <= head_age_q + 2'(head_age_q != 2'd3);
+      if (spare_load)
+        spare_age_q <= 2'd0;
+      else if (spare_valid_q)
+        spare_age_q <= spare_age_q + 2'(spare_age_q != 2'd3);
+    end
+  end
+
   assign head_valid = head_valid_q;
   assign head_data = head_q[ENTRY_W-1:6];
   assign head_running = head_q[5:0];
+  assign head_age = head_age_q;
   assign residency_held = residency_count != 2'd0;
 
 endmodule

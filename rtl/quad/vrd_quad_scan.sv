@@ -11,6 +11,7 @@ module vrd_quad_scan
   input  logic scan_en,
   input  logic [3:0] request,
   input  logic [3:0] first,
+  input  logic [7:0] ages,
   input  logic [4*LINES*6-1:0] summaries,
   input  logic [7:0] group_enables,
   input  logic [4*256-1:0] sram_rdata,
@@ -34,12 +35,32 @@ module vrd_quad_scan
   output logic busy
 );
 
-  // Grant: cores that just acknowledged first, then in turn
+  // Grant: among the cores that acknowledged or changed their group
+  // enables, the one whose request is oldest, then the other requests, each
+  // in turn. Age rather than turn decides, because an acknowledge that
+  // waited for its core's row has only one cycle of the 9-cycle bound left.
   logic [1:0] pointer_q;
   logic [3:0] grant_q;
   logic [3:0] pool;
+  logic [3:0] first_pool;
+  logic [1:0] oldest;
+  logic [3:0] oldest_pool;
 
-  assign pool = ((request & first) != 4'd0) ? (request & first) : request;
+  assign first_pool = request & first;
+
+  always_comb begin
+    oldest = 2'd0;
+    for (int core = 0; core < 4; core++) begin
+      if (first_pool[core] && ages[core*2 +: 2] > oldest)
+        oldest = ages[core*2 +: 2];
+    end
+  end
+
+  for (genvar core = 0; core < 4; core++) begin : g_oldest
+    assign oldest_pool[core] = first_pool[core] & (ages[core*2 +: 2] == oldest);
+  end
+
+  assign pool = (first_pool != 4'd0) ? oldest_pool : request;
 
   always_comb begin
     grant_next = 4'd0;
