@@ -310,11 +310,8 @@ candidate at the clean, or a set-pending event reaches it after the switch
 started, its doorbell is requested.
 
 A switch of one core takes at most 150 cycles plus the memory's read latency,
-with equal read and write latencies. The one exception is a switch to a vPE
-that has a merge write to one of its pending beats still in flight when the
-switch starts. That beat is read only after the write response, so the switch
-can take up to L + Lw + 60 cycles, where L is the read and Lw the write
-latency. A switch to a vPE whose table entry is not valid reads no memory and
+with equal read and write latencies, and this includes a switch to a vPE
+with a merge write of one of its pending beats still in flight. A switch to a vPE whose table entry is not valid reads no memory and
 loads every line with zero bytes, and a switch away from such a vPE writes
 nothing. The cluster runs one switch at a time;
 residency requests of other cores wait in order of arrival at the top level,

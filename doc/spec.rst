@@ -125,7 +125,8 @@ outline, pins and partition ports.
        ``LINES`` / 8 outgoing pending beats.
    * - engine
      - staging buffer
-     - One 64x256 SRAM holding lines that the quad cannot take yet.
+     - One 64x256 SRAM holding lines that the quad cannot take yet, and a
+       copy of the beat of each merger write.
    * - engine
      - vPE table
      - One 256x64 SRAM, an entry per vPE (layout in the interface document),
@@ -712,8 +713,14 @@ its own writes and for the clean's. The load keeps the rule in three ways.
   matter, because the load applies the merger's operations for the beat again.
 * A merger write to the new vPE that was issued before the switch started can
   still be in flight when the load reaches its beat. The merger marks such
-  beats in a registered vector, and the load's read of the beat waits for the
-  write response.
+  beats in a registered vector, with the tracker of each write. Every merger
+  write leaves a copy of its beat in the staging SRAM in the cycle it goes
+  out, one row per write tracker (rows 56 to 63), and the load takes the beat
+  from that row instead of reading it. The copy goes into the beat store once
+  the clean has written its own beat from there, and the group is then
+  forwarded like a beat of the same vPE, with the merger's operations for the
+  beat applied again. Operations that are already in the copy are set or
+  cleared a second time, which changes nothing.
 * When a core goes back to the vPE it already holds, the load takes each
   pending beat from the engine's beat store instead of reading it. The
   configuration reads of a group wait until the clean has passed its beat. A
@@ -733,16 +740,18 @@ response before it reads the beat, and takes about 2 x ``L`` + 77 cycles (277
 at ``L`` = 100). With the store it takes about ``L`` + 70 (170 at
 ``L`` = 100).
 
-The second case is the one exception to the 150 + ``L`` bound. A write issued
-just before the switch starts is answered ``Lw`` cycles later, and the load's
-read of its beat goes out only then, so the switch takes up to
-``L`` + ``Lw`` + 60 cycles. At ``L`` = ``Lw`` = 100 that is 259 cycles, the
-worst over the issue time of the writes, against 160 without them. The bound
-holds while ``Lw`` is at most 90 cycles. It happens only to a vPE that took a
-non-resident event within about ``L`` + ``Lw`` + 10 cycles before its
-residency request. Forwarding these writes would need a 256-bit copy of the
-data for each of the eight merger write trackers (2,048 flops), and we do not
-think the case is worth that area.
+The copy keeps the second case inside the 150 + ``L`` bound. Before it, the
+load's read of such a beat went out only after the write response, and the
+switch could take ``L`` + ``Lw`` + 60 cycles (151 in the ``switch_latency``
+run at 100 cycles). The load now waits only for the clean's write of the
+same beat, which goes out in the first 80 cycles, and the end of the load
+still waits for the write's response (below), which comes at most ``Lw``
+cycles after the switch started. The bound therefore holds whenever ``Lw``
+is at most about ``L`` + 140 cycles, and always with equal latencies. The
+copies cost no flops, only rows of the staging SRAM that the lines do not
+use, so ``LINES`` must stay at most 56 with them. A merger write waits for a
+cycle in which the staging port is free of fresh lines and the load's copy
+reads, and it goes ahead of the buffer's drain.
 
 Two writes of one pending beat are never outstanding together either. Clean
 writes use AXI ID 0 and merger writes IDs 8 to 15, and AXI may complete writes
@@ -762,8 +771,10 @@ load's read of its beat holds the end of the load until its response, about
 
 The cycle counts of this section come from a directed simulation of the
 cluster that is not one of the bench's runs, so they are estimates until the
-bench covers a switch back to the same vPE and a switch with merge writes in
-flight.
+bench covers a switch back to the same vPE. A switch with a merge write in
+flight is covered. ``switch_latency`` at 100 cycles takes one beat from a
+merger copy and measures 89 cycles beyond the read latency, and
+``switch_race`` takes one as well.
 
 Memory layout of a vPE area
 ---------------------------
@@ -932,6 +943,13 @@ sign-off report, a review finding or a failing test, and is listed here.
        it; the oldest request now goes first (the cycle table under "Scan
        pipeline and the 9-cycle bound")
      - ``switch_context`` at traffic seed 105
+   * - engine merger, switch and line bus
+     - the load of a vPE with a merger write of one of its pending beats in
+       flight read that beat only after the write response, so the switch
+       took the write latency beyond the 150 + ``L`` bound; every merger write
+       now leaves a copy of its beat in the staging SRAM, and the load takes
+       the beat from there (now the rules under "Reads against writes")
+     - ``switch_latency +latency=100``, 151 cycles against 150
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port

@@ -248,6 +248,16 @@ module vrd_engine
   logic release_new;
   logic merger_new_busy;
   logic [(1<<BEAT_W)-1:0] merger_new_writing;
+  logic [(1<<BEAT_W)-1:0][2:0] merger_new_writing_tracker;
+  logic copy_request;
+  logic copy_ready;
+  logic copy_write;
+  logic [5:0] copy_row;
+  logic [255:0] copy_data;
+  logic fill_read;
+  logic [5:0] fill_row;
+  logic fill_grant;
+  logic [255:0] staged_data;
   logic [(1<<BEAT_W)-1:0] load_new_read;
   logic merge_read_valid;
   logic [47:0] merge_read_address;
@@ -304,7 +314,13 @@ module vrd_engine
     .release_new(release_new),
     .new_busy(merger_new_busy),
     .new_writing(merger_new_writing),
+    .new_writing_tracker(merger_new_writing_tracker),
     .new_read(load_new_read),
+    .copy_request(copy_request),
+    .copy_ready(copy_ready),
+    .copy_write(copy_write),
+    .copy_row(copy_row),
+    .copy_data(copy_data),
     .read_valid(merge_read_valid),
     .read_address(merge_read_address),
     .read_id(merge_read_id),
@@ -408,7 +424,12 @@ module vrd_engine
     .release_new(release_new),
     .merger_new_busy(merger_new_busy),
     .merger_new_writing(merger_new_writing),
+    .merger_new_writing_tracker(merger_new_writing_tracker),
     .new_read(load_new_read),
+    .fill_read(fill_read),
+    .fill_row(fill_row),
+    .fill_grant(fill_grant),
+    .staged_data(staged_data),
     .load_read_valid(load_read_valid),
     .load_read_address(load_read_address),
     .load_read_length(load_read_length),
@@ -482,6 +503,15 @@ module vrd_engine
     .fresh_valid(fresh_valid),
     .fresh_index(fresh_index),
     .fresh_data(fresh_data),
+    .copy_request(copy_request),
+    .copy_ready(copy_ready),
+    .copy_write(copy_write),
+    .copy_row(copy_row),
+    .copy_data(copy_data),
+    .fill_read(fill_read),
+    .fill_row(fill_row),
+    .fill_grant(fill_grant),
+    .staged_data(staged_data),
     .event_valid(event_valid),
     .event_data(event_data),
     .event_taken(event_taken),

@@ -18,6 +18,17 @@ module vrd_engine_line_bus
   input  logic [LINE_W-1:0] fresh_index,
   input  logic [255:0] fresh_data,
 
+  // Merger write copies and their reads for the load
+  input  logic copy_request,
+  output logic copy_ready,
+  input  logic copy_write,
+  input  logic [5:0] copy_row,
+  input  logic [255:0] copy_data,
+  input  logic fill_read,
+  input  logic [5:0] fill_row,
+  output logic fill_grant,
+  output logic [255:0] staged_data,
+
   input  logic event_valid,
   input  chain_event_t event_data,
   output logic event_taken,
@@ -81,20 +92,37 @@ module vrd_engine_line_bus
 
   assign fresh_direct = fresh_valid && fresh_cleaned && !drain_out;
   assign fresh_stage = fresh_valid && !fresh_direct;
-  assign drain_read = !fresh_valid && drainable != '0;
+  // Port order: a fresh line to stage, a read of a merger copy for the
+  // load, a merger copy, then the drain. Rows 56 to 63 hold the copies, one
+  // per merger write tracker, so LINES must stay at most 56.
+  assign fill_grant = fill_read && !fresh_stage;
+  assign copy_ready = !fresh_stage && !fill_read;
+  assign drain_read = !fresh_valid && drainable != '0 && !fill_read && !copy_request;
+
+  if (LINES > 56) begin : g_rows
+    $error("the staging SRAM holds the merger copies in rows 56 to 63, so LINES must be at most 56");
+  end
 
   // Staging SRAM, one access a cycle
-  logic [255:0] staged_data;
   logic [5:0] sram_address;
 
-  assign sram_address = 6'(fresh_stage ? fresh_index : drain_index);
+  always_comb begin
+    if (fresh_stage)
+      sram_address = 6'(fresh_index);
+    else if (fill_grant)
+      sram_address = fill_row;
+    else if (copy_write)
+      sram_address = copy_row;
+    else
+      sram_address = 6'(drain_index);
+  end
 
   vrd_sram_64x256 u_staging (
     .clk(clk),
-    .enable(fresh_stage || drain_read),
-    .write(fresh_stage),
+    .enable(fresh_stage || fill_grant || copy_write || drain_read),
+    .write(fresh_stage || copy_write),
     .address(sram_address),
-    .write_data(fresh_data),
+    .write_data(fresh_stage ? fresh_data : copy_data),
     .read_data(staged_data)
   );
 

@@ -55,7 +55,15 @@ module vrd_engine_merger
   input  logic release_new,
   output logic new_busy,
   output logic [(1<<BEAT_W)-1:0] new_writing,
+  output logic [(1<<BEAT_W)-1:0][2:0] new_writing_tracker,
   input  logic [(1<<BEAT_W)-1:0] new_read,
+
+  // Copy of every write's beat in the staging SRAM, a row per tracker
+  output logic copy_request,
+  input  logic copy_ready,
+  output logic copy_write,
+  output logic [5:0] copy_row,
+  output logic [255:0] copy_data,
 
   // AXI read, IDs 8 to 15
   output logic read_valid,
@@ -417,13 +425,19 @@ module vrd_engine_merger
   logic write_for_load;
 
   assign write_for_load = new_active && vpe[write_entry] == new_vpe && !new_read[beat[write_entry]];
-  assign write_valid = buffer_count != 2'd0 && any_tracker_free && !(merge_pending && merge_slot == buffer_head)
-                       && !write_for_load;
+  // A write goes out only in a cycle in which the staging SRAM takes its
+  // copy, so the load of a vPE never waits for a write's response
+  assign copy_request = buffer_count != 2'd0 && any_tracker_free && !(merge_pending && merge_slot == buffer_head)
+                        && !write_for_load;
+  assign write_valid = copy_request && copy_ready;
   assign write_id = {1'b1, tracker_free};
   assign write_address = {base[write_entry], 4'h8, 3'(beat[write_entry]), 5'd0};
   assign buffer_pop = write_valid && write_ready;
 
   assign write_data = buffer_data[buffer_head];
+  assign copy_write = buffer_pop;
+  assign copy_row = {3'b111, tracker_free};
+  assign copy_data = buffer_data[buffer_head];
 
   // Trackers
   for (genvar t = 0; t < ENTRIES; t++) begin : g_tracker
@@ -591,20 +605,27 @@ module vrd_engine_merger
   // issued before the switch started can be in flight when the load reaches
   // their beat.
   logic [(1<<BEAT_W)-1:0] writing;
+  logic [(1<<BEAT_W)-1:0][2:0] writing_tracker;
 
   always_comb begin
     writing = '0;
+    writing_tracker = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (tracker_valid[e] && !tracker_answered[e] && tracker_vpe[e] == new_vpe)
+      if (tracker_valid[e] && !tracker_answered[e] && tracker_vpe[e] == new_vpe) begin
         writing[tracker_beat[e]] = 1'b1;
+        writing_tracker[tracker_beat[e]] = 3'(e);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       new_writing <= '0;
-    else
+      new_writing_tracker <= '0;
+    end else begin
       new_writing <= writing;
+      new_writing_tracker <= writing_tracker;
+    end
   end
 
   // The load ends only when no entry of its vPE is reading or writing and

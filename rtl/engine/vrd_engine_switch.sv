@@ -68,7 +68,14 @@ module vrd_engine_switch
   output logic release_new,
   input  logic merger_new_busy,
   input  logic [(1<<BEAT_W)-1:0] merger_new_writing,
+  input  logic [(1<<BEAT_W)-1:0][2:0] merger_new_writing_tracker,
   output logic [(1<<BEAT_W)-1:0] new_read,
+
+  // Merger copies in the staging SRAM
+  output logic fill_read,
+  output logic [5:0] fill_row,
+  input  logic fill_grant,
+  input  logic [255:0] staged_data,
 
   // AXI
   output logic load_read_valid,
@@ -226,6 +233,8 @@ module vrd_engine_switch
   // beats behind it, and a switch back to the same vPE loads from here.
   logic [255:0] store [BEATS];
   logic [7:0] store_lines [BEATS];
+  logic fill_write;
+  logic [BEAT_W-1:0] fill_beat;
 
   for (genvar b = 0; b < BEATS; b++) begin : g_store
     logic [7:0] lines;
@@ -234,15 +243,22 @@ module vrd_engine_switch
       logic segment_clk;
       logic [31:0] segment;
 
+      logic fill_here;
+
+      assign fill_here = fill_write && fill_beat == BEAT_W'(b);
+
       vrd_clock_gate u_gate (
         .clk(clk),
-        .enable((clean_take && clean_beat == BEAT_W'(b) && clean_slot == 3'(j)) || !rst_n),
+        .enable((clean_take && clean_beat == BEAT_W'(b) && clean_slot == 3'(j)) || fill_here || !rst_n),
         .test_enable(scan_en),
         .gated_clk(segment_clk)
       );
 
       always_ff @(posedge segment_clk) begin
-        segment <= clean_line ? rsp_in_payload : 32'd0;
+        if (fill_here)
+          segment <= staged_data[32*j +: 32];
+        else
+          segment <= clean_line ? rsp_in_payload : 32'd0;
       end
 
       assign store[b][32*j +: 32] = segment;
@@ -364,7 +380,7 @@ module vrd_engine_switch
   assign read_group = read_step[BEAT_W:1];
   assign read_pending_step = !read_step[0];
   assign read_live = active && new_valid && new_base_valid && read_step != AR_W'(2 * BEATS);
-  assign read_skip = read_live && read_pending_step && same_vpe && forward_ready[read_group];
+  assign read_skip = read_live && read_pending_step && (same_vpe ? forward_ready[read_group] : fill_write);
   assign read_held = read_pending_step && (same_vpe ? (!passed[read_group] || outstanding[read_group])
                                                     : merger_new_writing[read_group]);
   assign load_read_valid = read_live && new_entry_valid && !read_held && !read_skip;
@@ -389,6 +405,23 @@ module vrd_engine_switch
   assign load_read_address = read_pending_step ? {new_base, 4'h8, 3'(read_group), 5'd0}
                                                : {new_base, 1'b0, 3'(read_group), 8'd0};
   assign load_read_length = read_pending_step ? 8'd0 : 8'd7;
+
+  // A merger write of a pending beat of the new vPE that went out before the
+  // switch can still be unanswered when the load reaches that beat. The
+  // beat is then copied from the merger's row of the staging SRAM into the
+  // beat store, once the clean has written its own beat from there, and the
+  // group is forwarded with the merger's operations applied again, which
+  // leaves the merged bits as they are.
+  logic [BEATS-1:0] store_free;
+  logic [BEATS-1:0] group_merged;
+
+  for (genvar b = 0; b < BEATS; b++) begin : g_free
+    assign store_free[b] = passed[b] && !(hold_valid && hold_beat == BEAT_W'(b));
+  end
+
+  assign fill_read = read_live && read_pending_step && !same_vpe && merger_new_writing[read_group]
+                     && store_free[read_group] && !fill_write;
+  assign fill_row = {3'b111, merger_new_writing_tracker[read_group]};
 
   // Load data: a pending beat, then eight configuration beats (one per line).
   // A forwarded group takes its pending beat from the beat store, either
@@ -421,7 +454,9 @@ module vrd_engine_switch
   assign forward_take = active && new_valid && phase == 4'd0 && group_forwarded[group];
   assign forward_chain = group_end && group_forwarded[next_group];
   assign forward_group = forward_chain ? next_group : group;
-  assign capture_beat = group;
+  // The merger's operations of a forwarded group are looked up with the
+  // last line of the group before it
+  assign capture_beat = phase == 4'd8 ? next_group : group;
   assign line_pending = pending_beat[31:0];
 
   // The pending beat shifts down by a line for every configuration beat, so
@@ -441,7 +476,9 @@ module vrd_engine_switch
       group_op_position <= capture_op_position;
     end else if (forward_take || forward_chain) begin
       pending_beat <= store[forward_group];
-      group_op_valid <= '0;
+      group_op_valid <= group_merged[forward_group] ? capture_op_valid : '0;
+      group_op_set <= capture_op_set;
+      group_op_position <= capture_op_position;
     end else begin
       pending_beat <= {32'd0, pending_beat[255:32]};
     end
@@ -545,6 +582,9 @@ module vrd_engine_switch
       outstanding <= '0;
       forward_ready <= '0;
       group_forwarded <= '0;
+      group_merged <= '0;
+      fill_write <= 1'b0;
+      fill_beat <= '0;
       read_step <= '0;
       zero_left <= '0;
       phase <= '0;
@@ -566,6 +606,8 @@ module vrd_engine_switch
       outstanding <= '0;
       forward_ready <= '0;
       group_forwarded <= '0;
+      group_merged <= '0;
+      fill_write <= 1'b0;
       read_step <= '0;
       zero_left <= '0;
       phase <= '0;
@@ -635,10 +677,17 @@ module vrd_engine_switch
       if ((load_read_valid && load_read_ready) || read_skip || read_zero)
         read_step <= read_step + 1'b1;
       zero_left <= zero_left - 7'(zero_beat) + (read_zero ? (read_pending_step ? 7'd1 : 7'd8) : 7'd0);
-      if (read_skip)
+      fill_write <= fill_grant;
+      if (fill_grant)
+        fill_beat <= read_group;
+      if (read_skip) begin
         group_forwarded[read_group] <= 1'b1;
-      if (forward_take || forward_chain)
+        group_merged[read_group] <= !same_vpe;
+      end
+      if (forward_take || forward_chain) begin
         group_forwarded[forward_group] <= 1'b0;
+        group_merged[forward_group] <= 1'b0;
+      end
       if (load_data) begin
         if (group_end) begin
           phase <= forward_chain ? 4'd1 : 4'd0;
