@@ -52,6 +52,12 @@ take and pending decision (52344c8), an acknowledge behind a crossed
 acknowledge (19531db), and a switch-out that freed a merger entry in the
 cycle of its read (c4016db). The RTL is frozen at c4016db: a later change
 needs a reason from a sign-off report, a review finding or a failing test.
+Two such changes have been made since, both from failing tests and listed
+in the specification's table of changes since the freeze: the quad's scan
+grants the oldest acknowledge first (2dbfc00), and the engine takes a beat
+with a merger write in flight from a copy in the staging SRAM (6687397).
+Neither has been through synthesis, the flow or the full sign-off yet, so
+every physical figure below is still that of c4016db.
 The outlines that the utilization targets give for the frozen RTL, derived
 in `doc/spec.rst` (Outlines for the RTL freeze), are 225.936 x 129.6 um for
 the quad, 114.912 x 127.44 um for the engine and 606.336 x 281.472 um
@@ -61,7 +67,7 @@ The figures below name the commits of the runs that made them.
 | Item | State |
 |---|---|
 | Specification, interfaces, review table, model notes | written (`doc/`), with the six second-review cases settled |
-| RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the four fixes above (35e4bdc, 52344c8, 19531db, c4016db) |
+| RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the four fixes above (35e4bdc, 52344c8, 19531db, c4016db) and, after the freeze, by the two of 2dbfc00 and 6687397 |
 | Testbench and reference model | 12 runs in about 29 s, every run passes under signoff's seed (7700eb3); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races ordered from the pins, paired events, `make bench-seeds` for sweeps (see below) |
 | Mutants (signoff) | pass at the top in CI (93.3% and 75% at the last recorded draw); engine on the frozen RTL: pass, five survivors noted (`engine-frozen`); quad on the frozen RTL: 25 of 30 (83.3%, under its 85% bar, five survivors that the pins don't show) with the paired-event checks of 7700eb3, the same in its full run (`quad-frozen-route`), control draw passes; the top's full run passes (`top-frozen-route`) |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
@@ -79,12 +85,14 @@ The figures below name the commits of the runs that made them.
 | Top level | on the routed partitions, die 606.336 x 281.472 um: tree -68.7 ps setup and -106.5 ps hold, mesh_clk 395.5 to 1,048.7 ps; global route with no overflow, -101.3 ps and -84.0 ps after repair; final -92.5 ps and -81.7 ps, GDS 309 MB (`top-frozen-route`); on the globally routed views before it, final -61.5 ps and -34.1 ps (`top-grt-views-route`) |
 | Open | the partitions' tree depth (port paths, the top's hold at the quads' inputs, flat insertion, idle clock power); clock wires on the lower metals; the routers' last violations; the engine's ECO run; final revision |
 
-The open items that `signoff` reads are in `signoff/pending`. The bench's
-one open goal is the switch time with a merge write of the incoming vPE's
-pending beat still in flight: the engine must wait for the write response
-before it reads that beat, so the switch can take the write latency plus 60
-cycles beyond the read latency (151 against 150 in the `switch_latency` run at
-100 cycles).
+The open items that `signoff` reads are in `signoff/pending`. The bench has
+no open goal. The switch with a merge write of the incoming vPE's pending
+beat in flight took 151 cycles against 150 in the `switch_latency` run at 100
+cycles, because the engine read that beat only after the write response. Every
+merger write now leaves a copy of its beat in spare rows of the staging SRAM,
+the load takes the beat from there, and the same run measures 89
+(`signoff run signoff/vrd_cluster.toml --only bench,goals`: largest switch
+110 over the 12 runs, against 150).
 
 Weak points found and not yet closed:
 
@@ -172,13 +180,23 @@ Weak points found and not yet closed:
   rescan, and its offer came 10 cycles after it (`switch_context` at traffic
   seeds 19 and 43). It is now applied in the crossed write's summary stage,
   or in the select cycle of a scan in flight, whose pick is then dropped, so
-  one scan covers both. `make bench` and the sweeps of traffic seeds 1 to 60
-  and random starts 1 to 20 pass. By reasoning a core alone has its offer 8
-  cycles after such an acknowledge, but with three other cores taking the
-  grant first it can take 11, which no run has shown. An acknowledge still
-  waits through the summary stage of an ordinary event: without that wait
-  `workload` at traffic seed 40 lost a pending bit, for a reason not yet
-  traced.
+  one scan covers both. An acknowledge still waits through the summary stage
+  of an ordinary event: without that wait `workload` at traffic seed 40 lost
+  a pending bit, for a reason not yet traced. Such an acknowledge asks for
+  the scan two cycles late, and with the grant taken in turn it lost to later
+  acknowledges of other cores (`switch_context` at traffic seed 105, 10
+  cycles). The scan now grants the oldest request first (2dbfc00), which
+  holds the 9 cycles in the worst case tabled in the specification, four
+  cores with a crossed acknowledge and an event's summary stage. It does not
+  hold by construction when three cores of a quad ask at age 2 in one cycle,
+  or behind a crossed acknowledge that also waited for its own core's scan.
+  No run has shown either. `make bench-cases` runs the seeds that failed,
+  kept in `tests/cases`, and `make bench-seeds` runs them ahead of its sweep.
+  On 2dbfc00 with 6687397, `make bench` passes 12 of 12, and traffic seeds 1
+  to 120 of `workload`, `switch_context`, `switch_race` and `redecide` pass
+  all 480 runs. On c4016db with today's bench, seeds 1 to 180 fail 1 of 720
+  (`switch_context` at 105). `workload` at seed 162, which failed in the
+  sweep below on an older bench, passes there too and is kept as a case.
 - The bench's traffic runs under one seed in CI. `make bench-seeds` runs
   chosen runs over a range of traffic seeds or random starts. At 52344c8,
   traffic seeds 1 to 60 of `workload`, `switch_context`, `switch_race` and
@@ -283,7 +301,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | Events accepted per cycle | 100% | 100% | verification-second-review |
 | Events to one core | one per 4 cycles | 4 cycles | verification-second-review |
 | Acknowledge to next offer | at most 9 cycles | 9 at most over the runs | verification-second-review |
-| Switch time less read latency | at most 150 cycles | 151 with a merge write in flight, 103 otherwise | verification-second-review |
+| Switch time less read latency | at most 150 cycles | 89 with a merge write in flight (`switch_latency` at 100 cycles, 6687397), 110 at most over the 12 runs under signoff's seed; 151 before | verification-second-review |
 | Insertion delay and skew | 600 ps and 100 ps, flat | 1,115.9 ps and 314.2 ps at the slow corner, missed (sign-off's final netlists and SPEF of all three levels, `make check-flat-timing NETLIST_SOURCE=signoff`; flat setup -249.3 ps, hold -116.4 ps at the fast corner); each partition alone 478 to 610 ps (quad) and 434 to 534 ps (engine) | top-frozen-route |
 | IR drop, DRC, LVS | 3%, clean | IR passes at every level (the top with its bumps); DRC: engine 2 markers of M4.S.1, quad clean in the windows drawn, top 2 markers of M4.S.2; LVS shorts from the routers' leftovers: engine 14, quad 37, top 6 | engine-frozen, quad-frozen-route, top-frozen-route |
 
@@ -296,6 +314,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. Its router has not yet finished on the engine (run record `engine-eco`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, power, four-state simulation, scan shift, flat timing |
 | `make bench` | the top-level testbench under Verilator, all twelve runs |
+| `make bench-cases` | the runs and seeds that once failed, a file each in `tests/cases`; `make bench-seeds` runs them ahead of its sweep |
 | `make model` | the two Murphi models (Debian's `rumur`) |
 | `make check` | the floorplan and scan check on both placed partitions |
 
@@ -313,6 +332,7 @@ under `build/` and reruns only when the content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog: `vrd_pkg.sv`, `lib/` (SRAM, clock-gate and synchroniser wrappers, asynchronous FIFO), `quad/`, `engine/`, `cluster/` |
 | `tb/` | top-level testbench, reference model, simulation models of the macros and the clock-gate cell |
+| `tests/cases/` | bench cases that once failed: run, seed kind and seed |
 | `model/` | Murphi models of the switch protocol and the per-core SRAM pipeline |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
