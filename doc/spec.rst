@@ -125,7 +125,8 @@ outline, pins and partition ports.
        ``LINES`` / 8 outgoing pending beats.
    * - engine
      - staging buffer
-     - One 64x256 SRAM holding lines that the quad cannot take yet.
+     - One 64x256 SRAM holding lines that the quad cannot take yet, and a
+       copy of the beat of each merger write.
    * - engine
      - vPE table
      - One 256x64 SRAM, an entry per vPE (layout in the interface document),
@@ -324,11 +325,106 @@ acknowledge's rescan, or any other scan of the core, is already in its tree
 or read cycle, the acknowledge is applied in that scan's select cycle
 instead. The row buffer then takes the acknowledged row rather than the
 selected one, and the pick behind it is dropped with no rescan of its own.
-With the port otherwise free the acknowledge is applied at most two cycles
-after it reaches the link register, so a core alone has its offer at the pin
-in cycle 8. Each other core that takes the grant ahead of it adds a cycle, so
-the 9-cycle bound is derived for this case only with one such core. The bench
-found no later offer over traffic seeds 1 to 60 and random starts 1 to 20.
+An acknowledge that reaches the link register during an event's
+read-modify-write waits the same way, for the write and for the event's
+summary stage.
+
+Such an acknowledge is applied two cycles after it reaches the link register,
+in cycle 3, so its tree must come in cycle 4 or 5. An acknowledge applied in
+cycle 1 has four cycles for its tree. The scan therefore grants the core
+whose request is oldest, counted from the cycle its request reached the link
+register, and takes turns only between requests of the same age. The worst
+case we know of has all four cores asking in one cycle, two of them behind a
+wait. Core 0's acknowledge follows a crossed acknowledge by one cycle, core 1's
+meets an event's read-modify-write, and cores 2 and 3 acknowledge two cycles
+later. Cycles are counted from core 0's acknowledge at the pin.
+
+.. list-table:: Four acknowledges, a crossed acknowledge and an event's summary stage
+   :header-rows: 1
+   :widths: 8 26 26 24 16
+
+   * - Cycle
+     - Core 0
+     - Core 1
+     - Cores 2 and 3
+     - Tree
+   * - -1
+     - crossed acknowledge at the pin
+     -
+     -
+     -
+   * - 0
+     - crossed acknowledge in the link register, starts its read-modify-write;
+       acknowledge at the pin
+     - acknowledge at the pin; an event's row is read
+     -
+     -
+   * - 1
+     - crossed row read; acknowledge waits
+     - acknowledge waits for the event's write
+     -
+     -
+   * - 2
+     - crossed row written
+     - event's summary stage
+     - acknowledges at the pin
+     -
+   * - 3
+     - crossed summary stage; acknowledge applied, scan asked at age 2
+     - acknowledge applied, scan asked at age 2
+     - acknowledges applied, scans asked at age 0
+     -
+   * - 4
+     - read
+     -
+     -
+     - core 0
+   * - 5
+     - select
+     - read
+     -
+     - core 1
+   * - 6
+     - pick, offer register loaded
+     - select
+     -
+     - core 2
+   * - 7
+     -
+     - pick
+     - core 2 read
+     - core 3
+   * - 8
+     - offer at the pin (8 cycles)
+     -
+     - core 2 select, core 3 read
+     -
+   * - 9
+     -
+     - offer at the pin (9 cycles)
+     - core 2 pick, core 3 select
+     -
+   * - 10
+     -
+     -
+     - core 2 offer at the pin (8 cycles after its acknowledge), core 3 pick
+     -
+   * - 11
+     -
+     -
+     - core 3 offer at the pin (9 cycles after its acknowledge)
+     -
+
+Core 0 and core 1 have the same age, and either may go first. With the turn
+alone the four requests of cycle 3 could be granted in the order 2, 3, 1, 0,
+and core 0's offer came in cycle 11. ``switch_context`` at traffic seed 105
+met a milder form, one core behind an event's write with two others granted
+first, and its offer came 10 cycles after the acknowledge. The bound holds as long as no more than
+two cores of a quad ask for the tree at age 2 or more in one cycle. Three
+such requests would need three tree cycles in two, and the third offer would
+be one cycle late. A crossed acknowledge that also waits for a tree and read
+cycle of its own core's scan leaves the acknowledge behind it at age 3, with
+no cycle to spare. Neither case has been seen in a run.
 
 An event whose write lands during a scan's tree or read cycle leaves its new
 summary in a register, and the select compares it with the tree's choice (by
@@ -617,8 +713,14 @@ its own writes and for the clean's. The load keeps the rule in three ways.
   matter, because the load applies the merger's operations for the beat again.
 * A merger write to the new vPE that was issued before the switch started can
   still be in flight when the load reaches its beat. The merger marks such
-  beats in a registered vector, and the load's read of the beat waits for the
-  write response.
+  beats in a registered vector, with the tracker of each write. Every merger
+  write leaves a copy of its beat in the staging SRAM in the cycle it goes
+  out, one row per write tracker (rows 56 to 63), and the load takes the beat
+  from that row instead of reading it. The copy goes into the beat store once
+  the clean has written its own beat from there, and the group is then
+  forwarded like a beat of the same vPE, with the merger's operations for the
+  beat applied again. Operations that are already in the copy are set or
+  cleared a second time, which changes nothing.
 * When a core goes back to the vPE it already holds, the load takes each
   pending beat from the engine's beat store instead of reading it. The
   configuration reads of a group wait until the clean has passed its beat. A
@@ -638,16 +740,18 @@ response before it reads the beat, and takes about 2 x ``L`` + 77 cycles (277
 at ``L`` = 100). With the store it takes about ``L`` + 70 (170 at
 ``L`` = 100).
 
-The second case is the one exception to the 150 + ``L`` bound. A write issued
-just before the switch starts is answered ``Lw`` cycles later, and the load's
-read of its beat goes out only then, so the switch takes up to
-``L`` + ``Lw`` + 60 cycles. At ``L`` = ``Lw`` = 100 that is 259 cycles, the
-worst over the issue time of the writes, against 160 without them. The bound
-holds while ``Lw`` is at most 90 cycles. It happens only to a vPE that took a
-non-resident event within about ``L`` + ``Lw`` + 10 cycles before its
-residency request. Forwarding these writes would need a 256-bit copy of the
-data for each of the eight merger write trackers (2,048 flops), and we do not
-think the case is worth that area.
+The copy keeps the second case inside the 150 + ``L`` bound. Before it, the
+load's read of such a beat went out only after the write response, and the
+switch could take ``L`` + ``Lw`` + 60 cycles (151 in the ``switch_latency``
+run at 100 cycles). The load now waits only for the clean's write of the
+same beat, which goes out in the first 80 cycles, and the end of the load
+still waits for the write's response (below), which comes at most ``Lw``
+cycles after the switch started. The bound therefore holds whenever ``Lw``
+is at most about ``L`` + 140 cycles, and always with equal latencies. The
+copies cost no flops, only rows of the staging SRAM that the lines do not
+use, so ``LINES`` must stay at most 56 with them. A merger write waits for a
+cycle in which the staging port is free of fresh lines and the load's copy
+reads, and it goes ahead of the buffer's drain.
 
 Two writes of one pending beat are never outstanding together either. Clean
 writes use AXI ID 0 and merger writes IDs 8 to 15, and AXI may complete writes
@@ -667,8 +771,10 @@ load's read of its beat holds the end of the load until its response, about
 
 The cycle counts of this section come from a directed simulation of the
 cluster that is not one of the bench's runs, so they are estimates until the
-bench covers a switch back to the same vPE and a switch with merge writes in
-flight.
+bench covers a switch back to the same vPE. A switch with a merge write in
+flight is covered. ``switch_latency`` at 100 cycles takes one beat from a
+merger copy and measures 89 cycles beyond the read latency, and
+``switch_race`` takes one as well.
 
 Memory layout of a vPE area
 ---------------------------
@@ -834,7 +940,28 @@ row):
        ``top-frozen-route``)
 
 The RTL is frozen at commit c4016db. A later change needs a reason from a
-sign-off report, a review finding or a failing test.
+sign-off report, a review finding or a failing test, and is listed here.
+
+.. list-table:: Changes since the freeze
+   :header-rows: 1
+
+   * - Unit
+     - Fault
+     - Found by
+   * - quad scan and links
+     - the tree was granted in turn among acknowledging cores, so an
+       acknowledge that had waited two cycles for an event's write could
+       lose the grant to two later ones, and its offer came 10 cycles after
+       it; the oldest request now goes first (the cycle table under "Scan
+       pipeline and the 9-cycle bound")
+     - ``switch_context`` at traffic seed 105
+   * - engine merger, switch and line bus
+     - the load of a vPE with a merger write of one of its pending beats in
+       flight read that beat only after the write response, so the switch
+       took the write latency beyond the 150 + ``L`` bound; every merger write
+       now leaves a copy of its beat in the staging SRAM, and the load takes
+       the beat from there (now the rules under "Reads against writes")
+     - ``switch_latency +latency=100``, 151 cycles against 150
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port
