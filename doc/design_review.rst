@@ -318,3 +318,99 @@ in the bench.
        and answers it with an error once it sees the mesh reset.
      - ``+test=reset_mesh``
      - already handled by the ring node; reset_mesh passes
+
+Clock plan review
+-----------------
+
+The clock plan of "Redistributor cluster specification" (Clocking) was
+rewritten after the first full pass, and reviewed against the requirements
+alone with the same method. Stage delays were taken from the kit's slow and
+fast libraries. The status column gives the result of the partitions' tree
+stage on the RTL of 5921fad (run record ``clock-groups``) where it settles a
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Insertion at the slow corner to the farthest register of Q1 or Q3.
+       With library delays (a BUFx12 stage with its wire about 51 ps, not
+       30), the trunk from the west pin to the Q1 pin costs about 358 ps,
+       the quad's tree 215 ps and its gates 80 ps, 654 ps in all against
+       the 600 ps limit.
+     - serious
+     - Stronger, faster clock cells: SLVT BUFx16f trees and SLVT gates in
+       the partitions, one tree per group from the clock pin, and the top's
+       trunk on M6 and M7 with the same buffers at longer spans. The budget
+       takes the partition's measured figure.
+     - the tree stage of each level, ``make check-flat-timing
+       CHECK_STAGE=4_cts``
+     - engine: gated registers at 258 ps mean from its clock port, port
+       drive included; top open
+   * - C2
+     - Skew with variation. From Q0's east pass-through register to Q1's
+       west input register each clock path has about 450 ps that the other
+       does not share, and 5% of both is 45 ps, so the budget sums to
+       110 ps.
+     - moderate
+     - The variation term is 5% of both non-common paths. The trunk splits
+       for Q0/Q1 and Q2/Q3 in the channel between the quad columns, so the
+       non-common delay stays at or below 300 ps.
+     - ``make check-flat-timing``
+     - open until the top's tree
+   * - C3
+     - Hold at the fast corner at the quads' input ports. Delays scale by
+       about 0.6, not 0.5, from slow to fast, so a top or quad register
+       launching into a quad's input register is short of hold by 25 to
+       37 ps.
+     - moderate
+     - The quad's input ports get their hold delay inside the partition,
+       from the minimum input delays of its port budgets, so that its
+       timing view carries it.
+     - the top's hold at the fast corner after its tree
+     - open until the top's tree
+   * - C4
+     - Scan shift with ``scan_en`` high loses edges if a gate's test enable
+       is tied low, as Yosys ``clockgate`` leaves it.
+     - serious
+     - None needed. The scan swap joins the test enable of every gate that
+       Yosys adds to ``scan_en``, the RTL wrappers take ``scan_en``, and the
+       copies that the tree stage makes keep the same net.
+     - ``make check-scan``
+     - 12 of 12 chains intact on the last full pass
+   * - C5
+     - A gate behind another leaf gate: flops under a wrapper gate that have
+       enables of their own get a Yosys gate behind the wrapper, three gates
+       with the root, the structure that needed the twelve-buffer chain.
+     - moderate
+     - Such wrappers are removed and their enables folded into the
+       registers' own (5921fad). The tree stage splits large leaf gates
+       into copies at their registers.
+     - ``make check-clock-depth``
+     - fixed; the check fails on the frozen RTL and passes now
+   * - C6
+     - Waking the root gate. An event or acknowledge that reaches an idle
+       quad lands in an input register on the ungated net while the root
+       gate is closed.
+     - moderate
+     - None needed. The root enable takes the registered valids of those
+       input registers (link heads, event pushes, line hits, responses), so
+       the gate opens in the next cycle, which the acknowledge-to-offer
+       cycle table counts.
+     - ``+test=idle``, ``+test=core_rate``, the sweeps
+     - existing design; the bench passes
+   * - C7
+     - The idle inventory leaves out the top, whose tree and about 150 leaf
+       gates' clock pins toggle in idle, about 0.8 pF of 3.1 pF.
+     - minor
+     - Counted. The idle ratio is measured on the tree stage's netlists of
+       all three levels.
+     - ``make check-power CHECK_STAGE=4_cts``
+     - open until the top's tree
