@@ -1,4 +1,4 @@
-"""Draws the boxes that picture.tcl lists (die, macro, cell, pin) as a PNG,
+"""Draws the boxes that picture.tcl lists (die, macro, cell, clock, pin) as a PNG,
 with the detailed router's violations as black marks when a violation
 report is given: image.py BOXES PICTURE [REPORT]."""
 import sys
@@ -10,7 +10,8 @@ import re
 
 boxes, picture = sys.argv[1:3]
 report = sys.argv[3] if len(sys.argv) > 3 else ""
-colours = {"die": 0x000000, "cell": 0x7090c0, "macro": 0xc05050, "pin": 0x20a020, "violation": 0x000000}
+colours = {"die": 0x000000, "cell": 0x7090c0, "macro": 0xc05050, "clock": 0xf0a000, "pin": 0x20a020,
+           "violation": 0x000000}
 
 view = lay.LayoutView()
 index = view.create_layout(True)
@@ -35,6 +36,9 @@ with open(boxes) as listing:
         x0, y0, x1, y1 = map(int, corners)
         if kind == "pin":
             # Pins are under 0.1 um long; drawn as 1 um marks
+            x0, y0, x1, y1 = x0 - 500, y0 - 500, x1 + 500, y1 + 500
+        elif kind == "clock":
+            # Clock cells drawn as 1.5 um marks to stand out among the others
             x0, y0, x1, y1 = x0 - 500, y0 - 500, x1 + 500, y1 + 500
         top.shapes(layers[kind]).insert(db.Box(x0, y0, x1, y1))
 

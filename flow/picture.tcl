@@ -1,5 +1,5 @@
-# Placed or routed level as a small picture in runs/: outline, macros, cells
-# and pins. PICTURE_STAGE names the database (3_dpl by default) and PICTURE
+# Placed or routed level as a small picture in runs/: outline, macros, cells,
+# clock buffers and gates, and pins. PICTURE_STAGE names the database (3_dpl by default) and PICTURE
 # the file; PICTURE_DRC, a detailed router's violation report, adds its
 # violations as black marks.
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_dpl"}]
@@ -16,6 +16,11 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  set output [$inst getFirstOutput]
+  if {[string match ICG* [[$inst getMaster] getName]]
+      || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
+    set kind clock
+  }
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach bterm [$block getBTerms] {
