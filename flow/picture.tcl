@@ -11,7 +11,9 @@ set out [open $boxes w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]
+      || ([$master isBlock] && ![string match fakeram* [$master getName]])} {
     continue
   }
   set box [$inst getBBox]
@@ -22,6 +24,15 @@ foreach inst [$block getInsts] {
     set kind clock
   }
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+# Partitions placed at the top are drawn with their own contents, from the
+# boxes that their own picture run wrote (PICTURE_PARTITIONS lists each
+# master's boxes file)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    puts $out "block [[$inst getMaster] getName] [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -34,5 +45,6 @@ foreach bterm [$block getBTerms] {
 }
 close $out
 set report [expr {[info exists ::env(PICTURE_DRC)] ? $::env(PICTURE_DRC) : ""}]
+set partitions [expr {[info exists ::env(PICTURE_PARTITIONS)] ? $::env(PICTURE_PARTITIONS) : ""}]
 exec $::env(PYTHON_EXE) $::env(PROJECT_DIR)/flow/image.py $boxes \
-  $::env(PROJECT_DIR)/runs/$picture.png {*}$report
+  $::env(PROJECT_DIR)/runs/$picture.png $report {*}$partitions
