@@ -2357,6 +2357,186 @@ package vrd_tb_test_pkg;
       ring_expect(REG_AXI_ERRORS, model.axi_errors, '1, "AXI_ERRORS after R and B errors together");
     endtask
 
+    // Acknowledge to next offer at its worst, on quad 2. The target core's
+    // acknowledge can wait behind a crossed acknowledge's write or an event's
+    // summary stage, and the other three cores then take the scan ahead of
+    // it. The next candidate (priority 12) stays pending throughout, and
+    // every acknowledge is followed by an end of interrupt, so it passes.
+    localparam int WORST_FIRST = 8;
+    localparam int WORST_LINE_CROSSED = 2;
+    localparam int WORST_LINE_STANDING = 9;
+    localparam int WORST_LINE_EVENT = 14;
+    localparam int WORST_LINE_NEXT = 20;
+
+    int worst_ack_cycles = 0;
+    int worst_ack_trials = 0;
+
+    function int worst_intid(int c, int line);
+      return INTID_BASE + 32 * line + (c % 4) * 5 + 3;
+    endfunction
+
+    task worst_case_setup();
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        int vpe;
+        c = WORST_FIRST + k;
+        vpe = 20 + k;
+        program_vpe(vpe, standard_entry(vpe, 0));
+        for (int x = 0; x < VLPIS; x++) begin
+          model.set_config_image(vpe, x, config_of(24, x % 2, 1));
+          model.set_pending_image(vpe, x, 0);
+        end
+        model.set_config_image(vpe, worst_intid(c, WORST_LINE_CROSSED) - INTID_BASE, config_of(4, 0, 1));
+        model.set_config_image(vpe, worst_intid(c, WORST_LINE_STANDING) - INTID_BASE, config_of(4, 1, 1));
+        model.set_config_image(vpe, worst_intid(c, WORST_LINE_EVENT) - INTID_BASE, config_of(30, 0, 1));
+        model.set_config_image(vpe, worst_intid(c, WORST_LINE_NEXT) - INTID_BASE, config_of(12, 0, 1));
+        model.set_pending_image(vpe, worst_intid(c, WORST_LINE_NEXT) - INTID_BASE, 1);
+        core_manual_mode(c);
+        core_default_mask[c] = 31;
+        core_default_groups[c] = 2'b11;
+        command(c, COMMAND_RESIDENCY, vpe, 1);
+      end
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++) begin
+        wait_residency_taken(c);
+        wait_switch(c);
+      end
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++)
+        expect_standing(c, worst_intid(c, WORST_LINE_NEXT), 200, "candidate after the switch");
+    endtask
+
+    // The scoreboard has taken this cycle's transfers when a step returns, so
+    // a request or offer seen now happened in the cycle before
+    function bit worst_case_poll(int ack_number [CORES], ref int ack_time [CORES], int shown_before [CORES],
+                                 ref int offer_time [CORES]);
+      bit waiting;
+      waiting = 0;
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++) begin
+        if (ack_time[c] == NEVER && requests_taken[c] >= ack_number[c]) begin
+          if (requests_taken[c] > ack_number[c])
+            fail($sformatf("worst case: core %0d took two requests in one cycle", c));
+          ack_time[c] = last_request_time[c];
+        end
+        if (ack_time[c] != NEVER && offer_time[c] == NEVER && offers_shown[c] > shown_before[c])
+          offer_time[c] = now - 1;
+        if (offer_time[c] == NEVER)
+          waiting = 1;
+      end
+      return waiting;
+    endfunction
+
+    // Steps are counted from the target's acknowledge command. The crossed
+    // acknowledge goes crossed steps ahead of it (none at 0), the set at
+    // event_at (none at NEVER), and the other cores' acknowledges at others_at.
+    task worst_case_trial(int target, int crossed, int event_at, int others_at);
+      int ack_number [CORES];
+      int ack_time [CORES];
+      int shown_before [CORES];
+      int offer_time [CORES];
+      int first_step;
+      int last_step;
+      int start;
+      string text;
+
+      // Standing offers: the crossed vLPI on the target, its own elsewhere
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++) begin
+        if (c == target && crossed > 0)
+          send_event(EVT_SET, model.core_vpe[c], worst_intid(c, WORST_LINE_CROSSED), 0);
+        send_event(EVT_SET, model.core_vpe[c], worst_intid(c, WORST_LINE_STANDING), 0);
+      end
+      wait_events_sent();
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++)
+        expect_standing(c, worst_intid(c, (c == target && crossed > 0) ? WORST_LINE_CROSSED : WORST_LINE_STANDING), 60,
+                        "worst case, standing offer");
+      step(12);
+
+      // The crossed vLPI is cleared, and its acknowledge crosses the offer
+      // that replaces it
+      if (crossed > 0) begin
+        core_ready_mode[target] = 2;
+        step(2);
+        event_now(EVT_CLEAR, model.core_vpe[target], worst_intid(target, WORST_LINE_CROSSED), 0);
+        start = now;
+        while (!shown_waiting[target]) begin
+          step();
+          if (now - start > 60)
+            fail($sformatf("core %0d: no new offer after the clear of its standing offer", target));
+        end
+      end
+
+      first_step = -crossed;
+      if (event_at != NEVER && event_at < first_step)
+        first_step = event_at;
+      if (others_at < first_step)
+        first_step = others_at;
+      last_step = (event_at != NEVER && event_at > others_at) ? event_at : others_at;
+      if (last_step < 0)
+        last_step = 0;
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++) begin
+        shown_before[c] = offers_shown[c];
+        ack_number[c] = requests_taken[c] + ((c == target && crossed > 0) ? 2 : 1);
+        ack_time[c] = NEVER;
+        offer_time[c] = NEVER;
+      end
+      for (int s = first_step; s <= last_step; s++) begin
+        if (crossed > 0 && s == -crossed) begin
+          command(target, COMMAND_ACK, worst_intid(target, WORST_LINE_CROSSED));
+          core_ready_mode[target] = 0;
+        end
+        if (s == 0) begin
+          command(target, COMMAND_ACK, worst_intid(target, WORST_LINE_STANDING));
+          command(target, COMMAND_END);
+        end
+        if (s == event_at)
+          send_event(EVT_SET, model.core_vpe[target], worst_intid(target, WORST_LINE_EVENT), 0);
+        if (s == others_at)
+          for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++)
+            if (c != target) begin
+              command(c, COMMAND_ACK, worst_intid(c, WORST_LINE_STANDING));
+              command(c, COMMAND_END);
+            end
+        step();
+        void'(worst_case_poll(ack_number, ack_time, shown_before, offer_time));
+      end
+
+      // Each acknowledge timed at the pins, to the first offer after it
+      start = now;
+      while (worst_case_poll(ack_number, ack_time, shown_before, offer_time)) begin
+        step();
+        if (now - start > 80)
+          fail($sformatf("worst case: target core %0d, no offer after an acknowledge within 80 cycles", target));
+      end
+
+      text = "";
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++)
+        text = {text, $sformatf(" core %0d acknowledge at %0d, offer at %0d;", c, ack_time[c] - ack_time[target],
+                                offer_time[c] - ack_time[target])};
+      worst_ack_trials++;
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++) begin
+        if (offer_time[c] - ack_time[c] > worst_ack_cycles)
+          worst_ack_cycles = offer_time[c] - ack_time[c];
+        if (offer_time[c] - ack_time[c] > OFFER_CYCLES)
+          fail($sformatf("worst case: core %0d has its next offer %0d cycles after its acknowledge (target core %0d, crossed acknowledge %0d steps ahead, set at step %0d, other cores at step %0d):%s",
+                         c, offer_time[c] - ack_time[c], target, crossed, event_at, others_at, text));
+      end
+
+      for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++)
+        expect_standing(c, worst_intid(c, WORST_LINE_NEXT), 40, "worst case, next candidate");
+      wait_events_sent();
+      step(20);
+    endtask
+
+    task acknowledge_worst_case();
+      int events [3] = '{NEVER, -5, -4};
+      worst_case_setup();
+      for (int target = WORST_FIRST; target < WORST_FIRST + 4; target++)
+        for (int crossed = 0; crossed <= 2; crossed++)
+          foreach (events[i])
+            for (int others = 0; others <= 2; others++)
+              worst_case_trial(target, crossed, events[i], others);
+      $display("acknowledge worst case: %0d trials, next offer at most %0d cycles after its acknowledge", worst_ack_trials,
+               worst_ack_cycles);
+    endtask
+
     task test_core_rate();
       int interval;
       int taken_at;
@@ -2426,6 +2606,7 @@ package vrd_tb_test_pkg;
         step(40);
       end
 
+      acknowledge_worst_case();
       finish_checks(1);
       $display("FIGURE core_event_interval %0d", interval);
       pass();
