@@ -871,6 +871,26 @@ count.
      - 4,424, 1,536, then stopped
      - 4 port buffers, 42 clock buffers, 135 hold buffers
      - c4016db (flow cfff3e0)
+   * - `ack-worst-case <ack-worst-case.rst>`_
+     - ``vrd_cluster``
+     - bench, ``core_rate`` with the acknowledge worst case
+     -
+     -
+     -
+     -
+     -
+     - FAIL: next offer 10 cycles after an acknowledge (11 with the limits raised), against 9
+     - c4016db (bench of 1e83d70)
+   * - `mutants-survivors <mutants-survivors.rst>`_
+     - ``vrd_quad``
+     - mutants, with the queue checks at the quad's ports
+     -
+     -
+     -
+     -
+     -
+     - 26 of 30 (bar 85%), control 16 of 20; the worst-case phase left out
+     - c4016db (bench of 1cbe81c)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

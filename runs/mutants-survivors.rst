@@ -96,7 +96,7 @@ the draw are not changed for them.
      - needs a line-bus event still waiting when queue events are unblocked; 0 occurrences counted in the twelve runs
    * - quad 26
      - fence kind left out of ``pair_start``
-     - events for one line then take a read-modify-write each; at the specified rate the port never overflows (interval stays 4)
+     - events for one line then take a read-modify-write each; at the specified rate the port never overflows (interval stays 4). Now caught by the queue checks below
    * - quad 15
      - line compare inverted in ``event_hazard``
      - a false block only while an acknowledge waits, whose own rescan absorbs it; the event's offer comes a few cycles later, which nothing bounds (17 occurrences, no effect at the pins)
@@ -187,3 +187,88 @@ events at the core's rate, so a waiting bus event needs the modify unit held
 for several cycles by a crossed acknowledge or a scan just before
 ``LINE_DONE``, which no run produced. Mutants 15 and 23 therefore stay
 survivors, and the draw stays under its bar with 6, 15, 23, 26 and 28 left.
+
+Queue checks at the quad's ports
+--------------------------------
+
+Survivor 26 turns off the pairing of two queued events for one line (the
+term ``second_kind != CHAIN_FENCE`` of ``pair_start`` held at 0, in core 3 of
+each quad). Every event then takes a read-modify-write of its own, which the
+cluster's pins do not show at the specified rate. The specification's rule is
+visible at the quad's ports, though: an event reaches its core's queue two
+cycles after the quad's event port, and every event that leaves the queue
+returns a credit on ``west_rsp_credits`` one cycle later, the second event of
+a pair in the cycle after the first.
+
+The bench now binds ``vrd_tb_quad_checks`` to every ``vrd_quad``. It follows
+each core's queue from the event and credit ports, in RTL, netlist and mutant
+builds alike, since it reads only the partition's ports. It fails a run when:
+
+- two queued events for one line (the second there at least three cycles
+  before the first one's credit) do not return their credits in consecutive
+  cycles,
+- a single event's read-modify-write is followed by a second credit in the
+  next cycle,
+- a credit comes with no event in the core's queue,
+- more than ``CORE_EVT_DEPTH`` events are sent to a core without a credit.
+
+Each was seen to fail once on a scratch copy of the RTL with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - Result
+   * - ``pair_start`` never set (mutant 26 in every core)
+     - ``redecide``, ``switch_race``
+     - ``quad 0 core 3: two queued events for line 7 did not share a read-modify-write``
+   * - pairs formed across lines (index compare held at 1)
+     - ``redecide``
+     - ``quad 0 core 3: a credit in the cycle after the credit of a read-modify-write of one event``
+   * - a credit for every line-bus event as well
+     - ``switch_race``
+     - ``quad 0 core 1: credit with no event in its queue``
+   * - five router credits per core
+     - ``redecide``, ``switch_race``
+     - ``quad 0 core 0: more than 4 events sent to its queue without a credit``
+
+With the checks the quad's draw was repeated with ``signoff run
+signoff/vrd_quad.toml --only mutants -j 2`` (14 minutes). The bench's
+``core_rate`` run now ends with the acknowledge worst case (run record
+``ack-worst-case``), which fails on the frozen RTL, and the check needs every
+run to pass with no mutant on. The draw was therefore run on a scratch copy of
+the commit with that one phase left out of ``core_rate``. Mutant 26 fails
+``reset_mesh`` first:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 3310: quad 0 core 3: two queued events for line 23 did not share a read-modify-write
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - With the queue checks
+     - Bar
+   * - quad
+     - all
+     - 25 of 30 (83.3%), FAIL
+     - 26 of 30 (86.7%), pass
+     - 85%
+   * - quad
+     - control
+     - 16 of 20
+     - 16 of 20
+     - 70%
+
+Survivors 6, 15, 23 and 28 are left, for the reasons in the table above.
+Mutants 6 and 28 change no output of the quad for any legal sequence, since
+a clean counts at most 32 mismatches and a stuck tag bit is written and
+compared alike. Mutant 23 needs a line-bus event still waiting when the
+queue is unblocked, which the engine's pacing of line-bus events never gave,
+and mutant 15 only delays an event's offer until a rescan, which nothing
+bounds. Neither shows at the quad's ports. The control draw's survivors (102,
+106, 107, 109) are unchanged.

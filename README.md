@@ -32,7 +32,7 @@ routing, drc and lvs (the router's last 131 violations), slack (-8.1 ps on
 `quad-frozen-route`) routed in 86 minutes to 243 violations and ends at
 SIGNOFF FAIL with 19 passed: routing, lvs, slack (-76.9 ps setup, -2.8 ps
 hold), electrical (data slew on 11 pins), clocks (clock-pin slew, port
-skew) and mutants (25 of 30) are open. The top, built on the routed
+skew) and mutants (25 of 30 in that run) are open. The top, built on the routed
 partitions (run record `top-frozen-route`), routed in 35 minutes to 54
 violations, and its first full run ends at SIGNOFF FAIL with 19 passed:
 routing, lvs and drc (most at the south die edge's pins), slack (-92.5 ps
@@ -62,8 +62,8 @@ The figures below name the commits of the runs that made them.
 |---|---|
 | Specification, interfaces, review table, model notes | written (`doc/`), with the six second-review cases settled |
 | RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the four fixes above (35e4bdc, 52344c8, 19531db, c4016db) |
-| Testbench and reference model | 12 runs in about 29 s, every run passes under signoff's seed (7700eb3); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races ordered from the pins, paired events, `make bench-seeds` for sweeps (see below) |
-| Mutants (signoff) | pass at the top in CI (93.3% and 75% at the last recorded draw); engine on the frozen RTL: pass, five survivors noted (`engine-frozen`); quad on the frozen RTL: 25 of 30 (83.3%, under its 85% bar, five survivors that the pins don't show) with the paired-event checks of 7700eb3, the same in its full run (`quad-frozen-route`), control draw passes; the top's full run passes (`top-frozen-route`) |
+| Testbench and reference model | 12 runs; under signoff's seed every run passes but `core_rate`, which now ends with a directed worst case of acknowledge to next offer that the frozen RTL misses (10 cycles against 9, run record `ack-worst-case`); event queue checks bound to every quad's ports (1cbe81c); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races ordered from the pins, paired events, `make bench-seeds` for sweeps (see below) |
+| Mutants (signoff) | pass at the top in CI (93.3% and 75% at the last recorded draw); engine on the frozen RTL: pass, five survivors noted (`engine-frozen`); quad on the frozen RTL: 25 of 30 (83.3%, under its 85% bar) with the paired-event checks of 7700eb3, the same in its full run (`quad-frozen-route`); 26 of 30 (86.7%) with the queue checks of 1cbe81c, drawn with `core_rate`'s worst-case phase left out, because the check needs every run to pass with no mutant on (`mutants-survivors`); control draw passes; the top's full run passes (`top-frozen-route`) |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
 | Netlist simulation (signoff gatesim) | 24 of 24 at every level on the frozen RTL's synthesised and routed netlists (`engine-frozen`, `quad-frozen-route`, `top-frozen-route`) |
 | Murphi models (`make model`) | both pass on this machine at 884df46 (4 min 45 s in all, pipeline 78 s; `rumur` from Debian); 19 of 21 rule variants give a counterexample, two no longer do |
@@ -162,9 +162,12 @@ Weak points found and not yet closed:
   top's counter. The `backpressure` run ends with 12 cycles of SLVERR on R
   and DECERR on B together and reads `AXI_ERRORS` over the ring: 56 of 56
   counted, where the RTL of 35e4bdc~1 counts 51 and fails.
-- The quad's mutant draw stays under its bar (25 of 30): the five
-  survivors left change nothing at the pins as far as probes showed (run
-  record `mutants-survivors`), and the engine keeps three such survivors.
+- The quad's mutant draw reaches its bar (26 of 30) only with the queue
+  checks at the quad's ports, which catch survivor 26, and only on a bench
+  without `core_rate`'s worst-case phase. Survivors 6 and 28 change no output
+  of the quad, and 15 and 23 change nothing at the quad's ports as far as
+  probes showed (run record `mutants-survivors`). The engine keeps three
+  such survivors.
 - Repair is slow on the quad: its setup repair after the tree gave 3 ps in
   27 minutes before it was bounded, and its hold repair took about an hour.
 - An acknowledge that follows an acknowledge of an older offer (one that
@@ -173,12 +176,16 @@ Weak points found and not yet closed:
   seeds 19 and 43). It is now applied in the crossed write's summary stage,
   or in the select cycle of a scan in flight, whose pick is then dropped, so
   one scan covers both. `make bench` and the sweeps of traffic seeds 1 to 60
-  and random starts 1 to 20 pass. By reasoning a core alone has its offer 8
-  cycles after such an acknowledge, but with three other cores taking the
-  grant first it can take 11, which no run has shown. An acknowledge still
-  waits through the summary stage of an ordinary event: without that wait
-  `workload` at traffic seed 40 lost a pending bit, for a reason not yet
-  traced.
+  and random starts 1 to 20 pass. A core alone has its offer 8 cycles after
+  such an acknowledge, but with three other cores taking the grant first it
+  takes 11. An acknowledge still waits through the summary stage of an
+  ordinary event: without that wait `workload` at traffic seed 40 lost a
+  pending bit, for a reason not yet traced. With three other cores close
+  behind, that wait also gives 10 or 11 cycles. `core_rate` now drives both
+  cases from the pins on quad 2 (108 trials) and fails at the first late
+  trial, 10 cycles; with the limits raised in a scratch build, 48 trials
+  were late, 11 cycles at worst (run record `ack-worst-case`). The RTL fix
+  is still to come.
 - The bench's traffic runs under one seed in CI. `make bench-seeds` runs
   chosen runs over a range of traffic seeds or random starts. At 52344c8,
   traffic seeds 1 to 60 of `workload`, `switch_context`, `switch_race` and
@@ -212,7 +219,8 @@ Weak points found and not yet closed:
   `redecide`. At seed 1 `redecide` gives 307 after, 10 before and 10
   unsure, the same as with the ports. Two checks that needed the ports
   were dropped: events arriving at each quad's port in pin order, and a
-  credit only for an event in the queue.
+  credit only for an event in the queue. The second is back in the queue
+  checks bound to the quads' ports (1cbe81c).
 - The Murphi pipeline model no longer finds a counterexample for two of its
   rule variants (`SELECT_CHECKS_SUMMARY`, `NO_OFFER_IN_SWITCH`), because the
   per-group keys and the low `cpu_req_ready` make those rules redundant in
@@ -282,7 +290,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | Idle over full-load power | at most 15% | 15.3%, missed, at the typical corner (5.36 over 35.1 mW of standard cells, of the idle 3.98 mW in the clock; sign-off's final netlists and parasitics of all three levels; `make check-power NETLIST_SOURCE=signoff`); 12.5% before on placement parasitics | top-frozen-route |
 | Events accepted per cycle | 100% | 100% | verification-second-review |
 | Events to one core | one per 4 cycles | 4 cycles | verification-second-review |
-| Acknowledge to next offer | at most 9 cycles | 9 at most over the runs | verification-second-review |
+| Acknowledge to next offer | at most 9 cycles | 10 at the first late trial of `core_rate`'s worst case, 11 at worst with the limits raised (missed); 9 at most in the other runs | ack-worst-case |
 | Switch time less read latency | at most 150 cycles | 151 with a merge write in flight, 103 otherwise | verification-second-review |
 | Insertion delay and skew | 600 ps and 100 ps, flat | 1,115.9 ps and 314.2 ps at the slow corner, missed (sign-off's final netlists and SPEF of all three levels, `make check-flat-timing NETLIST_SOURCE=signoff`; flat setup -249.3 ps, hold -116.4 ps at the fast corner); each partition alone 478 to 610 ps (quad) and 434 to 534 ps (engine) | top-frozen-route |
 | IR drop, DRC, LVS | 3%, clean | IR passes at every level (the top with its bumps); DRC: engine 2 markers of M4.S.1, quad clean in the windows drawn, top 2 markers of M4.S.2; LVS shorts from the routers' leftovers: engine 14, quad 37, top 6 | engine-frozen, quad-frozen-route, top-frozen-route |
