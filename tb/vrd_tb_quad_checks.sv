@@ -39,9 +39,9 @@ module vrd_tb_quad_checks
     return $sformatf("quad %0d core %0d", quad_id, 4 * quad_id + k);
   endfunction
 
-  // Pairs: queued events for one line share a read-modify-write, so the
-  // second one's credit follows the first's in the next cycle, and a
-  // read-modify-write of one event returns one credit
+  // Queued events for one line share a read-modify-write, so the second
+  // one's credit follows the first's in the next cycle. A read-modify-write
+  // of one event returns one credit.
   function automatic void credit(int k);
     entry_t head;
     entry_t second;

@@ -2437,7 +2437,7 @@ package vrd_tb_test_pkg;
       int start;
       string text;
 
-      // Standing offers: the crossed vLPI on the target, its own elsewhere
+      // Standing offers, the crossed vLPI first on the target
       for (int c = WORST_FIRST; c < WORST_FIRST + 4; c++) begin
         if (c == target && crossed > 0)
           send_event(EVT_SET, model.core_vpe[c], worst_intid(c, WORST_LINE_CROSSED), 0);
@@ -2498,7 +2498,7 @@ package vrd_tb_test_pkg;
         void'(worst_case_poll(ack_number, ack_time, shown_before, offer_time));
       end
 
-      // Each acknowledge timed at the pins, to the first offer after it
+      // Acknowledge to first offer, at the pins
       start = now;
       while (worst_case_poll(ack_number, ack_time, shown_before, offer_time)) begin
         step();
