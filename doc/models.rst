@@ -42,10 +42,12 @@ fails and when a run is cut off by its five-minute limit.
 
 Each rule that a model needs is a boolean constant at its top, set true.
 ``make -C model counterexamples`` sets each constant false in turn and requires
-the verifier to fail. Of the 21 variants, 19 fail with the counterexamples
-given under `Findings`_. ``SELECT_CHECKS_SUMMARY`` and ``NO_OFFER_IN_SWITCH``
-no longer fail in the pipeline model, so the target fails. The reasons are
-given under `Variants without a counterexample`_. The run takes about ten
+the verifier to fail. Of the 21 variants, 20 fail with the counterexamples
+given under `Findings`_. ``SELECT_CHECKS_SUMMARY`` gives none in the current
+pipeline model, for the reason given under `Variants without a
+counterexample`_. The target lists it by name and requires its variant to run
+to the end without an error instead, so a model change that shows the rule
+again fails the target until the list is updated. The run takes about ten
 minutes.
 
 The checks that no variant trips first were each seen to fail once on a
@@ -88,9 +90,6 @@ scratch copy with a deliberate fault:
      - every key is set to priority 0 when a group is enabled, as the old
        sweep did
      - ``offer not settled within the bound``
-   * - no offer in a switch (``pipeline.m``)
-     - ``NO_OFFER_IN_SWITCH`` false and mask requests taken during a switch
-     - ``no offer during a switch`` failed
 
 The first eight rows were run on the previous version of the models and were
 not repeated on this one.
@@ -508,6 +507,11 @@ and the trace shows what each one prevents.
      - ``cpu_req_ready`` is low while a crossed acknowledge waits for its
        read-modify-write
      - ``+test=redecide``
+   * - PL11
+     - ``NO_OFFER_IN_SWITCH``
+     - from the residency request to ``LINE_DONE`` the link's ready is low
+       and the quad loads no offer, and a scan runs at ``LINE_DONE``
+     - ``+test=switch_context``
    * - PL12
      - ``KEYS_FOLLOW_ENABLES``
      - the tree keys are written again when the group enables change
@@ -765,6 +769,26 @@ acknowledge waits for a free port cycle for its read and write, so that limit
 must be lifted for this case, or the quad needs a deeper crossed-acknowledge
 queue.
 
+PL11, offer during a switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration 4 (8192 at priority 0 in group 0).
+
+#. Cycle 0: the residency request is captured.
+#. Cycle 1: the mirror is set to mask all and the start fence is awaited. A
+   link that is still ready takes a mask request (mask 1, both groups), and a
+   set of 8192 arrives ahead of the fence.
+#. Cycle 2: the mask request reopens the mirror, and the event read is
+   issued.
+#. Cycle 3: the event write offers 8192 of the outgoing vPE from its row,
+   while the switch waits for its fence.
+
+The rule has two halves, and either one alone keeps offers out of the switch
+in the model, because the residency request masks the mirror and only a mask
+request can open it again. The variant therefore drops both the low ready and
+the switch guard of the offer decisions. The RTL keeps both (``block_next``
+and ``switching_q`` in the offer decision).
+
 PL12, keys that keep the old enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -781,21 +805,16 @@ Configuration 2.
 Variants without a counterexample
 ---------------------------------
 
-Two rules of the pipeline model no longer give a counterexample when they are
-removed.
-
-* ``SELECT_CHECKS_SUMMARY`` (the select result must equal the key that the
-  tree used). The keys are now worked out from exact per-group summaries, and
-  a group-enable change rewrites them, so no key is better than its line. The
-  one source of such keys left in the RTL, the summary of an event write that
-  raced a scan and is taken without a rescan, is not in the model, which
-  rescans. The check stays in the model, as it does in the RTL.
-* ``NO_OFFER_IN_SWITCH`` (no offer from the residency request until
-  ``LINE_DONE``). The residency request sets the mirror to mask 0, and with
-  ``cpu_req_ready`` low the core can no longer restore it during the switch,
-  so nothing passes the threshold anyway. With mask requests allowed during
-  a switch, the variant fails the ``no offer during a switch`` check (table
-  above).
+``SELECT_CHECKS_SUMMARY`` (the select result must equal the key that the
+tree used) no longer gives a counterexample when it is removed, and the
+counterexample target lists it. The keys are now worked out from exact
+per-group summaries, and a group-enable change rewrites them, so no key is
+better than its line. The one source of such keys left in the RTL is the
+summary of an event write that raced a scan and is taken without a rescan. The
+model does not have that rule, because every event write during a scan makes
+the scan run again (PL3). Showing the check would need the RTL's race compare
+in the model, which would replace PL3 and is not done. The check stays in the
+model, as it does in the RTL.
 
 Three further rules were tried in an earlier version of the pipeline model
 and are not needed, so the model does not have them:

@@ -41,6 +41,12 @@ $(MODELS): %: rumur $(BUILD)/%
 	@grep "states, .* rules fired" $(BUILD)/$@.log | sed "s/^[[:space:]]*/$@: /"
 
 # Each rule constant of a model set false must make its verifier fail.
+# UNSHOWN lists the rules that the model can no longer show, each with its
+# reason in doc/models.rst (Variants without a counterexample). Their
+# variants must run to the end without an error, so that a model change
+# that shows one again is noticed and the list is kept up to date.
+UNSHOWN := pipeline_SELECT_CHECKS_SUMMARY
+
 counterexamples: rumur | $(BUILD)
 	@mkdir -p $(BUILD)/counterexamples
 	@failed=0; \
@@ -52,11 +58,20 @@ counterexamples: rumur | $(BUILD)
 	     $(CC) $(CFLAGS) -o $$name $$name.c -lpthread || exit 1; \
 	     timeout $(TIME_LIMIT) $$name > $$name.log 2>&1; status=$$?; \
 	     found=$$(grep -A2 "error trace for the error" $$name.log | sed -n "3s/^[[:space:]]*//p"); \
-	     if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ -n "$$found" ]; then \
-	       echo "$$model $$rule: $$found"; \
-	     else \
-	       echo "$$model $$rule: no counterexample (exit $$status)"; failed=1; \
-	     fi; \
+	     case " $(UNSHOWN) " in \
+	       *" $${model}_$$rule "*) \
+	         if [ $$status -eq 0 ] && grep -q "No error found" $$name.log; then \
+	           echo "$$model $$rule: no counterexample, as listed"; \
+	         else \
+	           echo "$$model $$rule: listed as unshown, but the run ended with exit $$status $$found"; failed=1; \
+	         fi ;; \
+	       *) \
+	         if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ -n "$$found" ]; then \
+	           echo "$$model $$rule: $$found"; \
+	         else \
+	           echo "$$model $$rule: no counterexample (exit $$status)"; failed=1; \
+	         fi ;; \
+	     esac; \
 	   done; \
 	 done; \
 	 test $$failed -eq 0

@@ -387,7 +387,11 @@ begin
   request_ready := requests_left > 0
                    & !(CROSSED_ACK_HOLDS_READY
                        & (q.crossed.valid | (q.link_kind = R_ACK & !fast_ack())));
-  request_ready := request_ready & q.switch_phase = SW_NONE & q.link_kind != R_RESIDENCY;
+  -- The link's ready stays low from the residency request to LINE_DONE. A
+  -- quad without the switch rule keeps it up, since only the mask-all of the
+  -- mirror would then stand between a restore and an offer in the switch.
+  request_ready := request_ready & (q.switch_phase = SW_NONE | !NO_OFFER_IN_SWITCH)
+                   & q.link_kind != R_RESIDENCY;
   mask_ready := request_ready;
   ack_ready := request_ready & q.offer.valid
                & passes(q.offer.id, q.core_mask, running_priority(q.core_apr));
