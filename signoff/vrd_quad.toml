@@ -24,6 +24,15 @@ model = ["tb/models/fakeram7_64x28.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The quad alone, for the event queue rules that only its partition ports
+# show (pairs of events for one line, one credit per event, the clean). The
+# cluster's bench may not reach inside its dut, so these run on a bench of
+# their own.
+[[extra_bench]]
+top = "vrd_quad_tb"
+files = ["tb/quad/vrd_quad_tb.sv"]
+plusargs = ["+test=queue +quad_id=0", "+test=queue +quad_id=1"]
+
 # Constant outputs, fixed by the offer word (interface, CPU links): in each
 # core's 34 bits, 9:0 are zero, kind (33:32) is 0 or 1, and the INTIDs of
 # the vLPIs that LINES = 32 holds leave INTID bits 11, 12, 14 and 15 at zero
