@@ -883,14 +883,14 @@ count.
      - c4016db (bench of 1e83d70)
    * - `mutants-survivors <mutants-survivors.rst>`_
      - ``vrd_quad``
-     - mutants, with the queue checks at the quad's ports
+     - mutants, with the quad's own bench
      -
      -
      -
      -
      -
      - 26 of 30 (bar 85%), control 16 of 20; the worst-case phase left out
-     - c4016db (bench of 1cbe81c)
+     - c4016db (bench of 4f1cb14)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -200,19 +200,33 @@ cycles after the quad's event port, and every event that leaves the queue
 returns a credit on ``west_rsp_credits`` one cycle later, the second event of
 a pair in the cycle after the first.
 
-The bench now binds ``vrd_tb_quad_checks`` to every ``vrd_quad``. It follows
-each core's queue from the event and credit ports, in RTL, netlist and mutant
-builds alike, since it reads only the partition's ports. It fails a run when:
+We first bound a checker to every ``vrd_quad`` in the cluster's bench. It
+caught the mutant, but signoff's design check fails any bench that reaches
+inside its dut (``bench/inside: tb/vrd_tb_quad_checks.sv:109 bind
+vrd_quad``), so the checks now run on a bench of the quad alone,
+``tb/quad/vrd_quad_tb.sv``, which ``signoff/vrd_quad.toml`` gives the quad's
+sign-off as an extra bench (runs ``+quad_id=0`` and ``+quad_id=1``). It
+drives the quad's event and line ports directly, with every core's mirror at
+mask all from reset: bursts of events for one line, events for the four cores
+in turn, spaced events, and a start fence behind an event for the line in the
+fence's index field, answered with ``LINE_DONE`` after the clean. A run fails
+when:
 
 - two queued events for one line (the second there at least three cycles
   before the first one's credit) do not return their credits in consecutive
   cycles,
 - a single event's read-modify-write is followed by a second credit in the
   next cycle,
-- a credit comes with no event in the core's queue,
-- more than ``CORE_EVT_DEPTH`` events are sent to a core without a credit.
+- a credit comes with no event in the core's queue, or on the east quad's
+  bits,
+- the clean does not send one response for each of the 32 lines before its
+  end, or sends a line or a tag mismatch with no outgoing vPE,
+- an event behind the fence is taken before ``LINE_DONE``, or an offer is
+  sent under the reset mirror.
 
-Each was seen to fail once on a scratch copy of the RTL with one change:
+The queue checks were seen to fail on scratch copies of the RTL with one
+change each. The first four rows are the bound checker in the cluster's
+bench, the rest the quad's own bench:
 
 .. list-table::
    :header-rows: 1
@@ -232,18 +246,40 @@ Each was seen to fail once on a scratch copy of the RTL with one change:
    * - five router credits per core
      - ``redecide``, ``switch_race``
      - ``quad 0 core 0: more than 4 events sent to its queue without a credit``
+   * - ``pair_start`` never set
+     - quad bench, both runs
+     - ``core 0: two queued events for line 0 did not share a read-modify-write``
+   * - pairs formed across lines
+     - quad bench, both runs
+     - ``core 0: a credit in the cycle after the credit of a read-modify-write of one event``
+   * - a fence may be the second of a pair
+     - quad bench, both runs
+     - ``core 0: a credit in the cycle after the credit of a read-modify-write of one event``
+   * - the pair's owed credit dropped
+     - quad bench, both runs
+     - ``core 0: two queued events for line 0 did not share a read-modify-write``
+
+The router's credit count is not in the quad's bench, which keeps its own
+count, so the last of the bound checks has no counterpart there.
 
 With the checks the quad's draw was repeated with ``signoff run
-signoff/vrd_quad.toml --only mutants -j 2`` (14 minutes). The bench's
-``core_rate`` run now ends with the acknowledge worst case (run record
+signoff/vrd_quad.toml --only mutants -j 2``, once with the bound checker (14
+minutes) and once with the quad's own bench (15 minutes, 4f1cb14). The
+bench's ``core_rate`` run now ends with the acknowledge worst case (run record
 ``ack-worst-case``), which fails on the frozen RTL, and the check needs every
-run to pass with no mutant on. The draw was therefore run on a scratch copy of
-the commit with that one phase left out of ``core_rate``. Mutant 26 fails
-``reset_mesh`` first:
+run to pass with no mutant on. Both draws were therefore run on a scratch
+copy of the commit with that one phase left out of ``core_rate``. With the
+bound checker, mutant 26 failed ``reset_mesh`` first. With the quad's own
+bench it fails that bench's first run:
 
 .. code-block:: text
 
-   BENCH FAIL at cycle 3310: quad 0 core 3: two queued events for line 23 did not share a read-modify-write
+   BENCH FAIL at cycle 31: core 3: two queued events for line 3 did not share a read-modify-write
+
+Both draws gave the figures below. signoff notes that the cluster's bench
+alone catches 25 of 30 (83.3%), and that only the design's own bench counts
+at a release, so the quad's draw passes its bar now but would not at a
+release.
 
 .. list-table::
    :header-rows: 1

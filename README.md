@@ -62,8 +62,8 @@ The figures below name the commits of the runs that made them.
 |---|---|
 | Specification, interfaces, review table, model notes | written (`doc/`), with the six second-review cases settled |
 | RTL of all three levels, `LINES` = 32 | complete; changed since c47aab0 only by the four fixes above (35e4bdc, 52344c8, 19531db, c4016db) |
-| Testbench and reference model | 12 runs; under signoff's seed every run passes but `core_rate`, which now ends with a directed worst case of acknowledge to next offer that the frozen RTL misses (10 cycles against 9, run record `ack-worst-case`); event queue checks bound to every quad's ports (1cbe81c); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races ordered from the pins, paired events, `make bench-seeds` for sweeps (see below) |
-| Mutants (signoff) | pass at the top in CI (93.3% and 75% at the last recorded draw); engine on the frozen RTL: pass, five survivors noted (`engine-frozen`); quad on the frozen RTL: 25 of 30 (83.3%, under its 85% bar) with the paired-event checks of 7700eb3, the same in its full run (`quad-frozen-route`); 26 of 30 (86.7%) with the queue checks of 1cbe81c, drawn with `core_rate`'s worst-case phase left out, because the check needs every run to pass with no mutant on (`mutants-survivors`); control draw passes; the top's full run passes (`top-frozen-route`) |
+| Testbench and reference model | 12 runs; under signoff's seed every run passes but `core_rate`, which now ends with a directed worst case of acknowledge to next offer that the frozen RTL misses (10 cycles against 9, run record `ack-worst-case`); a bench of the quad alone (`tb/quad/vrd_quad_tb.sv`, an extra bench of the quad's sign-off) checks its event queues at its partition ports (4f1cb14); directed checks for the partitions' surviving mutants (run record `mutants-survivors`); AXI errors on R and B together, set-and-acknowledge races ordered from the pins, paired events, `make bench-seeds` for sweeps (see below) |
+| Mutants (signoff) | pass at the top in CI (93.3% and 75% at the last recorded draw); engine on the frozen RTL: pass, five survivors noted (`engine-frozen`); quad on the frozen RTL: 25 of 30 (83.3%, under its 85% bar) with the paired-event checks of 7700eb3, the same in its full run (`quad-frozen-route`); 26 of 30 (86.7%) with the quad's own bench of 4f1cb14, drawn with `core_rate`'s worst-case phase left out, because the check needs every run to pass with no mutant on (`mutants-survivors`); control draw passes; the top's full run passes (`top-frozen-route`) |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
 | Netlist simulation (signoff gatesim) | 24 of 24 at every level on the frozen RTL's synthesised and routed netlists (`engine-frozen`, `quad-frozen-route`, `top-frozen-route`) |
 | Murphi models (`make model`) | both pass on this machine at 884df46 (4 min 45 s in all, pipeline 78 s; `rumur` from Debian); at 116c527 both pass again with the same state counts (switch 165 s, pipeline 64 s), and `make -C model counterexamples` passes: 20 of 21 rule variants give a counterexample, and the one left (`SELECT_CHECKS_SUMMARY`) is listed in `doc/models.rst` |
@@ -162,9 +162,10 @@ Weak points found and not yet closed:
   top's counter. The `backpressure` run ends with 12 cycles of SLVERR on R
   and DECERR on B together and reads `AXI_ERRORS` over the ring: 56 of 56
   counted, where the RTL of 35e4bdc~1 counts 51 and fails.
-- The quad's mutant draw reaches its bar (26 of 30) only with the queue
-  checks at the quad's ports, which catch survivor 26, and only on a bench
-  without `core_rate`'s worst-case phase. Survivors 6 and 28 change no output
+- The quad's mutant draw reaches its bar (26 of 30) only with the quad's
+  own bench, which catches survivor 26 at the quad's ports, and only without
+  `core_rate`'s worst-case phase. signoff does not count an extra bench at
+  a release, where the draw would stand at 25 of 30. Survivors 6 and 28 change no output
   of the quad, and 15 and 23 change nothing at the quad's ports as far as
   probes showed (run record `mutants-survivors`). The engine keeps three
   such survivors.
@@ -219,8 +220,8 @@ Weak points found and not yet closed:
   `redecide`. At seed 1 `redecide` gives 307 after, 10 before and 10
   unsure, the same as with the ports. Two checks that needed the ports
   were dropped: events arriving at each quad's port in pin order, and a
-  credit only for an event in the queue. The second is back in the queue
-  checks bound to the quads' ports (1cbe81c).
+  credit only for an event in the queue. The second is back in the quad's
+  own bench, at the quad's ports (4f1cb14).
 - The Murphi pipeline model cannot show `SELECT_CHECKS_SUMMARY`: its keys
   are exact, and every event write during a scan makes the scan run again,
   so no key is better than its line. The RTL's race compare, the one source
