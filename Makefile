@@ -30,7 +30,7 @@ export FLOW_HOME
 # DFFHQx4 has no scan twin; without it flops map to DFFHQN, whose twin is SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all quad engine cluster synth check images placed-views grt-views power-sources model bench bench-seeds clean ci FORCE
+.PHONY: all quad engine cluster synth check images placed-views grt-views power-sources model bench bench-quad bench-seeds clean ci FORCE
 all: quad engine cluster
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -252,6 +252,22 @@ bench:
 	  [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "bench: $$failed of 12 runs failed"; test $$failed -eq 0
+
+# The quad on its own bench, an extra bench of the quad's sign-off
+QUAD_BENCH_DIR ?= build/bench-quad
+QUAD_BENCH_RUNS := 0 1
+
+bench-quad:
+	TMPDIR=/tmp verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_quad_tb \
+	  --Mdir $(QUAD_BENCH_DIR) -o vrd_quad_tb $(BENCH_RTL)/vrd_pkg.sv $(sort $(wildcard $(BENCH_RTL)/lib/*.sv \
+	  $(BENCH_RTL)/quad/*.sv tb/models/*.sv)) tb/quad/vrd_quad_tb.sv
+	@failed=0; for id in $(QUAD_BENCH_RUNS); do \
+	  $(QUAD_BENCH_DIR)/vrd_quad_tb +verilator+seed+1 +test=queue +quad_id=$$id +period_ns=1.111 > $(QUAD_BENCH_DIR)/quad_id_$$id.log 2>&1; \
+	  result=$$(grep '^BENCH' $(QUAD_BENCH_DIR)/quad_id_$$id.log | tail -n 1); \
+	  echo "quad_id=$$id: $$result"; \
+	  [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-quad: $$failed of 2 runs failed"; test $$failed -eq 0
 
 # Chosen runs over a range of seeds, SEED_JOBS at a time. SEED_KIND=traffic
 # sets the bench's traffic seed (+seed=N) under random start 1, and

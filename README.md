@@ -308,6 +308,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. Its router has not yet finished on the engine (run record `engine-eco`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, power, four-state simulation, scan shift, flat timing |
 | `make bench` | the top-level testbench under Verilator, all twelve runs |
+| `make bench-quad` | the quad's own bench (event queues at its partition ports), both quad positions |
 | `make model` | the two Murphi models (Debian's `rumur`) |
 | `make check` | the floorplan and scan check on both placed partitions |
 
