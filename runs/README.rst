@@ -894,6 +894,9 @@ count.
    * - `clock-depth <clock-depth.rst>`_
      - ``vrd_cluster``
      - synthesis
+   * - `ack-worst-case <ack-worst-case.rst>`_
+     - ``vrd_cluster``
+     - bench, ``core_rate`` with the acknowledge worst case
      -
      -
      -
@@ -901,6 +904,18 @@ count.
      -
      - 9,921 cells, 1,361 um2
      - f957907
+     - FAIL: next offer 10 cycles after an acknowledge (11 with the limits raised), against 9
+     - c4016db (bench of 1e83d70)
+   * - `mutants-survivors <mutants-survivors.rst>`_
+     - ``vrd_quad``
+     - mutants, with the quad's own bench
+     -
+     -
+     -
+     -
+     -
+     - 26 of 30 (bar 85%), control 16 of 20; the worst-case phase left out
+     - c4016db (bench of 4f1cb14)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
