@@ -189,15 +189,21 @@ model:
 
 # Continuous integration (.ci/run)
 # The design descriptions against their generator, then side by side: the
-# bench checks of every level with the mutants at the top, the quad's flow
-# through global placement (on to detailed placement for its floorplan
-# check), and signoff's early checks of every level. The quad's flow takes four threads and each
-# other synthesis one. Each signoff run has its own folder.
+# quad's flow through detailed placement with its early and floorplan checks,
+# signoff's early checks of the engine and the top, and the bench checks of
+# every level with the mutants at the top. Each signoff run has its own
+# folder.
 CI := build/ci
+CI_JOBS ?= 10
 CI_BENCH := lock,design,bench
 # The top's bench is the only one and its RTL holds every module, so the
 # mutants are drawn there
 CI_TOP := $(CI_BENCH),mutants
+# The quad's chain from synthesis to detailed placement is the longest, and
+# most of it runs on one thread. The bench checks and the mutants start as
+# many processes as there are cores, so they run at lower priority and the
+# chain keeps its core.
+CI_NICE := nice -n 10
 # A level's early checks read its placed database as it stands if there is
 # one, else its synthesised netlist, which is made first.
 early_database = $(or $(wildcard build/vrd_$(1)/3_dpl.odb),build/vrd_$(1)/1_synth.v)
@@ -205,29 +211,33 @@ early_database = $(or $(wildcard build/vrd_$(1)/3_dpl.odb),build/vrd_$(1)/1_synt
 # its partitions' ports from the RTL.
 early_views = $(if $(filter cluster,$(1)),$(if $(wildcard build/vrd_$(1)/3_dpl.odb),,-D views=rtl))
 
+# The quad's targets come first, so that its synthesis starts at once
 ci:
 	rm -rf $(CI)
 	mkdir -p $(CI)
 	python3 designs/generate.py
 	git diff --exit-code design.json designs/
-	$(MAKE) --no-print-directory -j7 THREADS=4 ci-bench-quad ci-bench-engine ci-bench-cluster \
-	  ci-quad ci-early-engine ci-early-cluster
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-quad ci-early-quad ci-early-engine ci-early-cluster \
+	  ci-bench-cluster ci-bench-quad ci-bench-engine
 
 ci-bench-%: FORCE
-	signoff run signoff/vrd_$*.toml --only $(CI_BENCH) --out $(CI)/$*
+	$(CI_NICE) signoff run signoff/vrd_$*.toml --only $(CI_BENCH) --out $(CI)/$*
 
 ci-bench-cluster: FORCE
-	signoff run signoff/vrd_cluster.toml --only $(CI_TOP) --out $(CI)/cluster
+	$(CI_NICE) signoff run signoff/vrd_cluster.toml --only $(CI_TOP) --out $(CI)/cluster
+
+# The quad's early checks read its global placement, beside the stages after it
+ci-early-quad: build/vrd_quad/3_gpl.odb FORCE
+	signoff run signoff/vrd_quad.toml --early build/vrd_quad/3_gpl.odb --out $(CI)/vrd_quad.early
 
 # The floorplan check reads legal positions (halos, tap distance), so the
 # quad goes on from global placement to detailed placement first
 ci-quad: build/vrd_quad/3_dpl.odb FORCE
-	signoff run signoff/vrd_quad.toml --early build/vrd_quad/3_gpl.odb --out $(CI)/vrd_quad.early
 	$(call orfs,quad) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(CURDIR)/build/vrd_quad/3_dpl.odb
 
 ci-early-%: FORCE
-	$(if $(wildcard build/vrd_$*/3_dpl.odb),,$(MAKE) --no-print-directory THREADS=1 build/vrd_$*/1_synth.v)
+	$(if $(wildcard build/vrd_$*/3_dpl.odb),,$(MAKE) --no-print-directory build/vrd_$*/1_synth.v)
 	signoff run signoff/vrd_$*.toml --early $(call early_database,$*) $(call early_views,$*) \
 	  --out $(CI)/vrd_$*.early
 
