@@ -190,14 +190,15 @@ model:
 # Continuous integration (.ci/run)
 # The design descriptions against their generator, then side by side: the
 # quad's flow through detailed placement with its early and floorplan checks,
-# signoff's early checks of the engine and the top, and the bench checks of
-# every level with the mutants at the top. Each signoff run has its own
-# folder.
+# signoff's early checks of the engine and the top, the bench checks of every
+# level, and the mutants and coverage at the top. Each signoff run has its
+# own folder.
 CI := build/ci
 CI_JOBS ?= 10
 CI_BENCH := lock,design,bench
 # The top's bench is the only one and its RTL holds every module, so the
-# mutants are drawn there
+# mutants and the coverage are measured there. Coverage is a run of its
+# own, so that it does not wait for the mutants.
 CI_TOP := $(CI_BENCH),mutants
 # The quad's chain from synthesis to detailed placement is the longest, and
 # most of it runs on one thread. The bench checks and the mutants start as
@@ -218,13 +219,16 @@ ci:
 	python3 designs/generate.py
 	git diff --exit-code design.json designs/
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-quad ci-early-quad ci-early-engine ci-early-cluster \
-	  ci-bench-cluster ci-bench-quad ci-bench-engine
+	  ci-bench-cluster ci-coverage ci-bench-quad ci-bench-engine
 
 ci-bench-%: FORCE
 	$(CI_NICE) signoff run signoff/vrd_$*.toml --only $(CI_BENCH) --out $(CI)/$*
 
 ci-bench-cluster: FORCE
 	$(CI_NICE) signoff run signoff/vrd_cluster.toml --only $(CI_TOP) --out $(CI)/cluster
+
+ci-coverage: FORCE
+	$(CI_NICE) signoff run signoff/vrd_cluster.toml --only coverage --out $(CI)/cluster.coverage
 
 # The quad's early checks read its global placement, beside the stages after it
 ci-early-quad: build/vrd_quad/3_gpl.odb FORCE
