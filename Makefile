@@ -10,6 +10,9 @@ THREADS ?= 4
 FLOW_THREADS_quad ?= 8
 FLOW_THREADS_engine ?= 8
 FLOW_THREADS_cluster ?= 8
+# Global placement may take a count of its own (GPL_THREADS_LEVEL, as CI
+# does for the quad). The quad's 3_gpl.odb came out byte for byte the same
+# on 8 and 14 threads.
 # Last pass of the detailed router at every level (-droute_end_iter), its
 # passes numbered from 0: at 3 the router makes four passes. The first full
 # pass to GDS takes the routes as they stand then, violations and all, so
@@ -35,8 +38,8 @@ all: quad engine cluster
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/vrd_$(1) \
-  PROJECT_DIR=$(CURDIR) NUM_CORES=$(FLOW_THREADS_$(1)) DONT_USE_CELLS='$(DONT_USE)'
-stage = flow/stage.sh $@ '$(2)' $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(3) \
+  PROJECT_DIR=$(CURDIR) NUM_CORES=$(or $(2),$(FLOW_THREADS_$(1))) DONT_USE_CELLS='$(DONT_USE)'
+stage = flow/stage.sh $@ '$(2)' $(call orfs,$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/$(3) \
   RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 # Sources by level
@@ -86,7 +89,7 @@ build/vrd_$(1)/2_scan.odb: build/vrd_$(1)/2_pdn.odb FORCE
 	$$(call stage,$(1),$$< flow/scan_swap.tcl flow/libraries.tcl,flow/scan_swap.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/3_gpl.odb: build/vrd_$(1)/2_scan.odb FORCE
-	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_place.tcl flow/port_buffers.tcl,flow/global_place.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
+	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_place.tcl flow/port_buffers.tcl,flow/global_place.tcl,$$(GPL_THREADS_$(1))) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/3_stitch.odb: build/vrd_$(1)/3_gpl.odb FORCE
 	$$(call stage,$(1),$$< flow/scan_stitch.tcl flow/libraries.tcl,flow/scan_stitch.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
@@ -195,6 +198,11 @@ model:
 # own folder.
 CI := build/ci
 CI_JOBS ?= 10
+# The quad's global placement runs on 14 threads in CI, where it took 697
+# to 754 s against 801 s on eight. Detailed placement stays on the flow's
+# eight: its timing repair took 461 to 563 s on eight threads and 532 s on
+# 14, which shows no gain beside the spread from the machine's load.
+CI_GPL_THREADS ?= 14
 CI_BENCH := lock,design,bench
 # The top's bench is the only one and its RTL holds every module, so the
 # mutants and the coverage are measured there. Coverage is a run of its
@@ -218,7 +226,7 @@ ci:
 	mkdir -p $(CI)
 	python3 designs/generate.py
 	git diff --exit-code design.json designs/
-	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-quad ci-early-quad ci-early-engine ci-early-cluster \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) GPL_THREADS_quad=$(CI_GPL_THREADS) ci-quad ci-early-quad ci-early-engine ci-early-cluster \
 	  ci-bench-cluster ci-coverage ci-bench-quad ci-bench-engine
 
 ci-bench-%: FORCE
