@@ -932,10 +932,18 @@ Continuous integration
 
 ``make ci`` (called by ``.ci/run``) runs side by side: signoff's
 ``lock,design,bench`` checks of each level (``build/ci/quad``, ``engine``,
-``cluster``), the quad's flow to stitched global placement with its
-floorplan check and signoff's early checks on ``3_gpl.odb``, and the early
-checks of the engine and the top on their placed databases or, without one,
-their synthesised netlists. Without a placed top, its early run uses the
-``rtl`` variant of ``signoff/vrd_cluster.toml``, in which the partitions
-have no views yet (``-D views=rtl``). Mutants join the bench checks through
-``CI_BENCH`` in the ``Makefile`` once the bench passes.
+``cluster``), with the mutants in the top's run and its coverage in a run of
+its own (``build/ci/cluster.coverage``), the quad's flow to detailed
+placement with its floorplan check, signoff's early checks on the quad's
+``3_gpl.odb``, and the early checks of the engine and the top on their
+placed databases or, without one, their synthesised netlists. Without a
+placed top, its early run uses the ``rtl`` variant of
+``signoff/vrd_cluster.toml``, in which the partitions have no views yet
+(``-D views=rtl``).
+
+The quad's chain is the critical path, and everything else finishes well
+inside it. Its early checks start as soon as global placement is written,
+beside stitching and detailed placement, and the bench, mutant and coverage
+runs are niced so that the chain keeps its core. Global placement runs on
+14 threads in CI (``GPL_THREADS_quad``), which writes the same database as
+the flow's eight.

@@ -231,13 +231,16 @@ Weak points found and not yet closed:
   those stamps, so the quad's route and final and the top's runs used
   `make -o` on the partitions' databases, as the run records say. `make`
   on this machine would rebuild both partitions from detailed placement.
-- CI: `.ci/run` on a clean clone of b7350d6 with an empty HOME passed in
-  1,712 s (29 minutes), beside a two-thread scratch session for its first
-  14 minutes, against an aim of 20 (1,754 s at 4d47ab1 at low priority
-  beside the engine's ECO run, 2,001 s at d3ced2c); the quad's synthesis
-  and global placement take most of it. CI's quad, placed in the freeze
-  outline, meets its floorplan and scan targets. The commits after b7350d6
-  change only the README and run records.
+- CI: `.ci/run` at 0d93381, from an empty build folder with an empty HOME,
+  passed in 1,681 s (28 minutes) beside other sessions at a load of 4 to 23 on the
+  15 cores, against an aim of 20 minutes (1,756 s at 253f1da under a
+  similar load). The quad's chain from synthesis through detailed
+  placement takes all of it, mostly global placement (722 s) and the
+  timing repair of detailed placement (563 s), which run mostly on one
+  thread. Every other check, the top's coverage now among them, finishes
+  beside the chain within 15 minutes, so CI can only get shorter with a
+  shorter chain. CI's quad, placed in the freeze outline, meets its
+  floorplan and scan targets.
 
 The bench and coverage figures are from the RTL and bench of 2e97e28 (run
 record `verification-second-review`), the mutant figures from the bench of
@@ -291,7 +294,7 @@ ideal clocks, the tree and global route with propagated clocks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants at the top, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
+| `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants and coverage at the top, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
 | `make` | every level from RTL to GDS and hand-off views (`make quad`, `make engine`, `make cluster`); `make placed-views` gives the placed partitions' views for an early top (`VIEWS=placed`) |
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. Its router has not yet finished on the engine (run record `engine-eco`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, power, four-state simulation, scan shift, flat timing |
