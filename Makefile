@@ -10,6 +10,9 @@ THREADS ?= 4
 FLOW_THREADS_quad ?= 8
 FLOW_THREADS_engine ?= 8
 FLOW_THREADS_cluster ?= 8
+# Global placement may take a count of its own (GPL_THREADS_LEVEL, as CI
+# does for the quad). The quad's 3_gpl.odb came out byte for byte the same
+# on 8 and 14 threads.
 # Last pass of the detailed router at every level (-droute_end_iter), its
 # passes numbered from 0: at 3 the router makes four passes. The first full
 # pass to GDS takes the routes as they stand then, violations and all, so
@@ -35,8 +38,8 @@ all: quad engine cluster
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/vrd_$(1) \
-  PROJECT_DIR=$(CURDIR) NUM_CORES=$(FLOW_THREADS_$(1)) DONT_USE_CELLS='$(DONT_USE)'
-stage = flow/stage.sh $@ '$(2)' $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(3) \
+  PROJECT_DIR=$(CURDIR) NUM_CORES=$(or $(2),$(FLOW_THREADS_$(1))) DONT_USE_CELLS='$(DONT_USE)'
+stage = flow/stage.sh $@ '$(2)' $(call orfs,$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/$(3) \
   RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 # Sources by level
@@ -88,7 +91,7 @@ build/vrd_$(1)/2_scan.odb: build/vrd_$(1)/2_pdn.odb FORCE
 	$$(call stage,$(1),$$< flow/scan_swap.tcl flow/libraries.tcl,flow/scan_swap.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/3_gpl.odb: build/vrd_$(1)/2_scan.odb FORCE
-	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_place.tcl flow/port_buffers.tcl,flow/global_place.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
+	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_place.tcl flow/port_buffers.tcl,flow/global_place.tcl,$$(GPL_THREADS_$(1))) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/3_stitch.odb: build/vrd_$(1)/3_gpl.odb FORCE
 	$$(call stage,$(1),$$< flow/scan_stitch.tcl flow/libraries.tcl,flow/scan_stitch.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
@@ -199,15 +202,27 @@ model:
 
 # Continuous integration (.ci/run)
 # The design descriptions against their generator, then side by side: the
-# bench checks of every level with the mutants at the top, the quad's flow
-# through global placement (on to detailed placement for its floorplan
-# check), and signoff's early checks of every level. The quad's flow takes four threads and each
-# other synthesis one. Each signoff run has its own folder.
+# quad's flow through detailed placement with its early and floorplan checks,
+# signoff's early checks of the engine and the top, the bench checks of every
+# level, and the mutants and coverage at the top. Each signoff run has its
+# own folder.
 CI := build/ci
+CI_JOBS ?= 10
+# The quad's global placement runs on 14 threads in CI, where it took 697
+# to 754 s against 801 s on eight. Detailed placement stays on the flow's
+# eight: its timing repair took 461 to 563 s on eight threads and 532 s on
+# 14, which shows no gain beside the spread from the machine's load.
+CI_GPL_THREADS ?= 14
 CI_BENCH := lock,design,bench
 # The top's bench is the only one and its RTL holds every module, so the
-# mutants are drawn there
+# mutants and the coverage are measured there. Coverage is a run of its
+# own, so that it does not wait for the mutants.
 CI_TOP := $(CI_BENCH),mutants
+# The quad's chain from synthesis to detailed placement is the longest, and
+# most of it runs on one thread. The bench checks and the mutants start as
+# many processes as there are cores, so they run at lower priority and the
+# chain keeps its core.
+CI_NICE := nice -n 10
 # A level's early checks read its placed database as it stands if there is
 # one, else its synthesised netlist, which is made first.
 early_database = $(or $(wildcard build/vrd_$(1)/3_dpl.odb),build/vrd_$(1)/1_synth.v)
@@ -215,29 +230,36 @@ early_database = $(or $(wildcard build/vrd_$(1)/3_dpl.odb),build/vrd_$(1)/1_synt
 # its partitions' ports from the RTL.
 early_views = $(if $(filter cluster,$(1)),$(if $(wildcard build/vrd_$(1)/3_dpl.odb),,-D views=rtl))
 
+# The quad's targets come first, so that its synthesis starts at once
 ci:
 	rm -rf $(CI)
 	mkdir -p $(CI)
 	python3 designs/generate.py
 	git diff --exit-code design.json designs/
-	$(MAKE) --no-print-directory -j7 THREADS=4 ci-bench-quad ci-bench-engine ci-bench-cluster \
-	  ci-quad ci-early-engine ci-early-cluster
+	$(MAKE) --no-print-directory -j$(CI_JOBS) GPL_THREADS_quad=$(CI_GPL_THREADS) ci-quad ci-early-quad ci-early-engine ci-early-cluster \
+	  ci-bench-cluster ci-coverage ci-bench-quad ci-bench-engine
 
 ci-bench-%: FORCE
-	signoff run signoff/vrd_$*.toml --only $(CI_BENCH) --out $(CI)/$*
+	$(CI_NICE) signoff run signoff/vrd_$*.toml --only $(CI_BENCH) --out $(CI)/$*
 
 ci-bench-cluster: FORCE
-	signoff run signoff/vrd_cluster.toml --only $(CI_TOP) --out $(CI)/cluster
+	$(CI_NICE) signoff run signoff/vrd_cluster.toml --only $(CI_TOP) --out $(CI)/cluster
+
+ci-coverage: FORCE
+	$(CI_NICE) signoff run signoff/vrd_cluster.toml --only coverage --out $(CI)/cluster.coverage
+
+# The quad's early checks read its global placement, beside the stages after it
+ci-early-quad: build/vrd_quad/3_gpl.odb FORCE
+	signoff run signoff/vrd_quad.toml --early build/vrd_quad/3_gpl.odb --out $(CI)/vrd_quad.early
 
 # The floorplan check reads legal positions (halos, tap distance), so the
 # quad goes on from global placement to detailed placement first
 ci-quad: build/vrd_quad/3_dpl.odb FORCE
-	signoff run signoff/vrd_quad.toml --early build/vrd_quad/3_gpl.odb --out $(CI)/vrd_quad.early
 	$(call orfs,quad) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(CURDIR)/build/vrd_quad/3_dpl.odb
 
 ci-early-%: FORCE
-	$(if $(wildcard build/vrd_$*/3_dpl.odb),,$(MAKE) --no-print-directory THREADS=1 build/vrd_$*/1_synth.v)
+	$(if $(wildcard build/vrd_$*/3_dpl.odb),,$(MAKE) --no-print-directory build/vrd_$*/1_synth.v)
 	signoff run signoff/vrd_$*.toml --early $(call early_database,$*) $(call early_views,$*) \
 	  --out $(CI)/vrd_$*.early
 
