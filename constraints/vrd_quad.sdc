@@ -67,11 +67,11 @@ proc port_budget {outside delay patterns} {
 if {$mode eq "shift"} {
   set link_delay 6970
   set port_delay 6970
-  set chain_output_delay 6970
+  set chain_delay 6970
 } else {
   set link_delay 615
   set port_delay 781
-  set chain_output_delay 481
+  set chain_delay 631
 }
 
 # CPU links, north edge
@@ -79,15 +79,10 @@ port_budget $outside $link_delay {cpu_*}
 
 # Event, line and response chains, west and east edges
 # A chain's input register also drives the chain's output on the far edge
-# and the four cores, so it cannot stand behind either edge. Its output
-# gets 600 ps inside, and the next partition's input register, just behind
-# that partition's edge, keeps the 300 ps of every input.
-set chain_inputs [get_ports -filter "direction == input" {west_* east_*}]
-set chain_outputs [get_ports -filter "direction == output" {west_* east_*}]
-set_input_delay {*}$outside -max $port_delay $chain_inputs
-set_input_delay {*}$outside -min 0 $chain_inputs
-set_output_delay {*}$outside -max $chain_output_delay $chain_outputs
-set_output_delay {*}$outside -min 0 $chain_outputs
+# and the four cores, so it stands near the middle of the quad and cannot
+# be just behind either edge. Each chain port keeps 450 ps inside, and two
+# quads on one chain leave 181 ps for the channel and the skew.
+port_budget $outside $chain_delay {west_* east_*}
 
 # Channel edge
 port_budget $outside $port_delay {mesh_rst_n quad_id* scan_*}

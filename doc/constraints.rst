@@ -188,6 +188,17 @@ driving cell stands for that port buffer. The quad's link ports therefore get
 registers sit just behind the quad's north edge. The AXI pins reach the engine
 in the same way, with 445 + 60 = 505 ps outside and 576 ps inside.
 
+The quad's event, line and response chains are the exception. The register
+that takes an event, a line or a response also drives the chain's output on
+the far edge and the four cores, so it stands near the middle of the quad,
+and neither side of it can be 300 ps. Each chain port keeps 450 ps inside
+(631 ps outside). Between two quads on a chain that leaves
+1,081 - 2 x 450 = 181 ps for the 12 um channel and the skew, and from the
+engine's line outputs (300 ps inside the engine) 331 ps for its 120 um to
+quad 0. With 300 ps on both sides, the placed quad of 5921fad missed by
+326 ps with ideal clocks, on a line output whose buffers turned north and
+south to the cores before they reached the east edge.
+
 In shift every path has 10,000 - 30 = 9,970 ps. Each partition port keeps
 3,000 ps inside, so its delay is 6,970 ps. Behind a top pin that leaves the top
 6,970 - 4,000 = 2,970 ps, and between two partitions 9,970 - 6,000 = 3,970 ps.
@@ -210,8 +221,8 @@ In shift every path has 10,000 - 30 = 9,970 ps. Each partition port keeps
    * - quad
      - ``west_*``, ``east_*``
      - west, east
-     - 781 ps
-     - 300 ps
+     - 631 ps
+     - 450 ps
      - 6,970 ps
    * - quad
      - ``mesh_rst_n``, ``quad_id``, ``scan_*``

@@ -1249,8 +1249,7 @@ event port                                  500 ps    520 ps
 AXI and doorbell                            445 ps    575 ps
 ring                                        4 ns      5.9 ns
 partition boundary, register to register              a cycle less register overheads
-quad chain inputs (event, line, response)   781 ps    300 ps
-quad chain outputs                          481 ps    600 ps
+quad chain ports (event, line, response)    631 ps    450 ps
 ==========================================  ========  ==================================
 
 The CPU link budget leaves about 470 ps inside the cluster, so the quads' link
@@ -1261,13 +1260,8 @@ the registers.
 
 The quad's chain registers are the exception. The register that takes an
 event, a line or a response also drives the chain's output on the far edge
-and the four cores, so it stands near the middle of the quad and cannot be
-just behind either edge. Its output gets 600 ps inside, and the next
-partition's input register, just behind its own edge, keeps 300 ps, which
-with 130 ps for the channel sums to the cycle. With 300 ps on both sides the
-placed quad of 5921fad missed by 326 ps with ideal clocks, on a line output
-whose buffers turned north and south to the cores before reaching the east
-edge.
+and the four cores, so it stands near the middle of the quad, and each chain
+port keeps 450 ps inside. "Timing constraints" derives the figures.
 
 These budgets rest on the typical-only SRAM view and on estimated clock
 figures. They are estimates until placed timing exists.

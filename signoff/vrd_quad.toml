@@ -82,6 +82,15 @@ modes = ["func"]
 input_ns = [0.0, 0.615]
 output_ns = [0.0, 0.615]
 
+# The event, line and response chains keep 450 ps inside each quad
+[[timing.port]]
+name = ["west_*", "east_*"]
+modes = ["func"]
+input_ns = [0.0, 0.631]
+output_ns = [0.0, 0.631]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
