@@ -100,7 +100,7 @@ build/vrd_$(1)/3_dpl.odb: build/vrd_$(1)/3_stitch.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/detail_place.tcl flow/procs.tcl,flow/detail_place.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/4_cts.odb: build/vrd_$(1)/3_dpl.odb $(if $(filter cluster,$(1)),$(partition_clocks)) FORCE
-	$$(call stage,$(1),$$< $(call settings,$(1)) flow/clock_tree.tcl flow/procs.tcl $(if $(filter cluster,$(1)),$(top_views) $(partition_clocks)),flow/clock_tree.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
+	$$(call stage,$(1),$$< $(call settings,$(1)) flow/clock_tree.tcl flow/clock_gates.tcl flow/procs.tcl $(if $(filter cluster,$(1)),$(top_views) $(partition_clocks)),flow/clock_tree.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
 build/vrd_$(1)/5_grt.odb: build/vrd_$(1)/4_cts.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_route.tcl flow/procs.tcl,flow/global_route.tcl) $(if $(filter cluster,$(1)),$(top_orfs))

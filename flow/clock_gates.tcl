@@ -52,8 +52,8 @@ foreach iterm [$clock_net getITerms] {
 foreach root $roots {
   set width [[$root getMaster] getWidth]
   set height [[$root getMaster] getHeight]
-  set x [expr {min(max($pin_x - $width / 2, [$die xMin] + 5 * $microns), [$die xMax] - 5 * $microns)}]
-  set y [expr {$pin_y < ([$die yMin] + [$die yMax]) / 2 ? [$die yMin] + 6 * $microns : [$die yMax] - 6 * $microns - $height}]
+  set x [expr {min(max($pin_x - $width / 2, [$die xMin] + 5 * $microns), [$die xMax] - 5 * $microns - $width)}]
+  set y [expr {min(max($pin_y - $height / 2, [$die yMin] + 6 * $microns), [$die yMax] - 6 * $microns - $height)}]
   $root setLocation [expr {int($x)}] [expr {int($y)}]
   $root setPlacementStatus PLACED
   $root swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
@@ -161,6 +161,101 @@ foreach gate $leaves {
 }
 utl::info FLW 431 "[llength $leaves] leaf gates, $split split into $copies more copies"
 
+set group_roots {}
+
+# Trunk to the partitions' clock pins
+# At the top the clock pin's net also reaches the partitions' clock pins.
+# They get a trunk of their own along the clock pin's row: a chain of
+# buffers to a split point between the two columns of pins farthest from
+# the pin, one branch to each of those columns, and a tap for each nearer
+# column from the trunk buffer before it. Every column's last buffer stands
+# beside its pins. The tree builder does not touch these nets.
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_step [expr {90 * $microns}]
+set trunk_count 0
+set partition_columns {}
+
+proc trunk_buffer {net x y} {
+  global block trunk_master trunk_count
+  set name clock_trunk_$trunk_count
+  incr trunk_count
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Buffers every trunk step from one point to another, first along x and
+# then along y; the output net of the last one
+proc trunk_run {net x0 y0 x1 y1} {
+  global trunk_step
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / double($trunk_step))))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / double($stages)}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    set net [[[trunk_buffer $net $x $y] findITerm Y] getNet]
+  }
+  return $net
+}
+
+set partition_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    lappend partition_pins $iterm
+  }
+}
+if {[llength $partition_pins]} {
+  set columns {}
+  foreach iterm [lsort -command {apply {{a b} {
+      expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partition_pins] {
+    set x [[$iterm getBBox] xMin]
+    if {[llength $columns] && $x - [lindex $columns end 0] <= 30 * $microns} {
+      lset columns end 1 [concat [lindex $columns end 1] [list $iterm]]
+    } else {
+      lappend columns [list $x [list $iterm]]
+    }
+    $iterm disconnect
+  }
+  set split_x [expr {([lindex $columns end-1 0] + [lindex $columns end 0]) / 2}]
+  set trunk_end [trunk_run $clock_net $pin_x $pin_y $split_x $pin_y]
+  foreach column $columns {
+    lassign $column x pins
+    set y 0
+    foreach iterm $pins {
+      set y [expr {$y + ([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / [llength $pins]}]
+    }
+    if {$x >= [lindex $columns end-1 0]} {
+      set source $trunk_end
+      set start_x $split_x
+    } else {
+      set source [trunk_run $clock_net $pin_x $pin_y [expr {max($pin_x + $trunk_step, $x)}] $pin_y]
+      set start_x [expr {max($pin_x + $trunk_step, $x)}]
+    }
+    set net [trunk_run $source $start_x $pin_y $x $y]
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lappend group_roots $driver
+    lappend partition_columns $driver
+    utl::info FLW 436 [format "%d partition clock pins at x %.1f um on a trunk of %d buffers so far" \
+      [llength $pins] [expr {$x / double($microns)}] $trunk_count]
+  }
+}
+
 # Tree roots beside the clock pin
 # The pin's net gets no tree. Each group of loads gets a tree of its own
 # from the pin: the root gate's leaf gates on the root gate itself, its
@@ -168,7 +263,6 @@ utl::info FLW 431 "[llength $leaves] leaf gates, $split split into $copies more 
 # and registers each behind a buffer. The groups are matched to the deepest
 # one after the tree is built, by buffers ahead of their roots.
 set tree_nets {}
-set group_roots {}
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 
 proc move_loads {loads net} {
@@ -247,12 +341,51 @@ if {[llength $roots]} {
     lappend tree_nets [$net getName]
     utl::info FLW 432 "[llength $registers] registers of [$root getName] on a copy of it, [llength $gates] gates on it"
   }
+
+  # Other clocks (the ring clock at the top) get a tree each
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne $clock_net} {
+        lappend tree_nets [[$bterm getNet] getName]
+      }
+    }
+  }
 }
 
 # Groups matched to the deepest
 # Run once the tree is built and timed. Each group's registers are brought
 # to the mean arrival of the latest group by buffers ahead of its root
 # buffer, rounded to whole buffers.
+# A partition's registers stand between the shortest and the longest
+# clock-tree path of its slow view behind its clock pin, so it counts at
+# their middle
+proc partition_latency {master} {
+  global partition_latencies
+  if {[info exists partition_latencies($master)]} {
+    return $partition_latencies($master)
+  }
+  set paths {}
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[file tail $file] ne "${master}_slow.lib"} {
+      continue
+    }
+    set in [open $file r]
+    set text [read $in]
+    close $in
+    foreach kind {min max} {
+      if {[regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[-\\d.\]+)\"\\)" $text -> value]} {
+        lappend paths $value
+      }
+    }
+  }
+  if {[llength $paths] != 2} {
+    utl::error FLW 437 "$master: no clock-tree paths in its slow view"
+  }
+  set partition_latencies($master) [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  return $partition_latencies($master)
+}
+
 proc register_arrivals {net} {
   set arrivals {}
   foreach iterm [$net getITerms] {
@@ -267,6 +400,9 @@ proc register_arrivals {net} {
       if {$next ne "NULL"} {
         lappend arrivals {*}[register_arrivals $next]
       }
+    } elseif {[[$inst getMaster] isBlock] && ![string match fakeram* $master]} {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend arrivals [expr {[get_property $pin arrival_max_rise] + [partition_latency $master]}]
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match clkload* [$inst getName]]} {
       lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     }
