@@ -20,5 +20,8 @@ documents are these.
    * - ``design_review.rst``
      - Design review
      - findings on the plan, their fixes and the tests that cover them
+   * - ``status.rst``
+     - Status and weak points
+     - the detailed state of each part and the weak points not yet closed
 
 Run records and measured figures are in ``runs/``.

@@ -374,7 +374,8 @@ proc partition_latency {master} {
     set text [read $in]
     close $in
     foreach kind {min max} {
-      if {[regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[-\\d.\]+)\"\\)" $text -> value]} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $kind]
+      if {[regexp $pattern $text -> value]} {
         lappend paths $value
       }
     }
