@@ -229,8 +229,10 @@ if {[llength $partition_pins]} {
     }
     $iterm disconnect
   }
+  # The first buffer stands at the pin, so that the port drives no wire
+  set trunk_start [[[trunk_buffer $clock_net [expr {$pin_x + $microns}] $pin_y] findITerm Y] getNet]
   set split_x [expr {([lindex $columns end-1 0] + [lindex $columns end 0]) / 2}]
-  set trunk_end [trunk_run $clock_net $pin_x $pin_y $split_x $pin_y]
+  set trunk_end [trunk_run $trunk_start $pin_x $pin_y $split_x $pin_y]
   foreach column $columns {
     lassign $column x pins
     set y 0
@@ -241,7 +243,7 @@ if {[llength $partition_pins]} {
       set source $trunk_end
       set start_x $split_x
     } else {
-      set source [trunk_run $clock_net $pin_x $pin_y [expr {max($pin_x + $trunk_step, $x)}] $pin_y]
+      set source [trunk_run $trunk_start $pin_x $pin_y [expr {max($pin_x + $trunk_step, $x)}] $pin_y]
       set start_x [expr {max($pin_x + $trunk_step, $x)}]
     }
     set net [trunk_run $source $start_x $pin_y $x $y]
