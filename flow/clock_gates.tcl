@@ -27,6 +27,36 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Buffers on the clock nets from before the tree
+# Repair at placement buffers a long clock net like any other (at the top
+# the clock pin's net crossed the die behind four BUFx16f and BUFx12f), and
+# the tree stage would then start behind them. They come out first.
+set clock_buffers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend clock_buffers [$inst getName]
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+}
+if {[llength $clock_buffers]} {
+  remove_buffers {*}$clock_buffers
+  utl::info FLW 438 "[llength $clock_buffers] buffers taken off the clock nets"
+}
+
 # Root gates beside the clock pin
 # A root gate clocks other gates. It goes next to the partition's clock pin,
 # so that the pin's net is short and the whole distribution tree is gated.
@@ -362,7 +392,7 @@ if {[llength $roots]} {
 # A partition's registers stand between the shortest and the longest
 # clock-tree path of its slow view behind its clock pin, so it counts at
 # their middle
-proc partition_latency {master} {
+proc partition_mid_latency {master} {
   global partition_latencies
   if {[info exists partition_latencies($master)]} {
     return $partition_latencies($master)
@@ -405,7 +435,7 @@ proc register_arrivals {net} {
       }
     } elseif {[[$inst getMaster] isBlock] && ![string match fakeram* $master]} {
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      lappend arrivals [expr {[get_property $pin arrival_max_rise] + [partition_latency $master]}]
+      lappend arrivals [expr {[get_property $pin arrival_max_rise] + [partition_mid_latency $master]}]
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match clkload* [$inst getName]]} {
       lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     }
@@ -456,4 +486,19 @@ proc match_groups {} {
       $name $mean $count [group_mean $buffer] $target]
   }
   return $added
+}
+
+# The tree builder moves the driver of each net that it is given to the
+# middle of the net's sinks, and copies it when they are spread, which put
+# the top's root gate 90 um from its pin behind six repair buffers. The
+# drivers are held in place through the tree stage.
+proc hold_tree_roots {status} {
+  global group_roots tree_nets
+  set block [ord::get_db_block]
+  foreach name $tree_nets {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL"} {
+      [$driver getInst] setPlacementStatus $status
+    }
+  }
 }

@@ -12,6 +12,7 @@ set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl
 legalize
+hold_tree_roots FIRM
 
 # SRAM clock pins off the tree
 # The tree builder gives macro clock pins a tree of their own and clocks
@@ -86,6 +87,7 @@ set_wire_rc -clock -layer M5
 set buffer BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable -repair_clock_nets \
   {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : ""}]
+hold_tree_roots PLACED
 
 # SRAM clock pins back on the register tree
 # Each pin goes to the tree that grew from its own net, two buffers above
