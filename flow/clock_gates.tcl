@@ -205,8 +205,9 @@ set trunk_step [expr {90 * $microns}]
 set trunk_count 0
 set partition_columns {}
 
+set trunk_buffers {}
 proc trunk_buffer {net x y} {
-  global block trunk_master trunk_count
+  global block trunk_master trunk_count trunk_buffers
   set name clock_trunk_$trunk_count
   incr trunk_count
   set buffer [odb::dbInst_create $block $trunk_master $name]
@@ -216,6 +217,7 @@ proc trunk_buffer {net x y} {
   [$buffer findITerm Y] connect $output
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  lappend trunk_buffers $buffer
   return $buffer
 }
 
@@ -312,7 +314,7 @@ proc split_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[lsearch -exact $::roots $inst] >= 0} {
+    if {[lsearch -exact $::roots $inst] >= 0 || [lsearch -exact $::trunk_buffers $inst] >= 0} {
       continue
     }
     if {[is_gate $inst]} {
@@ -326,7 +328,102 @@ proc split_loads {net} {
 
 # A level without a root gate (the top) keeps one tree for all its clock
 # nets, built by the tree builder.
-if {[llength $roots]} {
+# At the top the groups hang on the trunk: each load goes to the trunk
+# buffer nearest to it, where a buffer (for the ungated net) or a copy of
+# the root gate starts its part of the group. Trees from the pin to
+# registers spread over the die put them 478 to 1,057 ps behind the pin.
+set trunk_taps {}
+foreach buffer $trunk_buffers {
+  if {[lsearch -exact $partition_columns $buffer] < 0} {
+    lappend trunk_taps $buffer
+  }
+}
+
+proc nearest_tap {iterm} {
+  global trunk_taps
+  lassign [iterm_center $iterm] x y
+  set best ""
+  foreach tap $trunk_taps {
+    set box [$tap getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $tap]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc tap_groups {loads} {
+  set groups [dict create]
+  foreach load $loads {
+    dict lappend groups [nearest_tap $load] $load
+  }
+  return $groups
+}
+
+# The tree builder stops with a segmentation fault when the nets it is given
+# hang below nets that it is not given, so the groups' roots stay on the
+# pin's net while it builds their trees, and move to their trunk buffers
+# after it (hang_on_trunk).
+set trunk_hangers [dict create]
+if {[llength $roots] && [llength $trunk_taps]} {
+  lassign [split_loads $clock_net] gates registers
+  foreach kind {gates registers} {
+    set index 0
+    dict for {tap loads} [tap_groups [set $kind]] {
+      set name "clock_ungated_${kind}_$index"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $clock_net
+      dict set trunk_hangers $buffer [[$tap findITerm Y] getNet]
+      [$buffer findITerm Y] connect $net
+      move_loads $loads $net
+      $buffer setLocation {*}[$tap getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend group_roots $buffer
+      lappend tree_nets $name
+      incr index
+    }
+    utl::info FLW 439 "[llength [set $kind]] $kind of [$clock_net getName] on $index trunk taps"
+  }
+  foreach root $roots {
+    set base [regsub -all {[^A-Za-z0-9]+} [$root getName] _]
+    set root_net [[$root findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set index 0
+    dict for {tap part} [tap_groups $loads] {
+      if {$index == 0} {
+        set copy $root
+        [$root findITerm CLK] disconnect
+        set net $root_net
+        $net rename "${base}_$index"
+      } else {
+        set copy [odb::dbInst_create $block [$root getMaster] "${base}_$index"]
+        foreach pin {ENA SE} {
+          [$copy findITerm $pin] connect [[$root findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${base}_$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        move_loads $part $net
+      }
+      [$copy findITerm CLK] connect $clock_net
+      dict set trunk_hangers $copy [[$tap findITerm Y] getNet]
+      $copy setLocation {*}[$tap getLocation]
+      $copy setPlacementStatus PLACED
+      lappend group_roots $copy
+      lappend tree_nets [$net getName]
+      incr index
+    }
+    utl::info FLW 440 "[$root getName]: [llength $loads] loads on it and its copies at $index trunk taps"
+  }
+} elseif {[llength $roots]} {
   lassign [split_loads $clock_net] gates registers
   set location [[lindex $roots 0] getLocation]
   foreach kind {gates registers} {
@@ -373,8 +470,10 @@ if {[llength $roots]} {
     lappend tree_nets [$net getName]
     utl::info FLW 432 "[llength $registers] registers of [$root getName] on a copy of it, [llength $gates] gates on it"
   }
+}
 
-  # Other clocks (the ring clock at the top) get a tree each
+# Other clocks (the ring clock at the top) get a tree each
+if {[llength $tree_nets]} {
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       set bterm [$block findBTerm [get_full_name $source]]
@@ -501,4 +600,17 @@ proc hold_tree_roots {status} {
       [$driver getInst] setPlacementStatus $status
     }
   }
+}
+
+proc hang_on_trunk {} {
+  global trunk_hangers
+  dict for {inst net} $trunk_hangers {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    $input disconnect
+    $input connect $net
+  }
+  return [dict size $trunk_hangers]
 }

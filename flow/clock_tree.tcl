@@ -85,9 +85,11 @@ foreach lib [[ord::get_db] getLibs] {
 # about 2% of the cells, inside the SLVT share.
 set_wire_rc -clock -layer M5
 set buffer BUFx16f_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable \
+  {*}[expr {[dict size $trunk_hangers] ? "" : "-repair_clock_nets"}] \
   {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : ""}]
 hold_tree_roots PLACED
+utl::info FLW 441 "[hang_on_trunk] group roots moved onto the trunk"
 
 # SRAM clock pins back on the register tree
 # Each pin goes to the tree that grew from its own net, two buffers above
