@@ -555,8 +555,13 @@ proc group_mean {buffer} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
+# The delays are RVT BUFx2, a third of a BUFx12's switched capacitance for
+# a similar delay, since the ungated ones switch in idle
+set delay_buffer BUFx2_ASAP7_75t_R
+
 proc match_groups {} {
   global group_roots
+  set block [ord::get_db_block]
   if {![llength $group_roots]} {
     return 0
   }
@@ -573,10 +578,26 @@ proc match_groups {} {
     set input [expr {[$buffer findITerm A] ne "NULL" ? "A" : "CLK"}]
     while {$target - [group_mean $buffer] > 12} {
       set box [$buffer getBBox]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $name/$input] \
+      # Behind a gate the delay goes after it, where it stops in idle
+      if {$input eq "CLK"} {
+        set loads {}
+        foreach iterm [[[$buffer findITerm GCLK] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+      } else {
+        set loads [get_pins $name/$input]
+      }
+      insert_buffer -buffer_cell $::delay_buffer -load_pins $loads \
         -location [list [expr {[$box xMin] / double($microns)}] [expr {[$box yMin] / double($microns)}]] \
         -buffer_name ${name}_delay$count -net_name ${name}_delay_net$count
-      [[$buffer findITerm $input] getNet] setSigType CLOCK
+      # insert_buffer may number the names it is given: the new buffer is
+      # the driver of the first load
+      set load_iterm [sta::sta_to_db_pin [lindex $loads 0]]
+      set delay [[[$load_iterm getNet] getFirstOutput] getInst]
+      [[$delay findITerm A] getNet] setSigType CLOCK
+      [[$delay findITerm Y] getNet] setSigType CLOCK
       estimate_parasitics -placement
       incr count
     }

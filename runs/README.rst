@@ -894,6 +894,13 @@ count.
    * - `clock-depth <clock-depth.rst>`_
      - ``vrd_cluster``
      - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,921 cells, 1,361 um2
+     - f957907
    * - `ack-worst-case <ack-worst-case.rst>`_
      - ``vrd_cluster``
      - bench, ``core_rate`` with the acknowledge worst case
@@ -902,8 +909,6 @@ count.
      -
      -
      -
-     - 9,921 cells, 1,361 um2
-     - f957907
      - FAIL: next offer 10 cycles after an acknowledge (11 with the limits raised), against 9
      - c4016db (bench of 1e83d70)
    * - `mutants-survivors <mutants-survivors.rst>`_
@@ -916,6 +921,66 @@ count.
      -
      - 26 of 30 (bar 85%), control 16 of 20; the worst-case phase left out
      - c4016db (bench of 4f1cb14)
+   * - `clock-groups <clock-groups.rst>`_
+     - ``vrd_engine``
+     - tree, clock trees by groups
+     - +2.5
+     -
+     - +9.7
+     -
+     -
+     - 39,617 cells, insertion 204.1 to 264.5 ps
+     - 7b12915 (flow f9063f0)
+   * - `clock-groups <clock-groups.rst>`_
+     - ``vrd_engine``
+     - global route, 20%
+     - +7.7
+     -
+     - -2.2
+     - 0
+     -
+     - 39,742 cells
+     - 7b12915 (flow f9063f0)
+   * - `clock-groups <clock-groups.rst>`_
+     - ``vrd_engine``
+     - detailed route, four passes
+     -
+     -
+     -
+     -
+     - 21,261, 4,958, 4,146, 183
+     -
+     - 7b12915 (flow f9063f0)
+   * - `clock-groups <clock-groups.rst>`_
+     - ``vrd_quad``
+     - tree, clock trees by groups
+     - -34.5
+     -
+     - +8.5
+     -
+     -
+     - 66,807 cells, insertion 228.9 to 313.4 ps
+     - 7b12915 (flow f9063f0, SDC 8723437)
+   * - `clock-groups <clock-groups.rst>`_
+     - ``vrd_cluster``
+     - tree on the partitions' tree views
+     - -255.8
+     -
+     - -111.9
+     -
+     -
+     - 18,392 cells; top registers 535.2 to 887.7 ps
+     - 7b12915 (flow f9063f0)
+   * - `clock-groups <clock-groups.rst>`_
+     - all three
+     - flat timing at the tree stage
+     - -343.3
+     -
+     - -157.1
+     -
+     -
+     - insertion 1,056.7 ps, skew 578.4 ps
+     - 7b12915 (flow f9063f0)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
