@@ -1137,20 +1137,39 @@ Each partition's clock pin is at the center of its channel edge, where the
 trunk branch arrives, and the root gate is placed beside it. A leaf gate that
 clocks more than 24 registers, or registers spread over more than 20 um, is
 split into copies with the same enable, each placed at the center of its group
-of registers. A leaf gate then drives its registers directly, and the
-distribution tree above the leaf gates is built by the tree builder from the
-root gate's output.
+of registers. A leaf gate then drives its registers directly.
 
-The distribution tree's nets are estimated on M5 and routed on M5 and M6 with a
-non-default rule of double width and spacing. The leaf nets are short and route
-as signals on M2 and M3, so their estimate uses the signal layers' resistance.
-The top's trunk is placed by script along the central channel, with its buffers
-on the channel's rows and its nets on M6 and M7. ``ring_clk`` has its own small
-tree to the ring-side flops of the ring node.
+Inside a partition the loads of the clock pin and of the root gate fall into
+four groups: the leaf gates behind the root gate, the root gate's own
+registers (on a copy of the root gate), and the ungated net's gates and
+registers (each behind a buffer at the pin). The tree builder builds one tree
+per group from the pin, and each group is then brought to the mean arrival of
+the latest one by delay buffers at its root. Behind a gate the delay goes
+after the gate, so that it stops in idle. These delays replace the delay
+chains that the tree builder inserted between gated and ungated branches.
+
+At the top, the partitions' clock pins hang on a trunk of buffers along the
+clock pin's row in the central channel: a chain from the pin to a split
+point between the two quad columns, a branch to each column, and a chain to
+the engine. Every partition counts at its pin's arrival plus the middle of
+its timing view's shortest and longest clock-tree paths. The top's own
+groups hang on the trunk buffer nearest to their loads, so that a register
+near quad 1 is not clocked through a tree from the west edge.
+
+The trees' upper nets are estimated on M5 and routed on M5 and M6. The leaf
+nets are short and route as signals on M2 and M3, so their estimate uses the
+signal layers' resistance. ``ring_clk`` has its own small tree to the
+ring-side flops of the ring node.
 
 The figures are judged at the tree stage of each partition, and then on the
 top over the partitions' tree views, before any routing: flat insertion and
-skew, port skew, hold at the quads' inputs and idle power.
+skew, port skew, hold at the quads' inputs and idle power. At the tree stage
+the trunk reaches the quad pins about 315 ps after the cluster's pin, the
+quad's registers are 229 to 313 ps behind its pin and the engine's 203 to
+271 ps, and the flat insertion is 571.4 ps against 600 (run record
+``clock-groups``). The trunk runs about 40 ps for each 80 um of M5, so the
+budget's 200 ps for the top is missed by about 100 ps, which the partitions'
+trees make up. The flat skew is not yet within budget.
 
 Clock gating
 ------------
