@@ -138,15 +138,16 @@ events for the same chain or for the engine.
    * - 33:32
      - kind: 0 set pending, 1 clear pending, 2 configure, 3 SGI
    * - 35:34
-     - SGI operation, kind 3 only: 0 set pending, 1 clear pending, 2 configure
+     - SGI operation, kind 3 only: 0 set pending, 1 clear pending, 2 configure, 3 dropped
    * - 63:36
      - reserved, zero
 
 A vLPI event is taken when 8192 <= INTID < 8192 + 32 x ``LINES`` (8192 to 9215
 at 32 lines). Its line is (INTID - 8192) / 32 and its slot (INTID - 8192) mod 32.
 Any other INTID is dropped and counted in ``RANGE_DROPS``. An SGI event is
-taken by the final revision when INTID < 16. The base revision drops every SGI
-event and counts it in ``RANGE_DROPS``.
+taken by the final revision when INTID < 16 and its operation is 0 to 2 (see
+"Virtual SGIs"). The base revision drops every SGI event and counts it in
+``RANGE_DROPS``.
 
 The three kinds act on the vLPI of the named vPE, wherever that vPE is:
 
@@ -202,7 +203,7 @@ Each core has two 34-bit channels. The quad holds at most one offer per core.
    * - 0 acknowledge
      - INTID in 15:0
    * - 1 end of interrupt
-     - INTID in 15:0 (not used by the quad)
+     - INTID in 15:0 (used by the final revision's quad when below 16)
    * - 2 mask
      - mask[4:0] in 4:0, group 0 enable 5, group 1 enable 6, restore 7, APR[15:0] in 23:8
    * - 3 residency
@@ -216,8 +217,9 @@ enables (2 bits) and the active-priority register APR (16 bits, bit g set while
 an interrupt of group priority g is active). The running priority is the index
 of the lowest set APR bit, or 16 when APR is zero. A vLPI of priority p is
 eligible when it is pending, enabled, its group is enabled, p < mask and
-p / 2 < running priority. All eligible vLPIs are compared by priority value,
-lower first, and then by INTID, lower first. After reset the mirror is mask 0,
+p / 2 < running priority. All eligible vLPIs, and in the final revision the
+eligible SGIs with them, are compared by priority value, lower first, and then
+by INTID, lower first. After reset the mirror is mask 0,
 groups disabled, APR zero, so nothing is offered until the first mask request.
 
 Requests act as follows.
@@ -275,8 +277,8 @@ enables, the decision takes 2 cycles, since it compares against the held
 candidate. A mask request that changes the group enables is decided by a scan,
 and its offer is valid at the pin within 9 cycles of its transfer (6 for a core
 alone). Once nothing has changed
-a core's state for 32 cycles, its standing offer is its best eligible vLPI, or
-there is none.
+a core's state for 32 cycles, its standing offer is its best eligible vLPI (or
+SGI in the final revision), or there is none.
 
 Line summaries keep a candidate flag and a best priority for each group,
 whatever the group enables are, and the core's current enables are applied
@@ -306,7 +308,8 @@ not resident. It never reaches the new vPE's lines. Events for the new vPE
 take effect in its lines.
 
 If the old vPE has its doorbell enabled and any of its lines held an eligible
-candidate at the clean, or a set-pending event reaches it after the switch
+candidate at the clean (or, in the final revision, any of its SGIs was pending
+and enabled), or a set-pending event reaches it after the switch
 started, its doorbell is requested.
 
 A switch of one core takes at most 150 cycles plus the memory's read latency,
@@ -362,7 +365,7 @@ Each vPE has a 4 KB area at the base in its vPE table entry.
      - pending bit of vLPI 8192 + i at bit i mod 8 of byte i / 8
    * - 0x900
      - 32 bytes
-     - SGI save beat (final revision)
+     - SGI save beat (final revision, layout under "Virtual SGIs")
 
 The cluster writes only pending bits and the SGI save beat. A clean writes the
 pending beats of the outgoing vPE with byte strobes for the lines that the core
@@ -495,7 +498,7 @@ Resets
    * - Reset
      - What it does
    * - ``mesh_rst_n`` alone
-     - clears every queue, the residency map (no core resident), every line summary and offer, the doorbell vector, the counters and the switch in progress; the line SRAMs keep their contents; AXI channels drop; the ring node answers every request with an error until the reset ends. After the release the engine clears the vPE table (see below)
+     - clears every queue, the residency map (no core resident), every line summary and offer, the SGIs of every core (final revision), the doorbell vector, the counters and the switch in progress; the line SRAMs keep their contents; AXI channels drop; the ring node answers every request with an error until the reset ends. After the release the engine clears the vPE table (see below)
    * - ``ring_rst_n`` alone
      - clears the ring side of the ring node; the mesh side keeps its registers; requests in flight in either direction are dropped without a response
    * - either reset
@@ -561,7 +564,7 @@ Quad (``vrd_quad``)
      - in
      - 
      - west
-     - routed events; kind 3 is the start fence of a switch
+     - routed events; kind 3 is the start fence of a switch; index 64 is an SGI event in the final revision
    * - ``west_line_valid``, ``_core[3:0]``, ``_index[6:0]``, ``_kind[1:0]``, ``_data[255:0]``
      - in
      - 
@@ -610,7 +613,7 @@ queue until the engine sends ``LINE_DONE``.
    * - 0 ``LINE_LOAD``
      - data is the line's 32 row bytes (byte i = slot i: priority 7:3, pending 2, group 1, enable 0); index 64 is the SGI word in the final revision
    * - 1 ``LINE_EVENT``
-     - data[25:0] is a routed event, applied like one from the queue
+     - data[25:0] is a routed event, applied like one from the queue (index 64 for an SGI)
    * - 2 ``LINE_DONE``
      - the switch has ended; the core takes events from its queue again
 
@@ -629,9 +632,9 @@ response for line i. ``LINE_EVENT`` messages are at least four cycles apart.
    * - 2 ``RSP_CLEAN_SKIP``
      - zero
    * - 3 ``RSP_CLEAN_END``
-     - candidate seen 0, tag mismatches 15:8
+     - candidate seen 0, tag mismatches 15:8; in the final revision the SGI active bits in 31:16
    * - 4 ``RSP_SGI_SAVE``
-     - final revision: four SGI bytes a message, four messages
+     - final revision: four SGI bytes a message, four messages (see "Virtual SGIs")
 
 Engine (``vrd_engine``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,7 +665,7 @@ Engine (``vrd_engine``)
    * - ``ctl_evt_valid``, ``_vpe[7:0]``, ``_kind[1:0]``, ``_index[6:0]``, ``_slot[4:0]``, ``_config[7:0]``; ``ctl_evt_credit``
      - in; out
      - north
-     - events for non-resident and switching vPEs; kind 3 is the end fence; one credit pulse for each event taken (``ENGINE_EVT_DEPTH`` = 8)
+     - events for non-resident and switching vPEs; kind 3 is the end fence; index 64 is an SGI event in the final revision; one credit pulse for each event taken (``ENGINE_EVT_DEPTH`` = 8)
    * - ``ctl_sw_valid``, ``_core[3:0]``, ``_old_valid``, ``_old_vpe[7:0]``, ``_new_valid``, ``_new_vpe[7:0]``
      - in
      - north
@@ -699,3 +702,221 @@ and for the old vPE may reach the engine ahead of the end fence, and events for
 the new vPE never do. The engine forwards every
 event for the new vPE taken before the fence as ``LINE_EVENT``, merges those for
 the old vPE into memory, then sends ``LINE_DONE`` and pulses ``ctl_sw_done``.
+
+Virtual SGIs
+------------
+
+This section holds for ``REVISION`` = ``"final"`` only. The base revision
+drops every event of kind 3, never offers an SGI and sends no
+``RSP_SGI_SAVE``, and a core must not acknowledge an INTID below 16 there.
+
+SGI state of a core
+~~~~~~~~~~~~~~~~~~~
+
+Each core holds the 16 SGIs of its resident vPE. The state is not visible on
+the ring. It is seen only through offers and through the save beat in memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Reset
+     - Content
+   * - priority
+     - 5 x 16
+     - 0
+     - priority[4:0] of SGI n (configuration byte bits 7:3)
+   * - pending
+     - 1 x 16
+     - 0
+     - set and cleared by SGI events, cleared by an acknowledge
+   * - active
+     - 1 x 16
+     - 0
+     - set by an acknowledge of SGI n, cleared by an end of interrupt naming n
+   * - group
+     - 1 x 16
+     - 0
+     - configuration byte bit 1
+   * - enable
+     - 1 x 16
+     - 0
+     - configuration byte bit 0
+   * - SGI best
+     - 10
+     - none
+     - valid, priority and number of the best SGI that is pending, not active,
+       enabled and in an enabled group (lowest priority value, then lowest
+       number)
+
+An SGI of priority p is eligible when it is pending, not active, enabled, its
+group is enabled, p < mask and p / 2 < running priority. Eligible SGIs and
+vLPIs are ranked together by priority value and then by INTID, both lower
+first, so an SGI goes ahead of a vLPI of equal priority. The offer carries
+the SGI's number as its INTID (0 to 15), its priority and its group.
+
+.. list-table:: Requests that name an SGI
+   :header-rows: 1
+
+   * - Request
+     - Effect
+   * - acknowledge INTID n < 16
+     - clears SGI n's pending bit, sets its active bit and sets APR bit
+       priority / 2, even when it was no longer pending
+   * - end of interrupt INTID n < 16
+     - clears SGI n's active bit and the lowest set APR bit (either may
+       already be clear)
+   * - residency
+     - as for vLPIs; the core's SGIs are saved and the new vPE's restored by
+       the switch
+
+SGI events
+~~~~~~~~~~
+
+An event of kind 3 is taken when INTID < 16 and its operation
+(``evt_data[35:34]``) is 0 to 2. Any other event of kind 3 is dropped and
+counted in ``RANGE_DROPS``. For a set or clear pending the configuration byte
+is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - vPE resident on a core
+     - vPE not resident
+   * - 0 set pending
+     - sets SGI n pending; an active SGI becomes pending and active
+     - sets the pending bit in the SGI beat; requests the vPE's doorbell if
+       enabled
+   * - 1 clear pending
+     - clears SGI n's pending bit; the active bit is kept
+     - clears the pending bit in the SGI beat
+   * - 2 configure
+     - writes priority, group and enable of SGI n; pending and active are
+       kept
+     - writes them in the SGI beat; pending and active are kept
+
+SGI events and vLPI events for one vPE take effect in the order in which
+they were accepted, wherever they are held on the way, as stated under
+"Event port". At a core, an SGI event takes effect no earlier than the vLPI
+event accepted before it, and a later event never overtakes it.
+
+SGI save beat
+~~~~~~~~~~~~~
+
+.. list-table:: Beat at offset 0x900 of the vPE area
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 15:0
+     - byte n is SGI n: priority[7:3], pending 2, group 1, enable 0
+   * - 17:16
+     - bit n of these 16 bits is SGI n's active bit
+   * - 31:18
+     - reserved: written as zero by a save, kept by a merge, ignored by a load
+
+A save writes the whole beat (all 32 strobes) under AXI ID 0, and a merge
+reads it and writes the whole beat back under its merger ID, with the read
+and write rules of a pending beat. Software must write a vPE's SGI beat
+only while the vPE is not resident and not in a switch.
+
+Messages
+~~~~~~~~
+
+SGIs use index 64 on the event chains, the engine stream and the line bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Message
+     - Fields
+   * - ``west_evt_*``, ``ctl_evt_*``
+     - routed SGI event
+     - index 64, slot = SGI number (slot[4] zero), kind = operation (0 set,
+       1 clear, 2 configure), configuration byte as at the pin
+   * - ``line_*``, ``west_line_*``
+     - ``LINE_LOAD`` index 64
+     - data[127:0] = SGI bytes 0 to 15, data[143:128] = active bits,
+       data[255:144] zero
+   * - ``line_*``, ``west_line_*``
+     - ``LINE_EVENT`` of an SGI
+     - data[25:0] is a routed SGI event
+   * - ``rsp_*``, ``west_rsp_*``
+     - ``RSP_SGI_SAVE``
+     - four in a row, message k carries SGIs 4k to 4k + 3, SGI 4k + j in
+       payload bits 8j + 7:8j
+   * - ``rsp_*``, ``west_rsp_*``
+     - ``RSP_CLEAN_END``
+     - bits 31:16 = active bits of the outgoing SGIs; bit 0 also set when an
+       SGI was pending and enabled
+
+A clean sends its line responses, then the four ``RSP_SGI_SAVE`` messages,
+then ``RSP_CLEAN_END``. With no outgoing vPE all SGI bytes and active bits
+are zero. The engine sends ``LINE_LOAD`` index 64 after the last line and
+only after ``RSP_CLEAN_END``, and sends SGI events for the incoming vPE as
+``LINE_EVENT`` only after it. The quad's SGIs are zero from the clean until
+that load. A switch to no vPE leaves them zero.
+
+Offer timing
+~~~~~~~~~~~~
+
+.. list-table:: From the request's transfer to the next offer valid at the pin
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Request
+     - Cycles
+   * - acknowledge of an SGI, or end of interrupt naming an SGI
+     - 3 when no scan of the core is owed or in flight, else at most 9
+   * - end of interrupt naming a vLPI
+     - 2, as in the base revision
+   * - acknowledge of a vLPI, mask request
+     - as in the base revision ("Offer rules")
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - set pending and acknowledge of one SGI
+     - no order between them, as for a vLPI; a set that takes effect after
+       the acknowledge leaves the SGI pending and active, and it is offered
+       after its end of interrupt
+   * - configure of an active SGI to a better priority
+     - the SGI is not offered while active, whatever its priority
+   * - SGI and vLPI of equal priority, both eligible
+     - the SGI is offered first
+   * - SGI event and vLPI events queued for one core
+     - take effect in accepted order (see "SGI events")
+   * - SGI event for the outgoing vPE during its switch
+     - takes effect in the outgoing vPE's SGI beat: applied to the saved
+       bytes before the beat is written, or by a merge after the write's
+       response; never in the incoming vPE's SGIs
+   * - SGI event for the incoming vPE during its switch
+     - takes effect in the core's SGIs after the restore, in accepted order
+       with the vPE's other events
+   * - SGI save write and a merge of the same beat
+     - never outstanding together; the merge reads the beat after the save's
+       write response, and a switch back to the same vPE restores from the
+       engine's copy, not from memory
+   * - merge write of the incoming vPE's SGI beat issued before the switch
+     - the load reads the beat after that write's response; the switch may
+       then take up to ``L`` + ``Lw`` + 60 cycles, as for a pending beat
+   * - merge of the incoming vPE's SGI beat not yet written when the load
+       reads it
+     - the load applies the merge's operations, and the merge's write waits
+       until the load's read is issued
+   * - mesh reset during a switch
+     - every core's SGIs are cleared and the switch is abandoned; the
+       outgoing vPE's SGI beat holds an earlier save, or this one if its
+       write reached memory before the port was reset, and software restores
+       it with the pending bits
+   * - ring reset alone
+     - no effect on SGIs

@@ -253,9 +253,10 @@ fold into one threshold::
    offered when pending, enabled, group enabled and p < threshold
 
 In the base revision the SGI best is 32, which never limits. In the final
-revision it is the priority of the best eligible SGI. A vLPI must then be
-strictly better than that SGI, which matches the rule that equal priorities go
-to the lower INTID.
+revision it is the priority of the best SGI that is pending, not active,
+enabled and in an enabled group. A vLPI must then be strictly better than that
+SGI, so an SGI wins a tie, and the SGI itself is offered when no vLPI passes
+(see "Candidate 64" under "Final revision").
 
 There is no active bit per vLPI. The active state lives only in the APR. A vLPI
 that is set pending again while its handler runs cannot be offered, because its
@@ -437,8 +438,9 @@ Event routing and credits
 
 The router takes one event per cycle into its input register. It decodes the
 kind, vPE and INTID, checks the INTID against the window (8192 to
-8192 + 32 x ``LINES`` - 1, and below 16 for SGIs in the final revision), and
-drops and counts anything else in ``RANGE_DROPS``. It then looks the vPE up in
+8192 + 32 x ``LINES`` - 1, and below 16 for SGIs in the final revision, as
+described under "Event routing of SGIs"), and drops and counts anything else
+in ``RANGE_DROPS``. It then looks the vPE up in
 the 16-entry residency map. An event for a resident vPE goes into its core's
 queue, and any other event, including those for the two vPEs of a switch, goes
 into the engine's queue.
@@ -576,6 +578,8 @@ buffer drains at one line a cycle, which ends at about cycle 145. The zero
 latency case is the tight one, with about 5 cycles of margin. These cycle
 counts are estimates until ``+test=switch_latency`` has run at ``+latency=0``
 and ``+latency=100``.
+The final revision adds the SGI beat to each switch, which moves these
+figures by a few cycles ("Save and restore" under "Final revision").
 
 A vPE whose table entry is not valid has no memory area, which is the case
 for every vPE after a mesh reset until software reloads the table. A switch to
@@ -678,11 +682,12 @@ layout are given under "Memory" in the interface document. The configuration
 bytes take 32 x ``LINES`` bytes, which is ``LINES`` beats of 32 bytes (64
 beats, 2 KB, at 64 lines). The pending bits take 32 x ``LINES`` bits, which is
 ``LINES`` / 8 beats (8 beats, 256 bytes), and each pending beat covers eight
-lines. The final revision adds one SGI save beat.
+lines. The final revision adds one SGI save beat at offset 0x900.
 
 A switch therefore reads ``LINES`` + ``LINES`` / 8 = 72 beats and writes
 ``LINES`` / 8 = 8 beats, which is the 80 beats of the requirements. The
-cluster writes only pending bits and the SGI save beat, never configuration.
+final revision adds one beat each way. The cluster writes only pending bits
+and the SGI save beat, never a vLPI's configuration.
 
 Register-ring node
 ------------------
@@ -1041,34 +1046,252 @@ Final revision
 --------------
 
 The final revision adds direct injection of virtual SGIs. It waits on the
-interface approval of a hypervisor partner, so both revisions are delivered.
-The outline, pins, partition ports, the 9-cycle bound and every target stay as
-they are. The partition ports and pins of the base already carry the SGI
-traffic: event kind 3 at the pin, line index 64 for the SGI word, and the
-``RSP_SGI_SAVE`` response.
+interface approval of a hypervisor partner, so both revisions are delivered,
+and both are built from one source. The outline, pins, partition ports, the
+9-cycle bound and every target stay as they are. The partition ports and pins
+of the base already carry the SGI traffic: event kind 3 at the pin, index 64
+on the event chains and the line bus, and the ``RSP_SGI_SAVE`` response. The
+formats, the SGI state and the outcome of colliding requests are given under
+"Virtual SGIs" in the interface document. This section explains how they work.
 
-* Each core has 16 SGIs in flops, each with pending, enable, group and a 5-bit
-  priority (8 bits, 128 flops a core, 512 a quad).
-* SGIs arrive as event kind 3 on the event port, with their own set, clear and
-  configure operations, and are taken when the INTID is below 16.
-* Their best eligible priority is a 16-way minimum kept up to date as they
-  change. It enters the scan as a 65th candidate through the threshold, so the
-  64-way tree and the cycle table do not change.
-* The engine saves and restores them as one beat each way at offset 0x900 of
-  the vPE area. Byte i of the beat holds SGI i in the row-byte layout, and
-  bytes 16 to 31 are zero. The quad sends them at the clean as four
-  ``RSP_SGI_SAVE`` messages of four bytes, and they return as line 64 of the
-  load.
-* For a vPE that is not resident, SGI events are merged into its save beat in
-  memory. Configure operations are merged too, because the save beat is the
-  only copy of an SGI's configuration, and a set-pending asks for the doorbell
-  as it does for a vLPI.
+Revision parameter
+~~~~~~~~~~~~~~~~~~
 
-A switch in the final revision moves 73 read beats and 9 write beats and sends
-one more line and four more responses. This adds a few cycles to each term of
-the switch budget, which is still inside 150 + ``L``, but the zero-latency
-margin shrinks to a few cycles. The extra logic is about 8% of the cluster and
-grows the quad by about 10%, to about 55% utilization in the same outline.
+``vrd_cluster``, ``vrd_quad`` and ``vrd_engine`` take a parameter
+``REVISION`` with the values ``"base"`` (the default) and ``"final"``. The top
+passes its own value to the four quads and the engine, so a netlist never
+mixes revisions. Every piece of SGI logic sits in a generate block on
+``REVISION == "final"``, and the base revision must elaborate to exactly the
+logic of the frozen RTL (c4016db), which is what keeps the base's bench,
+mutant and coverage results. An equivalence run of the base revision of the
+new source against the frozen RTL will check it once that RTL exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Unit
+     - ``base``
+     - ``final``
+   * - event router
+     - drops every event of kind 3 and counts it in ``RANGE_DROPS``
+     - takes kind 3 with INTID < 16 and operation 0 to 2, routes it like a
+       vLPI event with index 64
+   * - quad core
+     - no SGI state
+     - 16 SGIs in flops, the SGI best, the SGI term of the threshold and the
+       pick, acknowledges and ends of interrupt of SGIs, the SGI save at the
+       clean and the SGI restore from the line bus
+   * - engine
+     - no SGI beat
+     - the SGI beat in the beat store, the switch and the merger, one more
+       write and one more read per switch
+   * - registers
+     - ``ID`` reads 0x5652_4400
+     - ``ID`` reads 0x5652_4401
+
+SGIs of a core
+~~~~~~~~~~~~~~
+
+Each core holds 16 SGIs (INTID 0 to 15) of its resident vPE in flops. An SGI
+has the same byte as a vLPI (priority 7:3, pending 2, group 1, enable 0) and,
+unlike a vLPI, an active bit of its own, so a core has 144 SGI flops and a
+quad 576. The active bit is there because an SGI has the full state machine
+of pending, active and pending-and-active in the reference documents, while
+an LPI has no active state. The APR alone would keep an active SGI from being
+offered again as long as its priority stays put, but a configure event that
+raises the priority of a pending-and-active SGI would let it preempt its own
+handler. With the bit, an active SGI is never offered, whatever its priority.
+
+An acknowledge of SGI n clears its pending bit, sets its active bit and sets
+the APR bit of its group priority, like a vLPI. An end of interrupt that
+names SGI n clears its active bit, and it clears the lowest set APR bit as
+every end of interrupt does. An SGI that is set pending again while active is
+pending-and-active and becomes eligible at its end of interrupt.
+
+Next to the flops each core keeps the SGI best, a register with the number
+and priority of the best SGI that is pending, not active, enabled and in an
+enabled group, by priority and then by number. It is written at the end of
+every cycle in which an SGI or the group enables change, from their new
+values, so it is never a cycle behind the flops. The 16-way minimum takes
+four levels of 9-bit compares after the update of one SGI, and is not on the
+loop through the line summaries.
+
+Candidate 64
+~~~~~~~~~~~~
+
+The SGIs are the scan's 65th candidate, with index 64 after the 64 line
+indices, but they do not enter the tree. The tree, the row read and the
+select work as in the base revision, and the SGI best comes in twice. It is
+the third term of the threshold::
+
+   threshold = min(mask, 2 x running priority, SGI best)
+
+so the select keeps its single compare, and in the pick stage it is offered
+when the row's best does not pass the threshold but the SGI best passes the
+mask and the running priority. A tree that finds no line offers the SGI best
+in the same way. The pick reads the SGI best and the threshold as they stand
+in its own cycle, as it already does for the mirror, so an SGI event or an
+SGI acknowledge during a scan is never undone by the scan's older view. In a
+cycle in which an SGI changes, the pick still writes the held candidate but
+loads no offer, because the SGI best it reads is the one from before the
+change. The re-decision of the next cycle then decides.
+
+Take vPE 5 on core 2 with mask 31, nothing active, vLPI 8300 pending at
+priority 6 and SGI 3 pending at priority 6, both in group 1. The SGI best is
+6 and the threshold min(31, 32, 6) = 6. 8300 does not pass (6 is not below
+6), so the pick offers SGI 3. Its acknowledge sets APR bit 3, so the
+threshold becomes min(31, 6, 32) = 6 and 8300 waits. The end of interrupt
+naming SGI 3 clears its active bit and APR bit 3, and 8300 is offered from
+the held candidate, at the pin three cycles after the request.
+
+Where an SGI and a vLPI have the same priority, the SGI is offered first.
+The reference documents rank pending interrupts by priority alone and say
+nothing about equal priorities, so the order among them is ours to choose.
+We keep the order that the cluster already uses for vLPIs, priority first
+and then the lower INTID, across all candidates, and every SGI has a lower
+INTID than every vLPI. The rule also costs no logic, because a strict
+compare against the threshold is what the select already does, while
+letting a vLPI win the tie would need a second threshold for the SGI side.
+
+The held candidate stays the core's best vLPI whatever the offer is, so the
+fast decisions take the better of the held candidate and the SGI best. An
+end of interrupt that names a vLPI, and a mask request that keeps the group
+enables, are decided in cycle 1 as before and are at the pin in cycle 2. An
+acknowledge of an SGI and an end of interrupt naming an SGI change the SGI
+best in cycle 1, so their decision is in cycle 2 and the offer at the pin in
+cycle 3. When a scan of the core is owed or in flight, that scan decides
+instead, and its offer is at the pin within the 9 cycles of an acknowledge
+of a vLPI. No SGI request needs the SRAM port, so an acknowledge that names
+an SGI other than the standing offer (one that crossed a newer offer) is
+applied to the flops directly and takes no read-modify-write.
+
+An SGI event takes its core's queue and credits like a vLPI event, and leaves
+the queue from its head, no earlier than the write cycle of the
+read-modify-write ahead of it. It changes the flops at the end of that cycle
+and uses no SRAM port cycle. Events of one core therefore commit in the order
+they were accepted, whether they are for lines or SGIs, and queued vLPI
+events for one line no longer share their read-modify-write across an SGI
+event between them. The offer is then re-decided in the next cycle like
+after an end of interrupt.
+
+In timing, the threshold gains one 6-bit minimum in cycle 3, on registers,
+and the pick gains a 2-way choice. The select stage is unchanged. These
+figures are estimates until the final revision's quad is placed.
+
+Event routing of SGIs
+~~~~~~~~~~~~~~~~~~~~~
+
+The router takes an event of kind 3 when its INTID is below 16 and its SGI
+operation is 0, 1 or 2, and drops and counts anything else in
+``RANGE_DROPS``, as for vLPIs. An event of kind 0 to 2 with an INTID below 16
+is outside the vLPI window and is dropped as before. A taken SGI event is
+routed with index 64, the SGI number as its slot and the operation as its
+chain kind, so it takes the same queues, credits, switch FIFO and merger as a
+vLPI event of the same vPE, and keeps its place among them.
+
+Save and restore
+~~~~~~~~~~~~~~~~
+
+The SGIs of a vPE are saved and restored as one beat at offset 0x900 of its
+area. Bytes 0 to 15 hold SGIs 0 to 15 in the row-byte layout, and bytes 16
+and 17 hold the active bits. During a switch the quad sends the outgoing
+SGIs after its last line response, as four ``RSP_SGI_SAVE`` messages of four
+bytes followed by ``RSP_CLEAN_END``, which carries the active bits in its
+upper half. It clears its SGI flops as it sends them. The engine assembles
+the beat in its beat store, applies any operations held for the outgoing
+vPE's SGIs, and writes it as the clean's last beat under AXI ID 0. With no
+outgoing vPE the quad sends zeros. The engine writes nothing when there is no
+outgoing vPE or its table entry is not valid, and a switch to a vPE whose
+entry is not valid loads zero SGIs with its zero lines.
+
+The load reads the incoming vPE's SGI beat after its last configuration
+group, under the load's AXI ID, so it returns after the lines. It applies
+the merger's operations for that beat and sends the SGIs as ``LINE_LOAD``
+with index 64 after the last line and after ``RSP_CLEAN_END``. The quad
+writes its SGI flops from it, without the SRAM port. A switch back to the
+vPE the core holds takes the SGI beat from the beat store, as it does for
+the pending beats, because the clean's SGI write may still be on its way.
+
+The SGI beat is handled as one more pending beat in every rule of the
+switch and the merger: the merger's hold of writes behind the load's read,
+the load's wait for merger writes issued before the switch started, the
+beat store for a switch back to the same vPE, and the release of merger
+entries when the load ends. The cases that these rules settle are listed
+under "Virtual SGIs" in the interface document.
+
+A switch then moves ``LINES`` + ``LINES`` / 8 + 1 read beats and
+``LINES`` / 8 + 1 write beats, and the clean sends five more messages up
+the response chain. At 64 lines the phases of the switch table move as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Phase
+     - Base, ends at about cycle
+     - Final, ends at about cycle
+   * - clean, up to ``RSP_CLEAN_END``
+     - 75
+     - 79
+   * - last write beat issued
+     - 80
+     - 84 (the SGI beat)
+   * - last write response
+     - 80 + ``Lw``
+     - 84 + ``Lw``
+   * - last line loaded
+     - max(145, ``L`` + 85)
+     - max(146, ``L`` + 86), the SGI word last
+   * - switch
+     - max(145, ``L`` + 85, 80 + ``Lw``)
+     - max(146, ``L`` + 86, 84 + ``Lw``)
+
+With ``L`` = ``Lw`` the margin to 150 + ``L`` is min(4 + ``L``, 64) cycles,
+so the zero-latency case keeps 4 cycles where the base kept 5. At the chosen
+32 lines the base measured at most 103 cycles of switch time less the read
+latency, and the final revision adds about 6. The exception of a merge write
+in flight applies to the SGI beat as to a pending beat and stays within
+``L`` + ``Lw`` + 60. These counts are estimates until
+``+test=switch_latency`` runs on the final revision.
+
+SGIs of a vPE that is not resident
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events for the SGIs of a vPE that is not resident are merged into its SGI
+beat in memory by a read-modify-write, as vLPI events are merged into a
+pending beat. Configure operations are merged too, because the save beat is
+the only copy of an SGI's configuration, while a vLPI's configuration is
+kept in memory by software. Operations on one SGI share one operation slot
+of the entry, which keeps the latest pending change and the latest
+configuration, so the latest event decides each field. A set-pending asks
+for the vPE's doorbell under the vLPI rule, and at a clean a pending,
+enabled SGI counts as a candidate for the doorbell, whatever its active bit.
+
+Software must give a vPE's SGI beat its configuration before the vPE first
+becomes resident, either by writing the beat while the vPE is not resident
+and no switch involves it, or with configure events. A write of the beat
+while the vPE is resident is lost at the next save.
+
+Resets
+~~~~~~
+
+A mesh reset clears every core's SGI flops and SGI best along with the
+summaries and offers. A save beat that was not yet written, or whose write
+was abandoned, is lost, so after a mesh reset the SGI beat of a vPE that was
+resident or switching holds the state of an earlier save, or of this one if
+its write reached memory before the interconnect port was reset. Software
+restores it with the vPE's pending bits. A reset of the ring domain alone
+leaves the SGIs as they are.
+
+Size
+~~~~
+
+The SGI flops, the SGI best, the wider merger operations and the SGI beat
+in the beat store add about 8% to the cluster and grow the quad by about
+10%, to about 55% utilization in the same outline. These are the
+requirements' estimates until the final revision is synthesised.
 
 Relation to the GIC architecture
 --------------------------------
@@ -1119,7 +1342,21 @@ Specification, GIC architecture version 3 and version 4.
    * - virtual SGIs
      - sections 4.4, Software Generated Interrupts, and 8.8, Direct injection
        of vSGIs
-     - final revision, 16 per core in flops
+     - final revision, 16 per core in flops, with an active bit each, saved
+       in one beat per vPE
+
+For the SGIs of the final revision we also follow two reference documents.
+"Linux kernel interrupt subsystem (1), arm gic hardware" describes, in section
+2 (Detailed Design, CPU interface, items B and C), the move of an interrupt
+from pending to active at its acknowledge, to pending and active when it is
+raised again meanwhile, and out of the active state at its completion, and
+says in the same section (Overview of Distributor, and item F) that the
+highest priority pending interrupt is the one signalled. It gives no order
+among equal priorities. "GIC v3 architecture definitions" gives the 4-bit SGI
+INTID of the SGI register (``GICD_SGIR``), SGI set-pending and clear-pending
+registers, and set-active and clear-active registers for every interrupt,
+SGIs included. The cluster's SGI events take the place of those registers,
+and the cluster has no register view of an SGI's state.
 
 The acknowledge and end-of-interrupt requests take the place of the
 interrupt acknowledge and end-of-interrupt registers of the CPU interface. The
