@@ -30,23 +30,32 @@ fails and when a run is cut off by its five-minute limit.
      - Rules fired
      - Time
    * - ``switch.m``
-     - 2 vPEs, 1 core, 1 line of 2 vLPIs, 3 events, 2 residency requests
-     - 6,482,410
-     - 25,336,108
-     - 215 s
+     - 2 vPEs, 1 core, 1 line of 1 vLPI and 1 SGI, each in its own beat, 2
+       configurations of events, 2 residency requests
+     - 6,808,638
+     - 31,124,591
+     - 254 s
    * - ``pipeline.m``
-     - 1 core, 2 lines of 2 vLPIs, 2 priority values, 2 groups, 5 configurations
-     - 3,020,910
-     - 12,059,097
-     - 100 s
+     - 1 core, 2 lines of 2 vLPIs and 1 SGI, 2 priority values, 2 groups, 7
+       configurations
+     - 7,692,474
+     - 33,499,496
+     - 205 s
+
+The figures are from the models of the final revision, which hold the SGIs.
+Before the SGIs were added the two models took 159 s and 67 s on the same
+machine. Both runs now use most of the five-minute limit, so a busy machine
+can cut them off.
 
 Each rule that a model needs is a boolean constant at its top, set true.
 ``make -C model counterexamples`` sets each constant false in turn and requires
-the verifier to fail. Of the 21 variants, 19 fail with the counterexamples
+the verifier to fail. Of the 24 variants, 22 fail with the counterexamples
 given under `Findings`_. ``SELECT_CHECKS_SUMMARY`` and ``NO_OFFER_IN_SWITCH``
 no longer fail in the pipeline model, so the target fails. The reasons are
-given under `Variants without a counterexample`_. The run takes about ten
-minutes.
+given under `Variants without a counterexample`_. On the models with the
+SGIs the 22 variants were run one at a time outside the target, and each
+stopped at its counterexample within 173 s (most within 20 s). The target
+itself was not run again on these models.
 
 The checks that no variant trips first were each seen to fail once on a
 scratch copy with a deliberate fault:
@@ -99,32 +108,57 @@ Context-switch model
 --------------------
 
 The model follows one core through two switches among vPE 0, vPE 1 and no
-vPE. vPE 0 starts resident with nothing pending. The core's one line holds
-INTIDs 8192 and 8193, and each vPE has one pending beat in memory.
+vPE. vPE 0 starts resident with nothing pending. The core holds one line with
+INTID 8192 and one SGI (INTID 0), and each vPE has one pending beat and one
+SGI beat in memory. The model is that of the final revision. The base
+revision is the same protocol without the SGI beat, and the model's first
+configuration sends events to the line only.
 
 * The router accepts set and clear events for either vPE, looks up the
   residency map and queues each event for the core (depth 2) or the engine
   (depth 2). On a residency response it starts the switch with ``ctl_sw`` and a
   start fence in the core's queue. On ``ctl_sw_loaded`` it marks the core
   resident and puts the end fence into the engine stream.
-* The quad applies queued events to its line. The start fence makes it clean
-  the line (``RSP_CLEAN_LINE`` or ``RSP_CLEAN_SKIP``, then ``RSP_CLEAN_END``)
-  and stop taking events until ``LINE_DONE``. It takes ``LINE_LOAD``,
-  ``LINE_EVENT`` and ``LINE_DONE`` from the line bus.
+* The quad applies queued events to its line or its SGI. The start fence
+  makes it clean the line (``RSP_CLEAN_LINE`` or ``RSP_CLEAN_SKIP``), send its
+  SGI (``RSP_SGI_SAVE``, zero with no vPE resident), then ``RSP_CLEAN_END``,
+  and stop taking events until ``LINE_DONE``. It takes ``LINE_LOAD`` of the
+  line and of the SGI, ``LINE_EVENT`` and ``LINE_DONE`` from the line bus.
 * The engine collects the clean into the outgoing beat and writes it. Events
   for the outgoing vPE change that beat until its write is issued, and go to
   the merger after that. The load reads the incoming vPE's pending beat and
   applies the operations of every merger entry for that beat. When the core
   goes back to the vPE it holds, the load takes the outgoing beat from the
-  beat store instead. The engine sends ``LINE_LOAD`` once it has the line's
-  clean response, forwards the switch FIFO (depth 2) as ``LINE_EVENT``, pulses
-  ``ctl_sw_loaded``, and sends ``LINE_DONE`` after the end fence.
+  beat store instead. The SGI beat goes through the same steps as the
+  pending beat, except that its write waits for ``RSP_CLEAN_END`` and its
+  ``LINE_LOAD`` follows the line's and ``RSP_CLEAN_END``. The engine sends a
+  ``LINE_LOAD`` once it has the clean response for it, forwards the switch
+  FIFO (depth 2) as ``LINE_EVENT`` once the event's line or SGI is loaded,
+  pulses ``ctl_sw_loaded``, and sends ``LINE_DONE`` after the end fence.
 * The pending merger has two entries. Each reads a beat, holds the changed
-  beat and then writes it back whole. A write to the incoming vPE is held
+  beat and then writes it back whole, for a pending beat or an SGI beat. A
+  write to the incoming vPE is held
   until the load has issued its read of the beat, and the load's read waits
   for merger writes that were issued before the switch started.
 * Memory completes every outstanding read and write in any order. A read
   returns the beat as it is when the read is answered.
+
+.. list-table:: Configurations of ``switch.m``
+   :header-rows: 1
+
+   * - Configuration
+     - Events
+     - Residency requests
+   * - 1
+     - 3, to the line only (set or clear of 8192 for vPE 0 or 1)
+     - 2
+   * - 2
+     - 2, to the line or the SGI
+     - 2
+
+Three events that may also go to the SGI give more than 20 million states,
+and the run was cut off at 300 s before its liveness check. The second
+configuration therefore has two.
 
 .. list-table:: Properties of ``switch.m``
    :header-rows: 1
@@ -132,13 +166,15 @@ INTIDs 8192 and 8193, and each vPE has one pending beat in memory.
    * - Property
      - Check
    * - ownership
-     - A valid line is tagged with the quad's resident vPE, or during a switch
-       with the outgoing vPE before the clean and the incoming one after the
-       load. An event applied to a line must be for its owner.
+     - A valid line or SGI is tagged with the quad's resident vPE, or during
+       a switch with the outgoing vPE before its clean (or save) and the
+       incoming one after its load. An event applied to a line or SGI must be
+       for its owner. The SGI's tag is the model's own, since the RTL keeps
+       none.
    * - data
-     - when all traffic has drained, the resident vPE's line and every other
-       vPE's memory beat equal the pending state of each INTID taken from the
-       events in the order they were accepted
+     - when all traffic has drained, the resident vPE's line and SGI and
+       every other vPE's memory beats equal the pending state of each INTID
+       taken from the events in the order they were accepted
    * - order
      - A set and a clear of one INTID take effect in accepted order (the data
        check). No read of a beat is issued while a write to it is
@@ -161,10 +197,14 @@ off at 300 s, so ``make model`` runs two. Sequences of three switches (vPE 0 to
 
 The model also leaves out configure events, acknowledges and end-of-interrupts
 (they stay inside the quad and are in the pipeline model), the other fifteen
-cores (the cluster runs one switch at a time), the SGI beat, the doorbell
+cores (the cluster runs one switch at a time), the SGIs' configuration and
+active bits (the save beat carries only the pending bit here), the doorbell
 vector and pin, the vPE table and entries that are not valid, mesh resets,
 credits and chain latency (each queue is one FIFO), AXI IDs and bursts, and
-configuration beats. With one line per beat there are no write strobes and no
+configuration beats. The line holds one vLPI (two before the SGI was added,
+to stay within the time limit), so two bits of one beat are never changed by
+different events, which whole-beat writes would have to keep apart. With one
+line per beat there are no write strobes and no
 skipped lines, so the beat store is always used for a switch back to the same
 vPE. Events for the outgoing vPE are folded into its beat directly, without
 the merger entry that holds them in the RTL, so the four-operation limit of an
@@ -216,6 +256,18 @@ request's cycle 1, so the scan's tree in cycle 2 already sees them.
      - select, key check, held candidate, offer register
    * - 5
      - offer at the pin
+
+The core also has one SGI (INTID 0) in flops, with pending and active bits
+and a priority that a configure event can change. The SGI best is worked out
+from the flops as they stand at the start of a cycle, which is what the
+register holds in the RTL. It is the third term of the threshold in every
+decision, and it is offered when no vLPI passes. An SGI event leaves the head
+of the queue in a cycle without a request and without the port. An
+acknowledge of the SGI sets its active bit and APR bit and owes a
+re-decision in the next cycle, and the core's end of interrupt names the SGI
+when the SGI is the interrupt of its running priority, which clears the
+active bit. In a cycle in which the SGI changes, no decision offers it, and
+the next cycle decides again.
 
 The RTL splits cycle 4 into a select and a pick stage and has the offer at the
 pin in cycle 6. The model's offer is one cycle earlier, so its 9-cycle bound
@@ -275,9 +327,23 @@ The last line load stands for ``LINE_DONE``. ``cpu_req_ready`` is low from the c
      - 1
      - 3
      - 1
+   * - 6
+     - 1, 0, 0, 1, SGI 0
+     - 0, 1, 1, 0, SGI 1
+     - 2, SGI events too
+     - 3
+     - 0
+   * - 7
+     - 0, 1, 1, 0, SGI 1
+     - 0, 1, 0, 1, SGI 0
+     - 3, SGI events too
+     - 3
+     - 0
 
 A mask request sets mask 1 or 2 and either both groups or group 0 alone, so
-every run can disable group 1 and enable it again.
+every run can disable group 1 and enable it again. In configurations 6 and 7
+an event can also set, clear or configure the SGI (to priority 0 or 1). In
+configuration 6 the SGI ties with 8193 and 8194.
 
 The model keeps a committed copy of every row, changed at the cycle in which
 the pipeline commits a change (event write, acknowledge in cycle 1, load). The
@@ -290,7 +356,8 @@ properties compare the pipeline's own copies with it.
      - Check
    * - offer never wrong
      - whenever the offer register is loaded, its vLPI is pending, enabled and
-       passes the mask and running priority at the end of that cycle
+       passes the mask and running priority at the end of that cycle, and an
+       offered SGI is also not active
    * - row buffer
      - the row buffer equals the committed row of its line
    * - no pending bit lost or invented
@@ -319,14 +386,17 @@ properties compare the pipeline's own copies with it.
      - from the end of the residency request's cycle 1 until ``LINE_DONE``
        the offer register is empty
    * - settles
-     - once the pipeline is idle the offer is the best eligible vLPI, and
-       after the last input it is idle within 32 cycles
+     - once the pipeline is idle the offer is the best eligible vLPI or SGI,
+       ranked by priority and then INTID, so the SGI wins a tie, and after the
+       last input the pipeline is idle within 32 cycles
    * - deadlock
      - the settle check, because the clock step is always enabled
 
 To stay within the time limit, ``make model`` runs the five configurations
-above. The model leaves out configure events (they take the same
-read-modify-write as set and clear), line events during a switch, SGIs, the
+above. The model leaves out configure events of vLPIs (they take the same
+read-modify-write as set and clear), line events during a switch, SGIs in
+the configurations with a switch (their save and restore are in the
+context-switch model), a second SGI, the SGI's enable bit and group changes, the
 other three cores of the quad (they appear only as the wait for the scan
 slot), the second entry of the link register, ``cpu_off_ready`` (always high),
 the tag store and credits. It also leaves out the register that lets a select
@@ -406,6 +476,19 @@ two documents but not stated there.
      - The load applies the operations of merger entries that have read their
        beat before those of the entry that is still open, because the open
        entry holds the later events.
+   * - D19
+     - The quad clears its SGIs when it sends them at the clean, and sends
+       them as zeros when no vPE was resident.
+   * - D20
+     - An SGI event for the incoming vPE is forwarded as ``LINE_EVENT`` only
+       after the SGI's ``LINE_LOAD``, as D6 does for the line.
+   * - D21
+     - An SGI event leaves the core's queue only from its head and never in
+       cycle 1 of a request, so events commit in accepted order and no
+       request's decision meets an SGI change.
+   * - D22
+     - The core's end of interrupt names the interrupt of its running
+       priority, and names the SGI when that interrupt is the SGI.
 
 Findings
 --------
@@ -512,6 +595,18 @@ and the trace shows what each one prevents.
      - ``KEYS_FOLLOW_ENABLES``
      - the tree keys are written again when the group enables change
      - ``+test=redecide``
+   * - PL13
+     - ``SGI_ACTIVE_BLOCKS``
+     - an active SGI is left out of the SGI best
+     - none yet (final revision)
+   * - PL14
+     - ``SGI_WINS_TIES``
+     - a vLPI passes the SGI term of the threshold only when strictly better
+     - none yet (final revision)
+   * - PL15
+     - ``NO_STALE_SGI_OFFER``
+     - in a cycle in which the SGI changes, no decision offers the SGI
+     - none yet (final revision)
 
 SW1, quad takes direct events early
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,6 +872,43 @@ Configuration 2.
    request (mask 1, both groups) arrives.
 #. Cycle 3: group 1 is enabled, but a key written only with its summary still
    has no candidate for line 0 while 8193 is pending.
+
+PL13, active SGI offered again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration 7 (the SGI at priority 1, group 0).
+
+#. A set of the SGI is taken, and mask requests set mask 2. The SGI is
+   offered.
+#. The core acknowledges the SGI. The quad clears its pending bit, sets its
+   active bit and APR bit 1, so the running priority is 1.
+#. A second set of the SGI makes it pending and active. At priority 1 it
+   cannot preempt its own handler.
+#. A configure event gives the SGI priority 0, which is below the running
+   priority. Without the active bit in the SGI best, the SGI is offered while
+   its handler still runs.
+
+PL14, vLPI ahead of an SGI of equal priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration 6 (the SGI and 8193 both at priority 0 in group 1).
+
+#. A set of 8193 and a set of the SGI are taken.
+#. A select that lets a vLPI of the SGI's priority pass offers 8193 and holds
+   it. The settled offer is 8193, where the cluster's order (priority, then
+   INTID) gives the SGI.
+
+PL15, SGI offered in the cycle of its clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration 6.
+
+#. Cycle 0: a set of the SGI. Cycle 1: a clear of the SGI.
+#. Cycle 2: the set is taken, the SGI is pending at the end of the cycle, and
+   a re-decision is owed.
+#. Cycle 3: the clear is taken. The re-decision reads the SGI best as it
+   stood at the start of the cycle and offers the SGI, which is no longer
+   pending at the end of the cycle.
 
 Variants without a counterexample
 ---------------------------------

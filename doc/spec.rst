@@ -1132,10 +1132,16 @@ when the row's best does not pass the threshold but the SGI best passes the
 mask and the running priority. A tree that finds no line offers the SGI best
 in the same way. The pick reads the SGI best and the threshold as they stand
 in its own cycle, as it already does for the mirror, so an SGI event or an
-SGI acknowledge during a scan is never undone by the scan's older view. In a
-cycle in which an SGI changes, the pick still writes the held candidate but
-loads no offer, because the SGI best it reads is the one from before the
-change. The re-decision of the next cycle then decides.
+SGI acknowledge during a scan is never undone by the scan's older view.
+
+In a cycle in which an SGI changes, no decision offers an SGI, because the
+SGI best that it reads is still the one from before the change. A pick, an
+event write or an end of interrupt that would have offered the SGI leaves the
+offer register as it is (the pick still writes the held candidate), a
+standing offer of an SGI that the change makes ineligible is withdrawn, and
+the next cycle decides again. Without this rule an SGI set and then cleared
+in the next cycle is offered after its clear (a counterexample of the
+pipeline model).
 
 Take vPE 5 on core 2 with mask 31, nothing active, vLPI 8300 pending at
 priority 6 and SGI 3 pending at priority 6, both in group 1. The SGI best is
@@ -1168,8 +1174,9 @@ applied to the flops directly and takes no read-modify-write.
 
 An SGI event takes its core's queue and credits like a vLPI event, and leaves
 the queue from its head, no earlier than the write cycle of the
-read-modify-write ahead of it. It changes the flops at the end of that cycle
-and uses no SRAM port cycle. Events of one core therefore commit in the order
+read-modify-write ahead of it and never in cycle 1 of a request, so a
+request's decision never meets an SGI event's change. It changes the flops
+at the end of that cycle and uses no SRAM port cycle. Events of one core therefore commit in the order
 they were accepted, whether they are for lines or SGIs, and queued vLPI
 events for one line no longer share their read-modify-write across an SGI
 event between them. The offer is then re-decided in the next cycle like
@@ -1401,9 +1408,12 @@ progress, to the cycle in which the quad takes ``LINE_DONE``.
 
 ``make model`` runs two Murphi models outside CI. ``model/switch.m`` covers the
 switch protocol (router, quad, engine, merger, and a memory that reorders reads
-and writes) at two vPEs, one core and one line. ``model/pipeline.m`` covers one
-core's SRAM pipeline cycle by cycle with its tables and the stalls and bypasses
-stated here. The review table in "Design review" lists which test or run covers
+and writes) at two vPEs, one core, one line and one SGI with its save beat.
+``model/pipeline.m`` covers one core's SRAM pipeline cycle by cycle with its
+tables and the stalls and bypasses stated here, and one SGI as candidate 64.
+Both model the final revision, and the base revision is their case without
+SGI events. Neither the bench nor the reference model covers the final
+revision yet. The review table in "Design review" lists which test or run covers
 each hazard and what has run.
 
 Estimates

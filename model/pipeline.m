@@ -10,7 +10,8 @@ const
   SETTLE_CYCLES : 32;
   EVENTS : 3;
   REQUESTS : 3;
-  CONFIGURATIONS : 5;
+  CONFIGURATIONS : 7;
+  SGI_ID : 4;
 
   -- Pipeline rules, set false one at a time by the counterexample check
   ACK_WRITE_FIRST : true;
@@ -25,11 +26,15 @@ const
   NO_OFFER_IN_SWITCH : true;
   CROSSED_ACK_HOLDS_READY : true;
   REDECIDE_WITH_NEW_HELD : true;
+  SGI_ACTIVE_BLOCKS : true;
+  SGI_WINS_TIES : true;
+  NO_STALE_SGI_OFFER : true;
 
 type
   line_t : 0..LINES-1;
   slot_t : 0..SLOTS-1;
   id_t : 0..LINES*SLOTS-1;
+  cand_t : 0..LINES*SLOTS;
   prio_t : 0..PRIORITIES-1;
   level_t : 0..PRIORITIES;
   group_t : 0..1;
@@ -38,9 +43,10 @@ type
   op_t : enum { OP_NONE, OP_SET, OP_CLEAR };
   seq_t : 0..EVENTS;
 
+  -- a vLPI, or SGI_ID for the core's SGI (candidate 64 of the RTL)
   choice_t : record
     valid : boolean;
-    id : id_t;
+    id : cand_t;
   end;
 
   summary_t : record
@@ -50,7 +56,7 @@ type
   groups_t : array [group_t] of summary_t;
 
   request_kind_t : enum { R_NONE, R_ACK, R_EOI, R_MASK, R_RESIDENCY };
-  event_kind_t : enum { E_SET, E_CLEAR, E_FENCE };
+  event_kind_t : enum { E_SET, E_CLEAR, E_FENCE, E_SGI_SET, E_SGI_CLEAR, E_SGI_CONFIGURE };
   scan_state_t : enum { S_IDLE, S_WAIT, S_READ, S_SELECT };
   switch_phase_t : enum { SW_NONE, SW_FENCE, SW_LINES };
   watch_kind_t : enum { W_NONE, W_ACK, W_EOI, W_MASK };
@@ -68,7 +74,8 @@ type
 
     -- link register (cycle 0 capture)
     link_kind : request_kind_t;
-    link_id : id_t;
+    link_id : cand_t;
+    link_sgi : boolean;
     link_mask : level_t;
     link_enables : enables_t;
 
@@ -101,11 +108,18 @@ type
     -- acknowledge of an older offer, cleared by a read-modify-write
     crossed : choice_t;
 
+    -- SGI flops (the priority is config_prio[SGI_ID]) and the re-decision
+    -- owed after a change of them
+    sgi_pending : boolean;
+    sgi_active : boolean;
+    sgi_redecide : boolean;
+
     -- event queue
     queue : array [0..QUEUE_DEPTH-1] of record
       kind : event_kind_t;
       id : id_t;
       seq : seq_t;
+      value : prio_t;
     end;
     queue_count : 0..QUEUE_DEPTH;
 
@@ -124,6 +138,7 @@ type
     -- can preempt its running priority
     core_mask : level_t;
     core_apr : array [prio_t] of boolean;
+    core_sgi_level : array [prio_t] of boolean;
 
     -- checks: pending state in commit order, event order, bound watch
     truth : array [line_t] of row_t;
@@ -135,8 +150,9 @@ type
   end;
 
 var
-  config_prio : array [id_t] of prio_t;
-  config_group : array [id_t] of group_t;
+  config_prio : array [cand_t] of prio_t;
+  config_group : array [cand_t] of group_t;
+  sgi_config : boolean;
   q : core_t;
   events_left : 0..EVENTS;
   requests_left : 0..REQUESTS;
@@ -168,10 +184,11 @@ begin
   return l * SLOTS + s;
 end;
 
-function better(a : id_t; b : id_t) : boolean;
+-- priority, then INTID; the SGI has the lowest INTID
+function better(a : cand_t; b : cand_t) : boolean;
 begin
   return config_prio[a] < config_prio[b]
-         | (config_prio[a] = config_prio[b] & a < b);
+         | (config_prio[a] = config_prio[b] & (a = SGI_ID | (b != SGI_ID & a < b)));
 end;
 
 function running_priority(var apr : array [prio_t] of boolean) : level_t;
@@ -186,12 +203,12 @@ begin
   return result;
 end;
 
-function enabled(x : id_t; var group_enable : array [group_t] of boolean) : boolean;
+function enabled(x : cand_t; var group_enable : array [group_t] of boolean) : boolean;
 begin
   return group_enable[config_group[x]];
 end;
 
-function passes(x : id_t; mask : level_t; running : level_t) : boolean;
+function passes(x : cand_t; mask : level_t; running : level_t) : boolean;
 begin
   return config_prio[x] < mask & config_prio[x] < running;
 end;
@@ -297,11 +314,66 @@ begin
   return result;
 end;
 
-function choice(x : id_t) : choice_t;
+function choice(x : cand_t) : choice_t;
 var result : choice_t;
 begin
   result.valid := true;
   result.id := x;
+  return result;
+end;
+
+function is_sgi_event(kind : event_kind_t) : boolean;
+begin
+  return kind = E_SGI_SET | kind = E_SGI_CLEAR | kind = E_SGI_CONFIGURE;
+end;
+
+-- the SGI best register: pending, not active, group enabled, no threshold
+function sgi_best(var c : core_t) : choice_t;
+begin
+  if c.sgi_pending & !(SGI_ACTIVE_BLOCKS & c.sgi_active)
+     & c.group_enable[config_group[SGI_ID]] then
+    return choice(SGI_ID);
+  end;
+  return no_choice();
+end;
+
+-- A vLPI passes the SGI term of the threshold only when strictly better.
+function beats_sgi(x : cand_t; var c : core_t) : boolean;
+var sgi : choice_t;
+begin
+  sgi := sgi_best(c);
+  if !sgi.valid then
+    return true;
+  elsif SGI_WINS_TIES then
+    return config_prio[x] < config_prio[SGI_ID];
+  else
+    return config_prio[x] <= config_prio[SGI_ID];
+  end;
+end;
+
+-- offer from a vLPI candidate and the SGI best (from c) against a mirror
+function decide(h : choice_t; var c : core_t; mask : level_t; running : level_t) : choice_t;
+var sgi : choice_t;
+begin
+  sgi := sgi_best(c);
+  if h.valid & passes(h.id, mask, running) & beats_sgi(h.id, c) then
+    return h;
+  elsif sgi.valid & passes(SGI_ID, mask, running) then
+    return sgi;
+  end;
+  return no_choice();
+end;
+
+-- best eligible interrupt, vLPIs and the SGI, from the committed state
+function truth_best_all(var c : core_t) : choice_t;
+var result : choice_t;
+begin
+  result := truth_best(c);
+  if c.sgi_pending & !c.sgi_active & c.group_enable[config_group[SGI_ID]]
+     & passes(SGI_ID, c.mask, running_priority(c.apr))
+     & (!result.valid | better(SGI_ID, result.id)) then
+    result := choice(SGI_ID);
+  end;
   return result;
 end;
 
@@ -328,14 +400,14 @@ end;
 
 function fast_ack() : boolean;
 begin
-  return q.link_kind = R_ACK & q.offer.valid & q.offer.id = q.link_id
+  return q.link_kind = R_ACK & !q.link_sgi & q.offer.valid & q.offer.id = q.link_id
          & q.rb_valid & q.rb_line = line_of(q.link_id);
 end;
 
 function quiescent(var c : core_t) : boolean;
 begin
   return c.queue_count = 0 & !c.rmw_busy & !c.crossed.valid & c.link_kind = R_NONE
-         & c.scan = S_IDLE & !c.rescan & !c.rb_dirty
+         & c.scan = S_IDLE & !c.rescan & !c.rb_dirty & !c.sgi_redecide
          & c.switch_phase = SW_NONE;
 end;
 
@@ -350,12 +422,19 @@ begin
   c.queue_count := c.queue_count - 1;
 end;
 
-procedure push_queue(var c : core_t; kind : event_kind_t; x : id_t; seq : seq_t);
+procedure push_queue(var c : core_t; kind : event_kind_t; x : id_t; seq : seq_t; value : prio_t);
 begin
   c.queue[c.queue_count].kind := kind;
+  undefine c.queue[c.queue_count].value;
   if kind = E_FENCE then
     undefine c.queue[c.queue_count].id;
     undefine c.queue[c.queue_count].seq;
+  elsif is_sgi_event(kind) then
+    undefine c.queue[c.queue_count].id;
+    c.queue[c.queue_count].seq := seq;
+    if kind = E_SGI_CONFIGURE then
+      c.queue[c.queue_count].value := value;
+    end;
   else
     c.queue[c.queue_count].id := x;
     c.queue[c.queue_count].seq := seq;
@@ -386,7 +465,7 @@ var request_ready : boolean;
 begin
   request_ready := requests_left > 0
                    & !(CROSSED_ACK_HOLDS_READY
-                       & (q.crossed.valid | (q.link_kind = R_ACK & !fast_ack())));
+                       & (q.crossed.valid | (q.link_kind = R_ACK & !q.link_sgi & !fast_ack())));
   request_ready := request_ready & q.switch_phase = SW_NONE & q.link_kind != R_RESIDENCY;
   mask_ready := request_ready;
   ack_ready := request_ready & q.offer.valid
@@ -420,7 +499,7 @@ end;
 function offer_is_best(var c : core_t) : boolean;
 var best : choice_t;
 begin
-  best := truth_best(c);
+  best := truth_best_all(c);
   return same_choice(c.offer, best);
 end;
 
@@ -442,8 +521,11 @@ end;
 ruleset configuration : 1..CONFIGURATIONS do
   startstate
   begin
-    assert LINES * SLOTS = 4 "four vLPIs in the configurations";
+    assert LINES * SLOTS = 4 & SGI_ID = LINES * SLOTS "four vLPIs in the configurations";
     requests_left := REQUESTS;
+    sgi_config := false;
+    config_prio[SGI_ID] := 0;
+    config_group[SGI_ID] := 0;
     switch configuration
     case 1:
       set_vlpis(0, 1, 1, 0, 0, 1, 0, 1);
@@ -465,6 +547,21 @@ ruleset configuration : 1..CONFIGURATIONS do
       set_vlpis(1, 0, 0, 1, 0, 1, 1, 0);
       events_left := 1;
       switches_left := 1;
+    case 6:
+      -- the SGI ties with 8193 and 8194
+      set_vlpis(1, 0, 0, 1, 0, 1, 1, 0);
+      config_prio[SGI_ID] := 0;
+      config_group[SGI_ID] := 1;
+      sgi_config := true;
+      events_left := 2;
+      switches_left := 0;
+    case 7:
+      set_vlpis(0, 1, 1, 0, 0, 1, 0, 1);
+      config_prio[SGI_ID] := 1;
+      config_group[SGI_ID] := 0;
+      sgi_config := true;
+      events_left := 3;
+      switches_left := 0;
     end;
 
     undefine q;
@@ -494,6 +591,13 @@ ruleset configuration : 1..CONFIGURATIONS do
     q.slot_busy := false;
     q.rmw_busy := false;
     q.crossed.valid := false;
+    q.sgi_pending := false;
+    q.sgi_active := false;
+    q.sgi_redecide := false;
+    q.link_sgi := false;
+    for p : prio_t do
+      q.core_sgi_level[p] := false;
+    end;
     q.queue_count := 0;
     q.offer.valid := false;
     q.held.valid := false;
@@ -513,7 +617,7 @@ rule "start fence queued"
   q.switch_phase = SW_FENCE & !fence_queued() & q.queue_count < QUEUE_DEPTH
 ==>
 begin
-  push_queue(q, E_FENCE, 0, 0);
+  push_queue(q, E_FENCE, 0, 0, 0);
   update_inputs();
 end;
 
@@ -538,21 +642,40 @@ ruleset bits : 0..(1 << SLOTS)-1 do
   end;
 end;
 
+-- In a cycle in which the SGI changes, the SGI best register still holds
+-- its old value, so no decision of that cycle offers the SGI and the next
+-- cycle decides again.
+procedure load_offer(best : choice_t; sgi_change : boolean; var loaded : boolean);
+begin
+  if NO_STALE_SGI_OFFER & sgi_change & best.valid & best.id = SGI_ID then
+    q.sgi_redecide := true;
+  else
+    q.offer := best;
+    if best.valid then
+      loaded := true;
+    end;
+  end;
+end;
+
 -- One clock cycle, with the core's request and an event from the router
--- as inputs
-ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
+-- as inputs. Events above 2 x LINES x SLOTS are SGI events: set, clear and
+-- configure to priority 0 or 1.
+ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS+4 do
   rule "cycle"
     (request = 0 | (request = 1 & ack_ready) | (request = 2 & eoi_ready)
      | (request = 3 & residency_ready) | (request >= 4 & mask_ready))
-    & (event = 0 | event_ready)
+    & (event = 0 | (event_ready & (event <= 2*LINES*SLOTS | sgi_config)))
   ==>
   var c : core_t;
       grant : boolean;
       port : boolean;
       offer_loaded : boolean;
       rmw_line_written : boolean;
+      sgi_take : boolean;
+      sgi_change : boolean;
+      sgi_priority : prio_t;
       l : line_t;
-      x : id_t;
+      x : cand_t;
       row : row_t;
       data : row_t;
       best : choice_t;
@@ -567,6 +690,12 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
   begin
     c := q;
     acknowledge_fast := fast_ack();
+
+    -- an SGI event leaves the head of the queue in a cycle without a request
+    sgi_take := c.queue_count > 0 & is_sgi_event(c.queue[0].kind) & c.link_kind = R_NONE;
+    sgi_change := sgi_take | ((c.link_kind = R_ACK | c.link_kind = R_EOI) & c.link_sgi);
+    sgi_priority := config_prio[SGI_ID];
+    q.sgi_redecide := false;
     grant := !c.slot_busy;
     q.slot_busy := false;
     port := false;
@@ -673,19 +802,15 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
          & (BEATS_HELD | passes(best.id, c.mask, running))
          & !(NO_OFFER_IN_SWITCH & c.switch_phase != SW_NONE) then
         q.held := best;
-        if passes(best.id, c.mask, running) then
-          q.offer := best;
-          offer_loaded := true;
-        else
-          q.offer := no_choice();
-        end;
+        load_offer(decide(best, c, c.mask, running), sgi_change, offer_loaded);
         q.rb_valid := true;
         q.rb_line := l;
         q.rb_row := data;
         q.rb_dirty := false;
       elsif c.rmw_crossed
             | (c.held.valid & line_of(c.held.id) = l & !data[slot_of(c.held.id)])
-            | (c.offer.valid & line_of(c.offer.id) = l & !data[slot_of(c.offer.id)]) then
+            | (c.offer.valid & c.offer.id != SGI_ID
+               & line_of(c.offer.id) = l & !data[slot_of(c.offer.id)]) then
         if c.held.valid & line_of(c.held.id) = l & !data[slot_of(c.held.id)] then
           q.held := no_choice();
         end;
@@ -705,7 +830,8 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
     if !port & !c.rmw_busy
        & !(c.scan = S_WAIT & grant)
        & !(ACK_WRITE_FIRST & c.link_kind = R_ACK)
-       & (c.crossed.valid | (c.queue_count > 0 & c.queue[0].kind != E_FENCE)) then
+       & (c.crossed.valid | (c.queue_count > 0 & c.queue[0].kind != E_FENCE
+                             & !is_sgi_event(c.queue[0].kind))) then
       q.rmw_busy := true;
       for s : slot_t do
         q.rmw_ops[s] := OP_NONE;
@@ -724,7 +850,7 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
         q.rmw_first := c.queue[0].seq;
         q.rmw_count := 0;
         while q.queue_count > 0 & q.queue[0].kind != E_FENCE
-              & line_of(q.queue[0].id) = l do
+              & !is_sgi_event(q.queue[0].kind) & line_of(q.queue[0].id) = l do
           q.rmw_ops[slot_of(q.queue[0].id)] := (q.queue[0].kind = E_SET ? OP_SET : OP_CLEAR);
           q.rmw_count := q.rmw_count + 1;
           pop_queue(q);
@@ -741,6 +867,24 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
       q.switch_phase := SW_LINES;
       q.cleaned := 0;
       q.loaded := 0;
+    end;
+
+    -- SGI event: flops only, no port, behind the write of the event ahead
+    if sgi_take then
+      if c.queue[0].seq != q.committed + 1 then
+        error "events committed out of order";
+      end;
+      q.committed := c.queue[0].seq;
+      switch c.queue[0].kind
+      case E_SGI_SET:
+        q.sgi_pending := true;
+      case E_SGI_CLEAR:
+        q.sgi_pending := false;
+      case E_SGI_CONFIGURE:
+        sgi_priority := c.queue[0].value;
+      else
+      end;
+      pop_queue(q);
     end;
 
     -- scan select (cycle 4)
@@ -773,12 +917,7 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
           q.rb_row := row;
           q.rb_dirty := false;
         end;
-        if best.valid & passes(best.id, q.scan_mask, q.scan_running) then
-          q.offer := best;
-          offer_loaded := true;
-        else
-          q.offer := no_choice();
-        end;
+        load_offer(decide(best, c, q.scan_mask, q.scan_running), sgi_change, offer_loaded);
         if q.rescan then
           q.scan := S_WAIT;
           q.scan_wait := 0;
@@ -831,7 +970,7 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
           q.rescan := false;
         else
           q.held := no_choice();
-          q.offer := no_choice();
+          load_offer(decide(no_choice(), c, c.mask, running_priority(c.apr)), sgi_change, offer_loaded);
           if q.rescan then
             q.scan_wait := 0;
             q.rescan := false;
@@ -849,13 +988,27 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
       start_rescan(q);
     end;
 
+    -- the re-decision owed after an SGI change, unless a scan decides
+    if c.sgi_redecide & q.scan = S_IDLE & !q.rescan
+       & !(NO_OFFER_IN_SWITCH & c.switch_phase != SW_NONE) then
+      load_offer(decide(q.held, c, q.mask, running_priority(q.apr)), sgi_change, offer_loaded);
+    end;
+
     -- request from the link register (cycle 1)
     switch c.link_kind
     case R_ACK:
       x := c.link_id;
-      l := line_of(x);
       q.apr[config_prio[x]] := true;
-      if acknowledge_fast then
+      if c.link_sgi then
+        -- the SGI flops take it, crossed or not, and the next cycle decides
+        q.sgi_pending := false;
+        q.sgi_active := true;
+        if q.offer.valid & (q.offer.id = SGI_ID
+                            | !passes(q.offer.id, q.mask, running_priority(q.apr))) then
+          q.offer := no_choice();
+        end;
+      elsif acknowledge_fast then
+        l := line_of(x);
         if ACK_OWNS_ROW_BUFFER then
           q.scan := S_IDLE;
           q.rescan := false;
@@ -881,6 +1034,7 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
         if c.crossed.valid then
           error "second crossed acknowledge before the first was written";
         end;
+        l := line_of(x);
         q.crossed := choice(x);
         if q.offer.valid
            & !passes(q.offer.id, q.mask, running_priority(q.apr)) then
@@ -900,11 +1054,10 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
           done := true;
         end;
       end;
-      if reference.valid & passes(reference.id, q.mask, running_priority(q.apr)) then
-        q.offer := reference;
-        offer_loaded := true;
+      if c.link_sgi then
+        q.sgi_active := false;
       else
-        q.offer := no_choice();
+        load_offer(decide(reference, c, q.mask, running_priority(q.apr)), sgi_change, offer_loaded);
       end;
     case R_MASK:
       if REDECIDE_WITH_NEW_HELD then
@@ -929,11 +1082,8 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
         if exists g : group_t do q.group_enable[g] & !c.group_enable[g] end then
           q.enable_watch := true;
         end;
-      elsif reference.valid & passes(reference.id, q.mask, running_priority(q.apr)) then
-        q.offer := reference;
-        offer_loaded := true;
       else
-        q.offer := no_choice();
+        load_offer(decide(reference, c, q.mask, running_priority(q.apr)), sgi_change, offer_loaded);
       end;
     case R_RESIDENCY:
       q.offer := no_choice();
@@ -956,6 +1106,7 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
     else
     end;
     q.link_kind := R_NONE;
+    q.link_sgi := false;
     undefine q.link_id;
     undefine q.link_mask;
     undefine q.link_enables;
@@ -967,14 +1118,31 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
       end;
     end;
 
+    -- A standing SGI offer that the change of this cycle makes ineligible is
+    -- withdrawn, and the next cycle decides again.
+    if sgi_change then
+      q.sgi_redecide := true;
+      if !offer_loaded & q.offer.valid & q.offer.id = SGI_ID
+         & !(q.sgi_pending & !q.sgi_active & enabled(SGI_ID, q.group_enable)
+             & passes(SGI_ID, q.mask, running_priority(q.apr))) then
+        q.offer := no_choice();
+      end;
+    end;
+
     -- offer check at the end of the cycle
     if offer_loaded & q.offer.valid then
       x := q.offer.id;
-      if !(q.truth[line_of(x)][slot_of(x)] & enabled(x, q.group_enable)
-           & passes(x, q.mask, running_priority(q.apr))) then
+      if x = SGI_ID then
+        if !(q.sgi_pending & !q.sgi_active & enabled(x, q.group_enable)
+             & passes(x, q.mask, running_priority(q.apr))) then
+          error "offer of an SGI that is not pending, inactive and eligible";
+        end;
+      elsif !(q.truth[line_of(x)][slot_of(x)] & enabled(x, q.group_enable)
+              & passes(x, q.mask, running_priority(q.apr))) then
         error "offer of a vLPI that is not pending and eligible";
       end;
     end;
+    config_prio[SGI_ID] := sgi_priority;
 
     -- bound watch after an acknowledge, end of interrupt or mask request
     if q.watch != W_NONE then
@@ -1002,15 +1170,21 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
       if request = 1 then
         q.link_kind := R_ACK;
         q.link_id := c.offer.id;
+        q.link_sgi := (c.offer.id = SGI_ID);
         q.core_apr[config_prio[c.offer.id]] := true;
+        q.core_sgi_level[config_prio[c.offer.id]] := (c.offer.id = SGI_ID);
       elsif request = 2 then
+        -- the end of interrupt names the interrupt of the running priority
         q.link_kind := R_EOI;
+        q.link_sgi := c.core_sgi_level[running_priority(c.core_apr)];
         q.core_apr[running_priority(c.core_apr)] := false;
+        q.core_sgi_level[running_priority(c.core_apr)] := false;
       elsif request = 3 then
         q.link_kind := R_RESIDENCY;
         q.core_mask := 0;
         for p : prio_t do
           q.core_apr[p] := false;
+          q.core_sgi_level[p] := false;
         end;
         switches_left := switches_left - 1;
       else
@@ -1024,8 +1198,16 @@ ruleset request : 0..3+2*PRIORITIES; event : 0..2*LINES*SLOTS do
       events_left := events_left - 1;
       seq := c.accepted + 1;
       q.accepted := seq;
-      x := (event - 1) / 2;
-      push_queue(q, ((event - 1) % 2 = 0 ? E_SET : E_CLEAR), x, seq);
+      if event <= 2 * LINES * SLOTS then
+        x := (event - 1) / 2;
+        push_queue(q, ((event - 1) % 2 = 0 ? E_SET : E_CLEAR), x, seq, 0);
+      elsif event = 2 * LINES * SLOTS + 1 then
+        push_queue(q, E_SGI_SET, 0, seq, 0);
+      elsif event = 2 * LINES * SLOTS + 2 then
+        push_queue(q, E_SGI_CLEAR, 0, seq, 0);
+      else
+        push_queue(q, E_SGI_CONFIGURE, 0, seq, event - 2 * LINES * SLOTS - 3);
+      end;
     end;
 
     -- cycles without settling once every input is spent
@@ -1055,7 +1237,7 @@ invariant "keys bound their lines"
 invariant "no offer during a switch"
   q.switch_phase != SW_NONE -> !q.offer.valid;
 
-invariant "settled offer is the best eligible vLPI"
+invariant "settled offer is the best eligible vLPI or SGI"
   quiescent(q) -> offer_is_best(q);
 
 invariant "every event committed when settled"

@@ -2,7 +2,8 @@
 
 const
   VPES : 2;
-  SLOTS : 2;
+  SLOTS : 1;
+  BEATS : 2;
   CORE_QUEUE_DEPTH : 2;
   ENGINE_QUEUE_DEPTH : 2;
   RESPONSE_DEPTH : 2;
@@ -27,6 +28,9 @@ const
 type
   vpe_t : 0..VPES-1;
   slot_t : 0..SLOTS-1;
+
+  -- beat 0 is the line's pending beat, beat 1 the SGI beat (index 64)
+  beat_t : 0..BEATS-1;
   bits_t : array [slot_t] of boolean;
   op_t : enum { OP_NONE, OP_SET, OP_CLEAR };
   ops_t : array [slot_t] of op_t;
@@ -36,10 +40,11 @@ type
   event_t : record
     kind : event_kind_t;
     vpe : vpe_t;
+    beat : beat_t;
     slot : slot_t;
   end;
 
-  response_kind_t : enum { RSP_CLEAN_LINE, RSP_CLEAN_SKIP, RSP_CLEAN_END };
+  response_kind_t : enum { RSP_CLEAN_LINE, RSP_CLEAN_SKIP, RSP_SGI_SAVE, RSP_CLEAN_END };
   response_t : record
     kind : response_kind_t;
     pending : bits_t;
@@ -49,14 +54,16 @@ type
   line_kind_t : enum { LINE_LOAD, LINE_EVENT, LINE_DONE };
   line_message_t : record
     kind : line_kind_t;
+    beat : beat_t;
     pending : bits_t;
     event : event_t;
   end;
 
-  quad_phase_t : enum { Q_RUN, Q_CLEAN, Q_CLEAN_END, Q_WAIT_DONE };
+  quad_phase_t : enum { Q_RUN, Q_CLEAN, Q_CLEAN_SGI, Q_CLEAN_END, Q_WAIT_DONE };
   clean_state_t : enum { CLEAN_WAIT, CLEAN_HELD, CLEAN_WRITING, CLEAN_WRITTEN, CLEAN_NONE };
   load_state_t : enum { LOAD_IDLE, LOAD_READING, LOAD_HELD, LOAD_SENT, LOAD_NONE };
   merger_state_t : enum { M_FREE, M_WAIT, M_READING, M_READY, M_WRITING };
+  store_t : array [beat_t] of bits_t;
   merger_index_t : scalarset(MERGER_ENTRIES);
 
 var
@@ -84,9 +91,12 @@ var
   quad_phase : quad_phase_t;
   quad_candidate : boolean;
   mask_all : boolean;
-  line_valid : boolean;
-  line_tag : vpe_t;
-  line_pending : bits_t;
+
+  -- the line (beat 0) and the SGI flops (beat 1); the SGIs have no tag in
+  -- the RTL, and their tag here only serves the ownership check
+  line_valid : array [beat_t] of boolean;
+  line_tag : array [beat_t] of vpe_t;
+  line_pending : store_t;
 
   -- response chain and line bus
   responses : array [0..RESPONSE_DEPTH-1] of response_t;
@@ -100,12 +110,12 @@ var
   old_vpe : vpe_t;
   new_valid : boolean;
   new_vpe : vpe_t;
-  clean_state : clean_state_t;
-  old_ops : ops_t;
-  beat : bits_t;
+  clean_state : array [beat_t] of clean_state_t;
+  old_ops : array [beat_t] of ops_t;
+  beat : store_t;
   clean_ended : boolean;
-  load_state : load_state_t;
-  load_line : bits_t;
+  load_state : array [beat_t] of load_state_t;
+  load_line : store_t;
   switch_fifo : array [0..SWITCH_FIFO_DEPTH-1] of event_t;
   switch_count : 0..SWITCH_FIFO_DEPTH;
   loaded_sent : boolean;
@@ -115,20 +125,22 @@ var
   merger : array [merger_index_t] of record
     state : merger_state_t;
     vpe : vpe_t;
+    beat : beat_t;
     ops : ops_t;
     data : bits_t;
     early : boolean;
   end;
 
-  -- memory: one pending beat per vPE
-  memory : array [vpe_t] of bits_t;
+  -- memory: one pending beat and one SGI beat per vPE
+  memory : array [vpe_t] of store_t;
 
   -- checks: pending state in the order the events were accepted, and
   -- doorbells requested since each vPE was last resident
-  expected : array [vpe_t] of bits_t;
+  expected : array [vpe_t] of store_t;
   doorbell : array [vpe_t] of boolean;
   events_left : 0..EVENTS;
   switches_left : 0..SWITCHES;
+  sgi_events : boolean;
 
 -- functions
 
@@ -146,9 +158,9 @@ begin
   return result;
 end;
 
-function any_pending(pending : bits_t) : boolean;
+function any_pending(pending : store_t) : boolean;
 begin
-  return exists s : slot_t do pending[s] end;
+  return exists b : beat_t do exists s : slot_t do pending[b][s] end end;
 end;
 
 function routes_to_core(v : vpe_t) : boolean;
@@ -166,17 +178,18 @@ begin
   return engine_busy & new_valid & new_vpe = v;
 end;
 
-function merger_holds(v : vpe_t) : boolean;
+function merger_holds(v : vpe_t; b : beat_t) : boolean;
 begin
   return exists i : merger_index_t do
-    merger[i].state != M_FREE & merger[i].vpe = v
+    merger[i].state != M_FREE & merger[i].vpe = v & merger[i].beat = b
   end;
 end;
 
-function merger_open(v : vpe_t) : boolean;
+function merger_open(v : vpe_t; b : beat_t) : boolean;
 begin
   return exists i : merger_index_t do
-    (merger[i].state = M_WAIT | merger[i].state = M_READING) & merger[i].vpe = v
+    (merger[i].state = M_WAIT | merger[i].state = M_READING)
+    & merger[i].vpe = v & merger[i].beat = b
   end;
 end;
 
@@ -185,15 +198,15 @@ begin
   return exists i : merger_index_t do merger[i].state = M_FREE end;
 end;
 
-function writes_to(v : vpe_t) : 0..MERGER_ENTRIES+1;
+function writes_to(v : vpe_t; b : beat_t) : 0..MERGER_ENTRIES+1;
 var count : 0..MERGER_ENTRIES+1;
 begin
   count := 0;
-  if is_old(v) & clean_state = CLEAN_WRITING then
+  if is_old(v) & clean_state[b] = CLEAN_WRITING then
     count := count + 1;
   end;
   for i : merger_index_t do
-    if merger[i].state = M_WRITING & merger[i].vpe = v then
+    if merger[i].state = M_WRITING & merger[i].vpe = v & merger[i].beat = b then
       count := count + 1;
     end;
   end;
@@ -201,34 +214,36 @@ begin
 end;
 
 -- a merger entry that has its read data but has not written it yet
-function merger_ready(v : vpe_t) : boolean;
+function merger_ready(v : vpe_t; b : beat_t) : boolean;
 begin
   return exists i : merger_index_t do
-    merger[i].state = M_READY & merger[i].vpe = v
+    merger[i].state = M_READY & merger[i].vpe = v & merger[i].beat = b
   end;
 end;
 
 -- merger write issued before the switch to the incoming vPE
-function early_write(v : vpe_t) : boolean;
+function early_write(v : vpe_t; b : beat_t) : boolean;
 begin
   return exists i : merger_index_t do
-    merger[i].state = M_WRITING & merger[i].vpe = v & merger[i].early
+    merger[i].state = M_WRITING & merger[i].vpe = v & merger[i].beat = b & merger[i].early
   end;
 end;
 
 -- the load applies the operations of every merger entry for its beat, those
 -- that have read the beat ahead of the one still open
-function merger_applied(v : vpe_t; pending : bits_t) : bits_t;
+function merger_applied(v : vpe_t; b : beat_t; pending : bits_t) : bits_t;
 var result : bits_t;
 begin
   result := pending;
   for i : merger_index_t do
-    if (merger[i].state = M_READY | merger[i].state = M_WRITING) & merger[i].vpe = v then
+    if (merger[i].state = M_READY | merger[i].state = M_WRITING)
+       & merger[i].vpe = v & merger[i].beat = b then
       result := apply_ops(result, merger[i].ops);
     end;
   end;
   for i : merger_index_t do
-    if (merger[i].state = M_WAIT | merger[i].state = M_READING) & merger[i].vpe = v then
+    if (merger[i].state = M_WAIT | merger[i].state = M_READING)
+       & merger[i].vpe = v & merger[i].beat = b then
       result := apply_ops(result, merger[i].ops);
     end;
   end;
@@ -240,13 +255,20 @@ begin
   return engine_busy & old_valid & new_valid & old_vpe = new_vpe;
 end;
 
+-- the quad has sent beat b of its clean: the line first, then the SGIs
+function quad_cleaned(b : beat_t) : boolean;
+begin
+  return quad_phase = Q_CLEAN_END | quad_phase = Q_WAIT_DONE
+         | (quad_phase = Q_CLEAN_SGI & b = 0);
+end;
+
 -- Events for the outgoing vPE whose beat is already on its way to memory go
 -- to the merger, or in the variant without that rule, to the incoming line.
-function to_switch_fifo(v : vpe_t) : boolean;
+function to_switch_fifo(e : event_t) : boolean;
 begin
-  return is_new(v)
-         | (!OLD_EVENTS_TO_MEMORY & is_old(v)
-            & (clean_state = CLEAN_WRITING | clean_state = CLEAN_WRITTEN));
+  return is_new(e.vpe)
+         | (!OLD_EVENTS_TO_MEMORY & is_old(e.vpe)
+            & (clean_state[e.beat] = CLEAN_WRITING | clean_state[e.beat] = CLEAN_WRITTEN));
 end;
 
 function quiescent() : boolean;
@@ -332,13 +354,13 @@ begin
   doorbell[v] := true;
 end;
 
--- quad line update from its queue or the line bus
+-- quad update of the line or the SGIs from its queue or the line bus
 procedure quad_apply(e : event_t);
 begin
-  if !line_valid | line_tag != e.vpe then
-    error "event applied to a line its vPE does not own";
+  if !line_valid[e.beat] | line_tag[e.beat] != e.vpe then
+    error "event applied to a line or SGI its vPE does not own";
   end;
-  line_pending[e.slot] := (e.kind = EV_SET);
+  line_pending[e.beat][e.slot] := (e.kind = EV_SET);
 end;
 
 -- merger entry for a non-resident event: fold into an entry that has not
@@ -349,7 +371,7 @@ begin
   done := false;
   for i : merger_index_t do
     if !done & (merger[i].state = M_WAIT | merger[i].state = M_READING)
-       & merger[i].vpe = e.vpe then
+       & merger[i].vpe = e.vpe & merger[i].beat = e.beat then
       if LATEST_OPERATION_WINS | e.kind = EV_SET | merger[i].ops[e.slot] != OP_SET then
         merger[i].ops[e.slot] := (e.kind = EV_SET ? OP_SET : OP_CLEAR);
       end;
@@ -360,6 +382,7 @@ begin
     if !done & merger[i].state = M_FREE then
       merger[i].state := M_WAIT;
       merger[i].vpe := e.vpe;
+      merger[i].beat := e.beat;
       for s : slot_t do
         merger[i].ops[s] := OP_NONE;
       end;
@@ -371,9 +394,12 @@ begin
   assert done "merger entry expected";
 end;
 
+-- Configuration 1 sends three events to the line only, configuration 2 two
+-- events to the line or the SGIs. Both save and restore the SGI beat.
+ruleset configuration : 1..2 do
 startstate
 begin
-  -- vPE 0 resident with its line loaded, nothing pending anywhere
+  -- vPE 0 resident with its line and SGIs loaded, nothing pending anywhere
   map_valid := true;
   map_vpe := 0;
   map_switching := false;
@@ -395,10 +421,12 @@ begin
   quad_phase := Q_RUN;
   undefine quad_candidate;
   mask_all := false;
-  line_valid := true;
-  line_tag := 0;
-  for s : slot_t do
-    line_pending[s] := false;
+  for b : beat_t do
+    line_valid[b] := true;
+    line_tag[b] := 0;
+    for s : slot_t do
+      line_pending[b][s] := false;
+    end;
   end;
 
   undefine responses;
@@ -425,35 +453,41 @@ begin
   for i : merger_index_t do
     merger[i].state := M_FREE;
     undefine merger[i].vpe;
+    undefine merger[i].beat;
     undefine merger[i].ops;
     undefine merger[i].data;
     undefine merger[i].early;
   end;
 
   for v : vpe_t do
-    for s : slot_t do
-      memory[v][s] := false;
-      expected[v][s] := false;
+    for b : beat_t do
+      for s : slot_t do
+        memory[v][b][s] := false;
+        expected[v][b][s] := false;
+      end;
     end;
     doorbell[v] := false;
   end;
-  events_left := EVENTS;
+  sgi_events := (configuration = 2);
+  events_left := (configuration = 2 ? EVENTS - 1 : EVENTS);
   switches_left := SWITCHES;
+end;
 end;
 
 -- event port and router
 
-ruleset v : vpe_t; s : slot_t; set : boolean do
+ruleset v : vpe_t; b : beat_t; s : slot_t; set : boolean do
   rule "event accepted"
-    events_left > 0
+    events_left > 0 & (b = 0 | sgi_events)
     & (routes_to_core(v) ? core_count < CORE_QUEUE_DEPTH : engine_count < ENGINE_QUEUE_DEPTH)
   ==>
   var e : event_t;
   begin
     events_left := events_left - 1;
-    expected[v][s] := set;
+    expected[v][b][s] := set;
     e.kind := (set ? EV_SET : EV_CLEAR);
     e.vpe := v;
+    e.beat := b;
     e.slot := s;
     if routes_to_core(v) then
       push_core(e);
@@ -510,19 +544,21 @@ begin
     doorbell[residency_target] := false;
   end;
 
-  -- merger writes to the incoming vPE already issued hold up its load read
+  -- merger writes to the incoming vPE already issued hold up its load reads
   for i : merger_index_t do
     if merger[i].state != M_FREE then
       merger[i].early := residency_target_valid & merger[i].vpe = residency_target
                          & merger[i].state = M_WRITING;
     end;
   end;
-  clean_state := CLEAN_WAIT;
-  for s : slot_t do
-    old_ops[s] := OP_NONE;
+  for b : beat_t do
+    clean_state[b] := CLEAN_WAIT;
+    for s : slot_t do
+      old_ops[b][s] := OP_NONE;
+    end;
+    load_state[b] := (residency_target_valid ? LOAD_IDLE : LOAD_NONE);
   end;
   clean_ended := false;
-  load_state := (residency_target_valid ? LOAD_IDLE : LOAD_NONE);
   loaded_sent := false;
   fenced := false;
 
@@ -539,6 +575,7 @@ begin
 
   fence.kind := EV_FENCE;
   undefine fence.vpe;
+  undefine fence.beat;
   undefine fence.slot;
   push_core(fence);
 end;
@@ -552,6 +589,7 @@ begin
   loaded_seen := false;
   fence.kind := EV_FENCE;
   undefine fence.vpe;
+  undefine fence.beat;
   undefine fence.slot;
   push_engine(fence);
 end;
@@ -561,8 +599,8 @@ end;
 rule "quad takes event"
   core_count > 0
   & (quad_phase = Q_RUN
-     | (!QUAD_WAITS_FOR_DONE & quad_phase = Q_WAIT_DONE & line_valid
-        & core_queue[0].kind != EV_FENCE))
+     | (!QUAD_WAITS_FOR_DONE & quad_phase = Q_WAIT_DONE
+        & core_queue[0].kind != EV_FENCE & line_valid[core_queue[0].beat]))
 ==>
 begin
   if core_queue[0].kind = EV_FENCE then
@@ -581,9 +619,9 @@ rule "quad cleans line"
 ==>
 var r : response_t;
 begin
-  if line_valid & quad_owner_valid & line_tag = quad_owner then
+  if line_valid[0] & quad_owner_valid & line_tag[0] = quad_owner then
     r.kind := RSP_CLEAN_LINE;
-    r.pending := line_pending;
+    r.pending := line_pending[0];
   else
     r.kind := RSP_CLEAN_SKIP;
     for s : slot_t do
@@ -593,11 +631,33 @@ begin
   undefine r.candidate;
   push_response(r);
 
-  quad_candidate := line_valid & any_pending(line_pending)
-                    & (CANDIDATE_IGNORES_MIRROR | !mask_all);
-  line_valid := false;
-  undefine line_tag;
-  undefine line_pending;
+  quad_candidate := line_valid[0] & exists s : slot_t do line_pending[0][s] end;
+  line_valid[0] := false;
+  undefine line_tag[0];
+  undefine line_pending[0];
+  quad_phase := Q_CLEAN_SGI;
+end;
+
+-- The SGIs follow the line responses. They have no tag, so they are sent
+-- whether a vPE was resident or not, as zeros for none.
+rule "quad saves SGIs"
+  quad_phase = Q_CLEAN_SGI & response_count < RESPONSE_DEPTH
+==>
+var r : response_t;
+begin
+  r.kind := RSP_SGI_SAVE;
+  for s : slot_t do
+    r.pending[s] := line_valid[1] & line_pending[1][s];
+  end;
+  undefine r.candidate;
+  push_response(r);
+
+  quad_candidate := quad_candidate
+                    | (line_valid[1] & exists s : slot_t do line_pending[1][s] end);
+  quad_candidate := quad_candidate & (CANDIDATE_IGNORES_MIRROR | !mask_all);
+  line_valid[1] := false;
+  undefine line_tag[1];
+  undefine line_pending[1];
   quad_phase := Q_CLEAN_END;
 end;
 
@@ -623,20 +683,20 @@ begin
   pop_line();
   switch m.kind
   case LINE_LOAD:
-    if quad_phase = Q_RUN | quad_phase = Q_CLEAN then
+    if !quad_cleaned(m.beat) then
       error "line load before its clean";
     end;
-    if line_valid then
+    if line_valid[m.beat] then
       error "line loaded twice";
     end;
     if !quad_target_valid then
       error "line load in a switch to no vPE";
     end;
-    line_valid := true;
-    line_tag := quad_target;
-    line_pending := m.pending;
+    line_valid[m.beat] := true;
+    line_tag[m.beat] := quad_target;
+    line_pending[m.beat] := m.pending;
   case LINE_EVENT:
-    if quad_phase = Q_RUN | quad_phase = Q_CLEAN then
+    if !quad_cleaned(m.event.beat) then
       error "line event outside a switch";
     end;
     quad_apply(m.event);
@@ -644,8 +704,8 @@ begin
     if quad_phase != Q_WAIT_DONE then
       error "done before the clean ended";
     end;
-    if quad_target_valid & !line_valid then
-      error "done before the line was loaded";
+    if quad_target_valid & !(line_valid[0] & line_valid[1]) then
+      error "done before the line and the SGIs were loaded";
     end;
     quad_owner_valid := quad_target_valid;
     if quad_target_valid then
@@ -665,11 +725,12 @@ end;
 rule "engine takes event"
   engine_count > 0
   & (engine_queue[0].kind = EV_FENCE
-     | (to_switch_fifo(engine_queue[0].vpe)
+     | (to_switch_fifo(engine_queue[0])
         ? switch_count < SWITCH_FIFO_DEPTH
         : ((is_old(engine_queue[0].vpe)
-            & (clean_state = CLEAN_WAIT | clean_state = CLEAN_HELD))
-           | merger_open(engine_queue[0].vpe) | merger_free())))
+            & (clean_state[engine_queue[0].beat] = CLEAN_WAIT
+               | clean_state[engine_queue[0].beat] = CLEAN_HELD))
+           | merger_open(engine_queue[0].vpe, engine_queue[0].beat) | merger_free())))
 ==>
 var e : event_t;
 begin
@@ -680,19 +741,19 @@ begin
       error "end fence outside a loaded switch";
     end;
     fenced := true;
-  elsif to_switch_fifo(e.vpe) then
+  elsif to_switch_fifo(e) then
     if fenced then
       error "event for the switch FIFO behind the end fence";
     end;
     switch_fifo[switch_count] := e;
     switch_count := switch_count + 1;
-  elsif is_old(e.vpe) & clean_state = CLEAN_WAIT then
-    old_ops[e.slot] := (e.kind = EV_SET ? OP_SET : OP_CLEAR);
+  elsif is_old(e.vpe) & clean_state[e.beat] = CLEAN_WAIT then
+    old_ops[e.beat][e.slot] := (e.kind = EV_SET ? OP_SET : OP_CLEAR);
     if e.kind = EV_SET then
       request_doorbell(e.vpe);
     end;
-  elsif is_old(e.vpe) & clean_state = CLEAN_HELD then
-    beat[e.slot] := (e.kind = EV_SET);
+  elsif is_old(e.vpe) & clean_state[e.beat] = CLEAN_HELD then
+    beat[e.beat][e.slot] := (e.kind = EV_SET);
     if e.kind = EV_SET then
       request_doorbell(e.vpe);
     end;
@@ -706,6 +767,20 @@ end;
 
 -- engine: clean side
 
+procedure take_clean(b : beat_t; r : response_t);
+begin
+  if clean_state[b] != CLEAN_WAIT then
+    error "clean response not expected";
+  end;
+  if old_valid then
+    beat[b] := apply_ops(r.pending, old_ops[b]);
+    clean_state[b] := CLEAN_HELD;
+  else
+    clean_state[b] := CLEAN_NONE;
+  end;
+  undefine old_ops[b];
+end;
+
 rule "engine takes clean response"
   response_count > 0
 ==>
@@ -718,20 +793,22 @@ begin
   end;
   switch r.kind
   case RSP_CLEAN_LINE:
-    if clean_state != CLEAN_WAIT | !old_valid then
+    if !old_valid then
       error "clean line not expected";
     end;
-    beat := apply_ops(r.pending, old_ops);
-    undefine old_ops;
-    clean_state := CLEAN_HELD;
+    take_clean(0, r);
   case RSP_CLEAN_SKIP:
-    if clean_state != CLEAN_WAIT | old_valid then
+    if old_valid then
       error "clean skip for a held line";
     end;
-    undefine old_ops;
-    clean_state := CLEAN_NONE;
+    take_clean(0, r);
+  case RSP_SGI_SAVE:
+    if clean_state[0] = CLEAN_WAIT then
+      error "SGI save ahead of the line";
+    end;
+    take_clean(1, r);
   case RSP_CLEAN_END:
-    if clean_state = CLEAN_WAIT | clean_ended then
+    if clean_state[1] = CLEAN_WAIT | clean_ended then
       error "clean end not expected";
     end;
     clean_ended := true;
@@ -743,86 +820,95 @@ end;
 
 -- A merger entry whose operations a load has already taken can still be
 -- reading or writing this beat when the vPE leaves again, so the clean write
--- waits until the merger holds no entry for it.
-rule "engine writes beat"
-  engine_busy & clean_state = CLEAN_HELD
-  & (!CLEAN_WAITS_FOR_MERGER | !merger_holds(old_vpe))
-==>
-begin
-  clean_state := CLEAN_WRITING;
-end;
-
-rule "memory takes clean write"
-  engine_busy & clean_state = CLEAN_WRITING
-==>
-begin
-  memory[old_vpe] := beat;
-  if !same_vpe() | load_state != LOAD_IDLE then
-    undefine beat;
+-- waits until the merger holds no entry for it. The SGI beat goes after
+-- RSP_CLEAN_END, which carries the active bits.
+ruleset b : beat_t do
+  rule "engine writes beat"
+    engine_busy & clean_state[b] = CLEAN_HELD & (b = 0 | clean_ended)
+    & (!CLEAN_WAITS_FOR_MERGER | !merger_holds(old_vpe, b))
+  ==>
+  begin
+    clean_state[b] := CLEAN_WRITING;
   end;
-  clean_state := CLEAN_WRITTEN;
-end;
 
--- engine: load side
-
-rule "engine reads pending beat"
-  engine_busy & load_state = LOAD_IDLE
-  & !(LOAD_FROM_BEAT_STORE & same_vpe())
-  & (!READ_WAITS_FOR_WRITE
-     | (same_vpe() ? writes_to(new_vpe) = 0 : !early_write(new_vpe)))
-==>
-begin
-  if writes_to(new_vpe) > 0 then
-    error "read of a beat issued with a write outstanding";
+  rule "memory takes clean write"
+    engine_busy & clean_state[b] = CLEAN_WRITING
+  ==>
+  begin
+    memory[old_vpe][b] := beat[b];
+    if !same_vpe() | load_state[b] != LOAD_IDLE then
+      undefine beat[b];
+    end;
+    clean_state[b] := CLEAN_WRITTEN;
   end;
-  load_state := LOAD_READING;
-end;
 
-rule "memory answers load read"
-  engine_busy & load_state = LOAD_READING
-==>
-begin
-  load_line := memory[new_vpe];
-  if LOAD_APPLIES_MERGER then
-    load_line := merger_applied(new_vpe, load_line);
+  -- engine: load side
+
+  rule "engine reads beat"
+    engine_busy & load_state[b] = LOAD_IDLE
+    & !(LOAD_FROM_BEAT_STORE & same_vpe())
+    & (!READ_WAITS_FOR_WRITE
+       | (same_vpe() ? writes_to(new_vpe, b) = 0 : !early_write(new_vpe, b)))
+  ==>
+  begin
+    if writes_to(new_vpe, b) > 0 then
+      error "read of a beat issued with a write outstanding";
+    end;
+    load_state[b] := LOAD_READING;
   end;
-  load_state := LOAD_HELD;
-end;
 
--- A switch back to the vPE the core holds takes the clean's beat.
-rule "engine takes beat store"
-  LOAD_FROM_BEAT_STORE & same_vpe() & load_state = LOAD_IDLE
-  & (clean_state = CLEAN_HELD | clean_state = CLEAN_WRITING | clean_state = CLEAN_WRITTEN)
-==>
-begin
-  load_line := beat;
-  if clean_state = CLEAN_WRITTEN then
-    undefine beat;
+  rule "memory answers load read"
+    engine_busy & load_state[b] = LOAD_READING
+  ==>
+  begin
+    load_line[b] := memory[new_vpe][b];
+    if LOAD_APPLIES_MERGER then
+      load_line[b] := merger_applied(new_vpe, b, load_line[b]);
+    end;
+    load_state[b] := LOAD_HELD;
   end;
-  load_state := LOAD_HELD;
+
+  -- A switch back to the vPE the core holds takes the clean's beat.
+  rule "engine takes beat store"
+    LOAD_FROM_BEAT_STORE & same_vpe() & load_state[b] = LOAD_IDLE
+    & (clean_state[b] = CLEAN_HELD | clean_state[b] = CLEAN_WRITING
+       | clean_state[b] = CLEAN_WRITTEN)
+  ==>
+  begin
+    load_line[b] := beat[b];
+    if clean_state[b] = CLEAN_WRITTEN then
+      undefine beat[b];
+    end;
+    load_state[b] := LOAD_HELD;
+  end;
+
+  -- The SGI word goes after the line and after RSP_CLEAN_END.
+  rule "engine sends line"
+    engine_busy & load_state[b] = LOAD_HELD & clean_state[b] != CLEAN_WAIT
+    & (b = 0 | (clean_ended & load_state[0] = LOAD_SENT))
+    & line_count < LINE_BUS_DEPTH
+  ==>
+  var m : line_message_t;
+  begin
+    m.kind := LINE_LOAD;
+    m.beat := b;
+    m.pending := load_line[b];
+    undefine m.event;
+    push_line(m);
+    undefine load_line[b];
+    load_state[b] := LOAD_SENT;
+  end;
 end;
 
-rule "engine sends line"
-  engine_busy & load_state = LOAD_HELD & clean_state != CLEAN_WAIT
-  & line_count < LINE_BUS_DEPTH
-==>
-var m : line_message_t;
-begin
-  m.kind := LINE_LOAD;
-  m.pending := load_line;
-  undefine m.event;
-  push_line(m);
-  undefine load_line;
-  load_state := LOAD_SENT;
-end;
-
+-- an event for the incoming vPE follows the load of its line or SGIs
 rule "engine forwards event"
-  engine_busy & load_state = LOAD_SENT & switch_count > 0
+  engine_busy & switch_count > 0 & load_state[switch_fifo[0].beat] = LOAD_SENT
   & line_count < LINE_BUS_DEPTH
 ==>
 var m : line_message_t;
 begin
   m.kind := LINE_EVENT;
+  undefine m.beat;
   undefine m.pending;
   m.event := switch_fifo[0];
   push_line(m);
@@ -831,8 +917,10 @@ end;
 
 rule "engine reports loaded"
   engine_busy & !loaded_sent & clean_ended
-  & (clean_state = CLEAN_WRITTEN | clean_state = CLEAN_NONE)
-  & (load_state = LOAD_SENT | load_state = LOAD_NONE)
+  & forall b : beat_t do
+      (clean_state[b] = CLEAN_WRITTEN | clean_state[b] = CLEAN_NONE)
+      & (load_state[b] = LOAD_SENT | load_state[b] = LOAD_NONE)
+    end
 ==>
 begin
   loaded_sent := true;
@@ -845,6 +933,7 @@ rule "engine sends done"
 var m : line_message_t;
 begin
   m.kind := LINE_DONE;
+  undefine m.beat;
   undefine m.pending;
   undefine m.event;
   push_line(m);
@@ -873,10 +962,11 @@ ruleset i : merger_index_t do
   rule "merger reads beat"
     merger[i].state = M_WAIT
     & (!READ_WAITS_FOR_WRITE
-       | (writes_to(merger[i].vpe) = 0 & !merger_ready(merger[i].vpe)))
+       | (writes_to(merger[i].vpe, merger[i].beat) = 0
+          & !merger_ready(merger[i].vpe, merger[i].beat)))
   ==>
   begin
-    if writes_to(merger[i].vpe) > 0 then
+    if writes_to(merger[i].vpe, merger[i].beat) > 0 then
       error "read of a beat issued with a write outstanding";
     end;
     merger[i].state := M_READING;
@@ -886,14 +976,15 @@ ruleset i : merger_index_t do
     merger[i].state = M_READING
   ==>
   begin
-    merger[i].data := apply_ops(memory[merger[i].vpe], merger[i].ops);
+    merger[i].data := apply_ops(memory[merger[i].vpe][merger[i].beat], merger[i].ops);
     merger[i].state := M_READY;
   end;
 
   -- a write to the incoming vPE goes only after the load's read of the beat
   rule "merger writes beat"
     merger[i].state = M_READY
-    & !(MERGER_WRITE_WAITS_FOR_LOAD & is_new(merger[i].vpe) & load_state = LOAD_IDLE)
+    & !(MERGER_WRITE_WAITS_FOR_LOAD & is_new(merger[i].vpe)
+        & load_state[merger[i].beat] = LOAD_IDLE)
   ==>
   begin
     merger[i].state := M_WRITING;
@@ -903,9 +994,10 @@ ruleset i : merger_index_t do
     merger[i].state = M_WRITING
   ==>
   begin
-    memory[merger[i].vpe] := merger[i].data;
+    memory[merger[i].vpe][merger[i].beat] := merger[i].data;
     merger[i].state := M_FREE;
     undefine merger[i].vpe;
+    undefine merger[i].beat;
     undefine merger[i].ops;
     undefine merger[i].data;
     undefine merger[i].early;
@@ -922,24 +1014,26 @@ end;
 -- properties
 
 invariant "line owned by the resident vPE"
-  (line_valid ->
-     ((quad_phase = Q_RUN | quad_phase = Q_CLEAN)
-      ? (quad_owner_valid & line_tag = quad_owner)
-      : (quad_target_valid & line_tag = quad_target)))
-  & (!quad_switching -> line_valid = quad_owner_valid);
+  forall b : beat_t do
+    (line_valid[b] ->
+       ((!quad_cleaned(b) | quad_phase = Q_RUN)
+        ? (quad_owner_valid & line_tag[b] = quad_owner)
+        : (quad_target_valid & line_tag[b] = quad_target)))
+    & (!quad_switching -> line_valid[b] = quad_owner_valid)
+  end;
 
 invariant "one write to a beat at a time"
-  forall v : vpe_t do
-    writes_to(v) <= 1
-  end;
+  forall v : vpe_t do forall b : beat_t do
+    writes_to(v, b) <= 1
+  end end;
 
 invariant "pending state as accepted"
   quiescent() ->
-  forall v : vpe_t do
+  forall v : vpe_t do forall b : beat_t do
     (map_valid & map_vpe = v)
-      ? (line_valid & line_tag = v & line_pending = expected[v])
-      : memory[v] = expected[v]
-  end;
+      ? (line_valid[b] & line_tag[b] = v & line_pending[b] = expected[v][b])
+      : memory[v][b] = expected[v][b]
+  end end;
 
 invariant "doorbell for a pending non-resident vPE"
   quiescent() ->

@@ -66,7 +66,7 @@ The figures below name the commits of the runs that made them.
 | Mutants (signoff) | pass at the top in CI (93.3% and 75% at the last recorded draw); engine on the frozen RTL: pass, five survivors noted (`engine-frozen`); quad on the frozen RTL: 25 of 30 (83.3%, under its 85% bar, five survivors that the pins don't show) with the paired-event checks of 7700eb3, the same in its full run (`quad-frozen-route`), control draw passes; the top's full run passes (`top-frozen-route`) |
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
 | Netlist simulation (signoff gatesim) | 24 of 24 at every level on the frozen RTL's synthesised and routed netlists (`engine-frozen`, `quad-frozen-route`, `top-frozen-route`) |
-| Murphi models (`make model`) | both pass on this machine at 884df46 (4 min 45 s in all, pipeline 78 s; `rumur` from Debian); 19 of 21 rule variants give a counterexample, two no longer do |
+| Murphi models (`make model`) | both pass with the final revision's SGIs (7 min 54 s in all: switch 254 s, pipeline 205 s, near the 300 s limit; `rumur` from Debian); 22 of 24 rule variants give a counterexample when run one at a time, two no longer do; before the SGIs both passed at 884df46 in 4 min 45 s |
 | Outlines | for the frozen RTL: quad 225.936 x 129.6 um, engine 114.912 x 127.44 um, die 606.336 x 281.472 um (2.15:1), from the placements with port buffers (quad 50.7%, engine 52.9% in the old outlines); before: quad 220.32 x 129.6 um, engine 114.912 x 123.12 um, die 595.104 x 281.472 um with the west strip doubled for the AXI bus (3fc92ff). The top's bump list in `signoff/vrd_cluster.toml` is written by `make power-sources` for the frozen die (54b5c98) |
 | Placement | in the freeze outlines on the frozen RTL (1aeacbd): quad 49.6% and engine 51.1% utilized, engine +30.7 ps with ideal clocks (run record `engine-frozen`); earlier both at 02ff377 (49.5% and 51.6%) |
 | Clock trees and global route | on the frozen RTL, no overflow: engine -16.3 ps and +9.6 ps after the tree, -8.3 ps and +6.9 ps after global route (`engine-frozen`); quad -85.7 ps and +2.0 ps after the tree, -85.1 ps and -8.0 ps after global route, port paths at the worst (`quad-frozen-grt`) |
