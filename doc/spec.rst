@@ -125,7 +125,8 @@ outline, pins and partition ports.
        ``LINES`` / 8 outgoing pending beats.
    * - engine
      - staging buffer
-     - One 64x256 SRAM holding lines that the quad cannot take yet.
+     - One 64x256 SRAM holding lines that the quad cannot take yet, and a
+       copy of the beat of each merger write.
    * - engine
      - vPE table
      - One 256x64 SRAM, an entry per vPE (layout in the interface document),
@@ -325,11 +326,106 @@ acknowledge's rescan, or any other scan of the core, is already in its tree
 or read cycle, the acknowledge is applied in that scan's select cycle
 instead. The row buffer then takes the acknowledged row rather than the
 selected one, and the pick behind it is dropped with no rescan of its own.
-With the port otherwise free the acknowledge is applied at most two cycles
-after it reaches the link register, so a core alone has its offer at the pin
-in cycle 8. Each other core that takes the grant ahead of it adds a cycle, so
-the 9-cycle bound is derived for this case only with one such core. The bench
-found no later offer over traffic seeds 1 to 60 and random starts 1 to 20.
+An acknowledge that reaches the link register during an event's
+read-modify-write waits the same way, for the write and for the event's
+summary stage.
+
+Such an acknowledge is applied two cycles after it reaches the link register,
+in cycle 3, so its tree must come in cycle 4 or 5. An acknowledge applied in
+cycle 1 has four cycles for its tree. The scan therefore grants the core
+whose request is oldest, counted from the cycle its request reached the link
+register, and takes turns only between requests of the same age. The worst
+case we know of has all four cores asking in one cycle, two of them behind a
+wait. Core 0's acknowledge follows a crossed acknowledge by one cycle, core 1's
+meets an event's read-modify-write, and cores 2 and 3 acknowledge two cycles
+later. Cycles are counted from core 0's acknowledge at the pin.
+
+.. list-table:: Four acknowledges, a crossed acknowledge and an event's summary stage
+   :header-rows: 1
+   :widths: 8 26 26 24 16
+
+   * - Cycle
+     - Core 0
+     - Core 1
+     - Cores 2 and 3
+     - Tree
+   * - -1
+     - crossed acknowledge at the pin
+     -
+     -
+     -
+   * - 0
+     - crossed acknowledge in the link register, starts its read-modify-write;
+       acknowledge at the pin
+     - acknowledge at the pin; an event's row is read
+     -
+     -
+   * - 1
+     - crossed row read; acknowledge waits
+     - acknowledge waits for the event's write
+     -
+     -
+   * - 2
+     - crossed row written
+     - event's summary stage
+     - acknowledges at the pin
+     -
+   * - 3
+     - crossed summary stage; acknowledge applied, scan asked at age 2
+     - acknowledge applied, scan asked at age 2
+     - acknowledges applied, scans asked at age 0
+     -
+   * - 4
+     - read
+     -
+     -
+     - core 0
+   * - 5
+     - select
+     - read
+     -
+     - core 1
+   * - 6
+     - pick, offer register loaded
+     - select
+     -
+     - core 2
+   * - 7
+     -
+     - pick
+     - core 2 read
+     - core 3
+   * - 8
+     - offer at the pin (8 cycles)
+     -
+     - core 2 select, core 3 read
+     -
+   * - 9
+     -
+     - offer at the pin (9 cycles)
+     - core 2 pick, core 3 select
+     -
+   * - 10
+     -
+     -
+     - core 2 offer at the pin (8 cycles after its acknowledge), core 3 pick
+     -
+   * - 11
+     -
+     -
+     - core 3 offer at the pin (9 cycles after its acknowledge)
+     -
+
+Core 0 and core 1 have the same age, and either may go first. With the turn
+alone the four requests of cycle 3 could be granted in the order 2, 3, 1, 0,
+and core 0's offer came in cycle 11. ``switch_context`` at traffic seed 105
+met a milder form, one core behind an event's write with two others granted
+first, and its offer came 10 cycles after the acknowledge. The bound holds as long as no more than
+two cores of a quad ask for the tree at age 2 or more in one cycle. Three
+such requests would need three tree cycles in two, and the third offer would
+be one cycle late. A crossed acknowledge that also waits for a tree and read
+cycle of its own core's scan leaves the acknowledge behind it at age 3, with
+no cycle to spare. Neither case has been seen in a run.
 
 An event whose write lands during a scan's tree or read cycle leaves its new
 summary in a register, and the select compares it with the tree's choice (by
@@ -621,8 +717,14 @@ its own writes and for the clean's. The load keeps the rule in three ways.
   matter, because the load applies the merger's operations for the beat again.
 * A merger write to the new vPE that was issued before the switch started can
   still be in flight when the load reaches its beat. The merger marks such
-  beats in a registered vector, and the load's read of the beat waits for the
-  write response.
+  beats in a registered vector, with the tracker of each write. Every merger
+  write leaves a copy of its beat in the staging SRAM in the cycle it goes
+  out, one row per write tracker (rows 56 to 63), and the load takes the beat
+  from that row instead of reading it. The copy goes into the beat store once
+  the clean has written its own beat from there, and the group is then
+  forwarded like a beat of the same vPE, with the merger's operations for the
+  beat applied again. Operations that are already in the copy are set or
+  cleared a second time, which changes nothing.
 * When a core goes back to the vPE it already holds, the load takes each
   pending beat from the engine's beat store instead of reading it. The
   configuration reads of a group wait until the clean has passed its beat. A
@@ -642,16 +744,18 @@ response before it reads the beat, and takes about 2 x ``L`` + 77 cycles (277
 at ``L`` = 100). With the store it takes about ``L`` + 70 (170 at
 ``L`` = 100).
 
-The second case is the one exception to the 150 + ``L`` bound. A write issued
-just before the switch starts is answered ``Lw`` cycles later, and the load's
-read of its beat goes out only then, so the switch takes up to
-``L`` + ``Lw`` + 60 cycles. At ``L`` = ``Lw`` = 100 that is 259 cycles, the
-worst over the issue time of the writes, against 160 without them. The bound
-holds while ``Lw`` is at most 90 cycles. It happens only to a vPE that took a
-non-resident event within about ``L`` + ``Lw`` + 10 cycles before its
-residency request. Forwarding these writes would need a 256-bit copy of the
-data for each of the eight merger write trackers (2,048 flops), and we do not
-think the case is worth that area.
+The copy keeps the second case inside the 150 + ``L`` bound. Before it, the
+load's read of such a beat went out only after the write response, and the
+switch could take ``L`` + ``Lw`` + 60 cycles (151 in the ``switch_latency``
+run at 100 cycles). The load now waits only for the clean's write of the
+same beat, which goes out in the first 80 cycles, and the end of the load
+still waits for the write's response (below), which comes at most ``Lw``
+cycles after the switch started. The bound therefore holds whenever ``Lw``
+is at most about ``L`` + 140 cycles, and always with equal latencies. The
+copies cost no flops, only rows of the staging SRAM that the lines do not
+use, so ``LINES`` must stay at most 56 with them. A merger write waits for a
+cycle in which the staging port is free of fresh lines and the load's copy
+reads, and it goes ahead of the buffer's drain.
 
 Two writes of one pending beat are never outstanding together either. Clean
 writes use AXI ID 0 and merger writes IDs 8 to 15, and AXI may complete writes
@@ -671,8 +775,10 @@ load's read of its beat holds the end of the load until its response, about
 
 The cycle counts of this section come from a directed simulation of the
 cluster that is not one of the bench's runs, so they are estimates until the
-bench covers a switch back to the same vPE and a switch with merge writes in
-flight.
+bench covers a switch back to the same vPE. A switch with a merge write in
+flight is covered. ``switch_latency`` at 100 cycles takes one beat from a
+merger copy and measures 89 cycles beyond the read latency, and
+``switch_race`` takes one as well.
 
 Memory layout of a vPE area
 ---------------------------
@@ -794,7 +900,8 @@ Outlines for the RTL freeze
 
 Most misses of the first full pass to GDS and sign-off are in placement,
 clock trees, routing and port budgets, and the equivalence checks pass.
-Four RTL changes were made before the freeze:
+Four RTL changes were made before the freeze and one after it (the last
+row):
 
 .. list-table::
    :header-rows: 1
@@ -825,9 +932,41 @@ Four RTL changes were made before the freeze:
        command's vPE field), one of them in the cycle its read went out, so
        a later event wrote the beat again under a second ID
      - ``workload`` at traffic seed 135
+   * - quad clean, engine switch, merger and switch FIFO, top residency map
+     - wrapper gates covered registers with enables of their own, so Yosys
+       put a second gate behind them (58 quad flops, 662 engine flops and
+       144 top flops behind two leaf gates), and the tree builder balanced
+       every branch to that depth. The registers now run on the parent
+       clock with the wrapper's enable folded into their own, which changes
+       the clock structure and no cycle
+     - the quad's tree (a delay chain of twelve buffers on its ungated
+       line branch, run record ``quad-frozen-grt``) and flat timing on the
+       final netlists (1,115.9 ps of insertion against 600 ps, run record
+       ``top-frozen-route``)
 
 The RTL is frozen at commit c4016db. A later change needs a reason from a
-sign-off report, a review finding or a failing test.
+sign-off report, a review finding or a failing test, and is listed here.
+
+.. list-table:: Changes since the freeze
+   :header-rows: 1
+
+   * - Unit
+     - Fault
+     - Found by
+   * - quad scan and links
+     - the tree was granted in turn among acknowledging cores, so an
+       acknowledge that had waited two cycles for an event's write could
+       lose the grant to two later ones, and its offer came 10 cycles after
+       it; the oldest request now goes first (the cycle table under "Scan
+       pipeline and the 9-cycle bound")
+     - ``switch_context`` at traffic seed 105
+   * - engine merger, switch and line bus
+     - the load of a vPE with a merger write of one of its pending beats in
+       flight read that beat only after the write response, so the switch
+       took the write latency beyond the 150 + ``L`` bound; every merger write
+       now leaves a copy of its beat in the staging SRAM, and the load takes
+       the beat from there (now the rules under "Reads against writes")
+     - ``switch_latency +latency=100``, 151 cycles against 150
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port
@@ -916,51 +1055,130 @@ and M8 and M9 carry power.
 Clocking
 --------
 
-``mesh_clk`` enters on the west edge. The top tree is a balanced trunk,
-running mostly in the central channel, to the five partition clock pins (each
-at the center of its channel edge) and to the top flops. Each partition has a
-root clock gate followed by its own tree, and the SRAM clock pins are on the
-register tree.
+``mesh_clk`` enters on the west edge and is distributed in three parts: the
+top's trunk, each partition's root gate with its distribution tree, and one
+level of leaf gates beside the registers they clock. Every register of a
+partition sits behind exactly two gates, its partition's root gate and one
+leaf gate, so the tree builder has nothing to balance by delay chains. The
+last full pass showed why this matters. The tree builder balanced the quad's
+ungated line branch against core branches that passed up to three gates, with
+a chain of twelve delay buffers (270 ps), and the top then balanced its own
+registers to the partitions' flops at about 1 ns. Flat insertion was
+1,115.9 ps and skew 314.2 ps.
 
-The top flops are balanced to the partitions' flops, not to their clock pins.
-The top's clock tree synthesis takes each partition's measured insertion delay
-as the latency of its clock pin, so paths between the top and a partition
-launch and capture at about the same arrival, and the flat skew stays within
-budget without hold repair on every boundary path.
+Budget
+~~~~~~
 
-========================================  ===========
-Clock budget                              ps
-========================================  ===========
-top tree, entry to partition clock pin    250
-partition tree, root gate included        250
-insertion delay (limit 600)               500
-flat skew (limit 100)                     under 100
-========================================  ===========
+The budget is for the slow corner, flat through the hierarchy, from the
+cluster's ``mesh_clk`` pin to the clock pin of a register.
 
-The partition budget includes its root gate, which the requirements name as a
-risk to the insertion-delay cap, and 100 ps is left as margin. Clock wires use
-M5 and M6 with a non-default rule. ``ring_clk`` has its own small tree to the
-ring-side flops of the ring node. These figures are estimates until the clock
-trees are built, and the flat insertion-delay and skew script checks them
-across the hierarchy.
+================================================================  ===
+Segment                                                           ps
+================================================================  ===
+entry buffer and trunk to the split point in the central channel  100
+trunk branches to the five partition clock pins and top groups    100
+partition clock pin to root gate output (gate beside the pin)     50
+root gate to leaf gates (distribution tree, at most four stages)  130
+leaf gate and its net (no buffer below a leaf gate)               50
+sum of the segments                                               430
+routing and extraction margin                                     70
+insertion delay, target (limit 600)                               500
+================================================================  ===
+
+A BUFx12 stage on M5 with about 80 um of wire costs about 30 ps at the slow
+corner, and an ICG about 45 ps with a local load. The quad's farthest leaf lies
+about 240 um (Manhattan) from its clock pin at the center of its channel edge,
+which four stages cover.
+
+=========================================================  ==
+Skew contribution                                          ps
+=========================================================  ==
+within a partition (same depth, leaf gates sized to load)  40
+between trunk branches                                     25
+variation on the paths that two registers do not share     30
+flat skew (limit 100)                                      95
+=========================================================  ==
+
+The top's trunk takes each partition's measured insertion delay as the
+latency of its clock pin, and the top's own registers are balanced to the
+partitions' registers, so a path across a partition boundary launches and
+captures within the skew budget. At the fast corner every delay scales by
+about one half, and hold across the boundary then needs only the skew and the
+register's own hold time, not a delay chain at the port.
+
+Gating levels
+~~~~~~~~~~~~~
+
+========================================  ======================================
+Registers                                 Clock path
+========================================  ======================================
+partition registers with an enable        root gate, one leaf gate
+partition registers without an enable     root gate, one balancing buffer pair
+pass-through and link input registers     own valid gate on the ungated net
+reset synchronisers, wake, ring crossing  ungated net, one balancing buffer pair
+SRAM clock pins                           root gate, the SRAM's own gate
+top registers                             trunk branch, one leaf gate
+========================================  ======================================
+
+A gate never sits behind another leaf gate. Where an RTL wrapper gate covers
+registers that also have enables of their own, those enables become part of
+one leaf gate's enable instead of a second gate. The pass-through and link
+input registers cannot sit behind the root gate, because their valid inputs
+would then have to open it in the cycle they arrive, and the root gate beside
+the clock pin is clocked about 200 ps ahead of the registers. Their branch is
+one gate shallower, and a buffer pair at the ungated net matches the root
+gate's delay. That pair and the one at the root's own registers are the only
+balancing delays.
+
+Placement of the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's clock pin is at the center of its channel edge, where the
+trunk branch arrives, and the root gate is placed beside it. A leaf gate that
+clocks more than 24 registers, or registers spread over more than 20 um, is
+split into copies with the same enable, each placed at the center of its group
+of registers. A leaf gate then drives its registers directly, and the
+distribution tree above the leaf gates is built by the tree builder from the
+root gate's output.
+
+The distribution tree's nets are estimated on M5 and routed on M5 and M6 with a
+non-default rule of double width and spacing. The leaf nets are short and route
+as signals on M2 and M3, so their estimate uses the signal layers' resistance.
+The top's trunk is placed by script along the central channel, with its buffers
+on the channel's rows and its nets on M6 and M7. ``ring_clk`` has its own small
+tree to the ring-side flops of the ring node.
+
+The figures are judged at the tree stage of each partition, and then on the
+top over the partitions' tree views, before any routing: flat insertion and
+skew, port skew, hold at the quads' inputs and idle power.
 
 Clock gating
 ------------
 
-Every register group with an enable is behind an RTL clock-gate wrapper: the
-summaries per group of lines, the row buffers, the FIFOs, the pipelines and the
-SRAM clock pins. Yosys ``clockgate`` gates the remaining enabled flops, so that
-at least 90% of flops are gated. Yosys is given the synchronous reset as part
-of each enable, so the gate opens for a reset as well.
+Every register group with an enable is behind a clock gate: an RTL wrapper for
+the summaries per group of lines, the row buffers, the FIFOs, the pipelines and
+the SRAM clock pins, and Yosys ``clockgate`` for the remaining enabled flops,
+so that at least 90% of flops are gated. Yosys is given the synchronous reset
+as part of each enable, so the gate opens for a reset as well.
+
+A wrapper covers only registers that have no enable of their own. Where a
+group's registers do have one, as in the quad's clean sequencer or the
+engine's merge buffers, the group's enable is ANDed into each register's
+enable and the registers are written on the parent clock. Yosys then makes
+one gate per distinct enable on that clock, instead of a second gate
+behind the wrapper. ``make check-clock-depth`` traces every register's
+clock through the synthesised netlists of all three levels and fails when a
+register sits behind two gates other than its root or region gate.
 
 The partition root gate closes when nothing is queued or switching. A few
-hundred flops stay on the ungated trunk: the link and event input registers,
-the reset synchronisers and pipeline, the wake logic and the mesh half of the
-ring crossing. Every gate enable includes the synchronised reset, so a reset
-reaches every flop. In the idle run (``+test=idle``, residency steady, no
-events) only the trunk and leakage remain, and standard-cell idle power must
-be at most 15% of the workload's. The idle ratio and the gated-flop share are
-measured from bench activity for both revisions.
+hundred flops stay on the ungated net: the link, event, line and response
+input registers behind their own valid gates, the reset synchronisers and
+pipeline, the wake logic and the mesh half of the ring crossing. Every gate
+enable includes the synchronised reset, so a reset reaches every flop. In the
+idle run (``+test=idle``, residency steady, no events) only the trunk, the
+ungated nets and leakage remain, and standard-cell idle power must be at most
+15% of the workload's. The idle ratio and the gated-flop share are measured
+from bench activity for both revisions.
 
 Power
 -----
@@ -1031,6 +1249,8 @@ event port                                  500 ps    520 ps
 AXI and doorbell                            445 ps    575 ps
 ring                                        4 ns      5.9 ns
 partition boundary, register to register              a cycle less register overheads
+quad chain inputs (event, line, response)   781 ps    300 ps
+quad chain outputs                          481 ps    600 ps
 ==========================================  ========  ==================================
 
 The CPU link budget leaves about 470 ps inside the cluster, so the quads' link
@@ -1038,6 +1258,16 @@ registers sit just behind their north edges. Every partition port is
 registered inside the partition, so each boundary crossing gets a whole cycle
 less the register overheads. Port budgets count from the mean clock arrival at
 the registers.
+
+The quad's chain registers are the exception. The register that takes an
+event, a line or a response also drives the chain's output on the far edge
+and the four cores, so it stands near the middle of the quad and cannot be
+just behind either edge. Its output gets 600 ps inside, and the next
+partition's input register, just behind its own edge, keeps 300 ps, which
+with 130 ps for the channel sums to the cycle. With 300 ps on both sides the
+placed quad of 5921fad missed by 326 ps with ideal clocks, on a line output
+whose buffers turned north and south to the cores before reaching the east
+edge.
 
 These budgets rest on the typical-only SRAM view and on estimated clock
 figures. They are estimates until placed timing exists.

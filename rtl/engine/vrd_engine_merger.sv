@@ -55,7 +55,15 @@ module vrd_engine_merger
   input  logic release_new,
   output logic new_busy,
   output logic [(1<<BEAT_W)-1:0] new_writing,
+  output logic [(1<<BEAT_W)-1:0][2:0] new_writing_tracker,
   input  logic [(1<<BEAT_W)-1:0] new_read,
+
+  // Copy of every write's beat in the staging SRAM, a row per tracker
+  output logic copy_request,
+  input  logic copy_ready,
+  output logic copy_write,
+  output logic [5:0] copy_row,
+  output logic [255:0] copy_data,
 
   // AXI read, IDs 8 to 15
   output logic read_valid,
@@ -328,7 +336,7 @@ module vrd_engine_merger
   for (genvar i = 0; i < 2; i++) begin : g_buffer
     logic fill;
     logic merge;
-    logic buffer_clk;
+    logic buffer_enable;
     logic [255:0] stored_data;
     logic [255:0] merged;
     logic [ENTRY_W-1:0] stored_entry;
@@ -350,22 +358,19 @@ module vrd_engine_merger
       .beat_out(merged)
     );
 
-    vrd_clock_gate u_gate (
-      .clk(clk),
-      .enable(fill || merge || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(buffer_clk)
-    );
+    assign buffer_enable = fill || merge || !rst_n;
 
-    always_ff @(posedge buffer_clk) begin
-      if (fill) begin
-        stored_data <= r_data;
-        stored_entry <= r_entry;
-        stored_op_valid <= op_valid[r_entry];
-        stored_op_set <= op_set[r_entry];
-        stored_op_position <= op_position[r_entry];
-      end else begin
-        stored_data <= merged;
+    always_ff @(posedge clk) begin
+      if (buffer_enable) begin
+        if (fill) begin
+          stored_data <= r_data;
+          stored_entry <= r_entry;
+          stored_op_valid <= op_valid[r_entry];
+          stored_op_set <= op_set[r_entry];
+          stored_op_position <= op_position[r_entry];
+        end else begin
+          stored_data <= merged;
+        end
       end
     end
 
@@ -417,13 +422,19 @@ module vrd_engine_merger
   logic write_for_load;
 
   assign write_for_load = new_active && vpe[write_entry] == new_vpe && !new_read[beat[write_entry]];
-  assign write_valid = buffer_count != 2'd0 && any_tracker_free && !(merge_pending && merge_slot == buffer_head)
-                       && !write_for_load;
+  // A write goes out only in a cycle in which the staging SRAM takes its
+  // copy, so the load of a vPE never waits for a write's response
+  assign copy_request = buffer_count != 2'd0 && any_tracker_free && !(merge_pending && merge_slot == buffer_head)
+                        && !write_for_load;
+  assign write_valid = copy_request && copy_ready;
   assign write_id = {1'b1, tracker_free};
   assign write_address = {base[write_entry], 4'h8, 3'(beat[write_entry]), 5'd0};
   assign buffer_pop = write_valid && write_ready;
 
   assign write_data = buffer_data[buffer_head];
+  assign copy_write = buffer_pop;
+  assign copy_row = {3'b111, tracker_free};
+  assign copy_data = buffer_data[buffer_head];
 
   // Trackers
   for (genvar t = 0; t < ENTRIES; t++) begin : g_tracker
@@ -483,7 +494,7 @@ module vrd_engine_merger
     logic add;
     logic absorb_here;
     logic key_clk;
-    logic op_clk;
+    logic op_enable;
     logic [OPS-1:0] absorbed_left;
     logic [7:0] stored_vpe;
     logic [BEAT_W-1:0] stored_beat;
@@ -521,30 +532,27 @@ module vrd_engine_merger
     assign op_position[e] = stored_position;
     assign state[e] = stored_state;
 
-    vrd_clock_gate u_op_gate (
-      .clk(clk),
-      .enable(allocate || add || absorb_here || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(op_clk)
-    );
+    assign op_enable = allocate || add || absorb_here || !rst_n;
 
-    always_ff @(posedge op_clk) begin
-      if (!rst_n) begin
-        stored_valid <= '0;
-      end else if (allocate) begin
-        stored_valid <= OPS'(1);
-        stored_set <= OPS'(insert_set);
-        stored_position <= {OPS{insert_position}};
-      end else if (add) begin
-        for (int k = 0; k < OPS; k++) begin
-          if (insert_op_select[k]) begin
-            stored_valid[k] <= 1'b1;
-            stored_set[k] <= insert_set;
-            stored_position[k] <= insert_position;
+    always_ff @(posedge clk) begin
+      if (op_enable) begin
+        if (!rst_n) begin
+          stored_valid <= '0;
+        end else if (allocate) begin
+          stored_valid <= OPS'(1);
+          stored_set <= OPS'(insert_set);
+          stored_position <= {OPS{insert_position}};
+        end else if (add) begin
+          for (int k = 0; k < OPS; k++) begin
+            if (insert_op_select[k]) begin
+              stored_valid[k] <= 1'b1;
+              stored_set[k] <= insert_set;
+              stored_position[k] <= insert_position;
+            end
           end
+        end else begin
+          stored_valid <= absorbed_left;
         end
-      end else begin
-        stored_valid <= absorbed_left;
       end
     end
 
@@ -591,20 +599,27 @@ module vrd_engine_merger
   // issued before the switch started can be in flight when the load reaches
   // their beat.
   logic [(1<<BEAT_W)-1:0] writing;
+  logic [(1<<BEAT_W)-1:0][2:0] writing_tracker;
 
   always_comb begin
     writing = '0;
+    writing_tracker = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (tracker_valid[e] && !tracker_answered[e] && tracker_vpe[e] == new_vpe)
+      if (tracker_valid[e] && !tracker_answered[e] && tracker_vpe[e] == new_vpe) begin
         writing[tracker_beat[e]] = 1'b1;
+        writing_tracker[tracker_beat[e]] = 3'(e);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       new_writing <= '0;
-    else
+      new_writing_tracker <= '0;
+    end else begin
       new_writing <= writing;
+      new_writing_tracker <= writing_tracker;
+    end
   end
 
   // The load ends only when no entry of its vPE is reading or writing and
