@@ -414,3 +414,160 @@ finding.
        all three levels.
      - ``make check-power CHECK_STAGE=4_cts``
      - open until the top's tree
+
+SGI plan review
+---------------
+
+The final revision's plan for virtual SGIs ("Final revision" in
+"Redistributor cluster specification" and "Virtual SGIs" in the interface
+document) was reviewed against the requirements alone with the same method.
+Scan cycles count from the start of a scan, so the threshold is registered in
+cycle 3. ``L`` and ``Lw`` are the read and write latencies. Every finding was
+accepted except the part of V8 noted in its row. The status column gives what
+has run on the final revision's RTL and models. No bench or reference model
+of the final revision exists yet, so "planned" names a directed case that the
+final revision's bench must hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - Mask 31, no APR bit set, vLPI V at priority 10 held and no offer
+       standing. A vLPI event starts a scan, SGI 2 (priority 6) is set in
+       cycle 2 and cleared in cycle 3. The threshold registered in cycle 3
+       is 6, so V fails and no SGI is eligible at the pick. Nothing is
+       offered and nothing decides again, so V waits for an unrelated event.
+       A configure that disables SGI 2 does the same.
+     - serious
+     - The SGI best no longer enters a threshold registered in cycle 3. Every
+       decision takes it from its register in its own cycle, and every
+       change of the SGI best leaves a decision owed from the held candidate,
+       which waits until no scan of the core is in flight and so also follows
+       any scan that was under way at the change.
+     - ``model/pipeline.m`` invariant "settled offer is the best eligible
+       vLPI or SGI" (a quiet core whose best eligible candidate passes has
+       it offered); planned bench case of V1
+     - pipeline.m takes the SGI best at the pick and passes; not run on the
+       RTL
+   * - V2
+     - An SGI set reaches an idle core (no vLPI pending, no scan owed). The
+       plan names no step that makes it an offer and gives no latency. A
+       configure and a change of group enables are the same.
+     - moderate
+     - The interface gives the offer latency of every SGI event and of a
+       group-enable change with SGIs ("Offer timing" under "Virtual SGIs").
+     - planned bench check of each row of that table
+     - not run
+   * - V3
+     - Configure (operation 2) has no field map, so a testbench cannot build
+       one, and it is not said whether it touches pending or active.
+     - moderate
+     - The interface gives every bit of an event of kind 3 in a table
+       ("SGI events").
+     - planned bench, built from that table
+     - written
+   * - V4
+     - vPE A is not resident. SGI 7 is set while disabled and then a
+       configure enables it. Only a set asks for the doorbell, so A holds a
+       pending, enabled SGI and its home core is never told.
+     - moderate
+     - A merge of the SGI beat asks for the doorbell whenever it makes an SGI
+       pending and enabled that was not both before, whichever operation did
+       it.
+     - planned bench case; ``model/switch.m`` has no enable bit and does not
+       cover it
+     - RTL written, not run
+   * - V5
+     - Requirement 4 says that a switch moves 80 beats. At the planned 64
+       lines the final revision moves 73 reads and 9 writes, 82 beats, and
+       the plan does not list it as a change.
+     - moderate
+     - Listed as a change against the requirements that the final drop must
+       have accepted ("Changes against the requirements" under "Final
+       revision"). At the built 32 lines a switch moves 42 beats.
+     - the specification
+     - open until accepted
+   * - V6
+     - The plan's terms grow by 1 cycle on the load side and by 4 on the
+       write side at 64 lines, but it claims about 6 at 32 lines. If 6 also
+       held at 64 lines the zero-latency switch would take 151 cycles
+       against 150.
+     - moderate
+     - Each term derived at the built 32 lines from the base's measured
+       switches, with one bound for verification (116 cycles beyond the
+       read latency), and the 64-line margin derived again from the same
+       measurements ("Save and restore").
+     - ``switch_cycles`` of the final revision's bench against 116
+     - not run; the base measures 110 at most
+   * - V7
+     - A 10% quad growth is 2,200 cells. The plan's structure needs at least
+       2,340 before decoders, the pick, save multiplexers and clock gates, a
+       fuller count is about 3,500 (+16%, about 58% utilization), and the
+       engine's 16 merge slots per entry are not counted.
+     - moderate
+     - The final revision is synthesised at every level and the measured
+       cells replace the estimate ("Size" under "Final revision"). If the
+       quad passes 56%, the four cores share one 16-way minimum in turn,
+       which saves about 760 cells and costs 6 cycles from acknowledge to
+       offer.
+     - synthesis of both revisions (``make build/vrd_quad/1_synth.v``,
+       ``REVISION=final``)
+     - see "Size"; placement not run
+   * - V8
+     - No outcome is given for operations that meet on one SGI in one cycle.
+       An acknowledge and a set of SGI 4 together must leave it pending and
+       active. SGI 4 offered at priority 4, configured to 20 and then
+       acknowledged sets APR bit 2 or bit 10, which decides whether a vLPI at
+       priority 12 preempts.
+     - moderate
+     - The interface gives the outcome of each pair of set, clear,
+       configure, acknowledge, end of interrupt, save and load on one SGI.
+       The acknowledge sets the APR bit of the SGI's priority when it is
+       applied (bit 10 in the case), not of the offered one. That part is
+       rejected: a vLPI acknowledge already works so, and the offered
+       priority of an acknowledge that crossed later offers would need 80
+       flops a core to keep.
+     - planned bench cases, one per row
+     - not run
+   * - V9
+     - A mesh reset at cycle 100 of a switch to B with ``L`` = 120. B's SGI
+       beat returns near cycle 205, after a switch to C has read under the
+       same ID at cycle 121, so C's flops take B's beats. A late ``BRESP`` on
+       ID 0 is taken for the next write.
+     - moderate
+     - The interconnect port is reset with ``mesh_rst_n``, an integration
+       requirement, and no response of a transaction issued before a mesh
+       reset reaches the cluster after it. "May or may not land" is gone.
+       The memory's copy of a beat whose write was in flight is undefined,
+       and software restores it.
+     - ``+test=reset_mesh``; planned final-revision case of a switch right
+       after a mesh reset with read responses still due
+     - base reset_mesh passes; the planned case not run
+   * - V10
+     - With ``L`` = ``Lw`` = 100 the merge-in-flight exception gives 260
+       cycles against 250. Requirement 4 has no exception, and every SGI to
+       a vPE that is not resident starts such a merge.
+     - minor
+     - The base revision no longer has the exception (6687397): every
+       merger write leaves a copy of its beat in the staging SRAM and the
+       load takes the beat from there. SGI merges use the same copy.
+     - ``model/switch.m`` rule "engine takes merger copy";
+       ``switch_latency +latency=100`` on the final revision
+     - see the model's row in "Protocol models"; bench not run
+   * - V11
+     - Software may write the SGI beat of a vPE that is not resident. A
+       merge that read the beat earlier and writes later loses the write,
+       and a switch back from the beat store skips it.
+     - minor
+     - Software writes a vPE's SGI beat only after a mesh reset or before
+       the vPE's first residency, and before any SGI event for the vPE.
+       After that it uses configure events.
+     - the interface ("SGI save beat")
+     - written

@@ -370,8 +370,11 @@ held. A merge of a non-resident event reads the pending beat, changes one bit
 and writes the whole beat back. A read of a beat is not issued while a write to
 the same beat is outstanding, that is from its write-address transfer until
 its write response, and a write of a beat is not issued while a write of the
-same beat with another ID is outstanding. A mesh reset abandons every transaction, and the
-interconnect port must be reset with ``mesh_rst_n``.
+same beat with another ID is outstanding. A mesh reset abandons every
+transaction, and the interconnect port must be reset with ``mesh_rst_n``, so
+no response of a transaction issued before the reset reaches the cluster
+after it. Whether a write that was in flight at the reset reached memory is
+not defined.
 
 Doorbells
 ---------
@@ -760,7 +763,8 @@ the SGI's number as its INTID (0 to 15), its priority and its group.
      - Effect
    * - acknowledge INTID n < 16
      - clears SGI n's pending bit, sets its active bit and sets APR bit
-       priority / 2, even when it was no longer pending
+       priority / 2 of SGI n's priority when the acknowledge is applied, even
+       when it was no longer pending
    * - end of interrupt INTID n < 16
      - clears SGI n's active bit and the lowest set APR bit (either may
        already be clear)
@@ -771,10 +775,37 @@ the SGI's number as its INTID (0 to 15), its priority and its group.
 SGI events
 ~~~~~~~~~~
 
-An event of kind 3 is taken when INTID < 16 and its operation
-(``evt_data[35:34]``) is 0 to 2. Any other event of kind 3 is dropped and
-counted in ``RANGE_DROPS``. For a set or clear pending the configuration byte
-is ignored.
+An event of kind 3 is taken when INTID < 16 and its operation is 0 to 2.
+Any other event of kind 3 is dropped and counted in ``RANGE_DROPS``.
+
+.. list-table:: ``evt_data`` of an SGI event
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:3
+     - priority[4:0], written by a configure
+   * - 2
+     - reserved, zero (the pending bit is never written by a configure)
+   * - 1
+     - group, written by a configure
+   * - 0
+     - enable, written by a configure
+   * - 11:8
+     - SGI number n
+   * - 23:12
+     - zero, else the event is dropped (INTID 16 or more)
+   * - 31:24
+     - vPE
+   * - 33:32
+     - 3 (SGI)
+   * - 35:34
+     - operation: 0 set pending, 1 clear pending, 2 configure, 3 dropped
+   * - 63:36
+     - reserved, zero
+
+A set or clear pending ignores bits 7:0. A configure writes priority, group
+and enable and keeps the pending and active bits.
 
 .. list-table::
    :header-rows: 1
@@ -784,8 +815,7 @@ is ignored.
      - vPE not resident
    * - 0 set pending
      - sets SGI n pending; an active SGI becomes pending and active
-     - sets the pending bit in the SGI beat; requests the vPE's doorbell if
-       enabled
+     - sets the pending bit in the SGI beat
    * - 1 clear pending
      - clears SGI n's pending bit; the active bit is kept
      - clears the pending bit in the SGI beat
@@ -793,6 +823,13 @@ is ignored.
      - writes priority, group and enable of SGI n; pending and active are
        kept
      - writes them in the SGI beat; pending and active are kept
+
+For a vPE that is not resident, the merge that writes the SGI beat requests
+the vPE's doorbell (when it is enabled and not yet sent) whenever it makes
+an SGI pending and enabled that was not both before, whether a set or a
+configure did it. The same holds for operations applied to the outgoing
+vPE's save beat before it is written. A set of a disabled SGI requests no
+doorbell.
 
 SGI events and vLPI events for one vPE take effect in the order in which
 they were accepted, wherever they are held on the way, as stated under
@@ -816,8 +853,12 @@ SGI save beat
 
 A save writes the whole beat (all 32 strobes) under AXI ID 0, and a merge
 reads it and writes the whole beat back under its merger ID, with the read
-and write rules of a pending beat. Software must write a vPE's SGI beat
-only while the vPE is not resident and not in a switch.
+and write rules of a pending beat. Software may write a vPE's SGI beat only
+after a mesh reset or before the vPE's first residency, and in either case
+before it sends the first SGI event for the vPE. After that it changes SGI
+configuration only with configure events, because a merge in flight would
+write over its write and a switch back to the vPE restores from the engine's
+copy.
 
 Messages
 ~~~~~~~~
@@ -866,12 +907,26 @@ Offer timing
 
    * - Request
      - Cycles
-   * - acknowledge of an SGI, or end of interrupt naming an SGI
+   * - acknowledge of an SGI
+     - 4 when no scan of the core is owed or in flight, else at most 9
+   * - end of interrupt naming an SGI
      - 3 when no scan of the core is owed or in flight, else at most 9
-   * - end of interrupt naming a vLPI
+   * - end of interrupt naming a vLPI, mask request that keeps the group
+       enables
      - 2, as in the base revision
-   * - acknowledge of a vLPI, mask request
-     - as in the base revision ("Offer rules")
+   * - acknowledge of a vLPI, mask request that changes the group enables
+     - as in the base revision ("Offer rules"); the pick ranks the SGI best
+       with the vLPIs
+   * - SGI event (set, clear or configure) for a resident vPE, with the
+       core's event queue empty and no request in the link
+     - 6 from the event's transfer at the event port for cores 0 to 3 and 8
+       to 11, 7 for cores 4 to 7 and 12 to 15, when no scan of the core is
+       owed or in flight; else at most 9 after the event leaves the queue
+
+An SGI event that changes nothing eligible (a set of a disabled SGI, say)
+leads to no offer message. Whatever the case, once nothing has changed a
+core's state for 32 cycles its standing offer is its best eligible vLPI or
+SGI, as stated under "Offer rules".
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -883,9 +938,9 @@ Where requests meet
    * - Case
      - Outcome
    * - set pending and acknowledge of one SGI
-     - no order between them, as for a vLPI; a set that takes effect after
-       the acknowledge leaves the SGI pending and active, and it is offered
-       after its end of interrupt
+     - no order between them at the pins, as for a vLPI; a set that takes
+       effect after the acknowledge leaves the SGI pending and active, and it
+       is offered after its end of interrupt
    * - configure of an active SGI to a better priority
      - the SGI is not offered while active, whatever its priority
    * - SGI and vLPI of equal priority, both eligible
@@ -904,16 +959,55 @@ Where requests meet
        write response, and a switch back to the same vPE restores from the
        engine's copy, not from memory
    * - merge write of the incoming vPE's SGI beat issued before the switch
-     - the load reads the beat after that write's response; the switch may
-       then take up to ``L`` + ``Lw`` + 60 cycles, as for a pending beat
+     - the load takes the beat from the copy that the write left in the
+       staging SRAM, as for a pending beat, and the switch keeps the bound
+       of 150 cycles plus the read latency
    * - merge of the incoming vPE's SGI beat not yet written when the load
        reads it
      - the load applies the merge's operations, and the merge's write waits
        until the load's read is issued
    * - mesh reset during a switch
-     - every core's SGIs are cleared and the switch is abandoned; the
-       outgoing vPE's SGI beat holds an earlier save, or this one if its
-       write reached memory before the port was reset, and software restores
-       it with the pending bits
+     - every core's SGIs are cleared and the switch is abandoned; no read
+       data or write response of the abandoned switch reaches the cluster
+       after the reset (see "Memory"), so the next switch cannot take them;
+       the outgoing vPE's SGI beat in memory is not defined, and software
+       restores it with the pending bits
    * - ring reset alone
      - no effect on SGIs
+
+At a core, at most one SGI event and at most one request act on the SGIs in
+a cycle, and an SGI event never acts in the cycle in which a request is
+applied. Where they would meet, the request acts first and the event in a
+later cycle. The save and the restore act only during the core's switch,
+when the core takes no request and no event from its queue. For each pair
+on one SGI n the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pair
+     - Outcome
+   * - two events
+     - one a cycle from the queue, in accepted order
+   * - acknowledge, then set pending
+     - pending and active; offered after its end of interrupt
+   * - acknowledge, then clear pending
+     - active, not pending; the APR bit of the acknowledge stays set
+   * - acknowledge, then configure
+     - the APR bit is that of the priority before the configure; active and
+       pending are kept, and the new priority counts from then on
+   * - end of interrupt, then set pending
+     - active cleared, then pending; eligible at once
+   * - end of interrupt, then clear or configure
+     - active cleared, then the event acts on an inactive SGI
+   * - acknowledge and end of interrupt
+     - one request a cycle from the link, in link order
+   * - save and any event or request
+     - cannot meet; events for the outgoing vPE after the residency
+       request are merged into its save beat, and requests wait at the pin
+   * - load and an event for the incoming vPE
+     - the load writes all 16 SGIs first; the engine sends the vPE's SGI
+       events as ``LINE_EVENT`` only after it
+   * - load and a request
+     - cannot meet; ``cpu_req_ready`` is low until the switch ends

@@ -250,14 +250,13 @@ A vLPI of priority ``p`` passes when ``p`` < mask and ``p`` / 2 < running
 priority. The second test is the same as ``p`` < 2 x running priority, so both
 fold into one threshold::
 
-   threshold = min(mask, 2 x running priority, SGI best)
+   threshold = min(mask, 2 x running priority)
    offered when pending, enabled, group enabled and p < threshold
 
-In the base revision the SGI best is 32, which never limits. In the final
-revision it is the priority of the best SGI that is pending, not active,
-enabled and in an enabled group. A vLPI must then be strictly better than that
-SGI, so an SGI wins a tie, and the SGI itself is offered when no vLPI passes
-(see "Candidate 64" under "Final revision").
+In the final revision a vLPI must also be strictly better than the best SGI
+that is pending, not active, enabled and in an enabled group, so an SGI wins
+a tie, and the SGI itself is offered when no vLPI passes (see "Candidate 64"
+under "Final revision").
 
 There is no active bit per vLPI. The active state lives only in the APR. A vLPI
 that is set pending again while its handler runs cannot be offered, because its
@@ -792,7 +791,8 @@ lines. The final revision adds one SGI save beat at offset 0x900.
 
 A switch therefore reads ``LINES`` + ``LINES`` / 8 = 72 beats and writes
 ``LINES`` / 8 = 8 beats, which is the 80 beats of the requirements. The
-final revision adds one beat each way. The cluster writes only pending bits
+final revision adds one beat each way ("Changes against the requirements"
+under "Final revision"). The cluster writes only pending bits
 and the SGI save beat, never a vLPI's configuration.
 
 Register-ring node
@@ -1236,8 +1236,8 @@ The SRAM's clock to data is 218 ps in its typical-only view, and 252 ps with a
 10% derate for that view and 5% OCV. We design the select logic to 730 ps and
 keep the remaining 39 ps as margin for local skew between the SRAM clock pin
 and the offer register. The threshold is formed in cycle 3, so the select compares
-against one value, and the final revision's SGI candidate adds a mux in cycle 3
-and no compare level in cycle 4.
+against one value. The final revision adds nothing to the select. Its SGI
+term is a 6-bit minimum ahead of the decision's compare in the pick stage.
 
 Port and boundary budgets follow the same sum.
 
@@ -1288,13 +1288,16 @@ Revision parameter
 ~~~~~~~~~~~~~~~~~~
 
 ``vrd_cluster``, ``vrd_quad`` and ``vrd_engine`` take a parameter
-``REVISION`` with the values ``"base"`` (the default) and ``"final"``. The top
-passes its own value to the four quads and the engine, so a netlist never
-mixes revisions. Every piece of SGI logic sits in a generate block on
-``REVISION == "final"``, and the base revision must elaborate to exactly the
-logic of the frozen RTL (c4016db), which is what keeps the base's bench,
-mutant and coverage results. An equivalence run of the base revision of the
-new source against the frozen RTL will check it once that RTL exists.
+``REVISION`` with the values ``"base"`` and ``"final"``. Its default is
+``vrd_pkg::REVISION``, which is ``"final"`` when the define
+``VRD_REVISION_FINAL`` is set and ``"base"`` otherwise, so a build chooses
+the revision in that one place (``make REVISION=final`` passes the define to
+synthesis and to the bench). The top passes its own value to the four quads
+and the engine, so a netlist never mixes revisions. Every piece of SGI logic
+sits in a generate block on ``REVISION == "final"``, and the base revision
+must elaborate to exactly the logic of the base RTL, which is what keeps the
+base's bench, mutant and coverage results. How that was checked is given
+under "Size" below.
 
 .. list-table::
    :header-rows: 1
@@ -1309,9 +1312,9 @@ new source against the frozen RTL will check it once that RTL exists.
        vLPI event with index 64
    * - quad core
      - no SGI state
-     - 16 SGIs in flops, the SGI best, the SGI term of the threshold and the
-       pick, acknowledges and ends of interrupt of SGIs, the SGI save at the
-       clean and the SGI restore from the line bus
+     - 16 SGIs in flops, the SGI best and its term in every offer decision,
+       acknowledges and ends of interrupt of SGIs, the SGI save at the clean
+       and the SGI restore from the line bus
    * - engine
      - no SGI beat
      - the SGI beat in the beat store, the switch and the merger, one more
@@ -1334,87 +1337,98 @@ raises the priority of a pending-and-active SGI would let it preempt its own
 handler. With the bit, an active SGI is never offered, whatever its priority.
 
 An acknowledge of SGI n clears its pending bit, sets its active bit and sets
-the APR bit of its group priority, like a vLPI. An end of interrupt that
-names SGI n clears its active bit, and it clears the lowest set APR bit as
-every end of interrupt does. An SGI that is set pending again while active is
-pending-and-active and becomes eligible at its end of interrupt.
+the APR bit of its group priority as it stands when the acknowledge is
+applied, like a vLPI. An end of interrupt that names SGI n clears its active
+bit, and it clears the lowest set APR bit as every end of interrupt does. An
+SGI that is set pending again while active is pending-and-active and becomes
+eligible at its end of interrupt.
 
 Next to the flops each core keeps the SGI best, a register with the number
 and priority of the best SGI that is pending, not active, enabled and in an
 enabled group, by priority and then by number. It is written at the end of
 every cycle in which an SGI or the group enables change, from their new
-values, so it is never a cycle behind the flops. The 16-way minimum takes
-four levels of 9-bit compares after the update of one SGI, and is not on the
-loop through the line summaries.
+values. The 16-way minimum takes four levels of compares after the update of
+one SGI, and is not on the loop through the line summaries.
 
 Candidate 64
 ~~~~~~~~~~~~
 
 The SGIs are the scan's 65th candidate, with index 64 after the 64 line
 indices, but they do not enter the tree. The tree, the row read and the
-select work as in the base revision, and the SGI best comes in twice. It is
-the third term of the threshold::
+select work as in the base revision. The SGI best comes in where an offer is
+decided: in the pick, in the take of an event and in the decision of a
+request. A vLPI candidate is offered when its priority is below both the
+threshold and the SGI best's priority, and otherwise the SGI best is offered
+when its priority is below the threshold. Every decision reads the SGI best
+from its register in its own cycle, as it already reads the mirror, so a
+scan never offers from an older view of the SGIs.
 
-   threshold = min(mask, 2 x running priority, SGI best)
-
-so the select keeps its single compare, and in the pick stage it is offered
-when the row's best does not pass the threshold but the SGI best passes the
-mask and the running priority. A tree that finds no line offers the SGI best
-in the same way. The pick reads the SGI best and the threshold as they stand
-in its own cycle, as it already does for the mirror, so an SGI event or an
-SGI acknowledge during a scan is never undone by the scan's older view.
-
-In a cycle in which an SGI changes, no decision offers an SGI, because the
-SGI best that it reads is still the one from before the change. A pick, an
-event write or an end of interrupt that would have offered the SGI leaves the
-offer register as it is (the pick still writes the held candidate), a
-standing offer of an SGI that the change makes ineligible is withdrawn, and
-the next cycle decides again. Without this rule an SGI set and then cleared
-in the next cycle is offered after its clear (a counterexample of the
-pipeline model).
+The register is written at the end of the cycle in which the SGIs change, so
+a decision in that cycle still sees the old value. Two rules cover that
+cycle. No decision in it offers an SGI, and one that would have done so
+leaves the offer register as it is. Every change of the SGIs or the group
+enables also leaves a decision owed from the held candidate. It is taken in
+the first cycle in which no scan of the core is in flight or owed, so it
+follows the pick of a scan that was under way at the change, and it replaces
+or withdraws a standing SGI offer that the change made ineligible. Until
+then an acknowledge of that offer is applied like one of a vLPI that is no
+longer pending. Without the first rule, an
+SGI set and then cleared in the next cycle is offered after its clear (a
+counterexample of the pipeline model). The second rule covers the case that
+the review found (V1). Take mask 31, no APR bit set, vLPI 8300 held at
+priority 10 and no offer standing. A scan starts, and SGI 2 at priority 6 is
+set in its tree cycle and cleared in its read cycle. A pick that compared
+8300 with an SGI term taken in the read cycle would offer nothing, and
+nothing would decide again until an unrelated event.
 
 Take vPE 5 on core 2 with mask 31, nothing active, vLPI 8300 pending at
 priority 6 and SGI 3 pending at priority 6, both in group 1. The SGI best is
-6 and the threshold min(31, 32, 6) = 6. 8300 does not pass (6 is not below
-6), so the pick offers SGI 3. Its acknowledge sets APR bit 3, so the
-threshold becomes min(31, 6, 32) = 6 and 8300 waits. The end of interrupt
-naming SGI 3 clears its active bit and APR bit 3, and 8300 is offered from
-the held candidate, at the pin three cycles after the request.
+6, so 8300 does not pass (6 is not below 6), and the pick offers SGI 3. Its
+acknowledge sets APR bit 3, so the threshold becomes min(31, 6) = 6 and
+8300 waits. The end of interrupt naming SGI 3 clears its active bit and APR
+bit 3, and 8300 is offered from the held candidate, at the pin three cycles
+after the request.
 
 Where an SGI and a vLPI have the same priority, the SGI is offered first.
 The reference documents rank pending interrupts by priority alone and say
 nothing about equal priorities, so the order among them is ours to choose.
 We keep the order that the cluster already uses for vLPIs, priority first
 and then the lower INTID, across all candidates, and every SGI has a lower
-INTID than every vLPI. The rule also costs no logic, because a strict
-compare against the threshold is what the select already does, while
-letting a vLPI win the tie would need a second threshold for the SGI side.
+INTID than every vLPI. The rule also costs the least logic, because the
+vLPI side then needs only a strict compare with the SGI best, as with the
+threshold.
 
 The held candidate stays the core's best vLPI whatever the offer is, so the
 fast decisions take the better of the held candidate and the SGI best. An
 end of interrupt that names a vLPI, and a mask request that keeps the group
 enables, are decided in cycle 1 as before and are at the pin in cycle 2. An
-acknowledge of an SGI and an end of interrupt naming an SGI change the SGI
-best in cycle 1, so their decision is in cycle 2 and the offer at the pin in
-cycle 3. When a scan of the core is owed or in flight, that scan decides
-instead, and its offer is at the pin within the 9 cycles of an acknowledge
-of a vLPI. No SGI request needs the SRAM port, so an acknowledge that names
-an SGI other than the standing offer (one that crossed a newer offer) is
+end of interrupt naming an SGI changes the SGI best in cycle 1, so its
+decision is in cycle 2 and the offer at the pin in cycle 3. An acknowledge of
+an SGI sets its APR bit in cycle 1, and the thresholds follow in cycle 2 as
+after any acknowledge, so its decision is in cycle 3 and the offer at the pin
+in cycle 4. When a scan of the core is owed or in flight, its pick decides
+first, and the offer is at the pin within the 9 cycles of an acknowledge of
+a vLPI. No SGI request needs the SRAM port, so an acknowledge that names an
+SGI other than the standing offer (one that crossed a newer offer) is
 applied to the flops directly and takes no read-modify-write.
 
-An SGI event takes its core's queue and credits like a vLPI event, and leaves
+An SGI event takes its core's queue and credits like a vLPI event. It leaves
 the queue from its head, no earlier than the write cycle of the
-read-modify-write ahead of it and never in cycle 1 of a request, so a
-request's decision never meets an SGI event's change. It changes the flops
-at the end of that cycle and uses no SRAM port cycle. Events of one core therefore commit in the order
-they were accepted, whether they are for lines or SGIs, and queued vLPI
-events for one line no longer share their read-modify-write across an SGI
-event between them. The offer is then re-decided in the next cycle like
-after an end of interrupt.
+read-modify-write ahead of it and never in a cycle in which a request is
+applied, so a request's decision never meets an SGI event's change. It
+changes the flops at the end of that cycle and uses no SRAM port cycle. The
+decision that it leaves owed comes in the next cycle when no scan is owed or
+in flight, so the offer is at the pin two cycles after the take. With the
+core's queue empty that is 6 cycles after the event's transfer at the event
+port for a core of quad 0 or 2, and 7 for a core of quad 1 or 3. Events of
+one core therefore commit in the order they were accepted, whether they are
+for lines or SGIs, and queued vLPI events for one line do not share their
+read-modify-write across an SGI event between them.
 
-In timing, the threshold gains one 6-bit minimum in cycle 3, on registers,
-and the pick gains a 2-way choice. The select stage is unchanged. These
-figures are estimates until the final revision's quad is placed.
+In timing, the decision gains a 6-bit minimum of the threshold and the SGI
+best's priority ahead of its compare, and a 2-way choice between the vLPI
+and the SGI. The select stage is unchanged. These figures are estimates until
+the final revision's quad is placed.
 
 Event routing of SGIs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1452,46 +1466,71 @@ the pending beats, because the clean's SGI write may still be on its way.
 
 The SGI beat is handled as one more pending beat in every rule of the
 switch and the merger: the merger's hold of writes behind the load's read,
-the load's wait for merger writes issued before the switch started, the
-beat store for a switch back to the same vPE, and the release of merger
-entries when the load ends. The cases that these rules settle are listed
-under "Virtual SGIs" in the interface document.
+the copy in the staging SRAM of every merger write, which the load takes
+instead of reading a beat whose merger write is still in flight, the beat
+store for a switch back to the same vPE, and the release of merger entries
+when the load ends. An SGI merge therefore adds no exception to the switch
+bound, as a merge of a pending beat adds none since the copy. The cases that
+these rules settle are listed under "Virtual SGIs" in the interface
+document.
 
 A switch then moves ``LINES`` + ``LINES`` / 8 + 1 read beats and
-``LINES`` / 8 + 1 write beats, and the clean sends five more messages up
-the response chain. At 64 lines the phases of the switch table move as
-follows.
+``LINES`` / 8 + 1 write beats, 42 beats at the built 32 lines, and the clean
+sends four more messages up the response chain. Each term of the switch
+grows as follows, in cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 40 12 48
 
-   * - Phase
-     - Base, ends at about cycle
-     - Final, ends at about cycle
+   * - Term
+     - Growth
+     - Cause
    * - clean, up to ``RSP_CLEAN_END``
-     - 75
-     - 79
-   * - last write beat issued
-     - 80
-     - 84 (the SGI beat)
-   * - last write response
-     - 80 + ``Lw``
-     - 84 + ``Lw``
-   * - last line loaded
-     - max(145, ``L`` + 85)
-     - max(146, ``L`` + 86), the SGI word last
-   * - switch
-     - max(145, ``L`` + 85, 80 + ``Lw``)
-     - max(146, ``L`` + 86, 84 + ``Lw``)
+     - 4
+     - the four ``RSP_SGI_SAVE`` messages go ahead of it
+   * - last write beat issued, and its response
+     - 4
+     - the SGI beat is written after ``RSP_CLEAN_END``
+   * - last line loaded, long read latency
+     - 1
+     - the SGI beat is read after the last configuration group
+   * - last line loaded, zero read latency
+     - 2
+     - one more beat through the staging port and the SGI word on the line
+       bus
+   * - switch end (``LINE_DONE`` taken)
+     - at most 4
+     - the later of the write and load ends
 
-With ``L`` = ``Lw`` the margin to 150 + ``L`` is min(4 + ``L``, 64) cycles,
-so the zero-latency case keeps 4 cycles where the base kept 5. At the chosen
-32 lines the base measured at most 103 cycles of switch time less the read
-latency, and the final revision adds about 6. The exception of a merge write
-in flight applies to the SGI beat as to a pending beat and stays within
-``L`` + ``Lw`` + 60. These counts are estimates until
-``+test=switch_latency`` runs on the final revision.
+The base at 32 lines measures these switches, in cycles beyond the read
+latency with equal latencies (``make bench`` at ea02ed9):
+
+=============================================  ======
+Run                                            Cycles
+=============================================  ======
+``switch_latency +latency=0``                  107
+``switch_latency +latency=100``                89
+``redecide`` (largest of the 12 runs)          110
+``switch_context``                             69
+=============================================  ======
+
+Verification checks the final revision's ``switch_cycles`` against 116 at
+32 lines: the base's largest measured 110, plus the largest growth of 4 and
+2 cycles for the SGI word's place on the line bus. That keeps 34 cycles to
+the specification's 150.
+
+At the planned 64 lines the table under "Context switch" gives
+max(145, ``L`` + 85, 80 + ``Lw``) for the base, and the growth above makes it
+max(147, ``L`` + 86, 84 + ``Lw``) for the final revision. The measured
+switches show that those terms leave out a fixed part. At 32 lines the same
+method gives about 81 cycles at zero latency and ``L`` + 49 at long latency,
+while the base measures 107 and ``L`` + 79 to ``L`` + 89, so about 26 and
+30 to 40 cycles of fence, load end and ``LINE_DONE`` handling are missing
+from the table. With them, a zero-latency switch at 64 lines would take
+about 171 cycles in the base and 173 in the final revision, over the 150.
+These are estimates, since 64 lines is not built, and they show that
+``LINES`` cannot grow without a new switch design and a measured run.
 
 SGIs of a vPE that is not resident
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1502,25 +1541,49 @@ pending beat. Configure operations are merged too, because the save beat is
 the only copy of an SGI's configuration, while a vLPI's configuration is
 kept in memory by software. Operations on one SGI share one operation slot
 of the entry, which keeps the latest pending change and the latest
-configuration, so the latest event decides each field. A set-pending asks
-for the vPE's doorbell under the vLPI rule, and at a clean a pending,
-enabled SGI counts as a candidate for the doorbell, whatever its active bit.
+configuration, so the latest event decides each field.
 
-Software must give a vPE's SGI beat its configuration before the vPE first
-becomes resident, either by writing the beat while the vPE is not resident
-and no switch involves it, or with configure events. A write of the beat
-while the vPE is resident is lost at the next save.
+A merge asks for the vPE's doorbell, under the doorbell enable and sent bit
+of the vLPI rule, whenever its write makes an SGI pending and enabled that
+was not both before. A set of an enabled SGI does so, and so does a
+configure that enables a pending one (review case V4). Operations applied to
+the save beat before its write are checked the same way. At a clean a
+pending, enabled SGI counts as a candidate for the doorbell, whatever its
+active bit.
+
+Software writes a vPE's SGI beat only after a mesh reset or before the vPE
+first becomes resident, and in either case before it sends any SGI event
+for the vPE. A merge that read the beat earlier would write over a later
+software write, and a switch back to the vPE restores from the engine's
+copy, not from memory. After that, software changes an SGI's configuration
+only with configure events.
 
 Resets
 ~~~~~~
 
 A mesh reset clears every core's SGI flops and SGI best along with the
-summaries and offers. A save beat that was not yet written, or whose write
-was abandoned, is lost, so after a mesh reset the SGI beat of a vPE that was
-resident or switching holds the state of an earlier save, or of this one if
-its write reached memory before the interconnect port was reset. Software
-restores it with the vPE's pending bits. A reset of the ring domain alone
-leaves the SGIs as they are.
+summaries and offers, and abandons any switch. The AXI interconnect port is
+reset with ``mesh_rst_n`` (an integration requirement, see "Resets"), so no
+response of a transaction issued before the reset reaches the cluster after
+it, and a switch that starts right after the reset never takes an older
+switch's beats or write responses under the same ID. Whether a save write
+that was in flight reached memory is not defined, so software restores the
+SGI beat of every vPE that was resident or switching, as it restores their
+pending bits. A reset of the ring domain alone leaves the SGIs as they are.
+
+Changes against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two points of the final revision differ from the requirements' text, and the
+final drop must have them accepted:
+
+* Requirement 4 counts 80 beats for a switch, the base's figure at the
+  planned 64 lines. The final revision adds the SGI beat each way, so a
+  switch moves 82 beats at 64 lines (42 at the built 32).
+* Requirement 9 lists pending, enable, group and priority for each SGI. The
+  final revision adds an active bit per SGI ("SGIs of a core"), which costs
+  16 flops a core, bytes 16 and 17 of the save beat and bits 31:16 of
+  ``RSP_CLEAN_END``.
 
 Size
 ~~~~
