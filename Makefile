@@ -33,9 +33,15 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: all quad engine cluster synth check images placed-views grt-views cts-views power-sources model bench bench-cases bench-seeds clean ci FORCE
 all: quad engine cluster
 
+# Revision: base, or final with the virtual SGIs. The define that it sets is
+# read in one place, rtl/vrd_pkg.sv, and reaches synthesis and the bench.
+REVISION ?= base
+revision_define := $(if $(filter final,$(REVISION)),VRD_REVISION_FINAL)
+
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/vrd_$(1) \
-  PROJECT_DIR=$(CURDIR) NUM_CORES=$(FLOW_THREADS_$(1)) DONT_USE_CELLS='$(DONT_USE)'
+  PROJECT_DIR=$(CURDIR) NUM_CORES=$(FLOW_THREADS_$(1)) DONT_USE_CELLS='$(DONT_USE)' \
+  $(if $(revision_define),VERILOG_DEFINES=-D$(revision_define))
 stage = flow/stage.sh $@ '$(2)' $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(3) \
   RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
@@ -251,7 +257,7 @@ BENCH_FILES := $(BENCH_RTL)/vrd_pkg.sv $(sort $(wildcard $(BENCH_RTL)/lib/*.sv $
 BENCH_RUNS := workload idle reset_mesh reset_ring redecide switch_context switch_race \
   "switch_latency +latency=0" "switch_latency +latency=100" backpressure core_rate range
 bench_build = TMPDIR=/tmp verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_cluster_tb \
-  --Mdir $(BENCH_DIR) -o vrd_cluster_tb $(BENCH_FILES)
+  --Mdir $(BENCH_DIR) -o vrd_cluster_tb $(if $(revision_define),+define+$(revision_define)) $(BENCH_FILES)
 
 bench:
 	$(bench_build)

@@ -1,6 +1,13 @@
 // Shared sizes and message layouts of the redistributor cluster
 package vrd_pkg;
 
+  // Revision of the whole cluster; the define is the one place that selects it
+`ifdef VRD_REVISION_FINAL
+  localparam string REVISION = "final";
+`else
+  localparam string REVISION = "base";
+`endif
+
   // Sizing
   localparam int LINES = 32;
   localparam int LINE_W = $clog2(LINES);

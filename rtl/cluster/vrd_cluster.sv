@@ -4,7 +4,9 @@
 // requests to the east edge and serves the register ring.
 module vrd_cluster
   import vrd_pkg::*;
-(
+#(
+  parameter string REVISION = vrd_pkg::REVISION
+) (
   input  logic mesh_clk,
   input  logic ring_clk,
   input  logic mesh_rst_n,
@@ -238,7 +240,9 @@ module vrd_cluster
   );
 
   // Event router
-  vrd_cluster_router u_router (
+  vrd_cluster_router #(
+    .FINAL(REVISION == "final")
+  ) u_router (
     .mesh_clk(mesh_clk),
     .region_clk(region_clk),
     .rst_n(rst_n),
@@ -422,7 +426,9 @@ module vrd_cluster
     .mesh_wake(ring_wake)
   );
 
-  vrd_cluster_registers u_registers (
+  vrd_cluster_registers #(
+    .FINAL(REVISION == "final")
+  ) u_registers (
     .mesh_clk(mesh_clk),
     .region_clk(region_clk),
     .rst_n(rst_n),
@@ -451,7 +457,9 @@ module vrd_cluster
   );
 
   // Quads; Q0 and Q2 head the north and south chains
-  vrd_quad u_quad0 (
+  vrd_quad #(
+    .REVISION(REVISION)
+  ) u_quad0 (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[0]),
     .quad_id(2'd0),
@@ -498,7 +506,9 @@ module vrd_cluster
     .east_rsp_credits(pass_rsp_credits[0])
   );
 
-  vrd_quad u_quad1 (
+  vrd_quad #(
+    .REVISION(REVISION)
+  ) u_quad1 (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[1]),
     .quad_id(2'd1),
@@ -545,7 +555,9 @@ module vrd_cluster
     .east_rsp_credits(8'd0)
   );
 
-  vrd_quad u_quad2 (
+  vrd_quad #(
+    .REVISION(REVISION)
+  ) u_quad2 (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[2]),
     .quad_id(2'd2),
@@ -592,7 +604,9 @@ module vrd_cluster
     .east_rsp_credits(pass_rsp_credits[1])
   );
 
-  vrd_quad u_quad3 (
+  vrd_quad #(
+    .REVISION(REVISION)
+  ) u_quad3 (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[3]),
     .quad_id(2'd3),
@@ -640,7 +654,9 @@ module vrd_cluster
   );
 
   // Table engine
-  vrd_engine u_engine (
+  vrd_engine #(
+    .REVISION(REVISION)
+  ) u_engine (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[4]),
     .scan_en(scan_en),

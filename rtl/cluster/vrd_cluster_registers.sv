@@ -1,7 +1,9 @@
 // Mesh-side registers of the register ring
 module vrd_cluster_registers
   import vrd_pkg::*;
-(
+#(
+  parameter bit FINAL = 1'b0
+) (
   input  logic mesh_clk,
   input  logic region_clk,
   input  logic rst_n,
@@ -38,7 +40,7 @@ module vrd_cluster_registers
   output logic busy
 );
 
-  localparam logic [31:0] CLUSTER_ID = 32'h5652_4400;
+  localparam logic [31:0] CLUSTER_ID = 32'h5652_4400 + 32'(FINAL);
 
   localparam logic [1:0] RING_READ = 2'd1;
   localparam logic [1:0] RING_WRITE = 2'd2;

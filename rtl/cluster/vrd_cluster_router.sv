@@ -5,7 +5,9 @@
 // an event and let events on their chain or stream go first for a few cycles.
 module vrd_cluster_router
   import vrd_pkg::*;
-(
+#(
+  parameter bit FINAL = 1'b0
+) (
   input  logic mesh_clk,
   input  logic region_clk,
   input  logic rst_n,
@@ -71,6 +73,9 @@ module vrd_cluster_router
   logic [1:0] pin_kind;
   logic [LINE_W+4:0] pin_offset;
   logic pin_drop;
+  logic [1:0] pin_route_kind;
+  logic [6:0] pin_index;
+  logic [4:0] pin_slot;
   logic [7:0] next_new_vpe;
   logic [CORES-1:0] pin_match;
   logic pin_new_match;
@@ -133,7 +138,26 @@ module vrd_cluster_router
   assign pin_vpe = evt_data[EVT_VPE_LSB +: 8];
   assign pin_kind = evt_data[EVT_KIND_LSB +: 2];
   assign pin_offset = pin_intid[LINE_W+4:0] - WINDOW_LOW[LINE_W+4:0];
-  assign pin_drop = pin_kind == EVT_SGI || pin_intid < WINDOW_LOW || pin_intid >= WINDOW_HIGH;
+
+  // An SGI event of the final revision goes to index 64 with the SGI number
+  // as its slot and the operation as its kind
+  if (FINAL) begin : g_sgi
+    logic pin_sgi;
+    logic [1:0] pin_operation;
+
+    assign pin_sgi = pin_kind == EVT_SGI;
+    assign pin_operation = evt_data[EVT_SGI_OP_LSB +: 2];
+    assign pin_drop = pin_sgi ? (pin_intid >= 16'd16 || pin_operation == 2'd3) : (pin_intid < WINDOW_LOW || pin_intid >= WINDOW_HIGH);
+    assign pin_route_kind = pin_sgi ? pin_operation : pin_kind;
+    assign pin_index = pin_sgi ? 7'(SGI_INDEX) : 7'(pin_offset[LINE_W+4:5]);
+    assign pin_slot = pin_sgi ? {1'b0, pin_intid[3:0]} : pin_offset[4:0];
+  end else begin : g_base
+    assign pin_drop = pin_kind == EVT_SGI || pin_intid < WINDOW_LOW || pin_intid >= WINDOW_HIGH;
+    assign pin_route_kind = pin_kind;
+    assign pin_index = 7'(pin_offset[LINE_W+4:5]);
+    assign pin_slot = pin_offset[4:0];
+  end
+
   assign next_new_vpe = start_fence ? start_vpe : switch_new_vpe;
   assign pin_new_match = pin_vpe == next_new_vpe;
 
@@ -162,9 +186,9 @@ module vrd_cluster_router
       in_drop <= pin_drop;
       in_config <= evt_data[EVT_CONFIG_LSB +: 8];
       in_vpe <= pin_vpe;
-      in_kind <= pin_kind;
-      in_index <= 7'(pin_offset[LINE_W+4:5]);
-      in_slot <= pin_offset[4:0];
+      in_kind <= pin_route_kind;
+      in_index <= pin_index;
+      in_slot <= pin_slot;
       in_match <= pin_match;
       in_new_match <= pin_new_match;
     end else begin

@@ -5,7 +5,9 @@
 // when the engine has nothing queued, in flight or switching.
 module vrd_engine
   import vrd_pkg::*;
-(
+#(
+  parameter string REVISION = vrd_pkg::REVISION
+) (
   input  logic mesh_clk,
   input  logic mesh_rst_n,
   input  logic scan_en,
@@ -161,7 +163,9 @@ module vrd_engine
   logic dispatch_busy;
   engine_event_t current;
 
-  vrd_engine_dispatch u_dispatch (
+  vrd_engine_dispatch #(
+    .FINAL(REVISION == "final")
+  ) u_dispatch (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

@@ -4,7 +4,9 @@
 // stays in the queue until it is handled, so events leave in order.
 module vrd_engine_dispatch
   import vrd_pkg::*;
-(
+#(
+  parameter bit FINAL = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -53,6 +55,19 @@ module vrd_engine_dispatch
   logic keep;
   logic [35:0] saved_base;
   logic current_clk;
+  logic head_live;
+  logic sgi_drop;
+
+  // The final revision's SGI beat is not in the engine yet, so an SGI event
+  // that reaches it is dropped and counted rather than merged into a pending
+  // beat, whose index field it would alias
+  if (FINAL) begin : g_sgi
+    assign sgi_drop = (state == IDLE) && head_valid && head.kind != CHAIN_FENCE && head.index == 7'(SGI_INDEX);
+    assign head_live = head_valid && !sgi_drop;
+  end else begin : g_base
+    assign sgi_drop = 1'b0;
+    assign head_live = head_valid;
+  end
 
   // Event under lookup, a copy of the queue head
   vrd_clock_gate u_current_gate (
@@ -82,9 +97,9 @@ module vrd_engine_dispatch
     else
       new_vpe_event <= switch_events && switch_new_valid && next_vpe == switch_new_vpe;
   end
-  assign to_table = (state == IDLE) && head_valid && head.kind != CHAIN_FENCE && !to_switch;
-  assign fence = (state == IDLE) && head_valid && head.kind == CHAIN_FENCE;
-  assign fifo_push = (state == IDLE) ? (head_valid && head.kind != CHAIN_FENCE && to_switch && !fifo_full)
+  assign to_table = (state == IDLE) && head_live && head.kind != CHAIN_FENCE && !to_switch;
+  assign fence = (state == IDLE) && head_live && head.kind == CHAIN_FENCE;
+  assign fifo_push = (state == IDLE) ? (head_live && head.kind != CHAIN_FENCE && to_switch && !fifo_full)
                                      : (((answer && keep) || state == INSERT) && new_vpe_event && !fifo_full);
   assign table_req_valid = to_table;
   assign table_req_doorbell = head.kind == CHAIN_SET;
@@ -98,7 +113,7 @@ module vrd_engine_dispatch
   assign merge_base = (state == INSERT) ? saved_base : table_rsp_entry.base;
 
   always_comb begin
-    head_pop = fence | fifo_push;
+    head_pop = fence | fifo_push | sgi_drop;
     if (answer && !keep)
       head_pop = 1'b1;
     if (merge_valid && merge_ready)
@@ -111,7 +126,7 @@ module vrd_engine_dispatch
       ctl_drop <= 1'b0;
       saved_base <= '0;
     end else begin
-      ctl_drop <= answer && !table_rsp_entry.valid;
+      ctl_drop <= (answer && !table_rsp_entry.valid) || sgi_drop;
       case (state)
         IDLE: begin
           if (to_table && table_req_ready)

@@ -5,7 +5,9 @@
 // stage runs behind one root clock gate that closes when the quad is idle.
 module vrd_quad
   import vrd_pkg::*;
-(
+#(
+  parameter string REVISION = vrd_pkg::REVISION
+) (
   input  logic mesh_clk,
   input  logic mesh_rst_n,
   input  logic [1:0] quad_id,
@@ -249,6 +251,8 @@ module vrd_quad
   logic [3:0] res_valid;
   logic [4*9-1:0] res_payloads;
   logic [3:0] res_taken;
+  logic [4*144-1:0] sgi_states;
+  logic [3:0] sgi_clear;
 
   logic [3:0] scan_request;
   logic [3:0] scan_first;
@@ -286,7 +290,9 @@ module vrd_quad
   for (genvar core = 0; core < 4; core++) begin : g_core
     assign load_now[core] = line_load_q[core];
 
-    vrd_quad_core u_core (
+    vrd_quad_core #(
+      .FINAL(REVISION == "final")
+    ) u_core (
       .clk(root_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
@@ -308,6 +314,8 @@ module vrd_quad
       .line_kind(line_kind_q),
       .line_index(line_index_q[5:0]),
       .line_data(line_data_q),
+      .sgi_state(sgi_states[core*144 +: 144]),
+      .sgi_clear(sgi_clear[core]),
       .clean_grant(clean_grant[core]),
       .clean_read(clean_read[core]),
       .clean_line(clean_line),
@@ -383,7 +391,9 @@ module vrd_quad
   logic [31:0] push_payload;
   logic [2:0] queue_count;
 
-  vrd_quad_clean u_clean (
+  vrd_quad_clean #(
+    .FINAL(REVISION == "final")
+  ) u_clean (
     .clk(root_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -394,10 +404,12 @@ module vrd_quad
     .load_now(load_now),
     .load_index(line_index_q),
     .sram_rdata(sram_rdata),
+    .sgi_states(sgi_states),
     .queue_count(queue_count),
     .idle(clean_idle),
     .clean_read(clean_read),
     .clean_line(clean_line),
+    .sgi_clear(sgi_clear),
     .push_valid(push_valid),
     .push_core(push_core),
     .push_kind(push_kind),

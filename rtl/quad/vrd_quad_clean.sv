@@ -6,7 +6,9 @@
 // word and write it once.
 module vrd_quad_clean
   import vrd_pkg::*;
-(
+#(
+  parameter bit FINAL = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -17,10 +19,12 @@ module vrd_quad_clean
   input  logic [3:0] load_now,
   input  logic [6:0] load_index,
   input  logic [4*256-1:0] sram_rdata,
+  input  logic [4*144-1:0] sgi_states,
   input  logic [2:0] queue_count,
   output logic idle,
   output logic [3:0] clean_read,
   output logic [5:0] clean_line,
+  output logic [3:0] sgi_clear,
   output logic push_valid,
   output logic [1:0] push_core,
   output logic [2:0] push_kind,
@@ -68,7 +72,6 @@ module vrd_quad_clean
   assign room = ({1'b0, queue_count} + {3'd0, inflight_q}) <= 4'd3;
   assign needs_tag = next_line_q[1:0] == 2'd0;
   assign issue = active_q & ~issue_done_q & ~load_now[core_q] & room & (~needs_tag | ~tag_write_valid_q);
-  assign finish = active_q & issue_done_q & ~inflight_q & (queue_count != 3'd4);
 
   for (genvar core = 0; core < 4; core++) begin : g_read
     assign clean_read[core] = issue & (core_q == 2'(core));
@@ -118,19 +121,67 @@ module vrd_quad_clean
     assign pending[slot] = sram_rdata[core_q*256 + slot*8 + 2];
   end
 
-  always_comb begin
-    push_valid = 1'b0;
-    push_kind = RSP_CLEAN_SKIP;
-    push_payload = 32'd0;
-    if (inflight_q) begin
-      push_valid = 1'b1;
-      push_kind = owned ? RSP_CLEAN_LINE : RSP_CLEAN_SKIP;
-      push_payload = owned ? pending : 32'd0;
-    end else if (finish) begin
-      push_valid = 1'b1;
-      push_kind = RSP_CLEAN_END;
-      push_payload = {16'd0, mismatch_q, 7'd0, candidate_q};
+  // The final revision sends the four SGI save messages between the last
+  // line and the clean end, and clears the core's SGIs with the end
+  if (FINAL) begin : g_sgi
+    logic [2:0] step_q;
+    logic save;
+    logic [143:0] state;
+
+    assign state = sgi_states[core_q*144 +: 144];
+    assign save = active_q & issue_done_q & ~inflight_q & (step_q != 3'd4) & (queue_count != 3'd4);
+    assign finish = active_q & issue_done_q & ~inflight_q & (step_q == 3'd4) & (queue_count != 3'd4);
+
+    always_comb begin
+      push_valid = 1'b0;
+      push_kind = RSP_CLEAN_SKIP;
+      push_payload = 32'd0;
+      if (inflight_q) begin
+        push_valid = 1'b1;
+        push_kind = owned ? RSP_CLEAN_LINE : RSP_CLEAN_SKIP;
+        push_payload = owned ? pending : 32'd0;
+      end else if (save) begin
+        push_valid = 1'b1;
+        push_kind = RSP_SGI_SAVE;
+        push_payload = state[step_q[1:0]*32 +: 32];
+      end else if (finish) begin
+        push_valid = 1'b1;
+        push_kind = RSP_CLEAN_END;
+        push_payload = {state[143:128], mismatch_q, 7'd0, candidate_q};
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        step_q <= 3'd0;
+      else if (start & ~active_q)
+        step_q <= 3'd0;
+      else if (save)
+        step_q <= step_q + 3'd1;
+    end
+
+    for (genvar core = 0; core < 4; core++) begin : g_clear
+      assign sgi_clear[core] = finish & (core_q == 2'(core));
+    end
+  end else begin : g_base
+    assign finish = active_q & issue_done_q & ~inflight_q & (queue_count != 3'd4);
+
+    always_comb begin
+      push_valid = 1'b0;
+      push_kind = RSP_CLEAN_SKIP;
+      push_payload = 32'd0;
+      if (inflight_q) begin
+        push_valid = 1'b1;
+        push_kind = owned ? RSP_CLEAN_LINE : RSP_CLEAN_SKIP;
+        push_payload = owned ? pending : 32'd0;
+      end else if (finish) begin
+        push_valid = 1'b1;
+        push_kind = RSP_CLEAN_END;
+        push_payload = {16'd0, mismatch_q, 7'd0, candidate_q};
+      end
+    end
+
+    assign sgi_clear = 4'd0;
   end
 
   assign push_core = core_q;

@@ -7,7 +7,9 @@
 // candidate.
 module vrd_quad_core
   import vrd_pkg::*;
-(
+#(
+  parameter bit FINAL = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -37,6 +39,10 @@ module vrd_quad_core
   input  logic [1:0] line_kind,
   input  logic [5:0] line_index,
   input  logic [255:0] line_data,
+
+  // SGI save at the clean
+  output logic [143:0] sgi_state,
+  input  logic sgi_clear,
 
   // Clean engine
   input  logic clean_grant,
@@ -228,14 +234,9 @@ module vrd_quad_core
   logic restore_field;
   logic [15:0] apr_field;
 
-  assign ack_drop = is_ack & (switching_q | ~ack_in_window);
-  assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
-  assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_pending;
-  assign ack_standing = (ack_fast | ack_cross) & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
   assign eoi_do = is_eoi & ~cross_pending & ~ack_applied_q;
   assign mask_do = is_mask & ~cross_pending & ~ack_applied_q;
   assign residency_do = is_residency & ~cross_pending & ~ack_applied_q & ~switching_q & ~res_valid_q;
-  assign req_pop = ack_drop | ack_fast | ack_cross | eoi_do | mask_do | residency_do;
   assign mirror_change = eoi_do | mask_do | residency_do;
   assign {apr_field, restore_field, group_field, mask_field} = req_payload;
   assign group_change = mask_do & (group_field != group_enable_q);
@@ -440,8 +441,6 @@ module vrd_quad_core
   assign {second_kind, second_index, second_slot, second_config} = second_entry;
   assign head_usable = head_valid & ~blocked_q;
   assign head_fence = head_usable & (head_kind == CHAIN_FENCE);
-  assign head_drop = head_usable & ~head_fence & (head_index >= 7'(LINES));
-  assign head_event = head_usable & ~head_fence & ~head_drop;
 
   assign quiescent = ~write_back_q & ~modify_valid_q & ~staged_valid_q & ~cross_valid_q & ~bus_event_valid_q & ~scan_busy & ~scan_request;
   assign fence_pop = head_fence & quiescent & clean_grant;
@@ -450,13 +449,11 @@ module vrd_quad_core
   // next to a reserved scan read or ahead of an acknowledge write-back.
   // Events also yield to a waiting acknowledge, except in the cycle that the
   // acknowledge is applied to the row buffer, which leaves the port free.
-  assign ack_waiting = is_ack & ~ack_drop;
   assign modify_allowed = ~modify_valid_q & ~load_now & ~clean_read & ~tree_now & ~read_stage & ~write_back_q;
   assign from_cross = cross_valid_q;
   assign from_bus = ~cross_valid_q & bus_event_valid_q;
   assign from_queue = ~cross_valid_q & ~bus_event_valid_q & head_event;
   assign modify_start = modify_allowed & (from_cross | ((from_bus | from_queue) & ~(ack_waiting & ~ack_fast)));
-  assign queue_pop = (modify_start & from_queue) | head_drop | fence_pop;
   assign pair_start = modify_start & from_queue & second_valid & (second_kind != CHAIN_FENCE) & (second_index == head_index);
 
   vrd_quad_event_queue #(
@@ -705,8 +702,6 @@ module vrd_quad_core
 
   assign ack_level = row_data_q[ack_slot*8+4 +: 4];
   assign cross_level = sram_rdata[modify_slot_q*8+4 +: 4];
-  assign apr_taken = apr_q | (16'd1 << (ack_fast ? ack_level : cross_level));
-  assign apr_from_ack = ack_fast | (modify_now & modify_ack_q);
   assign apr_cleared = apr_q & (apr_q - 16'd1);
 
   always_comb begin
@@ -807,6 +802,11 @@ module vrd_quad_core
   logic load_withdraw;
   logic decision_done;
   logic none_left;
+  logic [5:0] offer_line;
+  logic [4:0] offer_slot;
+  logic [LINK_W-1:0] offer_word;
+  logic [LINK_W-1:0] withdraw_word;
+  logic sgi_owed;
 
   // A pick behind an acknowledge applied in its select cycle is dropped by
   // ack_applied_q. It needs no rescan, because the acknowledge has asked for
@@ -826,7 +826,6 @@ module vrd_quad_core
   assign pick_take = pick_ok & (race_wins_q | pick_match);
   assign pick_empty = pick_ok & ~race_wins_q & ~pick_found;
   assign pick_rescan = pick_now & ~pick_take & ~pick_empty & ~ack_select_q;
-  assign request_decide = ((eoi_do | (mask_do & ~group_change)) & held_known) | residency_do;
   // A pending decision also waits for a crossed acknowledge to be applied,
   // since the held candidate can be the vLPI that it clears
   assign pending_decide = decide_q & held_known & ~req_pop & ~ack_waiting & ~cross_pending & ~apr_from_ack & ~ack_applied_q;
@@ -865,10 +864,6 @@ module vrd_quad_core
   // Nothing is offered once a residency request sits in the link, even
   // behind other requests, because the core's switch has begun at its pin.
   // A decision then can only withdraw.
-  assign offerable = candidate_valid & ({1'b0, candidate_prio} < candidate_threshold) & ~switching_q & ~residency_do & ~residency_held;
-  assign same_as_standing = standing_valid_q & (standing_line_q == candidate_line) & (standing_slot_q == candidate_slot);
-  assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
-  assign load_withdraw = decide_now & ~off_valid_q & ~offerable & standing_valid_q;
   assign decision_done = decide_now & ~off_valid_q;
 
   // Row buffer, loaded through the modify unit. The select cycle loads the
@@ -1062,14 +1057,14 @@ module vrd_quad_core
 
       rescan_q <= (rescan_q | rescan_set) & ~rescan_clear;
 
-      decide_q <= (modify_now & modify_ack_q) | none_left | (decide_now & off_valid_q) | (decide_q & ~decision_done);
+      decide_q <= (modify_now & modify_ack_q) | none_left | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
 
       void_q <= (void_q & ~pick_now) | (group_change & (tree_now | read_stage | select_now)) | race_void;
 
       if (load_offer) begin
         standing_valid_q <= 1'b1;
-        standing_line_q <= candidate_line;
-        standing_slot_q <= candidate_slot;
+        standing_line_q <= offer_line;
+        standing_slot_q <= offer_slot;
       end else if (load_withdraw | ack_standing) begin
         standing_valid_q <= 1'b0;
       end
@@ -1081,9 +1076,9 @@ module vrd_quad_core
 
       if (decision_done) begin
         if (offerable)
-          off_data_q <= {OFFER_OFFER, 3'b001, 2'b00, candidate_line, candidate_slot, candidate_prio, candidate_group, 10'd0};
+          off_data_q <= offer_word;
         else
-          off_data_q <= {OFFER_WITHDRAW, 3'b001, 2'b00, standing_line_q, standing_slot_q, 5'd0, 1'b0, 10'd0};
+          off_data_q <= withdraw_word;
       end
     end
   end
@@ -1211,12 +1206,250 @@ module vrd_quad_core
     end
   end
 
+  // Base revision
+  if (!FINAL) begin : g_base
+    assign ack_drop = is_ack & (switching_q | ~ack_in_window);
+    assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
+    assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_pending;
+    assign ack_standing = (ack_fast | ack_cross) & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
+    assign req_pop = ack_drop | ack_fast | ack_cross | eoi_do | mask_do | residency_do;
+    assign head_drop = head_usable & ~head_fence & (head_index >= 7'(LINES));
+    assign head_event = head_usable & ~head_fence & ~head_drop;
+    assign queue_pop = (modify_start & from_queue) | head_drop | fence_pop;
+    assign ack_waiting = is_ack & ~ack_drop;
+    assign apr_taken = apr_q | (16'd1 << (ack_fast ? ack_level : cross_level));
+    assign apr_from_ack = ack_fast | (modify_now & modify_ack_q);
+    assign request_decide = ((eoi_do | (mask_do & ~group_change)) & held_known) | residency_do;
+    assign offerable = candidate_valid & ({1'b0, candidate_prio} < candidate_threshold) & ~switching_q & ~residency_do & ~residency_held;
+    assign same_as_standing = standing_valid_q & (standing_line_q == candidate_line) & (standing_slot_q == candidate_slot);
+    assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
+    assign load_withdraw = decide_now & ~off_valid_q & ~offerable & standing_valid_q;
+    assign fence_candidate = |summary_found;
+    assign offer_line = candidate_line;
+    assign offer_slot = candidate_slot;
+    assign offer_word = {OFFER_OFFER, 3'b001, 2'b00, candidate_line, candidate_slot, candidate_prio, candidate_group, 10'd0};
+    assign withdraw_word = {OFFER_WITHDRAW, 3'b001, 2'b00, standing_line_q, standing_slot_q, 5'd0, 1'b0, 10'd0};
+    assign sgi_owed = 1'b0;
+    assign sgi_state = '0;
+  end
+
+  // Final revision. The 16 SGIs of the resident vPE sit in flops, and their
+  // best is a register written from the flops' next values, so a decision
+  // reads it a cycle after any change. In the cycle of a change no decision
+  // may offer an SGI, and a decision is owed for the cycle after.
+  if (FINAL) begin : g_sgi
+    logic [4:0] prio_q [16];
+    logic [15:0] pending_q;
+    logic [15:0] active_q;
+    logic [15:0] group_q;
+    logic [15:0] enable_q;
+    logic [4:0] prio_d [16];
+    logic [15:0] pending_d;
+    logic [15:0] active_d;
+    logic [15:0] group_d;
+    logic [15:0] enable_d;
+    logic [15:0] eligible_d;
+    logic [16*5-1:0] prio_flat_d;
+    logic best_valid_d;
+    logic [4:0] best_prio_d;
+    logic [3:0] best_number_d;
+    logic best_valid_q;
+    logic [4:0] best_prio_q;
+    logic [3:0] best_number_q;
+    logic standing_sgi_q;
+
+    // Requests that name an SGI
+    logic ack_sgi;
+    logic ack_sgi_do;
+    logic eoi_sgi;
+    logic [3:0] sgi_level;
+
+    assign ack_sgi = ack_intid[15:4] == 12'd0;
+    assign ack_drop = is_ack & (switching_q | (~ack_in_window & ~ack_sgi));
+    assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
+    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_pending;
+    assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q;
+    assign ack_standing = ((ack_fast | ack_cross) & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot))
+                        | (ack_sgi_do & standing_valid_q & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0]));
+    assign req_pop = ack_drop | ack_fast | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
+    assign ack_waiting = is_ack & ~ack_drop & ~ack_sgi;
+    assign eoi_sgi = eoi_do & (ack_intid[15:4] == 12'd0);
+    assign sgi_level = prio_q[ack_intid[3:0]][4:1];
+
+    // The acknowledge takes the SGI's priority as it stands now
+    assign apr_from_ack = ack_fast | ack_sgi_do | (modify_now & modify_ack_q);
+    assign apr_taken = apr_q | (16'd1 << (ack_fast ? ack_level : (ack_sgi_do ? sgi_level : cross_level)));
+    assign request_decide = (((eoi_do & ~eoi_sgi) | (mask_do & ~group_change)) & held_known) | residency_do;
+
+    // SGI events from the queue head and from the line bus. A queued one
+    // leaves only in a cycle without a request, so that no request meets it.
+    logic head_sgi;
+    logic sgi_take;
+    logic bus_sgi;
+    logic load_sgi;
+    logic op_now;
+    logic [1:0] op_sgi_kind;
+    logic [3:0] op_number;
+    logic [6:0] op_sgi_config;
+
+    assign head_sgi = head_usable & ~head_fence & (head_index == 7'(SGI_INDEX));
+    assign head_drop = head_usable & ~head_fence & ~head_sgi & (head_index >= 7'(LINES));
+    assign head_event = head_usable & ~head_fence & ~head_drop & ~head_sgi;
+    assign sgi_take = head_sgi & ~req_valid;
+    assign queue_pop = (modify_start & from_queue) | head_drop | fence_pop | sgi_take;
+
+    assign bus_sgi = line_valid & (line_kind == LINE_EVENT) & (bus_event_kind != CHAIN_FENCE) & (bus_event_index == 7'(SGI_INDEX));
+    assign load_sgi = line_valid & (line_kind == LINE_LOAD) & ~line_load;
+    assign op_now = sgi_take | bus_sgi;
+    assign op_sgi_kind = sgi_take ? head_kind : bus_event_kind;
+    assign op_number = sgi_take ? head_slot[3:0] : bus_event_slot[3:0];
+    assign op_sgi_config = sgi_take ? head_config : bus_event_config;
+
+    // Next state of the flops
+    always_comb begin
+      pending_d = pending_q;
+      active_d = active_q;
+      group_d = group_q;
+      enable_d = enable_q;
+      for (int number = 0; number < 16; number++)
+        prio_d[number] = prio_q[number];
+
+      if (sgi_clear) begin
+        pending_d = '0;
+        active_d = '0;
+        group_d = '0;
+        enable_d = '0;
+        for (int number = 0; number < 16; number++)
+          prio_d[number] = 5'd0;
+      end else if (load_sgi) begin
+        for (int number = 0; number < 16; number++)
+          {prio_d[number], pending_d[number], group_d[number], enable_d[number]} = line_data[number*8 +: 8];
+        active_d = line_data[143:128];
+      end else begin
+        if (op_now) begin
+          case (op_sgi_kind)
+            CHAIN_SET: pending_d[op_number] = 1'b1;
+            CHAIN_CLEAR: pending_d[op_number] = 1'b0;
+            CHAIN_CONFIGURE: begin
+              prio_d[op_number] = op_sgi_config[6:2];
+              group_d[op_number] = op_sgi_config[1];
+              enable_d[op_number] = op_sgi_config[0];
+            end
+            default: ;
+          endcase
+        end
+        if (ack_sgi_do) begin
+          pending_d[ack_intid[3:0]] = 1'b0;
+          active_d[ack_intid[3:0]] = 1'b1;
+        end
+        if (eoi_sgi)
+          active_d[ack_intid[3:0]] = 1'b0;
+      end
+    end
+
+    // Best of the next values under the next group enables
+    for (genvar number = 0; number < 16; number++) begin : g_eligible
+      assign eligible_d[number] = pending_d[number] & ~active_d[number] & enable_d[number] & group_enable_next[group_d[number]];
+      assign prio_flat_d[number*5 +: 5] = prio_d[number];
+    end
+
+    vrd_quad_sgi_best u_sgi_best (
+      .eligible(eligible_d),
+      .prio(prio_flat_d),
+      .found(best_valid_d),
+      .best_prio(best_prio_d),
+      .number(best_number_d)
+    );
+
+    // Flops and the SGI best, behind one gate that opens for any change
+    logic sgi_write;
+    logic sgi_change;
+    logic sgi_clk;
+
+    assign sgi_write = sgi_clear | load_sgi | op_now | ack_sgi_do | eoi_sgi;
+    assign sgi_change = sgi_write | enables_change;
+    assign sgi_owed = sgi_change;
+
+    vrd_clock_gate u_sgi_gate (
+      .clk(clk),
+      .enable(~rst_n | sgi_change),
+      .test_enable(scan_en),
+      .gated_clk(sgi_clk)
+    );
+
+    always_ff @(posedge sgi_clk) begin
+      if (!rst_n) begin
+        pending_q <= '0;
+        active_q <= '0;
+        group_q <= '0;
+        enable_q <= '0;
+        for (int number = 0; number < 16; number++)
+          prio_q[number] <= 5'd0;
+        best_valid_q <= 1'b0;
+        best_prio_q <= 5'd0;
+        best_number_q <= 4'd0;
+      end else begin
+        pending_q <= pending_d;
+        active_q <= active_d;
+        group_q <= group_d;
+        enable_q <= enable_d;
+        for (int number = 0; number < 16; number++)
+          prio_q[number] <= prio_d[number];
+        best_valid_q <= best_valid_d;
+        best_prio_q <= best_prio_d;
+        best_number_q <= best_number_d;
+      end
+    end
+
+    // Decision. A vLPI must beat the SGI best as well as the threshold, and
+    // the SGI best is offered when no vLPI passes. An SGI offer that a change
+    // in this cycle would make stale leaves the offer register as it is.
+    logic [5:0] sgi_term;
+    logic [5:0] vlpi_threshold;
+    logic vlpi_pass;
+    logic sgi_pass;
+    logic offer_sgi;
+    logic sgi_hold;
+
+    assign sgi_term = best_valid_q ? {1'b0, best_prio_q} : 6'd32;
+    assign vlpi_threshold = (sgi_term < candidate_threshold) ? sgi_term : candidate_threshold;
+    assign vlpi_pass = candidate_valid & ({1'b0, candidate_prio} < vlpi_threshold);
+    assign sgi_pass = best_valid_q & ({1'b0, best_prio_q} < candidate_threshold);
+    assign offer_sgi = ~vlpi_pass & sgi_pass;
+    assign sgi_hold = offer_sgi & sgi_change;
+    assign offerable = (vlpi_pass | (sgi_pass & ~sgi_change)) & ~switching_q & ~residency_do & ~residency_held;
+    assign same_as_standing = standing_valid_q & (offer_sgi ? (standing_sgi_q & (standing_slot_q[3:0] == best_number_q))
+                                                           : (~standing_sgi_q & (standing_line_q == candidate_line) & (standing_slot_q == candidate_slot)));
+    assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
+    assign load_withdraw = decide_now & ~off_valid_q & ~offerable & standing_valid_q & ~sgi_hold;
+
+    assign offer_line = offer_sgi ? 6'd0 : candidate_line;
+    assign offer_slot = offer_sgi ? {1'b0, best_number_q} : candidate_slot;
+    assign offer_word = offer_sgi ? {OFFER_OFFER, 12'd0, best_number_q, best_prio_q, group_q[best_number_q], 10'd0}
+                                  : {OFFER_OFFER, 3'b001, 2'b00, candidate_line, candidate_slot, candidate_prio, candidate_group, 10'd0};
+    assign withdraw_word = standing_sgi_q ? {OFFER_WITHDRAW, 12'd0, standing_slot_q[3:0], 5'd0, 1'b0, 10'd0}
+                                          : {OFFER_WITHDRAW, 3'b001, 2'b00, standing_line_q, standing_slot_q, 5'd0, 1'b0, 10'd0};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        standing_sgi_q <= 1'b0;
+      else if (load_offer)
+        standing_sgi_q <= offer_sgi;
+    end
+
+    // Save at the clean, and a pending, enabled SGI counts for the doorbell
+    for (genvar number = 0; number < 16; number++) begin : g_save
+      assign sgi_state[number*8 +: 8] = {prio_q[number], pending_q[number], group_q[number], enable_q[number]};
+    end
+    assign sgi_state[143:128] = active_q;
+    assign fence_candidate = (|summary_found) | (|(pending_q & enable_q));
+  end
+
   // Outputs
   assign block_next = (switching_q | residency_do | fence_pop) & ~line_done;
   assign off_valid = off_valid_q;
   assign off_data = off_data_q;
   assign fence_request = head_fence & quiescent;
-  assign fence_candidate = |summary_found;
   assign outgoing_tag = outgoing_tag_q;
   assign incoming_tag = incoming_tag_q;
   assign res_valid = res_valid_q;
