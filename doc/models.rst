@@ -32,17 +32,20 @@ fails and when a run is cut off by its five-minute limit.
    * - ``switch.m``
      - 2 vPEs, 1 core, 1 line of 1 vLPI and 1 SGI, each in its own beat, 2
        configurations of events, 2 residency requests
-     - 6,808,638
-     - 31,124,591
-     - 254 s
+     - 7,293,328
+     - 33,585,685
+     - 289 s
    * - ``pipeline.m``
      - 1 core, 2 lines of 2 vLPIs and 1 SGI, 2 priority values, 2 groups, 7
        configurations
      - 7,692,474
      - 33,499,496
-     - 205 s
+     - 201 s
 
-The figures are from the models of the final revision, which hold the SGIs.
+The figures are from the models of the final revision, which hold the SGIs,
+on a machine that was also running synthesis. The switch model's figures
+are from the version with the merger copy, which added about 480,000
+states and brought the run to 289 s, 11 s under the limit.
 Before the SGIs were added the two models took 159 s and 67 s on the same
 machine. Both runs now use most of the five-minute limit, so a busy machine
 can cut them off.
@@ -138,8 +141,10 @@ configuration sends events to the line only.
 * The pending merger has two entries. Each reads a beat, holds the changed
   beat and then writes it back whole, for a pending beat or an SGI beat. A
   write to the incoming vPE is held
-  until the load has issued its read of the beat, and the load's read waits
-  for merger writes that were issued before the switch started.
+  until the load has issued its read of the beat. A merger write issued
+  before the switch started leaves a copy of its beat, and the load takes
+  that copy instead of reading the beat (rule "engine takes merger copy",
+  the staging-SRAM copy of the RTL). The SGI beat follows the same rule.
 * Memory completes every outstanding read and write in any order. A read
   returns the beat as it is when the read is answered.
 

@@ -544,7 +544,7 @@ begin
     doorbell[residency_target] := false;
   end;
 
-  -- merger writes to the incoming vPE already issued hold up its load reads
+  -- merger writes to the incoming vPE already issued give the load a copy
   for i : merger_index_t do
     if merger[i].state != M_FREE then
       merger[i].early := residency_target_valid & merger[i].vpe = residency_target
@@ -862,6 +862,27 @@ ruleset b : beat_t do
   ==>
   begin
     load_line[b] := memory[new_vpe][b];
+    if LOAD_APPLIES_MERGER then
+      load_line[b] := merger_applied(new_vpe, b, load_line[b]);
+    end;
+    load_state[b] := LOAD_HELD;
+  end;
+
+  -- A merger write of the incoming vPE issued before the switch leaves its
+  -- beat in the staging SRAM, and the load takes that copy instead of
+  -- reading behind the write. The SGI beat follows the same rule.
+  rule "engine takes merger copy"
+    engine_busy & load_state[b] = LOAD_IDLE & !same_vpe() & early_write(new_vpe, b)
+  ==>
+  var copy : bits_t;
+  begin
+    for i : merger_index_t do
+      if merger[i].state = M_WRITING & merger[i].vpe = new_vpe & merger[i].beat = b
+         & merger[i].early then
+        copy := merger[i].data;
+      end;
+    end;
+    load_line[b] := copy;
     if LOAD_APPLIES_MERGER then
       load_line[b] := merger_applied(new_vpe, b, load_line[b]);
     end;
