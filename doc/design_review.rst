@@ -454,8 +454,9 @@ final revision's bench must hold.
      - ``model/pipeline.m`` invariant "settled offer is the best eligible
        vLPI or SGI" (a quiet core whose best eligible candidate passes has
        it offered); planned bench case of V1
-     - pipeline.m takes the SGI best at the pick and passes; not run on the
-       RTL
+     - pipeline.m takes the SGI best at the pick and passes (7,692,474
+       states, 201 s); in the quad's RTL (owed decision on every SGI
+       change), not run
    * - V2
      - An SGI set reaches an idle core (no vLPI pending, no scan owed). The
        plan names no step that makes it an offer and gives no latency. A
@@ -483,7 +484,7 @@ final revision's bench must hold.
        it.
      - planned bench case; ``model/switch.m`` has no enable bit and does not
        cover it
-     - RTL written, not run
+     - not in the RTL yet (the engine's SGI merge is not written); not run
    * - V5
      - Requirement 4 says that a switch moves 80 beats. At the planned 64
        lines the final revision moves 73 reads and 9 writes, 82 beats, and
@@ -519,7 +520,9 @@ final revision's bench must hold.
        offer.
      - synthesis of both revisions (``make build/vrd_quad/1_synth.v``,
        ``REVISION=final``)
-     - see "Size"; placement not run
+     - synthesised: quad 61,354 cells against 56,912 (+7.8%), about 51%
+       utilization estimated from its area; the engine's SGI beat is not
+       in the RTL yet; placement not run
    * - V8
      - No outcome is given for operations that meet on one SGI in one cycle.
        An acknowledge and a set of SGI 4 together must leave it pending and
@@ -560,7 +563,8 @@ final revision's bench must hold.
        load takes the beat from there. SGI merges use the same copy.
      - ``model/switch.m`` rule "engine takes merger copy";
        ``switch_latency +latency=100`` on the final revision
-     - see the model's row in "Protocol models"; bench not run
+     - switch.m passes with the copy (7,293,328 states, 289 s); the RTL's
+       engine has no SGI beat yet; bench not run
    * - V11
      - Software may write the SGI beat of a vPE that is not resident. A
        merge that read the beat earlier and writes later loses the write,

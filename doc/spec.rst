@@ -1504,7 +1504,7 @@ grows as follows, in cycles.
      - the later of the write and load ends
 
 The base at 32 lines measures these switches, in cycles beyond the read
-latency with equal latencies (``make bench`` at ea02ed9):
+latency with equal latencies (``make bench`` at 26ee945):
 
 =============================================  ======
 Run                                            Cycles
@@ -1588,10 +1588,52 @@ final drop must have them accepted:
 Size
 ~~~~
 
-The SGI flops, the SGI best, the wider merger operations and the SGI beat
-in the beat store add about 8% to the cluster and grow the quad by about
-10%, to about 55% utilization in the same outline. These are the
-requirements' estimates until the final revision is synthesised.
+Both revisions of this source were synthesised at every level with the
+project's flow (``make build/vrd_LEVEL/1_synth.v``, and again with
+``REVISION=final``), and the base RTL before the SGIs (main at aa5840f) was
+synthesised the same way for comparison. The engine's figures in the final
+column hold no SGI beat yet (see below), so only the quad and the top are
+final.
+
+==========  =============  ===============  ================  ============
+Level       Base RTL       Base revision    Final revision    Final flops
+==========  =============  ===============  ================  ============
+quad        56,912         56,961           61,354 (+7.8%)    7,565 (+627)
+engine      36,793         38,313           38,695            5,754 (+0)
+top         9,921          9,841            9,885             2,351 (+4)
+==========  =============  ===============  ================  ============
+
+The quad grows by 4,442 cells over the base RTL, about the 10% that the
+requirements estimated and well under the 3,500 to 4,000 that the review
+feared (V7) once its flops are counted: 576 SGI flops, 40 for the SGI best,
+and a few for the standing SGI and the save steps. Its synthesised area
+grows from 13,086 to 13,555 um2 (SRAMs included), and the 469 um2 more would
+add about 1.6 points to the 49.6% that the base placed in the freeze outline
+(about 29,300 um2 of core), so the final quad should place near 51%, under
+the 55% of the requirements. No placement of the final revision has run, so
+the shared 16-way minimum that the review proposed as a fallback is not
+needed on these figures.
+
+The base revision of this source is logically the base RTL, but its
+netlists are not the same cell for cell. A formal equivalence run of the
+elaborated RTL (Yosys ``equiv_make`` and ``equiv_simple`` on the flattened
+designs, SRAMs as black boxes, the clock gate as its AND function) proves
+every register and output of the quad, the engine and the top equal to the
+base RTL's. ABC maps the regrouped expressions differently, so the cell
+counts move by 49 (quad), 1,520 (engine) and -80 (top), and the base
+revision's placement and sign-off figures must come from its own runs. The
+same equivalence run fails on a copy with one operator changed in the
+engine's dispatcher (run record ``sgi-final-synth``).
+
+The final revision's engine does not yet hold the SGI beat. Its dispatcher
+drops every SGI event that reaches the engine and counts it in
+``RANGE_DROPS``, rather than letting index 64 alias a pending beat, and a
+switch neither writes nor reads the SGI beat, so the quad's SGIs are zero
+after every switch. The save messages reach the engine and are ignored.
+What is missing is listed under "Save and restore" and "SGIs of a vPE that
+is not resident": the SGI beat in the beat store, the switch's SGI write and
+read, ``LINE_LOAD`` index 64, the SGI ``LINE_EVENT`` from the switch FIFO,
+the merger's SGI slots and the doorbell rule of V4.
 
 Relation to the GIC architecture
 --------------------------------

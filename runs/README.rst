@@ -901,6 +901,66 @@ count.
      -
      - 9,921 cells, 1,361 um2
      - f957907
+   * - `sgi-final-synth <sgi-final-synth.rst>`_
+     - ``vrd_quad``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 56,961 cells, 13,167 um2
+     - d9d17c9 (base revision)
+   * - `sgi-final-synth <sgi-final-synth.rst>`_
+     - ``vrd_quad``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 61,354 cells, 13,555 um2
+     - d9d17c9 (final revision)
+   * - `sgi-final-synth <sgi-final-synth.rst>`_
+     - ``vrd_engine``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,313 cells, 7,000 um2
+     - d9d17c9 (base revision)
+   * - `sgi-final-synth <sgi-final-synth.rst>`_
+     - ``vrd_engine``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,695 cells, 7,048 um2
+     - d9d17c9 (final revision)
+   * - `sgi-final-synth <sgi-final-synth.rst>`_
+     - ``vrd_cluster``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,841 cells, 1,348 um2
+     - d9d17c9 (base revision)
+   * - `sgi-final-synth <sgi-final-synth.rst>`_
+     - ``vrd_cluster``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,885 cells, 1,355 um2
+     - d9d17c9 (final revision)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
