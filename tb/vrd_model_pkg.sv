@@ -3,6 +3,10 @@ package vrd_model_pkg;
   import vrd_pkg::*;
 
   localparam int VLPIS = 32 * LINES;
+
+  // SGI n of a vPE is item VLPIS + n in the per-vLPI arrays (final revision)
+  localparam int SGIS = 16;
+  localparam int ITEMS = VLPIS + SGIS;
   localparam int NEVER = -1000000;
 
   // Windows for requests and events that are still in flight inside the
@@ -85,12 +89,22 @@ package vrd_model_pkg;
     // configuration is the memory image while away and the cached copy on a core
     logic [31:0] pending [VPES][LINES];
     logic [7:0] config_memory [VPES][VLPIS];
-    logic [7:0] config_cached [VPES][VLPIS];
-    logic [7:0] config_before [VPES][VLPIS];
-    int config_changed [VPES][VLPIS];
-    int pending_rose [VPES][VLPIS];
-    int pending_fell [VPES][VLPIS];
-    int acked [VPES][VLPIS];
+    logic [7:0] config_cached [VPES][ITEMS];
+    logic [7:0] config_before [VPES][ITEMS];
+    int config_changed [VPES][ITEMS];
+    int pending_rose [VPES][ITEMS];
+    int pending_fell [VPES][ITEMS];
+    int acked [VPES][ITEMS];
+
+    // SGIs of each vPE, wherever it lives (final revision). The pending bit
+    // and configuration sit in the item arrays above; the active bit is the
+    // SGI's own. A vPE's SGIs travel with it through the save beat.
+    logic [15:0] sgi_pending [VPES];
+    logic [15:0] sgi_active [VPES];
+    int sgi_active_rose [VPES][SGIS];
+    int sgi_active_fell [VPES][SGIS];
+    int sgi_drops;
+    int sgi_engine_events;
 
     // Events between the pin and the line. A set pending that may have
     // reached its line after an acknowledge leaves the vLPI unsure until the
@@ -99,9 +113,9 @@ package vrd_model_pkg;
     int line_clear_by [int];
     routed_event held [CORES][$];
     int queue_latest [CORES];
-    bit unsure [VPES][VLPIS];
+    bit unsure [VPES][ITEMS];
     int ack_orders [3] = '{0, 0, 0};
-    int offered [VPES][VLPIS];
+    int offered [VPES][ITEMS];
     int last_event [VPES];
 
     // Doorbell bookkeeping: must is a doorbell the cluster owes, may one it is
@@ -146,6 +160,31 @@ package vrd_model_pkg;
 
     // ---------------------------------------------------------------- basics
 
+    function int key_of(int vpe, int index);
+      return vpe * ITEMS + index;
+    endfunction
+
+    function bit sgi_taken();
+      return revision != 0;
+    endfunction
+
+    function bit is_sgi(int index);
+      return index >= VLPIS;
+    endfunction
+
+    function int index_of(int intid);
+      return (intid >= 0 && intid < SGIS) ? VLPIS + intid : intid - INTID_BASE;
+    endfunction
+
+    function int intid_of(int index);
+      return is_sgi(index) ? index - VLPIS : INTID_BASE + index;
+    endfunction
+
+    // INTID that an offer or a request may name on this revision
+    function bit known_intid(int intid);
+      return (intid >= INTID_BASE && intid < INTID_BASE + VLPIS) || (sgi_taken() && intid >= 0 && intid < SGIS);
+    endfunction
+
     function int running_priority(logic [15:0] apr);
       for (int i = 0; i < 16; i++)
         if (apr[i])
@@ -166,7 +205,25 @@ package vrd_model_pkg;
     endfunction
 
     function bit is_pending(int vpe, int index);
+      if (is_sgi(index))
+        return sgi_pending[vpe][index - VLPIS];
       return pending[vpe][index / 32][index % 32];
+    endfunction
+
+    function void write_pending(int vpe, int index, bit value);
+      if (is_sgi(index))
+        sgi_pending[vpe][index - VLPIS] = value;
+      else
+        pending[vpe][index / 32][index % 32] = value;
+    endfunction
+
+    function bit is_active(int vpe, int index);
+      return is_sgi(index) && sgi_active[vpe][index - VLPIS];
+    endfunction
+
+    // Pending and not active, so the configuration and mirror decide
+    function bit sgi_ready(int vpe, int n, bit sure_only = 0);
+      return sgi_pending[vpe][n] && !sgi_active[vpe][n] && !(sure_only && unsure[vpe][VLPIS + n]);
     endfunction
 
     function longint area_address(int vpe);
@@ -198,7 +255,18 @@ package vrd_model_pkg;
           unsure[v][x] = 0;
           offered[v][x] = NEVER;
         end
+        for (int x = VLPIS; x < ITEMS; x++) begin
+          config_changed[v][x] = NEVER;
+          pending_rose[v][x] = NEVER;
+          pending_fell[v][x] = NEVER;
+          acked[v][x] = NEVER;
+          unsure[v][x] = 0;
+          offered[v][x] = NEVER;
+        end
+        sgi_image(v, '0);
       end
+      sgi_drops = 0;
+      sgi_engine_events = 0;
       for (int c = 0; c < CORES; c++) begin
         core_has_vpe[c] = 0;
         core_vpe[c] = -1;
@@ -218,6 +286,80 @@ package vrd_model_pkg;
       axi_errors = 0;
       tag_errors_known = 1;
       drop_routes();
+    endfunction
+
+    // ---------------------------------------------------------------- SGI state
+
+    // The vPE's SGIs become those of a save beat, as after a restore from
+    // memory; a zero beat is a vPE with no SGI state
+    function void sgi_image(int vpe, logic [255:0] beat);
+      for (int n = 0; n < SGIS; n++) begin
+        logic [7:0] byte_value;
+        byte_value = beat[n * 8 +: 8];
+        if (sgi_pending[vpe][n] && !byte_value[2])
+          pending_fell[vpe][VLPIS + n] = now;
+        if (!sgi_pending[vpe][n] && byte_value[2])
+          pending_rose[vpe][VLPIS + n] = now;
+        if (sgi_active[vpe][n] && !beat[128 + n])
+          sgi_active_fell[vpe][n] = now;
+        if (!sgi_active[vpe][n] && beat[128 + n])
+          sgi_active_rose[vpe][n] = now;
+        sgi_pending[vpe][n] = byte_value[2];
+        sgi_active[vpe][n] = beat[128 + n];
+        config_before[vpe][VLPIS + n] = config_cached[vpe][VLPIS + n];
+        config_cached[vpe][VLPIS + n] = byte_value & 8'hFB;
+        unsure[vpe][VLPIS + n] = 0;
+      end
+    endfunction
+
+    // Save beat of the vPE as the model holds its SGIs: bytes 0 to 15 in the
+    // row-byte layout, bytes 16 and 17 the active bits, the rest zero
+    function logic [255:0] sgi_beat(int vpe);
+      logic [255:0] beat;
+      beat = '0;
+      for (int n = 0; n < SGIS; n++) begin
+        beat[n * 8 +: 8] = config_cached[vpe][VLPIS + n] & 8'hFB;
+        beat[n * 8 + 2] = sgi_pending[vpe][n];
+        beat[128 + n] = sgi_active[vpe][n];
+      end
+      return beat;
+    endfunction
+
+    function longint sgi_address(int vpe);
+      return area_address(vpe) + longint'(AREA_SGI);
+    endfunction
+
+    // Software writes a vPE's SGI beat before its first residency
+    function void set_sgi_image(int vpe, int n, logic [7:0] config_byte, bit pending_bit, bit active_bit = 0);
+      logic [255:0] beat;
+      beat = memory_read(sgi_address(vpe));
+      beat[n * 8 +: 8] = config_byte & 8'hFB;
+      beat[n * 8 + 2] = pending_bit;
+      beat[128 + n] = active_bit;
+      memory_write(sgi_address(vpe), beat, '1);
+      sgi_image(vpe, beat);
+    endfunction
+
+    function bit sgi_candidate(int vpe, int n);
+      return sgi_pending[vpe][n] && config_cached[vpe][VLPIS + n][0];
+    endfunction
+
+    function void check_sgi_image(int vpe, string where);
+      logic [255:0] seen;
+      logic [255:0] expected;
+      seen = memory_read(sgi_address(vpe));
+      expected = sgi_beat(vpe);
+      for (int n = 0; n < SGIS; n++)
+        if (unsure[vpe][VLPIS + n]) begin
+          settle(vpe, VLPIS + n, seen[n * 8 + 2]);
+          expected[n * 8 + 2] = seen[n * 8 + 2];
+        end
+      for (int n = 0; n < SGIS; n++)
+        if (seen[n * 8 +: 8] != expected[n * 8 +: 8] || seen[128 + n] != expected[128 + n])
+          fail($sformatf("%s: SGI %0d of vPE %0d in its save beat is byte %02h active %0d, expected byte %02h active %0d",
+                         where, n, vpe, seen[n * 8 +: 8], seen[128 + n], expected[n * 8 +: 8], expected[128 + n]));
+      if (seen[255:144] != 0)
+        fail($sformatf("%s: save beat of vPE %0d has reserved bytes %028h", where, vpe, seen[255:144]));
     endfunction
 
     // ---------------------------------------------------------------- mirror
@@ -258,6 +400,43 @@ package vrd_model_pkg;
       return 0;
     endfunction
 
+    // Every mirror state shown since start lets this configuration through
+    function bit mirror_allowed_throughout(int c, int start, logic [7:0] config_byte);
+      for (int i = 0; i < history_length[c]; i++) begin
+        bit overlaps;
+        overlaps = (i == history_length[c] - 1) || (history_time[c][i + 1] > start);
+        if (overlaps && !passes(history_mask[c][i], history_groups[c][i], history_apr[c][i], config_byte))
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // An SGI that has been eligible for the last settle cycles and ranks
+    // ahead of the offered INTID, or -1. SGIs rank ahead of vLPIs of equal
+    // priority, and among themselves by number.
+    function int sgi_ahead(int c, int intid, int prio, int shown, int settle_cycles);
+      int vpe;
+      if (!sgi_taken() || !core_has_vpe[c] || core_switching[c] || switch_end_time[c] >= shown - settle_cycles)
+        return -1;
+      vpe = core_vpe[c];
+      for (int n = 0; n < SGIS; n++) begin
+        int index;
+        logic [7:0] cfg;
+        index = VLPIS + n;
+        cfg = config_cached[vpe][index];
+        if (!sgi_ready(vpe, n, 1) || n == intid)
+          continue;
+        if (pending_rose[vpe][index] >= shown - settle_cycles || config_changed[vpe][index] >= shown - settle_cycles ||
+            acked[vpe][index] >= shown - settle_cycles || sgi_active_fell[vpe][n] >= shown - settle_cycles)
+          continue;
+        if (!mirror_allowed_throughout(c, shown - settle_cycles, cfg))
+          continue;
+        if (cfg[7:3] < prio || (cfg[7:3] == prio && n < intid))
+          return n;
+      end
+      return -1;
+    endfunction
+
     // ---------------------------------------------------------------- best candidate
 
     function bit best_of(int vpe, logic [4:0] mask, logic [1:0] groups, logic [15:0] apr,
@@ -268,6 +447,20 @@ package vrd_model_pkg;
       best_prio = 99;
       intid = 0;
       config_byte = '0;
+
+      // SGIs go first, so a vLPI must be strictly better to win
+      if (sgi_taken())
+        for (int n = 0; n < SGIS; n++) begin
+          logic [7:0] cfg;
+          cfg = config_cached[vpe][VLPIS + n];
+          if (sgi_ready(vpe, n, sure_only) && passes(mask, groups, apr, cfg) && cfg[7:3] < best_prio) begin
+            found = 1;
+            best_prio = cfg[7:3];
+            intid = n;
+            config_byte = cfg;
+          end
+        end
+
       for (int l = 0; l < LINES; l++) begin
         if (pending[vpe][l] != 0) begin
           for (int s = 0; s < 32; s++) begin
@@ -296,6 +489,10 @@ package vrd_model_pkg;
     endfunction
 
     function bit any_enabled_pending(int vpe, bit sure_only = 0);
+      if (sgi_taken())
+        for (int n = 0; n < SGIS; n++)
+          if (sgi_candidate(vpe, n) && !(sure_only && unsure[vpe][VLPIS + n]))
+            return 1;
       for (int l = 0; l < LINES; l++)
         if (pending[vpe][l] != 0)
           for (int s = 0; s < 32; s++)
@@ -317,17 +514,17 @@ package vrd_model_pkg;
 
     function void set_pending(int vpe, int index);
       if (!is_pending(vpe, index)) begin
-        pending[vpe][index / 32][index % 32] = 1'b1;
+        write_pending(vpe, index, 1'b1);
         pending_rose[vpe][index] = now;
       end
     endfunction
 
     function void clear_pending(int vpe, int index, int line_cleared = now + LINE_WINDOW + 1);
       if (is_pending(vpe, index)) begin
-        pending[vpe][index / 32][index % 32] = 1'b0;
+        write_pending(vpe, index, 1'b0);
         pending_fell[vpe][index] = now;
       end
-      line_clear_by[vpe * VLPIS + index] = line_cleared;
+      line_clear_by[key_of(vpe, index)] = line_cleared;
     endfunction
 
     // Pending at some cycle from start until now
@@ -395,6 +592,9 @@ package vrd_model_pkg;
       vpe = data[EVT_VPE_LSB +: 8];
       config_byte = data[EVT_CONFIG_LSB +: 8];
 
+      if (kind == EVT_SGI && sgi_taken())
+        return apply_sgi_event(data);
+
       // Range check; the base revision takes no SGI
       if (kind == EVT_SGI || intid < INTID_BASE || intid >= INTID_BASE + VLPIS) begin
         range_drops++;
@@ -411,7 +611,7 @@ package vrd_model_pkg;
           return EVENT_DROPPED;
         end
         if (kind == EVT_SET)
-          latest_set.delete(vpe * VLPIS + index);
+          latest_set.delete(key_of(vpe, index));
         case (kind)
           EVT_SET: begin
             set_pending(vpe, index);
@@ -426,8 +626,8 @@ package vrd_model_pkg;
 
       item = route(vpe, kind, index);
       if (kind == EVT_SET) begin
-        latest_set[vpe * VLPIS + index] = item;
-        item.raised = !is_pending(vpe, index) && (!line_clear_by.exists(vpe * VLPIS + index) || line_clear_by[vpe * VLPIS + index] <= now);
+        latest_set[key_of(vpe, index)] = item;
+        item.raised = !is_pending(vpe, index) && (!line_clear_by.exists(key_of(vpe, index)) || line_clear_by[key_of(vpe, index)] <= now);
       end
 
       case (kind)
@@ -464,6 +664,82 @@ package vrd_model_pkg;
         end
       endcase
       return EVENT_CORE;
+    endfunction
+
+    // An SGI event of the final revision. A set, or a configure that enables
+    // a pending SGI, owes the doorbell of a vPE that is not resident when it
+    // makes the SGI a candidate. The pins cannot show on which side of the
+    // start fence an event for the outgoing vPE fell, nor whether an event
+    // for the incoming one was merged before the switch, so those only may ring.
+    function event_result_e apply_sgi_event(logic [63:0] data);
+      int operation;
+      int vpe;
+      int n;
+      int index;
+      bit candidate_before;
+      logic [7:0] config_byte;
+      routed_event item;
+      operation = data[EVT_SGI_OP_LSB +: 2];
+      vpe = data[EVT_VPE_LSB +: 8];
+      config_byte = data[EVT_CONFIG_LSB +: 8];
+      if (data[EVT_INTID_LSB + 4 +: 12] != 0 || operation > 2) begin
+        range_drops++;
+        sgi_drops++;
+        return EVENT_DROPPED;
+      end
+      n = data[EVT_INTID_LSB +: 4];
+      index = VLPIS + n;
+      if (place[vpe] == AWAY && !table_entry[vpe].valid) begin
+        range_drops++;
+        return EVENT_DROPPED;
+      end
+      last_event[vpe] = now;
+      if (place[vpe] != RESIDENT)
+        sgi_engine_events++;
+      if (operation != 2)
+        unsure[vpe][index] = 0;
+      candidate_before = sgi_candidate(vpe, n);
+
+      if (place[vpe] == AWAY) begin
+        if (operation == 0)
+          latest_set.delete(key_of(vpe, index));
+      end
+      else begin
+        item = route(vpe, operation, index);
+        if (operation == 0) begin
+          latest_set[key_of(vpe, index)] = item;
+          item.raised = !is_pending(vpe, index) && (!line_clear_by.exists(key_of(vpe, index)) || line_clear_by[key_of(vpe, index)] <= now);
+        end
+      end
+
+      case (operation)
+        0: set_pending(vpe, index);
+        1: clear_pending(vpe, index, (place[vpe] == AWAY) ? now : (item.held ? -NEVER : item.latest + LINE_WINDOW + 1));
+        default: begin
+          config_before[vpe][index] = config_cached[vpe][index];
+          config_changed[vpe][index] = now;
+          config_cached[vpe][index] = config_byte & 8'hFB;
+        end
+      endcase
+
+      if (!candidate_before && sgi_candidate(vpe, n)) begin
+        if (place[vpe] == AWAY) begin
+          doorbell_trigger(vpe, 1);
+          doorbell_set_away[vpe] = 1;
+        end
+        else if (place[vpe] == LEAVING && now > switch_request_time[place_core[vpe]] + FENCE_WINDOW) begin
+          doorbell_trigger(vpe, 1);
+          doorbell_set_away[vpe] = 1;
+        end
+        else if (place[vpe] != RESIDENT)
+          doorbell_trigger(vpe, 0);
+      end
+      if (operation != 0 && place[vpe] == LEAVING && doorbell_from_clean[vpe] && doorbell_must[vpe]) begin
+        doorbell_must[vpe] = 0;
+        doorbell_from_clean[vpe] = 0;
+        doorbell_may[vpe] = 1;
+      end
+      return (place[vpe] == AWAY) ? EVENT_MEMORY : EVENT_CORE;
     endfunction
 
     // ---------------------------------------------------------------- event order
@@ -517,9 +793,9 @@ package vrd_model_pkg;
     // line. Anything between is left open for the pins to settle.
     function ack_order_e ack_order(int vpe, int index);
       routed_event item;
-      if (!latest_set.exists(vpe * VLPIS + index))
+      if (!latest_set.exists(key_of(vpe, index)))
         return ACK_AFTER_SET;
-      item = latest_set[vpe * VLPIS + index];
+      item = latest_set[key_of(vpe, index)];
       if (item.on_line)
         return ACK_AFTER_SET;
       if (item.earliest >= now)
@@ -533,9 +809,9 @@ package vrd_model_pkg;
     // the quad
     function string early_offer(int vpe, int index, int shown);
       routed_event item;
-      if (!unsure[vpe][index] || !latest_set.exists(vpe * VLPIS + index))
+      if (!unsure[vpe][index] || !latest_set.exists(key_of(vpe, index)))
         return "";
-      item = latest_set[vpe * VLPIS + index];
+      item = latest_set[key_of(vpe, index)];
       if (item.earliest >= shown)
         return $sformatf("offered again after its acknowledge at cycle %0d, before the set pending accepted at cycle %0d can have reached the quad",
                          acked[vpe][index], item.accepted);
@@ -546,9 +822,9 @@ package vrd_model_pkg;
     // offered, provided the line had been clear since before the set
     function void offer_seen(int vpe, int index, int shown);
       routed_event item;
-      if (!latest_set.exists(vpe * VLPIS + index))
+      if (!latest_set.exists(key_of(vpe, index)))
         return;
-      item = latest_set[vpe * VLPIS + index];
+      item = latest_set[key_of(vpe, index)];
       if (item.raised && shown > item.earliest)
         item.on_line = 1;
     endfunction
@@ -568,10 +844,10 @@ package vrd_model_pkg;
       int vpe;
       int index;
       ack_order_e order;
-      if (!core_has_vpe[c] || intid < INTID_BASE || intid >= INTID_BASE + VLPIS)
+      if (!core_has_vpe[c] || !known_intid(intid))
         return;
       vpe = core_vpe[c];
-      index = intid - INTID_BASE;
+      index = index_of(intid);
       order = ack_order(vpe, index);
       ack_orders[order]++;
       case (order)
@@ -581,11 +857,21 @@ package vrd_model_pkg;
       endcase
       core_apr[c][config_cached[vpe][index][7:4]] = 1'b1;
       acked[vpe][index] = now;
+      if (is_sgi(index)) begin
+        if (!sgi_active[vpe][index - VLPIS])
+          sgi_active_rose[vpe][index - VLPIS] = now;
+        sgi_active[vpe][index - VLPIS] = 1'b1;
+      end
       history_push(c);
     endfunction
 
-    function void apply_end_of_interrupt(int c);
+    // The final revision's end of interrupt also ends SGI n when it names n
+    function void apply_end_of_interrupt(int c, int intid = -1);
       core_apr[c] = core_apr[c] & (core_apr[c] - 16'd1);
+      if (sgi_taken() && core_has_vpe[c] && intid >= 0 && intid < SGIS && sgi_active[core_vpe[c]][intid]) begin
+        sgi_active[core_vpe[c]][intid] = 1'b0;
+        sgi_active_fell[core_vpe[c]][intid] = now;
+      end
       history_push(c);
     endfunction
 
@@ -636,6 +922,9 @@ package vrd_model_pkg;
           config_before[vpe][x] = config_memory[vpe][x];
           config_changed[vpe][x] = NEVER;
         end
+        // With no valid entry the switch reads nothing and loads zero SGIs
+        if (sgi_taken() && !table_entry[vpe].valid)
+          sgi_image(vpe, '0);
         // A set-pending taken while the vPE was away may still wait in the
         // merger, and find its doorbell-sent flag cleared by this residency
         doorbell_sent[vpe] = SENT_CLEAR;
@@ -694,10 +983,10 @@ package vrd_model_pkg;
       bit config_ok;
       if (!core_has_vpe[c])
         return "the core has no vPE";
-      if (intid < INTID_BASE || intid >= INTID_BASE + VLPIS)
+      if (!known_intid(intid))
         return "INTID outside the vLPI window";
       vpe = core_vpe[c];
-      index = intid - INTID_BASE;
+      index = index_of(intid);
 
       cfg = config_cached[vpe][index];
       config_ok = cfg[7:3] == prio && cfg[1] == group;
@@ -717,6 +1006,9 @@ package vrd_model_pkg;
                "not pending";
       if (early_offer(vpe, index, shown) != "")
         return early_offer(vpe, index, shown);
+      // An offer decided before the acknowledge was applied can still show
+      if (is_active(vpe, index) && sgi_active_rose[vpe][index - VLPIS] + 3 <= shown)
+        return $sformatf("active since its acknowledge at cycle %0d, with no end of interrupt naming it", sgi_active_rose[vpe][index - VLPIS]);
       if (!mirror_allowed_since(c, shown - MIRROR_WINDOW, cfg))
         return $sformatf("not eligible: enable %0d group %0d priority %0d against mask %0d groups %02b APR %04h",
                          cfg[0], cfg[1], cfg[7:3], core_mask[c], core_groups[c], core_apr[c]);
@@ -833,6 +1125,8 @@ package vrd_model_pkg;
             end
           end
         end
+        if (sgi_taken())
+          sgi_image(v, table_entry[v].valid ? memory_read(sgi_address(v)) : '0);
         place[v] = AWAY;
         place_core[v] = -1;
       end

@@ -73,6 +73,7 @@ module vrd_tb_memory
     longint last;
     bit answered;
     int pending_vpe;
+    int sgi_vpe;
   } outstanding_t;
 
   read_burst reads [$];
@@ -217,6 +218,9 @@ module vrd_tb_memory
     entry.pending_vpe = (vpe >= 0 && in_pending_area(burst.address)) ? vpe : -1;
     if (entry.pending_vpe >= 0)
       pending_writes_open[vpe]++;
+    entry.sgi_vpe = (vpe >= 0 && (burst.address & 'hFFF) == AREA_SGI) ? vpe : -1;
+    if (entry.sgi_vpe >= 0)
+      sgi_writes_open[vpe]++;
     outstanding.push_back(entry);
   endfunction
 
@@ -307,6 +311,8 @@ module vrd_tb_memory
   function automatic void forget_everything();
     foreach (pending_writes_open[v])
       pending_writes_open[v] = 0;
+    foreach (sgi_writes_open[v])
+      sgi_writes_open[v] = 0;
     reads.delete();
     current = null;
     writes.delete();
@@ -352,6 +358,8 @@ module vrd_tb_memory
           if (outstanding[i].id == response_now.id) begin
             if (outstanding[i].pending_vpe >= 0)
               pending_writes_open[outstanding[i].pending_vpe]--;
+            if (outstanding[i].sgi_vpe >= 0)
+              sgi_writes_open[outstanding[i].sgi_vpe]--;
             outstanding.delete(i);
             break;
           end

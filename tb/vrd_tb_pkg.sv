@@ -22,6 +22,7 @@ package vrd_tb_pkg;
   int pending_beats_written [VPES] = '{default: 0};
   int pending_beats_read [VPES] = '{default: 0};
   int pending_writes_open [VPES] = '{default: 0};
+  int sgi_writes_open [VPES] = '{default: 0};
   int mesh_ready_time = NEVER;
   bit poisoned [VPES] = '{default: 0};
   bit memory_errors = 0;

@@ -104,7 +104,7 @@ module vrd_tb_scoreboard
     int vpe;
     int index;
     vpe = model.core_vpe[c];
-    index = intid - INTID_BASE;
+    index = model.index_of(intid);
     return model.pending_rose[vpe][index] < now - STABLE && model.config_changed[vpe][index] < now - STABLE;
   endfunction
 
@@ -225,7 +225,7 @@ module vrd_tb_scoreboard
           standing[c] = 0;
       end
       REQ_EOI:
-        model.apply_end_of_interrupt(c);
+        model.apply_end_of_interrupt(c, payload[15:0]);
       REQ_MASK: begin
         groups_changed = payload[6:5] != model.core_groups[c];
         model.apply_mask(c, payload);
@@ -307,9 +307,16 @@ module vrd_tb_scoreboard
     if (problem != "")
       fail($sformatf("core %0d vPE %0d: offer of INTID %0d: %s%s", c, model.core_vpe[c], intid, problem,
                      model.core_switching[c] ? $sformatf(" (the core's switch, requested at cycle %0d, has not been seen to end)", model.switch_request_time[c]) : ""));
-    model.offered[model.core_vpe[c]][intid - INTID_BASE] = now;
-    model.offer_seen(model.core_vpe[c], intid - INTID_BASE, now);
-    model.settle(model.core_vpe[c], intid - INTID_BASE, 1);
+    begin
+      int ahead;
+      ahead = model.sgi_ahead(c, intid, data[15:11], now, STABLE);
+      if (ahead >= 0)
+        fail($sformatf("core %0d vPE %0d: offer of INTID %0d priority %0d, while SGI %0d priority %0d has been eligible throughout and ranks ahead",
+                       c, model.core_vpe[c], intid, data[15:11], ahead, model.config_cached[model.core_vpe[c]][VLPIS + ahead][7:3]));
+    end
+    model.offered[model.core_vpe[c]][model.index_of(intid)] = now;
+    model.offer_seen(model.core_vpe[c], model.index_of(intid), now);
+    model.settle(model.core_vpe[c], model.index_of(intid), 1);
 
     if (ack_open[c]) begin
       next_best_check(c, data, "acknowledge", ack_start[c]);
@@ -405,8 +412,8 @@ module vrd_tb_scoreboard
 
     // An unsure vLPI that a quiet core does not offer was cleared by its
     // acknowledge
-    while (found && !(standing[c] && standing_intid[c] == intid) && model.unsure[model.core_vpe[c]][intid - INTID_BASE]) begin
-      model.settle(model.core_vpe[c], intid - INTID_BASE, 0);
+    while (found && !(standing[c] && standing_intid[c] == intid) && model.unsure[model.core_vpe[c]][model.index_of(intid)]) begin
+      model.settle(model.core_vpe[c], model.index_of(intid), 0);
       found = model.core_best(c, intid, cfg);
     end
     if (found && !standing[c])

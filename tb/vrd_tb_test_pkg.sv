@@ -25,6 +25,15 @@ package vrd_tb_test_pkg;
   localparam int SWITCH_BUDGET = 150;
   localparam int CORE_INTERVAL = 4;
 
+  // Final revision: SGI operations, the switch bound that the SGI beat
+  // leaves, and the offer latencies of an idle core
+  localparam int SGI_SET = 0;
+  localparam int SGI_CLEAR = 1;
+  localparam int SGI_CONFIGURE = 2;
+  localparam int SGI_SWITCH_BUDGET = 116;
+  localparam int SGI_EVENT_OFFER = 6;
+  localparam int SGI_EOI_OFFER = 3;
+
   // The engine zeroes all 256 vPE table entries after a mesh reset, one a
   // cycle, and the mesh domain stays as in reset until it has done so
   localparam int RESET_READY_LIMIT = 320;
@@ -41,6 +50,8 @@ package vrd_tb_test_pkg;
     bit traffic_on = 0;
     logic [CORES-1:0] traffic_cores = '0;
     int traffic_away_percent = 3;
+    int sgi_percent = 12;
+    int figure_sgi_event_offer = -1;
     int traffic_moving_percent = 25;
     int traffic_rate_core = -1;
     int traffic_slot = 0;
@@ -125,6 +136,8 @@ package vrd_tb_test_pkg;
 
     task ring_expect(int address, logic [31:0] expected, logic [31:0] mask, string what);
       logic [31:0] value;
+      if (address == REG_RANGE_DROPS && model.sgi_taken())
+        $display("%0d SGI events for vPEs not resident, %0d of kind 3 dropped by the range check", model.sgi_engine_events, model.sgi_drops);
       ring_read(address, value);
       if ((value & mask) != (expected & mask))
         fail($sformatf("register %s (%02h) reads %08h, expected %08h (bits %08h)", what, address, value, expected, mask));
@@ -623,6 +636,10 @@ package vrd_tb_test_pkg;
     function bit pick_event(int vpe, bit allow_configure, int tag, int set_percent = 60);
       int roll;
       int index;
+      if (model.sgi_taken() && random_chance(sgi_percent))
+        for (int t = 0; t < 4; t++)
+          if (pick_sgi_event(vpe, tag))
+            return 1;
       roll = random_range(0, 99);
       if (roll < set_percent || (!allow_configure && roll >= 90)) begin
         for (int t = 0; t < 6; t++) begin
@@ -875,6 +892,10 @@ package vrd_tb_test_pkg;
       for (int v = 0; v < VPES; v++)
         if (model.table_entry[v].valid && model.place[v] == AWAY)
           model.check_pending_image(v, "at the end of the run");
+      if (model.sgi_taken())
+        for (int v = 0; v < VPES; v++)
+          if (model.table_entry[v].valid && model.place[v] == AWAY)
+            model.check_sgi_image(v, "at the end of the run");
       for (int v = 0; v < VPES; v++)
         if (model.doorbell_must[v])
           fail($sformatf("doorbell for vPE %0d owed since cycle %0d never left", v, model.doorbell_must_time[v]));
@@ -884,6 +905,11 @@ package vrd_tb_test_pkg;
     task pass();
       $display("%s: %0d mesh cycles", test_name, now);
       print_common_figures();
+      if (figure_sgi_event_offer >= 0)
+        $display("FIGURE sgi_event_to_offer_cycles %0d", figure_sgi_event_offer);
+      if (model.sgi_taken() && switch_samples > 0 && figure_switch > SGI_SWITCH_BUDGET)
+        fail($sformatf("switch took %0d cycles beyond the read latency, more than the %0d that the final revision allows at 32 lines",
+                       figure_switch, SGI_SWITCH_BUDGET));
       if (!failed)
         $display("BENCH PASS");
       $finish;
@@ -917,6 +943,702 @@ package vrd_tb_test_pkg;
         traffic_cores[c] = 1'b1;
     endtask
 
+    // ---------------------------------------------------------------- SGIs
+
+    function logic [63:0] make_sgi(int operation, int vpe, int n, logic [7:0] config_byte);
+      logic [63:0] data;
+      data = make_event(EVT_SGI, vpe, n, config_byte);
+      data[EVT_SGI_OP_LSB +: 2] = operation[1:0];
+      return data;
+    endfunction
+
+    function void send_sgi(int operation, int vpe, int n, logic [7:0] config_byte = '0, int tag = 0);
+      event_item_t item;
+      item.data = make_sgi(operation, vpe, n, config_byte);
+      item.tag = tag;
+      event_queue.push_back(item);
+    endfunction
+
+    task sgi_now(int operation, int vpe, int n, logic [7:0] config_byte = '0);
+      send_sgi(operation, vpe, n, config_byte);
+      wait_events_sent();
+    endtask
+
+    // As for a vLPI, a set or configure never races an acknowledge of the SGI
+    function bit quiet_sgi(int vpe, int n);
+      return !model.sgi_pending[vpe][n] && !model.sgi_active[vpe][n] && model.acked[vpe][VLPIS + n] < now - 16 &&
+             model.offered[vpe][VLPIS + n] < now - EVENT_WINDOW && !queued(vpe, n);
+    endfunction
+
+    function bit pick_sgi_event(int vpe, int tag);
+      int roll;
+      int n;
+      roll = random_range(0, 99);
+      n = random_range(0, SGIS - 1);
+      if (roll < 55) begin
+        if (!quiet_sgi(vpe, n))
+          return 0;
+        send_sgi(SGI_SET, vpe, n, junk_config(), tag);
+      end
+      else if (roll < 85)
+        send_sgi(SGI_CLEAR, vpe, n, junk_config(), tag);
+      else begin
+        if (!quiet_sgi(vpe, n))
+          return 0;
+        send_sgi(SGI_CONFIGURE, vpe, n, random_config(), tag);
+      end
+      return 1;
+    endfunction
+
+    task expect_not_offered(int c, int intid, int since, int cycles, string what);
+      int vpe;
+      vpe = model.core_vpe[c];
+      step(cycles);
+      if (model.offered[vpe][model.index_of(intid)] >= since)
+        fail($sformatf("%s: core %0d offered INTID %0d at cycle %0d", what, c, intid, model.offered[vpe][model.index_of(intid)]));
+    endtask
+
+    // The model's best candidate must come to stand, one after another
+    task expect_model_best(int c, int limit, string what);
+      int intid;
+      logic [7:0] cfg;
+      if (!model.core_best(c, intid, cfg))
+        expect_nothing_standing(c, limit, what);
+      else
+        expect_standing(c, intid, limit, $sformatf("%s, best INTID %0d", what, intid));
+    endtask
+
+    task end_named(int c, int intid);
+      command(c, COMMAND_RAW, 0, 0, {REQ_EOI, 16'd0, intid[15:0]});
+    endtask
+
+    // Nothing pending or active on the core's vPE, mask 31 with both groups
+    // and no APR bit, restored so that no end of interrupt is needed
+    task sgi_quiet_core(int c);
+      int vpe;
+      vpe = model.core_vpe[c];
+      for (int index = 0; index < VLPIS; index++)
+        if (model.is_pending(vpe, index))
+          send_event(EVT_CLEAR, vpe, INTID_BASE + index, 0);
+      for (int n = 0; n < SGIS; n++)
+        if (model.sgi_pending[vpe][n])
+          send_sgi(SGI_CLEAR, vpe, n);
+      wait_events_sent();
+      for (int n = 0; n < SGIS; n++)
+        if (model.sgi_active[vpe][n])
+          end_named(c, n);
+      command(c, COMMAND_RAW, 0, 0, {REQ_MASK, 32'h0000_00FF});
+      wait_core_idle(c, 200);
+      expect_nothing_standing(c, 60, "core quiet before the SGI cases");
+      step(20);
+    endtask
+
+    // Set, clear and configure of one SGI, and the mask and group enables
+    task sgi_basics(int c);
+      int vpe;
+      int taken_at;
+      int count;
+      vpe = model.core_vpe[c];
+      sgi_now(SGI_CONFIGURE, vpe, 5, config_of(8, 0, 1));
+      expect_not_offered(c, 5, now - 1, 30, "configure of SGI 5 while not pending");
+      sgi_now(SGI_SET, vpe, 5);
+      expect_standing(c, 5, 20, "SGI 5 set");
+      sgi_now(SGI_CLEAR, vpe, 5);
+      expect_nothing_standing(c, 20, "SGI 5 cleared");
+      sgi_now(SGI_SET, vpe, 5);
+      expect_standing(c, 5, 20, "SGI 5 set again");
+      sgi_now(SGI_CONFIGURE, vpe, 5, config_of(8, 0, 0));
+      expect_nothing_standing(c, 20, "SGI 5 disabled by a configure");
+      sgi_now(SGI_CONFIGURE, vpe, 5, config_of(8, 1, 1));
+      expect_standing(c, 5, 20, "SGI 5 enabled again in group 1, its pending bit kept");
+      command(c, COMMAND_MASK, 31, 2'b01);
+      expect_nothing_standing(c, 20, "SGI 5 with group 1 disabled");
+      command(c, COMMAND_MASK, 31, 2'b11);
+      next_request_time(c, taken_at);
+      expect_standing_from(c, taken_at, 5, OFFER_CYCLES, "SGI 5 after group 1 is enabled");
+      command(c, COMMAND_MASK, 8, 2'b11);
+      expect_nothing_standing(c, 20, "SGI 5 at priority 8 under mask 8");
+      command(c, COMMAND_MASK, 31, 2'b11);
+      next_request_time(c, taken_at);
+      expect_standing_from(c, taken_at, 5, HELD_CYCLES, "SGI 5 after a mask request that keeps the group enables");
+      command(c, COMMAND_ACK, -1);
+      next_request_time(c, taken_at);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      expect_not_offered(c, 5, taken_at + 3, 30, "SGI 5 after its acknowledge and end of interrupt");
+
+      // A set of a disabled SGI sends nothing; a set or clear ignores the
+      // configuration byte
+      sgi_now(SGI_CONFIGURE, vpe, 6, config_of(3, 0, 0));
+      step(20);
+      count = offers_shown[c];
+      sgi_now(SGI_SET, vpe, 6, config_of(1, 1, 1));
+      step(30);
+      if (offers_shown[c] != count)
+        fail($sformatf("core %0d: a set of the disabled SGI 6 led to an offer message", c));
+      sgi_now(SGI_CLEAR, vpe, 6, 8'hFB);
+      sgi_now(SGI_CONFIGURE, vpe, 6, config_of(3, 0, 1));
+      expect_not_offered(c, 6, now - 1, 30, "SGI 6 enabled after its clear");
+      step(20);
+    endtask
+
+    // SGIs against vLPIs: priority first, then INTID, so an SGI wins a tie
+    task sgi_ordering(int c);
+      int vpe;
+      int x;
+      int taken_at;
+      vpe = model.core_vpe[c];
+      x = INTID_BASE + 40;
+      event_now(EVT_CONFIGURE, vpe, x, config_of(0, 0, 1));
+      sgi_now(SGI_CONFIGURE, vpe, 3, config_of(0, 0, 1));
+      step(30);
+      event_now(EVT_SET, vpe, x, 0);
+      expect_standing(c, x, 30, "vLPI 8232 at priority 0 alone");
+      sgi_now(SGI_SET, vpe, 3);
+      expect_standing(c, 3, 30, "PL14: SGI 3 and vLPI 8232 both at priority 0");
+      step(40);
+      command(c, COMMAND_ACK, -1);
+      expect_nothing_standing(c, 20, "vLPI 8232 behind the active SGI 3");
+      step(20);
+      command(c, COMMAND_END);
+      next_request_time(c, taken_at);
+      expect_standing_from(c, taken_at, x, SGI_EOI_OFFER, "vLPI 8232 after the end of interrupt naming SGI 3");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      step(20);
+
+      // The SGI first, then the vLPI of equal priority
+      sgi_now(SGI_SET, vpe, 3);
+      expect_standing(c, 3, 30, "SGI 3 at priority 0 alone");
+      event_now(EVT_SET, vpe, x, 0);
+      step(40);
+      if (!(standing[c] && standing_intid[c] == 3))
+        fail($sformatf("core %0d: vLPI 8232 at priority 0 took the place of SGI 3 at priority 0", c));
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      expect_standing(c, x, 30, "vLPI 8232 after SGI 3");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+
+      // Two SGIs of equal priority go by number
+      sgi_now(SGI_CONFIGURE, vpe, 9, config_of(7, 0, 1));
+      sgi_now(SGI_CONFIGURE, vpe, 4, config_of(7, 1, 1));
+      sgi_now(SGI_SET, vpe, 9);
+      expect_standing(c, 9, 30, "SGI 9 alone");
+      sgi_now(SGI_SET, vpe, 4);
+      expect_standing(c, 4, 30, "SGI 4 ahead of SGI 9 at equal priority");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      expect_standing(c, 9, 30, "SGI 9 after SGI 4");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+
+      // A vLPI one priority better goes first
+      event_now(EVT_CONFIGURE, vpe, x, config_of(5, 0, 1));
+      sgi_now(SGI_CONFIGURE, vpe, 3, config_of(6, 0, 1));
+      step(30);
+      sgi_now(SGI_SET, vpe, 3);
+      event_now(EVT_SET, vpe, x, 0);
+      expect_standing(c, x, 30, "vLPI 8232 at priority 5 ahead of SGI 3 at 6");
+      command(c, COMMAND_ACK, -1);
+      step(30);
+      if (standing[c])
+        fail($sformatf("core %0d: INTID %0d offered while vLPI 8232 at priority 5 is active", c, standing_intid[c]));
+      command(c, COMMAND_END);
+      next_request_time(c, taken_at);
+      expect_standing_from(c, taken_at, 3, OFFER_CYCLES, "SGI 3 after the end of interrupt of vLPI 8232");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      step(20);
+    endtask
+
+    // Preemption by running priority, and the mask
+    task sgi_preemption(int c);
+      int vpe;
+      vpe = model.core_vpe[c];
+      sgi_now(SGI_CONFIGURE, vpe, 6, config_of(20, 0, 1));
+      sgi_now(SGI_CONFIGURE, vpe, 7, config_of(20, 1, 1));
+      sgi_now(SGI_CONFIGURE, vpe, 8, config_of(19, 0, 1));
+      sgi_now(SGI_SET, vpe, 6);
+      expect_standing(c, 6, 30, "SGI 6 at priority 20");
+      command(c, COMMAND_MASK, 16, 2'b11);
+      expect_nothing_standing(c, 20, "SGI 6 under mask 16");
+      command(c, COMMAND_MASK, 31, 2'b11);
+      expect_standing(c, 6, 20, "SGI 6 with mask 31");
+      command(c, COMMAND_ACK, -1);
+      wait_core_idle(c, 60);
+
+      // APR bit 10: priority 20 waits, 19 preempts
+      sgi_now(SGI_SET, vpe, 7);
+      expect_not_offered(c, 7, now - 1, 40, "SGI 7 at priority 20 while SGI 6 at 20 is active");
+      sgi_now(SGI_SET, vpe, 8);
+      expect_standing(c, 8, 30, "SGI 8 at priority 19 preempts the active SGI 6 at 20");
+      command(c, COMMAND_ACK, -1);
+      step(30);
+      if (standing[c])
+        fail($sformatf("core %0d: INTID %0d offered while SGIs 6 and 8 are active", c, standing_intid[c]));
+      command(c, COMMAND_END);
+      expect_not_offered(c, 7, now - 1, 30, "SGI 7 after the end of interrupt of SGI 8, SGI 6 still active");
+      command(c, COMMAND_END);
+      expect_standing(c, 7, 30, "SGI 7 after the end of interrupt of SGI 6");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      step(20);
+    endtask
+
+    // An active SGI is never offered, whatever its priority (PL13)
+    task sgi_active_case(int c);
+      int vpe;
+      int acked_at;
+      vpe = model.core_vpe[c];
+      sgi_now(SGI_CONFIGURE, vpe, 10, config_of(12, 0, 1));
+      sgi_now(SGI_SET, vpe, 10);
+      expect_standing(c, 10, 30, "SGI 10 at priority 12");
+      command(c, COMMAND_ACK, -1);
+      next_request_time(c, acked_at);
+      step(10);
+      sgi_now(SGI_SET, vpe, 10);
+      step(10);
+      sgi_now(SGI_CONFIGURE, vpe, 10, config_of(2, 0, 1));
+      expect_not_offered(c, 10, acked_at + 1, 60, "PL13: SGI 10 set again and configured to priority 2 while its handler runs");
+      command(c, COMMAND_END);
+      expect_standing(c, 10, 30, "SGI 10 at priority 2 after its end of interrupt");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      step(20);
+    endtask
+
+    // An SGI set and then cleared in the next cycle is not offered after
+    // its clear (PL15). With the core's queue empty, events accepted in
+    // consecutive cycles at the pin leave the queue in consecutive cycles,
+    // so the set's decision falls in the clear's cycle and offers nothing.
+    task sgi_set_then_clear(int c);
+      int vpe;
+      vpe = model.core_vpe[c];
+      for (int n = 0; n < 4; n++) begin
+        int start;
+        sgi_now(SGI_CONFIGURE, vpe, 11 + n, config_of(4 + n, n % 2, 1));
+        step(20);
+        tag_times[TAG_BURST].delete();
+        start = now;
+        send_sgi(SGI_SET, vpe, 11 + n, 0, TAG_BURST);
+        send_sgi(SGI_CLEAR, vpe, 11 + n, 0, TAG_BURST);
+        wait_events_sent();
+        if (tag_times[TAG_BURST][1] != tag_times[TAG_BURST][0] + 1)
+          fail($sformatf("PL15 case: set and clear of SGI %0d accepted %0d cycles apart, not in consecutive cycles",
+                         11 + n, tag_times[TAG_BURST][1] - tag_times[TAG_BURST][0]));
+        expect_not_offered(c, 11 + n, start, 40, $sformatf("PL15: SGI %0d set and cleared in the next cycle", 11 + n));
+        expect_nothing_standing(c, 10, "PL15 case settled");
+      end
+
+      // Two and three cycles apart the set may be offered, but must be withdrawn
+      for (int gap = 2; gap <= 3; gap++) begin
+        sgi_now(SGI_SET, vpe, 11);
+        step(gap - 1);
+        sgi_now(SGI_CLEAR, vpe, 11);
+        expect_nothing_standing(c, 30, $sformatf("SGI 11 set and cleared %0d cycles apart", gap));
+        step(20);
+      end
+    endtask
+
+    // A held vLPI is offered after an SGI set and cleared during a scan
+    // (review case V1). The scan is that of a mask request that enables
+    // group 1, where the held vLPI waits; the SGI events are placed around
+    // its tree and read cycles. A second form sets the vLPI itself and the
+    // SGI pair a few cycles behind it.
+    task sgi_scan_race(int c);
+      int vpe;
+      int v;
+      int taken_at;
+      vpe = model.core_vpe[c];
+      v = INTID_BASE + 300;
+      sgi_now(SGI_CONFIGURE, vpe, 2, config_of(6, 0, 1));
+      event_now(EVT_CONFIGURE, vpe, v, config_of(10, 1, 1));
+      command(c, COMMAND_MASK, 31, 2'b01);
+      step(30);
+      event_now(EVT_SET, vpe, v, 0);
+      expect_nothing_standing(c, 30, "V1: vLPI 8492 while group 1 is disabled");
+      for (int offset = -6; offset <= 3; offset++) begin
+        if (offset <= 0) begin
+          send_sgi(SGI_SET, vpe, 2);
+          send_sgi(SGI_CLEAR, vpe, 2);
+          step(-offset);
+          command(c, COMMAND_MASK, 31, 2'b11);
+        end
+        else begin
+          command(c, COMMAND_MASK, 31, 2'b11);
+          step(offset);
+          send_sgi(SGI_SET, vpe, 2);
+          send_sgi(SGI_CLEAR, vpe, 2);
+        end
+        wait_events_sent();
+        expect_standing(c, v, 40, $sformatf("V1: vLPI 8492 after group 1 is enabled, SGI 2 set and cleared %0d cycles from the mask request", offset));
+        step(20);
+        command(c, COMMAND_MASK, 31, 2'b01);
+        expect_nothing_standing(c, 30, "V1: group 1 disabled again");
+        step(20);
+      end
+      command(c, COMMAND_MASK, 31, 2'b11);
+      expect_standing(c, v, 30, "vLPI 8492 with group 1 enabled");
+      event_now(EVT_CLEAR, vpe, v, 0);
+      expect_nothing_standing(c, 30, "vLPI 8492 cleared");
+
+      for (int gap = 0; gap <= 8; gap++) begin
+        send_event(EVT_SET, vpe, v, 0);
+        for (int i = 0; i < gap; i++)
+          send_bubble();
+        send_sgi(SGI_SET, vpe, 2);
+        send_sgi(SGI_CLEAR, vpe, 2);
+        wait_events_sent();
+        expect_standing(c, v, 40, $sformatf("V1: vLPI 8492 set with SGI 2 set and cleared %0d cycles behind it", gap));
+        step(20);
+        event_now(EVT_CLEAR, vpe, v, 0);
+        expect_nothing_standing(c, 30, "vLPI 8492 cleared");
+        step(20);
+      end
+    endtask
+
+    // Outcome of an acknowledge or end of interrupt followed by an event
+    // on the same SGI
+    task sgi_pairs(int c);
+      int vpe;
+      int u;
+      vpe = model.core_vpe[c];
+      u = INTID_BASE + 75;
+
+      // Acknowledge, then set: pending and active, offered after the end
+      sgi_now(SGI_CONFIGURE, vpe, 12, config_of(8, 0, 1));
+      sgi_now(SGI_SET, vpe, 12);
+      expect_standing(c, 12, 30, "SGI 12");
+      command(c, COMMAND_ACK, -1);
+      wait_core_idle(c, 60);
+      step(10);
+      sgi_now(SGI_SET, vpe, 12);
+      expect_not_offered(c, 12, now - 1, 40, "SGI 12 set again after its acknowledge");
+      command(c, COMMAND_END);
+      expect_standing(c, 12, 30, "SGI 12 pending and active, after its end of interrupt");
+
+      // Acknowledge, then clear: the APR bit stays until the end of
+      // interrupt, so vLPI 8267 at priority 9 waits behind priority 8
+      event_now(EVT_CONFIGURE, vpe, u, config_of(9, 0, 1));
+      step(20);
+      command(c, COMMAND_ACK, -1);
+      wait_core_idle(c, 60);
+      step(10);
+      sgi_now(SGI_CLEAR, vpe, 12);
+      event_now(EVT_SET, vpe, u, 0);
+      expect_not_offered(c, u, now - 1, 40, "vLPI 8267 at priority 9 after SGI 12 at 8 was acknowledged and cleared");
+      command(c, COMMAND_END);
+      expect_standing(c, u, 30, "vLPI 8267 after the end of interrupt naming SGI 12");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+
+      // Acknowledge, then configure: the APR bit is that of the priority
+      // when acknowledged (20, bit 10), so vLPI 8267 at 12 preempts
+      event_now(EVT_CONFIGURE, vpe, u, config_of(12, 0, 1));
+      sgi_now(SGI_CONFIGURE, vpe, 13, config_of(20, 0, 1));
+      sgi_now(SGI_SET, vpe, 13);
+      expect_standing(c, 13, 30, "SGI 13 at priority 20");
+      command(c, COMMAND_ACK, -1);
+      wait_core_idle(c, 60);
+      step(10);
+      sgi_now(SGI_CONFIGURE, vpe, 13, config_of(4, 0, 1));
+      step(20);
+      event_now(EVT_SET, vpe, u, 0);
+      expect_standing(c, u, 30, "vLPI 8267 at 12 with SGI 13 acknowledged at 20 and configured to 4");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      step(10);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      step(20);
+
+      // Configure, then acknowledge (V8): SGI 4 offered at 4 and configured
+      // to 20 gives way to vLPI 8267 at 12, and the acknowledge of SGI 4 that
+      // follows sets APR bit 10, under which 8267 still passes
+      sgi_now(SGI_CONFIGURE, vpe, 4, config_of(4, 0, 1));
+      sgi_now(SGI_SET, vpe, 4);
+      expect_standing(c, 4, 30, "SGI 4 at priority 4");
+      event_now(EVT_SET, vpe, u, 0);
+      step(30);
+      sgi_now(SGI_CONFIGURE, vpe, 4, config_of(20, 0, 1));
+      expect_standing(c, u, 30, "vLPI 8267 at 12 once SGI 4 is configured to 20");
+      begin
+        int withdraws;
+        withdraws = withdraws_taken[c];
+        command(c, COMMAND_ACK, 4);
+        wait_core_idle(c, 60);
+        step(40);
+        if (!(standing[c] && standing_intid[c] == u) || withdraws_taken[c] != withdraws)
+          fail($sformatf("core %0d: vLPI 8267 at 12 not kept after the acknowledge of SGI 4 configured to 20 (APR %04h in the model)",
+                         c, model.core_apr[c]));
+      end
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      expect_not_offered(c, 4, now - 1, 20, "SGI 4 after its end of interrupt, not pending");
+
+      // End of interrupt, then set: eligible at once
+      sgi_now(SGI_SET, vpe, 14);
+      sgi_now(SGI_CONFIGURE, vpe, 14, config_of(10, 1, 1));
+      expect_standing(c, 14, 30, "SGI 14 set, then enabled by a configure");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      sgi_now(SGI_SET, vpe, 14);
+      expect_standing(c, 14, 30, "SGI 14 set after its end of interrupt");
+
+      // Acknowledge and end of interrupt back to back, then a configure
+      // and a set
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+      sgi_now(SGI_CONFIGURE, vpe, 14, config_of(1, 0, 1));
+      sgi_now(SGI_SET, vpe, 14);
+      expect_standing(c, 14, 30, "SGI 14 at priority 1");
+      command(c, COMMAND_ACK, -1);
+      command(c, COMMAND_END);
+      wait_core_idle(c, 60);
+
+      // Two events in one burst take effect in accepted order
+      send_sgi(SGI_CLEAR, vpe, 15);
+      send_sgi(SGI_SET, vpe, 15);
+      send_sgi(SGI_CONFIGURE, vpe, 15, config_of(3, 1, 1));
+      wait_events_sent();
+      expect_standing(c, 15, 30, "SGI 15 cleared, set and configured in consecutive cycles");
+      send_sgi(SGI_CONFIGURE, vpe, 15, config_of(3, 1, 0));
+      send_sgi(SGI_CONFIGURE, vpe, 15, config_of(3, 1, 1));
+      send_sgi(SGI_CLEAR, vpe, 15);
+      wait_events_sent();
+      expect_nothing_standing(c, 30, "SGI 15 disabled, enabled and cleared in consecutive cycles");
+      step(20);
+    endtask
+
+    // Offer latency of an SGI event for an idle core: 6 cycles from the
+    // event's transfer for the cores of quads 0 and 2, and 7 for quads 1 and 3
+    task sgi_event_latency(int c);
+      int vpe;
+      int limit;
+      int seen;
+      vpe = model.core_vpe[c];
+      limit = SGI_EVENT_OFFER + (c / 4) % 2;
+      sgi_now(SGI_CONFIGURE, vpe, 7, config_of(9, 0, 1));
+      step(30);
+      for (int round = 0; round < 4; round++) begin
+        int shown_before;
+        shown_before = model.offered[vpe][VLPIS + 7];
+        tag_times[TAG_BURST].delete();
+        send_sgi(SGI_SET, vpe, 7, 0, TAG_BURST);
+        wait_events_sent();
+        expect_standing(c, 7, 30, "SGI 7 for the latency of an SGI event");
+        seen = model.offered[vpe][VLPIS + 7] - tag_times[TAG_BURST][0];
+        if (seen > figure_sgi_event_offer)
+          figure_sgi_event_offer = seen;
+        if (seen > limit)
+          fail($sformatf("core %0d: offer of SGI 7 valid %0d cycles after its set's transfer, more than %0d", c, seen, limit));
+        sgi_now(SGI_CLEAR, vpe, 7);
+        expect_nothing_standing(c, 30, "SGI 7 cleared");
+        step(10 + round);
+      end
+      $display("core %0d: SGI event to offer in %0d cycles at most", c, figure_sgi_event_offer);
+    endtask
+
+    task sgi_cases(int c);
+      sgi_quiet_core(c);
+      sgi_event_latency(c);
+      sgi_basics(c);
+      sgi_ordering(c);
+      sgi_preemption(c);
+      sgi_active_case(c);
+      sgi_set_then_clear(c);
+      sgi_scan_race(c);
+      sgi_pairs(c);
+      sgi_quiet_core(c);
+    endtask
+
+    // Resident traffic with SGIs and no switches, ahead of the mixed phase:
+    // the event port takes an event every cycle, core 6 one every four
+    // cycles, and every acknowledge has its next offer within 9 cycles
+    task sgi_workload();
+      int start;
+      traffic_away_percent = 0;
+      event_valid_cycles = 0;
+      event_accepted = 0;
+      event_measure = 1;
+      traffic_on = 1;
+      step(3000);
+      event_measure = 0;
+      $display("FIGURE sgi_event_rate_pct %0d", (event_valid_cycles == 0) ? 0 : 100 * event_accepted / event_valid_cycles);
+      if (event_valid_cycles == 0 || event_accepted != event_valid_cycles)
+        fail($sformatf("resident traffic with SGIs: event port took %0d events in %0d valid cycles", event_accepted, event_valid_cycles));
+
+      traffic_rate_core = 6;
+      traffic_slot = 0;
+      tag_times[TAG_RATE].delete();
+      start = now;
+      while (tag_times[TAG_RATE].size() < 160) begin
+        step();
+        if (now - start > 4000)
+          fail($sformatf("%0d events with SGIs for core 6 at the rate limit in %0d cycles, expected 160", tag_times[TAG_RATE].size(), now - start));
+      end
+      traffic_rate_core = -1;
+      $display("FIGURE sgi_core_event_interval %0d", interval_figure(TAG_RATE));
+      check_interval(TAG_RATE, "core 6 at the rate limit with SGIs");
+      stop_traffic();
+      wait_cores_settled(4000);
+      $display("FIGURE sgi_ack_to_offer_cycles %0d", figure_ack_to_offer);
+      event_valid_cycles = 0;
+      event_accepted = 0;
+      event_stall_notes.delete();
+      tag_times[TAG_RATE].delete();
+    endtask
+
+    // SGIs saved and restored as core 2 switches back and forth among vPEs
+    // 20, 21 and 22, with SGI events for each side of a switch and for a
+    // vPE away
+    task sgi_switches();
+      int a;
+      int b;
+      int away;
+      int invalid;
+      a = 20;
+      b = 21;
+      away = 22;
+      invalid = 23;
+      stop_traffic();
+      wait_cores_settled(6000);
+      wait_no_active(2);
+      core_manual_mode(2);
+      for (int v = a; v <= away; v++) begin
+        program_vpe(v, standard_entry(v, 1));
+        fill_quiet_vpe(v);
+      end
+      begin
+        vpe_entry_t entry;
+        entry = standard_entry(invalid, 1);
+        entry.valid = 1'b0;
+        program_vpe(invalid, entry);
+      end
+
+      // Software's beat for vPE 21 before its first residency: SGI 7
+      // pending at priority 2, SGI 8 pending and active at 1
+      model.set_sgi_image(b, 7, config_of(2, 0, 1), 1);
+      model.set_sgi_image(b, 8, config_of(1, 0, 1), 1, 1);
+
+      // vPE 20: SGI 1 pending at 5, SGI 2 pending and disabled, SGI 3
+      // configured only, SGI 4 acknowledged at 4 and pending again
+      make_resident(2, a);
+      expect_model_best(2, 60, "vPE 20 resident");
+      sgi_now(SGI_CONFIGURE, a, 1, config_of(5, 0, 1));
+      sgi_now(SGI_CONFIGURE, a, 2, config_of(3, 0, 0));
+      sgi_now(SGI_CONFIGURE, a, 3, config_of(9, 1, 1));
+      sgi_now(SGI_CONFIGURE, a, 4, config_of(4, 0, 1));
+      sgi_now(SGI_SET, a, 1);
+      sgi_now(SGI_SET, a, 2);
+      sgi_now(SGI_SET, a, 4);
+      expect_standing(2, 4, 30, "SGI 4 of vPE 20");
+      command(2, COMMAND_ACK, -1);
+      wait_core_idle(2, 60);
+      step(10);
+      sgi_now(SGI_SET, a, 4);
+      step(60);
+      expect_nothing_standing(2, 10, "vPE 20 with SGI 4 active at priority 4");
+
+      // Out to vPE 21, whose beat comes from memory
+      switch_core(2, b, 1);
+      wait_switch(2);
+      expect_model_best(2, 150 + latency + 200, "vPE 21 restored from the beat that software wrote");
+      step(60);
+      wait_memory_quiet();
+      model.check_sgi_image(a, "save beat of vPE 20 after its switch out");
+      end_named(2, 8);
+      expect_standing(2, 8, 30, "SGI 8 of vPE 21 after the end of interrupt naming it");
+      command(2, COMMAND_ACK, -1);
+      wait_core_idle(2, 60);
+      step(20);
+
+      // Merges into the beats of vPEs away. vPE 22 rings its doorbell only
+      // once its SGI 6 is both pending and enabled (review case V4).
+      sgi_now(SGI_CLEAR, a, 1);
+      sgi_now(SGI_CONFIGURE, a, 3, config_of(7, 0, 1));
+      sgi_now(SGI_SET, away, 6);
+      step(200 + 4 * latency);
+      if (doorbells_of[away] != 0)
+        fail("doorbell for vPE 22 after a set of its disabled SGI 6");
+      sgi_now(SGI_CONFIGURE, away, 6, config_of(3, 0, 1));
+      expect_doorbell(away, 1, 200 + 4 * latency, "V4: SGI 6 of vPE 22 enabled by a configure while pending");
+      wait_memory_quiet();
+      model.check_sgi_image(a, "beat of vPE 20 after merges");
+      model.check_sgi_image(away, "beat of vPE 22 after merges");
+
+      // Back to vPE 20 with reads held, while events for both vPEs of the
+      // switch wait: vPE 20's take effect after its restore, vPE 21's in
+      // its save beat
+      reads_held_since = now;
+      switch_core(2, a, 1);
+      step(20);
+      send_sgi(SGI_CONFIGURE, a, 9, config_of(6, 0, 1));
+      send_sgi(SGI_SET, a, 9);
+      send_sgi(SGI_SET, b, 10);
+      send_sgi(SGI_CONFIGURE, b, 11, config_of(3, 1, 1));
+      send_sgi(SGI_CLEAR, b, 7);
+      wait_events_sent();
+      step(200);
+      reads_held_since = NEVER;
+      wait_switch(2);
+      step(60);
+      expect_nothing_standing(2, 10, "vPE 20 restored with SGI 4 active, APR bit 2");
+      command(2, COMMAND_END);
+      expect_model_best(2, 30, "vPE 20 after the end of interrupt naming SGI 4");
+      step(60);
+      wait_memory_quiet();
+      model.check_sgi_image(b, "save beat of vPE 21 with events in its switch");
+
+      // Back to the vPE the core holds, then to no vPE and back
+      switch_core(2, a, 1);
+      wait_switch(2);
+      expect_model_best(2, 150 + latency + 200, "vPE 20 switched back in on its own core");
+      step(60);
+      switch_core(2, 0, 0);
+      wait_switch(2);
+      wait_memory_quiet();
+      model.check_sgi_image(a, "save beat of vPE 20 after a switch to no vPE");
+      make_resident(2, a);
+      expect_model_best(2, 150 + latency + 200, "vPE 20 after a switch from no vPE");
+      step(60);
+
+      // A vPE without a valid entry starts with zero SGIs and saves none
+      make_resident(2, invalid);
+      expect_nothing_standing(2, 60, "vPE 23, entry not valid");
+      sgi_now(SGI_CONFIGURE, invalid, 1, config_of(2, 0, 1));
+      sgi_now(SGI_SET, invalid, 1);
+      expect_standing(2, 1, 30, "SGI 1 of vPE 23, resident with no valid entry");
+      make_resident(2, b);
+      expect_model_best(2, 150 + latency + 200, "vPE 21 after vPE 23");
+      step(60);
+      make_resident(2, invalid);
+      expect_nothing_standing(2, 60, "vPE 23 switched in again, zero SGIs");
+      make_resident(2, b);
+      step(60);
+
+      // Leave the handlers to the automatic core
+      for (int n = 0; n < SGIS; n++)
+        if (model.sgi_active[b][n])
+          end_named(2, n);
+      command(2, COMMAND_RAW, 0, 0, {REQ_MASK, 32'h0000_00FF});
+      wait_core_idle(2, 200);
+      core_auto_mode(2, 0, 3, 0, 24);
+      step(200);
+    endtask
+
     // ================================================================ tests
 
     task test_workload();
@@ -929,6 +1651,8 @@ package vrd_tb_test_pkg;
         away_pool.push_back(v);
         switch_pool.push_back(v);
       end
+      if (model.sgi_taken())
+        sgi_workload();
       start_ns = time_ns();
 
       // Mixed traffic with switches and mask changes
@@ -1127,12 +1851,23 @@ package vrd_tb_test_pkg;
       ring_expect(REG_RANGE_DROPS, model.counter_value(model.range_drops), '1, "RANGE_DROPS with the table clear");
 
       reload_table();
+      if (model.sgi_taken())
+        model.set_sgi_image(9, 3, config_of(1, 0, 1), 1);
       command(0, COMMAND_RESIDENCY, 9, 1);
       for (int c = 1; c < 4; c++)
         command(c, COMMAND_RESIDENCY, c, 1);
       for (int c = 0; c < 4; c++) begin
         wait_residency_taken(c);
         wait_switch(c);
+      end
+      if (model.sgi_taken()) begin
+        int start;
+        start = now;
+        while (model.offered[9][VLPIS + 3] < mesh_reset_rose) begin
+          step();
+          if (now - start > 200)
+            fail("SGI 3 of vPE 9, written by software after the mesh reset, not offered after its switch in");
+        end
       end
       traffic_on = 1;
       step(800);
@@ -1217,6 +1952,7 @@ package vrd_tb_test_pkg;
     endtask
 
     task test_reset_ring();
+      int withdraws_before;
       logic [31:0] value;
       logic [63:0] entry;
       standard_setup(8, 4, 8);
@@ -1225,6 +1961,18 @@ package vrd_tb_test_pkg;
       for (int i = 0; i < 5; i++)
         send_event(EVT_SET, 2, 10240 + i, 0);
       step(300);
+      if (model.sgi_taken()) begin
+        stop_traffic();
+        traffic_cores[3] = 1'b0;
+        core_manual_mode(3);
+        wait_core_idle(3, 200);
+        sgi_quiet_core(3);
+        sgi_now(SGI_CONFIGURE, 3, 9, config_of(0, 0, 1));
+        sgi_now(SGI_SET, 3, 9);
+        expect_standing(3, 9, 30, "SGI 9 before the ring reset");
+        withdraws_before = withdraws_taken[3];
+        traffic_on = 1;
+      end
       ring_write(REG_TABLE_INDEX, 7);
 
       // Four reads in flight when the ring reset arrives
@@ -1268,6 +2016,16 @@ package vrd_tb_test_pkg;
       // The mesh side kept its registers
       step(200);
       ring_expect(REG_TABLE_INDEX, 7, 32'hFF, "TABLE_INDEX");
+      if (model.sgi_taken()) begin
+        if (!(standing[3] && standing_intid[3] == 9) || withdraws_taken[3] != withdraws_before)
+          fail("core 3: the offer of SGI 9 did not stand through the ring reset");
+        command(3, COMMAND_ACK, -1);
+        command(3, COMMAND_END);
+        wait_core_idle(3, 60);
+        expect_not_offered(3, 9, now - 1, 30, "SGI 9 after its end of interrupt");
+        core_auto_mode(3, 0, 3, 0, 24);
+        traffic_cores[3] = 1'b1;
+      end
       read_entry(2, entry);
       if ((entry & ~(64'h1 << 21)) != (model.table_entry[2] & ~(64'h1 << 21)))
         fail($sformatf("vPE table entry 2 reads %016h, expected %016h", entry, model.table_entry[2]));
@@ -1603,6 +2361,10 @@ package vrd_tb_test_pkg;
         command(c, COMMAND_MASK, 31, 3);
       step(100);
       acknowledge_races();
+      if (model.sgi_taken()) begin
+        sgi_cases(3);
+        sgi_cases(6);
+      end
       events_across_switch_end(0, 10);
       events_across_switch_end(4, 11);
       finish_checks(1);
@@ -2027,6 +2789,8 @@ package vrd_tb_test_pkg;
       stop_traffic();
       wait_cores_settled(6000);
       ring_expect(REG_TAG_ERRORS, 0, '1, "TAG_ERRORS after switches");
+      if (model.sgi_taken())
+        sgi_switches();
       finish_checks(1);
       pass();
     endtask
@@ -2133,6 +2897,9 @@ package vrd_tb_test_pkg;
         away_pool.push_back(v);
       for (int v = 12; v < 20; v++)
         targets.push_back(v);
+      if (model.sgi_taken())
+        foreach (targets[i])
+          model.set_sgi_image(targets[i], targets[i] % 16, config_of(3, 0, 1), 1);
       traffic_away_percent = 3;
       traffic_on = 1;
       step(300);
@@ -2226,6 +2993,23 @@ package vrd_tb_test_pkg;
       switch_core(4, 9, 1);
       expect_switch_budget(4, "vPE 9 switched in while a merge write of its pending beat was outstanding",
                            latency + 60 > SWITCH_BUDGET ? latency + 60 : SWITCH_BUDGET);
+
+      // Switch in while a merge writes the SGI beat, which adds no
+      // exception to the bound
+      if (model.sgi_taken()) begin
+        wait_no_active(5);
+        step(60);
+        send_sgi(SGI_SET, 10, 2);
+        wait_events_sent();
+        start = now;
+        while (sgi_writes_open[10] == 0) begin
+          step();
+          if (now - start > 100 + 4 * latency)
+            fail("no merge write of the SGI beat of vPE 10");
+        end
+        switch_core(5, 10, 1);
+        expect_switch_budget(5, "vPE 10 switched in while a merge write of its SGI beat was outstanding");
+      end
       finish_checks(0);
       pass();
     endtask
@@ -2471,7 +3255,7 @@ package vrd_tb_test_pkg;
       for (int i = 0; i < 20; i++) begin
         logic [63:0] data;
         event_item_t item;
-        if (revision == 0 || i >= 16) begin
+        begin
           data = make_event(EVT_SGI, i % 2, i, config_of(3, 0, 1));
           data[EVT_SGI_OP_LSB +: 2] = i % 3;
           item.data = data;
@@ -2479,6 +3263,19 @@ package vrd_tb_test_pkg;
           event_queue.push_back(item);
         end
         step(3);
+      end
+
+      if (model.sgi_taken()) begin
+        event_item_t item;
+        item.tag = 0;
+        item.data = make_sgi(3, 0, 5, config_of(3, 0, 1));
+        event_queue.push_back(item);
+        item.data = make_sgi(SGI_SET, 1, 5, 0);
+        item.data[EVT_INTID_LSB + 12] = 1'b1;
+        event_queue.push_back(item);
+        item.data = make_sgi(SGI_SET, 6, 5, 0);
+        event_queue.push_back(item);
+        step(20);
       end
 
       // Events for a vPE whose table entry is not valid
