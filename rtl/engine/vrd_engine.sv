@@ -93,6 +93,7 @@ module vrd_engine
   localparam int MERGE_ENTRIES = 8;
   localparam int SWITCH_DEPTH = 8;
   localparam int BEAT_W = LINE_W - 3;
+  localparam bit FINAL = REVISION == "final";
 
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
@@ -164,7 +165,7 @@ module vrd_engine
   engine_event_t current;
 
   vrd_engine_dispatch #(
-    .FINAL(REVISION == "final")
+    .FINAL(FINAL)
   ) u_dispatch (
     .clk(clk),
     .rst_n(rst_n),
@@ -201,6 +202,9 @@ module vrd_engine
   logic switch_rsp_valid;
   logic table_wake;
   logic table_busy;
+  logic doorbell_valid;
+  logic [7:0] doorbell_vpe;
+  logic doorbell_ready;
 
   vrd_engine_table u_table (
     .clk(clk),
@@ -218,6 +222,9 @@ module vrd_engine
     .dispatch_req_doorbell(dispatch_req_doorbell),
     .dispatch_req_ready(dispatch_req_ready),
     .dispatch_rsp_valid(dispatch_rsp_valid),
+    .merge_req_valid(doorbell_valid),
+    .merge_req_vpe(doorbell_vpe),
+    .merge_req_ready(doorbell_ready),
     .rsp_entry(table_entry),
     .ctl_tbl_req_valid(ctl_tbl_req_valid),
     .ctl_tbl_req_ready(ctl_tbl_req_ready),
@@ -232,7 +239,22 @@ module vrd_engine
     .busy(table_busy)
   );
 
-  // Pending merger
+  // Merger of pending beats and, in the final revision, SGI beats
+  logic search_sgi;
+  logic insert_sgi;
+  logic insert_configure;
+  logic absorb_sgi;
+  logic [OPS-1:0] absorb_op_pending;
+  logic [OPS-1:0] absorb_op_config_valid;
+  logic [OPS-1:0][6:0] absorb_op_config;
+  logic capture_sgi;
+  logic [2*OPS-1:0] capture_op_pending;
+  logic [2*OPS-1:0] capture_op_config_valid;
+  logic [2*OPS-1:0][6:0] capture_op_config;
+  logic old_sgi_blocked;
+  logic merger_new_writing_sgi;
+  logic [2:0] merger_new_writing_sgi_tracker;
+  logic new_read_sgi;
   logic absorb_find;
   logic [7:0] absorb_vpe;
   logic [BEAT_W-1:0] absorb_beat;
@@ -280,22 +302,37 @@ module vrd_engine
   logic [3:0] b_id;
   logic merger_busy;
 
+  if (FINAL) begin : g_sgi
+    assign search_sgi = head.index == 7'(SGI_INDEX);
+    assign insert_sgi = current.index == 7'(SGI_INDEX);
+    assign insert_configure = current.kind == CHAIN_CONFIGURE;
+  end else begin : g_base
+    assign search_sgi = 1'b0;
+    assign insert_sgi = 1'b0;
+    assign insert_configure = 1'b0;
+  end
+
   vrd_engine_merger #(
     .ENTRIES(MERGE_ENTRIES),
     .OPS(OPS),
-    .BEAT_W(BEAT_W)
+    .BEAT_W(BEAT_W),
+    .FINAL(FINAL)
   ) u_merger (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .search_vpe(head.vpe),
     .search_beat(head.index[LINE_W-1:3]),
+    .search_sgi(search_sgi),
     .insert_valid(merge_valid),
     .insert_vpe(current.vpe),
     .insert_base(merge_base),
     .insert_index(current.index[LINE_W-1:0]),
     .insert_slot(current.slot),
     .insert_set(current.kind == CHAIN_SET),
+    .insert_sgi(insert_sgi),
+    .insert_configure(insert_configure),
+    .insert_config({current.config_byte[7:3], current.config_byte[1:0]}),
     .insert_ready(merge_ready),
     .absorb_find(absorb_find),
     .absorb_vpe(absorb_vpe),
@@ -305,11 +342,19 @@ module vrd_engine
     .absorb_op_valid(absorb_op_valid),
     .absorb_op_set(absorb_op_set),
     .absorb_op_position(absorb_op_position),
+    .absorb_sgi(absorb_sgi),
+    .absorb_op_pending(absorb_op_pending),
+    .absorb_op_config_valid(absorb_op_config_valid),
+    .absorb_op_config(absorb_op_config),
     .capture_vpe(switch_new_vpe),
     .capture_beat(capture_beat),
     .capture_op_valid(capture_op_valid),
     .capture_op_set(capture_op_set),
     .capture_op_position(capture_op_position),
+    .capture_sgi(capture_sgi),
+    .capture_op_pending(capture_op_pending),
+    .capture_op_config_valid(capture_op_config_valid),
+    .capture_op_config(capture_op_config),
     .old_active(old_active),
     .old_vpe(old_vpe),
     .old_blocked(old_blocked),
@@ -320,6 +365,13 @@ module vrd_engine
     .new_writing(merger_new_writing),
     .new_writing_tracker(merger_new_writing_tracker),
     .new_read(load_new_read),
+    .old_sgi_blocked(old_sgi_blocked),
+    .new_writing_sgi(merger_new_writing_sgi),
+    .new_writing_sgi_tracker(merger_new_writing_sgi_tracker),
+    .new_read_sgi(new_read_sgi),
+    .doorbell_valid(doorbell_valid),
+    .doorbell_vpe(doorbell_vpe),
+    .doorbell_ready(doorbell_ready),
     .copy_request(copy_request),
     .copy_ready(copy_ready),
     .copy_write(copy_write),
@@ -376,9 +428,14 @@ module vrd_engine
   logic switch_wake;
   logic switch_busy;
 
+  logic next_sgi;
+  logic fresh_sgi;
+  logic clean_ended;
+
   vrd_engine_switch #(
     .OPS(OPS),
-    .BEAT_W(BEAT_W)
+    .BEAT_W(BEAT_W),
+    .FINAL(FINAL)
   ) u_switch (
     .clk(clk),
     .clk_trunk(mesh_clk),
@@ -421,6 +478,14 @@ module vrd_engine
     .capture_op_valid(capture_op_valid),
     .capture_op_set(capture_op_set),
     .capture_op_position(capture_op_position),
+    .absorb_sgi(absorb_sgi),
+    .absorb_op_pending(absorb_op_pending),
+    .absorb_op_config_valid(absorb_op_config_valid),
+    .absorb_op_config(absorb_op_config),
+    .capture_sgi(capture_sgi),
+    .capture_op_pending(capture_op_pending),
+    .capture_op_config_valid(capture_op_config_valid),
+    .capture_op_config(capture_op_config),
     .old_active(old_active),
     .old_vpe(old_vpe),
     .old_blocked(old_blocked),
@@ -430,6 +495,10 @@ module vrd_engine
     .merger_new_writing(merger_new_writing),
     .merger_new_writing_tracker(merger_new_writing_tracker),
     .new_read(load_new_read),
+    .old_sgi_blocked(old_sgi_blocked),
+    .merger_new_writing_sgi(merger_new_writing_sgi),
+    .merger_new_writing_sgi_tracker(merger_new_writing_sgi_tracker),
+    .new_read_sgi(new_read_sgi),
     .fill_read(fill_read),
     .fill_row(fill_row),
     .fill_grant(fill_grant),
@@ -463,6 +532,9 @@ module vrd_engine
     .fresh_valid(fresh_valid),
     .fresh_index(fresh_index),
     .fresh_data(fresh_data),
+    .next_sgi(next_sgi),
+    .fresh_sgi(fresh_sgi),
+    .clean_ended(clean_ended),
     .event_valid(event_valid),
     .event_data(event_data),
     .event_taken(event_taken),
@@ -484,7 +556,7 @@ module vrd_engine
     .full(fifo_full),
     .empty(fifo_empty),
     .next_valid(next_valid),
-    .next_index(7'(next_index)),
+    .next_index(next_sgi ? 7'(SGI_INDEX) : 7'(next_index)),
     .line_in(apply_line),
     .line_out(applied_line),
     .head_applied(fifo_head_applied),
@@ -495,7 +567,9 @@ module vrd_engine
   // Line bus
   logic bus_busy;
 
-  vrd_engine_line_bus u_bus (
+  vrd_engine_line_bus #(
+    .FINAL(FINAL)
+  ) u_bus (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -506,6 +580,8 @@ module vrd_engine
     .fresh_valid(fresh_valid),
     .fresh_index(fresh_index),
     .fresh_data(fresh_data),
+    .fresh_sgi(fresh_sgi),
+    .clean_ended(clean_ended),
     .copy_request(copy_request),
     .copy_ready(copy_ready),
     .copy_write(copy_write),

@@ -1,7 +1,8 @@
 // Event dispatcher: takes the queue head and either hands it to the switch
 // (end fence, or an event for the vPE being loaded), or looks its vPE up in
-// the table and passes set and clear events to the pending merger. The head
-// stays in the queue until it is handled, so events leave in order.
+// the table and passes set and clear events, and in the final revision every
+// SGI event, to the merger. The head stays in the queue until it is handled,
+// so events leave in order.
 module vrd_engine_dispatch
   import vrd_pkg::*;
 #(
@@ -55,18 +56,17 @@ module vrd_engine_dispatch
   logic keep;
   logic [35:0] saved_base;
   logic current_clk;
-  logic head_live;
-  logic sgi_drop;
+  logic head_sgi;
+  logic current_sgi;
 
-  // The final revision's SGI beat is not in the engine yet, so an SGI event
-  // that reaches it is dropped and counted rather than merged into a pending
-  // beat, whose index field it would alias
+  // An SGI's doorbell depends on its enable in the save beat, so the merge
+  // asks for it, not the lookup. Its configure events are merged too.
   if (FINAL) begin : g_sgi
-    assign sgi_drop = (state == IDLE) && head_valid && head.kind != CHAIN_FENCE && head.index == 7'(SGI_INDEX);
-    assign head_live = head_valid && !sgi_drop;
+    assign head_sgi = head.index == 7'(SGI_INDEX);
+    assign current_sgi = current.index == 7'(SGI_INDEX);
   end else begin : g_base
-    assign sgi_drop = 1'b0;
-    assign head_live = head_valid;
+    assign head_sgi = 1'b0;
+    assign current_sgi = 1'b0;
   end
 
   // Event under lookup, a copy of the queue head
@@ -97,23 +97,23 @@ module vrd_engine_dispatch
     else
       new_vpe_event <= switch_events && switch_new_valid && next_vpe == switch_new_vpe;
   end
-  assign to_table = (state == IDLE) && head_live && head.kind != CHAIN_FENCE && !to_switch;
-  assign fence = (state == IDLE) && head_live && head.kind == CHAIN_FENCE;
-  assign fifo_push = (state == IDLE) ? (head_live && head.kind != CHAIN_FENCE && to_switch && !fifo_full)
+  assign to_table = (state == IDLE) && head_valid && head.kind != CHAIN_FENCE && !to_switch;
+  assign fence = (state == IDLE) && head_valid && head.kind == CHAIN_FENCE;
+  assign fifo_push = (state == IDLE) ? (head_valid && head.kind != CHAIN_FENCE && to_switch && !fifo_full)
                                      : (((answer && keep) || state == INSERT) && new_vpe_event && !fifo_full);
   assign table_req_valid = to_table;
-  assign table_req_doorbell = head.kind == CHAIN_SET;
+  assign table_req_doorbell = head.kind == CHAIN_SET && !head_sgi;
   assign lookup_busy = state != IDLE;
 
-  // Table answer: an invalid entry drops the event with a count, and a
+  // Table answer: an invalid entry drops the event with a count, and a vLPI
   // configure event for a vPE that is not resident is dropped silently
   assign answer = (state == WAIT) && table_rsp_valid;
-  assign keep = table_rsp_entry.valid && current.kind != CHAIN_CONFIGURE;
+  assign keep = table_rsp_entry.valid && (current.kind != CHAIN_CONFIGURE || current_sgi);
   assign merge_valid = ((answer && keep) || state == INSERT) && !new_vpe_event;
   assign merge_base = (state == INSERT) ? saved_base : table_rsp_entry.base;
 
   always_comb begin
-    head_pop = fence | fifo_push | sgi_drop;
+    head_pop = fence | fifo_push;
     if (answer && !keep)
       head_pop = 1'b1;
     if (merge_valid && merge_ready)
@@ -126,7 +126,7 @@ module vrd_engine_dispatch
       ctl_drop <= 1'b0;
       saved_base <= '0;
     end else begin
-      ctl_drop <= (answer && !table_rsp_entry.valid) || sgi_drop;
+      ctl_drop <= answer && !table_rsp_entry.valid;
       case (state)
         IDLE: begin
           if (to_table && table_req_ready)

@@ -4,7 +4,9 @@
 // line, lowest cleaned line first, and its data owns the bus the next cycle.
 module vrd_engine_line_bus
   import vrd_pkg::*;
-(
+#(
+  parameter bit FINAL = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -17,6 +19,8 @@ module vrd_engine_line_bus
   input  logic fresh_valid,
   input  logic [LINE_W-1:0] fresh_index,
   input  logic [255:0] fresh_data,
+  input  logic fresh_sgi,
+  input  logic clean_ended,
 
   // Merger write copies and their reads for the load
   input  logic copy_request,
@@ -90,7 +94,15 @@ module vrd_engine_line_bus
       fresh_cleaned <= (LINE_W+1)'(next_index) < clean_count;
   end
 
-  assign fresh_direct = fresh_valid && fresh_cleaned && !drain_out;
+  // The SGI word goes after every line and after RSP_CLEAN_END, so it waits
+  // in its own row until no line is left in the buffer
+  logic sgi_staged;
+  logic sgi_clear;
+  logic sgi_drain;
+  logic sgi_out;
+
+  assign sgi_clear = clean_ended && staged == '0;
+  assign fresh_direct = fresh_valid && (fresh_sgi ? sgi_clear : fresh_cleaned) && !drain_out;
   assign fresh_stage = fresh_valid && !fresh_direct;
   // Port order: a fresh line to stage, a read of a merger copy for the
   // load, a merger copy, then the drain. Rows 56 to 63 hold the copies, one
@@ -98,9 +110,32 @@ module vrd_engine_line_bus
   assign fill_grant = fill_read && !fresh_stage;
   assign copy_ready = !fresh_stage && !fill_read;
   assign drain_read = !fresh_valid && drainable != '0 && !fill_read && !copy_request;
+  assign sgi_drain = !fresh_valid && sgi_staged && sgi_clear && !fill_read && !copy_request;
 
   if (LINES > 56) begin : g_rows
     $error("the staging SRAM holds the merger copies in rows 56 to 63, so LINES must be at most 56");
+  end
+
+  if (FINAL) begin : g_sgi
+    if (LINES > 55) begin : g_sgi_row
+      $error("the SGI word takes row LINES of the staging SRAM, below the merger copies");
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || start) begin
+        sgi_staged <= 1'b0;
+        sgi_out <= 1'b0;
+      end else begin
+        if (fresh_stage && fresh_sgi)
+          sgi_staged <= 1'b1;
+        else if (sgi_drain)
+          sgi_staged <= 1'b0;
+        sgi_out <= sgi_drain;
+      end
+    end
+  end else begin : g_base
+    assign sgi_staged = 1'b0;
+    assign sgi_out = 1'b0;
   end
 
   // Staging SRAM, one access a cycle
@@ -108,18 +143,20 @@ module vrd_engine_line_bus
 
   always_comb begin
     if (fresh_stage)
-      sram_address = 6'(fresh_index);
+      sram_address = fresh_sgi ? 6'(LINES) : 6'(fresh_index);
     else if (fill_grant)
       sram_address = fill_row;
     else if (copy_write)
       sram_address = copy_row;
+    else if (sgi_drain)
+      sram_address = 6'(LINES);
     else
       sram_address = 6'(drain_index);
   end
 
   vrd_sram_64x256 u_staging (
     .clk(clk),
-    .enable(fresh_stage || fill_grant || copy_write || drain_read),
+    .enable(fresh_stage || fill_grant || copy_write || drain_read || sgi_drain),
     .write(fresh_stage || copy_write),
     .address(sram_address),
     .write_data(fresh_stage ? fresh_data : copy_data),
@@ -154,7 +191,7 @@ module vrd_engine_line_bus
         sent <= '0;
       end else begin
         for (int i = 0; i < LINES; i++) begin
-          if (fresh_stage && fresh_index == LINE_W'(i))
+          if (fresh_stage && !fresh_sgi && fresh_index == LINE_W'(i))
             staged[i] <= 1'b1;
           else if (drain_read && drain_index == LINE_W'(i))
             staged[i] <= 1'b0;
@@ -162,7 +199,7 @@ module vrd_engine_line_bus
         if (drain_out || fresh_direct)
           sent <= sent + 1'b1;
       end
-      drain_out <= drain_read;
+      drain_out <= drain_read || sgi_drain;
       drain_out_index <= drain_index;
       if (send_event)
         spacing <= 2'd0;
@@ -172,7 +209,7 @@ module vrd_engine_line_bus
     end
   end
 
-  assign all_sent = sent == (LINE_W+1)'(LINES);
+  assign all_sent = sent == (LINE_W+1)'(LINES + int'(FINAL));
 
   // Output register
   logic out_clk;
@@ -192,9 +229,9 @@ module vrd_engine_line_bus
     end else begin
       line_core <= core;
       if (drain_out)
-        line_index <= 7'(drain_out_index);
+        line_index <= sgi_out ? 7'(SGI_INDEX) : 7'(drain_out_index);
       else if (fresh_direct)
-        line_index <= 7'(fresh_index);
+        line_index <= fresh_sgi ? 7'(SGI_INDEX) : 7'(fresh_index);
       else
         line_index <= '0;
       if (send_event)

@@ -10,7 +10,8 @@ module vrd_engine_merger
 #(
   parameter int ENTRIES = 8,
   parameter int OPS = 4,
-  parameter int BEAT_W = LINE_W - 3
+  parameter int BEAT_W = LINE_W - 3,
+  parameter bit FINAL = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -20,12 +21,16 @@ module vrd_engine_merger
   // becomes the inserted event two cycles later
   input  logic [7:0] search_vpe,
   input  logic [BEAT_W-1:0] search_beat,
+  input  logic search_sgi,
   input  logic insert_valid,
   input  logic [7:0] insert_vpe,
   input  logic [35:0] insert_base,
   input  logic [LINE_W-1:0] insert_index,
   input  logic [4:0] insert_slot,
   input  logic insert_set,
+  input  logic insert_sgi,
+  input  logic insert_configure,
+  input  logic [6:0] insert_config,
   output logic insert_ready,
 
   // Clean absorbs the operations of an outgoing beat, found in one cycle and
@@ -38,6 +43,10 @@ module vrd_engine_merger
   output logic [OPS-1:0] absorb_op_valid,
   output logic [OPS-1:0] absorb_op_set,
   output logic [OPS-1:0][7:0] absorb_op_position,
+  input  logic absorb_sgi,
+  output logic [OPS-1:0] absorb_op_pending,
+  output logic [OPS-1:0] absorb_op_config_valid,
+  output logic [OPS-1:0][6:0] absorb_op_config,
 
   // Load looks up the operations of an incoming beat, trackers first
   input  logic [7:0] capture_vpe,
@@ -45,6 +54,10 @@ module vrd_engine_merger
   output logic [2*OPS-1:0] capture_op_valid,
   output logic [2*OPS-1:0] capture_op_set,
   output logic [2*OPS-1:0][7:0] capture_op_position,
+  input  logic capture_sgi,
+  output logic [2*OPS-1:0] capture_op_pending,
+  output logic [2*OPS-1:0] capture_op_config_valid,
+  output logic [2*OPS-1:0][6:0] capture_op_config,
 
   // Switch in progress
   input  logic old_active,
@@ -57,6 +70,15 @@ module vrd_engine_merger
   output logic [(1<<BEAT_W)-1:0] new_writing,
   output logic [(1<<BEAT_W)-1:0][2:0] new_writing_tracker,
   input  logic [(1<<BEAT_W)-1:0] new_read,
+  input  logic old_sgi_blocked,
+  output logic new_writing_sgi,
+  output logic [2:0] new_writing_sgi_tracker,
+  input  logic new_read_sgi,
+
+  // Doorbell of an SGI merge, handed to the vPE table
+  output logic doorbell_valid,
+  output logic [7:0] doorbell_vpe,
+  input  logic doorbell_ready,
 
   // Copy of every write's beat in the staging SRAM, a row per tracker
   output logic copy_request,
@@ -105,6 +127,10 @@ module vrd_engine_merger
   logic [OPS-1:0] op_set [ENTRIES];
   logic [OPS-1:0][7:0] op_position [ENTRIES];
   logic [ENTRIES-1:0] blocked;
+  logic [ENTRIES-1:0] sgi;
+  logic [OPS-1:0] op_pending [ENTRIES];
+  logic [OPS-1:0] op_config_valid [ENTRIES];
+  logic [OPS-1:0][6:0] op_config [ENTRIES];
 
   // Write trackers
   logic [ENTRIES-1:0] tracker_valid;
@@ -114,6 +140,10 @@ module vrd_engine_merger
   logic [OPS-1:0] tracker_op_valid [ENTRIES];
   logic [OPS-1:0] tracker_op_set [ENTRIES];
   logic [OPS-1:0][7:0] tracker_op_position [ENTRIES];
+  logic [ENTRIES-1:0] tracker_sgi;
+  logic [OPS-1:0] tracker_op_pending [ENTRIES];
+  logic [OPS-1:0] tracker_op_config_valid [ENTRIES];
+  logic [OPS-1:0][6:0] tracker_op_config [ENTRIES];
 
   logic [BEAT_W-1:0] insert_beat;
   logic [7:0] insert_position;
@@ -155,7 +185,7 @@ module vrd_engine_merger
     hit = '0;
     found_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      hit[e] = state[e] != FREE && vpe[e] == search_vpe && beat[e] == search_beat;
+      hit[e] = state[e] != FREE && vpe[e] == search_vpe && beat[e] == search_beat && sgi[e] == search_sgi;
       if (hit[e])
         found_entry = ENTRY_W'(e);
     end
@@ -208,7 +238,7 @@ module vrd_engine_merger
     blocker_at_insert = '0;
     for (int t = 0; t < ENTRIES; t++) begin
       if (tracker_valid[t] && !tracker_answered[t] && !(b_mine && b_tracker == ENTRY_W'(t))
-          && tracker_vpe[t] == insert_vpe && tracker_beat[t] == insert_beat) begin
+          && tracker_vpe[t] == insert_vpe && tracker_beat[t] == insert_beat && tracker_sgi[t] == insert_sgi) begin
         blocked_at_insert = 1'b1;
         blocker_at_insert = ENTRY_W'(t);
       end
@@ -248,7 +278,7 @@ module vrd_engine_merger
   always_comb begin
     absorb_found = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      absorb_hit[e] = state[e] == WAIT && vpe[e] == absorb_vpe && beat[e] == absorb_beat;
+      absorb_hit[e] = state[e] == WAIT && vpe[e] == absorb_vpe && beat[e] == absorb_beat && sgi[e] == absorb_sgi;
       if (absorb_hit[e])
         absorb_found = ENTRY_W'(e);
     end
@@ -267,6 +297,9 @@ module vrd_engine_merger
   assign absorb_op_valid = absorb_hit_q ? op_valid[absorb_entry] : '0;
   assign absorb_op_set = op_set[absorb_entry];
   assign absorb_op_position = op_position[absorb_entry];
+  assign absorb_op_pending = op_pending[absorb_entry];
+  assign absorb_op_config_valid = op_config_valid[absorb_entry];
+  assign absorb_op_config = op_config[absorb_entry];
 
   always_comb begin
     for (int k = 0; k < OPS; k++)
@@ -283,8 +316,9 @@ module vrd_engine_merger
     capture_entry = '0;
     capture_tracker = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      capture_hit[e] = state[e] != FREE && vpe[e] == capture_vpe && beat[e] == capture_beat;
-      capture_tracker_hit[e] = tracker_valid[e] && tracker_vpe[e] == capture_vpe && tracker_beat[e] == capture_beat;
+      capture_hit[e] = state[e] != FREE && vpe[e] == capture_vpe && beat[e] == capture_beat && sgi[e] == capture_sgi;
+      capture_tracker_hit[e] = tracker_valid[e] && tracker_vpe[e] == capture_vpe && tracker_beat[e] == capture_beat
+                               && tracker_sgi[e] == capture_sgi;
       if (capture_hit[e])
         capture_entry = ENTRY_W'(e);
       if (capture_tracker_hit[e])
@@ -298,6 +332,9 @@ module vrd_engine_merger
   assign capture_op_valid[2*OPS-1:OPS] = (|capture_hit) ? op_valid[capture_entry] : '0;
   assign capture_op_set[2*OPS-1:OPS] = op_set[capture_entry];
   assign capture_op_position[2*OPS-1:OPS] = op_position[capture_entry];
+  assign capture_op_pending = {op_pending[capture_entry], tracker_op_pending[capture_tracker]};
+  assign capture_op_config_valid = {op_config_valid[capture_entry], tracker_op_config_valid[capture_tracker]};
+  assign capture_op_config = {op_config[capture_entry], tracker_op_config[capture_tracker]};
 
   // Read issue: the lowest waiting entry that is not held back
   logic [ENTRIES-1:0] eligible;
@@ -308,7 +345,7 @@ module vrd_engine_merger
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       eligible[e] = state[e] == WAIT
                     && !blocked[e]
-                    && !(old_active && vpe[e] == old_vpe && old_blocked[beat[e]])
+                    && !(old_active && vpe[e] == old_vpe && (sgi[e] ? old_sgi_blocked : old_blocked[beat[e]]))
                     && !(new_active && vpe[e] == new_vpe);
       if (eligible[e])
         read_entry = ENTRY_W'(e);
@@ -316,7 +353,7 @@ module vrd_engine_merger
   end
 
   assign read_valid = |eligible;
-  assign read_address = {base[read_entry], 4'h8, 3'(beat[read_entry]), 5'd0};
+  assign read_address = {base[read_entry], sgi[read_entry] ? 4'h9 : 4'h8, 3'(beat[read_entry]), 5'd0};
   assign read_id = {1'b1, read_entry};
 
   // Write buffer, two beats. A beat is stored with its entry's operations as
@@ -326,6 +363,11 @@ module vrd_engine_merger
   logic [OPS-1:0] buffer_op_valid [2];
   logic [OPS-1:0] buffer_op_set [2];
   logic [OPS-1:0][7:0] buffer_op_position [2];
+  logic [1:0] buffer_sgi;
+  logic [1:0] buffer_ring;
+  logic [OPS-1:0] buffer_op_pending [2];
+  logic [OPS-1:0] buffer_op_config_valid [2];
+  logic [OPS-1:0][6:0] buffer_op_config [2];
   logic buffer_head;
   logic buffer_tail;
   logic [1:0] buffer_count;
@@ -339,6 +381,7 @@ module vrd_engine_merger
     logic buffer_enable;
     logic [255:0] stored_data;
     logic [255:0] merged;
+    logic [255:0] pending_merged;
     logic [ENTRY_W-1:0] stored_entry;
     logic [OPS-1:0] stored_op_valid;
     logic [OPS-1:0] stored_op_set;
@@ -355,10 +398,70 @@ module vrd_engine_merger
       .op_set(stored_op_set),
       .op_position(stored_op_position),
       .line_mask(8'hff),
-      .beat_out(merged)
+      .beat_out(pending_merged)
     );
 
     assign buffer_enable = fill || merge || !rst_n;
+
+    // SGI beat of the final revision. The merge also notes whether it makes
+    // an SGI pending and enabled, for the doorbell at write issue.
+    if (FINAL) begin : g_sgi
+      logic stored_sgi;
+      logic stored_ring;
+      logic [OPS-1:0] stored_op_pending;
+      logic [OPS-1:0] stored_op_config_valid;
+      logic [OPS-1:0][6:0] stored_op_config;
+      logic [OPS-1:0][3:0] stored_op_number;
+      logic [255:0] sgi_merged;
+      logic raised;
+
+      for (genvar k = 0; k < OPS; k++) begin : g_number
+        assign stored_op_number[k] = stored_op_position[k][3:0];
+      end
+
+      vrd_engine_sgi_ops #(
+        .OPS(OPS)
+      ) u_sgi_merge (
+        .beat_in(stored_data),
+        .op_valid(stored_op_valid),
+        .op_pending(stored_op_pending),
+        .op_set(stored_op_set),
+        .op_number(stored_op_number),
+        .op_config_valid(stored_op_config_valid),
+        .op_config(stored_op_config),
+        .enable(1'b1),
+        .beat_out(sgi_merged),
+        .raised(raised)
+      );
+
+      always_ff @(posedge clk) begin
+        if (buffer_enable) begin
+          if (fill) begin
+            stored_sgi <= sgi[r_entry];
+            stored_ring <= 1'b0;
+            stored_op_pending <= op_pending[r_entry];
+            stored_op_config_valid <= op_config_valid[r_entry];
+            stored_op_config <= op_config[r_entry];
+          end else begin
+            stored_ring <= stored_sgi && raised && rst_n;
+          end
+        end
+      end
+
+      assign merged = stored_sgi ? sgi_merged : pending_merged;
+      assign buffer_sgi[i] = stored_sgi;
+      assign buffer_ring[i] = stored_ring;
+      assign buffer_op_pending[i] = stored_op_pending;
+      assign buffer_op_config_valid[i] = stored_op_config_valid;
+      assign buffer_op_config[i] = stored_op_config;
+    end else begin : g_base
+      assign merged = pending_merged;
+      assign buffer_sgi[i] = 1'b0;
+      assign buffer_ring[i] = 1'b0;
+      assign buffer_op_pending[i] = '1;
+      assign buffer_op_config_valid[i] = '0;
+      assign buffer_op_config[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
       if (buffer_enable) begin
@@ -420,21 +523,52 @@ module vrd_engine_merger
   // A write to a pending beat of the vPE being loaded waits until the load has
   // read that beat, so the load never waits for the write's response
   logic write_for_load;
+  logic doorbell_wait;
 
-  assign write_for_load = new_active && vpe[write_entry] == new_vpe && !new_read[beat[write_entry]];
+  assign write_for_load = new_active && vpe[write_entry] == new_vpe
+                          && !(sgi[write_entry] ? new_read_sgi : new_read[beat[write_entry]]);
   // A write goes out only in a cycle in which the staging SRAM takes its
   // copy, so the load of a vPE never waits for a write's response
   assign copy_request = buffer_count != 2'd0 && any_tracker_free && !(merge_pending && merge_slot == buffer_head)
-                        && !write_for_load;
+                        && !write_for_load && !doorbell_wait;
   assign write_valid = copy_request && copy_ready;
   assign write_id = {1'b1, tracker_free};
-  assign write_address = {base[write_entry], 4'h8, 3'(beat[write_entry]), 5'd0};
+  assign write_address = {base[write_entry], buffer_sgi[buffer_head] ? 4'h9 : 4'h8, 3'(beat[write_entry]), 5'd0};
   assign buffer_pop = write_valid && write_ready;
 
   assign write_data = buffer_data[buffer_head];
   assign copy_write = buffer_pop;
   assign copy_row = {3'b111, tracker_free};
   assign copy_data = buffer_data[buffer_head];
+
+  // An SGI write that raises the doorbell hands it to the table as it goes
+  // out. One doorbell is held at a time, so a second such write waits.
+
+  if (FINAL) begin : g_doorbell
+    logic owed;
+    logic [7:0] owed_vpe;
+
+    assign doorbell_wait = buffer_ring[buffer_head] && owed;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed <= 1'b0;
+        owed_vpe <= '0;
+      end else if (buffer_pop && buffer_ring[buffer_head]) begin
+        owed <= 1'b1;
+        owed_vpe <= vpe[write_entry];
+      end else if (doorbell_ready) begin
+        owed <= 1'b0;
+      end
+    end
+
+    assign doorbell_valid = owed;
+    assign doorbell_vpe = owed_vpe;
+  end else begin : g_no_doorbell
+    assign doorbell_wait = 1'b0;
+    assign doorbell_valid = 1'b0;
+    assign doorbell_vpe = '0;
+  end
 
   // Trackers
   for (genvar t = 0; t < ENTRIES; t++) begin : g_tracker
@@ -470,6 +604,30 @@ module vrd_engine_merger
     assign tracker_op_valid[t] = stored_op_valid;
     assign tracker_op_set[t] = stored_op_set;
     assign tracker_op_position[t] = stored_op_position;
+
+    if (FINAL) begin : g_sgi
+      logic stored_sgi;
+      logic [OPS-1:0] stored_op_pending;
+      logic [OPS-1:0] stored_op_config_valid;
+      logic [OPS-1:0][6:0] stored_op_config;
+
+      always_ff @(posedge tracker_clk) begin
+        stored_sgi <= buffer_sgi[buffer_head];
+        stored_op_pending <= buffer_op_pending[buffer_head];
+        stored_op_config_valid <= buffer_op_config_valid[buffer_head];
+        stored_op_config <= buffer_op_config[buffer_head];
+      end
+
+      assign tracker_sgi[t] = stored_sgi;
+      assign tracker_op_pending[t] = stored_op_pending;
+      assign tracker_op_config_valid[t] = stored_op_config_valid;
+      assign tracker_op_config[t] = stored_op_config;
+    end else begin : g_base
+      assign tracker_sgi[t] = 1'b0;
+      assign tracker_op_pending[t] = '1;
+      assign tracker_op_config_valid[t] = '0;
+      assign tracker_op_config[t] = '0;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -532,6 +690,57 @@ module vrd_engine_merger
     assign op_position[e] = stored_position;
     assign state[e] = stored_state;
 
+    // SGI slot fields: the latest pending change and the latest
+    // configuration of one SGI
+    if (FINAL) begin : g_sgi
+      logic stored_sgi;
+      logic [OPS-1:0] stored_pending;
+      logic [OPS-1:0] stored_config_valid;
+      logic [OPS-1:0][6:0] stored_config;
+
+      always_ff @(posedge key_clk) begin
+        stored_sgi <= insert_sgi;
+      end
+
+      always_ff @(posedge clk) begin
+        if (op_enable) begin
+          if (!rst_n) begin
+            stored_pending <= '0;
+            stored_config_valid <= '0;
+          end else if (allocate) begin
+            stored_pending <= OPS'(!insert_configure);
+            stored_config_valid <= OPS'(insert_configure);
+            stored_config <= {OPS{insert_config}};
+          end else if (add) begin
+            for (int k = 0; k < OPS; k++) begin
+              if (insert_op_select[k]) begin
+                if (!stored_valid[k]) begin
+                  stored_pending[k] <= !insert_configure;
+                  stored_config_valid[k] <= insert_configure;
+                end else if (insert_configure) begin
+                  stored_config_valid[k] <= 1'b1;
+                end else begin
+                  stored_pending[k] <= 1'b1;
+                end
+                if (insert_configure)
+                  stored_config[k] <= insert_config;
+              end
+            end
+          end
+        end
+      end
+
+      assign sgi[e] = stored_sgi;
+      assign op_pending[e] = stored_pending;
+      assign op_config_valid[e] = stored_config_valid;
+      assign op_config[e] = stored_config;
+    end else begin : g_base
+      assign sgi[e] = 1'b0;
+      assign op_pending[e] = '1;
+      assign op_config_valid[e] = '0;
+      assign op_config[e] = '0;
+    end
+
     assign op_enable = allocate || add || absorb_here || !rst_n;
 
     always_ff @(posedge clk) begin
@@ -546,7 +755,8 @@ module vrd_engine_merger
           for (int k = 0; k < OPS; k++) begin
             if (insert_op_select[k]) begin
               stored_valid[k] <= 1'b1;
-              stored_set[k] <= insert_set;
+              if (!insert_configure)
+                stored_set[k] <= insert_set;
               stored_position[k] <= insert_position;
             end
           end
@@ -605,7 +815,7 @@ module vrd_engine_merger
     writing = '0;
     writing_tracker = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (tracker_valid[e] && !tracker_answered[e] && tracker_vpe[e] == new_vpe) begin
+      if (tracker_valid[e] && !tracker_answered[e] && tracker_vpe[e] == new_vpe && !tracker_sgi[e]) begin
         writing[tracker_beat[e]] = 1'b1;
         writing_tracker[tracker_beat[e]] = 3'(e);
       end
@@ -622,6 +832,36 @@ module vrd_engine_merger
     end
   end
 
+  // The same for the SGI beat
+  if (FINAL) begin : g_sgi_writing
+    logic writing_sgi;
+    logic [2:0] writing_sgi_tracker;
+
+    always_comb begin
+      writing_sgi = 1'b0;
+      writing_sgi_tracker = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (tracker_valid[e] && !tracker_answered[e] && tracker_vpe[e] == new_vpe && tracker_sgi[e]) begin
+          writing_sgi = 1'b1;
+          writing_sgi_tracker = 3'(e);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        new_writing_sgi <= 1'b0;
+        new_writing_sgi_tracker <= '0;
+      end else begin
+        new_writing_sgi <= writing_sgi;
+        new_writing_sgi_tracker <= writing_sgi_tracker;
+      end
+    end
+  end else begin : g_base_writing
+    assign new_writing_sgi = 1'b0;
+    assign new_writing_sgi_tracker = '0;
+  end
+
   // The load ends only when no entry of its vPE is reading or writing and
   // every write of that vPE is answered, and the entries still waiting are
   // freed then. The vPE's next clean write of a beat can therefore never be
@@ -629,7 +869,7 @@ module vrd_engine_merger
   // not order against it because the IDs differ.
   always_comb begin
     new_busy = 1'b0;
-    busy = buffer_count != 2'd0 || tracker_valid != '0 || merge_pending;
+    busy = buffer_count != 2'd0 || tracker_valid != '0 || merge_pending || doorbell_valid;
     for (int e = 0; e < ENTRIES; e++) begin
       if (vpe[e] == new_vpe && (state[e] == READ || state[e] == WRITE))
         new_busy = 1'b1;

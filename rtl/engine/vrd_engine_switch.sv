@@ -10,7 +10,8 @@ module vrd_engine_switch
   import vrd_pkg::*;
 #(
   parameter int OPS = 4,
-  parameter int BEAT_W = LINE_W - 3
+  parameter int BEAT_W = LINE_W - 3,
+  parameter bit FINAL = 1'b0
 ) (
   input  logic clk,
   input  logic clk_trunk,
@@ -61,6 +62,14 @@ module vrd_engine_switch
   input  logic [2*OPS-1:0] capture_op_valid,
   input  logic [2*OPS-1:0] capture_op_set,
   input  logic [2*OPS-1:0][7:0] capture_op_position,
+  output logic absorb_sgi,
+  input  logic [OPS-1:0] absorb_op_pending,
+  input  logic [OPS-1:0] absorb_op_config_valid,
+  input  logic [OPS-1:0][6:0] absorb_op_config,
+  output logic capture_sgi,
+  input  logic [2*OPS-1:0] capture_op_pending,
+  input  logic [2*OPS-1:0] capture_op_config_valid,
+  input  logic [2*OPS-1:0][6:0] capture_op_config,
   output logic old_active,
   output logic [7:0] old_vpe,
   output logic [(1<<BEAT_W)-1:0] old_blocked,
@@ -70,6 +79,10 @@ module vrd_engine_switch
   input  logic [(1<<BEAT_W)-1:0] merger_new_writing,
   input  logic [(1<<BEAT_W)-1:0][2:0] merger_new_writing_tracker,
   output logic [(1<<BEAT_W)-1:0] new_read,
+  output logic old_sgi_blocked,
+  input  logic merger_new_writing_sgi,
+  input  logic [2:0] merger_new_writing_sgi_tracker,
+  output logic new_read_sgi,
 
   // Merger copies in the staging SRAM
   output logic fill_read,
@@ -111,6 +124,9 @@ module vrd_engine_switch
   output logic fresh_valid,
   output logic [LINE_W-1:0] fresh_index,
   output logic [255:0] fresh_data,
+  output logic next_sgi,
+  output logic fresh_sgi,
+  output logic clean_ended,
   output logic event_valid,
   output chain_event_t event_data,
   input  logic event_taken,
@@ -124,6 +140,7 @@ module vrd_engine_switch
 
   localparam int BEATS = LINES / 8;
   localparam int AR_W = BEAT_W + 2;
+  localparam int READ_STEPS = 2 * BEATS + int'(FINAL);
 
   // Switch request register; its fields hold for the whole switch because a
   // new request comes only after ctl_sw_done
@@ -179,6 +196,23 @@ module vrd_engine_switch
     rsp_in_kind <= rsp_kind;
     rsp_in_payload <= rsp_payload;
   end
+
+  // SGI beat of the final revision; constants in the base revision
+  logic hold_sgi;
+  logic sgi_hold_start;
+  logic sgi_saved;
+  logic outstanding_sgi;
+  logic sgi_ring;
+  logic [255:0] sgi_write_data;
+  logic read_sgi_step;
+  logic sgi_skip;
+  logic sgi_held;
+  logic sgi_fill;
+  logic [5:0] sgi_fill_row;
+  logic fill_sgi;
+  logic sgi_phase;
+  logic sgi_take;
+  logic [255:0] sgi_word;
 
   // Switch state
   logic active;
@@ -245,7 +279,7 @@ module vrd_engine_switch
 
       logic fill_here;
 
-      assign fill_here = fill_write && fill_beat == BEAT_W'(b);
+      assign fill_here = fill_write && !fill_sgi && fill_beat == BEAT_W'(b);
 
       vrd_clock_gate u_gate (
         .clk(clk),
@@ -297,7 +331,7 @@ module vrd_engine_switch
 
   assign beats_cleaned = clean_count[LINE_W:3];
   assign hold_start = active && old_valid && old_base_valid && !hold_valid && hold_next != beats_cleaned;
-  assign holds_done = !old_valid || hold_next == (BEAT_W+1)'(BEATS);
+  assign holds_done = !old_valid || (hold_next == (BEAT_W+1)'(BEATS) && sgi_saved);
   assign absorb_find = hold_valid && hold_step == 2'd0;
   assign absorb_take = hold_valid && hold_step == 2'd1;
 
@@ -318,6 +352,8 @@ module vrd_engine_switch
     taken_op_position <= absorb_op_position;
   end
 
+  logic [255:0] pending_write_data;
+
   vrd_engine_beat_ops #(
     .OPS(OPS)
   ) u_absorb (
@@ -326,11 +362,12 @@ module vrd_engine_switch
     .op_set(taken_op_set),
     .op_position(taken_op_position),
     .line_mask(hold_lines),
-    .beat_out(clean_write_data)
+    .beat_out(pending_write_data)
   );
 
   assign clean_write_valid = hold_valid && hold_step == 2'd2 && old_base_valid;
-  assign clean_write_address = {old_base, 4'h8, 3'(hold_beat), 5'd0};
+  assign clean_write_data = hold_sgi ? sgi_write_data : pending_write_data;
+  assign clean_write_address = hold_sgi ? {old_base, AREA_SGI} : {old_base, 4'h8, 3'(hold_beat), 5'd0};
 
   always_comb begin
     for (int j = 0; j < 8; j++)
@@ -363,7 +400,7 @@ module vrd_engine_switch
   logic [BEATS-1:0] forward_ready;
   logic forward_mark;
 
-  assign forward_mark = absorb_take && same_vpe && hold_lines == 8'hff && absorb_op_valid == '0;
+  assign forward_mark = absorb_take && !hold_sgi && same_vpe && hold_lines == 8'hff && absorb_op_valid == '0;
 
   // Load reads: even steps read pending beat g, odd steps its configuration.
   // A pending read waits for a merger write to that beat that was issued
@@ -379,10 +416,12 @@ module vrd_engine_switch
 
   assign read_group = read_step[BEAT_W:1];
   assign read_pending_step = !read_step[0];
-  assign read_live = active && new_valid && new_base_valid && read_step != AR_W'(2 * BEATS);
-  assign read_skip = read_live && read_pending_step && (same_vpe ? forward_ready[read_group] : fill_write);
-  assign read_held = read_pending_step && (same_vpe ? (!passed[read_group] || outstanding[read_group])
-                                                    : merger_new_writing[read_group]);
+  assign read_live = active && new_valid && new_base_valid && read_step != AR_W'(READ_STEPS);
+  assign read_skip = read_live && (read_sgi_step ? sgi_skip
+                                                 : read_pending_step && (same_vpe ? forward_ready[read_group] : fill_write));
+  assign read_held = read_sgi_step ? sgi_held
+                                   : read_pending_step && (same_vpe ? (!passed[read_group] || outstanding[read_group])
+                                                                    : merger_new_writing[read_group]);
   assign load_read_valid = read_live && new_entry_valid && !read_held && !read_skip;
 
   // A vPE whose table entry is not valid has no memory area. Its load reads
@@ -402,8 +441,9 @@ module vrd_engine_switch
     for (int b = 0; b < BEATS; b++)
       new_read[b] = read_step > AR_W'(2 * b);
   end
-  assign load_read_address = read_pending_step ? {new_base, 4'h8, 3'(read_group), 5'd0}
-                                               : {new_base, 1'b0, 3'(read_group), 8'd0};
+  assign load_read_address = read_sgi_step ? {new_base, AREA_SGI}
+                                           : read_pending_step ? {new_base, 4'h8, 3'(read_group), 5'd0}
+                                                               : {new_base, 1'b0, 3'(read_group), 8'd0};
   assign load_read_length = read_pending_step ? 8'd0 : 8'd7;
 
   // A merger write of a pending beat of the new vPE that went out before the
@@ -419,9 +459,10 @@ module vrd_engine_switch
     assign store_free[b] = passed[b] && !(hold_valid && hold_beat == BEAT_W'(b));
   end
 
-  assign fill_read = read_live && read_pending_step && !same_vpe && merger_new_writing[read_group]
-                     && store_free[read_group] && !fill_write;
-  assign fill_row = {3'b111, merger_new_writing_tracker[read_group]};
+  assign fill_read = read_live && !same_vpe && !fill_write
+                     && (read_sgi_step ? sgi_fill
+                                       : read_pending_step && merger_new_writing[read_group] && store_free[read_group]);
+  assign fill_row = read_sgi_step ? sgi_fill_row : {3'b111, merger_new_writing_tracker[read_group]};
 
   // Load data: a pending beat, then eight configuration beats (one per line).
   // A forwarded group takes its pending beat from the beat store, either
@@ -446,12 +487,15 @@ module vrd_engine_switch
   logic [31:0] line_pending;
   logic [255:0] assembled;
 
-  assign load_data = active && new_valid && ((r_valid && r_id == 4'd0) || zero_beat);
+  logic load_arrival;
+
+  assign load_arrival = active && new_valid && ((r_valid && r_id == 4'd0) || zero_beat);
+  assign load_data = load_arrival && !sgi_phase;
   assign next_group = group + 1'b1;
   assign pending_take = load_data && phase == 4'd0;
   assign line_take = load_data && phase != 4'd0;
   assign group_end = line_take && phase == 4'd8;
-  assign forward_take = active && new_valid && phase == 4'd0 && group_forwarded[group];
+  assign forward_take = active && new_valid && phase == 4'd0 && group_forwarded[group] && !sgi_phase;
   assign forward_chain = group_end && group_forwarded[next_group];
   assign forward_group = forward_chain ? next_group : group;
   // The merger's operations of a forwarded group are looked up with the
@@ -500,17 +544,18 @@ module vrd_engine_switch
 
   vrd_clock_gate u_built_gate (
     .clk(clk),
-    .enable(line_take || !rst_n),
+    .enable(line_take || sgi_take || !rst_n),
     .test_enable(scan_en),
     .gated_clk(built_clk)
   );
 
   always_ff @(posedge built_clk) begin
     built_index <= LINE_W'({group, line_in_group});
-    built_line <= assembled;
+    built_line <= sgi_take ? sgi_word : assembled;
   end
 
-  assign next_valid = line_take;
+  assign next_valid = line_take || sgi_take;
+  assign next_sgi = sgi_take;
   assign next_index = LINE_W'({group, line_in_group});
   assign apply_line = built_line;
   assign bus_next_index = built_index;
@@ -533,7 +578,7 @@ module vrd_engine_switch
   logic loaded_now;
   logic forwarding;
 
-  assign loaded_now = active && !loaded && clean_end && holds_done && !hold_valid && outstanding == '0
+  assign loaded_now = active && !loaded && clean_end && holds_done && !hold_valid && outstanding == '0 && !outstanding_sgi
                       && (!new_valid || all_sent) && !merger_new_busy
                       && !need_new && !need_old && !need_doorbell && !table_wait;
   // A switch that loads no vPE frees no merger entry. Its new_vpe field
@@ -642,6 +687,8 @@ module vrd_engine_switch
         clean_end <= 1'b1;
         need_doorbell <= rsp_in_payload[0] && old_valid && !(new_valid && same_vpe);
       end
+      if (sgi_ring)
+        need_doorbell <= 1'b1;
 
       // Clean writes
       if (hold_start) begin
@@ -650,14 +697,20 @@ module vrd_engine_switch
         hold_next <= hold_next + 1'b1;
         hold_beat <= BEAT_W'(hold_next);
         hold_lines <= old_entry_valid ? store_lines[BEAT_W'(hold_next)] : 8'd0;
+      end else if (sgi_hold_start) begin
+        hold_valid <= 1'b1;
+        hold_step <= 2'd0;
+        hold_beat <= '0;
+        hold_lines <= old_entry_valid ? 8'hff : 8'd0;
       end else if (absorb_find) begin
         hold_step <= 2'd1;
       end else if (absorb_take) begin
         hold_step <= 2'd2;
-        passed[hold_beat] <= 1'b1;
+        if (!hold_sgi)
+          passed[hold_beat] <= 1'b1;
         if (hold_lines == '0)
           hold_valid <= 1'b0;
-        else
+        else if (!hold_sgi)
           outstanding[hold_beat] <= 1'b1;
       end else if (clean_write_valid && clean_write_ready) begin
         hold_valid <= 1'b0;
@@ -677,7 +730,7 @@ module vrd_engine_switch
       fill_write <= fill_grant;
       if (fill_grant)
         fill_beat <= read_group;
-      if (read_skip) begin
+      if (read_skip && !read_sgi_step) begin
         group_forwarded[read_group] <= 1'b1;
         group_merged[read_group] <= !same_vpe;
       end
@@ -719,11 +772,218 @@ module vrd_engine_switch
       ctl_sw_loaded <= 1'b0;
       ctl_sw_done <= 1'b0;
     end else begin
-      built_valid <= line_take;
+      built_valid <= line_take || sgi_take;
       fresh_valid <= built_valid;
       ctl_sw_loaded <= loaded_now;
       ctl_sw_done <= done_taken;
     end
+  end
+
+  // SGI beat of the final revision. The save messages and the active bits
+  // of RSP_CLEAN_END fill a store of 144 bits, which is written at 0x900 after
+  // the last pending beat, with the outgoing vPE's SGI operations applied. The
+  // load reads the incoming beat after the last configuration group (or takes
+  // the store or a merger copy instead) and passes it down the line pipeline
+  // with index 64, after every line.
+  if (FINAL) begin : g_sgi
+    logic [143:0] sgi_store;
+    logic [1:0] save_count;
+    logic save_take;
+    logic end_take;
+    logic fill_here;
+    logic sgi_passed;
+    logic sgi_forwarded;
+    logic sgi_taken;
+    logic sgi_raised;
+    logic [OPS-1:0] taken_op_pending;
+    logic [OPS-1:0] taken_op_config_valid;
+    logic [OPS-1:0][6:0] taken_op_config;
+    logic [OPS-1:0][3:0] taken_op_number;
+    logic [2*OPS-1:0][3:0] capture_op_number;
+    logic [255:0] sgi_source;
+    logic [255:0] sgi_applied;
+    logic unused_raised;
+
+    assign save_take = active && rsp_in_valid && rsp_in_core == core && rsp_in_kind == RSP_SGI_SAVE;
+    assign end_take = active && rsp_in_valid && rsp_in_core == core && rsp_in_kind == RSP_CLEAN_END && !clean_end;
+    assign fill_here = fill_write && fill_sgi;
+
+    // Store: four save messages and the active bits, or a merger copy
+    for (genvar k = 0; k < 4; k++) begin : g_segment
+      logic segment_clk;
+      logic [31:0] segment;
+
+      vrd_clock_gate u_gate (
+        .clk(clk),
+        .enable((save_take && save_count == 2'(k)) || fill_here || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(segment_clk)
+      );
+
+      always_ff @(posedge segment_clk) begin
+        segment <= fill_here ? staged_data[32*k +: 32] : rsp_in_payload;
+      end
+
+      assign sgi_store[32*k +: 32] = segment;
+    end
+
+    logic active_clk;
+    logic [15:0] active_bits;
+
+    vrd_clock_gate u_active_gate (
+      .clk(clk),
+      .enable(end_take || fill_here || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(active_clk)
+    );
+
+    always_ff @(posedge active_clk) begin
+      active_bits <= fill_here ? staged_data[143:128] : rsp_in_payload[31:16];
+    end
+
+    assign sgi_store[143:128] = active_bits;
+
+    // Save write, the clean's last, once RSP_CLEAN_END is in
+    assign sgi_hold_start = active && old_valid && old_base_valid && !hold_valid && !sgi_saved
+                            && hold_next == (BEAT_W+1)'(BEATS) && clean_end;
+    assign absorb_sgi = hold_sgi;
+
+    always_ff @(posedge taken_clk) begin
+      taken_op_pending <= absorb_op_pending;
+      taken_op_config_valid <= absorb_op_config_valid;
+      taken_op_config <= absorb_op_config;
+    end
+
+    for (genvar k = 0; k < OPS; k++) begin : g_taken
+      assign taken_op_number[k] = taken_op_position[k][3:0];
+    end
+
+    vrd_engine_sgi_ops #(
+      .OPS(OPS)
+    ) u_sgi_absorb (
+      .beat_in({112'd0, sgi_store}),
+      .op_valid(taken_op_valid),
+      .op_pending(taken_op_pending),
+      .op_set(taken_op_set),
+      .op_number(taken_op_number),
+      .op_config_valid(taken_op_config_valid),
+      .op_config(taken_op_config),
+      .enable(1'b1),
+      .beat_out(sgi_write_data),
+      .raised(sgi_raised)
+    );
+
+    // An absorbed operation that makes an SGI pending and enabled asks for
+    // the old vPE's doorbell, as a merge would
+    assign sgi_ring = hold_sgi && clean_write_valid && clean_write_ready && sgi_raised && !(new_valid && same_vpe);
+    assign old_sgi_blocked = !sgi_passed || outstanding_sgi;
+
+    // Load step after the last configuration group
+    assign read_sgi_step = read_step == AR_W'(2 * BEATS);
+    assign new_read_sgi = read_step > AR_W'(2 * BEATS);
+    assign sgi_skip = same_vpe ? sgi_passed && new_entry_valid : fill_here;
+    assign sgi_held = same_vpe ? !sgi_passed : merger_new_writing_sgi;
+    assign sgi_fill = merger_new_writing_sgi && sgi_passed && !(hold_valid && hold_sgi);
+    assign sgi_fill_row = {3'b111, merger_new_writing_sgi_tracker};
+
+    // The SGI word follows the last line through the assembly stages
+    for (genvar k = 0; k < 2 * OPS; k++) begin : g_capture
+      assign capture_op_number[k] = capture_op_position[k][3:0];
+    end
+
+    assign capture_sgi = sgi_phase;
+    assign sgi_take = sgi_phase && !sgi_taken && (load_arrival || sgi_forwarded);
+    assign sgi_source = sgi_forwarded ? {112'd0, sgi_store} : load_word;
+
+    vrd_engine_sgi_ops #(
+      .OPS(2 * OPS)
+    ) u_sgi_load (
+      .beat_in(sgi_source),
+      .op_valid(capture_op_valid),
+      .op_pending(capture_op_pending),
+      .op_set(capture_op_set),
+      .op_number(capture_op_number),
+      .op_config_valid(capture_op_config_valid),
+      .op_config(capture_op_config),
+      .enable(1'b1),
+      .beat_out(sgi_applied),
+      .raised(unused_raised)
+    );
+
+    assign sgi_word = {112'd0, sgi_applied[143:0]};
+
+    logic built_sgi;
+
+    always_ff @(posedge built_clk) begin
+      built_sgi <= sgi_take;
+    end
+
+    always_ff @(posedge fresh_clk) begin
+      fresh_sgi <= built_sgi;
+    end
+
+    // Control
+    always_ff @(posedge clk) begin
+      if (!rst_n || start) begin
+        save_count <= '0;
+        hold_sgi <= 1'b0;
+        sgi_saved <= 1'b0;
+        sgi_passed <= 1'b0;
+        outstanding_sgi <= 1'b0;
+        fill_sgi <= 1'b0;
+        sgi_forwarded <= 1'b0;
+        sgi_phase <= 1'b0;
+        sgi_taken <= 1'b0;
+      end else begin
+        if (save_take)
+          save_count <= save_count + 1'b1;
+
+        if (sgi_hold_start) begin
+          hold_sgi <= 1'b1;
+          sgi_saved <= 1'b1;
+        end else if (hold_sgi && ((absorb_take && hold_lines == '0) || (clean_write_valid && clean_write_ready))) begin
+          hold_sgi <= 1'b0;
+        end
+        if ((absorb_take && hold_sgi) || (end_take && !old_valid))
+          sgi_passed <= 1'b1;
+        if (absorb_take && hold_sgi && hold_lines != '0)
+          outstanding_sgi <= 1'b1;
+        else if (b_valid && b_id == 4'd0 && outstanding == '0)
+          outstanding_sgi <= 1'b0;
+
+        fill_sgi <= fill_grant && read_sgi_step;
+        if (read_skip && read_sgi_step)
+          sgi_forwarded <= 1'b1;
+        if (group_end && group == BEAT_W'(BEATS - 1))
+          sgi_phase <= 1'b1;
+        if (sgi_take)
+          sgi_taken <= 1'b1;
+      end
+    end
+
+    assign clean_ended = clean_end;
+  end else begin : g_base
+    assign hold_sgi = 1'b0;
+    assign sgi_hold_start = 1'b0;
+    assign sgi_saved = 1'b1;
+    assign outstanding_sgi = 1'b0;
+    assign sgi_ring = 1'b0;
+    assign sgi_write_data = '0;
+    assign read_sgi_step = 1'b0;
+    assign sgi_skip = 1'b0;
+    assign sgi_held = 1'b0;
+    assign sgi_fill = 1'b0;
+    assign sgi_fill_row = '0;
+    assign fill_sgi = 1'b0;
+    assign sgi_phase = 1'b0;
+    assign sgi_take = 1'b0;
+    assign sgi_word = '0;
+    assign absorb_sgi = 1'b0;
+    assign capture_sgi = 1'b0;
+    assign old_sgi_blocked = 1'b0;
+    assign new_read_sgi = 1'b0;
+    assign fresh_sgi = 1'b0;
+    assign clean_ended = 1'b0;
   end
 
   assign wake = start | rsp_in_valid;

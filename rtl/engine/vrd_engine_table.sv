@@ -26,6 +26,11 @@ module vrd_engine_table
   output logic dispatch_req_ready,
   output logic dispatch_rsp_valid,
 
+  // Doorbell of an SGI merge, with no response
+  input  logic merge_req_valid,
+  input  logic [7:0] merge_req_vpe,
+  output logic merge_req_ready,
+
   output vpe_entry_t rsp_entry,
 
   // Ring window and doorbell path
@@ -53,6 +58,7 @@ module vrd_engine_table
   localparam logic [1:0] OWNER_SWITCH = 2'd0;
   localparam logic [1:0] OWNER_DISPATCH = 2'd1;
   localparam logic [1:0] OWNER_RING = 2'd2;
+  localparam logic [1:0] OWNER_MERGE = 2'd3;
 
   // Clear after reset. The SRAM comes up with random contents, and a mesh
   // reset can leave doorbell-sent bits set. ctl_tbl_req_ready stays low until
@@ -127,6 +133,7 @@ module vrd_engine_table
   logic grant_switch;
   logic grant_dispatch;
   logic grant_ring;
+  logic grant_merge;
   logic grant;
 
   assign current = vpe_entry_t'(captured);
@@ -151,16 +158,19 @@ module vrd_engine_table
     end
   end
 
-  // Arbitration: the switch first, then the dispatcher and the ring in turn
+  // Arbitration: the switch first, then a merger doorbell, then the
+  // dispatcher and the ring in turn
   assign port_free = !clearing && ((state == IDLE) || (state == RESPOND && !write_back));
   assign grant_switch = port_free & switch_req_valid;
-  assign grant_dispatch = port_free & !switch_req_valid & dispatch_req_valid & !(ring_full & ring_turn);
-  assign grant_ring = port_free & !switch_req_valid & ring_full & !(dispatch_req_valid & !ring_turn);
-  assign grant = grant_switch | grant_dispatch | grant_ring;
+  assign grant_merge = port_free & !switch_req_valid & merge_req_valid;
+  assign grant_dispatch = port_free & !switch_req_valid & !merge_req_valid & dispatch_req_valid & !(ring_full & ring_turn);
+  assign grant_ring = port_free & !switch_req_valid & !merge_req_valid & ring_full & !(dispatch_req_valid & !ring_turn);
+  assign grant = grant_switch | grant_merge | grant_dispatch | grant_ring;
   assign ring_take = grant_ring;
 
   assign switch_req_ready = grant_switch;
   assign dispatch_req_ready = grant_dispatch;
+  assign merge_req_ready = grant_merge;
   assign switch_rsp_valid = (state == RESPOND) && (owner == OWNER_SWITCH);
   assign dispatch_rsp_valid = (state == RESPOND) && (owner == OWNER_DISPATCH);
   assign rsp_entry = current;
@@ -194,6 +204,12 @@ module vrd_engine_table
           op_vpe <= switch_req_vpe;
           op_clear_sent <= switch_req_clear_sent;
           op_doorbell <= switch_req_doorbell;
+          op_write <= 1'b0;
+        end else if (grant_merge) begin
+          owner <= OWNER_MERGE;
+          op_vpe <= merge_req_vpe;
+          op_clear_sent <= 1'b0;
+          op_doorbell <= 1'b1;
           op_write <= 1'b0;
         end else if (grant_dispatch) begin
           owner <= OWNER_DISPATCH;
@@ -231,6 +247,8 @@ module vrd_engine_table
       sram_address = clear_index;
     else if (grant_switch)
       sram_address = switch_req_vpe;
+    else if (grant_merge)
+      sram_address = merge_req_vpe;
     else if (grant_dispatch)
       sram_address = dispatch_req_vpe;
     else if (grant_ring)
