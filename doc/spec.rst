@@ -1747,9 +1747,46 @@ and writes) at two vPEs, one core, one line and one SGI with its save beat.
 ``model/pipeline.m`` covers one core's SRAM pipeline cycle by cycle with its
 tables and the stalls and bypasses stated here, and one SGI as candidate 64.
 Both model the final revision, and the base revision is their case without
-SGI events. Neither the bench nor the reference model covers the final
-revision yet. The review table in "Design review" lists which test or run covers
+SGI events. The review table in "Design review" lists which test or run covers
 each hazard and what has run.
+
+The bench reads ``ID`` at its start and takes the final revision's rules when
+it reads 0x5652_4401, so one bench serves both builds (``make bench
+REVISION=final``). On the final revision the reference model keeps the 16
+SGIs of every vPE wherever the vPE lives, ranks them with the vLPIs, and
+follows them through the save beat. The traffic of every run then carries
+SGI events, and each save beat in memory is compared with the model at the
+end of a run. The same 12 runs gain phases of their own, so the base
+revision's runs and figures stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Final revision's phase
+   * - ``workload``
+     - resident traffic with SGIs before the mixed phase, against the event
+       rate, the core interval and the acknowledge-to-offer bound
+   * - ``redecide``
+     - directed SGI cases on cores 3 and 6: set, clear and configure, ties
+       with vLPIs (PL14), preemption and mask, a configure of an active SGI
+       (PL13), a set and clear in consecutive cycles (PL15), a set and clear
+       around a scan (V1), the pairs of "Where requests meet", and the offer
+       latency of an SGI event
+   * - ``switch_context``
+     - switches back and forth with SGIs pending, active and configured,
+       events for both vPEs of a held switch, merges and the doorbell of V4,
+       a switch back to the same vPE, to no vPE and to a vPE without a
+       valid entry
+   * - ``reset_mesh``, ``reset_ring``
+     - an SGI beat written by software after a mesh reset and restored by a
+       switch; an SGI offer that stands through a ring reset
+   * - ``switch_latency``
+     - SGI beats on every switched-in vPE, a switch in with a merge write of
+       the SGI beat in flight, and ``switch_cycles`` against 116
+   * - ``range``
+     - SGI events that the final revision takes, and ones it drops (operation
+       3, INTID 16 and above, a vPE without a valid entry)
 
 Estimates
 ---------

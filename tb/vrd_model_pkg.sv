@@ -1125,8 +1125,8 @@ package vrd_model_pkg;
             end
           end
         end
-        if (sgi_taken())
-          sgi_image(v, table_entry[v].valid ? memory_read(sgi_address(v)) : '0);
+        if (sgi_taken() && table_entry[v].valid)
+          sgi_image(v, memory_read(sgi_address(v)));
         place[v] = AWAY;
         place_core[v] = -1;
       end
