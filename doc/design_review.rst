@@ -424,9 +424,9 @@ document) was reviewed against the requirements alone with the same method.
 Scan cycles count from the start of a scan, so the threshold is registered in
 cycle 3. ``L`` and ``Lw`` are the read and write latencies. Every finding was
 accepted except the part of V8 noted in its row. The status column gives what
-has run on the final revision's RTL and models. No bench or reference model
-of the final revision exists yet, so "planned" names a directed case that the
-final revision's bench must hold.
+has run on the final revision's RTL, models and bench. The bench figures are
+from ``make bench REVISION=final`` on aa2dedd, which holds the engine's SGI
+beat of 4dfbc9f (run record ``sgi-final-bench``).
 
 .. list-table::
    :header-rows: 1
@@ -453,10 +453,11 @@ final revision's bench must hold.
        any scan that was under way at the change.
      - ``model/pipeline.m`` invariant "settled offer is the best eligible
        vLPI or SGI" (a quiet core whose best eligible candidate passes has
-       it offered); planned bench case of V1
+       it offered); ``redecide``, an SGI set and cleared at ten offsets
+       around the scan of a group-enable change and at nine gaps behind a
+       vLPI's set, on cores 3 and 6
      - pipeline.m takes the SGI best at the pick and passes (7,692,474
-       states, 201 s); in the quad's RTL (owed decision on every SGI
-       change), not run
+       states, 201 s); the bench case passes on the quad's RTL
    * - V2
      - An SGI set reaches an idle core (no vLPI pending, no scan owed). The
        plan names no step that makes it an offer and gives no latency. A
@@ -464,16 +465,20 @@ final revision's bench must hold.
      - moderate
      - The interface gives the offer latency of every SGI event and of a
        group-enable change with SGIs ("Offer timing" under "Virtual SGIs").
-     - planned bench check of each row of that table
-     - not run
+     - ``redecide``: an SGI event (6 cycles on core 3, 7 on core 6), an
+       end of interrupt naming an SGI (3), a mask request that keeps the
+       group enables (2) and one that changes them (9)
+     - pass; the acknowledge of an SGI is held only to the 9 cycles of any
+       acknowledge, since no case was found whose next offer passes the
+       new running priority
    * - V3
      - Configure (operation 2) has no field map, so a testbench cannot build
        one, and it is not said whether it touches pending or active.
      - moderate
      - The interface gives every bit of an event of kind 3 in a table
        ("SGI events").
-     - planned bench, built from that table
-     - written
+     - the bench's SGI events, built from that table
+     - written; used by every run on the final revision
    * - V4
      - vPE A is not resident. SGI 7 is set while disabled and then a
        configure enables it. Only a set asks for the doorbell, so A holds a
@@ -482,9 +487,10 @@ final revision's bench must hold.
      - A merge of the SGI beat asks for the doorbell whenever it makes an SGI
        pending and enabled that was not both before, whichever operation did
        it.
-     - planned bench case; ``model/switch.m`` has no enable bit and does not
-       cover it
-     - not in the RTL yet (the engine's SGI merge is not written); not run
+     - ``switch_context``: a set of a disabled SGI of vPE 22, which is not
+       resident, rings nothing, and the configure that enables it rings;
+       ``model/switch.m`` has no enable bit and does not cover it
+     - passes with the engine of 4dfbc9f
    * - V5
      - Requirement 4 says that a switch moves 80 beats. At the planned 64
        lines the final revision moves 73 reads and 9 writes, 82 beats, and
@@ -506,7 +512,7 @@ final revision's bench must hold.
        read latency), and the 64-line margin derived again from the same
        measurements ("Save and restore").
      - ``switch_cycles`` of the final revision's bench against 116
-     - not run; the base measures 110 at most
+     - 115 at most over the 12 runs (``redecide``); the base measures 110
    * - V7
      - A 10% quad growth is 2,200 cells. The plan's structure needs at least
        2,340 before decoders, the pick, save multiplexers and clock gates, a
@@ -537,8 +543,10 @@ final revision's bench must hold.
        rejected: a vLPI acknowledge already works so, and the offered
        priority of an acknowledge that crossed later offers would need 80
        flops a core to keep.
-     - planned bench cases, one per row
-     - not run
+     - ``redecide``, one case per row of the pair table, and the V8 case
+       itself: SGI 4 offered at 4, configured to 20 and acknowledged, under
+       which a vLPI at 12 keeps its offer
+     - pass
    * - V9
      - A mesh reset at cycle 100 of a switch to B with ``L`` = 120. B's SGI
        beat returns near cycle 205, after a switch to C has read under the
@@ -552,7 +560,10 @@ final revision's bench must hold.
        and software restores it.
      - ``+test=reset_mesh``; planned final-revision case of a switch right
        after a mesh reset with read responses still due
-     - base reset_mesh passes; the planned case not run
+     - base reset_mesh passes; on the final revision reset_mesh carries SGI
+       traffic and restores a beat written by software after the reset, and
+       passes; the case of a switch right after a reset with read responses
+       still due is not written
    * - V10
      - With ``L`` = ``Lw`` = 100 the merge-in-flight exception gives 260
        cycles against 250. Requirement 4 has no exception, and every SGI to
@@ -563,8 +574,9 @@ final revision's bench must hold.
        load takes the beat from there. SGI merges use the same copy.
      - ``model/switch.m`` rule "engine takes merger copy";
        ``switch_latency +latency=100`` on the final revision
-     - switch.m passes with the copy (7,293,328 states, 289 s); the RTL's
-       engine has no SGI beat yet; bench not run
+     - switch.m passes with the copy (7,293,328 states, 289 s);
+       ``switch_latency`` switches vPE 10 in with a merge write of its SGI
+       beat in flight, 102 cycles at zero latency and 80 at 100 cycles
    * - V11
      - Software may write the SGI beat of a vPE that is not resident. A
        merge that read the beat earlier and writes later loses the write,

@@ -73,7 +73,7 @@ The figures below name the commits of the runs that made them.
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
 | Netlist simulation (signoff gatesim) | 24 of 24 at every level on the frozen RTL's synthesised and routed netlists (`engine-frozen`, `quad-frozen-route`, `top-frozen-route`) |
 | Murphi models (`make model`) | both pass with the final revision's SGIs and the merger copy in the switch model (8 min 17 s in all: switch 289 s, pipeline 201 s, near the 300 s limit, on a machine also running synthesis; `rumur` from Debian); 22 of 24 rule variants give a counterexample when run one at a time, two no longer do; before the SGIs both passed at 884df46 in 4 min 45 s |
-| Final revision (virtual SGIs) | specification and interface after the SGI review (V1 to V11 in `doc/design_review.rst`); one source for both revisions (`make REVISION=final`); quad and top written, engine's SGI beat not yet (its dispatcher drops SGI events); synthesised at every level, quad 61,354 cells (+7.8%), base revision proven equal to the base RTL by a Yosys equivalence run; no bench of the final revision yet |
+| Final revision (virtual SGIs) | specification and interface after the SGI review (V1 to V11 in `doc/design_review.rst`); one source for both revisions (`make REVISION=final`); quad and top written, engine's SGI beat in 4dfbc9f; synthesised at every level before 4dfbc9f, quad 61,354 cells (+7.8%), base revision proven equal to the base RTL by a Yosys equivalence run; the bench and reference model take the final revision's SGIs, and `make bench REVISION=final` passes 12 of 12 on aa2dedd with switch_cycles at most 115 against 116 (run record `sgi-final-bench`) |
 | Outlines | for the frozen RTL: quad 225.936 x 129.6 um, engine 114.912 x 127.44 um, die 606.336 x 281.472 um (2.15:1), from the placements with port buffers (quad 50.7%, engine 52.9% in the old outlines); before: quad 220.32 x 129.6 um, engine 114.912 x 123.12 um, die 595.104 x 281.472 um with the west strip doubled for the AXI bus (3fc92ff). The top's bump list in `signoff/vrd_cluster.toml` is written by `make power-sources` for the frozen die (54b5c98) |
 | Placement | in the freeze outlines on the frozen RTL (1aeacbd): quad 49.6% and engine 51.1% utilized, engine +30.7 ps with ideal clocks (run record `engine-frozen`); earlier both at 02ff377 (49.5% and 51.6%) |
 | Clock trees and global route | on the frozen RTL, no overflow: engine -16.3 ps and +9.6 ps after the tree, -8.3 ps and +6.9 ps after global route (`engine-frozen`); quad -85.7 ps and +2.0 ps after the tree, -85.1 ps and -8.0 ps after global route, port paths at the worst (`quad-frozen-grt`) |
@@ -84,7 +84,7 @@ The figures below name the commits of the runs that made them.
 | Sign-off | every level on the frozen RTL, all checks: engine FAIL, 21 passed (`engine-frozen`, 16 min); quad FAIL, 19 passed (`quad-frozen-route`, 63 min; its drc and sdc rows removed, the deck and the SDC audit pass); top FAIL, 19 passed (`top-frozen-route`, 90 min, most of it the deck); see `signoff/pending` |
 | Project checks on the final databases | `make -k checks NETLIST_SOURCE=signoff`: scan shift through all 12 chains of the whole cluster intact (308 to 3,457 flops, 35,738 in all); utilization, SLVT, clock gating and the four-state simulation pass; power (15.3% against 15%) and flat timing (1,115.9 ps of insertion, -249.3 ps setup) miss |
 | Top level | on the routed partitions, die 606.336 x 281.472 um: tree -68.7 ps setup and -106.5 ps hold, mesh_clk 395.5 to 1,048.7 ps; global route with no overflow, -101.3 ps and -84.0 ps after repair; final -92.5 ps and -81.7 ps, GDS 309 MB (`top-frozen-route`); on the globally routed views before it, final -61.5 ps and -34.1 ps (`top-grt-views-route`) |
-| Open | the partitions' tree depth (port paths, the top's hold at the quads' inputs, flat insertion, idle clock power); clock wires on the lower metals; the routers' last violations; the engine's ECO run; the final revision's engine SGI beat and its bench |
+| Open | the partitions' tree depth (port paths, the top's hold at the quads' inputs, flat insertion, idle clock power); clock wires on the lower metals; the routers' last violations; the engine's ECO run; the final revision's placement and sign-off |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench has
 no open goal. The switch with a merge write of the incoming vPE's pending
