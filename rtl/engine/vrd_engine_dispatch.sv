@@ -1,10 +1,13 @@
 // Event dispatcher: takes the queue head and either hands it to the switch
 // (end fence, or an event for the vPE being loaded), or looks its vPE up in
-// the table and passes set and clear events to the pending merger. The head
-// stays in the queue until it is handled, so events leave in order.
+// the table and passes set and clear events, and in the final revision every
+// SGI event, to the merger. The head stays in the queue until it is handled,
+// so events leave in order.
 module vrd_engine_dispatch
   import vrd_pkg::*;
-(
+#(
+  parameter bit FINAL = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -53,6 +56,18 @@ module vrd_engine_dispatch
   logic keep;
   logic [35:0] saved_base;
   logic current_clk;
+  logic head_sgi;
+  logic current_sgi;
+
+  // An SGI's doorbell depends on its enable in the save beat, so the merge
+  // asks for it, not the lookup. Its configure events are merged too.
+  if (FINAL) begin : g_sgi
+    assign head_sgi = head.index == 7'(SGI_INDEX);
+    assign current_sgi = current.index == 7'(SGI_INDEX);
+  end else begin : g_base
+    assign head_sgi = 1'b0;
+    assign current_sgi = 1'b0;
+  end
 
   // Event under lookup, a copy of the queue head
   vrd_clock_gate u_current_gate (
@@ -87,13 +102,13 @@ module vrd_engine_dispatch
   assign fifo_push = (state == IDLE) ? (head_valid && head.kind != CHAIN_FENCE && to_switch && !fifo_full)
                                      : (((answer && keep) || state == INSERT) && new_vpe_event && !fifo_full);
   assign table_req_valid = to_table;
-  assign table_req_doorbell = head.kind == CHAIN_SET;
+  assign table_req_doorbell = head.kind == CHAIN_SET && !head_sgi;
   assign lookup_busy = state != IDLE;
 
-  // Table answer: an invalid entry drops the event with a count, and a
+  // Table answer: an invalid entry drops the event with a count, and a vLPI
   // configure event for a vPE that is not resident is dropped silently
   assign answer = (state == WAIT) && table_rsp_valid;
-  assign keep = table_rsp_entry.valid && current.kind != CHAIN_CONFIGURE;
+  assign keep = table_rsp_entry.valid && (current.kind != CHAIN_CONFIGURE || current_sgi);
   assign merge_valid = ((answer && keep) || state == INSERT) && !new_vpe_event;
   assign merge_base = (state == INSERT) ? saved_base : table_rsp_entry.base;
 

@@ -83,7 +83,7 @@ The figures below name the commits of the runs that made them.
 | Sign-off | every level on the frozen RTL, all checks: engine FAIL, 21 passed (`engine-frozen`, 16 min); quad FAIL, 19 passed (`quad-frozen-route`, 63 min; its drc and sdc rows removed, the deck and the SDC audit pass); top FAIL, 19 passed (`top-frozen-route`, 90 min, most of it the deck); see `signoff/pending` |
 | Project checks on the final databases | `make -k checks NETLIST_SOURCE=signoff`: scan shift through all 12 chains of the whole cluster intact (308 to 3,457 flops, 35,738 in all); utilization, SLVT, clock gating and the four-state simulation pass; power (15.3% against 15%) and flat timing (1,115.9 ps of insertion, -249.3 ps setup) miss |
 | Top level | on the routed partitions, die 606.336 x 281.472 um: tree -68.7 ps setup and -106.5 ps hold, mesh_clk 395.5 to 1,048.7 ps; global route with no overflow, -101.3 ps and -84.0 ps after repair; final -92.5 ps and -81.7 ps, GDS 309 MB (`top-frozen-route`); on the globally routed views before it, final -61.5 ps and -34.1 ps (`top-grt-views-route`) |
-| Open | the partitions' tree depth (port paths, the top's hold at the quads' inputs, flat insertion, idle clock power); clock wires on the lower metals; the routers' last violations; the engine's ECO run; final revision |
+| Open | the partitions' tree depth (port paths, the top's hold at the quads' inputs, flat insertion, idle clock power); clock wires on the lower metals; the routers' last violations; the engine's ECO run; the final revision's placement and sign-off |
 
 The open items that `signoff` reads are in `signoff/pending`. The bench has
 no open goal. The switch with a merge write of the incoming vPE's pending
