@@ -30,7 +30,7 @@ export FLOW_HOME
 # DFFHQx4 has no scan twin; without it flops map to DFFHQN, whose twin is SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all quad engine cluster synth check images placed-views grt-views cts-views power-sources model bench bench-cases bench-seeds clean ci FORCE
+.PHONY: all quad engine cluster synth check images placed-views grt-views cts-views power-sources model bench bench-cases bench-seeds engine-sgi clean ci FORCE
 all: quad engine cluster
 
 # Revision: base, or final with the virtual SGIs. The define that it sets is
@@ -294,6 +294,16 @@ bench-seeds:
 	scripts/bench_seeds.sh $(BENCH_DIR)/vrd_cluster_tb $(BENCH_DIR)/seeds $(SEED_KIND) \
 	  $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) $(SEED_RUNS) || failed=1; \
 	test $$failed -eq 0
+
+# Directed run of the engine's SGI beat, final revision only
+SMOKE_DIR ?= build/engine-sgi
+
+engine-sgi:
+	TMPDIR=/tmp verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_engine_sgi_tb \
+	  --Mdir $(SMOKE_DIR) -o vrd_engine_sgi_tb +define+VRD_REVISION_FINAL $(rtl_engine) \
+	  $(sort $(wildcard tb/models/*.sv)) tests/engine/vrd_engine_sgi_tb.sv
+	$(SMOKE_DIR)/vrd_engine_sgi_tb > $(SMOKE_DIR)/run.log 2>&1; tail -n 20 $(SMOKE_DIR)/run.log
+	grep -q '^SMOKE PASS' $(SMOKE_DIR)/run.log
 
 clean:
 	rm -rf build/vrd_quad build/vrd_engine build/vrd_cluster
