@@ -484,7 +484,9 @@ final revision's bench must hold.
        it.
      - planned bench case; ``model/switch.m`` has no enable bit and does not
        cover it
-     - not in the RTL yet (the engine's SGI merge is not written); not run
+     - in the engine's RTL (4dfbc9f); ``make engine-sgi`` checks a set of a
+       disabled SGI (no doorbell) and the configure that enables it
+       (doorbell); the bench case not run
    * - V5
      - Requirement 4 says that a switch moves 80 beats. At the planned 64
        lines the final revision moves 73 reads and 9 writes, 82 beats, and
@@ -521,8 +523,9 @@ final revision's bench must hold.
      - synthesis of both revisions (``make build/vrd_quad/1_synth.v``,
        ``REVISION=final``)
      - synthesised: quad 61,354 cells against 56,912 (+7.8%), about 51%
-       utilization estimated from its area; the engine's SGI beat is not
-       in the RTL yet; placement not run
+       utilization estimated from its area; engine 48,884 against 36,793
+       (+32.9%), about 60% estimated, over its 52% target; placement not
+       run
    * - V8
      - No outcome is given for operations that meet on one SGI in one cycle.
        An acknowledge and a set of SGI 4 together must leave it pending and
@@ -563,8 +566,10 @@ final revision's bench must hold.
        load takes the beat from there. SGI merges use the same copy.
      - ``model/switch.m`` rule "engine takes merger copy";
        ``switch_latency +latency=100`` on the final revision
-     - switch.m passes with the copy (7,293,328 states, 289 s); the RTL's
-       engine has no SGI beat yet; bench not run
+     - switch.m passes with the copy (7,293,328 states, 289 s); the engine's
+       RTL takes the SGI beat from the copy (4dfbc9f), and ``make
+       engine-sgi`` checks it with a merge write held for 300 cycles;
+       bench not run
    * - V11
      - Software may write the SGI beat of a vPE that is not resident. A
        merge that read the beat earlier and writes later loses the write,

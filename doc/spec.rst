@@ -1474,6 +1474,13 @@ bound, as a merge of a pending beat adds none since the copy. The cases that
 these rules settle are listed under "Virtual SGIs" in the interface
 document.
 
+In the engine the SGI word follows the last line through the line assembly,
+and the switch FIFO folds the incoming vPE's SGI events into it as it does
+for lines. When it cannot go to the line bus at once, because a line still
+waits in the staging buffer or ``RSP_CLEAN_END`` has not come, it waits in
+row ``LINES`` of the staging SRAM. The final revision therefore needs
+``LINES`` of at most 48, the largest multiple of 8 below the merger's rows.
+
 A switch then moves ``LINES`` + ``LINES`` / 8 + 1 read beats and
 ``LINES`` / 8 + 1 write beats, 42 beats at the built 32 lines, and the clean
 sends four more messages up the response chain. Each term of the switch
@@ -1549,7 +1556,10 @@ was not both before. A set of an enabled SGI does so, and so does a
 configure that enables a pending one (review case V4). Operations applied to
 the save beat before its write are checked the same way. At a clean a
 pending, enabled SGI counts as a candidate for the doorbell, whatever its
-active bit.
+active bit. The merger hands its request to the vPE table as the write is
+issued, behind the switch's requests and ahead of the dispatcher's. It
+holds one request at a time, so a second SGI write that would ring waits
+until the first is taken.
 
 Software writes a vPE's SGI beat only after a mesh reset or before the vPE
 first becomes resident, and in either case before it sends any SGI event
@@ -1591,15 +1601,14 @@ Size
 Both revisions of this source were synthesised at every level with the
 project's flow (``make build/vrd_LEVEL/1_synth.v``, and again with
 ``REVISION=final``), and the base RTL before the SGIs (main at aa5840f) was
-synthesised the same way for comparison. The engine's figures in the final
-column hold no SGI beat yet (see below), so only the quad and the top are
-final.
+synthesised the same way for comparison. The quad and the top are from
+d9d17c9 and the engine from 4dfbc9f, which adds its SGI beat.
 
 ==========  =============  ===============  ================  ============
 Level       Base RTL       Base revision    Final revision    Final flops
 ==========  =============  ===============  ================  ============
 quad        56,912         56,961           61,354 (+7.8%)    7,565 (+627)
-engine      36,793         38,313           38,695            5,754 (+0)
+engine      36,793         38,009           48,884 (+32.9%)   6,640 (+886)
 top         9,921          9,841            9,885             2,351 (+4)
 ==========  =============  ===============  ================  ============
 
@@ -1614,26 +1623,32 @@ the 55% of the requirements. No placement of the final revision has run, so
 the shared 16-way minimum that the review proposed as a fallback is not
 needed on these figures.
 
+The engine grows by 12,091 cells and 886 flops over the base RTL, much
+more than the estimate of the review (V7), which left its merge slots out.
+The flops are the SGI store of the clean (144), an SGI key and per slot the
+latest pending change and configuration in each merger entry and write
+tracker (37 bits each, 592 in all), the same in the two merge buffers, and
+a few state bits. Most of the cells apply up to eight SGI operations to a
+beat, which the engine does in four places (both merge buffers, the clean's
+write and the load), and pick an entry's SGI fields. Its synthesised area
+grows from 6,913 to 8,234 um2, and the 1,321 um2 more would add about 9
+points to the 51.1% that the base placed in the freeze outline (14,644 um2
+of core), so the final engine would place near 60%, over its 52% target.
+It has not been placed. The outline or the merge logic must change before
+the final revision's engine is built, and one operation applier shared by
+the two merge buffers is the first candidate.
+
 The base revision of this source is logically the base RTL, but its
 netlists are not the same cell for cell. A formal equivalence run of the
 elaborated RTL (Yosys ``equiv_make`` and ``equiv_simple`` on the flattened
 designs, SRAMs as black boxes, the clock gate as its AND function) proves
 every register and output of the quad, the engine and the top equal to the
-base RTL's. ABC maps the regrouped expressions differently, so the cell
-counts move by 49 (quad), 1,520 (engine) and -80 (top), and the base
-revision's placement and sign-off figures must come from its own runs. The
-same equivalence run fails on a copy with one operator changed in the
-engine's dispatcher (run record ``sgi-final-synth``).
-
-The final revision's engine does not yet hold the SGI beat. Its dispatcher
-drops every SGI event that reaches the engine and counts it in
-``RANGE_DROPS``, rather than letting index 64 alias a pending beat, and a
-switch neither writes nor reads the SGI beat, so the quad's SGIs are zero
-after every switch. The save messages reach the engine and are ignored.
-What is missing is listed under "Save and restore" and "SGIs of a vPE that
-is not resident": the SGI beat in the beat store, the switch's SGI write and
-read, ``LINE_LOAD`` index 64, the SGI ``LINE_EVENT`` from the switch FIFO,
-the merger's SGI slots and the doorbell rule of V4.
+base RTL's, the engine again at 4dfbc9f. ABC maps the regrouped expressions
+differently, so the cell counts move by 49 (quad), 1,216 (engine) and -80
+(top), and the base revision's placement and sign-off figures must come
+from its own runs. The same equivalence run fails on a copy with one
+operator changed in the engine's dispatcher, and on one with a constant of
+the switch's base branch changed (run record ``sgi-final-synth``).
 
 Relation to the GIC architecture
 --------------------------------
@@ -1748,7 +1763,9 @@ and writes) at two vPEs, one core, one line and one SGI with its save beat.
 tables and the stalls and bypasses stated here, and one SGI as candidate 64.
 Both model the final revision, and the base revision is their case without
 SGI events. Neither the bench nor the reference model covers the final
-revision yet. The review table in "Design review" lists which test or run covers
+revision yet. ``make engine-sgi`` runs the final revision's engine alone
+through a restore, merges with and without a doorbell, a save with an
+absorbed event, a switch back and a load from a merger copy. The review table in "Design review" lists which test or run covers
 each hazard and what has run.
 
 Estimates

@@ -961,6 +961,26 @@ count.
      -
      - 9,885 cells, 1,355 um2
      - d9d17c9 (final revision)
+   * - `sgi-final-synth <sgi-final-synth.rst>`_
+     - ``vrd_engine``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,009 cells, 6,986 um2
+     - 4dfbc9f (base revision)
+   * - `sgi-final-synth <sgi-final-synth.rst>`_
+     - ``vrd_engine``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 48,884 cells, 8,234 um2
+     - 4dfbc9f (final revision, with the SGI beat)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -73,7 +73,7 @@ The figures below name the commits of the runs that made them.
 | Coverage (signoff) | 99.5% of lines and 98.8% of branches over the 12 runs (bar 90%) |
 | Netlist simulation (signoff gatesim) | 24 of 24 at every level on the frozen RTL's synthesised and routed netlists (`engine-frozen`, `quad-frozen-route`, `top-frozen-route`) |
 | Murphi models (`make model`) | both pass with the final revision's SGIs and the merger copy in the switch model (8 min 17 s in all: switch 289 s, pipeline 201 s, near the 300 s limit, on a machine also running synthesis; `rumur` from Debian); 22 of 24 rule variants give a counterexample when run one at a time, two no longer do; before the SGIs both passed at 884df46 in 4 min 45 s |
-| Final revision (virtual SGIs) | specification and interface after the SGI review (V1 to V11 in `doc/design_review.rst`); one source for both revisions (`make REVISION=final`); quad and top written, engine's SGI beat not yet (its dispatcher drops SGI events); synthesised at every level, quad 61,354 cells (+7.8%), base revision proven equal to the base RTL by a Yosys equivalence run; no bench of the final revision yet |
+| Final revision (virtual SGIs) | specification and interface after the SGI review (V1 to V11 in `doc/design_review.rst`); one source for both revisions (`make REVISION=final`); quad, engine (4dfbc9f) and top written; synthesised at every level, quad 61,354 cells (+7.8%), engine 48,884 (+32.9%, about 60% utilization estimated from its area, over the 52% target); base revision proven equal to the base RTL by a Yosys equivalence run; `make engine-sgi` passes (engine alone); no SGI bench of the final revision yet, and `make bench` on it is a smoke run (12 of 12, switch at most 115 cycles beyond the read latency against 116) |
 | Outlines | for the frozen RTL: quad 225.936 x 129.6 um, engine 114.912 x 127.44 um, die 606.336 x 281.472 um (2.15:1), from the placements with port buffers (quad 50.7%, engine 52.9% in the old outlines); before: quad 220.32 x 129.6 um, engine 114.912 x 123.12 um, die 595.104 x 281.472 um with the west strip doubled for the AXI bus (3fc92ff). The top's bump list in `signoff/vrd_cluster.toml` is written by `make power-sources` for the frozen die (54b5c98) |
 | Placement | in the freeze outlines on the frozen RTL (1aeacbd): quad 49.6% and engine 51.1% utilized, engine +30.7 ps with ideal clocks (run record `engine-frozen`); earlier both at 02ff377 (49.5% and 51.6%) |
 | Clock trees and global route | on the frozen RTL, no overflow: engine -16.3 ps and +9.6 ps after the tree, -8.3 ps and +6.9 ps after global route (`engine-frozen`); quad -85.7 ps and +2.0 ps after the tree, -85.1 ps and -8.0 ps after global route, port paths at the worst (`quad-frozen-grt`) |
@@ -316,6 +316,7 @@ ideal clocks, the tree and global route with propagated clocks.
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. Its router has not yet finished on the engine (run record `engine-eco`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
 | `make bench` | the top-level testbench under Verilator, all twelve runs |
+| `make engine-sgi` | a directed run of the final revision's engine alone through its SGI beat |
 | `make bench-cases` | the runs and seeds that once failed, a file each in `tests/cases`; `make bench-seeds` runs them ahead of its sweep |
 | `make model` | the two Murphi models (Debian's `rumur`) |
 | `make check` | the floorplan and scan check on both placed partitions |
