@@ -489,6 +489,7 @@ beat of 4dfbc9f (run record ``sgi-final-bench``).
        it.
      - ``switch_context``: a set of a disabled SGI of vPE 22, which is not
        resident, rings nothing, and the configure that enables it rings;
+       ``make engine-sgi`` checks the same on the engine alone;
        ``model/switch.m`` has no enable bit and does not cover it
      - passes with the engine of 4dfbc9f
    * - V5
@@ -527,8 +528,9 @@ beat of 4dfbc9f (run record ``sgi-final-bench``).
      - synthesis of both revisions (``make build/vrd_quad/1_synth.v``,
        ``REVISION=final``)
      - synthesised: quad 61,354 cells against 56,912 (+7.8%), about 51%
-       utilization estimated from its area; the engine's SGI beat is not
-       in the RTL yet; placement not run
+       utilization estimated from its area; engine 48,884 against 36,793
+       (+32.9%), about 60% estimated, over its 52% target; placement not
+       run
    * - V8
      - No outcome is given for operations that meet on one SGI in one cycle.
        An acknowledge and a set of SGI 4 together must leave it pending and
@@ -576,7 +578,9 @@ beat of 4dfbc9f (run record ``sgi-final-bench``).
        ``switch_latency +latency=100`` on the final revision
      - switch.m passes with the copy (7,293,328 states, 289 s);
        ``switch_latency`` switches vPE 10 in with a merge write of its SGI
-       beat in flight, 102 cycles at zero latency and 80 at 100 cycles
+       beat in flight, 102 cycles at zero latency and 80 at 100 cycles;
+       ``make engine-sgi`` holds a merge write for 300 cycles on the engine
+       alone and passes
    * - V11
      - Software may write the SGI beat of a vPE that is not resident. A
        merge that read the beat earlier and writes later loses the write,
