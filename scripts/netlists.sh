@@ -13,10 +13,12 @@ fi
 # A level's netlist is written again when its database is newer or another
 # one. CHECK_STAGE=latest takes 6_final where a level has it, else 3_dpl.
 # The top's session needs partition views, only for their pins, so the
-# placed ones (build/placed) serve until routed ones exist.
+# placed ones (build/placed), or else the tree stage's (build/cts), serve
+# until routed ones exist.
 mkdir -p build/checks/netlist
 views=$PWD/build
 test -f build/vrd_quad/vrd_quad_slow.lib || views=$PWD/build/placed
+test -f $views/vrd_quad/vrd_quad_slow.lib || views=$PWD/build/cts
 for level in quad engine cluster; do
   database=build/vrd_$level/$CHECK_STAGE.odb
   if [ $CHECK_STAGE = latest ]; then

@@ -5,6 +5,9 @@
 module vrd_cluster
   import vrd_pkg::*;
 #(
+  // The partitions take the same revision from vrd_pkg (the
+  // VRD_REVISION_FINAL define) rather than from an override here, so that
+  // each is the design that its own sign-off reads.
   parameter string REVISION = vrd_pkg::REVISION
 ) (
   input  logic mesh_clk,
@@ -457,9 +460,7 @@ module vrd_cluster
   );
 
   // Quads; Q0 and Q2 head the north and south chains
-  vrd_quad #(
-    .REVISION(REVISION)
-  ) u_quad0 (
+  vrd_quad u_quad0 (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[0]),
     .quad_id(2'd0),
@@ -506,9 +507,7 @@ module vrd_cluster
     .east_rsp_credits(pass_rsp_credits[0])
   );
 
-  vrd_quad #(
-    .REVISION(REVISION)
-  ) u_quad1 (
+  vrd_quad u_quad1 (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[1]),
     .quad_id(2'd1),
@@ -555,9 +554,7 @@ module vrd_cluster
     .east_rsp_credits(8'd0)
   );
 
-  vrd_quad #(
-    .REVISION(REVISION)
-  ) u_quad2 (
+  vrd_quad u_quad2 (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[2]),
     .quad_id(2'd2),
@@ -604,9 +601,7 @@ module vrd_cluster
     .east_rsp_credits(pass_rsp_credits[1])
   );
 
-  vrd_quad #(
-    .REVISION(REVISION)
-  ) u_quad3 (
+  vrd_quad u_quad3 (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[3]),
     .quad_id(2'd3),
@@ -654,9 +649,7 @@ module vrd_cluster
   );
 
   // Table engine
-  vrd_engine #(
-    .REVISION(REVISION)
-  ) u_engine (
+  vrd_engine u_engine (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(partition_rst_n[4]),
     .scan_en(scan_en),
