@@ -981,6 +981,46 @@ count.
      -
      - insertion 1,056.7 ps, skew 578.4 ps
      - 7b12915 (flow f9063f0)
+   * - `clock-groups <clock-groups.rst>`_
+     - ``vrd_engine``
+     - tree, rebuilt on the merged source
+     - +7.8
+     -
+     - +9.5
+     -
+     -
+     - 40,359 cells, insertion 204.5 to 277.3 ps, skew 72.8
+     - 0735661 (flow 7fa33cb)
+   * - `clock-groups <clock-groups.rst>`_
+     - ``vrd_quad``
+     - tree, rebuilt on the merged source
+     - -26.8
+     -
+     - +9.3
+     -
+     -
+     - 65,294 cells, insertion 201.0 to 278.6 ps, skew 77.6
+     - 0735661 (flow 7fa33cb)
+   * - `clock-groups <clock-groups.rst>`_
+     - ``vrd_cluster``
+     - tree on the partitions' tree views, taps on the trunk
+     - -18.3
+     -
+     - -27.5
+     -
+     -
+     - 13,814 cells; top registers 296.6 to 581.5 ps
+     - 0735661 (flow 7fa33cb)
+   * - `clock-groups <clock-groups.rst>`_
+     - all three
+     - flat timing at the tree stage
+     - -82.6
+     -
+     - -47.2
+     -
+     -
+     - insertion 583.1 ps, skew 271.6 ps
+     - 0735661 (flow 7fa33cb)
    * - `sgi-final-synth <sgi-final-synth.rst>`_
      - ``vrd_quad``
      - synthesis

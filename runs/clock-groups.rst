@@ -175,24 +175,91 @@ The top's tree stage itself ended at -255.8 ps setup (the enable of the root
 gate's copy at the pin, which is clocked early) and -111.9 ps hold at the
 fast corner (``u_quad3/cpu_req_valid[2]``) after 2,402 hold buffers.
 
+Taps on the trunk (da1fe3e to 7fa33cb)
+--------------------------------------
+
+The top's own groups are now built at the pin and then moved onto the trunk
+buffer nearest to their loads (``hang_on_trunk``), with the trunk buffers
+kept out of the groups and no clock-net repair at the top; the group delays
+are RVT BUFx2, after the gate behind an ICG root (7fa33cb). On the views of
+f9063f0 the flat insertion at the tree stage fell from 1,056.7 ps to
+571.4 ps, with skew 233.3 ps (da1fe3e).
+
+Rebuilt on the merged source (0735661)
+--------------------------------------
+
+The source with both revisions (base revision, proven equal to the frozen
+RTL in function) was built again on a new machine, from synthesis, with
+``make cts-views`` and ``make build/vrd_cluster/4_cts.odb VIEWS=cts`` on
+eight threads, flow of 7fa33cb. The top then had its five taps::
+
+   [INFO FLW-0436] 2 partition clock pins at x 487.7 um on a trunk of 12 buffers so far
+   [INFO FLW-0439] 164 gates of mesh_clk on 5 trunk taps
+   [INFO FLW-0439] 24 registers of mesh_clk on 5 trunk taps
+   [INFO FLW-0502] clock mesh_clk slow min 54.2 max 406.1 mean 219.2 skew 351.9 registers 2044
+   [INFO FLW-0416] 200 buffers ahead of the groups' roots
+   [INFO FLW-0502] clock mesh_clk slow min 296.6 max 581.5 mean 560.9 skew 284.9 registers 2044
+   [INFO FLW-0505] 4_cts hold at the fast corner: -27.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Insertion from its pin, slow (ps)
+     - Setup / hold (ps)
+     - Cells, SLVT
+   * - engine
+     - 204.5 to 277.3, skew 72.8
+     - +7.8 / +9.5
+     - 40,359, 14.3%
+   * - quad
+     - 201.0 to 278.6, skew 77.6
+     - -26.8 (TNS -1.1 ns) / +9.3
+     - 65,294, 18.2%
+   * - top (own registers, from the cluster's pin)
+     - 296.6 to 581.5, mean 560.9
+     - -18.3 / -27.5 (TNS -3.1 ns)
+     - 13,814, 5.7%
+
+.. image:: base-tree-cluster.png
+
+``make check-flat-timing CHECK_STAGE=4_cts`` on the three tree-stage
+netlists with placement parasitics::
+
+   MISS setup, hold, skew func_slow: setup -82.6 ps, hold -47.2 ps, mesh_clk insertion 583.1 ps and skew 271.6 ps over 35489 clock pins, 0 clock pins without a rising mesh_clk edge, 78 behind gates held shut by constants, 548 drivers without parasitics
+   MISS hold, skew func_fast: setup 219.7 ps, hold -45.3 ps, mesh_clk insertion 365.6 ps and skew 163.3 ps over 35489 clock pins
+   MISS hold, skew, unclocked registers shift_slow: setup 480.9 ps, hold -51.1 ps, mesh_clk insertion 548.8 ps and skew 185.4 ps over 219 clock pins, 35270 clock pins without a rising mesh_clk edge
+
+The latest clock pin is the engine's table SRAM (583.1 ps) and the earliest
+``u_quad0/g_link[2].u_link.spare_age_q[0]`` at 311.5 ps. The worst hold at
+the fast corner is into that SRAM from ``u_engine/u_table.ring_data[34]``.
+The spread of the early end was not traced in this run.
+
 What this shows
 ---------------
 
-The partitions' trees are about half as deep as before and need no delay
-chains, and the trunk delivers the clock to the five partition pins within
-a fraction of a picosecond. The flat figures miss for two reasons. The top's
-own registers hang on trees from the pin that cross the die, which spreads
-them over 350 ps; they have to hang on the trunk near where they are. And
-the trunk with the quad's tree sums to about 700 ps at the far quad column
-on M5: the trunk on M6 (11.9 against 19.3 ohm/um), a stronger clock pin
-driver within sign-off's limit of x8, and the quad's skew halved to the
-budget's 40 ps are the next steps, each to be judged at this stage before
-routing.
+The partitions' trees are less than half as deep as on the first pass and
+need no delay chains, the trunk delivers the clock to the five partition
+pins within a fraction of a picosecond, and with the top's groups on the
+trunk taps the flat insertion meets its 600 ps at the tree stage (583.1 ps,
+17 ps of margin before routing and extraction). Skew misses: each
+partition's own spread (73 to 78 ps) is twice the budget's 40 ps, and a
+few registers come out far early (311.5 ps in quad 0). The next steps are
+the early outliers (trace ``spare_age_q`` in the quad), the partitions'
+spread inside the gated group's tree, the trunk on M6 and a stronger
+clock-pin driver within sign-off's x8, each judged at this stage.
 
 Not checked
 -----------
 
-The idle power at the tree stage is in the table of ``runs/README.rst`` once
-``make check-power CHECK_STAGE=4_cts`` has run. Port skew and the clock-pin
+``make check-power CHECK_STAGE=4_cts`` on the rebuilt tree stages, with
+placement parasitics::
+
+   idle: standard cells 4.060 mW (sequential 0.407, combinational 0.884, clock 2.770, leakage in all 1.050), SRAMs 2.840 mW left out
+   workload: standard cells 34.200 mW (sequential 5.500, combinational 10.800, clock 18.000, leakage in all 0.870), SRAMs 15.600 mW left out
+   power (typical): idle 4.060 mW over workload 34.200 mW of standard cells = 11.9%, limit 15%: pass
+
+The first pass read 12.5% on placement parasitics and 15.3% on its final
+netlists, so this figure does not close the target. Port skew and the clock-pin
 slew at the typical corner were not measured at this stage. Only the engine
 was routed.
