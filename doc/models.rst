@@ -57,7 +57,12 @@ given under `Findings`_. ``SELECT_CHECKS_SUMMARY`` gives none in the current
 pipeline model, for the reason given under `Variants without a
 counterexample`_. The target lists it by name and requires its variant to run
 to the end without an error instead, so a model change that shows the rule
-again fails the target until the list is updated. RUNFIGURE
+again fails the target until the list is updated. On the models with the
+SGIs and the merged rules of 0735661, ``make -C model counterexamples``
+passed: 23 variants stopped at a counterexample and ``SELECT_CHECKS_SUMMARY``
+ran to the end as listed (about 30 minutes on a machine that was also
+routing). ``make model`` passed on the same source: switch 7,293,328 states
+in 280 s, pipeline 7,692,474 states in 200 s.
 
 The checks that no variant trips first were each seen to fail once on a
 scratch copy with a deliberate fault:

@@ -1,5 +1,8 @@
 # Clock gates placed for the tree: root gates beside the clock pin, leaf
-# gates split into copies at their registers
+# gates split into copies at their registers. A cell that drives a net made
+# here is named after the net with _drv, since a Verilog netlist cannot hold
+# a wire and an instance of one name (Yosys refused the engine's final
+# netlist of 7fa33cb on clock_ungated_gates).
 set block [ord::get_db_block]
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -210,7 +213,7 @@ proc trunk_buffer {net x y} {
   global block trunk_master trunk_count trunk_buffers
   set name clock_trunk_$trunk_count
   incr trunk_count
-  set buffer [odb::dbInst_create $block $trunk_master $name]
+  set buffer [odb::dbInst_create $block $trunk_master ${name}_drv]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -372,7 +375,7 @@ if {[llength $roots] && [llength $trunk_taps]} {
     set index 0
     dict for {tap loads} [tap_groups [set $kind]] {
       set name "clock_ungated_${kind}_$index"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_drv]
       set net [odb::dbNet_create $block $name]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $clock_net
@@ -404,7 +407,7 @@ if {[llength $roots] && [llength $trunk_taps]} {
         set net $root_net
         $net rename "${base}_$index"
       } else {
-        set copy [odb::dbInst_create $block [$root getMaster] "${base}_$index"]
+        set copy [odb::dbInst_create $block [$root getMaster] "${base}_${index}_drv"]
         foreach pin {ENA SE} {
           [$copy findITerm $pin] connect [[$root findITerm $pin] getNet]
         }
@@ -431,7 +434,7 @@ if {[llength $roots] && [llength $trunk_taps]} {
     if {![llength $loads]} {
       continue
     }
-    set buffer [odb::dbInst_create $block $buffer_master "clock_ungated_$kind"]
+    set buffer [odb::dbInst_create $block $buffer_master "clock_ungated_${kind}_drv"]
     set net [odb::dbNet_create $block "clock_ungated_$kind"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
@@ -456,7 +459,7 @@ if {[llength $roots] && [llength $trunk_taps]} {
     if {![llength $registers]} {
       continue
     }
-    set copy [odb::dbInst_create $block [$root getMaster] "${name}_registers"]
+    set copy [odb::dbInst_create $block [$root getMaster] "${name}_registers_drv"]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$root findITerm $pin] getNet]
     }

@@ -308,7 +308,13 @@ foreach inst [$block getInsts] {
 # covers the few ps by which a partition's hold reads worse in flat timing
 # than alone. Hold repair may add buffers up to 40% of the instances, twice
 # the default, which stopped the engine (RSZ-0060) after 7,508 buffers.
+# The split leaf gates' copies hang on the scan-enable tree that detailed
+# placement built, so its nets are repaired again with the case analysis
+# lifted (sign-off read 548 ps of slew on the SE pins of an engine gate and
+# its copies after the tree stage of 7fa33cb).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
 free_hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose

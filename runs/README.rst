@@ -1021,6 +1021,46 @@ count.
      -
      - insertion 583.1 ps, skew 271.6 ps
      - 0735661 (flow 7fa33cb)
+   * - `base-route-engine <base-route-engine.rst>`_
+     - ``vrd_engine``
+     - global route, 20%
+     - +10.5
+     -
+     - +4.2
+     -
+     - 
+     - 
+     - 0735661 (flow 7fa33cb)
+   * - `base-route-engine <base-route-engine.rst>`_
+     - ``vrd_engine``
+     - detailed route, four passes
+     - 
+     -
+     - 
+     -
+     - 19,913, 4,755, 3,803, 200
+     - 2,332 s
+     - 0735661 (flow 7fa33cb)
+   * - `base-route-engine <base-route-engine.rst>`_
+     - ``vrd_engine``
+     - final, extracted
+     - +9.2
+     -
+     - -1.6
+     -
+     - 
+     - tree 191.3 to 261.9 ps, skew 70.6 ps
+     - 0735661 (flow 7fa33cb)
+   * - `base-route-engine <base-route-engine.rst>`_
+     - ``vrd_engine``
+     - signoff
+     - +9.7
+     -
+     - -1.6
+     -
+     - 
+     - FAIL, 14 passed; clocks met; netlist refused by Yosys
+     - 0735661 (flow 7fa33cb)
    * - `sgi-final-synth <sgi-final-synth.rst>`_
      - ``vrd_quad``
      - synthesis

@@ -28,34 +28,33 @@ vrd_cluster,setup_slack_ns,-0.092487
 vrd_cluster,synth_cells,10035
 vrd_cluster,timed_endpoints,15638
 vrd_cluster,wire_length_um,197791
-vrd_engine,bench_ack_after_set,307
+vrd_engine,bench_ack_after_set,375
 vrd_engine,bench_ack_before_set,10
 vrd_engine,bench_ack_order_open,10
-vrd_engine,bench_ack_to_offer_cycles,8
+vrd_engine,bench_ack_to_offer_cycles,6
 vrd_engine,bench_axi_error_pair_cycles,12
 vrd_engine,bench_axi_errors,56
 vrd_engine,bench_core_event_interval,4
 vrd_engine,bench_event_rate_pct,100
 vrd_engine,bench_idle_end_ns,6306
 vrd_engine,bench_idle_start_ns,4973
-vrd_engine,bench_nonresident_rate_pct,21
+vrd_engine,bench_nonresident_rate_pct,20
 vrd_engine,bench_release_to_offer_cycles,5
 vrd_engine,bench_resident_rate_pct,100
-vrd_engine,bench_switch_cycles,84
+vrd_engine,bench_switch_cycles,79
 vrd_engine,bench_workload_end_ns,13890
 vrd_engine,bench_workload_start_ns,6668
-vrd_engine,cell_area_um2,5765.06
+vrd_engine,cell_area_um2,5680.34
 vrd_engine,core_area_um2,14472.7
 vrd_engine,die_area_um2,14644.4
 vrd_engine,excepted_endpoints,0
 vrd_engine,exceptions,2
-vrd_engine,hold_slack_ns,0.000371
+vrd_engine,hold_slack_ns,-0.001599
 vrd_engine,period_ns,1.111
-vrd_engine,power_mw,7.18804
-vrd_engine,setup_slack_ns,-0.008101
-vrd_engine,synth_cells,35567
-vrd_engine,timed_endpoints,25676
-vrd_engine,wire_length_um,356528
+vrd_engine,setup_slack_ns,0.009674
+vrd_engine,synth_cells,38007
+vrd_engine,timed_endpoints,26450
+vrd_engine,wire_length_um,409378
 vrd_quad,bench_ack_after_set,375
 vrd_quad,bench_ack_before_set,10
 vrd_quad,bench_ack_order_open,10

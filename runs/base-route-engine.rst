@@ -1,0 +1,76 @@
+The engine on the new clock distribution, routed and signed off once
+====================================================================
+
+The engine of the merged source (0735661, base revision) with the flow of
+7fa33cb was taken from its tree stage (run record ``clock-groups``) to GDS
+by ``make build/vrd_engine/6_final.gds`` on eight threads, and then through
+``signoff run signoff/vrd_engine.toml --record`` (9 min).
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - global route
+     - 231 s
+     - setup +10.5 ps, hold +4.2 ps
+   * - detailed route, four bounded passes
+     - 2,332 s
+     - 19,913, 4,755, 3,803 and 200 violations (EOL keep-out 114, shorts
+       31, metal spacing 24, EOL spacing 24, recheck 6, cut spacing 1)
+   * - final, extracted
+     - 180 s
+     - setup +9.2 ps, hold -1.6 ps at the fast corner; tree 191.3 to
+       261.9 ps at the slow corner, skew 70.6 ps
+
+The first pass on the frozen RTL and the old clock distribution read
+-7.9 ps and +0.4 ps extracted, a tree of 433.7 to 534.4 ps with skew
+100.7 ps, and 131 router violations (run record ``engine-frozen``).
+
+.. image:: base-route-engine.png
+
+The router's last 200 violations (black) are spread over the logic, with no
+band at the AXI edge.
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF FAIL vrd_engine (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, clocks, electrical; open: routing, drc, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* ``clocks`` passes its measurements: the clock-pin slew that failed on the
+  first pass (85 ps against 60) is met, and it fails only because its
+  pending row has nothing left to hold ("nothing fails under the pending
+  row vrd_engine:clocks: remove the row"). The row is removed.
+* ``slack``: setup is met at every corner and mode; hold misses by 1.6 ps
+  at the fast corner on 7 of 12,491 endpoints
+  (``u_queue.in_event[2]`` to ``u_queue.entries[2]``), since hold is not
+  repaired after global route.
+* gatesim, equiv, rtl, structure, crossings, power and ir did not run:
+  Yosys refused the final netlist, ``Cannot add cell `\clock_ungated_gates'
+  because a signal with the same name was already created``. The tree
+  stage named the buffer that drives each group's net after the net. The
+  same nets (``u_root_gate_u_icg_registers``, ``clock_ungated_registers``,
+  ``clock_ungated_gates``) are the three that ``parasitics`` reads without
+  parasitics at every corner.
+* ``electrical``: 130 pins over the 320 ps slew limit at the slow corner,
+  the worst the SE pins of one leaf gate and its copies (548 ps): the
+  copies that the tree stage splits off hang on the scan-enable net that
+  detailed placement had buffered for the one gate.
+* routing, lvs (23 shorts) and drc (2 markers of M4.S.2 at 27.9, 42.0 um in
+  the 36 windows drawn) are the router's leftovers.
+
+Fix
+---
+
+Each cell that the tree stage creates to drive a net of its own is now
+named after the net with ``_drv``, and the tree stage repairs design rules
+again with the scan enable's case analysis lifted, so that the gates'
+copies get their scan-enable buffers. Both change ``flow/clock_gates.tcl``
+and ``flow/clock_tree.tcl``, so the engine is rebuilt from its tree stage;
+the result of that run is not in this record.

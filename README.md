@@ -47,20 +47,30 @@ Closed:
 - The final revision's RTL, reference model and bench (12 of 12 on both
   revisions, run record `sgi-final-bench`), its review (V1 to V11) and
   `make engine-sgi`.
+- The Murphi models with the SGIs pass (`make model`), and `make -C model
+  counterexamples` passes: 23 of 24 rule variants give a counterexample and
+  the one listed (`SELECT_CHECKS_SUMMARY`) is explained in `doc/models.rst`.
 
 Open (each with its figure below or in `signoff/pending`):
 
 - Flat skew 271.6 ps against 100 at the tree stage, flat setup -82.6 ps and
   hold -47.2 ps; the quad's skew 77.6 ps against the 40 ps budget.
-- Routing, DRC, LVS, slack and clock-pin slew at every level, on the new
-  clock distribution; the ECO stage's DRT-1231.
+- Routing, DRC, LVS and slack at every level on the new clock
+  distribution. The engine is routed on it (run record
+  `base-route-engine`): setup met and hold -1.6 ps extracted, its clock
+  checks pass, 200 router violations; seven checks could not read its
+  netlist (a buffer named after its net) and its gates' scan enables
+  missed slew. Both are fixed in the flow; the rebuilt engine is not yet
+  signed off. The quad and the top are not routed on it. The ECO stage's
+  DRT-1231.
 - Idle over full-load power: 11.9% at the tree stage on placement
   parasitics, but 15.3% on the first pass's final netlists; it is closed
   only on extracted final netlists.
 - The final revision: its engine synthesises to 48,884 cells (about 60%
   utilization against 52%), and it has no placement, DEF comparison or
   sign-off yet; hand-off views, integration notes and release 1.0.
-- CI takes about 28 minutes against an aim of 20.
+- CI passed in 1,078 s (18 min) on a clean clone of be0d861 with an empty
+  HOME.
 
 ## Targets and measured results
 
@@ -86,6 +96,7 @@ the first pass on the frozen RTL.
 | SLVT share | at most 25% of cells | 16.9% on the first pass's final databases | quad-frozen-route, c4016db |
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
+| Engine routed on the new clock distribution | met, clean | extracted +9.2 ps setup, -1.6 ps hold (7 endpoints at the fast corner); tree 191.3 to 261.9 ps, skew 70.6 ps; 200 router violations after four passes; signoff FAIL with 14 passed, clocks met | base-route-engine, 0735661 |
 | Extracted setup and hold | met | engine -8.1 ps / met, quad -76.9 / -2.8 ps, top -92.5 / -80.0 ps (signoff, old clock distribution) | engine-frozen, quad-frozen-route, top-frozen-route |
 | Routing, DRC, LVS | clean | engine 131, quad 243, top 54 router violations after four bounded passes (old clock distribution) | same |
 | IR drop | at most 3% | passes at every level | same |
