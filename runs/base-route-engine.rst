@@ -69,8 +69,14 @@ Fix
 ---
 
 Each cell that the tree stage creates to drive a net of its own is now
-named after the net with ``_drv``, and the tree stage repairs design rules
-again with the scan enable's case analysis lifted, so that the gates'
-copies get their scan-enable buffers. Both change ``flow/clock_gates.tcl``
-and ``flow/clock_tree.tcl``, so the engine is rebuilt from its tree stage;
-the result of that run is not in this record.
+named after the net with ``_drv``. The tree stage also repairs design
+rules with the scan enable's case analysis lifted, but on the engine's
+rebuilt tree stage that repair found the same 9 slew violations as before
+and added nothing for the scan enable: at placement estimates the net is
+within the limit. In the final database the SE pin of ``_67820_`` sits on
+``net3981``, 51 pins spread over 43 x 103 um behind one BUFx12
+(``load_slew3983``), so the routed wire, not the estimate, gives the
+548 ps; a repair with a slew margin, or the copies' SE moved to a buffer of
+their own, is the next step and has not run. The engine is being rebuilt
+from its tree stage with the naming fix; the result of that run is not in
+this record.

@@ -60,8 +60,8 @@ Open (each with its figure below or in `signoff/pending`):
   `base-route-engine`): setup met and hold -1.6 ps extracted, its clock
   checks pass, 200 router violations; seven checks could not read its
   netlist (a buffer named after its net) and its gates' scan enables
-  missed slew. Both are fixed in the flow; the rebuilt engine is not yet
-  signed off. The quad and the top are not routed on it. The ECO stage's
+  missed slew. The naming is fixed in the flow; the scan-enable slew is
+  not, since repair at placement estimates sees no violation there. The quad and the top are not routed on it. The ECO stage's
   DRT-1231.
 - Idle over full-load power: 11.9% at the tree stage on placement
   parasitics, but 15.3% on the first pass's final netlists; it is closed
