@@ -1061,6 +1061,16 @@ count.
      - 
      - FAIL, 14 passed; clocks met; netlist refused by Yosys
      - 0735661 (flow 7fa33cb)
+   * - `base-route-engine <base-route-engine.rst>`_
+     - ``vrd_engine``
+     - signoff, rebuilt with the naming fix
+     - +10.3
+     -
+     - +1.6
+     -
+     - 200
+     - FAIL, 15 passed; open: routing, drc, lvs, electrical
+     - 0735661 (flow 4e040f1)
    * - `sgi-final-synth <sgi-final-synth.rst>`_
      - ``vrd_quad``
      - synthesis

@@ -80,3 +80,23 @@ within the limit. In the final database the SE pin of ``_67820_`` sits on
 their own, is the next step and has not run. The engine is being rebuilt
 from its tree stage with the naming fix; the result of that run is not in
 this record.
+
+Rebuilt with the naming fix (4e040f1)
+-------------------------------------
+
+The engine was rebuilt from its tree stage with the flow of 4e040f1 (same
+RTL, eight threads). The tree stage, global route and the router's four
+passes gave the same figures (19,913, 4,755, 3,803 and 200 violations);
+the final stage read +9.8 ps setup and +1.6 ps hold at the fast corner.
+``signoff run signoff/vrd_engine.toml --record`` (7 min 20 s)::
+
+   SIGNOFF FAIL vrd_engine (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack; open: routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check in the "failed" list failed only on its pending row ("nothing
+fails under the pending row ...: remove the row"): gatesim (24 of 25
+items), equiv, rtl, structure, crossings, power (7.60 mW), ir, parasitics
+and slack (setup +10.3 ps, hold +1.6 ps over 26,450 timed endpoints, both
+modes and all corners) now pass their measurements, and their rows are
+removed. The engine's open items are the router's leftovers (routing,
+drc, lvs: 200 violations, 23 shorts, 2 markers of M4.S.2) and the
+scan-enable slew above (electrical).

@@ -49,9 +49,10 @@ vrd_engine,core_area_um2,14472.7
 vrd_engine,die_area_um2,14644.4
 vrd_engine,excepted_endpoints,0
 vrd_engine,exceptions,2
-vrd_engine,hold_slack_ns,-0.001599
+vrd_engine,hold_slack_ns,0.001571
 vrd_engine,period_ns,1.111
-vrd_engine,setup_slack_ns,0.009674
+vrd_engine,power_mw,7.59768
+vrd_engine,setup_slack_ns,0.010278
 vrd_engine,synth_cells,38007
 vrd_engine,timed_endpoints,26450
 vrd_engine,wire_length_um,409378

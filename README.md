@@ -55,22 +55,21 @@ Open (each with its figure below or in `signoff/pending`):
 
 - Flat skew 271.6 ps against 100 at the tree stage, flat setup -82.6 ps and
   hold -47.2 ps; the quad's skew 77.6 ps against the 40 ps budget.
-- Routing, DRC, LVS and slack at every level on the new clock
-  distribution. The engine is routed on it (run record
-  `base-route-engine`): setup met and hold -1.6 ps extracted, its clock
-  checks pass, 200 router violations; seven checks could not read its
-  netlist (a buffer named after its net) and its gates' scan enables
-  missed slew. The naming is fixed in the flow; the scan-enable slew is
-  not, since repair at placement estimates sees no violation there. The quad and the top are not routed on it. The ECO stage's
-  DRT-1231.
+- Routing, DRC and LVS at every level on the new clock distribution. The
+  engine is routed on it (run record `base-route-engine`, flow of
+  4e040f1): timing, clocks, parasitics, power, IR, equivalence, gate-level
+  simulation, structure and crossings pass in sign-off; routing (200
+  router violations), lvs (23 shorts), drc (2 markers) and electrical
+  (548 ps on the SE pins of one split clock gate) are open. The quad and
+  the top are not routed on it. The ECO stage's DRT-1231.
 - Idle over full-load power: 11.9% at the tree stage on placement
   parasitics, but 15.3% on the first pass's final netlists; it is closed
   only on extracted final netlists.
 - The final revision: its engine synthesises to 48,884 cells (about 60%
   utilization against 52%), and it has no placement, DEF comparison or
   sign-off yet; hand-off views, integration notes and release 1.0.
-- CI passed in 1,078 s (18 min) on a clean clone of be0d861 with an empty
-  HOME.
+- CI passed in 1,169 s (19.5 min) on a clean clone of c70fe4b with an
+  empty HOME (1,078 s on be0d861).
 
 ## Targets and measured results
 
@@ -96,7 +95,7 @@ the first pass on the frozen RTL.
 | SLVT share | at most 25% of cells | 16.9% on the first pass's final databases | quad-frozen-route, c4016db |
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Engine routed on the new clock distribution | met, clean | extracted +9.2 ps setup, -1.6 ps hold (7 endpoints at the fast corner); tree 191.3 to 261.9 ps, skew 70.6 ps; 200 router violations after four passes; signoff FAIL with 14 passed, clocks met | base-route-engine, 0735661 |
+| Engine routed on the new clock distribution | met, clean | signoff: setup +10.3 ps, hold +1.6 ps at every corner and mode; tree 191.3 to 261.9 ps at the slow corner, skew 70.6 ps (first run); 200 router violations after four passes; open: routing, drc, lvs, electrical | base-route-engine, 0735661 (flow 4e040f1) |
 | Extracted setup and hold | met | engine -8.1 ps / met, quad -76.9 / -2.8 ps, top -92.5 / -80.0 ps (signoff, old clock distribution) | engine-frozen, quad-frozen-route, top-frozen-route |
 | Routing, DRC, LVS | clean | engine 131, quad 243, top 54 router violations after four bounded passes (old clock distribution) | same |
 | IR drop | at most 3% | passes at every level | same |
