@@ -233,7 +233,15 @@ netlists with placement parasitics::
 The latest clock pin is the engine's table SRAM (583.1 ps) and the earliest
 ``u_quad0/g_link[2].u_link.spare_age_q[0]`` at 311.5 ps. The worst hold at
 the fast corner is into that SRAM from ``u_engine/u_table.ring_data[34]``.
-The spread of the early end was not traced in this run.
+The spread of the early end was not traced in the flat session. In the
+quad's tree-stage database, that register's clock comes through the spare
+link's leaf gate ``_103179_`` (ICGx2, 3 pins on its output), three levels
+of SLVT BUFx16f of the ``clock_ungated_gates`` group, the group's BUFx12
+at the pin and one RVT BUFx2 of delay ahead of it, the path that the
+matching brought to about 250 ps inside the quad. A flat arrival of
+311.5 ps is less than the trunk's delay to a quad pin plus that, so the
+flat session times this register on some other path, or its gate's
+enable is seen as constant; which one is not known.
 
 What this shows
 ---------------
