@@ -308,9 +308,10 @@ These were found after the first pass and are not closed:
   the RTL, not driven by any test: three cores whose acknowledges reach age
   2 in one cycle, and a crossed acknowledge that waits for its own core's
   scan. Neither has a bench phase.
-- signoff's gatesim has not run since the bench's worst-case phase went in;
-  its row in ``signoff/pending`` was removed with the bench rows, so the
-  next full sign-off run decides it.
+- signoff's gatesim passes at the engine in its rebuilt run (run record
+  ``base-route-engine``); at the quad and the top it has not run since the
+  bench's worst-case phase went in, and its row in ``signoff/pending`` was
+  removed with the bench rows, so their next full sign-off run decides it.
 - Flat timing at the tree stage (run record ``clock-groups``) reads 548
   drivers without parasitics, and in the shift mode 35,270 clock pins see
   no rising edge, since OpenSTA disables the clock gate's arc under
