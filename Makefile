@@ -14,10 +14,10 @@ FLOW_THREADS_cluster ?= 8
 # does for the quad). The quad's 3_gpl.odb came out byte for byte the same
 # on 8 and 14 threads.
 # Last pass of the detailed router at every level (-droute_end_iter), its
-# passes numbered from 0: at 3 the router makes four passes. The first full
-# pass to GDS takes the routes as they stand then, violations and all, so
-# that every level reaches sign-off; convergence is a later pass's work.
-ROUTE_ITERATIONS ?= 3
+# passes numbered from 0. The router stops at the first pass that leaves no
+# violation; 30 passes at most. The first full pass to GDS ran four bounded
+# passes (3) and stopped at 54 to 243 violations at every level.
+ROUTE_ITERATIONS ?= 29
 # The ECO stage on the routed database (flow/eco.tcl): its rounds, each
 # ending with the router (last pass ECO_ROUTE_ITERATIONS), and the levels
 # whose final stage reads its database instead of the detailed route's

@@ -46,8 +46,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on global-route parasitics
-repair_design
+# Repair on global-route parasitics. As after detailed placement and at the
+# tree, the scan enable's case analysis is lifted so that its nets are
+# repaired too: the tree stage hangs the copies of a split leaf gate on the
+# scan-enable net buffered for the one gate, and on the engine of run record
+# base-route-engine that net (51 SE pins over 43 x 103 um behind one BUFx12)
+# read 548 ps against the 320 ps limit once routed, while placement
+# estimates kept it within. The margin covers the step from global-route
+# estimates to extracted wires.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 legalize_changed $placed
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
