@@ -20,6 +20,11 @@ documents are these.
    * - ``design_review.rst``
      - Design review
      - findings on the plan, their fixes and the tests that cover them
+   * - ``integration.rst``
+     - Integration of the redistributor cluster
+     - pins and their budgets, clock latency, gating, resets, register
+       ring, scan, power and the IR share, the two revisions and the open
+       items, for placing the cluster on the chip
    * - ``status.rst``
      - Status and weak points
      - the detailed state of each part and the weak points not yet closed

@@ -67,7 +67,8 @@ Open (each with its figure below or in `signoff/pending`):
   only on extracted final netlists.
 - The final revision: its engine synthesises to 48,884 cells (about 60%
   utilization against 52%), and it has no placement, DEF comparison or
-  sign-off yet; hand-off views, integration notes and release 1.0.
+  sign-off yet; hand-off views and release 1.0. The integration notes are
+  `doc/integration.rst`.
 - CI passed in 1,169 s (19.5 min) on a clean clone of c70fe4b with an
   empty HOME (1,078 s on be0d861).
 
@@ -142,5 +143,5 @@ under `build/` and reruns only when the content of its inputs changes.
 | `signoff/` | sign-off configuration of each level, the specification's limits and the open items (`pending`) |
 | `scripts/` | the project's own checks of the targets that `signoff` does not measure |
 | `designs/` | design descriptions of the partitions, and the script that writes them and `design.json` |
-| `doc/` | specification, interfaces, constraints, models, review table |
+| `doc/` | specification, interfaces, constraints, integration notes, models, review table |
 | `runs/` | run table and run records with layout pictures |
