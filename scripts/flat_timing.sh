@@ -24,7 +24,7 @@ done
 
 source=$NETLIST_SOURCE
 if [ "$NETLIST_SOURCE" = database ]; then
-  source="$(sed 's#^build/##; s#\.odb$##' build/checks/netlist/vrd_*.v.source | paste -sd' '), placement parasitics"
+  source="$(cut -d' ' -f1 build/checks/netlist/vrd_*.v.source | sed 's#^build/##; s#\.odb$##' | paste -sd' '), placement parasitics"
 fi
 python3 scripts/flat_result.py --source "$source" --out build/checks/flat_timing.txt \
   $out/func_slow.txt $out/func_fast.txt $out/shift_slow.txt $out/shift_fast.txt

@@ -56,10 +56,12 @@ foreach pin [all_registers -clock mesh_clk -clock_pins] {
   if {$arrival > $latest} {
     set latest $arrival
     set latest_pin [get_full_name $pin]
+    set latest_object $pin
   }
   if {$arrival < $earliest} {
     set earliest $arrival
     set earliest_pin [get_full_name $pin]
+    set earliest_object $pin
   }
 }
 if {$sinks == 0} {
@@ -83,4 +85,19 @@ puts $out "sinks $sinks"
 puts $out "unclocked $unclocked"
 puts $out "stopped $stopped"
 puts $out "unannotated_drivers $unannotated"
+close $out
+
+# Clock paths of the earliest and latest pins
+set out [open build/checks/flat_timing/${mode}_${corner}_clock_ends.rpt w]
+foreach pin [list $earliest_object $latest_object] {
+  set instance [get_cells -of_objects $pin]
+  set data [get_pins -quiet -of_objects $instance -filter "name == D"]
+  if {![llength $data]} {
+    set data [get_pins -quiet -of_objects $instance -filter "direction == input && is_clock == 0"]
+  }
+  puts $out "[get_full_name $pin] [format %.1f [get_property $pin arrival_max_rise]] ps"
+  if {[llength $data]} {
+    puts $out [sta::redirect_string_begin][report_checks -path_delay max -to [lindex $data 0] -format full_clock_expanded -digits 1][sta::redirect_string_end]
+  }
+}
 close $out

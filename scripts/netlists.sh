@@ -27,11 +27,12 @@ for level in quad engine cluster; do
   fi
   netlist=build/checks/netlist/vrd_$level.v
   test -f $database || { echo "no $database"; exit 1; }
-  if [ ! -f $netlist ] || [ $database -nt $netlist ] || [ "$(cat $netlist.source 2>/dev/null)" != $database ]; then
+  source="$database $(sha256sum < scripts/netlist.tcl | cut -c1-16)"
+  if [ ! -f $netlist ] || [ $database -nt $netlist ] || [ "$(cat $netlist.source 2>/dev/null)" != "$source" ]; then
     make --no-print-directory -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/$level/config.mk \
       WORK_HOME=$PWD/build/vrd_$level PROJECT_DIR=$PWD NUM_CORES=$CHECK_THREADS CHECK_DATABASE=$PWD/$database VIEWS_HOME=$views \
       run RUN_SCRIPT=$PWD/scripts/netlist.tcl RUN_LOG_NAME_STEM=check_netlist \
       > build/checks/netlist/$level.log 2>&1 || { echo "netlist of $level failed (build/checks/netlist/$level.log)"; exit 1; }
-    echo $database > $netlist.source
+    echo "$source" > $netlist.source
   fi
 done
