@@ -1,7 +1,8 @@
 # Admiralty-RD implementation flow
 # ORFS runs synthesis; the project's own OpenROAD stages take each level from
-# the netlist to GDS. Every stage writes build/vrd_LEVEL/NAME and reruns only
-# when the content of its inputs changes (flow/stage.sh).
+# the netlist to GDS. Every stage writes build/vrd_LEVEL/NAME, or
+# build/final/vrd_LEVEL/NAME with REVISION=final, and reruns only when the
+# content of its inputs changes (flow/stage.sh).
 
 # Threads of each job. The OpenROAD stages run at a fixed count per level,
 # since the detailed router's result depends on it: eight for every level.
@@ -39,10 +40,22 @@ all: quad engine cluster
 # Revision: base, or final with the virtual SGIs. The define that it sets is
 # read in one place, rtl/vrd_pkg.sv, and reaches synthesis and the bench.
 REVISION ?= base
+ifneq ($(filter-out base final,$(REVISION)),)
+$(error REVISION is base or final, not $(REVISION))
+endif
 revision_define := $(if $(filter final,$(REVISION)),VRD_REVISION_FINAL)
+verilator_define := $(if $(revision_define),+define+$(revision_define))
+
+# The final revision builds under build/final and signs off with the
+# configurations named -final. The base keeps build/ as it was, because every
+# stage's stamp holds its paths and command line, and a base stage given
+# another one would run again.
+home := build$(if $(revision_define),/final)
+revision_suffix := $(if $(revision_define),-final)
+signoff_config = signoff/vrd_$(1)$(revision_suffix).toml
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/vrd_$(1) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(home)/vrd_$(1) \
   PROJECT_DIR=$(CURDIR) NUM_CORES=$(or $(2),$(FLOW_THREADS_$(1))) DONT_USE_CELLS='$(DONT_USE)' \
   $(if $(revision_define),VERILOG_DEFINES=-D$(revision_define))
 stage = flow/stage.sh $@ '$(2)' $(call orfs,$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/$(3) \
@@ -64,144 +77,149 @@ VIEWS ?= routed
 # a top that starts while the partitions are in detailed routing, and
 # VIEWS=cts from their clock tree stage (build/cts), to judge the clock
 # distribution across the hierarchy before routing.
-views_home := $(if $(filter placed grt cts,$(VIEWS)),build/$(VIEWS),build)
+views_home := $(if $(filter placed grt cts,$(VIEWS)),$(home)/$(VIEWS),$(home))
 views = $(views_home)/vrd_$(1)/vrd_$(1).lef $(views_home)/vrd_$(1)/vrd_$(1)_slow.lib $(views_home)/vrd_$(1)/vrd_$(1)_fast.lib
 top_views := $(call views,quad) $(call views,engine)
 typical_views := $(views_home)/vrd_quad/vrd_quad_typical.lib $(views_home)/vrd_engine/vrd_engine_typical.lib
-hand_off = build/vrd_$(1)/vrd_$(1).v build/vrd_$(1)/vrd_$(1).sdc \
-  $(foreach corner,slow typical fast,build/vrd_$(1)/vrd_$(1)_$(corner).spef)
-partition_gds := build/vrd_quad/6_final.gds build/vrd_engine/6_final.gds
+hand_off = $(home)/vrd_$(1)/vrd_$(1).v $(home)/vrd_$(1)/vrd_$(1).sdc \
+  $(foreach corner,slow typical fast,$(home)/vrd_$(1)/vrd_$(1)_$(corner).spef)
+partition_gds := $(home)/vrd_quad/6_final.gds $(home)/vrd_engine/6_final.gds
 
 # The top's tree takes each partition's measured insertion delay
-partition_clocks := $(if $(filter placed grt cts,$(VIEWS)),,build/vrd_quad/reports/6_final_clock.rpt \
-  build/vrd_engine/reports/6_final_clock.rpt)
-top_orfs := $(if $(filter placed grt cts,$(VIEWS)),VIEWS_HOME=$(CURDIR)/build/$(VIEWS))
+partition_clocks := $(if $(filter placed grt cts,$(VIEWS)),,$(home)/vrd_quad/reports/6_final_clock.rpt \
+  $(home)/vrd_engine/reports/6_final_clock.rpt)
+top_orfs := $(if $(filter placed grt cts,$(VIEWS)),VIEWS_HOME=$(CURDIR)/$(home)/$(VIEWS),$(if $(revision_define),VIEWS_HOME=$(CURDIR)/$(home)))
+# flow/cluster/config.mk names the base partitions' GDS, and editing it would
+# rebuild the base top, so the final top is given its own on the command line.
+top_orfs += $(if $(revision_define),ADDITIONAL_GDS='$(addprefix $(CURDIR)/,$(partition_gds))')
 
 define level
-$(1): build/vrd_$(1)/6_final.gds $(if $(filter cluster,$(1)),$(typical_views),$(call views,$(1)) \
+$(1): $(home)/vrd_$(1)/6_final.gds $(if $(filter cluster,$(1)),$(typical_views),$(call views,$(1)) \
   $(views_home)/vrd_$(1)/vrd_$(1)_typical.lib $(call hand_off,$(1)))
 
-build/vrd_$(1)/1_synth.v: FORCE
-	@mkdir -p build/vrd_$(1)
+$(home)/vrd_$(1)/1_synth.v: FORCE
+	@mkdir -p $(home)/vrd_$(1)
 	flow/stage.sh $$@ '$$(rtl_$(1)) $(call synth_settings,$(1)) flow/synth.tcl' \
 	  sh -c "$(call orfs,$(1)) do-yosys-canonicalize && $(call orfs,$(1)) do-yosys && \
-	  cp build/vrd_$(1)/results/asap7/vrd_$(1)/base/1_2_yosys.v $$@"
+	  cp $(home)/vrd_$(1)/results/asap7/vrd_$(1)/base/1_2_yosys.v $$@"
 
-build/vrd_$(1)/2_floorplan.odb: build/vrd_$(1)/1_synth.v $(if $(filter cluster,$(1)),$(top_views)) FORCE
+$(home)/vrd_$(1)/2_floorplan.odb: $(home)/vrd_$(1)/1_synth.v $(if $(filter cluster,$(1)),$(top_views)) FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/$(1)/floorplan.tcl flow/tracks.tcl flow/check_macros.tcl $(if $(filter cluster,$(1)),$(top_views)),flow/$(1)/floorplan.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
-build/vrd_$(1)/2_pdn.odb: build/vrd_$(1)/2_floorplan.odb FORCE
+$(home)/vrd_$(1)/2_pdn.odb: $(home)/vrd_$(1)/2_floorplan.odb FORCE
 	$$(call stage,$(1),$$< $(2) flow/check_supply.tcl flow/libraries.tcl,$(2)) $(if $(filter cluster,$(1)),$(top_orfs))
 
-build/vrd_$(1)/2_scan.odb: build/vrd_$(1)/2_pdn.odb FORCE
+$(home)/vrd_$(1)/2_scan.odb: $(home)/vrd_$(1)/2_pdn.odb FORCE
 	$$(call stage,$(1),$$< flow/scan_swap.tcl flow/libraries.tcl,flow/scan_swap.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
-build/vrd_$(1)/3_gpl.odb: build/vrd_$(1)/2_scan.odb FORCE
+$(home)/vrd_$(1)/3_gpl.odb: $(home)/vrd_$(1)/2_scan.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_place.tcl flow/port_buffers.tcl,flow/global_place.tcl,$$(GPL_THREADS_$(1))) $(if $(filter cluster,$(1)),$(top_orfs))
 
-build/vrd_$(1)/3_stitch.odb: build/vrd_$(1)/3_gpl.odb FORCE
+$(home)/vrd_$(1)/3_stitch.odb: $(home)/vrd_$(1)/3_gpl.odb FORCE
 	$$(call stage,$(1),$$< flow/scan_stitch.tcl flow/libraries.tcl,flow/scan_stitch.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
-build/vrd_$(1)/3_dpl.odb: build/vrd_$(1)/3_stitch.odb FORCE
+$(home)/vrd_$(1)/3_dpl.odb: $(home)/vrd_$(1)/3_stitch.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/detail_place.tcl flow/procs.tcl,flow/detail_place.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
-build/vrd_$(1)/4_cts.odb: build/vrd_$(1)/3_dpl.odb $(if $(filter cluster,$(1)),$(partition_clocks)) FORCE
+$(home)/vrd_$(1)/4_cts.odb: $(home)/vrd_$(1)/3_dpl.odb $(if $(filter cluster,$(1)),$(partition_clocks)) FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/clock_tree.tcl flow/clock_gates.tcl flow/procs.tcl $(if $(filter cluster,$(1)),$(top_views) $(partition_clocks)),flow/clock_tree.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
-build/vrd_$(1)/5_grt.odb: build/vrd_$(1)/4_cts.odb FORCE
+$(home)/vrd_$(1)/5_grt.odb: $(home)/vrd_$(1)/4_cts.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_route.tcl flow/procs.tcl,flow/global_route.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
-build/vrd_$(1)/5_route.odb: build/vrd_$(1)/5_grt.odb FORCE
+$(home)/vrd_$(1)/5_route.odb: $(home)/vrd_$(1)/5_grt.odb FORCE
 	$$(call stage,$(1),$$< flow/libraries.tcl flow/detail_route.tcl,flow/detail_route.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-build/vrd_$(1)/5_eco.odb: build/vrd_$(1)/5_route.odb FORCE
+$(home)/vrd_$(1)/5_eco.odb: $(home)/vrd_$(1)/5_route.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)
 
-build/vrd_$(1)/6_final.odb: build/vrd_$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb FORCE
+$(home)/vrd_$(1)/6_final.odb: $(home)/vrd_$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/final.tcl flow/procs.tcl flow/hierarchy.tcl flow/check_supply.tcl,flow/final.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
 	  $(if $(filter $(1),$(ECO_LEVELS)),FINAL_SOURCE=5_eco)
 
 # GDS by ORFS's own stream-out: klayout merges the cells' and macros' GDS
 # (the partitions' at the top) into the DEF of the final stage.
-build/vrd_$(1)/6_final.gds: build/vrd_$(1)/6_final.odb $(if $(filter cluster,$(1)),$(partition_gds)) FORCE
-	flow/stage.sh $$@ '$$< build/vrd_$(1)/6_final.def $(if $(filter cluster,$(1)),$(partition_gds))' \
-	  $(call orfs,$(1)) $(if $(filter cluster,$(1)),$(top_orfs)) RESULTS_DIR=$(CURDIR)/build/vrd_$(1) do-gds
+$(home)/vrd_$(1)/6_final.gds: $(home)/vrd_$(1)/6_final.odb $(if $(filter cluster,$(1)),$(partition_gds)) FORCE
+	flow/stage.sh $$@ '$$< $(home)/vrd_$(1)/6_final.def $(if $(filter cluster,$(1)),$(partition_gds))' \
+	  $(call orfs,$(1)) $(if $(filter cluster,$(1)),$(top_orfs)) RESULTS_DIR=$(CURDIR)/$(home)/vrd_$(1) do-gds
 endef
 
 $(eval $(call level,quad,flow/pdn.tcl))
 $(eval $(call level,engine,flow/pdn.tcl))
 $(eval $(call level,cluster,flow/cluster/pdn.tcl))
 
-synth: build/vrd_quad/1_synth.v build/vrd_engine/1_synth.v build/vrd_cluster/1_synth.v
+synth: $(home)/vrd_quad/1_synth.v $(home)/vrd_engine/1_synth.v $(home)/vrd_cluster/1_synth.v
 
 # Views of the routed partitions, a session each, and of the placed ones
 # under build/placed
 define views_rules
-build/vrd_$(1)/vrd_$(1).lef: build/vrd_$(1)/6_final.odb FORCE
+$(home)/vrd_$(1)/vrd_$(1).lef: $(home)/vrd_$(1)/6_final.odb FORCE
 	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=lef
 
-build/vrd_$(1)/vrd_$(1).v: build/vrd_$(1)/6_final.odb FORCE
+$(home)/vrd_$(1)/vrd_$(1).v: $(home)/vrd_$(1)/6_final.odb FORCE
 	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=netlist
 
-build/vrd_$(1)/vrd_$(1).sdc: build/vrd_$(1)/6_final.odb FORCE
+$(home)/vrd_$(1)/vrd_$(1).sdc: $(home)/vrd_$(1)/6_final.odb FORCE
 	$$(call stage,$(1),$$< flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=sdc
 
-build/vrd_$(1)/vrd_$(1)_%.lib: build/vrd_$(1)/6_final.odb FORCE
-	$$(call stage,$(1),$$< build/vrd_$(1)/6_final.spef build/vrd_$(1)/reports/6_final_clock.rpt flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=$$*
+$(home)/vrd_$(1)/vrd_$(1)_%.lib: $(home)/vrd_$(1)/6_final.odb FORCE
+	$$(call stage,$(1),$$< $(home)/vrd_$(1)/6_final.spef $(home)/vrd_$(1)/reports/6_final_clock.rpt flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=$$*
 
 # The final stage writes the clock report beside its database
-build/vrd_$(1)/reports/6_final_clock.rpt: build/vrd_$(1)/6_final.odb ;
+$(home)/vrd_$(1)/reports/6_final_clock.rpt: $(home)/vrd_$(1)/6_final.odb ;
 
 # ASAP7 has one set of extraction rules, so each corner's SPEF is a link to
 # the one extraction of the final stage.
-build/vrd_$(1)/vrd_$(1)_%.spef: build/vrd_$(1)/6_final.odb
+$(home)/vrd_$(1)/vrd_$(1)_%.spef: $(home)/vrd_$(1)/6_final.odb
 	ln -sf 6_final.spef $$@
 
-build/placed/vrd_$(1)/vrd_$(1).lef: build/vrd_$(1)/3_dpl.odb FORCE
-	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=lef VIEW_STAGE=3_dpl VIEW_DIR=$(CURDIR)/build/placed/vrd_$(1)
+$(home)/placed/vrd_$(1)/vrd_$(1).lef: $(home)/vrd_$(1)/3_dpl.odb FORCE
+	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=lef VIEW_STAGE=3_dpl VIEW_DIR=$(CURDIR)/$(home)/placed/vrd_$(1)
 
-build/placed/vrd_$(1)/vrd_$(1)_%.lib: build/vrd_$(1)/3_dpl.odb FORCE
+$(home)/placed/vrd_$(1)/vrd_$(1)_%.lib: $(home)/vrd_$(1)/3_dpl.odb FORCE
 	$$(call stage,$(1),$$< flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=$$* VIEW_STAGE=3_dpl \
-	  VIEW_DIR=$(CURDIR)/build/placed/vrd_$(1)
+	  VIEW_DIR=$(CURDIR)/$(home)/placed/vrd_$(1)
 
-build/grt/vrd_$(1)/vrd_$(1).lef: build/vrd_$(1)/5_grt.odb FORCE
-	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=lef VIEW_STAGE=5_grt VIEW_DIR=$(CURDIR)/build/grt/vrd_$(1)
+$(home)/grt/vrd_$(1)/vrd_$(1).lef: $(home)/vrd_$(1)/5_grt.odb FORCE
+	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=lef VIEW_STAGE=5_grt VIEW_DIR=$(CURDIR)/$(home)/grt/vrd_$(1)
 
-build/grt/vrd_$(1)/vrd_$(1)_%.lib: build/vrd_$(1)/5_grt.odb FORCE
-	$$(call stage,$(1),$$< build/vrd_$(1)/reports/5_grt_clock.rpt flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=$$* VIEW_STAGE=5_grt \
-	  VIEW_DIR=$(CURDIR)/build/grt/vrd_$(1)
+$(home)/grt/vrd_$(1)/vrd_$(1)_%.lib: $(home)/vrd_$(1)/5_grt.odb FORCE
+	$$(call stage,$(1),$$< $(home)/vrd_$(1)/reports/5_grt_clock.rpt flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=$$* VIEW_STAGE=5_grt \
+	  VIEW_DIR=$(CURDIR)/$(home)/grt/vrd_$(1)
 
-build/cts/vrd_$(1)/vrd_$(1).lef: build/vrd_$(1)/4_cts.odb FORCE
-	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=lef VIEW_STAGE=4_cts VIEW_DIR=$(CURDIR)/build/cts/vrd_$(1)
+$(home)/cts/vrd_$(1)/vrd_$(1).lef: $(home)/vrd_$(1)/4_cts.odb FORCE
+	$$(call stage,$(1),$$< flow/abstract.tcl,flow/abstract.tcl) VIEW=lef VIEW_STAGE=4_cts VIEW_DIR=$(CURDIR)/$(home)/cts/vrd_$(1)
 
-build/cts/vrd_$(1)/vrd_$(1)_%.lib: build/vrd_$(1)/4_cts.odb FORCE
+$(home)/cts/vrd_$(1)/vrd_$(1)_%.lib: $(home)/vrd_$(1)/4_cts.odb FORCE
 	$$(call stage,$(1),$$< flow/abstract.tcl $(call settings,$(1)),flow/abstract.tcl) VIEW=$$* VIEW_STAGE=4_cts \
-	  VIEW_DIR=$(CURDIR)/build/cts/vrd_$(1)
+	  VIEW_DIR=$(CURDIR)/$(home)/cts/vrd_$(1)
 endef
 
 $(eval $(call views_rules,quad))
 $(eval $(call views_rules,engine))
 
-placed-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/placed/vrd_$(level)/vrd_$(level)$(view)))
-grt-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/grt/vrd_$(level)/vrd_$(level)$(view)))
-cts-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/cts/vrd_$(level)/vrd_$(level)$(view)))
+placed-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(home)/placed/vrd_$(level)/vrd_$(level)$(view)))
+grt-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(home)/grt/vrd_$(level)/vrd_$(level)$(view)))
+cts-views: $(foreach level,quad engine,$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(home)/cts/vrd_$(level)/vrd_$(level)$(view)))
 
 # Floorplan and scan targets of the placed partitions
-check: build/vrd_quad/3_dpl.odb build/vrd_engine/3_dpl.odb
+check: $(home)/vrd_quad/3_dpl.odb $(home)/vrd_engine/3_dpl.odb
 	$(call orfs,quad) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	$(call orfs,engine) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # Package bumps of the top's sign-off configuration, from its M9 straps
-power-sources: build/vrd_cluster/2_pdn.odb
-	$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/power_sources.tcl RUN_LOG_NAME_STEM=power_sources
+power-sources: $(home)/vrd_cluster/2_pdn.odb
+	$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/power_sources.tcl RUN_LOG_NAME_STEM=power_sources$(if $(revision_define), \
+	  SOURCES_CONFIG=$(call signoff_config,cluster))
 
 # Pictures of the placed levels for the run records
-images: runs/vrd_quad.png runs/vrd_engine.png runs/vrd_cluster.png
+images: $(foreach level,quad engine cluster,runs/vrd_$(level)$(revision_suffix).png)
 
-runs/vrd_%.png: build/vrd_%/3_dpl.odb FORCE
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+runs/vrd_%$(revision_suffix).png: $(home)/vrd_%/3_dpl.odb FORCE
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture$(if $(revision_define), \
+	  PICTURE=vrd_$*$(revision_suffix))
 
 model:
 	$(MAKE) -C model
@@ -212,7 +230,7 @@ model:
 # signoff's early checks of the engine and the top, the bench checks of every
 # level, and the mutants and coverage at the top. Each signoff run has its
 # own folder.
-CI := build/ci
+CI := $(home)/ci
 CI_JOBS ?= 10
 # The quad's global placement runs on 14 threads in CI, where it took 697
 # to 754 s against 801 s on eight. Detailed placement stays on the flow's
@@ -231,10 +249,10 @@ CI_TOP := $(CI_BENCH),mutants
 CI_NICE := nice -n 10
 # A level's early checks read its placed database as it stands if there is
 # one, else its synthesised netlist, which is made first.
-early_database = $(or $(wildcard build/vrd_$(1)/3_dpl.odb),build/vrd_$(1)/1_synth.v)
+early_database = $(or $(wildcard $(home)/vrd_$(1)/3_dpl.odb),$(home)/vrd_$(1)/1_synth.v)
 # Without a placed top there may be no partition views, so the top then takes
 # its partitions' ports from the RTL.
-early_views = $(if $(filter cluster,$(1)),$(if $(wildcard build/vrd_$(1)/3_dpl.odb),,-D views=rtl))
+early_views = $(if $(filter cluster,$(1)),$(if $(wildcard $(home)/vrd_$(1)/3_dpl.odb),,-D views=rtl))
 
 # The quad's targets come first, so that its synthesis starts at once
 ci:
@@ -246,40 +264,40 @@ ci:
 	  ci-bench-cluster ci-coverage ci-bench-quad ci-bench-engine
 
 ci-bench-%: FORCE
-	$(CI_NICE) signoff run signoff/vrd_$*.toml --only $(CI_BENCH) --out $(CI)/$*
+	$(CI_NICE) signoff run $(call signoff_config,$*) --only $(CI_BENCH) --out $(CI)/$*
 
 ci-bench-cluster: FORCE
-	$(CI_NICE) signoff run signoff/vrd_cluster.toml --only $(CI_TOP) --out $(CI)/cluster
+	$(CI_NICE) signoff run $(call signoff_config,cluster) --only $(CI_TOP) --out $(CI)/cluster
 
 ci-coverage: FORCE
-	$(CI_NICE) signoff run signoff/vrd_cluster.toml --only coverage --out $(CI)/cluster.coverage
+	$(CI_NICE) signoff run $(call signoff_config,cluster) --only coverage --out $(CI)/cluster.coverage
 
 # The quad's early checks read its global placement, beside the stages after it
-ci-early-quad: build/vrd_quad/3_gpl.odb FORCE
-	signoff run signoff/vrd_quad.toml --early build/vrd_quad/3_gpl.odb --out $(CI)/vrd_quad.early
+ci-early-quad: $(home)/vrd_quad/3_gpl.odb FORCE
+	signoff run $(call signoff_config,quad) --early $(home)/vrd_quad/3_gpl.odb --out $(CI)/vrd_quad.early
 
 # The floorplan check reads legal positions (halos, tap distance), so the
 # quad goes on from global placement to detailed placement first
-ci-quad: build/vrd_quad/3_dpl.odb FORCE
+ci-quad: $(home)/vrd_quad/3_dpl.odb FORCE
 	$(call orfs,quad) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$(CURDIR)/build/vrd_quad/3_dpl.odb
+	  CHECK_DB=$(CURDIR)/$(home)/vrd_quad/3_dpl.odb
 
 ci-early-%: FORCE
-	$(if $(wildcard build/vrd_$*/3_dpl.odb),,$(MAKE) --no-print-directory build/vrd_$*/1_synth.v)
-	signoff run signoff/vrd_$*.toml --early $(call early_database,$*) $(call early_views,$*) \
+	$(if $(wildcard $(home)/vrd_$*/3_dpl.odb),,$(MAKE) --no-print-directory $(home)/vrd_$*/1_synth.v)
+	signoff run $(call signoff_config,$*) --early $(call early_database,$*) $(call early_views,$*) \
 	  --out $(CI)/vrd_$*.early
 
 # Top-level testbench, every run, with the seed that signoff's bench check uses.
 # BENCH_RTL and BENCH_DIR let an older RTL tree be built beside the current one.
 BENCH_RTL ?= rtl
-BENCH_DIR ?= build/bench
+BENCH_DIR ?= $(home)/bench
 BENCH_FILES := $(BENCH_RTL)/vrd_pkg.sv $(sort $(wildcard $(BENCH_RTL)/lib/*.sv $(BENCH_RTL)/quad/*.sv \
   $(BENCH_RTL)/engine/*.sv $(BENCH_RTL)/cluster/*.sv)) \
   $(sort $(wildcard tb/models/*.sv)) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := workload idle reset_mesh reset_ring redecide switch_context switch_race \
   "switch_latency +latency=0" "switch_latency +latency=100" backpressure core_rate range
 bench_build = TMPDIR=/tmp verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_cluster_tb \
-  --Mdir $(BENCH_DIR) -o vrd_cluster_tb $(if $(revision_define),+define+$(revision_define)) $(BENCH_FILES)
+  --Mdir $(BENCH_DIR) -o vrd_cluster_tb $(verilator_define) $(BENCH_FILES)
 
 bench:
 	$(bench_build)
@@ -292,12 +310,12 @@ bench:
 	echo "bench: $$failed of 12 runs failed"; test $$failed -eq 0
 
 # The quad on its own bench, an extra bench of the quad's sign-off
-QUAD_BENCH_DIR ?= build/bench-quad
+QUAD_BENCH_DIR ?= $(home)/bench-quad
 QUAD_BENCH_RUNS := 0 1
 
 bench-quad:
 	TMPDIR=/tmp verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_quad_tb \
-	  --Mdir $(QUAD_BENCH_DIR) -o vrd_quad_tb $(BENCH_RTL)/vrd_pkg.sv $(sort $(wildcard $(BENCH_RTL)/lib/*.sv \
+	  --Mdir $(QUAD_BENCH_DIR) -o vrd_quad_tb $(verilator_define) $(BENCH_RTL)/vrd_pkg.sv $(sort $(wildcard $(BENCH_RTL)/lib/*.sv \
 	  $(BENCH_RTL)/quad/*.sv tb/models/*.sv)) tb/quad/vrd_quad_tb.sv
 	@failed=0; for id in $(QUAD_BENCH_RUNS); do \
 	  $(QUAD_BENCH_DIR)/vrd_quad_tb +verilator+seed+1 +test=queue +quad_id=$$id +period_ns=1.111 > $(QUAD_BENCH_DIR)/quad_id_$$id.log 2>&1; \
@@ -344,7 +362,7 @@ engine-sgi:
 	grep -q '^SMOKE PASS' $(SMOKE_DIR)/run.log
 
 clean:
-	rm -rf build/vrd_quad build/vrd_engine build/vrd_cluster
+	rm -rf $(home)/vrd_quad $(home)/vrd_engine $(home)/vrd_cluster
 
 FORCE:
 

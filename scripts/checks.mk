@@ -1,6 +1,8 @@
 # Project checks of the targets that signoff does not measure
 # make -k checks runs them all and make check-NAME one. Each writes
-# build/checks/NAME.txt and ends on a one-line result.
+# build/checks/NAME.txt (build/final/checks with REVISION=final) and ends on
+# a one-line result. CHECK_ROOT is the folder of the revision's levels, and
+# every script writes its checks folder there.
 
 # Databases and netlists
 # CHECK_STAGE picks the database of every level, and latest takes each
@@ -12,10 +14,12 @@
 CHECK_STAGE ?= latest
 CHECK_THREADS ?= 3
 NETLIST_SOURCE ?= database
-SIGNOFF_OUT_quad ?= build/signoff/vrd_quad
-SIGNOFF_OUT_engine ?= build/signoff/vrd_engine
-SIGNOFF_OUT_cluster ?= build/signoff/vrd_cluster
-export CHECK_STAGE CHECK_THREADS
+SIGNOFF_OUT_quad ?= $(home)/signoff/vrd_quad
+SIGNOFF_OUT_engine ?= $(home)/signoff/vrd_engine
+SIGNOFF_OUT_cluster ?= $(home)/signoff/vrd_cluster
+CHECK_ROOT ?= $(home)
+checks_home := $(CHECK_ROOT)/checks
+export CHECK_STAGE CHECK_THREADS CHECK_ROOT
 
 # Power is judged at the typical corner. Idle power is mostly leakage, so
 # the ratio grows a lot at the slow corner (POWER_CORNER=slow). Placement
@@ -31,8 +35,8 @@ check_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(call signoff_corner,,$(2)).spef
 spef_corner_names = slow:SS fast:FF
 power_spef = $(POWER_CORNER)
 else
-check_netlist = build/checks/netlist/vrd_$(1).v
-check_spef = build/checks/netlist/vrd_$(1)_$(2).spef
+check_netlist = $(checks_home)/netlist/vrd_$(1).v
+check_spef = $(checks_home)/netlist/vrd_$(1)_$(2).spef
 spef_corner_names = slow:slow fast:fast
 power_spef = slow
 endif
@@ -45,8 +49,8 @@ CHECKS := utilization slvt clock-gating clock-depth power xprop scan flat-timing
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 # A check that stops before its result leaves a result that says so
-run_check = mkdir -p build/checks; rm -f build/checks/$(1).txt; $(2) \
-  || { test -f build/checks/$(1).txt || echo "$(1): could not run" | tee build/checks/$(1).txt; exit 1; }
+run_check = mkdir -p $(checks_home); rm -f $(checks_home)/$(1).txt; $(2) \
+  || { test -f $(checks_home)/$(1).txt || echo "$(1): could not run" | tee $(checks_home)/$(1).txt; exit 1; }
 
 checks: $(addprefix check-,$(CHECKS))
 
@@ -72,7 +76,7 @@ netlists = NETLIST_SOURCE=$(NETLIST_SOURCE) CHECK_NETLISTS="$(check_netlists)" \
 
 check-power:
 	@$(call run_check,power,$(netlists) && \
-	  BENCH_FILES="$(BENCH_FILES)" POWER_NETLISTS="$(check_netlists)" \
+	  BENCH_FILES="$(BENCH_FILES)" BENCH_DEFINES="$(verilator_define)" POWER_NETLISTS="$(check_netlists)" \
 	  POWER_LIBS="$(power_libs) $(call orfs_value,ADDITIONAL_LIBS)" POWER_CORNER=$(POWER_CORNER) \
 	  POWER_SPEF_quad=$(call check_spef,quad,$(power_spef)) POWER_SPEF_engine=$(call check_spef,engine,$(power_spef)) \
 	  POWER_SPEF_cluster=$(call check_spef,cluster,$(power_spef)) \

@@ -1,11 +1,12 @@
 #!/bin/bash
 # Clock gates in front of every register of the synthesised netlists
 set -euo pipefail
-out=build/checks/clock_depth
+root=${CHECK_ROOT:-build}
+out=$root/checks/clock_depth
 mkdir -p $out
 
 # CLOCK_DEPTH_NETLISTS can name others, in the order quad, engine, cluster
-netlists=(${CLOCK_DEPTH_NETLISTS:-build/vrd_quad/1_synth.v build/vrd_engine/1_synth.v build/vrd_cluster/1_synth.v})
+netlists=(${CLOCK_DEPTH_NETLISTS:-$root/vrd_quad/1_synth.v $root/vrd_engine/1_synth.v $root/vrd_cluster/1_synth.v})
 tops=(vrd_quad vrd_engine vrd_cluster)
 roots=(u_root_gate.u_icg u_root_gate.u_icg u_region_gate.u_icg)
 if [ ${#netlists[@]} -ne 3 ]; then
@@ -31,6 +32,6 @@ for index in 0 1 2; do
 done
 
 status=0
-python3 scripts/clock_depth.py "${levels[@]}" --out build/checks/clock_depth.txt > $out/result.log || status=$?
-tail -n 1 build/checks/clock_depth.txt
+python3 scripts/clock_depth.py "${levels[@]}" --out $root/checks/clock_depth.txt > $out/result.log || status=$?
+tail -n 1 $root/checks/clock_depth.txt
 exit $status

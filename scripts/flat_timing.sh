@@ -1,7 +1,8 @@
 #!/bin/bash
 # Flat timing of the cluster in every mode and corner, a session each
 set -euo pipefail
-out=build/checks/flat_timing
+root=${CHECK_ROOT:-build}
+out=$root/checks/flat_timing
 mkdir -p $out
 
 for mode in func shift; do
@@ -14,7 +15,7 @@ for mode in func shift; do
       test "${pair%%:*}" = $corner && spef=${pair#*:}
     done
     test -n "$spef" || { echo "flat timing: no parasitics name for the $corner corner"; exit 1; }
-    SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$libs" \
+    SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$libs" FLAT_OUT=$out \
       FLAT_SPEF_quad=${FLAT_SPEF_quad//CORNER/$spef} FLAT_SPEF_engine=${FLAT_SPEF_engine//CORNER/$spef} \
       FLAT_SPEF_cluster=${FLAT_SPEF_cluster//CORNER/$spef} \
       sta -no_init -no_splash -exit -threads $CHECK_THREADS scripts/flat_timing.tcl > $out/${mode}_$corner.log 2>&1 \
@@ -24,7 +25,7 @@ done
 
 source=$NETLIST_SOURCE
 if [ "$NETLIST_SOURCE" = database ]; then
-  source="$(sed 's#^build/##; s#\.odb$##' build/checks/netlist/vrd_*.v.source | paste -sd' '), placement parasitics"
+  source="$(sed "s#^$root/##; s#\.odb\$##" $root/checks/netlist/vrd_*.v.source | paste -sd' '), placement parasitics"
 fi
-python3 scripts/flat_result.py --source "$source" --out build/checks/flat_timing.txt \
+python3 scripts/flat_result.py --source "$source" --out $root/checks/flat_timing.txt \
   $out/func_slow.txt $out/func_fast.txt $out/shift_slow.txt $out/shift_fast.txt

@@ -1,6 +1,7 @@
 # Flat timing of the cluster with its partitions' netlists, one mode and corner
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_OUT)
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
@@ -24,8 +25,8 @@ foreach partition {quad engine} {
 # Slack, in ps
 set setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]]}]
 set hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]]}]
-report_checks -path_delay max -digits 1 > build/checks/flat_timing/${mode}_${corner}_setup.rpt
-report_checks -path_delay min -digits 1 > build/checks/flat_timing/${mode}_${corner}_hold.rpt
+report_checks -path_delay max -digits 1 > $out_dir/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -digits 1 > $out_dir/${mode}_${corner}_hold.rpt
 
 # Mesh clock at every register and SRAM clock pin, rising edge
 # Insertion delay is the latest arrival. Skew is the spread of the late
@@ -74,7 +75,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no parasitic annotation count in: $annotation"
 }
 
-set out [open build/checks/flat_timing/${mode}_${corner}.txt w]
+set out [open $out_dir/${mode}_${corner}.txt w]
 puts $out "setup_ps [format %.1f $setup]"
 puts $out "hold_ps [format %.1f $hold]"
 puts $out "insertion_ps [format %.1f $latest] $latest_pin"

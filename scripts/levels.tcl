@@ -2,11 +2,13 @@
 
 # CHECK_STAGE names the database of every level (3_dpl, 6_final), or is
 # latest, which takes each level's 6_final if it has one and else its
-# 3_dpl. CHECK_ROOT is the folder that holds the levels (build unless set).
+# 3_dpl. CHECK_ROOT is the folder that holds the levels (build unless set,
+# build/final for the final revision), and the checks write under it.
 set stages [dict create]
+set root [expr {[info exists ::env(CHECK_ROOT)] ? $::env(CHECK_ROOT) : "build"}]
 
 proc level_database {level} {
-  set root [expr {[info exists ::env(CHECK_ROOT)] ? $::env(CHECK_ROOT) : "build"}]
+  set root $::root
   set wanted [expr {$::env(CHECK_STAGE) eq "latest" ? {6_final 3_dpl} : [list $::env(CHECK_STAGE)]}]
   foreach stage $wanted {
     if {[file exists $root/vrd_$level/$stage.odb]} {
@@ -37,10 +39,10 @@ proc box_area {block box} {
   return [expr {double([$box dx]) * [$box dy] / $units / $units}]
 }
 
-# Writes build/checks/NAME.txt, prints its last line and exits 1 on a miss
+# Writes CHECK_ROOT/checks/NAME.txt, prints its last line and exits 1 on a miss
 proc finish_check {name lines missed} {
-  file mkdir build/checks
-  set file [open build/checks/$name.txt w]
+  file mkdir $::root/checks
+  set file [open $::root/checks/$name.txt w]
   puts $file [join $lines "\n"]
   close $file
   puts [lindex $lines end]

@@ -4,7 +4,7 @@ source $::env(PROJECT_DIR)/flow/libraries.tcl
 read_db $::env(CHECK_DATABASE)
 source $::env(SET_RC_TCL)
 
-set out $::env(PROJECT_DIR)/build/checks/netlist/$::env(DESIGN_NAME)
+set out $::env(NETLIST_DIR)/$::env(DESIGN_NAME)
 file mkdir [file dirname $out]
 write_verilog $out.v
 estimate_parasitics -placement -spef_file $out.spef

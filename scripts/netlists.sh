@@ -15,23 +15,25 @@ fi
 # The top's session needs partition views, only for their pins, so the
 # placed ones (build/placed), or else the tree stage's (build/cts), serve
 # until routed ones exist.
-mkdir -p build/checks/netlist
-views=$PWD/build
-test -f build/vrd_quad/vrd_quad_slow.lib || views=$PWD/build/placed
-test -f $views/vrd_quad/vrd_quad_slow.lib || views=$PWD/build/cts
+root=${CHECK_ROOT:-build}
+out=$root/checks/netlist
+mkdir -p $out
+views=$PWD/$root
+test -f $root/vrd_quad/vrd_quad_slow.lib || views=$PWD/$root/placed
+test -f $views/vrd_quad/vrd_quad_slow.lib || views=$PWD/$root/cts
 for level in quad engine cluster; do
-  database=build/vrd_$level/$CHECK_STAGE.odb
+  database=$root/vrd_$level/$CHECK_STAGE.odb
   if [ $CHECK_STAGE = latest ]; then
-    database=build/vrd_$level/6_final.odb
-    test -f $database || database=build/vrd_$level/3_dpl.odb
+    database=$root/vrd_$level/6_final.odb
+    test -f $database || database=$root/vrd_$level/3_dpl.odb
   fi
-  netlist=build/checks/netlist/vrd_$level.v
+  netlist=$out/vrd_$level.v
   test -f $database || { echo "no $database"; exit 1; }
   if [ ! -f $netlist ] || [ $database -nt $netlist ] || [ "$(cat $netlist.source 2>/dev/null)" != $database ]; then
     make --no-print-directory -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/$level/config.mk \
-      WORK_HOME=$PWD/build/vrd_$level PROJECT_DIR=$PWD NUM_CORES=$CHECK_THREADS CHECK_DATABASE=$PWD/$database VIEWS_HOME=$views \
-      run RUN_SCRIPT=$PWD/scripts/netlist.tcl RUN_LOG_NAME_STEM=check_netlist \
-      > build/checks/netlist/$level.log 2>&1 || { echo "netlist of $level failed (build/checks/netlist/$level.log)"; exit 1; }
+      WORK_HOME=$PWD/$root/vrd_$level PROJECT_DIR=$PWD NUM_CORES=$CHECK_THREADS CHECK_DATABASE=$PWD/$database VIEWS_HOME=$views \
+      NETLIST_DIR=$PWD/$out run RUN_SCRIPT=$PWD/scripts/netlist.tcl RUN_LOG_NAME_STEM=check_netlist \
+      > $out/$level.log 2>&1 || { echo "netlist of $level failed ($out/$level.log)"; exit 1; }
     echo $database > $netlist.source
   fi
 done

@@ -1,13 +1,13 @@
 #!/bin/bash
 # Idle against workload power of the cluster's standard cells (make check-power)
 set -euo pipefail
-out=build/checks/power
+out=${CHECK_ROOT:-build}/checks/power
 bench=$out/obj/vrd_power_tb
 mkdir -p $out
 
-# Bench with the wrapper that writes SAIF
+# Bench with the wrapper that writes SAIF, of the revision that the netlists were built from
 verilator --binary --timing --trace-saif -j $CHECK_THREADS -Wno-fatal --top-module vrd_power_tb \
-  --Mdir $out/obj -o vrd_power_tb $BENCH_FILES scripts/vrd_power_tb.sv > $out/build.log 2>&1
+  --Mdir $out/obj -o vrd_power_tb ${BENCH_DEFINES:-} $BENCH_FILES scripts/vrd_power_tb.sv > $out/build.log 2>&1
 
 # Each run's window, then its activity from time 0 to the window's start and end
 for run in idle workload; do
@@ -29,7 +29,7 @@ for run in idle workload; do
     --out $out/$run.tcl > $out/${run}_activity.txt
 done
 
-sta -no_init -no_splash -exit -threads $CHECK_THREADS scripts/power.tcl > $out/sta.log 2>&1
-python3 scripts/power_result.py --out build/checks/power.txt --corner $POWER_CORNER \
+POWER_OUT=$out sta -no_init -no_splash -exit -threads $CHECK_THREADS scripts/power.tcl > $out/sta.log 2>&1
+python3 scripts/power_result.py --out ${CHECK_ROOT:-build}/checks/power.txt --corner $POWER_CORNER \
   --activity $out/idle_activity.txt $out/workload_activity.txt \
   --report $out/idle.json $out/workload.json

@@ -43,10 +43,11 @@ proc port_activity {name density duty} {
   set_power_activity -input_ports $ports -density [expr {$density * $::unit_seconds}] -duty $duty
 }
 
+set out_dir $::env(POWER_OUT)
 foreach run {idle workload} {
-  source build/checks/power/$run.tcl
-  report_power > build/checks/power/$run.rpt
-  report_power -format json > build/checks/power/$run.json
+  source $out_dir/$run.tcl
+  report_power > $out_dir/$run.rpt
+  report_power -format json > $out_dir/$run.json
 }
 if {$unmatched} {
   error "$unmatched annotated pins or ports not found in the netlists"

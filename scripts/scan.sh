@@ -1,7 +1,8 @@
 #!/bin/bash
 # Scan shift through the twelve chains of the stitched cluster in Icarus
 set -euo pipefail
-out=build/checks/scan
+root=${CHECK_ROOT:-build}
+out=$root/checks/scan
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p $out
 
@@ -25,7 +26,7 @@ iverilog -g2012 -o $out/sim -s scan_tb scripts/scan_tb.v $out/cluster.v \
   $out/models/asap7sc7p5t_*.v $kit/empty.v > $out/compile.log 2>&1
 vvp -n $out/sim > $out/run.log 2>&1
 
-logs=build/vrd_LEVEL/logs/asap7/vrd_LEVEL/base/3_stitch.log
-python3 scripts/scan_result.py --log $out/run.log --out build/checks/scan.txt \
+logs=$root/vrd_LEVEL/logs/asap7/vrd_LEVEL/base/3_stitch.log
+python3 scripts/scan_result.py --log $out/run.log --out $root/checks/scan.txt \
   --netlist $out/vrd_quad.v $out/vrd_engine.v $out/vrd_cluster.v \
   --stitch ${logs//LEVEL/quad} ${logs//LEVEL/engine} ${logs//LEVEL/cluster}

@@ -89,6 +89,6 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-file mkdir build/checks/scan
-write_verilog build/checks/scan/vrd_$level.v
+file mkdir $root/checks/scan
+write_verilog $root/checks/scan/vrd_$level.v
 puts "$level [dict get $stages $level]: [dict size $keep] cells kept, $removed removed"

@@ -62,7 +62,6 @@ foreach {level target} $targets {
   lappend lines [format "%s %s: %.1f%% (cells %.1f um2, SRAMs %.1f um2, core %.1f um2) against at most %.1f%%, cells over the free core %.1f%%" \
     $verdict $level $utilization $cells $macros $core_area $target $free_share]
   set figures($level) [format "%s %.1f%%" $level $utilization]
-  set root [expr {[info exists ::env(CHECK_ROOT)] ? $::env(CHECK_ROOT) : "build"}]
   if {[file exists $root/vrd_$level/6_final.odb]} {
     set db [odb::dbDatabase_create]
     odb::read_db $db $root/vrd_$level/6_final.odb
