@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes design.json, designs/vrd_quad.json and designs/vrd_engine.json from the RTL folders.
+"""Writes design.json, designs/vrd_quad.json and designs/vrd_engine.json from the RTL folders,
+and the final revision's descriptions designs/vrd_LEVEL-final.json beside them.
 
 Run from the repository root after adding or removing an RTL file: python3 designs/generate.py
 """
@@ -51,6 +52,10 @@ def rtl(*folders):
 
 
 FLOW_FOLDERS = {"vrd_cluster": "cluster", "vrd_quad": "quad", "vrd_engine": "engine"}
+
+# The final revision is the same source with this define, which signoff
+# passes to every tool that reads the RTL and to the bench
+FINAL_DEFINES = ["VRD_REVISION_FINAL"]
 
 
 def description(top, files, bench, macros, sdc, reset, more_resets, clocks, model):
@@ -107,6 +112,8 @@ def main():
     for path, content in [("design.json", cluster), ("designs/vrd_quad.json", quad),
                           ("designs/vrd_engine.json", engine)]:
         (ROOT / path).write_text(json.dumps(content, indent=2) + "\n")
+        final = {**content, "defines": FINAL_DEFINES}
+        (ROOT / "designs" / f"{content['top']}-final.json").write_text(json.dumps(final, indent=2) + "\n")
 
 
 if __name__ == "__main__":
