@@ -34,7 +34,7 @@ export FLOW_HOME
 # DFFHQx4 has no scan twin; without it flops map to DFFHQN, whose twin is SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all quad engine cluster synth check images placed-views grt-views cts-views power-sources model bench bench-cases bench-quad bench-seeds engine-sgi clean ci FORCE
+.PHONY: all quad engine cluster synth check images placed-views grt-views cts-views power-sources model compare-revisions compare-test bench bench-cases bench-quad bench-seeds engine-sgi clean ci FORCE
 all: quad engine cluster
 
 # Revision: base, or final with the virtual SGIs. The define that it sets is
@@ -223,6 +223,21 @@ runs/vrd_%$(revision_suffix).png: $(home)/vrd_%/3_dpl.odb FORCE
 
 model:
 	$(MAKE) -C model
+
+# Placed DEFs of both revisions, every level: die, pins and, at the top, the
+# partitions' placement must be equal (build/final/compare). The flow is
+# never started from here.
+COMPARE_STAGE ?= 3_dpl
+COMPARE_LEVELS ?= quad engine cluster
+
+compare-revisions:
+	COMPARE_STAGE=$(COMPARE_STAGE) COMPARE_LEVELS="$(COMPARE_LEVELS)" scripts/compare_revisions.sh
+
+# The comparison against copies of a DEF with one pin moved and cut short
+COMPARE_DEF ?= tests/compare/vrd_cluster.def
+
+compare-test:
+	scripts/compare_defs_test.sh $(COMPARE_DEF)
 
 # Continuous integration (.ci/run)
 # The design descriptions against their generator, then side by side: the
