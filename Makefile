@@ -34,7 +34,7 @@ export FLOW_HOME
 # DFFHQx4 has no scan twin; without it flops map to DFFHQN, whose twin is SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all quad engine cluster synth check images placed-views grt-views cts-views power-sources model compare-revisions compare-test bench bench-cases bench-quad bench-seeds engine-sgi clean ci FORCE
+.PHONY: all quad engine cluster synth check images placed-views grt-views cts-views power-sources model compare-revisions compare-test signoff signoff-level bench bench-cases bench-quad bench-seeds engine-sgi clean ci FORCE
 all: quad engine cluster
 
 # Revision: base, or final with the virtual SGIs. The define that it sets is
@@ -232,6 +232,31 @@ COMPARE_LEVELS ?= quad engine cluster
 
 compare-revisions:
 	COMPARE_STAGE=$(COMPARE_STAGE) COMPARE_LEVELS="$(COMPARE_LEVELS)" scripts/compare_revisions.sh
+
+# Sign-off of both revisions from a clean checkout: every level to GDS and
+# hand-off views, signoff run on each level's configuration (the partitions
+# first, whose runs the top's levels check reads), the project's checks on
+# sign-off's netlists, then the revision comparison. The steps run one after
+# another with -k, so each runs whatever failed before it, and the target
+# fails at the end if any step did. SIGNOFF_JOBS is the flow's job count.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_STEPS := $(foreach revision,base final,flow-$(revision) \
+  $(foreach level,quad engine cluster,signoff-$(level)-$(revision)) checks-$(revision)) compare-revisions
+
+signoff:
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS)
+
+flow-%: FORCE
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k REVISION=$* all
+
+signoff-%: FORCE
+	$(MAKE) --no-print-directory REVISION=$(lastword $(subst -, ,$*)) signoff-level LEVEL=$(firstword $(subst -, ,$*))
+
+signoff-level:
+	signoff run $(call signoff_config,$(LEVEL)) --out $(home)/signoff/vrd_$(LEVEL)
+
+checks-%: FORCE
+	$(MAKE) --no-print-directory -k REVISION=$* checks NETLIST_SOURCE=signoff
 
 # The comparison against copies of a DEF with one pin moved and cut short
 COMPARE_DEF ?= tests/compare/vrd_cluster.def
