@@ -66,8 +66,12 @@ Open (each with its figure below or in `signoff/pending`):
   parasitics, but 15.3% on the first pass's final netlists; it is closed
   only on extracted final netlists.
 - The final revision: its engine synthesises to 48,884 cells (about 60%
-  utilization against 52%), and it has no placement, DEF comparison or
-  sign-off yet; hand-off views, integration notes and release 1.0.
+  utilization against 52%). It builds under `build/final` and has sign-off
+  configurations of its own (`signoff/vrd_LEVEL-final.toml`, whose lock and
+  design checks pass). Only the engine has been taken to the floorplan,
+  where its die and 1,224 pins equal the base's (`make compare-revisions
+  COMPARE_STAGE=2_floorplan COMPARE_LEVELS=engine`). Placement, sign-off,
+  hand-off views, integration notes and release 1.0 are open.
 - CI passed in 1,169 s (19.5 min) on a clean clone of c70fe4b with an
   empty HOME (1,078 s on be0d861).
 
@@ -110,7 +114,10 @@ the first pass on the frozen RTL.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants and coverage at the top, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
-| `make` | every level of the base revision (`REVISION=final` for the final one, in the same build folders) from RTL to GDS and hand-off views (`make quad`, `make engine`, `make cluster`); `make placed-views` gives the placed partitions' views for an early top (`VIEWS=placed`) |
+| `make` | every level of the base revision from RTL to GDS and hand-off views under `build/vrd_LEVEL` (`make quad`, `make engine`, `make cluster`); `make placed-views` gives the placed partitions' views for an early top (`VIEWS=placed`) |
+| `make REVISION=final` | the same for the final revision, under `build/final` (stages, views, bench, checks), so the base's folders and records are left as they are; every target above and below takes `REVISION=final` |
+| `make signoff` | both revisions from a clean checkout: every level to GDS and views, `signoff run` on each level's configuration (`signoff/vrd_LEVEL.toml` and `vrd_LEVEL-final.toml`, output in `build/signoff` and `build/final/signoff`), `make -k checks` and `make compare-revisions`; it goes on past a failure and fails at the end. It takes hours |
+| `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. Its router has not yet finished on the engine (run record `engine-eco`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
 | `make bench` | the top-level testbench under Verilator, all twelve runs; `make bench REVISION=final` on the final revision |
@@ -136,11 +143,12 @@ under `build/` and reruns only when the content of its inputs changes.
 | `rtl/` | SystemVerilog: `vrd_pkg.sv`, `lib/` (SRAM, clock-gate and synchroniser wrappers, asynchronous FIFO), `quad/`, `engine/`, `cluster/` |
 | `tb/` | top-level testbench, reference model, simulation models of the macros and the clock-gate cell |
 | `tests/cases/` | bench cases that once failed: run, seed kind and seed |
+| `tests/compare/` | a hand-made top-level DEF for `make compare-test` |
 | `model/` | Murphi models of the switch protocol and the per-core SRAM pipeline |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `signoff/` | sign-off configuration of each level, the specification's limits and the open items (`pending`) |
+| `signoff/` | sign-off configuration of each level and revision (`-final`), the specification's limits and the open items (`pending`) |
 | `scripts/` | the project's own checks of the targets that `signoff` does not measure |
-| `designs/` | design descriptions of the partitions, and the script that writes them and `design.json` |
+| `designs/` | design descriptions of the partitions and of the final revision's levels (`-final`, with its define), and the script that writes them and `design.json` |
 | `doc/` | specification, interfaces, constraints, models, review table |
 | `runs/` | run table and run records with layout pictures |

@@ -5,6 +5,8 @@ judge. Each is a make target in `checks.mk`, writes `build/checks/NAME.txt`
 and ends on one line with its figure and `pass` or `MISS`. A check that cannot
 run (a missing database, netlist or log, a tool error) exits non-zero and
 leaves `NAME: could not run` as its result. `make -k checks` runs them all.
+With `REVISION=final` they read the final revision's levels under
+`build/final` and write to `build/final/checks` (`CHECK_ROOT`).
 
 | Target | Limit | Reads |
 |---|---|---|
@@ -25,7 +27,8 @@ result line names the stages it read. Power and flat timing read netlists
 written from those databases, with placement parasitics. Once sign-off has run in full,
 `NETLIST_SOURCE=signoff` takes its own `layout/final.v` and
 `parasitics/CORNER.spef` from each level's output folder
-(`SIGNOFF_OUT_quad` and so on, `build/signoff/vrd_LEVEL` by default). No check
+(`SIGNOFF_OUT_quad` and so on, `build/signoff/vrd_LEVEL` by default, or
+`build/final/signoff/vrd_LEVEL`). No check
 depends on a flow target, so none starts a flow run. `CHECK_THREADS` (3) is
 the thread count of every tool.
 
@@ -89,6 +92,21 @@ reads each partition's parasitics with `-path`. Insertion delay is the latest
 rising arrival of `mesh_clk` at any register or SRAM clock pin, and skew is
 the spread of those late arrivals. A register that the clock reaches without
 a rising edge fails the check.
+
+## Revision comparison
+
+`make compare-revisions` is not one of the checks above, since it reads both
+revisions. For every level it writes a DEF of each revision's placed
+database (`write_def.tcl`) into `build/final/compare` and compares them with
+`compare_defs.py`: units, die area, every pin's name, layers and shapes,
+position and orientation, and at the top where each partition instance is
+placed, with its master and orientation. Every difference is printed, one a
+line. A level fails on any difference, and also when a database is missing or
+a DEF has a section that cannot be read, so a level that was not compared
+never passes. `make compare-test` runs `compare_defs.py` on a DEF against
+itself, against a copy with its first pin moved 1 um in x, which must fail,
+and against a copy cut in half, which must be refused (`COMPARE_DEF` names
+another DEF than `tests/compare/vrd_cluster.def`).
 
 ## Known limits
 
