@@ -11,7 +11,7 @@ if {![regexp {/[0-3]_[^/]*\.odb$} $::env(CHECK_DATABASE)]} {
   set_wire_rc -clock -layer M5
 }
 
-set out $::env(PROJECT_DIR)/build/checks/netlist/$::env(DESIGN_NAME)
+set out $::env(NETLIST_DIR)/$::env(DESIGN_NAME)
 file mkdir [file dirname $out]
 write_verilog $out.v
 estimate_parasitics -placement -spef_file $out.spef
