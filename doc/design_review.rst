@@ -364,7 +364,8 @@ finding.
        for Q0/Q1 and Q2/Q3 in the channel between the quad columns, so the
        non-common delay stays at or below 300 ps.
      - ``make check-flat-timing``
-     - open until the top's tree
+     - missed at the tree stage: flat skew 102.7 ps at the slow corner and
+       120.4 ps at the fast one (run record ``base-route-converged``)
    * - C3
      - Hold at the fast corner at the quads' input ports. Delays scale by
        about 0.6, not 0.5, from slow to fast, so a top or quad register
@@ -375,7 +376,10 @@ finding.
        from the minimum input delays of its port budgets, so that its
        timing view carries it.
      - the top's hold at the fast corner after its tree
-     - open until the top's tree
+     - missed at the tree stage: flat hold -24.0 ps at the fast corner, the
+       engine's ``line_data[0]`` clocked at 270.2 ps into the top's
+       ``south_line_data[0]`` clocked at 336.7 ps (run record
+       ``base-route-converged``)
    * - C4
      - Scan shift with ``scan_en`` high loses edges if a gate's test enable
        is tied low, as Yosys ``clockgate`` leaves it.
@@ -413,7 +417,8 @@ finding.
      - Counted. The idle ratio is measured on the tree stage's netlists of
        all three levels.
      - ``make check-power CHECK_STAGE=4_cts``
-     - open until the top's tree
+     - measured at the tree stage: 11.9% on placement parasitics (run record
+       ``clock-groups``)
 
 SGI plan review
 ---------------

@@ -1164,12 +1164,14 @@ ring-side flops of the ring node.
 The figures are judged at the tree stage of each partition, and then on the
 top over the partitions' tree views, before any routing: flat insertion and
 skew, port skew, hold at the quads' inputs and idle power. At the tree stage
-the trunk reaches the quad pins about 315 ps after the cluster's pin, the
-quad's registers are 229 to 313 ps behind its pin and the engine's 203 to
-271 ps, and the flat insertion is 571.4 ps against 600 (run record
-``clock-groups``). The trunk runs about 40 ps for each 80 um of M5, so the
-budget's 200 ps for the top is missed by about 100 ps, which the partitions'
-trees make up. The flat skew is not yet within budget.
+the trunk reaches the partitions' clock pins about 297 ps (quads) and
+303 ps (engine) after the cluster's pin, the quad's registers are 201 to
+279 ps behind its pin and the engine's 205 to 277 ps, and the flat
+insertion is 581.5 ps against 600 (run record ``base-route-converged``).
+The trunk runs about 40 ps for each 80 um of M5, so the budget's 200 ps for
+the top is missed by about 100 ps, which the partitions' trees make up. The
+flat skew is 102.7 ps at the slow corner and 120.4 ps at the fast one, so
+it is not yet within budget.
 
 Clock gating
 ------------

@@ -12,7 +12,13 @@
 #      moves to its sinks' centre, and sinks further than ECO_CLOCK_RADIUS
 #      from it go to copies of the buffer, driven from the same net, each at
 #      the centre of its own group.
-#   2. Setup, then hold repair, as at the global route stage.
+#   2. Slew and capacitance repair, with the scan enable's case analysis
+#      lifted: on the routed engine of 4304ab6 the SE net of one split leaf
+#      gate and its 16 copies read 387 ps against 320 ps once extracted,
+#      where the global route's estimate after its last repair read 299 ps.
+#   3. Setup, then hold repair, on what fails (ECO_HOLD_MARGIN, 0 by
+#      default): a margin would edit every endpoint near zero and make the
+#      router's work that of a full pass.
 source $::env(PROJECT_DIR)/flow/libraries.tcl
 source $::env(PROJECT_DIR)/flow/procs.tcl
 read_db $::env(WORK_HOME)/5_route.odb
@@ -33,6 +39,8 @@ set clock_radius [expr {[info exists ::env(ECO_CLOCK_RADIUS)] ? $::env(ECO_CLOCK
 # Output edge of a port buffer over which it is sized up, slow corner
 set port_slew_limit [expr {[info exists ::env(ECO_PORT_SLEW)] ? $::env(ECO_PORT_SLEW) : 80}]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
 # Parasitics from the routes, as in the final stage
 define_process_corner -ext_model_index 0 X
@@ -58,6 +66,13 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# ASAP7 draws the R, L and SL cells of one name alike but for the implant
+# layers, so a swap between them keeps the routes
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {_ASAP7_75t} name
+  return $name
+}
+
 proc snapshot {} {
   set nets [dict create]
   set insts [dict create]
@@ -75,7 +90,7 @@ proc snapshot {} {
         lappend nets_of [$net getName]
       }
     }
-    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    dict set insts [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] \
       [$inst getOrient] $nets_of]
   }
   return [list $nets $insts]
@@ -386,8 +401,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   set over [clock_slew_report $clock_slew_limit]
+  unset_case_analysis [get_ports scan_en]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  utl::info FLW 461 "round $round: $electrical slew and capacitance violations"
   # A later round edits only what still fails
-  if {$round > 1 && $over == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  if {$round > 1 && $over == 0 && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     utl::info FLW 460 "round $round: nothing fails, no more rounds"
     break
   }
@@ -398,10 +417,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   size_port_buffers $port_slew_limit
   split_clock_leaves $clock_slew_limit $clock_radius
   legalize_changed $placed
+
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+  legalize_changed $placed
+
   repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
   free_hold_cells
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
-  mend_hold 10
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+  mend_hold $hold_margin
   legalize_changed $placed
   set stale [stale_nets $before [snapshot]]
   set destroyed 0
