@@ -75,6 +75,20 @@ legalize_changed $placed
 # routing, twice, beside the engine's line pins (commit c782a0d).
 global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $reports/5_grt_congestion_timing.rpt
 
+# Slew again on the final routes
+# The full route above moves nets that the first repair had mended: on the
+# engine of 4304ab6 the SE net of a split leaf gate came out of it at 299 ps
+# on its estimate and at 387 ps once routed and extracted. The wider margin
+# covers that step.
+estimate_parasitics -global_routing
+set placed [placement_snapshot]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+legalize_changed $placed
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_slew.rpt
+
 # Antennas
 # ASAP7's technology LEF has no antenna rules, so the check is expected to
 # find nothing and repair runs only if it does.
