@@ -65,6 +65,26 @@ estimate, under 320 ps, and the detailed route and extraction put it at
 session on the global route's database), so the miss is the step from the
 last estimate to the routed wire, after which nothing repairs.
 
+Quad sign-off
+-------------
+
+``signoff run signoff/vrd_quad.toml --record`` (23 min)::
+
+   SIGNOFF FAIL vrd_quad (not signed off): 23 passed; failed: routing, lvs; open: slack, clocks, electrical
+
+routing and lvs failed only on their pending rows, which went; drc,
+gatesim, power, IR, mutants and the SDC checks pass, and port skew now
+passes. Open:
+
+* slack: setup -69.4 ps on 774 of 15,581 endpoints (TNS -9.48 ns),
+  ``u_scan.select_core_q[1]`` into ``g_core[0].u_core.rescan_q`` through
+  twenty cells; output setup -62.6 ps on ``east_line_data``, whose
+  pass-through registers are the quad's latest (line gate copies at about
+  271 ps). The global route's estimate was -31.2 ps.
+* clocks: 8 clock pins at 78.1 ps against 60 ps at the typical corner
+  (``g_core[0].u_core.rst_n`` first).
+* electrical: 13 data pins at up to 347.1 ps against 320 ps.
+
 ECO on the routed engine
 ------------------------
 
@@ -162,5 +182,5 @@ Two scratch trials, nothing committed from either:
 Not run or not checked
 ----------------------
 
-The quad's sign-off and its ECO were started after this record's figures
-were taken. Flat timing was not run on the routed partitions.
+The quad's ECO was stopped in its first round when the global route
+stage changed (below). Flat timing was not run on the routed partitions.

@@ -59,28 +59,28 @@ vrd_engine,wire_length_um,409324
 vrd_quad,bench_ack_after_set,375
 vrd_quad,bench_ack_before_set,10
 vrd_quad,bench_ack_order_open,10
-vrd_quad,bench_ack_to_offer_cycles,8
+vrd_quad,bench_ack_to_offer_cycles,6
 vrd_quad,bench_axi_error_pair_cycles,12
 vrd_quad,bench_axi_errors,56
 vrd_quad,bench_core_event_interval,4
 vrd_quad,bench_event_rate_pct,100
 vrd_quad,bench_idle_end_ns,6306
 vrd_quad,bench_idle_start_ns,4973
-vrd_quad,bench_nonresident_rate_pct,21
+vrd_quad,bench_nonresident_rate_pct,20
 vrd_quad,bench_release_to_offer_cycles,5
 vrd_quad,bench_resident_rate_pct,100
-vrd_quad,bench_switch_cycles,84
+vrd_quad,bench_switch_cycles,79
 vrd_quad,bench_workload_end_ns,13890
 vrd_quad,bench_workload_start_ns,6668
-vrd_quad,cell_area_um2,8901.6
+vrd_quad,cell_area_um2,8661.22
 vrd_quad,core_area_um2,29047.8
 vrd_quad,die_area_um2,29281.3
 vrd_quad,excepted_endpoints,0
 vrd_quad,exceptions,2
-vrd_quad,hold_slack_ns,-0.002822
+vrd_quad,hold_slack_ns,0.002829
 vrd_quad,period_ns,1.111
-vrd_quad,power_mw,10.8064
-vrd_quad,setup_slack_ns,-0.076899
-vrd_quad,synth_cells,56028
-vrd_quad,timed_endpoints,31292
-vrd_quad,wire_length_um,699232
+vrd_quad,power_mw,10.7185
+vrd_quad,setup_slack_ns,-0.069392
+vrd_quad,synth_cells,56956
+vrd_quad,timed_endpoints,32024
+vrd_quad,wire_length_um,699228
