@@ -79,13 +79,17 @@ global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_fi
 # The full route above moves nets that the first repair had mended: on the
 # engine of 4304ab6 the SE net of a split leaf gate came out of it at 299 ps
 # on its estimate and at 387 ps once routed and extracted. The wider margin
-# covers that step.
+# covers that step. Its buffers cost hold (the engine of c1ac955 ended at
+# -2.9 ps at the fast corner without a repair after them), so hold is
+# repaired again.
 estimate_parasitics -global_routing
 set placed [placement_snapshot]
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+mend_hold 10
 legalize_changed $placed
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_slew.rpt
 
