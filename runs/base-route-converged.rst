@@ -179,6 +179,55 @@ Two scratch trials, nothing committed from either:
   to 296.8 ps and setup from -29.9 to -51.4 ps; the engine's skew went from
   72.8 to 68.1 ps with setup from +0.7 to -21.7 ps. Not kept.
 
+``make check-power CHECK_STAGE=4_cts`` on the same netlists: idle 4.22 mW
+over a workload of 34.6 mW, 12.2% (11.9% with the platform's clock
+estimate, run record ``clock-groups``).
+
+The global route's last repair
+------------------------------
+
+After the full global route that follows timing repair, the stage now
+repairs slew once more with a 30% margin and routes the repaired nets
+incrementally (c1ac955). On the engine it found 133 slew violations and
+added 79 buffers; the router again finished clean (20,421, 4,859, 3,905,
+204, 14, 2, 2, 0 violations, 2,151 s). In the final database the SE net is
+at 206 ps and no pin is over the slew limit at the slow corner with the
+scan enable's case lifted, but hold reads -2.9 ps at the fast corner
+(setup +7.1 ps), since nothing repaired hold after those buffers. Hold is
+now repaired after that last slew repair, inside the incremental route
+(35f5cef); the engine is being rebuilt from its global route with it.
+
+The top on the routed partitions
+--------------------------------
+
+``make build/vrd_cluster/5_grt.odb`` on the partitions' routed views of
+this record: tree stage setup -4.8 ps and hold -30.7 ps, global route
+without overflow in 225 s, setup -38.5 ps and hold -37.1 ps at the fast
+corner after repair. The worst hold is a feedthrough::
+
+   cpu_req_data[190] (in), input external delay from u_reset.g_quad[2].stage_n at 271.6 ps
+   input391/Y (BUFx4_ASAP7_75t_R)            17.4   289.8
+   u_quad1/cpu_req_data[54] (vrd_quad)         0.3   290.1
+   u_quad1/mesh_clk at 230.9 ps, library hold time 88.2 ps
+   slack -37.1
+
+The port budgets count from the top's own register at the mean arrival
+(``at_mean_arrival``), 271.6 ps at the fast corner, while the quad's view
+asks for its input data no earlier than its own registers, about 150 ps
+behind its clock pin there. The top's own registers sit behind matching
+chains of RVT delay cells, which are relatively faster at the fast corner
+than the SLVT trees of the partitions, so the reference runs early there.
+The SLVT delay cells of the scratch trial above move the top's registers
+about 30 ps later at the fast corner. The top was not routed.
+
+The final revision's engine
+---------------------------
+
+``make REVISION=final build/final/vrd_engine/3_dpl.odb``: 48,859 cells,
+62% utilization in the base outline (the base places at 52%), SLVT 13.3%,
+positive setup and hold at placement estimates. Its tree stage was
+started with this record.
+
 Not run or not checked
 ----------------------
 

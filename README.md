@@ -27,52 +27,67 @@ Nothing is signed off yet. The RTL holds both revisions in one source
 revision is proven equal to the frozen base RTL by a Yosys equivalence run
 (run record `sgi-final-synth`). The base revision's clock distribution was
 redesigned from its data flow (trees by groups, a designed trunk at the top,
-no gate behind another leaf gate, run record `clock-groups`) and is judged
-at the tree stage of every level. The last full pass to GDS and sign-off is
-the first one, on the frozen RTL and the old clock distribution (run records
-`engine-frozen`, `quad-frozen-route`, `top-frozen-route`); its detailed state
-and the weak points found are in `doc/status.rst`, and every miss that
-`signoff` reads is a row in `signoff/pending`.
+no gate behind another leaf gate, run record `clock-groups`). On it both
+partitions now route clean: the router, no longer bounded at four passes,
+clears its last violations in seven or eight (run record
+`base-route-converged`). Every miss that `signoff` reads is a row in
+`signoff/pending`; the first pass's detailed state and the weak points
+found are in `doc/status.rst`.
 
 Closed:
 
 - The clock plan's budget (600 ps flat at SS, 100 ps skew) in
   `doc/spec.rst`, its review (findings C1 to C7 in `doc/design_review.rst`),
-  and flat insertion at the tree stage within it: 583.1 ps.
+  and flat insertion at the tree stage within it: 581.5 ps.
+- Routing, DRC and LVS of both partitions: the engine's and the quad's
+  sign-off runs pass routing, drc and lvs (run record
+  `base-route-converged`).
+- The engine's sign-off passes 24 checks, all but electrical: setup
+  +1.4 ps and hold +4.8 ps at every corner and mode, clocks, gatesim, equiv,
+  power, IR (flow of 4304ab6).
 - The bench at every level: 12 of 12 runs under signoff's seed, with the
   acknowledge-to-offer worst case (at most 9 cycles) and the switch with a
   merge write in flight (89 cycles against 150). signoff's bench, mutants and
   coverage pass at the top, and its bench and design checks at the quad and
   the engine, in CI.
 - The final revision's RTL, reference model and bench (12 of 12 on both
-  revisions, run record `sgi-final-bench`), its review (V1 to V11) and
-  `make engine-sgi`.
+  revisions, run record `sgi-final-bench`), its review (V1 to V11),
+  `make engine-sgi`, its sign-off configurations (lock and design checks
+  pass), and the integration notes (`doc/integration.rst`).
 - The Murphi models with the SGIs pass (`make model`), and `make -C model
   counterexamples` passes: 23 of 24 rule variants give a counterexample and
   the one listed (`SELECT_CHECKS_SUMMARY`) is explained in `doc/models.rst`.
 
 Open (each with its figure below or in `signoff/pending`):
 
-- Flat skew 271.6 ps against 100 at the tree stage, flat setup -82.6 ps and
-  hold -47.2 ps; the quad's skew 77.6 ps against the 40 ps budget.
-- Routing, DRC and LVS at every level on the new clock distribution. The
-  engine is routed on it (run record `base-route-engine`, flow of
-  4e040f1): timing, clocks, parasitics, power, IR, equivalence, gate-level
-  simulation, structure and crossings pass in sign-off; routing (200
-  router violations), lvs (23 shorts), drc (2 markers) and electrical
-  (548 ps on the SE pins of one split clock gate) are open. The quad and
-  the top are not routed on it. The ECO stage's DRT-1231.
-- Idle over full-load power: 11.9% at the tree stage on placement
-  parasitics, but 15.3% on the first pass's final netlists; it is closed
-  only on extracted final netlists.
-- The final revision: its engine synthesises to 48,884 cells (about 60%
-  utilization against 52%). It builds under `build/final` and has sign-off
-  configurations of its own (`signoff/vrd_LEVEL-final.toml`, whose lock and
-  design checks pass). Only the engine has been taken to the floorplan,
-  where its die and 1,224 pins equal the base's (`make compare-revisions
-  COMPARE_STAGE=2_floorplan COMPARE_LEVELS=engine`). Placement, sign-off,
-  hand-off views and release 1.0 are open. The integration notes are
-  `doc/integration.rst`.
+- The engine's electrical: 387 ps on the SE pins of one split leaf gate
+  against 320 ps. The global route now repairs slew once more on its final
+  routes, which takes that net to 206 ps routed (flow of c1ac955) but cost
+  hold (-2.9 ps), so hold is repaired after it too (35f5cef); that engine
+  has not yet been signed off.
+- The quad's setup (-69.4 ps, from the scan unit's core-select register
+  into the cores), 8 clock pins at 78.1 ps against 60 ps, and 13 data pins
+  at up to 347 ps against 320 ps.
+- Flat skew at the tree stage 102.7 ps at the slow corner and 120.4 ps at
+  the fast one (against 100), flat setup -27.3 ps and hold -38.2 ps; each
+  partition's own skew (69 to 85 ps) against the 40 ps budget. The top's
+  matching chains of RVT delay cells come apart from the SLVT trees at the
+  fast corner; SLVT delay cells gave the top +6.6 ps of hold instead of
+  -27.5 ps in a scratch tree stage, and wait for the next rebuild of every
+  level.
+- The top on the routed partitions: placed and globally routed (setup
+  -38.5 ps, hold -37.1 ps at the fast corner on the quads' `cpu_req_data`
+  inputs), not yet routed.
+- Idle over full-load power: 12.2% at the tree stage on placement
+  parasitics, 15.3% on the first pass's final netlists; closed only on
+  extracted final netlists.
+- The final revision: its engine places at 62% utilization in the base
+  outline (48,859 cells) and is being taken through its tree stage; the
+  quad and the top, the DEF comparison on placed databases, sign-off,
+  hand-off views and release 1.0 are open.
+- The ECO stage mends the engine's slew on extracted parasitics, but its
+  router leaves 67 violations and meets DRT-1231 once, so it stays out of
+  the chain to GDS.
 - CI passed in 1,169 s (19.5 min) on a clean clone of c70fe4b with an
   empty HOME (1,078 s on be0d861).
 
@@ -80,35 +95,36 @@ Open (each with its figure below or in `signoff/pending`):
 
 Tree-stage figures are from `make cts-views` and `make
 build/vrd_cluster/4_cts.odb VIEWS=cts` on the merged source of 0735661
-(base revision; flow of 7fa33cb) and the project's checks on those
-databases (`make check-flat-timing CHECK_STAGE=4_cts`), run record
-`clock-groups`. They use placement parasitics and propagated clocks; setup
-at the slow corner, hold at the fast one. Extracted and routed figures are
-the first pass on the frozen RTL.
+(base revision; flow of 4304ab6, whose tree stage is that of 7fa33cb) and
+the project's checks on those databases (`make check-flat-timing
+CHECK_STAGE=4_cts`, clock wires estimated on M5 as of 76dcaa7), run record
+`base-route-converged`. They use placement parasitics and propagated
+clocks; setup at the slow corner, hold at the fast one. Routed figures are
+sign-off's, from the same record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Flat insertion delay | at most 600 ps at SS | 583.1 ps (met at the tree stage); 1,115.9 ps on the first pass's final netlists | clock-groups, 0735661; top-frozen-route, c4016db |
-| Flat skew | at most 100 ps | 271.6 ps (missed; earliest register in quad 0 at 311.5 ps); 314.2 ps on the first pass | clock-groups, 0735661 |
-| Flat setup and hold | met | -82.6 ps and -47.2 ps at the tree stage (hold -45.3 ps at the fast corner, into the engine's table SRAM) | clock-groups, 0735661 |
-| Quad tree | skew at most 40 ps (budget) | 201.0 to 278.6 ps from its pin, skew 77.6 ps; setup -26.8 ps, hold +9.3 ps; 65,294 cells, SLVT 18.2% | clock-groups, 0735661 |
-| Engine tree | skew at most 40 ps (budget) | 204.5 to 277.3 ps, skew 72.8 ps; setup +7.8 ps, hold +9.5 ps; 40,359 cells, SLVT 14.3% | clock-groups, 0735661 |
-| Top tree | met | own registers 296.6 to 581.5 ps; setup -18.3 ps, hold -27.5 ps at the fast corner; 13,814 cells | clock-groups, 0735661 |
-| Idle over full-load power | at most 15% | 11.9% at the tree stage on placement parasitics (idle 4.06 mW, of it 2.77 in the clock, over 34.2 mW; `make check-power CHECK_STAGE=4_cts`); 15.3% on the first pass's final netlists and parasitics, where placement parasitics had read 12.5% | clock-groups, 0735661; top-frozen-route |
+| Flat insertion delay | at most 600 ps at SS | 581.5 ps at the tree stage (the top's `u_reset.engine_stage_n`); 1,115.9 ps on the first pass's final netlists | base-route-converged, 76dcaa7; top-frozen-route, c4016db |
+| Flat skew | at most 100 ps | 102.7 ps at SS, 120.4 ps at FF at the tree stage (missed); 314.2 ps on the first pass | base-route-converged, 76dcaa7 |
+| Flat setup and hold | met | -27.3 ps and -38.2 ps at SS, hold -24.0 ps at FF at the tree stage | base-route-converged, 76dcaa7 |
+| Quad tree | skew at most 40 ps (budget) | 201.0 to 278.6 ps from its pin at the tree stage; routed 186.8 to 272.2 ps, skew 85.4 ps | base-route-converged, 4304ab6 |
+| Engine tree | skew at most 40 ps (budget) | 204.5 to 277.3 ps at the tree stage; routed 193.6 to 262.5 ps, skew 68.9 ps | base-route-converged, 4304ab6 |
+| Top tree | met | own registers 530.1 to 581.5 ps at SS; partitions' pins at 297 (quads) and 303.5 ps (engine); setup -18.3 ps, hold -27.5 ps at FF | base-route-converged, 4304ab6 |
+| Idle over full-load power | at most 15% | 12.2% at the tree stage on placement parasitics (idle 4.22 mW over 34.6 mW; `make check-power CHECK_STAGE=4_cts`); 15.3% on the first pass's final netlists and parasitics | base-route-converged, 76dcaa7; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
-| SLVT share | at most 25% of cells | 16.9% on the first pass's final databases | quad-frozen-route, c4016db |
+| SLVT share | at most 25% of cells | engine 14.2%, quad 18.6% routed | base-route-converged, 4304ab6 |
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Engine routed on the new clock distribution | met, clean | signoff: setup +10.3 ps, hold +1.6 ps at every corner and mode; tree 191.3 to 261.9 ps at the slow corner, skew 70.6 ps (first run); 200 router violations after four passes; open: routing, drc, lvs, electrical | base-route-engine, 0735661 (flow 4e040f1) |
-| Extracted setup and hold | met | engine -8.1 ps / met, quad -76.9 / -2.8 ps, top -92.5 / -80.0 ps (signoff, old clock distribution) | engine-frozen, quad-frozen-route, top-frozen-route |
-| Routing, DRC, LVS | clean | engine 131, quad 243, top 54 router violations after four bounded passes (old clock distribution) | same |
-| IR drop | at most 3% | passes at every level | same |
+| Extracted setup and hold | met | engine +1.4 / +4.8 ps, quad -69.4 / met (sign-off, every corner and mode); top -92.5 / -80.0 ps on the first pass | base-route-converged, 4304ab6; top-frozen-route |
+| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top 54 router violations on the first pass | base-route-converged, 4304ab6; top-frozen-route |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine: 16 SE pins at 386.9 ps (206 ps with c1ac955's repair); quad: 13 data pins at 347.1 ps, 8 clock pins at 78.1 ps | base-route-converged |
+| IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
 | Acknowledge to next offer | at most 9 cycles | 9 at most, with the directed worst case of `core_rate` (108 trials) | bench, 2dbfc00 |
 | Switch time less read latency | at most 150 cycles | 89 with a merge write in flight, 110 at most over the 12 runs | bench, 6687397 |
-| Final revision size | quad about 55% | quad 61,354 cells synthesised (about 51% estimated); engine 48,884 (about 60% against 52%) | sgi-final-synth |
+| Final revision size | quad about 55% | engine 48,859 cells placed at 62% in the base outline; quad 61,354 cells synthesised (about 51% estimated) | base-route-converged; sgi-final-synth |
 
 ## Using the repository
 
@@ -119,7 +135,7 @@ the first pass on the frozen RTL.
 | `make REVISION=final` | the same for the final revision, under `build/final` (stages, views, bench, checks), so the base's folders and records are left as they are; every target above and below takes `REVISION=final` |
 | `make signoff` | both revisions from a clean checkout: every level to GDS and views, `signoff run` on each level's configuration (`signoff/vrd_LEVEL.toml` and `vrd_LEVEL-final.toml`, output in `build/signoff` and `build/final/signoff`), `make -k checks` and `make compare-revisions`; it goes on past a failure and fails at the end. It takes hours |
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
-| `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. Its router has not yet finished on the engine (run record `engine-eco`) |
+| `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. On the engine its router left 67 violations (run record `base-route-converged`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
 | `make bench` | the top-level testbench under Verilator, all twelve runs; `make bench REVISION=final` on the final revision |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
