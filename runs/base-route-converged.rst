@@ -78,8 +78,10 @@ passes. Open:
 
 * slack: setup -69.4 ps on 774 of 15,581 endpoints (TNS -9.48 ns),
   ``u_scan.select_core_q[1]`` into ``g_core[0].u_core.rescan_q`` through
-  twenty cells; output setup -62.6 ps on ``east_line_data``, whose
-  pass-through registers are the quad's latest (line gate copies at about
+  the select stage: the one-hot core select drives the 4-to-1 mux of the
+  cores' 256-bit rows (1,024 row bits, behind three buffer levels), then
+  the row compare and the core's rescan decision (review finding R15).
+  Output setup -62.6 ps on ``east_line_data``, whose pass-through registers are the quad's latest (line gate copies at about
   271 ps). The global route's estimate was -31.2 ps.
 * clocks: 8 clock pins at 78.1 ps against 60 ps at the typical corner
   (``g_core[0].u_core.rst_n`` first).

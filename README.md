@@ -65,8 +65,8 @@ Open (each with its figure below or in `signoff/pending`):
   routes, which takes that net to 206 ps routed (flow of c1ac955) but cost
   hold (-2.9 ps), so hold is repaired after it too (35f5cef); that engine
   has not yet been signed off.
-- The quad's setup (-69.4 ps, from the scan unit's core-select register
-  into the cores), 8 clock pins at 78.1 ps against 60 ps, and 13 data pins
+- The quad's setup (-69.4 ps through the select stage, review finding
+  R15), 8 clock pins at 78.1 ps against 60 ps, and 13 data pins
   at up to 347 ps against 320 ps.
 - Flat skew at the tree stage 102.7 ps at the slow corner and 120.4 ps at
   the fast one (against 100), flat setup -27.3 ps and hold -38.2 ps; each
