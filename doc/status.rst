@@ -308,10 +308,23 @@ These were found after the first pass and are not closed:
   the RTL, not driven by any test: three cores whose acknowledges reach age
   2 in one cycle, and a crossed acknowledge that waits for its own core's
   scan. Neither has a bench phase.
-- signoff's gatesim passes at the engine in its rebuilt run (run record
-  ``base-route-engine``); at the quad and the top it has not run since the
-  bench's worst-case phase went in, and its row in ``signoff/pending`` was
-  removed with the bench rows, so their next full sign-off run decides it.
+- signoff's gatesim passes at the engine and the quad in their routed
+  runs (run record ``base-route-converged``); at the top it has not run
+  since the bench's worst-case phase went in.
+- Slew repair on estimates misses nets that routing lengthens: the
+  engine's SE net read 299 ps on the last global-route estimate and 387 ps
+  extracted. A last repair with a 30% margin on the final global routes
+  now covers it; nothing repairs after the detailed route, since the ECO
+  stage's router leaves violations (67 on the engine) and met DRT-1231 on
+  an SE pin of a changed net, whose cause is not traced.
+- The matching delay chains are RVT and the trees SLVT, so groups matched
+  at the slow corner drift apart at the fast one (the top's own registers
+  early by about 30 ps there). It shows as flat skew at the fast corner and
+  as the top's hold at the quads' ``cpu_req_data`` inputs.
+- The flat check and the power check wrote their parasitics with the
+  platform's clock-wire estimate until 76dcaa7, unlike the tree stage and
+  the views; the tree-stage flat figures of run record ``clock-groups`` are
+  replaced by those of ``base-route-converged``.
 - Flat timing at the tree stage (run record ``clock-groups``) reads 548
   drivers without parasitics, and in the shift mode 35,270 clock pins see
   no rising edge, since OpenSTA disables the clock gate's arc under
