@@ -1028,15 +1028,15 @@ count.
      -
      - +4.2
      -
-     - 
-     - 
+     -
+     -
      - 0735661 (flow 7fa33cb)
    * - `base-route-engine <base-route-engine.rst>`_
      - ``vrd_engine``
      - detailed route, four passes
-     - 
      -
-     - 
+     -
+     -
      -
      - 19,913, 4,755, 3,803, 200
      - 2,332 s
@@ -1048,7 +1048,7 @@ count.
      -
      - -1.6
      -
-     - 
+     -
      - tree 191.3 to 261.9 ps, skew 70.6 ps
      - 0735661 (flow 7fa33cb)
    * - `base-route-engine <base-route-engine.rst>`_
@@ -1058,7 +1058,7 @@ count.
      -
      - -1.6
      -
-     - 
+     -
      - FAIL, 14 passed; clocks met; netlist refused by Yosys
      - 0735661 (flow 7fa33cb)
    * - `base-route-engine <base-route-engine.rst>`_
@@ -1151,6 +1151,56 @@ count.
      -
      - 48,884 cells, 8,234 um2
      - 4dfbc9f (final revision, with the SGI beat)
+   * - `base-route-converged <base-route-converged.rst>`_
+     - ``vrd_engine``
+     - final, routed to convergence
+     - +3.2
+     -
+     - +4.8
+     -
+     - 0
+     - 40,586 cells; signoff FAIL, 24 passed, open: electrical
+     - 0735661 (flow 4304ab6)
+   * - `base-route-converged <base-route-converged.rst>`_
+     - ``vrd_quad``
+     - final, routed to convergence
+     - -69.4
+     - -9.48
+     - +2.8
+     -
+     - 0
+     - 65,688 cells; signoff FAIL, 23 passed, open: slack, clocks, electrical
+     - 0735661 (flow 4304ab6)
+   * - `base-route-converged <base-route-converged.rst>`_
+     - ``vrd_cluster``
+     - global route on the routed partitions
+     - -38.5
+     -
+     - -37.1
+     - 0
+     -
+     -
+     - 0735661 (flow 4304ab6)
+   * - `base-route-converged <base-route-converged.rst>`_
+     - ``vrd_engine``
+     - final revision, detailed placement
+     -
+     -
+     -
+     -
+     -
+     - 48,859 cells, 62%
+     - 0735661 (flow 036793f)
+   * - `engine-signoff <engine-signoff.rst>`_
+     - ``vrd_engine``
+     - signoff
+     - +1.8
+     -
+     - +6.1
+     -
+     - 0
+     - 40,682 cells, 5,703 um2; SIGNOFF PASS, 28 passed
+     - 0735661 (flow 35f5cef)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -44,18 +44,18 @@ vrd_engine,bench_resident_rate_pct,100
 vrd_engine,bench_switch_cycles,79
 vrd_engine,bench_workload_end_ns,13890
 vrd_engine,bench_workload_start_ns,6668
-vrd_engine,cell_area_um2,5691.16
+vrd_engine,cell_area_um2,5703.01
 vrd_engine,core_area_um2,14472.7
 vrd_engine,die_area_um2,14644.4
 vrd_engine,excepted_endpoints,0
 vrd_engine,exceptions,2
-vrd_engine,hold_slack_ns,0.004774
+vrd_engine,hold_slack_ns,0.006063
 vrd_engine,period_ns,1.111
-vrd_engine,power_mw,7.58925
-vrd_engine,setup_slack_ns,0.001363
+vrd_engine,power_mw,7.58932
+vrd_engine,setup_slack_ns,0.00182
 vrd_engine,synth_cells,38007
 vrd_engine,timed_endpoints,26450
-vrd_engine,wire_length_um,409324
+vrd_engine,wire_length_um,409266
 vrd_quad,bench_ack_after_set,375
 vrd_quad,bench_ack_before_set,10
 vrd_quad,bench_ack_order_open,10

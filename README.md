@@ -22,7 +22,9 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 
 ## Status
 
-Nothing is signed off yet. The RTL holds both revisions in one source
+The engine (`vrd_engine`) is signed off: `SIGNOFF PASS vrd_engine: 28
+passed` (run record `engine-signoff`, flow of 35f5cef). The quad and the
+top are not. The RTL holds both revisions in one source
 (`REVISION=base`, the default, or `final` with the virtual SGIs); the base
 revision is proven equal to the frozen base RTL by a Yosys equivalence run
 (run record `sgi-final-synth`). The base revision's clock distribution was
@@ -42,9 +44,9 @@ Closed:
 - Routing, DRC and LVS of both partitions: the engine's and the quad's
   sign-off runs pass routing, drc and lvs (run record
   `base-route-converged`).
-- The engine's sign-off passes 24 checks, all but electrical: setup
-  +1.4 ps and hold +4.8 ps at every corner and mode, clocks, gatesim, equiv,
-  power, IR (flow of 4304ab6).
+- The engine: SIGNOFF PASS, every check at every corner and mode (setup
+  +1.8 ps, hold +6.1 ps, no slew or capacitance violation, clean routing,
+  DRC and LVS), run record `engine-signoff`.
 - The bench at every level: 12 of 12 runs under signoff's seed, with the
   acknowledge-to-offer worst case (at most 9 cycles) and the switch with a
   merge write in flight (89 cycles against 150). signoff's bench, mutants and
@@ -60,11 +62,6 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- The engine's electrical: 387 ps on the SE pins of one split leaf gate
-  against 320 ps. The global route now repairs slew once more on its final
-  routes, which takes that net to 206 ps routed (flow of c1ac955) but cost
-  hold (-2.9 ps), so hold is repaired after it too (35f5cef); that engine
-  has not yet been signed off.
 - The quad's setup (-69.4 ps through the select stage, review finding
   R15), 8 clock pins at 78.1 ps against 60 ps, and 13 data pins
   at up to 347 ps against 320 ps.
@@ -88,8 +85,9 @@ Open (each with its figure below or in `signoff/pending`):
 - The ECO stage mends the engine's slew on extracted parasitics, but its
   router leaves 67 violations and meets DRT-1231 once, so it stays out of
   the chain to GDS.
-- CI passed in 1,169 s (19.5 min) on a clean clone of c70fe4b with an
-  empty HOME (1,078 s on be0d861).
+- CI passed on a clean clone of 1d7e67b with an empty HOME in 2,061 s,
+  niced beside two routes (1,169 s on c70fe4b on a quiet machine), so the
+  20-minute aim is met only when the machine is otherwise idle.
 
 ## Targets and measured results
 
@@ -116,9 +114,9 @@ sign-off's, from the same record.
 | SLVT share | at most 25% of cells | engine 14.2%, quad 18.6% routed | base-route-converged, 4304ab6 |
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | engine +1.4 / +4.8 ps, quad -69.4 / met (sign-off, every corner and mode); top -92.5 / -80.0 ps on the first pass | base-route-converged, 4304ab6; top-frozen-route |
-| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top 54 router violations on the first pass | base-route-converged, 4304ab6; top-frozen-route |
-| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine: 16 SE pins at 386.9 ps (206 ps with c1ac955's repair); quad: 13 data pins at 347.1 ps, 8 clock pins at 78.1 ps | base-route-converged |
+| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off), quad -69.4 / met (sign-off, every corner and mode); top -92.5 / -80.0 ps on the first pass | engine-signoff, 35f5cef; base-route-converged, 4304ab6; top-frozen-route |
+| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top 54 router violations on the first pass | engine-signoff, 35f5cef; base-route-converged, 4304ab6; top-frozen-route |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine met (signed off); quad: 13 data pins at 347.1 ps, 8 clock pins at 78.1 ps | engine-signoff, 35f5cef; base-route-converged, 4304ab6 |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
