@@ -78,10 +78,12 @@ Open (each with its figure below or in `signoff/pending`):
 - Idle over full-load power: 12.2% at the tree stage on placement
   parasitics, 15.3% on the first pass's final netlists; closed only on
   extracted final netlists.
-- The final revision: its engine places at 62% utilization in the base
-  outline (48,859 cells) and is being taken through its tree stage; the
-  quad and the top, the DEF comparison on placed databases, sign-off,
-  hand-off views and release 1.0 are open.
+- The final revision: both partitions place in the base outlines with
+  the base's die and every pin equal (`make compare-revisions`, run record
+  `final-placed`), the engine at 62% and the quad at 54%. The final quad
+  misses setup by 226 ps at placement in its SGI best-of-16 path, which
+  needs an RTL change; the final engine is being routed. The final top,
+  sign-off, hand-off views and release 1.0 are open.
 - The ECO stage mends the engine's slew on extracted parasitics, but its
   router leaves 67 violations and meets DRT-1231 once, so it stays out of
   the chain to GDS.
@@ -122,7 +124,7 @@ sign-off's, from the same record.
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
 | Acknowledge to next offer | at most 9 cycles | 9 at most, with the directed worst case of `core_rate` (108 trials) | bench, 2dbfc00 |
 | Switch time less read latency | at most 150 cycles | 89 with a merge write in flight, 110 at most over the 12 runs | bench, 6687397 |
-| Final revision size | quad about 55% | engine 48,859 cells placed at 62% in the base outline; quad 61,354 cells synthesised (about 51% estimated) | base-route-converged; sgi-final-synth |
+| Final revision size | quad about 55% | quad 73,228 cells placed at 54%, engine 48,859 at 62%, both in the base outlines with equal pins | final-placed, d4d7770 |
 
 ## Using the repository
 
