@@ -15,8 +15,8 @@ the redistributor cluster" and the reasons for the budgets in "Redistributor
 cluster specification" and "Timing constraints". Every figure here names the
 document or run record it comes from. Figures measured at the tree stage use
 placement parasitics and are estimates, and so are the port budgets, which
-rest on the SRAMs' typical-only timing view. Nothing is signed off yet (see
-"What is not signed off").
+rest on the SRAMs' typical-only timing view. Of the three levels only the
+engine is signed off (see "What is not signed off").
 
 Outline and layers
 ------------------
@@ -283,11 +283,10 @@ Measured latency
 ~~~~~~~~~~~~~~~~
 
 The latest figures are from the tree stage of every level on the merged
-source of 0735661 (base revision), built with the flow of 7fa33cb, with
-propagated clocks and placement parasitics. They are estimates until the
-whole cluster is routed and extracted on the same clock distribution. The
-first pass to GDS ran on the frozen RTL of c4016db with the old clock
-distribution, and its extracted figures show what routing did to that tree.
+source of 0735661 (base revision), with propagated clocks and placement
+parasitics, clock wires estimated on M5 as the tree stage does. They are
+estimates until the whole cluster is routed and extracted on the same clock
+distribution. The partitions alone are routed and extracted.
 
 .. list-table::
    :header-rows: 1
@@ -298,57 +297,43 @@ distribution, and its extracted figures show what routing did to that tree.
      - Conditions
      - Run record, commit
    * - insertion to the latest register, slow corner
-     - 583.1 ps (the engine's table SRAM)
+     - 581.5 ps (the top's ``u_reset.engine_stage_n``)
      - tree stage, placement parasitics
-     - ``runs/clock-groups.rst``, 0735661, flow 7fa33cb
-   * - earliest register, slow corner
-     - 311.5 ps (``u_quad0/g_link[2].u_link.spare_age_q[0]``, not yet
-       explained)
+     - ``runs/base-route-converged.rst``, 76dcaa7
+   * - flat skew
+     - 102.7 ps at the slow corner, 120.4 ps at the fast one, against
+       100 ps
      - tree stage, placement parasitics
-     - ``runs/clock-groups.rst``, 0735661, flow 7fa33cb
-   * - flat skew, slow corner
-     - 271.6 ps against 100 ps
+     - ``runs/base-route-converged.rst``, 76dcaa7
+   * - insertion, fast corner
+     - 406.3 ps
      - tree stage, placement parasitics
-     - ``runs/clock-groups.rst``, 0735661, flow 7fa33cb
-   * - insertion and skew, fast corner
-     - 365.6 ps and 163.3 ps
-     - tree stage, placement parasitics
-     - ``runs/clock-groups.rst``, 0735661, flow 7fa33cb
+     - ``runs/base-route-converged.rst``, 76dcaa7
    * - top's own registers from the ``mesh_clk`` pin, slow corner
-     - 296.6 to 581.5 ps, mean 560.9 ps
+     - 530.1 to 581.5 ps; the partitions' clock pins at 297 ps (quads) and
+       303.5 ps (engine)
      - tree stage, placement parasitics
-     - ``runs/clock-groups.rst``, 0735661, flow 7fa33cb
+     - ``runs/base-route-converged.rst``, flow 4304ab6
    * - quad registers from the quad's pin, slow corner
-     - 201.0 to 278.6 ps, skew 77.6 ps against 40 ps
-     - tree stage, placement parasitics
-     - ``runs/clock-groups.rst``, 0735661, flow 7fa33cb
+     - 201.0 to 278.6 ps at the tree stage; 186.8 to 272.2 ps routed
+     - the quad alone; routed figure extracted
+     - ``runs/base-route-converged.rst``, flow 4304ab6
    * - engine registers from the engine's pin, slow corner
-     - 204.5 to 277.3 ps, skew 72.8 ps against 40 ps
-     - tree stage, placement parasitics
-     - ``runs/clock-groups.rst``, 0735661, flow 7fa33cb
-   * - trunk from the ``mesh_clk`` pin to the four quad pins
-     - about 390 ps, the four within 0.3 ps, of it 44 ps in the SDC's
-       driving cell at the pin and the first buffer
-     - tree stage on the partitions' views of f9063f0, before the top's
-       groups moved to the trunk taps (da1fe3e), and not reported since
-     - ``runs/clock-groups.rst``
-   * - engine registers from the engine's pin, routed
-     - 191.3 to 261.9 ps, skew 70.6 ps
-     - engine alone, extracted
-     - ``runs/base-route-engine.rst``, 0735661, flow 7fa33cb
+     - 193.6 to 262.2 ps, skew 68.6 ps
+     - the engine alone, extracted, signed off
+     - ``runs/engine-signoff.rst``, flow 35f5cef
    * - first pass, flat insertion and skew
      - 1,115.9 ps and 314.2 ps (slow), 732.9 ps and 239.1 ps (fast)
      - sign-off's final netlists of all three levels, extracted, old
        distribution
-     - ``signoff/pending`` (check-flat-timing), ``runs/clock-groups.rst``,
-       frozen RTL c4016db
+     - ``signoff/pending`` (check-flat-timing), frozen RTL c4016db
    * - ``ring_clk`` registers, first pass
      - 213.4 to 244.5 ps, slow corner
      - top's final stage, extracted, old distribution
      - ``runs/top-frozen-route.rst``, c4016db, flow 9a5e308
 
 For planning the chip's clock, the cluster presents one ``mesh_clk`` sink
-whose registers sit 311.5 to 583.1 ps behind the pin at the slow corner on
+whose registers sit about 479 to 582 ps behind the pin at the slow corner on
 today's estimate, against the plan's limit of 600 ps. The flat mean arrival,
 which the pin budgets count from, is not recorded in any run, and no timing
 model of the whole cluster exists yet. The ``ring_clk`` latency of the new
@@ -412,10 +397,9 @@ crossing stays on the ungated trunk.
      - ``runs/clock-depth.rst``
    * - idle over full-load power of the standard cells, typical corner
      - at most 15%
-     - 11.9% at the tree stage on placement parasitics (idle 4.06 mW, of it
-       2.77 mW in the clock, over 34.2 mW), and 15.3% on the first pass's
-       extracted final netlists
-     - ``runs/clock-groups.rst`` (0735661), ``signoff/pending``
+     - 12.2% at the tree stage on placement parasitics (idle 4.22 mW over
+       34.6 mW), and 15.3% on the first pass's extracted final netlists
+     - ``runs/base-route-converged.rst`` (76dcaa7), ``signoff/pending``
        (first pass, c4016db)
 
 The idle figure is measured on the bench's ``+test=idle`` run, with
@@ -824,9 +808,10 @@ constraints in ``constraints/vrd_cluster.sdc``.
 What is not signed off
 ----------------------
 
-Nothing is signed off. Only ``SIGNOFF PASS`` from ``signoff run`` counts, and
-no level has reached it. The open items below are those of ``README.md``
-(Status) and ``signoff/pending``, by level.
+Only ``SIGNOFF PASS`` from ``signoff run`` counts. The engine has it
+(``runs/engine-signoff.rst``, flow of 35f5cef); the quad and the top do
+not. The open items below are those of ``README.md`` (Status) and
+``signoff/pending``, by level.
 
 .. list-table::
    :header-rows: 1
@@ -835,42 +820,31 @@ no level has reached it. The open items below are those of ``README.md``
    * - Level
      - Open
    * - whole cluster
-     - Flat skew 271.6 ps against 100 ps, setup -82.6 ps and hold -47.2 ps
-       at the slow corner, hold -45.3 ps at the fast corner, at the tree
-       stage (``runs/clock-groups.rst``). On the first pass's extracted
-       netlists 1,115.9 ps of insertion, setup -249.3 ps, and hold -116.4 ps
-       at the fast corner. Idle over full-load power is closed only on
-       extracted final netlists, and read 15.3% against 15% on the first
-       pass.
+     - Flat skew 102.7 ps (slow) and 120.4 ps (fast) against 100 ps, setup
+       -27.3 ps and hold -38.2 ps at the slow corner, hold -24.0 ps at the
+       fast corner, at the tree stage (``runs/base-route-converged.rst``).
+       On the first pass's extracted netlists 1,115.9 ps of insertion.
+       Idle over full-load power is closed only on extracted final
+       netlists, and read 15.3% against 15% on the first pass.
    * - top
-     - Not routed on the new clock distribution. Its first pass left routing
-       (54 violations, most at the south edge's CPU-link pins), lvs (6
-       shorts), drc (2 markers), slack (setup -92.5 ps, hold -80.0 ps),
-       clocks (port skew 118.0 ps against 55.6 ps, ``ring_clk`` pin slew
-       118.5 ps against 60 ps), electrical (scan-enable slew 564.5 ps) and
-       levels (the partitions fail) open (``runs/top-frozen-route.rst``).
-       Gate-level simulation has not run since the bench's worst-case phase
-       went in.
+     - Placed and globally routed on the routed partitions, not routed:
+       setup -38.5 ps, hold -37.1 ps at the fast corner on the quads'
+       ``cpu_req_data`` feedthroughs (``runs/base-route-converged.rst``).
+       Its first pass left routing, lvs, drc, slack, clocks and electrical
+       open (``runs/top-frozen-route.rst``).
    * - quad
-     - Skew 77.6 ps against the 40 ps budget and setup -26.8 ps at the tree
-       stage. Not routed on the new clock distribution. Its first pass left
-       routing (243 violations), lvs (37 shorts), slack (setup -76.9 ps,
-       hold -2.8 ps), electrical (data slew 353.6 ps against 320 ps) and
-       clocks (pin slew 95.0 ps against 60 ps, port skew 57.7 ps against
-       55.6 ps) open (``runs/quad-frozen-route.rst``). Gate-level simulation
-       has not run since the bench's worst-case phase went in.
+     - Routed clean; sign-off passes 23 checks with slack (setup -69.4 ps in
+       the select stage), clocks (8 pins at 78.1 ps against 60 ps) and
+       electrical (13 data pins at 347.1 ps against 320 ps) open
+       (``runs/base-route-converged.rst``).
    * - engine
-     - Routed on the new clock distribution with routing (200 violations),
-       lvs (23 shorts), drc (2 markers) and electrical (scan-enable slew
-       548 ps against 320 ps) open, and skew 72.8 ps against the 40 ps
-       budget at the tree stage (``runs/base-route-engine.rst``,
-       ``runs/clock-groups.rst``). The ECO stage's router stops with
-       DRT-1231 (``runs/engine-eco.rst``). The flow's scan-enable repair at
-       global route and the router's longer pass limit (4304ab6) have no run
-       record yet.
+     - Signed off. Its tree's own skew (68.6 ps) is over the clock plan's
+       40 ps budget, which sign-off does not judge.
    * - final revision
-     - No placement, no DEF comparison and no sign-off. The engine is
-       estimated at about 60% utilization against 52%.
+     - Placed in the base outlines with the base's die and pins (run record
+       ``final-placed``). The final quad misses setup by 226 ps at
+       placement in its SGI path; the final engine is routed with setup
+       (-86.0 ps), clocks and mutants open.
    * - release
      - The cluster's hand-off views and release 1.0.
 
