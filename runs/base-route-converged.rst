@@ -234,4 +234,24 @@ Not run or not checked
 ----------------------
 
 The quad's ECO was stopped in its first round when the global route
-stage changed (below). Flat timing was not run on the routed partitions.
+stage changed. Flat timing was not run on the routed partitions.
+
+The quad with the global route's last repair
+--------------------------------------------
+
+The quad was taken again from its global route with the flow of 35f5cef
+(a run on c1ac955 was killed by the kernel for memory in its router's
+second pass, beside CI and the final engine's router). The router finished
+clean in six passes (27,975, 5,752, 4,486, 205, 10, 0; 2,948 s); final stage
+setup -72.4 ps, hold +5.9 ps, tree 186.7 to 271.1 ps, 65,780 cells.
+``signoff run signoff/vrd_quad.toml --record``::
+
+   SIGNOFF OPEN vrd_quad (not signed off): 25 passed; open: slack, clocks, electrical
+
+Every failure is a listed row. Against the run on 4304ab6: data slew 3 pins
+at 332.4 ps (13 at 347.1 ps), setup -72.4 ps on 619 endpoints and TNS
+-6.35 ns (-69.4 ps, 774, -9.48 ns), output setup -55.9 ps (-62.6 ps), and
+8 clock pins at 80.0 ps (78.1 ps). The clock pins hang on the ungated
+registers' group, whose tree the global route's repair does not touch.
+
+.. image:: base-signoff-quad.png

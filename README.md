@@ -62,9 +62,10 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- The quad's setup (-69.4 ps through the select stage, review finding
-  R15), 8 clock pins at 78.1 ps against 60 ps, and 13 data pins
-  at up to 347 ps against 320 ps.
+- The quad: `SIGNOFF OPEN vrd_quad`, 25 passed, every failure a listed
+  row (flow of 35f5cef): setup -72.4 ps through the select stage (review
+  finding R15), 8 clock pins at 80.0 ps against 60 ps, and 3 data pins at
+  up to 332.4 ps against 320 ps.
 - Flat skew at the tree stage 102.7 ps at the slow corner and 120.4 ps at
   the fast one (against 100), flat setup -27.3 ps and hold -38.2 ps; each
   partition's own skew (69 to 85 ps) against the 40 ps budget. The top's
@@ -118,9 +119,9 @@ sign-off's, from the same record.
 | SLVT share | at most 25% of cells | engine 14.2%, quad 18.6% routed | base-route-converged, 4304ab6 |
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off), quad -69.4 / met (sign-off, every corner and mode); top -92.5 / -80.0 ps on the first pass | engine-signoff, 35f5cef; base-route-converged, 4304ab6; top-frozen-route |
+| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off), quad -72.4 / +5.9 ps (sign-off, every corner and mode); top -92.5 / -80.0 ps on the first pass | engine-signoff, 35f5cef; base-route-converged, 35f5cef; top-frozen-route |
 | Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top 54 router violations on the first pass | engine-signoff, 35f5cef; base-route-converged, 4304ab6; top-frozen-route |
-| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine met (signed off); quad: 13 data pins at 347.1 ps, 8 clock pins at 78.1 ps | engine-signoff, 35f5cef; base-route-converged, 4304ab6 |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine met (signed off); quad: 3 data pins at 332.4 ps, 8 clock pins at 80.0 ps | engine-signoff, 35f5cef; base-route-converged, 35f5cef |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
