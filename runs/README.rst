@@ -1201,6 +1201,16 @@ count.
      - 0
      - 40,682 cells, 5,703 um2; SIGNOFF PASS, 28 passed
      - 0735661 (flow 35f5cef)
+   * - `base-route-converged <base-route-converged.rst>`_
+     - ``vrd_quad``
+     - signoff, global route's last repair
+     - -72.4
+     - -6.35
+     - +5.9
+     -
+     - 0
+     - 65,780 cells, 8,672 um2; SIGNOFF OPEN, 25 passed
+     - 0735661 (flow 35f5cef)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
