@@ -967,6 +967,13 @@ sign-off report, a review finding or a failing test, and is listed here.
        now leaves a copy of its beat in the staging SRAM, and the load takes
        the beat from there (now the rules under "Reads against writes")
      - ``switch_latency +latency=100``, 151 cycles against 150
+   * - quad scan
+     - the select stage's one-hot core select steered the 1,024 row bits of
+       the four cores from one register, behind three buffer levels, and the
+       stage missed setup by 72.4 ps; each 32-bit slice of the row now has
+       its own copy of the select register, which changes no cycle
+     - sign-off timing of the routed quad (run record
+       ``base-route-converged``), review finding R15
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port

@@ -558,9 +558,16 @@ proc group_mean {buffer} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# The delays are RVT BUFx2, a third of a BUFx12's switched capacitance for
-# a similar delay, since the ungated ones switch in idle
+# The delays are BUFx2, a third of a BUFx12's switched capacitance for a
+# similar delay, since the ungated ones switch in idle. They are RVT unless
+# the level names another (CLOCK_DELAY_BUFFER). RVT chains matched at the
+# slow corner run early at the fast one against the SLVT tree: on the top's
+# tree of 4304ab6 its own registers stood 27.5 ps short of hold at the fast
+# corner behind them, and 6.6 ps over it with SLVT BUFx2.
 set delay_buffer BUFx2_ASAP7_75t_R
+if {[info exists ::env(CLOCK_DELAY_BUFFER)]} {
+  set delay_buffer $::env(CLOCK_DELAY_BUFFER)
+}
 
 proc match_groups {} {
   global group_roots

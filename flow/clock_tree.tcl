@@ -85,7 +85,21 @@ foreach lib [[ord::get_db] getLibs] {
 # about 2% of the cells, inside the SLVT share.
 set_wire_rc -clock -layer M5
 set buffer BUFx16f_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable \
+
+# Leaf clusters
+# Without a size or diameter the tree builder clusters sinks by the buffer's
+# load limit. In the quad routed on 35f5cef one BUFx16f so drove 19 leaf
+# gates over about 200 um, with 64 ps of wire and 194 ps of slew at the far
+# gate. A level may bound its clusters (CTS_CLUSTER_SIZE, in sinks, and
+# CTS_CLUSTER_DIAMETER, in um).
+set clusters {}
+if {[info exists ::env(CTS_CLUSTER_SIZE)]} {
+  lappend clusters -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)]} {
+  lappend clusters -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable {*}$clusters \
   {*}[expr {[dict size $trunk_hangers] ? "" : "-repair_clock_nets"}] \
   {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : ""}]
 hold_tree_roots PLACED
@@ -315,7 +329,7 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
+repair_setup -repair_tns 10 -max_iterations 300 -verbose
 free_hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 mend_hold 10

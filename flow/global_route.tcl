@@ -64,7 +64,7 @@ global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_
 # As at the tree, setup repair takes the worst tenth of the failing endpoints,
 # with -max_iterations 300
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
+repair_setup -repair_tns 10 -max_iterations 300 -verbose
 free_hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 mend_hold 10

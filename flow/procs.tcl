@@ -183,6 +183,22 @@ proc free_hold_cells {} {
   }
 }
 
+# Setup repair
+# Repair keeps to LVT and RVT so that synthesis sets the SLVT share. A level
+# with REPAIR_SETUP_SLVT = 1 lets setup repair take SLVT cells as well, and
+# the share is still held to the specification's 25% by the floorplan check.
+proc repair_setup {args} {
+  set slvt [expr {[info exists ::env(REPAIR_SETUP_SLVT)] && $::env(REPAIR_SETUP_SLVT)}]
+  if {$slvt} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  repair_timing -setup {*}$args
+  if {$slvt} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+}
+
 # Hold leftovers
 # repair_timing -hold leaves some endpoints (RSZ-0064), mostly input flops
 # that the tree clocks after the mean arrival that the port budgets count

@@ -4,7 +4,13 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Generic synthesis, flat inside the level
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
+# opt_merge folds equal flops into one. Register copies that split a wide
+# fanout carry keep on their output wire in the RTL, so their flops get it
+# too once the processes are converted.
+synth -flatten -run :coarse {*}$::env(SYNTH_ARGS)
+yosys proc
+setattr -set keep 1 a:keep w:* %i {%ci1:+$dff[Q]} a:keep w:* %i %d
+synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print

@@ -29,3 +29,9 @@ export PIN_LAYERS_HORIZONTAL = M4 M6
 
 # The partitions' own GDS, merged into the top's
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/vrd_quad/6_final.gds $(PROJECT_DIR)/build/vrd_engine/6_final.gds
+
+# SLVT delay buffers ahead of the tree's early groups
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+
+# Setup repair after the tree may use SLVT cells
+export REPAIR_SETUP_SLVT = 1

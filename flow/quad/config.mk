@@ -15,3 +15,15 @@ export ADDITIONAL_LEFS = $(call FAKERAM_LEF,fakeram7_64x256) $(call FAKERAM_LEF,
 export ADDITIONAL_LIBS = $(call FAKERAM_LIB,fakeram7_64x256) $(call FAKERAM_LIB,fakeram7_64x28)
 
 export PIN_LAYERS_HORIZONTAL = M4 M6
+
+# Clock tree leaf clusters of at most 16 sinks within 40 um
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 40
+
+# Setup repair after the tree may use SLVT cells. The routed quad of
+# 35f5cef missed setup by 72.4 ps on 619 endpoints at 13% SLVT, with weak
+# LVT and RVT cells on its deepest paths.
+export REPAIR_SETUP_SLVT = 1
+
+# SLVT delay buffers ahead of the tree's early groups
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL

@@ -193,7 +193,7 @@ module vrd_quad_scan
   // Select stage registers; a scan that found nothing goes on too, so that
   // the core's pick sees every scan
   logic select_valid_q;
-  logic [3:0] select_core_q;
+  (* keep *) logic [3:0] select_core_q;
   logic select_found_q;
   logic [5:0] select_line_q;
   logic [4:0] select_summary_q;
@@ -227,15 +227,32 @@ module vrd_quad_scan
   logic [31:0] row_equal;
   logic [31:0] row_groups;
 
-  always_comb begin
-    row = 256'd0;
-    groups = 2'b00;
-    for (int core = 0; core < 4; core++) begin
-      if (select_core_q[core]) begin
-        row = row | sram_rdata[core*256 +: 256];
-        groups = groups | group_enables[core*2 +: 2];
-      end
+  // Row select, a copy of the core select for each 32-bit slice
+  // One register steering all 1,024 row bits sat behind three buffer levels
+  // on the quad's worst setup path. The keep attribute stops synthesis from
+  // merging the copies back into one.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    (* keep *) logic [3:0] core_q;
+    logic [31:0] part;
+
+    always_ff @(posedge select_clk)
+      core_q <= tree_core_q;
+
+    always_comb begin
+      part = 32'd0;
+      for (int core = 0; core < 4; core++)
+        if (core_q[core])
+          part = part | sram_rdata[core*256 + slice*32 +: 32];
     end
+
+    assign row[slice*32 +: 32] = part;
+  end
+
+  always_comb begin
+    groups = 2'b00;
+    for (int core = 0; core < 4; core++)
+      if (select_core_q[core])
+        groups = groups | group_enables[core*2 +: 2];
   end
 
   vrd_quad_row_select u_select (
