@@ -3139,6 +3139,15 @@ package vrd_tb_test_pkg;
         fail($sformatf("error phase: R and B errors met in %0d cycles in a row, expected at least 10", error_pair_longest));
       $display("FIGURE axi_errors %0d", model.axi_errors);
       ring_expect(REG_AXI_ERRORS, model.axi_errors, '1, "AXI_ERRORS after R and B errors together");
+
+      // One merge whose read and write both fail, with nothing else in
+      // flight, so that the write's error response is the engine's last work
+      memory_errors = 1;
+      event_now(EVT_SET, 5, INTID_BASE + 77, 0);
+      wait_memory_quiet();
+      memory_errors = 0;
+      step(100);
+      ring_expect(REG_AXI_ERRORS, model.axi_errors, '1, "AXI_ERRORS after a lone merge with R and B errors");
     endtask
 
     // Acknowledge to next offer at its worst, on quad 2. The target core's
