@@ -2532,6 +2532,55 @@ package vrd_tb_test_pkg;
       $display("FIGURE ack_order_open %0d", model.ack_orders[ACK_ORDER_OPEN]);
     endtask
 
+    // Merges of two pending beats of a vPE away, whose read beats memory
+    // returns in consecutive cycles, then a switch to that vPE while memory
+    // holds both write responses. The load takes both beats from the staging
+    // SRAM and applies each write's own operations again. INTID 8244 is
+    // enabled at priority 0 and sits in the first beat where 8500 sits in the
+    // second, so it would be offered at once if the first beat took the
+    // second one's operations.
+    task merged_beats_in_flight(int c, int vpe);
+      int start;
+      int reads_before;
+      program_vpe(vpe, standard_entry(vpe, 0));
+      fill_quiet_vpe(vpe);
+      model.set_config_image(vpe, 3, config_of(20, 0, 1));
+      model.set_config_image(vpe, 308, config_of(10, 0, 1));
+      model.set_config_image(vpe, 52, config_of(0, 0, 1));
+      wait_memory_quiet();
+
+      // Both reads wait in memory until due, then return together
+      reads_before = pending_beats_read[vpe];
+      reads_held_since = now;
+      send_event(EVT_SET, vpe, INTID_BASE + 3, 0);
+      send_event(EVT_SET, vpe, INTID_BASE + 308, 0);
+      wait_events_sent();
+      start = now;
+      while (pending_beats_read[vpe] < reads_before + 2) begin
+        step();
+        if (now - start > 200)
+          fail($sformatf("vPE %0d: %0d merge reads after two set-pendings in different beats, expected 2",
+                         vpe, pending_beats_read[vpe] - reads_before));
+      end
+      step(latency + 10);
+      responses_held = 1;
+      reads_held_since = NEVER;
+      while (pending_writes_open[vpe] < 2) begin
+        step();
+        if (now - start > 400 + 2 * latency)
+          fail($sformatf("vPE %0d: %0d merge writes in flight, expected 2", vpe, pending_writes_open[vpe]));
+      end
+
+      // The switch can only end once the writes are answered
+      switch_timing = 0;
+      switch_core(c, vpe, 1);
+      step(200 + latency);
+      responses_held = 0;
+      wait_switch(c);
+      switch_timing = 1;
+      expect_model_best(c, 60, $sformatf("vPE %0d loaded with two merger writes in flight", vpe));
+    endtask
+
     task test_switch_context();
       int p3;
       int p1;
@@ -2767,6 +2816,16 @@ package vrd_tb_test_pkg;
                            pending_beats_read[outgoing[r]] - reads_before, outgoing[r]));
         end
       end
+      step(60);
+
+      // Merger writes in flight as the load reaches their beats, twice with
+      // one merge between, so that each of the merger's write buffers takes
+      // the first read beat of a pair
+      program_vpe(14, standard_entry(14, 0));
+      fill_quiet_vpe(14);
+      merged_beats_in_flight(2, 12);
+      event_now(EVT_SET, 14, INTID_BASE + 5, 0);
+      merged_beats_in_flight(2, 13);
       step(60);
 
       // Switches among the cores with traffic; tags must stay clean
