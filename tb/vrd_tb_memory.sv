@@ -189,6 +189,8 @@ module vrd_tb_memory
     reads.push_back(burst);
     if (vpe >= 0 && in_pending_area(address))
       pending_beats_read[vpe]++;
+    if (vpe >= 0 && (address & 'hFFF) == AREA_SGI)
+      sgi_beats_read[vpe]++;
     if (vpe == trace_vpe)
       $display("%0d read %012h beats %0d id %0d", now, address, beats, burst.id);
   endfunction

@@ -21,6 +21,7 @@ package vrd_tb_pkg;
   int reads_held_since = NEVER;
   int pending_beats_written [VPES] = '{default: 0};
   int pending_beats_read [VPES] = '{default: 0};
+  int sgi_beats_read [VPES] = '{default: 0};
   int pending_writes_open [VPES] = '{default: 0};
   int sgi_writes_open [VPES] = '{default: 0};
   int mesh_ready_time = NEVER;

@@ -1639,6 +1639,112 @@ package vrd_tb_test_pkg;
       step(200);
     endtask
 
+    // SGI merges into the beats of vPEs that were never resident, so their
+    // doorbell-sent bits are clear. Each merge is a read-modify-write of its
+    // own, and every case runs on two vPEs so that both of the merger's write
+    // buffers take it, whatever the count of merges before.
+    task sgi_merges();
+      int vpe;
+      wait_memory_quiet();
+
+      // A set of the enabled SGI 0 rings
+      for (int v = 24; v < 26; v++) begin
+        program_vpe(v, standard_entry(v, 1));
+        fill_quiet_vpe(v);
+        model.set_sgi_image(v, 0, config_of(6, 0, 1), 0);
+        sgi_now(SGI_SET, v, 0);
+        expect_doorbell(v, 1, 200 + 4 * latency, $sformatf("set of the enabled SGI 0 of vPE %0d away", v));
+        wait_memory_quiet();
+      end
+
+      // A set of SGI 0 that is pending and enabled already rings nothing,
+      // and neither does SGI 3, enabled and clear before and after
+      for (int v = 26; v < 28; v++) begin
+        program_vpe(v, standard_entry(v, 1));
+        fill_quiet_vpe(v);
+        model.set_sgi_image(v, 0, config_of(6, 0, 1), 1);
+        model.set_sgi_image(v, 3, config_of(2, 1, 1), 0);
+        sgi_now(SGI_SET, v, 0);
+        wait_memory_quiet();
+        if (doorbells_of[v] != 0)
+          fail($sformatf("doorbell for vPE %0d after a set of its SGI 0, which was pending and enabled already", v));
+        model.check_sgi_image(v, "set of an SGI that was pending and enabled");
+      end
+
+      // Two configures of SGI 7 share the last operation slot of a merge,
+      // which waits for its read behind the merge of a pending beat of the
+      // same vPE, and keep the SGI's pending bit as it was. Clears of SGIs 1,
+      // 2 and 4, which are not pending, fill the slots ahead.
+      vpe = 30;
+      program_vpe(vpe, standard_entry(vpe, 0));
+      fill_quiet_vpe(vpe);
+      model.set_sgi_image(vpe, 7, config_of(5, 0, 1), 1);
+      reads_held_since = now;
+      send_event(EVT_SET, vpe, INTID_BASE + 40, 0);
+      send_sgi(SGI_CLEAR, vpe, 1);
+      send_sgi(SGI_CLEAR, vpe, 2);
+      send_sgi(SGI_CLEAR, vpe, 4);
+      send_sgi(SGI_CONFIGURE, vpe, 7, config_of(9, 0, 1));
+      send_sgi(SGI_CONFIGURE, vpe, 7, config_of(11, 1, 1));
+      wait_events_sent();
+      step(40);
+      reads_held_since = NEVER;
+      wait_memory_quiet();
+      model.check_sgi_image(vpe, "two configures of SGI 7 merged in one slot");
+      expect_memory_pending(vpe, INTID_BASE + 40, 1, "set-pending merged beside the SGI configures");
+    endtask
+
+    // The incoming vPE's SGI beat has a merger write in flight when the load
+    // reaches it. Memory holds every write response, so the write stays in
+    // flight, and every read, so the clean's save messages are in before the
+    // load can pass the SGIs on. The load must wait until the clean has
+    // passed the SGI store, take the merger's copy and never read the beat.
+    task sgi_load_behind_merge(int c, int vpe, int kept, int merged);
+      int start;
+      int reads_before;
+      program_vpe(vpe, standard_entry(vpe, 1));
+      fill_quiet_vpe(vpe);
+      model.set_sgi_image(vpe, kept, config_of(4, 0, 1), 1);
+      model.set_sgi_image(vpe, merged, config_of(2, 1, 1), 0);
+      wait_memory_quiet();
+      responses_held = 1;
+      sgi_now(SGI_SET, vpe, merged);
+      start = now;
+      while (sgi_writes_open[vpe] == 0) begin
+        step();
+        if (now - start > 200 + 4 * latency)
+          fail($sformatf("no merger write of the SGI beat of vPE %0d after a set of its SGI %0d", vpe, merged));
+      end
+
+      reads_before = sgi_beats_read[vpe];
+      reads_held_since = now;
+      switch_core(c, vpe, 1);
+      step(300);
+      reads_held_since = NEVER;
+      responses_held = 0;
+      wait_switch(c);
+      if (sgi_beats_read[vpe] != reads_before)
+        fail($sformatf("the load of vPE %0d read its SGI beat while the merger's write of that beat was in flight", vpe));
+      expect_model_best(c, 150 + latency + 200, $sformatf("vPE %0d loaded with the merger's copy of its SGI beat", vpe));
+    endtask
+
+    task sgi_loads_behind_merges();
+      wait_no_active(2);
+      core_manual_mode(2);
+      switch_core(2, 0, 0);
+      wait_switch(2);
+
+      // From no vPE, then from a vPE with SGIs of its own
+      sgi_load_behind_merge(2, 28, 5, 9);
+      step(60);
+      sgi_load_behind_merge(2, 29, 6, 11);
+      step(60);
+      wait_memory_quiet();
+      model.check_sgi_image(28, "save beat of vPE 28, switched out as the load took a merger's copy");
+      core_auto_mode(2, 0, 3, 0, 24);
+      step(200);
+    endtask
+
     // ================================================================ tests
 
     task test_workload();
@@ -2848,8 +2954,11 @@ package vrd_tb_test_pkg;
       stop_traffic();
       wait_cores_settled(6000);
       ring_expect(REG_TAG_ERRORS, 0, '1, "TAG_ERRORS after switches");
-      if (model.sgi_taken())
+      if (model.sgi_taken()) begin
         sgi_switches();
+        sgi_merges();
+        sgi_loads_behind_merges();
+      end
       finish_checks(1);
       pass();
     endtask
