@@ -844,7 +844,8 @@ not. The open items below are those of ``README.md`` (Status) and
      - Placed in the base outlines with the base's die and pins (run record
        ``final-placed``). The final quad misses setup by 226 ps at
        placement in its SGI path; the final engine is routed with setup
-       (-86.0 ps), clocks and mutants open.
+       (-86.0 ps) and clocks open, and its mutant draw passes (run record
+       ``final-engine-mutants``).
    * - release
      - The cluster's hand-off views and release 1.0.
 

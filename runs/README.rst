@@ -1211,6 +1211,26 @@ count.
      - 0
      - 65,780 cells, 8,672 um2; SIGNOFF OPEN, 25 passed
      - 0735661 (flow 35f5cef)
+   * - `final-engine-mutants <final-engine-mutants.rst>`_
+     - ``vrd_engine``
+     - mutants, final revision
+     -
+     -
+     -
+     -
+     -
+     - 30 of 30 (bar 85%), control 18 of 20; 25 of 30 before
+     - 635f6b1 (bench of 462a38b)
+   * - `final-engine-mutants <final-engine-mutants.rst>`_
+     - ``vrd_engine``
+     - mutants, base revision
+     -
+     -
+     -
+     -
+     -
+     - 30 of 30 (bar 85%), control 17 of 20; 29 of 30 before
+     - 635f6b1 (bench of 462a38b)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

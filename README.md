@@ -84,8 +84,9 @@ Open (each with its figure below or in `signoff/pending`):
   `final-placed`), the engine at 62% and the quad at 54%. The final quad
   misses setup by 226 ps at placement in its SGI best-of-16 path, which
   needs an RTL change. The final engine routes clean and passes 25 checks
-  of sign-off; setup (-86.0 ps at 62% utilization), 26 clock pins at
-  65.1 ps and mutants (83.3% against 85%) are open. The final top, the
+  of sign-off; setup (-86.0 ps at 62% utilization) and 26 clock pins at
+  65.1 ps are open. Its mutant draw now catches 30 of 30 with the SGI,
+  merge and error phases of run record `final-engine-mutants`. The final top, the
   final quad's sign-off, hand-off views and release 1.0 are open.
 - The ECO stage mends the engine's slew on extracted parasitics, but its
   router leaves 67 violations and meets DRT-1231 once, so it stays out of
