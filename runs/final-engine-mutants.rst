@@ -173,8 +173,10 @@ The base engine's draw was repeated on the same commit with the bench of
 -j 3``, base netlist from ``make build/vrd_engine/1_synth.v``). Its one
 survivor of the "all" draw, 8, is the final's 9 and is now caught by the
 same phase. Its control survivors 92 and 104 are the final's 94 and 107, and
-107 (``need_new`` inverted in the take of a table request) was not
-probed.
+107 (``need_new`` inverted in the take of a table request) stays. A scratch
+run of ``range`` on its mutated netlist, with the burst of sets across a
+switch start moved over 12 offsets after the residency request instead of 3,
+did not catch it.
 
 ``make bench THREADS=3`` and ``make REVISION=final bench THREADS=3`` pass
 all twelve runs. The final runs take 25.8 s of CPU time together, and the
