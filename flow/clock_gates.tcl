@@ -207,6 +207,7 @@ set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_step [expr {90 * $microns}]
 set trunk_count 0
 set partition_columns {}
+set far_columns {}
 
 set trunk_buffers {}
 proc trunk_buffer {net x y} {
@@ -274,7 +275,8 @@ if {[llength $partition_pins]} {
     foreach iterm $pins {
       set y [expr {$y + ([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / [llength $pins]}]
     }
-    if {$x >= [lindex $columns end-1 0]} {
+    set far [expr {$x >= [lindex $columns end-1 0]}]
+    if {$far} {
       set source $trunk_end
       set start_x $split_x
     } else {
@@ -288,6 +290,9 @@ if {[llength $partition_pins]} {
     set driver [[$net getFirstOutput] getInst]
     lappend group_roots $driver
     lappend partition_columns $driver
+    if {$far} {
+      lappend far_columns $driver
+    }
     utl::info FLW 436 [format "%d partition clock pins at x %.1f um on a trunk of %d buffers so far" \
       [llength $pins] [expr {$x / double($microns)}] $trunk_count]
   }
@@ -340,6 +345,22 @@ foreach buffer $trunk_buffers {
   if {[lsearch -exact $partition_columns $buffer] < 0} {
     lappend trunk_taps $buffer
   }
+}
+
+# Groups at the trunk's ends
+# The trunk's delay is mostly wire, which is the same at every corner, and
+# the matching buffers' is all cell delay. Groups hung early on the trunk
+# and matched at the slow corner behind long chains then run early at the
+# fast one. At the global route of the top on the flow of ad9ebac, the
+# register that the port budgets count from stood 239 ps behind the quads'
+# clock pins at the slow corner and 47 ps at the fast one, where the quads'
+# own flops stand 114 to 190 ps behind their pins, and the quads'
+# cpu_req_data inputs missed hold by 31.2 ps. With TRUNK_TAPS = ends the
+# groups hang on the last buffers of the columns that the trunk's split
+# feeds, beside the quads' clock pins, and share the whole trunk (hold
+# +10.0 ps there).
+if {[info exists ::env(TRUNK_TAPS)] && $::env(TRUNK_TAPS) eq "ends"} {
+  set trunk_taps $far_columns
 }
 
 proc nearest_tap {iterm} {
@@ -521,7 +542,7 @@ proc partition_mid_latency {master} {
   return $partition_latencies($master)
 }
 
-proc register_arrivals {net} {
+proc register_arrivals {net {blocks_only 0}} {
   set arrivals {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -532,7 +553,7 @@ proc register_arrivals {net} {
     set output [expr {[string match BUF* $master] ? "Y" : ([string match ICG* $master] ? "GCLK" : "")}]
     if {$output ne ""} {
       set next [[$inst findITerm $output] getNet]
-      if {$next ne "NULL"} {
+      if {$next ne "NULL" && !$blocks_only} {
         lappend arrivals {*}[register_arrivals $next]
       }
     } elseif {[[$inst getMaster] isBlock] && ![string match fakeram* $master]} {
@@ -553,8 +574,11 @@ proc group_output {inst} {
   return [$output getNet]
 }
 
+# A column's groups hang on its net, and count with their own roots
 proc group_mean {buffer} {
-  set arrivals [register_arrivals [group_output $buffer]]
+  global partition_columns
+  set column [expr {[lsearch -exact $partition_columns $buffer] >= 0}]
+  set arrivals [register_arrivals [group_output $buffer] $column]
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
@@ -568,6 +592,8 @@ set delay_buffer BUFx2_ASAP7_75t_R
 if {[info exists ::env(CLOCK_DELAY_BUFFER)]} {
   set delay_buffer $::env(CLOCK_DELAY_BUFFER)
 }
+
+set delay_ahead_of_gates [expr {[info exists ::env(CLOCK_DELAY_AHEAD_OF_GATES)] && $::env(CLOCK_DELAY_AHEAD_OF_GATES)}]
 
 proc match_groups {} {
   global group_roots
@@ -588,8 +614,10 @@ proc match_groups {} {
     set input [expr {[$buffer findITerm A] ne "NULL" ? "A" : "CLK"}]
     while {$target - [group_mean $buffer] > 12} {
       set box [$buffer getBBox]
-      # Behind a gate the delay goes after it, where it stops in idle
-      if {$input eq "CLK"} {
+      # Behind a gate the delay goes after it, where it stops in idle,
+      # unless the level puts it ahead (CLOCK_DELAY_AHEAD_OF_GATES = 1),
+      # where it gives the gate's enable that much more time
+      if {$input eq "CLK" && !$::delay_ahead_of_gates} {
         set loads {}
         foreach iterm [[[$buffer findITerm GCLK] getNet] getITerms] {
           if {[$iterm isInputSignal]} {

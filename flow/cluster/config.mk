@@ -35,3 +35,10 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 
 # Setup repair after the tree may use SLVT cells
 export REPAIR_SETUP_SLVT = 1
+
+# Groups hang on the ends of the trunk's split, and the matching delay of
+# the top's gates goes ahead of them. Behind the gate, a region gate copy
+# clocked at the trunk's end left its enable, an OR of the quads' outputs,
+# 57.0 ps short at global route; ahead of it, 0.7 ps.
+export TRUNK_TAPS = ends
+export CLOCK_DELAY_AHEAD_OF_GATES = 1
