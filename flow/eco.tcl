@@ -423,7 +423,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   legalize_changed $placed
 
-  repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
+  repair_setup -repair_tns 10 -max_iterations 300 -verbose
   free_hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
   mend_hold $hold_margin
