@@ -105,6 +105,20 @@ clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable
 hold_tree_roots PLACED
 utl::info FLW 441 "[hang_on_trunk] group roots moved onto the trunk"
 
+# Clock pins' nets without the tree's rule
+# The tree builder gives its root nets double spacing, which a pin's net
+# cannot keep at the die edge, one track from its neighbours: after the
+# top's route of 77ad814 the router's last two violations were ring_clk
+# against ring_in_data[0] and ring_in_data[35] on M6. These nets are a pin
+# and the buffers beside it.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    utl::info FLW 442 "[$net getName]: [[$net getNonDefaultRule] getName] taken off the clock pin's net"
+    $net setNonDefaultRule NULL
+  }
+}
+
 # SRAM clock pins back on the register tree
 # Each pin goes to the tree that grew from its own net, two buffers above
 # the nearest net at its bottom that clocks flops. The SRAM inputs need
