@@ -42,3 +42,9 @@ export REPAIR_SETUP_SLVT = 1
 # 57.0 ps short at global route; ahead of it, 0.7 ps.
 export TRUNK_TAPS = ends
 export CLOCK_DELAY_AHEAD_OF_GATES = 1
+
+# Clock tree leaf clusters of at most 16 sinks within 40 um. Unbounded, one
+# BUFx16f of the region gate's tree drove 12 flops over 272 um, 360.8 ps of
+# slew at the far clock pin (the top of 3415e40).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 40
