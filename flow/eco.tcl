@@ -21,7 +21,11 @@
 #      router's work that of a full pass.
 source $::env(PROJECT_DIR)/flow/libraries.tcl
 source $::env(PROJECT_DIR)/flow/procs.tcl
-read_db $::env(WORK_HOME)/5_route.odb
+# A second ECO stage starts from the first one's database (ECO_INPUT and
+# ECO_OUTPUT name them)
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+read_db $::env(WORK_HOME)/$input.odb
 
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/constraints.tcl
@@ -395,6 +399,13 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.20
 
 for {set round 1} {$round <= $rounds} {incr round} {
   extract $round
+  # The port budgets count from the register at the mean clock arrival,
+  # which the SDC finds when it is read, so it is read again on the
+  # extracted parasitics, as sign-off and the final stage read it. Read
+  # once before any parasitics, on the quad of ad9ebac, it left -17.3 ps of
+  # hold and -0.2 ps of setup at ports where the final stage then read
+  # -26.6 and -11.7 ps.
+  source $::env(PROJECT_DIR)/flow/constraints.tcl
   utl::info FLW 455 "ECO round $round, on the extracted parasitics"
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
@@ -449,6 +460,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 extract final
+source $::env(PROJECT_DIR)/flow/constraints.tcl
 utl::info FLW 456 "after the ECO, on the extracted parasitics"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -458,4 +470,4 @@ clock_slew_report $clock_slew_limit
 check_antennas -report_file $reports/5_eco_antennas.rpt
 report_design_area
 
-write_db $::env(WORK_HOME)/5_eco.odb
+write_db $::env(WORK_HOME)/$output.odb
