@@ -24,10 +24,12 @@ ROUTE_ITERATIONS ?= 29
 # whose final stage reads its database instead of the detailed route's
 # (ECO_LEVELS=engine, say). The quad takes it: its route of ad9ebac ended
 # 26.0 ps short of setup on extracted parasitics (run record
-# quad-select-copies). The engine and the top close without it.
+# quad-select-copies). So does the top, whose region gate's tree left a
+# leaf net of 272 um (360 ps of slew at its far clock pin). The engine
+# closes without it.
 ECO_ROUTE_ITERATIONS ?= 10
 ECO_ROUNDS ?= 2
-ECO_LEVELS ?= quad
+ECO_LEVELS ?= quad cluster
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -136,15 +138,9 @@ $(home)/vrd_$(1)/5_eco.odb: $(home)/vrd_$(1)/5_route.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)
 
-# A second ECO stage, one round on the first one's database with the port
-# budgets read again
-$(home)/vrd_$(1)/5_eco2.odb: $(home)/vrd_$(1)/5_eco.odb FORCE
-	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=1 ECO_INPUT=5_eco ECO_OUTPUT=5_eco2
-
-$(home)/vrd_$(1)/6_final.odb: $(home)/vrd_$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco2,5_route).odb FORCE
+$(home)/vrd_$(1)/6_final.odb: $(home)/vrd_$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/final.tcl flow/procs.tcl flow/hierarchy.tcl flow/check_supply.tcl,flow/final.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
-	  $(if $(filter $(1),$(ECO_LEVELS)),FINAL_SOURCE=5_eco2)
+	  $(if $(filter $(1),$(ECO_LEVELS)),FINAL_SOURCE=5_eco)
 
 # GDS by ORFS's own stream-out: klayout merges the cells' and macros' GDS
 # (the partitions' at the top) into the DEF of the final stage.

@@ -21,11 +21,7 @@
 #      router's work that of a full pass.
 source $::env(PROJECT_DIR)/flow/libraries.tcl
 source $::env(PROJECT_DIR)/flow/procs.tcl
-# A second ECO stage starts from the first one's database (ECO_INPUT and
-# ECO_OUTPUT name them)
-set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
-read_db $::env(WORK_HOME)/$input.odb
+read_db $::env(WORK_HOME)/5_route.odb
 
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/constraints.tcl
@@ -470,4 +466,4 @@ clock_slew_report $clock_slew_limit
 check_antennas -report_file $reports/5_eco_antennas.rpt
 report_design_area
 
-write_db $::env(WORK_HOME)/$output.odb
+write_db $::env(WORK_HOME)/5_eco.odb
