@@ -22,14 +22,16 @@ ROUTE_ITERATIONS ?= 29
 # The ECO stage on the routed database (flow/eco.tcl): its rounds, each
 # ending with the router (last pass ECO_ROUTE_ITERATIONS), and the levels
 # whose final stage reads its database instead of the detailed route's
-# (ECO_LEVELS=engine, say). The quad takes it: its route of ad9ebac ended
-# 26.0 ps short of setup on extracted parasitics (run record
-# quad-select-copies). So does the top, whose region gate's tree left a
-# leaf net of 272 um (360 ps of slew at its far clock pin). The engine
-# closes without it.
+# (ECO_LEVELS=engine, say). The top takes it, for its region gate's tree,
+# which left a leaf net of 272 um (360 ps of slew at its far clock pin).
+# On the quad of ad9ebac the stage met setup (-26.0 ps to -0.2 ps), but its
+# router left five zero-length wires that the GDS drops (sign-off's lvs:
+# gds/wires), and read back from its database they stopped the router of a
+# further round with a segmentation fault (run record quad-select-copies),
+# so the quad stays on the detailed route's database.
 ECO_ROUTE_ITERATIONS ?= 10
 ECO_ROUNDS ?= 2
-ECO_LEVELS ?= quad cluster
+ECO_LEVELS ?= cluster
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

@@ -1160,8 +1160,15 @@ clock pin's row in the central channel: a chain from the pin to a split
 point between the two quad columns, a branch to each column, and a chain to
 the engine. Every partition counts at its pin's arrival plus the middle of
 its timing view's shortest and longest clock-tree paths. The top's own
-groups hang on the trunk buffer nearest to their loads, so that a register
-near quad 1 is not clocked through a tree from the west edge.
+groups hang on the last buffers of the two quad columns, at the end of the
+trunk, and the matching delay of the top's gates goes ahead of the gate.
+The trunk's delay is mostly wire, which is the same at every corner, while
+a matching chain is all cell delay and shrinks by about half at the fast
+corner. Groups tapped early on the trunk behind long chains therefore ran
+early at the fast corner, and the quads' ``cpu_req_data`` inputs, whose
+budget counts from the top's mean-arrival register, missed hold by 31 ps.
+On the trunk's ends they share its wire with the quads (run record
+``top-trunk-ends``).
 
 The trees' upper nets are estimated on M5 and routed on M5 and M6. The leaf
 nets are short and route as signals on M2 and M3, so their estimate uses the

@@ -87,3 +87,31 @@ Sign-off on this database (``signoff run signoff/vrd_quad.toml``)::
   (``clkbuf_2_1_0_clock_ungated_registers``, 17 sinks over 57 x 51 um).
 
 Every other check passes, drc, lvs, routing, mutants and gatesim included.
+
+The ECO stage on this route
+---------------------------
+
+``make build/vrd_quad/5_eco.odb`` (flow/eco.tcl, two rounds, eight
+threads; its first two attempts were killed by the kernel for memory beside
+sign-off runs, the router peaking at 28 GB). Round 1 sized 13 port
+buffers up, split 4 clock leaf nets, and repair took setup from -26.0 to
++0.5 ps (74 cells resized, 62 of them to SLVT) before the router, which
+cleared its 2,856 violations in four passes. Round 2 read -8.6 ps and
+-18.9 ps of hold after that route, and its own route also ended clean. The
+stage's last extraction read -0.2 ps and -17.3 ps, the final stage
+-11.7 ps (east_line_data outputs) and -26.6 ps (``east_rsp_credits[4]``
+into ``rsp_credits_q[4]``, whose clock now comes through a buffer that the
+split put ahead of it). The difference is in the port budgets: they count
+from the register at the mean clock arrival, which the SDC finds when it is
+read, and the stage had read it once before any parasitics. ``eco.tcl``
+now reads the SDC again after every extraction.
+
+The ECO's database was not kept. Sign-off's lvs found five wires of the
+database missing from the GDS, all on M2, and a further round started from
+that database (a second stage, since removed) stopped its router with a
+segmentation fault after 8,459 ``checkConnectivity break`` lines and
+``bp.y() >= ep.y()`` errors, zero-length wire segments read back from the
+database. The cause of those segments was not traced. The quad stays on
+the detailed route's database, and the ECO stage serves the top only.
+
+.. image:: quad-select-copies.png
