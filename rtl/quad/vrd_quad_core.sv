@@ -1234,25 +1234,26 @@ module vrd_quad_core
   end
 
   // Final revision. The 16 SGIs of the resident vPE sit in flops, and their
-  // best is a register written from the flops' next values, so a decision
-  // reads it a cycle after any change. In the cycle of a change no decision
-  // may offer an SGI, and a decision is owed for the cycle after.
+  // best is a register that a decision reads a cycle after any change, or
+  // two cycles after a change that needs a new search. No decision may offer
+  // an SGI while the register is behind the flops, and every change and
+  // every search leaves a decision owed for the cycle after.
   if (FINAL) begin : g_sgi
     logic [4:0] prio_q [16];
     logic [15:0] pending_q;
     logic [15:0] active_q;
     logic [15:0] group_q;
     logic [15:0] enable_q;
+    logic [4:0] prio_step [16];
+    logic [15:0] pending_step;
+    logic [15:0] active_step;
+    logic [15:0] group_step;
+    logic [15:0] enable_step;
     logic [4:0] prio_d [16];
     logic [15:0] pending_d;
     logic [15:0] active_d;
     logic [15:0] group_d;
     logic [15:0] enable_d;
-    logic [15:0] eligible_d;
-    logic [16*5-1:0] prio_flat_d;
-    logic best_valid_d;
-    logic [4:0] best_prio_d;
-    logic [3:0] best_number_d;
     logic best_valid_q;
     logic [4:0] best_prio_q;
     logic [3:0] best_number_q;
@@ -1305,14 +1306,43 @@ module vrd_quad_core
     assign op_number = sgi_take ? head_slot[3:0] : bus_event_slot[3:0];
     assign op_sgi_config = sgi_take ? head_config : bus_event_config;
 
-    // Next state of the flops
+    // Events and requests
     always_comb begin
-      pending_d = pending_q;
-      active_d = active_q;
-      group_d = group_q;
-      enable_d = enable_q;
+      pending_step = pending_q;
+      active_step = active_q;
+      group_step = group_q;
+      enable_step = enable_q;
       for (int number = 0; number < 16; number++)
-        prio_d[number] = prio_q[number];
+        prio_step[number] = prio_q[number];
+
+      if (op_now) begin
+        case (op_sgi_kind)
+          CHAIN_SET: pending_step[op_number] = 1'b1;
+          CHAIN_CLEAR: pending_step[op_number] = 1'b0;
+          CHAIN_CONFIGURE: begin
+            prio_step[op_number] = op_sgi_config[6:2];
+            group_step[op_number] = op_sgi_config[1];
+            enable_step[op_number] = op_sgi_config[0];
+          end
+          default: ;
+        endcase
+      end
+      if (ack_sgi_do) begin
+        pending_step[ack_intid[3:0]] = 1'b0;
+        active_step[ack_intid[3:0]] = 1'b1;
+      end
+      if (eoi_sgi)
+        active_step[ack_intid[3:0]] = 1'b0;
+    end
+
+    // Clear and load
+    always_comb begin
+      pending_d = pending_step;
+      active_d = active_step;
+      group_d = group_step;
+      enable_d = enable_step;
+      for (int number = 0; number < 16; number++)
+        prio_d[number] = prio_step[number];
 
       if (sgi_clear) begin
         pending_d = '0;
@@ -1325,54 +1355,84 @@ module vrd_quad_core
         for (int number = 0; number < 16; number++)
           {prio_d[number], pending_d[number], group_d[number], enable_d[number]} = line_data[number*8 +: 8];
         active_d = line_data[143:128];
-      end else begin
-        if (op_now) begin
-          case (op_sgi_kind)
-            CHAIN_SET: pending_d[op_number] = 1'b1;
-            CHAIN_CLEAR: pending_d[op_number] = 1'b0;
-            CHAIN_CONFIGURE: begin
-              prio_d[op_number] = op_sgi_config[6:2];
-              group_d[op_number] = op_sgi_config[1];
-              enable_d[op_number] = op_sgi_config[0];
-            end
-            default: ;
-          endcase
-        end
-        if (ack_sgi_do) begin
-          pending_d[ack_intid[3:0]] = 1'b0;
-          active_d[ack_intid[3:0]] = 1'b1;
-        end
-        if (eoi_sgi)
-          active_d[ack_intid[3:0]] = 1'b0;
       end
     end
 
-    // Best of the next values under the next group enables
-    for (genvar number = 0; number < 16; number++) begin : g_eligible
-      assign eligible_d[number] = pending_d[number] & ~active_d[number] & enable_d[number] & group_enable_next[group_d[number]];
-      assign prio_flat_d[number*5 +: 5] = prio_d[number];
-    end
-
-    vrd_quad_sgi_best u_sgi_best (
-      .eligible(eligible_d),
-      .prio(prio_flat_d),
-      .found(best_valid_d),
-      .best_prio(best_prio_d),
-      .number(best_number_d)
-    );
-
-    // Flops and the SGI best, behind one gate that opens for any change
+    // SGI best. A change of one SGI that is not the held best is compared
+    // with the held best in its own cycle, because no other SGI can beat a
+    // current best. Anything else (a clear, configure or acknowledge of the
+    // held best, two SGIs at once, a clear or load of all, new group
+    // enables) marks the register stale, and the next cycle searches the
+    // flops again. Neither path runs the queue head's decode into the
+    // 16-way minimum.
     logic sgi_write;
     logic sgi_change;
-    logic sgi_clk;
+    logic best_hit;
+    logic search_q;
+    logic search_d;
+    logic [15:0] beats_best;
+    logic update_found;
+    logic [4:0] update_prio;
+    logic [3:0] update_number;
+    logic [15:0] eligible_q;
+    logic [16*5-1:0] prio_flat_q;
+    logic search_found;
+    logic [4:0] search_prio;
+    logic [3:0] search_number;
 
     assign sgi_write = sgi_clear | load_sgi | op_now | ack_sgi_do | eoi_sgi;
     assign sgi_change = sgi_write | enables_change;
-    assign sgi_owed = sgi_change;
+    assign best_hit = best_valid_q & ((op_now & (op_sgi_kind != CHAIN_SET) & (op_number == best_number_q))
+                                    | (ack_sgi_do & (ack_intid[3:0] == best_number_q)));
+    assign search_d = sgi_change & (search_q | best_hit | sgi_clear | load_sgi | enables_change | (op_now & (ack_sgi_do | eoi_sgi)));
+    assign sgi_owed = sgi_change | search_q;
+
+    // Changed SGI against the held best
+    for (genvar number = 0; number < 16; number++) begin : g_update
+      logic eligible;
+      assign eligible = pending_step[number] & ~active_step[number] & enable_step[number] & group_enable_q[group_step[number]];
+      assign beats_best[number] = eligible & (~best_valid_q | ({prio_step[number], 4'(number)} < {best_prio_q, best_number_q}));
+    end
+
+    always_comb begin
+      update_prio = 5'd0;
+      update_number = 4'd0;
+      for (int number = 0; number < 16; number++) begin
+        update_prio |= beats_best[number] ? prio_step[number] : 5'd0;
+        update_number |= beats_best[number] ? 4'(number) : 4'd0;
+      end
+    end
+
+    assign update_found = |beats_best;
+
+    // Search of the flops
+    for (genvar number = 0; number < 16; number++) begin : g_eligible
+      assign eligible_q[number] = pending_q[number] & ~active_q[number] & enable_q[number] & group_enable_q[group_q[number]];
+      assign prio_flat_q[number*5 +: 5] = prio_q[number];
+    end
+
+    vrd_quad_sgi_best u_sgi_best (
+      .eligible(eligible_q),
+      .prio(prio_flat_q),
+      .found(search_found),
+      .best_prio(search_prio),
+      .number(search_number)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        search_q <= 1'b0;
+      else
+        search_q <= search_d;
+    end
+
+    // Flops and the SGI best, behind one gate that opens for any change
+    // and for a search
+    logic sgi_clk;
 
     vrd_clock_gate u_sgi_gate (
       .clk(clk),
-      .enable(~rst_n | sgi_change),
+      .enable(~rst_n | sgi_change | search_q),
       .test_enable(scan_en),
       .gated_clk(sgi_clk)
     );
@@ -1395,29 +1455,38 @@ module vrd_quad_core
         enable_q <= enable_d;
         for (int number = 0; number < 16; number++)
           prio_q[number] <= prio_d[number];
-        best_valid_q <= best_valid_d;
-        best_prio_q <= best_prio_d;
-        best_number_q <= best_number_d;
+        if (search_q) begin
+          best_valid_q <= search_found;
+          best_prio_q <= search_prio;
+          best_number_q <= search_number;
+        end else if (update_found) begin
+          best_valid_q <= 1'b1;
+          best_prio_q <= update_prio;
+          best_number_q <= update_number;
+        end
       end
     end
 
     // Decision. A vLPI must beat the SGI best as well as the threshold, and
     // the SGI best is offered when no vLPI passes. An SGI offer that a change
-    // in this cycle would make stale leaves the offer register as it is.
+    // in this cycle or a pending search would make stale leaves the offer
+    // register as it is.
     logic [5:0] sgi_term;
     logic [5:0] vlpi_threshold;
     logic vlpi_pass;
     logic sgi_pass;
     logic offer_sgi;
     logic sgi_hold;
+    logic sgi_stale;
 
     assign sgi_term = best_valid_q ? {1'b0, best_prio_q} : 6'd32;
     assign vlpi_threshold = (sgi_term < candidate_threshold) ? sgi_term : candidate_threshold;
     assign vlpi_pass = candidate_valid & ({1'b0, candidate_prio} < vlpi_threshold);
     assign sgi_pass = best_valid_q & ({1'b0, best_prio_q} < candidate_threshold);
     assign offer_sgi = ~vlpi_pass & sgi_pass;
-    assign sgi_hold = offer_sgi & sgi_change;
-    assign offerable = (vlpi_pass | (sgi_pass & ~sgi_change)) & ~switching_q & ~residency_do & ~residency_held;
+    assign sgi_stale = sgi_change | search_q;
+    assign sgi_hold = offer_sgi & sgi_stale;
+    assign offerable = (vlpi_pass | (sgi_pass & ~sgi_stale)) & ~switching_q & ~residency_do & ~residency_held;
     assign same_as_standing = standing_valid_q & (offer_sgi ? (standing_sgi_q & (standing_slot_q[3:0] == best_number_q))
                                                            : (~standing_sgi_q & (standing_line_q == candidate_line) & (standing_slot_q == candidate_slot)));
     assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
