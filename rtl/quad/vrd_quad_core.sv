@@ -1244,11 +1244,6 @@ module vrd_quad_core
     logic [15:0] active_q;
     logic [15:0] group_q;
     logic [15:0] enable_q;
-    logic [4:0] prio_step [16];
-    logic [15:0] pending_step;
-    logic [15:0] active_step;
-    logic [15:0] group_step;
-    logic [15:0] enable_step;
     logic [4:0] prio_d [16];
     logic [15:0] pending_d;
     logic [15:0] active_d;
@@ -1306,43 +1301,14 @@ module vrd_quad_core
     assign op_number = sgi_take ? head_slot[3:0] : bus_event_slot[3:0];
     assign op_sgi_config = sgi_take ? head_config : bus_event_config;
 
-    // Events and requests
+    // Next state of the flops
     always_comb begin
-      pending_step = pending_q;
-      active_step = active_q;
-      group_step = group_q;
-      enable_step = enable_q;
+      pending_d = pending_q;
+      active_d = active_q;
+      group_d = group_q;
+      enable_d = enable_q;
       for (int number = 0; number < 16; number++)
-        prio_step[number] = prio_q[number];
-
-      if (op_now) begin
-        case (op_sgi_kind)
-          CHAIN_SET: pending_step[op_number] = 1'b1;
-          CHAIN_CLEAR: pending_step[op_number] = 1'b0;
-          CHAIN_CONFIGURE: begin
-            prio_step[op_number] = op_sgi_config[6:2];
-            group_step[op_number] = op_sgi_config[1];
-            enable_step[op_number] = op_sgi_config[0];
-          end
-          default: ;
-        endcase
-      end
-      if (ack_sgi_do) begin
-        pending_step[ack_intid[3:0]] = 1'b0;
-        active_step[ack_intid[3:0]] = 1'b1;
-      end
-      if (eoi_sgi)
-        active_step[ack_intid[3:0]] = 1'b0;
-    end
-
-    // Clear and load
-    always_comb begin
-      pending_d = pending_step;
-      active_d = active_step;
-      group_d = group_step;
-      enable_d = enable_step;
-      for (int number = 0; number < 16; number++)
-        prio_d[number] = prio_step[number];
+        prio_d[number] = prio_q[number];
 
       if (sgi_clear) begin
         pending_d = '0;
@@ -1355,22 +1321,41 @@ module vrd_quad_core
         for (int number = 0; number < 16; number++)
           {prio_d[number], pending_d[number], group_d[number], enable_d[number]} = line_data[number*8 +: 8];
         active_d = line_data[143:128];
+      end else begin
+        if (op_now) begin
+          case (op_sgi_kind)
+            CHAIN_SET: pending_d[op_number] = 1'b1;
+            CHAIN_CLEAR: pending_d[op_number] = 1'b0;
+            CHAIN_CONFIGURE: begin
+              prio_d[op_number] = op_sgi_config[6:2];
+              group_d[op_number] = op_sgi_config[1];
+              enable_d[op_number] = op_sgi_config[0];
+            end
+            default: ;
+          endcase
+        end
+        if (ack_sgi_do) begin
+          pending_d[ack_intid[3:0]] = 1'b0;
+          active_d[ack_intid[3:0]] = 1'b1;
+        end
+        if (eoi_sgi)
+          active_d[ack_intid[3:0]] = 1'b0;
       end
     end
 
-    // SGI best. A change of one SGI that is not the held best is compared
-    // with the held best in its own cycle, because no other SGI can beat a
-    // current best. Anything else (a clear, configure or acknowledge of the
-    // held best, two SGIs at once, a clear or load of all, new group
-    // enables) marks the register stale, and the next cycle searches the
-    // flops again. Neither path runs the queue head's decode into the
-    // 16-way minimum.
+    // SGI best. A change of one SGI from the queue head or an end of
+    // interrupt is ranked against the held best in its own cycle, because
+    // no SGI that did not change can beat a current best. Anything else (a
+    // clear, configure or acknowledge of the held best, new group enables,
+    // the clear, load and line-bus events of a switch) marks the register
+    // stale, and the next cycle searches the flops again. The queue head is
+    // ranked as if it were an SGI event before its decode is known, so the
+    // decode only selects the result and never reaches the 16-way minimum.
     logic sgi_write;
     logic sgi_change;
     logic best_hit;
     logic search_q;
     logic search_d;
-    logic [15:0] beats_best;
     logic update_found;
     logic [4:0] update_prio;
     logic [3:0] update_number;
@@ -1382,32 +1367,54 @@ module vrd_quad_core
 
     assign sgi_write = sgi_clear | load_sgi | op_now | ack_sgi_do | eoi_sgi;
     assign sgi_change = sgi_write | enables_change;
-    assign best_hit = best_valid_q & ((op_now & (op_sgi_kind != CHAIN_SET) & (op_number == best_number_q))
+    assign best_hit = best_valid_q & ((sgi_take & (head_kind != CHAIN_SET) & (head_slot[3:0] == best_number_q))
                                     | (ack_sgi_do & (ack_intid[3:0] == best_number_q)));
-    assign search_d = sgi_change & (search_q | best_hit | sgi_clear | load_sgi | enables_change | (op_now & (ack_sgi_do | eoi_sgi)));
+    assign search_d = sgi_change & (search_q | best_hit | sgi_clear | load_sgi | bus_sgi | enables_change);
     assign sgi_owed = sgi_change | search_q;
 
-    // Changed SGI against the held best
-    for (genvar number = 0; number < 16; number++) begin : g_update
-      logic eligible;
-      assign eligible = pending_step[number] & ~active_step[number] & enable_step[number] & group_enable_q[group_step[number]];
-      assign beats_best[number] = eligible & (~best_valid_q | ({prio_step[number], 4'(number)} < {best_prio_q, best_number_q}));
+    // Rank of each SGI against the held best, from flops: as it stands, once
+    // set pending and once its active bit is cleared
+    logic [15:0] below_held;
+    logic [15:0] set_beats;
+    logic [15:0] ended_beats;
+
+    for (genvar number = 0; number < 16; number++) begin : g_rank
+      logic open;
+      assign below_held[number] = ~best_valid_q | ({prio_q[number], 4'(number)} < {best_prio_q, best_number_q});
+      assign open = enable_q[number] & group_enable_q[group_q[number]] & below_held[number];
+      assign set_beats[number] = open & ~active_q[number];
+      assign ended_beats[number] = open & pending_q[number];
     end
 
-    always_comb begin
-      update_prio = 5'd0;
-      update_number = 4'd0;
-      for (int number = 0; number < 16; number++) begin
-        update_prio |= beats_best[number] ? prio_step[number] : 5'd0;
-        update_number |= beats_best[number] ? 4'(number) : 4'd0;
-      end
-    end
+    // Queue head against the held best
+    logic [3:0] queued_number;
+    logic configured_below;
+    logic configured_beats;
+    logic queued_beats;
+    logic [4:0] queued_prio;
 
-    assign update_found = |beats_best;
+    assign queued_number = head_slot[3:0];
+    assign configured_below = ~best_valid_q | ({head_config[6:2], queued_number} < {best_prio_q, best_number_q});
+    assign configured_beats = pending_q[queued_number] & ~active_q[queued_number] & head_config[0] & group_enable_q[head_config[1]]
+                            & configured_below;
+    assign queued_beats = ((head_kind == CHAIN_SET) & set_beats[queued_number]) | ((head_kind == CHAIN_CONFIGURE) & configured_beats);
+    assign queued_prio = (head_kind == CHAIN_CONFIGURE) ? head_config[6:2] : prio_q[queued_number];
 
-    // Search of the flops
+    // End of interrupt against the held best
+    logic [3:0] ended_number;
+
+    assign ended_number = ack_intid[3:0];
+
+    assign update_found = (sgi_take & queued_beats) | (eoi_sgi & ended_beats[ended_number]);
+    assign update_prio = sgi_take ? queued_prio : prio_q[ended_number];
+    assign update_number = sgi_take ? queued_number : ended_number;
+
+    // Search of the flops. Eligibility has flops of its own, written with
+    // the SGIs and the group enables, so the tree starts at a register.
+    logic [15:0] eligible_d;
+
     for (genvar number = 0; number < 16; number++) begin : g_eligible
-      assign eligible_q[number] = pending_q[number] & ~active_q[number] & enable_q[number] & group_enable_q[group_q[number]];
+      assign eligible_d[number] = pending_d[number] & ~active_d[number] & enable_d[number] & group_enable_next[group_d[number]];
       assign prio_flat_q[number*5 +: 5] = prio_q[number];
     end
 
@@ -1426,8 +1433,7 @@ module vrd_quad_core
         search_q <= search_d;
     end
 
-    // Flops and the SGI best, behind one gate that opens for any change
-    // and for a search
+    // Flops, behind one gate that opens for any change and for a search
     logic sgi_clk;
 
     vrd_clock_gate u_sgi_gate (
@@ -1443,27 +1449,44 @@ module vrd_quad_core
         active_q <= '0;
         group_q <= '0;
         enable_q <= '0;
+        eligible_q <= '0;
         for (int number = 0; number < 16; number++)
           prio_q[number] <= 5'd0;
-        best_valid_q <= 1'b0;
-        best_prio_q <= 5'd0;
-        best_number_q <= 4'd0;
       end else begin
         pending_q <= pending_d;
         active_q <= active_d;
         group_q <= group_d;
         enable_q <= enable_d;
+        eligible_q <= eligible_d;
         for (int number = 0; number < 16; number++)
           prio_q[number] <= prio_d[number];
-        if (search_q) begin
-          best_valid_q <= search_found;
-          best_prio_q <= search_prio;
-          best_number_q <= search_number;
-        end else if (update_found) begin
-          best_valid_q <= 1'b1;
-          best_prio_q <= update_prio;
-          best_number_q <= update_number;
-        end
+      end
+    end
+
+    // SGI best. Its gate opens only to load, which keeps a hold path out of
+    // the late update.
+    logic sgi_best_clk;
+
+    vrd_clock_gate u_sgi_best_gate (
+      .clk(clk),
+      .enable(~rst_n | search_q | update_found),
+      .test_enable(scan_en),
+      .gated_clk(sgi_best_clk)
+    );
+
+    always_ff @(posedge sgi_best_clk) begin
+      if (!rst_n) begin
+        best_valid_q <= 1'b0;
+        best_prio_q <= 5'd0;
+        best_number_q <= 4'd0;
+      end else if (search_q) begin
+        best_valid_q <= search_found;
+        best_prio_q <= search_prio;
+        best_number_q <= search_number;
+      end else begin
+        best_valid_q <= 1'b1;
+        best_prio_q <= update_prio;
+        best_number_q <= update_number;
       end
     end
 
