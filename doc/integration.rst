@@ -842,8 +842,9 @@ not. The open items below are those of ``README.md`` (Status) and
        40 ps budget, which sign-off does not judge.
    * - final revision
      - Placed in the base outlines with the base's die and pins (run record
-       ``final-placed``). The final quad misses setup by 226 ps at
-       placement in its SGI path; the final engine is routed with setup
+       ``final-placed``). The final quad's SGI best meets setup at
+       placement with +86.7 ps after its RTL change (run record "The final
+       quad's SGI best, placed"); the final engine is routed with setup
        (-86.0 ps), clocks and mutants open.
    * - release
      - The cluster's hand-off views and release 1.0.

@@ -922,6 +922,14 @@ Offer timing
      - 6 from the event's transfer at the event port for cores 0 to 3 and 8
        to 11, 7 for cores 4 to 7 and 12 to 15, when no scan of the core is
        owed or in flight; else at most 9 after the event leaves the queue
+   * - SGI event that clears or configures the core's SGI best, otherwise
+       as above
+     - 7 for cores 0 to 3 and 8 to 11, 8 for cores 4 to 7 and 12 to 15;
+       else at most 10 after the event leaves the queue
+
+The SGI best is found again from the core's SGIs in the cycle after such an
+event. A request applied in that cycle keeps its timing when its offer is a
+vLPI or a withdraw, and an offer of an SGI after it comes one cycle later.
 
 An SGI event that changes nothing eligible (a set of a disabled SGI, say)
 leads to no offer message. Whatever the case, once nothing has changed a

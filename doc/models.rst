@@ -273,7 +273,10 @@ acknowledge of the SGI sets its active bit and APR bit and owes a
 re-decision in the next cycle, and the core's end of interrupt names the SGI
 when the SGI is the interrupt of its running priority, which clears the
 active bit. In a cycle in which the SGI changes, no decision offers it, and
-the next cycle decides again.
+the next cycle decides again. The RTL's search cycle, which follows a
+clear, configure or acknowledge of the SGI best ("SGIs of a core" in the
+specification), is not in the model, so the model's SGI best is current one
+cycle earlier than the RTL's after those changes.
 
 The RTL splits cycle 4 into a select and a pick stage and has the offer at the
 pin in cycle 6. The model's offer is one cycle earlier, so its 9-cycle bound

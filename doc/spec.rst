@@ -967,6 +967,15 @@ sign-off report, a review finding or a failing test, and is listed here.
        now leaves a copy of its beat in the staging SRAM, and the load takes
        the beat from there (now the rules under "Reads against writes")
      - ``switch_latency +latency=100``, 151 cycles against 150
+   * - quad core, final revision
+     - the SGI best was written from the next state of the 16 SGIs, so the
+       queue head's decode, the SGI update and the 16-way minimum ran in one
+       cycle; the register now takes one compare of the changed SGI against
+       it, or a search of the flops in the next cycle, and a clear or
+       configure of the SGI best offers a cycle later (now the rules under
+       "SGIs of a core" and "Candidate 64")
+     - the final quad's placement report, setup -226.1 ps in the SGI best
+       path (run record "The final revision placed in the base outlines")
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port
@@ -1360,10 +1369,29 @@ eligible at its end of interrupt.
 
 Next to the flops each core keeps the SGI best, a register with the number
 and priority of the best SGI that is pending, not active, enabled and in an
-enabled group, by priority and then by number. It is written at the end of
-every cycle in which an SGI or the group enables change, from their new
-values. The 16-way minimum takes four levels of compares after the update of
-one SGI, and is not on the loop through the line summaries.
+enabled group, by priority and then by number. It is kept up to date in one
+of two ways:
+
+* An SGI event taken from the queue, or an end of interrupt, changes one
+  SGI, and the new state of that SGI is compared with the register in the
+  same cycle. No SGI that stayed as it was can beat a current best, so one
+  compare is enough. Each SGI's rank against the register is worked out
+  from the flops in every cycle, as it stands, once set pending and once
+  its active bit is cleared, so the SGI number of the queue head or of the
+  request only selects a rank. The queue head is ranked in every cycle as
+  if it were an SGI event, and its decode only decides whether the result
+  is used. An acknowledge of an SGI other than the SGI best leaves the
+  register as it is.
+* Every other change marks the register stale: a clear, configure or
+  acknowledge of the SGI best itself, new group enables, and the clear, the
+  load and the line-bus events of a switch. In the next cycle, the search
+  cycle, the register is written from the flops through the 16-way minimum,
+  four levels of compares. Each SGI's eligibility has a flop of its own for
+  the search, written with the SGIs and the group enables.
+
+Neither path puts the 16-way minimum behind the decode of the queue head
+or of a request, and neither is on the loop through the line summaries. A
+change in a search cycle needs a search of its own in the cycle after.
 
 Candidate 64
 ~~~~~~~~~~~~
@@ -1378,16 +1406,17 @@ when its priority is below the threshold. Every decision reads the SGI best
 from its register in its own cycle, as it already reads the mirror, so a
 scan never offers from an older view of the SGIs.
 
-The register is written at the end of the cycle in which the SGIs change, so
-a decision in that cycle still sees the old value. Two rules cover that
-cycle. No decision in it offers an SGI, and one that would have done so
-leaves the offer register as it is. Every change of the SGIs or the group
-enables also leaves a decision owed from the held candidate. It is taken in
-the first cycle in which no scan of the core is in flight or owed, so it
-follows the pick of a scan that was under way at the change, and it replaces
-or withdraws a standing SGI offer that the change made ineligible. Until
-then an acknowledge of that offer is applied like one of a vLPI that is no
-longer pending. Without the first rule, an
+The register is written at the end of the cycle in which the SGIs change,
+or at the end of the search cycle after it, so a decision in either cycle
+still sees an older value. Two rules cover those cycles. No decision in
+them offers an SGI, and one that would have done so leaves the offer
+register as it is. Every change of the SGIs or the group enables, and every
+search cycle, also leaves a decision owed from the held candidate. It is
+taken in the first cycle in which no scan of the core is in flight or owed,
+so it follows the pick of a scan that was under way at the change, and it
+replaces or withdraws a standing SGI offer that the change made ineligible.
+Until then an acknowledge of that offer is applied like one of a vLPI that
+is no longer pending. Without the first rule, an
 SGI set and then cleared in the next cycle is offered after its clear (a
 counterexample of the pipeline model). The second rule covers the case that
 the review found (V1). Take mask 31, no APR bit set, vLPI 8300 held at
@@ -1418,10 +1447,13 @@ fast decisions take the better of the held candidate and the SGI best. An
 end of interrupt that names a vLPI, and a mask request that keeps the group
 enables, are decided in cycle 1 as before and are at the pin in cycle 2. An
 end of interrupt naming an SGI changes the SGI best in cycle 1, so its
-decision is in cycle 2 and the offer at the pin in cycle 3. An acknowledge of
-an SGI sets its APR bit in cycle 1, and the thresholds follow in cycle 2 as
-after any acknowledge, so its decision is in cycle 3 and the offer at the pin
-in cycle 4. When a scan of the core is owed or in flight, its pick decides
+decision is in cycle 2 and the offer at the pin in cycle 3. It never needs a
+search, because clearing an active bit can only make an SGI eligible. An
+acknowledge of an SGI sets its APR bit in cycle 1, and the thresholds follow
+in cycle 2 as after any acknowledge, so its decision is in cycle 3 and the
+offer at the pin in cycle 4. The search that an acknowledge of the SGI best
+needs runs in cycle 2 beside the thresholds, so it costs no cycle. When a
+scan of the core is owed or in flight, its pick decides
 first, and the offer is at the pin within the 9 cycles of an acknowledge of
 a vLPI. No SGI request needs the SRAM port, so an acknowledge that names an
 SGI other than the standing offer (one that crossed a newer offer) is
@@ -1440,10 +1472,26 @@ one core therefore commit in the order they were accepted, whether they are
 for lines or SGIs, and queued vLPI events for one line do not share their
 read-modify-write across an SGI event between them.
 
+A clear or configure of the SGI best itself needs a search, so its decision
+comes a cycle later, and the new offer or the withdraw is at the pin three
+cycles after the take (7 and 8 cycles after the transfer). A request applied
+in that search cycle is decided in it, but an SGI that its decision would
+offer waits for the owed decision of the next cycle, one cycle later than
+after a request with no SGI change before it. We accept that cycle because
+an update of the SGI best from the queue head through the 16-way minimum in
+one cycle missed setup by 226 ps at placement (run record "The final
+revision placed in the base outlines"). For example, take SGI 5 at priority
+8 as the SGI best and offered, and a clear of SGI 5 taken from the queue in
+cycle 0. Cycle 1 is the search cycle, and a decision in it would still see
+SGI 5, so it holds the offer register. The register has no SGI from cycle 2
+on, and the owed decision of cycle 2 withdraws SGI 5 or offers the held
+vLPI, at the pin in cycle 3.
+
 In timing, the decision gains a 6-bit minimum of the threshold and the SGI
 best's priority ahead of its compare, and a 2-way choice between the vLPI
-and the SGI. The select stage is unchanged. These figures are estimates until
-the final revision's quad is placed.
+and the SGI. The select stage is unchanged. The SGI best's register is
+written from a rank of the queue head that starts at the head's entry, and
+from a 16-way minimum that starts at the flops.
 
 Event routing of SGIs
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1211,6 +1211,16 @@ count.
      - 0
      - 65,780 cells, 8,672 um2; SIGNOFF OPEN, 25 passed
      - 0735661 (flow 35f5cef)
+   * - `sgi-best-placed <sgi-best-placed.rst>`_
+     - ``vrd_quad``
+     - final revision, detailed placement
+     - +1.6
+     - 0.0
+     - -9.7
+     -
+     -
+     - 70,566 cells, 54%; SGI best +86.7 ps
+     - ded5072 (final revision, flow of 635f6b1)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -81,12 +81,13 @@ Open (each with its figure below or in `signoff/pending`):
   extracted final netlists.
 - The final revision: both partitions place in the base outlines with
   the base's die and every pin equal (`make compare-revisions`, run record
-  `final-placed`), the engine at 62% and the quad at 54%. The final quad
-  misses setup by 226 ps at placement in its SGI best-of-16 path, which
-  needs an RTL change. The final engine routes clean and passes 25 checks
-  of sign-off; setup (-86.0 ps at 62% utilization), 26 clock pins at
-  65.1 ps and mutants (83.3% against 85%) are open. The final top, the
-  final quad's sign-off, hand-off views and release 1.0 are open.
+  `final-placed`), the engine at 62% and the quad at 54%. The final quad's
+  SGI best, which missed setup by 226 ps at placement, now meets it with
+  +86.7 ps (run record "The final quad's SGI best, placed"). The final
+  engine routes clean and passes 25 checks of sign-off; setup (-86.0 ps at
+  62% utilization), 26 clock pins at 65.1 ps and mutants (83.3% against
+  85%) are open. The final top, the final quad's sign-off, hand-off views
+  and release 1.0 are open.
 - The ECO stage mends the engine's slew on extracted parasitics, but its
   router leaves 67 violations and meets DRT-1231 once, so it stays out of
   the chain to GDS.
