@@ -1231,6 +1231,16 @@ count.
      -
      - 30 of 30 (bar 85%), control 17 of 20; 29 of 30 before
      - 635f6b1 (bench of 462a38b)
+   * - `sgi-best-placed <sgi-best-placed.rst>`_
+     - ``vrd_quad``
+     - final revision, detailed placement
+     - +1.6
+     - 0.0
+     - -9.7
+     -
+     -
+     - 70,566 cells, 54%; SGI best +86.7 ps
+     - ded5072 (final revision, flow of 635f6b1)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -1234,9 +1234,10 @@ module vrd_quad_core
   end
 
   // Final revision. The 16 SGIs of the resident vPE sit in flops, and their
-  // best is a register written from the flops' next values, so a decision
-  // reads it a cycle after any change. In the cycle of a change no decision
-  // may offer an SGI, and a decision is owed for the cycle after.
+  // best is a register that a decision reads a cycle after any change, or
+  // two cycles after a change that needs a new search. No decision may offer
+  // an SGI while the register is behind the flops, and every change and
+  // every search leaves a decision owed for the cycle after.
   if (FINAL) begin : g_sgi
     logic [4:0] prio_q [16];
     logic [15:0] pending_q;
@@ -1248,11 +1249,6 @@ module vrd_quad_core
     logic [15:0] active_d;
     logic [15:0] group_d;
     logic [15:0] enable_d;
-    logic [15:0] eligible_d;
-    logic [16*5-1:0] prio_flat_d;
-    logic best_valid_d;
-    logic [4:0] best_prio_d;
-    logic [3:0] best_number_d;
     logic best_valid_q;
     logic [4:0] best_prio_q;
     logic [3:0] best_number_q;
@@ -1347,32 +1343,102 @@ module vrd_quad_core
       end
     end
 
-    // Best of the next values under the next group enables
-    for (genvar number = 0; number < 16; number++) begin : g_eligible
-      assign eligible_d[number] = pending_d[number] & ~active_d[number] & enable_d[number] & group_enable_next[group_d[number]];
-      assign prio_flat_d[number*5 +: 5] = prio_d[number];
-    end
-
-    vrd_quad_sgi_best u_sgi_best (
-      .eligible(eligible_d),
-      .prio(prio_flat_d),
-      .found(best_valid_d),
-      .best_prio(best_prio_d),
-      .number(best_number_d)
-    );
-
-    // Flops and the SGI best, behind one gate that opens for any change
+    // SGI best. A change of one SGI from the queue head or an end of
+    // interrupt is ranked against the held best in its own cycle, because
+    // no SGI that did not change can beat a current best. Anything else (a
+    // clear, configure or acknowledge of the held best, new group enables,
+    // the clear, load and line-bus events of a switch) marks the register
+    // stale, and the next cycle searches the flops again. The queue head is
+    // ranked as if it were an SGI event before its decode is known, so the
+    // decode only selects the result and never reaches the 16-way minimum.
     logic sgi_write;
     logic sgi_change;
-    logic sgi_clk;
+    logic best_hit;
+    logic search_q;
+    logic search_d;
+    logic update_found;
+    logic [4:0] update_prio;
+    logic [3:0] update_number;
+    logic [15:0] eligible_q;
+    logic [16*5-1:0] prio_flat_q;
+    logic search_found;
+    logic [4:0] search_prio;
+    logic [3:0] search_number;
 
     assign sgi_write = sgi_clear | load_sgi | op_now | ack_sgi_do | eoi_sgi;
     assign sgi_change = sgi_write | enables_change;
-    assign sgi_owed = sgi_change;
+    assign best_hit = best_valid_q & ((sgi_take & (head_kind != CHAIN_SET) & (head_slot[3:0] == best_number_q))
+                                    | (ack_sgi_do & (ack_intid[3:0] == best_number_q)));
+    assign search_d = sgi_change & (search_q | best_hit | sgi_clear | load_sgi | bus_sgi | enables_change);
+    assign sgi_owed = sgi_change | search_q;
+
+    // Rank of each SGI against the held best, from flops: as it stands, once
+    // set pending and once its active bit is cleared
+    logic [15:0] below_held;
+    logic [15:0] set_beats;
+    logic [15:0] ended_beats;
+
+    for (genvar number = 0; number < 16; number++) begin : g_rank
+      logic open;
+      assign below_held[number] = ~best_valid_q | ({prio_q[number], 4'(number)} < {best_prio_q, best_number_q});
+      assign open = enable_q[number] & group_enable_q[group_q[number]] & below_held[number];
+      assign set_beats[number] = open & ~active_q[number];
+      assign ended_beats[number] = open & pending_q[number];
+    end
+
+    // Queue head against the held best
+    logic [3:0] queued_number;
+    logic configured_below;
+    logic configured_beats;
+    logic queued_beats;
+    logic [4:0] queued_prio;
+
+    assign queued_number = head_slot[3:0];
+    assign configured_below = ~best_valid_q | ({head_config[6:2], queued_number} < {best_prio_q, best_number_q});
+    assign configured_beats = pending_q[queued_number] & ~active_q[queued_number] & head_config[0] & group_enable_q[head_config[1]]
+                            & configured_below;
+    assign queued_beats = ((head_kind == CHAIN_SET) & set_beats[queued_number]) | ((head_kind == CHAIN_CONFIGURE) & configured_beats);
+    assign queued_prio = (head_kind == CHAIN_CONFIGURE) ? head_config[6:2] : prio_q[queued_number];
+
+    // End of interrupt against the held best
+    logic [3:0] ended_number;
+
+    assign ended_number = ack_intid[3:0];
+
+    assign update_found = (sgi_take & queued_beats) | (eoi_sgi & ended_beats[ended_number]);
+    assign update_prio = sgi_take ? queued_prio : prio_q[ended_number];
+    assign update_number = sgi_take ? queued_number : ended_number;
+
+    // Search of the flops. Eligibility has flops of its own, written with
+    // the SGIs and the group enables, so the tree starts at a register.
+    logic [15:0] eligible_d;
+
+    for (genvar number = 0; number < 16; number++) begin : g_eligible
+      assign eligible_d[number] = pending_d[number] & ~active_d[number] & enable_d[number] & group_enable_next[group_d[number]];
+      assign prio_flat_q[number*5 +: 5] = prio_q[number];
+    end
+
+    vrd_quad_sgi_best u_sgi_best (
+      .eligible(eligible_q),
+      .prio(prio_flat_q),
+      .found(search_found),
+      .best_prio(search_prio),
+      .number(search_number)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        search_q <= 1'b0;
+      else
+        search_q <= search_d;
+    end
+
+    // Flops, behind one gate that opens for any change and for a search
+    logic sgi_clk;
 
     vrd_clock_gate u_sgi_gate (
       .clk(clk),
-      .enable(~rst_n | sgi_change),
+      .enable(~rst_n | sgi_change | search_q),
       .test_enable(scan_en),
       .gated_clk(sgi_clk)
     );
@@ -1383,41 +1449,67 @@ module vrd_quad_core
         active_q <= '0;
         group_q <= '0;
         enable_q <= '0;
+        eligible_q <= '0;
         for (int number = 0; number < 16; number++)
           prio_q[number] <= 5'd0;
-        best_valid_q <= 1'b0;
-        best_prio_q <= 5'd0;
-        best_number_q <= 4'd0;
       end else begin
         pending_q <= pending_d;
         active_q <= active_d;
         group_q <= group_d;
         enable_q <= enable_d;
+        eligible_q <= eligible_d;
         for (int number = 0; number < 16; number++)
           prio_q[number] <= prio_d[number];
-        best_valid_q <= best_valid_d;
-        best_prio_q <= best_prio_d;
-        best_number_q <= best_number_d;
+      end
+    end
+
+    // SGI best. Its gate opens only to load, which keeps a hold path out of
+    // the late update.
+    logic sgi_best_clk;
+
+    vrd_clock_gate u_sgi_best_gate (
+      .clk(clk),
+      .enable(~rst_n | search_q | update_found),
+      .test_enable(scan_en),
+      .gated_clk(sgi_best_clk)
+    );
+
+    always_ff @(posedge sgi_best_clk) begin
+      if (!rst_n) begin
+        best_valid_q <= 1'b0;
+        best_prio_q <= 5'd0;
+        best_number_q <= 4'd0;
+      end else if (search_q) begin
+        best_valid_q <= search_found;
+        best_prio_q <= search_prio;
+        best_number_q <= search_number;
+      end else begin
+        best_valid_q <= 1'b1;
+        best_prio_q <= update_prio;
+        best_number_q <= update_number;
       end
     end
 
     // Decision. A vLPI must beat the SGI best as well as the threshold, and
     // the SGI best is offered when no vLPI passes. An SGI offer that a change
-    // in this cycle would make stale leaves the offer register as it is.
+    // in this cycle or a pending search would make stale leaves the offer
+    // register as it is.
     logic [5:0] sgi_term;
     logic [5:0] vlpi_threshold;
     logic vlpi_pass;
     logic sgi_pass;
     logic offer_sgi;
     logic sgi_hold;
+    logic sgi_stale;
 
     assign sgi_term = best_valid_q ? {1'b0, best_prio_q} : 6'd32;
     assign vlpi_threshold = (sgi_term < candidate_threshold) ? sgi_term : candidate_threshold;
     assign vlpi_pass = candidate_valid & ({1'b0, candidate_prio} < vlpi_threshold);
     assign sgi_pass = best_valid_q & ({1'b0, best_prio_q} < candidate_threshold);
     assign offer_sgi = ~vlpi_pass & sgi_pass;
-    assign sgi_hold = offer_sgi & sgi_change;
-    assign offerable = (vlpi_pass | (sgi_pass & ~sgi_change)) & ~switching_q & ~residency_do & ~residency_held;
+    assign sgi_stale = sgi_change | search_q;
+    assign sgi_hold = offer_sgi & sgi_stale;
+    assign offerable = (vlpi_pass | (sgi_pass & ~sgi_stale)) & ~switching_q & ~residency_do & ~residency_held;
     assign same_as_standing = standing_valid_q & (offer_sgi ? (standing_sgi_q & (standing_slot_q[3:0] == best_number_q))
                                                            : (~standing_sgi_q & (standing_line_q == candidate_line) & (standing_slot_q == candidate_slot)));
     assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;

@@ -81,13 +81,13 @@ Open (each with its figure below or in `signoff/pending`):
   extracted final netlists.
 - The final revision: both partitions place in the base outlines with
   the base's die and every pin equal (`make compare-revisions`, run record
-  `final-placed`), the engine at 62% and the quad at 54%. The final quad
-  misses setup by 226 ps at placement in its SGI best-of-16 path, which
-  needs an RTL change. The final engine routes clean and passes 25 checks
-  of sign-off; setup (-86.0 ps at 62% utilization) and 26 clock pins at
-  65.1 ps are open. Its mutant draw now catches 30 of 30 with the SGI,
-  merge and error phases of run record `final-engine-mutants`. The final top, the
-  final quad's sign-off, hand-off views and release 1.0 are open.
+  `final-placed`), the engine at 62% and the quad at 54%. The final quad's
+  SGI best, which missed setup by 226 ps at placement, now meets it with
+  +86.7 ps (run record `sgi-best-placed`). The final engine routes clean
+  and passes 25 checks of sign-off; setup (-86.0 ps at 62% utilization)
+  and 26 clock pins at 65.1 ps are open, and its mutant draw catches 30 of
+  30 (run record `final-engine-mutants`). The final top, the final quad's
+  sign-off, hand-off views and release 1.0 are open.
 - The ECO stage mends the engine's slew on extracted parasitics, but its
   router leaves 67 violations and meets DRT-1231 once, so it stays out of
   the chain to GDS.
