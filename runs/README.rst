@@ -1241,6 +1241,66 @@ count.
      -
      - 70,566 cells, 54%; SGI best +86.7 ps
      - ded5072 (final revision, flow of 635f6b1)
+   * - `quad-select-copies <quad-select-copies.rst>`_
+     - ``vrd_quad``
+     - global route
+     - -16.5
+     - -0.51
+     - +10.0
+     - 0
+     -
+     - 65,251 cells, SLVT 20.0%
+     - ad9ebac
+   * - `quad-select-copies <quad-select-copies.rst>`_
+     - ``vrd_quad``
+     - signoff, routed clean in six passes
+     - -26.0
+     - -0.54
+     - +5.5
+     -
+     - 0
+     - SIGNOFF OPEN, 25 passed
+     - ad9ebac
+   * - `quad-select-copies <quad-select-copies.rst>`_
+     - ``vrd_quad``
+     - ECO stage, two rounds (not kept)
+     - -11.7
+     - -0.09
+     - -26.6
+     -
+     - 0
+     - lvs: five zero-length M2 wires missing from the GDS
+     - ad9ebac (flow 77ad814)
+   * - `top-trunk-ends <top-trunk-ends.rst>`_
+     - ``vrd_cluster``
+     - global route, six tree variants
+     - -0.7
+     - 0.0
+     - +10.0
+     - 0
+     -
+     - on the partition views of 35f5cef
+     - ad9ebac and work tree
+   * - `top-routed <top-routed.rst>`_
+     - ``vrd_cluster``
+     - final stage after the ECO stage
+     - +3.9
+     - 0.0
+     - +3.6
+     -
+     - 0
+     - 14,209 cells, SLVT 5.7%
+     - 47cfe53
+   * - `engine-signoff <engine-signoff.rst>`_
+     - ``vrd_engine``
+     - signoff, rebuilt on the flow of ad9ebac
+     - +1.8
+     - 0.0
+     - +6.1
+     -
+     - 0
+     - SIGNOFF PASS, 28 passed (figures equal to 35f5cef's)
+     - 0735661 (flow ad9ebac)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -50,3 +50,16 @@ over every corner and mode, power 7.59 mW, 409,270 um of wire, cell area
 Not checked here: the engine inside the top. The flat timing of the three
 levels has not been run on this engine's final netlist, and the top has
 not been rebuilt on its views.
+
+Rebuilt on the flow of ad9ebac
+------------------------------
+
+The flow of ad9ebac changed synthesis (register copies with ``keep``), the
+tree stage and the global route stage for the quad and the top. The engine
+sets none of the new variables: its synthesis, detailed placement and tree
+stage came out byte for byte the same as those of 35f5cef, its global route
+differed in the database file and gave setup +18.8 ps and hold +9.8 ps, and
+the router ended clean. ``signoff run signoff/vrd_engine.toml --record``
+gave ``SIGNOFF PASS vrd_engine: 28 passed`` with setup +1.82 ps and hold
++6.06 ps, and every recorded figure in ``runs/signoff.csv`` equal to the
+earlier run's.

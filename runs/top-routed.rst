@@ -1,0 +1,56 @@
+The top routed on the partitions of ad9ebac and 35f5cef
+=======================================================
+
+The top of 47cfe53 was built with ``make cluster`` (eight threads) on the
+routed views of the quad of ad9ebac and the engine of 35f5cef, the quad's
+views taken before its ECO trial (the final stage of its detailed route).
+It carries the tree of run record ``top-trunk-ends`` (groups on the ends of
+the trunk's split, matching delay ahead of the top's gates), bounded leaf
+clusters, and clock pins' nets without the tree builder's double spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - tree
+     - +0.5
+     - +10.0
+     - clock sinks 310.1 to 605.2 ps at SS
+   * - global route
+     - +0.3
+     - +10.0
+     - no overflow
+   * - detailed route
+     -
+     -
+     - 29 passes to 0 violations (4,475, 532, 380, 13, ... 1, 1, 0)
+   * - final stage, before the ECO stage
+     - +4.6
+     - +6.9
+     - slew 360.3 ps at ``u_doorbell.taken_east/CLK``, 343.7 ps at
+       ``place4517/A``, 328.3 ps at ``_08853_/Y``
+   * - ECO stage, two rounds
+     - +3.9
+     - +3.6
+     - round 1 split 5 clock nets (2 copies, 7 buffers) and repaired the 3
+       slew pins, its router 824, 90, 81, 5, 1, 0; round 2 mended one hold
+       endpoint (-4.0 ps), its router 8, 0
+   * - final stage
+     - +3.9
+     - +3.6
+     - 14,209 cells, SLVT 5.7%; clock sinks 289.7 to 606.6 ps at SS
+
+The earlier route of this top (before the clock pins' nets lost their
+double spacing) stopped two violations short, both ``ring_clk`` against
+its neighbours ``ring_in_data[0]`` and ``ring_in_data[35]`` on M6 at the
+die edge, one track apart. The slew at ``taken_east`` came from a leaf net
+of the region gate's tree: one BUFx16f drove 12 flops over 272 um, from
+x = 139 to 411 um along the central channel. The tree builder does not
+cluster trees this small (CTS-0204 reports a fallback of size 4 and
+diameter 452 for the 32-sink tree), so the bound of 16 sinks within 40 um
+did not reach it, and the ECO stage mended it.
+
+.. image:: top-routed-cluster.png

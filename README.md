@@ -18,35 +18,37 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 `doc/interface.rst`.
 
 
-![The whole cluster at the tree stage on the merged source of 0735661 (flow of 7fa33cb), 606.336 x 281.472 um: the four quads and the engine drawn with their own contents, SRAMs in red, cells in blue, clock buffers and gates in orange, pins in green; the top's trunk runs along the central channel](runs/base-tree-cluster.png)
+![The whole cluster routed (top of 47cfe53 after its ECO stage, quad of ad9ebac, engine of 35f5cef), 606.336 x 281.472 um: the four quads and the engine drawn with their own contents, SRAMs in red, cells in blue, clock buffers and gates in orange, pins in green](runs/top-routed-cluster.png)
 
 ## Status
 
-The engine (`vrd_engine`) is signed off: `SIGNOFF PASS vrd_engine: 28
-passed` (run record `engine-signoff`, flow of 35f5cef). The quad and the
-top are not. The RTL holds both revisions in one source
-(`REVISION=base`, the default, or `final` with the virtual SGIs); the base
-revision is proven equal to the frozen base RTL by a Yosys equivalence run
-(run record `sgi-final-synth`). The base revision's clock distribution was
-redesigned from its data flow (trees by groups, a designed trunk at the top,
-no gate behind another leaf gate, run record `clock-groups`). On it both
-partitions now route clean: the router, no longer bounded at four passes,
-clears its last violations in seven or eight (run record
-`base-route-converged`). Every miss that `signoff` reads is a row in
-`signoff/pending`; the first pass's detailed state and the weak points
-found are in `doc/status.rst`.
+Figures below are from main at 47cfe53 and earlier commits named with
+each, base revision. The engine (`vrd_engine`) is signed off: `SIGNOFF PASS
+vrd_engine: 28 passed`, run again on the flow of ad9ebac with the same
+figures (run record `engine-signoff`). The quad and the top are not signed
+off. The quad ends `SIGNOFF OPEN vrd_quad`, 25 passed, with three listed
+misses (run record `quad-select-copies`). The top routes clean and meets
+setup and hold at every corner and mode on the partitions' views; its
+sign-off run was in progress at this commit (run record `top-routed`, to
+follow). Every miss that `signoff` reads is a row in `signoff/pending`;
+the first pass's detailed state and the weak points found are in
+`doc/status.rst`.
 
 Closed:
 
-- The clock plan's budget (600 ps flat at SS, 100 ps skew) in
-  `doc/spec.rst`, its review (findings C1 to C7 in `doc/design_review.rst`),
-  and flat insertion at the tree stage within it: 581.5 ps.
-- Routing, DRC and LVS of both partitions: the engine's and the quad's
-  sign-off runs pass routing, drc and lvs (run record
-  `base-route-converged`).
 - The engine: SIGNOFF PASS, every check at every corner and mode (setup
-  +1.8 ps, hold +6.1 ps, no slew or capacitance violation, clean routing,
-  DRC and LVS), run record `engine-signoff`.
+  +1.8 ps, hold +6.1 ps, clean routing, DRC and LVS), run record
+  `engine-signoff`; the flow of ad9ebac rebuilt its tree stage byte for
+  byte and its route to the same sign-off figures.
+- Routing, DRC and LVS of both partitions, and the top routed clean
+  (29 passes, then the ECO stage's two rounds).
+- The top's clock: its groups hang on the ends of the trunk's split, which
+  took hold at the quads' `cpu_req_data` inputs from -31.2 to +10.0 ps at
+  global route (run record `top-trunk-ends`); routed and extracted, the
+  top meets setup (+3.9 ps) and hold (+3.6 ps).
+- The quad's select stage (review finding R15): setup from -72.4 to
+  -26.0 ps routed, with register copies of the core select, SLVT setup
+  repair and bounded leaf clusters.
 - The bench at every level: 12 of 12 runs under signoff's seed, with the
   acknowledge-to-offer worst case (at most 9 cycles) and the switch with a
   merge write in flight (89 cycles against 150). signoff's bench, mutants and
@@ -55,45 +57,35 @@ Closed:
 - The final revision's RTL, reference model and bench (12 of 12 on both
   revisions, run record `sgi-final-bench`), its review (V1 to V11),
   `make engine-sgi`, its sign-off configurations (lock and design checks
-  pass), and the integration notes (`doc/integration.rst`).
+  pass), and the integration notes (`doc/integration.rst`). The final
+  quad's SGI best meets setup at placement (+86.7 ps, run record
+  `sgi-best-placed`), and the final engine's mutants pass (30 of 30, run
+  record `final-engine-mutants`).
 - The Murphi models with the SGIs pass (`make model`), and `make -C model
   counterexamples` passes: 23 of 24 rule variants give a counterexample and
   the one listed (`SELECT_CHECKS_SUMMARY`) is explained in `doc/models.rst`.
 
 Open (each with its figure below or in `signoff/pending`):
 
-- The quad: `SIGNOFF OPEN vrd_quad`, 25 passed, every failure a listed
-  row (flow of 35f5cef): setup -72.4 ps through the select stage (review
-  finding R15), 8 clock pins at 80.0 ps against 60 ps, and 3 data pins at
-  up to 332.4 ps against 320 ps.
-- Flat skew at the tree stage 102.7 ps at the slow corner and 120.4 ps at
-  the fast one (against 100), flat setup -27.3 ps and hold -38.2 ps; each
-  partition's own skew (69 to 85 ps) against the 40 ps budget. The top's
-  matching chains of RVT delay cells come apart from the SLVT trees at the
-  fast corner; SLVT delay cells gave the top +6.6 ps of hold instead of
-  -27.5 ps in a scratch tree stage, and wait for the next rebuild of every
-  level.
-- The top on the routed partitions: placed and globally routed (setup
-  -38.5 ps, hold -37.1 ps at the fast corner on the quads' `cpu_req_data`
-  inputs), not yet routed.
-- Idle over full-load power: 12.2% at the tree stage on placement
-  parasitics, 15.3% on the first pass's final netlists; closed only on
-  extracted final netlists.
-- The final revision: both partitions place in the base outlines with
-  the base's die and every pin equal (`make compare-revisions`, run record
-  `final-placed`), the engine at 62% and the quad at 54%. The final quad's
-  SGI best, which missed setup by 226 ps at placement, now meets it with
-  +86.7 ps (run record `sgi-best-placed`). The final engine routes clean
-  and passes 25 checks of sign-off; setup (-86.0 ps at 62% utilization)
-  and 26 clock pins at 65.1 ps are open, and its mutant draw catches 30 of
-  30 (run record `final-engine-mutants`). The final top, the final quad's
-  sign-off, hand-off views and release 1.0 are open.
-- The ECO stage mends the engine's slew on extracted parasitics, but its
-  router leaves 67 violations and meets DRT-1231 once, so it stays out of
-  the chain to GDS.
-- CI passed on a clean clone of 1d7e67b with an empty HOME in 2,061 s,
-  niced beside two routes (1,169 s on c70fe4b on a quiet machine), so the
-  20-minute aim is met only when the machine is otherwise idle.
+- The quad, after three attempts: setup -26.0 ps on 91 endpoints (an
+  SRAM's read data through the row multiplexer's long unbuffered wire,
+  and the pass-through registers' output paths), 11 clock pins at up to
+  92.3 ps on the ungated trees' leaf nets, and 2 data pins at 340.9 ps.
+  The ECO stage met its setup but its router left five zero-length wires
+  that the GDS drops, so the quad stays on its detailed route.
+- The top: port skew 93.8 ps against 55.6 ps on 2 of 134 port registers
+  (`u_doorbell.taken_east`, at the end of a 272 um leaf net of the region
+  gate's tree that the tree builder did not cluster); drc and lvs are read
+  by the sign-off run in progress.
+- Flat timing and idle power on the routed netlists, not yet run on this
+  commit; at the tree stage of 76dcaa7 flat insertion was 581.5 ps, flat
+  skew 102.7 ps at SS and 120.4 ps at FF. The top's own registers reach
+  606.7 ps at SS on this flow, over the 600 ps budget.
+- The final revision: the final quad's route and sign-off, the final top,
+  hand-off views and release 1.0; the final engine's setup (-86.0 ps at
+  62% utilization) and 26 clock pins at 65.1 ps.
+- CI passed on a clean clone of 1d7e67b with an empty HOME in 2,061 s under
+  load (1,169 s on an idle machine).
 
 ## Targets and measured results
 
@@ -111,18 +103,18 @@ sign-off's, from the same record.
 | Flat insertion delay | at most 600 ps at SS | 581.5 ps at the tree stage (the top's `u_reset.engine_stage_n`); 1,115.9 ps on the first pass's final netlists | base-route-converged, 76dcaa7; top-frozen-route, c4016db |
 | Flat skew | at most 100 ps | 102.7 ps at SS, 120.4 ps at FF at the tree stage (missed); 314.2 ps on the first pass | base-route-converged, 76dcaa7 |
 | Flat setup and hold | met | -27.3 ps and -38.2 ps at SS, hold -24.0 ps at FF at the tree stage | base-route-converged, 76dcaa7 |
-| Quad tree | skew at most 40 ps (budget) | 201.0 to 278.6 ps from its pin at the tree stage; routed 186.8 to 272.2 ps, skew 85.4 ps | base-route-converged, 4304ab6 |
+| Quad tree | skew at most 40 ps (budget) | routed 194.5 to 270.0 ps from its pin at SS, skew 75.4 ps | quad-select-copies, ad9ebac |
 | Engine tree | skew at most 40 ps (budget) | 204.5 to 277.3 ps at the tree stage; routed 193.6 to 262.5 ps, skew 68.9 ps | base-route-converged, 4304ab6 |
 | Top tree | met | own registers 530.1 to 581.5 ps at SS; partitions' pins at 297 (quads) and 303.5 ps (engine); setup -18.3 ps, hold -27.5 ps at FF | base-route-converged, 4304ab6 |
 | Idle over full-load power | at most 15% | 12.2% at the tree stage on placement parasitics (idle 4.22 mW over 34.6 mW; `make check-power CHECK_STAGE=4_cts`); 15.3% on the first pass's final netlists and parasitics | base-route-converged, 76dcaa7; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
-| SLVT share | at most 25% of cells | engine 14.2%, quad 18.6% routed | base-route-converged, 4304ab6 |
+| SLVT share | at most 25% of cells | engine 14.2%, quad 20.0%, top 5.7% routed | base-route-converged, 4304ab6; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off), quad -72.4 / +5.9 ps (sign-off, every corner and mode); top -92.5 / -80.0 ps on the first pass | engine-signoff, 35f5cef; base-route-converged, 35f5cef; top-frozen-route |
-| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top 54 router violations on the first pass | engine-signoff, 35f5cef; base-route-converged, 4304ab6; top-frozen-route |
-| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine met (signed off); quad: 3 data pins at 332.4 ps, 8 clock pins at 80.0 ps | engine-signoff, 35f5cef; base-route-converged, 35f5cef |
+| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off); quad -26.0 / +5.5 ps (sign-off, every corner and mode); top +3.9 / +3.6 ps (final stage, over the partitions' views) | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
+| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top 0 router violations, drc and lvs in its sign-off run | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine and top met; quad: 2 data pins at 340.9 ps, 11 clock pins at 92.3 ps | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
@@ -139,7 +131,7 @@ sign-off's, from the same record.
 | `make REVISION=final` | the same for the final revision, under `build/final` (stages, views, bench, checks), so the base's folders and records are left as they are; every target above and below takes `REVISION=final` |
 | `make signoff` | both revisions from a clean checkout: every level to GDS and views, `signoff run` on each level's configuration (`signoff/vrd_LEVEL.toml` and `vrd_LEVEL-final.toml`, output in `build/signoff` and `build/final/signoff`), `make -k checks` and `make compare-revisions`; it goes on past a failure and fails at the end. It takes hours |
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
-| `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`); `ECO_LEVELS=engine` puts it in that level's chain to GDS. On the engine its router left 67 violations (run record `base-route-converged`) |
+| `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`), in the top's chain to GDS (`ECO_LEVELS`, `cluster` by default). On the quad its router left five zero-length wires that the GDS drops (run record `quad-select-copies`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
 | `make bench` | the top-level testbench under Verilator, all twelve runs; `make bench REVISION=final` on the final revision |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
