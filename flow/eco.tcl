@@ -44,11 +44,27 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 
 # Parasitics from the routes, as in the final stage
 define_process_corner -ext_model_index 0 X
+# extract_parasitics drops the router's patches (min-area and corner
+# fills) from the database it runs on, and every later round and the stage's
+# own database then lacked them: the top of 47cfe53 came out of this stage
+# with 11,205 Min_Area markers on M2 in sign-off's routing check. So a
+# separate OpenROAD extracts from a copy of the database.
 proc extract {round} {
-  set spef $::env(WORK_HOME)/objects/5_eco_$round.spef
-  file mkdir [file dirname $spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set objects $::env(WORK_HOME)/objects
+  file mkdir $objects
+  set spef $objects/5_eco_$round.spef
+  set copy $objects/5_eco_$round.odb
+  write_db $copy
+  set script $objects/5_eco_extract.tcl
+  set out [open $script w]
+  puts $out "read_db $copy"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $spef"
+  close $out
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    >& $objects/5_eco_extract_$round.log
+  file delete $copy
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
