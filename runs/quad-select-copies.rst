@@ -114,4 +114,12 @@ segmentation fault after 8,459 ``checkConnectivity break`` lines and
 database. The cause of those segments was not traced. The quad stays on
 the detailed route's database, and the ECO stage serves the top only.
 
+A likely cause was found later on the top: ``extract_parasitics`` drops
+the router's patches from the database it runs on, and the stage extracted
+in its own session before writing its database (the top came out of it
+with 11,205 Min_Area markers on M2). The stage now extracts in a separate
+OpenROAD from a copy (b2b8976). A rerun of the quad's ECO on that flow
+routed its first round clean (3,191, 215, 137, 4, 0) and was stopped in its
+second round to free the machine for the top's sign-off; it was not judged.
+
 .. image:: quad-select-copies.png

@@ -84,8 +84,8 @@ Open (each with its figure below or in `signoff/pending`):
 - The final revision: the final quad's route and sign-off, the final top,
   hand-off views and release 1.0; the final engine's setup (-86.0 ps at
   62% utilization) and 26 clock pins at 65.1 ps.
-- CI passed on a clean clone of 1d7e67b with an empty HOME in 2,061 s under
-  load (1,169 s on an idle machine).
+- CI: `make ci` passed in 1,000 s on a clean clone of 1a40dd0 with an
+  empty HOME, beside the top's final stage and sign-off.
 
 ## Targets and measured results
 
