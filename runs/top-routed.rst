@@ -54,3 +54,22 @@ diameter 452 for the 32-sink tree), so the bound of 16 sinks within 40 um
 did not reach it, and the ECO stage mended it.
 
 .. image:: top-routed-cluster.png
+
+Sign-off
+--------
+
+The first sign-off of this top (ECO stage of 47cfe53) failed routing with
+11,205 Min_Area markers on M2, 974 on M3 and 1,635 on M4, and 114 to 972
+Corner_Spacing markers per layer, with the note "no wire has a patch:
+extract_parasitics drops them". The ECO stage had extracted in its own
+session before writing its database. With the extraction moved to a
+separate OpenROAD on a copy (b2b8976), the stage gave the same timing
+(setup +3.9 ps, hold +3.6 ps) and ``signoff run signoff/vrd_cluster.toml``
+read routing clean. Its slack passes at every corner and mode, and so do
+electrical, power, IR, gatesim, equiv, bench, coverage, mutants and the
+SDC checks. clocks stays open on port skew::
+
+   fail port_skew/func/SS/mesh_clk: 0.093842 ns (at most 0.05555), u_doorbell.taken_east$_DFF_P_/CLK at 0.5782, mean 0.4844; 2 of 134 port registers over
+
+Two earlier sign-off runs of this top were stopped: one by the kernel for
+memory beside CI, and one by hand.

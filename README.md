@@ -27,10 +27,11 @@ each, base revision. The engine (`vrd_engine`) is signed off: `SIGNOFF PASS
 vrd_engine: 28 passed`, run again on the flow of ad9ebac with the same
 figures (run record `engine-signoff`). The quad and the top are not signed
 off. The quad ends `SIGNOFF OPEN vrd_quad`, 25 passed, with three listed
-misses (run record `quad-select-copies`). The top routes clean and meets
-setup and hold at every corner and mode on the partitions' views; its
-sign-off run was in progress at this commit (run record `top-routed`, to
-follow). Every miss that `signoff` reads is a row in `signoff/pending`;
+misses (run record `quad-select-copies`). The top (flow of b2b8976) routes
+clean, and its sign-off passes slack at every corner and mode, routing,
+lvs, electrical, power, IR, gatesim, equiv, bench, coverage and mutants;
+clocks stays open on port skew at one register, and levels on the quad
+(run record `top-routed`). Every miss that `signoff` reads is a row in `signoff/pending`;
 the first pass's detailed state and the weak points found are in
 `doc/status.rst`.
 
@@ -75,8 +76,8 @@ Open (each with its figure below or in `signoff/pending`):
   that the GDS drops, so the quad stays on its detailed route.
 - The top: port skew 93.8 ps against 55.6 ps on 2 of 134 port registers
   (`u_doorbell.taken_east`, at the end of a 272 um leaf net of the region
-  gate's tree that the tree builder did not cluster); drc and lvs are read
-  by the sign-off run in progress.
+  gate's tree that the tree builder did not cluster), and the quad's open
+  sign-off under levels.
 - Flat timing and idle power on the routed netlists, not yet run on this
   commit; at the tree stage of 76dcaa7 flat insertion was 581.5 ps, flat
   skew 102.7 ps at SS and 120.4 ps at FF. The top's own registers reach
@@ -112,8 +113,8 @@ sign-off's, from the same record.
 | SLVT share | at most 25% of cells | engine 14.2%, quad 20.0%, top 5.7% routed | base-route-converged, 4304ab6; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off); quad -26.0 / +5.5 ps (sign-off, every corner and mode); top +3.9 / +3.6 ps (final stage, over the partitions' views) | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
-| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top 0 router violations, drc and lvs in its sign-off run | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
+| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off); quad -26.0 / +5.5 ps (sign-off, every corner and mode); top passes at every corner and mode (+3.9 / +3.6 ps in the final stage, over the partitions' views) | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, b2b8976 |
+| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top routing and lvs pass | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, b2b8976 |
 | Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine and top met; quad: 2 data pins at 340.9 ps, 11 clock pins at 92.3 ps | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
