@@ -29,7 +29,7 @@ figures (run record `engine-signoff`). The quad and the top are not signed
 off. The quad ends `SIGNOFF OPEN vrd_quad`, 25 passed, with three listed
 misses (run record `quad-select-copies`). The top (flow of b2b8976) routes
 clean, and its sign-off passes slack at every corner and mode, routing,
-lvs, electrical, power, IR, gatesim, equiv, bench, coverage and mutants;
+drc, lvs, electrical, power, IR, gatesim, equiv, bench, coverage and mutants;
 clocks stays open on port skew at one register, and levels on the quad
 (run record `top-routed`). Every miss that `signoff` reads is a row in `signoff/pending`;
 the first pass's detailed state and the weak points found are in
@@ -114,7 +114,7 @@ sign-off's, from the same record.
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
 | Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off); quad -26.0 / +5.5 ps (sign-off, every corner and mode); top passes at every corner and mode (+3.9 / +3.6 ps in the final stage, over the partitions' views) | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, b2b8976 |
-| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top routing and lvs pass | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, b2b8976 |
+| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top routing, drc (354 of 1,769 windows) and lvs pass | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, b2b8976 |
 | Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine and top met; quad: 2 data pins at 340.9 ps, 11 clock pins at 92.3 ps | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
