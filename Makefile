@@ -30,7 +30,7 @@ ROUTE_ITERATIONS ?= 29
 # further round with a segmentation fault (run record quad-select-copies),
 # so the quad stays on the detailed route's database.
 ECO_ROUTE_ITERATIONS ?= 10
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 ECO_LEVELS ?= cluster
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

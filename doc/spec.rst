@@ -983,6 +983,16 @@ sign-off report, a review finding or a failing test, and is listed here.
        "SGIs of a core" and "Candidate 64")
      - the final quad's placement report, setup -226.1 ps in the SGI best
        path (run record "The final revision placed in the base outlines")
+   * - quad core, final revision
+     - the SGI flops ran on a wrapper gate of their own while their fields
+       keep their value in most changes, so synthesis put gates of their
+       own behind it: two gating levels where the clock plan allows one,
+       and the outer gate drove 96 sinks unbuffered (818 ps of slew). The
+       flops now run on the core's clock with the wrapper's enable folded
+       into their own, which changes the clock structure and no cycle, as
+       the wrappers' change before the freeze did
+     - the final quad's tree stage, setup -242.3 ps and hold -411.5 ps at
+       the SGI flops (run record ``final-quad-route``)
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port

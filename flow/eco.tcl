@@ -228,7 +228,6 @@ proc split_clock_leaves {limit radius} {
   }
   set split 0
   set copies 0
-  set inserted 0
   dict for {name net} $nets {
     set driver ""
     set sinks {}
@@ -247,10 +246,24 @@ proc split_clock_leaves {limit radius} {
       utl::warn FLW 451 "clock net $name: its driver is not a buffer, left as it is"
       continue
     }
+    set master [$driver getMaster]
+    set input [[$driver findITerm A] getNet]
+    set half_width [expr {[$master getWidth] / 2}]
+    set half_height [expr {[$master getHeight] / 2}]
     if {!$leaf} {
       # A net of the tree's upper levels that also reaches a register or an
-      # SRAM: those of its sinks over the limit get a buffer of their own
-      # at their centre, so the rest of the tree keeps its wires.
+      # SRAM: those of its sinks over the limit go, a group within the
+      # radius at a time, to a copy of the net's driver at the group's
+      # centre, driven from the driver's own input net, so the rest of the
+      # tree keeps its wires and the group keeps its depth in the tree. A
+      # buffer behind the driver (insert_buffer) left the long wire on the
+      # driver's net and added a stage: on the top of b2b8976 the region
+      # gate's register u_doorbell.taken_east, 230 um east of its leaf
+      # buffer clkbuf_2_2_0, came 122.7 ps after that buffer's output (the
+      # wire and the added BUFx16f) and 93.8 ps after the port registers'
+      # mean arrival in sign-off's port skew, against 55.6 ps allowed. The
+      # copy's input wire is on a net of buffers only, which the router
+      # takes on the clock layers.
       set points {}
       foreach iterm [dict get $over $name] {
         set box [$iterm getBBox]
@@ -259,20 +272,26 @@ proc split_clock_leaves {limit radius} {
       }
       foreach group [point_groups $points $radius] {
         lassign $group centre members
-        set pins {}
+        lassign $centre cx cy
+        set suffix 1
+        while {[$block findInst [$driver getName]_far$suffix] ne "NULL" || [$block findNet ${name}_far$suffix] ne "NULL"} {
+          incr suffix
+        }
+        set copy [odb::dbInst_create $block $master [$driver getName]_far$suffix]
+        set copy_net [odb::dbNet_create $block ${name}_far$suffix]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
         foreach point $members {
           set iterm [lindex $point 2]
-          # An odb name carries its brackets escaped, as a pattern wants them
-          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          $iterm disconnect
+          $iterm connect $copy_net
         }
-        insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins -location $centre \
-          -buffer_name clock_eco_$inserted -net_name clock_eco_net_$inserted
-        # insert_buffer appends a number to the net name given, so the new
-        # net is taken from a load
-        [[lindex $members 0 2] getNet] setSigType CLOCK
-        incr inserted
+        $copy setLocation [expr {round($cx * $microns) - $half_width}] [expr {round($cy * $microns) - $half_height}]
+        $copy setPlacementStatus PLACED
+        incr copies
       }
-      utl::info FLW 457 "clock net $name: [llength $points] sinks over the limit behind their own buffers"
+      utl::info FLW 457 "clock net $name: [llength $points] sinks over the limit go to copies of its driver"
       incr split
       continue
     }
@@ -284,10 +303,6 @@ proc split_clock_leaves {limit radius} {
       lappend points [list [expr {$x / double($microns)}] [expr {$y / double($microns)}] $iterm]
     }
     set groups [point_groups $points $radius]
-    set master [$driver getMaster]
-    set input [[$driver findITerm A] getNet]
-    set half_width [expr {[$master getWidth] / 2}]
-    set half_height [expr {[$master getHeight] / 2}]
     set index 0
     foreach group $groups {
       lassign $group centre members
@@ -320,7 +335,7 @@ proc split_clock_leaves {limit radius} {
     utl::info FLW 452 "clock net $name: [llength $sinks] sinks in [llength $groups] groups within $radius um"
     incr split
   }
-  utl::info FLW 453 "$split clock nets over $limit ps moved or split, $copies buffer copies and $inserted buffers added"
+  utl::info FLW 453 "$split clock nets over $limit ps moved or split, $copies buffer copies added"
   return [expr {$split > 0}]
 }
 
@@ -409,6 +424,7 @@ source $::env(FASTROUTE_TCL)
 pin_access
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.20
 
+set clock_split 1
 for {set round 1} {$round <= $rounds} {incr round} {
   extract $round
   # The port budgets count from the register at the mean clock arrival,
@@ -423,13 +439,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
-  set over [clock_slew_report $clock_slew_limit]
+  clock_slew_report $clock_slew_limit
   unset_case_analysis [get_ports scan_en]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports scan_en]
   utl::info FLW 461 "round $round: $electrical slew and capacitance violations"
-  # A later round edits only what still fails
-  if {$round > 1 && $over == 0 && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  # A later round edits only what still fails. Clock pins over the limit
+  # that the previous round left as they were (nets driven by a clock gate,
+  # FLW-0451) do not call for another round: on the quad of ad9ebac 650 such
+  # pins (up to 71.3 ps at the slow corner) sent a third round into the
+  # edits with setup and hold met, and its repair_design stopped the stage
+  # with RSZ-0074 on a net of the incremental route.
+  if {$round > 1 && !$clock_split && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     utl::info FLW 460 "round $round: nothing fails, no more rounds"
     break
   }
@@ -438,7 +459,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed [placement_snapshot]
   global_route -start_incremental
   size_port_buffers $port_slew_limit
-  split_clock_leaves $clock_slew_limit $clock_radius
+  set clock_split [split_clock_leaves $clock_slew_limit $clock_radius]
   legalize_changed $placed
 
   unset_case_analysis [get_ports scan_en]

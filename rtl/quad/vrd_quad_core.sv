@@ -1433,17 +1433,14 @@ module vrd_quad_core
         search_q <= search_d;
     end
 
-    // Flops, behind one gate that opens for any change and for a search
-    logic sgi_clk;
-
-    vrd_clock_gate u_sgi_gate (
-      .clk(clk),
-      .enable(~rst_n | sgi_change | search_q),
-      .test_enable(scan_en),
-      .gated_clk(sgi_clk)
-    );
-
-    always_ff @(posedge sgi_clk) begin
+    // Flops, loaded on any change and for a search. They take the enable,
+    // not a gate of their own: each SGI's fields hold their value in most
+    // changes, so synthesis gave them gates of their own behind such a
+    // gate, two gating levels where the clock plan allows one, and the
+    // outer gate drove 96 of them unbuffered (818 ps of slew and -242 ps
+    // of setup at the final quad's tree stage). Synthesis now gates them
+    // once, each by its own enable.
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending_q <= '0;
         active_q <= '0;
@@ -1452,7 +1449,7 @@ module vrd_quad_core
         eligible_q <= '0;
         for (int number = 0; number < 16; number++)
           prio_q[number] <= 5'd0;
-      end else begin
+      end else if (sgi_change | search_q) begin
         pending_q <= pending_d;
         active_q <= active_d;
         group_q <= group_d;
