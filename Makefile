@@ -21,17 +21,15 @@ FLOW_THREADS_cluster ?= 8
 ROUTE_ITERATIONS ?= 29
 # The ECO stage on the routed database (flow/eco.tcl): its rounds, each
 # ending with the router (last pass ECO_ROUTE_ITERATIONS), and the levels
-# whose final stage reads its database instead of the detailed route's
-# (ECO_LEVELS=engine, say). The top takes it, for its region gate's tree,
-# which left a leaf net of 272 um (360 ps of slew at its far clock pin).
-# On the quad of ad9ebac the stage met setup (-26.0 ps to -0.2 ps), but its
-# router left five zero-length wires that the GDS drops (sign-off's lvs:
-# gds/wires), and read back from its database they stopped the router of a
-# further round with a segmentation fault (run record quad-select-copies),
-# so the quad stays on the detailed route's database.
+# whose final stage reads its database instead of the detailed route's.
+# The top takes it for its region gate's tree, which left a leaf net of
+# 272 um (360 ps of slew at its far clock pin). The quad takes it since
+# 9e45c3f: three rounds met setup and hold and cleared its clock-pin and
+# data slew misses (run record quad-eco); an earlier attempt, whose
+# extraction dropped the router's patches, had left zero-length wires.
 ECO_ROUTE_ITERATIONS ?= 10
 ECO_ROUNDS ?= 3
-ECO_LEVELS ?= cluster
+ECO_LEVELS ?= cluster quad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -138,7 +136,7 @@ $(home)/vrd_$(1)/5_route.odb: $(home)/vrd_$(1)/5_grt.odb FORCE
 
 $(home)/vrd_$(1)/5_eco.odb: $(home)/vrd_$(1)/5_route.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) $(if $(filter cluster,$(1)),ECO_GATE_CLOCK_SLEW=150)
 
 $(home)/vrd_$(1)/6_final.odb: $(home)/vrd_$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/final.tcl flow/procs.tcl flow/hierarchy.tcl flow/check_supply.tcl,flow/final.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \

@@ -216,14 +216,33 @@ proc split_clock_leaves {limit radius} {
   set microns [[ord::get_db_tech] getDbUnitsPerMicron]
   set nets [dict create]
   set over [dict create]
+  # Clock gates' clock pins count too where ECO_GATE_CLOCK_SLEW is set, over
+  # that slew at the slow corner. On the top of 9e45c3f the gate of
+  # dbl_valid alone (_15929_, 211.7 ps at its CLK, 230 um from its leaf
+  # buffer) put that port register 58.6 ps after the port registers' mean
+  # in sign-off's port skew, against 55.6 ps allowed; the line gates next
+  # in slew (125 to 140 ps) sit on balanced nets within the port skew, so
+  # the top sets 150 ps.
+  set pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
-      set name [get_full_name $pin]
-      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        dict lappend over [[$iterm getNet] getName] $iterm
+      lappend pins $pin
+    }
+  }
+  if {[info exists ::env(ECO_GATE_CLOCK_SLEW)]} {
+    set gate_limit $::env(ECO_GATE_CLOCK_SLEW)
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
+      if {[get_property $pin slew_max_rise] > $gate_limit || [get_property $pin slew_max_fall] > $gate_limit} {
+        lappend pins $pin
       }
+    }
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      dict lappend over [[$iterm getNet] getName] $iterm
     }
   }
   set split 0

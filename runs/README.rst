@@ -1301,6 +1301,36 @@ count.
      - 0
      - SIGNOFF PASS, 28 passed (figures equal to 35f5cef's)
      - 0735661 (flow ad9ebac)
+   * - `quad-eco <quad-eco.rst>`_
+     - ``vrd_quad``
+     - ECO stage, three rounds, and sign-off
+     - +0.7
+     - 0
+     - +1.5
+     -
+     - 0
+     - SIGNOFF PASS, 28 passed; 65,309 cells, SLVT 20.1%
+     - 9e45c3f
+   * - `top-routed <top-routed.rst>`_
+     - ``vrd_cluster``
+     - ECO stage on the quad's ECO views, and sign-off
+     - +9.6
+     - 0
+     - +1.3
+     -
+     - 0
+     - SIGNOFF OPEN, 28 passed: port skew 58.6 ps at ``dbl_valid``, levels
+     - 9e45c3f
+   * - `final-quad-route <final-quad-route.rst>`_
+     - ``vrd_quad`` (final)
+     - global route
+     - -30.0
+     -
+     - +10.0
+     - 0
+     -
+     - 74,678 cells, SLVT 19.3%
+     - 9e45c3f
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -63,3 +63,7 @@ the router ended clean. ``signoff run signoff/vrd_engine.toml --record``
 gave ``SIGNOFF PASS vrd_engine: 28 passed`` with setup +1.82 ps and hold
 +6.06 ps, and every recorded figure in ``runs/signoff.csv`` equal to the
 earlier run's.
+
+Again on 9e45c3f, after the final revision's change to
+``rtl/quad/vrd_quad_core.sv`` (the base netlists byte for byte the same),
+on the same databases: ``SIGNOFF PASS vrd_engine: 29 passed``.

@@ -81,3 +81,38 @@ lvs failed only on their pending rows ("nothing fails under the pending
 row"), which went. levels reads both partitions' reports as changed since,
 because ``rtl/quad/vrd_quad_core.sv`` took the final revision's SGI change
 after them (the base netlist is byte for byte the same).
+
+On the quad's ECO database (9e45c3f)
+------------------------------------
+
+The quad's views were written again from its ECO database (run record
+``quad-eco``): 13 of its port buffers are larger, so the top's first
+extraction read -5.4 ps of setup where it had read +4.6 ps. The top's ECO
+stage ran again from its detailed route, with the split of 9e45c3f: far
+sinks of a net of the tree's upper levels go to a copy of the net's
+driver, fed from the driver's input net, instead of a buffer behind the
+driver. In a scratch STA session on the earlier final database,
+``u_doorbell.taken_east`` came 122.7 ps after its leaf buffer's output,
+through the long wire and the added BUFx16f. Three rounds (the last with
+nothing to edit): setup +4.0 ps, hold +1.3 ps after the stage.
+
+``signoff run signoff/vrd_cluster.toml``: ``SIGNOFF OPEN vrd_cluster (not
+signed off): 28 passed; open: clocks, levels``. Routing, drc and lvs are
+clean again, and slack passes at every corner and mode (setup +9.6 ps, hold
++1.3 ps at FF). Port skew at ``taken_east`` is gone; one register is left,
+at the slow corner only::
+
+   fail port_skew/func/SS/mesh_clk: 0.058565 ns (at most 0.05555), dbl_valid$_DFF_P_/CLK at 0.5431, mean 0.4846; 1 of 134 port registers over
+
+``dbl_valid`` has a clock gate of its own (``_15929_``) 230 um from the
+gate's leaf buffer, ``clkbuf_leaf_7_u_region_gate_u_icg_0``: 211.7 ps of
+slew at the gate's clock pin and 89 ps from that buffer to the gate's
+output, in the same scratch session on this database. The line gates come
+next in slew, at 125 to 140 ps, on balanced nets whose registers are within
+port skew. The ECO stage now also takes clock gates' clock pins over
+``ECO_GATE_CLOCK_SLEW``, which the top sets to 150 ps. On this database a
+scratch session with eco.tcl's procedures split that one net
+(``clknet_leaf_7_u_region_gate_u_icg_0: 1 sinks over the limit go to
+copies of its driver``). levels read the quad's report of its first sign-off
+on the ECO database, which failed on stale pending rows only (run record
+``quad-eco``).

@@ -22,21 +22,24 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 
 ## Status
 
-Figures below are from main at 47cfe53 and earlier commits named with
+Figures below are from main at 9e45c3f and earlier commits named with
 each, base revision. The engine (`vrd_engine`) is signed off: `SIGNOFF PASS
-vrd_engine: 28 passed`, run again on the flow of ad9ebac with the same
-figures (run record `engine-signoff`). The quad and the top are not signed
-off. The quad ends `SIGNOFF OPEN vrd_quad`, 25 passed, with three listed
-misses (run record `quad-select-copies`). The top (flow of b2b8976) routes
-clean, and its sign-off passes slack at every corner and mode, routing,
-drc, lvs, electrical, power, IR, gatesim, equiv, bench, coverage and mutants;
-clocks stays open on port skew at one register, and levels on the quad
-(run record `top-routed`). Every miss that `signoff` reads is a row in `signoff/pending`;
+vrd_engine: 29 passed`, run again on 9e45c3f (run record `engine-signoff`).
+The quad is signed off on the ECO stage's database: `SIGNOFF PASS vrd_quad:
+28 passed` on 9e45c3f (setup +0.7 ps, hold +1.5 ps, clock-pin and data
+slew within their limits, run record `quad-eco`). The top, ECO stage again on the new quad views, is `SIGNOFF
+OPEN vrd_cluster`, 28 passed: routing, drc, lvs and slack at every corner
+and mode pass; clocks is open on port skew at one register (`dbl_valid`,
+58.6 ps against 55.6 ps at SS only) and levels on the quad's report of its
+first run, which the quad's PASS replaced after the top's run (run record
+`top-routed`). Every miss that `signoff` reads is a row in `signoff/pending`;
 the first pass's detailed state and the weak points found are in
 `doc/status.rst`.
 
 Closed:
 
+- The quad: SIGNOFF PASS on 9e45c3f, after its final stage took the ECO
+  stage's database (three rounds; run record `quad-eco`).
 - The engine: SIGNOFF PASS, every check at every corner and mode (setup
   +1.8 ps, hold +6.1 ps, clean routing, DRC and LVS), run record
   `engine-signoff`; the flow of ad9ebac rebuilt its tree stage byte for
@@ -68,21 +71,21 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- The quad, after three attempts: setup -26.0 ps on 91 endpoints (an
-  SRAM's read data through the row multiplexer's long unbuffered wire,
-  and the pass-through registers' output paths), 11 clock pins at up to
-  92.3 ps on the ungated trees' leaf nets, and 2 data pins at 340.9 ps.
-  The ECO stage met its setup but its router left five zero-length wires
-  that the GDS drops, so the quad stays on its detailed route.
-- The top: port skew 93.8 ps against 55.6 ps on 2 of 134 port registers
-  (`u_doorbell.taken_east`, at the end of a 272 um leaf net of the region
-  gate's tree that the tree builder did not cluster), and the quad's open
-  sign-off under levels.
+- The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
+  registers (`dbl_valid`, behind its own clock gate, which stands 230 um
+  from its leaf buffer: 211.7 ps of slew at the gate's clock pin). The ECO
+  stage now also splits clock gates' clock pins over 150 ps at the top
+  (`ECO_GATE_CLOCK_SLEW`); the top's rerun on that flow had not ended
+  sign-off when this was written. levels waits for the top's next run on
+  the quad's recorded report.
 - Flat timing and idle power on the routed netlists, not yet run on this
   commit; at the tree stage of 76dcaa7 flat insertion was 581.5 ps, flat
   skew 102.7 ps at SS and 120.4 ps at FF. The top's own registers reach
   606.7 ps at SS on this flow, over the 600 ps budget.
-- The final revision: the final quad's route and sign-off, the final top,
+- The final revision: the final quad meets its tree stage after the SGI
+  flops lost their second gating level (setup -242.3 to -9.4 ps; -30.0 ps
+  at global route, run record `final-quad-route`), but is not routed in
+  detail; its sign-off, the final top,
   hand-off views and release 1.0; the final engine's setup (-86.0 ps at
   62% utilization) and 26 clock pins at 65.1 ps.
 - CI: `make ci` passed in 1,000 s on a clean clone of 1a40dd0 with an
@@ -104,18 +107,18 @@ sign-off's, from the same record.
 | Flat insertion delay | at most 600 ps at SS | 581.5 ps at the tree stage (the top's `u_reset.engine_stage_n`); 1,115.9 ps on the first pass's final netlists | base-route-converged, 76dcaa7; top-frozen-route, c4016db |
 | Flat skew | at most 100 ps | 102.7 ps at SS, 120.4 ps at FF at the tree stage (missed); 314.2 ps on the first pass | base-route-converged, 76dcaa7 |
 | Flat setup and hold | met | -27.3 ps and -38.2 ps at SS, hold -24.0 ps at FF at the tree stage | base-route-converged, 76dcaa7 |
-| Quad tree | skew at most 40 ps (budget) | routed 194.5 to 270.0 ps from its pin at SS, skew 75.4 ps | quad-select-copies, ad9ebac |
+| Quad tree | skew at most 40 ps (budget) | routed 174.8 to 263.3 ps from its pin at SS, skew 88.5 ps | quad-eco, 9e45c3f |
 | Engine tree | skew at most 40 ps (budget) | 204.5 to 277.3 ps at the tree stage; routed 193.6 to 262.5 ps, skew 68.9 ps | base-route-converged, 4304ab6 |
 | Top tree | met | own registers 530.1 to 581.5 ps at SS; partitions' pins at 297 (quads) and 303.5 ps (engine); setup -18.3 ps, hold -27.5 ps at FF | base-route-converged, 4304ab6 |
 | Idle over full-load power | at most 15% | 12.2% at the tree stage on placement parasitics (idle 4.22 mW over 34.6 mW; `make check-power CHECK_STAGE=4_cts`); 15.3% on the first pass's final netlists and parasitics | base-route-converged, 76dcaa7; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
-| SLVT share | at most 25% of cells | engine 14.2%, quad 20.0%, top 5.7% routed | base-route-converged, 4304ab6; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
+| SLVT share | at most 25% of cells | engine 14.2%, quad 20.1%, top 5.7% routed | base-route-converged, 4304ab6; quad-eco, 9e45c3f; top-routed, 47cfe53 |
 | Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off); quad -26.0 / +5.5 ps (sign-off, every corner and mode); top passes at every corner and mode (+3.9 / +3.6 ps in the final stage, over the partitions' views) | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, b2b8976 |
-| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top routing, drc (354 of 1,769 windows) and lvs pass | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, b2b8976 |
-| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | engine and top met; quad: 2 data pins at 340.9 ps, 11 clock pins at 92.3 ps | engine-signoff, ad9ebac; quad-select-copies, ad9ebac; top-routed, 47cfe53 |
+| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off); quad +0.7 / +1.5 ps (sign-off, every corner and mode); top passes at every corner and mode (setup +9.6 ps at SS, hold +1.3 ps at FF, sign-off over the partitions' views) | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
+| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at every level | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
@@ -132,7 +135,7 @@ sign-off's, from the same record.
 | `make REVISION=final` | the same for the final revision, under `build/final` (stages, views, bench, checks), so the base's folders and records are left as they are; every target above and below takes `REVISION=final` |
 | `make signoff` | both revisions from a clean checkout: every level to GDS and views, `signoff run` on each level's configuration (`signoff/vrd_LEVEL.toml` and `vrd_LEVEL-final.toml`, output in `build/signoff` and `build/final/signoff`), `make -k checks` and `make compare-revisions`; it goes on past a failure and fails at the end. It takes hours |
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
-| `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`), in the top's chain to GDS (`ECO_LEVELS`, `cluster` by default). On the quad its router left five zero-length wires that the GDS drops (run record `quad-select-copies`) |
+| `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`), in the chain to GDS of the levels in `ECO_LEVELS` (`cluster quad`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
 | `make bench` | the top-level testbench under Verilator, all twelve runs; `make bench REVISION=final` on the final revision |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
