@@ -116,3 +116,13 @@ scratch session with eco.tcl's procedures split that one net
 copies of its driver``). levels read the quad's report of its first sign-off
 on the ECO database, which failed on stale pending rows only (run record
 ``quad-eco``).
+
+That rerun (ECO stage of 4651bc8, three rounds) read setup +4.3 ps and
+hold -50.0 ps in its second round after splitting the gate's net, repaired
+and routed clean, and its third round read +4.3 ps and +3.0 ps with one
+slew or capacitance violation left. The third round's ``repair_design``
+then stopped the stage with ``RSZ-0074 Failed to build tree from global
+routes for pin 'place3607/Y' and net 'net3606' ... found route to 1 pins,
+expected 2``, the error that had stopped the quad's second attempt in its
+third round too. Its cause in the incremental global route of a third
+round was not found.

@@ -78,10 +78,12 @@ Open (each with its figure below or in `signoff/pending`):
   (`ECO_GATE_CLOCK_SLEW`); the top's rerun on that flow had not ended
   sign-off when this was written. levels waits for the top's next run on
   the quad's recorded report.
-- Flat timing and idle power on the routed netlists, not yet run on this
-  commit; at the tree stage of 76dcaa7 flat insertion was 581.5 ps, flat
-  skew 102.7 ps at SS and 120.4 ps at FF. The top's own registers reach
-  606.7 ps at SS on this flow, over the 600 ps budget.
+- Flat timing on sign-off's netlists and SPEF of 9e45c3f (`make
+  check-flat-timing NETLIST_SOURCE=signoff`): insertion 580.8 ps (met),
+  skew 113.6 ps at SS and 118.4 ps at FF against 100 ps, setup -31.3 ps on
+  an input path into a quad's link, hold +0.9 ps. Idle power 15.2% against
+  15% (`make check-power`, 3.53 of 4.92 mW idle in the clock). The first
+  pass read 1,115.9 ps, 314.2 ps and 15.3%.
 - The final revision: the final quad meets its tree stage after the SGI
   flops lost their second gating level (setup -242.3 to -9.4 ps; -30.0 ps
   at global route, run record `final-quad-route`), but is not routed in
@@ -93,24 +95,21 @@ Open (each with its figure below or in `signoff/pending`):
 
 ## Targets and measured results
 
-Tree-stage figures are from `make cts-views` and `make
-build/vrd_cluster/4_cts.odb VIEWS=cts` on the merged source of 0735661
-(base revision; flow of 4304ab6, whose tree stage is that of 7fa33cb) and
-the project's checks on those databases (`make check-flat-timing
-CHECK_STAGE=4_cts`, clock wires estimated on M5 as of 76dcaa7), run record
-`base-route-converged`. They use placement parasitics and propagated
-clocks; setup at the slow corner, hold at the fast one. Routed figures are
-sign-off's, from the same record.
+Each row names the run record and commit of its figure. Routed figures
+are sign-off's (`signoff run`) or the project's checks (`make -k checks`)
+on the final databases and sign-off's netlists of 9e45c3f; tree-stage
+figures use placement parasitics and propagated clocks. Setup is read at
+the slow corner, hold at the fast one.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Flat insertion delay | at most 600 ps at SS | 581.5 ps at the tree stage (the top's `u_reset.engine_stage_n`); 1,115.9 ps on the first pass's final netlists | base-route-converged, 76dcaa7; top-frozen-route, c4016db |
-| Flat skew | at most 100 ps | 102.7 ps at SS, 120.4 ps at FF at the tree stage (missed); 314.2 ps on the first pass | base-route-converged, 76dcaa7 |
-| Flat setup and hold | met | -27.3 ps and -38.2 ps at SS, hold -24.0 ps at FF at the tree stage | base-route-converged, 76dcaa7 |
+| Flat insertion delay | at most 600 ps at SS | 580.8 ps on sign-off's netlists and SPEF; 1,115.9 ps on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route, c4016db |
+| Flat skew | at most 100 ps | 113.6 ps at SS, 118.4 ps at FF on sign-off's netlists and SPEF (missed); 314.2 ps on the first pass | quad-eco and top-routed, 9e45c3f |
+| Flat setup and hold | met | setup -31.3 ps at SS (an input path into a quad's link), hold +0.9 ps at FF, on sign-off's netlists and SPEF | quad-eco and top-routed, 9e45c3f |
 | Quad tree | skew at most 40 ps (budget) | routed 174.8 to 263.3 ps from its pin at SS, skew 88.5 ps | quad-eco, 9e45c3f |
 | Engine tree | skew at most 40 ps (budget) | 204.5 to 277.3 ps at the tree stage; routed 193.6 to 262.5 ps, skew 68.9 ps | base-route-converged, 4304ab6 |
 | Top tree | met | own registers 530.1 to 581.5 ps at SS; partitions' pins at 297 (quads) and 303.5 ps (engine); setup -18.3 ps, hold -27.5 ps at FF | base-route-converged, 4304ab6 |
-| Idle over full-load power | at most 15% | 12.2% at the tree stage on placement parasitics (idle 4.22 mW over 34.6 mW; `make check-power CHECK_STAGE=4_cts`); 15.3% on the first pass's final netlists and parasitics | base-route-converged, 76dcaa7; top-frozen-route |
+| Idle over full-load power | at most 15% | 15.2% on the final databases (idle 4.92 mW over 32.3 mW, 3.53 mW of it in the clock; `make check-power`), missed; 15.3% on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
 | SLVT share | at most 25% of cells | engine 14.2%, quad 20.1%, top 5.7% routed | base-route-converged, 4304ab6; quad-eco, 9e45c3f; top-routed, 47cfe53 |
