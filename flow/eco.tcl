@@ -221,8 +221,11 @@ proc split_clock_leaves {limit radius} {
   # dbl_valid alone (_15929_, 211.7 ps at its CLK, 230 um from its leaf
   # buffer) put that port register 58.6 ps after the port registers' mean
   # in sign-off's port skew, against 55.6 ps allowed; the line gates next
-  # in slew (125 to 140 ps) sit on balanced nets within the port skew, so
-  # the top sets 150 ps.
+  # in slew (125 to 140 ps) sit on balanced nets within the port skew.
+  # Tried at 150 ps on the top of 4651bc8 (two rounds), it made things
+  # worse: the copy's long input wire, on the upper tree net, came to
+  # 322.5 ps of slew at the copy (320 ps allowed) and dbl_valid to 91.8 ps
+  # of port skew. No level sets it.
   set pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {

@@ -126,3 +126,18 @@ routes for pin 'place3607/Y' and net 'net3606' ... found route to 1 pins,
 expected 2``, the error that had stopped the quad's second attempt in its
 third round too. Its cause in the incremental global route of a third
 round was not found.
+
+A rerun with two rounds (``ECO_ROUNDS=2``) ended its stage with setup
++4.3 ps and hold +3.0 ps, and sign-off (stopped once these had been read)
+found the split worse than the miss it was meant to mend::
+
+   fail slew/func/SS: 1 pins over; worst clkbuf_leaf_7_u_region_gate_u_icg_0_far1/A 0.3225 ns (at most 0.32)
+   fail port_skew/func/SS/mesh_clk: 0.091775 ns (at most 0.05555), dbl_valid$_DFF_P_/CLK at 0.5766, mean 0.4848; 1 of 134 port registers over
+
+The copy moved the 230 um wire to the upper tree net, where it is still
+routed on the low layers, and ahead of the gate it adds the copy's delay to
+the wire's. ``ECO_GATE_CLOCK_SLEW`` stays in ``flow/eco.tcl``, unset at
+every level; the top's build goes back to the three-round ECO stage
+without it, whose sign-off is the one above (58.6 ps at ``dbl_valid``). A
+fix at the cause would put that gate beside its leaf buffer or give the
+long clock wire the upper layers; neither was tried.

@@ -73,11 +73,10 @@ Open (each with its figure below or in `signoff/pending`):
 
 - The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
   registers (`dbl_valid`, behind its own clock gate, which stands 230 um
-  from its leaf buffer: 211.7 ps of slew at the gate's clock pin). The ECO
-  stage now also splits clock gates' clock pins over 150 ps at the top
-  (`ECO_GATE_CLOCK_SLEW`); the top's rerun on that flow had not ended
-  sign-off when this was written. levels waits for the top's next run on
-  the quad's recorded report.
+  from its leaf buffer: 211.7 ps of slew at the gate's clock pin). Splitting
+  that gate's clock net in the ECO stage (`ECO_GATE_CLOCK_SLEW`) made it
+  worse (91.8 ps, and 322.5 ps of slew on the moved wire), so no level sets
+  it. levels waits for the top's next run on the quad's recorded report.
 - Flat timing on sign-off's netlists and SPEF of 9e45c3f (`make
   check-flat-timing NETLIST_SOURCE=signoff`): insertion 580.8 ps (met),
   skew 113.6 ps at SS and 118.4 ps at FF against 100 ps, setup -31.3 ps on
