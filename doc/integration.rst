@@ -15,8 +15,10 @@ the redistributor cluster" and the reasons for the budgets in "Redistributor
 cluster specification" and "Timing constraints". Every figure here names the
 document or run record it comes from. Figures measured at the tree stage use
 placement parasitics and are estimates, and so are the port budgets, which
-rest on the SRAMs' typical-only timing view. Of the three levels only the
-engine is signed off (see "What is not signed off").
+rest on the SRAMs' typical-only timing view. The routed figures are from the
+databases of commit 9e45c3f (base revision), on which the engine and the quad
+are signed off and the top is not (see "What is not signed off"). The RTL has
+been repaired since, and the current source has not been laid out.
 
 Outline and layers
 ------------------
@@ -282,11 +284,10 @@ The clock plan budgets the slow corner, flat through the hierarchy, from the
 Measured latency
 ~~~~~~~~~~~~~~~~
 
-The latest figures are from the tree stage of every level on the merged
-source of 0735661 (base revision), with propagated clocks and placement
-parasitics, clock wires estimated on M5 as the tree stage does. They are
-estimates until the whole cluster is routed and extracted on the same clock
-distribution. The partitions alone are routed and extracted.
+The figures are from the routed and extracted databases of 9e45c3f: the
+quad and the engine as signed off, the top after its ECO stage, timed flat on
+sign-off's netlists and SPEF of all three levels (``make check-flat-timing
+NETLIST_SOURCE=signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -297,47 +298,38 @@ distribution. The partitions alone are routed and extracted.
      - Conditions
      - Run record, commit
    * - insertion to the latest register, slow corner
-     - 581.5 ps (the top's ``u_reset.engine_stage_n``)
-     - tree stage, placement parasitics
-     - ``runs/base-route-converged.rst``, 76dcaa7
+     - 580.8 ps
+     - flat, extracted
+     - ``runs/top-routed.rst``, 9e45c3f
    * - flat skew
-     - 102.7 ps at the slow corner, 120.4 ps at the fast one, against
+     - 113.6 ps at the slow corner, 118.4 ps at the fast one, against
        100 ps
-     - tree stage, placement parasitics
-     - ``runs/base-route-converged.rst``, 76dcaa7
-   * - insertion, fast corner
-     - 406.3 ps
-     - tree stage, placement parasitics
-     - ``runs/base-route-converged.rst``, 76dcaa7
-   * - top's own registers from the ``mesh_clk`` pin, slow corner
-     - 530.1 to 581.5 ps; the partitions' clock pins at 297 ps (quads) and
-       303.5 ps (engine)
-     - tree stage, placement parasitics
-     - ``runs/base-route-converged.rst``, flow 4304ab6
+     - flat, extracted
+     - ``runs/top-routed.rst``, 9e45c3f
    * - quad registers from the quad's pin, slow corner
-     - 201.0 to 278.6 ps at the tree stage; 186.8 to 272.2 ps routed
-     - the quad alone; routed figure extracted
-     - ``runs/base-route-converged.rst``, flow 4304ab6
+     - 174.8 to 263.3 ps, skew 88.5 ps
+     - the quad alone, extracted, signed off
+     - ``runs/quad-eco.rst``, 9e45c3f
    * - engine registers from the engine's pin, slow corner
      - 193.6 to 262.2 ps, skew 68.6 ps
      - the engine alone, extracted, signed off
      - ``runs/engine-signoff.rst``, flow 35f5cef
-   * - first pass, flat insertion and skew
-     - 1,115.9 ps and 314.2 ps (slow), 732.9 ps and 239.1 ps (fast)
-     - sign-off's final netlists of all three levels, extracted, old
-       distribution
-     - ``signoff/pending`` (check-flat-timing), frozen RTL c4016db
-   * - ``ring_clk`` registers, first pass
+   * - top's port registers, slow corner
+     - mean 484.6 ps, latest 543.1 ps (``dbl_valid``)
+     - top's sign-off over the partitions' views
+     - ``runs/top-routed.rst``, 9e45c3f
+   * - ``ring_clk`` registers
      - 213.4 to 244.5 ps, slow corner
-     - top's final stage, extracted, old distribution
-     - ``runs/top-frozen-route.rst``, c4016db, flow 9a5e308
+     - top's final stage of the first pass, extracted, older clock
+       distribution
+     - ``runs/top-frozen-route.rst``, c4016db
 
 For planning the chip's clock, the cluster presents one ``mesh_clk`` sink
-whose registers sit about 479 to 582 ps behind the pin at the slow corner on
-today's estimate, against the plan's limit of 600 ps. The flat mean arrival,
-which the pin budgets count from, is not recorded in any run, and no timing
-model of the whole cluster exists yet. The ``ring_clk`` latency of the new
-clock distribution has not been measured.
+whose latest register sits 580.8 ps behind the pin at the slow corner,
+against the plan's limit of 600 ps. The flat mean arrival, which the pin
+budgets count from, is not recorded in any run, and no timing model of the
+whole cluster exists. The ``ring_clk`` latency of the current clock
+distribution has not been measured.
 
 Clock gating, idle and wake
 ---------------------------
@@ -397,16 +389,14 @@ crossing stays on the ungated trunk.
      - ``runs/clock-depth.rst``
    * - idle over full-load power of the standard cells, typical corner
      - at most 15%
-     - 12.2% at the tree stage on placement parasitics (idle 4.22 mW over
-       34.6 mW), and 15.3% on the first pass's extracted final netlists
-     - ``runs/base-route-converged.rst`` (76dcaa7), ``signoff/pending``
-       (first pass, c4016db)
+     - 15.2% on the extracted final databases (idle 4.92 mW over 32.3 mW,
+       3.53 mW of the idle in the clock), missed
+     - ``signoff/pending`` (check-power), 9e45c3f
 
 The idle figure is measured on the bench's ``+test=idle`` run, with
 residency steady and no events. The SRAMs draw 2.84 mW in idle and 15.6 mW
 under the workload at the tree stage, and are left out of the ratio
-(``runs/clock-groups.rst``). The ratio is closed only on extracted final
-netlists, which the new clock distribution does not have yet.
+(``runs/clock-groups.rst``).
 
 Resets
 ------
@@ -464,14 +454,15 @@ An asserted reset takes effect within four cycles of its own clock. While a
 domain is in reset, and for the length of the table clear, every ready
 behind it is low and every valid output is low, and the ring node answers
 requests for the mesh side with an error. The first access after the
-release is served normally. A ring request can still get an error for a few
-ring cycles after ``evt_ready`` rises, while the ring side learns that the
+release is served normally. A ring request can still get an error for up to
+eight ring cycles after ``evt_ready`` rises, while the ring side learns that the
 mesh side is up.
 
 The chip must keep to these rules:
 
-* Each clock runs while its reset is held (interface document,
-  Conventions), and ``mesh_clk`` keeps running through the table clear.
+* Each clock runs while its reset is held, and each reset is held low for at
+  least three cycles of its own clock (interface document, Conventions).
+  ``mesh_clk`` keeps running through the table clear.
 * The two resets are independent, and either may be asserted alone.
 * The AXI interconnect port of each cluster is reset with that cluster's
   ``mesh_rst_n`` (below).
@@ -481,7 +472,8 @@ The chip must keep to these rules:
 
 The reset pins are bounded at 1,000 ps to their synchronisers with no hold
 check (``constraints/vrd_cluster.sdc``), so they may be driven from any
-domain. In shift the synchronisers' first stages take their scan inputs and
+domain as long as each reset is held low for at least three cycles of its own
+clock while that clock runs (interface document, Conventions). In shift the synchronisers' first stages take their scan inputs and
 the resets reach no register (``signoff/vrd_cluster.toml``).
 
 AXI interconnect reset
@@ -730,8 +722,10 @@ Both revisions are built from one source through ``REVISION``, and the
 chip may receive either. The final revision adds direct injection of
 virtual SGIs. Its outline, pins and partition ports are meant to stay those
 of the base (``doc/spec.rst``, Final revision), and the base's pins already
-carry the SGI traffic (event kind 3). The final revision has not been
-placed, so the outline is a plan for it, not a result.
+carry the SGI traffic (event kind 3). Both partitions of the final revision
+have been placed in the base outlines with the base's die and pins (run
+record ``final-placed``), and the top of the final revision has not been
+built.
 
 .. list-table::
    :header-rows: 1
@@ -770,18 +764,18 @@ placed, so the outline is a plan for it, not a result.
      - quad 61,354, engine 48,884, top 9,885
      - ``doc/spec.rst`` (Size)
    * - utilization in the freeze outlines
-     - quad 49.6%, engine 51.1% placed
-     - quad about 51%, engine about 60% against 52%, estimated
-     - ``doc/spec.rst`` (Size)
+     - quad 49.7%, engine 52.3% placed (the engine over its 52%)
+     - quad 54%, engine 62% placed
+     - ``signoff/pending`` (check-utilization), ``runs/final-placed.rst``
    * - placement and sign-off
-     - tree stage at every level, engine routed
-     - none
+     - every level routed; engine and quad signed off, top open (9e45c3f)
+     - engine routed (setup -86.0 ps), quad globally routed (setup
+       -30.0 ps), top not built
      - ``README.md``
 
-The final engine does not fit its outline at the 52% target on the
-synthesis estimate. The specification says that the outline or the merge
-logic must change before it is built, and a shared operation applier is the
-first candidate, so the promise of an unchanged outline is not yet shown.
+The final engine places at 62% in the base outline, against the 52% target,
+and misses setup there, so the promise of an unchanged outline is not yet
+shown for the engine.
 
 On the final revision software writes a vPE's SGI beat only after a mesh
 reset or before the vPE first becomes resident, and restores the SGI beats
@@ -797,20 +791,43 @@ and any timing view built from them belong to the base revision.
 Views for the chip
 ------------------
 
-``make cluster`` builds the cluster's GDS. The flow writes LEF, Liberty,
-netlist, SDC and SPEF views for the quad and the engine only, and no
-abstract or timing model of the whole cluster is built yet. The last GDS of
-the cluster came from the first pass on the frozen RTL and the old clock
-distribution (``runs/top-frozen-route.rst``). Until the cluster's own views
-exist, integration has the outline, pin edges and layers above, and the
-constraints in ``constraints/vrd_cluster.sdc``.
+``make cluster`` builds the cluster's GDS. No abstract, timing model,
+netlist, SDC or SPEF of the whole cluster is built, so integration has the
+outline, pin edges and layers above and the constraints in
+``constraints/vrd_cluster.sdc``. The partitions' views, which the top
+reads, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - What the flow writes for the quad and the engine
+   * - LEF
+     - abstract of the routed database
+   * - Liberty
+     - one timing model each for the slow, typical and fast corners, each
+       written in a session of its own from the routed database and its
+       SPEF, in the func mode
+   * - netlist
+     - the routed netlist without fill and tap cells
+   * - SDC
+     - the func mode only, written from the routed database without its SPEF
+   * - SPEF
+     - one extraction of the routed database, linked under the names of the
+       three corners
+
+The last GDS of the cluster came from the base revision of 9e45c3f (top
+after its ECO stage, ``runs/top-routed.rst``).
 
 What is not signed off
 ----------------------
 
-Only ``SIGNOFF PASS`` from ``signoff run`` counts. The engine has it
-(``runs/engine-signoff.rst``, flow of 35f5cef); the quad and the top do
-not. The open items below are those of ``README.md`` (Status) and
+Only ``SIGNOFF PASS`` from ``signoff run`` counts. On the databases of
+9e45c3f the engine (29 passed, ``runs/engine-signoff.rst``) and the quad (28
+passed, ``runs/quad-eco.rst``) have it, and the top does not. The RTL has
+been repaired since, so every level must be laid out and signed off again.
+The open items below are those of ``README.md`` (Status) and
 ``signoff/pending``, by level.
 
 .. list-table::
@@ -820,33 +837,27 @@ not. The open items below are those of ``README.md`` (Status) and
    * - Level
      - Open
    * - whole cluster
-     - Flat skew 102.7 ps (slow) and 120.4 ps (fast) against 100 ps, setup
-       -27.3 ps and hold -38.2 ps at the slow corner, hold -24.0 ps at the
-       fast corner, at the tree stage (``runs/base-route-converged.rst``).
-       On the first pass's extracted netlists 1,115.9 ps of insertion.
-       Idle over full-load power is closed only on extracted final
-       netlists, and read 15.3% against 15% on the first pass.
+     - Flat skew 113.6 ps (slow) and 118.4 ps (fast) against 100 ps, setup
+       -31.3 ps at the slow corner on an input path into a quad's link, hold
+       +0.9 ps. Idle over full-load power 15.2% against 15%.
    * - top
-     - Placed and globally routed on the routed partitions, not routed:
-       setup -38.5 ps, hold -37.1 ps at the fast corner on the quads'
-       ``cpu_req_data`` feedthroughs (``runs/base-route-converged.rst``).
-       Its first pass left routing, lvs, drc, slack, clocks and electrical
-       open (``runs/top-frozen-route.rst``).
-   * - quad
-     - Routed clean; sign-off passes 23 checks with slack (setup -69.4 ps in
-       the select stage), clocks (8 pins at 78.1 ps against 60 ps) and
-       electrical (13 data pins at 347.1 ps against 320 ps) open
-       (``runs/base-route-converged.rst``).
+     - ``SIGNOFF OPEN``, 28 passed: port skew 58.6 ps against 55.6 ps at the
+       slow corner at ``dbl_valid``, and levels, which read the quad's report
+       of an earlier run (``runs/top-routed.rst``).
    * - engine
-     - Signed off. Its tree's own skew (68.6 ps) is over the clock plan's
-       40 ps budget, which sign-off does not judge.
+     - Utilization 52.3% against 52% (``signoff/pending``). Its tree's own
+       skew (68.6 ps) is over the clock plan's 40 ps budget, which sign-off
+       does not judge.
+   * - quad
+     - Signed off. Its tree's own skew (88.5 ps) is over the clock plan's
+       40 ps budget.
    * - final revision
      - Placed in the base outlines with the base's die and pins (run record
-       ``final-placed``). The final quad's SGI best meets setup at
-       placement with +86.7 ps after its RTL change (run record
-       ``sgi-best-placed``); the final engine is routed with setup
-       (-86.0 ps) and clocks open, and its mutant draw passes (run record
-       ``final-engine-mutants``).
+       ``final-placed``). The final quad is globally routed with setup
+       -30.0 ps and not routed in detail (run record ``final-quad-route``);
+       the final engine is routed with setup (-86.0 ps) and clocks open, and
+       its mutant draw passes (run record ``final-engine-mutants``). The
+       final top is not built.
    * - release
      - The cluster's hand-off views and release 1.0.
 

@@ -23,6 +23,9 @@ registers. The ring has no ready and is paced by its protocol.
 Resets are active low. ``mesh_rst_n`` and ``ring_rst_n`` are asynchronous at the
 pins and are synchronised inside the cluster, so each takes effect within four
 cycles of its own clock and is released three to six cycles after the pin rises.
+Each reset is held low for at least three cycles of its own clock while that
+clock runs, because the synchronisers sample the pins with no asynchronous
+clear and can miss a shorter pulse.
 After a mesh reset the quads and the top stay in reset until the engine has
 cleared the vPE table (see Resets), so the mesh ports return that many cycles
 later.
@@ -138,7 +141,7 @@ events for the same chain or for the engine.
    * - 33:32
      - kind: 0 set pending, 1 clear pending, 2 configure, 3 SGI
    * - 35:34
-     - SGI operation, kind 3 only: 0 set pending, 1 clear pending, 2 configure, 3 dropped
+     - SGI operation of kind 3 (kinds 0 to 2 ignore it): 0 set pending, 1 clear pending, 2 configure, 3 dropped
    * - 63:36
      - reserved, zero
 
@@ -166,6 +169,10 @@ The three kinds act on the vLPI of the named vPE, wherever that vPE is:
    * - configure
      - writes priority, group and enable of the cached vLPI; pending is kept
      - dropped: the configuration table in memory is kept by software
+
+A configure for a vPE whose switch to residency has not started at the top is
+dropped like one for a vPE in memory, so software writes the configuration in
+memory before it sends the event.
 
 Events for one vPE take effect in the order they were accepted, wherever they
 are held on the way (router queue, merger, switch FIFO, outgoing beat or
@@ -261,6 +268,8 @@ mask request and event that changes the core's best eligible vLPI.
 * An acknowledge that names an older offer than the standing one (it crossed
   a newer offer) is applied to the INTID it names, and the offer is then
   re-decided.
+* An acknowledged offer no longer stands. A withdraw of its INTID can still
+  follow, and the core ignores it.
 
 An event and an acknowledge of the same vLPI have no order between them. An
 event reaches its line a few cycles after it is accepted at the pin, and later
@@ -269,12 +278,18 @@ transfer. A set pending accepted shortly before an acknowledge can
 therefore take effect after it and leave the vLPI pending again, in which
 case it is offered again.
 
+An offer that reaches the core after its residency request counts as one of
+the vPE resident when the acknowledge is applied. The acknowledge acts on that
+vPE's INTID, and on a core with no vPE it leads to no offer.
+
 From the cycle in which an acknowledge of the standing offer is transferred at
 the pin to the cycle in which the next offer is valid at the pin there are at
 most 9 cycles, when all four cores of a quad acknowledge together, and 6 for a
 core alone. After an end of interrupt, or a mask request that keeps the group
 enables, the decision takes 2 cycles, since it compares against the held
-candidate. A mask request that changes the group enables is decided by a scan,
+candidate. The messages of a core are at least two cycles apart, so a decision
+that falls in the cycle in which the previous message is transferred is sent a
+cycle later. A mask request that changes the group enables is decided by a scan,
 and its offer is valid at the pin within 9 cycles of its transfer (6 for a core
 alone). Once nothing has changed
 a core's state for 32 cycles, its standing offer is its best eligible vLPI (or
@@ -310,16 +325,18 @@ take effect in its lines.
 If the old vPE has its doorbell enabled and any of its lines held an eligible
 candidate at the clean (or, in the final revision, any of its SGIs was pending
 and enabled), or a set-pending event reaches it after the switch
-started, its doorbell is requested.
+started, its doorbell is requested. A switch back to the vPE the core holds
+requests no doorbell.
 
 A switch of one core takes at most 150 cycles plus the memory's read latency,
 with equal read and write latencies, and this includes a switch to a vPE
 with a merge write of one of its pending beats still in flight. A switch to a vPE whose table entry is not valid reads no memory and
 loads every line with zero bytes, and a switch away from such a vPE writes
-nothing. The cluster runs one switch at a time;
-residency requests of other cores wait in order of arrival at the top level,
-lowest core first among those that arrive in the same cycle. A start or end
-fence takes and returns a credit like an event.
+nothing. The cluster runs one switch at a time, and residency requests
+transferred within a few cycles of each other run in any order. A vPE may be
+named in a residency request only while no other core holds it, that is after
+the other core's switch away from it has ended (its ``cpu_req_ready`` high
+again). A start or end fence takes and returns a credit like an event.
 
 Memory
 ------
@@ -381,7 +398,10 @@ Doorbells
 
 ``dbl_data`` holds the doorbell ID in 15:0, the vPE in 23:16 and the home core
 in 27:24; bits 31:28 are zero. A vPE gets at most one doorbell until it is
-resident again. Requests wait in a 256-bit vector and leave in order of vPE
+resident again, and the sent bit is clear while the vPE is resident. A set
+pending for a vPE whose switch to residency has started at the top requests no
+doorbell, while one accepted before may. A doorbell still owed when its vPE
+becomes resident again may be sent or dropped. Requests wait in a 256-bit vector and leave in order of vPE
 number, starting from the lowest set bit; a held ``dbl_ready`` never stops the
 event port.
 
@@ -486,8 +506,12 @@ A table command completes within 64 mesh cycles; ``STATUS`` bit 17 is high
 until then, and a second command while it is high, or a command value other
 than 1 or 2, is answered and ignored. The command takes ``TABLE_INDEX`` and the
 data registers as they are when it reaches the engine, a few cycles after the
-ring write. An event for a
-vPE whose entry is not valid is dropped and counted in ``RANGE_DROPS``.
+ring write. Table accesses are atomic: a software write and the cluster's
+update of the sent bit take effect one after the other, in either order.
+
+Events for a vPE on a core, or for the incoming vPE of a switch, act on its
+lines whatever its entry. Every other event for a vPE whose entry is not valid
+is dropped and counted in ``RANGE_DROPS``.
 
 Resets
 ------
@@ -518,9 +542,11 @@ afterwards.
 
 The first access after a reset ends is served normally: an event accepted in
 the first cycle in which ``evt_ready`` is high again, a request in the first
-cycle of ``cpu_req_ready``, and a ring request in the first ring cycle after
-``ring_rst_n`` is released (it answers with an error if the mesh side is still
-in reset or clearing the table).
+cycle of ``cpu_req_ready``, and a ring request from the first ring cycle
+after the ring side's release, three to six ring cycles after ``ring_rst_n``
+rises (it answers with an error if the mesh side is still in reset or
+clearing the table). A ring request before that may get an error or no
+response.
 
 Partition ports
 ---------------
@@ -926,6 +952,10 @@ Offer timing
        as above
      - 7 for cores 0 to 3 and 8 to 11, 8 for cores 4 to 7 and 12 to 15;
        else at most 10 after the event leaves the queue
+
+Each figure is one cycle more when the decision falls in the cycle in which
+the core's previous message is transferred, since the messages of a core are
+at least two cycles apart.
 
 The SGI best is found again from the core's SGIs in the cycle after such an
 event. A request applied in that cycle keeps its timing when its offer is a

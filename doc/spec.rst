@@ -859,7 +859,7 @@ listed under "Resets" in the interface document. In short:
 The first access after a reset ends is served normally. The ring side learns
 that a mesh reset or table clear has ended through a synchroniser and the
 handshake of the crossing, so a ring request can still be answered with an
-error for a few ring cycles after ``evt_ready`` rises. The bench checks each
+error for up to eight ring cycles after ``evt_ready`` rises. The bench checks each
 reset alone in mid-traffic and an access in the first cycle after it ends.
 
 Floorplan

@@ -89,6 +89,11 @@ Open (each with its figure below or in `signoff/pending`):
   detail; its sign-off, the final top,
   hand-off views and release 1.0; the final engine's setup (-86.0 ps at
   62% utilization) and 26 clock pins at 65.1 ps.
+- Utilization: the engine places at 52.3% against 52% (repair and port
+  buffers added since the freeze outline was sized).
+- Hand-off views: none of the whole cluster is built (no LEF, Liberty,
+  netlist, SDC or SPEF of `vrd_cluster`), and the partitions' SDC views
+  cover the func mode alone.
 - CI: `make ci` passed in 1,000 s on a clean clone of 1a40dd0 with an
   empty HOME, beside the top's final stage and sign-off.
 
@@ -112,7 +117,7 @@ the slow corner, hold at the fast one.
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
 | SLVT share | at most 25% of cells | engine 14.2%, quad 20.1%, top 5.7% routed | base-route-converged, 4304ab6; quad-eco, 9e45c3f; top-routed, 47cfe53 |
-| Utilization | quad 50%, engine 52% | 49.6% and 51.1% placed in the freeze outlines | engine-frozen, 1aeacbd |
+| Utilization | quad 50%, engine 52% | quad 49.7% placed; engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | `make check-utilization` on 47cfe53; engine of 35f5cef |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
 | Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off); quad +0.7 / +1.5 ps (sign-off, every corner and mode); top passes at every corner and mode (setup +9.6 ps at SS, hold +1.3 ps at FF, sign-off over the partitions' views) | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
 | Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
@@ -129,7 +134,7 @@ the slow corner, hold at the fast one.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants and coverage at the top, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
-| `make` | every level of the base revision from RTL to GDS and hand-off views under `build/vrd_LEVEL` (`make quad`, `make engine`, `make cluster`); `make placed-views` gives the placed partitions' views for an early top (`VIEWS=placed`) |
+| `make` | every level of the base revision from RTL to GDS under `build/vrd_LEVEL` (`make quad`, `make engine`, `make cluster`), with the views of the two partitions that the top reads: abstract LEF, Liberty at the slow, typical and fast corners (a session each, func mode), routed netlist, SDC of the func mode alone (written without the SPEF) and one SPEF linked under the three corners' names. No view of `vrd_cluster` itself is built (no LEF, Liberty, netlist, SDC or SPEF of the whole cluster). `make placed-views` gives the placed partitions' views for an early top (`VIEWS=placed`) |
 | `make REVISION=final` | the same for the final revision, under `build/final` (stages, views, bench, checks), so the base's folders and records are left as they are; every target above and below takes `REVISION=final` |
 | `make signoff` | both revisions from a clean checkout: every level to GDS and views, `signoff run` on each level's configuration (`signoff/vrd_LEVEL.toml` and `vrd_LEVEL-final.toml`, output in `build/signoff` and `build/final/signoff`), `make -k checks` and `make compare-revisions`; it goes on past a failure and fails at the end. It takes hours |
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
