@@ -297,8 +297,11 @@ module vrd_cluster_ring (
 
   assign mesh_clear = !mesh_up && !ring_request_at_mesh;
 
-  assign request_valid = mesh_up && !request_empty;
-  assign response_ready = mesh_up && !response_full;
+  // mesh_up clears a cycle after the reset reaches the top logic, so the
+  // reset closes both mesh ports itself and the register block, already in
+  // reset, neither takes a request nor hands over a response
+  assign request_valid = mesh_up && mesh_rst_n && !request_empty;
+  assign response_ready = mesh_up && mesh_rst_n && !response_full;
   assign link_up = mesh_up;
   assign mesh_wake = request_valid;
 

@@ -608,6 +608,27 @@ module vrd_engine
   // AXI master
   logic axi_wake;
   logic axi_busy;
+  logic aw_valid;
+  logic w_valid;
+  logic ar_valid;
+  logic b_ready;
+  logic r_ready;
+
+  // The handshake pins close in the first cycle of reset, one cycle before
+  // their registers clear, so no beat is taken or sent while the engine is
+  // in reset. Their reset flop is kept apart from rst_n, whose buffer tree
+  // would otherwise reach the pins.
+  (* keep *) logic axi_rst_n;
+
+  always_ff @(posedge mesh_clk) begin
+    axi_rst_n <= mesh_rst_n;
+  end
+
+  assign axi_awvalid = aw_valid & axi_rst_n;
+  assign axi_wvalid = w_valid & axi_rst_n;
+  assign axi_arvalid = ar_valid & axi_rst_n;
+  assign axi_bready = b_ready & axi_rst_n;
+  assign axi_rready = r_ready & axi_rst_n;
 
   vrd_engine_axi u_axi (
     .clk(clk),
@@ -639,23 +660,23 @@ module vrd_engine
     .b_valid(b_valid),
     .b_id(b_id),
     .ctl_axi_error(ctl_axi_error),
-    .axi_awvalid(axi_awvalid),
+    .axi_awvalid(aw_valid),
     .axi_awready(axi_awready),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
     .axi_awlen(axi_awlen),
     .axi_awsize(axi_awsize),
     .axi_awburst(axi_awburst),
-    .axi_wvalid(axi_wvalid),
+    .axi_wvalid(w_valid),
     .axi_wready(axi_wready),
     .axi_wdata(axi_wdata),
     .axi_wstrb(axi_wstrb),
     .axi_wlast(axi_wlast),
     .axi_bvalid(axi_bvalid),
-    .axi_bready(axi_bready),
+    .axi_bready(b_ready),
     .axi_bid(axi_bid),
     .axi_bresp(axi_bresp),
-    .axi_arvalid(axi_arvalid),
+    .axi_arvalid(ar_valid),
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),
     .axi_araddr(axi_araddr),
@@ -663,7 +684,7 @@ module vrd_engine
     .axi_arsize(axi_arsize),
     .axi_arburst(axi_arburst),
     .axi_rvalid(axi_rvalid),
-    .axi_rready(axi_rready),
+    .axi_rready(r_ready),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),

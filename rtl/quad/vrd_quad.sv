@@ -79,6 +79,16 @@ module vrd_quad
     quad_id_q <= quad_id;
   end
 
+  // The CPU links have a reset flop of their own, which also closes the link
+  // pins in the first cycle of reset. rst_n reaches every flop of the quad,
+  // and its buffer tree is kept off the link outputs, which have 466 ps
+  // inside the quad.
+  (* keep *) logic link_rst_n;
+
+  always_ff @(posedge mesh_clk) begin
+    link_rst_n <= mesh_rst_n;
+  end
+
   // Event input register; the steering is decoded on the way in
   logic evt_east_q;
   logic [3:0] evt_push_q;
@@ -205,7 +215,7 @@ module vrd_quad
   for (genvar core = 0; core < 4; core++) begin : g_link
     vrd_quad_link u_link (
       .clk(mesh_clk),
-      .rst_n(rst_n),
+      .rst_n(link_rst_n),
       .scan_en(scan_en),
       .req_valid(cpu_req_valid[core]),
       .req_data({cpu_req_data[core*LINK_W+32 +: 2], cpu_req_data[core*LINK_W +: 24]}),
@@ -238,6 +248,7 @@ module vrd_quad
   );
 
   // Cores
+  logic [3:0] off_valid;
   logic [3:0] load_now;
   logic [3:0] credits;
   logic [3:0] clean_grant;
@@ -303,7 +314,7 @@ module vrd_quad
       .residency_held(residency_held[core]),
       .req_pop(req_pop[core]),
       .block_next(block_next[core]),
-      .off_valid(cpu_off_valid[core]),
+      .off_valid(off_valid[core]),
       .off_data(cpu_off_data[core*LINK_W +: LINK_W]),
       .off_ready(cpu_off_ready[core]),
       .evt_push(evt_push_q[core]),
@@ -352,6 +363,8 @@ module vrd_quad
       .busy(core_busy[core])
     );
   end
+
+  assign cpu_off_valid = off_valid & {4{link_rst_n}};
 
   // Shared scan
   vrd_quad_scan u_scan (

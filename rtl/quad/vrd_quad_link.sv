@@ -2,8 +2,8 @@
 // trunk, holding the kind and payload bits 23:0 (bits 31:24 are reserved).
 // The running priority of a mask request's APR field is worked out on the
 // way in, so the core's one-compare decision does not wait for it. Ready
-// comes from a register and drops while a residency request waits or the
-// core's switch is in progress.
+// comes from a register, gated by the reset, and drops while a residency
+// request waits or the core's switch is in progress.
 module vrd_quad_link
   import vrd_pkg::*;
 (
@@ -37,6 +37,7 @@ module vrd_quad_link
   logic spare_valid_next;
   logic [1:0] residency_count;
   logic [1:0] residency_count_next;
+  logic ready_q;
   logic push_residency;
   logic pop_residency;
 
@@ -91,14 +92,18 @@ module vrd_quad_link
       head_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
       residency_count <= 2'd0;
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       head_valid_q <= head_valid_next;
       spare_valid_q <= spare_valid_next;
       residency_count <= residency_count_next;
-      req_ready <= ~(head_valid_next & spare_valid_next) & ~block_next & (residency_count_next == 2'd0);
+      ready_q <= ~(head_valid_next & spare_valid_next) & ~block_next & (residency_count_next == 2'd0);
     end
   end
+
+  // The register still holds its last value in the first cycle of reset,
+  // when a request taken would be lost
+  assign req_ready = ready_q & rst_n;
 
   // Cycles since the head request was captured, up to 3. A request that
   // waited in the spare keeps counting, so the scan can grant the core whose
