@@ -1,10 +1,10 @@
-# vrd_cluster: func and shift by SIGNOFF_MODE, the flow's merged mode when unset
+# vrd_cluster: func and shift by SIGNOFF_MODE, a merged mode when unset
 
-set mode flow
+set mode merged
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift merged}} {
   error "vrd_cluster.sdc: no mode $mode"
 }
 
@@ -20,8 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable
-# Held at 0 in func and at 1 in shift. The flow leaves it free, so that the
-# shift paths get their hold repair together with the functional ones.
+# Held at 0 in func and at 1 in shift, and free in the merged mode. The
+# flow's stages time func. The scan hops keep their hold check there, because
+# the scan flop checks SI for hold whatever SE is.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
@@ -113,15 +114,19 @@ set_false_path -hold -from [get_clocks mesh_clk] -to $sync_inputs
 
 # A FIFO word is read across from the writer's storage once the synchronised
 # pointer shows it, two reader cycles after the write at the earliest. The
-# same bound as the pointer keeps the word ahead of it.
-set fifo_words [get_pins {*_fifo.g_entry*.entry_data*/CLK}]
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks mesh_clk]
+# same bound as the pointer keeps the word ahead of it. The request FIFO is
+# written on ring_clk and read on mesh_clk. Each word also drives the scan
+# input of the next flop of its own domain (chains 10 and 11), so the
+# exceptions name only the reader's clock and leave that hop timed.
+set request_words [get_pins {*u_request_fifo.g_entry*.entry_data*/CLK}]
+set response_words [get_pins {*u_response_fifo.g_entry*.entry_data*/CLK}]
+set_max_delay 1000 -ignore_clock_latency -from $request_words -to [get_clocks mesh_clk]
 
-# The same bound for words read on the ring side.
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks ring_clk]
+# The same bound for the response FIFO, written on mesh_clk and read on ring_clk.
+set_max_delay 1000 -ignore_clock_latency -from $response_words -to [get_clocks ring_clk]
 
 # Held by the pointer, so no hold check across the clocks.
-set_false_path -hold -from $fifo_words -to [get_clocks mesh_clk]
+set_false_path -hold -from $request_words -to [get_clocks mesh_clk]
 
 # Held by the pointer, so no hold check across the clocks.
-set_false_path -hold -from $fifo_words -to [get_clocks ring_clk]
+set_false_path -hold -from $response_words -to [get_clocks ring_clk]

@@ -1,10 +1,10 @@
-# vrd_quad: func and shift by SIGNOFF_MODE, the flow's merged mode when unset
+# vrd_quad: func and shift by SIGNOFF_MODE, a merged mode when unset
 
-set mode flow
+set mode merged
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift merged}} {
   error "vrd_quad.sdc: no mode $mode"
 }
 
@@ -19,8 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable
-# Held at 0 in func and at 1 in shift. The flow leaves it free, so that the
-# shift paths get their hold repair together with the functional ones.
+# Held at 0 in func and at 1 in shift, and free in the merged mode. The
+# flow's stages time func. The scan hops keep their hold check there, because
+# the scan flop checks SI for hold whatever SE is.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {

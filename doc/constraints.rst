@@ -12,9 +12,13 @@ Modes
 -----
 
 Sign-off times every level in two modes and sets ``SIGNOFF_MODE`` to the mode's
-name. Without that variable the file gives the flow a merged mode, in which
-``scan_en`` is left free, so the flow repairs hold on the shift paths together
-with the functional ones.
+name. The flow sets it to ``func`` for every stage (``flow/constraints.tcl``),
+so placement, the clock tree and routing repair the functional mode with
+``scan_en`` at 0. The scan hops between flops are still checked for hold
+there, because the ``SDFH`` flop checks SI for hold whatever SE is. In shift
+the flops behind a clock gate see no clock in OpenSTA, so func is where those
+hops are timed. Without the variable the file gives a merged mode, in which
+``scan_en`` is left free. No stage uses it.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +38,7 @@ with the functional ones.
      - 10,000 ps
      - 10,000 ps
      - 1 by case analysis
-   * - flow
+   * - merged
      - unset
      - 1,111 ps
      - 10,000 ps
@@ -286,19 +290,24 @@ are no multicycle paths, no clock groups and no full false paths.
      - the Gray pointers of the two ring FIFOs and the ring handshake levels
        cross only there. The bound is under one mesh cycle, so the bits of a
        pointer are never sampled a cycle apart
-   * - ``set_max_delay 1000 -ignore_clock_latency`` from the FIFO storage
-       (``*_fifo.g_entry*.entry_data*/CLK``) to either clock, with no hold check
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from the storage of the
+       request FIFO (``*u_request_fifo.g_entry*.entry_data*/CLK``) to
+       ``mesh_clk`` and from that of the response FIFO
+       (``*u_response_fifo.g_entry*.entry_data*/CLK``) to ``ring_clk``, with
+       no hold check
      - func, shift
      - a FIFO word is read across only after its pointer has passed the
        synchroniser, two reader cycles after the write at the earliest, and
        it stays unchanged until it is read. The same bound as the pointer
-       keeps the word ahead of it
+       keeps the word ahead of it. Only the reader's clock is named, because
+       each word also feeds the scan input of the next flop of its own domain
+       (chains 10 and 11), and that hop keeps its setup and hold checks
 
 The patterns name leaf pins of the flat netlist, because sign-off reads the
 layout flat. In a flat Yosys netlist of the top, synthesised with the flow's
 register naming, the synchroniser pattern selects 17 first stages (15 fed
 across the clocks and the two reset synchronisers, which no clock reaches) and
-the storage pattern the 320 word registers of the two ring FIFOs. A renamed
+each storage pattern the 160 word registers of its ring FIFO. A renamed
 register makes the pattern match nothing, which sign-off's ``sdc`` check
 reports.
 

@@ -1,6 +1,6 @@
 # Functional-mode constraints and placement parasitics for an OpenROAD stage
 # Placement repairs the functional mode, with scan_en held at 0. scan_en and
-# the chains switch only in shift, at 10 ns, and the flow mode would time
+# the chains switch only in shift, at 10 ns, and the merged mode would time
 # them at 1.111 ns.
 set ::env(SIGNOFF_MODE) func
 
