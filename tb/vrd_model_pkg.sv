@@ -999,9 +999,14 @@ package vrd_model_pkg;
                          prio, group, config_cached[vpe][index][7:3], config_cached[vpe][index][1],
                          config_cached[vpe][index][0]);
 
-      start = max2(shown - EVENT_WINDOW, acked[vpe][index] + 3);
+      // An offer shown less than three cycles after an acknowledge of its
+      // INTID was decided before the acknowledge was applied. It crossed the
+      // acknowledge, and the scoreboard expects it to be withdrawn.
+      start = shown - EVENT_WINDOW;
+      if (acked[vpe][index] + 3 <= shown)
+        start = max2(start, acked[vpe][index] + 3);
       if (!pending_since(vpe, index, start))
-        return (acked[vpe][index] + 3 > shown - EVENT_WINDOW) ?
+        return (start > shown - EVENT_WINDOW) ?
                $sformatf("not pending again since its acknowledge at cycle %0d", acked[vpe][index]) :
                "not pending";
       if (early_offer(vpe, index, shown) != "")

@@ -39,6 +39,7 @@ module vrd_tb_core
 
   logic [LINK_W-1:0] requests [$];
   int last_request_taken = NEVER;
+  int head_wait = 0;
 
   // Offer and handlers
   bit standing = 0;
@@ -241,7 +242,12 @@ module vrd_tb_core
         offer_waiting = 0;
       end
 
+      // Cycles the request waited at the pin with ready low
+      if (seen_req_valid && !seen_req_ready)
+        head_wait++;
       if (seen_req_valid && seen_req_ready) begin
+        request_waited[CORE] = head_wait;
+        head_wait = 0;
         request_seen.push_back('{CORE, requests[0]});
         request_taken(requests[0]);
         void'(requests.pop_front());

@@ -131,6 +131,7 @@ package vrd_tb_pkg;
   } link_item_t;
 
   link_item_t request_seen [$];
+  int request_waited [CORES] = '{default: 0};
   link_item_t offer_shown [$];
   link_item_t offer_taken [$];
   event_item_t event_seen [$];

@@ -26,6 +26,8 @@ module vrd_tb_scoreboard
   localparam int CAPTURED_BEHIND = 1;
   localparam int OFFER_IN_FLIGHT = 1;
   localparam int OFFER_LIMIT = 9;
+  localparam int EVENT_WAIT_LIMIT = 64;
+  localparam int DECIDE_CYCLES = 2;
 
   // Each core's view of its link, besides what the package shares
   bit last_offer_valid [CORES];
@@ -38,12 +40,13 @@ module vrd_tb_scoreboard
 
   // An acknowledge of the standing offer is timed from its transfer at the
   // pin to the first cycle in which the next offer is valid there, when the
-  // acknowledge or a request following it closely (each at most two cycles
-  // after the previous) leaves a candidate. An end of interrupt, or a mask
-  // request that keeps the group enables, is timed the same way on its own.
+  // acknowledge or a request following it closely (each presented at the pin
+  // at most two cycles after the previous one's transfer) leaves a
+  // candidate. An end of interrupt, or a mask request that keeps the group
+  // enables, is timed the same way on its own.
   // The candidate must not be the standing offer and must have been pending
   // and configured for at least STABLE cycles. Nothing is timed during a
-  // switch, or across a change of group enables.
+  // switch, and these two windows close at a change of group enables.
   //
   // Switch time is counted from the cycle in which the residency request is
   // taken at the pin to the first cycle in which the core's next offer is
@@ -58,6 +61,16 @@ module vrd_tb_scoreboard
   bit release_open [CORES];
   int release_start [CORES];
   int release_kind [CORES];
+
+  // A mask request that changes the group enables, on its own, is timed to
+  // the first offer after it as well. Its window opens even when the
+  // candidate is the standing offer, because a withdraw that an earlier
+  // request decided may still follow, and then the candidate is due again.
+  // The window closes on any other request of the core, and at its end
+  // when no offer is due.
+  bit groups_open [CORES];
+  int groups_start [CORES];
+
   bit switch_measure [CORES];
   int switch_measure_start [CORES];
 
@@ -66,6 +79,22 @@ module vrd_tb_scoreboard
   int recent_time [CORES][$];
   int recent_kind [CORES][$];
   int event_times [VPES][$];
+
+  // An offer of an INTID that its acknowledge crossed is withdrawn or
+  // replaced, since the acknowledge cleared it. Any message shown after it,
+  // or the core's own acknowledge of it, settles the case.
+  bit stale_due [CORES];
+  int stale_intid [CORES];
+  int stale_acked [CORES];
+  int stale_deadline [CORES];
+
+  // Event port. While the port stalls, the last event it took sits in the
+  // router's input register. One for a resident vPE waits only for room in
+  // its core's queue, which gives up an event at least every few cycles.
+  int held_core;
+  int held_vpe;
+  int held_time;
+  logic [63:0] held_data;
 
   // Doorbell order after a held dbl_ready
   int doorbell_mode_before = 1;
@@ -85,6 +114,8 @@ module vrd_tb_scoreboard
       ack_armed[c] = 0;
       ack_open[c] = 0;
       release_open[c] = 0;
+      groups_open[c] = 0;
+      stale_due[c] = 0;
       last_request[c] = NEVER;
       switch_measure[c] = 0;
       recent_time[c].delete();
@@ -98,6 +129,7 @@ module vrd_tb_scoreboard
       doorbell_batch[v] = 0;
     doorbell_batch_last = -1;
     was_in_reset = 0;
+    held_core = -1;
   end
 
   function automatic bit stable_candidate(int c, int intid);
@@ -106,6 +138,15 @@ module vrd_tb_scoreboard
     vpe = model.core_vpe[c];
     index = model.index_of(intid);
     return model.pending_rose[vpe][index] < now - STABLE && model.config_changed[vpe][index] < now - STABLE;
+  endfunction
+
+  // A stable candidate, whether or not it is the standing offer
+  function automatic bit candidate_due(int c);
+    int intid;
+    logic [7:0] cfg;
+    if (model.core_switching[c] || shown_waiting[c] || !model.core_best(c, intid, cfg, 1))
+      return 0;
+    return stable_candidate(c, intid);
   endfunction
 
   function automatic bit offer_due(int c);
@@ -143,11 +184,15 @@ module vrd_tb_scoreboard
   // The requests of the core and of its quad around a timed one, and the
   // events for its vPE until the offer
   function automatic string sequence_text(int c, string what, int start, int intid);
+    return {$sformatf("core %0d: %s at cycle %0d, offer of INTID %0d valid %0d cycles later; ", c, what, start, intid, now - start),
+            requests_text(c, start)};
+  endfunction
+
+  function automatic string requests_text(int c, int start);
     string text;
     int vpe;
     int count;
-    text = $sformatf("core %0d: %s at cycle %0d, offer of INTID %0d valid %0d cycles later; requests of the link at",
-                     c, what, start, intid, now - start);
+    text = "requests of the link at";
     for (int i = 0; i < recent_time[c].size(); i++)
       if (recent_time[c][i] >= start - 30)
         text = {text, $sformatf(" %0d (%s)", recent_time[c][i] - start, request_name(recent_kind[c][i]))};
@@ -174,7 +219,8 @@ module vrd_tb_scoreboard
     bit behind;
     bit groups_changed;
     payload = data[31:0];
-    if (now - last_request[c] > 2)
+    groups_open[c] = 0;
+    if (now - request_waited[c] - last_request[c] > 2)
       ack_armed[c] = 0;
     last_request[c] = now;
     groups_changed = 0;
@@ -213,6 +259,8 @@ module vrd_tb_scoreboard
 
     case (data[33:32])
       REQ_ACK: begin
+        if (stale_due[c] && stale_intid[c] == payload[15:0])
+          stale_due[c] = 0;
         if (standing[c] && standing_intid[c] == payload[15:0] && !shown_waiting[c] && !ack_open[c]) begin
           ack_armed[c] = 1;
           ack_start[c] = now;
@@ -233,6 +281,7 @@ module vrd_tb_scoreboard
           switch_measure[c] = 0;
       end
       default: begin
+        stale_due[c] = 0;
         if (standing[c]) begin
           withdraw_due[c] = 1;
           withdraw_intid[c] = standing_intid[c];
@@ -254,6 +303,10 @@ module vrd_tb_scoreboard
     endcase
 
     // Open or close the timing windows
+    if (groups_changed && candidate_due(c)) begin
+      groups_open[c] = 1;
+      groups_start[c] = now;
+    end
     if (groups_changed || !offer_due(c)) begin
       ack_open[c] = 0;
       release_open[c] = 0;
@@ -270,9 +323,12 @@ module vrd_tb_scoreboard
   function automatic void offer_shown_check(int c, logic [33:0] data);
     int intid;
     string problem;
+    bit keep_groups;
+    keep_groups = 0;
     intid = data[31:16];
     shown_waiting[c] = 1;
     activity[c] = now;
+    stale_due[c] = 0;
     if (data[33:32] > OFFER_WITHDRAW)
       fail($sformatf("core %0d: offer message %09h has kind %0d", c, data, data[33:32]));
     if (data[9:0] != 0)
@@ -344,9 +400,22 @@ module vrd_tb_scoreboard
         fail($sformatf("offer later than %0d cycles after a request, %s", OFFER_LIMIT,
                        sequence_text(c, request_name(release_kind[c]), release_start[c], intid)));
     end
+    // An offer shown less than DECIDE_CYCLES after the request was decided
+    // before the request was applied, so the window stays open past it
+    if (groups_open[c] && now - groups_start[c] < DECIDE_CYCLES)
+      keep_groups = 1;
+    else if (groups_open[c]) begin
+      next_best_check(c, data, "mask request that changes the group enables", groups_start[c]);
+      if (verbose)
+        $display("%0d %s", now, sequence_text(c, "mask request that changes the group enables", groups_start[c], intid));
+      if (now - groups_start[c] > OFFER_LIMIT)
+        fail($sformatf("offer later than %0d cycles after a mask request that changes the group enables, %s", OFFER_LIMIT,
+                       sequence_text(c, "mask request", groups_start[c], intid)));
+    end
     ack_armed[c] = 0;
     ack_open[c] = 0;
     release_open[c] = 0;
+    groups_open[c] = keep_groups;
     if (switch_measure[c]) begin
       if (verbose)
         $display("%0d core %0d: switch of %0d cycles from %0d", now, c, now - switch_measure_start[c], switch_measure_start[c]);
@@ -365,7 +434,9 @@ module vrd_tb_scoreboard
     intid = data[31:16];
     shown_waiting[c] = 0;
     activity[c] = now;
+    stale_due[c] = 0;
     if (data[33:32] == OFFER_OFFER) begin
+      stale_check(c, intid);
       if (withdraw_due[c]) begin
         if (now <= model.switch_request_time[c] + 8)
           withdraw_intid[c] = intid;
@@ -428,6 +499,50 @@ module vrd_tb_scoreboard
                      c, quiet_from, standing_intid[c], model.core_mask[c], model.core_groups[c], model.core_apr[c]));
   endfunction
 
+  // An offer taken after an acknowledge of its INTID that was applied too
+  // late for the offer's decision, with no set pending since
+  function automatic void stale_check(int c, int intid);
+    int vpe;
+    int index;
+    if (!model.core_has_vpe[c] || model.core_switching[c] || !model.known_intid(intid))
+      return;
+    vpe = model.core_vpe[c];
+    index = model.index_of(intid);
+    if (model.acked[vpe][index] < model.offered[vpe][index] - 2 || model.is_pending(vpe, index) || model.unsure[vpe][index])
+      return;
+    stale_due[c] = 1;
+    stale_intid[c] = intid;
+    stale_acked[c] = model.acked[vpe][index];
+    stale_deadline[c] = now + WITHDRAW_LIMIT;
+  endfunction
+
+  // The window of a mask request that changes the group enables ends with
+  // the candidate's offer, which is due by now
+  function automatic void groups_deadline(int c);
+    int intid;
+    logic [7:0] cfg;
+    if (now - groups_start[c] <= OFFER_LIMIT)
+      return;
+    groups_open[c] = 0;
+    if (!offer_due(c))
+      return;
+    void'(model.core_best(c, intid, cfg, 1));
+    fail($sformatf("core %0d vPE %0d: no offer %0d cycles after a mask request at cycle %0d that changes the group enables (mask %0d groups %02b), INTID %0d priority %0d eligible throughout; %s",
+                   c, model.core_vpe[c], now - groups_start[c], groups_start[c], model.core_mask[c], model.core_groups[c], intid, cfg[7:3],
+                   requests_text(c, groups_start[c])));
+  endfunction
+
+  // The event in the router's input register is for a vPE resident on a
+  // core outside a switch, so it leaves once that core's queue has room
+  function automatic void event_wait_check();
+    if (held_core < 0 || event_stall_run <= EVENT_WAIT_LIMIT)
+      return;
+    if (model.core_switching[held_core] || model.switch_request_time[held_core] >= held_time || model.place[held_vpe] != RESIDENT)
+      return;
+    fail($sformatf("event port: no event taken for %0d cycles since cycle %0d, when it took kind %0d INTID %0d for vPE %0d, resident on core %0d outside a switch",
+                   event_stall_run, held_time, held_data[EVT_KIND_LSB +: 2], held_data[EVT_INTID_LSB +: 16], held_vpe, held_core));
+  endfunction
+
   function automatic void doorbell_check(logic [31:0] data);
     int vpe;
     vpe = data[23:16];
@@ -463,12 +578,19 @@ module vrd_tb_scoreboard
         item = event_seen.pop_front();
         if (item.data[EVT_VPE_LSB +: 8] == trace_vpe)
           $display("%0d event %016h place %0d", now, item.data, model.place[trace_vpe]);
+        held_core = -1;
         if (model.apply_event(item.data) == EVENT_CORE) begin
           int vpe;
           vpe = item.data[EVT_VPE_LSB +: 8];
           event_times[vpe].push_back(now);
           if (event_times[vpe].size() > 8)
             void'(event_times[vpe].pop_front());
+          if (model.place[vpe] == RESIDENT && !model.core_switching[model.place_core[vpe]]) begin
+            held_core = model.place_core[vpe];
+            held_vpe = vpe;
+            held_time = now;
+            held_data = item.data;
+          end
         end
       end
       while (offer_shown.size() > 0) begin
@@ -518,6 +640,11 @@ module vrd_tb_scoreboard
       if (cpu_off_valid != 0 || dbl_valid || axi_awvalid || axi_wvalid || axi_arvalid)
         output_activity++;
 
+      if (mesh_reset_pin)
+        held_core = -1;
+      else
+        event_wait_check();
+
       if (!mesh_reset_pin) begin
         for (int c = 0; c < CORES; c++) begin
           // A switch that a test holds up says nothing about switch time
@@ -530,6 +657,11 @@ module vrd_tb_scoreboard
             ack_open[c] = 0;
           if (release_open[c] && now - release_start[c] > 200)
             release_open[c] = 0;
+          if (groups_open[c])
+            groups_deadline(c);
+          if (stale_due[c] && now > stale_deadline[c])
+            fail($sformatf("core %0d vPE %0d: offer of INTID %0d taken at cycle %0d and not withdrawn, while its acknowledge at cycle %0d crossed it and it is not pending",
+                           c, model.core_vpe[c], stale_intid[c], stale_deadline[c] - WITHDRAW_LIMIT, stale_acked[c]));
           quiet_check(c);
         end
       end
