@@ -3765,6 +3765,629 @@ package vrd_tb_test_pkg;
       pass();
     endtask
 
+    // ================================================================ quad offer cases
+
+    // Transfer cycle of request number count of the core, noted by a poll
+    // after every step
+    function void note_request(int c, int count, ref int at);
+      if (at == NEVER && requests_taken[c] >= count)
+        at = last_request_time[c];
+    endfunction
+
+    // Every vLPI at priority 24 and enabled, none pending, no doorbell
+    task blank_vpe(int vpe);
+      program_vpe(vpe, standard_entry(vpe, 0));
+      for (int x = 0; x < VLPIS; x++) begin
+        model.set_config_image(vpe, x, config_of(24, x % 2, 1));
+        model.set_pending_image(vpe, x, 0);
+      end
+    endtask
+
+    function void pending_vlpi(int vpe, int intid, int prio, int group);
+      model.set_config_image(vpe, intid - INTID_BASE, config_of(prio, group, 1));
+      model.set_pending_image(vpe, intid - INTID_BASE, 1);
+    endfunction
+
+    // ---------------------------------------------------------------- a request in every cycle
+
+    localparam int STREAM_CORE = 5;
+    localparam int STREAM_CYCLES = 2048;
+    localparam int STREAM_ROUND = 128;
+    localparam int STREAM_CHECK = 120;
+    localparam int STREAM_FILLER = 600;
+    localparam int STREAM_VLPI = 40;
+    localparam int STREAM_RATE = 98;
+
+    // Item set in a round: an SGI of the final revision, else a vLPI
+    function int stream_item(int round);
+`ifdef VRD_REVISION_FINAL
+      return VLPIS + 2 + round % 4;
+`else
+      return STREAM_VLPI + 32 * (round % 4);
+`endif
+    endfunction
+
+    function void stream_event(int vpe, int index, bit set);
+      if (model.is_sgi(index))
+        send_sgi(set ? SGI_SET : SGI_CLEAR, vpe, index - VLPIS);
+      else
+        send_event(set ? EVT_SET : EVT_CLEAR, vpe, INTID_BASE + index, 0);
+    endfunction
+
+    // The core sends a mask request that keeps its context every cycle or
+    // every other cycle, while the other cores take one event a cycle between
+    // them. Its own vPE gets a configure of a disabled vLPI every eight
+    // cycles and a set at the start of each round, whose offer must come
+    // before the round ends. The set is cleared then, so that nothing is
+    // left pending for the next round.
+    task stream_phase(int c, int every);
+      int vpe;
+      int index;
+      int set_at;
+      int rate;
+      string what;
+      vpe = model.core_vpe[c];
+      what = $sformatf("core %0d, a request every %s", c, (every == 1) ? "cycle" : $sformatf("%0d cycles", every));
+      event_valid_cycles = 0;
+      event_accepted = 0;
+      event_stall_worst = 0;
+      event_stall_notes.delete();
+      event_measure = 1;
+      traffic_on = 1;
+
+      // A step goes first, since our Verilator build loses the store to
+      // event_measure when the loop follows it directly
+      step();
+      for (int k = 0; k < STREAM_CYCLES; k++) begin
+        if (k % every == 0)
+          command(c, COMMAND_MASK, 31, 2'b11);
+        if (k % 8 == 4)
+          send_event(EVT_CONFIGURE, vpe, INTID_BASE + STREAM_FILLER + (k / 8) % 32, config_of(24, 0, 0));
+        if (k % STREAM_ROUND == 0) begin
+          index = stream_item(k / STREAM_ROUND);
+          set_at = now;
+          stream_event(vpe, index, 1);
+        end
+        if (k % STREAM_ROUND == STREAM_CHECK) begin
+          if (model.offered[vpe][index] < set_at)
+            fail($sformatf("%s: INTID %0d of vPE %0d, set at cycle %0d, not offered within %0d cycles (port took %0d events in %0d valid cycles, longest wait %0d)",
+                           what, model.intid_of(index), vpe, set_at, STREAM_CHECK, event_accepted, event_valid_cycles, event_stall_worst));
+          stream_event(vpe, index, 0);
+        end
+        step();
+      end
+      event_measure = 0;
+      stop_traffic();
+      wait_cores_settled(4000);
+      rate = (event_valid_cycles == 0) ? 0 : 100 * event_accepted / event_valid_cycles;
+      $display("%s: port took %0d events in %0d valid cycles, longest wait %0d", what, event_accepted, event_valid_cycles, event_stall_worst);
+      foreach (event_stall_notes[i])
+        $display("event port held at %s", event_stall_notes[i]);
+      if (rate < STREAM_RATE)
+        fail($sformatf("%s: event port took %0d events in %0d valid cycles, below %0d%%", what, event_accepted, event_valid_cycles, STREAM_RATE));
+    endtask
+
+    task test_request_stream();
+      int c;
+      int vpe;
+      c = STREAM_CORE;
+      standard_setup(16, 16, 0);
+      traffic_away_percent = 0;
+      traffic_cores[c] = 1'b0;
+      wait_cores_settled(4000);
+      wait_no_active(c);
+      core_manual_mode(c);
+      vpe = model.core_vpe[c];
+      for (int index = 0; index < VLPIS; index++)
+        if (model.is_pending(vpe, index))
+          send_event(EVT_CLEAR, vpe, INTID_BASE + index, 0);
+      for (int r = 0; r < 4; r++)
+        send_event(EVT_CONFIGURE, vpe, INTID_BASE + STREAM_VLPI + 32 * r, config_of(6 + r, r % 2, 1));
+      for (int f = 0; f < 32; f++)
+        send_event(EVT_CONFIGURE, vpe, INTID_BASE + STREAM_FILLER + f, config_of(24, 0, 0));
+`ifdef VRD_REVISION_FINAL
+      for (int n = 2; n < 6; n++)
+        send_sgi(SGI_CONFIGURE, vpe, n, config_of(4 + n, n % 2, 1));
+`else
+      $display("request_stream: SGI events are final revision only, so the base revision sets vLPIs of vPE %0d instead", vpe);
+`endif
+      wait_events_sent();
+      expect_nothing_standing(c, 60, "request stream, core quiet");
+      step(60);
+
+      stream_phase(c, 2);
+      stream_phase(c, 1);
+      finish_checks(1);
+      pass();
+    endtask
+
+    // ---------------------------------------------------------------- group enables
+
+    // Four cores of quad 1, each with a ladder of pending vLPIs whose best
+    // is 8218 at priority 2. In the final revision two pending SGIs rank
+    // below the whole ladder.
+    localparam int GROUP_FIRST = 4;
+    localparam int GROUP_BEST = INTID_BASE + 26;
+
+    function int ladder_intid(int step);
+      int lines [4] = '{5, 9, 17, 30};
+      return INTID_BASE + 32 * lines[step] + (7 * step + 3) % 32;
+    endfunction
+
+    task group_setup();
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        int vpe;
+        c = GROUP_FIRST + k;
+        vpe = 40 + k;
+        blank_vpe(vpe);
+        pending_vlpi(vpe, GROUP_BEST, 2, k % 2);
+        for (int i = 0; i < 4; i++)
+          pending_vlpi(vpe, ladder_intid(i), 5 + 5 * i, (i + k) % 2);
+`ifdef VRD_REVISION_FINAL
+        model.set_sgi_image(vpe, 6, config_of(22, 0, 1), 1);
+        model.set_sgi_image(vpe, 9, config_of(26, 1, 1), 1);
+`endif
+        core_manual_mode(c);
+        core_default_mask[c] = 31;
+        core_default_groups[c] = 2'b11;
+        command(c, COMMAND_RESIDENCY, vpe, 1);
+      end
+      for (int c = GROUP_FIRST; c < GROUP_FIRST + 4; c++) begin
+        wait_residency_taken(c);
+        wait_switch(c);
+      end
+      for (int c = GROUP_FIRST; c < GROUP_FIRST + 4; c++)
+        expect_standing(c, GROUP_BEST, 200, "8218 after the switch");
+      step(60);
+    endtask
+
+    // Core c disables both groups at step 0 and enables them at step gap.
+    // Core d acknowledges its standing offer at step gap + offset, its end
+    // of interrupt behind it. In the second form core c acknowledges 8218
+    // and ends it at steps -2 and -1, so the ladder's head is its best.
+    task group_trial(int c, int d, int gap, int offset, bit acknowledged);
+      int first;
+      int last;
+      int enable_number;
+      int enable_at;
+      int ack_number;
+      int ack_at;
+      int best;
+      int start;
+      logic [7:0] cfg;
+      first = acknowledged ? -2 : 0;
+      last = (gap + offset > gap) ? gap + offset : gap;
+      enable_number = requests_taken[c] + (acknowledged ? 4 : 2);
+      ack_number = requests_taken[d] + 1;
+      enable_at = NEVER;
+      ack_at = NEVER;
+      start = now;
+      for (int s = first; s <= last; s++) begin
+        if (acknowledged && s == -2) begin
+          command(c, COMMAND_ACK, -1);
+          command(c, COMMAND_END);
+        end
+        if (s == 0)
+          command(c, COMMAND_MASK, 31, 2'b00);
+        if (s == gap)
+          command(c, COMMAND_MASK, 31, 2'b11);
+        if (s == gap + offset) begin
+          command(d, COMMAND_ACK, -1);
+          command(d, COMMAND_END);
+        end
+        step();
+        note_request(c, enable_number, enable_at);
+        note_request(d, ack_number, ack_at);
+      end
+      while (enable_at == NEVER || ack_at == NEVER) begin
+        step();
+        note_request(c, enable_number, enable_at);
+        note_request(d, ack_number, ack_at);
+        if (now - start > 200)
+          fail($sformatf("group trial: requests of cores %0d and %0d not taken within 200 cycles", c, d));
+      end
+      if (!model.core_best(c, best, cfg))
+        fail($sformatf("core %0d: nothing eligible after the group enables came back", c));
+      expect_standing_from(c, enable_at, best, OFFER_CYCLES,
+                           $sformatf("core %0d enabled both groups %0d cycles after disabling them, core %0d acknowledged %0d cycles from the enable%s",
+                                     c, gap, d, ack_at - enable_at, acknowledged ? ", core's own acknowledge 2 cycles before the disable" : ""));
+      wait_core_idle(c, 60);
+      wait_core_idle(d, 60);
+      step(30);
+
+      // Back to 8218 on every core of the quad
+      for (int e = GROUP_FIRST; e < GROUP_FIRST + 4; e++)
+        if (!model.is_pending(model.core_vpe[e], GROUP_BEST - INTID_BASE))
+          send_event(EVT_SET, model.core_vpe[e], GROUP_BEST, 0);
+      wait_events_sent();
+      for (int e = GROUP_FIRST; e < GROUP_FIRST + 4; e++)
+        expect_standing(e, GROUP_BEST, 60, "8218 set again");
+      step(60);
+    endtask
+
+    task test_group_enable_scan();
+      int trials;
+      start_bench();
+      group_setup();
+      trials = 0;
+      for (int form = 0; form < 2; form++)
+        for (int c = GROUP_FIRST; c < GROUP_FIRST + 4; c++)
+          for (int d = GROUP_FIRST; d < GROUP_FIRST + 4; d++) begin
+            if (d == c)
+              continue;
+            for (int gap = (form ? 3 : 1); gap <= 3; gap++)
+              for (int offset = -1; offset <= 1; offset++) begin
+                group_trial(c, d, gap, offset, form != 0);
+                trials++;
+              end
+          end
+      $display("group enable scan: %0d trials", trials);
+      finish_checks(1);
+      pass();
+    endtask
+
+    // ---------------------------------------------------------------- switch to no vPE
+
+    // Core c runs vPE 50 + c, whose best is 8280 (line 2) at priority 3,
+    // with more pending vLPIs on its line and on line 7
+    localparam int NONE_OFFER = INTID_BASE + 88;
+
+    task none_vpe(int vpe);
+      blank_vpe(vpe);
+      pending_vlpi(vpe, NONE_OFFER, 3, 0);
+      pending_vlpi(vpe, NONE_OFFER + 3, 6, 1);
+      pending_vlpi(vpe, NONE_OFFER - 10, 9, 0);
+      pending_vlpi(vpe, INTID_BASE + 7 * 32 + 12, 8, 1);
+    endtask
+
+    // The core's requests after it has taken the offer of 8280: its
+    // acknowledge delay steps after the take, then an end of interrupt and
+    // mask requests 6 and 31 with both groups
+    task none_requests(int c, int delay);
+      step(delay);
+      command(c, COMMAND_ACK, NONE_OFFER);
+      command(c, COMMAND_END);
+      command(c, COMMAND_MASK, 6, 2'b11);
+      command(c, COMMAND_MASK, 31, 2'b11);
+      wait_core_idle(c, 100);
+    endtask
+
+    // The offer of 8280 waits at the pin through a switch to no vPE. Once
+    // the switch has ended the core takes it and acknowledges it.
+    task none_trial(int c, int delay);
+      int vpe;
+      int offers;
+      int start;
+      vpe = 50 + c;
+      core_ready_mode[c] = 2;
+      make_resident(c, vpe);
+      wait_core_idle(c, 100);
+      start = now;
+      while (!shown_waiting[c] || model.offered[vpe][NONE_OFFER - INTID_BASE] < model.switch_request_time[c]) begin
+        step();
+        if (now - start > 60)
+          fail($sformatf("core %0d: no offer of INTID %0d waits at the pin after the switch to vPE %0d", c, NONE_OFFER, vpe));
+      end
+      step(4);
+      switch_core(c, 0, 0);
+      wait_switch(c);
+      step(8);
+      offers = offers_shown[c];
+      core_ready_mode[c] = 0;
+      none_requests(c, delay);
+      step(60);
+      if (offers_shown[c] != offers)
+        fail($sformatf("core %0d: %0d offers after its switch to no vPE", c, offers_shown[c] - offers));
+    endtask
+
+    // After a mesh reset no vPE is resident, and the core acknowledges the
+    // offer that it took before the reset
+    task none_reset_trial(int cores [2], bit ack_first);
+      int offers [2];
+      foreach (cores[k]) begin
+        core_ready_mode[cores[k]] = 0;
+        make_resident(cores[k], 50 + cores[k]);
+      end
+      foreach (cores[k])
+        expect_standing(cores[k], NONE_OFFER, 200, "8280 before the mesh reset");
+      step(20);
+      mesh_reset_pulse(30);
+      step(20);
+      foreach (cores[k]) begin
+        offers[k] = offers_shown[cores[k]];
+        if (!ack_first)
+          command(cores[k], COMMAND_MASK, 31, 2'b11);
+        command(cores[k], COMMAND_ACK, NONE_OFFER);
+        command(cores[k], COMMAND_END);
+        if (ack_first)
+          command(cores[k], COMMAND_MASK, 31, 2'b11);
+        command(cores[k], COMMAND_MASK, 6, 2'b11);
+        command(cores[k], COMMAND_MASK, 31, 2'b11);
+      end
+      foreach (cores[k])
+        wait_core_idle(cores[k], 100);
+      step(60);
+      foreach (cores[k])
+        if (offers_shown[cores[k]] != offers[k])
+          fail($sformatf("core %0d: %0d offers after a mesh reset, no vPE resident", cores[k], offers_shown[cores[k]] - offers[k]));
+      reload_table();
+    endtask
+
+    task test_no_vpe_offer();
+      int cores [2] = '{6, 13};
+      start_bench();
+      foreach (cores[k]) begin
+        none_vpe(50 + cores[k]);
+        core_manual_mode(cores[k]);
+      end
+      foreach (cores[k])
+        for (int delay = 0; delay <= 3; delay++)
+          none_trial(cores[k], delay);
+      none_reset_trial(cores, 1);
+      none_reset_trial(cores, 0);
+      finish_checks(1);
+      pass();
+    endtask
+
+    // ---------------------------------------------------------------- crossed re-offer
+
+    // Offer X (priority 20, group 0) stands on the core. Mask 11 at step 0
+    // makes the quad withdraw it, mask 31 at step gap offers it again, and
+    // the core acknowledges the X it took first at step ack_step. With hold
+    // set, the core holds cpu_off_ready low from step 3, so the re-offer
+    // waits at the pin while the acknowledge is transferred.
+    localparam int REOFFER_CORE = 9;
+    localparam int REOFFER_VLPI = INTID_BASE + 200;
+    localparam int REOFFER_SGI = 7;
+
+    task reoffer_trial(int c, int intid, int gap, int ack_step, bit hold);
+      int vpe;
+      int index;
+      int ack_number;
+      int ack_at;
+      int mask_number;
+      int mask_at;
+      int last;
+      vpe = model.core_vpe[c];
+      index = model.index_of(intid);
+      mask_number = requests_taken[c] + 1;
+      ack_number = requests_taken[c] + 3;
+      mask_at = NEVER;
+      ack_at = NEVER;
+      last = ack_step + (hold ? 3 : 1);
+      for (int s = 0; s <= last; s++) begin
+        if (s == 0)
+          command(c, COMMAND_MASK, 11, 2'b11);
+        if (s == gap)
+          command(c, COMMAND_MASK, 31, 2'b11);
+        if (hold && s == 3)
+          core_ready_mode[c] = 2;
+        if (s == ack_step)
+          command(c, COMMAND_ACK, intid);
+        if (s == last) begin
+          core_ready_mode[c] = 0;
+          command(c, COMMAND_END);
+        end
+        step();
+        note_request(c, mask_number, mask_at);
+        note_request(c, ack_number, ack_at);
+      end
+      wait_core_idle(c, 60);
+      note_request(c, ack_number, ack_at);
+      expect_nothing_standing(c, 40,
+                              $sformatf("INTID %0d withdrawn at mask 11, offered again at mask 31 %0d cycles later, acknowledged %0d cycles after mask 11%s (last shown %0d cycles after mask 11)",
+                                        intid, gap, ack_at - mask_at, hold ? " while the re-offer waited at the pin" : "",
+                                        model.offered[vpe][index] - mask_at));
+
+      // X pending and offered again
+      if (model.is_sgi(index))
+        sgi_now(SGI_SET, vpe, intid);
+      else
+        event_now(EVT_SET, vpe, intid, 0);
+      expect_standing(c, intid, 60, "X set again");
+      step(60);
+    endtask
+
+    task reoffer_sweep(int c, int intid);
+      for (int gap = 1; gap <= 2; gap++)
+        for (int ack_step = gap + 1; ack_step <= 3; ack_step++)
+          reoffer_trial(c, intid, gap, ack_step, 0);
+      for (int gap = 1; gap <= 2; gap++)
+        for (int ack_step = 4; ack_step <= 6; ack_step++)
+          reoffer_trial(c, intid, gap, ack_step, 1);
+    endtask
+
+    task test_crossed_reoffer();
+      int c;
+      int vpe;
+      c = REOFFER_CORE;
+      vpe = 60;
+      start_bench();
+      blank_vpe(vpe);
+      pending_vlpi(vpe, REOFFER_VLPI, 20, 0);
+`ifdef VRD_REVISION_FINAL
+      model.set_sgi_image(vpe, REOFFER_SGI, config_of(20, 0, 1), 0);
+`endif
+      core_manual_mode(c);
+      make_resident(c, vpe);
+      expect_standing(c, REOFFER_VLPI, 200, "X after the switch");
+      step(60);
+      reoffer_sweep(c, REOFFER_VLPI);
+`ifdef VRD_REVISION_FINAL
+      event_now(EVT_CLEAR, vpe, REOFFER_VLPI, 0);
+      expect_nothing_standing(c, 40, "vLPI X cleared");
+      sgi_now(SGI_SET, vpe, REOFFER_SGI);
+      expect_standing(c, REOFFER_SGI, 60, "SGI 7 set");
+      step(60);
+      reoffer_sweep(c, REOFFER_SGI);
+`else
+      $display("crossed_reoffer: SGIs are final revision only, the base revision runs the vLPI cases alone");
+`endif
+      finish_checks(1);
+      pass();
+    endtask
+
+    // ---------------------------------------------------------------- crossed acknowledges in a quad
+
+    // Each core of quad 1 has X (priority 8) standing. A set of Y (priority
+    // 4, another line) makes Y its offer, which waits at the pin. At step 0
+    // the core acknowledges X, crossing Y, and takes Y; at step lead it
+    // acknowledges Y and sends two ends of interrupt. Z (priority 12) stays
+    // pending throughout and is the next offer.
+    localparam int CROSS_FIRST = 4;
+
+    function int cross_intid(int c, int line);
+      return INTID_BASE + 32 * line + (c % 4) * 5 + 3;
+    endfunction
+
+    task cross_setup();
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        int vpe;
+        c = CROSS_FIRST + k;
+        vpe = 70 + k;
+        blank_vpe(vpe);
+        model.set_config_image(vpe, cross_intid(c, 3) - INTID_BASE, config_of(8, 0, 1));
+        model.set_config_image(vpe, cross_intid(c, 11) - INTID_BASE, config_of(4, 0, 1));
+        pending_vlpi(vpe, cross_intid(c, 21), 12, 0);
+        core_manual_mode(c);
+        core_default_mask[c] = 31;
+        core_default_groups[c] = 2'b11;
+        command(c, COMMAND_RESIDENCY, vpe, 1);
+      end
+      for (int c = CROSS_FIRST; c < CROSS_FIRST + 4; c++) begin
+        wait_residency_taken(c);
+        wait_switch(c);
+      end
+      for (int c = CROSS_FIRST; c < CROSS_FIRST + 4; c++)
+        expect_standing(c, cross_intid(c, 21), 200, "Z after the switch");
+      step(60);
+    endtask
+
+    task cross_trial(logic [3:0] members, int lead);
+      int ack_number [4];
+      int ack_at [4];
+      int shown_before [4];
+      int offer_at [4];
+      int start;
+      int first;
+      bit waiting;
+      string text;
+
+      // X standing on each member, then Y waiting behind held ready
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          send_event(EVT_SET, model.core_vpe[CROSS_FIRST + k], cross_intid(CROSS_FIRST + k, 3), 0);
+      wait_events_sent();
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          expect_standing(CROSS_FIRST + k, cross_intid(CROSS_FIRST + k, 3), 60, "X standing");
+      step(12);
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          core_ready_mode[CROSS_FIRST + k] = 2;
+      step(2);
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          send_event(EVT_SET, model.core_vpe[CROSS_FIRST + k], cross_intid(CROSS_FIRST + k, 11), 0);
+      wait_events_sent();
+      start = now;
+      do begin
+        waiting = 0;
+        for (int k = 0; k < 4; k++)
+          if (members[k] && !shown_waiting[CROSS_FIRST + k])
+            waiting = 1;
+        if (waiting)
+          step();
+        if (now - start > 60)
+          fail("crossed acknowledges: Y not offered on every core");
+      end while (waiting);
+      step(4);
+
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        c = CROSS_FIRST + k;
+        ack_number[k] = requests_taken[c] + 2;
+        ack_at[k] = NEVER;
+        offer_at[k] = NEVER;
+        shown_before[k] = offers_shown[c];
+      end
+      for (int s = 0; s <= lead; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          int c;
+          c = CROSS_FIRST + k;
+          if (!members[k])
+            continue;
+          if (s == 0) begin
+            command(c, COMMAND_ACK, cross_intid(c, 3));
+            core_ready_mode[c] = 0;
+          end
+          if (s == lead) begin
+            command(c, COMMAND_ACK, cross_intid(c, 11));
+            command(c, COMMAND_END);
+            command(c, COMMAND_END);
+          end
+        end
+        step();
+        for (int k = 0; k < 4; k++)
+          note_request(CROSS_FIRST + k, ack_number[k], ack_at[k]);
+      end
+
+      // Acknowledge of Y to the offer of Z, at the pins
+      start = now;
+      do begin
+        waiting = 0;
+        for (int k = 0; k < 4; k++) begin
+          int c;
+          c = CROSS_FIRST + k;
+          if (!members[k])
+            continue;
+          note_request(c, ack_number[k], ack_at[k]);
+          if (ack_at[k] != NEVER && offer_at[k] == NEVER && offers_shown[c] > shown_before[k])
+            offer_at[k] = now - 1;
+          if (offer_at[k] == NEVER)
+            waiting = 1;
+        end
+        if (waiting)
+          step();
+        if (now - start > 80)
+          fail("crossed acknowledges: Z not offered within 80 cycles");
+      end while (waiting);
+
+      text = "";
+      first = NEVER;
+      for (int k = 0; k < 4; k++)
+        if (members[k] && (first == NEVER || ack_at[k] < first))
+          first = ack_at[k];
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          text = {text, $sformatf(" core %0d acknowledge of Y at %0d, offer at %0d;", CROSS_FIRST + k, ack_at[k] - first,
+                                  offer_at[k] - first)};
+      for (int k = 0; k < 4; k++)
+        if (members[k] && offer_at[k] - ack_at[k] > OFFER_CYCLES)
+          fail($sformatf("crossed acknowledges on cores %04b of quad 1, Y acknowledged %0d cycles after X: core %0d offers Z %0d cycles after its acknowledge of Y:%s",
+                         members, lead, CROSS_FIRST + k, offer_at[k] - ack_at[k], text));
+      $display("crossed acknowledges on cores %04b, lead %0d:%s", members, lead, text);
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          wait_core_idle(CROSS_FIRST + k, 60);
+      step(30);
+    endtask
+
+    // Every set of cores of the quad, one core first and all four last
+    task test_crossed_ack_quad();
+      start_bench();
+      cross_setup();
+      for (int lead = 1; lead <= 2; lead++)
+        for (int count = 1; count <= 4; count++)
+          for (int members = 1; members < 16; members++)
+            if ($countones(members) == count)
+              cross_trial(members[3:0], lead);
+      finish_checks(1);
+      pass();
+    endtask
+
     // ---------------------------------------------------------------- main
 
     task run();
@@ -3813,6 +4436,11 @@ package vrd_tb_test_pkg;
         "backpressure": test_backpressure();
         "core_rate": test_core_rate();
         "range": test_range();
+        "request_stream": test_request_stream();
+        "group_enable_scan": test_group_enable_scan();
+        "no_vpe_offer": test_no_vpe_offer();
+        "crossed_reoffer": test_crossed_reoffer();
+        "crossed_ack_quad": test_crossed_ack_quad();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
