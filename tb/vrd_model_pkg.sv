@@ -127,6 +127,8 @@ package vrd_model_pkg;
     bit doorbell_from_clean [VPES];
     bit doorbell_set_away [VPES];
     int doorbell_must_time [VPES];
+    int doorbell_rung [VPES];
+    int table_written [VPES];
 
     // Priority mirror of each core
     bit core_has_vpe [CORES];
@@ -242,6 +244,8 @@ package vrd_model_pkg;
         doorbell_from_clean[v] = 0;
         doorbell_set_away[v] = 0;
         doorbell_must_time[v] = NEVER;
+        doorbell_rung[v] = NEVER;
+        table_written[v] = NEVER;
         for (int l = 0; l < LINES; l++)
           pending[v][l] = '0;
         for (int x = 0; x < VLPIS; x++) begin
@@ -534,6 +538,15 @@ package vrd_model_pkg;
 
     // ---------------------------------------------------------------- doorbells
 
+    function string place_name(int vpe);
+      case (place[vpe])
+        AWAY: return "away";
+        ARRIVING: return $sformatf("switching in on core %0d", place_core[vpe]);
+        RESIDENT: return $sformatf("resident on core %0d", place_core[vpe]);
+        default: return $sformatf("switching out of core %0d", place_core[vpe]);
+      endcase
+    endfunction
+
     function void doorbell_trigger(int vpe, bit sure);
       if (vpe == trace_vpe)
         $display("%0d doorbell trigger vPE %0d sure %0d sent %0d must %0d may %0d", now, vpe, sure, doorbell_sent[vpe], doorbell_must[vpe], doorbell_may[vpe]);
@@ -564,6 +577,10 @@ package vrd_model_pkg;
         $display("%0d doorbell seen vPE %0d sent %0d must %0d may %0d", now, vpe, doorbell_sent[vpe], doorbell_must[vpe], doorbell_may[vpe]);
       if (data[31:28] != 0)
         fail($sformatf("doorbell %08h has bits 31:28 set", data));
+      if (doorbell_rung[vpe] != NEVER)
+        fail($sformatf("second doorbell for vPE %0d before it was resident again, the first at cycle %0d (vPE %s)",
+                       vpe, doorbell_rung[vpe], place_name(vpe)));
+      doorbell_rung[vpe] = now;
       if (!entry.valid || !entry.doorbell_enable)
         fail($sformatf("doorbell for vPE %0d, whose doorbell is not enabled", vpe));
       if (data[15:0] != entry.doorbell_id || data[27:24] != entry.home)
@@ -951,8 +968,10 @@ package vrd_model_pkg;
         place[switch_old_vpe[c]] = AWAY;
         place_core[switch_old_vpe[c]] = -1;
       end
-      if (core_has_vpe[c])
+      if (core_has_vpe[c]) begin
         place[core_vpe[c]] = RESIDENT;
+        doorbell_rung[core_vpe[c]] = NEVER;
+      end
     endfunction
 
     // A switch seen to end also ends every switch requested clearly before it
@@ -1040,9 +1059,11 @@ package vrd_model_pkg;
       if (table_entry[vpe].valid)
         area_owner.delete(longint'(table_entry[vpe].base));
       table_entry[vpe] = entry;
+      table_written[vpe] = now;
       if (entry.valid)
         area_owner[longint'(entry.base)] = vpe;
       doorbell_sent[vpe] = entry.doorbell_sent ? SENT_SET : SENT_CLEAR;
+      doorbell_rung[vpe] = NEVER;
       doorbell_must[vpe] = 0;
       doorbell_may[vpe] = 0;
       doorbell_from_clean[vpe] = 0;
@@ -1149,6 +1170,26 @@ package vrd_model_pkg;
     endfunction
 
     // ---------------------------------------------------------------- registers
+
+    // An entry read over the ring holds what software wrote, and its
+    // doorbell-sent bit is clear while the vPE has been resident since
+    // before the read was asked
+    function void entry_read_check(int vpe, logic [63:0] value, int asked);
+      vpe_entry_t seen;
+      vpe_entry_t expected;
+      int c;
+      seen = value;
+      expected = table_entry[vpe];
+      if (seen.valid != expected.valid || seen.base != expected.base || seen.doorbell_enable != expected.doorbell_enable ||
+          seen.home != expected.home || seen.doorbell_id != expected.doorbell_id)
+        fail($sformatf("vPE table entry %0d reads %016h, software wrote %016h", vpe, value, expected));
+      if (place[vpe] != RESIDENT)
+        return;
+      c = place_core[vpe];
+      if (switch_end_time[c] < asked && table_written[vpe] < switch_request_time[c] && seen.doorbell_sent)
+        fail($sformatf("vPE %0d resident on core %0d since its switch requested at cycle %0d: doorbell sent reads 1 (entry %016h)",
+                       vpe, c, switch_request_time[c], value));
+    endfunction
 
     function logic [31:0] status_expected();
       logic [31:0] value;

@@ -162,6 +162,14 @@ module vrd_tb_memory
     return vpe;
   endfunction
 
+  // Write responses take the read latency unless a test sets one for
+  // writes, or one for writes of the SGI beat alone
+  function automatic int write_delay(longint address);
+    if (sgi_write_latency >= 0 && (address & 'hFFF) == AREA_SGI)
+      return sgi_write_latency;
+    return (write_latency >= 0) ? write_latency : latency;
+  endfunction
+
   function automatic bit in_pending_area(longint address);
     return (address & 'hFFF) >= AREA_PENDING && (address & 'hFFF) < AREA_PENDING + 4 * LINES;
   endfunction
@@ -242,7 +250,7 @@ module vrd_tb_memory
                        writes[0].address, beat.last, writes[0].done, writes[0].beats));
       if (writes[0].done == writes[0].beats) begin
         response.id = writes[0].id;
-        response.ready = now + 1 + latency + jitter();
+        response.ready = now + 1 + write_delay(writes[0].address) + jitter();
         responses.push_back(response);
         void'(writes.pop_front());
       end

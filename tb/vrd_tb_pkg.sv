@@ -18,6 +18,8 @@ package vrd_tb_pkg;
   int mesh_reset_rose = NEVER;
   bit memory_reorder = 0;
   bit memory_ready_after_valid = 0;
+  int write_latency = -1;
+  int sgi_write_latency = -1;
   int reads_held_since = NEVER;
   int pending_beats_written [VPES] = '{default: 0};
   int pending_beats_read [VPES] = '{default: 0};

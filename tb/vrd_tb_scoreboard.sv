@@ -26,6 +26,8 @@ module vrd_tb_scoreboard
   localparam int CAPTURED_BEHIND = 1;
   localparam int OFFER_IN_FLIGHT = 1;
   localparam int OFFER_LIMIT = 9;
+  localparam int SWITCH_LIMIT = 150;
+  localparam int RESET_EFFECT = 4;
 
   // Each core's view of its link, besides what the package shares
   bit last_offer_valid [CORES];
@@ -354,6 +356,9 @@ module vrd_tb_scoreboard
       if (last_switch_cycles[c] > figure_switch)
         figure_switch = last_switch_cycles[c];
       switch_samples++;
+      if (last_switch_cycles[c] > SWITCH_LIMIT)
+        fail($sformatf("core %0d vPE %0d: switch of %0d cycles from its residency request at cycle %0d, %0d beyond the read latency of %0d, more than %0d",
+                       c, model.core_vpe[c], now - switch_measure_start[c], switch_measure_start[c], last_switch_cycles[c], latency, SWITCH_LIMIT));
     end
     if (model.core_switching[c])
       model.switch_seen_ended(c);
@@ -428,6 +433,14 @@ module vrd_tb_scoreboard
                      c, quiet_from, standing_intid[c], model.core_mask[c], model.core_groups[c], model.core_apr[c]));
   endfunction
 
+  // A transfer at edge k after mesh_rst_n fell reaches the scoreboard at
+  // mesh_reset_fell + k, and none may come once the reset has taken effect
+  function automatic void reset_transfer_check(string what);
+    if (mesh_reset_pin && now > mesh_reset_fell + RESET_EFFECT)
+      fail($sformatf("%s transferred at edge %0d after mesh_rst_n fell, with the mesh domain in reset",
+                     what, now - mesh_reset_fell));
+  endfunction
+
   function automatic void doorbell_check(logic [31:0] data);
     int vpe;
     vpe = data[23:16];
@@ -454,6 +467,7 @@ module vrd_tb_scoreboard
       while (request_seen.size() > 0) begin
         link_item_t item;
         item = request_seen.pop_front();
+        reset_transfer_check($sformatf("core %0d: request %09h", item.core, item.data));
         if (item.core == trace_core)
           $display("%0d core %0d request kind %0d payload %08h", now, item.core, item.data[33:32], item.data[31:0]);
         request(item.core, item.data);
@@ -461,6 +475,7 @@ module vrd_tb_scoreboard
       while (event_seen.size() > 0) begin
         event_item_t item;
         item = event_seen.pop_front();
+        reset_transfer_check($sformatf("event %016h", item.data));
         if (item.data[EVT_VPE_LSB +: 8] == trace_vpe)
           $display("%0d event %016h place %0d", now, item.data, model.place[trace_vpe]);
         if (model.apply_event(item.data) == EVENT_CORE) begin
@@ -481,6 +496,7 @@ module vrd_tb_scoreboard
       while (offer_taken.size() > 0) begin
         link_item_t item;
         item = offer_taken.pop_front();
+        reset_transfer_check($sformatf("core %0d: offer %09h", item.core, item.data));
         if (item.core == trace_core)
           $display("%0d core %0d takes %09h", now, item.core, item.data);
         offer_taken_check(item.core, item.data);
@@ -493,8 +509,10 @@ module vrd_tb_scoreboard
           doorbell_batch[v] = model.doorbell_must[v] && model.doorbell_must_time[v] < now - 32;
       end
       doorbell_mode_before = doorbell_ready_mode;
-      while (doorbell_seen_queue.size() > 0)
+      while (doorbell_seen_queue.size() > 0) begin
+        reset_transfer_check($sformatf("doorbell %08h", doorbell_seen_queue[0]));
         doorbell_check(doorbell_seen_queue.pop_front());
+      end
 
       // After a mesh reset the domain acts as in reset until the vPE table is
       // clear. Every queue is empty then, so evt_ready marks the end.
@@ -508,12 +526,14 @@ module vrd_tb_scoreboard
                          now - mesh_reset_rose, cpu_off_valid, cpu_req_ready, dbl_valid, axi_awvalid, axi_wvalid, axi_arvalid));
       end
 
-      // Pins while the mesh domain is in reset
-      if (mesh_reset_pin && now >= mesh_reset_fell + 5) begin
+      // Pins while the mesh domain is in reset. The scoreboard sees them as
+      // the previous edge left them, so at mesh_reset_fell + k it checks them
+      // after the k-th edge since the pin fell.
+      if (mesh_reset_pin && now >= mesh_reset_fell + RESET_EFFECT) begin
         if (cpu_off_valid != 0 || cpu_req_ready != 0 || evt_ready || dbl_valid || axi_awvalid || axi_wvalid ||
             axi_arvalid || axi_bready || axi_rready)
-          fail($sformatf("mesh domain in reset: valid or ready high (offer %04h request ready %04h event %0d doorbell %0d aw %0d w %0d ar %0d b %0d r %0d)",
-                         cpu_off_valid, cpu_req_ready, evt_ready, dbl_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready));
+          fail($sformatf("mesh domain in reset since %0d edges: valid or ready high (offer %04h request ready %04h event %0d doorbell %0d aw %0d w %0d ar %0d b %0d r %0d)",
+                         now - mesh_reset_fell, cpu_off_valid, cpu_req_ready, evt_ready, dbl_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready));
       end
       if (cpu_off_valid != 0 || dbl_valid || axi_awvalid || axi_wvalid || axi_arvalid)
         output_activity++;

@@ -207,11 +207,14 @@ package vrd_tb_test_pkg;
     endtask
 
     task read_entry(int vpe, output logic [63:0] value);
+      int asked;
+      asked = now;
       ring_write(REG_TABLE_INDEX, vpe);
       ring_write(REG_TABLE_COMMAND, 1);
       wait_table_idle();
       ring_read(REG_TABLE_LOW, value[31:0]);
       ring_read(REG_TABLE_HIGH, value[63:32]);
+      model.entry_read_check(vpe, value, asked);
     endtask
 
     task check_registers();
@@ -3765,6 +3768,345 @@ package vrd_tb_test_pkg;
       pass();
     endtask
 
+    // ---------------------------------------------------------------- memory order, doorbells, switch bound, reset entry
+
+    // Set or clear, whichever changes the vLPI
+    function int toggle_kind(int vpe, int intid);
+      return model.is_pending(vpe, intid - INTID_BASE) ? EVT_CLEAR : EVT_SET;
+    endfunction
+
+    // A switch of core c with no other event, to find when the clean writes
+    // each pending beat of the outgoing vPE, counted from the residency
+    // request as the scoreboard takes it
+    task clean_write_offsets(int c, int incoming, output int offsets [LINES / 8]);
+      int outgoing;
+      int written;
+      int start;
+      outgoing = model.core_vpe[c];
+      written = pending_beats_written[outgoing];
+      command(c, COMMAND_RESIDENCY, incoming, 1);
+      wait_residency_taken(c);
+      start = model.switch_request_time[c];
+      for (int b = 0; b < LINES / 8; b++) begin
+        while (pending_beats_written[outgoing] < written + b + 1) begin
+          step();
+          if (now - start > SWITCH_BUDGET + 4 * latency)
+            fail($sformatf("the clean of vPE %0d wrote %0d pending beats, expected %0d",
+                           outgoing, pending_beats_written[outgoing] - written, LINES / 8));
+        end
+        offsets[b] = now - start;
+      end
+      wait_switch(c);
+      wait_memory_quiet();
+    endtask
+
+    // The outgoing vPE's lines change, then its core switches to incoming
+    // and an event for the outgoing vPE is accepted at the given cycle after
+    // the residency request. The event merges into the beat of intid once
+    // the clean has written that beat, and its read must wait for the
+    // write's response.
+    task clean_merge_trial(int c, int incoming, int intid, int at, string what);
+      int outgoing;
+      int start;
+      outgoing = model.core_vpe[c];
+      for (int b = 2; b < LINES / 8; b++)
+        event_now(toggle_kind(outgoing, INTID_BASE + 256 * b + 254), outgoing, INTID_BASE + 256 * b + 254, 0);
+      step(20);
+      command(c, COMMAND_RESIDENCY, incoming, 1);
+      wait_residency_taken(c);
+      start = model.switch_request_time[c];
+      while (now < start + at)
+        step();
+      event_now(toggle_kind(outgoing, intid), outgoing, intid, 0);
+      wait_switch(c);
+      wait_memory_quiet();
+      model.check_pending_image(outgoing, what);
+    endtask
+
+    // Core 0 switches between vPEs 1 and 2, with reads answered after 13
+    // cycles and writes after 6 to 24. At each write latency an event for
+    // the outgoing vPE in pending beat 2 or 3 is accepted from 8 cycles
+    // before to 8 cycles after the clean's write of that beat. Some of these
+    // latencies bring the response of an earlier clean write into the cycle
+    // in which the next beat's write is prepared.
+    task test_memory_order();
+      int offsets [LINES / 8];
+      int trials;
+      watchdog_limit = 200_000;
+      start_bench();
+      for (int v = 1; v <= 2; v++) begin
+        program_vpe(v, standard_entry(v, 0));
+        fill_quiet_vpe(v);
+      end
+      core_manual_mode(0);
+      make_resident(0, 1);
+      step(60);
+
+      // Unequal latencies, so the switch bound does not apply
+      switch_timing = 0;
+      latency = 13;
+      trials = 0;
+      for (int write = 6; write <= 24; write++) begin
+        write_latency = write;
+        clean_write_offsets(0, 3 - model.core_vpe[0], offsets);
+        $display("write latency %0d: clean writes of the pending beats %0d, %0d, %0d and %0d cycles after the residency request",
+                 write, offsets[0], offsets[1], offsets[2], offsets[3]);
+        for (int beat = 2; beat < LINES / 8; beat++)
+          for (int shift = -8; shift <= 8; shift += 4) begin
+            clean_merge_trial(0, 3 - model.core_vpe[0], INTID_BASE + 256 * beat + 255, offsets[beat] + shift,
+                              $sformatf("write latency %0d, event in beat %0d %0d cycles from the clean's write", write, beat, shift));
+            trials++;
+          end
+      end
+      $display("memory_order: %0d switches with an event merged around a clean write", trials);
+      latency = 32;
+      write_latency = -1;
+      switch_timing = 1;
+      finish_checks(1);
+      pass();
+    endtask
+
+`ifdef VRD_REVISION_FINAL
+    // One switch of core c, with an SGI event for the outgoing vPE accepted
+    // at the given cycle after the residency request
+    task save_merge_trial(int c, int at, string what);
+      int outgoing;
+      int n;
+      int start;
+      outgoing = model.core_vpe[c];
+      n = at % SGIS;
+      command(c, COMMAND_RESIDENCY, 3 - outgoing, 1);
+      wait_residency_taken(c);
+      start = model.switch_request_time[c];
+      while (now < start + at)
+        step();
+      sgi_now(model.sgi_pending[outgoing][n] ? SGI_CLEAR : SGI_SET, outgoing, n);
+      wait_switch(c);
+      wait_memory_quiet();
+      model.check_sgi_image(outgoing, $sformatf("%s, SGI %0d event %0d cycles after the residency request", what, n, at));
+    endtask
+
+    // As memory_order, for the SGI save beat. Saves are answered after 150
+    // cycles and the pending beats after 3 to 6, at read latencies from 3 to
+    // 11, and an SGI event for the outgoing vPE is accepted 10 to 100 cycles
+    // after the residency request. Its merge must read the SGI beat only
+    // after the save's response.
+    task test_save_order();
+      int times [6] = '{10, 40, 60, 70, 80, 100};
+      int trials;
+      watchdog_limit = 200_000;
+      start_bench();
+      for (int v = 1; v <= 2; v++) begin
+        program_vpe(v, standard_entry(v, 0));
+        fill_quiet_vpe(v);
+        for (int n = 0; n < SGIS; n++)
+          model.set_sgi_image(v, n, config_of(14, 1, 1), 0);
+      end
+      core_manual_mode(0);
+      make_resident(0, 1);
+      step(60);
+
+      switch_timing = 0;
+      sgi_write_latency = 150;
+      trials = 0;
+      for (int read = 3; read <= 11; read += 2)
+        for (int write = 3; write <= 6; write++) begin
+          latency = read;
+          write_latency = write;
+          $display("read latency %0d, write latency %0d, save answered after %0d", read, write, sgi_write_latency);
+          foreach (times[i]) begin
+            save_merge_trial(0, times[i], $sformatf("latencies %0d and %0d", read, write));
+            trials++;
+          end
+        end
+      $display("save_order: %0d switches with an SGI event for the outgoing vPE", trials);
+      latency = 32;
+      write_latency = -1;
+      sgi_write_latency = -1;
+      switch_timing = 1;
+      finish_checks(1);
+      pass();
+    endtask
+
+    // One round for vPE v, whose doorbell-sent bit is set: an SGI set of its
+    // enabled SGI n accepted lead cycles ahead of the residency request that
+    // brings v onto core c (behind it when lead is negative). The set raises
+    // no doorbell, the sent bit reads clear while v is resident, also after
+    // a switch of v back to itself, and the switch out rings for the vLPI
+    // that stays pending.
+    task doorbell_round(int c, int v, int n, int lead);
+      int count;
+      int accepted;
+      logic [63:0] entry;
+      count = doorbells_of[v];
+      $display("doorbell_once: SGI %0d set about %0d cycles ahead of the residency request", n, lead);
+      if (lead > 0) begin
+        sgi_now(SGI_SET, v, n);
+        step(lead);
+      end
+      command(c, COMMAND_RESIDENCY, v, 1);
+      wait_residency_taken(c);
+      if (lead <= 0) begin
+        step(-lead);
+        sgi_now(SGI_SET, v, n);
+      end
+      accepted = model.last_event[v];
+      wait_switch(c);
+      wait_memory_quiet();
+      if (doorbells_of[v] != count)
+        fail($sformatf("vPE %0d: doorbell for an SGI set %0d cycles before its residency request, with its doorbell-sent bit set",
+                       v, model.switch_request_time[c] - accepted));
+      read_entry(v, entry);
+      wait_no_active(c);
+      make_resident(c, v);
+      read_entry(v, entry);
+      wait_no_active(c);
+      step(20);
+      switch_core(c, 0, 0);
+      expect_doorbell(v, count + 1, SWITCH_BUDGET + latency + 400, $sformatf("vPE %0d switched out with a pending vLPI", v));
+      wait_switch(c);
+      wait_memory_quiet();
+    endtask
+
+    // vPE 40 rings once for a set while away. It keeps a pending vLPI at
+    // priority 31, which no mask lets through, so every switch out of it
+    // rings again and leaves its sent bit set for the next round.
+    task test_doorbell_once();
+      int v;
+      watchdog_limit = 200_000;
+      v = 40;
+      start_bench();
+      program_vpe(v, standard_entry(v, 1));
+      fill_quiet_vpe(v);
+      model.set_config_image(v, 300, config_of(31, 0, 1));
+      model.set_pending_image(v, 300, 1);
+      for (int n = 0; n < SGIS; n++)
+        model.set_sgi_image(v, n, config_of(4, 0, 1), 0);
+      core_auto_mode(0, 0, 3, 0, 24);
+      event_now(EVT_SET, v, INTID_BASE + 5, 0);
+      expect_doorbell(v, 1, 200 + 4 * latency, "set-pending for vPE 40 away");
+      wait_memory_quiet();
+      for (int lead = 44; lead >= -6; lead -= 2)
+        doorbell_round(0, v, (lead + 16) % SGIS, lead);
+      $display("doorbell_once: %0d doorbells for vPE %0d in 26 rounds", doorbells_of[v], v);
+      finish_checks(1);
+      pass();
+    endtask
+`else
+    task skip(string reason);
+      $display("BENCH SKIP %s: %s", test_name, reason);
+      $finish;
+    endtask
+
+    task test_save_order();
+      skip("the base revision has no SGI save beat");
+    endtask
+
+    task test_doorbell_once();
+      skip("the base revision has no virtual SGIs");
+    endtask
+`endif
+
+    // A set pending for vPE W away opens a merge of its pending beat, and
+    // a residency request for W follows the merge's read by offset cycles.
+    // The merge's write then waits for the load's read, and the switch
+    // must still end within the bound.
+    task switch_behind_merge_trial(int c, int away, int intid, int offset);
+      int reads_before;
+      int start;
+      reads_before = pending_beats_read[away];
+      event_now(EVT_SET, away, intid, 0);
+      start = now;
+      while (pending_beats_read[away] == reads_before) begin
+        step();
+        if (now - start > 100 + 2 * latency)
+          fail($sformatf("no merge read of the pending beat of vPE %0d after a set of INTID %0d", away, intid));
+      end
+      step(offset);
+      switch_core(c, away, 1);
+      expect_switch_budget(c, $sformatf("latency %0d, residency request %0d cycles behind the merge read", latency, offset));
+      wait_switch(c);
+      wait_memory_quiet();
+    endtask
+
+    task test_switch_behind_merge();
+      int trials;
+      int latencies [2] = '{200, 300};
+      watchdog_limit = 200_000;
+      start_bench();
+      for (int v = 1; v <= 2; v++) begin
+        program_vpe(v, standard_entry(v, 0));
+        fill_quiet_vpe(v);
+      end
+      core_manual_mode(0);
+      make_resident(0, 1);
+      step(60);
+      trials = 0;
+      foreach (latencies[i]) begin
+        latency = latencies[i];
+        for (int offset = 0; offset <= 20; offset += (i == 0) ? 1 : 5) begin
+          switch_behind_merge_trial(0, 3 - model.core_vpe[0], INTID_BASE + 37 * trials + 1, offset);
+          trials++;
+        end
+      end
+      $display("switch_behind_merge: %0d switches behind a merge read", trials);
+      latency = 32;
+      finish_checks(1);
+      pass();
+    endtask
+
+    // Cores 0 to 3 hold offers that they never take and present a request in
+    // each of the cycles around the fall of mesh_rst_n, which comes at
+    // different points of the cycle. The scoreboard checks the pins from the
+    // fourth edge and every transfer after it.
+    task test_reset_entry();
+      watchdog_limit = 200_000;
+      start_bench();
+      for (int v = 0; v < 4; v++) begin
+        program_vpe(v, standard_entry(v, 0));
+        fill_quiet_vpe(v);
+      end
+      for (int trial = 0; trial < 12; trial++) begin
+        real phase;
+        for (int c = 0; c < 4; c++) begin
+          core_manual_mode(c);
+          core_ready_mode[c] = 0;
+          make_resident(c, c);
+        end
+        for (int c = 0; c < 4; c++)
+          expect_standing(c, INTID_BASE + VLPIS - 1, 60, "offer before the mesh reset");
+
+        // A better vLPI, whose offer waits at the pin
+        for (int c = 0; c < 4; c++) begin
+          core_ready_mode[c] = 2;
+          event_now(EVT_CONFIGURE, c, INTID_BASE + 10, config_of(2, 0, 1));
+          event_now(EVT_SET, c, INTID_BASE + 10, 0);
+        end
+        step(20);
+        phase = period_ns * (trial % 3) / 4.0;
+        for (int k = 0; k < 8; k++) begin
+          command(k % 4, COMMAND_MASK, 31, 3);
+          if (k == trial / 3 + 2) begin
+            #(phase);
+            mesh_reset_assert();
+          end
+          step();
+        end
+        step(30);
+        mesh_reset_release();
+        wait_event_ready(RESET_READY_LIMIT);
+        wait_ring_after_mesh_reset();
+        for (int c = 0; c < 4; c++)
+          core_commands[c].delete();
+        wait_cores_settled(400);
+        reload_table();
+      end
+      for (int c = 0; c < 4; c++)
+        core_ready_mode[c] = 0;
+      finish_checks(1);
+      pass();
+    endtask
+
     // ---------------------------------------------------------------- main
 
     task run();
@@ -3813,6 +4155,11 @@ package vrd_tb_test_pkg;
         "backpressure": test_backpressure();
         "core_rate": test_core_rate();
         "range": test_range();
+        "memory_order": test_memory_order();
+        "save_order": test_save_order();
+        "doorbell_once": test_doorbell_once();
+        "switch_behind_merge": test_switch_behind_merge();
+        "reset_entry": test_reset_entry();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
