@@ -327,6 +327,7 @@ module vrd_engine_switch
   logic taken_clk;
   logic [BEATS-1:0] passed;
   logic [BEATS-1:0] outstanding;
+  logic [BEATS-1:0] outstanding_set;
   logic [BEATS-1:0] response_clear;
 
   assign beats_cleaned = clean_count[LINE_W:3];
@@ -384,6 +385,8 @@ module vrd_engine_switch
     if (!(b_valid && b_id == 4'd0))
       response_clear = '0;
   end
+
+  assign outstanding_set = (absorb_take && !hold_sgi && hold_lines != '0) ? BEATS'(1) << hold_beat : '0;
 
   always_comb begin
     old_blocked = '1;
@@ -710,15 +713,14 @@ module vrd_engine_switch
           passed[hold_beat] <= 1'b1;
         if (hold_lines == '0)
           hold_valid <= 1'b0;
-        else if (!hold_sgi)
-          outstanding[hold_beat] <= 1'b1;
       end else if (clean_write_valid && clean_write_ready) begin
         hold_valid <= 1'b0;
       end
       if (!old_valid && clean_take && clean_slot == 3'd7)
         passed[clean_beat] <= 1'b1;
-      if (response_clear != '0)
-        outstanding <= outstanding & ~response_clear;
+      // A beat's absorb step can meet the response of an earlier beat, so
+      // its bit is set in the same assignment that clears the answered one
+      outstanding <= (outstanding & ~response_clear) | outstanding_set;
 
       if (forward_mark)
         forward_ready[hold_beat] <= 1'b1;
