@@ -827,7 +827,8 @@ and enable and keeps the pending and active bits.
 For a vPE that is not resident, the merge that writes the SGI beat requests
 the vPE's doorbell (when it is enabled and not yet sent) whenever it makes
 an SGI pending and enabled that was not both before, whether a set or a
-configure did it. The same holds for operations applied to the outgoing
+configure did it, unless a switch is already making the vPE resident. The
+same holds for operations applied to the outgoing
 vPE's save beat before it is written. A set of a disabled SGI requests no
 doorbell.
 

@@ -1646,7 +1646,10 @@ pending, enabled SGI counts as a candidate for the doorbell, whatever its
 active bit. The merger hands its request to the vPE table as the write is
 issued, behind the switch's requests and ahead of the dispatcher's. It
 holds one request at a time, so a second SGI write that would ring waits
-until the first is taken.
+until the first is taken. A merge write issued while a switch loads the
+vPE asks for no doorbell, and a request of that vPE still held when the
+switch starts is dropped, because the load applies the merge's operations
+and the vPE is resident when the switch ends.
 
 Software writes a vPE's SGI beat only after a mesh reset or before the vPE
 first becomes resident, and in either case before it sends any SGI event

@@ -522,11 +522,12 @@ module vrd_engine_merger
   assign write_entry = buffer_entry[buffer_head];
   // A write to a pending beat of the vPE being loaded waits until the load has
   // read that beat, so the load never waits for the write's response
+  logic write_for_new;
   logic write_for_load;
   logic doorbell_wait;
 
-  assign write_for_load = new_active && vpe[write_entry] == new_vpe
-                          && !(sgi[write_entry] ? new_read_sgi : new_read[beat[write_entry]]);
+  assign write_for_new = new_active && vpe[write_entry] == new_vpe;
+  assign write_for_load = write_for_new && !(sgi[write_entry] ? new_read_sgi : new_read[beat[write_entry]]);
   // A write goes out only in a cycle in which the staging SRAM takes its
   // copy, so the load of a vPE never waits for a write's response
   assign copy_request = buffer_count != 2'd0 && any_tracker_free && !(merge_pending && merge_slot == buffer_head)
@@ -542,7 +543,11 @@ module vrd_engine_merger
   assign copy_data = buffer_data[buffer_head];
 
   // An SGI write that raises the doorbell hands it to the table as it goes
-  // out. One doorbell is held at a time, so a second such write waits.
+  // out. One doorbell is held at a time, so a second such write waits. A
+  // write for the vPE being loaded rings nothing, and a held doorbell of
+  // that vPE is dropped, because the load applies the merge's operations.
+  // The switch's table request goes ahead of the held doorbell and clears
+  // the sent bit, which the doorbell would otherwise set again.
 
   if (FINAL) begin : g_doorbell
     logic owed;
@@ -554,10 +559,10 @@ module vrd_engine_merger
       if (!rst_n) begin
         owed <= 1'b0;
         owed_vpe <= '0;
-      end else if (buffer_pop && buffer_ring[buffer_head]) begin
+      end else if (buffer_pop && buffer_ring[buffer_head] && !write_for_new) begin
         owed <= 1'b1;
         owed_vpe <= vpe[write_entry];
-      end else if (doorbell_ready) begin
+      end else if (doorbell_ready || (new_active && owed_vpe == new_vpe)) begin
         owed <= 1'b0;
       end
     end
