@@ -367,7 +367,9 @@ Each vPE has a 4 KB area at the base in its vPE table entry.
 The cluster writes only pending bits and the SGI save beat. A clean writes the
 pending beats of the outgoing vPE with byte strobes for the lines that the core
 held. A merge of a non-resident event reads the pending beat, changes one bit
-and writes the whole beat back. A read of a beat is not issued while a write to
+and writes the whole beat back. It writes nothing when a switch has begun to
+load the vPE by then, because the load takes the bit into the lines. A read
+of a beat is not issued while a write to
 the same beat is outstanding, that is from its write-address transfer until
 its write response, and a write of a beat is not issued while a write of the
 same beat with another ID is outstanding. A mesh reset abandons every
@@ -973,8 +975,8 @@ Where requests meet
        of 150 cycles plus the read latency
    * - merge of the incoming vPE's SGI beat not yet written when the load
        reads it
-     - the load applies the merge's operations, and the merge's write waits
-       until the load's read is issued
+     - the load applies the merge's operations, and the merge writes
+       nothing (the vPE's next save writes them)
    * - mesh reset during a switch
      - every core's SGIs are cleared and the switch is abandoned; no read
        data or write response of the abandoned switch reaches the cluster

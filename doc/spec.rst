@@ -709,11 +709,10 @@ A read of a pending beat is never issued while a write to that beat is
 outstanding, because AXI does not order them. The merger already waits for
 its own writes and for the clean's. The load keeps the rule in three ways.
 
-* A merger write to a pending beat of the new vPE waits until the load has
-  issued its read of that beat, and every merger write also waits while a load
-  read is at the AXI read address pins. The read then reaches memory first.
-  It may still return the beat before or after the write, which does not
-  matter, because the load applies the merger's operations for the beat again.
+* A merge of the new vPE whose write would go out while the load runs writes
+  nothing. The load applies the merge's operations to the lines, and the
+  vPE's next clean writes them to memory with its other pending bits. Every
+  merger write also waits while a load read is at the AXI read address pins.
 * A merger write to the new vPE that was issued before the switch started can
   still be in flight when the load reaches its beat. The merger marks such
   beats in a registered vector, with the tracker of each write. Every merger
@@ -768,9 +767,9 @@ not end while an entry of the vPE is reading or writing or a write of the vPE
 is unanswered. A switch that leaves its core idle loads no vPE and frees no
 entry, because the entries of the vPE it removes may already be reading their
 beats. A resident vPE thus has no merger entry and no merger write in flight
-when its clean starts. The cost is that a merger write issued after the
-load's read of its beat holds the end of the load until its response, about
-``Lw`` cycles after the write.
+when its clean starts. A merge that read its beat just before the switch
+holds the end of the load only until its read data is back, at most about
+``L`` cycles after the switch started.
 
 The cycle counts of this section come from a directed simulation of the
 cluster that is not one of the bench's runs, so they are estimates until the
@@ -1552,7 +1551,7 @@ vPE the core holds takes the SGI beat from the beat store, as it does for
 the pending beats, because the clean's SGI write may still be on its way.
 
 The SGI beat is handled as one more pending beat in every rule of the
-switch and the merger: the merger's hold of writes behind the load's read,
+switch and the merger: the merge that writes nothing while the load runs,
 the copy in the staging SRAM of every merger write, which the load takes
 instead of reading a beat whose merger write is still in flight, the beat
 store for a switch back to the same vPE, and the release of merger entries
@@ -1646,10 +1645,10 @@ pending, enabled SGI counts as a candidate for the doorbell, whatever its
 active bit. The merger hands its request to the vPE table as the write is
 issued, behind the switch's requests and ahead of the dispatcher's. It
 holds one request at a time, so a second SGI write that would ring waits
-until the first is taken. A merge write issued while a switch loads the
-vPE asks for no doorbell, and a request of that vPE still held when the
-switch starts is dropped, because the load applies the merge's operations
-and the vPE is resident when the switch ends.
+until the first is taken. A merge of a vPE that a switch is loading asks
+for no doorbell, and a request of that vPE still held when the switch
+starts is dropped, because the load applies the merge's operations and the
+vPE is resident when the switch ends.
 
 Software writes a vPE's SGI beat only after a mesh reset or before the vPE
 first becomes resident, and in either case before it sends any SGI event

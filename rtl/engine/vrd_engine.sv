@@ -254,7 +254,6 @@ module vrd_engine
   logic old_sgi_blocked;
   logic merger_new_writing_sgi;
   logic [2:0] merger_new_writing_sgi_tracker;
-  logic new_read_sgi;
   logic absorb_find;
   logic [7:0] absorb_vpe;
   logic [BEAT_W-1:0] absorb_beat;
@@ -284,7 +283,6 @@ module vrd_engine
   logic [5:0] fill_row;
   logic fill_grant;
   logic [255:0] staged_data;
-  logic [(1<<BEAT_W)-1:0] load_new_read;
   logic merge_read_valid;
   logic [47:0] merge_read_address;
   logic [3:0] merge_read_id;
@@ -364,11 +362,9 @@ module vrd_engine
     .new_busy(merger_new_busy),
     .new_writing(merger_new_writing),
     .new_writing_tracker(merger_new_writing_tracker),
-    .new_read(load_new_read),
     .old_sgi_blocked(old_sgi_blocked),
     .new_writing_sgi(merger_new_writing_sgi),
     .new_writing_sgi_tracker(merger_new_writing_sgi_tracker),
-    .new_read_sgi(new_read_sgi),
     .doorbell_valid(doorbell_valid),
     .doorbell_vpe(doorbell_vpe),
     .doorbell_ready(doorbell_ready),
@@ -494,11 +490,9 @@ module vrd_engine
     .merger_new_busy(merger_new_busy),
     .merger_new_writing(merger_new_writing),
     .merger_new_writing_tracker(merger_new_writing_tracker),
-    .new_read(load_new_read),
     .old_sgi_blocked(old_sgi_blocked),
     .merger_new_writing_sgi(merger_new_writing_sgi),
     .merger_new_writing_sgi_tracker(merger_new_writing_sgi_tracker),
-    .new_read_sgi(new_read_sgi),
     .fill_read(fill_read),
     .fill_row(fill_row),
     .fill_grant(fill_grant),

@@ -69,11 +69,9 @@ module vrd_engine_merger
   output logic new_busy,
   output logic [(1<<BEAT_W)-1:0] new_writing,
   output logic [(1<<BEAT_W)-1:0][2:0] new_writing_tracker,
-  input  logic [(1<<BEAT_W)-1:0] new_read,
   input  logic old_sgi_blocked,
   output logic new_writing_sgi,
   output logic [2:0] new_writing_sgi_tracker,
-  input  logic new_read_sgi,
 
   // Doorbell of an SGI merge, handed to the vPE table
   output logic doorbell_valid,
@@ -520,22 +518,23 @@ module vrd_engine_merger
 
   assign any_tracker_free = tracker_valid != '1;
   assign write_entry = buffer_entry[buffer_head];
-  // A write to a pending beat of the vPE being loaded waits until the load has
-  // read that beat, so the load never waits for the write's response
+  // A merge of the vPE being loaded writes nothing. The load applies its
+  // operations and the vPE's next clean writes them to memory, so the end of
+  // the load waits for no write that would go out during it. The beat still
+  // leaves the buffer, and its operations move to a tracker that is answered
+  // at once and kept for the load's captures.
   logic write_for_new;
-  logic write_for_load;
   logic doorbell_wait;
 
   assign write_for_new = new_active && vpe[write_entry] == new_vpe;
-  assign write_for_load = write_for_new && !(sgi[write_entry] ? new_read_sgi : new_read[beat[write_entry]]);
   // A write goes out only in a cycle in which the staging SRAM takes its
   // copy, so the load of a vPE never waits for a write's response
   assign copy_request = buffer_count != 2'd0 && any_tracker_free && !(merge_pending && merge_slot == buffer_head)
-                        && !write_for_load && !doorbell_wait;
-  assign write_valid = copy_request && copy_ready;
+                        && !doorbell_wait;
+  assign write_valid = copy_request && copy_ready && !write_for_new;
   assign write_id = {1'b1, tracker_free};
   assign write_address = {base[write_entry], buffer_sgi[buffer_head] ? 4'h9 : 4'h8, 3'(beat[write_entry]), 5'd0};
-  assign buffer_pop = write_valid && write_ready;
+  assign buffer_pop = copy_request && copy_ready && (write_for_new || write_ready);
 
   assign write_data = buffer_data[buffer_head];
   assign copy_write = buffer_pop;
@@ -544,8 +543,8 @@ module vrd_engine_merger
 
   // An SGI write that raises the doorbell hands it to the table as it goes
   // out. One doorbell is held at a time, so a second such write waits. A
-  // write for the vPE being loaded rings nothing, and a held doorbell of
-  // that vPE is dropped, because the load applies the merge's operations.
+  // merge of the vPE being loaded rings nothing, and a held doorbell of that
+  // vPE is dropped, because the load applies the merge's operations.
   // The switch's table request goes ahead of the held doorbell and clears
   // the sent bit, which the doorbell would otherwise set again.
 
@@ -640,7 +639,7 @@ module vrd_engine_merger
         tracker_answered[t] <= 1'b0;
       end else if (take) begin
         tracker_valid[t] <= 1'b1;
-        tracker_answered[t] <= 1'b0;
+        tracker_answered[t] <= write_for_new;
       end else if (answer) begin
         tracker_answered[t] <= 1'b1;
         if (!(new_active && stored_vpe == new_vpe))

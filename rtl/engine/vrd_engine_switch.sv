@@ -78,11 +78,9 @@ module vrd_engine_switch
   input  logic merger_new_busy,
   input  logic [(1<<BEAT_W)-1:0] merger_new_writing,
   input  logic [(1<<BEAT_W)-1:0][2:0] merger_new_writing_tracker,
-  output logic [(1<<BEAT_W)-1:0] new_read,
   output logic old_sgi_blocked,
   input  logic merger_new_writing_sgi,
   input  logic [2:0] merger_new_writing_sgi_tracker,
-  output logic new_read_sgi,
 
   // Merger copies in the staging SRAM
   output logic fill_read,
@@ -438,12 +436,6 @@ module vrd_engine_switch
   assign zero_beat = zero_left != '0;
   assign load_word = zero_beat ? 256'd0 : r_data;
 
-  // Pending beats whose load read has gone out or was not needed
-  always_comb begin
-    new_read = '0;
-    for (int b = 0; b < BEATS; b++)
-      new_read[b] = read_step > AR_W'(2 * b);
-  end
   assign load_read_address = read_sgi_step ? {new_base, AREA_SGI}
                                            : read_pending_step ? {new_base, 4'h8, 3'(read_group), 5'd0}
                                                                : {new_base, 1'b0, 3'(read_group), 8'd0};
@@ -882,7 +874,6 @@ module vrd_engine_switch
 
     // Load step after the last configuration group
     assign read_sgi_step = read_step == AR_W'(2 * BEATS);
-    assign new_read_sgi = read_step > AR_W'(2 * BEATS);
     assign sgi_skip = same_vpe ? sgi_passed && new_entry_valid : fill_here;
     assign sgi_held = same_vpe ? !sgi_passed : merger_new_writing_sgi;
     assign sgi_fill = merger_new_writing_sgi && sgi_passed && !(hold_valid && hold_sgi);
@@ -983,7 +974,6 @@ module vrd_engine_switch
     assign absorb_sgi = 1'b0;
     assign capture_sgi = 1'b0;
     assign old_sgi_blocked = 1'b0;
-    assign new_read_sgi = 1'b0;
     assign fresh_sgi = 1'b0;
     assign clean_ended = 1'b0;
   end
