@@ -984,9 +984,12 @@ Where requests meet
      - no effect on SGIs
 
 At a core, at most one SGI event and at most one request act on the SGIs in
-a cycle, and an SGI event never acts in the cycle in which a request is
-applied. Where they would meet, the request acts first and the event in a
-later cycle. The save and the restore act only during the core's switch,
+a cycle, and an SGI event never acts in the cycle in which a request other
+than an acknowledge of a vLPI is applied. Where they would meet, the request
+acts first and the event in the next cycle, so requests delay an SGI event
+by one cycle at most. A request other than an acknowledge of a vLPI waits in
+that next cycle, and it and its offer come one cycle later than "Offer
+timing" gives. The save and the restore act only during the core's switch,
 when the core takes no request and no event from its queue. For each pair
 on one SGI n the outcome is:
 

@@ -1485,9 +1485,15 @@ applied to the flops directly and takes no read-modify-write.
 
 An SGI event takes its core's queue and credits like a vLPI event. It leaves
 the queue from its head, no earlier than the write cycle of the
-read-modify-write ahead of it and never in a cycle in which a request is
-applied, so a request's decision never meets an SGI event's change. It
-changes the flops at the end of that cycle and uses no SRAM port cycle. The
+read-modify-write ahead of it and never in a cycle in which a request other
+than an acknowledge of a vLPI is applied, so a request's decision never meets
+an SGI event's change. A request in the link holds it for one cycle at most.
+In the next cycle the event leaves, and any request other than an
+acknowledge of a vLPI waits that cycle instead. Without the turn, a core
+that sends a request in every cycle, which its link allows, would keep the
+event in its queue, and once the queue's credits ran out the event port
+would stop for every core. The event changes the flops at the end of the
+cycle in which it leaves and uses no SRAM port cycle. The
 decision that it leaves owed comes in the next cycle when no scan is owed or
 in flight, so the offer is at the pin two cycles after the take. With the
 core's queue empty that is 6 cycles after the event's transfer at the event

@@ -219,7 +219,10 @@ module vrd_quad_core
   // select cycle takes the row buffer from the select, and the pick behind
   // it is dropped, since the acknowledge asks for a scan of its own. Every
   // request waits behind a crossed acknowledge until its read-modify-write
-  // has set the APR bit, which keeps the mirror in request order.
+  // has set the APR bit, which keeps the mirror in request order. In the
+  // final revision the requests other than acknowledges of vLPIs also wait
+  // for a cycle in which a queued SGI event takes its turn.
+  logic sgi_turn;
   logic ack_drop;
   logic ack_fast;
   logic ack_cross;
@@ -234,9 +237,9 @@ module vrd_quad_core
   logic restore_field;
   logic [15:0] apr_field;
 
-  assign eoi_do = is_eoi & ~cross_pending & ~ack_applied_q;
-  assign mask_do = is_mask & ~cross_pending & ~ack_applied_q;
-  assign residency_do = is_residency & ~cross_pending & ~ack_applied_q & ~switching_q & ~res_valid_q;
+  assign eoi_do = is_eoi & ~cross_pending & ~ack_applied_q & ~sgi_turn;
+  assign mask_do = is_mask & ~cross_pending & ~ack_applied_q & ~sgi_turn;
+  assign residency_do = is_residency & ~cross_pending & ~ack_applied_q & ~sgi_turn & ~switching_q & ~res_valid_q;
   assign mirror_change = eoi_do | mask_do | residency_do;
   assign {apr_field, restore_field, group_field, mask_field} = req_payload;
   assign group_change = mask_do & (group_field != group_enable_q);
@@ -1230,6 +1233,7 @@ module vrd_quad_core
     assign offer_word = {OFFER_OFFER, 3'b001, 2'b00, candidate_line, candidate_slot, candidate_prio, candidate_group, 10'd0};
     assign withdraw_word = {OFFER_WITHDRAW, 3'b001, 2'b00, standing_line_q, standing_slot_q, 5'd0, 1'b0, 10'd0};
     assign sgi_owed = 1'b0;
+    assign sgi_turn = 1'b0;
     assign sgi_state = '0;
   end
 
@@ -1264,7 +1268,7 @@ module vrd_quad_core
     assign ack_drop = is_ack & (switching_q | (~ack_in_window & ~ack_sgi));
     assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
     assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_pending;
-    assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q;
+    assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q & ~sgi_turn;
     assign ack_standing = ((ack_fast | ack_cross) & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot))
                         | (ack_sgi_do & standing_valid_q & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0]));
     assign req_pop = ack_drop | ack_fast | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
@@ -1278,9 +1282,14 @@ module vrd_quad_core
     assign request_decide = (((eoi_do & ~eoi_sgi) | (mask_do & ~group_change)) & held_known) | residency_do;
 
     // SGI events from the queue head and from the line bus. A queued one
-    // leaves only in a cycle without a request, so that no request meets it.
+    // leaves in a cycle without a request, so that no request decision meets
+    // its change. One that a request has held for a cycle leaves in the next
+    // cycle, and the requests that decide or act on the SGIs wait for that
+    // cycle instead. A core that sends a request in every cycle would
+    // otherwise hold its queue, and with the queue's credits the event port.
     logic head_sgi;
     logic sgi_take;
+    logic sgi_turn_q;
     logic bus_sgi;
     logic load_sgi;
     logic op_now;
@@ -1291,7 +1300,15 @@ module vrd_quad_core
     assign head_sgi = head_usable & ~head_fence & (head_index == 7'(SGI_INDEX));
     assign head_drop = head_usable & ~head_fence & ~head_sgi & (head_index >= 7'(LINES));
     assign head_event = head_usable & ~head_fence & ~head_drop & ~head_sgi;
-    assign sgi_take = head_sgi & ~req_valid;
+    assign sgi_take = head_sgi & (~req_valid | sgi_turn_q);
+    assign sgi_turn = sgi_turn_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        sgi_turn_q <= 1'b0;
+      else
+        sgi_turn_q <= head_sgi & req_valid & ~sgi_turn_q;
+    end
     assign queue_pop = (modify_start & from_queue) | head_drop | fence_pop | sgi_take;
 
     assign bus_sgi = line_valid & (line_kind == LINE_EVENT) & (bus_event_kind != CHAIN_FENCE) & (bus_event_index == 7'(SGI_INDEX));
