@@ -833,7 +833,11 @@ module vrd_quad_core
   // since the held candidate can be the vLPI that it clears
   assign pending_decide = decide_q & held_known & ~req_pop & ~ack_waiting & ~cross_pending & ~apr_from_ack & ~ack_applied_q;
   assign decide_now = pick_take | pick_empty | event_take | request_decide | pending_decide;
-  assign none_left = rescan_q & (group_enable_q == 2'b00) & ~scan_busy & ~switching_q;
+
+  // A rescan is given up once no group is enabled. The enables are the ones
+  // that this cycle's request leaves, so a request that enables a group in
+  // the cycle after one that disabled both keeps the rescan that it asks for.
+  assign none_left = rescan_q & (group_enable_next == 2'b00) & ~scan_busy & ~switching_q;
 
   always_comb begin
     candidate_valid = held_valid_q & ~residency_do;
@@ -1190,12 +1194,13 @@ module vrd_quad_core
   assign scan_first = ack_fast | staged_ack_q | group_change | ack_scan_q;
 
   // A first request that loses the grant to another core stays first, and
-  // its age goes up each cycle until the grant
+  // its age goes up each cycle until the grant, or until the rescan is given
+  // up with no group enabled
   logic first_held;
   logic [1:0] request_age;
   logic [1:0] scan_age_q;
 
-  assign first_held = (ack_scan_q | ack_fast | staged_ack_q | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do;
+  assign first_held = (ack_scan_q | ack_fast | staged_ack_q | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
   assign request_age = (ack_fast | group_change) ? req_age : 2'd0;
   assign scan_age = (request_age > scan_age_q) ? request_age : scan_age_q;
 
