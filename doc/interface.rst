@@ -230,7 +230,7 @@ Requests act as follows.
    * - Request
      - Effect
    * - acknowledge INTID
-     - clears the vLPI's pending bit if set; sets APR bit priority/2 of that vLPI, even when it was no longer pending
+     - clears the vLPI's pending bit if set; sets APR bit priority/2 of that vLPI, even when it was no longer pending; dropped on a core with no vPE (after a switch to none or a mesh reset)
    * - end of interrupt
      - clears the lowest set APR bit (the running priority); nothing if APR is zero
    * - mask

@@ -223,6 +223,7 @@ module vrd_quad_core
   // final revision the requests other than acknowledges of vLPIs also wait
   // for a cycle in which a queued SGI event takes its turn.
   logic sgi_turn;
+  logic resident;
   logic ack_drop;
   logic ack_fast;
   logic ack_cross;
@@ -236,6 +237,13 @@ module vrd_quad_core
   logic [1:0] group_field;
   logic restore_field;
   logic [15:0] apr_field;
+
+  // A core with no vPE drops every acknowledge. Its SRAM still holds the
+  // lines of the vPE that it ran before (a switch to none loads nothing, and
+  // a mesh reset keeps the SRAMs), and a write of such a row would bring its
+  // summary back into the scan. An acknowledge of an SGI would leave an
+  // active bit for the next clean to save.
+  assign resident = incoming_tag_q[6];
 
   assign eoi_do = is_eoi & ~cross_pending & ~ack_applied_q & ~sgi_turn;
   assign mask_do = is_mask & ~cross_pending & ~ack_applied_q & ~sgi_turn;
@@ -1216,7 +1224,7 @@ module vrd_quad_core
 
   // Base revision
   if (!FINAL) begin : g_base
-    assign ack_drop = is_ack & (switching_q | ~ack_in_window);
+    assign ack_drop = is_ack & (switching_q | ~resident | ~ack_in_window);
     assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
     assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_pending;
     assign ack_standing = (ack_fast | ack_cross) & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
@@ -1270,7 +1278,7 @@ module vrd_quad_core
     logic [3:0] sgi_level;
 
     assign ack_sgi = ack_intid[15:4] == 12'd0;
-    assign ack_drop = is_ack & (switching_q | (~ack_in_window & ~ack_sgi));
+    assign ack_drop = is_ack & (switching_q | ~resident | (~ack_in_window & ~ack_sgi));
     assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
     assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_pending;
     assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q & ~sgi_turn;
