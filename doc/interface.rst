@@ -260,7 +260,12 @@ mask request and event that changes the core's best eligible vLPI.
   sent after it.
 * An acknowledge that names an older offer than the standing one (it crossed
   a newer offer) is applied to the INTID it names, and the offer is then
-  re-decided.
+  re-decided. The standing offer is the last offer that the core has taken,
+  until it takes a withdraw. An acknowledge is older than an offer that the
+  core takes in the cycle of the acknowledge's transfer or later, even when
+  both name one INTID. An acknowledge that waits three cycles or more in the
+  link register is taken as crossed too, so a withdraw of the INTID that it
+  names may follow.
 
 An event and an acknowledge of the same vLPI have no order between them. An
 event reaches its line a few cycles after it is accepted at the pin, and later

@@ -813,8 +813,6 @@ module vrd_quad_core
   logic load_withdraw;
   logic decision_done;
   logic none_left;
-  logic [5:0] offer_line;
-  logic [4:0] offer_slot;
   logic [LINK_W-1:0] offer_word;
   logic [LINK_W-1:0] withdraw_word;
   logic sgi_owed;
@@ -1035,7 +1033,38 @@ module vrd_quad_core
     end
   end
 
-  // Held candidate, scan bookkeeping, standing offer
+  // Standing offer: the last offer or withdraw that the core has taken,
+  // since only a taken message can be acknowledged. An acknowledge names the
+  // standing offer only when the core had taken nothing newer when it sent
+  // it, so no take since its transfer, which its age counts back to. An
+  // acknowledge older than the takes kept here counts as crossed. At worst a
+  // withdraw of the offer that it acknowledged then follows. The takes keep
+  // the core busy, since a gated clock would leave an old take in them.
+  offer_t taken;
+  logic off_taken;
+  logic [2:0] taken_q;
+  logic ack_current;
+
+  assign taken = off_data_q;
+  assign off_taken = off_valid_q & off_ready;
+
+  always_comb begin
+    case (req_age)
+      2'd0: ack_current = ~taken_q[0];
+      2'd1: ack_current = ~|taken_q[1:0];
+      2'd2: ack_current = ~|taken_q[2:0];
+      default: ack_current = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      taken_q <= 3'd0;
+    else
+      taken_q <= {taken_q[1:0], off_taken};
+  end
+
+  // Held candidate, scan bookkeeping
   logic rescan_set;
   logic rescan_clear;
 
@@ -1076,11 +1105,11 @@ module vrd_quad_core
 
       void_q <= (void_q & ~pick_now) | (group_change & (tree_now | read_stage | select_now)) | race_void;
 
-      if (load_offer) begin
-        standing_valid_q <= 1'b1;
-        standing_line_q <= offer_line;
-        standing_slot_q <= offer_slot;
-      end else if (load_withdraw | ack_standing) begin
+      if (off_taken) begin
+        standing_valid_q <= taken.kind == OFFER_OFFER;
+        standing_line_q <= taken.intid[10:5];
+        standing_slot_q <= taken.intid[4:0];
+      end else if (ack_standing) begin
         standing_valid_q <= 1'b0;
       end
 
@@ -1227,7 +1256,7 @@ module vrd_quad_core
     assign ack_drop = is_ack & (switching_q | ~resident | ~ack_in_window);
     assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
     assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_pending;
-    assign ack_standing = (ack_fast | ack_cross) & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
+    assign ack_standing = (ack_fast | ack_cross) & ack_current & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
     assign req_pop = ack_drop | ack_fast | ack_cross | eoi_do | mask_do | residency_do;
     assign head_drop = head_usable & ~head_fence & (head_index >= 7'(LINES));
     assign head_event = head_usable & ~head_fence & ~head_drop;
@@ -1241,8 +1270,6 @@ module vrd_quad_core
     assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
     assign load_withdraw = decide_now & ~off_valid_q & ~offerable & standing_valid_q;
     assign fence_candidate = |summary_found;
-    assign offer_line = candidate_line;
-    assign offer_slot = candidate_slot;
     assign offer_word = {OFFER_OFFER, 3'b001, 2'b00, candidate_line, candidate_slot, candidate_prio, candidate_group, 10'd0};
     assign withdraw_word = {OFFER_WITHDRAW, 3'b001, 2'b00, standing_line_q, standing_slot_q, 5'd0, 1'b0, 10'd0};
     assign sgi_owed = 1'b0;
@@ -1282,8 +1309,9 @@ module vrd_quad_core
     assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
     assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_pending;
     assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q & ~sgi_turn;
-    assign ack_standing = ((ack_fast | ack_cross) & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot))
-                        | (ack_sgi_do & standing_valid_q & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0]));
+    assign ack_standing = ack_current & standing_valid_q
+                        & (((ack_fast | ack_cross) & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot))
+                         | (ack_sgi_do & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0])));
     assign req_pop = ack_drop | ack_fast | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
     assign ack_waiting = is_ack & ~ack_drop & ~ack_sgi;
     assign eoi_sgi = eoi_do & (ack_intid[15:4] == 12'd0);
@@ -1542,8 +1570,6 @@ module vrd_quad_core
     assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
     assign load_withdraw = decide_now & ~off_valid_q & ~offerable & standing_valid_q & ~sgi_hold;
 
-    assign offer_line = offer_sgi ? 6'd0 : candidate_line;
-    assign offer_slot = offer_sgi ? {1'b0, best_number_q} : candidate_slot;
     assign offer_word = offer_sgi ? {OFFER_OFFER, 12'd0, best_number_q, best_prio_q, group_q[best_number_q], 10'd0}
                                   : {OFFER_OFFER, 3'b001, 2'b00, candidate_line, candidate_slot, candidate_prio, candidate_group, 10'd0};
     assign withdraw_word = standing_sgi_q ? {OFFER_WITHDRAW, 12'd0, standing_slot_q[3:0], 5'd0, 1'b0, 10'd0}
@@ -1552,8 +1578,8 @@ module vrd_quad_core
     always_ff @(posedge clk) begin
       if (!rst_n)
         standing_sgi_q <= 1'b0;
-      else if (load_offer)
-        standing_sgi_q <= offer_sgi;
+      else if (off_taken)
+        standing_sgi_q <= taken.intid[15:4] == 12'd0;
     end
 
     // Save at the clean, and a pending, enabled SGI counts for the doorbell
@@ -1574,6 +1600,6 @@ module vrd_quad_core
   assign res_valid = res_valid_q;
   assign res_payload = res_payload_q;
   assign group_enable = group_enable_q;
-  assign busy = write_back_q | staged_valid_q | event_ready_q | queue_not_empty | (credit_owed_q != 2'd0) | modify_valid_q | cross_valid_q | bus_event_valid_q | rescan_q | decide_q | off_valid_q | res_valid_q;
+  assign busy = write_back_q | staged_valid_q | event_ready_q | queue_not_empty | (credit_owed_q != 2'd0) | modify_valid_q | cross_valid_q | bus_event_valid_q | rescan_q | decide_q | off_valid_q | res_valid_q | (taken_q != 3'd0);
 
 endmodule
