@@ -277,7 +277,11 @@ case it is offered again.
 From the cycle in which an acknowledge of the standing offer is transferred at
 the pin to the cycle in which the next offer is valid at the pin there are at
 most 9 cycles, when all four cores of a quad acknowledge together, and 6 for a
-core alone. After an end of interrupt, or a mask request that keeps the group
+core alone. This holds with acknowledges of older offers ahead of it too. An
+end of interrupt or mask request among the core's requests of the three
+cycles before it, or a third acknowledge of an older offer there, can add a
+cycle when three or more cores of the quad meet it together.
+After an end of interrupt, or a mask request that keeps the group
 enables, the decision takes 2 cycles, since it compares against the held
 candidate. A mask request that changes the group enables is decided by a scan,
 and its offer is valid at the pin within 9 cycles of its transfer (6 for a core

@@ -317,114 +317,115 @@ bound with no cycle to spare. The tree takes one core a cycle, so at one
 acknowledge per four cycles per core it is fully used in that worst case.
 
 An acknowledge of the standing offer can follow an acknowledge of an older
-offer (one that crossed a newer offer) by a few cycles. The crossed
-acknowledge reaches the lines through a read-modify-write, and the standing
-one waits only for that write. It is applied in the write's summary stage,
-and the one scan it asks for covers both acknowledges. When the crossed
-acknowledge's rescan, or any other scan of the core, is already in its tree
-or read cycle, the acknowledge is applied in that scan's select cycle
-instead. The row buffer then takes the acknowledged row rather than the
-selected one, and the pick behind it is dropped with no rescan of its own.
-An acknowledge that reaches the link register during an event's
-read-modify-write waits the same way, for the write and for the event's
-summary stage.
+offer (one that crossed a newer offer) by a cycle or more. The older offer's
+line is usually not in the row buffer, so that acknowledge takes a
+read-modify-write. Its row is read in the cycle in which it is applied when
+the stage is free, or else in the first free cycle, ahead of events. The
+acknowledge of the standing offer does not wait for it. When the two want
+the modify unit in one cycle, the acknowledge takes it and the write waits a
+cycle with its row held on the SRAM's output, and an event's write waits the
+same way. The tree masks a line in the cycle in which it is written and in
+its summary stage, and the select compares the line's new summary with the
+tree's choice, so a scan granted once the read-modify-write has read its row
+covers both acknowledges. No scan of the core is granted while the
+read-modify-write still waits to start, because the stage never starts in a
+tree or read cycle and the tree would still see the acknowledged vLPI.
 
-Such an acknowledge is applied two cycles after it reaches the link register,
-in cycle 3, so its tree must come in cycle 4 or 5. An acknowledge applied in
-cycle 1 has four cycles for its tree. The scan therefore grants the core
-whose request is oldest, counted from the cycle its request reached the link
-register, and takes turns only between requests of the same age. The worst
-case we know of has all four cores asking in one cycle, two of them behind a
-wait. Core 0's acknowledge follows a crossed acknowledge by one cycle, core 1's
-meets an event's read-modify-write, and cores 2 and 3 acknowledge two cycles
-later. Cycles are counted from core 0's acknowledge at the pin.
+An acknowledge that names neither the standing offer nor the held candidate
+asks for no scan. Clearing its vLPI changes no candidate, and the decision
+that its APR bit owes is taken from the held candidate. It therefore takes no
+tree cycle, and it starts no scan that would hold the acknowledges behind it
+in their tree and read cycles.
 
-.. list-table:: Four acknowledges, a crossed acknowledge and an event's summary stage
+An acknowledge from the row buffer still waits while a scan of its own core
+is in its tree or read cycle, because the tree may have chosen the
+acknowledged line, whose SRAM copy is only written back later. It is applied
+in that scan's select cycle instead. The row buffer then takes the
+acknowledged row rather than the selected one, and the pick behind it is
+dropped.
+
+The bound follows from the cycles in which acknowledges ask for the tree.
+Take an acknowledge of the standing offer at the pin in cycle 0. It is
+applied and asks in cycle 1 (age 0), unless its core's own scan had the tree
+in cycle 0, when it asks in cycle 2 (age 1), or in cycle 1, when it asks in
+cycle 3 (age 2). Its tree must come by cycle 5, so it has four, three or two
+tree cycles. The scan grants the core whose request is oldest, counted from
+the cycle its request reached the link register, and takes turns only
+between requests of the same age, so it serves requests in the order of
+their last tree cycles. The tree serves one core a cycle, so of four cores
+that acknowledge in cycle 0 only one can have had it in cycle 0 and one in
+cycle 1. Requests in cycles 1, 1, 2 and 3 fit the tree cycles 2 to 5, and
+the last offer is at the pin in cycle 9. For acknowledges in different
+cycles the count holds window by window. Only a core whose own scan had the
+tree three cycles before a pair of tree cycles can need that pair alone, and
+only the cores that had it three and two cycles before a run of three can
+need that run alone. Any four tree cycles in a row are enough for one
+request of each core, and a core acknowledges a standing offer at most once
+in seven cycles. The table counts cycles from the acknowledges of the
+standing offers at the pins.
+
+.. list-table:: Four cores, each acknowledging a crossed offer one cycle ahead of the standing one
    :header-rows: 1
-   :widths: 8 26 26 24 16
+   :widths: 8 46 26 20
 
    * - Cycle
-     - Core 0
-     - Core 1
-     - Cores 2 and 3
+     - Every core
      - Tree
+     - Offers at the pin
    * - -1
      - crossed acknowledge at the pin
      -
      -
-     -
    * - 0
-     - crossed acknowledge in the link register, starts its read-modify-write;
-       acknowledge at the pin
-     - acknowledge at the pin; an event's row is read
+     - crossed acknowledge applied, its row read; acknowledge of the
+       standing offer at the pin
      -
      -
    * - 1
-     - crossed row read; acknowledge waits
-     - acknowledge waits for the event's write
+     - acknowledge applied from the row buffer, scan asked at age 0; the
+       crossed row's write waits
      -
      -
    * - 2
      - crossed row written
-     - event's summary stage
-     - acknowledges at the pin
+     - core 0
      -
    * - 3
-     - crossed summary stage; acknowledge applied, scan asked at age 2
-     - acknowledge applied, scan asked at age 2
-     - acknowledges applied, scans asked at age 0
+     - crossed summary stage
+     - core 1
      -
    * - 4
-     - read
+     -
+     - core 2
+     -
+   * - 5
+     -
+     - core 3
+     -
+   * - 6
      -
      -
      - core 0
-   * - 5
-     - select
-     - read
-     -
-     - core 1
-   * - 6
-     - pick, offer register loaded
-     - select
-     -
-     - core 2
    * - 7
      -
-     - pick
-     - core 2 read
-     - core 3
+     -
+     - core 1
    * - 8
-     - offer at the pin (8 cycles)
      -
-     - core 2 select, core 3 read
      -
+     - core 2
    * - 9
      -
-     - offer at the pin (9 cycles)
-     - core 2 pick, core 3 select
      -
-   * - 10
-     -
-     -
-     - core 2 offer at the pin (8 cycles after its acknowledge), core 3 pick
-     -
-   * - 11
-     -
-     -
-     - core 3 offer at the pin (9 cycles after its acknowledge)
-     -
+     - core 3
 
-Core 0 and core 1 have the same age, and either may go first. With the turn
-alone the four requests of cycle 3 could be granted in the order 2, 3, 1, 0,
-and core 0's offer came in cycle 11. ``switch_context`` at traffic seed 105
-met a milder form, one core behind an event's write with two others granted
-first, and its offer came 10 cycles after the acknowledge. The bound holds as long as no more than
-two cores of a quad ask for the tree at age 2 or more in one cycle. Three
-such requests would need three tree cycles in two, and the third offer would
-be one cycle late. A crossed acknowledge that also waits for a tree and read
-cycle of its own core's scan leaves the acknowledge behind it at age 3, with
-no cycle to spare. Neither case has been seen in a run.
+The count assumes that the requests in a core's link in the three cycles
+before its acknowledge of the standing offer are acknowledges, and that at
+most two of them take a read-modify-write. An end of interrupt or a mask
+request there waits for the crossed acknowledge's APR bit, and the
+acknowledge behind it waits with it. Three read-modify-writes need six
+cycles of the core's SRAM port ahead of its tree. With four cores in either
+case the last offer can come in cycle 10.
 
 An event whose write lands during a scan's tree or read cycle leaves its new
 summary in a register, and the select compares it with the tree's choice (by

@@ -191,17 +191,24 @@ Weak points found and not yet closed:
   rescan, and its offer came 10 cycles after it (``switch_context`` at traffic
   seeds 19 and 43). It is now applied in the crossed write's summary stage,
   or in the select cycle of a scan in flight, whose pick is then dropped, so
-  one scan covers both. An acknowledge still waits through the summary stage
-  of an ordinary event: without that wait ``workload`` at traffic seed 40 lost
-  a pending bit, for a reason not yet traced. Such an acknowledge asks for
+  one scan covers both. An acknowledge then still waited through the summary
+  stage of an ordinary event: without that wait ``workload`` at traffic seed
+  40 lost a pending bit, for a reason not traced. Such an acknowledge asks for
   the scan two cycles late, and with the grant taken in turn it lost to later
   acknowledges of other cores (``switch_context`` at traffic seed 105, 10
   cycles). The scan now grants the oldest request first (2dbfc00), which
   holds the 9 cycles in the worst case tabled in the specification, four
-  cores with a crossed acknowledge and an event's summary stage. It does not
-  hold by construction when three cores of a quad ask at age 2 in one cycle,
-  or behind a crossed acknowledge that also waited for its own core's scan.
-  No run has shown either. ``make bench-cases`` runs the seeds that failed,
+  cores with a crossed acknowledge and an event's summary stage. Now an
+  acknowledge of the standing offer waits neither for a crossed
+  acknowledge's read-modify-write nor for an event's write or summary stage,
+  and only acknowledges of the standing offer or the held candidate start a
+  scan, so the bound holds by construction for acknowledges in any cycles on
+  the four cores, crossed ones included (the cycle table in the
+  specification). Traffic seed 40 of ``workload`` passes without the event
+  wait. The bound can still miss by a cycle with three or more cores when an
+  end of interrupt or mask request, or a third crossed acknowledge that takes
+  a read-modify-write, comes in the three cycles before an acknowledge of the
+  standing offer. ``make bench-cases`` runs the seeds that failed,
   kept in ``tests/cases``, and ``make bench-seeds`` runs them ahead of its sweep.
   On 2dbfc00 with 6687397, ``make bench`` passes 12 of 12, and traffic seeds 1
   to 120 of ``workload``, ``switch_context``, ``switch_race`` and ``redecide`` pass
@@ -303,11 +310,12 @@ Since the first pass
 These were found after the first pass and are not closed:
 
 - The acknowledge-to-offer bound holds in every bench run, including the
-  directed worst case of ``core_rate`` (108 trials, at most 9 cycles, after
-  the oldest-first acknowledge grant of 2dbfc00). Two cases are argued from
-  the RTL, not driven by any test: three cores whose acknowledges reach age
-  2 in one cycle, and a crossed acknowledge that waits for its own core's
-  scan. Neither has a bench phase.
+  directed worst case of ``core_rate`` (108 trials, at most 9 cycles). It
+  holds by construction for acknowledges in any cycles, crossed ones
+  included, except when an end of interrupt or mask request, or a third
+  crossed acknowledge that takes a read-modify-write, comes in the three
+  cycles before an acknowledge of the standing offer; three or more cores
+  doing so can see 10 cycles. No bench phase drives these cases.
 - signoff's gatesim passes at the engine and the quad in their routed
   runs (run record ``base-route-converged``); at the top it has not run
   since the bench's worst-case phase went in.

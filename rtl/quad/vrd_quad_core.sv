@@ -208,26 +208,29 @@ module vrd_quad_core
   assign read_stage = read_now | none_now;
   assign scan_busy = tree_now | read_stage | select_now | pick_now;
   assign held_known = ~rescan_q & ~scan_busy & ~staged_ack_q;
-  assign ack_busy = modify_valid_q | tree_now | read_stage | (staged_event_q & ~staged_ack_q);
+  assign ack_busy = tree_now | read_stage;
   assign cross_pending = cross_valid_q | (modify_valid_q & modify_ack_q);
 
-  // Request processing. An acknowledge waits while the stage, the scan's
-  // tree or read, or an event's summary stage owns the row. The tree may
-  // already have chosen the acknowledged line, whose SRAM copy is only
-  // written back later. The summary stage of a crossed acknowledge does not
-  // hold it, so one scan covers both acknowledges. An acknowledge in the
-  // select cycle takes the row buffer from the select, and the pick behind
-  // it is dropped, since the acknowledge asks for a scan of its own. Every
-  // request waits behind a crossed acknowledge until its read-modify-write
-  // has set the APR bit, which keeps the mirror in request order. In the
-  // final revision the requests other than acknowledges of vLPIs also wait
-  // for a cycle in which a queued SGI event takes its turn.
+  // Request processing. An acknowledge of the line in the row buffer is
+  // applied in its first cycle, except in the tree or read cycle of the
+  // core's own scan. The tree may already have chosen the acknowledged line,
+  // whose SRAM copy is only written back later. An acknowledge of another
+  // line (a crossed one) takes a read-modify-write of its own and waits only
+  // while an earlier one waits to start, so neither kind waits for the other.
+  // An acknowledge in the select cycle takes the row buffer from the select,
+  // and the pick behind it is dropped, since the acknowledge asks for a scan
+  // of its own. Every other request waits behind a crossed acknowledge until
+  // its read-modify-write has set the APR bit, which keeps the mirror in
+  // request order. In the final revision the requests other than
+  // acknowledges of vLPIs also wait for a cycle in which a queued SGI event
+  // takes its turn.
   logic sgi_turn;
   logic resident;
   logic ack_drop;
   logic ack_fast;
   logic ack_cross;
   logic ack_standing;
+  logic ack_on_standing;
   logic eoi_do;
   logic mask_do;
   logic residency_do;
@@ -281,7 +284,10 @@ module vrd_quad_core
   logic [4:0] best_slot;
   logic best_group;
 
-  assign modify_now = modify_valid_q & ~load_now;
+  // An acknowledge takes the modify unit ahead of a write, which waits a
+  // cycle. Nothing else uses the port in that cycle, so the row that the
+  // stage read stays on the SRAM's output.
+  assign modify_now = modify_valid_q & ~load_now & ~ack_fast;
   assign modify_on_row = modify_valid_q & row_valid_q & (row_line_q == modify_line_q);
 
   always_comb begin
@@ -315,7 +321,7 @@ module vrd_quad_core
   logic pair_group;
   logic pair_enable;
 
-  assign pair_now = modify_valid_q & pair_valid_q & ~load_now & ~select_now;
+  assign pair_now = modify_now & pair_valid_q & ~select_now;
   assign {op_prio, op_group, op_enable} = op_config;
   assign {pair_prio, pair_group, pair_enable} = pair_config_q;
 
@@ -444,6 +450,7 @@ module vrd_quad_core
   logic modify_allowed;
   logic modify_start;
   logic from_cross;
+  logic from_request;
   logic from_bus;
   logic from_queue;
   logic queue_pop;
@@ -457,14 +464,17 @@ module vrd_quad_core
   assign fence_pop = head_fence & quiescent & clean_grant;
 
   // The stage reads in one cycle and writes in the next, so it never starts
-  // next to a reserved scan read or ahead of an acknowledge write-back.
-  // Events also yield to a waiting acknowledge, except in the cycle that the
-  // acknowledge is applied to the row buffer, which leaves the port free.
+  // next to a reserved scan read or ahead of an acknowledge write-back. A
+  // crossed acknowledge reads in its own cycle when the stage is free, else
+  // from cross_valid_q ahead of everything else. Events yield to a waiting
+  // acknowledge, except in the cycle that the acknowledge is applied to the
+  // row buffer, which leaves the port free.
   assign modify_allowed = ~modify_valid_q & ~load_now & ~clean_read & ~tree_now & ~read_stage & ~write_back_q;
   assign from_cross = cross_valid_q;
-  assign from_bus = ~cross_valid_q & bus_event_valid_q;
-  assign from_queue = ~cross_valid_q & ~bus_event_valid_q & head_event;
-  assign modify_start = modify_allowed & (from_cross | ((from_bus | from_queue) & ~(ack_waiting & ~ack_fast)));
+  assign from_request = ack_cross;
+  assign from_bus = ~cross_valid_q & ~ack_cross & bus_event_valid_q;
+  assign from_queue = ~cross_valid_q & ~ack_cross & ~bus_event_valid_q & head_event;
+  assign modify_start = modify_allowed & (from_cross | from_request | ((from_bus | from_queue) & ~(ack_waiting & ~ack_fast)));
   assign pair_start = modify_start & from_queue & second_valid & (second_kind != CHAIN_FENCE) & (second_index == head_index);
 
   vrd_quad_event_queue #(
@@ -638,7 +648,7 @@ module vrd_quad_core
   logic sram_clk;
   logic [5:0] start_line;
 
-  assign start_line = from_cross ? cross_line_q : (from_bus ? bus_event_line_q : head_index[5:0]);
+  assign start_line = from_cross ? cross_line_q : (from_request ? ack_line : (from_bus ? bus_event_line_q : head_index[5:0]));
 
   always_comb begin
     sram_write = 1'b0;
@@ -664,11 +674,12 @@ module vrd_quad_core
 
   // Acknowledge write-back. An acknowledge changes only the row buffer, and
   // the row is written back in the first cycle that the port has free, ahead
-  // of new events. Until then the row buffer is the only current copy, so an
-  // event on its line is modified from the buffer, and the buffer is not
-  // moved to another line before the write. This leaves the acknowledge's
-  // own cycle to an event's read.
-  assign write_back_now = write_back_q & ~load_now & ~clean_read & ~read_now & ~modify_now;
+  // of new events, and after a write that an acknowledge has held, whose row
+  // is on the SRAM's output. Until then the row buffer is the only current
+  // copy, so an event on its line is modified from the buffer, and the
+  // buffer is not moved to another line before the write. This leaves the
+  // acknowledge's own cycle to an event's read.
+  assign write_back_now = write_back_q & ~load_now & ~clean_read & ~read_now & ~modify_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -941,11 +952,16 @@ module vrd_quad_core
   );
 
   always_ff @(posedge modify_clk) begin
-    modify_ack_q <= from_cross;
+    modify_ack_q <= from_cross | from_request;
     if (from_cross) begin
       modify_kind_q <= CHAIN_CLEAR;
       modify_line_q <= cross_line_q;
       modify_slot_q <= cross_slot_q;
+      modify_config_q <= 7'd0;
+    end else if (from_request) begin
+      modify_kind_q <= CHAIN_CLEAR;
+      modify_line_q <= ack_line;
+      modify_slot_q <= ack_slot;
       modify_config_q <= 7'd0;
     end else if (from_bus) begin
       modify_kind_q <= bus_event_kind_q;
@@ -970,8 +986,8 @@ module vrd_quad_core
       cross_valid_q <= 1'b0;
       bus_event_valid_q <= 1'b0;
     end else begin
-      modify_valid_q <= modify_start;
-      if (ack_cross) begin
+      modify_valid_q <= modify_start | (modify_valid_q & ack_fast);
+      if (ack_cross & ~modify_allowed) begin
         cross_valid_q <= 1'b1;
         cross_line_q <= ack_line;
         cross_slot_q <= ack_slot;
@@ -1044,6 +1060,8 @@ module vrd_quad_core
   logic off_taken;
   logic [2:0] taken_q;
   logic ack_current;
+  logic ack_on_held;
+  logic ack_scan;
 
   assign taken = off_data_q;
   assign off_taken = off_valid_q & off_ready;
@@ -1064,11 +1082,20 @@ module vrd_quad_core
       taken_q <= {taken_q[1:0], off_taken};
   end
 
+  // An acknowledge of the standing offer or of the held candidate asks for a
+  // scan, and so does one applied in a select cycle, whose pick it drops.
+  // Any other acknowledge names a vLPI that is neither, so clearing it
+  // changes no candidate, and only the decision with its new APR bit is owed.
+  // A scan for it would hold the acknowledges behind it for its tree and
+  // read cycles.
+  assign ack_on_held = held_valid_q & (held_line_q == ack_line) & (held_slot_q == ack_slot);
+  assign ack_scan = (ack_fast & (ack_on_standing | ack_on_held | select_now)) | (ack_cross & (ack_on_standing | ack_on_held));
+
   // Held candidate, scan bookkeeping
   logic rescan_set;
   logic rescan_clear;
 
-  assign rescan_set = staged_ack_q | ack_fast | event_rescan | select_rescan | pick_rescan | group_change | line_done;
+  assign rescan_set = ack_scan | event_rescan | select_rescan | pick_rescan | group_change | line_done;
   assign rescan_clear = grant_next | fence_pop | residency_do | none_left;
 
   always_ff @(posedge clk) begin
@@ -1101,7 +1128,7 @@ module vrd_quad_core
 
       rescan_q <= (rescan_q | rescan_set) & ~rescan_clear;
 
-      decide_q <= (modify_now & modify_ack_q) | none_left | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
+      decide_q <= (modify_now & modify_ack_q) | ack_fast | none_left | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
 
       void_q <= (void_q & ~pick_now) | (group_change & (tree_now | read_stage | select_now)) | race_void;
 
@@ -1220,15 +1247,23 @@ module vrd_quad_core
     end
   end
 
-  // Scan request; the core that acknowledges goes first. An acknowledge
-  // applied from the row buffer asks in its own cycle, because its line is
-  // masked in the tree while the summary is written. Any other waiting
-  // acknowledge holds the request, because the tree would still see the
-  // acknowledged vLPI in its line's summary. A mask request that changes the
-  // group enables also asks in its own cycle and goes first, since the tree
-  // keys take the new enables at the end of that cycle.
-  assign scan_request = (rescan_q | staged_ack_q | ack_fast | group_change) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~(ack_waiting & ~ack_fast) & ~cross_pending;
-  assign scan_first = ack_fast | staged_ack_q | group_change | ack_scan_q;
+  // Scan request; the core that acknowledges goes first. An acknowledge that
+  // asks does so in the cycle in which it is applied with its row in hand,
+  // from the row buffer or read by its read-modify-write. The tree masks the
+  // line while it is written and while its summary is made, and the select
+  // compares the new summary with the tree's choice. A crossed acknowledge
+  // whose read-modify-write cannot start holds every request, because the
+  // tree would still see the acknowledged vLPI in its line's summary, and
+  // the stage never starts in the tree or read cycle. A mask request that
+  // changes the group enables also asks in its own cycle and goes first,
+  // since the tree keys take the new enables at the end of that cycle.
+  logic cross_stuck;
+  logic ack_held;
+
+  assign cross_stuck = cross_valid_q & ~modify_allowed;
+  assign ack_held = ack_waiting & ~ack_fast & ~(ack_cross & modify_allowed);
+  assign scan_request = (rescan_q | ack_scan | group_change) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck;
+  assign scan_first = ack_scan | group_change | ack_scan_q;
 
   // A first request that loses the grant to another core stays first, and
   // its age goes up each cycle until the grant, or until the rescan is given
@@ -1237,8 +1272,8 @@ module vrd_quad_core
   logic [1:0] request_age;
   logic [1:0] scan_age_q;
 
-  assign first_held = (ack_scan_q | ack_fast | staged_ack_q | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
-  assign request_age = (ack_fast | group_change) ? req_age : 2'd0;
+  assign first_held = (ack_scan_q | ack_scan | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
+  assign request_age = (ack_scan | group_change) ? req_age : 2'd0;
   assign scan_age = (request_age > scan_age_q) ? request_age : scan_age_q;
 
   always_ff @(posedge clk) begin
@@ -1254,9 +1289,10 @@ module vrd_quad_core
   // Base revision
   if (!FINAL) begin : g_base
     assign ack_drop = is_ack & (switching_q | ~resident | ~ack_in_window);
-    assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
-    assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_pending;
-    assign ack_standing = (ack_fast | ack_cross) & ack_current & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
+    assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy;
+    assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_valid_q;
+    assign ack_on_standing = ack_current & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
+    assign ack_standing = (ack_fast | ack_cross) & ack_on_standing;
     assign req_pop = ack_drop | ack_fast | ack_cross | eoi_do | mask_do | residency_do;
     assign head_drop = head_usable & ~head_fence & (head_index >= 7'(LINES));
     assign head_event = head_usable & ~head_fence & ~head_drop;
@@ -1306,12 +1342,12 @@ module vrd_quad_core
 
     assign ack_sgi = ack_intid[15:4] == 12'd0;
     assign ack_drop = is_ack & (switching_q | ~resident | (~ack_in_window & ~ack_sgi));
-    assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
-    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_pending;
+    assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy;
+    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_valid_q;
     assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q & ~sgi_turn;
-    assign ack_standing = ack_current & standing_valid_q
-                        & (((ack_fast | ack_cross) & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot))
-                         | (ack_sgi_do & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0])));
+    assign ack_on_standing = ack_current & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
+    assign ack_standing = ((ack_fast | ack_cross) & ack_on_standing)
+                        | (ack_sgi_do & ack_current & standing_valid_q & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0]));
     assign req_pop = ack_drop | ack_fast | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
     assign ack_waiting = is_ack & ~ack_drop & ~ack_sgi;
     assign eoi_sgi = eoi_do & (ack_intid[15:4] == 12'd0);
