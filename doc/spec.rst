@@ -994,6 +994,36 @@ sign-off report, a review finding or a failing test, and is listed here.
        the wrappers' change before the freeze did
      - the final quad's tree stage, setup -242.3 ps and hold -411.5 ps at
        the SGI flops (run record ``final-quad-route``)
+   * - quad core, final revision
+     - a queued SGI event left only in a cycle without a request, so a core
+       that sent a request in every cycle held its queue, and through the
+       queue's credits the event port; it now takes the cycle after one in
+       which a request held it (now the rules under "Candidate 64")
+     - a directed run at the pins, the event port held for 1,892 cycles
+   * - quad core
+     - a mask request that enabled a group in the cycle after one that
+       disabled both had its rescan cleared at once, since the mirror still
+       held no enable, so the core did not scan when it lost the grant; the
+       enables that the request leaves now decide
+     - a directed run at the pins, the best vLPI not offered
+   * - quad core
+     - an acknowledge on a core with no vPE was applied to the old vPE's
+       row, whose summary then offered its vLPIs; it is now dropped
+     - a directed run at the pins after a switch to none
+   * - quad core
+     - the standing offer changed when an offer was loaded, not when it was
+       taken, so an acknowledge that crossed a re-offer of its INTID cleared
+       it and no withdraw followed; it now follows the taken messages
+     - a directed run at the pins, a second delivery
+   * - quad core
+     - an acknowledge behind a crossed one waited for that one's
+       read-modify-write and asked for the tree at age 2, so three cores
+       doing so needed three tree cycles in two; neither waits for the other
+       now, and only acknowledges of the standing offer or the held
+       candidate ask for a scan (the cycle table under "Scan pipeline and
+       the 9-cycle bound")
+     - a directed run at the pins, offers 10 and 11 cycles after the
+       acknowledges of three and four cores
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port
