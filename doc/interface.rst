@@ -237,7 +237,7 @@ Requests act as follows.
    * - Request
      - Effect
    * - acknowledge INTID
-     - clears the vLPI's pending bit if set; sets APR bit priority/2 of that vLPI, even when it was no longer pending
+     - clears the vLPI's pending bit if set; sets APR bit priority/2 of that vLPI, even when it was no longer pending; dropped on a core with no vPE (after a switch to none or a mesh reset)
    * - end of interrupt
      - clears the lowest set APR bit (the running priority); nothing if APR is zero
    * - mask
@@ -267,7 +267,12 @@ mask request and event that changes the core's best eligible vLPI.
   sent after it.
 * An acknowledge that names an older offer than the standing one (it crossed
   a newer offer) is applied to the INTID it names, and the offer is then
-  re-decided.
+  re-decided. The standing offer is the last offer that the core has taken,
+  until it takes a withdraw. An acknowledge is older than an offer that the
+  core takes in the cycle of the acknowledge's transfer or later, even when
+  both name one INTID. An acknowledge that waits three cycles or more in the
+  link register is taken as crossed too, so a withdraw of the INTID that it
+  names may follow.
 * An acknowledged offer no longer stands. A withdraw of its INTID can still
   follow, and the core ignores it.
 
@@ -285,13 +290,18 @@ vPE's INTID, and on a core with no vPE it leads to no offer.
 From the cycle in which an acknowledge of the standing offer is transferred at
 the pin to the cycle in which the next offer is valid at the pin there are at
 most 9 cycles, when all four cores of a quad acknowledge together, and 6 for a
-core alone. After an end of interrupt, or a mask request that keeps the group
+core alone. This holds with acknowledges of older offers ahead of it too. An
+end of interrupt or mask request among the core's requests of the three
+cycles before it, or a third acknowledge of an older offer there, can take
+it to 12 cycles when three or more cores of the quad meet it together.
+After an end of interrupt, or a mask request that keeps the group
 enables, the decision takes 2 cycles, since it compares against the held
 candidate. The messages of a core are at least two cycles apart, so a decision
 that falls in the cycle in which the previous message is transferred is sent a
 cycle later. A mask request that changes the group enables is decided by a scan,
-and its offer is valid at the pin within 9 cycles of its transfer (6 for a core
-alone). Once nothing has changed
+and its offer is valid at the pin within 9 cycles of its transfer. A core
+alone gets it within 6 cycles when no scan of the core is in its tree or read
+cycle at the transfer, and within 9 when one is. Once nothing has changed
 a core's state for 32 cycles, its standing offer is its best eligible vLPI (or
 SGI in the final revision), or there is none.
 
@@ -1017,9 +1027,12 @@ Where requests meet
      - no effect on SGIs
 
 At a core, at most one SGI event and at most one request act on the SGIs in
-a cycle, and an SGI event never acts in the cycle in which a request is
-applied. Where they would meet, the request acts first and the event in a
-later cycle. The save and the restore act only during the core's switch,
+a cycle, and an SGI event never acts in the cycle in which a request other
+than an acknowledge of a vLPI is applied. Where they would meet, the request
+acts first and the event in the next cycle, so requests delay an SGI event
+by one cycle at most. A request other than an acknowledge of a vLPI waits in
+that next cycle, and it and its offer come one cycle later than "Offer
+timing" gives. The save and the restore act only during the core's switch,
 when the core takes no request and no event from its queue. For each pair
 on one SGI n the outcome is:
 

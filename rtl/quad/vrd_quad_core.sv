@@ -208,22 +208,29 @@ module vrd_quad_core
   assign read_stage = read_now | none_now;
   assign scan_busy = tree_now | read_stage | select_now | pick_now;
   assign held_known = ~rescan_q & ~scan_busy & ~staged_ack_q;
-  assign ack_busy = modify_valid_q | tree_now | read_stage | (staged_event_q & ~staged_ack_q);
+  assign ack_busy = tree_now | read_stage;
   assign cross_pending = cross_valid_q | (modify_valid_q & modify_ack_q);
 
-  // Request processing. An acknowledge waits while the stage, the scan's
-  // tree or read, or an event's summary stage owns the row. The tree may
-  // already have chosen the acknowledged line, whose SRAM copy is only
-  // written back later. The summary stage of a crossed acknowledge does not
-  // hold it, so one scan covers both acknowledges. An acknowledge in the
-  // select cycle takes the row buffer from the select, and the pick behind
-  // it is dropped, since the acknowledge asks for a scan of its own. Every
-  // request waits behind a crossed acknowledge until its read-modify-write
-  // has set the APR bit, which keeps the mirror in request order.
+  // Request processing. An acknowledge of the line in the row buffer is
+  // applied in its first cycle, except in the tree or read cycle of the
+  // core's own scan. The tree may already have chosen the acknowledged line,
+  // whose SRAM copy is only written back later. An acknowledge of another
+  // line (a crossed one) takes a read-modify-write of its own and waits only
+  // while an earlier one waits to start, so neither kind waits for the other.
+  // An acknowledge in the select cycle takes the row buffer from the select,
+  // and the pick behind it is dropped, since the acknowledge asks for a scan
+  // of its own. Every other request waits behind a crossed acknowledge until
+  // its read-modify-write has set the APR bit, which keeps the mirror in
+  // request order. In the final revision the requests other than
+  // acknowledges of vLPIs also wait for a cycle in which a queued SGI event
+  // takes its turn.
+  logic sgi_turn;
+  logic resident;
   logic ack_drop;
   logic ack_fast;
   logic ack_cross;
   logic ack_standing;
+  logic ack_on_standing;
   logic eoi_do;
   logic mask_do;
   logic residency_do;
@@ -234,9 +241,16 @@ module vrd_quad_core
   logic restore_field;
   logic [15:0] apr_field;
 
-  assign eoi_do = is_eoi & ~cross_pending & ~ack_applied_q;
-  assign mask_do = is_mask & ~cross_pending & ~ack_applied_q;
-  assign residency_do = is_residency & ~cross_pending & ~ack_applied_q & ~switching_q & ~res_valid_q;
+  // A core with no vPE drops every acknowledge. Its SRAM still holds the
+  // lines of the vPE that it ran before (a switch to none loads nothing, and
+  // a mesh reset keeps the SRAMs), and a write of such a row would bring its
+  // summary back into the scan. An acknowledge of an SGI would leave an
+  // active bit for the next clean to save.
+  assign resident = incoming_tag_q[6];
+
+  assign eoi_do = is_eoi & ~cross_pending & ~ack_applied_q & ~sgi_turn;
+  assign mask_do = is_mask & ~cross_pending & ~ack_applied_q & ~sgi_turn;
+  assign residency_do = is_residency & ~cross_pending & ~ack_applied_q & ~sgi_turn & ~switching_q & ~res_valid_q;
   assign mirror_change = eoi_do | mask_do | residency_do;
   assign {apr_field, restore_field, group_field, mask_field} = req_payload;
   assign group_change = mask_do & (group_field != group_enable_q);
@@ -270,7 +284,10 @@ module vrd_quad_core
   logic [4:0] best_slot;
   logic best_group;
 
-  assign modify_now = modify_valid_q & ~load_now;
+  // An acknowledge takes the modify unit ahead of a write, which waits a
+  // cycle. Nothing else uses the port in that cycle, so the row that the
+  // stage read stays on the SRAM's output.
+  assign modify_now = modify_valid_q & ~load_now & ~ack_fast;
   assign modify_on_row = modify_valid_q & row_valid_q & (row_line_q == modify_line_q);
 
   always_comb begin
@@ -304,7 +321,7 @@ module vrd_quad_core
   logic pair_group;
   logic pair_enable;
 
-  assign pair_now = modify_valid_q & pair_valid_q & ~load_now & ~select_now;
+  assign pair_now = modify_now & pair_valid_q & ~select_now;
   assign {op_prio, op_group, op_enable} = op_config;
   assign {pair_prio, pair_group, pair_enable} = pair_config_q;
 
@@ -433,6 +450,7 @@ module vrd_quad_core
   logic modify_allowed;
   logic modify_start;
   logic from_cross;
+  logic from_request;
   logic from_bus;
   logic from_queue;
   logic queue_pop;
@@ -446,14 +464,17 @@ module vrd_quad_core
   assign fence_pop = head_fence & quiescent & clean_grant;
 
   // The stage reads in one cycle and writes in the next, so it never starts
-  // next to a reserved scan read or ahead of an acknowledge write-back.
-  // Events also yield to a waiting acknowledge, except in the cycle that the
-  // acknowledge is applied to the row buffer, which leaves the port free.
+  // next to a reserved scan read or ahead of an acknowledge write-back. A
+  // crossed acknowledge reads in its own cycle when the stage is free, else
+  // from cross_valid_q ahead of everything else. Events yield to a waiting
+  // acknowledge, except in the cycle that the acknowledge is applied to the
+  // row buffer, which leaves the port free.
   assign modify_allowed = ~modify_valid_q & ~load_now & ~clean_read & ~tree_now & ~read_stage & ~write_back_q;
   assign from_cross = cross_valid_q;
-  assign from_bus = ~cross_valid_q & bus_event_valid_q;
-  assign from_queue = ~cross_valid_q & ~bus_event_valid_q & head_event;
-  assign modify_start = modify_allowed & (from_cross | ((from_bus | from_queue) & ~(ack_waiting & ~ack_fast)));
+  assign from_request = ack_cross;
+  assign from_bus = ~cross_valid_q & ~ack_cross & bus_event_valid_q;
+  assign from_queue = ~cross_valid_q & ~ack_cross & ~bus_event_valid_q & head_event;
+  assign modify_start = modify_allowed & (from_cross | from_request | ((from_bus | from_queue) & ~(ack_waiting & ~ack_fast)));
   assign pair_start = modify_start & from_queue & second_valid & (second_kind != CHAIN_FENCE) & (second_index == head_index);
 
   vrd_quad_event_queue #(
@@ -627,7 +648,7 @@ module vrd_quad_core
   logic sram_clk;
   logic [5:0] start_line;
 
-  assign start_line = from_cross ? cross_line_q : (from_bus ? bus_event_line_q : head_index[5:0]);
+  assign start_line = from_cross ? cross_line_q : (from_request ? ack_line : (from_bus ? bus_event_line_q : head_index[5:0]));
 
   always_comb begin
     sram_write = 1'b0;
@@ -653,11 +674,12 @@ module vrd_quad_core
 
   // Acknowledge write-back. An acknowledge changes only the row buffer, and
   // the row is written back in the first cycle that the port has free, ahead
-  // of new events. Until then the row buffer is the only current copy, so an
-  // event on its line is modified from the buffer, and the buffer is not
-  // moved to another line before the write. This leaves the acknowledge's
-  // own cycle to an event's read.
-  assign write_back_now = write_back_q & ~load_now & ~clean_read & ~read_now & ~modify_now;
+  // of new events, and after a write that an acknowledge has held, whose row
+  // is on the SRAM's output. Until then the row buffer is the only current
+  // copy, so an event on its line is modified from the buffer, and the
+  // buffer is not moved to another line before the write. This leaves the
+  // acknowledge's own cycle to an event's read.
+  assign write_back_now = write_back_q & ~load_now & ~clean_read & ~read_now & ~modify_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -802,8 +824,6 @@ module vrd_quad_core
   logic load_withdraw;
   logic decision_done;
   logic none_left;
-  logic [5:0] offer_line;
-  logic [4:0] offer_slot;
   logic [LINK_W-1:0] offer_word;
   logic [LINK_W-1:0] withdraw_word;
   logic sgi_owed;
@@ -830,7 +850,11 @@ module vrd_quad_core
   // since the held candidate can be the vLPI that it clears
   assign pending_decide = decide_q & held_known & ~req_pop & ~ack_waiting & ~cross_pending & ~apr_from_ack & ~ack_applied_q;
   assign decide_now = pick_take | pick_empty | event_take | request_decide | pending_decide;
-  assign none_left = rescan_q & (group_enable_q == 2'b00) & ~scan_busy & ~switching_q;
+
+  // A rescan is given up once no group is enabled. The enables are the ones
+  // that this cycle's request leaves, so a request that enables a group in
+  // the cycle after one that disabled both keeps the rescan that it asks for.
+  assign none_left = rescan_q & (group_enable_next == 2'b00) & ~scan_busy & ~switching_q;
 
   always_comb begin
     candidate_valid = held_valid_q & ~residency_do;
@@ -928,11 +952,16 @@ module vrd_quad_core
   );
 
   always_ff @(posedge modify_clk) begin
-    modify_ack_q <= from_cross;
+    modify_ack_q <= from_cross | from_request;
     if (from_cross) begin
       modify_kind_q <= CHAIN_CLEAR;
       modify_line_q <= cross_line_q;
       modify_slot_q <= cross_slot_q;
+      modify_config_q <= 7'd0;
+    end else if (from_request) begin
+      modify_kind_q <= CHAIN_CLEAR;
+      modify_line_q <= ack_line;
+      modify_slot_q <= ack_slot;
       modify_config_q <= 7'd0;
     end else if (from_bus) begin
       modify_kind_q <= bus_event_kind_q;
@@ -957,8 +986,8 @@ module vrd_quad_core
       cross_valid_q <= 1'b0;
       bus_event_valid_q <= 1'b0;
     end else begin
-      modify_valid_q <= modify_start;
-      if (ack_cross) begin
+      modify_valid_q <= modify_start | (modify_valid_q & ack_fast);
+      if (ack_cross & ~modify_allowed) begin
         cross_valid_q <= 1'b1;
         cross_line_q <= ack_line;
         cross_slot_q <= ack_slot;
@@ -1020,11 +1049,53 @@ module vrd_quad_core
     end
   end
 
-  // Held candidate, scan bookkeeping, standing offer
+  // Standing offer: the last offer or withdraw that the core has taken,
+  // since only a taken message can be acknowledged. An acknowledge names the
+  // standing offer only when the core had taken nothing newer when it sent
+  // it, so no take since its transfer, which its age counts back to. An
+  // acknowledge older than the takes kept here counts as crossed. At worst a
+  // withdraw of the offer that it acknowledged then follows. The takes keep
+  // the core busy, since a gated clock would leave an old take in them.
+  offer_t taken;
+  logic off_taken;
+  logic [2:0] taken_q;
+  logic ack_current;
+  logic ack_on_held;
+  logic ack_scan;
+
+  assign taken = off_data_q;
+  assign off_taken = off_valid_q & off_ready;
+
+  always_comb begin
+    case (req_age)
+      2'd0: ack_current = ~taken_q[0];
+      2'd1: ack_current = ~|taken_q[1:0];
+      2'd2: ack_current = ~|taken_q[2:0];
+      default: ack_current = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      taken_q <= 3'd0;
+    else
+      taken_q <= {taken_q[1:0], off_taken};
+  end
+
+  // An acknowledge of the standing offer or of the held candidate asks for a
+  // scan, and so does one applied in a select cycle, whose pick it drops.
+  // Any other acknowledge names a vLPI that is neither, so clearing it
+  // changes no candidate, and only the decision with its new APR bit is owed.
+  // A scan for it would hold the acknowledges behind it for its tree and
+  // read cycles.
+  assign ack_on_held = held_valid_q & (held_line_q == ack_line) & (held_slot_q == ack_slot);
+  assign ack_scan = (ack_fast & (ack_on_standing | ack_on_held | select_now)) | (ack_cross & (ack_on_standing | ack_on_held));
+
+  // Held candidate, scan bookkeeping
   logic rescan_set;
   logic rescan_clear;
 
-  assign rescan_set = staged_ack_q | ack_fast | event_rescan | select_rescan | pick_rescan | group_change | line_done;
+  assign rescan_set = ack_scan | event_rescan | select_rescan | pick_rescan | group_change | line_done;
   assign rescan_clear = grant_next | fence_pop | residency_do | none_left;
 
   always_ff @(posedge clk) begin
@@ -1057,15 +1128,15 @@ module vrd_quad_core
 
       rescan_q <= (rescan_q | rescan_set) & ~rescan_clear;
 
-      decide_q <= (modify_now & modify_ack_q) | none_left | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
+      decide_q <= (modify_now & modify_ack_q) | ack_fast | none_left | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
 
       void_q <= (void_q & ~pick_now) | (group_change & (tree_now | read_stage | select_now)) | race_void;
 
-      if (load_offer) begin
-        standing_valid_q <= 1'b1;
-        standing_line_q <= offer_line;
-        standing_slot_q <= offer_slot;
-      end else if (load_withdraw | ack_standing) begin
+      if (off_taken) begin
+        standing_valid_q <= taken.kind == OFFER_OFFER;
+        standing_line_q <= taken.intid[10:5];
+        standing_slot_q <= taken.intid[4:0];
+      end else if (ack_standing) begin
         standing_valid_q <= 1'b0;
       end
 
@@ -1176,24 +1247,33 @@ module vrd_quad_core
     end
   end
 
-  // Scan request; the core that acknowledges goes first. An acknowledge
-  // applied from the row buffer asks in its own cycle, because its line is
-  // masked in the tree while the summary is written. Any other waiting
-  // acknowledge holds the request, because the tree would still see the
-  // acknowledged vLPI in its line's summary. A mask request that changes the
-  // group enables also asks in its own cycle and goes first, since the tree
-  // keys take the new enables at the end of that cycle.
-  assign scan_request = (rescan_q | staged_ack_q | ack_fast | group_change) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~(ack_waiting & ~ack_fast) & ~cross_pending;
-  assign scan_first = ack_fast | staged_ack_q | group_change | ack_scan_q;
+  // Scan request; the core that acknowledges goes first. An acknowledge that
+  // asks does so in the cycle in which it is applied with its row in hand,
+  // from the row buffer or read by its read-modify-write. The tree masks the
+  // line while it is written and while its summary is made, and the select
+  // compares the new summary with the tree's choice. A crossed acknowledge
+  // whose read-modify-write cannot start holds every request, because the
+  // tree would still see the acknowledged vLPI in its line's summary, and
+  // the stage never starts in the tree or read cycle. A mask request that
+  // changes the group enables also asks in its own cycle and goes first,
+  // since the tree keys take the new enables at the end of that cycle.
+  logic cross_stuck;
+  logic ack_held;
+
+  assign cross_stuck = cross_valid_q & ~modify_allowed;
+  assign ack_held = ack_waiting & ~ack_fast & ~(ack_cross & modify_allowed);
+  assign scan_request = (rescan_q | ack_scan | group_change) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck;
+  assign scan_first = ack_scan | group_change | ack_scan_q;
 
   // A first request that loses the grant to another core stays first, and
-  // its age goes up each cycle until the grant
+  // its age goes up each cycle until the grant, or until the rescan is given
+  // up with no group enabled
   logic first_held;
   logic [1:0] request_age;
   logic [1:0] scan_age_q;
 
-  assign first_held = (ack_scan_q | ack_fast | staged_ack_q | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do;
-  assign request_age = (ack_fast | group_change) ? req_age : 2'd0;
+  assign first_held = (ack_scan_q | ack_scan | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
+  assign request_age = (ack_scan | group_change) ? req_age : 2'd0;
   assign scan_age = (request_age > scan_age_q) ? request_age : scan_age_q;
 
   always_ff @(posedge clk) begin
@@ -1208,10 +1288,11 @@ module vrd_quad_core
 
   // Base revision
   if (!FINAL) begin : g_base
-    assign ack_drop = is_ack & (switching_q | ~ack_in_window);
-    assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
-    assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_pending;
-    assign ack_standing = (ack_fast | ack_cross) & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
+    assign ack_drop = is_ack & (switching_q | ~resident | ~ack_in_window);
+    assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy;
+    assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_valid_q;
+    assign ack_on_standing = ack_current & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
+    assign ack_standing = (ack_fast | ack_cross) & ack_on_standing;
     assign req_pop = ack_drop | ack_fast | ack_cross | eoi_do | mask_do | residency_do;
     assign head_drop = head_usable & ~head_fence & (head_index >= 7'(LINES));
     assign head_event = head_usable & ~head_fence & ~head_drop;
@@ -1225,11 +1306,10 @@ module vrd_quad_core
     assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
     assign load_withdraw = decide_now & ~off_valid_q & ~offerable & standing_valid_q;
     assign fence_candidate = |summary_found;
-    assign offer_line = candidate_line;
-    assign offer_slot = candidate_slot;
     assign offer_word = {OFFER_OFFER, 3'b001, 2'b00, candidate_line, candidate_slot, candidate_prio, candidate_group, 10'd0};
     assign withdraw_word = {OFFER_WITHDRAW, 3'b001, 2'b00, standing_line_q, standing_slot_q, 5'd0, 1'b0, 10'd0};
     assign sgi_owed = 1'b0;
+    assign sgi_turn = 1'b0;
     assign sgi_state = '0;
   end
 
@@ -1261,12 +1341,13 @@ module vrd_quad_core
     logic [3:0] sgi_level;
 
     assign ack_sgi = ack_intid[15:4] == 12'd0;
-    assign ack_drop = is_ack & (switching_q | (~ack_in_window & ~ack_sgi));
-    assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy & ~cross_pending;
-    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_pending;
-    assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q;
-    assign ack_standing = ((ack_fast | ack_cross) & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot))
-                        | (ack_sgi_do & standing_valid_q & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0]));
+    assign ack_drop = is_ack & (switching_q | ~resident | (~ack_in_window & ~ack_sgi));
+    assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy;
+    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_valid_q;
+    assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q & ~sgi_turn;
+    assign ack_on_standing = ack_current & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
+    assign ack_standing = ((ack_fast | ack_cross) & ack_on_standing)
+                        | (ack_sgi_do & ack_current & standing_valid_q & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0]));
     assign req_pop = ack_drop | ack_fast | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
     assign ack_waiting = is_ack & ~ack_drop & ~ack_sgi;
     assign eoi_sgi = eoi_do & (ack_intid[15:4] == 12'd0);
@@ -1278,9 +1359,14 @@ module vrd_quad_core
     assign request_decide = (((eoi_do & ~eoi_sgi) | (mask_do & ~group_change)) & held_known) | residency_do;
 
     // SGI events from the queue head and from the line bus. A queued one
-    // leaves only in a cycle without a request, so that no request meets it.
+    // leaves in a cycle without a request, so that no request decision meets
+    // its change. One that a request has held for a cycle leaves in the next
+    // cycle, and the requests that decide or act on the SGIs wait for that
+    // cycle instead. A core that sends a request in every cycle would
+    // otherwise hold its queue, and with the queue's credits the event port.
     logic head_sgi;
     logic sgi_take;
+    logic sgi_turn_q;
     logic bus_sgi;
     logic load_sgi;
     logic op_now;
@@ -1291,7 +1377,15 @@ module vrd_quad_core
     assign head_sgi = head_usable & ~head_fence & (head_index == 7'(SGI_INDEX));
     assign head_drop = head_usable & ~head_fence & ~head_sgi & (head_index >= 7'(LINES));
     assign head_event = head_usable & ~head_fence & ~head_drop & ~head_sgi;
-    assign sgi_take = head_sgi & ~req_valid;
+    assign sgi_take = head_sgi & (~req_valid | sgi_turn_q);
+    assign sgi_turn = sgi_turn_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        sgi_turn_q <= 1'b0;
+      else
+        sgi_turn_q <= head_sgi & req_valid & ~sgi_turn_q;
+    end
     assign queue_pop = (modify_start & from_queue) | head_drop | fence_pop | sgi_take;
 
     assign bus_sgi = line_valid & (line_kind == LINE_EVENT) & (bus_event_kind != CHAIN_FENCE) & (bus_event_index == 7'(SGI_INDEX));
@@ -1512,8 +1606,6 @@ module vrd_quad_core
     assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
     assign load_withdraw = decide_now & ~off_valid_q & ~offerable & standing_valid_q & ~sgi_hold;
 
-    assign offer_line = offer_sgi ? 6'd0 : candidate_line;
-    assign offer_slot = offer_sgi ? {1'b0, best_number_q} : candidate_slot;
     assign offer_word = offer_sgi ? {OFFER_OFFER, 12'd0, best_number_q, best_prio_q, group_q[best_number_q], 10'd0}
                                   : {OFFER_OFFER, 3'b001, 2'b00, candidate_line, candidate_slot, candidate_prio, candidate_group, 10'd0};
     assign withdraw_word = standing_sgi_q ? {OFFER_WITHDRAW, 12'd0, standing_slot_q[3:0], 5'd0, 1'b0, 10'd0}
@@ -1522,8 +1614,8 @@ module vrd_quad_core
     always_ff @(posedge clk) begin
       if (!rst_n)
         standing_sgi_q <= 1'b0;
-      else if (load_offer)
-        standing_sgi_q <= offer_sgi;
+      else if (off_taken)
+        standing_sgi_q <= taken.intid[15:4] == 12'd0;
     end
 
     // Save at the clean, and a pending, enabled SGI counts for the doorbell
@@ -1544,6 +1636,6 @@ module vrd_quad_core
   assign res_valid = res_valid_q;
   assign res_payload = res_payload_q;
   assign group_enable = group_enable_q;
-  assign busy = write_back_q | staged_valid_q | event_ready_q | queue_not_empty | (credit_owed_q != 2'd0) | modify_valid_q | cross_valid_q | bus_event_valid_q | rescan_q | decide_q | off_valid_q | res_valid_q;
+  assign busy = write_back_q | staged_valid_q | event_ready_q | queue_not_empty | (credit_owed_q != 2'd0) | modify_valid_q | cross_valid_q | bus_event_valid_q | rescan_q | decide_q | off_valid_q | res_valid_q | (taken_q != 3'd0);
 
 endmodule
