@@ -346,13 +346,14 @@ bench_build = mkdir -p $(BENCH_DIR) && TMPDIR=/tmp verilator --binary --timing -
 
 bench:
 	$(bench_build)
-	@failed=0; for run in $(BENCH_RUNS); do \
+	@failed=0; runs=0; for run in $(BENCH_RUNS); do \
+	  runs=$$((runs + 1)); \
 	  $(BENCH_DIR)/vrd_cluster_tb +verilator+seed+1 +test=$$run +period_ns=1.111 > $(BENCH_DIR)/$$(echo $$run | tr ' +=' '___').log 2>&1; \
 	  result=$$(grep '^BENCH' $(BENCH_DIR)/$$(echo $$run | tr ' +=' '___').log | tail -n 1); \
 	  echo "$$run: $$result"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
-	echo "bench: $$failed of 12 runs failed"; test $$failed -eq 0
+	echo "bench: $$failed of $$runs runs failed"; test $$failed -eq 0
 
 # The quad on its own bench, an extra bench of the quad's sign-off
 QUAD_BENCH_DIR ?= $(home)/bench-quad
