@@ -24,18 +24,7 @@ BENCH_RUNS = [
     "+test=backpressure",
     "+test=core_rate",
     "+test=range",
-    "+test=memory_order",
-    "+test=switch_behind_merge",
-    "+test=reset_entry",
-    "+test=request_stream",
-    "+test=group_enable_scan",
-    "+test=no_vpe_offer",
-    "+test=crossed_reoffer",
-    "+test=crossed_ack_quad",
 ]
-
-# Runs of the SGI save beat and doorbells, which the base revision lacks
-FINAL_RUNS = BENCH_RUNS + ["+test=save_order", "+test=doorbell_once"]
 
 SRAMS = ["fakeram7_64x256", "fakeram7_64x28", "fakeram_256x64"]
 
@@ -123,7 +112,7 @@ def main():
     for path, content in [("design.json", cluster), ("designs/vrd_quad.json", quad),
                           ("designs/vrd_engine.json", engine)]:
         (ROOT / path).write_text(json.dumps(content, indent=2) + "\n")
-        final = {**content, "defines": FINAL_DEFINES, "bench": {**content["bench"], "plusargs": FINAL_RUNS}}
+        final = {**content, "defines": FINAL_DEFINES}
         (ROOT / "designs" / f"{content['top']}-final.json").write_text(json.dumps(final, indent=2) + "\n")
 
 

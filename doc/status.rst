@@ -202,30 +202,20 @@ Weak points found and not yet closed:
   acknowledge of the standing offer waits neither for a crossed
   acknowledge's read-modify-write nor for an event's write or summary stage,
   and only acknowledges of the standing offer or the held candidate start a
-  scan, so the bound holds by construction for acknowledges in any cycles on
-  the four cores, crossed ones included (the cycle table in the
-  specification). Traffic seed 40 of ``workload`` passes without the event
-  wait. The bound can still miss by a cycle with three or more cores when an
-  end of interrupt or mask request, or a third crossed acknowledge that takes
-  a read-modify-write, comes in the three cycles before an acknowledge of the
-  standing offer. ``make bench-cases`` runs the seeds that failed,
+  scan, so the bound holds by construction for acknowledges of the standing
+  offer with crossed ones ahead of them on all four cores (the cycle table in
+  the specification). Traffic seed 40 of ``workload`` passes without the
+  event wait. The bound is still missed, at 10 to 12 cycles, with three or
+  more cores when an end of interrupt or mask request, or a third crossed
+  acknowledge that takes a read-modify-write, comes in the three cycles
+  before an acknowledge of the standing offer. No bench run drives those
+  patterns. ``make bench-cases`` runs the seeds that failed,
   kept in ``tests/cases``, and ``make bench-seeds`` runs them ahead of its sweep.
   On 2dbfc00 with 6687397, ``make bench`` passes 12 of 12, and traffic seeds 1
   to 120 of ``workload``, ``switch_context``, ``switch_race`` and ``redecide`` pass
   all 480 runs. On c4016db with today's bench, seeds 1 to 180 fail 1 of 720
   (``switch_context`` at 105). ``workload`` at seed 162, which failed in the
   sweep below on an older bench, passes there too and is kept as a case.
-  one scan covers both. ``make bench`` and the sweeps of traffic seeds 1 to 60
-  and random starts 1 to 20 pass. A core alone has its offer 8 cycles after
-  such an acknowledge, but with three other cores taking the grant first it
-  takes 11. An acknowledge still waits through the summary stage of an
-  ordinary event: without that wait ``workload`` at traffic seed 40 lost a
-  pending bit, for a reason not yet traced. With three other cores close
-  behind, that wait also gives 10 or 11 cycles. ``core_rate`` now drives both
-  cases from the pins on quad 2 (108 trials) and fails at the first late
-  trial, 10 cycles; with the limits raised in a scratch build, 48 trials
-  were late, 11 cycles at worst (run record ``ack-worst-case``). The RTL fix
-  is still to come.
 - The bench's traffic runs under one seed in CI. ``make bench-seeds`` runs
   chosen runs over a range of traffic seeds or random starts. At 52344c8,
   traffic seeds 1 to 60 of ``workload``, ``switch_context``, ``switch_race`` and

@@ -22,22 +22,25 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 
 ## Status
 
-Figures below are from main at 9e45c3f and earlier commits named with
-each, base revision. The engine (`vrd_engine`) is signed off: `SIGNOFF PASS
-vrd_engine: 29 passed`, run again on 9e45c3f (run record `engine-signoff`).
-The quad is signed off on the ECO stage's database: `SIGNOFF PASS vrd_quad:
-28 passed` on 9e45c3f (setup +0.7 ps, hold +1.5 ps, clock-pin and data
-slew within their limits, run record `quad-eco`). The top, ECO stage again on the new quad views, is `SIGNOFF
-OPEN vrd_cluster`, 28 passed: routing, drc, lvs and slack at every corner
-and mode pass; clocks is open on port skew at one register (`dbl_valid`,
-58.6 ps against 55.6 ps at SS only) and levels on the quad's report of its
-first run, which the quad's PASS replaced after the top's run (run record
-`top-routed`). Every miss that `signoff` reads is a row in `signoff/pending`;
-the first pass's detailed state and the weak points found are in
+The RTL was repaired after the first sign-off (commits up to e2fb9c4, run
+record `functional-repairs`): nine faults seen at the pins, in the quad, the
+engine and the reset path, and the FIFO-word exceptions of the top's SDC.
+The bench passes 20 of 20 runs on the base revision and 22 of 22 on the
+final one. The repaired RTL is not signed off at any level: its layout runs
+from synthesis again, and until it ends the routed figures below are those
+of the databases of 9e45c3f, on the RTL before the repairs. There the engine
+(`SIGNOFF PASS vrd_engine: 29 passed`, run record `engine-signoff`) and the
+quad (`SIGNOFF PASS vrd_quad: 28 passed`, setup +0.7 ps, hold +1.5 ps, run
+record `quad-eco`) were signed off, and the top was `SIGNOFF OPEN
+vrd_cluster`, 28 passed, open on port skew at `dbl_valid` (58.6 ps against
+55.6 ps at SS) and on levels (run record `top-routed`). Every miss that
+`signoff` reads is a row in `signoff/pending`; the weak points found are in
 `doc/status.rst`.
 
 Closed:
 
+- The functional repairs: every fault has a bench run that failed on the
+  RTL before and passes now (run record `functional-repairs`).
 - The quad: SIGNOFF PASS on 9e45c3f, after its final stage took the ECO
   stage's database (three rounds; run record `quad-eco`).
 - The engine: SIGNOFF PASS, every check at every corner and mode (setup
@@ -53,9 +56,12 @@ Closed:
 - The quad's select stage (review finding R15): setup from -72.4 to
   -26.0 ps routed, with register copies of the core select, SLVT setup
   repair and bounded leaf clusters.
-- The bench at every level: 12 of 12 runs under signoff's seed, with the
-  acknowledge-to-offer worst case (at most 9 cycles) and the switch with a
-  merge write in flight (89 cycles against 150). signoff's bench, mutants and
+- The bench at every level: signoff's twelve runs (its limit) under its
+  seed, and `make bench` with the eight directed runs of the repairs
+  besides them (20 of 20, and 22 of 22 on the final revision, in CI too),
+  with the acknowledge-to-offer worst cases of `core_rate` and
+  `crossed_ack_quad` (at most 9 cycles) and the switch behind a merge
+  (`switch_behind_merge`, within 150 cycles beyond the read latency). signoff's bench, mutants and
   coverage pass at the top, and its bench and design checks at the quad and
   the engine, in CI.
 - The final revision's RTL, reference model and bench (12 of 12 on both
@@ -70,6 +76,14 @@ Closed:
   the one listed (`SELECT_CHECKS_SUMMARY`) is explained in `doc/models.rst`.
 
 Open (each with its figure below or in `signoff/pending`):
+
+- Layout and sign-off of the repaired RTL at every level of both
+  revisions.
+- The acknowledge-to-offer bound is still missed, at 10 to 12 cycles, when
+  three or more cores of a quad have an end of interrupt, a mask request or
+  a third crossed acknowledge in the three cycles before an acknowledge of
+  the standing offer (found with scratch sweeps, driven by no bench run;
+  interface, "Offer rules").
 
 - The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
   registers (`dbl_valid`, behind its own clock gate, which stands 230 um
@@ -133,14 +147,14 @@ the slow corner, hold at the fast one.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants and coverage at the top, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
+| `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants and coverage at the top, `make bench` on both revisions, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
 | `make` | every level of the base revision from RTL to GDS under `build/vrd_LEVEL` (`make quad`, `make engine`, `make cluster`), with the views of the two partitions that the top reads: abstract LEF, Liberty at the slow, typical and fast corners (a session each, func mode), routed netlist, SDC of the func mode alone (written without the SPEF) and one SPEF linked under the three corners' names. No view of `vrd_cluster` itself is built (no LEF, Liberty, netlist, SDC or SPEF of the whole cluster). `make placed-views` gives the placed partitions' views for an early top (`VIEWS=placed`) |
 | `make REVISION=final` | the same for the final revision, under `build/final` (stages, views, bench, checks), so the base's folders and records are left as they are; every target above and below takes `REVISION=final` |
 | `make signoff` | both revisions from a clean checkout: every level to GDS and views, `signoff run` on each level's configuration (`signoff/vrd_LEVEL.toml` and `vrd_LEVEL-final.toml`, output in `build/signoff` and `build/final/signoff`), `make -k checks` and `make compare-revisions`; it goes on past a failure and fails at the end. It takes hours |
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`), in the chain to GDS of the levels in `ECO_LEVELS` (`cluster quad`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
-| `make bench` | the top-level testbench under Verilator, all twelve runs; `make bench REVISION=final` on the final revision |
+| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the eight directed runs that signoff's limit of twelve leaves out; `make bench REVISION=final` on the final revision, with its two SGI runs (22) |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
 | `make engine-sgi` | a directed run of the final revision's engine alone through its SGI beat |
 | `make bench-cases` | the runs and seeds that once failed, a file each in `tests/cases`; `make bench-seeds` runs them ahead of its sweep |
