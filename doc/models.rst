@@ -32,23 +32,27 @@ fails and when a run is cut off by its five-minute limit.
    * - ``switch.m``
      - 2 vPEs, 1 core, 1 line of 1 vLPI and 1 SGI, each in its own beat, 2
        configurations of events, 2 residency requests
-     - 7,293,328
-     - 33,585,685
-     - 289 s
+     - 7,100,368
+     - 32,488,198
+     - 456 s
    * - ``pipeline.m``
      - 1 core, 2 lines of 2 vLPIs and 1 SGI, 2 priority values, 2 groups, 7
        configurations
      - 7,692,474
      - 33,499,496
-     - 201 s
+     - 301 s
 
 The figures are from the models of the final revision, which hold the SGIs,
-on a machine that was also running synthesis. The switch model's figures
-are from the version with the merger copy, which added about 480,000
-states and brought the run to 289 s, 11 s under the limit.
-Before the SGIs were added the two models took 159 s and 67 s on the same
-machine. Both runs now use most of the five-minute limit, so a busy machine
-can cut them off.
+with rumur 2025.02.02 on a machine whose load average was about 15 from
+other jobs. The two runs went side by side with those of the previous
+switch model, in which a merger write to the incoming vPE waited for the
+load's read. That model had 7,293,328 states and took 457 s, so the merge
+that writes nothing removed about 190,000 states and left the time as it
+was. On a quieter machine the previous switch model took 289 s and the
+pipeline model 201 s. About two thirds of the switch model's time is its
+liveness check, which runs on one thread. On a busy machine both runs go
+past the five-minute limit, so ``make model`` then fails with a cut-off
+although no property fails.
 
 Each rule that a model needs is a boolean constant at its top, set true.
 ``make -C model counterexamples`` sets each constant false in turn and requires
@@ -57,12 +61,13 @@ given under `Findings`_. ``SELECT_CHECKS_SUMMARY`` gives none in the current
 pipeline model, for the reason given under `Variants without a
 counterexample`_. The target lists it by name and requires its variant to run
 to the end without an error instead, so a model change that shows the rule
-again fails the target until the list is updated. On the models with the
-SGIs and the merged rules of 0735661, ``make -C model counterexamples``
-passed: 23 variants stopped at a counterexample and ``SELECT_CHECKS_SUMMARY``
-ran to the end as listed (about 30 minutes on a machine that was also
-routing). ``make model`` passed on the same source: switch 7,293,328 states
-in 280 s, pipeline 7,692,474 states in 200 s.
+again fails the target until the list is updated. On the current models,
+on the busy machine of the table, ``make -C model counterexamples`` stopped
+22 variants at a counterexample within the limit (about 24 minutes). The
+other two are the longest pipeline runs. ``SELECT_CHECKS_SUMMARY`` takes
+about 295 s to run to the end and ``CROSSED_ACK_HOLDS_READY`` about 280 s to
+reach its counterexample, so the five-minute limit cut both off. Run on
+their own with a 30-minute limit, both ended as listed.
 
 The checks that no variant trips first were each seen to fail once on a
 scratch copy with a deliberate fault:
@@ -140,9 +145,12 @@ configuration sends events to the line only.
   FIFO (depth 2) as ``LINE_EVENT`` once the event's line or SGI is loaded,
   pulses ``ctl_sw_loaded``, and sends ``LINE_DONE`` after the end fence.
 * The pending merger has two entries. Each reads a beat, holds the changed
-  beat and then writes it back whole, for a pending beat or an SGI beat. A
-  write to the incoming vPE is held
-  until the load has issued its read of the beat. A merger write issued
+  beat and then writes it back whole, for a pending beat or an SGI beat. An
+  entry of the incoming vPE whose write would go out during the switch
+  writes nothing. It is kept until the load has taken the beat, so that a
+  load that reads the beat later still applies its operations, and the
+  vPE's next clean writes them to memory. Another entry of the same beat
+  reads only after the load has taken it. A merger write issued
   before the switch started leaves a copy of its beat, and the load takes
   that copy instead of reading the beat (rule "engine takes merger copy",
   the staging-SRAM copy of the RTL). The SGI beat follows the same rule.
@@ -451,7 +459,8 @@ two documents but not stated there.
      - A merger entry takes further events for its beat until its read data
        returns (the last event for a bit wins). A later event takes a new
        entry, which reads the beat only after the first entry's write
-       response.
+       response, or after the load has taken the beat when the first entry
+       is kept for the load.
    * - D9
      - The engine clears the incoming vPE's doorbell-sent bit at ``ctl_sw``.
    * - D10
@@ -538,10 +547,10 @@ and the trace shows what each one prevents.
        enable bit set, without mask, running priority or group enables
      - ``+test=switch_context``
    * - SW6
-     - ``MERGER_WRITE_WAITS_FOR_LOAD``
-     - a merger write to the incoming vPE waits until the load has issued its
-       read of the beat
-     - ``+test=switch_latency``
+     - ``MERGE_KEPT_FOR_LOAD``
+     - a merge of the vPE being loaded writes nothing, and its operations
+       stay for the load until the load has taken the beat
+     - ``+test=switch_behind_merge``
    * - SW7
      - ``OLD_EVENTS_TO_MEMORY``
      - events for the outgoing vPE take effect in its memory area and never
@@ -677,15 +686,23 @@ SW5, no doorbell at switch-out
    ``RSP_CLEAN_END`` reports no candidate and no doorbell is requested.
 #. vPE 0 is not resident with 8192 pending and never gets its doorbell.
 
-SW6, merger write ahead of the load's read
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+SW6, merge of the incoming vPE freed before the load has its beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. vPE 1 is not resident. A clear of 8192 for vPE 1 takes a merger entry.
-#. The core asks for vPE 1 and the switch starts. The entry reads the beat
-   and issues its write.
-#. The load's read of vPE 1's beat is issued while that write is outstanding.
-   The load waits only for writes issued before the switch started, because
-   those are the ones the merger marks.
+#. vPE 1 is not resident. A set of 8192 for vPE 1 is accepted and takes a
+   merger entry, and the core asks for vPE 1.
+#. The switch starts, vPE 0's clean is written, and the load issues its read
+   of vPE 1's pending beat.
+#. The entry reads the beat and, as vPE 1 is being loaded, writes nothing.
+   A merger that frees the entry at this point takes the set with it.
+#. The load's read returns 8192 clear and finds no entry to apply. The line
+   is loaded with 8192 clear, and vPE 1 ends the switch resident without the
+   set, which memory never saw either.
+
+In the RTL the operations of such a merge move to a write tracker that is
+answered at once and stays until the load ends, and the load's captures
+apply them like those of any other entry. The model keeps the entry itself
+instead, and frees it as soon as the load has taken its beat.
 
 SW7, late event for the outgoing vPE in the new line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,10 +743,10 @@ SW9, merger entry outlives its load
 The engine either has to hold the clean write of a beat until no merger entry
 holds it, or has to drop the write of an entry whose operations a load has
 taken. Such an entry must not be folded into the clean write either, because
-the line may have changed since the load. The entry's write goes out only
-after the load's read and its own read round trip, so it can still be
-outstanding when the switch ends, and a core that leaves the vPE again at
-once can meet the case.
+the line may have changed since the load. In the model the end of the load
+waits for no merger entry, so an entry that has not read its beat by then
+reads and writes it after the switch, and a core that leaves the vPE again
+at once can meet the case.
 
 The engine takes the second way ("Reads against writes" in the
 specification): the load of a vPE ends only when no merger entry of that vPE

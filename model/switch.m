@@ -20,7 +20,7 @@ const
   LOAD_APPLIES_MERGER : true;
   LOAD_FROM_BEAT_STORE : true;
   CANDIDATE_IGNORES_MIRROR : true;
-  MERGER_WRITE_WAITS_FOR_LOAD : true;
+  MERGE_KEPT_FOR_LOAD : true;
   OLD_EVENTS_TO_MEMORY : true;
   LATEST_OPERATION_WINS : true;
   CLEAN_WAITS_FOR_MERGER : true;
@@ -62,7 +62,7 @@ type
   quad_phase_t : enum { Q_RUN, Q_CLEAN, Q_CLEAN_SGI, Q_CLEAN_END, Q_WAIT_DONE };
   clean_state_t : enum { CLEAN_WAIT, CLEAN_HELD, CLEAN_WRITING, CLEAN_WRITTEN, CLEAN_NONE };
   load_state_t : enum { LOAD_IDLE, LOAD_READING, LOAD_HELD, LOAD_SENT, LOAD_NONE };
-  merger_state_t : enum { M_FREE, M_WAIT, M_READING, M_READY, M_WRITING };
+  merger_state_t : enum { M_FREE, M_WAIT, M_READING, M_READY, M_WRITING, M_KEPT };
   store_t : array [beat_t] of bits_t;
   merger_index_t : scalarset(MERGER_ENTRIES);
 
@@ -178,10 +178,12 @@ begin
   return engine_busy & new_valid & new_vpe = v;
 end;
 
+-- a kept entry writes nothing, so the clean need not wait for it
 function merger_holds(v : vpe_t; b : beat_t) : boolean;
 begin
   return exists i : merger_index_t do
-    merger[i].state != M_FREE & merger[i].vpe = v & merger[i].beat = b
+    merger[i].state != M_FREE & merger[i].state != M_KEPT
+    & merger[i].vpe = v & merger[i].beat = b
   end;
 end;
 
@@ -221,6 +223,14 @@ begin
   end;
 end;
 
+-- merger entry that the load of its vPE keeps in place of a write
+function merger_kept(v : vpe_t; b : beat_t) : boolean;
+begin
+  return exists i : merger_index_t do
+    merger[i].state = M_KEPT & merger[i].vpe = v & merger[i].beat = b
+  end;
+end;
+
 -- merger write issued before the switch to the incoming vPE
 function early_write(v : vpe_t; b : beat_t) : boolean;
 begin
@@ -236,7 +246,7 @@ var result : bits_t;
 begin
   result := pending;
   for i : merger_index_t do
-    if (merger[i].state = M_READY | merger[i].state = M_WRITING)
+    if (merger[i].state = M_READY | merger[i].state = M_WRITING | merger[i].state = M_KEPT)
        & merger[i].vpe = v & merger[i].beat = b then
       result := apply_ops(result, merger[i].ops);
     end;
@@ -352,6 +362,26 @@ end;
 procedure request_doorbell(v : vpe_t);
 begin
   doorbell[v] := true;
+end;
+
+procedure free_entry(i : merger_index_t);
+begin
+  merger[i].state := M_FREE;
+  undefine merger[i].vpe;
+  undefine merger[i].beat;
+  undefine merger[i].ops;
+  undefine merger[i].data;
+  undefine merger[i].early;
+end;
+
+-- the load has its beat, with the kept entries' operations applied
+procedure release_kept(b : beat_t);
+begin
+  for i : merger_index_t do
+    if merger[i].state = M_KEPT & merger[i].beat = b then
+      free_entry(i);
+    end;
+  end;
 end;
 
 -- quad update of the line or the SGIs from its queue or the line bus
@@ -866,6 +896,7 @@ ruleset b : beat_t do
       load_line[b] := merger_applied(new_vpe, b, load_line[b]);
     end;
     load_state[b] := LOAD_HELD;
+    release_kept(b);
   end;
 
   -- A merger write of the incoming vPE issued before the switch leaves its
@@ -887,6 +918,7 @@ ruleset b : beat_t do
       load_line[b] := merger_applied(new_vpe, b, load_line[b]);
     end;
     load_state[b] := LOAD_HELD;
+    release_kept(b);
   end;
 
   -- A switch back to the vPE the core holds takes the clean's beat.
@@ -901,6 +933,7 @@ ruleset b : beat_t do
       undefine beat[b];
     end;
     load_state[b] := LOAD_HELD;
+    release_kept(b);
   end;
 
   -- The SGI word goes after the line and after RSP_CLEAN_END.
@@ -980,8 +1013,11 @@ end;
 -- pending merger
 
 ruleset i : merger_index_t do
+  -- An entry behind one that the load keeps reads only after the load has
+  -- taken the beat. The load applies every entry of its beat, and with two
+  -- of them past their read it could not tell which holds the later events.
   rule "merger reads beat"
-    merger[i].state = M_WAIT
+    merger[i].state = M_WAIT & !merger_kept(merger[i].vpe, merger[i].beat)
     & (!READ_WAITS_FOR_WRITE
        | (writes_to(merger[i].vpe, merger[i].beat) = 0
           & !merger_ready(merger[i].vpe, merger[i].beat)))
@@ -1001,14 +1037,28 @@ ruleset i : merger_index_t do
     merger[i].state := M_READY;
   end;
 
-  -- a write to the incoming vPE goes only after the load's read of the beat
   rule "merger writes beat"
-    merger[i].state = M_READY
-    & !(MERGER_WRITE_WAITS_FOR_LOAD & is_new(merger[i].vpe)
-        & load_state[merger[i].beat] = LOAD_IDLE)
+    merger[i].state = M_READY & !is_new(merger[i].vpe)
   ==>
   begin
     merger[i].state := M_WRITING;
+  end;
+
+  -- A merge of the vPE being loaded writes nothing, and the vPE's next
+  -- clean writes its bits. The entry is kept until the load has taken its
+  -- beat, because a load that has not read the beat yet must still apply
+  -- the operations. Once the beat is taken they are already in it.
+  rule "merger leaves beat to load"
+    merger[i].state = M_READY & is_new(merger[i].vpe)
+  ==>
+  begin
+    if MERGE_KEPT_FOR_LOAD
+       & (load_state[merger[i].beat] = LOAD_IDLE | load_state[merger[i].beat] = LOAD_READING) then
+      merger[i].state := M_KEPT;
+      undefine merger[i].data;
+    else
+      free_entry(i);
+    end;
   end;
 
   rule "memory takes merger write"
@@ -1016,12 +1066,7 @@ ruleset i : merger_index_t do
   ==>
   begin
     memory[merger[i].vpe][merger[i].beat] := merger[i].data;
-    merger[i].state := M_FREE;
-    undefine merger[i].vpe;
-    undefine merger[i].beat;
-    undefine merger[i].ops;
-    undefine merger[i].data;
-    undefine merger[i].early;
+    free_entry(i);
   end;
 end;
 
