@@ -19,7 +19,7 @@ Running the models
 
 ``make model`` at the top, or ``make -C model``, builds and runs both. It fails
 when rumur is not installed, when a verifier does not compile, when a property
-fails and when a run is cut off by its five-minute limit.
+fails and when a run is cut off by its limit of 30 minutes (``TIME_LIMIT``).
 
 .. list-table:: ``make model`` on two threads
    :header-rows: 1
@@ -50,9 +50,9 @@ load's read. That model had 7,293,328 states and took 457 s, so the merge
 that writes nothing removed about 190,000 states and left the time as it
 was. On a quieter machine the previous switch model took 289 s and the
 pipeline model 201 s. About two thirds of the switch model's time is its
-liveness check, which runs on one thread. On a busy machine both runs go
-past the five-minute limit, so ``make model`` then fails with a cut-off
-although no property fails.
+liveness check, which runs on one thread. On a busy machine both runs went
+past the former limit of five minutes, which is why the limit is now 30
+minutes.
 
 Each rule that a model needs is a boolean constant at its top, set true.
 ``make -C model counterexamples`` sets each constant false in turn and requires
@@ -66,8 +66,8 @@ on the busy machine of the table, ``make -C model counterexamples`` stopped
 22 variants at a counterexample within the limit (about 24 minutes). The
 other two are the longest pipeline runs. ``SELECT_CHECKS_SUMMARY`` takes
 about 295 s to run to the end and ``CROSSED_ACK_HOLDS_READY`` about 280 s to
-reach its counterexample, so the five-minute limit cut both off. Run on
-their own with a 30-minute limit, both ended as listed.
+reach its counterexample, so the former five-minute limit cut both off. Run
+on their own with the 30-minute limit, both ended as listed.
 
 The checks that no variant trips first were each seen to fail once on a
 scratch copy with a deliberate fault:

@@ -3,7 +3,9 @@
 BUILD := $(abspath ../build/model)
 RUMUR ?= rumur
 THREADS ?= 2
-TIME_LIMIT ?= 300
+# The switch model's liveness check runs on one thread and took over five
+# minutes on a loaded machine, so a model is cut off only after half an hour
+TIME_LIMIT ?= 1800
 CC := cc
 CFLAGS := -std=c11 -O2 -mcx16
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --colour off

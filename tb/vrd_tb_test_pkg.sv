@@ -4632,8 +4632,7 @@ package vrd_tb_test_pkg;
 
     // A set pending for vPE W away opens a merge of its pending beat, and
     // a residency request for W follows the merge's read by offset cycles.
-    // The merge's write then waits for the load's read, and the switch
-    // must still end within the bound.
+    // The switch must still end within the bound.
     task switch_behind_merge_trial(int c, int away, int intid, int offset);
       int reads_before;
       int start;
