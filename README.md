@@ -71,9 +71,14 @@ Closed:
   quad's SGI best meets setup at placement (+86.7 ps, run record
   `sgi-best-placed`), and the final engine's mutants pass (30 of 30, run
   record `final-engine-mutants`).
-- The Murphi models with the SGIs pass (`make model`), and `make -C model
-  counterexamples` passes: 23 of 24 rule variants give a counterexample and
-  the one listed (`SELECT_CHECKS_SUMMARY`) is explained in `doc/models.rst`.
+- The Murphi models with the SGIs pass, the switch model with the merge
+  of the vPE being loaded that writes nothing (run on 099f969's models with
+  a 30-minute limit: 7,100,368 and 7,692,474 states). `make -C model
+  counterexamples` under the former five-minute limit stopped 22 variants
+  at their counterexample and cut two off; run alone with 30 minutes, both
+  ended as listed (`SELECT_CHECKS_SUMMARY`, explained in `doc/models.rst`,
+  runs to the end without an error). The whole target has not been run
+  with the 30-minute limit.
 
 Open (each with its figure below or in `signoff/pending`):
 
