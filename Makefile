@@ -306,10 +306,9 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) GPL_THREADS_quad=$(CI_GPL_THREADS) ci-quad ci-early-quad ci-early-engine ci-early-cluster \
 	  ci-bench-cluster ci-coverage ci-bench-quad ci-bench-engine ci-directed
 
-# signoff's bench takes twelve runs at most, so the directed runs beyond
-# them run here, with the twelve, on both revisions
+# The base revision's directed runs are sign-off's second bench at the top
+# (ci-bench-cluster); the final revision's run here, with its twelve
 ci-directed: FORCE
-	$(CI_NICE) $(MAKE) --no-print-directory bench BENCH_DIR=$(abspath $(CI))/bench THREADS=2
 	$(CI_NICE) $(MAKE) --no-print-directory bench REVISION=final BENCH_DIR=$(abspath $(CI))/bench-final THREADS=2
 
 ci-bench-%: FORCE

@@ -57,8 +57,10 @@ Closed:
   -26.0 ps routed, with register copies of the core select, SLVT setup
   repair and bounded leaf clusters.
 - The bench at every level: signoff's twelve runs (its limit) under its
-  seed, and `make bench` with the eight directed runs of the repairs
-  besides them (20 of 20, and 22 of 22 on the final revision, in CI too),
+  seed, and the eight directed runs of the repairs as signoff's second
+  bench of the same top (`[[extra_bench]]` in the top's configurations, ten
+  on the final revision). `make bench` runs all of them (20 of 20, and 22
+  of 22 on the final revision),
   with the acknowledge-to-offer worst cases of `core_rate` and
   `crossed_ack_quad` (at most 9 cycles) and the switch behind a merge
   (`switch_behind_merge`, within 150 cycles beyond the read latency). signoff's bench, mutants and
@@ -152,14 +154,14 @@ the slow corner, hold at the fast one.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants and coverage at the top, `make bench` on both revisions, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
+| `make ci` | the test command (what `.ci/run` calls): the design descriptions against their generator, `signoff run --only lock,design,bench` at every level with the mutants and coverage at the top, `make bench` on the final revision, the quad through detailed placement with its stage checks and floorplan check, and `signoff run --early` at every level |
 | `make` | every level of the base revision from RTL to GDS under `build/vrd_LEVEL` (`make quad`, `make engine`, `make cluster`), with the views of the two partitions that the top reads: abstract LEF, Liberty at the slow, typical and fast corners (a session each, func mode), routed netlist, SDC of the func mode alone (written without the SPEF) and one SPEF linked under the three corners' names. No view of `vrd_cluster` itself is built (no LEF, Liberty, netlist, SDC or SPEF of the whole cluster). `make placed-views` gives the placed partitions' views for an early top (`VIEWS=placed`) |
 | `make REVISION=final` | the same for the final revision, under `build/final` (stages, views, bench, checks), so the base's folders and records are left as they are; every target above and below takes `REVISION=final` |
 | `make signoff` | both revisions from a clean checkout: every level to GDS and views, `signoff run` on each level's configuration (`signoff/vrd_LEVEL.toml` and `vrd_LEVEL-final.toml`, output in `build/signoff` and `build/final/signoff`), `make -k checks` and `make compare-revisions`; it goes on past a failure and fails at the end. It takes hours |
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`), in the chain to GDS of the levels in `ECO_LEVELS` (`cluster quad`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
-| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the eight directed runs that signoff's limit of twelve leaves out; `make bench REVISION=final` on the final revision, with its two SGI runs (22) |
+| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the eight directed runs of its second bench; `make bench REVISION=final` on the final revision, with its two SGI runs (22) |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
 | `make engine-sgi` | a directed run of the final revision's engine alone through its SGI beat |
 | `make bench-cases` | the runs and seeds that once failed, a file each in `tests/cases`; `make bench-seeds` runs them ahead of its sweep |
