@@ -57,10 +57,16 @@ home := build$(if $(revision_define),/final)
 revision_suffix := $(if $(revision_define),-final)
 signoff_config = signoff/vrd_$(1)$(revision_suffix).toml
 
+# Settings of the final revision alone, given on the command line so that
+# the base's stages keep their stamps. The final engine missed setup by
+# 86 ps at 62% in the base outline with weak cells on long wires (run
+# record final-placed), so its setup repair may take SLVT cells, as the
+# quad's does.
+final_settings_engine := REPAIR_SETUP_SLVT=1
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(home)/vrd_$(1) \
   PROJECT_DIR=$(CURDIR) NUM_CORES=$(or $(2),$(FLOW_THREADS_$(1))) DONT_USE_CELLS='$(DONT_USE)' \
-  $(if $(revision_define),VERILOG_DEFINES=-D$(revision_define))
+  $(if $(revision_define),VERILOG_DEFINES=-D$(revision_define) $(final_settings_$(1)))
 stage = flow/stage.sh $@ '$(2)' $(call orfs,$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/$(3) \
   RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
