@@ -86,6 +86,10 @@ Open (each with its figure below or in `signoff/pending`):
 
 - Layout and sign-off of the repaired RTL at every level of both
   revisions.
+- Mutants at the top on the repaired RTL: control logic 11 of 20 caught
+  (55% against 70%), all modules 27 of 30 (pending row
+  `vrd_cluster:mutants`). Most survivors sit in quad 3's cores, which the
+  directed runs on quad 1 do not drive.
 - The acknowledge-to-offer bound is still missed, at 10 to 12 cycles, when
   three or more cores of a quad have an end of interrupt, a mask request or
   a third crossed acknowledge in the three cycles before an acknowledge of
