@@ -1331,6 +1331,26 @@ count.
      -
      - 74,678 cells, SLVT 19.3%
      - 9e45c3f
+   * - `functional-repairs <functional-repairs.rst>`_
+     - all levels
+     - bench, both revisions
+     -
+     -
+     -
+     -
+     -
+     - 20 of 20 runs (base), 22 of 22 (final)
+     - e2fb9c4
+   * - `engine-repaired <engine-repaired.rst>`_
+     - ``vrd_engine``
+     - to GDS from synthesis, and sign-off
+     - +13.5
+     - 0
+     - +5.1
+     -
+     - 0
+     - SIGNOFF PASS, 28 passed; 40,658 cells, SLVT 14.9%
+     - e2fb9c4
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

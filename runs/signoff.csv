@@ -28,7 +28,7 @@ vrd_cluster,setup_slack_ns,0.00304
 vrd_cluster,synth_cells,9836
 vrd_cluster,timed_endpoints,15818
 vrd_cluster,wire_length_um,199554
-vrd_engine,bench_ack_after_set,375
+vrd_engine,bench_ack_after_set,379
 vrd_engine,bench_ack_before_set,10
 vrd_engine,bench_ack_order_open,10
 vrd_engine,bench_ack_to_offer_cycles,6
@@ -38,24 +38,24 @@ vrd_engine,bench_core_event_interval,4
 vrd_engine,bench_event_rate_pct,100
 vrd_engine,bench_idle_end_ns,6306
 vrd_engine,bench_idle_start_ns,4973
-vrd_engine,bench_nonresident_rate_pct,20
-vrd_engine,bench_release_to_offer_cycles,5
+vrd_engine,bench_nonresident_rate_pct,21
+vrd_engine,bench_release_to_offer_cycles,4
 vrd_engine,bench_resident_rate_pct,100
-vrd_engine,bench_switch_cycles,79
+vrd_engine,bench_switch_cycles,80
 vrd_engine,bench_workload_end_ns,13890
 vrd_engine,bench_workload_start_ns,6668
-vrd_engine,cell_area_um2,5703.01
+vrd_engine,cell_area_um2,5746.49
 vrd_engine,core_area_um2,14472.7
 vrd_engine,die_area_um2,14644.4
 vrd_engine,excepted_endpoints,0
 vrd_engine,exceptions,2
-vrd_engine,hold_slack_ns,0.006063
+vrd_engine,hold_slack_ns,0.005145
 vrd_engine,period_ns,1.111
-vrd_engine,power_mw,7.58932
-vrd_engine,setup_slack_ns,0.00182
-vrd_engine,synth_cells,38007
-vrd_engine,timed_endpoints,26450
-vrd_engine,wire_length_um,409266
+vrd_engine,power_mw,7.58735
+vrd_engine,setup_slack_ns,0.013486
+vrd_engine,synth_cells,38033
+vrd_engine,timed_endpoints,26440
+vrd_engine,wire_length_um,409312
 vrd_engine-final,bench_ack_after_set,378
 vrd_engine-final,bench_ack_before_set,10
 vrd_engine-final,bench_ack_order_open,10
