@@ -26,9 +26,11 @@ The RTL was repaired after the first sign-off (commits up to e2fb9c4, run
 record `functional-repairs`): nine faults seen at the pins, in the quad, the
 engine and the reset path, and the FIFO-word exceptions of the top's SDC.
 The bench passes 20 of 20 runs on the base revision and 22 of 22 on the
-final one. The repaired RTL is not signed off at any level: its layout runs
-from synthesis again, and until it ends the routed figures below are those
-of the databases of 9e45c3f, on the RTL before the repairs. There the engine
+final one. On the repaired RTL the engine is signed off again: `SIGNOFF
+PASS vrd_engine: 28 passed` (setup +13.5 ps, hold +5.1 ps, run record
+`engine-repaired`, e2fb9c4). The quad and the top of the repaired RTL are
+not signed off yet, and the routed figures below that name 9e45c3f are of
+the databases before the repairs. There the engine
 (`SIGNOFF PASS vrd_engine: 29 passed`, run record `engine-signoff`) and the
 quad (`SIGNOFF PASS vrd_quad: 28 passed`, setup +0.7 ps, hold +1.5 ps, run
 record `quad-eco`) were signed off, and the top was `SIGNOFF OPEN
@@ -84,8 +86,8 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- Layout and sign-off of the repaired RTL at every level of both
-  revisions.
+- Layout and sign-off of the repaired RTL: the base quad and top, and
+  every level of the final revision.
 - Mutants at the top on the repaired RTL: control logic 11 of 20 caught
   (55% against 70%), all modules 27 of 30 (pending row
   `vrd_cluster:mutants`). Most survivors sit in quad 3's cores, which the
