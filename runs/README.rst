@@ -1351,6 +1351,16 @@ count.
      - 0
      - SIGNOFF PASS, 28 passed; 40,658 cells, SLVT 14.9%
      - e2fb9c4
+   * - `quad-repaired <quad-repaired.rst>`_
+     - ``vrd_quad``
+     - global route (detailed route not ended)
+     - -20.2
+     - -1.58
+     - +10.0
+     - 0
+     -
+     - 66,017 cells, SLVT 18.2%
+     - e2fb9c4
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
