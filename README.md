@@ -138,22 +138,22 @@ the slow corner, hold at the fast one.
 | Flat skew | at most 100 ps | 113.6 ps at SS, 118.4 ps at FF on sign-off's netlists and SPEF (missed); 314.2 ps on the first pass | quad-eco and top-routed, 9e45c3f |
 | Flat setup and hold | met | setup -31.3 ps at SS (an input path into a quad's link), hold +0.9 ps at FF, on sign-off's netlists and SPEF | quad-eco and top-routed, 9e45c3f |
 | Quad tree | skew at most 40 ps (budget) | routed 174.8 to 263.3 ps from its pin at SS, skew 88.5 ps | quad-eco, 9e45c3f |
-| Engine tree | skew at most 40 ps (budget) | 204.5 to 277.3 ps at the tree stage; routed 193.6 to 262.5 ps, skew 68.9 ps | base-route-converged, 4304ab6 |
+| Engine tree | skew at most 40 ps (budget) | routed 194.6 to 256.2 ps at SS, skew 61.6 ps (missed) | engine-repaired, e2fb9c4 |
 | Top tree | met | own registers 530.1 to 581.5 ps at SS; partitions' pins at 297 (quads) and 303.5 ps (engine); setup -18.3 ps, hold -27.5 ps at FF | base-route-converged, 4304ab6 |
 | Idle over full-load power | at most 15% | 15.2% on the final databases (idle 4.92 mW over 32.3 mW, 3.53 mW of it in the clock; `make check-power`), missed; 15.3% on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
-| SLVT share | at most 25% of cells | engine 14.2%, quad 20.1%, top 5.7% routed | base-route-converged, 4304ab6; quad-eco, 9e45c3f; top-routed, 47cfe53 |
+| SLVT share | at most 25% of cells | engine 14.9% routed; quad 18.2% at global route (20.1% routed before the repairs); top 5.7% routed | engine-repaired, quad-repaired, e2fb9c4; quad-eco, 9e45c3f; top-routed, 47cfe53 |
 | Utilization | quad 50%, engine 52% | quad 49.7% placed; engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | `make check-utilization` on 47cfe53; engine of 35f5cef |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | engine +1.8 / +6.1 ps (signed off); quad +0.7 / +1.5 ps (sign-off, every corner and mode); top passes at every corner and mode (setup +9.6 ps at SS, hold +1.3 ps at FF, sign-off over the partitions' views) | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
-| Routing, DRC, LVS | clean | engine and quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
+| Extracted setup and hold | met | engine +13.5 / +5.1 ps on the repaired RTL (signed off); quad -20.2 / +10.0 ps at global route on the repaired RTL, not routed yet, and +0.7 / +1.5 ps signed off before the repairs; top passes at every corner and mode (setup +9.6 ps at SS, hold +1.3 ps at FF, sign-off over the partitions' views) | engine-repaired, quad-repaired, e2fb9c4; quad-eco, 9e45c3f; top-routed, 9e45c3f |
+| Routing, DRC, LVS | clean | engine clean on the repaired RTL (0 router violations, drc and lvs pass); quad clean and top routing, drc and lvs pass before the repairs | engine-repaired, e2fb9c4; quad-eco, 9e45c3f; top-routed, 9e45c3f |
 | Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at every level | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
-| Acknowledge to next offer | at most 9 cycles | 9 at most, with the directed worst case of `core_rate` (108 trials) | bench, 2dbfc00 |
-| Switch time less read latency | at most 150 cycles | 89 with a merge write in flight, 110 at most over the 12 runs | bench, 6687397 |
+| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate` and `crossed_ack_quad`; 10 to 12 in patterns of three or more cores that no run drives (missed) | bench and functional-repairs, e2fb9c4 |
+| Switch time less read latency | at most 150 cycles | 110 at most over signoff's twelve runs; `switch_behind_merge` within 150 at every offset (69 beyond the latency at most, 74 on the final revision) | bench and functional-repairs, e2fb9c4 |
 | Final revision size | quad about 55% | quad 73,228 cells placed at 54%, engine 48,859 at 62%, both in the base outlines with equal pins | final-placed, d4d7770 |
 
 ## Using the repository
