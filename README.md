@@ -110,12 +110,13 @@ Open (each with its figure below or in `signoff/pending`):
   an input path into a quad's link, hold +0.9 ps. Idle power 15.2% against
   15% (`make check-power`, 3.53 of 4.92 mW idle in the clock). The first
   pass read 1,115.9 ps, 314.2 ps and 15.3%.
-- The final revision: the final quad meets its tree stage after the SGI
-  flops lost their second gating level (setup -242.3 to -9.4 ps; -30.0 ps
-  at global route, run record `final-quad-route`), but is not routed in
-  detail; its sign-off, the final top,
-  hand-off views and release 1.0; the final engine's setup (-86.0 ps at
-  62% utilization) and 26 clock pins at 65.1 ps.
+- The final revision: the final quad was at -30.0 ps at global route
+  before the repairs (run record `final-quad-route`) and has not been laid
+  out on the repaired RTL. The final engine on the repaired RTL, whose
+  setup repair now may take SLVT cells (a setting of the final revision
+  alone), reads -19.8 ps at global route with hold +10.0 ps and 14.0%
+  SLVT, against -34.2 ps before (its detailed route had not ended at
+  1bfb7a4). The final top, hand-off views and release 1.0 are not built.
 - Utilization: the engine places at 52.3% against 52% (repair and port
   buffers added since the freeze outline was sized).
 - Hand-off views: none of the whole cluster is built (no LEF, Liberty,
