@@ -18,7 +18,9 @@ placement parasitics and are estimates, and so are the port budgets, which
 rest on the SRAMs' typical-only timing view. The routed figures are from the
 databases of commit 9e45c3f (base revision), on which the engine and the quad
 are signed off and the top is not (see "What is not signed off"). The RTL has
-been repaired since, and the current source has not been laid out.
+been repaired since. On the current source the engine is signed off again
+(run record ``engine-repaired``, e2fb9c4), and the quad and the top are not
+laid out to the end yet.
 
 Outline and layers
 ------------------
@@ -826,7 +828,9 @@ What is not signed off
 Only ``SIGNOFF PASS`` from ``signoff run`` counts. On the databases of
 9e45c3f the engine (29 passed, ``runs/engine-signoff.rst``) and the quad (28
 passed, ``runs/quad-eco.rst``) have it, and the top does not. The RTL has
-been repaired since, so every level must be laid out and signed off again.
+been repaired since. On the current source the engine has it again (28
+passed, ``runs/engine-repaired.rst``), and the quad and the top must be laid
+out and signed off again.
 The open items below are those of ``README.md`` (Status) and
 ``signoff/pending``, by level.
 
