@@ -3906,10 +3906,10 @@ package vrd_tb_test_pkg;
 
     // ---------------------------------------------------------------- group enables
 
-    // Four cores of quad 1, each with a ladder of pending vLPIs whose best
-    // is 8218 at priority 2. In the final revision two pending SGIs rank
-    // below the whole ladder.
-    localparam int GROUP_FIRST = 4;
+    // The four cores of a quad (1, then 3), each with a ladder of pending
+    // vLPIs whose best is 8218 at priority 2. In the final revision two
+    // pending SGIs rank below the whole ladder.
+    int group_first = 4;
     localparam int GROUP_BEST = INTID_BASE + 26;
 
     function int ladder_intid(int step);
@@ -3921,8 +3921,8 @@ package vrd_tb_test_pkg;
       for (int k = 0; k < 4; k++) begin
         int c;
         int vpe;
-        c = GROUP_FIRST + k;
-        vpe = 40 + k;
+        c = group_first + k;
+        vpe = 36 + c;
         blank_vpe(vpe);
         pending_vlpi(vpe, GROUP_BEST, 2, k % 2);
         for (int i = 0; i < 4; i++)
@@ -3936,11 +3936,11 @@ package vrd_tb_test_pkg;
         core_default_groups[c] = 2'b11;
         command(c, COMMAND_RESIDENCY, vpe, 1);
       end
-      for (int c = GROUP_FIRST; c < GROUP_FIRST + 4; c++) begin
+      for (int c = group_first; c < group_first + 4; c++) begin
         wait_residency_taken(c);
         wait_switch(c);
       end
-      for (int c = GROUP_FIRST; c < GROUP_FIRST + 4; c++)
+      for (int c = group_first; c < group_first + 4; c++)
         expect_standing(c, GROUP_BEST, 200, "8218 after the switch");
       step(60);
     endtask
@@ -4000,31 +4000,105 @@ package vrd_tb_test_pkg;
       step(30);
 
       // Back to 8218 on every core of the quad
-      for (int e = GROUP_FIRST; e < GROUP_FIRST + 4; e++)
+      for (int e = group_first; e < group_first + 4; e++)
         if (!model.is_pending(model.core_vpe[e], GROUP_BEST - INTID_BASE))
           send_event(EVT_SET, model.core_vpe[e], GROUP_BEST, 0);
       wait_events_sent();
-      for (int e = GROUP_FIRST; e < GROUP_FIRST + 4; e++)
+      for (int e = group_first; e < group_first + 4; e++)
         expect_standing(e, GROUP_BEST, 60, "8218 set again");
       step(60);
     endtask
 
+    // Core c turns both groups off for 40 cycles, in which nothing may be
+    // offered, then back on
+    task group_hold_trial(int c);
+      command(c, COMMAND_MASK, 31, 2'b00);
+      expect_nothing_standing(c, 40, "both groups disabled");
+      step(40);
+      if (standing[c] || shown_waiting[c])
+        fail($sformatf("core %0d: offer of INTID %0d with both groups disabled for 40 cycles", c, standing_intid[c]));
+      command(c, COMMAND_MASK, 31, 2'b11);
+      expect_standing(c, GROUP_BEST, 60, "8218 with both groups enabled again");
+      step(30);
+    endtask
+
+    // A write of the lines in the middle of a scan. At step 0 core c sends
+    // a mask request that disables the group 8218 is not in, which starts a
+    // scan, and at step offset a set of RACE_VLPI (priority 0, 8218's group,
+    // line 12) is sent. The scan must take the raced line's best, so that
+    // RACE_VLPI is offered.
+    localparam int RACE_VLPI = INTID_BASE + 32 * 12 + 9;
+
+    task group_race_trial(int c, int offset);
+      int vpe;
+      int group;
+      int request_number;
+      int request_at;
+      string what;
+      vpe = model.core_vpe[c];
+      group = (c - group_first) % 2;
+      request_number = requests_taken[c] + 1;
+      request_at = NEVER;
+      what = $sformatf("mask request that disables the other group at step 0, INTID %0d set at step %0d", RACE_VLPI, offset);
+      send_event(EVT_CONFIGURE, vpe, RACE_VLPI, config_of(0, group, 1));
+      wait_events_sent();
+      step(20);
+
+      for (int s = offset; s <= 0; s++) begin
+        if (s == offset)
+          send_event(EVT_SET, vpe, RACE_VLPI, 0);
+        if (s == 0)
+          command(c, COMMAND_MASK, 31, 2'b01 << group);
+        step();
+        note_request(c, request_number, request_at);
+      end
+      wait_events_sent();
+      wait_core_idle(c, 60);
+      note_request(c, request_number, request_at);
+      expect_standing(c, RACE_VLPI, 60, what);
+      $display("core %0d: INTID %0d accepted %0d cycles from the mask request, offered %0d cycles after it",
+               c, RACE_VLPI, model.last_event[vpe] - request_at, model.offered[vpe][RACE_VLPI - INTID_BASE] - request_at);
+      step(30);
+
+      // Back to 8218 with both groups. The clear is offered on before the
+      // mask request, because the scoreboard holds any offer inside a mask
+      // request's window to that request's 9 cycles.
+      send_event(EVT_CLEAR, vpe, RACE_VLPI, 0);
+      wait_events_sent();
+      expect_standing(c, GROUP_BEST, 60, {what, ", then cleared"});
+      step(20);
+      command(c, COMMAND_MASK, 31, 2'b11);
+      wait_core_idle(c, 60);
+      step(30);
+    endtask
+
     task test_group_enable_scan();
       int trials;
+      watchdog_limit = 200_000;
       start_bench();
-      group_setup();
       trials = 0;
-      for (int form = 0; form < 2; form++)
-        for (int c = GROUP_FIRST; c < GROUP_FIRST + 4; c++)
-          for (int d = GROUP_FIRST; d < GROUP_FIRST + 4; d++) begin
-            if (d == c)
-              continue;
-            for (int gap = (form ? 3 : 1); gap <= 3; gap++)
-              for (int offset = -1; offset <= 1; offset++) begin
-                group_trial(c, d, gap, offset, form != 0);
-                trials++;
-              end
+      for (int quad = 1; quad < 4; quad += 2) begin
+        group_first = 4 * quad;
+        group_setup();
+        for (int form = 0; form < 2; form++)
+          for (int c = group_first; c < group_first + 4; c++)
+            for (int d = group_first; d < group_first + 4; d++) begin
+              if (d == c)
+                continue;
+              for (int gap = (form ? 3 : 1); gap <= 3; gap++)
+                for (int offset = -1; offset <= 1; offset++) begin
+                  group_trial(c, d, gap, offset, form != 0);
+                  trials++;
+                end
+            end
+        for (int c = group_first; c < group_first + 4; c++) begin
+          group_hold_trial(c);
+          for (int offset = -8; offset <= 0; offset++) begin
+            group_race_trial(c, offset);
+            trials++;
           end
+        end
+      end
       $display("group enable scan: %0d trials", trials);
       finish_checks(1);
       pass();
@@ -4086,8 +4160,8 @@ package vrd_tb_test_pkg;
 
     // After a mesh reset no vPE is resident, and the core acknowledges the
     // offer that it took before the reset
-    task none_reset_trial(int cores [2], bit ack_first);
-      int offers [2];
+    task none_reset_trial(int cores [3], bit ack_first);
+      int offers [3];
       foreach (cores[k]) begin
         core_ready_mode[cores[k]] = 0;
         make_resident(cores[k], 50 + cores[k]);
@@ -4118,7 +4192,7 @@ package vrd_tb_test_pkg;
     endtask
 
     task test_no_vpe_offer();
-      int cores [2] = '{6, 13};
+      int cores [3] = '{6, 12, 13};
       start_bench();
       foreach (cores[k]) begin
         none_vpe(50 + cores[k]);
@@ -4233,12 +4307,12 @@ package vrd_tb_test_pkg;
 
     // ---------------------------------------------------------------- crossed acknowledges in a quad
 
-    // Each core of quad 1 has X (priority 8) standing. A set of Y (priority
-    // 4, another line) makes Y its offer, which waits at the pin. At step 0
-    // the core acknowledges X, crossing Y, and takes Y; at step lead it
-    // acknowledges Y and sends two ends of interrupt. Z (priority 12) stays
-    // pending throughout and is the next offer.
-    localparam int CROSS_FIRST = 4;
+    // Each core of the quad (1, then 3) has X (priority 8) standing. A set
+    // of Y (priority 4, another line) makes Y its offer, which waits at the
+    // pin. At step 0 the core acknowledges X, crossing Y, and takes Y; at
+    // step lead it acknowledges Y and sends two ends of interrupt. Z
+    // (priority 12) stays pending throughout and is the next offer.
+    int cross_first = 4;
 
     function int cross_intid(int c, int line);
       return INTID_BASE + 32 * line + (c % 4) * 5 + 3;
@@ -4248,8 +4322,8 @@ package vrd_tb_test_pkg;
       for (int k = 0; k < 4; k++) begin
         int c;
         int vpe;
-        c = CROSS_FIRST + k;
-        vpe = 70 + k;
+        c = cross_first + k;
+        vpe = 66 + c;
         blank_vpe(vpe);
         model.set_config_image(vpe, cross_intid(c, 3) - INTID_BASE, config_of(8, 0, 1));
         model.set_config_image(vpe, cross_intid(c, 11) - INTID_BASE, config_of(4, 0, 1));
@@ -4259,11 +4333,11 @@ package vrd_tb_test_pkg;
         core_default_groups[c] = 2'b11;
         command(c, COMMAND_RESIDENCY, vpe, 1);
       end
-      for (int c = CROSS_FIRST; c < CROSS_FIRST + 4; c++) begin
+      for (int c = cross_first; c < cross_first + 4; c++) begin
         wait_residency_taken(c);
         wait_switch(c);
       end
-      for (int c = CROSS_FIRST; c < CROSS_FIRST + 4; c++)
+      for (int c = cross_first; c < cross_first + 4; c++)
         expect_standing(c, cross_intid(c, 21), 200, "Z after the switch");
       step(60);
     endtask
@@ -4281,25 +4355,25 @@ package vrd_tb_test_pkg;
       // X standing on each member, then Y waiting behind held ready
       for (int k = 0; k < 4; k++)
         if (members[k])
-          send_event(EVT_SET, model.core_vpe[CROSS_FIRST + k], cross_intid(CROSS_FIRST + k, 3), 0);
+          send_event(EVT_SET, model.core_vpe[cross_first + k], cross_intid(cross_first + k, 3), 0);
       wait_events_sent();
       for (int k = 0; k < 4; k++)
         if (members[k])
-          expect_standing(CROSS_FIRST + k, cross_intid(CROSS_FIRST + k, 3), 60, "X standing");
+          expect_standing(cross_first + k, cross_intid(cross_first + k, 3), 60, "X standing");
       step(12);
       for (int k = 0; k < 4; k++)
         if (members[k])
-          core_ready_mode[CROSS_FIRST + k] = 2;
+          core_ready_mode[cross_first + k] = 2;
       step(2);
       for (int k = 0; k < 4; k++)
         if (members[k])
-          send_event(EVT_SET, model.core_vpe[CROSS_FIRST + k], cross_intid(CROSS_FIRST + k, 11), 0);
+          send_event(EVT_SET, model.core_vpe[cross_first + k], cross_intid(cross_first + k, 11), 0);
       wait_events_sent();
       start = now;
       do begin
         waiting = 0;
         for (int k = 0; k < 4; k++)
-          if (members[k] && !shown_waiting[CROSS_FIRST + k])
+          if (members[k] && !shown_waiting[cross_first + k])
             waiting = 1;
         if (waiting)
           step();
@@ -4310,7 +4384,7 @@ package vrd_tb_test_pkg;
 
       for (int k = 0; k < 4; k++) begin
         int c;
-        c = CROSS_FIRST + k;
+        c = cross_first + k;
         ack_number[k] = requests_taken[c] + 2;
         ack_at[k] = NEVER;
         offer_at[k] = NEVER;
@@ -4319,7 +4393,7 @@ package vrd_tb_test_pkg;
       for (int s = 0; s <= lead; s++) begin
         for (int k = 0; k < 4; k++) begin
           int c;
-          c = CROSS_FIRST + k;
+          c = cross_first + k;
           if (!members[k])
             continue;
           if (s == 0) begin
@@ -4334,7 +4408,7 @@ package vrd_tb_test_pkg;
         end
         step();
         for (int k = 0; k < 4; k++)
-          note_request(CROSS_FIRST + k, ack_number[k], ack_at[k]);
+          note_request(cross_first + k, ack_number[k], ack_at[k]);
       end
 
       // Acknowledge of Y to the offer of Z, at the pins
@@ -4343,7 +4417,7 @@ package vrd_tb_test_pkg;
         waiting = 0;
         for (int k = 0; k < 4; k++) begin
           int c;
-          c = CROSS_FIRST + k;
+          c = cross_first + k;
           if (!members[k])
             continue;
           note_request(c, ack_number[k], ack_at[k]);
@@ -4365,28 +4439,31 @@ package vrd_tb_test_pkg;
           first = ack_at[k];
       for (int k = 0; k < 4; k++)
         if (members[k])
-          text = {text, $sformatf(" core %0d acknowledge of Y at %0d, offer at %0d;", CROSS_FIRST + k, ack_at[k] - first,
+          text = {text, $sformatf(" core %0d acknowledge of Y at %0d, offer at %0d;", cross_first + k, ack_at[k] - first,
                                   offer_at[k] - first)};
       for (int k = 0; k < 4; k++)
         if (members[k] && offer_at[k] - ack_at[k] > OFFER_CYCLES)
-          fail($sformatf("crossed acknowledges on cores %04b of quad 1, Y acknowledged %0d cycles after X: core %0d offers Z %0d cycles after its acknowledge of Y:%s",
-                         members, lead, CROSS_FIRST + k, offer_at[k] - ack_at[k], text));
-      $display("crossed acknowledges on cores %04b, lead %0d:%s", members, lead, text);
+          fail($sformatf("crossed acknowledges on cores %04b of quad %0d, Y acknowledged %0d cycles after X: core %0d offers Z %0d cycles after its acknowledge of Y:%s",
+                         members, cross_first / 4, lead, cross_first + k, offer_at[k] - ack_at[k], text));
+      $display("crossed acknowledges on cores %04b of quad %0d, lead %0d:%s", members, cross_first / 4, lead, text);
       for (int k = 0; k < 4; k++)
         if (members[k])
-          wait_core_idle(CROSS_FIRST + k, 60);
+          wait_core_idle(cross_first + k, 60);
       step(30);
     endtask
 
     // Every set of cores of the quad, one core first and all four last
     task test_crossed_ack_quad();
       start_bench();
-      cross_setup();
-      for (int lead = 1; lead <= 2; lead++)
-        for (int count = 1; count <= 4; count++)
-          for (int members = 1; members < 16; members++)
-            if ($countones(members) == count)
-              cross_trial(members[3:0], lead);
+      for (int quad = 1; quad < 4; quad += 2) begin
+        cross_first = 4 * quad;
+        cross_setup();
+        for (int lead = 1; lead <= 2; lead++)
+          for (int count = 1; count <= 4; count++)
+            for (int members = 1; members < 16; members++)
+              if ($countones(members) == count)
+                cross_trial(members[3:0], lead);
+      end
       finish_checks(1);
       pass();
     endtask
