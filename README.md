@@ -88,10 +88,12 @@ Open (each with its figure below or in `signoff/pending`):
 
 - Layout and sign-off of the repaired RTL: the base quad and top, and
   every level of the final revision.
-- Mutants at the top on the repaired RTL: control logic 11 of 20 caught
-  (55% against 70%), all modules 27 of 30 (pending row
-  `vrd_cluster:mutants`). Most survivors sit in quad 3's cores, which the
-  directed runs on quad 1 do not drive.
+- Mutants at the top on the repaired RTL pass only with the second bench:
+  control 14 of 20 (70%, at the bar) and all modules 27 of 30 with it, but
+  55% and 90% by the twelve runs alone, which is what binds at a release
+  (`signoff run signoff/vrd_cluster.toml --only mutants` on 68cdf90's
+  bench). Six control survivors are left, in the ring node, the quad's
+  clean and its cores' race, hazard and rescan terms.
 - The acknowledge-to-offer bound is still missed, at 10 to 12 cycles, when
   three or more cores of a quad have an end of interrupt, a mask request or
   a third crossed acknowledge in the three cycles before an acknowledge of
