@@ -1331,6 +1331,16 @@ count.
      -
      - 74,678 cells, SLVT 19.3%
      - 9e45c3f
+   * - `top-mutants-quad3 <top-mutants-quad3.rst>`_
+     - ``vrd_cluster``
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 (bar 85%), control 14 of 20 (bar 70%); control 11 of 20 before
+     - d036c1d (bench of 68cdf90)
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
