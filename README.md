@@ -92,7 +92,7 @@ Open (each with its figure below or in `signoff/pending`):
   control 14 of 20 (70%, at the bar) and all modules 27 of 30 with it, but
   55% and 90% by the twelve runs alone, which is what binds at a release
   (`signoff run signoff/vrd_cluster.toml --only mutants` on 68cdf90's
-  bench). Six control survivors are left, in the ring node, the quad's
+  bench, run record `top-mutants-quad3`). Six control survivors are left, in the ring node, the quad's
   clean and its cores' race, hazard and rescan terms.
 - The acknowledge-to-offer bound is still missed, at 10 to 12 cycles, when
   three or more cores of a quad have an end of interrupt, a mask request or
