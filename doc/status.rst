@@ -209,7 +209,14 @@ Weak points found and not yet closed:
   more cores when an end of interrupt or mask request, or a third crossed
   acknowledge that takes a read-modify-write, comes in the three cycles
   before an acknowledge of the standing offer. No bench run drives those
-  patterns. ``make bench-cases`` runs the seeds that failed,
+  patterns.
+- Two offer timings around a mask request that changes the group enables
+  are not settled: a set accepted just after such a request was offered
+  about 9 cycles after its acceptance, which the scoreboard counts against
+  the request's 9 cycles (10), and a clear of the standing offer 8 cycles
+  before a request that enables both groups left no offer of the best vLPI
+  within 10 cycles. Whether the design or the scoreboard is wrong was not
+  decided, and ``group_enable_scan`` avoids both. ``make bench-cases`` runs the seeds that failed,
   kept in ``tests/cases``, and ``make bench-seeds`` runs them ahead of its sweep.
   On 2dbfc00 with 6687397, ``make bench`` passes 12 of 12, and traffic seeds 1
   to 120 of ``workload``, ``switch_context``, ``switch_race`` and ``redecide`` pass
