@@ -949,7 +949,8 @@ Offer timing
    * - acknowledge of an SGI
      - 4 when no scan of the core is owed or in flight, else at most 9
    * - end of interrupt naming an SGI
-     - 3 when no scan of the core is owed or in flight, else at most 9
+     - 3 when no scan of the core is owed or in flight, 4 in the cycle after
+       an acknowledge of an SGI, else at most 9
    * - end of interrupt naming a vLPI, mask request that keeps the group
        enables
      - 2, as in the base revision

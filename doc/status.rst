@@ -208,8 +208,7 @@ Weak points found and not yet closed:
   event wait. The bound is still missed, at 10 to 12 cycles, with three or
   more cores when an end of interrupt or mask request, or a third crossed
   acknowledge that takes a read-modify-write, comes in the three cycles
-  before an acknowledge of the standing offer. No bench run drives those
-  patterns.
+  before an acknowledge of the standing offer.
 - Two offer timings around a mask request that changes the group enables
   are not settled: a set accepted just after such a request was offered
   about 9 cycles after its acceptance, which the scoreboard counts against
