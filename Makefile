@@ -30,9 +30,13 @@ ROUTE_ITERATIONS ?= 29
 ECO_ROUTE_ITERATIONS ?= 10
 ECO_ROUNDS ?= 3
 # The quad's ECO stage swaps Vt only and routes nothing (flow/eco.tcl, swap
-# mode): the rounds' router stalled on its routed database of e2fb9c4.
+# mode): the rounds' router stalled on its routed database of e2fb9c4. The
+# final engine takes the swap mode too, since it routed clean but 74.5 ps
+# short of setup (run record final-engine-repaired); the base engine met
+# setup without it.
 ECO_MODE_quad := swap
-ECO_LEVELS ?= cluster quad
+ECO_MODE_engine := swap
+ECO_LEVELS ?= cluster quad $(if $(revision_define),engine)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
