@@ -535,6 +535,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {![design_is_routed]} {
     utl::error FLW 444 "nets left unrouted"
   }
+
+  # A router that stalls leaves violations and open patches, which the next
+  # round's repair then trips over (RSZ-0074 on the quad of e2fb9c4), so the
+  # stage stops here instead.
+  set in [open $reports/5_eco_drc.rpt r]
+  set left [regexp -all {violation type:} [read $in]]
+  close $in
+  if {$left} {
+    utl::error FLW 462 "round $round: the router left $left violations ($reports/5_eco_drc.rpt)"
+  }
   if {![llength $stale]} {
     break
   }
