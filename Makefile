@@ -357,7 +357,7 @@ BENCH_RUNS := workload idle reset_mesh reset_ring redecide switch_context switch
   crossed_reoffer crossed_ack_quad $(if $(revision_define),save_order doorbell_once)
 # Runs that fail on this RTL, kept as listed misses (README, Open): the
 # bench and CI leave them out, and make bench-misses runs them.
-BENCH_MISSES := ack_bound_busy
+BENCH_MISSES := ack_bound_busy ack_mask_scan
 bench_build = mkdir -p $(BENCH_DIR) && TMPDIR=/tmp verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_cluster_tb \
   --Mdir $(BENCH_DIR) -o vrd_cluster_tb $(verilator_define) $(BENCH_FILES)
 

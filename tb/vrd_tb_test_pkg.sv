@@ -4763,6 +4763,451 @@ package vrd_tb_test_pkg;
       pass();
     endtask
 
+    // ---------------------------------------------------------------- acknowledge bound around group changes
+
+    // The cores as group_setup leaves them: 8218 (priority 2, group g = the
+    // core's position in its quad modulo 2) stands, mask 31, both groups
+    // enabled, APR zero. The ladder's head (priority 5) is in group g and its
+    // next rung (priority 10) in the other group. A pattern places mask
+    // requests around the acknowledge of 8218 at step 0, and an end of
+    // interrupt follows as soon as the link takes the pattern.
+    typedef enum int {SCAN_OWN, SCAN_BOTH, SCAN_OTHER, SCAN_ACK, SCAN_END} scan_request_e;
+
+    typedef struct {
+      scan_request_e kind;
+      int intid;
+    } scan_sent_t;
+
+    typedef struct {
+      int at;
+      int mask_at;
+      int offer_at;
+    } scan_ack_t;
+
+    localparam int SCAN_ALTERNATE_STEPS = 12;
+
+    int scan_sgis [2] = '{6, 9};
+
+    scan_sent_t scan_sent [CORES][$];
+    scan_ack_t scan_acks [CORES][$];
+    int scan_request_at [CORES][$];
+    int scan_requests_seen [CORES];
+    int scan_offers_seen [CORES];
+    bit scan_standing [CORES];
+    int scan_standing_intid [CORES];
+    int scan_last_shown [CORES];
+    int scan_members;
+    string scan_phase;
+    int scan_worst_ack [5];
+    int scan_worst_mask [5];
+    int scan_samples;
+    int scan_all_samples = 0;
+    int scan_all_worst = 0;
+    int scan_only = 0;
+
+    function int scan_groups(int c, scan_request_e kind);
+      case (kind)
+        SCAN_OWN: return 1 << (c % 2);
+        SCAN_OTHER: return 2 >> (c % 2);
+        default: return 3;
+      endcase
+    endfunction
+
+    function void scan_send(int c, scan_request_e kind, int intid = 0);
+      scan_sent_t item;
+      case (kind)
+        SCAN_ACK: command(c, COMMAND_ACK, intid);
+        SCAN_END: command(c, COMMAND_END);
+        default: command(c, COMMAND_MASK, 31, scan_groups(c, kind));
+      endcase
+      item.kind = kind;
+      item.intid = intid;
+      scan_sent[c].push_back(item);
+    endfunction
+
+    function void scan_track(int c);
+      scan_sent[c].delete();
+      scan_acks[c].delete();
+      scan_request_at[c].delete();
+      scan_requests_seen[c] = requests_taken[c];
+      scan_offers_seen[c] = offers_taken[c];
+      scan_standing[c] = standing[c];
+      scan_standing_intid[c] = standing_intid[c];
+      scan_last_shown[c] = NEVER;
+    endfunction
+
+    function string scan_cores(int count);
+      if (count == 1)
+        return "1 core";
+      return $sformatf("%0d cores", count);
+    endfunction
+
+    function void scan_timed(int c, int index);
+      int cycles;
+      string text;
+      cycles = scan_acks[c][index].offer_at - scan_acks[c][index].at;
+      scan_samples++;
+      scan_all_samples++;
+      if (cycles > scan_worst_ack[scan_members])
+        scan_worst_ack[scan_members] = cycles;
+      if (cycles > scan_all_worst)
+        scan_all_worst = cycles;
+      if (scan_acks[c][index].mask_at != NEVER && scan_acks[c][index].offer_at - scan_acks[c][index].mask_at > scan_worst_mask[scan_members])
+        scan_worst_mask[scan_members] = scan_acks[c][index].offer_at - scan_acks[c][index].mask_at;
+      if (cycles > OFFER_CYCLES) begin
+        text = "";
+        foreach (scan_request_at[c][i])
+          text = {text, $sformatf(" %0d", scan_request_at[c][i] - scan_acks[c][index].at)};
+        scan_phase_end();
+        fail($sformatf("acknowledge bound, %s, %s of quad %0d: core %0d has its next offer %0d cycles after its acknowledge of the standing offer, more than %0d; its requests at the pin at%s",
+                       scan_phase, scan_cores(scan_members), c / 4, c, cycles, OFFER_CYCLES, text));
+      end
+    endfunction
+
+    // Called once a cycle, after the scoreboard. At most one request and one
+    // offer message of the core can be new. An acknowledge is of the
+    // standing offer as the scoreboard had it before the acknowledge's
+    // cycle, and the offer that ends its measurement is read at the pin.
+    function void scan_poll(int c);
+      if (requests_taken[c] > scan_requests_seen[c] + 1 || offers_taken[c] > scan_offers_seen[c] + 1)
+        fail($sformatf("%s: core %0d: two transfers in one cycle", scan_phase, c));
+
+      if (requests_taken[c] > scan_requests_seen[c]) begin
+        scan_sent_t item;
+        int at;
+        scan_requests_seen[c]++;
+        if (scan_sent[c].size() == 0)
+          fail($sformatf("%s: core %0d: a request taken that the run did not send", scan_phase, c));
+        item = scan_sent[c].pop_front();
+        at = last_request_time[c];
+        scan_request_at[c].push_back(at);
+        if (item.kind == SCAN_ACK && scan_standing[c] && scan_standing_intid[c] == item.intid) begin
+          scan_ack_t ack;
+          ack.at = at;
+          ack.mask_at = NEVER;
+          ack.offer_at = (scan_last_shown[c] > at) ? scan_last_shown[c] : NEVER;
+          scan_acks[c].push_back(ack);
+          if (ack.offer_at != NEVER)
+            scan_timed(c, scan_acks[c].size() - 1);
+        end
+        if (item.kind <= SCAN_OTHER)
+          foreach (scan_acks[c][i])
+            if (scan_acks[c][i].offer_at == NEVER && scan_acks[c][i].mask_at == NEVER)
+              scan_acks[c][i].mask_at = at;
+      end
+      scan_standing[c] = standing[c];
+      scan_standing_intid[c] = standing_intid[c];
+
+      // Each offer must pass a mirror state from the two cycles before it
+      // was shown; an older decision shows in those cycles at most.
+      if (offers_taken[c] > scan_offers_seen[c]) begin
+        int vpe;
+        logic [7:0] cfg;
+        scan_offers_seen[c]++;
+        vpe = model.core_vpe[c];
+        cfg = model.config_cached[vpe][model.index_of(standing_intid[c])];
+        if (!model.mirror_allowed_since(c, now - 1 - 2, cfg))
+          fail($sformatf("%s: core %0d offered INTID %0d (priority %0d group %0d) at cycle %0d, eligible under no mirror state since cycle %0d (now mask %0d groups %02b APR %04h)",
+                         scan_phase, c, standing_intid[c], cfg[7:3], cfg[1], now - 1, now - 3, model.core_mask[c], model.core_groups[c],
+                         model.core_apr[c]));
+      end
+
+      if (pin_offer[c]) begin
+        scan_last_shown[c] = now + 1;
+        foreach (scan_acks[c][i])
+          if (scan_acks[c][i].offer_at == NEVER) begin
+            scan_acks[c][i].offer_at = now + 1;
+            scan_timed(c, i);
+          end
+      end
+    endfunction
+
+    function bit scan_open(logic [3:0] members, int first);
+      for (int k = 0; k < 4; k++)
+        if (members[k]) begin
+          if (scan_sent[first + k].size() > 0)
+            return 1;
+          foreach (scan_acks[first + k][i])
+            if (scan_acks[first + k][i].offer_at == NEVER)
+              return 1;
+        end
+      return 0;
+    endfunction
+
+    task scan_wait(logic [3:0] members, int first, string label);
+      int start;
+      start = now;
+      while (scan_open(members, first)) begin
+        step();
+        for (int k = 0; k < 4; k++)
+          if (members[k])
+            scan_poll(first + k);
+        if (now - start > 80)
+          fail($sformatf("%s, cores %04b of quad %0d: no offer within 80 cycles of the pattern", label, members, first / 4));
+      end
+    endtask
+
+    // Every member back to 8218 with both groups and APR zero, the ladder
+    // and the SGIs below it pending again
+    task scan_restore(logic [3:0] members, int first, string label);
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        c = first + k;
+        if (!members[k])
+          continue;
+        wait_core_idle(c, 60);
+        while (model.core_apr[c] != 0) begin
+          command(c, COMMAND_END);
+          wait_core_idle(c, 60);
+        end
+        if (model.core_groups[c] != 2'b11)
+          command(c, COMMAND_MASK, 31, 2'b11);
+        wait_core_idle(c, 60);
+      end
+      step(30);
+      for (int k = 0; k < 4; k++) begin
+        int vpe;
+        if (!members[k])
+          continue;
+        vpe = model.core_vpe[first + k];
+        if (!model.is_pending(vpe, GROUP_BEST - INTID_BASE))
+          send_event(EVT_SET, vpe, GROUP_BEST, 0);
+        for (int i = 0; i < 4; i++)
+          if (!model.is_pending(vpe, ladder_intid(i) - INTID_BASE))
+            send_event(EVT_SET, vpe, ladder_intid(i), 0);
+`ifdef VRD_REVISION_FINAL
+        foreach (scan_sgis[n])
+          if (!model.sgi_pending[vpe][scan_sgis[n]])
+            send_sgi(SGI_SET, vpe, scan_sgis[n]);
+`endif
+      end
+      wait_events_sent();
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          expect_standing(first + k, GROUP_BEST, 60, {label, ", 8218 again"});
+      step(60);
+    endtask
+
+    // The pattern on every member in the same cycles. With own_ahead the
+    // members enable only their own group well ahead of it.
+    task scan_trial(logic [3:0] members, int first, scan_request_e kinds [$], int steps [$], bit own_ahead);
+      string label;
+      string text;
+      label = $sformatf("%s, cores %04b of quad %0d", scan_phase, members, first / 4);
+      scan_members = $countones(members);
+      if (own_ahead) begin
+        for (int k = 0; k < 4; k++)
+          if (members[k])
+            command(first + k, COMMAND_MASK, 31, scan_groups(first + k, SCAN_OWN));
+        step(40);
+      end
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          scan_track(first + k);
+
+      for (int s = steps[0]; s <= steps[$]; s++) begin
+        foreach (kinds[i]) begin
+          if (steps[i] != s)
+            continue;
+          for (int k = 0; k < 4; k++)
+            if (members[k]) begin
+              scan_send(first + k, kinds[i], GROUP_BEST);
+              if (i == kinds.size() - 1)
+                scan_send(first + k, SCAN_END);
+            end
+        end
+        step();
+        for (int k = 0; k < 4; k++)
+          if (members[k])
+            scan_poll(first + k);
+      end
+      scan_wait(members, first, label);
+
+      // The offer after the end of interrupt is the best under the last mask
+      text = "";
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        int best;
+        logic [7:0] cfg;
+        c = first + k;
+        if (!members[k])
+          continue;
+        if (scan_acks[c].size() != 1)
+          fail($sformatf("%s: core %0d: %0d acknowledges of the standing offer, expected 1", label, c, scan_acks[c].size()));
+        if (!model.core_best(c, best, cfg))
+          fail($sformatf("%s: core %0d: nothing eligible after the pattern", label, c));
+        expect_standing(c, best, 4, {label, ", the best after the pattern"});
+        text = {text, $sformatf(" core %0d requests at", c)};
+        foreach (scan_request_at[c][i])
+          text = {text, $sformatf(" %0d", scan_request_at[c][i] - scan_acks[c][0].at)};
+        text = {text, $sformatf(", offer %0d after the acknowledge", scan_acks[c][0].offer_at - scan_acks[c][0].at)};
+        if (scan_acks[c][0].mask_at != NEVER)
+          text = {text, $sformatf(", %0d after the mask request behind it", scan_acks[c][0].offer_at - scan_acks[c][0].mask_at)};
+        text = {text, ";"};
+      end
+      $display("%s:%s", label, text);
+      scan_restore(members, first, label);
+    endtask
+
+    // Requests in every cycle: acknowledges in the even steps, group changes
+    // in the odd ones. A step with no fresh offer standing sends an end of
+    // interrupt in place of the acknowledge.
+    task scan_alternating_trial(logic [3:0] members, int first);
+      scan_request_e changes [4] = '{SCAN_OTHER, SCAN_BOTH, SCAN_OWN, SCAN_BOTH};
+      int acked_offer [4];
+      int origin;
+      string label;
+      string text;
+      origin = now;
+      label = $sformatf("%s, cores %04b of quad %0d", scan_phase, members, first / 4);
+      scan_members = $countones(members);
+      for (int k = 0; k < 4; k++)
+        if (members[k]) begin
+          scan_track(first + k);
+          acked_offer[k] = -1;
+        end
+
+      for (int s = 0; s < SCAN_ALTERNATE_STEPS; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          int c;
+          c = first + k;
+          if (!members[k])
+            continue;
+          if (s % 2)
+            scan_send(c, changes[(s / 2) % 4]);
+          else if (standing[c] && !pin_offer[c] && offers_taken[c] != acked_offer[k]) begin
+            scan_send(c, SCAN_ACK, standing_intid[c]);
+            acked_offer[k] = offers_taken[c];
+          end
+          else
+            scan_send(c, SCAN_END);
+        end
+        step();
+        for (int k = 0; k < 4; k++)
+          if (members[k])
+            scan_poll(first + k);
+      end
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          scan_send(first + k, SCAN_END);
+      scan_wait(members, first, label);
+
+      text = "";
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        c = first + k;
+        if (!members[k])
+          continue;
+        text = {text, $sformatf(" core %0d requests at", c)};
+        foreach (scan_request_at[c][i])
+          text = {text, $sformatf(" %0d", scan_request_at[c][i] - origin)};
+        foreach (scan_acks[c][i])
+          text = {text, $sformatf(", acknowledge of the standing offer at %0d, offer %0d after it", scan_acks[c][i].at - origin,
+                                  scan_acks[c][i].offer_at - scan_acks[c][i].at)};
+        text = {text, ";"};
+      end
+      $display("%s:%s", label, text);
+      scan_restore(members, first, label);
+    endtask
+
+    function void scan_phase_start(string name);
+      scan_phase = name;
+      scan_samples = 0;
+      foreach (scan_worst_ack[i]) begin
+        scan_worst_ack[i] = -1;
+        scan_worst_mask[i] = -1;
+      end
+    endfunction
+
+    function string scan_figures(int worst [5]);
+      string text;
+      text = "";
+      for (int n = 1; n <= 4; n++) begin
+        if (n > 1)
+          text = {text, ", "};
+        text = {text, scan_cores(n)};
+        if (worst[n] < 0)
+          text = {text, " none"};
+        else
+          text = {text, $sformatf(" %0d", worst[n])};
+      end
+      return text;
+    endfunction
+
+    function void scan_phase_end();
+      $display("ack_mask_scan, %s: %0d acknowledges of the standing offer; worst cycles to the next offer from the acknowledge: %s; from the mask request behind it: %s",
+               scan_phase, scan_samples, scan_figures(scan_worst_ack), scan_figures(scan_worst_mask));
+    endfunction
+
+    // Every set of cores of each quad, one core first and all four last
+    task scan_sets(scan_request_e kinds [$], int steps [$], bit own_ahead);
+      for (int quad = 0; quad < 4; quad++)
+        for (int count = 1; count <= 4; count++)
+          for (int members = 1; members < 16; members++)
+            if ($countones(members) == count)
+              scan_trial(members[3:0], 4 * quad, kinds, steps, own_ahead);
+    endtask
+
+    // +phase=N runs the N-th phase alone
+    function bit scan_selected(int number);
+      return scan_only == 0 || scan_only == number;
+    endfunction
+
+    task test_ack_mask_scan();
+      watchdog_limit = 400_000;
+      if (!$value$plusargs("phase=%d", scan_only))
+        scan_only = 0;
+      start_bench();
+      for (int quad = 0; quad < 4; quad++) begin
+        group_first = 4 * quad;
+        group_setup();
+      end
+
+      if (scan_selected(1)) begin
+        scan_phase_start("mask requests at -1 (own group) and +1 (both groups)");
+        scan_sets('{SCAN_OWN, SCAN_ACK, SCAN_BOTH}, '{-1, 0, 1}, 0);
+        scan_phase_end();
+      end
+
+      if (scan_selected(2)) begin
+        scan_phase_start("mask request at -1 (own group) alone");
+        scan_sets('{SCAN_OWN, SCAN_ACK}, '{-1, 0}, 0);
+        scan_phase_end();
+      end
+
+      if (scan_selected(3)) begin
+        scan_phase_start("mask request at -2 (own group) alone");
+        scan_sets('{SCAN_OWN, SCAN_ACK}, '{-2, 0}, 0);
+        scan_phase_end();
+      end
+
+      if (scan_selected(4)) begin
+        scan_phase_start("mask request at +1 (both groups) alone");
+        scan_sets('{SCAN_ACK, SCAN_BOTH}, '{0, 1}, 1);
+        scan_phase_end();
+      end
+
+      if (scan_selected(5)) begin
+        scan_phase_start("mask requests at -1 (own group) and +1 (other group only)");
+        scan_sets('{SCAN_OWN, SCAN_ACK, SCAN_OTHER}, '{-1, 0, 1}, 0);
+        scan_phase_end();
+      end
+
+      if (scan_selected(6)) begin
+        scan_phase_start("acknowledges and group changes alternating");
+        for (int quad = 0; quad < 4; quad++)
+          for (int count = 1; count <= 4; count++)
+            for (int members = 1; members < 16; members++)
+              if ($countones(members) == count)
+                scan_alternating_trial(members[3:0], 4 * quad);
+        scan_phase_end();
+      end
+
+      $display("ack_mask_scan: next offer at most %0d cycles after an acknowledge of the standing offer, %0d acknowledges", scan_all_worst, scan_all_samples);
+      finish_checks(1);
+      pass();
+    endtask
+
     // ---------------------------------------------------------------- memory order, doorbells, switch bound, reset entry
 
     // Set or clear, whichever changes the vLPI
@@ -5155,6 +5600,7 @@ package vrd_tb_test_pkg;
         "crossed_reoffer": test_crossed_reoffer();
         "crossed_ack_quad": test_crossed_ack_quad();
         "ack_bound_busy": test_ack_bound_busy();
+        "ack_mask_scan": test_ack_mask_scan();
         "memory_order": test_memory_order();
         "save_order": test_save_order();
         "doorbell_once": test_doorbell_once();
