@@ -315,6 +315,11 @@ These were found after the first pass and are not closed:
   them and fails (10 cycles in its first such pattern, four cores reach
   11); it is a listed miss that ``make bench-misses`` runs and the bench
   and CI leave out.
+- Mask requests that change the group enables in the cycles around an
+  acknowledge of the standing offer delay the next offer even on a core
+  alone: 11 cycles with one in the cycle before and one in the cycle
+  after. The run ``ack_mask_scan`` drives these patterns and fails; it is
+  a listed miss beside ``ack_bound_busy``.
 - signoff's gatesim passes at the engine and the quad in their routed
   runs (run record ``base-route-converged``); at the top it has not run
   since the bench's worst-case phase went in.

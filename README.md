@@ -114,6 +114,12 @@ Open (each with its figure below or in `signoff/pending`):
   `ack_bound_busy` drives these patterns on three and four cores of quad 1
   and fails on both revisions, at 10 cycles in its first such pattern
   (`make bench-misses`, a listed miss that `make bench` and CI leave out).
+- The same bound is missed on a core alone when mask requests that change
+  the group enables come in the cycle before and the cycle after its
+  acknowledge: the next offer comes 11 cycles after the acknowledge. The
+  bench run `ack_mask_scan` drives such patterns on every core and set of
+  cores of each quad and fails on both revisions in its first trial, a
+  listed miss like `ack_bound_busy`.
 
 - The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
   registers (`dbl_valid`, behind its own clock gate, which stands 230 um
@@ -170,7 +176,7 @@ the slow corner, hold at the fast one.
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
-| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate` and `crossed_ack_quad`; 10 and 11 in `ack_bound_busy` (three and four cores with ends of interrupt, mask requests or crossed acknowledges ahead), 12 in scratch sweeps (missed) | bench, functional-repairs and `make bench-misses`, e2fb9c4 |
+| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate` and `crossed_ack_quad`; 10 and 11 in `ack_bound_busy` (three and four cores with ends of interrupt, mask requests or crossed acknowledges ahead), 11 in `ack_mask_scan` (a core alone with group changes just before and after), 12 in scratch sweeps (missed) | bench, functional-repairs and `make bench-misses`, e2fb9c4 |
 | Switch time less read latency | at most 150 cycles | 110 at most over signoff's twelve runs; `switch_behind_merge` within 150 at every offset (69 beyond the latency at most, 74 on the final revision) | bench and functional-repairs, e2fb9c4 |
 | Final revision size | quad about 55% | quad 73,228 cells placed at 54%, engine 48,859 at 62%, both in the base outlines with equal pins | final-placed, d4d7770 |
 
@@ -188,7 +194,7 @@ the slow corner, hold at the fast one.
 | `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the eight directed runs of its second bench; `make bench REVISION=final` on the final revision, with its two SGI runs (22) |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
 | `make engine-sgi` | a directed run of the final revision's engine alone through its SGI beat |
-| `make bench-misses` | the bench runs that fail on this RTL and stay in as listed misses (`ack_bound_busy`) |
+| `make bench-misses` | the bench runs that fail on this RTL and stay in as listed misses (`ack_bound_busy`, `ack_mask_scan`) |
 | `make bench-cases` | the runs and seeds that once failed, a file each in `tests/cases`; `make bench-seeds` runs them ahead of its sweep |
 | `make bench-quad` | the quad's own bench (event queues at its partition ports), both quad positions |
 | `make model` | the two Murphi models (Debian's `rumur`) |
