@@ -249,8 +249,14 @@ From the cycle after a residency request's transfer until its switch has
 ended, ``cpu_req_ready`` is low for every kind of request, because ready cannot
 depend on the request's data. No request is therefore captured behind a
 residency request, and a request presented meanwhile waits at the pin.
-Outside a switch the link register holds two requests, and ready is low only
-while both are full.
+Outside a switch the link register holds two requests, and ready is low
+while both are full. It also falls while an acknowledge of an older offer
+waits for the core's SRAM, and for a cycle when an acknowledge of the
+offered line makes such an acknowledge's SRAM write wait. Like the full
+condition it follows a cycle late, so the request transferred right after
+such an acknowledge is still taken. An acknowledge of the standing offer is
+then never captured behind more of that work than the 9-cycle bound leaves
+room for.
 
 Offer rules
 ~~~~~~~~~~~
@@ -289,16 +295,17 @@ vPE's INTID, and on a core with no vPE it leads to no offer.
 
 From the cycle in which an acknowledge of the standing offer is transferred at
 the pin to the cycle in which the next offer is valid at the pin there are at
-most 9 cycles, when all four cores of a quad acknowledge together, and 6 for a
-core alone. This holds with acknowledges of older offers ahead of it too. An
-end of interrupt or mask request among the core's requests of the three
-cycles before it, or a third acknowledge of an older offer there, can take
-it to 12 cycles when three or more cores of the quad meet it together.
-After an end of interrupt, or a mask request that keeps the group
-enables, the decision takes 2 cycles, since it compares against the held
-candidate. The messages of a core are at least two cycles apart, so a decision
-that falls in the cycle in which the previous message is transferred is sent a
-cycle later. A mask request that changes the group enables is decided by a scan,
+most 9 cycles, whatever the core and the other cores of its quad sent before
+it: acknowledges of older offers, ends of interrupt and mask requests, with
+or without a change of the group enables. A core alone gets it within 6
+cycles when it sent nothing in the three cycles before and no scan of its
+own is in its tree or read cycle at the transfer.
+After an end of interrupt, or a mask request that keeps the group enables,
+the decision takes 2 cycles, since it compares against the held candidate,
+and one more when an acknowledge was applied in the cycle before. The
+messages of a core are at least two cycles apart, so a decision that falls
+in the cycle in which the previous message is transferred is sent a cycle
+later. A mask request that changes the group enables is decided by a scan,
 and its offer is valid at the pin within 9 cycles of its transfer. A core
 alone gets it within 6 cycles when no scan of the core is in its tree or read
 cycle at the transfer, and within 9 when one is. Once nothing has changed

@@ -320,49 +320,95 @@ An acknowledge of the standing offer can follow an acknowledge of an older
 offer (one that crossed a newer offer) by a cycle or more. The older offer's
 line is usually not in the row buffer, so that acknowledge takes a
 read-modify-write. Its row is read in the cycle in which it is applied when
-the stage is free, or else in the first free cycle, ahead of events. The
+the port is free, or else from a one-entry slot in the first free cycle.
+Crossed reads go ahead of events and of an acknowledge write-back. The
 acknowledge of the standing offer does not wait for it. When the two want
 the modify unit in one cycle, the acknowledge takes it and the write waits a
 cycle with its row held on the SRAM's output, and an event's write waits the
 same way. The tree masks a line in the cycle in which it is written and in
 its summary stage, and the select compares the line's new summary with the
 tree's choice, so a scan granted once the read-modify-write has read its row
-covers both acknowledges. No scan of the core is granted while the
-read-modify-write still waits to start, because the stage never starts in a
-tree or read cycle and the tree would still see the acknowledged vLPI.
+covers both acknowledges. No scan of the core is granted while a crossed
+acknowledge still waits to read, because the tree would still see the
+acknowledged vLPI.
+
+A crossed read that goes ahead of a write-back must not let a scan read the
+row buffer's line from the SRAM before that write-back. It is therefore not
+taken in a select cycle that reloads the row buffer, and no scan of the core
+is granted in its cycle unless an acknowledge of the row buffer is applied
+in the same cycle, which masks the line in the next tree cycle. The
+write-back follows the read-modify-write's write, at the latest in the
+select cycle of the next scan.
+
+Three crossed read-modify-writes in a row need five port cycles before the
+third one reads, more than an acknowledge of the standing offer right
+behind them can wait. The link therefore takes no request in the cycle after
+one in which a crossed acknowledge waits for the port, or an acknowledge of
+the row buffer holds back a read-modify-write's write. A crossed
+acknowledge just ahead of the acknowledge of the standing offer then reads
+at the latest in the cycle in which that acknowledge is applied.
 
 An acknowledge that names neither the standing offer nor the held candidate
 asks for no scan. Clearing its vLPI changes no candidate, and the decision
 that its APR bit owes is taken from the held candidate. It therefore takes no
-tree cycle, and it starts no scan that would hold the acknowledges behind it
-in their tree and read cycles.
+tree cycle, and it starts no scan that would hold the acknowledges behind it.
 
-An acknowledge from the row buffer still waits while a scan of its own core
-is in its tree or read cycle, because the tree may have chosen the
-acknowledged line, whose SRAM copy is only written back later. It is applied
-in that scan's select cycle instead. The row buffer then takes the
-acknowledged row rather than the selected one, and the pick behind it is
-dropped.
+An acknowledge from the row buffer waits while a scan of its own core is in
+its tree or read cycle, because the tree may have chosen the acknowledged
+line, whose SRAM copy is only written back later. It is applied in that
+scan's select cycle instead, where the row buffer keeps the acknowledged row
+rather than the selected one and the pick is dropped. One that names neither
+the standing offer nor the held candidate does not wait there. It takes the
+crossed way, a read-modify-write that updates the row buffer too while the
+buffer holds that line, so it leaves the link at once and leaves the select
+cycle to the acknowledge behind it.
+
+Requests ahead of an acknowledge of the standing offer do not hold it in the
+link. An end of interrupt waits for the APR bit of a crossed acknowledge
+ahead of it, because it clears the lowest bit. A mask request that restores
+nothing commutes with APR bits and is applied at once, and only its
+one-compare decision waits. When the acknowledge of the standing offer sits
+in the link's spare behind a request that waits, the core applies it from
+the spare in the cycle in which it would have been applied at the head: the
+row buffer is cleared, the summary is written and the scan is asked for.
+The link marks the entry, and when the entry reaches the head it only sets
+the APR bit, whose level was kept, so the APR stays in request order. No
+offer is decided while a marked entry is in the link, because the scan has
+seen the clear and the mirror has not yet seen the bit. A pick that comes
+meanwhile is kept as the held candidate and decided once the bit is set. In
+the worst case, a crossed acknowledge two cycles ahead that reads in cycle 0
+with an end of interrupt between the two, the bit is set in cycle 4 and the
+thresholds follow in cycle 6, before the last pick that the bound allows.
+Only a residency request or a mask request that restores the APR keeps the
+acknowledge in the spare. The first ends the core's offers for its switch,
+and the second follows a switch, before which no offer stands.
 
 The bound follows from the cycles in which acknowledges ask for the tree.
-Take an acknowledge of the standing offer at the pin in cycle 0. It is
-applied and asks in cycle 1 (age 0), unless its core's own scan had the tree
-in cycle 0, when it asks in cycle 2 (age 1), or in cycle 1, when it asks in
-cycle 3 (age 2). Its tree must come by cycle 5, so it has four, three or two
-tree cycles. The scan grants the core whose request is oldest, counted from
-the cycle its request reached the link register, and takes turns only
-between requests of the same age, so it serves requests in the order of
-their last tree cycles. The tree serves one core a cycle, so of four cores
-that acknowledge in cycle 0 only one can have had it in cycle 0 and one in
-cycle 1. Requests in cycles 1, 1, 2 and 3 fit the tree cycles 2 to 5, and
-the last offer is at the pin in cycle 9. For acknowledges in different
-cycles the count holds window by window. Only a core whose own scan had the
-tree three cycles before a pair of tree cycles can need that pair alone, and
-only the cores that had it three and two cycles before a run of three can
-need that run alone. Any four tree cycles in a row are enough for one
-request of each core, and a core acknowledges a standing offer at most once
-in seven cycles. The table counts cycles from the acknowledges of the
-standing offers at the pins.
+Take an acknowledge of the standing offer at the pin in cycle 0. By the
+rules above it is applied and asks in cycle 1 (age 0), unless its core's own
+scan had the tree in cycle 0, when it asks in cycle 2 (age 1), or in cycle
+1, when it asks in cycle 3 (age 2). No request that its core sent before it
+holds it. Its tree must come by cycle 5, so it has four, three or two tree
+cycles. The scan grants the core whose request is oldest, counted from the
+cycle its request reached the link register, and takes turns only between
+requests of the same age, so it serves requests in the order of their last
+tree cycles. A request older than age 3 has missed its last tree cycle already and ranks
+below every request still in time, so it cannot make them miss too. The
+tree serves one core a cycle, so of four cores that acknowledge in cycle 0
+only one can have had it in cycle 0 and one in cycle 1. Requests in cycles
+1, 1, 2 and 3 fit the tree cycles 2 to 5, and the last offer is at the pin
+in cycle 9. For acknowledges in different cycles the count holds window by
+window. Only a core whose own scan had the tree three cycles before a pair
+of tree cycles can need that pair alone, and only the cores that had it
+three and two cycles before a run of three can need that run alone. Any
+four tree cycles in a row are enough for one request of each core, and a
+core acknowledges a standing offer at most once in seven cycles. A mask
+request that changes the group enables asks like an acknowledge, with the
+same deadline. Just ahead of an acknowledge of the standing offer it shares
+that acknowledge's scan, unless its own scan is granted before the
+acknowledge is applied, and then it is the core's own scan of the count. The
+table counts cycles from the acknowledges of the standing offers at the
+pins.
 
 .. list-table:: Four cores, each acknowledging a crossed offer one cycle ahead of the standing one
    :header-rows: 1
@@ -419,14 +465,6 @@ standing offers at the pins.
      -
      - core 3
 
-The count assumes that the requests in a core's link in the three cycles
-before its acknowledge of the standing offer are acknowledges, and that at
-most two of them take a read-modify-write. An end of interrupt or a mask
-request there waits for the crossed acknowledge's APR bit, and the
-acknowledge behind it waits with it. Three read-modify-writes need six
-cycles of the core's SRAM port ahead of its tree. With four cores in either
-case the last offer can come in cycle 10.
-
 An event whose write lands during a scan's tree or read cycle leaves its new
 summary in a register, and the select compares it with the tree's choice (by
 priority, then line). When it is as good or better, it is taken without a
@@ -459,7 +497,10 @@ Each core keeps the last select result, before the threshold test, as its held
 candidate. An end of interrupt or a mask request that keeps the group enables
 only changes the threshold, so it is decided with one compare. The request is
 captured in cycle 0, the offer register is loaded in cycle 1, and the offer is
-at the pin in cycle 2. A mask request that changes the group enables voids the
+at the pin in cycle 2. The decision comes a cycle or more later when an
+acknowledge's APR bit was set in the cycle before, while a crossed
+acknowledge's bit or a marked acknowledge's bit is still owed, and in a
+queued SGI event's turn. A mask request that changes the group enables voids the
 held candidate and asks for the scan in cycle 1, ahead of the other cores like
 an acknowledge, because the keys take the new enables at the end of that
 cycle. Its offer is therefore at the pin in cycle 6 for a core alone and in
@@ -486,9 +527,11 @@ Each line SRAM is single-ported. Its port is arbitrated in a fixed order:
 
 1. load and clean of a switch,
 2. scan read,
-3. event write,
-4. acknowledge write-back from the row buffer,
-5. event read.
+3. write of a read-modify-write,
+4. read of a crossed acknowledge, except in a select cycle that reloads the
+   row buffer,
+5. acknowledge write-back from the row buffer,
+6. event read.
 
 An acknowledge that waits for its write-back is safe, because the row buffer
 holds the youngest copy of the line: an event on that line is modified from

@@ -207,7 +207,13 @@ module vrd_quad
   logic [3:0] head_valid;
   logic [4*26-1:0] head_data;
   logic [4*6-1:0] head_running;
-  logic [4*2-1:0] head_age;
+  logic [4*3-1:0] head_age;
+  logic [3:0] head_early;
+  logic [3:0] spare_valid;
+  logic [4*26-1:0] spare_data;
+  logic [4*3-1:0] spare_age;
+  logic [3:0] spare_early;
+  logic [3:0] req_mark;
   logic [3:0] req_pop;
   logic [3:0] block_next;
   logic [3:0] residency_held;
@@ -222,10 +228,16 @@ module vrd_quad
       .req_ready(cpu_req_ready[core]),
       .pop(req_pop[core]),
       .block_next(block_next[core]),
+      .mark(req_mark[core]),
       .head_valid(head_valid[core]),
       .head_data(head_data[core*26 +: 26]),
       .head_running(head_running[core*6 +: 6]),
-      .head_age(head_age[core*2 +: 2]),
+      .head_age(head_age[core*3 +: 3]),
+      .head_early(head_early[core]),
+      .spare_valid(spare_valid[core]),
+      .spare_data(spare_data[core*26 +: 26]),
+      .spare_age(spare_age[core*3 +: 3]),
+      .spare_early(spare_early[core]),
       .residency_held(residency_held[core])
     );
   end
@@ -267,7 +279,7 @@ module vrd_quad
 
   logic [3:0] scan_request;
   logic [3:0] scan_first;
-  logic [4*2-1:0] scan_ages;
+  logic [4*3-1:0] scan_ages;
   logic [4*LINES*6-1:0] summaries;
   logic [7:0] group_enables;
   logic [4*256-1:0] sram_rdata;
@@ -310,7 +322,13 @@ module vrd_quad
       .req_valid(head_valid[core]),
       .req_data(head_data[core*26 +: 26]),
       .req_running(head_running[core*6 +: 6]),
-      .req_age(head_age[core*2 +: 2]),
+      .req_age(head_age[core*3 +: 3]),
+      .req_early(head_early[core]),
+      .spare_valid(spare_valid[core]),
+      .spare_data(spare_data[core*26 +: 26]),
+      .spare_age(spare_age[core*3 +: 3]),
+      .spare_early(spare_early[core]),
+      .spare_mark(req_mark[core]),
       .residency_held(residency_held[core]),
       .req_pop(req_pop[core]),
       .block_next(block_next[core]),
@@ -339,7 +357,7 @@ module vrd_quad
       .res_taken(res_taken[core]),
       .scan_request(scan_request[core]),
       .scan_first(scan_first[core]),
-      .scan_age(scan_ages[core*2 +: 2]),
+      .scan_age(scan_ages[core*3 +: 3]),
       .summary_flat(summaries[core*LINES*6 +: LINES*6]),
       .group_enable(group_enables[core*2 +: 2]),
       .sram_rdata(sram_rdata[core*256 +: 256]),

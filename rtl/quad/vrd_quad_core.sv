@@ -18,7 +18,13 @@ module vrd_quad_core
   input  logic req_valid,
   input  logic [25:0] req_data,
   input  logic [5:0] req_running,
-  input  logic [1:0] req_age,
+  input  logic [2:0] req_age,
+  input  logic req_early,
+  input  logic spare_valid,
+  input  logic [25:0] spare_data,
+  input  logic [2:0] spare_age,
+  input  logic spare_early,
+  output logic spare_mark,
   input  logic residency_held,
   output logic req_pop,
   output logic block_next,
@@ -61,7 +67,7 @@ module vrd_quad_core
   // Shared scan
   output logic scan_request,
   output logic scan_first,
-  output logic [1:0] scan_age,
+  output logic [2:0] scan_age,
   output logic [LINES*6-1:0] summary_flat,
   output logic [1:0] group_enable,
   output logic [255:0] sram_rdata,
@@ -193,7 +199,17 @@ module vrd_quad_core
   assign ack_slot = ack_intid[4:0];
   assign ack_in_window = (ack_intid[15:11] == 5'b00100) & ({1'b0, ack_line} < 7'(LINES));
   assign ack_on_row = row_valid_q & (row_line_q == ack_line);
-  assign is_ack = req_valid & (req_kind == REQ_ACK);
+
+  logic [5:0] spare_line;
+  logic [4:0] spare_slot;
+  logic [4:0] row_slot;
+  logic spare_cross;
+
+  assign spare_line = spare_data[10:5];
+  assign spare_slot = spare_data[4:0];
+  assign spare_cross = spare_valid & (spare_data[25:24] == REQ_ACK) & ~(row_valid_q & (row_line_q == spare_line));
+  assign row_slot = ack_early ? spare_slot : ack_slot;
+  assign is_ack = req_valid & (req_kind == REQ_ACK) & ~req_early;
   assign is_eoi = req_valid & (req_kind == REQ_EOI);
   assign is_mask = req_valid & (req_kind == REQ_MASK);
   assign is_residency = req_valid & (req_kind == REQ_RESIDENCY);
@@ -214,20 +230,36 @@ module vrd_quad_core
   // Request processing. An acknowledge of the line in the row buffer is
   // applied in its first cycle, except in the tree or read cycle of the
   // core's own scan. The tree may already have chosen the acknowledged line,
-  // whose SRAM copy is only written back later. An acknowledge of another
+  // whose SRAM copy is only written back later. In those cycles one that
+  // names neither the standing offer nor the held candidate takes the
+  // crossed way instead and leaves the link. An acknowledge of another
   // line (a crossed one) takes a read-modify-write of its own and waits only
   // while an earlier one waits to start, so neither kind waits for the other.
   // An acknowledge in the select cycle takes the row buffer from the select,
-  // and the pick behind it is dropped, since the acknowledge asks for a scan
-  // of its own. Every other request waits behind a crossed acknowledge until
-  // its read-modify-write has set the APR bit, which keeps the mirror in
-  // request order. In the final revision the requests other than
-  // acknowledges of vLPIs also wait for a cycle in which a queued SGI event
-  // takes its turn.
+  // and the pick behind it is dropped and scanned again a cycle later.
+  // An end of interrupt, a restoring mask request or a residency request
+  // waits behind a crossed acknowledge until its read-modify-write has set
+  // the APR bit, which keeps the APR in request order. A mask request that
+  // restores nothing commutes with an APR bit, so it never waits for one,
+  // and only its decision does. In the final revision the other requests
+  // except acknowledges of vLPIs also wait for a cycle in which a queued SGI
+  // event takes its turn, and again a mask request that restores nothing
+  // only has its decision wait.
+  //
+  // An acknowledge of the standing offer that sits in the link's spare
+  // behind a waiting request is applied to the row buffer at once and asks
+  // for its scan. The link marks it, and when it reaches the head it only
+  // sets its APR bit, in request order. No offer is decided while a marked
+  // acknowledge is in the link, since the scan has seen its clear but the
+  // mirror has not seen its APR bit.
   logic sgi_turn;
   logic resident;
   logic ack_drop;
   logic ack_fast;
+  logic ack_early;
+  logic ack_row;
+  logic ack_tail;
+  logic mirror_owed;
   logic ack_cross;
   logic ack_standing;
   logic ack_on_standing;
@@ -248,8 +280,8 @@ module vrd_quad_core
   // active bit for the next clean to save.
   assign resident = incoming_tag_q[6];
 
-  assign eoi_do = is_eoi & ~cross_pending & ~ack_applied_q & ~sgi_turn;
-  assign mask_do = is_mask & ~cross_pending & ~ack_applied_q & ~sgi_turn;
+  assign eoi_do = is_eoi & ~cross_pending & ~sgi_turn;
+  assign mask_do = is_mask & ~(restore_field & (cross_pending | ack_applied_q | sgi_turn));
   assign residency_do = is_residency & ~cross_pending & ~ack_applied_q & ~sgi_turn & ~switching_q & ~res_valid_q;
   assign mirror_change = eoi_do | mask_do | residency_do;
   assign {apr_field, restore_field, group_field, mask_field} = req_payload;
@@ -287,7 +319,7 @@ module vrd_quad_core
   // An acknowledge takes the modify unit ahead of a write, which waits a
   // cycle. Nothing else uses the port in that cycle, so the row that the
   // stage read stays on the SRAM's output.
-  assign modify_now = modify_valid_q & ~load_now & ~ack_fast;
+  assign modify_now = modify_valid_q & ~load_now & ~ack_row;
   assign modify_on_row = modify_valid_q & row_valid_q & (row_line_q == modify_line_q);
 
   always_comb begin
@@ -298,11 +330,11 @@ module vrd_quad_core
     op_config = modify_config_q;
     if (load_now) begin
       base_row = line_data;
-    end else if (ack_fast) begin
+    end else if (ack_row) begin
       base_row = row_data_q;
       op_valid = 1'b1;
       op_kind = CHAIN_CLEAR;
-      op_slot = ack_slot;
+      op_slot = row_slot;
       op_config = 7'd0;
     end else if (modify_valid_q) begin
       op_valid = 1'b1;
@@ -370,7 +402,7 @@ module vrd_quad_core
   logic staged_load;
   logic staged_clk;
 
-  assign staged_load = load_now | modify_now | ack_fast | select_now;
+  assign staged_load = load_now | modify_now | ack_row | select_now;
 
   vrd_clock_gate u_staged_gate (
     .clk(clk),
@@ -385,7 +417,7 @@ module vrd_quad_core
       staged_line_q <= line_index;
     else if (modify_now)
       staged_line_q <= modify_line_q;
-    else if (ack_fast)
+    else if (ack_row)
       staged_line_q <= row_line_q;
     else
       staged_line_q <= select_line;
@@ -397,7 +429,7 @@ module vrd_quad_core
       staged_event_q <= 1'b0;
       staged_ack_q <= 1'b0;
     end else begin
-      staged_valid_q <= load_now | modify_now | ack_fast | refresh;
+      staged_valid_q <= load_now | modify_now | ack_row | refresh;
       staged_event_q <= modify_now;
       staged_ack_q <= modify_now & modify_ack_q;
     end
@@ -448,6 +480,8 @@ module vrd_quad_core
   logic fence_pop;
   logic ack_waiting;
   logic modify_allowed;
+  logic cross_allowed;
+  logic cross_start;
   logic modify_start;
   logic from_cross;
   logic from_request;
@@ -468,13 +502,22 @@ module vrd_quad_core
   // crossed acknowledge reads in its own cycle when the stage is free, else
   // from cross_valid_q ahead of everything else. Events yield to a waiting
   // acknowledge, except in the cycle that the acknowledge is applied to the
-  // row buffer, which leaves the port free.
-  assign modify_allowed = ~modify_valid_q & ~load_now & ~clean_read & ~tree_now & ~read_stage & ~write_back_q;
+  // row buffer, which leaves the port free, and to a crossed one in the
+  // link's spare, which may read in the next cycle.
+  //
+  // A crossed read also goes ahead of an acknowledge write-back, but not in
+  // a select cycle that reloads the row buffer. No scan of the core is
+  // granted in that cycle unless an acknowledge of the row buffer masks its
+  // line in the next tree cycle, so no scan reads that line before the
+  // write-back, which follows the read-modify-write's write.
+  assign cross_allowed = ~modify_valid_q & ~load_now & ~clean_read & ~tree_now & ~read_stage & ~(write_back_q & select_now & ~ack_row);
+  assign modify_allowed = cross_allowed & ~write_back_q;
   assign from_cross = cross_valid_q;
   assign from_request = ack_cross;
   assign from_bus = ~cross_valid_q & ~ack_cross & bus_event_valid_q;
   assign from_queue = ~cross_valid_q & ~ack_cross & ~bus_event_valid_q & head_event;
-  assign modify_start = modify_allowed & (from_cross | from_request | ((from_bus | from_queue) & ~(ack_waiting & ~ack_fast)));
+  assign cross_start = cross_allowed & (from_cross | from_request);
+  assign modify_start = cross_start | (modify_allowed & (from_bus | from_queue) & ~(ack_waiting & ~ack_fast) & ~spare_cross);
   assign pair_start = modify_start & from_queue & second_valid & (second_kind != CHAIN_FENCE) & (second_index == head_index);
 
   vrd_quad_event_queue #(
@@ -558,7 +601,7 @@ module vrd_quad_core
   assign event_check = event_ready_q & held_known;
   assign event_better = best_on_row ? row_not_worse : beats_held;
   assign event_hazard = (cross_valid_q & (cross_line_q == best_line_q)) | (modify_valid_q & modify_ack_q & (modify_line_q == best_line_q)) | (ack_waiting & (ack_line == best_line_q));
-  assign event_blocked = ack_fast | write_back_q | event_hazard | group_change | ack_applied_q | residency_do | switching_q;
+  assign event_blocked = ack_row | mirror_owed | write_back_q | event_hazard | group_change | ack_applied_q | residency_do | switching_q;
   assign event_take = event_check & ~event_blocked & event_better;
   assign event_rescan = event_check & ((event_blocked & event_better) | (best_on_row & held_valid_q & ~row_not_worse));
 
@@ -678,14 +721,14 @@ module vrd_quad_core
   // is on the SRAM's output. Until then the row buffer is the only current
   // copy, so an event on its line is modified from the buffer, and the
   // buffer is not moved to another line before the write. This leaves the
-  // acknowledge's own cycle to an event's read.
-  assign write_back_now = write_back_q & ~load_now & ~clean_read & ~read_now & ~modify_valid_q;
+  // acknowledge's own cycle to an event's read. A crossed read may go first.
+  assign write_back_now = write_back_q & ~load_now & ~clean_read & ~read_now & ~modify_valid_q & ~cross_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       write_back_q <= 1'b0;
     else
-      write_back_q <= ack_fast | (write_back_q & ~write_back_now);
+      write_back_q <= ack_row | (write_back_q & ~write_back_now);
   end
 
   vrd_clock_gate u_sram_gate (
@@ -705,11 +748,13 @@ module vrd_quad_core
   );
 
   // Mirror update. An acknowledge sets one APR bit, and its level is read
-  // from the row buffer or the read-modify-write's row before the late pick
-  // between the two. The thresholds follow the new APR one cycle later, and
-  // no request or decision is taken in that cycle. The other requests load
-  // or clear the mirror, and every outcome is worked out from registers
-  // before the request is known.
+  // from the row buffer (kept in early_level_q for a marked one) or from the
+  // read-modify-write's row. A marked acknowledge can meet a crossed one's
+  // write, so the two bits are ORed. The thresholds follow the new APR one
+  // cycle later. An end of interrupt or mask request in that cycle takes its
+  // thresholds from the new APR, and its decision waits a cycle. The other
+  // requests load or clear the mirror, and every outcome is worked out from
+  // registers before the request is known.
   logic [15:0] apr_taken;
   logic [15:0] apr_request;
   logic [15:0] apr_cleared;
@@ -722,7 +767,7 @@ module vrd_quad_core
   logic [5:0] field_cleared_running;
   logic [5:0] eoi_threshold_next;
 
-  assign ack_level = row_data_q[ack_slot*8+4 +: 4];
+  assign ack_level = row_data_q[row_slot*8+4 +: 4];
   assign cross_level = sram_rdata[modify_slot_q*8+4 +: 4];
   assign apr_cleared = apr_q & (apr_q - 16'd1);
 
@@ -773,9 +818,9 @@ module vrd_quad_core
     threshold_next = threshold_q;
     eoi_threshold_next = eoi_threshold_q;
     if (ack_applied_q) begin
-      running_next = applied_running;
-      threshold_next = threshold_of(mask_q, applied_running);
-      eoi_threshold_next = threshold_of(mask_q, cleared_running);
+      running_next = eoi_do ? cleared_running : applied_running;
+      threshold_next = threshold_of(mask_next, eoi_do ? cleared_running : applied_running);
+      eoi_threshold_next = threshold_of(mask_next, eoi_do ? twice_cleared_running : cleared_running);
     end else if (residency_do) begin
       running_next = 6'd32;
       threshold_next = 6'd0;
@@ -807,6 +852,10 @@ module vrd_quad_core
   logic pick_take;
   logic pick_empty;
   logic pick_rescan;
+  logic mirror_busy;
+  logic pick_held;
+  logic request_held;
+  logic request_wait;
   logic ack_select_q;
   logic [5:0] pick_candidate_line;
   logic request_decide;
@@ -835,21 +884,24 @@ module vrd_quad_core
     if (!rst_n)
       ack_select_q <= 1'b0;
     else
-      ack_select_q <= ack_fast & select_now;
+      ack_select_q <= ack_row & select_now;
   end
 
   // A pick that meets an acknowledge not yet written to the lines may still
   // see its vLPI pending, so it is dropped and the core scans again
   assign pick_candidate_line = race_wins_q ? (race_first_q ? first_line_q : best_line_q) : pick_line;
   assign pick_hazard = (cross_valid_q & (cross_line_q == pick_candidate_line)) | (modify_valid_q & modify_ack_q & (modify_line_q == pick_candidate_line)) | (ack_waiting & (ack_line == pick_candidate_line));
-  assign pick_ok = pick_now & ~void_q & ~group_change & ~pick_hazard & ~ack_applied_q;
+  assign pick_ok = pick_now & ~void_q & ~group_change & ~pick_hazard & ~ack_select_q;
   assign pick_take = pick_ok & (race_wins_q | pick_match);
   assign pick_empty = pick_ok & ~race_wins_q & ~pick_found;
   assign pick_rescan = pick_now & ~pick_take & ~pick_empty & ~ack_select_q;
+  assign mirror_busy = apr_from_ack | ack_applied_q | mirror_owed;
+  assign request_wait = mirror_busy | cross_pending | sgi_turn;
+  assign pick_held = (pick_take | pick_empty) & mirror_busy;
   // A pending decision also waits for a crossed acknowledge to be applied,
   // since the held candidate can be the vLPI that it clears
-  assign pending_decide = decide_q & held_known & ~req_pop & ~ack_waiting & ~cross_pending & ~apr_from_ack & ~ack_applied_q;
-  assign decide_now = pick_take | pick_empty | event_take | request_decide | pending_decide;
+  assign pending_decide = decide_q & held_known & ~req_pop & ~ack_waiting & ~cross_pending & ~mirror_busy;
+  assign decide_now = ((pick_take | pick_empty) & ~mirror_busy) | event_take | request_decide | pending_decide;
 
   // A rescan is given up once no group is enabled. The enables are the ones
   // that this cycle's request leaves, so a request that enables a group in
@@ -901,8 +953,8 @@ module vrd_quad_core
   logic row_from_staged;
   logic row_clk;
 
-  assign select_load = select_now & ~ack_fast;
-  assign row_load = (select_load & (race_wins ? ~first_better : select_found)) | ack_fast | (modify_on_row & modify_now) | (event_take & ~best_on_row);
+  assign select_load = select_now & ~ack_row;
+  assign row_load = (select_load & (race_wins ? ~first_better : select_found)) | ack_row | (modify_on_row & modify_now) | (event_take & ~best_on_row);
   assign row_from_staged = (select_load & race_wins) | (event_take & ~best_on_row & ~(modify_now & (modify_line_q == best_line_q)));
 
   vrd_clock_gate u_row_gate (
@@ -986,8 +1038,8 @@ module vrd_quad_core
       cross_valid_q <= 1'b0;
       bus_event_valid_q <= 1'b0;
     end else begin
-      modify_valid_q <= modify_start | (modify_valid_q & ack_fast);
-      if (ack_cross & ~modify_allowed) begin
+      modify_valid_q <= modify_start | (modify_valid_q & ack_row);
+      if (ack_cross & ~cross_allowed) begin
         cross_valid_q <= 1'b1;
         cross_line_q <= ack_line;
         cross_slot_q <= ack_slot;
@@ -1061,6 +1113,7 @@ module vrd_quad_core
   logic [2:0] taken_q;
   logic ack_current;
   logic ack_on_held;
+  logic ack_aside;
   logic ack_scan;
 
   assign taken = off_data_q;
@@ -1068,9 +1121,9 @@ module vrd_quad_core
 
   always_comb begin
     case (req_age)
-      2'd0: ack_current = ~taken_q[0];
-      2'd1: ack_current = ~|taken_q[1:0];
-      2'd2: ack_current = ~|taken_q[2:0];
+      3'd0: ack_current = ~taken_q[0];
+      3'd1: ack_current = ~|taken_q[1:0];
+      3'd2: ack_current = ~|taken_q[2:0];
       default: ack_current = 1'b0;
     endcase
   end
@@ -1083,19 +1136,57 @@ module vrd_quad_core
   end
 
   // An acknowledge of the standing offer or of the held candidate asks for a
-  // scan, and so does one applied in a select cycle, whose pick it drops.
-  // Any other acknowledge names a vLPI that is neither, so clearing it
+  // scan. Any other acknowledge names a vLPI that is neither, so clearing it
   // changes no candidate, and only the decision with its new APR bit is owed.
   // A scan for it would hold the acknowledges behind it for its tree and
-  // read cycles.
+  // read cycles. One applied in a select cycle drops the pick, whose rescan
+  // is asked a cycle later, so that an acknowledge of the standing offer
+  // right behind it joins that scan instead of waiting for its tree.
   assign ack_on_held = held_valid_q & (held_line_q == ack_line) & (held_slot_q == ack_slot);
-  assign ack_scan = (ack_fast & (ack_on_standing | ack_on_held | select_now)) | (ack_cross & (ack_on_standing | ack_on_held));
+  assign ack_aside = ack_on_row & ack_busy & ~ack_on_standing & ~ack_on_held;
+  assign ack_scan = (ack_fast & (ack_on_standing | ack_on_held)) | ack_early | (ack_cross & (ack_on_standing | ack_on_held));
+
+  // Acknowledge of the standing offer in the link's spare. It is not applied
+  // early behind a residency or restoring mask request, nor behind a group
+  // enable change that has not been applied, whose scan would void its own.
+  logic spare_current;
+  logic spare_on_standing;
+  logic spare_ack;
+  logic head_holds;
+  logic ack_early_head;
+  logic [3:0] early_level_q;
+  logic [3:0] tail_level;
+
+  always_comb begin
+    case (spare_age)
+      3'd0: spare_current = ~taken_q[0];
+      3'd1: spare_current = ~|taken_q[1:0];
+      3'd2: spare_current = ~|taken_q[2:0];
+      default: spare_current = 1'b0;
+    endcase
+  end
+
+  assign spare_ack = spare_valid & ~spare_early & (spare_data[25:24] == REQ_ACK) & (spare_data[15:11] == 5'b00100)
+                   & row_valid_q & (row_line_q == spare_line) & spare_current & spare_on_standing;
+  assign head_holds = req_early | ack_fast | is_residency | (is_mask & (restore_field | ((group_field != group_enable_q) & ~mask_do)));
+  assign ack_early = spare_ack & ~head_holds & ~ack_busy & resident & ~switching_q;
+  assign ack_early_head = req_valid & req_early;
+  assign ack_row = ack_fast | ack_early;
+  assign ack_tail = ack_fast | ack_early_head;
+  assign mirror_owed = ack_early_head | (spare_valid & spare_early);
+  assign tail_level = ack_fast ? ack_level : early_level_q;
+  assign spare_mark = ack_early;
+
+  always_ff @(posedge clk) begin
+    if (ack_early)
+      early_level_q <= ack_level;
+  end
 
   // Held candidate, scan bookkeeping
   logic rescan_set;
   logic rescan_clear;
 
-  assign rescan_set = ack_scan | event_rescan | select_rescan | pick_rescan | group_change | line_done;
+  assign rescan_set = ack_scan | (ack_row & select_now) | event_rescan | select_rescan | pick_rescan | group_change | line_done;
   assign rescan_clear = grant_next | fence_pop | residency_do | none_left;
 
   always_ff @(posedge clk) begin
@@ -1128,7 +1219,7 @@ module vrd_quad_core
 
       rescan_q <= (rescan_q | rescan_set) & ~rescan_clear;
 
-      decide_q <= (modify_now & modify_ack_q) | ack_fast | none_left | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
+      decide_q <= apr_from_ack | none_left | pick_held | request_held | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
 
       void_q <= (void_q & ~pick_now) | (group_change & (tree_now | read_stage | select_now)) | race_void;
 
@@ -1258,31 +1349,35 @@ module vrd_quad_core
   // changes the group enables also asks in its own cycle and goes first,
   // since the tree keys take the new enables at the end of that cycle.
   logic cross_stuck;
+  logic cross_waiting;
+  logic cross_jump;
   logic ack_held;
 
-  assign cross_stuck = cross_valid_q & ~modify_allowed;
-  assign ack_held = ack_waiting & ~ack_fast & ~(ack_cross & modify_allowed);
-  assign scan_request = (rescan_q | ack_scan | group_change) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck;
+  assign cross_stuck = cross_valid_q & ~cross_allowed;
+  assign cross_jump = cross_start & write_back_q & ~ack_row;
+  assign cross_waiting = cross_valid_q | (ack_waiting & (~ack_on_row | ack_aside) & ~(ack_cross & cross_allowed));
+  assign ack_held = ack_waiting & ~ack_fast & ~(ack_cross & cross_allowed);
+  assign scan_request = (rescan_q | ack_scan | group_change) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck & ~(spare_ack & ~ack_early) & ~cross_jump;
   assign scan_first = ack_scan | group_change | ack_scan_q;
 
   // A first request that loses the grant to another core stays first, and
   // its age goes up each cycle until the grant, or until the rescan is given
   // up with no group enabled
   logic first_held;
-  logic [1:0] request_age;
-  logic [1:0] scan_age_q;
+  logic [2:0] request_age;
+  logic [2:0] scan_age_q;
 
   assign first_held = (ack_scan_q | ack_scan | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
-  assign request_age = (ack_scan | group_change) ? req_age : 2'd0;
+  assign request_age = (group_change | (ack_scan & ~ack_early)) ? req_age : (ack_early ? spare_age : 3'd0);
   assign scan_age = (request_age > scan_age_q) ? request_age : scan_age_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_scan_q <= 1'b0;
-      scan_age_q <= 2'd0;
+      scan_age_q <= 3'd0;
     end else begin
       ack_scan_q <= first_held;
-      scan_age_q <= first_held ? scan_age + 2'(scan_age != 2'd3) : 2'd0;
+      scan_age_q <= first_held ? scan_age + 3'(scan_age != 3'd7) : 3'd0;
     end
   end
 
@@ -1290,17 +1385,19 @@ module vrd_quad_core
   if (!FINAL) begin : g_base
     assign ack_drop = is_ack & (switching_q | ~resident | ~ack_in_window);
     assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy;
-    assign ack_cross = is_ack & ~ack_drop & ~ack_on_row & ~cross_valid_q;
+    assign ack_cross = is_ack & ~ack_drop & (~ack_on_row | ack_aside) & ~cross_valid_q;
     assign ack_on_standing = ack_current & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
-    assign ack_standing = (ack_fast | ack_cross) & ack_on_standing;
-    assign req_pop = ack_drop | ack_fast | ack_cross | eoi_do | mask_do | residency_do;
+    assign spare_on_standing = standing_valid_q & (standing_line_q == spare_line) & (standing_slot_q == spare_slot);
+    assign ack_standing = ((ack_fast | ack_cross) & ack_on_standing) | ack_early;
+    assign req_pop = ack_drop | ack_fast | ack_early_head | ack_cross | eoi_do | mask_do | residency_do;
     assign head_drop = head_usable & ~head_fence & (head_index >= 7'(LINES));
     assign head_event = head_usable & ~head_fence & ~head_drop;
     assign queue_pop = (modify_start & from_queue) | head_drop | fence_pop;
     assign ack_waiting = is_ack & ~ack_drop;
-    assign apr_taken = apr_q | (16'd1 << (ack_fast ? ack_level : cross_level));
-    assign apr_from_ack = ack_fast | (modify_now & modify_ack_q);
-    assign request_decide = ((eoi_do | (mask_do & ~group_change)) & held_known) | residency_do;
+    assign apr_taken = apr_q | (ack_tail ? 16'd1 << tail_level : 16'd0) | ((modify_now & modify_ack_q) ? 16'd1 << cross_level : 16'd0);
+    assign apr_from_ack = ack_tail | (modify_now & modify_ack_q);
+    assign request_decide = ((eoi_do | (mask_do & ~group_change)) & held_known & ~request_wait) | residency_do;
+    assign request_held = (eoi_do | (mask_do & ~group_change)) & held_known & request_wait;
     assign offerable = candidate_valid & ({1'b0, candidate_prio} < candidate_threshold) & ~switching_q & ~residency_do & ~residency_held;
     assign same_as_standing = standing_valid_q & (standing_line_q == candidate_line) & (standing_slot_q == candidate_slot);
     assign load_offer = decide_now & ~off_valid_q & offerable & ~same_as_standing;
@@ -1343,20 +1440,23 @@ module vrd_quad_core
     assign ack_sgi = ack_intid[15:4] == 12'd0;
     assign ack_drop = is_ack & (switching_q | ~resident | (~ack_in_window & ~ack_sgi));
     assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy;
-    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & ~ack_on_row & ~cross_valid_q;
+    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & (~ack_on_row | ack_aside) & ~cross_valid_q;
     assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q & ~sgi_turn;
     assign ack_on_standing = ack_current & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
-    assign ack_standing = ((ack_fast | ack_cross) & ack_on_standing)
+    assign spare_on_standing = standing_valid_q & ~standing_sgi_q & (standing_line_q == spare_line) & (standing_slot_q == spare_slot);
+    assign ack_standing = ((ack_fast | ack_cross) & ack_on_standing) | ack_early
                         | (ack_sgi_do & ack_current & standing_valid_q & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0]));
-    assign req_pop = ack_drop | ack_fast | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
+    assign req_pop = ack_drop | ack_fast | ack_early_head | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
     assign ack_waiting = is_ack & ~ack_drop & ~ack_sgi;
     assign eoi_sgi = eoi_do & (ack_intid[15:4] == 12'd0);
     assign sgi_level = prio_q[ack_intid[3:0]][4:1];
 
     // The acknowledge takes the SGI's priority as it stands now
-    assign apr_from_ack = ack_fast | ack_sgi_do | (modify_now & modify_ack_q);
-    assign apr_taken = apr_q | (16'd1 << (ack_fast ? ack_level : (ack_sgi_do ? sgi_level : cross_level)));
-    assign request_decide = (((eoi_do & ~eoi_sgi) | (mask_do & ~group_change)) & held_known) | residency_do;
+    assign apr_from_ack = ack_tail | ack_sgi_do | (modify_now & modify_ack_q);
+    assign apr_taken = apr_q | ((ack_tail | ack_sgi_do) ? 16'd1 << (ack_sgi_do ? sgi_level : tail_level) : 16'd0)
+                     | ((modify_now & modify_ack_q) ? 16'd1 << cross_level : 16'd0);
+    assign request_decide = (((eoi_do & ~eoi_sgi) | (mask_do & ~group_change)) & held_known & ~request_wait) | residency_do;
+    assign request_held = ((eoi_do & ~eoi_sgi) | (mask_do & ~group_change)) & held_known & request_wait;
 
     // SGI events from the queue head and from the line bus. A queued one
     // leaves in a cycle without a request, so that no request decision meets
@@ -1626,8 +1726,13 @@ module vrd_quad_core
     assign fence_candidate = (|summary_found) | (|(pending_q & enable_q));
   end
 
-  // Outputs
-  assign block_next = (switching_q | residency_do | fence_pop) & ~line_done;
+  // Outputs. The link also takes no request in the cycle after one in which
+  // a crossed acknowledge waits for the port or an acknowledge of the row
+  // buffer holds back a read-modify-write's write. Each crossed read then
+  // comes no later than the acknowledge of the standing offer behind it,
+  // because three crossed read-modify-writes in a row need more port cycles
+  // than the 9-cycle bound leaves.
+  assign block_next = ((switching_q | residency_do | fence_pop) & ~line_done) | cross_waiting | (ack_row & modify_valid_q);
   assign off_valid = off_valid_q;
   assign off_data = off_data_q;
   assign fence_request = head_fence & quiescent;

@@ -3,7 +3,9 @@
 // The running priority of a mask request's APR field is worked out on the
 // way in, so the core's one-compare decision does not wait for it. Ready
 // comes from a register, gated by the reset, and drops while a residency
-// request waits or the core's switch is in progress.
+// request waits or the core's switch is in progress. The spare is shown to
+// the core too, which may apply an acknowledge there ahead of the head and
+// marks it, so the head only finishes it.
 module vrd_quad_link
   import vrd_pkg::*;
 (
@@ -15,10 +17,16 @@ module vrd_quad_link
   output logic req_ready,
   input  logic pop,
   input  logic block_next,
+  input  logic mark,
   output logic head_valid,
   output logic [25:0] head_data,
   output logic [5:0] head_running,
-  output logic [1:0] head_age,
+  output logic [2:0] head_age,
+  output logic head_early,
+  output logic spare_valid,
+  output logic [25:0] spare_data,
+  output logic [2:0] spare_age,
+  output logic spare_early,
   output logic residency_held
 );
 
@@ -105,25 +113,45 @@ module vrd_quad_link
   // when a request taken would be lost
   assign req_ready = ready_q & rst_n;
 
-  // Cycles since the head request was captured, up to 3. A request that
-  // waited in the spare keeps counting, so the scan can grant the core whose
-  // request is oldest.
-  logic [1:0] head_age_q;
-  logic [1:0] spare_age_q;
+  // Cycles since the request was captured, up to 7. A request that waited
+  // in the spare keeps counting, so the scan can grant the core whose
+  // request is oldest. An age of 3 and one of 4 must differ, because the
+  // grant would otherwise take turns between requests of different
+  // deadlines.
+  logic [2:0] head_age_q;
+  logic [2:0] spare_age_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_age_q <= 2'd0;
-      spare_age_q <= 2'd0;
+      head_age_q <= 3'd0;
+      spare_age_q <= 3'd0;
     end else begin
       if (head_load)
-        head_age_q <= spare_valid_q ? spare_age_q + 2'(spare_age_q != 2'd3) : 2'd0;
+        head_age_q <= spare_valid_q ? spare_age_q + 3'(spare_age_q != 3'd7) : 3'd0;
       else if (head_valid_q)
-        head_age_q <= head_age_q + 2'(head_age_q != 2'd3);
+        head_age_q <= head_age_q + 3'(head_age_q != 3'd7);
       if (spare_load)
-        spare_age_q <= 2'd0;
+        spare_age_q <= 3'd0;
       else if (spare_valid_q)
-        spare_age_q <= spare_age_q + 2'(spare_age_q != 2'd3);
+        spare_age_q <= spare_age_q + 3'(spare_age_q != 3'd7);
+    end
+  end
+
+  // Marks, kept with the entry when the spare moves to the head
+  logic head_early_q;
+  logic spare_early_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_early_q <= 1'b0;
+      spare_early_q <= 1'b0;
+    end else begin
+      if (head_load)
+        head_early_q <= spare_valid_q & (spare_early_q | mark);
+      if (spare_load)
+        spare_early_q <= 1'b0;
+      else
+        spare_early_q <= spare_valid_q & ~head_load & (spare_early_q | mark);
     end
   end
 
@@ -131,6 +159,11 @@ module vrd_quad_link
   assign head_data = head_q[ENTRY_W-1:6];
   assign head_running = head_q[5:0];
   assign head_age = head_age_q;
+  assign head_early = head_early_q;
+  assign spare_valid = spare_valid_q;
+  assign spare_data = spare_q[ENTRY_W-1:6];
+  assign spare_age = spare_age_q;
+  assign spare_early = spare_early_q;
   assign residency_held = residency_count != 2'd0;
 
 endmodule

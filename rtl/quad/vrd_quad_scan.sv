@@ -11,7 +11,7 @@ module vrd_quad_scan
   input  logic scan_en,
   input  logic [3:0] request,
   input  logic [3:0] first,
-  input  logic [7:0] ages,
+  input  logic [11:0] ages,
   input  logic [4*LINES*6-1:0] summaries,
   input  logic [7:0] group_enables,
   input  logic [4*256-1:0] sram_rdata,
@@ -37,27 +37,35 @@ module vrd_quad_scan
 
   // Grant: among the cores that acknowledged or changed their group
   // enables, the one whose request is oldest, then the other requests, each
-  // in turn. Age rather than turn decides, because an acknowledge that
-  // waited for its core's row has only one cycle of the 9-cycle bound left.
+  // in turn. Age rather than turn decides, because an acknowledge held by
+  // its core's own scan has fewer cycles of the 9-cycle bound left. A
+  // request is due by age 3 (its tree by cycle 5). One older than that has
+  // missed already and ranks below every request still in time, so that it
+  // cannot make them miss too.
   logic [1:0] pointer_q;
   logic [3:0] grant_q;
   logic [3:0] pool;
   logic [3:0] first_pool;
-  logic [1:0] oldest;
+  logic [2:0] rank [4];
+  logic [2:0] oldest;
   logic [3:0] oldest_pool;
 
   assign first_pool = request & first;
 
+  for (genvar core = 0; core < 4; core++) begin : g_rank
+    assign rank[core] = {~ages[core*3+2], ages[core*3 +: 2]};
+  end
+
   always_comb begin
-    oldest = 2'd0;
+    oldest = 3'd0;
     for (int core = 0; core < 4; core++) begin
-      if (first_pool[core] && ages[core*2 +: 2] > oldest)
-        oldest = ages[core*2 +: 2];
+      if (first_pool[core] && rank[core] > oldest)
+        oldest = rank[core];
     end
   end
 
   for (genvar core = 0; core < 4; core++) begin : g_oldest
-    assign oldest_pool[core] = first_pool[core] & (ages[core*2 +: 2] == oldest);
+    assign oldest_pool[core] = first_pool[core] & (rank[core] == oldest);
   end
 
   assign pool = (first_pool != 4'd0) ? oldest_pool : request;
