@@ -299,7 +299,11 @@ most 9 cycles, whatever the core and the other cores of its quad sent before
 it: acknowledges of older offers, ends of interrupt and mask requests, with
 or without a change of the group enables. A core alone gets it within 6
 cycles when it sent nothing in the three cycles before and no scan of its
-own is in its tree or read cycle at the transfer.
+own is in its tree or read cycle at the transfer. Requests after the
+acknowledge keep the bound (a repeated acknowledge of the same INTID
+included), except a mask request that changes the group enables while the
+acknowledge's scan is under way: it voids that scan, and the next offer can
+then come later than 9 cycles after the acknowledge.
 After an end of interrupt, or a mask request that keeps the group enables,
 the decision takes 2 cycles, since it compares against the held candidate,
 and one more when an acknowledge was applied in the cycle before. The

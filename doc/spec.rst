@@ -352,15 +352,24 @@ An acknowledge that names neither the standing offer nor the held candidate
 asks for no scan. Clearing its vLPI changes no candidate, and the decision
 that its APR bit owes is taken from the held candidate. It therefore takes no
 tree cycle, and it starts no scan that would hold the acknowledges behind it.
+An acknowledge that names the held candidate also clears it, so a second
+acknowledge of the same vLPI (which the interface does not forbid) names
+neither, even while the first one's scan is still under way.
+
+A pick, or a decision left pending, is dropped for an acknowledge that has
+not reached the lines only when that acknowledge names its own candidate.
+An acknowledge of another vLPI of the same line only lowers the line, so the
+candidate is still the best and is decided at once.
 
 An acknowledge from the row buffer waits while a scan of its own core is in
 its tree or read cycle, because the tree may have chosen the acknowledged
 line, whose SRAM copy is only written back later. It is applied in that
 scan's select cycle instead, where the row buffer keeps the acknowledged row
 rather than the selected one and the pick is dropped. One that names neither
-the standing offer nor the held candidate does not wait there. It takes the
-crossed way, a read-modify-write that updates the row buffer too while the
-buffer holds that line, so it leaves the link at once and leaves the select
+the standing offer nor the held candidate does not wait there, and it is not
+applied in a select cycle either. It takes the crossed way, a
+read-modify-write that updates the row buffer too while the buffer holds that
+line, so it leaves the link at once, drops no pick and leaves the select
 cycle to the acknowledge behind it.
 
 Requests ahead of an acknowledge of the standing offer do not hold it in the
@@ -406,9 +415,14 @@ core acknowledges a standing offer at most once in seven cycles. A mask
 request that changes the group enables asks like an acknowledge, with the
 same deadline. Just ahead of an acknowledge of the standing offer it shares
 that acknowledge's scan, unless its own scan is granted before the
-acknowledge is applied, and then it is the core's own scan of the count. The
-table counts cycles from the acknowledges of the standing offers at the
-pins.
+acknowledge is applied, and then it is the core's own scan of the count.
+One that follows the acknowledge while the acknowledge's scan is in its
+tree, read or select cycle voids that scan, and the count does not cover it.
+Any other request after the acknowledge leaves the scan alone: an end of
+interrupt or a mask request that keeps the enables is decided from the
+pick, and an acknowledge that names neither the standing offer nor the held
+candidate takes the crossed way. The table counts cycles from the
+acknowledges of the standing offers at the pins.
 
 .. list-table:: Four cores, each acknowledging a crossed offer one cycle ahead of the standing one
    :header-rows: 1
@@ -567,10 +581,10 @@ the row buffer to another line in between. The take therefore compares the
 line of the event's best vLPI with the row buffer's line in its own cycle.
 When they match, the best replaces the held candidate unless it is worse
 (by priority, then slot), and a worse one starts a rescan. Otherwise it must
-beat the held candidate by priority, then line. A decision left pending by a
-busy offer register waits while a crossed acknowledge is on its way to the
-lines, because the held candidate may be the vLPI being acknowledged. The
-rescan that follows the acknowledge then decides the offer.
+beat the held candidate by priority, then line. A decision left pending waits
+while an acknowledge of the held candidate is on its way to the lines, and
+the rescan that follows that acknowledge then decides the offer. A crossed
+acknowledge of another vLPI does not hold it.
 
 Event routing and credits
 -------------------------

@@ -306,15 +306,18 @@ Since the first pass
 These were found after the first pass and are not closed:
 
 - The acknowledge-to-offer bound holds in every bench run, including the
-  directed worst case of ``core_rate`` (108 trials, at most 9 cycles). It
-  holds by construction for acknowledges in any cycles, crossed ones
-  included, except when an end of interrupt or mask request, or a third
-  crossed acknowledge that takes a read-modify-write, comes in the three
-  cycles before an acknowledge of the standing offer; three or more cores
-  doing so can see 10 to 12 cycles. The run ``ack_bound_busy`` drives
-  them and fails (10 cycles in its first such pattern, four cores reach
-  11); it is a listed miss that ``make bench-misses`` runs and the bench
-  and CI leave out.
+  directed worst case of ``core_rate`` (108 trials, at most 9 cycles) and
+  the busy patterns of ``ack_bound_busy``. It holds by construction for any
+  requests ahead of an acknowledge of the standing offer (specification,
+  "Scan pipeline and the 9-cycle bound") and for ends of interrupt, mask
+  requests that keep the group enables and repeated acknowledges after it.
+  It is still missed when a mask request that changes the group enables
+  follows the acknowledge while the acknowledge's scan is under way: the
+  scan is voided, and an end of interrupt that waits behind the mask
+  request is decided only by the next scan. Request patterns of up to two
+  requests on each side of the acknowledge, on one core and on four, gave
+  10 to 13 cycles in those cases and at most 9 in every other. No bench
+  run drives them.
 - signoff's gatesim passes at the engine and the quad in their routed
   runs (run record ``base-route-converged``); at the top it has not run
   since the bench's worst-case phase went in.

@@ -230,13 +230,14 @@ module vrd_quad_core
   // Request processing. An acknowledge of the line in the row buffer is
   // applied in its first cycle, except in the tree or read cycle of the
   // core's own scan. The tree may already have chosen the acknowledged line,
-  // whose SRAM copy is only written back later. In those cycles one that
-  // names neither the standing offer nor the held candidate takes the
-  // crossed way instead and leaves the link. An acknowledge of another
-  // line (a crossed one) takes a read-modify-write of its own and waits only
-  // while an earlier one waits to start, so neither kind waits for the other.
-  // An acknowledge in the select cycle takes the row buffer from the select,
-  // and the pick behind it is dropped and scanned again a cycle later.
+  // whose SRAM copy is only written back later. In those cycles and in the
+  // select cycle one that names neither the standing offer nor the held
+  // candidate takes the crossed way instead and leaves the link. An
+  // acknowledge of another line (a crossed one) takes a read-modify-write of
+  // its own and waits only while an earlier one waits to start, so neither
+  // kind waits for the other. An acknowledge in the select cycle takes the
+  // row buffer from the select, and the pick behind it is dropped and
+  // scanned again a cycle later.
   // An end of interrupt, a restoring mask request or a residency request
   // waits behind a crossed acknowledge until its read-modify-write has set
   // the APR bit, which keeps the APR in request order. A mask request that
@@ -858,8 +859,10 @@ module vrd_quad_core
   logic request_wait;
   logic ack_select_q;
   logic [5:0] pick_candidate_line;
+  logic [4:0] pick_candidate_slot;
   logic request_decide;
   logic pending_decide;
+  logic held_hazard;
   logic decide_now;
   logic candidate_valid;
   logic [5:0] candidate_line;
@@ -887,10 +890,14 @@ module vrd_quad_core
       ack_select_q <= ack_row & select_now;
   end
 
-  // A pick that meets an acknowledge not yet written to the lines may still
-  // see its vLPI pending, so it is dropped and the core scans again
+  // A pick whose candidate is the vLPI of an acknowledge not yet written to
+  // the lines may still see it pending, so it is dropped and the core scans
+  // again. Another vLPI of that line is still the best.
   assign pick_candidate_line = race_wins_q ? (race_first_q ? first_line_q : best_line_q) : pick_line;
-  assign pick_hazard = (cross_valid_q & (cross_line_q == pick_candidate_line)) | (modify_valid_q & modify_ack_q & (modify_line_q == pick_candidate_line)) | (ack_waiting & (ack_line == pick_candidate_line));
+  assign pick_candidate_slot = race_wins_q ? (race_first_q ? first_slot_q : best_slot_q) : pick_slot;
+  assign pick_hazard = (cross_valid_q & (cross_line_q == pick_candidate_line) & (cross_slot_q == pick_candidate_slot))
+                     | (modify_valid_q & modify_ack_q & (modify_line_q == pick_candidate_line) & (modify_slot_q == pick_candidate_slot))
+                     | (ack_waiting & (ack_line == pick_candidate_line) & (ack_slot == pick_candidate_slot));
   assign pick_ok = pick_now & ~void_q & ~group_change & ~pick_hazard & ~ack_select_q;
   assign pick_take = pick_ok & (race_wins_q | pick_match);
   assign pick_empty = pick_ok & ~race_wins_q & ~pick_found;
@@ -898,9 +905,14 @@ module vrd_quad_core
   assign mirror_busy = apr_from_ack | ack_applied_q | mirror_owed;
   assign request_wait = mirror_busy | cross_pending | sgi_turn;
   assign pick_held = (pick_take | pick_empty) & mirror_busy;
-  // A pending decision also waits for a crossed acknowledge to be applied,
-  // since the held candidate can be the vLPI that it clears
-  assign pending_decide = decide_q & held_known & ~req_pop & ~ack_waiting & ~cross_pending & ~mirror_busy;
+  // A pending decision waits for an acknowledge of the held candidate that
+  // is not yet written to the lines. It goes ahead of any other crossed
+  // acknowledge, as a pick does, so that a core sending requests in most
+  // cycles cannot hold it.
+  assign held_hazard = (cross_valid_q & (cross_line_q == held_line_q) & (cross_slot_q == held_slot_q))
+                     | (modify_valid_q & modify_ack_q & (modify_line_q == held_line_q) & (modify_slot_q == held_slot_q))
+                     | (ack_waiting & (ack_line == held_line_q) & (ack_slot == held_slot_q)) | (ack_early & spare_on_held);
+  assign pending_decide = decide_q & held_known & ~(req_pop & ~ack_cross) & ~held_hazard & ~mirror_busy;
   assign decide_now = ((pick_take | pick_empty) & ~mirror_busy) | event_take | request_decide | pending_decide;
 
   // A rescan is given up once no group is enabled. The enables are the ones
@@ -1115,6 +1127,8 @@ module vrd_quad_core
   logic ack_on_held;
   logic ack_aside;
   logic ack_scan;
+  logic held_acked;
+  logic spare_on_held;
 
   assign taken = off_data_q;
   assign off_taken = off_valid_q & off_ready;
@@ -1142,8 +1156,13 @@ module vrd_quad_core
   // read cycles. One applied in a select cycle drops the pick, whose rescan
   // is asked a cycle later, so that an acknowledge of the standing offer
   // right behind it joins that scan instead of waiting for its tree.
+  // The held candidate is cleared by its own acknowledge. A second
+  // acknowledge of that vLPI would otherwise count as one of the held
+  // candidate and drop the pick of the first one's scan.
   assign ack_on_held = held_valid_q & (held_line_q == ack_line) & (held_slot_q == ack_slot);
-  assign ack_aside = ack_on_row & ack_busy & ~ack_on_standing & ~ack_on_held;
+  assign ack_aside = ack_on_row & (ack_busy | select_now) & ~ack_on_standing & ~ack_on_held;
+  assign spare_on_held = held_valid_q & (held_line_q == spare_line) & (held_slot_q == spare_slot);
+  assign held_acked = ((ack_fast | ack_cross) & ack_on_held) | (ack_early & spare_on_held);
   assign ack_scan = (ack_fast & (ack_on_standing | ack_on_held)) | ack_early | (ack_cross & (ack_on_standing | ack_on_held));
 
   // Acknowledge of the standing offer in the link's spare. It is not applied
@@ -1213,7 +1232,7 @@ module vrd_quad_core
         held_slot_q <= candidate_slot;
         held_prio_q <= candidate_prio;
         held_group_q <= candidate_group;
-      end else if (pick_empty | none_left) begin
+      end else if (pick_empty | none_left | held_acked) begin
         held_valid_q <= 1'b0;
       end
 
@@ -1384,7 +1403,7 @@ module vrd_quad_core
   // Base revision
   if (!FINAL) begin : g_base
     assign ack_drop = is_ack & (switching_q | ~resident | ~ack_in_window);
-    assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy;
+    assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy & ~ack_aside;
     assign ack_cross = is_ack & ~ack_drop & (~ack_on_row | ack_aside) & ~cross_valid_q;
     assign ack_on_standing = ack_current & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
     assign spare_on_standing = standing_valid_q & (standing_line_q == spare_line) & (standing_slot_q == spare_slot);
@@ -1439,7 +1458,7 @@ module vrd_quad_core
 
     assign ack_sgi = ack_intid[15:4] == 12'd0;
     assign ack_drop = is_ack & (switching_q | ~resident | (~ack_in_window & ~ack_sgi));
-    assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy;
+    assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy & ~ack_aside;
     assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & (~ack_on_row | ack_aside) & ~cross_valid_q;
     assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q & ~sgi_turn;
     assign ack_on_standing = ack_current & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
