@@ -25,8 +25,8 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 The RTL was repaired after the first sign-off (commits up to e2fb9c4, run
 record `functional-repairs`): nine faults seen at the pins, in the quad, the
 engine and the reset path, and the FIFO-word exceptions of the top's SDC.
-The bench passes 20 of 20 runs on the base revision and 22 of 22 on the
-final one. On the repaired RTL the engine is signed off again: `SIGNOFF
+The bench passes 21 of 21 runs on the base revision and 23 of 23 on the
+final one (1e92907). On the repaired RTL the engine is signed off again: `SIGNOFF
 PASS vrd_engine: 28 passed` (setup +13.5 ps, hold +5.1 ps, run record
 `engine-repaired`, e2fb9c4). The repaired quad is routed clean and meets
 setup (+3.1 ps) and hold (+0.7 ps) after the ECO stage's Vt swaps, and its
@@ -63,12 +63,12 @@ Closed:
   -26.0 ps routed, with register copies of the core select, SLVT setup
   repair and bounded leaf clusters.
 - The bench at every level: signoff's twelve runs (its limit) under its
-  seed, and the eight directed runs of the repairs as signoff's second
-  bench of the same top (`[[extra_bench]]` in the top's configurations, ten
-  on the final revision). `make bench` runs all of them (20 of 20, and 22
-  of 22 on the final revision),
-  with the acknowledge-to-offer worst cases of `core_rate` and
-  `crossed_ack_quad` (at most 9 cycles) and the switch behind a merge
+  seed, and the nine directed runs of the repairs as signoff's second
+  bench of the same top (`[[extra_bench]]` in the top's configurations, eleven
+  on the final revision). `make bench` runs all of them (21 of 21, and 23
+  of 23 on the final revision, 1e92907),
+  with the acknowledge-to-offer worst cases of `core_rate`,
+  `crossed_ack_quad` and `ack_bound_busy` (at most 9 cycles) and the switch behind a merge
   (`switch_behind_merge`, within 150 cycles beyond the read latency). signoff's bench, mutants and
   coverage pass at the top, and its bench and design checks at the quad and
   the engine, in CI.
@@ -107,19 +107,16 @@ Open (each with its figure below or in `signoff/pending`):
   (`signoff run signoff/vrd_cluster.toml --only mutants` on 68cdf90's
   bench, run record `top-mutants-quad3`). Six control survivors are left, in the ring node, the quad's
   clean and its cores' race, hazard and rescan terms.
-- The acknowledge-to-offer bound is still missed, at 10 to 12 cycles, when
-  three or more cores of a quad have an end of interrupt, a mask request or
-  a third crossed acknowledge in the three cycles before an acknowledge of
-  the standing offer (interface, "Offer rules"). The bench run
-  `ack_bound_busy` drives these patterns on three and four cores of quad 1
-  and fails on both revisions, at 10 cycles in its first such pattern
-  (`make bench-misses`, a listed miss that `make bench` and CI leave out).
-- The same bound is missed on a core alone when mask requests that change
-  the group enables come in the cycle before and the cycle after its
-  acknowledge: the next offer comes 11 cycles after the acknowledge. The
-  bench run `ack_mask_scan` drives such patterns on every core and set of
-  cores of each quad and fails on both revisions in its first trial, a
-  listed miss like `ack_bound_busy`.
+- The acknowledge-to-offer bound is missed on a core alone when mask
+  requests that change the group enables come just before and just after
+  the acknowledge: the next offer comes 11 cycles after the acknowledge
+  (10 to 13 in scratch patterns). The bench run `ack_mask_scan` drives such
+  patterns on every core and set of cores of each quad and fails on both
+  revisions in its first trial (`make bench-misses`, a listed miss that
+  `make bench` and CI leave out). Requests ahead of the acknowledge, and
+  ends of interrupt, masks that keep the enables and repeated acknowledges
+  after it, meet 9 cycles since 1e92907 (`ack_bound_busy` passes), but the
+  quad and the top are not laid out on that RTL yet.
 
 - The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
   registers (`dbl_valid`, behind its own clock gate, which stands 230 um
@@ -176,7 +173,7 @@ the slow corner, hold at the fast one.
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
-| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate` and `crossed_ack_quad`; 10 and 11 in `ack_bound_busy` (three and four cores with ends of interrupt, mask requests or crossed acknowledges ahead), 11 in `ack_mask_scan` (a core alone with group changes just before and after), 12 in scratch sweeps (missed) | bench, functional-repairs and `make bench-misses`, e2fb9c4 |
+| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate`, `crossed_ack_quad` and `ack_bound_busy`; 11 in `ack_mask_scan` (a core alone with group changes just before and after the acknowledge, missed) | `make bench` and `make bench-misses`, 1e92907 |
 | Switch time less read latency | at most 150 cycles | 110 at most over signoff's twelve runs; `switch_behind_merge` within 150 at every offset (69 beyond the latency at most, 74 on the final revision) | bench and functional-repairs, e2fb9c4 |
 | Final revision size | quad about 55% | quad 73,228 cells placed at 54%, engine 48,859 at 62%, both in the base outlines with equal pins | final-placed, d4d7770 |
 
@@ -191,10 +188,10 @@ the slow corner, hold at the fast one.
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`), in the chain to GDS of the levels in `ECO_LEVELS` (`cluster quad`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
-| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the eight directed runs of its second bench; `make bench REVISION=final` on the final revision, with its two SGI runs (22) |
+| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the nine directed runs of its second bench; `make bench REVISION=final` on the final revision, with its two SGI runs (23) |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
 | `make engine-sgi` | a directed run of the final revision's engine alone through its SGI beat |
-| `make bench-misses` | the bench runs that fail on this RTL and stay in as listed misses (`ack_bound_busy`, `ack_mask_scan`) |
+| `make bench-misses` | the bench runs that fail on this RTL and stay in as listed misses (`ack_mask_scan`) |
 | `make bench-cases` | the runs and seeds that once failed, a file each in `tests/cases`; `make bench-seeds` runs them ahead of its sweep |
 | `make bench-quad` | the quad's own bench (event queues at its partition ports), both quad positions |
 | `make model` | the two Murphi models (Debian's `rumur`) |
