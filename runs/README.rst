@@ -1401,6 +1401,16 @@ count.
      -
      - 27 of 30 (bar 85%), control 14 of 20 (bar 70%); control 11 of 20 before
      - d036c1d (bench of 68cdf90)
+   * - `engine-rebuilt <engine-rebuilt.rst>`_
+     - ``vrd_engine``
+     - to GDS from synthesis on a new machine, and sign-off
+     - +13.5
+     - 0
+     - +5.1
+     -
+     - 0
+     - SIGNOFF PASS, 28 passed; figures as engine-repaired
+     - 1e92907
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -31,14 +31,14 @@ vrd_cluster,wire_length_um,199554
 vrd_engine,bench_ack_after_set,379
 vrd_engine,bench_ack_before_set,10
 vrd_engine,bench_ack_order_open,10
-vrd_engine,bench_ack_to_offer_cycles,6
+vrd_engine,bench_ack_to_offer_cycles,7
 vrd_engine,bench_axi_error_pair_cycles,12
 vrd_engine,bench_axi_errors,56
 vrd_engine,bench_core_event_interval,4
 vrd_engine,bench_event_rate_pct,100
 vrd_engine,bench_idle_end_ns,6306
 vrd_engine,bench_idle_start_ns,4973
-vrd_engine,bench_nonresident_rate_pct,21
+vrd_engine,bench_nonresident_rate_pct,20
 vrd_engine,bench_release_to_offer_cycles,4
 vrd_engine,bench_resident_rate_pct,100
 vrd_engine,bench_switch_cycles,80
@@ -51,7 +51,7 @@ vrd_engine,excepted_endpoints,0
 vrd_engine,exceptions,2
 vrd_engine,hold_slack_ns,0.005145
 vrd_engine,period_ns,1.111
-vrd_engine,power_mw,7.58735
+vrd_engine,power_mw,7.71611
 vrd_engine,setup_slack_ns,0.013486
 vrd_engine,synth_cells,38033
 vrd_engine,timed_endpoints,26440

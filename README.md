@@ -28,7 +28,8 @@ engine and the reset path, and the FIFO-word exceptions of the top's SDC.
 The bench passes 21 of 21 runs on the base revision and 23 of 23 on the
 final one (1e92907). On the repaired RTL the engine is signed off again: `SIGNOFF
 PASS vrd_engine: 28 passed` (setup +13.5 ps, hold +5.1 ps, run record
-`engine-repaired`, e2fb9c4). The repaired quad is routed clean and meets
+`engine-repaired`, e2fb9c4), and again with the same figures when it was
+rebuilt from synthesis on 1e92907 (run record `engine-rebuilt`). The repaired quad is routed clean and meets
 setup (+3.1 ps) and hold (+0.7 ps) after the ECO stage's Vt swaps, and its
 sign-off reads `SIGNOFF FAIL vrd_quad: 27 passed; failed: electrical`, on
 one data slew pin at 325.3 ps against 320 ps (setup +3.2 ps, hold +0.7 ps;
