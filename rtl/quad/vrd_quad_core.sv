@@ -125,6 +125,8 @@ module vrd_quad_core
   logic ack_scan_q;
   logic decide_q;
   logic void_q;
+  logic [1:0] scan_groups_q;
+  logic group_scan;
 
   logic refresh;
 
@@ -287,6 +289,7 @@ module vrd_quad_core
   assign mirror_change = eoi_do | mask_do | residency_do;
   assign {apr_field, restore_field, group_field, mask_field} = req_payload;
   assign group_change = mask_do & (group_field != group_enable_q);
+  assign group_scan = group_change & ~tree_now & (~(read_stage | select_now | pick_now) | ((group_field & ~scan_groups_q) != 2'b00));
 
   // Line bus
   logic [1:0] bus_event_kind;
@@ -860,6 +863,8 @@ module vrd_quad_core
   logic ack_select_q;
   logic [5:0] pick_candidate_line;
   logic [4:0] pick_candidate_slot;
+  logic pick_candidate_group;
+  logic pick_covered;
   logic request_decide;
   logic pending_decide;
   logic held_hazard;
@@ -898,10 +903,12 @@ module vrd_quad_core
   assign pick_hazard = (cross_valid_q & (cross_line_q == pick_candidate_line) & (cross_slot_q == pick_candidate_slot))
                      | (modify_valid_q & modify_ack_q & (modify_line_q == pick_candidate_line) & (modify_slot_q == pick_candidate_slot))
                      | (ack_waiting & (ack_line == pick_candidate_line) & (ack_slot == pick_candidate_slot));
-  assign pick_ok = pick_now & ~void_q & ~group_change & ~pick_hazard & ~ack_select_q;
-  assign pick_take = pick_ok & (race_wins_q | pick_match);
+  assign pick_candidate_group = race_wins_q ? (race_first_q ? first_group_q : best_group_q) : pick_group;
+  assign pick_covered = (group_enable_next & ~scan_groups_q) == 2'b00;
+  assign pick_ok = pick_now & ~void_q & pick_covered & ~pick_hazard & ~ack_select_q;
+  assign pick_take = pick_ok & (race_wins_q | pick_match) & group_enable_next[pick_candidate_group];
   assign pick_empty = pick_ok & ~race_wins_q & ~pick_found;
-  assign pick_rescan = pick_now & ~pick_take & ~pick_empty & ~ack_select_q;
+  assign pick_rescan = pick_now & ~pick_take & ~pick_empty & ~ack_select_q & ~(tree_now & ~void_q & ~pick_hazard);
   assign mirror_busy = apr_from_ack | ack_applied_q | mirror_owed;
   assign request_wait = mirror_busy | cross_pending | sgi_turn;
   assign pick_held = (pick_take | pick_empty) & mirror_busy;
@@ -1205,7 +1212,7 @@ module vrd_quad_core
   logic rescan_set;
   logic rescan_clear;
 
-  assign rescan_set = ack_scan | (ack_row & select_now) | event_rescan | select_rescan | pick_rescan | group_change | line_done;
+  assign rescan_set = ack_scan | (ack_row & select_now) | event_rescan | select_rescan | pick_rescan | group_scan | line_done;
   assign rescan_clear = grant_next | fence_pop | residency_do | none_left;
 
   always_ff @(posedge clk) begin
@@ -1218,6 +1225,7 @@ module vrd_quad_core
       rescan_q <= 1'b0;
       decide_q <= 1'b0;
       void_q <= 1'b0;
+      scan_groups_q <= 2'b00;
       standing_valid_q <= 1'b0;
       standing_line_q <= 6'd0;
       standing_slot_q <= 5'd0;
@@ -1240,7 +1248,10 @@ module vrd_quad_core
 
       decide_q <= apr_from_ack | none_left | pick_held | request_held | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
 
-      void_q <= (void_q & ~pick_now) | (group_change & (tree_now | read_stage | select_now)) | race_void;
+      void_q <= (void_q & ~pick_now) | race_void;
+
+      if (tree_now)
+        scan_groups_q <= group_enable_next;
 
       if (off_taken) begin
         standing_valid_q <= taken.kind == OFFER_OFFER;
@@ -1353,7 +1364,9 @@ module vrd_quad_core
       localparam int LINE = block * 8 + member;
       logic masked;
       assign masked = (staged_valid_q & (staged_line_q == 6'(LINE))) | (modify_valid_q & (modify_line_q == 6'(LINE)));
-      assign summary_flat[LINE*6 +: 6] = {key_q[member*6+5] & ~masked, key_q[member*6 +: 5]};
+      logic [5:0] key;
+      assign key = enables_change ? g_summary[LINE].key : key_q[member*6 +: 6];
+      assign summary_flat[LINE*6 +: 6] = {key[5] & ~masked, key[4:0]};
     end
   end
 
@@ -1376,8 +1389,8 @@ module vrd_quad_core
   assign cross_jump = cross_start & write_back_q & ~ack_row;
   assign cross_waiting = cross_valid_q | (ack_waiting & (~ack_on_row | ack_aside) & ~(ack_cross & cross_allowed));
   assign ack_held = ack_waiting & ~ack_fast & ~(ack_cross & cross_allowed);
-  assign scan_request = (rescan_q | ack_scan | group_change) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck & ~(spare_ack & ~ack_early) & ~cross_jump;
-  assign scan_first = ack_scan | group_change | ack_scan_q;
+  assign scan_request = (rescan_q | ack_scan | group_scan) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck & ~(spare_ack & ~ack_early) & ~cross_jump;
+  assign scan_first = ack_scan | group_scan | ack_scan_q;
 
   // A first request that loses the grant to another core stays first, and
   // its age goes up each cycle until the grant, or until the rescan is given
@@ -1386,8 +1399,8 @@ module vrd_quad_core
   logic [2:0] request_age;
   logic [2:0] scan_age_q;
 
-  assign first_held = (ack_scan_q | ack_scan | (group_change & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
-  assign request_age = (group_change | (ack_scan & ~ack_early)) ? req_age : (ack_early ? spare_age : 3'd0);
+  assign first_held = (ack_scan_q | ack_scan | (group_scan & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
+  assign request_age = (group_scan | (ack_scan & ~ack_early)) ? req_age : (ack_early ? spare_age : 3'd0);
   assign scan_age = (request_age > scan_age_q) ? request_age : scan_age_q;
 
   always_ff @(posedge clk) begin
@@ -1759,7 +1772,7 @@ module vrd_quad_core
   assign incoming_tag = incoming_tag_q;
   assign res_valid = res_valid_q;
   assign res_payload = res_payload_q;
-  assign group_enable = group_enable_q;
+  assign group_enable = scan_groups_q;
   assign busy = write_back_q | staged_valid_q | event_ready_q | queue_not_empty | (credit_owed_q != 2'd0) | modify_valid_q | cross_valid_q | bus_event_valid_q | rescan_q | decide_q | off_valid_q | res_valid_q | (taken_q != 3'd0);
 
 endmodule
