@@ -301,9 +301,14 @@ or without a change of the group enables. A core alone gets it within 6
 cycles when it sent nothing in the three cycles before and no scan of its
 own is in its tree or read cycle at the transfer. Requests after the
 acknowledge keep the bound (a repeated acknowledge of the same INTID
-included), except a mask request that changes the group enables while the
-acknowledge's scan is under way: it voids that scan, and the next offer can
-then come later than 9 cycles after the acknowledge.
+included). A mask request that changes the group enables keeps it when it is
+transferred in the cycle after the acknowledge and no request ahead of the
+acknowledge waits in the link, or when it only disables groups and leaves
+enabled the group of the vLPI that the acknowledge's scan finds. Any other
+such request needs another scan, and the next offer can then come later than
+9 cycles after the acknowledge (13 cycles and more when two or more cores of
+the quad change their enables every other cycle around their
+acknowledges).
 After an end of interrupt, or a mask request that keeps the group enables,
 the decision takes 2 cycles, since it compares against the held candidate,
 and one more when an acknowledge was applied in the cycle before. The
@@ -311,8 +316,8 @@ messages of a core are at least two cycles apart, so a decision that falls
 in the cycle in which the previous message is transferred is sent a cycle
 later. A mask request that changes the group enables is decided by a scan,
 and its offer is valid at the pin within 9 cycles of its transfer. A core
-alone gets it within 6 cycles when no scan of the core is in its tree or read
-cycle at the transfer, and within 9 when one is. Once nothing has changed
+alone gets it within 6 cycles when no scan of the core is in its tree, read
+or select cycle at the transfer, and within 9 when one is. Once nothing has changed
 a core's state for 32 cycles, its standing offer is its best eligible vLPI (or
 SGI in the final revision), or there is none.
 

@@ -416,13 +416,17 @@ request that changes the group enables asks like an acknowledge, with the
 same deadline. Just ahead of an acknowledge of the standing offer it shares
 that acknowledge's scan, unless its own scan is granted before the
 acknowledge is applied, and then it is the core's own scan of the count.
-One that follows the acknowledge while the acknowledge's scan is in its
-tree, read or select cycle voids that scan, and the count does not cover it.
-Any other request after the acknowledge leaves the scan alone: an end of
-interrupt or a mask request that keeps the enables is decided from the
-pick, and an acknowledge that names neither the standing offer nor the held
-candidate takes the crossed way. The table counts cycles from the
-acknowledges of the standing offers at the pins.
+One transferred in the cycle after the acknowledge is applied by the
+acknowledge's tree cycle at the latest, so that scan already works under the
+new enables and the count holds unchanged. A later one meets the scan in its
+read, select or pick cycle. The pick still stands when the request only
+disabled groups and left the candidate's group enabled. Otherwise the core
+needs another scan, which the count does not cover. Any other request after the
+acknowledge leaves the scan alone: an end of interrupt or a mask request
+that keeps the enables is decided from the pick, and an acknowledge that
+names neither the standing offer nor the held candidate takes the crossed
+way. The table counts cycles from the acknowledges of the standing offers at
+the pins.
 
 .. list-table:: Four cores, each acknowledging a crossed offer one cycle ahead of the standing one
    :header-rows: 1
@@ -479,6 +483,22 @@ acknowledges of the standing offers at the pins.
      -
      - core 3
 
+The count also shows a pattern that misses the bound. Each core
+of a quad holds pending vLPIs at priorities 2 and 5 in one group (A) and at
+10 in the other (B), both groups enabled. Every core acknowledges the
+priority 2 vLPI at the pin in cycle 0, and its mask requests leave only B
+enabled from cycle 2, both from cycle 4, only A from cycle 6 and both again
+from cycle 8, with an end of interrupt applied in cycle 3 between them. A
+scan with its tree in cycle 2 or 3 works under B alone and is picked under
+both groups or under A, so it finds the priority 10 vLPI, which is then
+either not the best or not enabled. Only trees in cycles 4 and 5 give a pick
+that stands in time for the pin in cycle 9. The acknowledges take trees 2
+and 3 first, and the rescans can only be asked from cycle 4. With two cores
+the first rescan takes tree 5, and the second gets tree 6, which works
+under A alone and is picked under both groups. Its core asks again in
+cycle 8, and its offer is at the pin in cycle 13. With three or four cores
+it comes later still, while one core alone has its offer in cycle 9.
+
 An event whose write lands during a scan's tree or read cycle leaves its new
 summary in a register, and the select compares it with the tree's choice (by
 priority, then line). When it is as good or better, it is taken without a
@@ -497,7 +517,10 @@ the written line's key, so the key is ready as early as the two group results.
 For example, a line holding a group 1 vLPI at priority 2 and a group
 0 vLPI at priority 20 has the key 2 with both groups enabled and 20 with
 group 1 disabled, and the key follows a mask request in the cycle the request
-is applied.
+is applied. A tree in that same cycle already reads the new keys, because
+ahead of the tree each line's key is taken from the register or, while a
+request changes the enables, worked out from the summary under the new
+ones.
 
 The select result must equal the key that the tree used. When it does not (a
 write that raced the scan, for example), the summary is corrected from the
@@ -506,6 +529,18 @@ never wrong. A key may be better than its row (a lower priority value) but
 must never be worse, because a line whose key is too poor would never be
 picked. Because the summaries do not depend on the enables, a group-enable
 change leaves no key too good or too poor, and no line needs to be read again.
+
+A scan keeps the enables that its tree used, and its select works under
+them, so a mask request applied during the scan leaves it consistent. Its
+pick is the best vLPI under the old enables. When no group has been enabled
+since the tree and the candidate's group is still enabled, it is also the
+best under the new ones, and it is taken. Otherwise the core scans again. A
+request that enables a group asks for that scan at once, or in the select
+cycle when it is applied in the read cycle, and one that only disables
+groups leaves the choice to the pick. For example, with both groups enabled
+a scan finds a group 0 vLPI at priority 5. A request applied in the scan's
+select cycle that leaves only group 0 enabled keeps that pick, while one
+that leaves only group 1 enabled makes the pick ask for a rescan.
 
 Each core keeps the last select result, before the threshold test, as its held
 candidate. An end of interrupt or a mask request that keeps the group enables
@@ -519,8 +554,11 @@ held candidate and asks for the scan in cycle 1, ahead of the other cores like
 an acknowledge, because the keys take the new enables at the end of that
 cycle. Its offer is therefore at the pin in cycle 6 for a core alone and in
 cycle 9 when all four cores of the quad ask together. Both bounds assume that
-no scan of the same core is in its tree or read cycle when the request is
-applied, since a core has one scan in flight at a time.
+no scan of the same core is in its read, select or pick cycle when the
+request is applied. Such a scan is handled at its pick as above, and for a
+core alone the worst case is a scan in its read cycle whose candidate's
+group the request disables: the pick in cycle 3 fails, the rescan has its
+tree in cycle 5, and the offer is at the pin in cycle 9.
 
 Once a residency request is in the link register, even behind another
 request, the quad loads no offer for the core until ``LINE_DONE`` ends the

@@ -311,14 +311,21 @@ These were found after the first pass and are not closed:
   requests ahead of an acknowledge of the standing offer (specification,
   "Scan pipeline and the 9-cycle bound") and for ends of interrupt, mask
   requests that keep the group enables and repeated acknowledges after it.
-  It is still missed when a mask request that changes the group enables
-  follows the acknowledge while the acknowledge's scan is under way: the
-  scan is voided, and an end of interrupt that waits behind the mask
-  request is decided only by the next scan. Request patterns of up to two
-  requests on each side of the acknowledge, on one core and on four, gave
-  10 to 13 cycles in those cases and at most 9 in every other. The run
-  ``ack_mask_scan`` drives them and fails; it is a listed miss that
-  ``make bench-misses`` runs and the bench and CI leave out.
+  A mask request that changes the group enables leaves a scan in flight
+  consistent. The tree takes the enables of a request applied in its own
+  cycle, and the select and pick keep the enables of their tree, so a change
+  in the cycle after the acknowledge joins the acknowledge's scan. In
+  ``ack_mask_scan`` the first five phases (group changes one or two cycles
+  before the acknowledge and one cycle after it) give at most 8 cycles
+  on one, two and three cores and 9 on four, on the base revision. The
+  bound is still missed when a later change enables a group, or disables
+  the group of the vLPI that the acknowledge's scan found, because the
+  core then needs another scan. The sixth phase, with acknowledges and
+  group changes alternating every cycle, gives 9 cycles on one core and
+  13, 17 and 19 on two, three and four, and the specification counts the
+  tree cycles that make two or more such cores miss ("Scan pipeline and
+  the 9-cycle bound"). The run stays a listed miss that ``make
+  bench-misses`` runs and the bench and CI leave out.
 - signoff's gatesim passes at the engine and the quad in their routed
   runs (run record ``base-route-converged``); at the top it has not run
   since the bench's worst-case phase went in.
