@@ -289,6 +289,9 @@ module vrd_quad_core
   assign mirror_change = eoi_do | mask_do | residency_do;
   assign {apr_field, restore_field, group_field, mask_field} = req_payload;
   assign group_change = mask_do & (group_field != group_enable_q);
+  // A group change joins a scan of the core in its tree cycle. During the
+  // read, select or pick it asks for a new scan only when it enables a group
+  // that the scan did not use, and otherwise leaves the choice to the pick.
   assign group_scan = group_change & ~tree_now & (~(read_stage | select_now | pick_now) | ((group_field & ~scan_groups_q) != 2'b00));
 
   // Line bus
@@ -903,6 +906,10 @@ module vrd_quad_core
   assign pick_hazard = (cross_valid_q & (cross_line_q == pick_candidate_line) & (cross_slot_q == pick_candidate_slot))
                      | (modify_valid_q & modify_ack_q & (modify_line_q == pick_candidate_line) & (modify_slot_q == pick_candidate_slot))
                      | (ack_waiting & (ack_line == pick_candidate_line) & (ack_slot == pick_candidate_slot));
+  // The scan works under the enables of its tree. Its pick stands when no
+  // group has been enabled since and the candidate's group still is, which
+  // keeps it the best. A scan of the core in its tree cycle covers a pick
+  // that fails only this, so no rescan is asked for then.
   assign pick_candidate_group = race_wins_q ? (race_first_q ? first_group_q : best_group_q) : pick_group;
   assign pick_covered = (group_enable_next & ~scan_groups_q) == 2'b00;
   assign pick_ok = pick_now & ~void_q & pick_covered & ~pick_hazard & ~ack_select_q;
@@ -1250,6 +1257,7 @@ module vrd_quad_core
 
       void_q <= (void_q & ~pick_now) | race_void;
 
+      // Enables of the scan in flight, for its select and pick
       if (tree_now)
         scan_groups_q <= group_enable_next;
 
@@ -1364,6 +1372,8 @@ module vrd_quad_core
       localparam int LINE = block * 8 + member;
       logic masked;
       assign masked = (staged_valid_q & (staged_line_q == 6'(LINE))) | (modify_valid_q & (modify_line_q == 6'(LINE)));
+      // In the cycle of a group change the tree takes the key under the new
+      // enables, so a scan granted just before the change still covers it.
       logic [5:0] key;
       assign key = enables_change ? g_summary[LINE].key : key_q[member*6 +: 6];
       assign summary_flat[LINE*6 +: 6] = {key[5] & ~masked, key[4:0]};
