@@ -105,8 +105,8 @@ outline, pins and partition ports.
    * - quad
      - line summaries
      - For each core and line, a candidate flag and best priority per group,
-       which group ranks first, and the tree key with the group enables
-       applied, 19 bits in flops.
+       and which group ranks first, 13 bits in flops. The tree key is formed
+       from them.
    * - quad
      - scan
      - One pipeline shared by the four cores, with the 64-way priority tree,
@@ -186,8 +186,8 @@ estimate. The table gives each size as a formula and its value at 32 lines.
      - ``LINES`` of 64
      - 32
    * - summary flops per quad
-     - (2 x 6 + 1 + 6) bits x ``LINES`` x 4 cores
-     - 2,432
+     - (2 x 6 + 1) bits x ``LINES`` x 4 cores
+     - 1,664
    * - row buffer flops per quad
      - 256 x 4 cores
      - 1,024
@@ -507,20 +507,13 @@ rescans of an acknowledging core.
 
 A line summary keeps a candidate flag and the best priority of each group's
 pending, enabled vLPIs, whatever the group enables are, and a bit that says
-which of the two ranks first. The tree does not read these. It reads a
-registered key per line, the best of the enabled groups, which is worked out
-again from the summary whenever the summary is written or the enables change.
-The tree therefore starts from flops, and its path is no longer than with a
-single summary per line. The summary stage finds the best of every eight slots for each group,
-and one more round over these eight winners, with the enables applied, gives
-the written line's key, so the key is ready as early as the two group results.
-For example, a line holding a group 1 vLPI at priority 2 and a group
-0 vLPI at priority 20 has the key 2 with both groups enabled and 20 with
-group 1 disabled, and the key follows a mask request in the cycle the request
-is applied. A tree in that same cycle already reads the new keys, because
-ahead of the tree each line's key is taken from the register or, while a
-request changes the enables, worked out from the summary under the new
-ones.
+which of the two ranks first. The tree reads a key per line, the best of the
+enabled groups, which is formed from the summary under the enables of the
+next cycle just ahead of the tree. For example, a line holding a group 1
+vLPI at priority 2 and a group 0 vLPI at priority 20 has the key 2 with both
+groups enabled and 20 with group 1 disabled. The key follows a mask request
+in the cycle the request is applied, so a tree in that same cycle already
+reads the new keys.
 
 The select result must equal the key that the tree used. When it does not (a
 write that raced the scan, for example), the summary is corrected from the

@@ -444,7 +444,7 @@ module vrd_quad_core
 
   // Each group's best goes to the line's summary. The best of the enabled
   // groups, under the enables the mirror holds from the next cycle on, is
-  // the line's tree key and the candidate for an event's take.
+  // the candidate for an event's take.
   logic [1:0] row_found;
   logic [9:0] row_prio;
   logic row_order;
@@ -1286,10 +1286,10 @@ module vrd_quad_core
   // A select that does not match its summary corrects it from its row
   assign refresh = select_now & select_found & ~select_match;
 
-  // Summaries. Each line keeps both groups' best, whatever the enables, and
-  // a tree key with the enables applied. The key is a register of its own so
-  // that the tree starts from flops, and every key is worked out again when
-  // the enables change, so enabling a group needs no pass over the rows.
+  // Summaries. Each line keeps both groups' best and their order, whatever
+  // the enables. The tree key is worked out from them under the enables of
+  // the next cycle, so a group change needs no pass over the rows and joins
+  // a scan whose tree runs in the cycle of the change.
   logic enables_change;
 
   assign summary_write = staged_valid_q;
@@ -1308,7 +1308,6 @@ module vrd_quad_core
     logic [1:0] eligible;
     logic use_second;
     logic [5:0] key;
-    logic [5:0] key_d;
 
     assign written = summary_write & (summary_line == 6'(line));
 
@@ -1329,55 +1328,16 @@ module vrd_quad_core
     assign use_second = eligible[1] & ~(eligible[0] & order);
     assign key = {eligible != 2'b00, use_second ? value_q[10:6] : value_q[4:0]};
 
-    always_comb begin
-      if (summary_all)
-        key_d = 6'd0;
-      else if (written)
-        key_d = {best_found, best_prio};
-      else
-        key_d = key;
-    end
-
     assign summary_found[line] = value_q[11] | value_q[5];
   end
 
-  // Tree keys, one clock gate per eight lines
-  for (genvar block = 0; block < LINES / 8; block++) begin : g_key
-    logic key_clk;
-    logic [47:0] key_q;
-    logic [47:0] key_d;
-    logic block_written;
-
-    assign block_written = summary_write & (summary_line[5:3] == 3'(block));
-
-    for (genvar member = 0; member < 8; member++) begin : g_member
-      assign key_d[member*6 +: 6] = g_summary[block*8+member].key_d;
-    end
-
-    vrd_clock_gate u_gate (
-      .clk(clk),
-      .enable(summary_all | block_written | enables_change),
-      .test_enable(scan_en),
-      .gated_clk(key_clk)
-    );
-
-    always_ff @(posedge key_clk) begin
-      key_q <= key_d;
-    end
-
-    // The line of a read-modify-write in its write cycle is masked as well.
-    // Its key is still the old one, and a clear or configure can leave it
-    // better than the row that the read cycle will see.
-    for (genvar member = 0; member < 8; member++) begin : g_flat
-      localparam int LINE = block * 8 + member;
-      logic masked;
-      assign masked = (staged_valid_q & (staged_line_q == 6'(LINE))) | (modify_valid_q & (modify_line_q == 6'(LINE)));
-      // In the cycle of a group change the tree takes the key under the new
-      // enables, so a scan granted just before the change still covers it.
-      logic [5:0] key;
-      assign key = enables_change ? g_summary[LINE].key : key_q[member*6 +: 6];
-      assign summary_flat[LINE*6 +: 6] = {key[5] & ~masked, key[4:0]};
-    end
+  // The line of a read-modify-write in its write cycle is masked as well.
+  // Its summary is still the old one, and a clear or configure can leave it
+  // better than the row that the read cycle will see.
+  for (genvar line = 0; line < LINES; line++) begin : g_flat
+    logic masked;
+    assign masked = (staged_valid_q & (staged_line_q == 6'(line))) | (modify_valid_q & (modify_line_q == 6'(line)));
+    assign summary_flat[line*6 +: 6] = {g_summary[line].key[5] & ~masked, g_summary[line].key[4:0]};
   end
 
   // Scan request; the core that acknowledges goes first. An acknowledge that
@@ -1389,7 +1349,7 @@ module vrd_quad_core
   // tree would still see the acknowledged vLPI in its line's summary, and
   // the stage never starts in the tree or read cycle. A mask request that
   // changes the group enables also asks in its own cycle and goes first,
-  // since the tree keys take the new enables at the end of that cycle.
+  // since the tree keys follow the new enables from that cycle on.
   logic cross_stuck;
   logic cross_waiting;
   logic cross_jump;
