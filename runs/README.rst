@@ -1411,6 +1411,16 @@ count.
      - 0
      - SIGNOFF PASS, 28 passed; figures as engine-repaired
      - 1e92907
+   * - `final-engine-eco <final-engine-eco.rst>`_
+     - ``vrd_engine`` (final)
+     - to GDS from synthesis, ECO stage (Vt swaps), sign-off
+     - +4.1
+     - 0
+     - +6.0
+     -
+     - 0
+     - SIGNOFF FAIL on gatesim only (the quad's switch_race fault); 263 cells swapped
+     - 1e92907
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -56,38 +56,38 @@ vrd_engine,setup_slack_ns,0.013486
 vrd_engine,synth_cells,38033
 vrd_engine,timed_endpoints,26440
 vrd_engine,wire_length_um,409312
-vrd_engine-final,bench_ack_after_set,378
+vrd_engine-final,bench_ack_after_set,382
 vrd_engine-final,bench_ack_before_set,10
 vrd_engine-final,bench_ack_order_open,10
-vrd_engine-final,bench_ack_to_offer_cycles,7
+vrd_engine-final,bench_ack_to_offer_cycles,6
 vrd_engine-final,bench_axi_error_pair_cycles,13
 vrd_engine-final,bench_axi_errors,58
 vrd_engine-final,bench_core_event_interval,4
 vrd_engine-final,bench_event_rate_pct,100
 vrd_engine-final,bench_idle_end_ns,6326
 vrd_engine-final,bench_idle_start_ns,4993
-vrd_engine-final,bench_nonresident_rate_pct,20
+vrd_engine-final,bench_nonresident_rate_pct,22
 vrd_engine-final,bench_release_to_offer_cycles,3
 vrd_engine-final,bench_resident_rate_pct,100
-vrd_engine-final,bench_sgi_ack_to_offer_cycles,7
+vrd_engine-final,bench_sgi_ack_to_offer_cycles,6
 vrd_engine-final,bench_sgi_core_event_interval,4
 vrd_engine-final,bench_sgi_event_rate_pct,100
 vrd_engine-final,bench_sgi_event_to_offer_cycles,7
-vrd_engine-final,bench_switch_cycles,80
+vrd_engine-final,bench_switch_cycles,96
 vrd_engine-final,bench_workload_end_ns,17959
 vrd_engine-final,bench_workload_start_ns,10738
-vrd_engine-final,cell_area_um2,7188.33
+vrd_engine-final,cell_area_um2,7334.37
 vrd_engine-final,core_area_um2,14472.7
 vrd_engine-final,die_area_um2,14644.4
 vrd_engine-final,excepted_endpoints,0
 vrd_engine-final,exceptions,2
-vrd_engine-final,hold_slack_ns,0.006628
+vrd_engine-final,hold_slack_ns,0.005987
 vrd_engine-final,period_ns,1.111
-vrd_engine-final,power_mw,7.38229
-vrd_engine-final,setup_slack_ns,-0.086001
-vrd_engine-final,synth_cells,48882
-vrd_engine-final,timed_endpoints,30478
-vrd_engine-final,wire_length_um,481592
+vrd_engine-final,power_mw,7.58014
+vrd_engine-final,setup_slack_ns,0.00409
+vrd_engine-final,synth_cells,49675
+vrd_engine-final,timed_endpoints,30490
+vrd_engine-final,wire_length_um,485175
 vrd_quad,bench_ack_after_set,379
 vrd_quad,bench_ack_before_set,10
 vrd_quad,bench_ack_order_open,10

@@ -91,14 +91,18 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- `switch_race` fails at traffic seeds 27 and 38 on the base revision (a
-  non-best offer after a change of group enables); signoff's seed and the
-  bench's runs pass. It may be one of the two unsettled offer timings in
+- `switch_race` fails at traffic seeds 27 and 38 on the base revision and
+  at the simulator's random start 2 on the final one (a non-best offer
+  after a change of group enables); signoff's seed and the bench's runs
+  pass at the RTL, but the final engine's gate-level run draws seed 2 and
+  fails (pending row). It may be one of the two unsettled offer timings in
   `doc/status.rst`.
 - Layout and sign-off of the repaired RTL: the base quad's one slew pin
   (`signoff/pending`), the base top, and every level of the final
-  revision. The final engine is routed clean but reads -74.5 ps of setup
-  extracted, with no ECO stage (run record `final-engine-repaired`). The final quad reached global route at -38.1 ps (TNS -2.66 ns, 100.5
+  revision. The final engine is routed clean and, after the ECO stage's Vt
+  swaps, meets setup (+4.1 ps) and hold (+6.0 ps) in sign-off, which fails
+  only its gate-level bench, on the quad's `switch_race` fault below (run
+  record `final-engine-eco`). The final quad reached global route at -38.1 ps (TNS -2.66 ns, 100.5
   ps of skew); the worst path runs from the acknowledge's INTID register
   into the row buffer through weak cells (run record
   `final-quad-repaired-grt`).
