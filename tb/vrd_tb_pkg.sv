@@ -7,6 +7,7 @@ package vrd_tb_pkg;
   real period_ns = 1.111;
   int watchdog_limit = 60_000;
   int wait_scale = 1;
+  int quad_choice = -1;
   event tick;
   event ring_rise;
   event ring_fall;

@@ -4452,10 +4452,13 @@ package vrd_tb_test_pkg;
       step(30);
     endtask
 
-    // Every set of cores of the quad, one core first and all four last
+    // Every set of cores of the quad, one core first and all four last, on
+    // quads 1 and 3 or on the quad that +quad names
     task test_crossed_ack_quad();
       start_bench();
-      for (int quad = 1; quad < 4; quad += 2) begin
+      for (int quad = 0; quad < 4; quad++) begin
+        if (quad_choice >= 0 ? quad != quad_choice : quad % 2 == 0)
+          continue;
         cross_first = 4 * quad;
         cross_setup();
         for (int lead = 1; lead <= 2; lead++)
@@ -4470,16 +4473,16 @@ package vrd_tb_test_pkg;
 
     // ---------------------------------------------------------------- acknowledge bound behind a busy link
 
-    // Every core of quad 1 keeps Z (priority 12, line 21) pending. Older
-    // offers at priority 8 come up on lines 7, 5 and 3, in that order, and
-    // the core takes each one. Y (priority 4, line 11) then waits at the pin
-    // behind held ready. At step 0 the core acknowledges its oldest offer,
-    // crossing Y, and takes Y. The pattern's other requests follow at their
-    // steps, the acknowledge of Y last, with ends of interrupt behind it
-    // until Z is eligible again.
+    // Every core of quad 1, or of the quad that +quad names, keeps Z
+    // (priority 12, line 21) pending. Older offers at priority 8 come up on
+    // lines 7, 5 and 3, in that order, and the core takes each one. Y
+    // (priority 4, line 11) then waits at the pin behind held ready. At step
+    // 0 the core acknowledges its oldest offer, crossing Y, and takes Y. The
+    // pattern's other requests follow at their steps, the acknowledge of Y
+    // last, with ends of interrupt behind it until Z is eligible again.
     typedef enum int {BUSY_CROSSED, BUSY_END, BUSY_KEEP_MASK, BUSY_NEW_MASK, BUSY_STANDING} busy_request_e;
 
-    localparam int BUSY_QUAD = 1;
+    int busy_quad = 1;
     localparam int BUSY_OLDER_PRIO = 8;
     localparam int BUSY_Y_PRIO = 4;
     localparam int BUSY_Z_PRIO = 12;
@@ -4510,7 +4513,7 @@ package vrd_tb_test_pkg;
       for (int k = 0; k < 4; k++) begin
         int c;
         int vpe;
-        c = 4 * BUSY_QUAD + k;
+        c = 4 * busy_quad + k;
         vpe = 90 + k;
         blank_vpe(vpe);
         foreach (busy_older_lines[r])
@@ -4522,11 +4525,11 @@ package vrd_tb_test_pkg;
         core_default_groups[c] = 2'b11;
         command(c, COMMAND_RESIDENCY, vpe, 1);
       end
-      for (int c = 4 * BUSY_QUAD; c < 4 * BUSY_QUAD + 4; c++) begin
+      for (int c = 4 * busy_quad; c < 4 * busy_quad + 4; c++) begin
         wait_residency_taken(c);
         wait_switch(c);
       end
-      for (int c = 4 * BUSY_QUAD; c < 4 * BUSY_QUAD + 4; c++)
+      for (int c = 4 * busy_quad; c < 4 * busy_quad + 4; c++)
         expect_standing(c, busy_intid(c, BUSY_LINE_Z), 200, "Z after the switch");
       step(60);
     endtask
@@ -4548,7 +4551,7 @@ package vrd_tb_test_pkg;
       int earliest;
       bit waiting;
       string text;
-      first = 4 * BUSY_QUAD;
+      first = 4 * busy_quad;
 
       // Ends of interrupt that clear what the pattern leaves in APR
       apr = 0;
@@ -4658,7 +4661,7 @@ package vrd_tb_test_pkg;
               foreach (kinds[i])
                 text = {text, $sformatf(" %s at %0d;", busy_name(kinds[i]), taken_at[k][i] - standing_at[k])};
               fail($sformatf("acknowledge bound, %s, cores %04b of quad %0d: core %0d has its next offer %0d cycles after its acknowledge of the standing offer, more than %0d; its requests at the pin:%s",
-                             label, members, BUSY_QUAD, c, offer_at[k] - standing_at[k], OFFER_CYCLES, text));
+                             label, members, busy_quad, c, offer_at[k] - standing_at[k], OFFER_CYCLES, text));
             end
           end
           if (offer_at[k] == NEVER)
@@ -4669,6 +4672,14 @@ package vrd_tb_test_pkg;
         if (now - start > 80)
           fail({label, ": no offer within 80 cycles of the pattern"});
       end while (waiting);
+
+      // A crossed acknowledge that finds its core's SRAM free leaves ready
+      // high, so the acknowledge of Y right behind it is taken at its step
+      if (kinds.size() == 2)
+        for (int k = 0; k < 4; k++)
+          if (members[k] && taken_at[k][1] - taken_at[k][0] != steps[1] - steps[0])
+            fail($sformatf("%s, cores %04b of quad %0d: core %0d takes the acknowledge of Y %0d cycles after the crossed acknowledge, sent %0d cycles after it",
+                           label, members, busy_quad, first + k, taken_at[k][1] - taken_at[k][0], steps[1] - steps[0]));
 
       // Requests counted from the first member's first one
       earliest = NEVER;
@@ -4725,6 +4736,8 @@ package vrd_tb_test_pkg;
 
     task test_ack_bound_busy();
       busy_request_e masks [2] = '{BUSY_KEEP_MASK, BUSY_NEW_MASK};
+      if (quad_choice >= 0)
+        busy_quad = quad_choice;
       start_bench();
       busy_setup();
 
@@ -5554,6 +5567,8 @@ package vrd_tb_test_pkg;
         test_name = "workload";
       if (!$value$plusargs("latency=%d", latency))
         latency = 32;
+      if (!$value$plusargs("quad=%d", quad_choice))
+        quad_choice = -1;
       verbose = $test$plusargs("verbose");
       if ($value$plusargs("seed=%d", seed))
         random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
