@@ -4266,6 +4266,54 @@ package vrd_tb_test_pkg;
       step(60);
     endtask
 
+    // X withdrawn at mask 11 and offered again at mask 31, the re-offer held
+    // at the pin. The core acknowledges REOFFER_OTHER (priority 24, line 9),
+    // which takes a read-modify-write, sends an end of interrupt that waits
+    // for it, and acknowledges the X that it took first right behind. It
+    // takes the re-offer take_step cycles after that acknowledge, so with
+    // take_step 0 the acknowledge names the older X and a withdraw must follow.
+    localparam int REOFFER_OTHER = INTID_BASE + 32 * 9 + 4;
+
+    task reoffer_behind_trial(int c, int intid, int take_step);
+      int vpe;
+      int index;
+      vpe = model.core_vpe[c];
+      index = model.index_of(intid);
+      command(c, COMMAND_MASK, 11, 2'b11);
+      expect_nothing_standing(c, 40, $sformatf("INTID %0d withdrawn at mask 11", intid));
+      step(10);
+      core_ready_mode[c] = 2;
+      command(c, COMMAND_MASK, 31, 2'b11);
+      step(20);
+      if (!shown_waiting[c])
+        fail($sformatf("core %0d: INTID %0d not offered again at mask 31", c, intid));
+
+      for (int s = 0; s <= 6; s++) begin
+        if (s == 0)
+          command(c, COMMAND_ACK, REOFFER_OTHER);
+        if (s == 1)
+          command(c, COMMAND_END);
+        if (s == 2)
+          command(c, COMMAND_ACK, intid);
+        if (s == 2 + take_step)
+          core_ready_mode[c] = 0;
+        if (s == 6)
+          command(c, COMMAND_END);
+        step();
+      end
+      wait_core_idle(c, 60);
+      expect_nothing_standing(c, 40,
+                              $sformatf("INTID %0d offered again behind a crossed acknowledge and an end of interrupt, its older offer acknowledged, the re-offer taken %0d cycles after that",
+                                        intid, take_step));
+
+      if (model.is_sgi(index))
+        sgi_now(SGI_SET, vpe, intid);
+      else
+        event_now(EVT_SET, vpe, intid, 0);
+      expect_standing(c, intid, 60, "X set again");
+      step(60);
+    endtask
+
     task reoffer_sweep(int c, int intid);
       for (int gap = 1; gap <= 2; gap++)
         for (int ack_step = gap + 1; ack_step <= 3; ack_step++)
@@ -4275,14 +4323,10 @@ package vrd_tb_test_pkg;
           reoffer_trial(c, intid, gap, ack_step, 1);
     endtask
 
-    task test_crossed_reoffer();
-      int c;
-      int vpe;
-      c = REOFFER_CORE;
-      vpe = 60;
-      start_bench();
+    task reoffer_core(int c, int vpe);
       blank_vpe(vpe);
       pending_vlpi(vpe, REOFFER_VLPI, 20, 0);
+      model.set_config_image(vpe, REOFFER_OTHER - INTID_BASE, config_of(24, 0, 1));
 `ifdef VRD_REVISION_FINAL
       model.set_sgi_image(vpe, REOFFER_SGI, config_of(20, 0, 1), 0);
 `endif
@@ -4291,6 +4335,8 @@ package vrd_tb_test_pkg;
       expect_standing(c, REOFFER_VLPI, 200, "X after the switch");
       step(60);
       reoffer_sweep(c, REOFFER_VLPI);
+      for (int take_step = -1; take_step <= 2; take_step++)
+        reoffer_behind_trial(c, REOFFER_VLPI, take_step);
 `ifdef VRD_REVISION_FINAL
       event_now(EVT_CLEAR, vpe, REOFFER_VLPI, 0);
       expect_nothing_standing(c, 40, "vLPI X cleared");
@@ -4298,7 +4344,18 @@ package vrd_tb_test_pkg;
       expect_standing(c, REOFFER_SGI, 60, "SGI 7 set");
       step(60);
       reoffer_sweep(c, REOFFER_SGI);
-`else
+`endif
+    endtask
+
+    // Core 9, or every core of the quad that +quad names
+    task test_crossed_reoffer();
+      start_bench();
+      if (quad_choice < 0)
+        reoffer_core(REOFFER_CORE, 60);
+      else
+        for (int k = 0; k < 4; k++)
+          reoffer_core(4 * quad_choice + k, 60 + k);
+`ifndef VRD_REVISION_FINAL
       $display("crossed_reoffer: SGIs are final revision only, the base revision runs the vLPI cases alone");
 `endif
       finish_checks(1);
