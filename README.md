@@ -25,17 +25,22 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 The RTL was repaired after the first sign-off (commits up to e2fb9c4, run
 record `functional-repairs`): nine faults seen at the pins, in the quad, the
 engine and the reset path, and the FIFO-word exceptions of the top's SDC.
-The bench passes 21 of 21 runs on the base revision and 23 of 23 on the
-final one (1e92907). On the repaired RTL the engine is signed off again: `SIGNOFF
-PASS vrd_engine: 28 passed` (setup +13.5 ps, hold +5.1 ps, run record
-`engine-repaired`, e2fb9c4), and again with the same figures when it was
-rebuilt from synthesis on 1e92907 (run record `engine-rebuilt`). The repaired quad is routed clean and meets
-setup (+3.1 ps) and hold (+0.7 ps) after the ECO stage's Vt swaps, and its
-sign-off reads `SIGNOFF FAIL vrd_quad: 27 passed; failed: electrical`, on
-one data slew pin at 325.3 ps against 320 ps (setup +3.2 ps, hold +0.7 ps;
-run record `quad-repaired-eco`, flow of d754c78). The top of the repaired
-RTL is not signed off yet, and the routed figures below that name 9e45c3f
-are of the databases before the repairs. There the engine
+The quad's acknowledge-to-offer bound was reworked after that (1e92907 and
+b588dc5), so that crossed, early and repeated acknowledges and group-enable
+changes around an acknowledge no longer cost it a scan. The engine's RTL is
+unchanged since e2fb9c4.
+
+The base engine is signed off: `SIGNOFF PASS vrd_engine: 28 passed`
+(setup +13.5 ps, hold +5.1 ps, run record `engine-repaired`, e2fb9c4), with
+the same figures when it was rebuilt from synthesis (run record
+`engine-rebuilt`). The final engine, after the ECO stage's Vt swaps, meets
+setup (+4.1 ps) and hold (+6.0 ps), and its sign-off fails only its
+gate-level bench on the quad's `switch_race` fault (run record
+`final-engine-eco`). The quad of e2fb9c4 was routed and read `SIGNOFF FAIL
+vrd_quad: 27 passed; failed: electrical` on one data slew pin (run record
+`quad-repaired-eco`); the quad of the current RTL is not laid out yet, and
+neither top of the repaired RTL is built. The routed figures below that
+name 9e45c3f are of the databases before the repairs. There the engine
 (`SIGNOFF PASS vrd_engine: 29 passed`, run record `engine-signoff`) and the
 quad (`SIGNOFF PASS vrd_quad: 28 passed`, setup +0.7 ps, hold +1.5 ps, run
 record `quad-eco`) were signed off, and the top was `SIGNOFF OPEN
@@ -97,31 +102,24 @@ Open (each with its figure below or in `signoff/pending`):
   pass at the RTL, but the final engine's gate-level run draws seed 2 and
   fails (pending row). It may be one of the two unsettled offer timings in
   `doc/status.rst`.
-- Layout and sign-off of the repaired RTL: the base quad's one slew pin
-  (`signoff/pending`), the base top, and every level of the final
-  revision. The final engine is routed clean and, after the ECO stage's Vt
-  swaps, meets setup (+4.1 ps) and hold (+6.0 ps) in sign-off, which fails
-  only its gate-level bench, on the quad's `switch_race` fault below (run
-  record `final-engine-eco`). The final quad reached global route at -38.1 ps (TNS -2.66 ns, 100.5
-  ps of skew); the worst path runs from the acknowledge's INTID register
-  into the row buffer through weak cells (run record
-  `final-quad-repaired-grt`).
+- Layout and sign-off of the current RTL: the quad of both revisions and
+  both tops. The final engine's sign-off waits only on the quad's
+  `switch_race` fault above (run record `final-engine-eco`).
 - Mutants at the top on the repaired RTL pass only with the second bench:
   control 14 of 20 (70%, at the bar) and all modules 27 of 30 with it, but
   55% and 90% by the twelve runs alone, which is what binds at a release
   (`signoff run signoff/vrd_cluster.toml --only mutants` on 68cdf90's
   bench, run record `top-mutants-quad3`). Six control survivors are left, in the ring node, the quad's
   clean and its cores' race, hazard and rescan terms.
-- The acknowledge-to-offer bound is missed on a core alone when mask
-  requests that change the group enables come just before and just after
-  the acknowledge: the next offer comes 11 cycles after the acknowledge
-  (10 to 13 in scratch patterns). The bench run `ack_mask_scan` drives such
-  patterns on every core and set of cores of each quad and fails on both
-  revisions in its first trial (`make bench-misses`, a listed miss that
-  `make bench` and CI leave out). Requests ahead of the acknowledge, and
-  ends of interrupt, masks that keep the enables and repeated acknowledges
-  after it, meet 9 cycles since 1e92907 (`ack_bound_busy` passes), but the
-  quad and the top are not laid out on that RTL yet.
+- The acknowledge-to-offer bound is missed when acknowledges and mask
+  requests that change the group enables alternate in every cycle: 9
+  cycles on a core alone but 13 on two cores of a quad, 17 and 19 on three
+  and four (phase 6 of the bench run `ack_mask_scan`, a listed miss that
+  `make bench-misses` runs and `make bench` and CI leave out). With the
+  tree serving one core a cycle there is no spare tree cycle for the scan
+  that each later change asks for (`doc/status.rst`). Every other phase of
+  `ack_mask_scan`, group changes just before or after the acknowledge on
+  one to four cores, meets 9 cycles since b588dc5 (11 before).
 
 - The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
   registers (`dbl_valid`, behind its own clock gate, which stands 230 um
@@ -135,13 +133,8 @@ Open (each with its figure below or in `signoff/pending`):
   an input path into a quad's link, hold +0.9 ps. Idle power 15.2% against
   15% (`make check-power`, 3.53 of 4.92 mW idle in the clock). The first
   pass read 1,115.9 ps, 314.2 ps and 15.3%.
-- The final revision: the final quad was at -30.0 ps at global route
-  before the repairs (run record `final-quad-route`) and has not been laid
-  out on the repaired RTL. The final engine on the repaired RTL, whose
-  setup repair now may take SLVT cells (a setting of the final revision
-  alone), reads -19.8 ps at global route with hold +10.0 ps and 14.0%
-  SLVT, against -34.2 ps before (its detailed route had not ended at
-  1bfb7a4). The final top, hand-off views and release 1.0 are not built.
+- The final revision: the final top, hand-off views and release 1.0 are
+  not built.
 - Utilization: the engine places at 52.3% against 52% (repair and port
   buffers added since the freeze outline was sized).
 - Hand-off views: none of the whole cluster is built (no LEF, Liberty,
