@@ -69,10 +69,10 @@ Closed:
   -26.0 ps routed, with register copies of the core select, SLVT setup
   repair and bounded leaf clusters.
 - The bench at every level: signoff's twelve runs (its limit) under its
-  seed, and the nine directed runs of the repairs as signoff's second
-  bench of the same top (`[[extra_bench]]` in the top's configurations, eleven
-  on the final revision). `make bench` runs all of them (21 of 21, and 23
-  of 23 on the final revision, 1e92907),
+  seed, and eighteen directed runs as signoff's second bench of the same
+  top (`[[extra_bench]]` in the top's configurations, twenty on the final
+  revision), some of them on every quad. `make bench` runs all of them (30
+  of 30, and 32 of 32 on the final revision, 7f7536b),
   with the acknowledge-to-offer worst cases of `core_rate`,
   `crossed_ack_quad` and `ack_bound_busy` (at most 9 cycles) and the switch behind a merge
   (`switch_behind_merge`, within 150 cycles beyond the read latency). signoff's bench, mutants and
@@ -186,7 +186,7 @@ the slow corner, hold at the fast one.
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`), in the chain to GDS of the levels in `ECO_LEVELS` (`cluster quad`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
-| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the nine directed runs of its second bench; `make bench REVISION=final` on the final revision, with its two SGI runs (23) |
+| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the eighteen directed runs of its second bench; `make bench REVISION=final` on the final revision, with its two SGI runs (32) |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
 | `make engine-sgi` | a directed run of the final revision's engine alone through its SGI beat |
 | `make bench-misses` | the bench runs that fail on this RTL and stay in as listed misses (`ack_mask_scan`) |
