@@ -171,7 +171,7 @@ the slow corner, hold at the fast one.
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
-| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate`, `crossed_ack_quad` and `ack_bound_busy`; 11 in `ack_mask_scan` (a core alone with group changes just before and after the acknowledge, missed) | `make bench` and `make bench-misses`, 1e92907 |
+| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate`, `crossed_ack_quad`, `ack_bound_busy` and phases 1 to 5 of `ack_mask_scan`; 13 in its phase 6 (two cores, acknowledges and group changes alternating), missed | `make bench` and `make bench-misses`, 7f7536b |
 | Switch time less read latency | at most 150 cycles | 110 at most over signoff's twelve runs; `switch_behind_merge` within 150 at every offset (69 beyond the latency at most, 74 on the final revision) | bench and functional-repairs, e2fb9c4 |
 | Final revision size | quad about 55% | quad 73,228 cells placed at 54%, engine 48,859 at 62%, both in the base outlines with equal pins | final-placed, d4d7770 |
 
