@@ -1421,6 +1421,16 @@ count.
      - 0
      - SIGNOFF FAIL on gatesim only (the quad's switch_race fault); 263 cells swapped
      - 1e92907
+   * - `final-quad-grt <final-quad-grt.rst>`_
+     - ``vrd_quad`` (final)
+     - global route
+     - -44.6
+     - -4.23
+     - +10.0
+     -
+     -
+     - 73,047 cells, SLVT 18.4%, 54% at global route
+     - b588dc5
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
