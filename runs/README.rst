@@ -1427,7 +1427,7 @@ count.
      - -44.6
      - -4.23
      - +10.0
-     -
+     - 0
      -
      - 73,047 cells, SLVT 18.4%, 54% at global route
      - b588dc5
