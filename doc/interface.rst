@@ -337,9 +337,14 @@ the quad decides no offer for the core, whatever its mirror holds. An offer
 decided in the cycle of the transfer is still sent and is then withdrawn. When
 the switch ends, the core's lines hold the new vPE's configuration and pending
 bits, the old vPE's pending bits are in its memory area, and the offer is
-decided from the new lines and the mirror as it then stands. A mask request
-with restore, taken once ``cpu_req_ready`` is high again, then leads to an
-offer like any mask request.
+decided from the new lines and the mirror as it then stands. Events for the
+new vPE that were accepted before the switch ended count as in its lines,
+however long they waited behind the switch. ``cpu_req_ready`` rises once at
+most two of them are still to be applied, which can keep it low for up to 3
+cycles more. A mask request with restore,
+taken once ``cpu_req_ready`` is high again, then leads to an offer like any
+mask request, though for a core alone it can come 2 cycles later, by cycle 8,
+while the last two are applied.
 
 Events for the old and the new vPE are not lost and keep their order. An event
 for the old vPE that arrives during its switch takes effect in the old vPE's

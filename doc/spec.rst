@@ -546,7 +546,10 @@ queued SGI event's turn. A mask request that changes the group enables voids the
 held candidate and asks for the scan in cycle 1, ahead of the other cores like
 an acknowledge, because the keys take the new enables at the end of that
 cycle. Its offer is therefore at the pin in cycle 6 for a core alone and in
-cycle 9 when all four cores of the quad ask together. Both bounds assume that
+cycle 9 when all four cores of the quad ask together. A restoring request
+right after a switch can have its scan held for 2 cycles by the last two
+events that the queue held through the switch ("Context switch"), and its
+offer is then at the pin by cycle 8 for a core alone. Both bounds assume that
 no scan of the same core is in its read, select or pick cycle when the
 request is applied. Such a scan is handled at its pick as above, and for a
 core alone the worst case is a scan in its read cycle whose candidate's
@@ -562,8 +565,9 @@ residency request would only update the mirror (an acknowledge is dropped),
 but the link's ready falls in the cycle after the residency request, so in
 practice the core's next request reaches the quad after the switch.
 ``LINE_DONE`` starts a scan of the new lines against the mirror as it then
-stands, so a restore that has already been applied leads to an offer without
-a further request.
+stands, once the events that the queue held through the switch have left it,
+so a restore that has already been applied leads to an offer without a
+further request.
 
 SRAM port of a core
 -------------------
@@ -736,6 +740,12 @@ together.
    event for the new vPE ahead of the fence as ``LINE_EVENT``, then sends
    ``LINE_DONE``. The quad takes events from its queue again only after
    ``LINE_DONE``, so the events for one vPE keep their order at both ends.
+   The core's queue may then hold up to four events that were accepted while
+   the engine was still forwarding, tens of cycles earlier when many were
+   waiting. No scan of the core is granted until the last of them has left
+   the queue, and the link takes no request while more than two are left,
+   so the first offer of the new vPE counts them. Four events on four lines
+   keep the link's ready low for 3 cycles more.
 
 The clean runs back to back before any load reaches the core's port, so its
 write round trip overlaps the read latency of the load. With read latency ``L``

@@ -475,6 +475,8 @@ module vrd_quad_core
   logic [1:0] credit_owed_q;
   logic [1:0] credit_total;
   logic queue_not_empty;
+  logic [$clog2(CORE_EVT_DEPTH):0] queue_used;
+  logic [$clog2(CORE_EVT_DEPTH):0] held_events_q;
   logic [1:0] head_kind;
   logic [6:0] head_index;
   logic [4:0] head_slot;
@@ -495,6 +497,7 @@ module vrd_quad_core
   logic from_bus;
   logic from_queue;
   logic queue_pop;
+  logic event_pop;
 
   assign {head_kind, head_index, head_slot, head_config} = head_entry;
   assign {second_kind, second_index, second_slot, second_config} = second_entry;
@@ -541,10 +544,12 @@ module vrd_quad_core
     .head_data(head_entry),
     .second_valid(second_valid),
     .second_data(second_entry),
-    .not_empty(queue_not_empty)
+    .not_empty(queue_not_empty),
+    .used(queue_used)
   );
 
   // One credit pulse a cycle; the second event of a pair is credited later
+  assign queue_pop = event_pop | fence_pop;
   assign credit_total = 2'(queue_pop) + 2'(pair_start) + credit_owed_q;
   assign credit = credit_total != 2'd0;
 
@@ -553,6 +558,34 @@ module vrd_quad_core
       credit_owed_q <= 2'd0;
     else
       credit_owed_q <= credit_total - 2'(credit);
+  end
+
+  // Events that the queue held through the end of a switch, which may have
+  // been accepted tens of cycles before LINE_DONE. No scan of the core is
+  // granted before the last of them leaves the queue, so its write falls in
+  // the tree cycle at the earliest, and the link takes no request while
+  // more than two are left, which keeps a restore's offer within 9 cycles.
+  // Fences are left out of the count, since fence_pop depends on the scan
+  // request, and none is queued before the link takes a request.
+  logic [1:0] event_pops;
+  logic [$clog2(CORE_EVT_DEPTH):0] held_events_next;
+
+  assign event_pops = 2'(event_pop) + 2'(pair_start);
+
+  always_comb begin
+    if (line_done)
+      held_events_next = queue_used;
+    else if (held_events_q > ($clog2(CORE_EVT_DEPTH)+1)'(event_pops))
+      held_events_next = held_events_q - ($clog2(CORE_EVT_DEPTH)+1)'(event_pops);
+    else
+      held_events_next = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held_events_q <= '0;
+    else
+      held_events_q <= held_events_next;
   end
 
   // Best of the staged row, registered for the event's take in the next
@@ -1359,7 +1392,8 @@ module vrd_quad_core
   assign cross_jump = cross_start & write_back_q & ~ack_row;
   assign cross_waiting = cross_valid_q | (ack_waiting & (~ack_on_row | ack_aside) & ~(ack_cross & cross_allowed));
   assign ack_held = ack_waiting & ~ack_fast & ~(ack_cross & cross_allowed);
-  assign scan_request = (rescan_q | ack_scan | group_scan) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck & ~(spare_ack & ~ack_early) & ~cross_jump;
+  assign scan_request = (rescan_q | ack_scan | group_scan) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck & ~(spare_ack & ~ack_early) & ~cross_jump
+                      & (held_events_next == '0);
   assign scan_first = ack_scan | group_scan | ack_scan_q;
 
   // A first request that loses the grant to another core stays first, and
@@ -1394,7 +1428,7 @@ module vrd_quad_core
     assign req_pop = ack_drop | ack_fast | ack_early_head | ack_cross | eoi_do | mask_do | residency_do;
     assign head_drop = head_usable & ~head_fence & (head_index >= 7'(LINES));
     assign head_event = head_usable & ~head_fence & ~head_drop;
-    assign queue_pop = (modify_start & from_queue) | head_drop | fence_pop;
+    assign event_pop = (modify_start & from_queue) | head_drop;
     assign ack_waiting = is_ack & ~ack_drop;
     assign apr_taken = apr_q | (ack_tail ? 16'd1 << tail_level : 16'd0) | ((modify_now & modify_ack_q) ? 16'd1 << cross_level : 16'd0);
     assign apr_from_ack = ack_tail | (modify_now & modify_ack_q);
@@ -1488,7 +1522,7 @@ module vrd_quad_core
       else
         sgi_turn_q <= head_sgi & req_valid & ~sgi_turn_q;
     end
-    assign queue_pop = (modify_start & from_queue) | head_drop | fence_pop | sgi_take;
+    assign event_pop = (modify_start & from_queue) | head_drop | sgi_take;
 
     assign bus_sgi = line_valid & (line_kind == LINE_EVENT) & (bus_event_kind != CHAIN_FENCE) & (bus_event_index == 7'(SGI_INDEX));
     assign load_sgi = line_valid & (line_kind == LINE_LOAD) & ~line_load;
@@ -1734,7 +1768,8 @@ module vrd_quad_core
   // comes no later than the acknowledge of the standing offer behind it,
   // because three crossed read-modify-writes in a row need more port cycles
   // than the 9-cycle bound leaves.
-  assign block_next = ((switching_q | residency_do | fence_pop) & ~line_done) | cross_waiting | (ack_row & modify_valid_q);
+  assign block_next = ((switching_q | residency_do | fence_pop) & ~line_done) | (held_events_next > 'd2)
+                    | cross_waiting | (ack_row & modify_valid_q);
   assign off_valid = off_valid_q;
   assign off_data = off_data_q;
   assign fence_request = head_fence & quiescent;

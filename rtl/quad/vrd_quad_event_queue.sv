@@ -15,7 +15,8 @@ module vrd_quad_event_queue
   output logic [WIDTH-1:0] head_data,
   output logic second_valid,
   output logic [WIDTH-1:0] second_data,
-  output logic not_empty
+  output logic not_empty,
+  output logic [$clog2(CORE_EVT_DEPTH):0] used
 );
 
   localparam int DEPTH = CORE_EVT_DEPTH;
@@ -73,5 +74,6 @@ module vrd_quad_event_queue
   assign second_valid = count > (POINTER_W+1)'(1);
   assign second_data = entry[second_pointer];
   assign not_empty = head_valid;
+  assign used = count;
 
 endmodule
