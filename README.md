@@ -96,15 +96,18 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- `switch_race` fails at traffic seeds 27 and 38 on the base revision and
-  at the simulator's random start 2 on the final one (a non-best offer
-  after a change of group enables); signoff's seed and the bench's runs
-  pass at the RTL, but the final engine's gate-level run draws seed 2 and
-  fails (pending row). It may be one of the two unsettled offer timings in
-  `doc/status.rst`.
-- Layout and sign-off of the current RTL: the quad of both revisions and
-  both tops. The final engine's sign-off waits only on the quad's
-  `switch_race` fault above (run record `final-engine-eco`).
+- The final engine's gate-level bench failed `switch_race` at its seed 2
+  (pending row) on a quad fault: events that a core's queue held through a
+  switch reached the lines after the restoring mask's scan, so its first
+  offer was not the best. The quad is mended at e99f1c8 (the seed and base
+  traffic seeds 27 and 38 are `tests/cases`, and `make bench-seeds` passes
+  80 of 80 at start and traffic seeds 1 to 20 on both revisions), but the
+  engine's sign-off has not run again on it.
+- Layout and sign-off of the current RTL (e99f1c8): the quad of both
+  revisions and both tops. The final engine's sign-off waits only on the
+  quad's fault above (run record `final-engine-eco`). The final quad of
+  b588dc5 reached global route at -44.6 ps (TNS -4.23 ns) and 54% (run
+  record `final-quad-grt`).
 - Mutants at the top on the repaired RTL pass only with the second bench:
   control 14 of 20 (70%, at the bar) and all modules 27 of 30 with it, but
   55% and 90% by the twelve runs alone, which is what binds at a release
