@@ -108,12 +108,15 @@ Open (each with its figure below or in `signoff/pending`):
   quad's fault above (run record `final-engine-eco`). The final quad of
   b588dc5 reached global route at -44.6 ps (TNS -4.23 ns) and 54% (run
   record `final-quad-grt`).
-- Mutants at the top on the repaired RTL pass only with the second bench:
-  control 14 of 20 (70%, at the bar) and all modules 27 of 30 with it, but
-  55% and 90% by the twelve runs alone, which is what binds at a release
-  (`signoff run signoff/vrd_cluster.toml --only mutants` on 68cdf90's
-  bench, run record `top-mutants-quad3`). Six control survivors are left, in the ring node, the quad's
-  clean and its cores' race, hazard and rescan terms.
+- Mutants at the top pass only with the second bench: control 14 of 20
+  (70%, at the bar) and all modules 27 of 30 with it, but 45% and 90% by
+  the twelve runs alone, which is what binds at a release (`signoff run
+  signoff/vrd_cluster.toml --only design,bench,mutants` on a clean clone of
+  e99f1c8). The six control survivors lie in the ring node's link-up, the
+  quad's clean tag lanes and its cores' race, event-hazard and
+  acknowledge-age terms. The runs on every quad (7f7536b) caught three of
+  the seven survivors of the draw before, by mutants applied by hand; the
+  draw changes with the RTL.
 - The acknowledge-to-offer bound is missed when acknowledges and mask
   requests that change the group enables alternate in every cycle: 9
   cycles on a core alone but 13 on two cores of a quad, 17 and 19 on three
