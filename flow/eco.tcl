@@ -467,7 +467,9 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "swap"} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   utl::info FLW 474 "[swap_vt_slew $data_slew_limit] drivers swapped for slew"
-  utl::info FLW 471 "[swap_vt_setup 10 $setup_margin] cells swapped to a faster Vt"
+  # The quad of b588dc5 still gained 2 ps in its tenth pass (-74.3 to
+  # -7.7 ps), so the passes go on to thirty.
+  utl::info FLW 471 "[swap_vt_setup 30 $setup_margin] cells swapped to a faster Vt"
   set rounds 0
 }
 
