@@ -1419,8 +1419,8 @@ count.
      - +6.0
      -
      - 0
-     - SIGNOFF FAIL on gatesim only (the quad's switch_race fault); 263 cells swapped
-     - 1e92907
+     - SIGNOFF PASS, 28 passed, on the quads of e99f1c8 (1e92907: gatesim failed on the quad's switch_race fault); 263 cells swapped
+     - 1e92907, e99f1c8
    * - `final-quad-grt <final-quad-grt.rst>`_
      - ``vrd_quad`` (final)
      - global route

@@ -13,7 +13,7 @@ breaks hold, and nothing routed again. One pass was enough::
    [INFO FLW-0471] 263 cells swapped to a faster Vt
 
    signoff run signoff/vrd_engine-final.toml --record --out build/final/signoff/vrd_engine
-   SIGNOFF FAIL vrd_engine-final (not signed off): 25 passed; failed: gatesim, slack, clocks
+   SIGNOFF FAIL vrd_engine-final (not signed off): 25 passed; failed: gatesim, slack, clocks   (RTL 1e92907)
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +34,18 @@ breaks hold, and nothing routed again. One pass was enough::
      - 7.38 mW
      - 7.58 mW
 
-Slack and clocks fail only because their pending rows now have nothing to
-cover, so the rows went. The one real failure is gatesim: the bench's
-``switch_race`` at the gate-level run's seed 2 sees a non-best offer after a
-change of group enables on core 2. That is the quad's fault, since the
-source RTL fails the same run at the simulator's random start 2, and it is
-now a pending row. The figures are of the engine with the quads of 1e92907
-around it in the bench. The swaps changed no geometry, so the picture is
+Slack and clocks failed only because their pending rows had nothing left
+to cover, so the rows went. The one real failure was gatesim: the bench's
+``switch_race`` at the gate-level run's seed 2 saw a non-best offer after a
+change of group enables on core 2. That was the quad's fault (events held
+in a core's queue through a switch reached the lines after the restoring
+mask's scan), mended at e99f1c8. The same command on that RTL, with the
+engine's databases unchanged::
+
+   SIGNOFF PASS vrd_engine-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` did not move. The ECO stage of this
+database ran with ten swap passes at most (it needed one); the stage now
+allows thirty, which gives the same swaps here. The swaps changed no geometry, so the picture is
 that of ``final-engine-repaired``. Not looked into: the 144.7 ps spread of
 the register arrivals (206.9 to 351.7 ps at SS).

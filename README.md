@@ -33,10 +33,9 @@ unchanged since e2fb9c4.
 The base engine is signed off: `SIGNOFF PASS vrd_engine: 28 passed`
 (setup +13.5 ps, hold +5.1 ps, run record `engine-repaired`, e2fb9c4), with
 the same figures when it was rebuilt from synthesis (run record
-`engine-rebuilt`). The final engine, after the ECO stage's Vt swaps, meets
-setup (+4.1 ps) and hold (+6.0 ps), and its sign-off fails only its
-gate-level bench on the quad's `switch_race` fault (run record
-`final-engine-eco`). The quad of e2fb9c4 was routed and read `SIGNOFF FAIL
+`engine-rebuilt`). The final engine is signed off too, after the ECO
+stage's Vt swaps: `SIGNOFF PASS vrd_engine-final: 28 passed` (setup +4.1
+ps, hold +6.0 ps, run record `final-engine-eco`, e99f1c8). The quad of e2fb9c4 was routed and read `SIGNOFF FAIL
 vrd_quad: 27 passed; failed: electrical` on one data slew pin (run record
 `quad-repaired-eco`); the quad of the current RTL is not laid out yet, and
 neither top of the repaired RTL is built. The routed figures below that
@@ -96,16 +95,8 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- The final engine's gate-level bench failed `switch_race` at its seed 2
-  (pending row) on a quad fault: events that a core's queue held through a
-  switch reached the lines after the restoring mask's scan, so its first
-  offer was not the best. The quad is mended at e99f1c8 (the seed and base
-  traffic seeds 27 and 38 are `tests/cases`, and `make bench-seeds` passes
-  80 of 80 at start and traffic seeds 1 to 20 on both revisions), but the
-  engine's sign-off has not run again on it.
 - Layout and sign-off of the current RTL (e99f1c8): the quad of both
-  revisions and both tops. The final engine's sign-off waits only on the
-  quad's fault above (run record `final-engine-eco`). The final quad of
+  revisions and both tops. The final quad of
   b588dc5 reached global route at -44.6 ps (TNS -4.23 ns) and 54% (run
   record `final-quad-grt`).
 - Mutants at the top pass only with the second bench: control 14 of 20
