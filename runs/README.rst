@@ -1431,6 +1431,16 @@ count.
      -
      - 73,047 cells, SLVT 18.4%, 54% at global route
      - b588dc5
+   * - `quad-reworked <quad-reworked.rst>`_
+     - ``vrd_quad``
+     - to GDS from synthesis, ECO stage (Vt swaps), sign-off
+     - +1.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - SIGNOFF FAIL, 25 passed: mutants 80% of 85%, one clock pin 86.0 ps, one data pin 324.5 ps; 61,495 cells
+     - b588dc5
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

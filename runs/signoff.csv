@@ -104,15 +104,15 @@ vrd_quad,bench_resident_rate_pct,100
 vrd_quad,bench_switch_cycles,79
 vrd_quad,bench_workload_end_ns,13890
 vrd_quad,bench_workload_start_ns,6668
-vrd_quad,cell_area_um2,8700.34
+vrd_quad,cell_area_um2,8050.1
 vrd_quad,core_area_um2,29047.8
 vrd_quad,die_area_um2,29281.3
 vrd_quad,excepted_endpoints,0
 vrd_quad,exceptions,2
-vrd_quad,hold_slack_ns,0.000727
+vrd_quad,hold_slack_ns,0.002495
 vrd_quad,period_ns,1.111
-vrd_quad,power_mw,10.3835
-vrd_quad,setup_slack_ns,0.003223
-vrd_quad,synth_cells,56570
-vrd_quad,timed_endpoints,32218
-vrd_quad,wire_length_um,692599
+vrd_quad,power_mw,10.4155
+vrd_quad,setup_slack_ns,0.001528
+vrd_quad,synth_cells,54509
+vrd_quad,timed_endpoints,29248
+vrd_quad,wire_length_um,673138
