@@ -27,18 +27,21 @@ record `functional-repairs`): nine faults seen at the pins, in the quad, the
 engine and the reset path, and the FIFO-word exceptions of the top's SDC.
 The quad's acknowledge-to-offer bound was reworked after that (1e92907 and
 b588dc5), so that crossed, early and repeated acknowledges and group-enable
-changes around an acknowledge no longer cost it a scan. The engine's RTL is
-unchanged since e2fb9c4.
+changes around an acknowledge no longer cost it a scan, and events that a
+core's queue holds through a switch reach its lines before its first scan
+(e99f1c8). The engine's RTL is unchanged since e2fb9c4.
 
 The base engine is signed off: `SIGNOFF PASS vrd_engine: 28 passed`
 (setup +13.5 ps, hold +5.1 ps, run record `engine-repaired`, e2fb9c4), with
 the same figures when it was rebuilt from synthesis (run record
 `engine-rebuilt`). The final engine is signed off too, after the ECO
 stage's Vt swaps: `SIGNOFF PASS vrd_engine-final: 28 passed` (setup +4.1
-ps, hold +6.0 ps, run record `final-engine-eco`, e99f1c8). The quad of e2fb9c4 was routed and read `SIGNOFF FAIL
-vrd_quad: 27 passed; failed: electrical` on one data slew pin (run record
-`quad-repaired-eco`); the quad of the current RTL is not laid out yet, and
-neither top of the repaired RTL is built. The routed figures below that
+ps, hold +6.0 ps, run record `final-engine-eco`, e99f1c8). The base quad of b588dc5 is routed clean and meets setup (+1.5 ps) and
+hold (+2.5 ps) in sign-off after the ECO stage's Vt swaps, which reads
+`SIGNOFF FAIL vrd_quad: 25 passed` on its mutant score (80% against 85%),
+one clock pin and one data slew pin (run record `quad-reworked`). The
+quad of e99f1c8, the current RTL, adds the held-event mend and is not
+laid out yet, and neither top of the repaired RTL is built. The routed figures below that
 name 9e45c3f are of the databases before the repairs. There the engine
 (`SIGNOFF PASS vrd_engine: 29 passed`, run record `engine-signoff`) and the
 quad (`SIGNOFF PASS vrd_quad: 28 passed`, setup +0.7 ps, hold +1.5 ps, run
@@ -50,6 +53,9 @@ vrd_cluster`, 28 passed, open on port skew at `dbl_valid` (58.6 ps against
 
 Closed:
 
+- Both engines of the current RTL: `SIGNOFF PASS vrd_engine` (run records
+  `engine-repaired`, `engine-rebuilt`) and `SIGNOFF PASS vrd_engine-final`
+  after the ECO stage's Vt swaps (run record `final-engine-eco`).
 - The functional repairs: every fault has a bench run that failed on the
   RTL before and passes now (run record `functional-repairs`).
 - The quad: SIGNOFF PASS on 9e45c3f, after its final stage took the ECO
@@ -96,7 +102,11 @@ Closed:
 Open (each with its figure below or in `signoff/pending`):
 
 - Layout and sign-off of the current RTL (e99f1c8): the quad of both
-  revisions and both tops. The final quad of
+  revisions and both tops. The base quad of b588dc5 misses its mutant
+  score (all modules 24 of 30, 80% against 85%), one clock pin
+  (`rsp_valid_q`, 86.0 ps against 60 ps at TT) and one data slew pin
+  (324.5 ps against 320 ps at SS, behind an SLVT driver), each a pending
+  row (run record `quad-reworked`). The final quad of
   b588dc5 reached global route at -44.6 ps (TNS -4.23 ns) and 54% (run
   record `final-quad-grt`).
 - Mutants at the top pass only with the second bench: control 14 of 20
@@ -137,14 +147,15 @@ Open (each with its figure below or in `signoff/pending`):
 - Hand-off views: none of the whole cluster is built (no LEF, Liberty,
   netlist, SDC or SPEF of `vrd_cluster`), and the partitions' SDC views
   cover the func mode alone.
-- CI: `make ci` passed in 1,000 s on a clean clone of 1a40dd0 with an
-  empty HOME, beside the top's final stage and sign-off.
+- CI: `.ci/run` passed in 1,517 s on a clean clone of cd164aa with an
+  empty HOME, beside the quad's sign-off. Later commits change run
+  records, `signoff/pending` and documents only.
 
 ## Targets and measured results
 
 Each row names the run record and commit of its figure. Routed figures
 are sign-off's (`signoff run`) or the project's checks (`make -k checks`)
-on the final databases and sign-off's netlists of 9e45c3f; tree-stage
+on the final databases and sign-off's netlists of the commit named; tree-stage
 figures use placement parasitics and propagated clocks. Setup is read at
 the slow corner, hold at the fast one.
 
@@ -153,18 +164,18 @@ the slow corner, hold at the fast one.
 | Flat insertion delay | at most 600 ps at SS | 580.8 ps on sign-off's netlists and SPEF; 1,115.9 ps on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route, c4016db |
 | Flat skew | at most 100 ps | 113.6 ps at SS, 118.4 ps at FF on sign-off's netlists and SPEF (missed); 314.2 ps on the first pass | quad-eco and top-routed, 9e45c3f |
 | Flat setup and hold | met | setup -31.3 ps at SS (an input path into a quad's link), hold +0.9 ps at FF, on sign-off's netlists and SPEF | quad-eco and top-routed, 9e45c3f |
-| Quad tree | skew at most 40 ps (budget) | routed 174.8 to 263.3 ps from its pin at SS, skew 88.5 ps | quad-eco, 9e45c3f |
+| Quad tree | skew at most 40 ps (budget) | routed 192.4 to 274.9 ps from its pin at SS, skew 82.5 ps (missed) | quad-reworked, b588dc5 |
 | Engine tree | skew at most 40 ps (budget) | routed 194.6 to 256.2 ps at SS, skew 61.6 ps (missed) | engine-repaired, e2fb9c4 |
 | Top tree | met | own registers 530.1 to 581.5 ps at SS; partitions' pins at 297 (quads) and 303.5 ps (engine); setup -18.3 ps, hold -27.5 ps at FF | base-route-converged, 4304ab6 |
 | Idle over full-load power | at most 15% | 15.2% on the final databases (idle 4.92 mW over 32.3 mW, 3.53 mW of it in the clock; `make check-power`), missed; 15.3% on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
-| SLVT share | at most 25% of cells | engine 14.9% routed; quad 18.2% at global route (20.1% routed before the repairs); top 5.7% routed | engine-repaired, quad-repaired, e2fb9c4; quad-eco, 9e45c3f; top-routed, 47cfe53 |
-| Utilization | quad 50%, engine 52% | quad 49.7% placed; engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | `make check-utilization` on 47cfe53; engine of 35f5cef |
+| SLVT share | at most 25% of cells | engine 14.9% routed, final engine 14.1% before its ECO swaps; quad 21.6% routed; top 5.7% routed | engine-repaired, e2fb9c4; final-engine-eco; quad-reworked, b588dc5; top-routed, 47cfe53 |
+| Utilization | quad 50%, engine 52% | quad 48% placed (the flow's figure, 13,964 um2); engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | quad-reworked, b588dc5; engine of 35f5cef |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | engine +13.5 / +5.1 ps on the repaired RTL (signed off); quad -20.2 / +10.0 ps at global route on the repaired RTL, not routed yet, and +0.7 / +1.5 ps signed off before the repairs; top passes at every corner and mode (setup +9.6 ps at SS, hold +1.3 ps at FF, sign-off over the partitions' views) | engine-repaired, quad-repaired, e2fb9c4; quad-eco, 9e45c3f; top-routed, 9e45c3f |
-| Routing, DRC, LVS | clean | engine clean on the repaired RTL (0 router violations, drc and lvs pass); quad clean and top routing, drc and lvs pass before the repairs | engine-repaired, e2fb9c4; quad-eco, 9e45c3f; top-routed, 9e45c3f |
-| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at every level | engine-signoff, ad9ebac; quad-eco, 9e45c3f; top-routed, 9e45c3f |
+| Extracted setup and hold | met | sign-off: engine +13.5 / +5.1 ps, final engine +4.1 / +6.0 ps, quad +1.5 / +2.5 ps; top passes at every corner and mode before the repairs (setup +9.6 ps at SS, hold +1.3 ps at FF, over the partitions' views) | engine-repaired, e2fb9c4; final-engine-eco, e99f1c8; quad-reworked, b588dc5; top-routed, 9e45c3f |
+| Routing, DRC, LVS | clean | engine, final engine and quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass before the repairs | engine-rebuilt, final-engine-eco, quad-reworked; top-routed, 9e45c3f |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at both engines; the quad misses one data pin (324.5 ps at SS) and one clock pin (86.0 ps at TT) | engine-rebuilt, final-engine-eco; quad-reworked, b588dc5 |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
