@@ -4537,7 +4537,7 @@ package vrd_tb_test_pkg;
     // 0 the core acknowledges its oldest offer, crossing Y, and takes Y. The
     // pattern's other requests follow at their steps, the acknowledge of Y
     // last, with ends of interrupt behind it until Z is eligible again.
-    typedef enum int {BUSY_CROSSED, BUSY_END, BUSY_KEEP_MASK, BUSY_NEW_MASK, BUSY_STANDING} busy_request_e;
+    typedef enum int {BUSY_CROSSED, BUSY_END, BUSY_KEEP_MASK, BUSY_NEW_MASK, BUSY_STANDING, BUSY_TWICE} busy_request_e;
 
     int busy_quad = 1;
     localparam int BUSY_OLDER_PRIO = 8;
@@ -4562,6 +4562,7 @@ package vrd_tb_test_pkg;
         BUSY_END: return "end of interrupt";
         BUSY_KEEP_MASK: return "mask request keeping the groups";
         BUSY_NEW_MASK: return "mask request changing the groups";
+        BUSY_TWICE: return "acknowledge of Y, sent twice";
         default: return "acknowledge of Y";
       endcase
     endfunction
@@ -4615,7 +4616,7 @@ package vrd_tb_test_pkg;
       foreach (kinds[i])
         case (kinds[i])
           BUSY_CROSSED: apr |= 1 << (BUSY_OLDER_PRIO / 2);
-          BUSY_STANDING: apr |= 1 << (BUSY_Y_PRIO / 2);
+          BUSY_STANDING, BUSY_TWICE: apr |= 1 << (BUSY_Y_PRIO / 2);
           BUSY_END: apr &= apr - 1;
           default: ;
         endcase
@@ -4659,7 +4660,7 @@ package vrd_tb_test_pkg;
       for (int k = 0; k < 4; k++) begin
         base[k] = requests_taken[first + k];
         foreach (kinds[i])
-          if (kinds[i] == BUSY_STANDING)
+          if (kinds[i] == BUSY_STANDING || kinds[i] == BUSY_TWICE)
             standing_number[k] = base[k] + i + 1;
         for (int i = 0; i < 8; i++)
           taken_at[k][i] = NEVER;
@@ -4683,6 +4684,8 @@ package vrd_tb_test_pkg;
               BUSY_NEW_MASK: command(c, COMMAND_MASK, 31, model.core_groups[c] ^ 2'b10);
               default: begin
                 command(c, COMMAND_ACK, busy_intid(c, BUSY_LINE_Y));
+                if (kinds[i] == BUSY_TWICE)
+                  command(c, COMMAND_ACK, busy_intid(c, BUSY_LINE_Y));
                 repeat (ends)
                   command(c, COMMAND_END);
               end
@@ -4829,6 +4832,100 @@ package vrd_tb_test_pkg;
       busy_phase_end("three crossed acknowledges");
 
       $display("ack_bound_busy: next offer at most %0d cycles after an acknowledge of the standing offer", busy_worst);
+      finish_checks(1);
+      pass();
+    endtask
+
+    // An acknowledge of the standing offer that is applied at once leaves
+    // ready high, so the end of interrupt and the mask request sent in the
+    // next two cycles are each taken in their own cycle. Z is set pending
+    // again afterwards.
+    task busy_ready_trial(logic [3:0] members);
+      int first;
+      int base [4];
+      int taken_at [4][3];
+      first = 4 * busy_quad;
+      for (int k = 0; k < 4; k++) begin
+        base[k] = requests_taken[first + k];
+        for (int i = 0; i < 3; i++)
+          taken_at[k][i] = NEVER;
+      end
+
+      // Taken times are kept inline, since Verilator loses a write through
+      // a ref argument to an element of this local array
+      for (int s = 0; s < 24; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          int c;
+          c = first + k;
+          if (!members[k])
+            continue;
+          case (s)
+            0: command(c, COMMAND_ACK, busy_intid(c, BUSY_LINE_Z));
+            1: command(c, COMMAND_END);
+            2: command(c, COMMAND_MASK, 31, model.core_groups[c]);
+            default: ;
+          endcase
+        end
+        step();
+        for (int k = 0; k < 4; k++)
+          for (int i = 0; i < 3; i++)
+            if (taken_at[k][i] == NEVER && requests_taken[first + k] >= base[k] + i + 1)
+              taken_at[k][i] = last_request_time[first + k];
+      end
+      for (int k = 0; k < 4; k++)
+        if (members[k] && (taken_at[k][1] - taken_at[k][0] != 1 || taken_at[k][2] - taken_at[k][1] != 1))
+          fail($sformatf("request ready, cores %04b of quad %0d: core %0d takes its acknowledge of Z, end of interrupt and mask request at 0, %0d and %0d, sent a cycle apart",
+                         members, busy_quad, first + k, taken_at[k][1] - taken_at[k][0], taken_at[k][2] - taken_at[k][0]));
+
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          send_event(EVT_SET, model.core_vpe[first + k], busy_intid(first + k, BUSY_LINE_Z), 0);
+      wait_events_sent();
+      for (int k = 0; k < 4; k++)
+        if (members[k])
+          expect_standing(first + k, busy_intid(first + k, BUSY_LINE_Z), 60, "request ready, Z again");
+      step(30);
+    endtask
+
+    // Every core of quad 1, or of the quad that +quad names: the ready
+    // trials on each core alone and on all four, then an acknowledge of the
+    // standing offer sent twice in a row, behind a mask request or behind a
+    // crossed acknowledge and an end of interrupt or mask request
+    task test_ack_repeat();
+      busy_request_e between [3] = '{BUSY_END, BUSY_KEEP_MASK, BUSY_NEW_MASK};
+      if (quad_choice >= 0)
+        busy_quad = quad_choice;
+      start_bench();
+      busy_setup();
+      for (int k = 0; k < 4; k++)
+        busy_ready_trial(4'b1 << k);
+      busy_ready_trial(4'b1111);
+
+      busy_phase_start();
+      busy_sets("mask request, Y twice 2 after it", 0, '{BUSY_KEEP_MASK, BUSY_TWICE}, '{0, 2});
+      foreach (between[b])
+        for (int gap = 1; gap <= 2; gap++)
+          for (int lead = 1; lead <= 3; lead++)
+            busy_sets($sformatf("%s %0d after the crossed acknowledge, Y twice %0d after it", busy_name(between[b]), gap, lead), 1,
+                      '{BUSY_CROSSED, between[b], BUSY_TWICE}, '{0, gap, gap + lead});
+      busy_phase_end("acknowledge of Y sent twice");
+      $display("ack_repeat: next offer at most %0d cycles after an acknowledge of the standing offer", busy_worst);
+      finish_checks(1);
+      pass();
+    endtask
+
+    // The acknowledge of Y sent twice right behind a crossed acknowledge.
+    // Three cores of the quad at lead 1 have their next offer 10 cycles
+    // after the first acknowledge of Y.
+    task test_ack_repeat_crossed();
+      if (quad_choice >= 0)
+        busy_quad = quad_choice;
+      start_bench();
+      busy_setup();
+      busy_phase_start();
+      for (int lead = 1; lead <= 2; lead++)
+        busy_sets($sformatf("crossed acknowledge, Y twice %0d after it", lead), 1, '{BUSY_CROSSED, BUSY_TWICE}, '{0, lead});
+      busy_phase_end("acknowledge of Y sent twice behind a crossed acknowledge");
       finish_checks(1);
       pass();
     endtask
@@ -5672,6 +5769,8 @@ package vrd_tb_test_pkg;
         "crossed_reoffer": test_crossed_reoffer();
         "crossed_ack_quad": test_crossed_ack_quad();
         "ack_bound_busy": test_ack_bound_busy();
+        "ack_repeat": test_ack_repeat();
+        "ack_repeat_crossed": test_ack_repeat_crossed();
         "ack_mask_scan": test_ack_mask_scan();
         "memory_order": test_memory_order();
         "save_order": test_save_order();
