@@ -33,6 +33,50 @@ top = "vrd_quad_tb"
 files = ["tb/quad/vrd_quad_tb.sv"]
 plusargs = ["+test=queue +quad_id=0", "+test=queue +quad_id=1"]
 
+# Directed runs of the top's bench that drive their pattern on every core
+# of a quad: the acknowledge bound behind a busy link, the crossed re-offer,
+# and the link's ready with a repeated acknowledge (ack_repeat). The quad's
+# bench holds twelve runs already, so these form a second bench of the same
+# top.
+[[extra_bench]]
+top = "vrd_cluster_tb"
+files = [
+  "rtl/engine/vrd_engine.sv",
+  "rtl/engine/vrd_engine_axi.sv",
+  "rtl/engine/vrd_engine_beat_ops.sv",
+  "rtl/engine/vrd_engine_dispatch.sv",
+  "rtl/engine/vrd_engine_event_queue.sv",
+  "rtl/engine/vrd_engine_line_bus.sv",
+  "rtl/engine/vrd_engine_merger.sv",
+  "rtl/engine/vrd_engine_sgi_ops.sv",
+  "rtl/engine/vrd_engine_switch.sv",
+  "rtl/engine/vrd_engine_switch_fifo.sv",
+  "rtl/engine/vrd_engine_table.sv",
+  "rtl/cluster/vrd_cluster.sv",
+  "rtl/cluster/vrd_cluster_counter.sv",
+  "rtl/cluster/vrd_cluster_doorbell.sv",
+  "rtl/cluster/vrd_cluster_line.sv",
+  "rtl/cluster/vrd_cluster_registers.sv",
+  "rtl/cluster/vrd_cluster_reset.sv",
+  "rtl/cluster/vrd_cluster_response.sv",
+  "rtl/cluster/vrd_cluster_ring.sv",
+  "rtl/cluster/vrd_cluster_router.sv",
+  "rtl/cluster/vrd_cluster_switch.sv",
+  "rtl/cluster/vrd_cluster_table.sv",
+  "tb/vrd_model_pkg.sv",
+  "tb/vrd_tb_pkg.sv",
+  "tb/vrd_tb_test_pkg.sv",
+  "tb/vrd_tb_core.sv",
+  "tb/vrd_tb_doorbell.sv",
+  "tb/vrd_tb_events.sv",
+  "tb/vrd_tb_memory.sv",
+  "tb/vrd_tb_ring.sv",
+  "tb/vrd_tb_scoreboard.sv",
+  "tb/vrd_tb_tests.sv",
+  "tb/vrd_cluster_tb.sv",
+]
+plusargs = ["+test=ack_bound_busy", "+test=crossed_reoffer +quad=0", "+test=ack_repeat"]
+
 # Constant outputs, fixed by the offer word (interface, CPU links): in each
 # core's 34 bits, 9:0 are zero, kind (33:32) is 0 or 1, and the INTIDs of
 # the vLPIs that LINES = 32 holds leave INTID bits 11, 12, 14 and 15 at zero
