@@ -300,33 +300,39 @@ it: acknowledges of older offers, ends of interrupt and mask requests, with
 or without a change of the group enables. A core alone gets it within 6
 cycles when it sent nothing in the three cycles before and no scan of its
 own is in its tree or read cycle at the transfer. Requests after the
-acknowledge keep the bound (a repeated acknowledge of the same INTID
-included). A mask request that changes the group enables keeps it when it is
-transferred in the cycle after the acknowledge and no request ahead of the
-acknowledge waits in the link, or when it only disables groups and leaves
-enabled the group of the vLPI that the acknowledge's scan finds. Any other
-such request needs another scan, and the next offer can then come later than
-9 cycles after the acknowledge (13 cycles and more when two or more cores of
-the quad change their enables every other cycle around their
-acknowledges).
-After an end of interrupt, or a mask request that keeps the group enables,
-the decision takes 2 cycles, since it compares against the held candidate,
-and one more when an acknowledge was applied in the cycle before. The
-messages of a core are at least two cycles apart, so a decision that falls
-in the cycle in which the previous message is transferred is sent a cycle
-later. A mask request that changes the group enables is decided by a scan,
-and its offer is valid at the pin within 9 cycles of its transfer. A core
-alone gets it within 6 cycles when no scan of the core is in its tree, read
-or select cycle at the transfer, and within 9 when one is. Once nothing has changed
-a core's state for 32 cycles, its standing offer is its best eligible vLPI (or
-SGI in the final revision), or there is none.
+acknowledge keep the bound (a repeated acknowledge of the same INTID and mask
+requests that change the group enables included).
+
+A mask request that changes the group enables waits in the link register while
+the scan for an acknowledge of the standing offer is past its tree cycle,
+until that scan's offer is decided, and the requests behind it wait with it.
+The wait ends early when the core takes an offer, which is then the
+acknowledge's next offer. The offer decided meanwhile follows the enables
+before the request. It can be valid at the pin up to 3 cycles after the
+request reaches the head of the link register (4 cycles after its transfer
+when nothing waits ahead of it), and later when that decision waits for an APR
+bit.
+
+After an end of interrupt, or a mask request that keeps the group enables, the
+decision takes 2 cycles, since it compares against the held candidate, and one
+more when an acknowledge was applied in the cycle before. The messages of a
+core are at least two cycles apart, so a decision that falls in the cycle in
+which the previous message is transferred is sent a cycle later. A mask
+request that changes the group enables is decided by a scan. A core alone gets
+its offer within 6 cycles of the transfer when no scan of the core is in its
+tree, read or select cycle at the transfer, and within 9 when one is, unless
+the wait above is longer than 3 cycles. The scan yields to the acknowledges of
+the other cores of the quad and takes turns with their other requests, and
+each scan granted ahead of it adds a cycle, so the offer is within 9 cycles
+when all four cores ask in the same cycle. Once nothing has changed a core's
+state for 32 cycles, its standing offer is its best eligible vLPI (or SGI in
+the final revision), or there is none.
 
 Line summaries keep a candidate flag and a best priority for each group,
 whatever the group enables are, and the core's current enables are applied
 where the summaries enter the tree. A mask request that enables a group
-therefore finds that group's pending vLPIs at once, and its new offer is valid
-at the pin within 9 cycles of the request's transfer. The same 9 cycles hold
-for an acknowledge just after a group was disabled.
+therefore finds that group's pending vLPIs at once, with the figures above.
+The 9 cycles of an acknowledge hold just after a group was disabled too.
 
 Context switch
 --------------

@@ -411,21 +411,28 @@ window. Only a core whose own scan had the tree three cycles before a pair
 of tree cycles can need that pair alone, and only the cores that had it
 three and two cycles before a run of three can need that run alone. Any
 four tree cycles in a row are enough for one request of each core, and a
-core acknowledges a standing offer at most once in seven cycles. A mask
-request that changes the group enables asks like an acknowledge, with the
-same deadline. Just ahead of an acknowledge of the standing offer it shares
-that acknowledge's scan, unless its own scan is granted before the
-acknowledge is applied, and then it is the core's own scan of the count.
-One transferred in the cycle after the acknowledge is applied by the
-acknowledge's tree cycle at the latest, so that scan already works under the
-new enables and the count holds unchanged. A later one meets the scan in its
-read, select or pick cycle. The pick still stands when the request only
-disabled groups and left the candidate's group enabled. Otherwise the core
-needs another scan, which the count does not cover. Any other request after the
+core acknowledges a standing offer at most once in seven cycles.
+
+Only acknowledges go first. A mask request that changes the group enables
+asks for a scan too, but it ranks with the other requests and never takes a
+tree cycle that an acknowledge is waiting for. Just ahead of an acknowledge
+of the standing offer it shares that acknowledge's scan, unless its own scan
+is granted before the acknowledge is applied, and then it is the core's own
+scan of the count. Behind the acknowledge it is applied at once while the
+acknowledge's scan waits for the tree or is in its tree cycle, and that scan
+then works under the new enables. From the scan's read cycle until its pick
+is decided the request waits in the link, together with the requests behind
+it, and it is applied in the cycle after the decision. A group change
+therefore never voids the pick of an acknowledge of the standing offer, and
+it needs no tree cycle of the count. The wait also ends when the core takes
+an offer, because that offer was valid at the pin after the acknowledge and
+is its next offer. An acknowledge of the standing offer names an offer
+taken after every acknowledge of a standing offer ahead of it was applied,
+so it never finds such a request waiting ahead of it. Any other request after the
 acknowledge leaves the scan alone: an end of interrupt or a mask request
 that keeps the enables is decided from the pick, and an acknowledge that
 names neither the standing offer nor the held candidate takes the crossed
-way. The table counts cycles from the acknowledges of the standing offers at
+way. The tables count cycles from the acknowledges of the standing offers at
 the pins.
 
 .. list-table:: Four cores, each acknowledging a crossed offer one cycle ahead of the standing one
@@ -483,21 +490,109 @@ the pins.
      -
      - core 3
 
-The count also shows a pattern that misses the bound. Each core
-of a quad holds pending vLPIs at priorities 2 and 5 in one group (A) and at
-10 in the other (B), both groups enabled. Every core acknowledges the
-priority 2 vLPI at the pin in cycle 0, and its mask requests leave only B
-enabled from cycle 2, both from cycle 4, only A from cycle 6 and both again
-from cycle 8, with an end of interrupt applied in cycle 3 between them. A
-scan with its tree in cycle 2 or 3 works under B alone and is picked under
-both groups or under A, so it finds the priority 10 vLPI, which is then
-either not the best or not enabled. Only trees in cycles 4 and 5 give a pick
-that stands in time for the pin in cycle 9. The acknowledges take trees 2
-and 3 first, and the rescans can only be asked from cycle 4. With two cores
-the first rescan takes tree 5, and the second gets tree 6, which works
-under A alone and is picked under both groups. Its core asks again in
-cycle 8, and its offer is at the pin in cycle 13. With three or four cores
-it comes later still, while one core alone has its offer in cycle 9.
+The next table has one core with group changes two cycles before and three
+cycles after its acknowledge. The first change's scan holds the acknowledge
+for its tree and read cycles, and the second change waits in the link for
+the acknowledge's pick.
+
+.. list-table:: One core, group changes at -2 and 3 around its acknowledge
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Cycle
+     - Core
+     - Scan of the core
+   * - -2
+     - first change at the pin
+     -
+   * - -1
+     - first change applied, scan asked
+     -
+   * - 0
+     - acknowledge at the pin
+     - change's tree
+   * - 1
+     - acknowledge waits (age 0)
+     - change's read
+   * - 2
+     - acknowledge applied from the row buffer, pick dropped, scan asked at
+       age 1
+     - change's select
+   * - 3
+     - second change at the pin
+     - acknowledge's tree
+   * - 4
+     - second change waits
+     - read
+   * - 5
+     - second change waits
+     - select
+   * - 6
+     - offer register loaded, second change waits
+     - pick
+   * - 7
+     - offer at the pin; second change applied, scan asked
+     -
+
+With four cores the changes' scans rank below the acknowledges. In the next
+table every core changes its enables at -1 and 3 and acknowledges at 0. The
+grant takes turns from core 0, so core 0's change has the tree in cycle 1
+and holds core 0's acknowledge until cycle 3. The other cores' acknowledges
+are applied in cycle 1 and take over the changes' pending scans.
+
+.. list-table:: Four cores, group changes at -1 and 3 around their acknowledges
+   :header-rows: 1
+   :widths: 8 54 18 20
+
+   * - Cycle
+     - Cores
+     - Tree
+     - Offers at the pin
+   * - -1
+     - first changes at the pins
+     -
+     -
+   * - 0
+     - first changes applied, scans asked; acknowledges at the pins
+     -
+     -
+   * - 1
+     - cores 1 to 3 apply their acknowledges (age 0); core 0's waits
+     - core 0
+     -
+   * - 2
+     - core 0's acknowledge waits (age 1)
+     - core 1
+     -
+   * - 3
+     - core 0 applies its acknowledge in its select cycle (age 2); second
+       changes at the pins
+     - core 2
+     -
+   * - 4
+     - changes of cores 0 and 3 applied, those of cores 1 and 2 wait
+     - core 3
+     -
+   * - 5
+     - core 1 picks; core 2's change waits
+     - core 0
+     -
+   * - 6
+     - core 1's change applied, core 2 picks
+     -
+     - core 1
+   * - 7
+     - core 2's change applied
+     -
+     - core 2
+   * - 8
+     -
+     -
+     - core 3
+   * - 9
+     -
+     -
+     - core 0
 
 An event whose write lands during a scan's tree or read cycle leaves its new
 summary in a register, and the select compares it with the tree's choice (by
@@ -524,7 +619,10 @@ picked. Because the summaries do not depend on the enables, a group-enable
 change leaves no key too good or too poor, and no line needs to be read again.
 
 A scan keeps the enables that its tree used, and its select works under
-them, so a mask request applied during the scan leaves it consistent. Its
+them, so a mask request applied during the scan leaves it consistent. Such a
+request never meets the scan of an acknowledge of the standing offer past
+its tree, which holds it in the link (see above), but it can meet any other
+scan of the core. Its
 pick is the best vLPI under the old enables. When no group has been enabled
 since the tree and the candidate's group is still enabled, it is also the
 best under the new ones, and it is taken. Otherwise the core scans again. A
@@ -543,18 +641,25 @@ at the pin in cycle 2. The decision comes a cycle or more later when an
 acknowledge's APR bit was set in the cycle before, while a crossed
 acknowledge's bit or a marked acknowledge's bit is still owed, and in a
 queued SGI event's turn. A mask request that changes the group enables voids the
-held candidate and asks for the scan in cycle 1, ahead of the other cores like
-an acknowledge, because the keys take the new enables at the end of that
-cycle. Its offer is therefore at the pin in cycle 6 for a core alone and in
-cycle 9 when all four cores of the quad ask together. A restoring request
-right after a switch can have its scan held for 2 cycles by the last two
-events that the queue held through the switch ("Context switch"), and its
-offer is then at the pin by cycle 8 for a core alone. Both bounds assume that
-no scan of the same core is in its read, select or pick cycle when the
-request is applied. Such a scan is handled at its pick as above, and for a
-core alone the worst case is a scan in its read cycle whose candidate's
-group the request disables: the pick in cycle 3 fails, the rescan has its
-tree in cycle 5, and the offer is at the pin in cycle 9.
+held candidate and asks for the scan in cycle 1, because the keys take the
+new enables at the end of that cycle. Its offer is therefore at the pin in
+cycle 6 for a core alone. The scan ranks below the acknowledges of the other
+cores and takes turns with their other requests, and each scan granted
+ahead of it puts the offer a cycle later, to cycle 9 when all four cores of
+the quad ask together. A restoring request right after a switch can have
+its scan held for 2 cycles by the last two events that the queue held
+through the switch ("Context switch"), and its offer is then at the pin by
+cycle 8 for a core alone. These figures assume that no scan of the same core
+is in its read, select or pick cycle when the request reaches the head of
+the link. A scan that an acknowledge of the standing offer asked for holds
+the request until its pick is decided. At worst that scan reads in cycle 1
+and picks in cycle 3, the request is applied in cycle 4 and its offer is at
+the pin in cycle 9 for a core alone. The hold lasts longer when the pick's
+decision is left pending, for example by an acknowledge's APR bit set in the
+pick cycle. Any other scan is handled at its pick as above, and for a core
+alone the worst case is a scan in its read cycle whose candidate's group
+the request disables: the pick in cycle 3 fails, the rescan has its tree in
+cycle 5, and the offer is at the pin in cycle 9.
 
 Once a residency request is in the link register, even behind another
 request, the quad loads no offer for the core until ``LINE_DONE`` ends the
@@ -1121,6 +1226,15 @@ sign-off report, a review finding or a failing test, and is listed here.
        the 9-cycle bound")
      - a directed run at the pins, offers 10 and 11 cycles after the
        acknowledges of three and four cores
+   * - quad core and scan
+     - a mask request that changed the group enables during the read,
+       select or pick cycle of an acknowledge's scan voided its pick, and
+       the rescans of several cores did not fit the tree in time; such a
+       request now waits in the link until that pick is decided, and the
+       scans of mask requests no longer go ahead of acknowledges (the cycle
+       tables under "Scan pipeline and the 9-cycle bound")
+     - ``ack_mask_scan`` phase 6, offers 13, 17 and 19 cycles after the
+       acknowledges of two, three and four cores
 
 The outlines follow from the placed area (cells, taps and SRAMs) at each
 utilization target, read by ``make check-utilization`` with the port

@@ -308,24 +308,26 @@ These were found after the first pass and are not closed:
 - The acknowledge-to-offer bound holds in every bench run, including the
   directed worst case of ``core_rate`` (108 trials, at most 9 cycles) and
   the busy patterns of ``ack_bound_busy``. It holds by construction for any
-  requests ahead of an acknowledge of the standing offer (specification,
-  "Scan pipeline and the 9-cycle bound") and for ends of interrupt, mask
-  requests that keep the group enables and repeated acknowledges after it.
-  A mask request that changes the group enables leaves a scan in flight
-  consistent. The tree takes the enables of a request applied in its own
-  cycle, and the select and pick keep the enables of their tree, so a change
-  in the cycle after the acknowledge joins the acknowledge's scan. In
-  ``ack_mask_scan`` the first five phases (group changes one or two cycles
-  before the acknowledge and one cycle after it) give at most 8 cycles
-  on one, two and three cores and 9 on four, on the base revision. The
-  bound is still missed when a later change enables a group, or disables
-  the group of the vLPI that the acknowledge's scan found, because the
-  core then needs another scan. The sixth phase, with acknowledges and
-  group changes alternating every cycle, gives 9 cycles on one core and
-  13, 17 and 19 on two, three and four, and the specification counts the
-  tree cycles that make two or more such cores miss ("Scan pipeline and
-  the 9-cycle bound"). The run stays a listed miss that ``make
-  bench-misses`` runs and the bench and CI leave out.
+  requests ahead of an acknowledge of the standing offer and for ends of
+  interrupt, mask requests and repeated acknowledges after it
+  (specification, "Scan pipeline and the 9-cycle bound"). A mask request
+  that changes the group enables joins the acknowledge's scan up to its tree
+  cycle, and after that it waits in the link until the scan's pick is
+  decided, so it never voids that pick, and the scans of mask requests rank
+  below the acknowledges. In ``ack_mask_scan`` the first five phases (group
+  changes one or two cycles before the acknowledge and one cycle after it)
+  give at most 8 cycles on one, two and three cores and 9 on four, on both
+  revisions. The sixth phase, acknowledges and group changes alternating
+  every cycle, stops at the scoreboard's check that the offer closing an
+  acknowledge's window is the best eligible vLPI: the scoreboard applies a
+  mask request at its transfer, and the quad can show the offer decided
+  under the enables before it up to 4 cycles later (interface, "Offer
+  rules"). The same window fails the scoreboard's check after a mask
+  request on its own at traffic seeds 14 of ``redecide`` and 19 of
+  ``workload`` on the final revision (offers 3 and 4 cycles after the
+  request), among seeds 1 to 20 of ``make bench-seeds``. ``ack_mask_scan``
+  stays a listed miss that ``make bench-misses`` runs and the bench and CI
+  leave out, until the scoreboard allows that window.
 - signoff's gatesim passes at the engine and the quad in their routed
   runs (run record ``base-route-converged``); at the top it has not run
   since the bench's worst-case phase went in.

@@ -127,6 +127,8 @@ module vrd_quad_core
   logic void_q;
   logic [1:0] scan_groups_q;
   logic group_scan;
+  logic owed_q;
+  logic mask_hold;
 
   logic refresh;
 
@@ -284,7 +286,7 @@ module vrd_quad_core
   assign resident = incoming_tag_q[6];
 
   assign eoi_do = is_eoi & ~cross_pending & ~sgi_turn;
-  assign mask_do = is_mask & ~(restore_field & (cross_pending | ack_applied_q | sgi_turn));
+  assign mask_do = is_mask & ~(restore_field & (cross_pending | ack_applied_q | sgi_turn)) & ~(mask_hold & (group_field != group_enable_q));
   assign residency_do = is_residency & ~cross_pending & ~ack_applied_q & ~sgi_turn & ~switching_q & ~res_valid_q;
   assign mirror_change = eoi_do | mask_do | residency_do;
   assign {apr_field, restore_field, group_field, mask_field} = req_payload;
@@ -293,6 +295,13 @@ module vrd_quad_core
   // read, select or pick it asks for a new scan only when it enables a group
   // that the scan did not use, and otherwise leaves the choice to the pick.
   assign group_scan = group_change & ~tree_now & (~(read_stage | select_now | pick_now) | ((group_field & ~scan_groups_q) != 2'b00));
+
+  // A group change waits in the link from the read cycle of a scan that an
+  // acknowledge of the standing offer asked for until that scan's pick is
+  // decided. Applied in between, it would void the pick, and the rescan
+  // would come too late for the acknowledge. The hold is made from
+  // registers alone, since the link's ready follows the pop.
+  assign mask_hold = owed_q & (read_stage | select_now | (pick_now & ~ack_select_q) | ~(tree_now | rescan_q));
 
   // Line bus
   logic [1:0] bus_event_kind;
@@ -1213,8 +1222,9 @@ module vrd_quad_core
   assign ack_scan = (ack_fast & (ack_on_standing | ack_on_held)) | ack_early | (ack_cross & (ack_on_standing | ack_on_held));
 
   // Acknowledge of the standing offer in the link's spare. It is not applied
-  // early behind a residency or restoring mask request, nor behind a group
-  // enable change that has not been applied, whose scan would void its own.
+  // early behind a residency or restoring mask request. A group change ahead
+  // of it is not held then, because the offer that it names was taken after
+  // any acknowledge that could hold it.
   logic spare_current;
   logic spare_on_standing;
   logic spare_ack;
@@ -1234,7 +1244,7 @@ module vrd_quad_core
 
   assign spare_ack = spare_valid & ~spare_early & (spare_data[25:24] == REQ_ACK) & (spare_data[15:11] == 5'b00100)
                    & row_valid_q & (row_line_q == spare_line) & spare_current & spare_on_standing;
-  assign head_holds = req_early | ack_fast | is_residency | (is_mask & (restore_field | ((group_field != group_enable_q) & ~mask_do)));
+  assign head_holds = req_early | ack_fast | is_residency | (is_mask & restore_field);
   assign ack_early = spare_ack & ~head_holds & ~ack_busy & resident & ~switching_q;
   assign ack_early_head = req_valid & req_early;
   assign ack_row = ack_fast | ack_early;
@@ -1265,6 +1275,7 @@ module vrd_quad_core
       rescan_q <= 1'b0;
       decide_q <= 1'b0;
       void_q <= 1'b0;
+      owed_q <= 1'b0;
       scan_groups_q <= 2'b00;
       standing_valid_q <= 1'b0;
       standing_line_q <= 6'd0;
@@ -1289,6 +1300,10 @@ module vrd_quad_core
       decide_q <= apr_from_ack | none_left | pick_held | request_held | (decide_now & off_valid_q) | (decide_q & ~decision_done) | sgi_owed;
 
       void_q <= (void_q & ~pick_now) | race_void;
+
+      // Offer owed to an acknowledge of the standing offer, until a decision
+      // or until the core takes an offer, which is then the next one
+      owed_q <= (ack_standing | (owed_q & ~decide_now & ~residency_do & ~fence_pop)) & ~off_taken;
 
       // Enables of the scan in flight, for its select and pick
       if (tree_now)
@@ -1381,8 +1396,9 @@ module vrd_quad_core
   // whose read-modify-write cannot start holds every request, because the
   // tree would still see the acknowledged vLPI in its line's summary, and
   // the stage never starts in the tree or read cycle. A mask request that
-  // changes the group enables also asks in its own cycle and goes first,
-  // since the tree keys follow the new enables from that cycle on.
+  // changes the group enables asks in its own cycle too, since the tree keys
+  // follow the new enables from that cycle on, but it does not go first. It
+  // yields to the acknowledges of the other cores, which have deadlines.
   logic cross_stuck;
   logic cross_waiting;
   logic cross_jump;
@@ -1394,7 +1410,7 @@ module vrd_quad_core
   assign ack_held = ack_waiting & ~ack_fast & ~(ack_cross & cross_allowed);
   assign scan_request = (rescan_q | ack_scan | group_scan) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck & ~(spare_ack & ~ack_early) & ~cross_jump
                       & (held_events_next == '0);
-  assign scan_first = ack_scan | group_scan | ack_scan_q;
+  assign scan_first = ack_scan | ack_scan_q;
 
   // A first request that loses the grant to another core stays first, and
   // its age goes up each cycle until the grant, or until the rescan is given
@@ -1403,8 +1419,8 @@ module vrd_quad_core
   logic [2:0] request_age;
   logic [2:0] scan_age_q;
 
-  assign first_held = (ack_scan_q | ack_scan | (group_scan & (group_enable_next != 2'b00))) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
-  assign request_age = (group_scan | (ack_scan & ~ack_early)) ? req_age : (ack_early ? spare_age : 3'd0);
+  assign first_held = (ack_scan_q | ack_scan) & ~grant_next & ~fence_pop & ~residency_do & ~none_left;
+  assign request_age = ack_early ? spare_age : (ack_scan ? req_age : 3'd0);
   assign scan_age = (request_age > scan_age_q) ? request_age : scan_age_q;
 
   always_ff @(posedge clk) begin

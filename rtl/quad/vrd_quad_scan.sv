@@ -35,13 +35,12 @@ module vrd_quad_scan
   output logic busy
 );
 
-  // Grant: among the cores that acknowledged or changed their group
-  // enables, the one whose request is oldest, then the other requests, each
-  // in turn. Age rather than turn decides, because an acknowledge held by
-  // its core's own scan has fewer cycles of the 9-cycle bound left. A
-  // request is due by age 3 (its tree by cycle 5). One older than that has
-  // missed already and ranks below every request still in time, so that it
-  // cannot make them miss too.
+  // Grant: among the cores that acknowledged, the one whose request is
+  // oldest, then the other requests, each in turn. Age rather than turn
+  // decides, because an acknowledge held by its core's own scan has fewer
+  // cycles of the 9-cycle bound left. A request is due by age 3 (its tree
+  // by cycle 5). One older than that has missed already and ranks below
+  // every request still in time, so that it cannot make them miss too.
   logic [1:0] pointer_q;
   logic [3:0] grant_q;
   logic [3:0] pool;
