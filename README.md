@@ -118,15 +118,18 @@ Open (each with its figure below or in `signoff/pending`):
   acknowledge-age terms. The runs on every quad (7f7536b) caught three of
   the seven survivors of the draw before, by mutants applied by hand; the
   draw changes with the RTL.
-- The acknowledge-to-offer bound is missed when acknowledges and mask
-  requests that change the group enables alternate in every cycle: 9
-  cycles on a core alone but 13 on two cores of a quad, 17 and 19 on three
-  and four (phase 6 of the bench run `ack_mask_scan`, a listed miss that
-  `make bench-misses` runs and `make bench` and CI leave out). With the
-  tree serving one core a cycle there is no spare tree cycle for the scan
-  that each later change asks for (`doc/status.rst`). Every other phase of
-  `ack_mask_scan`, group changes just before or after the acknowledge on
-  one to four cores, meets 9 cycles since b588dc5 (11 before).
+- `ack_mask_scan` (a listed miss that `make bench-misses` runs and `make
+  bench` and CI leave out) stops in its phase 6, acknowledges and group
+  changes alternating in every cycle, at the scoreboard's check that the
+  offer after a request is the best eligible vLPI. Since 8ca66a6 a group
+  change that meets an acknowledge's scan after its tree waits in the link
+  until that scan's offer is decided, so the offer under the old enables
+  can show up to 4 cycles after the change's transfer
+  (`doc/interface.rst`, Offer rules), while the scoreboard applies the
+  change at its transfer. The same check fails traffic seeds 14 of
+  `redecide` and 19 of `workload` on the final revision. Phases 1 to 5,
+  group changes just before or after the acknowledge on one to four cores,
+  meet 9 cycles (`doc/status.rst`).
 
 - The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
   registers (`dbl_valid`, behind its own clock gate, which stands 230 um
@@ -179,7 +182,7 @@ the slow corner, hold at the fast one.
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
-| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate`, `crossed_ack_quad`, `ack_bound_busy` and phases 1 to 5 of `ack_mask_scan`; 13 in its phase 6 (two cores, acknowledges and group changes alternating), missed | `make bench` and `make bench-misses`, 7f7536b |
+| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate`, `crossed_ack_quad`, `ack_bound_busy` and phases 1 to 5 of `ack_mask_scan`; its phase 6 stops at a scoreboard check on the group-change window before its figures | `make bench` and `make bench-misses`, 8ca66a6 |
 | Switch time less read latency | at most 150 cycles | 110 at most over signoff's twelve runs; `switch_behind_merge` within 150 at every offset (69 beyond the latency at most, 74 on the final revision) | bench and functional-repairs, e2fb9c4 |
 | Final revision size | quad about 55% | quad 73,228 cells placed at 54%, engine 48,859 at 62%, both in the base outlines with equal pins | final-placed, d4d7770 |
 
