@@ -28,6 +28,7 @@ module vrd_tb_scoreboard
   localparam int OFFER_LIMIT = 9;
   localparam int EVENT_WAIT_LIMIT = 64;
   localparam int DECIDE_CYCLES = 2;
+  localparam int GROUP_HOLD_SHOW = 3;
   localparam int SWITCH_LIMIT = 150;
   localparam int RESET_EFFECT = 4;
 
@@ -48,7 +49,9 @@ module vrd_tb_scoreboard
   // enables, is timed the same way on its own.
   // The candidate must not be the standing offer and must have been pending
   // and configured for at least STABLE cycles. Nothing is timed during a
-  // switch, and these two windows close at a change of group enables.
+  // switch. A change of group enables keeps an open acknowledge's window
+  // open while a candidate is due, and closes the other one. It opens
+  // neither, since its own offer is timed from its transfer.
   //
   // Switch time is counted from the cycle in which the residency request is
   // taken at the pin to the first cycle in which the core's next offer is
@@ -72,6 +75,17 @@ module vrd_tb_scoreboard
   // when no offer is due.
   bit groups_open [CORES];
   int groups_start [CORES];
+
+  // A group change waits in the link while the scan of an owed acknowledge
+  // is past its tree, so an offer shown up to GROUP_HOLD_SHOW cycles after
+  // the change reaches the head of the link can follow the mirror before
+  // it. Without an owed acknowledge, only one shown within DECIDE_CYCLES of
+  // the transfer can. The head is counted as if every request left the link
+  // in the cycle after it got there.
+  int owed_since [CORES];
+  int link_head [CORES];
+  int hold_from [CORES][$];
+  int hold_until [CORES][$];
 
   bit switch_measure [CORES];
   int switch_measure_start [CORES];
@@ -117,6 +131,10 @@ module vrd_tb_scoreboard
       ack_open[c] = 0;
       release_open[c] = 0;
       groups_open[c] = 0;
+      owed_since[c] = NEVER;
+      link_head[c] = NEVER;
+      hold_from[c].delete();
+      hold_until[c].delete();
       stale_due[c] = 0;
       last_request[c] = NEVER;
       switch_measure[c] = 0;
@@ -161,15 +179,44 @@ module vrd_tb_scoreboard
     return stable_candidate(c, intid);
   endfunction
 
+  function automatic bit offer_beaten(int c, logic [33:0] data, logic [4:0] mask, logic [1:0] groups, logic [15:0] apr,
+                                      output int best, output logic [7:0] cfg);
+    if (!model.core_has_vpe[c] || !model.best_of(model.core_vpe[c], mask, groups, apr, best, cfg, 1))
+      return 0;
+    if (best == data[31:16] || !stable_candidate(c, best))
+      return 0;
+    return cfg[7:3] < data[15:11] || (cfg[7:3] == data[15:11] && best < data[31:16]);
+  endfunction
+
+  // The first cycle whose mirror an offer shown now can follow, or now
+  function automatic int held_mirror_from(int c);
+    int from;
+    from = now;
+    for (int i = hold_until[c].size() - 1; i >= 0; i--)
+      if (hold_until[c][i] < now) begin
+        hold_from[c].delete(i);
+        hold_until[c].delete(i);
+      end
+      else if (hold_from[c][i] - 1 < from)
+        from = hold_from[c][i] - 1;
+    return from;
+  endfunction
+
   // The offer that ends a timed window is the best eligible vLPI. A vLPI
   // that became pending or was configured within the window may still be
-  // on its way, so only a stable one is held against the offer.
+  // on its way, so only a stable one is held against the offer. Within a
+  // group change's hold, any mirror since the cycle before it will do.
   function automatic void next_best_check(int c, logic [33:0] data, string what, int start);
     int best;
     logic [7:0] cfg;
-    if (!model.core_best(c, best, cfg, 1) || best == data[31:16] || !stable_candidate(c, best))
-      return;
-    if (cfg[7:3] < data[15:11] || (cfg[7:3] == data[15:11] && best < data[31:16]))
+    int from;
+    from = held_mirror_from(c);
+    if (from < now)
+      for (int i = 0; i < model.history_length[c]; i++)
+        if ((i == model.history_length[c] - 1 || model.history_time[c][i + 1] > from)
+            && !offer_beaten(c, data, model.history_mask[c][i], model.history_groups[c][i], model.history_apr[c][i], best, cfg))
+          return;
+    if (offer_beaten(c, data, model.core_mask[c], model.core_groups[c], model.core_apr[c], best, cfg))
       fail($sformatf("core %0d: %s at cycle %0d was followed by an offer of INTID %0d priority %0d, while INTID %0d priority %0d has been eligible throughout",
                      c, what, start, data[31:16], data[15:11], best, cfg[7:3]));
   endfunction
@@ -231,6 +278,7 @@ module vrd_tb_scoreboard
     last_request_time[c] = now;
     recent_time[c].push_back(now);
     recent_kind[c].push_back(data[33:32]);
+    link_head[c] = max2(now + 1, link_head[c] + 1);
     if (recent_time[c].size() > 8) begin
       void'(recent_time[c].pop_front());
       void'(recent_kind[c].pop_front());
@@ -269,8 +317,11 @@ module vrd_tb_scoreboard
         end
         // An acknowledge captured behind a residency request names the
         // withdrawn offer and is dropped
-        if (!behind)
+        if (!behind) begin
           model.apply_ack(c, payload[15:0]);
+          if (standing[c] && standing_intid[c] == payload[15:0])
+            owed_since[c] = now;
+        end
         if (standing[c] && standing_intid[c] == payload[15:0])
           standing[c] = 0;
       end
@@ -278,6 +329,10 @@ module vrd_tb_scoreboard
         model.apply_end_of_interrupt(c, payload[15:0]);
       REQ_MASK: begin
         groups_changed = payload[6:5] != model.core_groups[c];
+        if (groups_changed) begin
+          hold_from[c].push_back(now);
+          hold_until[c].push_back(owed_since[c] != NEVER ? link_head[c] + GROUP_HOLD_SHOW : now + DECIDE_CYCLES - 1);
+        end
         model.apply_mask(c, payload);
         if (payload[7] && switch_measure[c] && !model.core_best(c, intid, cfg))
           switch_measure[c] = 0;
@@ -300,6 +355,7 @@ module vrd_tb_scoreboard
         ack_armed[c] = 0;
         ack_open[c] = 0;
         release_open[c] = 0;
+        owed_since[c] = NEVER;
         return;
       end
     endcase
@@ -309,12 +365,14 @@ module vrd_tb_scoreboard
       groups_open[c] = 1;
       groups_start[c] = now;
     end
-    if (groups_changed || !offer_due(c)) begin
+    if (!offer_due(c)) begin
       ack_open[c] = 0;
       release_open[c] = 0;
     end
-    else if (ack_armed[c])
+    else if (ack_armed[c] && (ack_open[c] || !groups_changed))
       ack_open[c] = 1;
+    else if (groups_changed)
+      release_open[c] = 0;
     else if (data[33:32] != REQ_ACK && !release_open[c]) begin
       release_open[c] = 1;
       release_start[c] = now;
@@ -402,9 +460,9 @@ module vrd_tb_scoreboard
         fail($sformatf("offer later than %0d cycles after a request, %s", OFFER_LIMIT,
                        sequence_text(c, request_name(release_kind[c]), release_start[c], intid)));
     end
-    // An offer shown less than DECIDE_CYCLES after the request was decided
-    // before the request was applied, so the window stays open past it
-    if (groups_open[c] && now - groups_start[c] < DECIDE_CYCLES)
+    // An offer shown within the hold was decided under the mirror before the
+    // request, so the window stays open past it
+    if (groups_open[c] && held_mirror_from(c) < now)
       keep_groups = 1;
     else if (groups_open[c]) begin
       next_best_check(c, data, "mask request that changes the group enables", groups_start[c]);
@@ -440,6 +498,7 @@ module vrd_tb_scoreboard
     shown_waiting[c] = 0;
     activity[c] = now;
     stale_due[c] = 0;
+    owed_since[c] = NEVER;
     if (data[33:32] == OFFER_OFFER) begin
       stale_check(c, intid);
       if (withdraw_due[c]) begin
