@@ -16,8 +16,9 @@ odb = "build/final/vrd_cluster/6_final.odb"
 gds = "build/final/vrd_cluster/6_final.gds"
 
 # Directed runs of the faults mended after the first sign-off, and
-# ack_bound_busy for the acknowledge bound's busy patterns. The bench takes
-# twelve runs at most, so they run as a second bench of the same top.
+# ack_bound_busy and ack_mask_scan for the acknowledge bound's busy patterns
+# and its group changes. The bench takes twelve runs at most, so they run as
+# a second bench of the same top.
 # The runs with +quad repeat the crossed-acknowledge runs on the other quads
 # and cores.
 [[extra_bench]]
@@ -35,7 +36,7 @@ files = [
   "tb/vrd_tb_tests.sv",
   "tb/vrd_cluster_tb.sv",
 ]
-plusargs = ["+test=memory_order", "+test=switch_behind_merge", "+test=reset_entry", "+test=request_stream", "+test=group_enable_scan", "+test=no_vpe_offer", "+test=crossed_reoffer", "+test=crossed_ack_quad", "+test=ack_bound_busy", "+test=save_order", "+test=doorbell_once", "+test=ack_bound_busy +quad=0", "+test=ack_bound_busy +quad=2", "+test=ack_bound_busy +quad=3", "+test=crossed_ack_quad +quad=0", "+test=crossed_ack_quad +quad=2", "+test=crossed_reoffer +quad=0", "+test=crossed_reoffer +quad=1", "+test=crossed_reoffer +quad=2", "+test=crossed_reoffer +quad=3"]
+plusargs = ["+test=memory_order", "+test=switch_behind_merge", "+test=reset_entry", "+test=request_stream", "+test=group_enable_scan", "+test=no_vpe_offer", "+test=crossed_reoffer", "+test=crossed_ack_quad", "+test=ack_bound_busy", "+test=ack_mask_scan", "+test=save_order", "+test=doorbell_once", "+test=ack_bound_busy +quad=0", "+test=ack_bound_busy +quad=2", "+test=ack_bound_busy +quad=3", "+test=crossed_ack_quad +quad=0", "+test=crossed_ack_quad +quad=2", "+test=crossed_reoffer +quad=0", "+test=crossed_reoffer +quad=1", "+test=crossed_reoffer +quad=2", "+test=crossed_reoffer +quad=3"]
 
 # SRAMs inside the partitions
 [[macro]]
