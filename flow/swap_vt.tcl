@@ -80,8 +80,8 @@ proc swap_vt_setup {max_passes margin} {
 }
 
 # Data slew by the same swaps
-# The driver of a net whose slowest input edge is over the limit moves one
-# step faster. The scan enable's case analysis is lifted, as sign-off reads
+# The driver of a net whose slowest edge is over the limit moves one step
+# faster. The scan enable's case analysis is lifted, as sign-off reads
 # slew in the shift mode too.
 proc swap_vt_slew {limit} {
   set block [ord::get_db_block]
@@ -95,10 +95,12 @@ proc swap_vt_slew {limit} {
     }
     set driver NULL
     set worst 0.0
+    # The driver's own pin counts too, as the only pin of a net that ends at
+    # an output port (the INVx2 of east_evt_core[1] on the quad of b588dc5,
+    # 324.5 ps at its output, was never looked at)
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-        continue
       }
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$iterm getName /]]]
       if {[llength $pin]} {
@@ -115,13 +117,13 @@ proc swap_vt_slew {limit} {
     }
     if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] == 0} {
       if {!$allow_slvt || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster] == 0} {
-        utl::warn FLW 472 [format "%s: %.1f ps at its loads, driver %s has no faster Vt" [$net getName] $worst $name]
+        utl::warn FLW 472 [format "%s: %.1f ps on its pins, driver %s has no faster Vt" [$net getName] $worst $name]
         continue
       }
     }
     $inst swapMaster [$db findMaster $faster]
     incr swapped
-    utl::info FLW 473 [format "%s: %.1f ps at its loads, %s to %s" [$net getName] $worst $name $faster]
+    utl::info FLW 473 [format "%s: %.1f ps on its pins, %s to %s" [$net getName] $worst $name $faster]
   }
   set_case_analysis 0 [get_ports scan_en]
   return $swapped
