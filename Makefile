@@ -148,7 +148,7 @@ $(home)/vrd_$(1)/5_route.odb: $(home)/vrd_$(1)/5_grt.odb FORCE
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 $(home)/vrd_$(1)/5_eco.odb: $(home)/vrd_$(1)/5_route.odb FORCE
-	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
+	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/swap_vt.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) $$(if $$(ECO_MODE_$(1)),ECO_MODE=$$(ECO_MODE_$(1)))
 
 $(home)/vrd_$(1)/6_final.odb: $(home)/vrd_$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb FORCE
