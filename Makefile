@@ -358,12 +358,12 @@ BENCH_FILES := $(BENCH_RTL)/vrd_pkg.sv $(sort $(wildcard $(BENCH_RTL)/lib/*.sv $
 BENCH_RUNS := workload idle reset_mesh reset_ring redecide switch_context switch_race \
   "switch_latency +latency=0" "switch_latency +latency=100" backpressure core_rate range \
   memory_order switch_behind_merge reset_entry request_stream group_enable_scan no_vpe_offer \
-  crossed_reoffer crossed_ack_quad ack_bound_busy ack_repeat $(if $(revision_define),save_order doorbell_once) \
+  crossed_reoffer crossed_ack_quad ack_bound_busy ack_repeat ack_repeat_crossed $(if $(revision_define),save_order doorbell_once) \
   $(foreach quad,0 2 3,"ack_bound_busy +quad=$(quad)") $(foreach quad,0 2,"crossed_ack_quad +quad=$(quad)") \
   $(foreach quad,0 1 2 3,"crossed_reoffer +quad=$(quad)")
 # Runs that fail on this RTL, kept as listed misses (README, Open): the
 # bench and CI leave them out, and make bench-misses runs them.
-BENCH_MISSES := ack_mask_scan ack_repeat_crossed
+BENCH_MISSES := ack_mask_scan
 bench_build = mkdir -p $(BENCH_DIR) && TMPDIR=/tmp verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module vrd_cluster_tb \
   --Mdir $(BENCH_DIR) -o vrd_cluster_tb $(verilator_define) $(BENCH_FILES)
 

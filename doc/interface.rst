@@ -249,14 +249,16 @@ From the cycle after a residency request's transfer until its switch has
 ended, ``cpu_req_ready`` is low for every kind of request, because ready cannot
 depend on the request's data. No request is therefore captured behind a
 residency request, and a request presented meanwhile waits at the pin.
-Outside a switch the link register holds two requests, and ready is low
-while both are full. It also falls while an acknowledge of an older offer
-waits for the core's SRAM, and for a cycle when an acknowledge of the
-offered line makes such an acknowledge's SRAM write wait. Like the full
-condition it follows a cycle late, so the request transferred right after
-such an acknowledge is still taken. An acknowledge of the standing offer is
-then never captured behind more of that work than the 9-cycle bound leaves
-room for.
+Outside a switch the link register holds two requests, and ready is low while
+both are full. It also falls while an acknowledge of an older offer waits for
+the core's SRAM, and for a cycle when an acknowledge of the offered line makes
+such an acknowledge's SRAM write wait. A repeated acknowledge of the same
+INTID can wait the same way, except in the tree and read cycles of the scan
+that the first one asked for, where it needs no SRAM access. Like the full
+condition it follows a cycle late, so the request transferred right after such
+an acknowledge is still taken. An acknowledge of the standing offer is then
+never captured behind more of that work than the 9-cycle bound leaves room
+for.
 
 Offer rules
 ~~~~~~~~~~~

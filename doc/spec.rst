@@ -372,6 +372,54 @@ read-modify-write that updates the row buffer too while the buffer holds that
 line, so it leaves the link at once, drops no pick and leaves the select
 cycle to the acknowledge behind it.
 
+A repeated acknowledge of the standing offer is such an acknowledge. Sent
+right behind the first one, it meets the tree or read cycle of the scan that
+the first one asked for when that scan is granted at once. Its vLPI is
+already clear in the row buffer, so it changes no row. The core keeps the
+slot that the last acknowledge cleared in the row buffer until anything else
+loads the buffer, and in the tree or read cycle an acknowledge of that slot
+only sets its APR bit, at the priority that the row buffer holds, and leaves
+the link. It uses neither the port nor the modify unit. The crossed way
+would need the port, which a crossed write held back by the first
+acknowledge and that acknowledge's write-back can fill until the pick
+cycle. The link would take nothing meanwhile, and the ends of interrupt
+behind it would wait for its APR bit. In the next table the next offer is a
+vLPI of lower priority, which becomes eligible once two ends of interrupt
+have cleared the bits of both acknowledges.
+
+.. list-table:: One core, a crossed acknowledge at -1 and the acknowledge of the standing offer sent twice
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Cycle
+     - Core
+     - Scan of the core
+   * - -1
+     - crossed acknowledge at the pin
+     -
+   * - 0
+     - crossed acknowledge applied, its row read; acknowledge at the pin
+     -
+   * - 1
+     - acknowledge applied from the row buffer, scan asked at age 0; the
+       crossed row's write waits; repeated acknowledge at the pin
+     -
+   * - 2
+     - repeated acknowledge sets its APR bit; crossed row written
+     - tree
+   * - 3
+     - first end of interrupt at the pin
+     - read
+   * - 4
+     - first end of interrupt applied; second one at the pin
+     - select
+   * - 5
+     - second end of interrupt applied, offer register loaded
+     - pick
+   * - 6
+     - offer at the pin
+     -
+
 Requests ahead of an acknowledge of the standing offer do not hold it in the
 link. An end of interrupt waits for the APR bit of a crossed acknowledge
 ahead of it, because it clears the lowest bit. A mask request that restores
@@ -432,8 +480,9 @@ so it never finds such a request waiting ahead of it. Any other request after th
 acknowledge leaves the scan alone: an end of interrupt or a mask request
 that keeps the enables is decided from the pick, and an acknowledge that
 names neither the standing offer nor the held candidate takes the crossed
-way. The tables count cycles from the acknowledges of the standing offers at
-the pins.
+way, or sets only its APR bit when it is a repeated one in the scan's tree
+or read cycle. The tables count cycles from the acknowledges of the standing
+offers at the pins.
 
 .. list-table:: Four cores, each acknowledging a crossed offer one cycle ahead of the standing one
    :header-rows: 1

@@ -307,10 +307,15 @@ These were found after the first pass and are not closed:
 
 - The acknowledge-to-offer bound holds in every bench run, including the
   directed worst case of ``core_rate`` (108 trials, at most 9 cycles) and
-  the busy patterns of ``ack_bound_busy``. It holds by construction for any
-  requests ahead of an acknowledge of the standing offer and for ends of
-  interrupt, mask requests and repeated acknowledges after it
-  (specification, "Scan pipeline and the 9-cycle bound"). A mask request
+  the busy patterns of ``ack_bound_busy``, ``ack_repeat`` and
+  ``ack_repeat_crossed``. It holds by construction for any requests ahead of
+  an acknowledge of the standing offer and for ends of interrupt and mask
+  requests after it (specification, "Scan pipeline and the 9-cycle bound").
+  A repeat of that acknowledge that meets the tree or read cycle of its
+  core's scan only sets its APR bit, so it does not wait for the port or
+  hold the link and the ends of interrupt behind it. A repeat that meets
+  the select cycle still takes the crossed way, and that case is not
+  argued. A mask request
   that changes the group enables joins the acknowledge's scan up to its tree
   cycle, and after that it waits in the link until the scan's pick is
   decided, so it never voids that pick, and the scans of mask requests rank

@@ -236,7 +236,11 @@ module vrd_quad_core
   // core's own scan. The tree may already have chosen the acknowledged line,
   // whose SRAM copy is only written back later. In those cycles and in the
   // select cycle one that names neither the standing offer nor the held
-  // candidate takes the crossed way instead and leaves the link. An
+  // candidate takes the crossed way instead and leaves the link. In the tree
+  // or read cycle one whose vLPI an acknowledge has already cleared in the
+  // row buffer, a repeated one, only sets its APR bit. The crossed way would
+  // wait for the port, which a held crossed write and the write-back can
+  // fill until the pick, and hold the link and the requests behind it. An
   // acknowledge of another line (a crossed one) takes a read-modify-write of
   // its own and waits only while an earlier one waits to start, so neither
   // kind waits for the other. An acknowledge in the select cycle takes the
@@ -1061,6 +1065,25 @@ module vrd_quad_core
     end
   end
 
+  // Slot that an acknowledge has cleared in the row buffer, until anything
+  // else loads the buffer
+  logic cleared_valid_q;
+  logic [4:0] cleared_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cleared_valid_q <= 1'b0;
+    else
+      cleared_valid_q <= ack_row | (cleared_valid_q & ~row_load & ~fence_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_row)
+      cleared_slot_q <= row_slot;
+  end
+
+  assign ack_cleared = cleared_valid_q & (cleared_slot_q == ack_slot);
+
   // Read-modify-write stage
   logic modify_clk;
 
@@ -1182,6 +1205,9 @@ module vrd_quad_core
   logic ack_current;
   logic ack_on_held;
   logic ack_aside;
+  logic ack_cleared;
+  logic ack_spent;
+  logic ack_repeat;
   logic ack_scan;
   logic held_acked;
   logic spare_on_held;
@@ -1217,6 +1243,7 @@ module vrd_quad_core
   // candidate and drop the pick of the first one's scan.
   assign ack_on_held = held_valid_q & (held_line_q == ack_line) & (held_slot_q == ack_slot);
   assign ack_aside = ack_on_row & (ack_busy | select_now) & ~ack_on_standing & ~ack_on_held;
+  assign ack_spent = ack_aside & ack_busy & ack_cleared;
   assign spare_on_held = held_valid_q & (held_line_q == spare_line) & (held_slot_q == spare_slot);
   assign held_acked = ((ack_fast | ack_cross) & ack_on_held) | (ack_early & spare_on_held);
   assign ack_scan = (ack_fast & (ack_on_standing | ack_on_held)) | ack_early | (ack_cross & (ack_on_standing | ack_on_held));
@@ -1248,9 +1275,9 @@ module vrd_quad_core
   assign ack_early = spare_ack & ~head_holds & ~ack_busy & resident & ~switching_q;
   assign ack_early_head = req_valid & req_early;
   assign ack_row = ack_fast | ack_early;
-  assign ack_tail = ack_fast | ack_early_head;
+  assign ack_tail = ack_fast | ack_repeat | ack_early_head;
   assign mirror_owed = ack_early_head | (spare_valid & spare_early);
-  assign tail_level = ack_fast ? ack_level : early_level_q;
+  assign tail_level = ack_early_head ? early_level_q : ack_level;
   assign spare_mark = ack_early;
 
   always_ff @(posedge clk) begin
@@ -1406,7 +1433,7 @@ module vrd_quad_core
 
   assign cross_stuck = cross_valid_q & ~cross_allowed;
   assign cross_jump = cross_start & write_back_q & ~ack_row;
-  assign cross_waiting = cross_valid_q | (ack_waiting & (~ack_on_row | ack_aside) & ~(ack_cross & cross_allowed));
+  assign cross_waiting = cross_valid_q | (ack_waiting & (~ack_on_row | ack_aside) & ~ack_spent & ~(ack_cross & cross_allowed));
   assign ack_held = ack_waiting & ~ack_fast & ~(ack_cross & cross_allowed);
   assign scan_request = (rescan_q | ack_scan | group_scan) & ~switching_q & (group_enable_next != 2'b00) & ~tree_now & ~read_stage & ~residency_do & ~ack_held & ~cross_stuck & ~(spare_ack & ~ack_early) & ~cross_jump
                       & (held_events_next == '0);
@@ -1437,11 +1464,12 @@ module vrd_quad_core
   if (!FINAL) begin : g_base
     assign ack_drop = is_ack & (switching_q | ~resident | ~ack_in_window);
     assign ack_fast = is_ack & ~ack_drop & ack_on_row & ~ack_busy & ~ack_aside;
-    assign ack_cross = is_ack & ~ack_drop & (~ack_on_row | ack_aside) & ~cross_valid_q;
+    assign ack_cross = is_ack & ~ack_drop & (~ack_on_row | ack_aside) & ~ack_spent & ~cross_valid_q;
+    assign ack_repeat = is_ack & ~ack_drop & ack_spent;
     assign ack_on_standing = ack_current & standing_valid_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
     assign spare_on_standing = standing_valid_q & (standing_line_q == spare_line) & (standing_slot_q == spare_slot);
     assign ack_standing = ((ack_fast | ack_cross) & ack_on_standing) | ack_early;
-    assign req_pop = ack_drop | ack_fast | ack_early_head | ack_cross | eoi_do | mask_do | residency_do;
+    assign req_pop = ack_drop | ack_fast | ack_repeat | ack_early_head | ack_cross | eoi_do | mask_do | residency_do;
     assign head_drop = head_usable & ~head_fence & (head_index >= 7'(LINES));
     assign head_event = head_usable & ~head_fence & ~head_drop;
     assign event_pop = (modify_start & from_queue) | head_drop;
@@ -1492,13 +1520,14 @@ module vrd_quad_core
     assign ack_sgi = ack_intid[15:4] == 12'd0;
     assign ack_drop = is_ack & (switching_q | ~resident | (~ack_in_window & ~ack_sgi));
     assign ack_fast = is_ack & ~ack_sgi & ~ack_drop & ack_on_row & ~ack_busy & ~ack_aside;
-    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & (~ack_on_row | ack_aside) & ~cross_valid_q;
+    assign ack_cross = is_ack & ~ack_sgi & ~ack_drop & (~ack_on_row | ack_aside) & ~ack_spent & ~cross_valid_q;
+    assign ack_repeat = is_ack & ~ack_sgi & ~ack_drop & ack_spent;
     assign ack_sgi_do = is_ack & ack_sgi & ~ack_drop & ~cross_pending & ~ack_applied_q & ~sgi_turn;
     assign ack_on_standing = ack_current & standing_valid_q & ~standing_sgi_q & (standing_line_q == ack_line) & (standing_slot_q == ack_slot);
     assign spare_on_standing = standing_valid_q & ~standing_sgi_q & (standing_line_q == spare_line) & (standing_slot_q == spare_slot);
     assign ack_standing = ((ack_fast | ack_cross) & ack_on_standing) | ack_early
                         | (ack_sgi_do & ack_current & standing_valid_q & standing_sgi_q & (standing_slot_q[3:0] == ack_intid[3:0]));
-    assign req_pop = ack_drop | ack_fast | ack_early_head | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
+    assign req_pop = ack_drop | ack_fast | ack_repeat | ack_early_head | ack_cross | ack_sgi_do | eoi_do | mask_do | residency_do;
     assign ack_waiting = is_ack & ~ack_drop & ~ack_sgi;
     assign eoi_sgi = eoi_do & (ack_intid[15:4] == 12'd0);
     assign sgi_level = prio_q[ack_intid[3:0]][4:1];
