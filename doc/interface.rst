@@ -303,7 +303,12 @@ or without a change of the group enables. A core alone gets it within 6
 cycles when it sent nothing in the three cycles before and no scan of its
 own is in its tree or read cycle at the transfer. Requests after the
 acknowledge keep the bound (a repeated acknowledge of the same INTID and mask
-requests that change the group enables included).
+requests that change the group enables included). The bound is for the
+candidate that the acknowledge's scan finds. When the acknowledge leaves
+nothing eligible, the next offer follows the later request or event that
+makes a vLPI eligible, with that request's own figures below (for example
+an end of interrupt and then a group change, whose offer comes within 9
+cycles of the change but 11 after the acknowledge).
 
 A mask request that changes the group enables waits in the link register while
 the scan for an acknowledge of the standing offer is past its tree cycle,

@@ -313,26 +313,21 @@ These were found after the first pass and are not closed:
   requests after it (specification, "Scan pipeline and the 9-cycle bound").
   A repeat of that acknowledge that meets the tree or read cycle of its
   core's scan only sets its APR bit, so it does not wait for the port or
-  hold the link and the ends of interrupt behind it. A repeat that meets
-  the select cycle still takes the crossed way, and that case is not
-  argued. A mask request
-  that changes the group enables joins the acknowledge's scan up to its tree
+  hold the link and the ends of interrupt behind it. A mask request that
+  changes the group enables joins the acknowledge's scan up to its tree
   cycle, and after that it waits in the link until the scan's pick is
   decided, so it never voids that pick, and the scans of mask requests rank
-  below the acknowledges. In ``ack_mask_scan`` the first five phases (group
-  changes one or two cycles before the acknowledge and one cycle after it)
-  give at most 8 cycles on one, two and three cores and 9 on four, on both
-  revisions. The sixth phase, acknowledges and group changes alternating
-  every cycle, stops at the scoreboard's check that the offer closing an
-  acknowledge's window is the best eligible vLPI: the scoreboard applies a
-  mask request at its transfer, and the quad can show the offer decided
-  under the enables before it up to 4 cycles later (interface, "Offer
-  rules"). The same window fails the scoreboard's check after a mask
-  request on its own at traffic seeds 14 of ``redecide`` and 19 of
-  ``workload`` on the final revision (offers 3 and 4 cycles after the
-  request), among seeds 1 to 20 of ``make bench-seeds``. ``ack_mask_scan``
-  stays a listed miss that ``make bench-misses`` runs and the bench and CI
-  leave out, until the scoreboard allows that window.
+  below the acknowledges. The offer decided meanwhile follows the enables
+  before the request, and the scoreboard allows it for 3 cycles after the
+  request reaches the head of the link. ``ack_mask_scan`` passes its six
+  phases on both revisions, group changes before and after the
+  acknowledge and, in the sixth, acknowledges and group changes
+  alternating in every cycle: at most 8 cycles on one to three cores and 9
+  on four. Two cases are not argued and no run drives them: a repeat of
+  the acknowledge that meets the select cycle (it still takes the crossed
+  way), and an acknowledge whose
+  APR bit lands in the pick cycle of the last core granted, which holds
+  that pick's decision.
 - signoff's gatesim passes at the engine and the quad in their routed
   runs (run record ``base-route-converged``); at the top it has not run
   since the bench's worst-case phase went in.
