@@ -1441,6 +1441,36 @@ count.
      - 0
      - SIGNOFF FAIL, 25 passed: mutants 80% of 85%, one clock pin 86.0 ps, one data pin 324.5 ps; 61,495 cells
      - b588dc5
+   * - `quad-e99f1c8 <quad-e99f1c8.rst>`_
+     - ``vrd_quad``
+     - to the ECO stage from synthesis, stopped for new RTL
+     - +3.2
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - -28.6 ps (TNS -2.15 ns) at global route; 63,784 cells there, SLVT 18.5%
+     - e99f1c8
+   * - `quad-e99f1c8 <quad-e99f1c8.rst>`_
+     - ``vrd_quad`` (final)
+     - global route
+     - -23.3
+     - -0.38
+     - +10.0
+     - 0
+     -
+     - 70,547 cells, SLVT 21.2%
+     - e99f1c8
+   * - `quad-e99f1c8 <quad-e99f1c8.rst>`_
+     - ``vrd_cluster``
+     - global route, on the partitions' global-route views
+     - -4.6
+     - -0.02
+     - +10.0
+     - 0
+     -
+     - 13,968 cells, SLVT 7.4%
+     - e99f1c8
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
