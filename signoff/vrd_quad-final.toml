@@ -37,7 +37,8 @@ plusargs = ["+test=queue +quad_id=0", "+test=queue +quad_id=1"]
 
 # Directed runs of the top's bench that drive their pattern on every core
 # of a quad: the acknowledge bound behind a busy link, the crossed re-offer,
-# and the link's ready with a repeated acknowledge (ack_repeat). The quad's
+# the link's ready with a repeated acknowledge (ack_repeat), a repeat behind
+# a crossed acknowledge, and group changes around acknowledges. The quad's
 # bench holds twelve runs already, so these form a second bench of the same
 # top.
 [[extra_bench]]
@@ -77,7 +78,7 @@ files = [
   "tb/vrd_tb_tests.sv",
   "tb/vrd_cluster_tb.sv",
 ]
-plusargs = ["+test=ack_bound_busy", "+test=crossed_reoffer +quad=0", "+test=ack_repeat"]
+plusargs = ["+test=ack_bound_busy", "+test=crossed_reoffer +quad=0", "+test=ack_repeat", "+test=ack_repeat_crossed", "+test=ack_mask_scan"]
 
 # Constant outputs, fixed by the offer word (interface, CPU links): in each
 # core's 34 bits, 9:0 are zero, kind (33:32) is 0 or 1, and the INTIDs of
