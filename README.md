@@ -25,11 +25,14 @@ is `doc/spec.rst`, and everything seen at the pins and partition ports is in
 The RTL was repaired after the first sign-off (commits up to e2fb9c4, run
 record `functional-repairs`): nine faults seen at the pins, in the quad, the
 engine and the reset path, and the FIFO-word exceptions of the top's SDC.
-The quad's acknowledge-to-offer bound was reworked after that (1e92907 and
-b588dc5), so that crossed, early and repeated acknowledges and group-enable
-changes around an acknowledge no longer cost it a scan, and events that a
-core's queue holds through a switch reach its lines before its first scan
-(e99f1c8). The engine's RTL is unchanged since e2fb9c4.
+The quad's acknowledge-to-offer bound was reworked after that (1e92907,
+b588dc5, 8ca66a6 and 2f6d2ea), so that crossed, early and repeated
+acknowledges and group-enable changes around an acknowledge no longer cost
+it a scan, and events that a core's queue holds through a switch reach its
+lines before its first scan (e99f1c8). A mask request that changes the
+group enables now waits in the link while an acknowledge's scan is past its
+tree cycle, and the offer decided meanwhile follows the enables before it
+(interface, Offer rules). The engine's RTL is unchanged since e2fb9c4.
 
 The base engine is signed off: `SIGNOFF PASS vrd_engine: 28 passed`
 (setup +13.5 ps, hold +5.1 ps, run record `engine-repaired`, e2fb9c4), with
@@ -109,28 +112,17 @@ Open (each with its figure below or in `signoff/pending`):
   row (run record `quad-reworked`). The final quad of
   b588dc5 reached global route at -44.6 ps (TNS -4.23 ns) and 54% (run
   record `final-quad-grt`).
-- Mutants at the top pass only with the second bench: control 14 of 20
-  (70%, at the bar) and all modules 27 of 30 with it, but 45% and 90% by
-  the twelve runs alone, which is what binds at a release (`signoff run
-  signoff/vrd_cluster.toml --only design,bench,mutants` on a clean clone of
-  e99f1c8). The six control survivors lie in the ring node's link-up, the
-  quad's clean tag lanes and its cores' race, event-hazard and
-  acknowledge-age terms. The runs on every quad (7f7536b) caught three of
-  the seven survivors of the draw before, by mutants applied by hand; the
-  draw changes with the RTL.
-- `ack_mask_scan` (a listed miss that `make bench-misses` runs and `make
-  bench` and CI leave out) stops in its phase 6, acknowledges and group
-  changes alternating in every cycle, at the scoreboard's check that the
-  offer after a request is the best eligible vLPI. Since 8ca66a6 a group
-  change that meets an acknowledge's scan after its tree waits in the link
-  until that scan's offer is decided, so the offer under the old enables
-  can show up to 4 cycles after the change's transfer
-  (`doc/interface.rst`, Offer rules), while the scoreboard applies the
-  change at its transfer. The same check fails traffic seeds 14 of
-  `redecide` and 19 of `workload` on the final revision. Phases 1 to 5,
-  group changes just before or after the acknowledge on one to four cores,
-  meet 9 cycles (`doc/status.rst`).
-
+- Mutants pass only with the second benches, and at a release, where
+  only a design's own bench counts, they would not. At the top, control 15
+  of 20 (75%) and all modules 27 of 30 (90%) with it, 50% and 90% by the
+  twelve runs alone; at the quad, all modules 26 of 30 (86.7%) with it and
+  76.7% alone (`signoff run ... --only design,bench,mutants`, quad on 42cb3c9
+  and top on 50ffcef). The top's five control survivors lie in the ring node's
+  link-up, the quad's clean tag lanes and its cores' race, event-hazard
+  and acknowledge-age terms; the quad's four in the clean's mismatch
+  count, the event and held hazards and one standing-line bit, which its
+  bench's author judges equivalent or unobservable at the pins (reasoned,
+  not proven).
 - The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
   registers (`dbl_valid`, behind its own clock gate, which stands 230 um
   from its leaf buffer: 211.7 ps of slew at the gate's clock pin). Splitting
@@ -182,7 +174,7 @@ the slow corner, hold at the fast one.
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
-| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate`, `crossed_ack_quad`, `ack_bound_busy` and phases 1 to 5 of `ack_mask_scan`; its phase 6 stops at a scoreboard check on the group-change window before its figures | `make bench` and `make bench-misses`, 8ca66a6 |
+| Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate`, `crossed_ack_quad`, `ack_bound_busy`, `ack_repeat`, `ack_repeat_crossed` and the six phases of `ack_mask_scan` (group changes around acknowledges, 9 on four cores) | `make bench`, 6ee057d |
 | Switch time less read latency | at most 150 cycles | 110 at most over signoff's twelve runs; `switch_behind_merge` within 150 at every offset (69 beyond the latency at most, 74 on the final revision) | bench and functional-repairs, e2fb9c4 |
 | Final revision size | quad about 55% | quad 73,228 cells placed at 54%, engine 48,859 at 62%, both in the base outlines with equal pins | final-placed, d4d7770 |
 
@@ -197,10 +189,10 @@ the slow corner, hold at the fast one.
 | `make compare-revisions` | the placed DEFs (`3_dpl`, or `COMPARE_STAGE`) of both revisions at every level: die area, every pin's name, layer, position and orientation, and the partitions' placement at the top must be equal; `make compare-test` shows it catch a moved pin |
 | `make build/vrd_LEVEL/5_eco.odb` | the ECO stage on a routed block (`flow/eco.tcl`), in the chain to GDS of the levels in `ECO_LEVELS` (`cluster quad`) |
 | `make -k checks` | the project's own checks (`scripts/`): utilization, SLVT, clock gating, gate depth, power, four-state simulation, scan shift, flat timing |
-| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the eighteen directed runs of its second bench; `make bench REVISION=final` on the final revision, with its two SGI runs (32) |
+| `make bench` | the top-level testbench under Verilator: signoff's twelve runs and the directed runs of its second bench (33); `make bench REVISION=final` on the final revision, with its two SGI runs (35) |
 | `make cts-views` | both partitions to the tree stage and their timing views (`build/cts`), for `make build/vrd_cluster/4_cts.odb VIEWS=cts` and `make check-flat-timing CHECK_STAGE=4_cts` |
 | `make engine-sgi` | a directed run of the final revision's engine alone through its SGI beat |
-| `make bench-misses` | the bench runs that fail on this RTL and stay in as listed misses (`ack_mask_scan`) |
+| `make bench-misses` | the bench runs that fail on this RTL and stay in as listed misses (none at present) |
 | `make bench-cases` | the runs and seeds that once failed, a file each in `tests/cases`; `make bench-seeds` runs them ahead of its sweep |
 | `make bench-quad` | the quad's own bench (event queues at its partition ports), both quad positions |
 | `make model` | the two Murphi models (Debian's `rumur`) |
