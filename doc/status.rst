@@ -343,9 +343,24 @@ These were found after the first pass and are not closed:
   RSZ-0074 on a net the stalled route had left open. The stage does not
   yet stop when its router leaves violations. The quad now takes the swap
   mode (Vt swaps on the extracted parasitics, no routing), which met setup
-  and hold there but cannot mend slew behind a driver that is already
-  SLVT: one pin read 325.3 ps against 320 ps in sign-off (run record
-  ``quad-repaired-eco``). The top still takes the rounds.
+  and hold there. The stage now stops when its router leaves violations.
+  The top still takes the rounds.
+- Two kinds of slew miss are prevented by no stage before the route. The
+  tree builder can hang a register on a leaf buffer far from it: on the
+  quad of b588dc5, ``rsp_valid_q`` sat by its port 95 um from the leaf
+  buffer of the ungated registers, whose other twelve sinks lay within
+  30 um, and read 86.0 ps at the typical corner (76.2 ps on the tree
+  stage's own estimate, which nothing checks). And repair leaves alone
+  every net that reaches an output port, while a port driven by a buffer
+  or an inverter gets no port buffer, so the INVx2 of ``east_evt_core[1]``,
+  114 um from its port, read 324.5 ps extracted (248.8 ps on the global
+  route's estimate). The swap mode now reads a net's driver pin too, so it
+  sees such a net and gives its driver a faster Vt (263.3 ps on that
+  database). A split of far sinks onto copies of their leaf buffer in the
+  tree stage and a sizing of port drivers in the global-route stage were
+  written and tried on that database's global route (10.3 ps and
+  170.5 ps), but are not in the flow, because both stages are shared with
+  the signed-off engines, which would then have to be built again.
 - The matching delay chains are RVT and the trees SLVT, so groups matched
   at the slow corner drift apart at the fast one (the top's own registers
   early by about 30 ps there). It shows as flat skew at the fast corner and

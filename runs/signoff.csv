@@ -66,14 +66,14 @@ vrd_engine-final,bench_core_event_interval,4
 vrd_engine-final,bench_event_rate_pct,100
 vrd_engine-final,bench_idle_end_ns,6326
 vrd_engine-final,bench_idle_start_ns,4993
-vrd_engine-final,bench_nonresident_rate_pct,22
-vrd_engine-final,bench_release_to_offer_cycles,3
+vrd_engine-final,bench_nonresident_rate_pct,20
+vrd_engine-final,bench_release_to_offer_cycles,7
 vrd_engine-final,bench_resident_rate_pct,100
 vrd_engine-final,bench_sgi_ack_to_offer_cycles,6
 vrd_engine-final,bench_sgi_core_event_interval,4
 vrd_engine-final,bench_sgi_event_rate_pct,100
 vrd_engine-final,bench_sgi_event_to_offer_cycles,7
-vrd_engine-final,bench_switch_cycles,96
+vrd_engine-final,bench_switch_cycles,81
 vrd_engine-final,bench_workload_end_ns,17959
 vrd_engine-final,bench_workload_start_ns,10738
 vrd_engine-final,cell_area_um2,7334.37
@@ -83,7 +83,7 @@ vrd_engine-final,excepted_endpoints,0
 vrd_engine-final,exceptions,2
 vrd_engine-final,hold_slack_ns,0.005987
 vrd_engine-final,period_ns,1.111
-vrd_engine-final,power_mw,7.58014
+vrd_engine-final,power_mw,7.47539
 vrd_engine-final,setup_slack_ns,0.00409
 vrd_engine-final,synth_cells,49675
 vrd_engine-final,timed_endpoints,30490
