@@ -1471,6 +1471,26 @@ count.
      -
      - 13,968 cells, SLVT 7.4%
      - e99f1c8
+   * - `quad-acked <quad-acked.rst>`_
+     - ``vrd_quad``
+     - to GDS from synthesis, ECO stage (Vt swaps), sign-off
+     - +3.5
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - SIGNOFF FAIL, 26 passed: electrical on a stale pending row, one clock pin 60.8 ps at TT; 63,727 cells
+     - 6ee057d
+   * - `quad-acked <quad-acked.rst>`_
+     - ``vrd_quad`` (final)
+     - to GDS from synthesis, ECO stage (Vt swaps)
+     - -17.1
+     -
+     - +3.1
+     - 0
+     - 0
+     - 73,217 cells, SLVT 22.9%
+     - 6ee057d
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -98,21 +98,21 @@ vrd_quad,bench_core_event_interval,4
 vrd_quad,bench_event_rate_pct,100
 vrd_quad,bench_idle_end_ns,6306
 vrd_quad,bench_idle_start_ns,4973
-vrd_quad,bench_nonresident_rate_pct,20
+vrd_quad,bench_nonresident_rate_pct,21
 vrd_quad,bench_release_to_offer_cycles,6
 vrd_quad,bench_resident_rate_pct,100
 vrd_quad,bench_switch_cycles,79
 vrd_quad,bench_workload_end_ns,13890
 vrd_quad,bench_workload_start_ns,6668
-vrd_quad,cell_area_um2,8050.1
+vrd_quad,cell_area_um2,8287.34
 vrd_quad,core_area_um2,29047.8
 vrd_quad,die_area_um2,29281.3
 vrd_quad,excepted_endpoints,0
 vrd_quad,exceptions,2
-vrd_quad,hold_slack_ns,0.002495
+vrd_quad,hold_slack_ns,0.002704
 vrd_quad,period_ns,1.111
-vrd_quad,power_mw,10.4155
-vrd_quad,setup_slack_ns,0.001528
-vrd_quad,synth_cells,54509
-vrd_quad,timed_endpoints,29248
-vrd_quad,wire_length_um,673138
+vrd_quad,power_mw,10.5387
+vrd_quad,setup_slack_ns,0.003469
+vrd_quad,synth_cells,55346
+vrd_quad,timed_endpoints,29514
+vrd_quad,wire_length_um,683353
