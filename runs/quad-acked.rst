@@ -68,6 +68,19 @@ the worst slack to -16.6 ps, the next path taking over. Their nets are
 signal nets and the cells are found by name, so why the passes skipped
 them was not traced.
 
+The final quad was signed off the same way (``signoff run
+signoff/vrd_quad-final.toml --record --out build/final/signoff/vrd_quad``)::
+
+   SIGNOFF FAIL vrd_quad-final (not signed off): 24 passed; failed: coverage, mutants, slack, clocks
+   fail setup/func/SS: -0.017082 ns (at least 0), g_core[1].u_core.u_sram.u_macro/rd_out[236] to g_core[0].u_core.staged_valid_q$_DFF_P_/D; 9 of 15851 endpoints miss, by 0.08674 ns in all
+   fail slew/func/TT: 61.604 ps (at most 60), g_link[3].u_link.residency_count[0]$_DFF_P_/CLK; 4 of 6997 pins over
+   error run: run test=queue,quad_id=0 of vrd_quad_tb does not pass: BENCH FAIL at cycle 317: core 0: response kind 4
+
+Hold, drc, lvs, routing, electrical, ir, power, equiv, gatesim and the
+top's bench pass. Coverage and mutants could not run, because the quad's
+own bench (``make bench-quad REVISION=final``) does not model the response
+kind that the final revision adds. Each miss is a pending row.
+
 .. image:: quad-acked.png
    :width: 450
 

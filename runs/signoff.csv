@@ -116,3 +116,35 @@ vrd_quad,setup_slack_ns,0.003469
 vrd_quad,synth_cells,55346
 vrd_quad,timed_endpoints,29514
 vrd_quad,wire_length_um,683353
+vrd_quad-final,bench_ack_after_set,382
+vrd_quad-final,bench_ack_before_set,10
+vrd_quad-final,bench_ack_order_open,10
+vrd_quad-final,bench_ack_to_offer_cycles,6
+vrd_quad-final,bench_axi_error_pair_cycles,13
+vrd_quad-final,bench_axi_errors,58
+vrd_quad-final,bench_core_event_interval,4
+vrd_quad-final,bench_event_rate_pct,100
+vrd_quad-final,bench_idle_end_ns,6326
+vrd_quad-final,bench_idle_start_ns,4993
+vrd_quad-final,bench_nonresident_rate_pct,20
+vrd_quad-final,bench_release_to_offer_cycles,3
+vrd_quad-final,bench_resident_rate_pct,100
+vrd_quad-final,bench_sgi_ack_to_offer_cycles,6
+vrd_quad-final,bench_sgi_core_event_interval,4
+vrd_quad-final,bench_sgi_event_rate_pct,100
+vrd_quad-final,bench_sgi_event_to_offer_cycles,7
+vrd_quad-final,bench_switch_cycles,84
+vrd_quad-final,bench_workload_end_ns,17959
+vrd_quad-final,bench_workload_start_ns,10738
+vrd_quad-final,cell_area_um2,9386.79
+vrd_quad-final,core_area_um2,29047.8
+vrd_quad-final,die_area_um2,29281.3
+vrd_quad-final,excepted_endpoints,0
+vrd_quad-final,exceptions,2
+vrd_quad-final,hold_slack_ns,0.003134
+vrd_quad-final,period_ns,1.111
+vrd_quad-final,power_mw,10.615
+vrd_quad-final,setup_slack_ns,-0.017082
+vrd_quad-final,synth_cells,65008
+vrd_quad-final,timed_endpoints,32564
+vrd_quad-final,wire_length_um,767932
