@@ -6,6 +6,7 @@ module vrd_quad_tb;
   timeprecision 1ps;
 
   localparam int WATCHDOG = 20_000;
+  localparam bit FINAL = REVISION == "final";
 
   // An event reaches its core's queue two cycles after the west port, and
   // the credit of the event that leaves the queue is at the port one cycle
@@ -129,9 +130,11 @@ module vrd_quad_tb;
   bit second_due [4];
   bit single_done [4];
   int clean_lines [4];
+  int sgi_saves [4];
   bit clean_ended [4];
   int pairs_seen = 0;
   int credits_seen = 0;
+  int saves_seen = 0;
 
   // Queued events for one line share a read-modify-write, so the second
   // one's credit follows the first's in the next cycle. A read-modify-write
@@ -191,7 +194,8 @@ module vrd_quad_tb;
       if (cpu_off_valid != 4'd0)
         fail($sformatf("offer valid %04b on cores with the mirror at mask all", cpu_off_valid));
 
-      // Clean: one response for every line in order, then the end
+      // Clean: one response for every line in order, the four SGI saves of
+      // the final revision, then the end
       if (west_rsp_valid) begin
         int k;
         k = west_rsp_core[1:0];
@@ -200,13 +204,29 @@ module vrd_quad_tb;
         if (west_rsp_kind == RSP_CLEAN_LINE || west_rsp_kind == RSP_CLEAN_SKIP) begin
           if (west_rsp_kind == RSP_CLEAN_LINE)
             fail($sformatf("core %0d: clean returned a line with no outgoing vPE", k));
+          if (sgi_saves[k] != 0)
+            fail($sformatf("core %0d: line response after SGI save %0d", k, sgi_saves[k]));
           clean_lines[k]++;
+        end
+        else if (FINAL && west_rsp_kind == RSP_SGI_SAVE) begin
+          if (clean_lines[k] != LINES)
+            fail($sformatf("core %0d: SGI save after %0d of %0d lines", k, clean_lines[k], LINES));
+          if (sgi_saves[k] == 4)
+            fail($sformatf("core %0d: fifth SGI save", k));
+          if (west_rsp_payload != 0)
+            fail($sformatf("core %0d: SGI save %0d is %08h with no outgoing vPE", k, sgi_saves[k], west_rsp_payload));
+          sgi_saves[k]++;
+          saves_seen++;
         end
         else if (west_rsp_kind == RSP_CLEAN_END) begin
           if (clean_lines[k] != LINES)
             fail($sformatf("core %0d: clean ended after %0d of %0d lines", k, clean_lines[k], LINES));
           if (west_rsp_payload[15:8] != 0)
             fail($sformatf("core %0d: %0d tag mismatches with no outgoing vPE", k, west_rsp_payload[15:8]));
+          if (FINAL && sgi_saves[k] != 4)
+            fail($sformatf("core %0d: clean ended after %0d of 4 SGI saves", k, sgi_saves[k]));
+          if (FINAL && west_rsp_payload[31:16] != 0)
+            fail($sformatf("core %0d: SGI active bits %04h with no outgoing vPE", k, west_rsp_payload[31:16]));
           clean_ended[k] = 1;
         end
         else
@@ -272,6 +292,7 @@ module vrd_quad_tb;
     west_line_valid = 1'b0;
     clean_ended[k] = 0;
     clean_lines[k] = 0;
+    sgi_saves[k] = 0;
     wait_credits();
   endtask
 
@@ -282,6 +303,7 @@ module vrd_quad_tb;
     for (int k = 0; k < 4; k++) begin
       credits[k] = CORE_EVT_DEPTH;
       clean_lines[k] = 0;
+      sgi_saves[k] = 0;
       clean_ended[k] = 0;
     end
     step(8);
@@ -322,7 +344,7 @@ module vrd_quad_tb;
 
     if (pairs_seen == 0)
       fail("no pair of queued events seen");
-    $display("quad %0d: %0d credits, %0d pairs, %0d cycles", quad_id, credits_seen, pairs_seen, cycle);
+    $display("quad %0d: %0d credits, %0d pairs, %0d SGI saves, %0d cycles", quad_id, credits_seen, pairs_seen, saves_seen, cycle);
     $display("BENCH PASS");
     $finish;
   end
