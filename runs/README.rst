@@ -1491,6 +1491,16 @@ count.
      - 0
      - 73,217 cells, SLVT 22.9%
      - 6ee057d
+   * - `top-acked <top-acked.rst>`_
+     - ``vrd_cluster``
+     - to GDS from synthesis, ECO stage (two rounds), sign-off
+     - +2.7
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - sign-off slack passes everywhere, one data pin 337.7 ps; 14,142 cells, SLVT 7.4%
+     - 6ee057d
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

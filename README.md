@@ -34,31 +34,39 @@ group enables now waits in the link while an acknowledge's scan is past its
 tree cycle, and the offer decided meanwhile follows the enables before it
 (interface, Offer rules). The engine's RTL is unchanged since e2fb9c4.
 
-The base engine is signed off: `SIGNOFF PASS vrd_engine: 28 passed`
-(setup +13.5 ps, hold +5.1 ps, run record `engine-repaired`, e2fb9c4), with
-the same figures when it was rebuilt from synthesis (run record
-`engine-rebuilt`). The final engine is signed off too, after the ECO
-stage's Vt swaps: `SIGNOFF PASS vrd_engine-final: 28 passed` (setup +4.1
-ps, hold +6.0 ps, run record `final-engine-eco`, e99f1c8). The base quad of b588dc5 is routed clean and meets setup (+1.5 ps) and
-hold (+2.5 ps) in sign-off after the ECO stage's Vt swaps, which reads
-`SIGNOFF FAIL vrd_quad: 25 passed` on its mutant score (80% against 85%),
-one clock pin and one data slew pin (run record `quad-reworked`). The
-quad of e99f1c8, the current RTL, adds the held-event mend and is not
-laid out yet, and neither top of the repaired RTL is built. The routed figures below that
-name 9e45c3f are of the databases before the repairs. There the engine
-(`SIGNOFF PASS vrd_engine: 29 passed`, run record `engine-signoff`) and the
-quad (`SIGNOFF PASS vrd_quad: 28 passed`, setup +0.7 ps, hold +1.5 ps, run
-record `quad-eco`) were signed off, and the top was `SIGNOFF OPEN
-vrd_cluster`, 28 passed, open on port skew at `dbl_valid` (58.6 ps against
-55.6 ps at SS) and on levels (run record `top-routed`). Every miss that
-`signoff` reads is a row in `signoff/pending`; the weak points found are in
-`doc/status.rst`.
+Every level of the base revision was laid out or signed off again on the
+RTL of 6ee057d. The base engine, whose database is unchanged, reads
+`SIGNOFF PASS vrd_engine: 28 passed` (setup +13.5 ps, hold +5.1 ps, run
+record `engine-rebuilt`). The base quad, built from synthesis and taken
+through the ECO stage's Vt swaps, meets setup (+3.5 ps) and hold (+2.7 ps)
+and every other check but one clock pin, 60.8 ps against 60 ps at TT:
+`SIGNOFF FAIL vrd_quad: 26 passed` (the failure of electrical is its stale
+pending row, since removed; run record `quad-acked`). The base top, built from synthesis on that quad and engine and taken
+through the ECO stage's rounds, meets setup (+2.7 ps in the flow) and
+passes slack at every corner and mode, clocks (port skew included),
+routing, mutants and coverage in sign-off, but misses one data slew pin
+(337.7 ps against 320 ps at SS, at `_10184_/A1`); its drc, lvs and levels
+were still running when this was written (run record `top-acked`). The final
+quad routed clean but misses setup by 17.1 ps after the swaps, four clock
+pins at up to 61.6 ps at TT, and its own bench does not take the final
+revision's SGI response, so its coverage and mutants cannot run
+(`SIGNOFF FAIL vrd_quad-final: 24 passed`). The final engine's ECO stage was
+run again with the swap mode's new slew scan and gave the same 263 swaps
+and +4.1 ps; it was signed off on the quads of e99f1c8 (`SIGNOFF PASS
+vrd_engine-final: 28 passed`, run record `final-engine-eco`) and not again
+on 6ee057d. The final top is not built. Every miss that `signoff` reads is
+a row in `signoff/pending`; the weak points found are in `doc/status.rst`.
 
 Closed:
 
 - Both engines of the current RTL: `SIGNOFF PASS vrd_engine` (run records
-  `engine-repaired`, `engine-rebuilt`) and `SIGNOFF PASS vrd_engine-final`
-  after the ECO stage's Vt swaps (run record `final-engine-eco`).
+  `engine-repaired`, `engine-rebuilt`, and again on 50ffcef) and `SIGNOFF
+  PASS vrd_engine-final` after the ECO stage's Vt swaps (run record
+  `final-engine-eco`, on the quads of e99f1c8).
+- The acknowledge-to-offer bound by construction for group-enable changes
+  and repeated acknowledges around an acknowledge (8ca66a6, 2f6d2ea):
+  `ack_mask_scan`, `ack_repeat` and `ack_repeat_crossed` pass on both
+  revisions, at most 9 cycles on four cores.
 - The functional repairs: every fault has a bench run that failed on the
   RTL before and passes now (run record `functional-repairs`).
 - The quad: SIGNOFF PASS on 9e45c3f, after its final stage took the ECO
@@ -104,14 +112,15 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- Layout and sign-off of the current RTL (e99f1c8): the quad of both
-  revisions and both tops. The base quad of b588dc5 misses its mutant
-  score (all modules 24 of 30, 80% against 85%), one clock pin
-  (`rsp_valid_q`, 86.0 ps against 60 ps at TT) and one data slew pin
-  (324.5 ps against 320 ps at SS, behind an SLVT driver), each a pending
-  row (run record `quad-reworked`). The final quad of
-  b588dc5 reached global route at -44.6 ps (TNS -4.23 ns) and 54% (run
-  record `final-quad-grt`).
+- Sign-off of the current RTL (6ee057d, run record `quad-acked`): the base
+  quad's one clock pin (60.8 ps against 60 ps at TT, behind a leaf of the
+  tree); the final quad's setup (-17.1 ps at SS, 9 endpoints, from core 1's
+  line SRAM into core 0's `staged_valid_q`), four clock pins (61.6 ps at
+  TT), and its own bench on the final revision (`make bench-quad
+  REVISION=final` stops on a response of kind 4), which stops its coverage
+  and mutant checks; the final top; the final engine on 6ee057d's quads.
+  The swap mode left four RVT cells on the final quad's worst path, for a
+  cause not traced (swapped by hand: -16.6 ps).
 - Mutants pass only with the second benches, and at a release, where
   only a design's own bench counts, they would not. At the top, control 15
   of 20 (75%) and all modules 27 of 30 (90%) with it, 50% and 90% by the
@@ -137,14 +146,19 @@ Open (each with its figure below or in `signoff/pending`):
   pass read 1,115.9 ps, 314.2 ps and 15.3%.
 - The final revision: the final top, hand-off views and release 1.0 are
   not built.
+- The flow: far clock sinks and port drivers deep in the core are not
+  mended before the route (`doc/status.rst`); the swap mode mends the
+  port drivers after it.
 - Utilization: the engine places at 52.3% against 52% (repair and port
   buffers added since the freeze outline was sized).
 - Hand-off views: none of the whole cluster is built (no LEF, Liberty,
   netlist, SDC or SPEF of `vrd_cluster`), and the partitions' SDC views
   cover the func mode alone.
 - CI: `.ci/run` passed in 1,517 s on a clean clone of cd164aa with an
-  empty HOME, beside the quad's sign-off. Later commits change run
-  records, `signoff/pending` and documents only.
+  empty HOME. It has not been run whole on the RTL of 6ee057d; its parts
+  were run on this tree: `make bench` on both revisions (33 and 35 runs
+  pass), the mutant checks of the quad and the top, and every level's
+  sign-off runs named above.
 
 ## Targets and measured results
 
@@ -159,18 +173,18 @@ the slow corner, hold at the fast one.
 | Flat insertion delay | at most 600 ps at SS | 580.8 ps on sign-off's netlists and SPEF; 1,115.9 ps on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route, c4016db |
 | Flat skew | at most 100 ps | 113.6 ps at SS, 118.4 ps at FF on sign-off's netlists and SPEF (missed); 314.2 ps on the first pass | quad-eco and top-routed, 9e45c3f |
 | Flat setup and hold | met | setup -31.3 ps at SS (an input path into a quad's link), hold +0.9 ps at FF, on sign-off's netlists and SPEF | quad-eco and top-routed, 9e45c3f |
-| Quad tree | skew at most 40 ps (budget) | routed 192.4 to 274.9 ps from its pin at SS, skew 82.5 ps (missed) | quad-reworked, b588dc5 |
+| Quad tree | skew at most 40 ps (budget) | routed 168.4 to 260.5 ps from its pin at SS, skew 92.2 ps (missed); final quad at global route 212.5 to 308.8 ps, skew 96.2 ps | quad-acked, 6ee057d |
 | Engine tree | skew at most 40 ps (budget) | routed 194.6 to 256.2 ps at SS, skew 61.6 ps (missed) | engine-repaired, e2fb9c4 |
 | Top tree | met | own registers 530.1 to 581.5 ps at SS; partitions' pins at 297 (quads) and 303.5 ps (engine); setup -18.3 ps, hold -27.5 ps at FF | base-route-converged, 4304ab6 |
 | Idle over full-load power | at most 15% | 15.2% on the final databases (idle 4.92 mW over 32.3 mW, 3.53 mW of it in the clock; `make check-power`), missed; 15.3% on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
-| SLVT share | at most 25% of cells | engine 14.9% routed, final engine 14.1% before its ECO swaps; quad 21.6% routed; top 5.7% routed | engine-repaired, e2fb9c4; final-engine-eco; quad-reworked, b588dc5; top-routed, 47cfe53 |
-| Utilization | quad 50%, engine 52% | quad 48% placed (the flow's figure, 13,964 um2); engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | quad-reworked, b588dc5; engine of 35f5cef |
+| SLVT share | at most 25% of cells | engine 14.9% routed, final engine 14.1% before its ECO swaps; quad 20.7% and final quad 22.9% routed; top 7.4% routed | engine-repaired, e2fb9c4; final-engine-eco; quad-acked and top-acked, 6ee057d |
+| Utilization | quad 50%, engine 52% | quad 49% placed (the flow's figure, 14,178 um2), final quad 52%; engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | quad-acked, 6ee057d; engine of 35f5cef |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | sign-off: engine +13.5 / +5.1 ps, final engine +4.1 / +6.0 ps, quad +1.5 / +2.5 ps; top passes at every corner and mode before the repairs (setup +9.6 ps at SS, hold +1.3 ps at FF, over the partitions' views) | engine-repaired, e2fb9c4; final-engine-eco, e99f1c8; quad-reworked, b588dc5; top-routed, 9e45c3f |
-| Routing, DRC, LVS | clean | engine, final engine and quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass before the repairs | engine-rebuilt, final-engine-eco, quad-reworked; top-routed, 9e45c3f |
-| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at both engines; the quad misses one data pin (324.5 ps at SS) and one clock pin (86.0 ps at TT) | engine-rebuilt, final-engine-eco; quad-reworked, b588dc5 |
+| Extracted setup and hold | met | sign-off: engine +13.5 / +5.1 ps, final engine +4.1 / +6.0 ps, quad +3.5 / +2.7 ps; final quad -17.1 ps setup (missed); top passes slack at every corner and mode on the quad of 6ee057d (flow +2.7 / +1.5 ps) | engine-repaired, e2fb9c4; final-engine-eco, e99f1c8; quad-acked and top-acked, 6ee057d |
+| Routing, DRC, LVS | clean | engine, final engine, quad and final quad clean (0 router violations, drc and lvs pass); top routing passes (drc and lvs of its sign-off not yet read) | engine-rebuilt, final-engine-eco; quad-acked and top-acked, 6ee057d |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at both engines; data met at both quads, missed at the top on one pin (337.7 ps at SS); clock pins 60.8 ps on 1 pin of the quad and 61.6 ps on 4 of the final quad at TT (missed) | engine-rebuilt, final-engine-eco; quad-acked and top-acked, 6ee057d |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
