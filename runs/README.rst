@@ -1501,6 +1501,16 @@ count.
      - 0
      - sign-off slack passes everywhere, one data pin 337.7 ps; 14,142 cells, SLVT 7.4%
      - 6ee057d
+   * - `final-top-eco <final-top-eco.rst>`_
+     - ``vrd_cluster`` (final)
+     - from synthesis to the ECO stage's first round, stopped by its router
+     - +15.6
+     -
+     - -2.2
+     - 0
+     - 1
+     - 14,107 cells at global route, SLVT 8.6%
+     - 6ee057d
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The
