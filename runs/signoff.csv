@@ -1,8 +1,8 @@
 name,figure,value
-vrd_cluster,bench_ack_after_set,375
+vrd_cluster,bench_ack_after_set,379
 vrd_cluster,bench_ack_before_set,10
 vrd_cluster,bench_ack_order_open,10
-vrd_cluster,bench_ack_to_offer_cycles,6
+vrd_cluster,bench_ack_to_offer_cycles,7
 vrd_cluster,bench_axi_error_pair_cycles,12
 vrd_cluster,bench_axi_errors,56
 vrd_cluster,bench_core_event_interval,4
@@ -10,24 +10,24 @@ vrd_cluster,bench_event_rate_pct,100
 vrd_cluster,bench_idle_end_ns,6306
 vrd_cluster,bench_idle_start_ns,4973
 vrd_cluster,bench_nonresident_rate_pct,20
-vrd_cluster,bench_release_to_offer_cycles,5
+vrd_cluster,bench_release_to_offer_cycles,4
 vrd_cluster,bench_resident_rate_pct,100
-vrd_cluster,bench_switch_cycles,79
+vrd_cluster,bench_switch_cycles,80
 vrd_cluster,bench_workload_end_ns,13890
 vrd_cluster,bench_workload_start_ns,6668
-vrd_cluster,cell_area_um2,2033.31
+vrd_cluster,cell_area_um2,2025.1
 vrd_cluster,core_area_um2,170010
 vrd_cluster,die_area_um2,170667
-vrd_cluster,excepted_endpoints,1668
+vrd_cluster,excepted_endpoints,388
 vrd_cluster,exceptions,12
-vrd_cluster,hold_slack_ns,0.003556
+vrd_cluster,hold_slack_ns,0.001452
 vrd_cluster,max_delays_ns,1
 vrd_cluster,period_ns,1.111
-vrd_cluster,power_mw,52.2525
-vrd_cluster,setup_slack_ns,0.00304
-vrd_cluster,synth_cells,9836
-vrd_cluster,timed_endpoints,15818
-vrd_cluster,wire_length_um,199554
+vrd_cluster,power_mw,51.6878
+vrd_cluster,setup_slack_ns,0.002703
+vrd_cluster,synth_cells,9861
+vrd_cluster,timed_endpoints,15830
+vrd_cluster,wire_length_um,197865
 vrd_engine,bench_ack_after_set,379
 vrd_engine,bench_ack_before_set,10
 vrd_engine,bench_ack_order_open,10

@@ -45,16 +45,19 @@ same ``tag_count`` endpoints (32 of them failing). One round of the ECO
 stage's repair, mostly Vt swaps, took it back. The worst path of the
 extraction was not read further.
 
-Sign-off, as far as it had run when this was written: slack passes at
-every corner and mode, and so do clocks (port skew included; its only
-failure is the old pending row, since removed), routing, ir, power,
-bench, gatesim, coverage, mutants, equiv and the SDC checks. electrical
-fails on one data pin::
+Sign-off::
+
+   SIGNOFF FAIL vrd_cluster (not signed off): 26 passed; failed: clocks, electrical; open: levels
+
+Slack passes at every corner and mode, and so do drc (58 minutes), lvs,
+routing, ir, power, bench, gatesim, coverage, mutants, equiv and the SDC
+checks. clocks passes every item, port skew included; it failed only on
+its old pending row, since removed. electrical fails on one data pin::
 
    fail slew/func/SS: 1 pins over; worst _10184_/A1 0.3377 ns (at most 0.32)
 
-drc, lvs and levels had not ended. levels will fail, since the
-quad's report on this RTL is not a SIGNOFF PASS.
+levels reads the quad's report of run record ``quad-acked``, which is
+SIGNOFF FAIL on one clock pin.
 
 .. image:: top-acked.png
    :width: 450

@@ -44,17 +44,20 @@ and every other check but one clock pin, 60.8 ps against 60 ps at TT:
 pending row, since removed; run record `quad-acked`). The base top, built from synthesis on that quad and engine and taken
 through the ECO stage's rounds, meets setup (+2.7 ps in the flow) and
 passes slack at every corner and mode, clocks (port skew included),
-routing, mutants and coverage in sign-off, but misses one data slew pin
-(337.7 ps against 320 ps at SS, at `_10184_/A1`); its drc, lvs and levels
-were still running when this was written (run record `top-acked`). The final
+routing, mutants and coverage in sign-off, and drc and lvs in sign-off, but misses one data slew pin (337.7 ps
+against 320 ps at SS, at `_10184_/A1`), and levels reads the quad's
+failing report: `SIGNOFF FAIL vrd_cluster: 26 passed` (clocks failed only
+on its old pending row, since removed; run record `top-acked`). The final
 quad routed clean but misses setup by 17.1 ps after the swaps, four clock
 pins at up to 61.6 ps at TT, and its own bench does not take the final
-revision's SGI response, so its coverage and mutants cannot run
-(`SIGNOFF FAIL vrd_quad-final: 24 passed`). The final engine's ECO stage was
+revision's SGI response, so its coverage and mutants could not run
+(`SIGNOFF FAIL vrd_quad-final: 24 passed`); with the quad bench mended
+(14038a0) coverage passes. The final engine's ECO stage was
 run again with the swap mode's new slew scan and gave the same 263 swaps
 and +4.1 ps; it was signed off on the quads of e99f1c8 (`SIGNOFF PASS
 vrd_engine-final: 28 passed`, run record `final-engine-eco`) and not again
-on 6ee057d. The final top is not built. Every miss that `signoff` reads is
+on 6ee057d. The final top routed clean and stopped in its ECO stage's
+first round, whose router left one short (run record `final-top-eco`). Every miss that `signoff` reads is
 a row in `signoff/pending`; the weak points found are in `doc/status.rst`.
 
 Closed:
@@ -112,15 +115,18 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- Sign-off of the current RTL (6ee057d, run record `quad-acked`): the base
-  quad's one clock pin (60.8 ps against 60 ps at TT, behind a leaf of the
-  tree); the final quad's setup (-17.1 ps at SS, 9 endpoints, from core 1's
-  line SRAM into core 0's `staged_valid_q`), four clock pins (61.6 ps at
-  TT), and its own bench on the final revision (`make bench-quad
-  REVISION=final` stops on a response of kind 4), which stops its coverage
-  and mutant checks; the final top; the final engine on 6ee057d's quads.
-  The swap mode left four RVT cells on the final quad's worst path, for a
-  cause not traced (swapped by hand: -16.6 ps).
+- Sign-off of the current RTL (6ee057d, run records `quad-acked`,
+  `top-acked`, `final-top-eco`): the base quad's one clock pin (60.8 ps
+  against 60 ps at TT, behind a leaf of the tree); the base top's one data
+  slew pin (337.7 ps at SS) and its levels check, which reads the quad's
+  failing report; the final quad's setup (-17.1 ps at SS, 9 endpoints,
+  from core 1's line SRAM into core 0's `staged_valid_q`) and four clock
+  pins (61.6 ps at TT); the final top, stopped in its ECO stage by one
+  short at a quad pin; the final engine on 6ee057d's quads. The swap mode
+  left four RVT cells on the final quad's worst path, for a cause not
+  traced (swapped by hand: -16.6 ps). The quad's own bench failed on the
+  final revision until 14038a0 (it did not take the SGI save response), so
+  the final quad's first sign-off could not run coverage and mutants.
 - Mutants pass only with the second benches, and at a release, where
   only a design's own bench counts, they would not. At the top, control 15
   of 20 (75%) and all modules 27 of 30 (90%) with it, 50% and 90% by the
@@ -183,7 +189,7 @@ the slow corner, hold at the fast one.
 | Utilization | quad 50%, engine 52% | quad 49% placed (the flow's figure, 14,178 um2), final quad 52%; engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | quad-acked, 6ee057d; engine of 35f5cef |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
 | Extracted setup and hold | met | sign-off: engine +13.5 / +5.1 ps, final engine +4.1 / +6.0 ps, quad +3.5 / +2.7 ps; final quad -17.1 ps setup (missed); top passes slack at every corner and mode on the quad of 6ee057d (flow +2.7 / +1.5 ps) | engine-repaired, e2fb9c4; final-engine-eco, e99f1c8; quad-acked and top-acked, 6ee057d |
-| Routing, DRC, LVS | clean | engine, final engine, quad and final quad clean (0 router violations, drc and lvs pass); top routing passes (drc and lvs of its sign-off not yet read) | engine-rebuilt, final-engine-eco; quad-acked and top-acked, 6ee057d |
+| Routing, DRC, LVS | clean | engine, final engine, quad and final quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass | engine-rebuilt, final-engine-eco; quad-acked and top-acked, 6ee057d |
 | Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at both engines; data met at both quads, missed at the top on one pin (337.7 ps at SS); clock pins 60.8 ps on 1 pin of the quad and 61.6 ps on 4 of the final quad at TT (missed) | engine-rebuilt, final-engine-eco; quad-acked and top-acked, 6ee057d |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
