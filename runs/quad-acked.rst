@@ -79,7 +79,14 @@ signoff/vrd_quad-final.toml --record --out build/final/signoff/vrd_quad``)::
 Hold, drc, lvs, routing, electrical, ir, power, equiv, gatesim and the
 top's bench pass. Coverage and mutants could not run, because the quad's
 own bench (``make bench-quad REVISION=final``) does not model the response
-kind that the final revision adds. Each miss is a pending row.
+kind that the final revision adds. Each miss is a pending row. With the quad bench mended
+(14038a0), a second run of the same command read::
+
+   SIGNOFF FAIL vrd_quad-final (not signed off): 24 passed; failed: coverage, mutants; open: slack, clocks
+
+coverage and mutants now pass (all modules with the second bench, 70%
+control and 76.7% all by the quad's own bench alone) and failed only on
+their pending rows, which went; slack and clocks are open on theirs.
 
 .. image:: quad-acked.png
    :width: 450

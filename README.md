@@ -50,9 +50,10 @@ failing report: `SIGNOFF FAIL vrd_cluster: 26 passed` (clocks failed only
 on its old pending row, since removed; run record `top-acked`). The final
 quad routed clean but misses setup by 17.1 ps after the swaps, four clock
 pins at up to 61.6 ps at TT, and its own bench does not take the final
-revision's SGI response, so its coverage and mutants could not run
-(`SIGNOFF FAIL vrd_quad-final: 24 passed`); with the quad bench mended
-(14038a0) coverage passes. The final engine's ECO stage was
+revision's SGI response, so its coverage and mutants could not run at
+first. With the quad bench mended (14038a0) they pass, and the second run
+reads `SIGNOFF FAIL vrd_quad-final: 24 passed`, failed only on the two
+pending rows of those checks, since removed, and open on slack and clocks. The final engine's ECO stage was
 run again with the swap mode's new slew scan and gave the same 263 swaps
 and +4.1 ps; it was signed off on the quads of e99f1c8 (`SIGNOFF PASS
 vrd_engine-final: 28 passed`, run record `final-engine-eco`) and not again
