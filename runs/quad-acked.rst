@@ -84,8 +84,8 @@ kind that the final revision adds. Each miss is a pending row. With the quad ben
 
    SIGNOFF FAIL vrd_quad-final (not signed off): 24 passed; failed: coverage, mutants; open: slack, clocks
 
-coverage and mutants now pass (all modules with the second bench, 70%
-control and 76.7% all by the quad's own bench alone) and failed only on
+coverage and mutants now pass (all modules 26 of 30 and control 16 of 20
+with the second bench, 76.7% and 70% by the quad's own bench alone) and failed only on
 their pending rows, which went; slack and clocks are open on theirs.
 
 .. image:: quad-acked.png
