@@ -161,11 +161,9 @@ Open (each with its figure below or in `signoff/pending`):
 - Hand-off views: none of the whole cluster is built (no LEF, Liberty,
   netlist, SDC or SPEF of `vrd_cluster`), and the partitions' SDC views
   cover the func mode alone.
-- CI: `.ci/run` passed in 1,517 s on a clean clone of cd164aa with an
-  empty HOME. It has not been run whole on the RTL of 6ee057d; its parts
-  were run on this tree: `make bench` on both revisions (33 and 35 runs
-  pass), the mutant checks of the quad and the top, and every level's
-  sign-off runs named above.
+- CI: `.ci/run` passed in 1,336 s on a clean clone of 11caa72 with an
+  empty HOME, beside the final engine's and final quad's sign-off runs.
+  Later commits change run records, `signoff/pending` and documents only.
 
 ## Targets and measured results
 
