@@ -49,3 +49,13 @@ database ran with ten swap passes at most (it needed one); the stage now
 allows thirty, which gives the same swaps here. The swaps changed no geometry, so the picture is
 that of ``final-engine-repaired``. Not looked into: the 144.7 ps spread of
 the register arrivals (206.9 to 351.7 ps at SS).
+
+On the quads of 6ee057d
+-----------------------
+
+The ECO stage ran again once its stamp took in the swap mode's slew scan
+(09266c0), with the same result: 263 cells swapped, setup +4.1 ps, hold
++6.0 ps. ``signoff run signoff/vrd_engine-final.toml --record --out
+build/final/signoff/vrd_engine`` on main with the quads' RTL of 6ee057d::
+
+   SIGNOFF PASS vrd_engine-final: 28 passed

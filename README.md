@@ -55,9 +55,9 @@ first. With the quad bench mended (14038a0) they pass, and the second run
 reads `SIGNOFF FAIL vrd_quad-final: 24 passed`, failed only on the two
 pending rows of those checks, since removed, and open on slack and clocks. The final engine's ECO stage was
 run again with the swap mode's new slew scan and gave the same 263 swaps
-and +4.1 ps; it was signed off on the quads of e99f1c8 (`SIGNOFF PASS
-vrd_engine-final: 28 passed`, run record `final-engine-eco`) and not again
-on 6ee057d. The final top routed clean and stopped in its ECO stage's
+and +4.1 ps, and it reads `SIGNOFF PASS vrd_engine-final: 28 passed` on
+the quads of 6ee057d as on those of e99f1c8 (run record
+`final-engine-eco`). The final top routed clean and stopped in its ECO stage's
 first round, whose router left one short (run record `final-top-eco`). Every miss that `signoff` reads is
 a row in `signoff/pending`; the weak points found are in `doc/status.rst`.
 
@@ -66,7 +66,7 @@ Closed:
 - Both engines of the current RTL: `SIGNOFF PASS vrd_engine` (run records
   `engine-repaired`, `engine-rebuilt`, and again on 50ffcef) and `SIGNOFF
   PASS vrd_engine-final` after the ECO stage's Vt swaps (run record
-  `final-engine-eco`, on the quads of e99f1c8).
+  `final-engine-eco`, on the quads of e99f1c8 and again of 6ee057d).
 - The acknowledge-to-offer bound by construction for group-enable changes
   and repeated acknowledges around an acknowledge (8ca66a6, 2f6d2ea):
   `ack_mask_scan`, `ack_repeat` and `ack_repeat_crossed` pass on both
@@ -123,7 +123,7 @@ Open (each with its figure below or in `signoff/pending`):
   failing report; the final quad's setup (-17.1 ps at SS, 9 endpoints,
   from core 1's line SRAM into core 0's `staged_valid_q`) and four clock
   pins (61.6 ps at TT); the final top, stopped in its ECO stage by one
-  short at a quad pin; the final engine on 6ee057d's quads. The swap mode
+  short at a quad pin. The swap mode
   left four RVT cells on the final quad's worst path, for a cause not
   traced (swapped by hand: -16.6 ps). The quad's own bench failed on the
   final revision until 14038a0 (it did not take the SGI save response), so
