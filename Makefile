@@ -36,6 +36,22 @@ ECO_ROUNDS ?= 3
 # setup without it.
 ECO_MODE_quad := swap
 ECO_MODE_engine := swap
+# Paths a failing endpoint gives each pass of the swap mode. The final
+# quad's worst endpoints sit behind the 256 read bits of a line SRAM, and
+# with one path each, thirty passes of 1,341 swaps left four RVT cells on
+# the path that was worst at the end (-17.1 ps, quad of 6ee057d).
+ECO_SWAP_PATHS_quad := 8
+# The quad's tree stage puts register clock pins over this distance (um)
+# from their buffer on copies of it, after the tree is built and repaired
+# (flow/clock_far_sinks.tcl); the other levels' tree stage is unchanged by
+# it. Pins 58 and
+# 79 um from theirs read 61.6 and 60.8 ps at the typical corner on the
+# routed quads of 6ee057d, against 60 ps.
+CTS_FAR_SINK_quad := 35
+# The top's rounds buffer partition outputs whose net reads over this slew
+# (ps, slow corner) beside the partition's pin (flow/eco.tcl): one such net
+# read 337.7 ps against 320 ps on the top of 6ee057d.
+ECO_BLOCK_OUTPUT_SLEW_cluster := 300
 ECO_LEVELS ?= cluster quad $(if $(revision_define),engine)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -138,7 +154,13 @@ $(home)/vrd_$(1)/3_dpl.odb: $(home)/vrd_$(1)/3_stitch.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/detail_place.tcl flow/procs.tcl,flow/detail_place.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
 
 $(home)/vrd_$(1)/4_cts.odb: $(home)/vrd_$(1)/3_dpl.odb $(if $(filter cluster,$(1)),$(partition_clocks)) FORCE
+ifeq ($(CTS_FAR_SINK_$(1)),)
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/clock_tree.tcl flow/clock_gates.tcl flow/procs.tcl $(if $(filter cluster,$(1)),$(top_views) $(partition_clocks)),flow/clock_tree.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
+else
+	flow/stage.sh $$@ '$$< $(call settings,$(1)) flow/clock_tree.tcl flow/clock_gates.tcl flow/procs.tcl flow/clock_far_sinks.tcl flow/clock_split.tcl' \
+	  sh -c "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_cts && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/clock_far_sinks.tcl RUN_LOG_NAME_STEM=4_cts_far CTS_FAR_SINK=$(CTS_FAR_SINK_$(1))"
+endif
 
 $(home)/vrd_$(1)/5_grt.odb: $(home)/vrd_$(1)/4_cts.odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/global_route.tcl flow/procs.tcl,flow/global_route.tcl) $(if $(filter cluster,$(1)),$(top_orfs))
@@ -148,8 +170,10 @@ $(home)/vrd_$(1)/5_route.odb: $(home)/vrd_$(1)/5_grt.odb FORCE
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 $(home)/vrd_$(1)/5_eco.odb: $(home)/vrd_$(1)/5_route.odb FORCE
-	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/swap_vt.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) $$(if $$(ECO_MODE_$(1)),ECO_MODE=$$(ECO_MODE_$(1)))
+	$$(call stage,$(1),$$< $(call settings,$(1)) flow/eco.tcl flow/swap_vt.tcl flow/clock_split.tcl flow/procs.tcl,flow/eco.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) $$(if $$(ECO_MODE_$(1)),ECO_MODE=$$(ECO_MODE_$(1))) \
+	  $$(if $$(ECO_SWAP_PATHS_$(1)),ECO_SWAP_PATHS=$$(ECO_SWAP_PATHS_$(1))) \
+	  $$(if $$(ECO_BLOCK_OUTPUT_SLEW_$(1)),ECO_BLOCK_OUTPUT_SLEW=$$(ECO_BLOCK_OUTPUT_SLEW_$(1)))
 
 $(home)/vrd_$(1)/6_final.odb: $(home)/vrd_$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb FORCE
 	$$(call stage,$(1),$$< $(call settings,$(1)) flow/final.tcl flow/procs.tcl flow/hierarchy.tcl flow/check_supply.tcl,flow/final.tcl) $(if $(filter cluster,$(1)),$(top_orfs)) \

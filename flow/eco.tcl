@@ -21,6 +21,7 @@
 #      router's work that of a full pass.
 source $::env(PROJECT_DIR)/flow/libraries.tcl
 source $::env(PROJECT_DIR)/flow/procs.tcl
+source $::env(PROJECT_DIR)/flow/clock_split.tcl
 read_db $::env(WORK_HOME)/5_route.odb
 
 set ::clock_tree_built 1
@@ -148,73 +149,6 @@ proc stale_nets {before after} {
     }
   }
   return [dict keys $stale]
-}
-
-# Groups of points, each within radius of its centre where k-means over up
-# to four groups finds that; the groups in the order of their first point
-proc point_groups {points radius} {
-  set count [llength $points]
-  for {set k 1} {$k <= 4 && $k <= $count} {incr k} {
-    # Seeds spread along the points' order by x
-    set order [lsort -real -index 0 $points]
-    set centres {}
-    for {set i 0} {$i < $k} {incr i} {
-      lappend centres [lindex $order [expr {int(($i + 0.5) * $count / $k)}]]
-    }
-    for {set pass 0} {$pass < 20} {incr pass} {
-      set members [lrepeat $k {}]
-      foreach point $points {
-        set best 0
-        set best_distance Inf
-        for {set i 0} {$i < $k} {incr i} {
-          lassign [lindex $centres $i] cx cy
-          lassign $point px py
-          set distance [expr {abs($px - $cx) + abs($py - $cy)}]
-          if {$distance < $best_distance} {
-            set best $i
-            set best_distance $distance
-          }
-        }
-        lset members $best [concat [lindex $members $best] [list $point]]
-      }
-      set moved {}
-      foreach group $members centre $centres {
-        if {![llength $group]} {
-          lappend moved $centre
-          continue
-        }
-        set sx 0.0
-        set sy 0.0
-        foreach point $group {
-          lassign $point px py
-          set sx [expr {$sx + $px}]
-          set sy [expr {$sy + $py}]
-        }
-        lappend moved [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-      }
-      if {$moved eq $centres} {
-        break
-      }
-      set centres $moved
-    }
-    set widest 0.0
-    foreach group $members centre $centres {
-      lassign $centre cx cy
-      foreach point $group {
-        lassign $point px py
-        set widest [expr {max($widest, abs($px - $cx) + abs($py - $cy))}]
-      }
-    }
-    if {$widest <= $radius || $k == 4 || $k == $count} {
-      set result {}
-      foreach group $members centre $centres {
-        if {[llength $group]} {
-          lappend result [list $centre $group]
-        }
-      }
-      return $result
-    }
-  }
 }
 
 proc split_clock_leaves {limit radius} {
@@ -391,6 +325,70 @@ proc size_port_buffers {limit} {
   utl::info FLW 458 "$sized port buffers over $limit ps at the slow corner sized up to BUFx4f"
 }
 
+# Nets driven by a partition's output pin whose slowest edge at the slow
+# corner is over the limit take a buffer beside that pin, which drives all
+# the net's loads. Repair leaves such nets alone, as the driver is a block:
+# on the top of 6ee057d quad2's west_rsp_payload[29], its flop about 90 um
+# inside the quad and 69 um of the top's wire to _10184_, read 337.7 ps at
+# that gate against 320 ps, in this stage's extraction as in sign-off's.
+proc buffer_block_outputs {limit} {
+  set block [ord::get_db_block]
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  set work {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock] || ![llength $loads]} {
+      continue
+    }
+    set worst 0.0
+    # odb's names carry the escapes that make brackets literal to the timer
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $limit} {
+      lappend work $net $driver $loads $worst
+    }
+  }
+  set added 0
+  foreach {net driver loads worst} $work {
+    # Three um from the pin towards the loads' centre, which lies outside
+    # the partition
+    set box [$driver getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach iterm $loads {
+      set load_box [$iterm getBBox]
+      set sx [expr {$sx + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $microns}]
+      set sy [expr {$sy + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $microns}]
+      lappend pins [get_pins [$iterm getName /]]
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    set length [expr {max(abs($cx - $px) + abs($cy - $py), 1e-3)}]
+    set step [expr {min(1.0, 3.0 / $length)}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$px + ($cx - $px) * $step}] [expr {$py + ($cy - $py) * $step}]] \
+      -buffer_name block_output_buffer_$added -net_name block_output_net_$added
+    utl::info FLW 463 [format "%s: %.1f ps on its pins, a BUFx4f beside %s" [$net getName] $worst [$driver getName /]]
+    incr added
+  }
+  return $added
+}
+
 proc clock_slew_report {limit} {
   set over 0
   set worst 0.0
@@ -469,7 +467,8 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "swap"} {
   utl::info FLW 474 "[swap_vt_slew $data_slew_limit] drivers swapped for slew"
   # The quad of b588dc5 still gained 2 ps in its tenth pass (-74.3 to
   # -7.7 ps), so the passes go on to thirty.
-  utl::info FLW 471 "[swap_vt_setup 30 $setup_margin] cells swapped to a faster Vt"
+  set swap_paths [expr {[info exists ::env(ECO_SWAP_PATHS)] ? $::env(ECO_SWAP_PATHS) : 1}]
+  utl::info FLW 471 "[swap_vt_setup 30 $setup_margin $swap_paths] cells swapped to a faster Vt"
   set rounds 0
 }
 
@@ -508,6 +507,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set placed [placement_snapshot]
   global_route -start_incremental
   size_port_buffers $port_slew_limit
+  if {[info exists ::env(ECO_BLOCK_OUTPUT_SLEW)]} {
+    unset_case_analysis [get_ports scan_en]
+    utl::info FLW 464 "[buffer_block_outputs $::env(ECO_BLOCK_OUTPUT_SLEW)] partition outputs buffered"
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set clock_split [split_clock_leaves $clock_slew_limit $clock_radius]
   legalize_changed $placed
 
@@ -540,12 +544,34 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # A router that stalls leaves violations and open patches, which the next
   # round's repair then trips over (RSZ-0074 on the quad of e2fb9c4), so the
-  # stage stops here instead.
-  set in [open $reports/5_eco_drc.rpt r]
-  set left [regexp -all {violation type:} [read $in]]
-  close $in
-  if {$left} {
-    utl::error FLW 462 "round $round: the router left $left violations ($reports/5_eco_drc.rpt)"
+  # stage stops here instead. Before that, the nets that the violations name
+  # lose their wires and the router runs again, twice at most: the final
+  # top of 6ee057d stopped on one short of north_line_data[186] against
+  # u_quad0 at that pin, which nine passes left as it was.
+  for {set retry 1} {1} {incr retry} {
+    set in [open $reports/5_eco_drc.rpt r]
+    set text [read $in]
+    close $in
+    set left [regexp -all {violation type:} $text]
+    if {!$left} {
+      break
+    }
+    set cleared 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {$retry > 2 || !$cleared} {
+      utl::error FLW 462 "round $round: the router left $left violations ($reports/5_eco_drc.rpt)"
+    }
+    utl::warn FLW 465 "round $round: the router left $left violations; $cleared of their nets lose their wires and are routed again"
+    route_with_retries ${round}_again$retry
+    if {![design_is_routed]} {
+      utl::error FLW 444 "nets left unrouted"
+    }
   }
   if {![llength $stale]} {
     break

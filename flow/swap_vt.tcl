@@ -4,8 +4,10 @@
 # valid. Each pass takes the failing endpoints worst first and moves every
 # logic cell on their paths one step faster (R to L, L to SL where SLVT is
 # allowed), until every endpoint keeps the margin. A cell whose swap
-# breaks hold goes back and is left alone.
-proc swap_vt_setup {max_passes margin} {
+# breaks hold goes back and is left alone. With paths over 1, each failing
+# endpoint gives up to that many paths a pass, and a cell on several of
+# them still moves one step a pass.
+proc swap_vt_setup {max_passes margin {paths 1}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set allow_slvt [expr {[info exists ::env(REPAIR_SETUP_SLVT)] && $::env(REPAIR_SETUP_SLVT)}]
@@ -13,12 +15,18 @@ proc swap_vt_setup {max_passes margin} {
   set frozen [dict create]
 
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin]
-    if {![llength $paths]} {
+    if {$paths > 1} {
+      set ends [find_timing_paths -path_delay max -group_path_count [expr {400 * $paths}] \
+        -endpoint_path_count $paths -unique_paths_to_endpoint -slack_max $margin]
+    } else {
+      set ends [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin]
+    }
+    if {![llength $ends]} {
       break
     }
     set count 0
-    foreach path_end $paths {
+    set moved [dict create]
+    foreach path_end $ends {
       foreach pin [[$path_end path] pins] {
         if {[get_property $pin direction] ne "output"} {
           continue
@@ -29,6 +37,9 @@ proc swap_vt_setup {max_passes margin} {
         }
         set inst [$iterm getInst]
         if {[dict exists $frozen [$inst getName]] || [$inst isDoNotTouch]} {
+          continue
+        }
+        if {$paths > 1 && [dict exists $moved [$inst getName]]} {
           continue
         }
         set master [$inst getMaster]
@@ -49,6 +60,7 @@ proc swap_vt_setup {max_passes margin} {
           dict set swapped [$inst getName] $name
         }
         $inst swapMaster $target
+        dict set moved [$inst getName] 1
         incr count
       }
     }
