@@ -345,22 +345,34 @@ These were found after the first pass and are not closed:
   mode (Vt swaps on the extracted parasitics, no routing), which met setup
   and hold there. The stage now stops when its router leaves violations.
   The top still takes the rounds.
-- Two kinds of slew miss are prevented by no stage before the route. The
-  tree builder can hang a register on a leaf buffer far from it: on the
-  quad of b588dc5, ``rsp_valid_q`` sat by its port 95 um from the leaf
-  buffer of the ungated registers, whose other twelve sinks lay within
-  30 um, and read 86.0 ps at the typical corner (76.2 ps on the tree
-  stage's own estimate, which nothing checks). And repair leaves alone
+- Far clock sinks and port drivers. The tree builder can hang a register
+  on a tree buffer far from it: on the quad of b588dc5, ``rsp_valid_q``
+  sat by its port 95 um from the leaf buffer of the ungated registers,
+  whose other twelve sinks lay within 30 um, and read 86.0 ps at the
+  typical corner (76.2 ps on the tree stage's own estimate, which nothing
+  checks); on the quads of 6ee057d, pins 58 and 79 um from their buffers
+  read 61.6 and 60.8 ps against 60 ps. The quad's tree stage now puts
+  register clock pins over 35 um from their buffer on copies of it, after
+  the tree is built and repaired (``flow/clock_far_sinks.tcl``); the
+  engines' and the top's tree stages are unchanged, since their clock
+  pins passed and their stages would have to run again. The copies are
+  not balanced against the rest of the tree: on the base quad the setup
+  at global route went from -24.1 to -33.4 ps, with ``link_rst_n``, on a
+  copy, at the worst (into the root gate's enable). Repair leaves alone
   every net that reaches an output port, while a port driven by a buffer
   or an inverter gets no port buffer, so the INVx2 of ``east_evt_core[1]``,
   114 um from its port, read 324.5 ps extracted (248.8 ps on the global
-  route's estimate). The swap mode now reads a net's driver pin too, so it
+  route's estimate). The swap mode reads a net's driver pin too, so it
   sees such a net and gives its driver a faster Vt (263.3 ps on that
-  database). A split of far sinks onto copies of their leaf buffer in the
-  tree stage and a sizing of port drivers in the global-route stage were
-  written and tried on that database's global route (10.3 ps and
-  170.5 ps), but are not in the flow, because both stages are shared with
-  the signed-off engines, which would then have to be built again.
+  database). A net that a partition's output drives at the top is left
+  alone by repair too (the driver is a block); the top's ECO rounds now
+  put a BUFx4f beside the partition's pin where such a net reads over
+  300 ps at the slow corner.
+- The base engine's tree stage, run again at eight threads on its
+  unchanged inputs, gave one flop (``axi_wdata[120]``) another orientation
+  (MX for R180) than the database signed off, so a build from scratch
+  would not give that engine byte for byte; the thread count of its first
+  run is not on record. The signed-off database was kept.
 - The matching delay chains are RVT and the trees SLVT, so groups matched
   at the slow corner drift apart at the fast one (the top's own registers
   early by about 30 ps there). It shows as flat skew at the fast corner and

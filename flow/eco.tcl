@@ -374,7 +374,7 @@ proc buffer_block_outputs {limit} {
       set load_box [$iterm getBBox]
       set sx [expr {$sx + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $microns}]
       set sy [expr {$sy + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $microns}]
-      lappend pins [get_pins [$iterm getName /]]
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName /]]]
     }
     set cx [expr {$sx / [llength $loads]}]
     set cy [expr {$sy / [llength $loads]}]
@@ -446,6 +446,103 @@ proc route_with_retries {round} {
   }
 }
 
+# The router on what the edits since the snapshot before changed: the
+# wires of every stale net go, then incremental global route (started by
+# the caller ahead of the edits) and the router. Returns the stale nets.
+proc route_changes {round before} {
+  set block [ord::get_db_block]
+  set reports $::env(WORK_HOME)/reports
+  set stale [stale_nets $before [snapshot]]
+  set destroyed 0
+  foreach name $stale {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 443 "round $round: $destroyed nets lose their wires, of [llength $stale] changed"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion_$round.rpt
+
+  route_with_retries $round
+  if {![design_is_routed]} {
+    utl::error FLW 444 "nets left unrouted"
+  }
+
+  # A router that stalls leaves violations and open patches, which the next
+  # round's repair then trips over (RSZ-0074 on the quad of e2fb9c4), so the
+  # stage stops here instead. Before that, the nets that the violations name
+  # lose their wires and the router runs again, twice at most: the final
+  # top of 6ee057d stopped on one short of north_line_data[186] against
+  # u_quad0 at that pin, which nine passes left as it was.
+  for {set retry 1} {1} {incr retry} {
+    set in [open $reports/5_eco_drc.rpt r]
+    set text [read $in]
+    close $in
+    set left [regexp -all {violation type:} $text]
+    if {!$left} {
+      break
+    }
+    set cleared 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {$retry > 2 || !$cleared} {
+      utl::error FLW 462 "round $round: the router left $left violations ($reports/5_eco_drc.rpt)"
+    }
+    utl::warn FLW 465 "round $round: the router left $left violations; $cleared of their nets lose their wires and are routed again"
+    route_with_retries ${round}_again$retry
+    if {![design_is_routed]} {
+      utl::error FLW 444 "nets left unrouted"
+    }
+  }
+  return $stale
+}
+
+# A buffer halfway between a net's driver and the centre of its loads,
+# driving all the loads; for data nets whose driver has no faster Vt and
+# no larger size (an AO22x2 SLVT on the base quad of 53a33fc, 150 um from
+# its one load: 331.7 ps there at the slow corner)
+proc buffer_midway {names} {
+  set block [ord::get_db_block]
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  foreach name $names {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set box [$driver getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      set load_box [$iterm getBBox]
+      set sx [expr {$sx + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $microns}]
+      set sy [expr {$sy + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $microns}]
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName /]]]
+    }
+    if {![llength $pins] || [llength [$net getBTerms]]} {
+      utl::warn FLW 466 "$name: no load pins to take, left as it is"
+      continue
+    }
+    set cx [expr {($px + $sx / [llength $pins]) / 2.0}]
+    set cy [expr {($py + $sy / [llength $pins]) / 2.0}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [list $cx $cy] \
+      -buffer_name slew_buffer_$added -net_name slew_net_$added
+    utl::info FLW 467 [format "%s: a BUFx4f at (%.1f, %.1f) um, halfway to its %d loads" $name $cx $cy [llength $pins]]
+    incr added
+  }
+  return $added
+}
+
 source $::env(FASTROUTE_TCL)
 pin_access
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.20
@@ -465,6 +562,21 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "swap"} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   utl::info FLW 474 "[swap_vt_slew $data_slew_limit] drivers swapped for slew"
+  # Nets whose driver has no faster Vt take a buffer halfway, and the
+  # router runs on what that changed
+  if {[llength $::slew_unmended]} {
+    set before [snapshot]
+    set placed [placement_snapshot]
+    global_route -start_incremental
+    buffer_midway $::slew_unmended
+    legalize_changed $placed
+    route_changes swap $before
+    extract 2
+    source $::env(PROJECT_DIR)/flow/constraints.tcl
+    utl::info FLW 468 "after the slew buffers, on the extracted parasitics"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
   # The quad of b588dc5 still gained 2 ps in its tenth pass (-74.3 to
   # -7.7 ps), so the passes go on to thirty.
   set swap_paths [expr {[info exists ::env(ECO_SWAP_PATHS)] ? $::env(ECO_SWAP_PATHS) : 1}]
@@ -525,54 +637,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
   mend_hold $hold_margin
   legalize_changed $placed
-  set stale [stale_nets $before [snapshot]]
-  set destroyed 0
-  foreach name $stale {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  utl::info FLW 443 "round $round: $destroyed nets lose their wires, of [llength $stale] changed"
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion_$round.rpt
-
-  route_with_retries $round
-  if {![design_is_routed]} {
-    utl::error FLW 444 "nets left unrouted"
-  }
-
-  # A router that stalls leaves violations and open patches, which the next
-  # round's repair then trips over (RSZ-0074 on the quad of e2fb9c4), so the
-  # stage stops here instead. Before that, the nets that the violations name
-  # lose their wires and the router runs again, twice at most: the final
-  # top of 6ee057d stopped on one short of north_line_data[186] against
-  # u_quad0 at that pin, which nine passes left as it was.
-  for {set retry 1} {1} {incr retry} {
-    set in [open $reports/5_eco_drc.rpt r]
-    set text [read $in]
-    close $in
-    set left [regexp -all {violation type:} $text]
-    if {!$left} {
-      break
-    }
-    set cleared 0
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    if {$retry > 2 || !$cleared} {
-      utl::error FLW 462 "round $round: the router left $left violations ($reports/5_eco_drc.rpt)"
-    }
-    utl::warn FLW 465 "round $round: the router left $left violations; $cleared of their nets lose their wires and are routed again"
-    route_with_retries ${round}_again$retry
-    if {![design_is_routed]} {
-      utl::error FLW 444 "nets left unrouted"
-    }
-  }
+  set stale [route_changes $round $before]
   if {![llength $stale]} {
     break
   }

@@ -101,6 +101,8 @@ proc swap_vt_slew {limit} {
   set allow_slvt [expr {[info exists ::env(REPAIR_SETUP_SLVT)] && $::env(REPAIR_SETUP_SLVT)}]
   unset_case_analysis [get_ports scan_en]
   set swapped 0
+  # Nets over the limit whose driver has no faster Vt, for the caller
+  set ::slew_unmended {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
@@ -130,6 +132,7 @@ proc swap_vt_slew {limit} {
     if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] == 0} {
       if {!$allow_slvt || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster] == 0} {
         utl::warn FLW 472 [format "%s: %.1f ps on its pins, driver %s has no faster Vt" [$net getName] $worst $name]
+        lappend ::slew_unmended [$net getName]
         continue
       }
     }
