@@ -325,6 +325,28 @@ proc size_port_buffers {limit} {
   utl::info FLW 458 "$sized port buffers over $limit ps at the slow corner sized up to BUFx4f"
 }
 
+# Centre of a pin in um
+proc pin_centre {iterm} {
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+}
+
+# The timer's pins of a list of load pins, and their centre in um
+proc load_pins {iterms} {
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName /]]]
+  }
+  return [list $pins [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
 # Nets driven by a partition's output pin whose slowest edge at the slow
 # corner is over the limit take a buffer beside that pin, which drives all
 # the net's loads. Repair leaves such nets alone, as the driver is a block:
@@ -333,7 +355,6 @@ proc size_port_buffers {limit} {
 # that gate against 320 ps, in this stage's extraction as in sign-off's.
 proc buffer_block_outputs {limit} {
   set block [ord::get_db_block]
-  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
   set work {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
@@ -364,20 +385,8 @@ proc buffer_block_outputs {limit} {
   foreach {net driver loads worst} $work {
     # Three um from the pin towards the loads' centre, which lies outside
     # the partition
-    set box [$driver getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
-    set sx 0.0
-    set sy 0.0
-    set pins {}
-    foreach iterm $loads {
-      set load_box [$iterm getBBox]
-      set sx [expr {$sx + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $microns}]
-      set sy [expr {$sy + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $microns}]
-      lappend pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName /]]]
-    }
-    set cx [expr {$sx / [llength $loads]}]
-    set cy [expr {$sy / [llength $loads]}]
+    lassign [pin_centre $driver] px py
+    lassign [load_pins $loads] pins cx cy
     set length [expr {max(abs($cx - $px) + abs($cy - $py), 1e-3)}]
     set step [expr {min(1.0, 3.0 / $length)}]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
@@ -509,32 +518,24 @@ proc route_changes {round before} {
 # its one load: 331.7 ps there at the slow corner)
 proc buffer_midway {names} {
   set block [ord::get_db_block]
-  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
   set added 0
   foreach name $names {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
-    set box [$driver getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
-    set sx 0.0
-    set sy 0.0
-    set pins {}
+    set loads {}
     foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || ![$iterm isInputSignal]} {
-        continue
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend loads $iterm
       }
-      set load_box [$iterm getBBox]
-      set sx [expr {$sx + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $microns}]
-      set sy [expr {$sy + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $microns}]
-      lappend pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName /]]]
     }
-    if {![llength $pins] || [llength [$net getBTerms]]} {
+    if {![llength $loads] || [llength [$net getBTerms]]} {
       utl::warn FLW 466 "$name: no load pins to take, left as it is"
       continue
     }
-    set cx [expr {($px + $sx / [llength $pins]) / 2.0}]
-    set cy [expr {($py + $sy / [llength $pins]) / 2.0}]
+    lassign [pin_centre $driver] px py
+    lassign [load_pins $loads] pins lx ly
+    set cx [expr {($px + $lx) / 2.0}]
+    set cy [expr {($py + $ly) / 2.0}]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [list $cx $cy] \
       -buffer_name slew_buffer_$added -net_name slew_net_$added
     utl::info FLW 467 [format "%s: a BUFx4f at (%.1f, %.1f) um, halfway to its %d loads" $name $cx $cy [llength $pins]]
