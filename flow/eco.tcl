@@ -48,6 +48,9 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # Data slew at the slow corner over which the swap mode swaps a net's
 # driver; sign-off's limit is 320 ps
 set data_slew_limit [expr {[info exists ::env(ECO_DATA_SLEW)] ? $::env(ECO_DATA_SLEW) : 300}]
+# Length (um, half the perimeter of a net's pins) over which the swap mode
+# buffers a net on a path that still fails setup after the swaps
+set long_net [expr {[info exists ::env(ECO_LONG_NET)] ? $::env(ECO_LONG_NET) : 40}]
 
 # Parasitics from the routes, as in the final stage
 define_process_corner -ext_model_index 0 X
@@ -544,6 +547,82 @@ proc buffer_midway {names} {
   return $added
 }
 
+# Nets over length um (half the perimeter of their pins' box) on the paths
+# that fail setup by the margin, driven by a logic cell or a flop
+proc long_nets {margin paths length} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count [expr {400 * $paths}] \
+      -endpoint_path_count $paths -unique_paths_to_endpoint -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set master [[$iterm getInst] getMaster]
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$master isBlock]
+          || [string match ICG* [$master getName]] || [dict exists $names [$net getName]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach member [$net getITerms] {
+        lassign [pin_centre $member] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set xs [lsort -real $xs]
+      set ys [lsort -real $ys]
+      if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $length} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Instance pins that fail hold, where setup keeps keep (ps): the endpoints
+# are read first, since a timing query frees the path ends it walks
+proc hold_endpoints {keep} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path_end pin]
+    if {![get_property $pin is_port]} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set kept {}
+  foreach name $names {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {![llength $setup] || [sta::time_sta_ui [[lindex $setup 0] slack]] >= $keep} {
+      lappend kept $name
+    } else {
+      utl::warn FLW 477 "$name fails hold, but setup there is under $keep ps: left as it is"
+    }
+  }
+  return $kept
+}
+
+# A BUFx2 RVT in front of each endpoint pin, beside it
+proc hold_buffers {names} {
+  set added 0
+  foreach name $names {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set iterm [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $name]]
+    lassign [pin_centre $iterm] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
+      -buffer_name hold_buffer_$added -net_name hold_net_$added
+    utl::info FLW 478 "$name: a BUFx2 in front, for hold"
+    incr added
+  }
+  return $added
+}
+
 source $::env(FASTROUTE_TCL)
 pin_access
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.20
@@ -582,6 +661,44 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "swap"} {
   # -7.7 ps), so the passes go on to thirty.
   set swap_paths [expr {[info exists ::env(ECO_SWAP_PATHS)] ? $::env(ECO_SWAP_PATHS) : 1}]
   utl::info FLW 471 "[swap_vt_setup 30 $setup_margin $swap_paths] cells swapped to a faster Vt"
+  # Hold misses: cells on their data paths one step slower, where setup
+  # keeps 20 ps through them
+  if {[sta::worst_slack_cmd min] < 0} {
+    utl::info FLW 476 "[swap_vt_hold 10 20] cells swapped to a slower Vt for hold"
+  }
+  # Where setup or hold still fails, buffers, one route on what they
+  # changed, a new extraction and the swaps again: the long nets on the
+  # paths that fail setup take a buffer halfway, and the endpoints that fail
+  # hold a buffer in front. On the final quad of 3ff29ec thirty passes left
+  # -18.5 ps on a line SRAM's read path with every logic cell SLVT, through
+  # an AO22x2 and an AO221x2 that each drove about 26 fF of wire, and hold
+  # -1.1 ps at a flop that its input port's buffer drives directly.
+  set long {}
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+    set long [long_nets $setup_margin $swap_paths $long_net]
+  }
+  set holds {}
+  if {[sta::worst_slack_cmd min] < 0} {
+    set holds [hold_endpoints 40]
+  }
+  if {[llength $long] || [llength $holds]} {
+    set before [snapshot]
+    set placed [placement_snapshot]
+    global_route -start_incremental
+    buffer_midway $long
+    hold_buffers $holds
+    legalize_changed $placed
+    route_changes buffers $before
+    extract 3
+    source $::env(PROJECT_DIR)/flow/constraints.tcl
+    utl::info FLW 469 "[llength $long] long nets and [llength $holds] hold endpoints buffered; on the extracted parasitics"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    utl::info FLW 471 "[swap_vt_setup 30 $setup_margin $swap_paths] cells swapped to a faster Vt"
+    if {[sta::worst_slack_cmd min] < 0} {
+      utl::info FLW 476 "[swap_vt_hold 10 20] cells swapped to a slower Vt for hold"
+    }
+  }
   set rounds 0
 }
 

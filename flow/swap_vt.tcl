@@ -143,3 +143,69 @@ proc swap_vt_slew {limit} {
   set_case_analysis 0 [get_ports scan_en]
   return $swapped
 }
+
+# Hold by the same swaps, one step slower
+# Each pass takes the endpoints that fail hold and moves every logic cell on
+# their data paths one step slower (SL to L, L to R), where setup keeps at
+# least keep (ps) through the cell's output. A cell moves one step a pass.
+proc swap_vt_hold {max_passes keep} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set slowed 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} {
+      break
+    }
+    # The candidates are read from the paths first: a timing query inside the
+    # loop frees the path ends that it walks (OpenSTA stopped on an assertion)
+    set candidates [dict create]
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock]
+            || [string match ICG* [$master getName]]} {
+          continue
+        }
+        set name [$master getName]
+        if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] == 0
+            && [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] == 0} {
+          continue
+        }
+        set target [$db findMaster $slower]
+        if {$target ne "NULL"} {
+          dict set candidates [$inst getName] [list $inst $target [get_full_name $pin]]
+        }
+      }
+    }
+    # Setup through each candidate's output must keep the margin
+    set moved [dict create]
+    dict for {name candidate} $candidates {
+      lassign $candidate inst target pin
+      set setup [find_timing_paths -path_delay max -through [get_pins [string map {[ \\[ ] \\]} $pin]] -group_path_count 1]
+      if {![llength $setup] || [sta::time_sta_ui [[lindex $setup 0] slack]] >= $keep} {
+        dict set moved $name [list $inst $target]
+      }
+    }
+    set count [dict size $moved]
+    dict for {name change} $moved {
+      lassign $change inst target
+      $inst swapMaster $target
+    }
+    incr slowed $count
+    utl::info FLW 475 [format "hold Vt pass %d: %d swaps, setup %.1f ps, hold %.1f ps" $pass $count \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {$count == 0} {
+      break
+    }
+  }
+  return $slowed
+}
