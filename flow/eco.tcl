@@ -666,20 +666,24 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "swap"} {
   if {[sta::worst_slack_cmd min] < 0} {
     utl::info FLW 476 "[swap_vt_hold 10 20] cells swapped to a slower Vt for hold"
   }
-  # Where setup or hold still fails, buffers, one route on what they
-  # changed, a new extraction and the swaps again: the long nets on the
-  # paths that fail setup take a buffer halfway, and the endpoints that fail
-  # hold a buffer in front. On the final quad of 3ff29ec thirty passes left
-  # -18.5 ps on a line SRAM's read path with every logic cell SLVT, through
-  # an AO22x2 and an AO221x2 that each drove about 26 fF of wire, and hold
-  # -1.1 ps at a flop that its input port's buffer drives directly.
+  # With ECO_SWAP_BUFFERS set, where setup or hold still fails: buffers,
+  # one route on what they changed, a new extraction and the swaps again.
+  # The long nets on the paths that fail setup take a buffer halfway, and
+  # the endpoints that fail hold a buffer in front. No level sets it: on the
+  # final quad of f4e1484, whose swaps had left -18.5 ps on a line SRAM's
+  # read path (every logic cell SLVT, an AO22x2 and an AO221x2 each driving
+  # about 26 fF) and -1.1 ps of hold at a flop that its port buffer drives,
+  # eight such buffers and one hold buffer sent the router through 16,545
+  # violations, and the extraction after it read -72.4 ps.
   set long {}
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
-    set long [long_nets $setup_margin $swap_paths $long_net]
-  }
   set holds {}
-  if {[sta::worst_slack_cmd min] < 0} {
-    set holds [hold_endpoints 40]
+  if {[info exists ::env(ECO_SWAP_BUFFERS)]} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+      set long [long_nets $setup_margin $swap_paths $long_net]
+    }
+    if {[sta::worst_slack_cmd min] < 0} {
+      set holds [hold_endpoints 40]
+    }
   }
   if {[llength $long] || [llength $holds]} {
     set before [snapshot]
