@@ -104,18 +104,18 @@ vrd_quad,bench_resident_rate_pct,100
 vrd_quad,bench_switch_cycles,79
 vrd_quad,bench_workload_end_ns,13890
 vrd_quad,bench_workload_start_ns,6668
-vrd_quad,cell_area_um2,8287.34
+vrd_quad,cell_area_um2,8290.92
 vrd_quad,core_area_um2,29047.8
 vrd_quad,die_area_um2,29281.3
 vrd_quad,excepted_endpoints,0
 vrd_quad,exceptions,2
-vrd_quad,hold_slack_ns,0.002704
+vrd_quad,hold_slack_ns,0.003356
 vrd_quad,period_ns,1.111
-vrd_quad,power_mw,10.5387
-vrd_quad,setup_slack_ns,0.003469
+vrd_quad,power_mw,10.686
+vrd_quad,setup_slack_ns,0.002806
 vrd_quad,synth_cells,55346
 vrd_quad,timed_endpoints,29514
-vrd_quad,wire_length_um,683353
+vrd_quad,wire_length_um,683503
 vrd_quad-final,bench_ack_after_set,382
 vrd_quad-final,bench_ack_before_set,10
 vrd_quad-final,bench_ack_order_open,10
@@ -136,15 +136,15 @@ vrd_quad-final,bench_sgi_event_to_offer_cycles,7
 vrd_quad-final,bench_switch_cycles,84
 vrd_quad-final,bench_workload_end_ns,17959
 vrd_quad-final,bench_workload_start_ns,10738
-vrd_quad-final,cell_area_um2,9386.79
+vrd_quad-final,cell_area_um2,9389.11
 vrd_quad-final,core_area_um2,29047.8
 vrd_quad-final,die_area_um2,29281.3
 vrd_quad-final,excepted_endpoints,0
 vrd_quad-final,exceptions,2
-vrd_quad-final,hold_slack_ns,0.003134
+vrd_quad-final,hold_slack_ns,-0.001638
 vrd_quad-final,period_ns,1.111
-vrd_quad-final,power_mw,10.615
-vrd_quad-final,setup_slack_ns,-0.017082
+vrd_quad-final,power_mw,10.6666
+vrd_quad-final,setup_slack_ns,-0.018518
 vrd_quad-final,synth_cells,65008
 vrd_quad-final,timed_endpoints,32564
-vrd_quad-final,wire_length_um,767932
+vrd_quad-final,wire_length_um,767188
