@@ -1511,6 +1511,26 @@ count.
      - 1
      - 14,107 cells at global route, SLVT 8.6%
      - 6ee057d
+   * - `quad-far-sinks <quad-far-sinks.rst>`_
+     - ``vrd_quad``
+     - from the tree stage (far clock sinks on copies) to GDS, ECO stage (Vt swaps, one halfway buffer), sign-off
+     - +3.2
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed (the first run failed only on its stale clock row); 63,745 cells, SLVT 20.4%
+     - 6ee057d
+   * - `quad-far-sinks <quad-far-sinks.rst>`_
+     - ``vrd_quad`` (final)
+     - from the tree stage (far clock sinks on copies) to GDS, ECO stage (Vt swaps), sign-off
+     - -18.5
+     - -0.04
+     - -1.6
+     - 0
+     - 0
+     - SIGNOFF FAIL, 26 passed: slack open, clocks on its stale pending row; 73,233 cells, SLVT 22.2%
+     - 6ee057d
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -67,8 +67,12 @@ still in ``signoff/pending``::
    SIGNOFF FAIL vrd_quad (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 clocks failed only on its pending row: "nothing fails under the pending
-row vrd_quad:clocks: remove the row", and the row went in aab2c05. Its
-items::
+row vrd_quad:clocks: remove the row", and the row went in aab2c05. The
+same command on b7af3f6, the database unchanged::
+
+   SIGNOFF PASS vrd_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock items of the first run::
 
    pass slew/func/TT: 53.553 ps (at most 60), g_core[1].u_core.row_data_q[204]$_DFF_P_/CLK; 0 of 6298 pins over
    pass port_skew/func/SS/mesh_clk: 0.03595 ns (at most 0.05555); 0 of 843 port registers over

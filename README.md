@@ -34,35 +34,34 @@ group enables now waits in the link while an acknowledge's scan is past its
 tree cycle, and the offer decided meanwhile follows the enables before it
 (interface, Offer rules). The engine's RTL is unchanged since e2fb9c4.
 
-Every level of the base revision was laid out or signed off again on the
-RTL of 6ee057d. The base engine, whose database is unchanged, reads
-`SIGNOFF PASS vrd_engine: 28 passed` (setup +13.5 ps, hold +5.1 ps, run
-record `engine-rebuilt`). The base quad, built from synthesis and taken
-through the ECO stage's Vt swaps, meets setup (+3.5 ps) and hold (+2.7 ps)
-and every other check but one clock pin, 60.8 ps against 60 ps at TT:
-`SIGNOFF FAIL vrd_quad: 26 passed` (the failure of electrical is its stale
-pending row, since removed; run record `quad-acked`). The base top, built from synthesis on that quad and engine and taken
-through the ECO stage's rounds, meets setup (+2.7 ps in the flow) and
-passes slack at every corner and mode, clocks (port skew included),
-routing, mutants and coverage in sign-off, and drc and lvs in sign-off, but misses one data slew pin (337.7 ps
-against 320 ps at SS, at `_10184_/A1`), and levels reads the quad's
-failing report: `SIGNOFF FAIL vrd_cluster: 26 passed` (clocks failed only
-on its old pending row, since removed; run record `top-acked`). The final
-quad routed clean but misses setup by 17.1 ps after the swaps, four clock
-pins at up to 61.6 ps at TT, and its own bench does not take the final
-revision's SGI response, so its coverage and mutants could not run at
-first. With the quad bench mended (14038a0) they pass, and the second run
-reads `SIGNOFF FAIL vrd_quad-final: 24 passed`, failed only on the two
-pending rows of those checks, since removed, and open on slack and clocks. The final engine's ECO stage was
-run again with the swap mode's new slew scan and gave the same 263 swaps
-and +4.1 ps, and it reads `SIGNOFF PASS vrd_engine-final: 28 passed` on
-the quads of 6ee057d as on those of e99f1c8 (run record
-`final-engine-eco`). The final top routed clean and stopped in its ECO stage's
-first round, whose router left one short (run record `final-top-eco`). Every miss that `signoff` reads is
+Every level was laid out or signed off again on the RTL of 6ee057d. The
+base engine, whose database is unchanged, reads `SIGNOFF PASS vrd_engine:
+28 passed` (setup +13.5 ps, hold +5.1 ps, run record `engine-rebuilt`), and
+the final engine `SIGNOFF PASS vrd_engine-final: 28 passed` (run record
+`final-engine-eco`). Both quads were taken again from their tree stage
+with far register clock pins on copies of their tree buffer and the ECO
+stage's wider swap mode (run record `quad-far-sinks`, flow of aab2c05).
+The base quad meets setup (+3.2 ps) and hold (+3.4 ps), its clock pins
+are at most 53.6 ps at TT, and its data slew passes: `SIGNOFF PASS
+vrd_quad: 28 passed`. The
+final quad's clock pins and data slew pass too, but it misses setup by
+18.5 ps on a line SRAM's read path whose logic cells are all SLVT, and
+hold by 1.6 ps at one flop that a port buffer drives directly:
+`SIGNOFF FAIL vrd_quad-final: 26 passed` (clocks failed only on its
+pending row, since removed). Both tops are being built again on these
+quads: the base top of 6ee057d was last signed off on the quad of run
+record `quad-acked` (`SIGNOFF FAIL vrd_cluster: 26 passed`, one data slew
+pin at 337.7 ps and levels on that quad's failing report; run record
+`top-acked`), and the final top last stopped in its ECO stage's first
+round on one short (run record `final-top-eco`); the ECO stage now
+reroutes the nets that its router's leftover violations name, and buffers
+slow partition outputs at the top. Every miss that `signoff` reads is
 a row in `signoff/pending`; the weak points found are in `doc/status.rst`.
 
 Closed:
 
+- The base quad of the current RTL: `SIGNOFF PASS vrd_quad: 28 passed`
+  (run record `quad-far-sinks`, 6ee057d on the flow of aab2c05).
 - Both engines of the current RTL: `SIGNOFF PASS vrd_engine` (run records
   `engine-repaired`, `engine-rebuilt`, and again on 50ffcef) and `SIGNOFF
   PASS vrd_engine-final` after the ECO stage's Vt swaps (run record
@@ -116,18 +115,14 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- Sign-off of the current RTL (6ee057d, run records `quad-acked`,
-  `top-acked`, `final-top-eco`): the base quad's one clock pin (60.8 ps
-  against 60 ps at TT, behind a leaf of the tree); the base top's one data
-  slew pin (337.7 ps at SS) and its levels check, which reads the quad's
-  failing report; the final quad's setup (-17.1 ps at SS, 9 endpoints,
-  from core 1's line SRAM into core 0's `staged_valid_q`) and four clock
-  pins (61.6 ps at TT); the final top, stopped in its ECO stage by one
-  short at a quad pin. The swap mode
-  left four RVT cells on the final quad's worst path, for a cause not
-  traced (swapped by hand: -16.6 ps). The quad's own bench failed on the
-  final revision until 14038a0 (it did not take the SGI save response), so
-  the final quad's first sign-off could not run coverage and mutants.
+- Sign-off of the current RTL (6ee057d, run records `quad-far-sinks`,
+  `top-acked`, `final-top-eco`): the final quad's setup (-18.5 ps at SS, 5
+  endpoints, core 3's line SRAM into its `rescan_q`, every logic cell on
+  that path SLVT) and hold (-1.6 ps at FF, one flop that a port buffer
+  drives directly); the base top on the new quads (its last sign-off, on
+  the quad of `quad-acked`, missed one data slew pin, 337.7 ps at SS); the
+  final top. An ECO step that buffered the final quad's long nets and its
+  hold endpoint made setup worse (-42.8 ps after the swaps) and is off.
 - Mutants pass only with the second benches, and at a release, where
   only a design's own bench counts, they would not. At the top, control 15
   of 20 (75%) and all modules 27 of 30 (90%) with it, 50% and 90% by the
@@ -153,9 +148,12 @@ Open (each with its figure below or in `signoff/pending`):
   pass read 1,115.9 ps, 314.2 ps and 15.3%.
 - The final revision: the final top, hand-off views and release 1.0 are
   not built.
-- The flow: far clock sinks and port drivers deep in the core are not
-  mended before the route (`doc/status.rst`); the swap mode mends the
-  port drivers after it.
+- The flow: far clock sinks are put on copies of their buffer in the
+  quad's tree stage only (the engines' and the top's tree stages are
+  unchanged); port drivers deep in the core are mended by the swap mode
+  after the route. The base engine's tree stage, run again at eight
+  threads, gave one flop another orientation than its signed-off
+  database (`doc/status.rst`).
 - Utilization: the engine places at 52.3% against 52% (repair and port
   buffers added since the freeze outline was sized).
 - Hand-off views: none of the whole cluster is built (no LEF, Liberty,
@@ -178,18 +176,18 @@ the slow corner, hold at the fast one.
 | Flat insertion delay | at most 600 ps at SS | 580.8 ps on sign-off's netlists and SPEF; 1,115.9 ps on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route, c4016db |
 | Flat skew | at most 100 ps | 113.6 ps at SS, 118.4 ps at FF on sign-off's netlists and SPEF (missed); 314.2 ps on the first pass | quad-eco and top-routed, 9e45c3f |
 | Flat setup and hold | met | setup -31.3 ps at SS (an input path into a quad's link), hold +0.9 ps at FF, on sign-off's netlists and SPEF | quad-eco and top-routed, 9e45c3f |
-| Quad tree | skew at most 40 ps (budget) | routed 168.4 to 260.5 ps from its pin at SS, skew 92.2 ps (missed); final quad at global route 212.5 to 308.8 ps, skew 96.2 ps | quad-acked, 6ee057d |
+| Quad tree | skew at most 40 ps (budget) | routed 187.4 to 295.9 ps from its pin at SS, skew 108.5 ps (missed); final quad 199.6 to 283.5 ps, skew 83.9 ps (the final stage's figures) | quad-far-sinks, 6ee057d |
 | Engine tree | skew at most 40 ps (budget) | routed 194.6 to 256.2 ps at SS, skew 61.6 ps (missed) | engine-repaired, e2fb9c4 |
 | Top tree | met | own registers 530.1 to 581.5 ps at SS; partitions' pins at 297 (quads) and 303.5 ps (engine); setup -18.3 ps, hold -27.5 ps at FF | base-route-converged, 4304ab6 |
 | Idle over full-load power | at most 15% | 15.2% on the final databases (idle 4.92 mW over 32.3 mW, 3.53 mW of it in the clock; `make check-power`), missed; 15.3% on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
-| SLVT share | at most 25% of cells | engine 14.9% routed, final engine 14.1% before its ECO swaps; quad 20.7% and final quad 22.9% routed; top 7.4% routed | engine-repaired, e2fb9c4; final-engine-eco; quad-acked and top-acked, 6ee057d |
+| SLVT share | at most 25% of cells | engine 14.9% routed, final engine 14.1% before its ECO swaps; quad 20.4% and final quad 22.2% routed; top 7.4% routed | engine-repaired, e2fb9c4; final-engine-eco; quad-far-sinks and top-acked, 6ee057d |
 | Utilization | quad 50%, engine 52% | quad 49% placed (the flow's figure, 14,178 um2), final quad 52%; engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | quad-acked, 6ee057d; engine of 35f5cef |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | sign-off: engine +13.5 / +5.1 ps, final engine +4.1 / +6.0 ps, quad +3.5 / +2.7 ps; final quad -17.1 ps setup (missed); top passes slack at every corner and mode on the quad of 6ee057d (flow +2.7 / +1.5 ps) | engine-repaired, e2fb9c4; final-engine-eco, e99f1c8; quad-acked and top-acked, 6ee057d |
-| Routing, DRC, LVS | clean | engine, final engine, quad and final quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass | engine-rebuilt, final-engine-eco; quad-acked and top-acked, 6ee057d |
-| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at both engines; data met at both quads, missed at the top on one pin (337.7 ps at SS); clock pins 60.8 ps on 1 pin of the quad and 61.6 ps on 4 of the final quad at TT (missed) | engine-rebuilt, final-engine-eco; quad-acked and top-acked, 6ee057d |
+| Extracted setup and hold | met | sign-off: engine +13.5 / +5.1 ps, final engine +4.1 / +6.0 ps, quad +3.2 / +3.4 ps; final quad -18.5 ps setup and -1.6 ps hold (missed); top passes slack at every corner and mode on the quad of quad-acked (flow +2.7 / +1.5 ps) | engine-repaired, e2fb9c4; final-engine-eco, e99f1c8; quad-far-sinks and top-acked, 6ee057d |
+| Routing, DRC, LVS | clean | engine, final engine, quad and final quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass | engine-rebuilt, final-engine-eco; quad-far-sinks and top-acked, 6ee057d |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at both engines and both quads (clock pins at most 53.6 ps on the quad and 51.6 ps on the final quad at TT); data missed at the top on one pin (337.7 ps at SS, on the quad of quad-acked) | engine-rebuilt, final-engine-eco; quad-far-sinks and top-acked, 6ee057d |
 | IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
