@@ -46,7 +46,13 @@ signoff/vrd_cluster.toml --record --out build/signoff/vrd_cluster`` on
      - +2.9
      - 14,151 cells, SLVT 7.1%
 
-SIGNOFF_RESULT
+Sign-off: the first run, on 532cc9a with ``vrd_cluster:electrical``
+still pending, read electrical 13 of 14, failed only on that row
+(nothing fails under it), and slack 30 of 30, clocks 16 of 16, sdc,
+constrained, exceptions, macros, routing and ir passing by its 19th
+minute. The row went in 29544ff, and a second run began then, with
+``--out build/signoff/vrd_cluster2``; their verdicts follow when they
+end.
 
 .. image:: top-far-sinks.png
    :width: 450
