@@ -48,14 +48,12 @@ final quad's clock pins and data slew pass too, but it misses setup by
 18.5 ps on a line SRAM's read path whose logic cells are all SLVT, and
 hold by 1.6 ps at one flop that a port buffer drives directly:
 `SIGNOFF FAIL vrd_quad-final: 26 passed` (clocks failed only on its
-pending row, since removed). Both tops are being built again on these
-quads: the base top of 6ee057d was last signed off on the quad of run
-record `quad-acked` (`SIGNOFF FAIL vrd_cluster: 26 passed`, one data slew
-pin at 337.7 ps and levels on that quad's failing report; run record
-`top-acked`), and the final top last stopped in its ECO stage's first
-round on one short (run record `final-top-eco`); the ECO stage now
-reroutes the nets that its router's leftover violations name, and buffers
-slow partition outputs at the top. Every miss that `signoff` reads is
+pending row, since removed). Both tops were built again on these quads (run record `top-far-sinks`):
+the base top meets setup (+6.8 ps) and hold (+2.9 ps) after its ECO
+stage's rounds; its first sign-off failed only on the stale pending row of electrical, since removed, with slack, clocks, routing and ir passing, and its second was running when this was written. The final top routed clean
+and meets setup (+13.8 ps) and hold (+0.1 ps) in the flow after its ECO
+rounds, which buffered two quad outputs beside their pins; it was not
+signed off. Every miss that `signoff` reads is
 a row in `signoff/pending`; the weak points found are in `doc/status.rst`.
 
 Closed:
@@ -134,20 +132,19 @@ Open (each with its figure below or in `signoff/pending`):
   count, the event and held hazards and one standing-line bit, which its
   bench's author judges equivalent or unobservable at the pins (reasoned,
   not proven).
-- The top: port skew 58.6 ps against 55.6 ps at SS on 1 of 134 port
-  registers (`dbl_valid`, behind its own clock gate, which stands 230 um
-  from its leaf buffer: 211.7 ps of slew at the gate's clock pin). Splitting
-  that gate's clock net in the ECO stage (`ECO_GATE_CLOCK_SLEW`) made it
-  worse (91.8 ps, and 322.5 ps of slew on the moved wire), so no level sets
-  it. levels waits for the top's next run on the quad's recorded report.
+- The top: `dbl_valid`'s clock gate stands far from its leaf buffer;
+  splitting that gate's clock net in the ECO stage (`ECO_GATE_CLOCK_SLEW`)
+  made its port skew worse on the top of 4651bc8 (91.8 ps against
+  55.6 ps), so no level sets it. Port skew passed on the tops of
+  `top-acked` and `top-far-sinks`.
 - Flat timing on sign-off's netlists and SPEF of 9e45c3f (`make
   check-flat-timing NETLIST_SOURCE=signoff`): insertion 580.8 ps (met),
   skew 113.6 ps at SS and 118.4 ps at FF against 100 ps, setup -31.3 ps on
   an input path into a quad's link, hold +0.9 ps. Idle power 15.2% against
   15% (`make check-power`, 3.53 of 4.92 mW idle in the clock). The first
   pass read 1,115.9 ps, 314.2 ps and 15.3%.
-- The final revision: the final top, hand-off views and release 1.0 are
-  not built.
+- The final revision: the final top is built but not signed off
+  (`top-far-sinks`); hand-off views and release 1.0 are not built.
 - The flow: far clock sinks are put on copies of their buffer in the
   quad's tree stage only (the engines' and the top's tree stages are
   unchanged); port drivers deep in the core are mended by the swap mode
@@ -160,8 +157,10 @@ Open (each with its figure below or in `signoff/pending`):
   netlist, SDC or SPEF of `vrd_cluster`), and the partitions' SDC views
   cover the func mode alone.
 - CI: `.ci/run` passed in 1,336 s on a clean clone of 11caa72 with an
-  empty HOME, beside the final engine's and final quad's sign-off runs.
-  Later commits change run records, `signoff/pending` and documents only.
+  empty HOME. It was not run on this session's commits, which change the
+  flow's stages from the tree on (not reached by CI, which builds the
+  quad to detailed placement), run records, `signoff/pending` and
+  documents; `make -n ci` parses.
 
 ## Targets and measured results
 
