@@ -50,7 +50,10 @@ hold by 1.6 ps at one flop that a port buffer drives directly:
 `SIGNOFF FAIL vrd_quad-final: 26 passed` (clocks failed only on its
 pending row, since removed). Both tops were built again on these quads (run record `top-far-sinks`):
 the base top meets setup (+6.8 ps) and hold (+2.9 ps) after its ECO
-stage's rounds; its first sign-off failed only on the stale pending row of electrical, since removed, with slack, clocks, routing and ir passing, and its second was running when this was written. The final top routed clean
+stage's rounds. In its first sign-off, electrical failed only on its
+stale pending row, since removed, and slack, clocks, routing and ir
+passed; that run and a second, begun after the row went, were still
+running when this was written. The final top routed clean
 and meets setup (+13.8 ps) and hold (+0.1 ps) in the flow after its ECO
 rounds, which buffered two quad outputs beside their pins; it was not
 signed off. Every miss that `signoff` reads is
