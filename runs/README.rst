@@ -1531,6 +1531,26 @@ count.
      - 0
      - SIGNOFF FAIL, 26 passed: slack open, clocks on its stale pending row; 73,233 cells, SLVT 22.2%
      - 6ee057d
+   * - `top-far-sinks <top-far-sinks.rst>`_
+     - ``vrd_cluster``
+     - from the floorplan on the quad of quad-far-sinks to GDS, ECO stage (three rounds), sign-off
+     - +6.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed; 14,151 cells, SLVT 7.1%
+     - 6ee057d
+   * - `top-far-sinks <top-far-sinks.rst>`_
+     - ``vrd_cluster`` (final)
+     - from the floorplan on the final quad of quad-far-sinks to GDS, ECO stage (three rounds)
+     - +13.8
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - not signed off; 14,126 cells, SLVT 8.6%
+     - 6ee057d
 
 The RTL column gives ``git log -1 --format=%h`` of the tree each level was
 synthesised from, with "work tree" where its RTL was not yet committed. The

@@ -15,19 +15,19 @@ vrd_cluster,bench_resident_rate_pct,100
 vrd_cluster,bench_switch_cycles,80
 vrd_cluster,bench_workload_end_ns,13890
 vrd_cluster,bench_workload_start_ns,6668
-vrd_cluster,cell_area_um2,2025.1
+vrd_cluster,cell_area_um2,2026.2
 vrd_cluster,core_area_um2,170010
 vrd_cluster,die_area_um2,170667
 vrd_cluster,excepted_endpoints,388
 vrd_cluster,exceptions,12
-vrd_cluster,hold_slack_ns,0.001452
+vrd_cluster,hold_slack_ns,0.0029
 vrd_cluster,max_delays_ns,1
 vrd_cluster,period_ns,1.111
-vrd_cluster,power_mw,51.6878
-vrd_cluster,setup_slack_ns,0.002703
+vrd_cluster,power_mw,52.2857
+vrd_cluster,setup_slack_ns,0.006782
 vrd_cluster,synth_cells,9861
 vrd_cluster,timed_endpoints,15830
-vrd_cluster,wire_length_um,197865
+vrd_cluster,wire_length_um,197902
 vrd_engine,bench_ack_after_set,379
 vrd_engine,bench_ack_before_set,10
 vrd_engine,bench_ack_order_open,10

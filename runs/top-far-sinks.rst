@@ -7,8 +7,7 @@ run record ``quad-far-sinks`` changed, with the engine of run record
 ``engine-rebuilt``, on the flow of aab2c05 (its ECO stage buffers slow
 partition outputs and reroutes the nets of leftover router violations;
 neither was needed here). Signed off with ``signoff run
-signoff/vrd_cluster.toml --record --out build/signoff/vrd_cluster`` on
-532cc9a.
+signoff/vrd_cluster.toml --record`` (below).
 
 .. list-table::
    :header-rows: 1
@@ -46,13 +45,23 @@ signoff/vrd_cluster.toml --record --out build/signoff/vrd_cluster`` on
      - +2.9
      - 14,151 cells, SLVT 7.1%
 
-Sign-off: the first run, on 532cc9a with ``vrd_cluster:electrical``
+Sign-off. The first run, on 532cc9a with ``vrd_cluster:electrical``
 still pending, read electrical 13 of 14, failed only on that row
-(nothing fails under it), and slack 30 of 30, clocks 16 of 16, sdc,
-constrained, exceptions, macros, routing and ir passing by its 19th
-minute. The row went in 29544ff, and a second run began then, with
-``--out build/signoff/vrd_cluster2``; their verdicts follow when they
-end.
+(nothing fails under it), with slack, clocks, routing and ir passing. The
+row went in 29544ff, and a second run on that commit, with ``--out
+build/signoff/vrd_cluster2``, read::
+
+   SIGNOFF PASS vrd_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first run was stopped in its drc then. Figures of the second run:
+setup +6.8 ps at SS (quad2's ``west_rsp_payload[9]`` into
+``u_registers.tag_count[1]``), hold +2.9 ps at FF; data slew at most
+287.2 ps at SS; clock pins at most 51.2 ps at TT; mesh_clk port skew
+23.1 ps at SS against 55.6 ps; IR drop 1.06% (VDD) and 1.26% (VSS)
+against 2%; 52.29 mW on the workload at TT; drc (258 rules, 47 minutes),
+lvs and levels (both partitions' recorded reports pass) pass; mutants
+all 27 of 30 and control 15 of 20 with the second bench; coverage 99.6%
+of lines.
 
 .. image:: top-far-sinks.png
    :width: 450

@@ -50,10 +50,7 @@ hold by 1.6 ps at one flop that a port buffer drives directly:
 `SIGNOFF FAIL vrd_quad-final: 26 passed` (clocks failed only on its
 pending row, since removed). Both tops were built again on these quads (run record `top-far-sinks`):
 the base top meets setup (+6.8 ps) and hold (+2.9 ps) after its ECO
-stage's rounds. In its first sign-off, electrical failed only on its
-stale pending row, since removed, and slack, clocks, routing and ir
-passed; that run and a second, begun after the row went, were still
-running when this was written. The final top routed clean
+stage's rounds, and reads `SIGNOFF PASS vrd_cluster: 29 passed`. The final top routed clean
 and meets setup (+13.8 ps) and hold (+0.1 ps) in the flow after its ECO
 rounds, which buffered two quad outputs beside their pins; it was not
 signed off. Every miss that `signoff` reads is
@@ -61,6 +58,9 @@ a row in `signoff/pending`; the weak points found are in `doc/status.rst`.
 
 Closed:
 
+- The base revision at every level on the current RTL: `SIGNOFF PASS
+  vrd_cluster: 29 passed` (run record `top-far-sinks`), `SIGNOFF PASS
+  vrd_quad: 28 passed` and `SIGNOFF PASS vrd_engine: 28 passed`.
 - The base quad of the current RTL: `SIGNOFF PASS vrd_quad: 28 passed`
   (run record `quad-far-sinks`, 6ee057d on the flow of aab2c05).
 - Both engines of the current RTL: `SIGNOFF PASS vrd_engine` (run records
@@ -116,14 +116,14 @@ Closed:
 
 Open (each with its figure below or in `signoff/pending`):
 
-- Sign-off of the current RTL (6ee057d, run records `quad-far-sinks`,
-  `top-acked`, `final-top-eco`): the final quad's setup (-18.5 ps at SS, 5
-  endpoints, core 3's line SRAM into its `rescan_q`, every logic cell on
-  that path SLVT) and hold (-1.6 ps at FF, one flop that a port buffer
-  drives directly); the base top on the new quads (its last sign-off, on
-  the quad of `quad-acked`, missed one data slew pin, 337.7 ps at SS); the
-  final top. An ECO step that buffered the final quad's long nets and its
-  hold endpoint made setup worse (-42.8 ps after the swaps) and is off.
+- Sign-off of the final revision on the current RTL (6ee057d, run
+  records `quad-far-sinks`, `top-far-sinks`): the final quad's setup
+  (-18.5 ps at SS, 5 endpoints, core 3's line SRAM into its `rescan_q`,
+  every logic cell on that path SLVT) and hold (-1.6 ps at FF, one flop
+  that a port buffer drives directly); the final top, built (+13.8 /
+  +0.1 ps in the flow) but not signed off. An ECO step that buffered the
+  final quad's long nets and its hold endpoint made setup worse (-42.8 ps
+  after the swaps) and is off.
 - Mutants pass only with the second benches, and at a release, where
   only a design's own bench counts, they would not. At the top, control 15
   of 20 (75%) and all modules 27 of 30 (90%) with it, 50% and 90% by the
@@ -184,13 +184,13 @@ the slow corner, hold at the fast one.
 | Idle over full-load power | at most 15% | 15.2% on the final databases (idle 4.92 mW over 32.3 mW, 3.53 mW of it in the clock; `make check-power`), missed; 15.3% on the first pass's | quad-eco and top-routed, 9e45c3f; top-frozen-route |
 | Flops behind clock gates | at least 90% | 99.3% on the first pass's final databases (`make check-clock-gating`) | quad-frozen-route, c4016db |
 | Clock gates in series | at most one leaf gate below the root | met on every level's synthesised netlist (`make check-clock-depth`) | clock-depth |
-| SLVT share | at most 25% of cells | engine 14.9% routed, final engine 14.1% before its ECO swaps; quad 20.4% and final quad 22.2% routed; top 7.4% routed | engine-repaired, e2fb9c4; final-engine-eco; quad-far-sinks and top-acked, 6ee057d |
+| SLVT share | at most 25% of cells | engine 14.9% routed, final engine 14.1% before its ECO swaps; quad 20.4% and final quad 22.2% routed; top 7.1% and final top 8.6% routed | engine-repaired, e2fb9c4; final-engine-eco; quad-far-sinks and top-far-sinks, 6ee057d |
 | Utilization | quad 50%, engine 52% | quad 49% placed (the flow's figure, 14,178 um2), final quad 52%; engine 52.3% placed (missed: the repair and port buffers added since the freeze outline took it over 52%) | quad-acked, 6ee057d; engine of 35f5cef |
 | Top outline | about 2:1, channels at most 12 um | 606.336 x 281.472 um (2.15:1), channels 12.0 and 11.88 um | top-frozen-route |
-| Extracted setup and hold | met | sign-off: engine +13.5 / +5.1 ps, final engine +4.1 / +6.0 ps, quad +3.2 / +3.4 ps; final quad -18.5 ps setup and -1.6 ps hold (missed); top passes slack at every corner and mode on the quad of quad-acked (flow +2.7 / +1.5 ps) | engine-repaired, e2fb9c4; final-engine-eco, e99f1c8; quad-far-sinks and top-acked, 6ee057d |
-| Routing, DRC, LVS | clean | engine, final engine, quad and final quad clean (0 router violations, drc and lvs pass); top routing, drc and lvs pass | engine-rebuilt, final-engine-eco; quad-far-sinks and top-acked, 6ee057d |
-| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at both engines and both quads (clock pins at most 53.6 ps on the quad and 51.6 ps on the final quad at TT); data missed at the top on one pin (337.7 ps at SS, on the quad of quad-acked) | engine-rebuilt, final-engine-eco; quad-far-sinks and top-acked, 6ee057d |
-| IR drop | at most 3% | passes at the engine and the quad | base-route-converged, 4304ab6 |
+| Extracted setup and hold | met | sign-off: engine +13.5 / +5.1 ps, final engine +4.1 / +6.0 ps, quad +3.2 / +3.4 ps, top +6.8 / +2.9 ps; final quad -18.5 ps setup and -1.6 ps hold (missed); final top +13.8 / +0.1 ps in the flow, not signed off | engine-repaired, e2fb9c4; final-engine-eco, e99f1c8; quad-far-sinks and top-far-sinks, 6ee057d |
+| Routing, DRC, LVS | clean | engine, final engine, quad, final quad and top clean (0 router violations, drc and lvs pass); final top routed clean, not signed off | engine-rebuilt, final-engine-eco; quad-far-sinks and top-far-sinks, 6ee057d |
+| Slew and capacitance | data 320 ps, clock pins 60 ps at TT | met at both engines, both quads and the top (clock pins at most 53.6 ps on the quad, 51.6 ps on the final quad and 51.2 ps on the top at TT; data at most 287.2 ps at SS on the top) | engine-rebuilt, final-engine-eco; quad-far-sinks and top-far-sinks, 6ee057d |
+| IR drop | at most 3% | passes at every level of the base revision: top 1.06% (VDD) and 1.26% (VSS), quad 0.33% and 0.28% | top-far-sinks and quad-far-sinks, 6ee057d |
 | Events accepted per cycle | 100% | 100% | bench, 0735661 |
 | Events to one core | one per 4 cycles | 4 cycles | bench, 0735661 |
 | Acknowledge to next offer | at most 9 cycles | 9 at most over the bench's runs (signoff's figure), with `core_rate`, `crossed_ack_quad`, `ack_bound_busy`, `ack_repeat`, `ack_repeat_crossed` and the six phases of `ack_mask_scan` (group changes around acknowledges, 9 on four cores) | `make bench`, 6ee057d |
